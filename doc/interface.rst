@@ -1,0 +1,284 @@
+Interface specification
+=======================
+
+This is what is seen at the ports and registers of ``dqs_top``. Every port but the AXI4-Lite slave is synchronous to ``clk``, and every input is sampled on the rising edge. Widths are in bits.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``aclk``
+     - in
+     - 1
+     - AXI clock, 425 MHz, divided from ``clk`` with rising edges aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``arst_n``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous
+   * - ``qs_valid``, ``qs_qid``, ``qs_empty``, ``qs_eop``, ``qs_field``
+     - in
+     - 8, 96, 8, 8, 64
+     - status events, 8 lanes (lane i in bits 12i+11:12i of ``qs_qid`` and 8i+7:8i of ``qs_field``)
+   * - ``qs_ready``
+     - out
+     - 1
+     - status events are accepted
+   * - ``dq_valid``, ``dq_qid``, ``dq_len``, ``dq_eop``
+     - out
+     - 8, 96, 64, 8
+     - dequeue commands, 8 lanes, packed like the status lanes
+   * - ``dq_credit``
+     - in
+     - 4
+     - one word of partition j's command stream freed at the QM
+   * - ``eg_credit``
+     - in
+     - 16
+     - one cell place freed at egress, per port
+   * - ``eg_pause``
+     - in
+     - 128
+     - bit 8p+c pauses class c of port p
+   * - ``eg_ready``
+     - out
+     - 1
+     - egress credits are counted
+   * - ``axi_*``
+     - 
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data, on ``aclk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 36, 36
+     - scan shift enable and chains
+
+Queue ids
+---------
+
+A queue id is 12 bits: port (11:8), class (7:5), group (4:3) and queue (2:0). Port p belongs to partition p/4. Class 7 is the highest class number and has no priority over the others.
+
+Status events
+-------------
+
+A status lane carries valid, queue id, ``empty``, ``eop`` and an 8-bit field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - empty
+     - eop
+     - field
+     - meaning
+   * - 0
+     - 1
+     - length
+     - head event: the head packet is one cell of this length (0 means 256)
+   * - 0
+     - 0
+     - K
+     - head event: the head packet has a full head cell and K further cells (K from 1 to 255), the last of which ends it
+   * - 1
+     - 1
+     - length
+     - correction: the last cell of the queue's latest multi-cell packet held this length (0 means 256)
+   * - 1
+     - 0
+     - any
+     - ignored
+
+The QM keeps to these rules:
+
+- It makes only complete packets visible. It sends a head event when a queue turns nonempty and when it accepts the command for the last cell of a packet and the queue holds another packet. A queue that the scheduler has served to its last cell stays hidden until its next head event. There is no empty event.
+- After the last cell of a multi-cell packet it sends the correction in the cycle in which it accepts that command, and the next head event of that queue in a later cycle.
+- It sends at most one event per port in a cycle, on any lane, and no head event for a queue whose head packet it has already reported and the scheduler has not yet served to its last cell.
+- It sends no event while ``qs_ready`` is low. An event on the pins while ``qs_ready`` is low is dropped.
+
+Dequeue commands
+----------------
+
+A command lane carries valid, queue id, the charged length (8 bits, 0 means 256) and ``eop``.
+
+- Lanes 2j and 2j+1 carry partition j's commands as one ordered stream. A word is the two lanes of one cycle. The QM executes the commands of one word in lane order, lane 2j first.
+- Every cell of a packet is commanded, the last included. A one-cell packet's command carries its true length. A longer packet's commands carry 0 (256), and the last one carries ``eop``. The QM dequeues its own head cell and does not rely on the charged length.
+- The block holds a credit counter of free words at the QM for each partition. It counts up by one for each cycle with ``dq_credit[j]`` high and down by one for each word sent. A word is sent only while the count is above zero. The counter is 8 bits wide, so the QM holds at most 255 words of credit for a partition.
+
+Egress
+------
+
+- ``eg_credit[p]`` high in a cycle returns one cell place of port p. A command for port p leaves the block only against a place, counted when the command enters its partition's FIFO. The counter is 8 bits wide.
+- ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. A command of a paused class therefore appears on ``dq_*`` at most 10 cycles after the pause is raised, and a locked packet is finished first.
+- ``eg_ready`` rises with ``qs_ready``.
+
+Ready and restart
+-----------------
+
+``qs_ready`` and ``eg_ready`` are high while the core is ready: out of reset, and with every partition's node memory cleared. They fall two cycles after ``rst_n`` falls and rise about 140 cycles after it rises.
+
+When they rise, every credit counter of the block is zero. The QM then returns one word credit for each free word of its command buffer and reports the head packet of every nonempty queue again (at most 512 cycles on 8 lanes). Egress returns one credit for each free place of its buffer, and each place still in use returns its credit when its cell leaves. A packet that a core reset cut short at egress is not resumed. Before it reports the queues again, the QM executes or discards every command that it accepted before the reset.
+
+AXI4-Lite slave
+---------------
+
+The slave serves one read and one write at a time, with 32-bit data. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the core is not ready or the AXI domain is in reset. A write needs both its address and its data, in either order, and is answered with one response. ``axi_wstrb`` is ignored, so every write writes the whole register. ``axi_awprot`` and ``axi_arprot`` are ignored.
+
+Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that was accepted before the core fell out of ready (a core reset during the transfer). A read of an unmapped address returns zero with SLVERR.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, and its registers are listed with their offsets.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44515301
+     - block identity
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0: core ready
+   * - 0x100 + 8p
+     - ``SHAPE_RATE[p]``
+     - RW
+     - 0
+     - bits 15:0: tokens added per cycle, in 1/65536 cell. 0 turns the shaper of port p off.
+   * - 0x104 + 8p
+     - ``SHAPE_BURST[p]``
+     - RW
+     - 0x10
+     - bits 7:0: bucket depth in cells
+   * - 0x200 + 4p
+     - ``EG_CREDIT[p]``
+     - RO
+     - 0
+     - bits 7:0: egress credit counter of port p
+   * - 0x240 + 4j
+     - ``DQ_CREDIT[j]``
+     - RO
+     - 0
+     - bits 7:0: word credit counter of partition j
+
+.. list-table:: Partition registers (offsets in partition j's window)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000 + 4i
+     - ``QTABLE[i]``
+     - RW
+     - 0x10
+     - bits 7:0: queue quantum of profile i (0 to 15), in 64-byte units, used as at least 16
+   * - 0x040 + 4(8k+c)
+     - ``CLASS_Q[k][c]``
+     - RW
+     - 0x10
+     - bits 7:0: quantum of class c of the partition's port k
+   * - 0x0C0 + 4(8k+c)
+     - ``GROUP_Q[k][c]``
+     - RW
+     - 0x10
+     - bits 7:0: quantum of each group of class c of port k
+   * - 0x140
+     - ``PORT_MODE``
+     - RW
+     - 0
+     - bit k: port k is in packet mode
+   * - 0x150
+     - ``NODE_READ``
+     - WO
+     - 
+     - bits 9:8 port k, bit 7 memory (0 queue nodes, 1 group nodes), bits 6:0 word. Starts a read of that node word.
+   * - 0x154
+     - ``NODE_DATA_LO``
+     - RO
+     - 0
+     - bits 31:0 of the word last read
+   * - 0x158
+     - ``NODE_DATA_HI``
+     - RO
+     - 0
+     - bits 63:32 of the word last read
+   * - 0x15C
+     - ``NODE_STATUS``
+     - RO
+     - 0
+     - bit 0: a node read is under way
+   * - 0x160
+     - ``PROFILE_SET``
+     - WO
+     - 
+     - bits 9:8 port k, bits 7:0 queue within the port, bits 19:16 profile. Writes that queue's profile.
+
+A node read returns the node word as the scheduler sees it, with every write-back in flight applied. Its data are valid once ``NODE_STATUS`` bit 0 is low, which is at most 16 cycles of ``clk`` after the write to ``NODE_READ``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests on one resource
+     - outcome
+   * - a head event and a grant's write-back on one queue node
+     - both take effect: the event's head fields and the grant's deficit are kept, whatever their order at the macro
+   * - a correction and a grant on one queue
+     - both charges are applied, the correction's credit once
+   * - ``PROFILE_SET`` and a grant or event on one queue node
+     - the profile is written and the other fields keep the grant's or event's values. A grant in the same cycle uses either profile
+   * - ``NODE_READ`` and a grant on one node
+     - the read returns the node before or after the grant; the order is free
+   * - a write to ``QTABLE``, ``CLASS_Q`` or ``GROUP_Q`` and a grant that uses it
+     - the grant uses the old or the new quantum; the order is free
+   * - a write to ``PORT_MODE`` while the port is locked
+     - the lock holds until the end of the packet
+   * - ``eg_credit[p]`` and a command for port p in one cycle
+     - both count, and the counter changes by their difference
+   * - ``dq_credit[j]`` and a word sent in one cycle
+     - both count
+   * - an AXI read and write of one register in one cycle
+     - the write is done first, and the read returns the new value
+   * - two events for one port in one cycle
+     - not allowed; the QM never sends them
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_n`` alone
+     - resets the partitions, the FIFOs, all credit counters, the shapers and every register (to the values above). ``qs_ready`` and ``eg_ready`` fall, so no event is accepted. The AXI slave stops accepting new transfers, and answers SLVERR to a transfer that it accepted before. When ``rst_n`` is released, the walkers clear the node memories and the core becomes ready again.
+   * - ``arst_n`` alone
+     - resets the AXI slave. A transfer under way is dropped without a response. The registers and the core keep working.
+   * - both
+     - both of the above
+
+A transfer on the first cycle after a reset ends follows the rules for ready: an AXI access in the first ``aclk`` cycle after ``arst_n`` ends is accepted if the core is ready, and a status event in the first cycle after the core becomes ready is accepted.

@@ -1,0 +1,249 @@
+DRR dequeue scheduler specification
+===================================
+
+``dqs_top`` is the dequeue scheduler of one traffic-manager pipe of a 102.4 Tb/s switch. The pipe serves 16 ports of 800GbE and 4,096 queues. Each queue sits in a tree of port, class (8 per port), group (4 per class) and queue (8 per group), and every level below the port is served by deficit round robin (DRR). One grant releases one 256-byte cell. The switch has eight pipes, so eight copies of this block.
+
+The block is built from four instances of one hardened partition, ``dqs_part`` (``u_part0`` to ``u_part3``, west to east). Partition j owns ports 4j to 4j+3 and grants two different ports per cycle, one on each of its two command lanes. The top holds what the partitions share: the queue-manager (QM) links, the egress interface, 16 port shapers, the egress credit counters, the registers and four command FIFOs.
+
+Rates
+-----
+
+At 850 MHz the block grants 8 cells per cycle, or 6.8 G cells/s. The pipe needs 6.25 G cells/s, which is 7.35 cells per cycle for the pipe and 0.46 cells per cycle for one port.
+
+We limit one port to one grant every second cycle (0.5 cells per cycle), which lies above a port's line rate. A partition therefore reaches its two grants per cycle only when all four of its ports have work. This limit lets every grant decision run in one cycle on final state, with the node memories read in the cycle before. It also covers the write port of the queue memory, which needs about two writes per one-cell packet (the grant's write-back and the next head event).
+
+A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
+
+Scheduling
+----------
+
+Deficits
+~~~~~~~~
+
+Every class, group and queue node holds a signed deficit in bytes and an ``owed`` flag, and its parent holds two bits for it: ``active`` and ``spent``. A node is active while it has a visible cell that no grant has claimed yet (for a class or group, while any child is active). A node is eligible when it is active and not spent, and for a class also not paused.
+
+A grant charges the cell's length to the queue, its group and its class. At each of the three levels the same rule applies:
+
+#. If the node is ``owed``, its quantum is added to the deficit first and ``owed`` is cleared.
+#. The charged length is subtracted. A correction credit that waits in the node (see below) is added at the same time.
+#. If the deficit is now zero or below, the node becomes ``spent`` in its parent and ``owed`` in itself.
+
+Each parent picks among its eligible children by round robin, starting at its pointer. The pointer stays on the chosen child while that child remains eligible after the grant, and moves one past it otherwise, so a node is served until its deficit is spent. When a parent has active children but none eligible, a new round starts: all its ``spent`` bits clear and the pick runs over the active children. A node that waits without a visible cell keeps its unspent deficit, and a node receives a quantum only at its first grant after a new round. This is the rule that keeps DRR weights with one-cell packets.
+
+A node is granted even when its deficit stays at zero or below after the quantum is added. This happens only after a long packet in packet mode, and the node then gets one cell a round until the debt is repaid.
+
+Quanta are kept in units of 64 bytes, from 16 (1,024 bytes) to 255 (16,320 bytes). A value below 16 is used as 16. Every quantum is therefore at least four cells, at every level. A queue's 4-bit profile selects one of 16 entries of its partition's quantum table. Group and class quanta are one register each per port and class, so the four groups of a class share a quantum.
+
+Deficits are 18 bits wide. The lowest value is reached by a 256-cell packet in packet mode (about -65,500 bytes) and the highest by a quantum plus a correction (16,575 bytes).
+
+Cells and packets
+~~~~~~~~~~~~~~~~~
+
+A queue's head packet is described by an end-of-packet flag and an 8-bit field, as the QM reports it (see the interface specification). For a one-cell packet the field is the cell's length (0 means 256). For a longer packet the field is the number of cells that follow the head cell, from 1 to 255.
+
+- A one-cell packet is granted with its true length, the command carries eop, and the queue stops being active.
+- Every cell of a longer packet but the last is charged 256 bytes, and the field counts down. The cell granted at a count of zero is the last. It is charged 256 bytes, its command carries eop and a length of 0 (256), and the queue stops being active.
+- The QM reports the true length of that last cell in a correction event. The credit (256 minus the length) is applied to the queue, group and class deficits when the correction event is processed.
+
+In packet mode (``PORT_MODE`` bit set) a port that grants the first cell of a longer packet locks to that queue until its last cell. While locked, the port's choice is the locked queue, whatever the class pause and the deficits say, and charges are applied as usual. Pause of the locked class takes effect at the end of the packet. Egress credit and the shaper still apply: a locked port without credit is not granted. In cell mode every cell is chosen afresh, so the cells of different packets of one port interleave.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event in the cycle in which the event is on the pins, and applies the rules above at once. Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
+
+Partition
+---------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``dqs_evt_in``
+     - registers the 184-bit status bus and passes each of its four ports the event addressed to it
+   * - ``dqs_lane_pick``
+     - picks two different ready ports per cycle by round robin and moves its pointer in the same cycle
+   * - ``dqs_port_sched`` (x4)
+     - one port: port node and 8 class nodes in flops, cached group nodes, grant decision, write-back pipeline with bypass, event buffer, walker
+   * - ``dqs_cmd_out``
+     - puts the two granted ports' commands on lanes 0 and 1, registered
+   * - ``dqs_cfg``
+     - quantum table, class and group quanta, port modes and indirect node access over the configuration bus
+   * - ``dqs_rf_32x46``, ``dqs_rf_128x64``
+     - wrappers of the group-node and queue-node macros
+
+Node storage
+~~~~~~~~~~~~
+
+Each port owns one group-node macro (32 words of 46 bits, one group a word, addressed by class and group) and one queue-node macro (128 words of 64 bits, two queues a word, addressed by class, group and queue bits 2 and 1, with queue bit 0 selecting the half). Both are one-read, one-write macros with bit-masked writes.
+
+.. list-table:: Queue node (32 bits, one half of a word)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 17:0
+     - deficit, signed bytes
+   * - 18
+     - owed
+   * - 22:19
+     - quantum profile
+   * - 30:23
+     - head field (length of a one-cell packet, or cells still to come)
+   * - 31
+     - head eop
+
+.. list-table:: Group node (46 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - active queues
+   * - 15:8
+     - spent queues
+   * - 18:16
+     - queue pointer
+   * - 36:19
+     - deficit, signed bytes
+   * - 37
+     - owed
+   * - 45:38
+     - zero
+
+The port node (class active, spent and pointer, and the lock) and the 8 class nodes (deficit, owed, group active and spent bits, group pointer) are flops. Each class also holds one group node in flops, the cache of its current group. The cached copy is the only valid copy of that group while it is cached, and it is written back to the macro when another group replaces it.
+
+Grant loop
+~~~~~~~~~~
+
+A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
+
+- In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back.
+
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, its event buffer is below its mark, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it in a spare cycle before it becomes ready again.
+
+The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word.
+
+Write-back and bypass
+~~~~~~~~~~~~~~~~~~~~~
+
+Node updates reach the macros ``WB_DIST`` cycles after they are made, through a write-back pipeline of ``WB_DIST`` stages beside each port's macros. ``WB_DIST`` is a parameter of ``dqs_part`` (6, and 4 to 8 allowed). It sets the distance that write data may travel to the macros, and the size of the bypass, not the throughput.
+
+An entry holds an optional queue-node part (address, half, data and mask by field) and an optional group-node part (address, data and mask by bit). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written.
+
+An event, a profile write or another masked write to a node that has entries in flight is merged into every one of those entries as well as written in its own right. An older entry therefore never restores a field that a newer event has set.
+
+Events
+~~~~~~
+
+``dqs_evt_in`` passes each port at most one event a cycle, since the QM sends at most one event per port in a cycle. Events wait in a 16-entry buffer per port and are processed in order:
+
+- A head event writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node.
+- A correction reads the queue node, and the group node when it is not cached, and adds its credit to the three deficits. It uses the port's read port in a cycle in which the port is not in S1, and its own S2.
+
+Events are processed in cycles without a grant's S2 on that port. A port is held back from the lane pick while its buffer has ``WB_DIST`` + 5 entries or fewer free, which covers the grants still in flight. A lost event would leave its queue stranded, so the buffer never overflows.
+
+Reset and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. The partition's ``ready`` output rises when all four walkers have finished.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``dqs_qs_in``
+     - pin registers of the 8 status lanes at mid-north, and one relay stage toward each half of the row
+   * - ``dqs_cmd_fifo`` (x4)
+     - a 64-entry FIFO of one partition's command words in ``dqs_rf_64x64``, bypassed when empty and credit is available
+   * - ``dqs_dq_out``
+     - the QM word credits and the command pin registers at mid-north
+   * - ``dqs_egress``
+     - 16 egress credit counters and the pause registers, in port order along the south edge
+   * - ``dqs_shaper`` (x16)
+     - a token bucket per port
+   * - ``dqs_axi``
+     - AXI4-Lite slave on ``aclk``
+   * - ``dqs_regs``
+     - the top's registers on ``clk`` and the configuration bus to the partitions
+
+Credits and flags
+~~~~~~~~~~~~~~~~~
+
+A grant is counted against its port's egress credit and shaper tokens, and against its partition's FIFO space, when its command is written into the FIFO. Between a pick and that write, up to ``INFLIGHT`` = 3 grants of one port can be under way. The top therefore sets a port's ``port_ok`` only while its egress credit and its shaper tokens exceed 3, and while its partition's FIFO has more than 8 free words. No port is granted beyond its credit.
+
+The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero.
+
+Latency
+~~~~~~~
+
+A status event on the pins to the first command for its queue, on the far partition, with no contention and with credit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - top pin register, relay stage
+     - 2
+   * - partition input register, event buffer, event processed
+     - 3
+   * - lane pick and S1, S2
+     - 2
+   * - partition output register
+     - 1
+   * - top relay stage, FIFO bypass, pin register
+     - 3
+   * - total (limit 18)
+     - 11
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (850 MHz) enters at mid-north and runs along the north strip to each partition's clock pin at the center of its north edge and to the top's register groups. The top's sinks are delayed to the partitions' internal insertion delay, so that skew across the boundary stays small. ``aclk`` (425 MHz) is divided from ``clk`` outside the block with its rising edges aligned, so the AXI slave and the registers are timed as one synchronous system. It enters on the west edge and is balanced to ``clk`` at the AXI registers.
+
+``rst_n`` and ``arst_n`` are asserted and released asynchronously at the pins. Each passes through a two-stage synchronizer in its own domain, for assertion and release alike, and only the synchronizer's output drives the synchronous resets of the logic. A reset therefore acts two cycles after the pin falls, and every register sees it on the same edge. ASAP7 scan flops have no reset pin, which is a further reason for synchronous resets.
+
+Registers with a common enable sit behind clock gates (``dqs_clock_gate``, an ICG with its test enable on ``scan_en``). The design has full scan: 8 chains per partition and 4 in the top (three on ``clk`` and one on ``aclk``), each of at most 800 flops, none ending on a synchronizer stage. In shift mode both clocks run at 100 MHz with ``scan_en`` at 1.
+
+Floorplan
+---------
+
+The outline is long and narrow, about 4.5:1, between the QM to the north and the egress pipe to the south. The first estimate is 500 x 112 um, and the outline is set from the first placement's area at RTL freeze.
+
+- North strip (about 12 um): the QM pins at mid-north, the status and command relay registers, the FIFO control, the credit counters of the QM link and the registers. AXI4-Lite pins on the west edge.
+- Partition row: four partitions of about 114 x 93 um in one row, with channels of at most 12 um between them.
+- Command FIFOs: each 8.36 x 28 um macro stands at the north end of a channel next to its partition (FIFO 0 east of partition 0, FIFOs 1 and 2 in the middle channel, FIFO 3 west of partition 3).
+- South strip (about 7 um): the egress pins in port order, and each port's credit counter, pause register and shaper under its partition.
+
+Inside a partition each port owns a vertical slice, west to east in port order. Its queue macro sits on the south edge and its group macro above it, with their pins facing the slice's logic. The lane pick, the event filter and the command merge sit at the north center, where the top's buses arrive.
+
+.. list-table:: Partition size (first estimate, before synthesis)
+   :header-rows: 1
+
+   * - part
+     - figure
+   * - logic
+     - 24,000 cells, about 3,840 um2 at 0.16 um2 a cell, scan flops and about 5,000 hold buffers at the macro inputs included
+   * - macros
+     - 4 x 8.36 x 33.6 + 4 x 6.08 x 16.8 = 1,532 um2
+   * - core at 52% starting utilization
+     - (3,840 + 1,532) / 0.52 = 10,330 um2, or about 114 x 91 um
+
+The die height is the north strip (12 um), the partition (93 um) and the south strip (7 um), 112 um in all.
+
+Routing uses M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9 carry the top's power mesh, which joins the partitions' M6 supply pins through M7 straps.
+
+Power
+-----
+
+Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed at points on its M9 straps, each rail's points 50 um apart in both directions.
