@@ -206,6 +206,23 @@ A status event on the pins to the first command for its queue, on the far partit
    * - total (limit 18)
      - 11
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between the top and a partition leaves a register on one side and enters a register on the other, and the top's relay registers sit in the north strip right above the partition. We give each side about half of the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - budget at the partition's pins
+   * - inputs ``evt_*``, ``port_ok``, ``pause``, ``cfg_*``, ``rst_n``
+     - arrive 600 ps after the clock's mean arrival
+   * - outputs ``cmd_*``, ``cfg_ack``, ``cfg_rdata``, ``ready``
+     - needed 600 ps before the next edge (output delay 600 ps)
+
+This leaves the partition about 540 ps from an input pin to its first register, after uncertainty and setup, and 576 ps from a register to an output pin. The top's side gets the same 600 ps for clock-to-output of its relay register and the wire of at most 60 um to the partition's north edge.
+
 Clocks, resets and test
 -----------------------
 
