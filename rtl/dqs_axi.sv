@@ -1,0 +1,207 @@
+// AXI4-Lite slave on aclk, holding one read and one write and passing them to dqs_regs one at a time.
+module dqs_axi (
+  input  logic        aclk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic        core_ready,
+  output logic        running,
+  output logic        request_toggle,
+  output logic        request_write,
+  output logic [11:2] request_address,
+  output logic [31:0] request_data,
+  input  logic        response_toggle,
+  input  logic        response_error,
+  input  logic [31:0] response_data,
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [11:2] axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [11:2] axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp
+);
+
+  // ACCEPTANCE
+  logic        ready;
+  logic        write_address_full;
+  logic        write_data_full;
+  logic        read_address_full;
+  logic [11:2] write_address;
+  logic [31:0] write_data;
+  logic [11:2] read_address;
+  logic        write_address_clk;
+  logic        write_data_clk;
+  logic        read_address_clk;
+
+  assign ready = reset_n & core_ready;
+  assign axi_awready = ready & !write_address_full;
+  assign axi_wready = ready & !write_data_full;
+  assign axi_arready = ready & !read_address_full;
+
+  dqs_clock_gate u_write_address_gate (
+    .clk         (aclk),
+    .enable      (axi_awvalid & axi_awready),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clk)
+  );
+
+  dqs_clock_gate u_write_data_gate (
+    .clk         (aclk),
+    .enable      (axi_wvalid & axi_wready),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  dqs_clock_gate u_read_address_gate (
+    .clk         (aclk),
+    .enable      (axi_arvalid & axi_arready),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk)
+    write_address <= axi_awaddr;
+
+  always_ff @(posedge write_data_clk)
+    write_data <= axi_wdata;
+
+  always_ff @(posedge read_address_clk)
+    read_address <= axi_araddr;
+
+  // HAND-OFF TO CLK
+  // aclk is clk divided by two with rising edges aligned, so these registers are synchronous to
+  // clk and each toggle is compared against a copy on the receiving side: a request and its
+  // response are each seen exactly once, in whichever clk cycle of the aclk period they land.
+  logic issued;
+  logic issued_write;
+  logic write_waiting;
+  logic read_waiting;
+  logic write_lost;
+  logic read_lost;
+  logic response_seen;
+  logic answered;
+  logic abandoned;
+  logic issue_write;
+  logic issue_read;
+  logic refuse_write;
+  logic refuse_read;
+
+  assign write_waiting = write_address_full & write_data_full & !axi_bvalid & !(issued & issued_write);
+  assign read_waiting = read_address_full & !axi_rvalid & !(issued & !issued_write);
+
+  // A transfer held while the core left ready is refused with SLVERR and never issued.
+  assign refuse_write = !issued & write_waiting & (write_lost | !core_ready);
+  assign refuse_read = !issued & !write_waiting & read_waiting & (read_lost | !core_ready);
+  assign issue_write = !issued & write_waiting & !refuse_write;
+  assign issue_read = !issued & !write_waiting & read_waiting & !refuse_read;
+
+  // An issued transfer ends with the response toggle, or with SLVERR once the core is reset.
+  assign answered = issued & (response_toggle != response_seen);
+  assign abandoned = issued & !core_ready;
+
+  assign request_write = issued_write;
+  assign request_address = issued_write ? write_address : read_address;
+  assign request_data = write_data;
+
+  always_ff @(posedge aclk)
+    response_seen <= response_toggle;
+
+  always_ff @(posedge aclk)
+    if (!reset_n) begin
+      running <= 1'b0;
+      issued <= 1'b0;
+      issued_write <= 1'b0;
+      request_toggle <= 1'b0;
+    end else begin
+      running <= 1'b1;
+
+      if (issue_write | issue_read) begin
+        issued <= 1'b1;
+        issued_write <= issue_write;
+        request_toggle <= !request_toggle;
+      end else if (answered | abandoned) begin
+        issued <= 1'b0;
+      end
+    end
+
+  // WRITE RESPONSE
+  always_ff @(posedge aclk)
+    if (!reset_n) begin
+      write_address_full <= 1'b0;
+      write_data_full <= 1'b0;
+      write_lost <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_bresp <= 2'b00;
+    end else if (axi_bvalid & axi_bready) begin
+      write_address_full <= 1'b0;
+      write_data_full <= 1'b0;
+      write_lost <= 1'b0;
+      axi_bvalid <= 1'b0;
+    end else begin
+      if (axi_awvalid & axi_awready)
+        write_address_full <= 1'b1;
+
+      if (axi_wvalid & axi_wready)
+        write_data_full <= 1'b1;
+
+      if ((write_address_full | write_data_full) & !core_ready)
+        write_lost <= 1'b1;
+
+      if (refuse_write | (issued_write & (answered | abandoned))) begin
+        axi_bvalid <= 1'b1;
+        axi_bresp <= (refuse_write | abandoned | response_error) ? 2'b10 : 2'b00;
+      end
+    end
+
+  // READ RESPONSE
+  logic read_end;
+  logic read_data_clk;
+
+  assign read_end = refuse_read | (!issued_write & (answered | abandoned));
+
+  always_ff @(posedge aclk)
+    if (!reset_n) begin
+      read_address_full <= 1'b0;
+      read_lost <= 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_rresp <= 2'b00;
+    end else if (axi_rvalid & axi_rready) begin
+      read_address_full <= 1'b0;
+      read_lost <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else begin
+      if (axi_arvalid & axi_arready)
+        read_address_full <= 1'b1;
+
+      if (read_address_full & !core_ready)
+        read_lost <= 1'b1;
+
+      if (read_end) begin
+        axi_rvalid <= 1'b1;
+        axi_rresp <= (refuse_read | abandoned | response_error) ? 2'b10 : 2'b00;
+      end
+    end
+
+  dqs_clock_gate u_read_data_gate (
+    .clk         (aclk),
+    .enable      (read_end),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk)
+    if (refuse_read | abandoned)
+      axi_rdata <= '0;
+    else
+      axi_rdata <= response_data;
+
+endmodule

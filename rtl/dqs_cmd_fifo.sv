@@ -1,0 +1,109 @@
+// Command FIFO of one partition: relay register, 64 words in dqs_rf_64x64 and a bypass.
+module dqs_cmd_fifo #(
+  parameter int PARTITION = 0
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic [1:0]  cmd_valid,
+  input  logic [23:0] cmd_qid,
+  input  logic [15:0] cmd_len,
+  input  logic [1:0]  cmd_eop,
+  input  logic        credit_nonzero,      // word credit of this cycle
+  input  logic        credit_next_nonzero, // word credit of the next cycle
+  output logic        send,
+  output logic [43:0] word,
+  output logic [3:0]  take,
+  output logic        space_ok
+);
+
+  // RELAY STAGE
+  logic        relay_valid;
+  logic [43:0] relay_word;
+  logic        relay_clk;
+
+  dqs_clock_gate u_relay_gate (
+    .clk         (clk),
+    .enable      (|cmd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (relay_clk)
+  );
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      relay_valid <= 1'b0;
+    else
+      relay_valid <= |cmd_valid;
+
+  always_ff @(posedge relay_clk)
+    for (int lane = 0; lane < 2; lane++)
+      relay_word[22 * lane +: 22] <= {cmd_valid[lane],
+                                      cmd_qid[12 * lane +: 12] | 12'(PARTITION << 10),
+                                      cmd_len[8 * lane +: 8],
+                                      cmd_eop[lane]};
+
+  // PORT CHARGES
+  // Each lane is {valid, qid, len, eop}, and the two lanes of a word carry different ports.
+  logic [1:0]      lane_valid;
+  logic [1:0][1:0] lane_port;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign lane_valid[lane] = relay_word[22 * lane + 21];
+    assign lane_port[lane] = relay_word[22 * lane + 17 +: 2];
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_take
+    assign take[port] = relay_valid & ((lane_valid[0] & (lane_port[0] == port)) |
+                                       (lane_valid[1] & (lane_port[1] == port)));
+  end
+
+  // STORAGE CONTROL
+  // A read is made only when the next cycle has word credit, so a word read from the macro
+  // is sent in the cycle after the read and needs no output register.
+  logic [5:0]  write_pointer;
+  logic [5:0]  read_pointer;
+  logic [6:0]  count;
+  logic        read_pending;
+  logic        bypass;
+  logic        ram_write;
+  logic        ram_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign bypass = relay_valid & (count == '0) & !read_pending & credit_nonzero;
+  assign ram_write = relay_valid & !bypass;
+  assign ram_read = (count != '0) & credit_next_nonzero;
+
+  always_ff @(posedge clk)
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 6'(ram_write);
+      read_pointer <= read_pointer + 6'(ram_read);
+      count <= count + 7'(ram_write) - 7'(ram_read);
+      read_pending <= ram_read;
+    end
+
+  assign space_ok = count < 7'd56;
+
+  // MEMORY
+  dqs_rf_64x64 u_ram (
+    .clk           (clk),
+    .read_enable   (ram_read),
+    .read_address  (read_pointer),
+    .read_data     (read_data),
+    .write_enable  (ram_write),
+    .write_address (write_pointer),
+    .write_data    ({20'b0, relay_word}),
+    .write_mask    ({20'b0, {44{1'b1}}})
+  );
+
+  // OUTPUT
+  assign send = read_pending | bypass;
+  assign word = read_pending ? read_data[43:0] : relay_word;
+
+endmodule
