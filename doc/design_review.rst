@@ -108,3 +108,71 @@ Second review
      - medium
      - Assertion and release both pass through each domain's synchronizer, and only its output drives the logic's resets.
      - ``axi_reset``, sign-off ``crossings``
+
+Review of the revised plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R3-1
+     - A node was granted even when its quantum did not repay its debt. In packet mode with 9,216-byte frames and 1,024-byte quanta the debt grew by 8,192 bytes a round until the 18-bit deficit wrapped.
+     - high
+     - A node whose deficit is still zero or below after its quantum is not granted and waits for the next round, so debt is repaid one quantum a round.
+     - ``packet``
+   * - R3-2
+     - A head event processed in the cycle in which a group load installs the group was lost from the cached copy, and the group's later eviction cleared the bit in the macro.
+     - high
+     - Head events and profile writes are processed only in cycles without any S2 (grant, correction, load or node read) on that port.
+     - ``events``
+   * - R3-3
+     - In packet mode the swap to the prefetched group evicted the group of the locked queue, and the next cell of the packet had to wait for a reload (0.43 cells per cycle with 1,500-byte frames).
+     - high
+     - The locked queue's group stays cached until the last cell of the packet.
+     - ``packet``
+   * - R3-4
+     - The plan's flops (about 7,700 per partition) do not fit 8 scan chains of 800.
+     - high
+     - The group part of a write-back entry carries a whole node or one bit to set, not a mask by bit. The count after synthesis is recorded in runs/.
+     - first synthesis (runs/)
+   * - R3-5
+     - With ``WB_DIST`` = 5 and three queues granted in turn, a read sampled at the edge that writes the same word returned the old word, and the bypass no longer held the entry.
+     - high
+     - The bypass includes the entry that is written at the edge at which the read is sampled.
+     - ``events``
+   * - R3-6
+     - A correction read a group in the cycle in which a grant swapped it out of the cache, and its credit went to the wrong group.
+     - medium
+     - A correction reads both nodes, and its S2 puts the credit where the group is at that moment: in the cache, or in the bypassed macro word.
+     - ``packet``
+   * - R3-7
+     - With two busy ports a partition idles both lanes every second cycle, which a reading of the requirement forbids.
+     - medium
+     - None in the design. A port picked in the previous cycle is not eligible, and each busy port still gets 0.5 cells per cycle, above line rate. The specification states this reading.
+     - ``workload``, ``events``
+   * - R3-8
+     - In cell mode, when a port returns to a class whose cached group has been served, the next group is missing and a slot is lost (0.40 cells per cycle against 0.46).
+     - medium
+     - A class whose cached group is not eligible while another group is active loads that group ahead of need, in a spare cycle.
+     - ``fairness``, ``workload``
+   * - R3-9
+     - In packet mode a model that sees events at the pins locks on a queue that the design cannot yet see, and the per-queue comparison fails by a whole packet.
+     - medium
+     - The model receives each event 5 cycles after the pins, when the design can first act on it.
+     - ``packet``
+   * - R3-10
+     - With a command FIFO backlog a paused class's commands appear long after the stated 10 cycles.
+     - medium
+     - The bound is stated on the pick. Commands that wait in the FIFO are still sent.
+     - ``pause``
+   * - R3-11
+     - A shaper bucket below four cells never reaches the flag's threshold, and its port is never granted again.
+     - low
+     - A bucket depth below 4 is used as 4.
+     - ``registers``

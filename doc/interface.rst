@@ -120,7 +120,7 @@ Egress
 ------
 
 - ``eg_credit[p]`` high in a cycle returns one cell place of port p. A command for port p leaves the block only against a place, counted when the command enters its partition's FIFO. The counter is 8 bits wide.
-- ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. A command of a paused class therefore appears on ``dq_*`` at most 10 cycles after the pause is raised, and a locked packet is finished first.
+- ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. Commands already picked, including those that wait in the command FIFO, are still sent, and a locked packet is finished first. Without a FIFO backlog a command of a paused class appears on ``dq_*`` at most 10 cycles after the pause is raised.
 - ``eg_ready`` rises with ``qs_ready``.
 
 Ready and restart
@@ -169,7 +169,7 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - ``SHAPE_BURST[p]``
      - RW
      - 0x10
-     - bits 7:0: bucket depth in cells
+     - bits 7:0: bucket depth in cells, used as at least 4
    * - 0x200 + 4p
      - ``EG_CREDIT[p]``
      - RO

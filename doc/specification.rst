@@ -12,6 +12,8 @@ At 850 MHz the block grants 8 cells per cycle, or 6.8 G cells/s. The pipe needs 
 
 We limit one port to one grant every second cycle (0.5 cells per cycle), which lies above a port's line rate. A partition therefore reaches its two grants per cycle only when all four of its ports have work. This limit lets every grant decision run in one cycle on final state, with the node memories read in the cycle before. It also covers the write port of the queue memory, which needs about two writes per one-cell packet (the grant's write-back and the next head event).
 
+A port that was picked in the previous cycle is not eligible for the lane pick. With two busy ports a partition therefore grants one cell per cycle and idles a lane every cycle, with three busy ports it grants 1.5. We read the requirement that no lane idles while a second eligible port exists with this meaning of eligible. Each busy port still gets 0.5 cells per cycle, above its line rate.
+
 A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
 
 Scheduling
@@ -25,16 +27,16 @@ Every class, group and queue node holds a signed deficit in bytes and an ``owed`
 A grant charges the cell's length to the queue, its group and its class. At each of the three levels the same rule applies:
 
 #. If the node is ``owed``, its quantum is added to the deficit first and ``owed`` is cleared.
-#. The charged length is subtracted. A correction credit that waits in the node (see below) is added at the same time.
+#. The charged length is subtracted.
 #. If the deficit is now zero or below, the node becomes ``spent`` in its parent and ``owed`` in itself.
 
 Each parent picks among its eligible children by round robin, starting at its pointer. The pointer stays on the chosen child while that child remains eligible after the grant, and moves one past it otherwise, so a node is served until its deficit is spent. When a parent has active children but none eligible, a new round starts: all its ``spent`` bits clear and the pick runs over the active children. A node that waits without a visible cell keeps its unspent deficit, and a node receives a quantum only at its first grant after a new round. This is the rule that keeps DRR weights with one-cell packets.
 
-A node is granted even when its deficit stays at zero or below after the quantum is added. This happens only after a long packet in packet mode, and the node then gets one cell a round until the debt is repaid.
+A node whose deficit is still zero or below after its quantum is added is not granted. It keeps the quantum, stays ``spent`` and ``owed``, and the port's slot goes unused. Only a long packet in packet mode leaves such a debt, because in cell mode a node is charged at most 256 bytes past zero and every quantum is larger. A node in debt therefore waits one round for each quantum it owes, as in ordinary DRR.
 
 Quanta are kept in units of 64 bytes, from 16 (1,024 bytes) to 255 (16,320 bytes). A value below 16 is used as 16. Every quantum is therefore at least four cells, at every level. A queue's 4-bit profile selects one of 16 entries of its partition's quantum table. Group and class quanta are one register each per port and class, so the four groups of a class share a quantum.
 
-Deficits are 18 bits wide. The lowest value is reached by a 256-cell packet in packet mode (about -65,500 bytes) and the highest by a quantum plus a correction (16,575 bytes).
+Deficits are 18 bits wide. The lowest value is reached by a 256-cell packet in packet mode that starts at a deficit of one byte (-65,535 bytes). The highest is a quantum plus the corrections of the packets charged before it (below 20,000 bytes).
 
 Cells and packets
 ~~~~~~~~~~~~~~~~~
@@ -50,7 +52,7 @@ In packet mode (``PORT_MODE`` bit set) a port that grants the first cell of a lo
 Reference model
 ~~~~~~~~~~~~~~~
 
-The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event in the cycle in which the event is on the pins, and applies the rules above at once. Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
+The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event ``EVENT_LAG`` = 5 cycles after the event is on the pins, which is when the design can first act on it, and applies the rules above at once. Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
 
 Partition
 ---------
@@ -123,9 +125,9 @@ Grant loop
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
 - In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
 
-A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, its event buffer is below its mark, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it in a spare cycle before it becomes ready again.
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, its event buffer is below its mark, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word.
 
@@ -134,7 +136,7 @@ Write-back and bypass
 
 Node updates reach the macros ``WB_DIST`` cycles after they are made, through a write-back pipeline of ``WB_DIST`` stages beside each port's macros. ``WB_DIST`` is a parameter of ``dqs_part`` (6, and 4 to 8 allowed). It sets the distance that write data may travel to the macros, and the size of the bypass, not the throughput.
 
-An entry holds an optional queue-node part (address, half, data and mask by field) and an optional group-node part (address, data and mask by bit). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written.
+An entry holds an optional queue-node part (address, half, data and a mask by field) and an optional group-node part (address, and either a whole node or one active bit to set). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written. That includes the entry that is written at the very edge at which the read is sampled, since the macro then returns the old word.
 
 An event, a profile write or another masked write to a node that has entries in flight is merged into every one of those entries as well as written in its own right. An older entry therefore never restores a field that a newer event has set.
 
@@ -144,9 +146,9 @@ Events
 ``dqs_evt_in`` passes each port at most one event a cycle, since the QM sends at most one event per port in a cycle. Events wait in a 16-entry buffer per port and are processed in order:
 
 - A head event writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node.
-- A correction reads the queue node, and the group node when it is not cached, and adds its credit to the three deficits. It uses the port's read port in a cycle in which the port is not in S1, and its own S2.
+- A correction reads the queue node and the group node, and adds its credit to the three deficits in its own S2 in the next cycle. Where the group is at that S2 decides which copy gets the credit: the cache if the group is cached then, else the bypassed macro word, which is written back.
 
-Events are processed in cycles without a grant's S2 on that port. A port is held back from the lane pick while its buffer has ``WB_DIST`` + 5 entries or fewer free, which covers the grants still in flight. A lost event would leave its queue stranded, so the buffer never overflows.
+A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle, and one operation is under way at a time. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer. A port is held back from the lane pick while its buffer has ``WB_DIST`` + 5 entries or fewer free, which covers the grants still in flight. A lost event would leave its queue stranded, so the buffer never overflows.
 
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
