@@ -78,9 +78,6 @@ module dqs_axi (
     read_address <= axi_araddr;
 
   // HAND-OFF TO CLK
-  // aclk is clk divided by two with rising edges aligned, so these registers are synchronous to
-  // clk and each toggle is compared against a copy on the receiving side: a request and its
-  // response are each seen exactly once, in whichever clk cycle of the aclk period they land.
   logic issued;
   logic issued_write;
   logic write_waiting;

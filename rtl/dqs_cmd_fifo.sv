@@ -68,7 +68,7 @@ module dqs_cmd_fifo #(
   logic        ram_write;
   logic        ram_read;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] read_data;
+  logic [63:0] read_data;                 // bits 63:44 unused
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign bypass = relay_valid & (count == '0) & !read_pending & credit_nonzero;
@@ -88,6 +88,8 @@ module dqs_cmd_fifo #(
       read_pending <= ram_read;
     end
 
+  // Words of up to six picks made after this count was taken can still arrive, so a pick
+  // needs more than 8 free words.
   assign space_ok = count < 7'd56;
 
   // MEMORY

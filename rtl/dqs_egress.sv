@@ -14,10 +14,10 @@ module dqs_egress (
 );
 
   // PIN REGISTERS
-  // A credit is counted one cycle after its pin cycle, so each half of the row keeps a copy of
-  // core_ready delayed by the same cycle. A credit thus counts exactly when eg_ready was high.
+  // A credit is counted one cycle after its pin cycle, against core_ready delayed by the same
+  // cycle, so it counts exactly when eg_ready was high.
   logic [15:0] credit_pin;
-  logic [1:0]  ready_delayed;
+  logic        ready_delayed;
 
   always_ff @(posedge clk) begin
     credit_pin <= eg_credit;
@@ -26,15 +26,15 @@ module dqs_egress (
 
   always_ff @(posedge clk)
     if (!reset_n)
-      ready_delayed <= '0;
+      ready_delayed <= 1'b0;
     else
-      ready_delayed <= {2{core_ready}};
+      ready_delayed <= core_ready;
 
   // CREDIT COUNTERS
   for (genvar port = 0; port < 16; port++) begin : g_port
     logic returned;
 
-    assign returned = credit_pin[port] & ready_delayed[port / 8];
+    assign returned = credit_pin[port] & ready_delayed;
 
     always_ff @(posedge clk)
       if (!reset_n)

@@ -1,4 +1,4 @@
-// Dequeue scheduler of one traffic-manager pipe: four partitions and the units they share.
+// Dequeue scheduler of one traffic-manager pipe, built from four partitions and the units they share.
 module dqs_top (
   input  logic         clk,
   input  logic         aclk,
@@ -6,7 +6,7 @@ module dqs_top (
   input  logic         arst_n,
   input  logic         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  scan_in,
+  input  logic [35:0]  scan_in,       // chains 0 to 3 are stitched by the flow
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [35:0]  scan_out,
   input  logic [7:0]   qs_valid,
@@ -26,12 +26,12 @@ module dqs_top (
   input  logic         axi_awvalid,
   output logic         axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]  axi_awaddr,
-  input  logic [2:0]   axi_awprot,
+  input  logic [11:0]  axi_awaddr,    // bits 1:0 ignored
+  input  logic [2:0]   axi_awprot,    // ignored
   input  logic         axi_wvalid,
   output logic         axi_wready,
   input  logic [31:0]  axi_wdata,
-  input  logic [3:0]   axi_wstrb,
+  input  logic [3:0]   axi_wstrb,     // ignored
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         axi_bvalid,
   input  logic         axi_bready,
@@ -39,8 +39,8 @@ module dqs_top (
   input  logic         axi_arvalid,
   output logic         axi_arready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [11:0]  axi_araddr,
-  input  logic [2:0]   axi_arprot,
+  input  logic [11:0]  axi_araddr,    // bits 1:0 ignored
+  input  logic [2:0]   axi_arprot,    // ignored
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         axi_rvalid,
   input  logic         axi_rready,
