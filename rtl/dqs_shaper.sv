@@ -46,11 +46,15 @@ module dqs_shaper (
   // Tokens are cells with a 16-bit fraction. The level is clamped at zero, which is reached
   // only while the shaper is off or after the burst was lowered with grants in flight.
   logic [23:0] tokens;
+  logic [7:0]  depth;
   logic signed [25:0] level;
   logic signed [25:0] ceiling;
 
+  // A depth below 4 cells could never raise token_ok, so it is used as 4.
+  assign depth = (burst < 8'd4) ? 8'd4 : burst;
+
   assign level = $signed({2'b00, tokens}) + $signed({10'b0, rate}) - (take ? 26'sh10000 : 26'sh0);
-  assign ceiling = $signed({2'b00, burst, 16'h0000});
+  assign ceiling = $signed({2'b00, depth, 16'h0000});
 
   always_ff @(posedge clk)
     if (!reset_n)
