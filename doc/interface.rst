@@ -114,12 +114,12 @@ A command lane carries valid, queue id, the charged length (8 bits, 0 means 256)
 
 - Lanes 2j and 2j+1 carry partition j's commands as one ordered stream. A word is the two lanes of one cycle. The QM executes the commands of one word in lane order, lane 2j first.
 - Every cell of a packet is commanded, the last included. A one-cell packet's command carries its true length. A longer packet's commands carry 0 (256), and the last one carries ``eop``. The QM dequeues its own head cell and does not rely on the charged length.
-- The block holds a credit counter of free words at the QM for each partition. It counts up by one for each cycle with ``dq_credit[j]`` high and down by one for each word sent. A word is sent only while the count is above zero. The counter is 8 bits wide, so the QM holds at most 255 words of credit for a partition.
+- The block holds a credit counter of free words at the QM for each partition. It counts up by one for each cycle with ``dq_credit[j]`` high and down by one for each word sent. A word is sent only while the count is above zero. The counter is 8 bits wide, so the QM holds at most 255 words of credit for a partition. ``dq_credit`` is counted only while ``qs_ready`` is high.
 
 Egress
 ------
 
-- ``eg_credit[p]`` high in a cycle returns one cell place of port p. A command for port p leaves the block only against a place, counted when the command enters its partition's FIFO. The counter is 8 bits wide.
+- ``eg_credit[p]`` high in a cycle returns one cell place of port p. A command for port p leaves the block only against a place, counted when the command enters its partition's FIFO. The counter is 8 bits wide, and ``eg_credit`` is counted only while ``eg_ready`` is high.
 - ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. Commands already picked, including those that wait in the command FIFO, are still sent, and a locked packet is finished first. Without a FIFO backlog a command of a paused class appears on ``dq_*`` at most 10 cycles after the pause is raised.
 - ``eg_ready`` rises with ``qs_ready``.
 
@@ -135,7 +135,7 @@ AXI4-Lite slave
 
 The slave serves one read and one write at a time, with 32-bit data. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the core is not ready or the AXI domain is in reset. A write needs both its address and its data, in either order, and is answered with one response. ``axi_wstrb`` is ignored, so every write writes the whole register. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
-Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that was accepted before the core fell out of ready (a core reset during the transfer). A read of an unmapped address returns zero with SLVERR.
+Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that was accepted before the core fell out of ready (a core reset during the transfer). A read of an unmapped address returns zero with SLVERR, and a read of a write-only register returns zero with OKAY. Address bits 1:0 are ignored. When a write and a read are both ready in one cycle, the write goes first.
 
 Register map
 ~~~~~~~~~~~~
@@ -277,7 +277,7 @@ Resets
    * - ``rst_n`` alone
      - resets the partitions, the FIFOs, all credit counters, the shapers and every register (to the values above). ``qs_ready`` and ``eg_ready`` fall, so no event is accepted. The AXI slave stops accepting new transfers, and answers SLVERR to a transfer that it accepted before. When ``rst_n`` is released, the walkers clear the node memories and the core becomes ready again.
    * - ``arst_n`` alone
-     - resets the AXI slave. A transfer under way is dropped without a response. The registers and the core keep working.
+     - resets the AXI slave. A transfer under way is dropped without a response. A partition access that it had already started still completes, its response is discarded, and the next transfer waits for it. The registers and the core keep working.
    * - both
      - both of the above
 
