@@ -1,0 +1,99 @@
+# Top level dqs_top in ORFS, with the partitions as macros.
+
+TOP_ROOT      := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))/..
+TOP_ROOT      := $(abspath $(TOP_ROOT))
+FLOW_HOME     ?= /opt/orfs/flow
+THREADS       ?= 4
+
+TOP_WORK      := $(TOP_ROOT)/build/dqs_top
+TOP_RESULTS   := $(TOP_WORK)/results/asap7/dqs_top/base
+TOP_LOGS      := $(TOP_WORK)/logs/asap7/dqs_top/base
+TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
+
+TOP_VERILOG_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+TOP_POWER_SOURCES ?= $(TOP_WORK)/power_sources.toml
+
+# PARTITION VIEWS
+# Written from the partition's placed database, so they are estimates until it is routed.
+TOP_PART_VIEWS    := $(TOP_ROOT)/build/part_abstract
+TOP_PART_ODB      ?= $(PART_PLACED_ODB)
+TOP_PART_CONFIG   ?= $(TOP_ROOT)/flow/dqs_part/config.mk
+TOP_PART_CORNERS  := slow:WC fast:BC typ:TC
+TOP_PART_LEF      := $(TOP_PART_VIEWS)/dqs_part_placed.lef
+TOP_PART_LIBS     := $(foreach corner,$(TOP_PART_CORNERS),$(TOP_PART_VIEWS)/dqs_part_placed_$(word 1,$(subst :, ,$(corner))).lib)
+
+TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) \
+  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_PART_VIEWS=$(TOP_PART_VIEWS) \
+  TOP_POWER_SOURCES=$(TOP_POWER_SOURCES)
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-check-floorplan top-check-place \
+  top-cts top-route top-final top-clean
+
+# ABSTRACT
+# One openroad session a corner: with several corners loaded, the fast view gets the slow
+# clock-to-output.
+top-abstract:
+	@test -n "$(TOP_PART_ODB)" || { echo "top-abstract: PART_PLACED_ODB is not set"; exit 1; }
+	@test -f "$(TOP_PART_ODB)" || { echo "top-abstract: $(TOP_PART_ODB) is missing, run the partition to placement first"; exit 1; }
+	mkdir -p $(TOP_PART_VIEWS)
+	rm -f $(TOP_PART_LEF) $(TOP_PART_LIBS)
+	set -e; for pair in $(TOP_PART_CORNERS); do \
+	  corner=$${pair%%:*}; \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_PART_CONFIG) \
+	    WORK_HOME=$(TOP_PART_VIEWS) NUM_CORES=$(THREADS) CORNER=$${pair##*:} \
+	    RUN_SCRIPT=$(TOP_ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    PART_CORNER=$$corner PART_PLACED_ODB=$(TOP_PART_ODB) \
+	    PART_MODEL_SDC=$(TOP_ROOT)/flow/top/part_model.sdc PART_ABSTRACT_DIR=$(TOP_PART_VIEWS) \
+	    'PART_CORNER_LIBS=$$(LIB_FILES)' run; \
+	done
+	@for view in $(TOP_PART_LEF) $(TOP_PART_LIBS); do \
+	  test -s $$view || { echo "top-abstract: $$view was not written"; exit 1; }; \
+	done
+	@grep -q 'cell ("dqs_part")' $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib || { echo "top-abstract: no dqs_part cell in the slow view"; exit 1; }
+	@echo "Partition views in $(TOP_PART_VIEWS), from the placed database: estimates until the partition is routed"
+
+$(TOP_PART_LEF) $(TOP_PART_LIBS) &:
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-abstract
+
+# SYNTHESIS, FLOORPLAN, PLACEMENT
+top-synth: $(TOP_PART_LEF) $(TOP_PART_LIBS)
+	@test -n "$(TOP_VERILOG_FILES)" || { echo "top-synth: no RTL in rtl/"; exit 1; }
+	$(TOP_MAKE) synth
+
+top-floorplan: top-synth
+	$(TOP_MAKE) floorplan
+	$(call top_check,$(TOP_RESULTS)/2_floorplan.odb,floorplan)
+
+top-place: top-floorplan
+	$(TOP_MAKE) place
+	$(call top_check,$(TOP_PLACED_ODB),place)
+	$(TOP_MAKE) TOP_PLACED_ODB=$(TOP_PLACED_ODB) TOP_PLACED_DEF=$(TOP_WORK)/placed.def \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/write_placed_def.tcl RUN_LOG_NAME_STEM=placed_def run
+	klayout -zz -r $(TOP_ROOT)/flow/top/placed_png.py -rd def_file=$(TOP_WORK)/placed.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TOP_PART_LEF)" \
+	  -rd png=$(TOP_WORK)/placed.png
+	@test -s $(TOP_WORK)/placed.png || { echo "top-place: no picture written"; exit 1; }
+
+# CHECKS
+# Both modes' constraints on the floorplan and on the placed database.
+top-check-floorplan:
+	$(call top_check,$(TOP_RESULTS)/2_floorplan.odb,floorplan)
+
+top-check-place:
+	$(call top_check,$(TOP_PLACED_ODB),place)
+
+define top_check
+	set -e; for mode in func shift; do \
+	  $(TOP_MAKE) TOP_CHECK_ODB=$(1) TOP_CHECK_SDC=$(TOP_ROOT)/constraints/dqs_top.$$mode.sdc \
+	    RUN_SCRIPT=$(TOP_ROOT)/flow/top/check_constraints.tcl RUN_LOG_NAME_STEM=check_$(2)_$$mode run; \
+	done
+endef
+
+# LATER STAGES
+top-cts top-route top-final:
+	@echo "$@: the top flow ends at placement for now"; exit 1
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports

@@ -1,0 +1,75 @@
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT     := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME     = dqs_top
+export DESIGN_NICKNAME = dqs_top
+export PLATFORM        = asap7
+
+# SOURCES
+# TOP_VERILOG_FILES comes from flow/top.mk.
+export VERILOG_FILES      = $(TOP_VERILOG_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(TOP_ROOT)/constraints/dqs_top.func.sdc
+export TOP_FUNC_SDC       = $(TOP_ROOT)/constraints/dqs_top.func.sdc
+export TOP_SHIFT_SDC      = $(TOP_ROOT)/constraints/dqs_top.shift.sdc
+
+# MACROS
+# The partition views come from its placed database until it is routed (flow/top.mk, top-abstract).
+TOP_PART_VIEWS  ?= $(TOP_ROOT)/build/part_abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(TOP_PART_VIEWS)/dqs_part_placed.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib
+export GDS_ALLOW_EMPTY = fake.*|dqs_part
+
+# LIBRARIES AND CORNERS
+# The register file has a typical view only, so it is loaded at both corners.
+export ASAP7_USE_VT   = RVT LVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                        $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                        $(TOP_PART_VIEWS)/dqs_part_placed_fast.lib
+
+# SYNTHESIS
+# Same mapping as the partition, so that instance names keep their hierarchy (u_fifo0/u_ram/u_macro).
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export SYNTH_CANONICALIZE_TCL  = $(TOP_ROOT)/flow/dqs_part/synth_clock_gate.tcl
+export PART_CLOCK_GATE_MAP     = $(TOP_ROOT)/flow/dqs_part/clock_gate_map.v
+
+# FLOORPLAN
+# Outline from the partition's LEF: four in a row, channels and the two strips, in um.
+export TOP_CHANNEL_MAX    = 12
+export TOP_NORTH_STRIP    = 12
+export TOP_SOUTH_STRIP    = 7
+export TOP_SIDE_MARGIN    = 3.456
+export TOP_PART_HALO      = 1.08
+export PRE_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan_size.tcl
+export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/pins.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# MACRO PLACEMENT AND ROWS
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/check_macros.tcl
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+
+# POWER GRID
+export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/check_supply.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/report_placed.tcl
+export TOP_REPORT_DIR        = $(TOP_ROOT)/build/dqs_top/reports
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,33 @@
+# SUPPLY NETS
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# CORE GRID
+# Rails exist only in the strips, where the rows are. M7 straps cross the partitions' M6 pins and
+# the FIFO macros, and the M8 and M9 mesh carries the supply from the feed points on M9.
+define_pdn_grid -name {top} -voltage_domains {CORE}
+add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {2.156} -pitch {5.4} -offset {1.2}
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {9.2} -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {10.9} -pitch {25.0} -offset {5.0}
+add_pdn_connect -grid {top} -layers {M1 M2}
+add_pdn_connect -grid {top} -layers {M2 M7}
+add_pdn_connect -grid {top} -layers {M7 M8}
+# Default via arrays break the spacing of V8 (gds/wires at sign-off), so the cuts are spread.
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
+
+# PARTITIONS
+# The partitions' supply pins are on M6 and join the M7 straps. pdngen's V6 arrays stand 34 nm
+# apart where the rules want 45 (V6.S.1-2-3), so the cut pitch is given.
+define_pdn_grid -name {partition} -voltage_domains {CORE} -macro -cells {dqs_part} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid {partition} -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# COMMAND FIFOS
+# The macros' supply pins are M4 bars across their width, reached from the M7 straps by stacked vias.
+define_pdn_grid -name {fifo} -voltage_domains {CORE} -macro -cells {fakeregfile_64x64} \
+  -halo {0.432 0.432 0.432 0.432}
+add_pdn_connect -grid {fifo} -layers {M4 M7} -cut_pitch {0.34 0.08}
