@@ -203,10 +203,10 @@ A status event on the pins to the first command for its queue, on the far partit
      - 2
    * - partition output register
      - 1
-   * - top relay stage, FIFO bypass, pin register
-     - 3
+   * - top relay stage, then FIFO bypass into the pin register
+     - 2
    * - total (limit 18)
-     - 11
+     - 10
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
