@@ -2,7 +2,6 @@
 package dqs_pkg;
 
   // TREE SIZES
-  localparam int PARTITIONS = 4;
   localparam int PORTS = 4;                      // ports per partition
   localparam int CLASSES = 8;
   localparam int GROUPS = 4;                     // groups per class
@@ -10,7 +9,6 @@ package dqs_pkg;
   localparam int LANES = 8;                      // status and command lanes of the top
 
   // FIELD WIDTHS
-  localparam int QID_WIDTH = 12;
   localparam int FIELD_WIDTH = 8;
   localparam int DEFICIT_WIDTH = 18;
   localparam int QUANTUM_WIDTH = 8;
@@ -35,8 +33,20 @@ package dqs_pkg;
     logic [QUEUES-1:0]        active;
   } group_node_t;
 
-  // PARTITION REGISTER OFFSETS
-  localparam logic [8:0] QTABLE_OFFSET = 9'h000;
+  // WRITE-BACK ENTRY
+  typedef struct packed {
+    logic                     queue_valid;
+    logic [6:0]               queue_address;
+    logic [1:0]               queue_halves;      // half 1 holds the odd queue
+    logic [2:0]               queue_fields;      // head, profile, deficit and owed
+    queue_node_t              queue_data;
+    logic                     group_valid;
+    logic [4:0]               group_address;
+    logic [QUEUES:0]          group_bits;        // the rest, then one bit per active bit
+    group_node_t              group_data;
+  } entry_t;
+
+  // PARTITION REGISTER OFFSETS (the quantum table starts at 0)
   localparam logic [8:0] CLASS_Q_OFFSET = 9'h040;
   localparam logic [8:0] GROUP_Q_OFFSET = 9'h0C0;
   localparam logic [8:0] PORT_MODE_OFFSET = 9'h140;
@@ -45,5 +55,19 @@ package dqs_pkg;
   localparam logic [8:0] NODE_DATA_HI_OFFSET = 9'h158;
   localparam logic [8:0] NODE_STATUS_OFFSET = 9'h15C;
   localparam logic [8:0] PROFILE_SET_OFFSET = 9'h160;
+
+  // ROUND ROBIN
+  // The first request at or after start, else the lowest request. Narrower requests leave the upper bits zero.
+  function automatic logic [2:0] round_robin(input logic [7:0] request, input logic [2:0] start);
+    logic [7:0] upper;
+    upper = request & (8'hFF << start);
+    round_robin = 3'd0;
+    for (int index = 7; index >= 0; index--)
+      if (request[index])
+        round_robin = 3'(index);
+    for (int index = 7; index >= 0; index--)
+      if (upper[index])
+        round_robin = 3'(index);
+  endfunction
 
 endpackage

@@ -1,0 +1,558 @@
+// Scheduler of one port: node state, grant loop, events, node memories and walker.
+module dqs_port_sched
+  import dqs_pkg::*;
+#(
+  parameter int WB_DIST = 6
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic                           event_valid,
+  input  logic [17:0]                    event_data,      // queue 7:0, correction, eop, field
+  input  logic                           port_ok,
+  input  logic [CLASSES-1:0]             pause,
+  input  logic                           packet_mode,
+  output logic                           ready,
+  input  logic                           picked,
+  input  logic [15:0][QUANTUM_WIDTH-1:0] queue_quanta,
+  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] class_quanta,
+  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] group_quanta,
+  output logic [7:0]                     command_queue,
+  output logic [FIELD_WIDTH-1:0]         command_length,
+  output logic                           command_eop,
+  input  logic                           profile_request,
+  input  logic [7:0]                     profile_queue,
+  input  logic [3:0]                     profile_value,
+  output logic                           profile_done,
+  input  logic                           node_request,
+  input  logic                           node_memory,     // 1 for the group nodes
+  input  logic [6:0]                     node_word,
+  output logic                           node_done,
+  output logic [63:0]                    node_data,
+  output logic                           walk_done
+);
+
+  typedef struct packed {
+    logic [DEFICIT_WIDTH-1:0] deficit;
+    logic                     owed;
+    logic [GROUPS-1:0]        group_active;
+    logic [GROUPS-1:0]        group_spent;
+    logic [1:0]               group_pointer;
+    logic [1:0]               cache_group;
+    group_node_t              cache_node;
+  } class_state_t;
+
+  // Returns the spent flag and the new deficit of a node charged with one cell.
+  function automatic logic [DEFICIT_WIDTH:0] charge_node(
+    input logic [DEFICIT_WIDTH-1:0] deficit,
+    input logic                     owed,
+    input logic [QUANTUM_WIDTH-1:0] quantum,
+    input logic [8:0]               charge
+  );
+    logic [QUANTUM_WIDTH-1:0] units;
+    logic [DEFICIT_WIDTH-1:0] refill;
+    logic [DEFICIT_WIDTH-1:0] result;
+    units = quantum < QUANTUM_WIDTH'(QUANTUM_MIN) ? QUANTUM_WIDTH'(QUANTUM_MIN) : quantum;
+    refill = owed ? {4'd0, units, 6'd0} : '0;
+    result = deficit + refill - {9'd0, charge};
+    charge_node = {result[DEFICIT_WIDTH-1] || result == '0, result};
+  endfunction
+
+  // STATE
+  logic [CLASSES-1:0]             class_active;
+  logic [CLASSES-1:0]             class_spent;
+  logic [2:0]                     class_pointer;
+  logic                           lock_valid;
+  logic [7:0]                     lock_queue;
+  class_state_t [CLASSES-1:0]     classes;
+
+  logic                           s2_valid;
+  logic [2:0]                     s2_class;
+  logic [1:0]                     s2_group;
+  logic [2:0]                     s2_queue;
+  logic                           s2_class_round;
+  logic                           s2_group_round;
+  logic                           s2_queue_round;
+  logic [1:0]                     s2_prefetch;
+
+  logic                           aux_correction;
+  logic                           aux_fill;
+  logic                           aux_node;
+  logic [7:0]                     aux_queue;
+  logic [FIELD_WIDTH-1:0]         aux_credit;
+
+  logic [6:0]                     walk_count;
+
+  // EVENT BUFFER
+  logic        head_valid;
+  logic [17:0] head_event;
+  logic        below_mark;
+  logic        pop;
+  logic [7:0]  head_queue;
+  logic        head_correction;
+  logic        head_eop;
+  logic [7:0]  head_field;
+
+  dqs_event_buffer #(
+    .WB_DIST (WB_DIST)
+  ) u_events (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (event_valid),
+    .push_event (event_data),
+    .pop        (pop),
+    .head_valid (head_valid),
+    .head_event (head_event),
+    .below_mark (below_mark)
+  );
+
+  assign {head_queue, head_correction, head_eop, head_field} = head_event;
+
+  // S1 CHOICE
+  logic [CLASSES-1:0]            waiting_classes;
+  logic [CLASSES-1:0]            eligible_classes;
+  logic                          class_round;
+  logic [2:0]                    class_choice;
+  logic [CLASSES-1:0][1:0]       group_choice;
+  logic [CLASSES-1:0]            group_round;
+  logic [CLASSES-1:0][1:0]       prefetch_choice;
+  logic [CLASSES-1:0][2:0]       queue_choice;
+  logic [CLASSES-1:0]            queue_round;
+  logic [CLASSES-1:0][1:0]       cache_groups;
+
+  assign waiting_classes = class_active & ~pause;
+  assign eligible_classes = waiting_classes & ~class_spent;
+  assign class_round = eligible_classes == '0;
+  assign class_choice = round_robin(class_round ? waiting_classes : eligible_classes, class_pointer);
+
+  always_comb
+    for (int index = 0; index < CLASSES; index++) begin
+      logic [GROUPS-1:0] eligible;
+      logic [GROUPS-1:0] candidates;
+      logic [GROUPS-1:0] others;
+      logic [QUEUES-1:0] queues;
+      eligible = classes[index].group_active & ~classes[index].group_spent;
+      group_round[index] = eligible == '0;
+      candidates = group_round[index] ? classes[index].group_active : eligible;
+      group_choice[index] = 2'(round_robin({4'd0, candidates}, {1'b0, classes[index].group_pointer}));
+      others = classes[index].group_active & ~(GROUPS'(1) << group_choice[index]);
+      candidates = candidates & others;
+      prefetch_choice[index] = 2'(round_robin({4'd0, candidates != '0 ? candidates : others}, {1'b0, group_choice[index] + 2'd1}));
+      cache_groups[index] = classes[index].cache_group;
+      queues = classes[index].cache_node.active & ~classes[index].cache_node.spent;
+      queue_round[index] = queues == '0;
+      queue_choice[index] = round_robin(queue_round[index] ? classes[index].cache_node.active : queues, classes[index].cache_node.pointer);
+    end
+
+  logic [2:0] choice_class;
+  logic [1:0] choice_group;
+  logic [2:0] choice_queue;
+  logic       choice_hit;
+  logic       has_choice;
+
+  assign choice_class = lock_valid ? lock_queue[7:5] : class_choice;
+  assign choice_group = lock_valid ? lock_queue[4:3] : group_choice[class_choice];
+  assign choice_queue = lock_valid ? lock_queue[2:0] : queue_choice[class_choice];
+  assign choice_hit = cache_groups[choice_class] == choice_group;
+  assign has_choice = lock_valid || waiting_classes != '0;
+
+  assign ready = walk_done && !s2_valid && !aux_fill && port_ok && below_mark && has_choice && choice_hit;
+
+  // READ PORT
+  // The macros are read whenever the port is ready, since a read that no pick follows is harmless and keeps the pick off the address path.
+  logic read_free;
+  logic node_read;
+  logic correction_read;
+  logic fill_read;
+  logic slot_free;
+  logic event_apply;
+  logic profile_write;
+  logic [6:0] queue_read_address;
+  logic [4:0] group_read_address;
+  logic       queue_read_enable;
+  logic       group_read_enable;
+
+  assign read_free = walk_done && !ready;
+  assign node_read = read_free && node_request && !aux_node;
+  assign correction_read = read_free && !node_read && !profile_request && head_valid && head_correction;
+  assign fill_read = read_free && !node_read && !correction_read && !profile_request && !s2_valid && !aux_fill && has_choice && !choice_hit;
+
+  assign slot_free = walk_done && !s2_valid && !aux_correction && !aux_fill;
+  assign profile_write = slot_free && profile_request;
+  assign event_apply = slot_free && !profile_request && head_valid && !head_correction;
+  assign pop = event_apply || correction_read;
+  assign profile_done = profile_write;
+
+  always_comb begin
+    queue_read_address = {choice_class, choice_group, choice_queue[2:1]};
+    group_read_address = {choice_class, prefetch_choice[choice_class]};
+    if (correction_read) begin
+      queue_read_address = head_queue[7:1];
+      group_read_address = head_queue[7:3];
+    end else if (fill_read) begin
+      group_read_address = {choice_class, choice_group};
+    end else if (node_read) begin
+      queue_read_address = node_word;
+      group_read_address = node_word[4:0];
+    end
+  end
+
+  assign queue_read_enable = ready || correction_read || (node_read && !node_memory);
+  assign group_read_enable = ready || correction_read || fill_read || (node_read && node_memory);
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      aux_correction <= 1'b0;
+      aux_fill <= 1'b0;
+      aux_node <= 1'b0;
+    end else begin
+      s2_valid <= picked;
+      aux_correction <= correction_read;
+      aux_fill <= fill_read;
+      aux_node <= node_read;
+    end
+
+  always_ff @(posedge clk) begin
+    s2_class <= choice_class;
+    s2_group <= choice_group;
+    s2_queue <= choice_queue;
+    s2_class_round <= class_round && !lock_valid;
+    s2_group_round <= group_round[class_choice] && !lock_valid;
+    s2_queue_round <= queue_round[class_choice] && !lock_valid;
+    s2_prefetch <= prefetch_choice[choice_class];
+    aux_queue <= correction_read ? head_queue : {choice_class, choice_group, 3'd0};
+    aux_credit <= -head_field;
+  end
+
+  // NODE MEMORIES
+  entry_t      entry;
+  logic [63:0] queue_word;
+  group_node_t group_word;
+  logic [63:0] queue_read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [45:0] group_read_data;                  // bits 45:38 are always written zero
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        queue_write_enable;
+  logic [6:0]  queue_write_address;
+  logic [63:0] queue_write_data;
+  logic [63:0] queue_write_mask;
+  logic        group_write_enable;
+  logic [4:0]  group_write_address;
+  logic [45:0] group_write_data;
+  logic [45:0] group_write_mask;
+
+  dqs_rf_128x64 u_queue_ram (
+    .clk           (clk),
+    .read_enable   (queue_read_enable),
+    .read_address  (queue_read_address),
+    .read_data     (queue_read_data),
+    .write_enable  (queue_write_enable),
+    .write_address (queue_write_address),
+    .write_data    (queue_write_data),
+    .write_mask    (queue_write_mask)
+  );
+
+  dqs_rf_32x46 u_group_ram (
+    .clk           (clk),
+    .read_enable   (group_read_enable),
+    .read_address  (group_read_address),
+    .read_data     (group_read_data),
+    .write_enable  (group_write_enable),
+    .write_address (group_write_address),
+    .write_data    (group_write_data),
+    .write_mask    (group_write_mask)
+  );
+
+  dqs_write_back #(
+    .WB_DIST (WB_DIST)
+  ) u_write_back (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .entry               (entry),
+    .queue_read_address  (queue_read_address),
+    .group_read_address  (group_read_address),
+    .queue_read_data     (queue_read_data),
+    .group_read_data     (group_read_data[$bits(group_node_t)-1:0]),
+    .queue_write_enable  (queue_write_enable),
+    .queue_write_address (queue_write_address),
+    .queue_write_data    (queue_write_data),
+    .queue_write_mask    (queue_write_mask),
+    .group_write_enable  (group_write_enable),
+    .group_write_address (group_write_address),
+    .group_write_data    (group_write_data),
+    .group_write_mask    (group_write_mask),
+    .queue_word          (queue_word),
+    .group_word          (group_word)
+  );
+
+  // SELECTED CLASSES
+  // A correction, a fill and a node read never overlap, so they share one copy of the class they address.
+  class_state_t grant_state;
+  class_state_t aux_state;
+  logic [2:0]   aux_class;
+  logic [2:0]   event_class;
+
+  assign aux_class = aux_node ? node_word[4:2] : aux_queue[7:5];
+  assign event_class = head_queue[7:5];
+
+  always_comb begin
+    grant_state = '0;
+    aux_state = '0;
+    for (int index = 0; index < CLASSES; index++) begin
+      if (s2_class == 3'(index))
+        grant_state |= classes[index];
+      if (aux_class == 3'(index))
+        aux_state |= classes[index];
+    end
+  end
+
+  // S2 GRANT
+  queue_node_t              queue_node;
+  logic                     last_cell;
+  logic [8:0]               charge;
+  logic                     queue_spent_now;
+  logic [DEFICIT_WIDTH-1:0] queue_deficit;
+  logic                     group_spent_now;
+  logic [DEFICIT_WIDTH-1:0] group_deficit;
+  logic                     class_spent_now;
+  logic [DEFICIT_WIDTH-1:0] class_deficit;
+  logic [QUEUES-1:0]        queue_bit;
+  group_node_t              group_after;
+  logic [GROUPS-1:0]        group_bit;
+  logic [GROUPS-1:0]        group_active_after;
+  logic [GROUPS-1:0]        group_spent_after;
+  logic                     group_stays;
+  logic [1:0]               group_pointer_after;
+  logic [CLASSES-1:0]       class_bit;
+  logic [CLASSES-1:0]       class_active_after;
+  logic [CLASSES-1:0]       class_spent_after;
+  logic [2:0]               class_pointer_after;
+  logic                     lock_after;
+  logic [GROUPS-1:0]        next_groups;
+  logic [1:0]               next_group;
+  logic                     swap;
+
+  assign queue_node = s2_queue[0] ? queue_word[63:32] : queue_word[31:0];
+  assign last_cell = queue_node.head_eop || queue_node.head_field == '0;
+  assign charge = queue_node.head_eop && queue_node.head_field != '0 ? {1'b0, queue_node.head_field} : 9'd256;
+
+  assign {queue_spent_now, queue_deficit} = charge_node(queue_node.deficit, queue_node.owed, queue_quanta[queue_node.profile], charge);
+  assign {group_spent_now, group_deficit} = charge_node(grant_state.cache_node.deficit, grant_state.cache_node.owed, group_quanta[s2_class], charge);
+  assign {class_spent_now, class_deficit} = charge_node(grant_state.deficit, grant_state.owed, class_quanta[s2_class], charge);
+
+  // queue level
+  assign queue_bit = QUEUES'(1) << s2_queue;
+  assign group_after.active = grant_state.cache_node.active & ~(last_cell ? queue_bit : '0);
+  assign group_after.spent = (s2_queue_round ? '0 : grant_state.cache_node.spent) | (queue_spent_now ? queue_bit : '0);
+  assign group_after.pointer = (group_after.active & ~group_after.spent & queue_bit) != '0 ? s2_queue : s2_queue + 3'd1;
+  assign group_after.deficit = group_deficit;
+  assign group_after.owed = group_spent_now;
+
+  // group level
+  assign group_bit = GROUPS'(1) << s2_group;
+  assign group_active_after = (grant_state.group_active & ~group_bit) | (group_after.active != '0 ? group_bit : '0);
+  assign group_spent_after = (s2_group_round ? '0 : grant_state.group_spent) | (group_spent_now ? group_bit : '0);
+  assign group_stays = (group_active_after & ~group_spent_after & group_bit) != '0;
+  assign group_pointer_after = group_stays ? s2_group : s2_group + 2'd1;
+
+  // class level
+  assign class_bit = CLASSES'(1) << s2_class;
+  assign class_active_after = (class_active & ~class_bit) | (group_active_after != '0 ? class_bit : '0);
+  assign class_spent_after = (s2_class_round ? '0 : class_spent) | (class_spent_now ? class_bit : '0);
+  assign class_pointer_after = (class_active_after & ~class_spent_after & class_bit) != '0 ? s2_class : s2_class + 3'd1;
+
+  // lock and cache
+  // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load.
+  assign lock_after = (lock_valid || packet_mode) && !last_cell;
+  assign next_groups = group_active_after & ~group_spent_after;
+  assign next_group = 2'(round_robin({4'd0, next_groups != '0 ? next_groups : group_active_after}, {1'b0, group_pointer_after}));
+  assign swap = !lock_after && !group_stays && group_active_after != '0 && next_group == s2_prefetch && next_group != s2_group;
+
+  assign command_queue = {s2_class, s2_group, s2_queue};
+  assign command_length = queue_node.head_eop ? queue_node.head_field : '0;
+  assign command_eop = last_cell;
+
+  // CORRECTION, FILL AND NODE READ
+  logic                     correction_owed;
+  logic [DEFICIT_WIDTH-1:0] correction_deficit;
+  logic [DEFICIT_WIDTH-1:0] credit;
+  logic [DEFICIT_WIDTH-1:0] credited_class;
+  logic [DEFICIT_WIDTH-1:0] credited_group;
+  logic                     aux_cached;
+
+  assign {correction_owed, correction_deficit} = aux_queue[0] ? queue_word[50:32] : queue_word[18:0];
+  assign credit = DEFICIT_WIDTH'(aux_credit);
+  assign aux_cached = aux_state.cache_group == aux_queue[4:3];
+  assign credited_class = aux_state.deficit + credit;
+  assign credited_group = (aux_cached ? aux_state.cache_node.deficit : group_word.deficit) + credit;
+
+  assign node_done = aux_node;
+  assign node_data = !node_memory ? queue_word : 64'(aux_state.cache_group == node_word[1:0] ? aux_state.cache_node : group_word);
+
+  // EVENT
+  logic event_cached;
+
+  assign event_cached = cache_groups[event_class] == head_queue[4:3];
+
+  // WRITE-BACK ENTRY
+  always_comb begin
+    entry = '0;
+    if (!walk_done) begin
+      entry.queue_valid = 1'b1;
+      entry.queue_address = walk_count;
+      entry.queue_halves = 2'b11;
+      entry.queue_fields = 3'b111;
+      entry.group_valid = walk_count[6:5] == 2'd0;
+      entry.group_address = walk_count[4:0];
+      entry.group_bits = '1;
+    end else if (s2_valid) begin
+      entry.queue_valid = 1'b1;
+      entry.queue_address = {s2_class, s2_group, s2_queue[2:1]};
+      entry.queue_halves = s2_queue[0] ? 2'b10 : 2'b01;
+      entry.queue_fields = {!last_cell, 2'b01};
+      entry.queue_data.head_field = queue_node.head_field - 8'd1;
+      entry.queue_data.owed = queue_spent_now;
+      entry.queue_data.deficit = queue_deficit;
+      entry.group_valid = swap;
+      entry.group_address = {s2_class, s2_group};
+      entry.group_bits = '1;
+      entry.group_data = group_after;
+    end else if (aux_correction) begin
+      entry.queue_valid = 1'b1;
+      entry.queue_address = aux_queue[7:1];
+      entry.queue_halves = aux_queue[0] ? 2'b10 : 2'b01;
+      entry.queue_fields = 3'b001;
+      entry.queue_data.owed = correction_owed;
+      entry.queue_data.deficit = correction_deficit + credit;
+      entry.group_valid = !aux_cached;
+      entry.group_address = aux_queue[7:3];
+      entry.group_bits = {1'b1, QUEUES'(0)};
+      entry.group_data = group_word;
+      entry.group_data.deficit = credited_group;
+    end else if (aux_fill) begin
+      entry.group_valid = 1'b1;
+      entry.group_address = {aux_class, aux_state.cache_group};
+      entry.group_bits = '1;
+      entry.group_data = aux_state.cache_node;
+    end else if (profile_write) begin
+      entry.queue_valid = 1'b1;
+      entry.queue_address = profile_queue[7:1];
+      entry.queue_halves = profile_queue[0] ? 2'b10 : 2'b01;
+      entry.queue_fields = 3'b010;
+      entry.queue_data.profile = profile_value;
+    end else if (event_apply) begin
+      entry.queue_valid = 1'b1;
+      entry.queue_address = head_queue[7:1];
+      entry.queue_halves = head_queue[0] ? 2'b10 : 2'b01;
+      entry.queue_fields = 3'b100;
+      entry.queue_data.head_eop = head_eop;
+      entry.queue_data.head_field = head_field;
+      entry.group_valid = !event_cached;
+      entry.group_address = head_queue[7:3];
+      entry.group_bits = {1'b0, QUEUES'(1) << head_queue[2:0]};
+      entry.group_data.active = QUEUES'(1) << head_queue[2:0];
+    end
+  end
+
+  // CLASS NEXT STATE
+  logic [CLASSES-1:0]         class_write;
+  class_state_t [CLASSES-1:0] classes_next;
+
+  always_comb
+    for (int index = 0; index < CLASSES; index++) begin
+      classes_next[index] = classes[index];
+      class_write[index] = 1'b0;
+      if (s2_valid && s2_class == 3'(index)) begin
+        class_write[index] = 1'b1;
+        classes_next[index].deficit = class_deficit;
+        classes_next[index].owed = class_spent_now;
+        classes_next[index].group_active = group_active_after;
+        classes_next[index].group_spent = group_spent_after;
+        classes_next[index].group_pointer = group_pointer_after;
+        classes_next[index].cache_group = swap ? s2_prefetch : s2_group;
+        classes_next[index].cache_node = swap ? group_word : group_after;
+      end else if (aux_correction && aux_class == 3'(index)) begin
+        class_write[index] = 1'b1;
+        classes_next[index].deficit = credited_class;
+        if (aux_cached)
+          classes_next[index].cache_node.deficit = credited_group;
+      end else if (aux_fill && aux_class == 3'(index)) begin
+        class_write[index] = 1'b1;
+        classes_next[index].cache_group = aux_queue[4:3];
+        classes_next[index].cache_node = group_word;
+      end else if (event_apply && event_class == 3'(index)) begin
+        class_write[index] = 1'b1;
+        classes_next[index].group_active[head_queue[4:3]] = 1'b1;
+        if (event_cached)
+          classes_next[index].cache_node.active[head_queue[2:0]] = 1'b1;
+      end
+    end
+
+  // PORT NEXT STATE
+  logic [CLASSES-1:0] class_active_next;
+  logic [CLASSES-1:0] class_spent_next;
+  logic [2:0]         class_pointer_next;
+  logic               lock_valid_next;
+  logic [7:0]         lock_queue_next;
+
+  always_comb begin
+    class_active_next = class_active;
+    class_spent_next = class_spent;
+    class_pointer_next = class_pointer;
+    lock_valid_next = lock_valid;
+    lock_queue_next = lock_queue;
+    if (s2_valid) begin
+      class_active_next = class_active_after;
+      class_spent_next = class_spent_after;
+      class_pointer_next = class_pointer_after;
+      lock_valid_next = lock_after;
+      lock_queue_next = command_queue;
+    end else if (event_apply)
+      class_active_next[event_class] = 1'b1;
+  end
+
+  // PORT NODE AND WALKER
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      class_active <= '0;
+      class_spent <= '0;
+      class_pointer <= '0;
+      lock_valid <= 1'b0;
+      lock_queue <= '0;
+      walk_count <= '0;
+      walk_done <= 1'b0;
+    end else begin
+      class_active <= class_active_next;
+      class_spent <= class_spent_next;
+      class_pointer <= class_pointer_next;
+      lock_valid <= lock_valid_next;
+      lock_queue <= lock_queue_next;
+      walk_count <= walk_count + 7'(!walk_done);
+      walk_done <= walk_done || walk_count == 7'd127;
+    end
+
+  // CLASS NODES AND CACHES
+  for (genvar index = 0; index < CLASSES; index++) begin : g_class
+    logic         class_clk;
+    class_state_t value;
+
+    dqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (class_write[index] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (class_clk)
+    );
+
+    always_ff @(posedge class_clk)
+      if (!rst_n)
+        value <= '0;
+      else
+        value <= classes_next[index];
+
+    assign classes[index] = value;
+  end
+
+endmodule
