@@ -1,0 +1,236 @@
+// Per-command and per-cycle checks of the command stream against the model and the documents.
+import dqs_tb_pkg::*;
+
+class dqs_checker;
+
+  dqs_qm_model     qm;
+  dqs_egress_model egress;
+  dqs_ref_model    model;
+
+  // CONFIGURATION MIRROR
+  bit              packet_mode [16];
+  longint          mode_changed [16];
+  int unsigned     shape_rate [16];
+  int unsigned     shape_burst [16];
+  longint          shape_changed [16];
+  int unsigned     mode_settle;
+
+  // STATE
+  bit              core_ready;
+  longint          ready_cycle;
+  bit              credit_starved [4];
+  longint unsigned design_bytes [4096];
+  longint unsigned cells_granted [4096];
+  int              lock_qid [16];
+  bit              lock_enforced [16];
+  longint          last_command_cycle [16];
+  real             tokens [16];
+  bit              idle_check_on;
+  bit              model_check_on;
+  int unsigned     byte_misses;
+
+  // COUNTS
+  longint unsigned grants [16];
+  longint unsigned window_grants [16];
+  bit              window_open;
+  longint unsigned window_cycles;
+  longint unsigned idle_checks;  // lane decisions that the idle rule could judge
+  int              max_byte_gap;
+  int              watch_port = -1;  // port whose grants are printed beside the model's
+  bit              exact_port [16];  // ports whose every grant must be the model's
+  int unsigned     exact_grants;
+
+  function new(dqs_qm_model qm, dqs_egress_model egress, dqs_ref_model model);
+    this.qm = qm;
+    this.egress = egress;
+    this.model = model;
+    mode_settle = 64;
+    idle_check_on = 1;
+    model_check_on = 1;
+    for (int port = 0; port < 16; port++) begin
+      lock_qid[port] = -1;
+      last_command_cycle[port] = -1000;
+      mode_changed[port] = -1000;
+      shape_changed[port] = -1000;
+      shape_burst[port] = 16;
+    end
+  endfunction
+
+  // CONFIGURATION CHANGES, called when a write starts and when it ends
+  function void set_port_mode(int port, bit value);
+    packet_mode[port] = value;
+    model.packet_mode[port] = value;
+    mode_changed[port] = cycle;
+  endfunction
+
+  function void set_shaper(int port, int unsigned rate, int unsigned burst);
+    shape_rate[port] = rate;
+    shape_burst[port] = burst < 4 ? 4 : burst;
+    shape_changed[port] = cycle;
+    tokens[port] = shape_burst[port];
+  endfunction
+
+  function bit mode_steady(int port);
+    return cycle >= mode_changed[port] + mode_settle;
+  endfunction
+
+  // CORE READY CHANGES
+  function void ready_fell();
+    core_ready = 0;
+    model.reset();
+    for (int port = 0; port < 16; port++) begin
+      lock_qid[port] = -1;
+      packet_mode[port] = 0;
+      mode_changed[port] = cycle;
+      shape_rate[port] = 0;
+      shape_burst[port] = 16;
+      shape_changed[port] = cycle;
+    end
+    for (int qid = 0; qid < 4096; qid++) design_bytes[qid] = 0;
+  endfunction
+
+  function void ready_rose();
+    core_ready = 1;
+    ready_cycle = cycle;
+    foreach (credit_starved[part]) credit_starved[part] = 0;
+  endfunction
+
+  // ONE COMMAND ON THE PINS
+  function void command(int part, int qid, int unsigned length, bit eop);
+    int port = port_of(qid);
+    int class_index = class_of(qid);
+    int unsigned cells, true_length;
+    int index;
+    int model_qid, model_length;
+    bit model_eop;
+
+    if (port / 4 != part) fail($sformatf("queue 0x%03x commanded on the lanes of partition %0d", qid, part));
+    index = qm.accept(qid, length, eop, cells, true_length);
+    egress.command(port);
+    grants[port]++;
+    cells_granted[qid]++;
+    if (window_open) window_grants[port]++;
+
+    // pause, allowing the stated latency and a locked packet
+    if (egress.paused_for(port, class_index, 11) && !credit_starved[part] && !(index > 0 && lock_qid[port] == qid))
+      fail($sformatf("queue 0x%03x commanded with class %0d of port %0d paused since cycle %0d",
+                     qid, class_index, port, egress.pause_raised[port * 8 + class_index]));
+
+    // packet lock
+    if (lock_qid[port] >= 0) begin
+      if (qid != lock_qid[port]) begin
+        if (lock_enforced[port])
+          fail($sformatf("port %0d interleaves queue 0x%03x into the locked packet of queue 0x%03x",
+                         port, qid, lock_qid[port]));
+        lock_qid[port] = -1;
+      end else if (eop) begin
+        lock_qid[port] = -1;
+      end
+    end
+    if (lock_qid[port] < 0 && index == 0 && cells > 1 && !(mode_steady(port) && !packet_mode[port])) begin
+      lock_qid[port] = qid;
+      lock_enforced[port] = mode_steady(port);
+    end
+
+    // shaper
+    if (shape_rate[port] != 0) begin
+      tokens[port] -= 1.0;
+      if (tokens[port] < -4.0 && cycle >= shape_changed[port] + mode_settle)
+        fail($sformatf("port %0d commanded beyond its shaper (rate %0d burst %0d)", port, shape_rate[port],
+                       shape_burst[port]));
+    end
+
+    // model
+    last_command_cycle[port] = cycle;
+    design_bytes[qid] += length == 0 ? 256 : length;
+    if (core_ready && index >= 0) begin
+      model_qid = model.grant(port, model_length, model_eop);
+      if (port == watch_port)
+        $display("%0d port %0d design 0x%03x %0d%s model 0x%03x %0d%s", cycle, port, qid, length == 0 ? 256 : length,
+                 eop ? " eop" : "", model_qid, model_length, model_eop ? " eop" : "");
+      if (exact_port[port]) begin
+        exact_grants++;
+        if (model_qid != qid)
+          fail($sformatf("port %0d granted queue 0x%03x where the model grants queue 0x%03x", port, qid, model_qid));
+      end
+      if (model_check_on) begin
+        compare_bytes(qid);
+        if (model_qid >= 0 && model_qid != qid) compare_bytes(model_qid);
+      end
+    end
+  endfunction
+
+  function void compare_bytes(int qid);
+    longint gap = longint'(design_bytes[qid]) - longint'(model.served_bytes[qid]);
+    longint bound = model.queue_quantum_bytes(qid) + 256;
+    if (gap < 0) gap = -gap;
+    if (gap > max_byte_gap) max_byte_gap = gap;
+    if (gap > bound) begin
+      byte_misses++;
+      if (byte_misses <= 4)
+        fail($sformatf("queue 0x%03x served %0d bytes, the model %0d (bound %0d)", qid, design_bytes[qid],
+                       model.served_bytes[qid], bound));
+      else fail_count++;
+    end
+  endfunction
+
+  // PER CYCLE
+  function void start_cycle();
+    for (int port = 0; port < 16; port++)
+      if (shape_rate[port] != 0) begin
+        tokens[port] += shape_rate[port] / 65536.0;
+        if (tokens[port] > shape_burst[port]) tokens[port] = shape_burst[port];
+      end
+    if (window_open) window_cycles++;
+    for (int part = 0; part < 4; part++)
+      if (core_ready && cycle > ready_cycle + 8 && qm.credit_count[part] < 4) credit_starved[part] = 1;
+  endfunction
+
+  // A port is eligible for a lane when the bench can tell that the lane pick must see it ready:
+  // the core has been ready for 300 cycles and its partition never ran short of word credit (so
+  // the FIFO path stays idle), the port was not commanded in the previous cycle, no status event
+  // reached it for 32 cycles (its event buffer is empty and its group cache settled), its egress
+  // credit stayed at 20 or more for 16 cycles, its shaper is off, and it holds a reported,
+  // uncommanded cell in a class unpaused for 20 cycles, or is locked mid-packet in packet mode.
+  function bit eligible(int port);
+    if (last_command_cycle[port] >= longint'(cycle) - 1) return 0;
+    if (qm.last_event_cycle[port] > longint'(cycle) - 32) return 0;
+    if (egress.short_cycle[port] > longint'(cycle) - 16) return 0;
+    if (shape_rate[port] != 0 || cycle < shape_changed[port] + mode_settle) return 0;
+    if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
+    for (int class_index = 0; class_index < 8; class_index++)
+      if (qm.unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
+          egress.pause_steady(port, class_index, 20))
+        return 1;
+    return 0;
+  endfunction
+
+  function void check_lanes(int part, bit [1:0] valid, int first_port, int second_port);
+    int count = valid[0] + valid[1];
+    if (!idle_check_on || !core_ready || cycle < ready_cycle + 300 || credit_starved[part] || count == 2) return;
+    idle_checks++;
+    for (int port = part * 4; port < part * 4 + 4; port++) begin
+      if ((valid[0] && port == first_port) || (valid[1] && port == second_port)) continue;
+      if (eligible(port))
+        fail($sformatf("partition %0d used %0d lanes while port %0d was eligible", part, count, port));
+    end
+  endfunction
+
+  // MEASUREMENT WINDOW
+  function void open_window();
+    window_open = 1;
+    window_cycles = 0;
+    foreach (window_grants[port]) window_grants[port] = 0;
+  endfunction
+
+  function void close_window();
+    window_open = 0;
+  endfunction
+
+  function real window_rate(int first_port, int last_port);
+    longint unsigned total = 0;
+    for (int port = first_port; port <= last_port; port++) total += window_grants[port];
+    return window_cycles == 0 ? 0.0 : real'(total) / real'(window_cycles);
+  endfunction
+
+endclass

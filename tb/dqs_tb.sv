@@ -1,0 +1,1098 @@
+// Self-checking testbench of dqs_top with queue-manager, egress and AXI4-Lite models.
+module dqs_tb;
+  import dqs_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] SHAPE_RATE = 12'h100;
+  localparam logic [11:0] SHAPE_BURST = 12'h104;
+  localparam logic [11:0] EG_CREDIT = 12'h200;
+  localparam logic [11:0] DQ_CREDIT = 12'h240;
+  localparam logic [11:0] WINDOW = 12'h800;
+  localparam logic [11:0] QTABLE = 12'h000;
+  localparam logic [11:0] CLASS_Q = 12'h040;
+  localparam logic [11:0] GROUP_Q = 12'h0c0;
+  localparam logic [11:0] PORT_MODE = 12'h140;
+  localparam logic [11:0] NODE_READ = 12'h150;
+  localparam logic [11:0] NODE_DATA_LO = 12'h154;
+  localparam logic [11:0] NODE_DATA_HI = 12'h158;
+  localparam logic [11:0] NODE_STATUS = 12'h15c;
+  localparam logic [11:0] PROFILE_SET = 12'h160;
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int DROPPED = 4;
+  localparam int TIMEOUT = 5;
+  localparam logic [31:0] ID_VALUE = 32'h4451_5301;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.176;
+  logic clk = 0;
+  logic aclk = 0;
+  logic rst_n = 0;
+  logic arst_n = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // DESIGN
+  logic         scan_en = 0;
+  logic [35:0]  scan_in = 0;
+  logic [35:0]  scan_out;
+  logic [7:0]   qs_valid = 0;
+  logic [95:0]  qs_qid = 0;
+  logic [7:0]   qs_empty = 0;
+  logic [7:0]   qs_eop = 0;
+  logic [63:0]  qs_field = 0;
+  logic         qs_ready;
+  logic [7:0]   dq_valid;
+  logic [95:0]  dq_qid;
+  logic [63:0]  dq_len;
+  logic [7:0]   dq_eop;
+  logic [3:0]   dq_credit = 0;
+  logic [15:0]  eg_credit = 0;
+  logic [127:0] eg_pause = 0;
+  logic         eg_ready;
+  logic         axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_bvalid, axi_bready;
+  logic         axi_arvalid, axi_arready, axi_rvalid, axi_rready;
+  logic [11:0]  axi_awaddr, axi_araddr;
+  logic [2:0]   axi_awprot, axi_arprot;
+  logic [31:0]  axi_wdata, axi_rdata;
+  logic [3:0]   axi_wstrb;
+  logic [1:0]   axi_bresp, axi_rresp;
+
+  dqs_top dut (
+    .clk         (clk),
+    .aclk        (aclk),
+    .rst_n       (rst_n),
+    .arst_n      (arst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .qs_valid    (qs_valid),
+    .qs_qid      (qs_qid),
+    .qs_empty    (qs_empty),
+    .qs_eop      (qs_eop),
+    .qs_field    (qs_field),
+    .qs_ready    (qs_ready),
+    .dq_valid    (dq_valid),
+    .dq_qid      (dq_qid),
+    .dq_len      (dq_len),
+    .dq_eop      (dq_eop),
+    .dq_credit   (dq_credit),
+    .eg_credit   (eg_credit),
+    .eg_pause    (eg_pause),
+    .eg_ready    (eg_ready),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  dqs_axi_master u_axi (
+    .clk     (clk),
+    .aclk    (aclk),
+    .arst_n  (arst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .awprot  (axi_awprot),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .arprot  (axi_arprot),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp)
+  );
+
+  // MODELS
+  dqs_qm_model     qm = new();
+  dqs_egress_model egress = new();
+  dqs_ref_model    model = new();
+  dqs_checker      checks = new(qm, egress, model);
+
+  bit [127:0]      pause_level;
+  bit              events_on = 1;
+  bit              output_check_on;
+  longint          reset_fall_cycle = -1;
+  longint          reset_rise_cycle = -1;
+  longint          ready_rise_cycle = -1;
+  realtime         ready_time;
+  bit              first_ready_event;
+  longint unsigned max_cycles = 60000;
+  longint unsigned trace_from, trace_to;
+  longint unsigned model_event_cycle [$];
+  bit [21:0]       model_event [$];
+  localparam int unsigned EVENT_LAG = 5;  // cycles from the pins to the model, when the design can first act  // cycles whose events and commands are printed
+
+  // CYCLE STEP
+  // Outputs are read and inputs driven at the falling edge of clk, so a command read here can be
+  // answered by a status event in the same cycle.
+  always @(negedge clk) begin
+    bit ready;
+    cycle++;
+    ready = qs_ready;
+
+    // outputs and ready
+    if (output_check_on && $isunknown({qs_ready, eg_ready, dq_valid, dq_qid, dq_len, dq_eop, scan_out,
+                                       axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+      fail("an output is unknown after reset");
+    if (output_check_on && eg_ready !== qs_ready) fail("eg_ready differs from qs_ready");
+    if (!ready && checks.core_ready) begin
+      checks.ready_fell();
+      model_event.delete();
+      model_event_cycle.delete();
+    end
+    if (ready && !checks.core_ready) begin
+      ready_rise_cycle = cycle;
+      ready_time = $realtime;
+      qm.restart();
+      egress.restart();
+      checks.ready_rose();
+    end
+    checks.start_cycle();
+    while (model_event.size() != 0 && model_event_cycle[0] + EVENT_LAG <= cycle) begin
+      bit [21:0] entry;
+      entry = model_event.pop_front();
+      void'(model_event_cycle.pop_front());
+      model.status_event(entry[11:0], entry[21], entry[20], entry[19:12]);
+    end
+
+    if (cycle >= trace_from && cycle < trace_to) begin
+      for (int lane = 0; lane < 8; lane++)
+        if (dq_valid[lane])
+          $display("%0d command lane %0d queue 0x%03x length %0d eop %0d", cycle, lane, dq_qid[lane * 12 +: 12],
+                   dq_len[lane * 8 +: 8], dq_eop[lane]);
+    end
+
+    // commands, lane 2j before lane 2j+1
+    for (int part = 0; part < 4; part++) begin
+      bit [1:0] valid;
+      int       port_of_lane [2];
+      for (int half = 0; half < 2; half++) begin
+        int lane;
+        lane = part * 2 + half;
+        valid[half] = dq_valid[lane];
+        port_of_lane[half] = int'(dq_qid[lane * 12 +: 12]) >> 8;
+        if (dq_valid[lane]) checks.command(part, int'(dq_qid[lane * 12 +: 12]), dq_len[lane * 8 +: 8], dq_eop[lane]);
+      end
+      if (valid != 0) qm.accept_word(part);
+      if (valid[1] && !valid[0]) fail($sformatf("partition %0d used lane %0d without lane %0d", part, part * 2 + 1, part * 2));
+      if (valid == 2'b11 && port_of_lane[0] == port_of_lane[1])
+        fail($sformatf("partition %0d commanded port %0d on both lanes", part, port_of_lane[0]));
+      checks.check_lanes(part, valid, port_of_lane[0], port_of_lane[1]);
+    end
+
+    // status events
+    qm.make_events(ready && events_on);
+    if (cycle >= trace_from && cycle < trace_to)
+      for (int lane = 0; lane < 8; lane++)
+        if (qm.event_valid[lane])
+          $display("%0d event lane %0d queue 0x%03x empty %0d eop %0d field %0d", cycle, lane, qm.event_qid[lane],
+                   qm.event_empty[lane], qm.event_eop[lane], qm.event_field[lane]);
+    if (cycle == ready_rise_cycle) first_ready_event = qm.event_valid.or() != 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      qs_valid[lane] = qm.event_valid[lane];
+      qs_qid[lane * 12 +: 12] = qm.event_valid[lane] ? 12'(qm.event_qid[lane]) : 12'(random_below(4096));
+      qs_empty[lane] = qm.event_valid[lane] ? qm.event_empty[lane] : 1'(random_below(2));
+      qs_eop[lane] = qm.event_valid[lane] ? qm.event_eop[lane] : 1'(random_below(2));
+      qs_field[lane * 8 +: 8] = qm.event_valid[lane] ? 8'(qm.event_field[lane]) : 8'(random_below(256));
+      if (qm.event_valid[lane] && checks.core_ready)
+        begin
+          model_event_cycle.push_back(cycle);
+          model_event.push_back({qm.event_empty[lane], qm.event_eop[lane], 8'(qm.event_field[lane]), 12'(qm.event_qid[lane])});
+        end
+    end
+
+    // credits and pause
+    dq_credit = qm.step_credit(ready);
+    eg_credit = egress.step_credit(ready);
+    egress.set_pause(pause_level);
+    eg_pause = pause_level;
+    begin
+      bit [127:0] model_pause;
+      model_pause = egress.pause_before(8);
+      for (int index = 0; index < 128; index++) model.paused[index / 8][index % 8] = model_pause[index];
+    end
+
+    if (cycle >= max_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // RUN END
+  task automatic finish_run();
+    if (fail_count == 0) $display("BENCH PASS");
+    else $display("%0d checks failed", fail_count);
+    $finish;
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // RESETS
+  // Both resets change at a random point of the clk period, away from the edges themselves.
+  task automatic random_phase();
+    #(real'(1 + random_below(int'(period_ns * 1000.0) - 2)) / 1000.0);
+  endtask
+
+  task automatic wait_ready(int unsigned limit);
+    int unsigned waited = 0;
+    while (!checks.core_ready) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("qs_ready did not rise within %0d cycles", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic pulse_core_reset(int unsigned low_cycles);
+    longint fall;
+    random_phase();
+    rst_n = 0;
+    fall = cycle;
+    reset_fall_cycle = cycle;
+    repeat (4) @(negedge clk);
+    if (qs_ready || eg_ready) fail("qs_ready or eg_ready still high four cycles after rst_n fell");
+    if (low_cycles > 4) wait_cycles(low_cycles - 4);
+    random_phase();
+    rst_n = 1;
+    reset_rise_cycle = cycle;
+    wait_ready(300);
+    $display("core reset: ready again %0d cycles after rst_n rose", ready_rise_cycle - reset_rise_cycle);
+  endtask
+
+  task automatic start();
+    wait_cycles(3);
+    random_phase();
+    rst_n = 1;
+    arst_n = 1;
+    reset_rise_cycle = cycle;
+    wait_cycles(4);
+    output_check_on = 1;
+    wait_ready(400);
+    $display("ready %0d cycles after reset", ready_rise_cycle - reset_rise_cycle);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, int expected = OKAY);
+    int response;
+    u_axi.write(address, data, response);
+    if (response != expected)
+      fail($sformatf("AXI write of 0x%08x to 0x%03x answered %0d, expected %0d", data, address, response, expected));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input int expected = OKAY);
+    int response;
+    u_axi.read(address, data, response);
+    if (response != expected)
+      fail($sformatf("AXI read of 0x%03x answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x under mask 0x%08x", address, data, expected, mask));
+  endtask
+
+  function automatic logic [11:0] window(int part, logic [11:0] offset);
+    return WINDOW + 12'(part * 'h200) + offset;
+  endfunction
+
+  task automatic set_queue_quantum(int part, int profile, int units);
+    reg_write(window(part, QTABLE + 12'(4 * profile)), units);
+    model.queue_table[part][profile] = units;
+  endtask
+
+  task automatic set_class_quantum(int port, int class_index, int units);
+    reg_write(window(port / 4, CLASS_Q + 12'(4 * ((port % 4) * 8 + class_index))), units);
+    model.class_quantum[port][class_index] = units;
+  endtask
+
+  task automatic set_group_quantum(int port, int class_index, int units);
+    reg_write(window(port / 4, GROUP_Q + 12'(4 * ((port % 4) * 8 + class_index))), units);
+    model.group_quantum[port][class_index] = units;
+  endtask
+
+  task automatic set_profile(int qid, int profile);
+    model.profile[qid] = profile;
+    reg_write(window(qid >> 10, PROFILE_SET), (profile << 16) | (((qid >> 8) & 3) << 8) | (qid & 255));
+  endtask
+
+  task automatic set_port_modes(int part, bit [3:0] modes);
+    for (int k = 0; k < 4; k++) checks.set_port_mode(part * 4 + k, modes[k]);
+    reg_write(window(part, PORT_MODE), modes);
+    for (int k = 0; k < 4; k++) checks.set_port_mode(part * 4 + k, modes[k]);
+  endtask
+
+  task automatic set_shaper(int port, int unsigned rate, int unsigned burst);
+    checks.set_shaper(port, rate, burst);
+    reg_write(SHAPE_BURST + 12'(8 * port), burst);
+    reg_write(SHAPE_RATE + 12'(8 * port), rate);
+    checks.set_shaper(port, rate, burst);
+  endtask
+
+  // NODE READ, returns the 64-bit word
+  task automatic node_read(int port, bit group_memory, int word, output logic [63:0] data);
+    logic [31:0] status, low, high;
+    reg_write(window(port / 4, NODE_READ), ((port % 4) << 8) | (group_memory << 7) | word);
+    wait_cycles(16);
+    reg_read(window(port / 4, NODE_STATUS), status);
+    if (status[0]) fail("NODE_STATUS still shows a node read 16 cycles after NODE_READ");
+    reg_read(window(port / 4, NODE_DATA_LO), low);
+    reg_read(window(port / 4, NODE_DATA_HI), high);
+    data = {high, low};
+  endtask
+
+  // TRAFFIC
+  int unsigned backlog_queue [$];
+  int unsigned backlog_depth = 2;
+  int unsigned backlog_period = 4;
+  int unsigned queue_mix [4096];
+  bit          backlog_on;
+
+  // packet sizes in bytes for a mix
+  function automatic int unsigned packet_bytes(int unsigned mix);
+    int unsigned roll = random_below(100);
+    case (mix)
+      0: return roll < 40 ? 64 : roll < 60 ? 256 : roll < 75 ? 257 : roll < 85 ? 576 : 1500;
+      1: return 256;
+      2: return roll < 50 ? 64 : 257;
+      3: return roll < 50 ? 257 : 1500;
+      4: return 1 + random_below(256);
+      5: return roll < 30 ? 64 : roll < 60 ? 1500 : roll < 85 ? 4000 : 1 + random_below(256);
+      6: return 1500;
+      7: return 32768;
+      default: return 256;
+    endcase
+  endfunction
+
+  function automatic void fill_backlog();
+    foreach (backlog_queue[index]) begin
+      int qid = backlog_queue[index];
+      while (qm.packets_held(qid) < backlog_depth) qm.add_packet(qid, packet_bytes(queue_mix[qid]));
+    end
+  endfunction
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (backlog_on && cycle % backlog_period == 0) fill_backlog();
+    end
+  end
+
+  function automatic void backlog_ports(int first_port, int last_port, int classes, int groups, int queues,
+                                        int unsigned mix);
+    for (int port = first_port; port <= last_port; port++)
+      for (int class_index = 0; class_index < classes; class_index++)
+        for (int group = 0; group < groups; group++)
+          for (int index = 0; index < queues; index++) begin
+            int qid = (port << 8) | (class_index << 5) | (group << 3) | index;
+            backlog_queue.push_back(qid);
+            queue_mix[qid] = mix;
+          end
+  endfunction
+
+  // Waits for every packet to be commanded; what is left at the limit was lost.
+  task automatic drain(int unsigned limit);
+    int unsigned waited = 0;
+    backlog_on = 0;
+    while (qm.cells_left() != 0) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        int shown = 0;
+        fail($sformatf("%0d cells never commanded", qm.cells_left()));
+        for (int qid = 0; qid < 4096 && shown < 4; qid++)
+          if (qm.packets_held(qid) != 0) begin
+            $display("  queue 0x%03x holds %0d packets, head reported %0d, %0d cells of it sent", qid,
+                     qm.packets_held(qid), qm.reported[qid], qm.cells_sent[qid]);
+            shown++;
+          end
+        return;
+      end
+    end
+  endtask
+
+  function automatic void print_rates(string label, int first_port, int last_port);
+    $display("%s: %.3f grants per cycle over %0d cycles on ports %0d to %0d", label,
+             checks.window_rate(first_port, last_port), checks.window_cycles, first_port, last_port);
+  endfunction
+
+  // DRR ORDER
+  // Every queue is reported while its port is paused, and packets end on a full cell, so that the
+  // design and the model decide on the same state and must grant the same queue every time.
+  task automatic test_drr();
+    int ports [3] = '{3, 9, 14};
+    for (int part = 0; part < 4; part++) begin
+      set_queue_quantum(part, 1, 20);
+      set_queue_quantum(part, 2, 40);
+      set_queue_quantum(part, 3, 7);
+    end
+    set_port_modes(2, 4'b0010);
+    foreach (ports[index]) begin
+      int port = ports[index];
+      for (int class_index = 0; class_index < 4; class_index++) begin
+        set_class_quantum(port, class_index, 16 + 9 * class_index);
+        set_group_quantum(port, class_index, 40 - 8 * class_index);
+      end
+      for (int queue_index = 0; queue_index < 8; queue_index++) set_profile((port << 8) | (queue_index * 5), queue_index % 4);
+      for (int class_index = 0; class_index < 8; class_index++) pause_level[port * 8 + class_index] = 1;
+    end
+    wait_cycles(20);
+    foreach (ports[index]) begin
+      int port = ports[index];
+      for (int class_index = 0; class_index < 4; class_index++)
+        for (int group = 0; group < 4 - class_index; group++)
+          for (int queue_index = 0; queue_index < 8; queue_index += 1 + class_index)
+            qm.add_packet((port << 8) | (class_index << 5) | (group << 3) | queue_index, 256 * (8 + random_below(40)));
+      checks.exact_port[port] = 1;
+    end
+    wait_cycles(400);
+    pause_level = 0;
+    drain(20000);
+    $display("drr: %0d grants compared with the model one by one", checks.exact_grants);
+  endtask
+
+  // RUN SETTINGS BEFORE RESET
+  function automatic void prepare(string test);
+    case (test)
+      "order": begin
+        qm.buffer_words = 16;
+        qm.credit_percent = 35;
+        qm.execute_percent = 50;
+      end
+      "pause": begin
+        egress.places = 16;
+        egress.ample_mark = 12;
+        egress.drain_percent = 60;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // WORKLOAD
+  // Every queue of every port holds two packets of mixed sizes, and credit returns at once.
+  task automatic test_workload();
+    real rate;
+    for (int part = 0; part < 4; part++) begin
+      set_queue_quantum(part, 1, 32);
+      set_queue_quantum(part, 2, 64);
+    end
+    for (int port = 0; port < 16; port += 3) set_class_quantum(port, 1, 48);
+    for (int index = 0; index < 16; index++) set_profile(index * 256 + index * 9, 1 + index % 2);
+    qm.turnaround_max = 3;
+    backlog_ports(0, 15, 8, 4, 8, 0);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    checks.open_window();
+    wait_cycles(3000);
+    checks.close_window();
+    rate = checks.window_rate(0, 15);
+    for (int part = 0; part < 4; part++) print_rates("workload", part * 4, part * 4 + 3);
+    print_rates("workload", 0, 15);
+    $display("FIGURE gcells_per_s %.3f", rate * 0.85);
+    drain(20000);
+    $display("FIGURE cycles %0d", cycle - reset_rise_cycle);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int ports [4] = '{0, 15, 5, 10};
+    longint far = 0;
+    wait_cycles(300);
+    foreach (ports[index]) begin
+      int port = ports[index];
+      int qid = (port << 8) | 8'h2d;
+      longint unsigned events_before = qm.events_sent[port];
+      longint sent, commanded;
+      int unsigned waited = 0;
+      qm.add_packet(qid, 64);
+      while (qm.events_sent[port] == events_before) @(negedge clk);
+      sent = qm.last_event_cycle[port];
+      while (checks.last_command_cycle[port] <= sent && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      commanded = checks.last_command_cycle[port];
+      if (commanded <= sent) fail($sformatf("no command for port %0d within 200 cycles of its status event", port));
+      $display("latency: port %0d status event to command %0d cycles", port, commanded - sent);
+      if (index < 2 && commanded - sent > far) far = commanded - sent;
+      wait_cycles(40);
+    end
+    $display("FIGURE status_to_dequeue_cycles %0d", far);
+    if (far > 18) fail($sformatf("status to dequeue takes %0d cycles, limit 18", far));
+  endtask
+
+  // FAIRNESS
+  // Port 0 and port 12: queue 0 of class 0, group 0 has four times the quantum of its seven
+  // siblings, with the other groups of class 0 and classes 1 to 3 busy beside it.
+  // Port 1: 64-byte and 257-byte packets over four classes at the minimum quantum.
+  // Port 2: four class quanta and four queue profiles.
+  task automatic test_fairness();
+    int watched [2] = '{0, 12};
+    longint unsigned design_start [2][8], model_start [2][8];
+    for (int part = 0; part < 4; part++) set_queue_quantum(part, 1, 64);
+    set_queue_quantum(0, 2, 32);
+    set_queue_quantum(0, 3, 128);
+    foreach (watched[index]) begin
+      int port = watched[index];
+      set_profile(port << 8, 1);
+      backlog_ports(port, port, 1, 1, 8, 1);
+      for (int group = 1; group < 4; group++)
+        for (int queue_index = 0; queue_index < 4; queue_index++) begin
+          int qid = (port << 8) | (group << 3) | queue_index;
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = 1;
+        end
+      for (int class_index = 1; class_index < 4; class_index++)
+        for (int group = 0; group < 2; group++)
+          for (int queue_index = 0; queue_index < 4; queue_index++) begin
+            int qid = (port << 8) | (class_index << 5) | (group << 3) | queue_index;
+            backlog_queue.push_back(qid);
+            queue_mix[qid] = 1;
+          end
+    end
+    backlog_ports(1, 1, 4, 1, 4, 2);
+    for (int class_index = 0; class_index < 4; class_index++) set_class_quantum(2, class_index, 16 << class_index);
+    for (int queue_index = 0; queue_index < 4; queue_index++) set_profile((2 << 8) | queue_index, queue_index);
+    backlog_ports(2, 2, 4, 2, 4, 3);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(500);
+    foreach (watched[index])
+      for (int queue_index = 0; queue_index < 8; queue_index++) begin
+        design_start[index][queue_index] = checks.cells_granted[(watched[index] << 8) | queue_index];
+        model_start[index][queue_index] = model.served_bytes[(watched[index] << 8) | queue_index] / 256;
+      end
+    wait_cycles(6000);
+    foreach (watched[index]) begin
+      real design_first, design_others = 0, model_first, model_others = 0;
+      int base = watched[index] << 8;
+      design_first = checks.cells_granted[base] - design_start[index][0];
+      model_first = model.served_bytes[base] / 256 - model_start[index][0];
+      for (int queue_index = 1; queue_index < 8; queue_index++) begin
+        design_others += checks.cells_granted[base | queue_index] - design_start[index][queue_index];
+        model_others += model.served_bytes[base | queue_index] / 256 - model_start[index][queue_index];
+      end
+      $display("fairness: port %0d queue 0 against a sibling %.2f (model %.2f, quantum ratio 4), %0d cells of queue 0",
+               watched[index], design_others == 0 ? 0.0 : design_first * 7.0 / design_others,
+               model_others == 0 ? 0.0 : model_first * 7.0 / model_others, longint'(design_first));
+    end
+    drain(20000);
+  endtask
+
+  // PACKET MODE
+  task automatic test_packet();
+    real rate_one, rate_six, round_trip;
+    string line;
+
+    // two busy ports of one partition
+    set_port_modes(0, 4'b0011);
+    backlog_ports(0, 1, 2, 2, 2, 3);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    checks.open_window();
+    wait_cycles(1500);
+    checks.close_window();
+    print_rates("packet: two ports of partition 0", 0, 1);
+    drain(5000);
+    backlog_queue.delete();
+
+    // 257-byte and 1500-byte packets on every port
+    for (int part = 0; part < 4; part++) set_port_modes(part, 4'b1111);
+    backlog_ports(0, 15, 2, 2, 2, 3);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    checks.open_window();
+    wait_cycles(1500);
+    checks.close_window();
+    line = "packet: grants per cycle by port";
+    for (int port = 0; port < 16; port++) line = {line, $sformatf(" %.3f", checks.window_rate(port, port))};
+    $display("%s", line);
+    drain(8000);
+    backlog_queue.delete();
+
+    // one queue alone, one-cell then 6-cell packets
+    backlog_queue.push_back(12'h600);
+    queue_mix[12'h600] = 1;
+    backlog_depth = 4;
+    backlog_on = 1;
+    wait_cycles(200);
+    checks.open_window();
+    wait_cycles(800);
+    checks.close_window();
+    rate_one = checks.window_rate(6, 6);
+    round_trip = rate_one > 0 ? 1.0 / rate_one - 1.0 : 0.0;
+    drain(2000);
+    queue_mix[12'h600] = 6;
+    backlog_on = 1;
+    wait_cycles(200);
+    checks.open_window();
+    wait_cycles(800);
+    checks.close_window();
+    rate_six = checks.window_rate(6, 6);
+    drain(2000);
+    $display("packet: one queue, 1-cell packets %.3f cells per cycle, L = %.1f cycles", rate_one, round_trip);
+    $display("packet: one queue, 6-cell packets %.3f cells per cycle, N/(N+L) = %.3f", rate_six,
+             6.0 / (6.0 + round_trip));
+    backlog_queue.delete();
+    backlog_depth = 2;
+
+    // 128-cell packets, one queue per port
+    backlog_ports(0, 15, 1, 1, 1, 7);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    checks.open_window();
+    wait_cycles(1200);
+    checks.close_window();
+    print_rates("packet: 128-cell packets", 0, 15);
+    drain(4000);
+  endtask
+
+  // EVENTS
+  // Queues of ports 0 and 1 hold one one-cell packet at a time and refill as soon as it leaves,
+  // a few hold more and are reported again in the cycle their last cell is commanded, and every
+  // 500 cycles a further 32 queues of each port turn nonempty at once.
+  task automatic test_events();
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_ports(0, 1, 2, 4, 8, 4);
+    backlog_depth = 1;
+    backlog_period = 1;
+    for (int port = 0; port < 2; port++)
+      for (int index = 0; index < 4; index++) begin
+        int qid = (port << 8) | (index << 3) | 7;
+        repeat (6) qm.add_packet(qid, 64);
+      end
+    backlog_on = 1;
+    fill_backlog();
+    checks.open_window();
+    for (int burst = 0; burst < 6; burst++) begin
+      for (int port = 0; port < 2; port++)
+        for (int index = 0; index < 32; index++) qm.add_packet((port << 8) | ((2 + index / 16) << 5) | (index % 16), 1 + random_below(256));
+      wait_cycles(500);
+    end
+    checks.close_window();
+    print_rates("events: ports 0 and 1", 0, 1);
+    $display("events: %0d status events to port 0, %0d to port 1", qm.events_sent[0], qm.events_sent[1]);
+    drain(6000);
+  endtask
+
+  // ORDER
+  task automatic test_order();
+    backlog_ports(0, 15, 4, 2, 4, 0);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(3000);
+    $display("order: %0d words, credit left %0d %0d %0d %0d", qm.words_seen[0] + qm.words_seen[1] +
+             qm.words_seen[2] + qm.words_seen[3], qm.credit_count[0], qm.credit_count[1], qm.credit_count[2],
+             qm.credit_count[3]);
+    drain(20000);
+  endtask
+
+  // PAUSE
+  // Port 4 in packet mode is paused on class 0 while locked on a 64-cell packet of that class,
+  // with class 1 waiting. The other ports see random pauses of classes 0 to 3.
+  task automatic test_pause();
+    longint release_at [128];
+    int unsigned locked_tests = 0;
+    set_port_modes(0, 4'b1111);
+    set_port_modes(1, 4'b1111);
+    backlog_ports(0, 3, 4, 2, 2, 5);
+    backlog_ports(5, 15, 4, 2, 2, 5);
+    backlog_ports(4, 4, 1, 1, 1, 1);
+    backlog_queue.push_back(12'h420);
+    queue_mix[12'h420] = 1;
+    backlog_on = 1;
+    fill_backlog();
+    foreach (release_at[index]) release_at[index] = -1;
+    for (int round = 0; round < 3; round++) begin
+      int unsigned waited = 0;
+      qm.add_packet(12'h408, 16384);
+      while (!(checks.lock_qid[4] == 12'h408 && qm.cells_sent[12'h408] >= 4) && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+        for (int index = 0; index < 128; index++)
+          if (release_at[index] >= 0 && cycle >= release_at[index]) begin
+            pause_level[index] = 0;
+            release_at[index] = -1;
+          end
+        if (random_below(100) < 4) begin
+          int port = random_below(16);
+          int index = port * 8 + random_below(4);
+          if (port != 4 && release_at[index] < 0) begin
+            pause_level[index] = 1;
+            release_at[index] = cycle + 10 + random_below(150);
+          end
+        end
+      end
+      if (waited >= 3000) begin
+        fail("port 4 never locked on the 64-cell packet of queue 0x408");
+        break;
+      end
+      pause_level[32] = 1;
+      waited = 0;
+      while (qm.packets_held(12'h408) != 0 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (qm.packets_held(12'h408) != 0) fail("the locked packet of queue 0x408 was not finished under pause");
+      else locked_tests++;
+      wait_cycles(100);
+      pause_level[32] = 0;
+    end
+    pause_level = 0;
+    $display("pause: %0d locked packets finished under pause, model overrode pause %0d times", locked_tests,
+             model.pause_overrides);
+    drain(20000);
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    logic [63:0] word;
+    set_port_modes(0, 4'b0101);
+    set_port_modes(2, 4'b1111);
+    backlog_ports(0, 15, 8, 4, 8, 0);
+    backlog_depth = 1;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(700);
+
+    // reset in mid traffic, with a register write waiting for the core
+    fork
+      pulse_core_reset(8 + random_below(12));
+      begin
+        int response;
+        while (qs_ready) @(negedge clk);
+        u_axi.write(window(0, PORT_MODE), 4'b0101, response);
+        if (response != OKAY) fail($sformatf("write held over the core reset answered %0d", response));
+        if (u_axi.accept_time > ready_time + 3 * period_ns * 2.0)
+          fail("the write held over the core reset was not accepted in the first aclk cycles of ready");
+        for (int k = 0; k < 4; k++) checks.set_port_mode(k, k % 2 == 0);
+      end
+    join
+    if (!first_ready_event) fail("no status event was sent in the first cycle of ready");
+    set_port_modes(2, 4'b1111);
+    wait_cycles(1500);
+    drain(20000);
+
+    // core reset during node reads
+    for (int round = 0; round < 4; round++) begin
+      fork
+        begin
+          int response;
+          logic [31:0] data;
+          u_axi.write(window(round, NODE_READ), (round << 8) | 8'h11, response);
+          if (response != OKAY && response != SLVERR) fail($sformatf("NODE_READ under core reset answered %0d", response));
+          u_axi.read(window(round, NODE_DATA_LO), data, response);
+          if (response != OKAY && response != SLVERR) fail($sformatf("NODE_DATA_LO under core reset answered %0d", response));
+        end
+        begin
+          repeat (round * 2) @(posedge aclk);
+          pulse_core_reset(6 + round);
+        end
+      join
+      wait_cycles(20);
+    end
+    node_read(7, 0, 8'h33, word);
+    if (word != 0) fail($sformatf("queue word 0x33 of port 7 reads 0x%016x after the walker", word));
+  endtask
+
+  // AXI RESET
+  // Only registers that no traffic uses are written: queue profiles 8 to 15, classes 4 to 7 and
+  // the burst of shapers that are off.
+  logic [31:0] register_now [logic [11:0]];
+  logic [31:0] register_old [logic [11:0]];
+  bit          register_open [logic [11:0]];
+
+  function automatic logic [11:0] spare_register();
+    int roll = random_below(3);
+    int part = random_below(4);
+    if (roll == 0) return window(part, QTABLE + 12'(4 * (8 + random_below(8))));
+    if (roll == 1) return window(part, (random_below(2) ? CLASS_Q : GROUP_Q) + 12'(4 * (random_below(4) * 8 + 4 + random_below(4))));
+    return SHAPE_BURST + 12'(8 * random_below(16));
+  endfunction
+
+  task automatic test_axi_reset();
+    backlog_ports(0, 15, 2, 2, 2, 0);
+    backlog_on = 1;
+    fill_backlog();
+    for (int round = 0; round < 4; round++) begin
+      bit resetting = 1;
+      fork
+        begin
+          while (resetting) begin
+            logic [11:0] address = spare_register();
+            logic [31:0] value = 32'(1 + random_below(255));
+            int response;
+            if (!register_now.exists(address)) register_now[address] = address[11] ? 32'h10 : 32'h10;
+            if (!register_open.exists(address) || !register_open[address]) register_old[address] = register_now[address];
+            register_now[address] = value;
+            register_open[address] = 1;
+            u_axi.write(address, value, response);
+            if (response == OKAY) register_open[address] = 0;
+            else if (response != DROPPED) fail($sformatf("write to 0x%03x answered %0d", address, response));
+            if (!arst_n) begin
+              while (!arst_n) @(negedge clk);
+              address = spare_register();
+              value = 32'(1 + random_below(255));
+              if (!register_open.exists(address) || !register_open[address])
+                register_old[address] = register_now.exists(address) ? register_now[address] : 32'h10;
+              register_now[address] = value;
+              register_open[address] = 1;
+              u_axi.write(address, value, response);
+              if (response != OKAY) fail($sformatf("write in the first aclk cycle after arst_n answered %0d", response));
+              else register_open[address] = 0;
+            end
+          end
+        end
+        begin
+          repeat (20 + random_below(200)) @(posedge aclk);
+          random_phase();
+          arst_n = 0;
+          repeat (1 + random_below(6)) @(posedge aclk);
+          random_phase();
+          arst_n = 1;
+          repeat (60) @(posedge aclk);
+          resetting = 0;
+        end
+      join
+    end
+
+    // every register written holds its new value, or its old one where the write was dropped
+    foreach (register_now[address]) begin
+      logic [31:0] data;
+      reg_read(address, data);
+      if (register_open[address] ? (data != register_now[address] && data != register_old[address])
+                                 : data != register_now[address])
+        fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x%s", address, data, register_now[address],
+                       register_open[address] ? $sformatf(" or 0x%08x", register_old[address]) : ""));
+    end
+    $display("axi_reset: %0d registers checked after 4 resets of the AXI domain", register_now.num());
+    drain(20000);
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [63:0] word, expected;
+    int qid;
+    wait_cycles(200);
+
+    // identity, status and reset values
+    reg_expect(ID, '1, ID_VALUE);
+    reg_expect(STATUS, 1, 1);
+    for (int port = 0; port < 16; port++) begin
+      reg_expect(SHAPE_RATE + 12'(8 * port), 32'hffff, 0);
+      reg_expect(SHAPE_BURST + 12'(8 * port), 32'hff, 32'h10);
+      reg_expect(EG_CREDIT + 12'(4 * port), 32'hff, egress.credit_count[port]);
+    end
+    for (int part = 0; part < 4; part++) begin
+      reg_expect(DQ_CREDIT + 12'(4 * part), 32'hff, qm.credit_count[part]);
+      for (int index = 0; index < 16; index++) reg_expect(window(part, QTABLE + 12'(4 * index)), 32'hff, 32'h10);
+      for (int index = 0; index < 32; index++) begin
+        reg_expect(window(part, CLASS_Q + 12'(4 * index)), 32'hff, 32'h10);
+        reg_expect(window(part, GROUP_Q + 12'(4 * index)), 32'hff, 32'h10);
+      end
+      reg_expect(window(part, PORT_MODE), 32'hf, 0);
+      reg_expect(window(part, NODE_STATUS), 1, 0);
+    end
+
+    // read and write
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < 16; index++) reg_write(window(part, QTABLE + 12'(4 * index)), 32'((part * 16 + index * 7 + 3) % 256));
+      for (int index = 0; index < 32; index++) begin
+        reg_write(window(part, CLASS_Q + 12'(4 * index)), 32'((part * 32 + index * 5 + 1) % 256));
+        reg_write(window(part, GROUP_Q + 12'(4 * index)), 32'((part * 32 + index * 11 + 2) % 256));
+      end
+      reg_write(window(part, PORT_MODE), 32'(part + 9));
+    end
+    for (int port = 0; port < 16; port++) begin
+      reg_write(SHAPE_RATE + 12'(8 * port), 32'(port * 4099 % 65536));
+      reg_write(SHAPE_BURST + 12'(8 * port), 32'(port * 13 + 1));
+    end
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < 16; index++)
+        reg_expect(window(part, QTABLE + 12'(4 * index)), 32'hff, 32'((part * 16 + index * 7 + 3) % 256));
+      for (int index = 0; index < 32; index++) begin
+        reg_expect(window(part, CLASS_Q + 12'(4 * index)), 32'hff, 32'((part * 32 + index * 5 + 1) % 256));
+        reg_expect(window(part, GROUP_Q + 12'(4 * index)), 32'hff, 32'((part * 32 + index * 11 + 2) % 256));
+      end
+      reg_expect(window(part, PORT_MODE), 32'hf, 32'(part + 9));
+    end
+    for (int port = 0; port < 16; port++) begin
+      reg_expect(SHAPE_RATE + 12'(8 * port), 32'hffff, 32'(port * 4099 % 65536));
+      reg_expect(SHAPE_BURST + 12'(8 * port), 32'hff, 32'(port * 13 + 1));
+    end
+
+    // back to the reset values
+    for (int part = 0; part < 4; part++) begin
+      for (int index = 0; index < 16; index++) reg_write(window(part, QTABLE + 12'(4 * index)), 32'h10);
+      for (int index = 0; index < 32; index++) begin
+        reg_write(window(part, CLASS_Q + 12'(4 * index)), 32'h10);
+        reg_write(window(part, GROUP_Q + 12'(4 * index)), 32'h10);
+      end
+      reg_write(window(part, PORT_MODE), 0);
+    end
+    for (int port = 0; port < 16; port++) begin
+      reg_write(SHAPE_RATE + 12'(8 * port), 0);
+      reg_write(SHAPE_BURST + 12'(8 * port), 32'h10);
+    end
+
+    // errors
+    begin
+      logic [11:0] read_only [$];
+      logic [11:0] unmapped [$];
+      read_only = '{ID, STATUS, EG_CREDIT + 12'h00c, DQ_CREDIT + 12'h004};
+      read_only.push_back(window(2, NODE_DATA_LO));
+      read_only.push_back(window(1, NODE_DATA_HI));
+      read_only.push_back(window(3, NODE_STATUS));
+      unmapped = '{12'h008, 12'h0fc, 12'h180, 12'h1fc, 12'h250, 12'h7fc};
+      unmapped.push_back(window(0, 12'h144));
+      unmapped.push_back(window(1, 12'h164));
+      unmapped.push_back(window(3, 12'h1fc));
+      foreach (read_only[index]) reg_write(read_only[index], 32'h5a5a_a5a5, SLVERR);
+      reg_expect(ID, '1, ID_VALUE);
+      foreach (unmapped[index]) begin
+        reg_read(unmapped[index], data, SLVERR);
+        if (data != 0) fail($sformatf("unmapped address 0x%03x reads 0x%08x", unmapped[index], data));
+        reg_write(unmapped[index], 32'hffff_ffff, SLVERR);
+      end
+    end
+
+    // write-only registers read as zero, and address bits 1:0 are ignored
+    reg_expect(window(1, NODE_READ), '1, 0);
+    reg_expect(window(2, PROFILE_SET), '1, 0);
+    reg_expect(ID + 12'h003, '1, ID_VALUE);
+    reg_write(window(3, QTABLE + 12'h02a), 32'h33);
+    reg_expect(window(3, QTABLE + 12'h028), 32'hff, 32'h33);
+    reg_write(window(3, QTABLE + 12'h028), 32'h10);
+
+    // node words after the walker and a profile write
+    node_read(3, 0, 77, word);
+    if (word != 0) fail($sformatf("queue word 77 of port 3 reads 0x%016x after the walker", word));
+    set_profile(12'h1a5, 9);
+    node_read(1, 0, 7'h52, word);
+    expected = 64'(9) << 51;
+    if (word != expected) fail($sformatf("queue word 0x52 of port 1 reads 0x%016x, expected 0x%016x", word, expected));
+
+    // a head event held by a pause, then its grants and correction
+    qid = 12'h54b;
+    pause_level[5 * 8 + 2] = 1;
+    wait_cycles(20);
+    qm.add_packet(qid, 600);
+    wait_cycles(60);
+    node_read(5, 0, 7'h25, word);
+    expected = 64'(2) << 55;
+    if (word != expected) fail($sformatf("queue word 0x25 of port 5 reads 0x%016x, expected 0x%016x", word, expected));
+    node_read(5, 1, 9, word);
+    if (word != 64'h8) fail($sformatf("group word 9 of port 5 reads 0x%016x, expected 0x8", word));
+    pause_level[5 * 8 + 2] = 0;
+    drain(200);
+    wait_cycles(40);
+    node_read(5, 0, 7'h25, word);
+    if (word[50:32] != {model.queue_owed[qid], 18'(model.queue_deficit[qid])} || word[31:0] != 0)
+      fail($sformatf("queue word 0x25 of port 5 reads 0x%016x, model deficit %0d owed %0d", word,
+                     model.queue_deficit[qid], model.queue_owed[qid]));
+    node_read(5, 1, 9, word);
+    if (word[37:19] != {model.group_owed[5][2][1], 18'(model.group_deficit[5][2][1])} || word[7:0] != 0)
+      fail($sformatf("group word 9 of port 5 reads 0x%016x, model deficit %0d owed %0d", word,
+                     model.group_deficit[5][2][1], model.group_owed[5][2][1]));
+
+    // shaper at one eighth of a cell per cycle
+    set_shaper(9, 16'h2000, 8);
+    backlog_ports(9, 9, 2, 2, 4, 1);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    checks.open_window();
+    wait_cycles(2000);
+    checks.close_window();
+    print_rates("registers: shaped port", 9, 9);
+    if (checks.window_rate(9, 9) > 0.135 || checks.window_rate(9, 9) < 0.115)
+      fail($sformatf("port 9 runs at %.3f cells per cycle with SHAPE_RATE 0x2000", checks.window_rate(9, 9)));
+    drain(4000);
+    set_shaper(9, 0, 16);
+
+    // counters at rest
+    wait_cycles(100);
+    for (int port = 0; port < 16; port++) reg_expect(EG_CREDIT + 12'(4 * port), 32'hff, egress.credit_count[port]);
+    for (int part = 0; part < 4; part++) reg_expect(DQ_CREDIT + 12'(4 * part), 32'hff, qm.credit_count[part]);
+  endtask
+
+  initial begin
+    string test;
+    int unsigned seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fail_limit=%d", fail_limit));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("watch_port=%d", checks.watch_port));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    prepare(test);
+    start();
+    case (test)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "fairness":   test_fairness();
+      "packet":     test_packet();
+      "events":     test_events();
+      "order":      test_order();
+      "pause":      test_pause();
+      "core_reset": test_core_reset();
+      "axi_reset":  test_axi_reset();
+      "registers":  test_registers();
+      "drr":        test_drr();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    $display("%0d cells commanded, largest byte gap to the model %0d, %0d lane decisions judged",
+             qm.cells_commanded, checks.max_byte_gap, checks.idle_checks);
+    finish_run();
+  end
+
+endmodule
