@@ -8,6 +8,7 @@ module dqs_cmd_out
   input  logic [1:0]                    lane0_port,
   input  logic                          lane1_valid,
   input  logic [1:0]                    lane1_port,
+  input  logic [PORTS-1:0]              port_valid,
   input  logic [PORTS-1:0][7:0]         port_queue,
   input  logic [PORTS-1:0][7:0]         port_length,
   input  logic [PORTS-1:0]              port_eop,
@@ -31,6 +32,19 @@ module dqs_cmd_out
     lane_port <= {lane1_port, lane0_port};
 
   // OUTPUT REGISTER
+  // A port whose node was in debt makes no command, and the other lane's command then moves to lane 0.
+  logic [1:0]      command_valid;
+  logic [1:0][1:0] command_port;
+
+  always_comb begin
+    command_valid = {lane_valid[1] && port_valid[lane_port[1]], lane_valid[0] && port_valid[lane_port[0]]};
+    command_port = lane_port;
+    if (!command_valid[0]) begin
+      command_valid = {1'b0, command_valid[1]};
+      command_port[0] = lane_port[1];
+    end
+  end
+
   // The local port goes in qid bits 9:8, and the top adds the partition in bits 11:10.
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -40,10 +54,10 @@ module dqs_cmd_out
       cmd_eop <= '0;
     end else
       for (int lane = 0; lane < 2; lane++) begin
-        cmd_valid[lane] <= lane_valid[lane];
-        cmd_qid[12*lane +: 12] <= lane_valid[lane] ? {2'd0, lane_port[lane], port_queue[lane_port[lane]]} : '0;
-        cmd_len[8*lane +: 8] <= lane_valid[lane] ? port_length[lane_port[lane]] : '0;
-        cmd_eop[lane] <= lane_valid[lane] && port_eop[lane_port[lane]];
+        cmd_valid[lane] <= command_valid[lane];
+        cmd_qid[12*lane +: 12] <= command_valid[lane] ? {2'd0, command_port[lane], port_queue[command_port[lane]]} : '0;
+        cmd_len[8*lane +: 8] <= command_valid[lane] ? port_length[command_port[lane]] : '0;
+        cmd_eop[lane] <= command_valid[lane] && port_eop[command_port[lane]];
       end
 
 endmodule

@@ -106,6 +106,7 @@ module dqs_part
   logic [PORTS-1:0]         port_ready;
   logic [PORTS-1:0]         picked;
   logic [PORTS-1:0]         walk_done;
+  logic [PORTS-1:0]         command_valid;
   logic [PORTS-1:0][7:0]    command_queue;
   logic [PORTS-1:0][7:0]    command_length;
   logic [PORTS-1:0]         command_eop;
@@ -127,6 +128,7 @@ module dqs_part
       .queue_quanta    (queue_quanta),
       .class_quanta    (class_quanta[port]),
       .group_quanta    (group_quanta[port]),
+      .command_valid   (command_valid[port]),
       .command_queue   (command_queue[port]),
       .command_length  (command_length[port]),
       .command_eop     (command_eop[port]),
@@ -169,6 +171,7 @@ module dqs_part
     .lane0_port  (lane0_port),
     .lane1_valid (lane1_valid),
     .lane1_port  (lane1_port),
+    .port_valid  (command_valid),
     .port_queue  (command_queue),
     .port_length (command_length),
     .port_eop    (command_eop),

@@ -42,7 +42,7 @@ package dqs_pkg;
     queue_node_t              queue_data;
     logic                     group_valid;
     logic [4:0]               group_address;
-    logic [QUEUES:0]          group_bits;        // the rest, then one bit per active bit
+    logic                     group_whole;       // else one active bit to set
     group_node_t              group_data;
   } entry_t;
 

@@ -17,6 +17,7 @@ module dqs_port_sched
   input  logic [15:0][QUANTUM_WIDTH-1:0] queue_quanta,
   input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] class_quanta,
   input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] group_quanta,
+  output logic                           command_valid,
   output logic [7:0]                     command_queue,
   output logic [FIELD_WIDTH-1:0]         command_length,
   output logic                           command_eop,
@@ -42,20 +43,19 @@ module dqs_port_sched
     group_node_t              cache_node;
   } class_state_t;
 
-  // Returns the spent flag and the new deficit of a node charged with one cell.
-  function automatic logic [DEFICIT_WIDTH:0] charge_node(
+  // DEFICIT ARITHMETIC
+  function automatic logic [DEFICIT_WIDTH-1:0] refilled(
     input logic [DEFICIT_WIDTH-1:0] deficit,
     input logic                     owed,
-    input logic [QUANTUM_WIDTH-1:0] quantum,
-    input logic [8:0]               charge
+    input logic [QUANTUM_WIDTH-1:0] quantum
   );
     logic [QUANTUM_WIDTH-1:0] units;
-    logic [DEFICIT_WIDTH-1:0] refill;
-    logic [DEFICIT_WIDTH-1:0] result;
     units = quantum < QUANTUM_WIDTH'(QUANTUM_MIN) ? QUANTUM_WIDTH'(QUANTUM_MIN) : quantum;
-    refill = owed ? {4'd0, units, 6'd0} : '0;
-    result = deficit + refill - {9'd0, charge};
-    charge_node = {result[DEFICIT_WIDTH-1] || result == '0, result};
+    refilled = deficit + (owed ? {4'd0, units, 6'd0} : '0);
+  endfunction
+
+  function automatic logic not_positive(input logic [DEFICIT_WIDTH-1:0] deficit);
+    not_positive = deficit[DEFICIT_WIDTH-1] || deficit == '0;
   endfunction
 
   // STATE
@@ -120,6 +120,7 @@ module dqs_port_sched
   logic [CLASSES-1:0][2:0]       queue_choice;
   logic [CLASSES-1:0]            queue_round;
   logic [CLASSES-1:0][1:0]       cache_groups;
+  logic [CLASSES-1:0]            load_wanted;
 
   assign waiting_classes = class_active & ~pause;
   assign eligible_classes = waiting_classes & ~class_spent;
@@ -140,6 +141,7 @@ module dqs_port_sched
       candidates = candidates & others;
       prefetch_choice[index] = 2'(round_robin({4'd0, candidates != '0 ? candidates : others}, {1'b0, group_choice[index] + 2'd1}));
       cache_groups[index] = classes[index].cache_group;
+      load_wanted[index] = classes[index].group_active != '0 && group_choice[index] != classes[index].cache_group;
       queues = classes[index].cache_node.active & ~classes[index].cache_node.spent;
       queue_round[index] = queues == '0;
       queue_choice[index] = round_robin(queue_round[index] ? classes[index].cache_node.active : queues, classes[index].cache_node.pointer);
@@ -157,7 +159,7 @@ module dqs_port_sched
   assign choice_hit = cache_groups[choice_class] == choice_group;
   assign has_choice = lock_valid || waiting_classes != '0;
 
-  assign ready = walk_done && !s2_valid && !aux_fill && port_ok && below_mark && has_choice && choice_hit;
+  assign ready = walk_done && !s2_valid && !(aux_fill && aux_queue[7:5] == choice_class) && port_ok && below_mark && has_choice && choice_hit;
 
   // READ PORT
   // The macros are read whenever the port is ready, since a read that no pick follows is harmless and keeps the pick off the address path.
@@ -172,13 +174,28 @@ module dqs_port_sched
   logic [4:0] group_read_address;
   logic       queue_read_enable;
   logic       group_read_enable;
+  logic [CLASSES-1:0] load_classes;
+  logic [2:0] load_class;
+
+  // Groups are loaded ahead of need in any class but the one that S2 or a load is changing, and the locked one.
+  always_comb begin
+    load_classes = load_wanted;
+    if (s2_valid)
+      load_classes[s2_class] = 1'b0;
+    if (aux_fill)
+      load_classes[aux_queue[7:5]] = 1'b0;
+    if (lock_valid)
+      load_classes[lock_queue[7:5]] = 1'b0;
+  end
+
+  assign load_class = load_classes[choice_class] ? choice_class : round_robin(load_classes, 3'd0);
 
   assign read_free = walk_done && !ready;
   assign node_read = read_free && node_request && !aux_node;
   assign correction_read = read_free && !node_read && !profile_request && head_valid && head_correction;
-  assign fill_read = read_free && !node_read && !correction_read && !profile_request && !s2_valid && !aux_fill && has_choice && !choice_hit;
+  assign fill_read = read_free && !node_read && !correction_read && !profile_request && load_classes != '0;
 
-  assign slot_free = walk_done && !s2_valid && !aux_correction && !aux_fill;
+  assign slot_free = walk_done && !s2_valid && !aux_correction && !aux_fill && !aux_node;
   assign profile_write = slot_free && profile_request;
   assign event_apply = slot_free && !profile_request && head_valid && !head_correction;
   assign pop = event_apply || correction_read;
@@ -191,7 +208,7 @@ module dqs_port_sched
       queue_read_address = head_queue[7:1];
       group_read_address = head_queue[7:3];
     end else if (fill_read) begin
-      group_read_address = {choice_class, choice_group};
+      group_read_address = {load_class, group_choice[load_class]};
     end else if (node_read) begin
       queue_read_address = node_word;
       group_read_address = node_word[4:0];
@@ -222,7 +239,7 @@ module dqs_port_sched
     s2_group_round <= group_round[class_choice] && !lock_valid;
     s2_queue_round <= queue_round[class_choice] && !lock_valid;
     s2_prefetch <= prefetch_choice[choice_class];
-    aux_queue <= correction_read ? head_queue : {choice_class, choice_group, 3'd0};
+    aux_queue <= correction_read ? head_queue : {load_class, group_choice[load_class], 3'd0};
     aux_credit <= -head_field;
   end
 
@@ -313,12 +330,23 @@ module dqs_port_sched
   queue_node_t              queue_node;
   logic                     last_cell;
   logic [8:0]               charge;
+  logic [DEFICIT_WIDTH-1:0] queue_refilled;
+  logic [DEFICIT_WIDTH-1:0] group_refilled;
+  logic [DEFICIT_WIDTH-1:0] class_refilled;
+  logic [DEFICIT_WIDTH-1:0] queue_charged;
+  logic [DEFICIT_WIDTH-1:0] group_charged;
+  logic [DEFICIT_WIDTH-1:0] class_charged;
+  logic                     queue_debt;
+  logic                     group_debt;
+  logic                     class_debt;
+  logic                     cancel;
+  logic                     queue_refill;
+  logic                     group_refill;
+  logic                     class_refill;
   logic                     queue_spent_now;
-  logic [DEFICIT_WIDTH-1:0] queue_deficit;
   logic                     group_spent_now;
-  logic [DEFICIT_WIDTH-1:0] group_deficit;
   logic                     class_spent_now;
-  logic [DEFICIT_WIDTH-1:0] class_deficit;
+  logic                     taken;
   logic [QUEUES-1:0]        queue_bit;
   group_node_t              group_after;
   logic [GROUPS-1:0]        group_bit;
@@ -330,6 +358,8 @@ module dqs_port_sched
   logic [CLASSES-1:0]       class_active_after;
   logic [CLASSES-1:0]       class_spent_after;
   logic [2:0]               class_pointer_after;
+  logic [DEFICIT_WIDTH-1:0] class_deficit_after;
+  logic                     class_owed_after;
   logic                     lock_after;
   logic [GROUPS-1:0]        next_groups;
   logic [1:0]               next_group;
@@ -339,17 +369,35 @@ module dqs_port_sched
   assign last_cell = queue_node.head_eop || queue_node.head_field == '0;
   assign charge = queue_node.head_eop && queue_node.head_field != '0 ? {1'b0, queue_node.head_field} : 9'd256;
 
-  assign {queue_spent_now, queue_deficit} = charge_node(queue_node.deficit, queue_node.owed, queue_quanta[queue_node.profile], charge);
-  assign {group_spent_now, group_deficit} = charge_node(grant_state.cache_node.deficit, grant_state.cache_node.owed, group_quanta[s2_class], charge);
-  assign {class_spent_now, class_deficit} = charge_node(grant_state.deficit, grant_state.owed, class_quanta[s2_class], charge);
+  // charges
+  // A node gets its quantum at its first grant after a new round, so a spent node that a lock keeps granting gets none.
+  assign queue_refill = queue_node.owed && !(grant_state.cache_node.spent[s2_queue] && !s2_queue_round);
+  assign group_refill = grant_state.cache_node.owed && !(grant_state.group_spent[s2_group] && !s2_group_round);
+  assign class_refill = grant_state.owed && !(class_spent[s2_class] && !s2_class_round);
+  assign queue_refilled = refilled(queue_node.deficit, queue_refill, queue_quanta[queue_node.profile]);
+  assign group_refilled = refilled(grant_state.cache_node.deficit, group_refill, group_quanta[s2_class]);
+  assign class_refilled = refilled(grant_state.deficit, class_refill, class_quanta[s2_class]);
+  assign queue_charged = queue_refilled - DEFICIT_WIDTH'(charge);
+  assign group_charged = group_refilled - DEFICIT_WIDTH'(charge);
+  assign class_charged = class_refilled - DEFICIT_WIDTH'(charge);
+
+  // A node still in debt after its quantum cancels the grant unless the port is locked. Only the nodes in debt change, keeping the quantum and staying spent and owed.
+  assign queue_debt = queue_refill && not_positive(queue_refilled);
+  assign group_debt = group_refill && not_positive(group_refilled);
+  assign class_debt = class_refill && not_positive(class_refilled);
+  assign cancel = !lock_valid && (queue_debt || group_debt || class_debt);
+  assign queue_spent_now = cancel ? queue_debt : not_positive(queue_charged);
+  assign group_spent_now = cancel ? group_debt : not_positive(group_charged);
+  assign class_spent_now = cancel ? class_debt : not_positive(class_charged);
+  assign taken = !cancel && last_cell;
 
   // queue level
   assign queue_bit = QUEUES'(1) << s2_queue;
-  assign group_after.active = grant_state.cache_node.active & ~(last_cell ? queue_bit : '0);
+  assign group_after.active = grant_state.cache_node.active & ~(taken ? queue_bit : '0);
   assign group_after.spent = (s2_queue_round ? '0 : grant_state.cache_node.spent) | (queue_spent_now ? queue_bit : '0);
   assign group_after.pointer = (group_after.active & ~group_after.spent & queue_bit) != '0 ? s2_queue : s2_queue + 3'd1;
-  assign group_after.deficit = group_deficit;
-  assign group_after.owed = group_spent_now;
+  assign group_after.deficit = !cancel ? group_charged : group_debt ? group_refilled : grant_state.cache_node.deficit;
+  assign group_after.owed = !cancel ? group_spent_now || (grant_state.cache_node.owed && !group_refill) : grant_state.cache_node.owed;
 
   // group level
   assign group_bit = GROUPS'(1) << s2_group;
@@ -362,15 +410,18 @@ module dqs_port_sched
   assign class_bit = CLASSES'(1) << s2_class;
   assign class_active_after = (class_active & ~class_bit) | (group_active_after != '0 ? class_bit : '0);
   assign class_spent_after = (s2_class_round ? '0 : class_spent) | (class_spent_now ? class_bit : '0);
-  assign class_pointer_after = (class_active_after & ~class_spent_after & class_bit) != '0 ? s2_class : s2_class + 3'd1;
+  assign class_pointer_after = (class_active_after & ~class_spent_after & ~pause & class_bit) != '0 ? s2_class : s2_class + 3'd1;
+  assign class_deficit_after = !cancel ? class_charged : class_debt ? class_refilled : grant_state.deficit;
+  assign class_owed_after = !cancel ? class_spent_now || (grant_state.owed && !class_refill) : grant_state.owed;
 
   // lock and cache
   // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load.
-  assign lock_after = (lock_valid || packet_mode) && !last_cell;
+  assign lock_after = !cancel && (lock_valid || packet_mode) && !last_cell;
   assign next_groups = group_active_after & ~group_spent_after;
   assign next_group = 2'(round_robin({4'd0, next_groups != '0 ? next_groups : group_active_after}, {1'b0, group_pointer_after}));
   assign swap = !lock_after && !group_stays && group_active_after != '0 && next_group == s2_prefetch && next_group != s2_group;
 
+  assign command_valid = s2_valid && !cancel;
   assign command_queue = {s2_class, s2_group, s2_queue};
   assign command_length = queue_node.head_eop ? queue_node.head_field : '0;
   assign command_eop = last_cell;
@@ -407,18 +458,18 @@ module dqs_port_sched
       entry.queue_fields = 3'b111;
       entry.group_valid = walk_count[6:5] == 2'd0;
       entry.group_address = walk_count[4:0];
-      entry.group_bits = '1;
+      entry.group_whole = 1'b1;
     end else if (s2_valid) begin
       entry.queue_valid = 1'b1;
       entry.queue_address = {s2_class, s2_group, s2_queue[2:1]};
       entry.queue_halves = s2_queue[0] ? 2'b10 : 2'b01;
-      entry.queue_fields = {!last_cell, 2'b01};
+      entry.queue_fields = {!cancel && !last_cell, 2'b01};
       entry.queue_data.head_field = queue_node.head_field - 8'd1;
-      entry.queue_data.owed = queue_spent_now;
-      entry.queue_data.deficit = queue_deficit;
+      entry.queue_data.owed = !cancel ? queue_spent_now || (queue_node.owed && !queue_refill) : queue_node.owed;
+      entry.queue_data.deficit = !cancel ? queue_charged : queue_debt ? queue_refilled : queue_node.deficit;
       entry.group_valid = swap;
       entry.group_address = {s2_class, s2_group};
-      entry.group_bits = '1;
+      entry.group_whole = 1'b1;
       entry.group_data = group_after;
     end else if (aux_correction) begin
       entry.queue_valid = 1'b1;
@@ -429,13 +480,13 @@ module dqs_port_sched
       entry.queue_data.deficit = correction_deficit + credit;
       entry.group_valid = !aux_cached;
       entry.group_address = aux_queue[7:3];
-      entry.group_bits = {1'b1, QUEUES'(0)};
+      entry.group_whole = 1'b1;
       entry.group_data = group_word;
       entry.group_data.deficit = credited_group;
     end else if (aux_fill) begin
       entry.group_valid = 1'b1;
       entry.group_address = {aux_class, aux_state.cache_group};
-      entry.group_bits = '1;
+      entry.group_whole = 1'b1;
       entry.group_data = aux_state.cache_node;
     end else if (profile_write) begin
       entry.queue_valid = 1'b1;
@@ -452,7 +503,6 @@ module dqs_port_sched
       entry.queue_data.head_field = head_field;
       entry.group_valid = !event_cached;
       entry.group_address = head_queue[7:3];
-      entry.group_bits = {1'b0, QUEUES'(1) << head_queue[2:0]};
       entry.group_data.active = QUEUES'(1) << head_queue[2:0];
     end
   end
@@ -467,8 +517,8 @@ module dqs_port_sched
       class_write[index] = 1'b0;
       if (s2_valid && s2_class == 3'(index)) begin
         class_write[index] = 1'b1;
-        classes_next[index].deficit = class_deficit;
-        classes_next[index].owed = class_spent_now;
+        classes_next[index].deficit = class_deficit_after;
+        classes_next[index].owed = class_owed_after;
         classes_next[index].group_active = group_active_after;
         classes_next[index].group_spent = group_spent_after;
         classes_next[index].group_pointer = group_pointer_after;

@@ -43,7 +43,7 @@ module dqs_write_back
     logic [2:0]  queue_fields;
     queue_node_t queue_data;
     logic [4:0]  group_address;
-    logic [QUEUES:0] group_bits;
+    logic        group_whole;
     group_node_t group_data;
 
     dqs_clock_gate u_queue_gate (
@@ -78,11 +78,11 @@ module dqs_write_back
 
     always_ff @(posedge group_clk) begin
       group_address <= stage_in[index].group_address;
-      group_bits <= stage_in[index].group_bits;
+      group_whole <= stage_in[index].group_whole;
       group_data <= stage_in[index].group_data;
     end
 
-    assign stage[index] = {queue_valid, queue_address, queue_halves, queue_fields, queue_data, group_valid, group_address, group_bits, group_data};
+    assign stage[index] = {queue_valid, queue_address, queue_halves, queue_fields, queue_data, group_valid, group_address, group_whole, group_data};
   end
 
   // MACRO WRITES
@@ -100,7 +100,7 @@ module dqs_write_back
   assign group_write_enable = last.group_valid;
   assign group_write_address = last.group_address;
   assign group_write_data = {8'd0, last.group_data};
-  assign group_write_mask = {{38{last.group_bits[QUEUES]}}, last.group_bits[QUEUES-1:0]};
+  assign group_write_mask = {{38{last.group_whole}}, last.group_whole ? {QUEUES{1'b1}} : last.group_data.active};
 
   // ADDRESS COMPARES
   // The compares are made in the read cycle against the stages as they stand after the edge, so the next cycle only selects.
@@ -137,6 +137,7 @@ module dqs_write_back
   end
 
   // GROUP BYPASS
+  // An entry that sets one active bit carries that bit alone in its active field.
   always_comb begin
     group_word = group_read_data;
     for (int bit_index = 0; bit_index <= QUEUES; bit_index++) begin
@@ -145,7 +146,7 @@ module dqs_write_back
       taken = 1'b0;
       value = '0;
       for (int index = 0; index < WB_DIST; index++)
-        if (!taken && group_match[index] && stage[index].group_valid && stage[index].group_bits[bit_index]) begin
+        if (!taken && group_match[index] && stage[index].group_valid && (stage[index].group_whole || (bit_index < QUEUES && stage[index].group_data.active[bit_index % QUEUES]))) begin
           taken = 1'b1;
           value = stage[index].group_data;
         end

@@ -1,2 +1,0 @@
-read_db $::env(TOP_PLACED_ODB)
-write_def $::env(TOP_PLACED_DEF)
