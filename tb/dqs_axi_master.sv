@@ -31,8 +31,8 @@ module dqs_axi_master (
   localparam int TIMEOUT = 5;
 
   int unsigned timeout_cycles = 2000;
-  int unsigned transfers;
-  realtime     accept_time;  // time of the last address handshake
+  int unsigned transfers = 0;
+  realtime     accept_time = 0;  // time of the last address handshake
 
   initial begin
     awvalid = 0;

@@ -9,6 +9,7 @@ class dqs_checker;
 
   // CONFIGURATION MIRROR
   bit              packet_mode [16];
+  bit              packet_mode_seen [16];  // packet mode since the core became ready, so debts are possible
   longint          mode_changed [16];
   int unsigned     shape_rate [16];
   int unsigned     shape_burst [16];
@@ -47,7 +48,28 @@ class dqs_checker;
     mode_settle = 64;
     idle_check_on = 1;
     model_check_on = 1;
+    core_ready = 0;
+    ready_cycle = 0;
+    byte_misses = 0;
+    window_open = 0;
+    window_cycles = 0;
+    idle_checks = 0;
+    max_byte_gap = 0;
+    exact_grants = 0;
+    foreach (credit_starved[part]) credit_starved[part] = 0;
+    for (int qid = 0; qid < 4096; qid++) begin
+      design_bytes[qid] = 0;
+      cells_granted[qid] = 0;
+    end
     for (int port = 0; port < 16; port++) begin
+      packet_mode[port] = 0;
+      packet_mode_seen[port] = 0;
+      shape_rate[port] = 0;
+      lock_enforced[port] = 0;
+      tokens[port] = 0;
+      grants[port] = 0;
+      window_grants[port] = 0;
+      exact_port[port] = 0;
       lock_qid[port] = -1;
       last_command_cycle[port] = -1000;
       mode_changed[port] = -1000;
@@ -59,6 +81,7 @@ class dqs_checker;
   // CONFIGURATION CHANGES, called when a write starts and when it ends
   function void set_port_mode(int port, bit value);
     packet_mode[port] = value;
+    packet_mode_seen[port] |= value;
     model.packet_mode[port] = value;
     mode_changed[port] = cycle;
   endfunction
@@ -81,6 +104,7 @@ class dqs_checker;
     for (int port = 0; port < 16; port++) begin
       lock_qid[port] = -1;
       packet_mode[port] = 0;
+      packet_mode_seen[port] = 0;
       mode_changed[port] = cycle;
       shape_rate[port] = 0;
       shape_burst[port] = 16;
@@ -190,14 +214,16 @@ class dqs_checker;
   // the core has been ready for 300 cycles and its partition never ran short of word credit (so
   // the FIFO path stays idle), the port was not commanded in the previous cycle, no status event
   // reached it for 32 cycles (its event buffer is empty and its group cache settled), its egress
-  // credit stayed at 20 or more for 16 cycles, its shaper is off, and it holds a reported,
-  // uncommanded cell in a class unpaused for 20 cycles, or is locked mid-packet in packet mode.
+  // credit stayed at the ample mark for 16 cycles, its shaper is off, and it is locked mid-packet
+  // in packet mode, or has been in cell mode since the core became ready (so no node is in debt)
+  // and holds a reported, uncommanded cell in a class unpaused for 20 cycles.
   function bit eligible(int port);
     if (last_command_cycle[port] >= longint'(cycle) - 1) return 0;
     if (qm.last_event_cycle[port] > longint'(cycle) - 32) return 0;
     if (egress.short_cycle[port] > longint'(cycle) - 16) return 0;
     if (shape_rate[port] != 0 || cycle < shape_changed[port] + mode_settle) return 0;
     if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
+    if (packet_mode_seen[port]) return 0;
     for (int class_index = 0; class_index < 8; class_index++)
       if (qm.unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
           egress.pause_steady(port, class_index, 20))

@@ -25,7 +25,15 @@ class dqs_egress_model;
     ample_mark = 20;
     drain_percent = 100;
     credit_percent = 100;
-    for (int port = 0; port < 16; port++) short_cycle[port] = 0;
+    for (int port = 0; port < 16; port++) begin
+      used[port] = 0;
+      uncredited[port] = 0;
+      credit_count[port] = 0;
+      short_cycle[port] = 0;
+      commands[port] = 0;
+    end
+    pause = 0;
+    for (int index = 0; index < 32; index++) pause_history[index] = 0;
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
       pause_raised[bit_index] = -1;
       pause_changed[bit_index] = -1000;

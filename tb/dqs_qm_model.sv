@@ -43,12 +43,39 @@ class dqs_qm_model;
   longint unsigned words_seen [4];
 
   function new();
+    for (int qid = 0; qid < 4096; qid++) begin
+      reported[qid] = 0;
+      head_queued[qid] = 0;
+      cells_sent[qid] = 0;
+    end
+    for (int port = 0; port < 16; port++) begin
+      correction_valid[port] = 0;
+      correction_field[port] = 0;
+      last_event_cycle[port] = -1000;
+      events_sent[port] = 0;
+      for (int class_index = 0; class_index < 8; class_index++) unclaimed[port][class_index] = 0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      event_valid[lane] = 0;
+      event_qid[lane] = 0;
+      event_empty[lane] = 0;
+      event_eop[lane] = 0;
+      event_field[lane] = 0;
+    end
+    for (int part = 0; part < 4; part++) begin
+      held_words[part] = 0;
+      uncredited[part] = 0;
+      credit_count[part] = 0;
+      words_seen[part] = 0;
+    end
+    cells_added = 0;
+    cells_commanded = 0;
+    lane_rotation = 0;
     turnaround_min = 0;
     turnaround_max = 0;
     buffer_words = 64;
     credit_percent = 100;
     execute_percent = 100;
-    for (int port = 0; port < 16; port++) last_event_cycle[port] = -1000;
   endfunction
 
   // STIMULUS

@@ -146,14 +146,14 @@ module dqs_tb;
   dqs_ref_model    model = new();
   dqs_checker      checks = new(qm, egress, model);
 
-  bit [127:0]      pause_level;
+  bit [127:0]      pause_level = 0;
   bit              events_on = 1;
-  bit              output_check_on;
+  bit              output_check_on = 0;
   longint          reset_fall_cycle = -1;
   longint          reset_rise_cycle = -1;
   longint          ready_rise_cycle = -1;
-  realtime         ready_time;
-  bit              first_ready_event;
+  realtime         ready_time = 0;
+  bit              first_ready_event = 0;
   longint unsigned max_cycles = 60000;
   longint unsigned trace_from, trace_to;
   longint unsigned model_event_cycle [$];
@@ -389,7 +389,7 @@ module dqs_tb;
   int unsigned backlog_depth = 2;
   int unsigned backlog_period = 4;
   int unsigned queue_mix [4096];
-  bit          backlog_on;
+  bit          backlog_on = 0;
 
   // packet sizes in bytes for a mix
   function automatic int unsigned packet_bytes(int unsigned mix);
@@ -495,6 +495,7 @@ module dqs_tb;
 
   // RUN SETTINGS BEFORE RESET
   function automatic void prepare(string test);
+    foreach (queue_mix[qid]) queue_mix[qid] = 0;
     case (test)
       "order": begin
         qm.buffer_words = 16;
@@ -869,7 +870,7 @@ module dqs_tb;
             logic [11:0] address = spare_register();
             logic [31:0] value = 32'(1 + random_below(255));
             int response;
-            if (!register_now.exists(address)) register_now[address] = address[11] ? 32'h10 : 32'h10;
+            if (!register_now.exists(address)) register_now[address] = 32'h10;
             if (!register_open.exists(address) || !register_open[address]) register_old[address] = register_now[address];
             register_now[address] = value;
             register_open[address] = 1;

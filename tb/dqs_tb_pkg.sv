@@ -1,8 +1,8 @@
 // Common state of the testbench: cycle count, failure reporting and queue id fields.
 package dqs_tb_pkg;
 
-  longint unsigned cycle;  // clk cycles since time zero
-  int unsigned     fail_count;
+  longint unsigned cycle = 0;  // clk cycles since time zero
+  int unsigned     fail_count = 0;
   int unsigned     fail_limit = 20;
 
   function automatic void fail(string message);
