@@ -1,0 +1,44 @@
+MURPHI_MODELS := qm_link port_pipeline
+MURPHI_BUILD := build/murphi
+MURPHI_THREADS ?= 4
+MURPHI_LIMIT ?= 300
+
+# Broken variants and the error that each must report
+MURPHI_CASES := \
+  qm_link_late_correction:head_event_ahead_of_the_correction \
+  port_pipeline_short_bypass:S2_read_differs_from_the_settled_queue_node \
+  port_pipeline_event_every_cycle:event_buffer_overflow
+
+.PHONY: model model-selftest model-tools
+
+model-tools:
+	@command -v rumur >/dev/null || { echo "missing tool: rumur (apt-get install -y rumur)"; exit 1; }
+	@command -v cc >/dev/null || { echo "missing tool: cc"; exit 1; }
+	@command -v timeout >/dev/null || { echo "missing tool: timeout"; exit 1; }
+
+# The verifier exits 0 only when it explored every state and found no error, and a time-out exits 124.
+model: model-tools
+	@mkdir -p $(MURPHI_BUILD)
+	@for name in $(MURPHI_MODELS); do \
+	  rumur --quiet --threads $(MURPHI_THREADS) --output $(MURPHI_BUILD)/$$name.c model/murphi/$$name.m || exit 1; \
+	  cc -O2 -mcx16 -o $(MURPHI_BUILD)/$$name $(MURPHI_BUILD)/$$name.c -lpthread || exit 1; \
+	  timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/$$name > $(MURPHI_BUILD)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MURPHI_BUILD)/$$name.log; then \
+	    echo "model $$name failed (exit $$status), see $(MURPHI_BUILD)/$$name.log"; exit 1; \
+	  fi; \
+	  echo "model $$name: $$(grep -E '^[[:space:]]*[0-9]+ states' $(MURPHI_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	done
+
+model-selftest: model-tools
+	@mkdir -p $(MURPHI_BUILD)
+	@for case in $(MURPHI_CASES); do \
+	  name=$${case%%:*}; message=$$(echo $${case#*:} | tr _ ' '); \
+	  rumur --quiet --threads $(MURPHI_THREADS) --output $(MURPHI_BUILD)/$$name.c tests/cases/murphi/$$name.m || exit 1; \
+	  cc -O2 -mcx16 -o $(MURPHI_BUILD)/$$name $(MURPHI_BUILD)/$$name.c -lpthread || exit 1; \
+	  timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/$$name > $(MURPHI_BUILD)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q "error(s) found" $(MURPHI_BUILD)/$$name.log \
+	     || ! grep -q "$$message" $(MURPHI_BUILD)/$$name.log; then \
+	    echo "selftest $$name: expected \"$$message\" (exit $$status), see $(MURPHI_BUILD)/$$name.log"; exit 1; \
+	  fi; \
+	  echo "selftest $$name: reports \"$$message\""; \
+	done
