@@ -86,7 +86,7 @@ Second review
    * - R2-2
      - A grant's write-back of a group or queue node is still in flight when a head event for that node arrives and is written. The older write-back then restores the old bits, and the queue is never served again.
      - high
-     - An event is merged into every write-back in flight for its node, as well as written itself.
+     - Events enter the write-back pipeline as entries of their own, behind the older write-backs, so writes reach the macro in age order. A model of the port pipeline (``make model``) found no lost field, also with no merge of events into older entries.
      - ``events`` (QM turnaround 0)
    * - R2-3
      - With an empty event after each last cell, a one-cell packet costs three node writes and two events, which limits a port to 0.33 grants per cycle and the pipe to 3.4 G cells/s.
@@ -176,3 +176,8 @@ Review of the revised plan
      - low
      - A bucket depth below 4 is used as 4.
      - ``registers``
+   * - R3-12
+     - A model of the port pipeline overflowed the event buffer with one event a cycle for one port, whatever the mark: a correction needs a read and an S2, and a group load an install, so a port drains fewer than one event a cycle even without grants.
+     - high
+     - The QM sends at most one event per port in any two consecutive cycles. That still allows 8 events per cycle for the pipe and one-cell packets at line rate (0.46 events per cycle for a port).
+     - ``make model``, ``events``

@@ -104,7 +104,7 @@ The QM keeps to these rules:
 
 - It makes only complete packets visible. It sends a head event when a queue turns nonempty and when it accepts the command for the last cell of a packet and the queue holds another packet. A queue that the scheduler has served to its last cell stays hidden until its next head event. There is no empty event.
 - After the last cell of a multi-cell packet it sends the correction in the cycle in which it accepts that command, and the next head event of that queue in a later cycle.
-- It sends at most one event per port in a cycle, on any lane, and no head event for a queue whose head packet it has already reported and the scheduler has not yet served to its last cell.
+- It sends at most one event per port in any two consecutive cycles, on any lane, and no head event for a queue whose head packet it has already reported and the scheduler has not yet served to its last cell.
 - It sends no event while ``qs_ready`` is low. An event on the pins while ``qs_ready`` is low is dropped.
 
 Dequeue commands
@@ -263,7 +263,7 @@ Where requests meet
      - both count
    * - an AXI read and write of one register in one cycle
      - the write is done first, and the read returns the new value
-   * - two events for one port in one cycle
+   * - two events for one port in one cycle, or in two consecutive cycles
      - not allowed; the QM never sends them
 
 Resets

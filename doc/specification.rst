@@ -138,12 +138,12 @@ Node updates reach the macros ``WB_DIST`` cycles after they are made, through a 
 
 An entry holds an optional queue-node part (address, half, data and a mask by field) and an optional group-node part (address, and either a whole node or one active bit to set). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written. That includes the entry that is written at the very edge at which the read is sampled, since the macro then returns the old word.
 
-An event, a profile write or another masked write to a node that has entries in flight is merged into every one of those entries as well as written in its own right. An older entry therefore never restores a field that a newer event has set.
+Head events, profile writes and corrections enter the same pipeline as the grants' write-backs, as entries of their own. Entries reach the macro in the order in which they were made, so an older write-back never restores a field that a newer event has set, and no entry needs to be merged into another.
 
 Events
 ~~~~~~
 
-``dqs_evt_in`` passes each port at most one event a cycle, since the QM sends at most one event per port in a cycle. Events wait in a 16-entry buffer per port and are processed in order:
+``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. A port processes events at that rate even while it grants every second cycle, because head events use the cycles between its S2 cycles. A correction also needs one of those cycles for its S2, and the mark holds grants back when corrections and group loads fall behind. Events wait in a 16-entry buffer per port and are processed in order:
 
 - A head event writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node.
 - A correction reads the queue node and the group node, and adds its credit to the three deficits in its own S2 in the next cycle. Where the group is at that S2 decides which copy gets the credit: the cache if the group is cached then, else the bypassed macro word, which is written back.
