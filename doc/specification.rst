@@ -155,6 +155,32 @@ Reset and initialization
 
 After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. The partition's ``ready`` output rises when all four walkers have finished.
 
+Protocol and pipeline models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two Murphi models check the QM link and the port pipeline (``make model``, about two minutes on four threads). They are run outside CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - checks
+   * - ``qm_link.m``
+     - 3 queues of one port, two packets a queue of 1 or 2 cells, 2 QM words, cell and packet mode (335,000 states)
+     - every cell commanded once and in order with eop on the last, no unexpected message, word credits conserved, no overflow, and a nonempty queue always becomes visible again
+   * - ``port_pipeline.m``
+     - ``WB_DIST`` = 2, one class of 2 groups of 2 queues, a 3-entry event buffer (6.1 million states)
+     - every S2, prefetch, load and correction read equals the macro with all earlier writes landed, no field lost or restored, active bits follow the visible heads, deficits keep every charge and credit, no buffer overflow, and a port with work is ready or loading its group
+
+The port model leaves out the lock, pause and quanta other than one cell, and one of its four queues gets no events. It checks that a port with work is never stuck as a property of each state, not as a liveness proof, which did not finish. The models found two faults in an earlier revision of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the buffer whatever the mark. Both are fixed above. Each fault is kept as a broken model in tests/cases/murphi/, and ``make model-selftest`` checks that the verifier reports it.
+
+The models fix these choices, which the RTL follows:
+
+- A port makes at most one write-back entry a cycle. The slot goes to a grant's S2 first, then a correction's S2, a group load's install, and a head event.
+- A macro read returns the word before a write at the same edge.
+- The QM sends a packet's correction in the cycle in which it accepts the packet's last command.
+
 Top
 ---
 
