@@ -4,6 +4,7 @@ module dqs_cfg
 (
   input  logic                                             clk,
   input  logic                                             rst_n,
+  input  logic                                             scan_en,
   input  logic                                             cfg_req,
   input  logic                                             cfg_write,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,23 +57,65 @@ module dqs_cfg
   assign group_index = 5'(word - GROUP_Q_WORD);
   assign write = cfg_req && cfg_write;
 
-  // QUANTA AND MODES
+  // QUANTA
+  // Each quantum register has its own clock gate, and all of them share one data input that holds the reset value during reset.
+  logic [QUANTUM_WIDTH-1:0] quantum_input;
+
+  assign quantum_input = rst_n ? cfg_wdata[QUANTUM_WIDTH-1:0] : QUANTUM_WIDTH'(QUANTUM_MIN);
+
+  for (genvar index = 0; index < 16; index++) begin : g_queue_quantum
+    logic                     quantum_clk;
+    logic [QUANTUM_WIDTH-1:0] quantum;
+
+    dqs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((write && qtable_hit && word[3:0] == index) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (quantum_clk)
+    );
+
+    always_ff @(posedge quantum_clk)
+      quantum <= quantum_input;
+
+    assign queue_quanta[index] = quantum;
+  end
+
+  for (genvar index = 0; index < PORTS * CLASSES; index++) begin : g_class_quantum
+    logic                     class_clk;
+    logic                     group_clk;
+    logic [QUANTUM_WIDTH-1:0] class_quantum;
+    logic [QUANTUM_WIDTH-1:0] group_quantum;
+
+    dqs_clock_gate u_class_gate (
+      .clk         (clk),
+      .enable      ((write && class_hit && class_index == index) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (class_clk)
+    );
+
+    dqs_clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      ((write && group_hit && group_index == index) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge class_clk)
+      class_quantum <= quantum_input;
+
+    always_ff @(posedge group_clk)
+      group_quantum <= quantum_input;
+
+    assign class_quanta[index / CLASSES][index % CLASSES] = class_quantum;
+    assign group_quanta[index / CLASSES][index % CLASSES] = group_quantum;
+  end
+
+  // MODES
   always_ff @(posedge clk)
-    if (!rst_n) begin
-      queue_quanta <= {16{QUANTUM_WIDTH'(QUANTUM_MIN)}};
-      class_quanta <= {PORTS * CLASSES{QUANTUM_WIDTH'(QUANTUM_MIN)}};
-      group_quanta <= {PORTS * CLASSES{QUANTUM_WIDTH'(QUANTUM_MIN)}};
+    if (!rst_n)
       packet_mode <= '0;
-    end else if (write) begin
-      if (qtable_hit)
-        queue_quanta[word[3:0]] <= cfg_wdata[7:0];
-      if (class_hit)
-        class_quanta[class_index[4:3]][class_index[2:0]] <= cfg_wdata[7:0];
-      if (group_hit)
-        group_quanta[group_index[4:3]][group_index[2:0]] <= cfg_wdata[7:0];
-      if (word == PORT_MODE_WORD)
-        packet_mode <= cfg_wdata[PORTS-1:0];
-    end
+    else if (write && word == PORT_MODE_WORD)
+      packet_mode <= cfg_wdata[PORTS-1:0];
 
   // PROFILE WRITE
   // The request is acked once the port has written it, which takes at most three cycles.
@@ -109,11 +152,17 @@ module dqs_cfg
       node_word <= cfg_wdata[6:0];
     end
 
-  always_ff @(posedge clk)
-    if (!rst_n)
-      node_result <= '0;
-    else if (node_done != '0)
-      node_result <= node_data[node_port];
+  logic result_clk;
+
+  dqs_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (node_done != '0 || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk)
+    node_result <= rst_n ? node_data[node_port] : '0;
 
   // ACK AND READ DATA
   logic [31:0] read_value;

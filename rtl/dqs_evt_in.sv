@@ -1,4 +1,4 @@
-// Input register of the status lanes and the event of each local port.
+// Input register of the status lanes, holding the event of each local port.
 module dqs_evt_in
   import dqs_pkg::*;
 (
@@ -16,51 +16,44 @@ module dqs_evt_in
   output logic [PORTS-1:0][17:0]  port_event            // queue 7:0, correction, eop, field
 );
 
-  logic [LANES-1:0]      lane_valid;
-  logic [LANES-1:0][9:0] lane_qid;
-  logic [LANES-1:0]      lane_empty;
-  logic [LANES-1:0]      lane_eop;
-  logic [LANES*8-1:0]    lane_field;
-  logic                  lane_clk;
+  // PORT SELECT
+  // The QM sends at most one event a port in a cycle, so the lanes of one port are merged by OR. An event with empty set and eop clear carries nothing and is dropped here.
+  logic [PORTS-1:0]       selected_valid;
+  logic [PORTS-1:0][17:0] selected_event;
+
+  always_comb begin
+    selected_valid = '0;
+    selected_event = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [9:0] qid;
+      logic       accepted;
+      qid = evt_qid[12*lane +: 10];
+      accepted = evt_valid[lane] && !(evt_empty[lane] && !evt_eop[lane]);
+      for (int port = 0; port < PORTS; port++)
+        if (accepted && qid[9:8] == port[1:0]) begin
+          selected_valid[port] = 1'b1;
+          selected_event[port] |= {qid[7:0], evt_empty[lane], evt_eop[lane], evt_field[8*lane +: 8]};
+        end
+    end
+  end
 
   // INPUT REGISTER
+  logic event_clk;
+
   dqs_clock_gate u_gate (
     .clk         (clk),
     .enable      (|evt_valid),
     .test_enable (scan_en),
-    .gated_clk   (lane_clk)
+    .gated_clk   (event_clk)
   );
 
   always_ff @(posedge clk)
     if (!rst_n)
-      lane_valid <= '0;
+      port_valid <= '0;
     else
-      lane_valid <= evt_valid;
+      port_valid <= selected_valid;
 
-  always_ff @(posedge lane_clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      lane_qid[lane] <= evt_qid[12*lane +: 10];
-    lane_empty <= evt_empty;
-    lane_eop <= evt_eop;
-    lane_field <= evt_field;
-  end
-
-  // PORT SELECT
-  // An event with empty set and eop clear carries nothing and is dropped here.
-  always_comb begin
-    port_valid = '0;
-    port_event = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [9:0] qid;
-      logic       accepted;
-      qid = lane_qid[lane];
-      accepted = lane_valid[lane] && !(lane_empty[lane] && !lane_eop[lane]);
-      for (int port = 0; port < PORTS; port++)
-        if (accepted && qid[9:8] == port[1:0]) begin
-          port_valid[port] = 1'b1;
-          port_event[port] |= {qid[7:0], lane_empty[lane], lane_eop[lane], lane_field[8*lane +: 8]};
-        end
-    end
-  end
+  always_ff @(posedge event_clk)
+    port_event <= selected_event;
 
 endmodule

@@ -81,6 +81,7 @@ module dqs_part
   dqs_cfg u_cfg (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .cfg_req         (cfg_req),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),

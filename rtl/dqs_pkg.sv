@@ -35,13 +35,12 @@ package dqs_pkg;
 
   // WRITE-BACK ENTRY
   typedef struct packed {
+    logic [6:0]               address;           // queue word; the group word is bits 6:2
     logic                     queue_valid;
-    logic [6:0]               queue_address;
     logic [1:0]               queue_halves;      // half 1 holds the odd queue
     logic [2:0]               queue_fields;      // head, profile, deficit and owed
     queue_node_t              queue_data;
     logic                     group_valid;
-    logic [4:0]               group_address;
     logic                     group_whole;       // else one active bit to set
     group_node_t              group_data;
   } entry_t;

@@ -116,9 +116,6 @@ module dqs_port_sched
   logic [2:0]                    class_choice;
   logic [CLASSES-1:0][1:0]       group_choice;
   logic [CLASSES-1:0]            group_round;
-  logic [CLASSES-1:0][1:0]       prefetch_choice;
-  logic [CLASSES-1:0][2:0]       queue_choice;
-  logic [CLASSES-1:0]            queue_round;
   logic [CLASSES-1:0][1:0]       cache_groups;
   logic [CLASSES-1:0]            load_wanted;
 
@@ -127,37 +124,48 @@ module dqs_port_sched
   assign class_round = eligible_classes == '0;
   assign class_choice = round_robin(class_round ? waiting_classes : eligible_classes, class_pointer);
 
+  // every class knows its group, which tells whether its cache holds the group it needs
   always_comb
     for (int index = 0; index < CLASSES; index++) begin
       logic [GROUPS-1:0] eligible;
-      logic [GROUPS-1:0] candidates;
-      logic [GROUPS-1:0] others;
-      logic [QUEUES-1:0] queues;
       eligible = classes[index].group_active & ~classes[index].group_spent;
       group_round[index] = eligible == '0;
-      candidates = group_round[index] ? classes[index].group_active : eligible;
-      group_choice[index] = 2'(round_robin({4'd0, candidates}, {1'b0, classes[index].group_pointer}));
-      others = classes[index].group_active & ~(GROUPS'(1) << group_choice[index]);
-      candidates = candidates & others;
-      prefetch_choice[index] = 2'(round_robin({4'd0, candidates != '0 ? candidates : others}, {1'b0, group_choice[index] + 2'd1}));
+      group_choice[index] = 2'(round_robin({4'd0, group_round[index] ? classes[index].group_active : eligible}, {1'b0, classes[index].group_pointer}));
       cache_groups[index] = classes[index].cache_group;
       load_wanted[index] = classes[index].group_active != '0 && group_choice[index] != classes[index].cache_group;
-      queues = classes[index].cache_node.active & ~classes[index].cache_node.spent;
-      queue_round[index] = queues == '0;
-      queue_choice[index] = round_robin(queue_round[index] ? classes[index].cache_node.active : queues, classes[index].cache_node.pointer);
     end
 
-  logic [2:0] choice_class;
-  logic [1:0] choice_group;
-  logic [2:0] choice_queue;
-  logic       choice_hit;
-  logic       has_choice;
+  logic [2:0]        choice_class;
+  logic [1:0]        choice_group;
+  logic [2:0]        choice_queue;
+  logic              choice_hit;
+  logic              has_choice;
+  class_state_t      chosen;
+  logic [GROUPS-1:0] group_candidates;
+  logic [GROUPS-1:0] other_groups;
+  logic [1:0]        prefetch_group;
+  logic [QUEUES-1:0] eligible_queues;
+  logic              queue_round;
 
   assign choice_class = lock_valid ? lock_queue[7:5] : class_choice;
   assign choice_group = lock_valid ? lock_queue[4:3] : group_choice[class_choice];
-  assign choice_queue = lock_valid ? lock_queue[2:0] : queue_choice[class_choice];
   assign choice_hit = cache_groups[choice_class] == choice_group;
   assign has_choice = lock_valid || waiting_classes != '0;
+
+  always_comb begin
+    chosen = '0;
+    for (int index = 0; index < CLASSES; index++)
+      if (choice_class == 3'(index))
+        chosen |= classes[index];
+  end
+
+  // the queue of the cached group, and the group to prefetch
+  assign eligible_queues = chosen.cache_node.active & ~chosen.cache_node.spent;
+  assign queue_round = eligible_queues == '0;
+  assign choice_queue = lock_valid ? lock_queue[2:0] : round_robin(queue_round ? chosen.cache_node.active : eligible_queues, chosen.cache_node.pointer);
+  assign other_groups = chosen.group_active & ~(GROUPS'(1) << group_choice[choice_class]);
+  assign group_candidates = (group_round[choice_class] ? chosen.group_active : chosen.group_active & ~chosen.group_spent) & other_groups;
+  assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, group_choice[choice_class] + 2'd1}));
 
   assign ready = walk_done && !s2_valid && !(aux_fill && aux_queue[7:5] == choice_class) && port_ok && below_mark && has_choice && choice_hit;
 
@@ -203,7 +211,7 @@ module dqs_port_sched
 
   always_comb begin
     queue_read_address = {choice_class, choice_group, choice_queue[2:1]};
-    group_read_address = {choice_class, prefetch_choice[choice_class]};
+    group_read_address = {choice_class, prefetch_group};
     if (correction_read) begin
       queue_read_address = head_queue[7:1];
       group_read_address = head_queue[7:3];
@@ -237,8 +245,8 @@ module dqs_port_sched
     s2_queue <= choice_queue;
     s2_class_round <= class_round && !lock_valid;
     s2_group_round <= group_round[class_choice] && !lock_valid;
-    s2_queue_round <= queue_round[class_choice] && !lock_valid;
-    s2_prefetch <= prefetch_choice[choice_class];
+    s2_queue_round <= queue_round && !lock_valid;
+    s2_prefetch <= prefetch_group;
     aux_queue <= correction_read ? head_queue : {load_class, group_choice[load_class], 3'd0};
     aux_credit <= -head_field;
   end
@@ -305,25 +313,22 @@ module dqs_port_sched
     .group_word          (group_word)
   );
 
-  // SELECTED CLASSES
-  // A correction, a fill and a node read never overlap, so they share one copy of the class they address.
-  class_state_t grant_state;
-  class_state_t aux_state;
+  // SELECTED CLASS
+  // A grant's S2, a correction, a load, a node read and an event never share a cycle, so one copy of the class they address serves them all.
   logic [2:0]   aux_class;
   logic [2:0]   event_class;
+  logic [2:0]   selected_class;
+  class_state_t selected;
 
   assign aux_class = aux_node ? node_word[4:2] : aux_queue[7:5];
   assign event_class = head_queue[7:5];
+  assign selected_class = s2_valid ? s2_class : aux_correction || aux_fill || aux_node ? aux_class : event_class;
 
   always_comb begin
-    grant_state = '0;
-    aux_state = '0;
-    for (int index = 0; index < CLASSES; index++) begin
-      if (s2_class == 3'(index))
-        grant_state |= classes[index];
-      if (aux_class == 3'(index))
-        aux_state |= classes[index];
-    end
+    selected = '0;
+    for (int index = 0; index < CLASSES; index++)
+      if (selected_class == 3'(index))
+        selected |= classes[index];
   end
 
   // S2 GRANT
@@ -371,12 +376,12 @@ module dqs_port_sched
 
   // charges
   // A node gets its quantum at its first grant after a new round, so a spent node that a lock keeps granting gets none.
-  assign queue_refill = queue_node.owed && !(grant_state.cache_node.spent[s2_queue] && !s2_queue_round);
-  assign group_refill = grant_state.cache_node.owed && !(grant_state.group_spent[s2_group] && !s2_group_round);
-  assign class_refill = grant_state.owed && !(class_spent[s2_class] && !s2_class_round);
+  assign queue_refill = queue_node.owed && !(selected.cache_node.spent[s2_queue] && !s2_queue_round);
+  assign group_refill = selected.cache_node.owed && !(selected.group_spent[s2_group] && !s2_group_round);
+  assign class_refill = selected.owed && !(class_spent[s2_class] && !s2_class_round);
   assign queue_refilled = refilled(queue_node.deficit, queue_refill, queue_quanta[queue_node.profile]);
-  assign group_refilled = refilled(grant_state.cache_node.deficit, group_refill, group_quanta[s2_class]);
-  assign class_refilled = refilled(grant_state.deficit, class_refill, class_quanta[s2_class]);
+  assign group_refilled = refilled(selected.cache_node.deficit, group_refill, group_quanta[s2_class]);
+  assign class_refilled = refilled(selected.deficit, class_refill, class_quanta[s2_class]);
   assign queue_charged = queue_refilled - DEFICIT_WIDTH'(charge);
   assign group_charged = group_refilled - DEFICIT_WIDTH'(charge);
   assign class_charged = class_refilled - DEFICIT_WIDTH'(charge);
@@ -393,16 +398,16 @@ module dqs_port_sched
 
   // queue level
   assign queue_bit = QUEUES'(1) << s2_queue;
-  assign group_after.active = grant_state.cache_node.active & ~(taken ? queue_bit : '0);
-  assign group_after.spent = (s2_queue_round ? '0 : grant_state.cache_node.spent) | (queue_spent_now ? queue_bit : '0);
+  assign group_after.active = selected.cache_node.active & ~(taken ? queue_bit : '0);
+  assign group_after.spent = (s2_queue_round ? '0 : selected.cache_node.spent) | (queue_spent_now ? queue_bit : '0);
   assign group_after.pointer = (group_after.active & ~group_after.spent & queue_bit) != '0 ? s2_queue : s2_queue + 3'd1;
-  assign group_after.deficit = !cancel ? group_charged : group_debt ? group_refilled : grant_state.cache_node.deficit;
-  assign group_after.owed = !cancel ? group_spent_now || (grant_state.cache_node.owed && !group_refill) : grant_state.cache_node.owed;
+  assign group_after.deficit = !cancel ? group_charged : group_debt ? group_refilled : selected.cache_node.deficit;
+  assign group_after.owed = !cancel ? group_spent_now || (selected.cache_node.owed && !group_refill) : selected.cache_node.owed;
 
   // group level
   assign group_bit = GROUPS'(1) << s2_group;
-  assign group_active_after = (grant_state.group_active & ~group_bit) | (group_after.active != '0 ? group_bit : '0);
-  assign group_spent_after = (s2_group_round ? '0 : grant_state.group_spent) | (group_spent_now ? group_bit : '0);
+  assign group_active_after = (selected.group_active & ~group_bit) | (group_after.active != '0 ? group_bit : '0);
+  assign group_spent_after = (s2_group_round ? '0 : selected.group_spent) | (group_spent_now ? group_bit : '0);
   assign group_stays = (group_active_after & ~group_spent_after & group_bit) != '0;
   assign group_pointer_after = group_stays ? s2_group : s2_group + 2'd1;
 
@@ -411,8 +416,8 @@ module dqs_port_sched
   assign class_active_after = (class_active & ~class_bit) | (group_active_after != '0 ? class_bit : '0);
   assign class_spent_after = (s2_class_round ? '0 : class_spent) | (class_spent_now ? class_bit : '0);
   assign class_pointer_after = (class_active_after & ~class_spent_after & ~pause & class_bit) != '0 ? s2_class : s2_class + 3'd1;
-  assign class_deficit_after = !cancel ? class_charged : class_debt ? class_refilled : grant_state.deficit;
-  assign class_owed_after = !cancel ? class_spent_now || (grant_state.owed && !class_refill) : grant_state.owed;
+  assign class_deficit_after = !cancel ? class_charged : class_debt ? class_refilled : selected.deficit;
+  assign class_owed_after = !cancel ? class_spent_now || (selected.owed && !class_refill) : selected.owed;
 
   // lock and cache
   // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load.
@@ -436,110 +441,109 @@ module dqs_port_sched
 
   assign {correction_owed, correction_deficit} = aux_queue[0] ? queue_word[50:32] : queue_word[18:0];
   assign credit = DEFICIT_WIDTH'(aux_credit);
-  assign aux_cached = aux_state.cache_group == aux_queue[4:3];
-  assign credited_class = aux_state.deficit + credit;
-  assign credited_group = (aux_cached ? aux_state.cache_node.deficit : group_word.deficit) + credit;
+  assign aux_cached = selected.cache_group == aux_queue[4:3];
+  assign credited_class = selected.deficit + credit;
+  assign credited_group = (aux_cached ? selected.cache_node.deficit : group_word.deficit) + credit;
 
   assign node_done = aux_node;
-  assign node_data = !node_memory ? queue_word : 64'(aux_state.cache_group == node_word[1:0] ? aux_state.cache_node : group_word);
+  assign node_data = !node_memory ? queue_word : 64'(selected.cache_group == node_word[1:0] ? selected.cache_node : group_word);
 
   // EVENT
   logic event_cached;
 
-  assign event_cached = cache_groups[event_class] == head_queue[4:3];
+  assign event_cached = selected.cache_group == head_queue[4:3];
 
   // WRITE-BACK ENTRY
   always_comb begin
     entry = '0;
     if (!walk_done) begin
+      entry.address = walk_count;
       entry.queue_valid = 1'b1;
-      entry.queue_address = walk_count;
       entry.queue_halves = 2'b11;
       entry.queue_fields = 3'b111;
-      entry.group_valid = walk_count[6:5] == 2'd0;
-      entry.group_address = walk_count[4:0];
+      entry.group_valid = 1'b1;
       entry.group_whole = 1'b1;
     end else if (s2_valid) begin
+      entry.address = {s2_class, s2_group, s2_queue[2:1]};
       entry.queue_valid = 1'b1;
-      entry.queue_address = {s2_class, s2_group, s2_queue[2:1]};
       entry.queue_halves = s2_queue[0] ? 2'b10 : 2'b01;
       entry.queue_fields = {!cancel && !last_cell, 2'b01};
       entry.queue_data.head_field = queue_node.head_field - 8'd1;
       entry.queue_data.owed = !cancel ? queue_spent_now || (queue_node.owed && !queue_refill) : queue_node.owed;
       entry.queue_data.deficit = !cancel ? queue_charged : queue_debt ? queue_refilled : queue_node.deficit;
       entry.group_valid = swap;
-      entry.group_address = {s2_class, s2_group};
       entry.group_whole = 1'b1;
       entry.group_data = group_after;
     end else if (aux_correction) begin
+      entry.address = aux_queue[7:1];
       entry.queue_valid = 1'b1;
-      entry.queue_address = aux_queue[7:1];
       entry.queue_halves = aux_queue[0] ? 2'b10 : 2'b01;
       entry.queue_fields = 3'b001;
       entry.queue_data.owed = correction_owed;
       entry.queue_data.deficit = correction_deficit + credit;
       entry.group_valid = !aux_cached;
-      entry.group_address = aux_queue[7:3];
       entry.group_whole = 1'b1;
       entry.group_data = group_word;
       entry.group_data.deficit = credited_group;
     end else if (aux_fill) begin
+      entry.address = {aux_class, selected.cache_group, 2'd0};
       entry.group_valid = 1'b1;
-      entry.group_address = {aux_class, aux_state.cache_group};
       entry.group_whole = 1'b1;
-      entry.group_data = aux_state.cache_node;
+      entry.group_data = selected.cache_node;
     end else if (profile_write) begin
+      entry.address = profile_queue[7:1];
       entry.queue_valid = 1'b1;
-      entry.queue_address = profile_queue[7:1];
       entry.queue_halves = profile_queue[0] ? 2'b10 : 2'b01;
       entry.queue_fields = 3'b010;
       entry.queue_data.profile = profile_value;
     end else if (event_apply) begin
+      entry.address = head_queue[7:1];
       entry.queue_valid = 1'b1;
-      entry.queue_address = head_queue[7:1];
       entry.queue_halves = head_queue[0] ? 2'b10 : 2'b01;
       entry.queue_fields = 3'b100;
       entry.queue_data.head_eop = head_eop;
       entry.queue_data.head_field = head_field;
       entry.group_valid = !event_cached;
-      entry.group_address = head_queue[7:3];
       entry.group_data.active = QUEUES'(1) << head_queue[2:0];
     end
   end
 
-  // CLASS NEXT STATE
-  logic [CLASSES-1:0]         class_write;
-  class_state_t [CLASSES-1:0] classes_next;
+  // CLASS UPDATE
+  logic         class_written;
+  class_state_t class_update;
+  class_state_t class_input;
 
-  always_comb
-    for (int index = 0; index < CLASSES; index++) begin
-      classes_next[index] = classes[index];
-      class_write[index] = 1'b0;
-      if (s2_valid && s2_class == 3'(index)) begin
-        class_write[index] = 1'b1;
-        classes_next[index].deficit = class_deficit_after;
-        classes_next[index].owed = class_owed_after;
-        classes_next[index].group_active = group_active_after;
-        classes_next[index].group_spent = group_spent_after;
-        classes_next[index].group_pointer = group_pointer_after;
-        classes_next[index].cache_group = swap ? s2_prefetch : s2_group;
-        classes_next[index].cache_node = swap ? group_word : group_after;
-      end else if (aux_correction && aux_class == 3'(index)) begin
-        class_write[index] = 1'b1;
-        classes_next[index].deficit = credited_class;
-        if (aux_cached)
-          classes_next[index].cache_node.deficit = credited_group;
-      end else if (aux_fill && aux_class == 3'(index)) begin
-        class_write[index] = 1'b1;
-        classes_next[index].cache_group = aux_queue[4:3];
-        classes_next[index].cache_node = group_word;
-      end else if (event_apply && event_class == 3'(index)) begin
-        class_write[index] = 1'b1;
-        classes_next[index].group_active[head_queue[4:3]] = 1'b1;
-        if (event_cached)
-          classes_next[index].cache_node.active[head_queue[2:0]] = 1'b1;
-      end
+  always_comb begin
+    class_update = selected;
+    class_written = 1'b0;
+    if (s2_valid) begin
+      class_written = 1'b1;
+      class_update.deficit = class_deficit_after;
+      class_update.owed = class_owed_after;
+      class_update.group_active = group_active_after;
+      class_update.group_spent = group_spent_after;
+      class_update.group_pointer = group_pointer_after;
+      class_update.cache_group = swap ? s2_prefetch : s2_group;
+      class_update.cache_node = swap ? group_word : group_after;
+    end else if (aux_correction) begin
+      class_written = 1'b1;
+      class_update.deficit = credited_class;
+      if (aux_cached)
+        class_update.cache_node.deficit = credited_group;
+    end else if (aux_fill) begin
+      class_written = 1'b1;
+      class_update.cache_group = aux_queue[4:3];
+      class_update.cache_node = group_word;
+    end else if (event_apply) begin
+      class_written = 1'b1;
+      class_update.group_active[head_queue[4:3]] = 1'b1;
+      if (event_cached)
+        class_update.cache_node.active[head_queue[2:0]] = 1'b1;
     end
+  end
+
+  // One reset term serves all eight classes, whose gates open during reset.
+  assign class_input = rst_n ? class_update : '0;
 
   // PORT NEXT STATE
   logic [CLASSES-1:0] class_active_next;
@@ -591,16 +595,13 @@ module dqs_port_sched
 
     dqs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (class_write[index] || !rst_n),
+      .enable      ((class_written && selected_class == index) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (class_clk)
     );
 
     always_ff @(posedge class_clk)
-      if (!rst_n)
-        value <= '0;
-      else
-        value <= classes_next[index];
+      value <= class_input;
 
     assign classes[index] = value;
   end

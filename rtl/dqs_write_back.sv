@@ -34,17 +34,24 @@ module dqs_write_back
 
   // STAGES
   for (genvar index = 0; index < WB_DIST; index++) begin : g_stage
+    logic        address_clk;
     logic        queue_clk;
     logic        group_clk;
     logic        queue_valid;
     logic        group_valid;
-    logic [6:0]  queue_address;
+    logic [6:0]  address;
     logic [1:0]  queue_halves;
     logic [2:0]  queue_fields;
     queue_node_t queue_data;
-    logic [4:0]  group_address;
     logic        group_whole;
     group_node_t group_data;
+
+    dqs_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (stage_in[index].queue_valid || stage_in[index].group_valid),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
 
     dqs_clock_gate u_queue_gate (
       .clk         (clk),
@@ -69,20 +76,21 @@ module dqs_write_back
         group_valid <= stage_in[index].group_valid;
       end
 
+    always_ff @(posedge address_clk)
+      address <= stage_in[index].address;
+
     always_ff @(posedge queue_clk) begin
-      queue_address <= stage_in[index].queue_address;
       queue_halves <= stage_in[index].queue_halves;
       queue_fields <= stage_in[index].queue_fields;
       queue_data <= stage_in[index].queue_data;
     end
 
     always_ff @(posedge group_clk) begin
-      group_address <= stage_in[index].group_address;
       group_whole <= stage_in[index].group_whole;
       group_data <= stage_in[index].group_data;
     end
 
-    assign stage[index] = {queue_valid, queue_address, queue_halves, queue_fields, queue_data, group_valid, group_address, group_whole, group_data};
+    assign stage[index] = {address, queue_valid, queue_halves, queue_fields, queue_data, group_valid, group_whole, group_data};
   end
 
   // MACRO WRITES
@@ -93,12 +101,12 @@ module dqs_write_back
   assign field_mask = {{9{last.queue_fields[2]}}, {4{last.queue_fields[1]}}, {19{last.queue_fields[0]}}};
 
   assign queue_write_enable = last.queue_valid;
-  assign queue_write_address = last.queue_address;
+  assign queue_write_address = last.address;
   assign queue_write_data = {last.queue_data, last.queue_data};
   assign queue_write_mask = {field_mask & {32{last.queue_halves[1]}}, field_mask & {32{last.queue_halves[0]}}};
 
   assign group_write_enable = last.group_valid;
-  assign group_write_address = last.group_address;
+  assign group_write_address = last.address[6:2];
   assign group_write_data = {8'd0, last.group_data};
   assign group_write_mask = {{38{last.group_whole}}, last.group_whole ? {QUEUES{1'b1}} : last.group_data.active};
 
@@ -106,8 +114,8 @@ module dqs_write_back
   // The compares are made in the read cycle against the stages as they stand after the edge, so the next cycle only selects.
   always_ff @(posedge clk)
     for (int index = 0; index < WB_DIST; index++) begin
-      queue_match[index] <= stage_in[index].queue_address == queue_read_address;
-      group_match[index] <= stage_in[index].group_address == group_read_address;
+      queue_match[index] <= stage_in[index].address == queue_read_address;
+      group_match[index] <= stage_in[index].address[6:2] == group_read_address;
     end
 
   // QUEUE BYPASS
