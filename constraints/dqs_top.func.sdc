@@ -45,9 +45,14 @@ set_output_delay {*}$axi -max 1060 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # SCAN PORTS
-# scan_en is static in functional operation, and it is timed as a clk input so that the flow
-# repairs hold on the shift paths. Chain 3 is the aclk chain.
-set scan_core_inputs [get_ports scan_en]
+# scan_en is held low in functional operation and changes only between shift and capture, so
+# its budget is small. It is still timed as a clk input, so that the flow repairs hold on the
+# shift paths.
+set_input_delay {*}$core -max 100 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# The tester drives and samples the chains at the QM ports' budget. Chain 3 is the aclk chain.
+set scan_core_inputs {}
 set scan_core_outputs {}
 set scan_axi_inputs {}
 set scan_axi_outputs {}

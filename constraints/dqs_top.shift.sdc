@@ -49,8 +49,9 @@ set_output_delay {*}$axi -max 1060 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # SCAN PORTS
-# The tester drives and samples the chains at 100 MHz and keeps 3 ns of each 10 ns cycle on its
-# side, which leaves more than the first and last stage of any chain need. Chain 3 is the aclk chain.
+# scan_en is held by case analysis above. The tester drives and samples the chains at 100 MHz and
+# keeps 3 ns of each 10 ns cycle on its side, which leaves more than the first and last stage of
+# any chain need. Chain 3 is the aclk chain.
 set scan_core_inputs {}
 set scan_core_outputs {}
 set scan_axi_inputs {}

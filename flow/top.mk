@@ -11,7 +11,11 @@ TOP_LOGS      := $(TOP_WORK)/logs/asap7/dqs_top/base
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 
-TOP_VERILOG_FILES ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+# The top's own units and the package and clock gate that it shares with the partition. The
+# partition's RTL stays out, since dqs_part is read from its Liberty view.
+TOP_UNITS := dqs_pkg dqs_clock_gate dqs_sync dqs_qs_in dqs_cmd_fifo dqs_rf_64x64 dqs_dq_out \
+             dqs_egress dqs_shaper dqs_axi dqs_regs dqs_top
+TOP_VERILOG_FILES ?= $(wildcard $(patsubst %,$(TOP_ROOT)/rtl/%.sv,$(TOP_UNITS)))
 TOP_POWER_SOURCES ?= $(TOP_WORK)/power_sources.toml
 
 # PARTITION VIEWS
@@ -29,7 +33,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_POWER_SOURCES=$(TOP_POWER_SOURCES)
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-check-floorplan top-check-place \
-  top-cts top-route top-final top-clean
+  top-check-selftest top-cts top-route top-final top-clean
 
 # ABSTRACT
 # One openroad session a corner: with several corners loaded, the fast view gets the slow
@@ -69,10 +73,9 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_MAKE) place
 	$(call top_check,$(TOP_PLACED_ODB),place)
-	$(TOP_MAKE) TOP_PLACED_ODB=$(TOP_PLACED_ODB) TOP_PLACED_DEF=$(TOP_WORK)/placed.def \
-	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/write_placed_def.tcl RUN_LOG_NAME_STEM=placed_def run
-	klayout -zz -r $(TOP_ROOT)/flow/top/placed_png.py -rd def_file=$(TOP_WORK)/placed.def \
-	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(TOP_PART_LEF)" \
+	$(TOP_MAKE) TOP_PLACED_ODB=$(TOP_PLACED_ODB) TOP_PLACED_BOXES=$(TOP_WORK)/placed_boxes.txt \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/placed_boxes.tcl RUN_LOG_NAME_STEM=placed_boxes run
+	klayout -zz -r $(TOP_ROOT)/flow/top/placed_png.py -rd boxes=$(TOP_WORK)/placed_boxes.txt \
 	  -rd png=$(TOP_WORK)/placed.png
 	@test -s $(TOP_WORK)/placed.png || { echo "top-place: no picture written"; exit 1; }
 
@@ -86,10 +89,38 @@ top-check-place:
 
 define top_check
 	set -e; for mode in func shift; do \
-	  $(TOP_MAKE) TOP_CHECK_ODB=$(1) TOP_CHECK_SDC=$(TOP_ROOT)/constraints/dqs_top.$$mode.sdc \
+	  $(TOP_MAKE) TOP_CHECK_ODB=$(1) TOP_CHECK_SDC=$(TOP_ROOT)/constraints/dqs_top.$$mode.sdc TOP_CHECK_MODE=$$mode \
 	    RUN_SCRIPT=$(TOP_ROOT)/flow/top/check_constraints.tcl RUN_LOG_NAME_STEM=check_$(2)_$$mode run; \
 	done
 endef
+
+# CHECK SELFTEST
+# Each check must fail once on a floorplan or constraints broken on purpose.
+TOP_SELFTEST := $(TOP_WORK)/selftest
+TOP_LAYOUT_CASES := macro_overlap macro_orientation supply_pin supply_grid
+
+top-check-selftest:
+	@test -f $(TOP_RESULTS)/2_floorplan.odb || { echo "top-check-selftest: run top-floorplan first"; exit 1; }
+	mkdir -p $(TOP_SELFTEST)
+	set -e; for case in $(TOP_LAYOUT_CASES); do \
+	  $(TOP_MAKE) TOP_SELFTEST_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SELFTEST_CASE=$$case \
+	    RUN_SCRIPT=$(TOP_ROOT)/flow/top/selftest_layout.tcl RUN_LOG_NAME_STEM=selftest_$$case run \
+	    > $(TOP_SELFTEST)/$$case.log 2>&1 || { echo "SELFTEST FAIL $$case"; exit 1; }; \
+	  grep "^SELFTEST PASS" $(TOP_SELFTEST)/$$case.log; \
+	done
+	echo 'set_input_delay 0 -clock clk [get_ports qs_missing]' | \
+	  cat $(TOP_ROOT)/constraints/dqs_top.func.sdc - > $(TOP_SELFTEST)/unmatched.sdc
+	grep -v 'set_output_delay.*qm_outputs' $(TOP_ROOT)/constraints/dqs_top.func.sdc > $(TOP_SELFTEST)/unconstrained.sdc
+	set -e; for case in unmatched:'match nothing' unconstrained:'check_setup'; do \
+	  name=$${case%%:*}; \
+	  if $(TOP_MAKE) TOP_CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_CHECK_SDC=$(TOP_SELFTEST)/$$name.sdc \
+	      TOP_CHECK_MODE=func RUN_SCRIPT=$(TOP_ROOT)/flow/top/check_constraints.tcl RUN_LOG_NAME_STEM=selftest_$$name run \
+	      > $(TOP_SELFTEST)/$$name.log 2>&1; then \
+	    echo "SELFTEST FAIL $$name: the constraints check passed"; exit 1; \
+	  fi; \
+	  grep -q "$${case#*:}" $(TOP_SELFTEST)/$$name.log || { echo "SELFTEST FAIL $$name: wrong failure"; exit 1; }; \
+	  echo "SELFTEST PASS $$name: $$(grep -m1 '^Error' $(TOP_SELFTEST)/$$name.log)"; \
+	done
 
 # LATER STAGES
 top-cts top-route top-final:

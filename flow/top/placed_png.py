@@ -1,21 +1,30 @@
-# Picture of the placed top: macros, cells and supply wires, from its DEF.
+# Picture of the placed top: die, partitions, FIFO macros and standard cells, one colour each.
 import pya
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs.split()
-config.produce_cell_outlines = True
-config.produce_placement_blockages = True
+kinds = ["die", "partition", "macro", "cell"]
+colours = {"die": 0x000000, "partition": 0x4060c0, "macro": 0xe08020, "cell": 0x20a040}
 
-layout = pya.Layout()
-layout.read(def_file, options)
+picture = pya.Layout()
+picture.dbu = 0.001
+canvas = picture.create_cell("placed")
+layers = {kind: picture.layer(number, 0) for number, kind in enumerate(kinds, 1)}
+with open(boxes) as lines:
+    for line in lines:
+        kind, *corners = line.split()
+        canvas.shapes(layers[kind]).insert(pya.DBox(*map(float, corners)))
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-index = view.show_layout(layout, False)
+view.show_layout(picture, False)
+view.clear_layers()
+for number, kind in enumerate(kinds, 1):
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0"
+    properties.fill_color = colours[kind]
+    properties.frame_color = colours[kind]
+    properties.dither_pattern = 1 if kind == "die" else 0
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.add_missing_layers()
 view.zoom_fit()
 view.save_image(png, 2000, 470)
