@@ -1,5 +1,7 @@
 // AXI4-Lite master on aclk with one transfer at a time, dropped when arst_n falls.
-module dqs_axi_master (
+module dqs_axi_master
+  import dqs_tb_pkg::*;
+(
   input  logic        clk,
   input  logic        aclk,
   input  logic        arst_n,
@@ -97,6 +99,12 @@ module dqs_axi_master (
         response = DROPPED;
         return;
       end
+      if (response_shake && (!address_done || !data_done)) begin
+        fail($sformatf("write response before the address and data of the write to 0x%03x", address));
+      end else if (response_shake) begin
+        bready = 0;
+        return;
+      end
       if (address_shake) begin
         awvalid = 0;
         address_done = 1;
@@ -105,11 +113,6 @@ module dqs_axi_master (
       if (data_shake) begin
         wvalid = 0;
         data_done = 1;
-      end
-      if (response_shake) begin
-        if (!address_done || !data_done) response = -1;
-        bready = 0;
-        return;
       end
       if (++waited >= timeout_cycles) begin
         drop();
@@ -153,8 +156,9 @@ module dqs_axi_master (
         arvalid = 0;
         accept_time = $realtime;
       end
-      if (data_shake) begin
-        if (arvalid) response = -1;
+      if (data_shake && (arvalid || address_shake)) begin
+        fail($sformatf("read data before the address of the read of 0x%03x", address));
+      end else if (data_shake) begin
         rready = 0;
         return;
       end

@@ -21,6 +21,8 @@ class dqs_checker;
   longint          ready_cycle;
   bit              credit_starved [4];
   longint unsigned design_bytes [4096];
+  int unsigned     packet_index [4096];  // cells of the queue's current packet commanded
+  int              unclaimed [16][8];  // reported cells not yet commanded, per port and class
   longint unsigned cells_granted [4096];
   int              lock_qid [16];
   bit              lock_enforced [16];
@@ -60,7 +62,9 @@ class dqs_checker;
     for (int qid = 0; qid < 4096; qid++) begin
       design_bytes[qid] = 0;
       cells_granted[qid] = 0;
+      packet_index[qid] = 0;
     end
+    foreach (unclaimed[port, class_index]) unclaimed[port][class_index] = 0;
     for (int port = 0; port < 16; port++) begin
       packet_mode[port] = 0;
       packet_mode_seen[port] = 0;
@@ -116,20 +120,30 @@ class dqs_checker;
   function void ready_rose();
     core_ready = 1;
     ready_cycle = cycle;
+    foreach (unclaimed[port, class_index]) unclaimed[port][class_index] = 0;
+    for (int qid = 0; qid < 4096; qid++) packet_index[qid] = 0;
     foreach (credit_starved[part]) credit_starved[part] = 0;
   endfunction
 
+  // A HEAD EVENT SENT
+  function void reported(int qid, int unsigned cells);
+    unclaimed[port_of(qid)][class_of(qid)] += cells;
+  endfunction
+
   // ONE COMMAND ON THE PINS
+  // Its place in the packet follows from the design's own stream, and the queue manager checks it
+  // against the packet when it executes the command.
   function void command(int part, int qid, int unsigned length, bit eop);
     int port = port_of(qid);
     int class_index = class_of(qid);
-    int unsigned cells, true_length;
-    int index;
+    int index = packet_index[qid];
+    bit multi_cell = !(index == 0 && eop);
     int model_qid, model_length;
     bit model_eop;
 
     if (port / 4 != part) fail($sformatf("queue 0x%03x commanded on the lanes of partition %0d", qid, part));
-    index = qm.accept(qid, length, eop, cells, true_length);
+    packet_index[qid] = eop ? 0 : index + 1;
+    unclaimed[port][class_index]--;
     egress.command(port);
     grants[port]++;
     cells_granted[qid]++;
@@ -151,7 +165,7 @@ class dqs_checker;
         lock_qid[port] = -1;
       end
     end
-    if (lock_qid[port] < 0 && index == 0 && cells > 1 && !(mode_steady(port) && !packet_mode[port])) begin
+    if (lock_qid[port] < 0 && index == 0 && multi_cell && !(mode_steady(port) && !packet_mode[port])) begin
       lock_qid[port] = qid;
       lock_enforced[port] = mode_steady(port);
     end
@@ -167,7 +181,7 @@ class dqs_checker;
     // model
     last_command_cycle[port] = cycle;
     design_bytes[qid] += length == 0 ? 256 : length;
-    if (core_ready && index >= 0) begin
+    if (core_ready) begin
       model_qid = model.grant(port, model_length, model_eop);
       if (port == watch_port)
         $display("%0d port %0d design 0x%03x %0d%s model 0x%03x %0d%s", cycle, port, qid, length == 0 ? 256 : length,
@@ -225,7 +239,7 @@ class dqs_checker;
     if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
     if (packet_mode_seen[port]) return 0;
     for (int class_index = 0; class_index < 8; class_index++)
-      if (qm.unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
+      if (unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
           egress.pause_steady(port, class_index, 20))
         return 1;
     return 0;

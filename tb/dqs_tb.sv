@@ -155,10 +155,15 @@ module dqs_tb;
   realtime         ready_time = 0;
   bit              first_ready_event = 0;
   longint unsigned max_cycles = 60000;
-  longint unsigned trace_from, trace_to;
+  longint unsigned trace_from = 0;  // cycles whose events and commands are printed
+  longint unsigned trace_to = 0;
   longint unsigned model_event_cycle [$];
   bit [21:0]       model_event [$];
-  localparam int unsigned EVENT_LAG = 5;  // cycles from the pins to the model, when the design can first act  // cycles whose events and commands are printed
+  // The model sees an event EVENT_LAG cycles after the pins, when the design can first act on it,
+  // and makes its grant when the design made its own, GRANT_DEPTH cycles before the command
+  // reaches the pins without a FIFO backlog. Events therefore reach it that much later.
+  localparam int unsigned EVENT_LAG = 5;
+  localparam int unsigned GRANT_DEPTH = 4;
 
   // CYCLE STEP
   // Outputs are read and inputs driven at the falling edge of clk, so a command read here can be
@@ -186,7 +191,7 @@ module dqs_tb;
       checks.ready_rose();
     end
     checks.start_cycle();
-    while (model_event.size() != 0 && model_event_cycle[0] + EVENT_LAG <= cycle) begin
+    while (model_event.size() != 0 && model_event_cycle[0] + EVENT_LAG + GRANT_DEPTH <= cycle) begin
       bit [21:0] entry;
       entry = model_event.pop_front();
       void'(model_event_cycle.pop_front());
@@ -209,16 +214,23 @@ module dqs_tb;
         lane = part * 2 + half;
         valid[half] = dq_valid[lane];
         port_of_lane[half] = int'(dq_qid[lane * 12 +: 12]) >> 8;
-        if (dq_valid[lane]) checks.command(part, int'(dq_qid[lane * 12 +: 12]), dq_len[lane * 8 +: 8], dq_eop[lane]);
       end
-      if (valid != 0) qm.accept_word(part);
+      for (int half = 0; half < 2; half++) begin
+        int lane;
+        lane = part * 2 + half;
+        if (valid[half]) begin
+          checks.command(part, int'(dq_qid[lane * 12 +: 12]), dq_len[lane * 8 +: 8], dq_eop[lane]);
+          qm.arrive(part, int'(dq_qid[lane * 12 +: 12]), dq_len[lane * 8 +: 8], dq_eop[lane], half == 1 || !valid[1]);
+        end
+      end
       if (valid[1] && !valid[0]) fail($sformatf("partition %0d used lane %0d without lane %0d", part, part * 2 + 1, part * 2));
       if (valid == 2'b11 && port_of_lane[0] == port_of_lane[1])
         fail($sformatf("partition %0d commanded port %0d on both lanes", part, port_of_lane[0]));
       checks.check_lanes(part, valid, port_of_lane[0], port_of_lane[1]);
     end
 
-    // status events
+    // execution and status events
+    qm.execute(ready);
     qm.make_events(ready && events_on);
     if (cycle >= trace_from && cycle < trace_to)
       for (int lane = 0; lane < 8; lane++)
@@ -234,6 +246,7 @@ module dqs_tb;
       qs_field[lane * 8 +: 8] = qm.event_valid[lane] ? 8'(qm.event_field[lane]) : 8'(random_below(256));
       if (qm.event_valid[lane] && checks.core_ready)
         begin
+          if (!qm.event_empty[lane]) checks.reported(qm.event_qid[lane], qm.event_eop[lane] ? 1 : qm.event_field[lane] + 1);
           model_event_cycle.push_back(cycle);
           model_event.push_back({qm.event_empty[lane], qm.event_eop[lane], 8'(qm.event_field[lane]), 12'(qm.event_qid[lane])});
         end
