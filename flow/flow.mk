@@ -1,0 +1,85 @@
+# Partition dqs_part through OpenROAD-flow-scripts
+
+PART_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME   ?= /opt/orfs/flow
+PART_WORK   ?= $(PART_ROOT)/build/dqs_part
+PART_CORES  ?= 4
+PART_RESULTS = $(PART_WORK)/results/asap7/dqs_part/base
+PART_PLACED_ODB = $(PART_RESULTS)/3_place.odb
+
+# SOURCES
+# The file list of designs/dqs_part.json, or else the RTL without the top's own units,
+# packages first.
+PART_DESIGN_JSON := $(PART_ROOT)/designs/dqs_part.json
+PART_TOP_UNITS   := dqs_top dqs_qs_in dqs_cmd_fifo dqs_dq_out dqs_egress dqs_shaper dqs_axi \
+                    dqs_regs dqs_rf_64x64 dqs_sync
+ifneq ($(wildcard $(PART_DESIGN_JSON)),)
+PART_VERILOG_FILES ?= $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(sys.argv[2] + "/" + f for f in d["files"]))' $(PART_DESIGN_JSON) $(PART_ROOT))
+PART_VERILOG_DEFINES ?= $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join("-D" + f for f in (d.get("defines") or [])))' $(PART_DESIGN_JSON))
+else
+PART_RTL := $(filter-out $(patsubst %,$(PART_ROOT)/rtl/%.sv,$(PART_TOP_UNITS)), \
+              $(wildcard $(PART_ROOT)/rtl/*.sv))
+PART_VERILOG_FILES ?= $(filter %_pkg.sv,$(PART_RTL)) $(filter-out %_pkg.sv,$(PART_RTL))
+PART_VERILOG_DEFINES ?=
+endif
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has
+# no scan twin.
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PART_ROOT)/flow/dqs_part/config.mk \
+  WORK_HOME=$(PART_WORK) \
+  NUM_CORES=$(PART_CORES) \
+  DONT_USE_CELLS='$(PART_DONT_USE)' \
+  PART_VERILOG_FILES='$(PART_VERILOG_FILES)' \
+  PART_VERILOG_DEFINES='$(PART_VERILOG_DEFINES)'
+
+# STAGES
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final
+
+part-synth:
+	@test -n "$(strip $(PART_VERILOG_FILES))" || { echo "No RTL for dqs_part"; exit 1; }
+	$(PART_ORFS) synth
+
+part-floorplan: part-synth
+	$(PART_ORFS) floorplan
+
+part-place: part-floorplan
+	$(PART_ORFS) place
+	PART_PICTURE_ODB=$(PART_PLACED_ODB) PART_PICTURE=$(PART_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(PART_CORES) \
+	  $(PART_ROOT)/flow/dqs_part/save_picture.tcl > $(PART_WORK)/placed_picture.log 2>&1
+
+part-cts: part-place
+	$(PART_ORFS) cts
+
+part-route: part-cts
+	$(PART_ORFS) route
+
+part-final: part-route
+	$(PART_ORFS) finish
+
+# FLOORPLAN CHECK
+.PHONY: check-floorplan check-floorplan-selftest
+
+PART_CHECK = PART_ODB=$(PART_PLACED_ODB) \
+  PART_SYNTH_ODB=$(PART_RESULTS)/1_synth.odb \
+  openroad -exit -no_init -no_splash -threads $(PART_CORES) $(PART_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan:
+	PART_CONFIG=$(PART_ROOT)/flow/dqs_part/config.mk $(PART_CHECK)
+
+# A settings file with a wrong utilization and a wrong top layer must fail both checks.
+check-floorplan-selftest:
+	@PART_CONFIG=$(PART_ROOT)/tests/cases/floorplan/wrong_settings.mk $(PART_CHECK) \
+	  > $(PART_WORK)/check_floorplan_selftest.log 2>&1; status=$$?; \
+	cat $(PART_WORK)/check_floorplan_selftest.log; \
+	if [ $$status -ne 1 ]; then echo "SELFTEST FAIL: exit $$status, not 1"; exit 1; fi; \
+	for check in utilization routing_layers; do \
+	  grep -q "^FAIL $$check" $(PART_WORK)/check_floorplan_selftest.log || \
+	    { echo "SELFTEST FAIL: no failure of $$check"; exit 1; }; \
+	done; \
+	echo "SELFTEST PASS: the wrong settings were refused"

@@ -1,0 +1,5 @@
+export PART_UTILIZATION  = 60
+export PART_MACRO_HALO_X = 2.16
+export PART_MACRO_HALO_Y = 1.08
+export PART_SCAN_CHAINS  = 8
+export MAX_ROUTING_LAYER = M7
