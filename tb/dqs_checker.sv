@@ -38,6 +38,7 @@ class dqs_checker;
   bit              window_open;
   longint unsigned window_cycles;
   longint unsigned idle_checks;  // lane decisions that the idle rule could judge
+  longint unsigned idle_eligible;  // of those, decisions with an eligible port left over
   int              max_byte_gap;
   int              watch_port = -1;  // port whose grants are printed beside the model's
   bit              exact_port [16];  // ports whose every grant must be the model's
@@ -56,6 +57,7 @@ class dqs_checker;
     window_open = 0;
     window_cycles = 0;
     idle_checks = 0;
+    idle_eligible = 0;
     max_byte_gap = 0;
     exact_grants = 0;
     foreach (credit_starved[part]) credit_starved[part] = 0;
@@ -251,8 +253,10 @@ class dqs_checker;
     idle_checks++;
     for (int port = part * 4; port < part * 4 + 4; port++) begin
       if ((valid[0] && port == first_port) || (valid[1] && port == second_port)) continue;
-      if (eligible(port))
+      if (eligible(port)) begin
+        idle_eligible++;
         fail($sformatf("partition %0d used %0d lanes while port %0d was eligible", part, count, port));
+      end
     end
   endfunction
 

@@ -504,6 +504,17 @@ module dqs_tb;
     pause_level = 0;
     drain(20000);
     $display("drr: %0d grants compared with the model one by one", checks.exact_grants);
+
+    // 128-cell packets, one queue per port, so that events are rare and every lane must be used
+    backlog_ports(0, 15, 1, 1, 1, 7);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    checks.open_window();
+    wait_cycles(1200);
+    checks.close_window();
+    print_rates("drr: 128-cell packets", 0, 15);
+    drain(4000);
   endtask
 
   // RUN SETTINGS BEFORE RESET
@@ -695,16 +706,6 @@ module dqs_tb;
     backlog_queue.delete();
     backlog_depth = 2;
 
-    // 128-cell packets, one queue per port
-    backlog_ports(0, 15, 1, 1, 1, 7);
-    backlog_on = 1;
-    fill_backlog();
-    wait_cycles(300);
-    checks.open_window();
-    wait_cycles(1200);
-    checks.close_window();
-    print_rates("packet: 128-cell packets", 0, 15);
-    drain(4000);
   endtask
 
   // EVENTS
