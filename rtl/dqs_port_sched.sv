@@ -14,9 +14,9 @@ module dqs_port_sched
   input  logic                           packet_mode,
   output logic                           ready,
   input  logic                           picked,
-  input  logic [15:0][QUANTUM_WIDTH-1:0] queue_quanta,
-  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] class_quanta,
-  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] group_quanta,
+  input  logic [15:0][QUANTUM_WIDTH-1:0] queue_units,   // quanta in 64-byte units, at least 16
+  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] class_units,
+  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] group_units,
   output logic                           command_valid,
   output logic [7:0]                     command_queue,
   output logic [FIELD_WIDTH-1:0]         command_length,
@@ -44,18 +44,12 @@ module dqs_port_sched
   } class_state_t;
 
   // DEFICIT ARITHMETIC
-  function automatic logic [DEFICIT_WIDTH-1:0] refilled(
-    input logic [DEFICIT_WIDTH-1:0] deficit,
-    input logic                     owed,
-    input logic [QUANTUM_WIDTH-1:0] quantum
-  );
-    logic [QUANTUM_WIDTH-1:0] units;
-    units = quantum < QUANTUM_WIDTH'(QUANTUM_MIN) ? QUANTUM_WIDTH'(QUANTUM_MIN) : quantum;
-    refilled = deficit + (owed ? {4'd0, units, 6'd0} : '0);
-  endfunction
-
   function automatic logic not_positive(input logic [DEFICIT_WIDTH-1:0] deficit);
     not_positive = deficit[DEFICIT_WIDTH-1] || deficit == '0;
+  endfunction
+
+  function automatic logic negative(input logic [DEFICIT_WIDTH-1:0] deficit);
+    negative = deficit[DEFICIT_WIDTH-1];
   endfunction
 
   // STATE
@@ -74,6 +68,8 @@ module dqs_port_sched
   logic                           s2_group_round;
   logic                           s2_queue_round;
   logic [1:0]                     s2_prefetch;
+  logic                           s2_prefetch_valid;
+  logic                           s2_disturbed;
 
   logic                           aux_correction;
   logic                           aux_fill;
@@ -108,6 +104,24 @@ module dqs_port_sched
   );
 
   assign {head_queue, head_correction, head_eop, head_field} = head_event;
+
+  // SELECTED CLASS
+  // A grant's S2, a correction, a load, a node read and an event never share a cycle, so one copy of the class they address serves them all.
+  logic [2:0]   aux_class;
+  logic [2:0]   event_class;
+  logic [2:0]   selected_class;
+  class_state_t selected;
+
+  assign aux_class = aux_node ? node_word[4:2] : aux_queue[7:5];
+  assign event_class = head_queue[7:5];
+  assign selected_class = s2_valid ? s2_class : aux_correction || aux_fill || aux_node ? aux_class : event_class;
+
+  always_comb begin
+    selected = '0;
+    for (int index = 0; index < CLASSES; index++)
+      if (selected_class == 3'(index))
+        selected |= classes[index];
+  end
 
   // S1 CHOICE
   logic [CLASSES-1:0]            waiting_classes;
@@ -247,6 +261,8 @@ module dqs_port_sched
     s2_group_round <= group_round[class_choice] && !lock_valid;
     s2_queue_round <= queue_round && !lock_valid;
     s2_prefetch <= prefetch_group;
+    s2_prefetch_valid <= other_groups != '0 && !lock_valid;
+    s2_disturbed <= event_apply && event_class == choice_class && !selected.group_active[head_queue[4:3]];
     aux_queue <= correction_read ? head_queue : {load_class, group_choice[load_class], 3'd0};
     aux_credit <= -head_field;
   end
@@ -313,118 +329,115 @@ module dqs_port_sched
     .group_word          (group_word)
   );
 
-  // SELECTED CLASS
-  // A grant's S2, a correction, a load, a node read and an event never share a cycle, so one copy of the class they address serves them all.
-  logic [2:0]   aux_class;
-  logic [2:0]   event_class;
-  logic [2:0]   selected_class;
-  class_state_t selected;
-
-  assign aux_class = aux_node ? node_word[4:2] : aux_queue[7:5];
-  assign event_class = head_queue[7:5];
-  assign selected_class = s2_valid ? s2_class : aux_correction || aux_fill || aux_node ? aux_class : event_class;
-
-  always_comb begin
-    selected = '0;
-    for (int index = 0; index < CLASSES; index++)
-      if (selected_class == 3'(index))
-        selected |= classes[index];
-  end
-
   // S2 GRANT
+  // The state after the grant and the state after a cancelled grant are made side by side, and the debt check picks one at the end.
   queue_node_t              queue_node;
   logic                     last_cell;
   logic [8:0]               charge;
+  logic [DEFICIT_WIDTH-1:0] queue_quantum;
+  logic                     queue_was_spent;
+  logic                     group_was_spent;
+  logic                     class_was_spent;
+  logic                     queue_refill;
+  logic                     group_refill;
+  logic                     class_refill;
   logic [DEFICIT_WIDTH-1:0] queue_refilled;
   logic [DEFICIT_WIDTH-1:0] group_refilled;
   logic [DEFICIT_WIDTH-1:0] class_refilled;
   logic [DEFICIT_WIDTH-1:0] queue_charged;
   logic [DEFICIT_WIDTH-1:0] group_charged;
   logic [DEFICIT_WIDTH-1:0] class_charged;
+  logic                     queue_spent_now;
+  logic                     group_spent_now;
+  logic                     class_spent_now;
   logic                     queue_debt;
   logic                     group_debt;
   logic                     class_debt;
   logic                     cancel;
-  logic                     queue_refill;
-  logic                     group_refill;
-  logic                     class_refill;
-  logic                     queue_spent_now;
-  logic                     group_spent_now;
-  logic                     class_spent_now;
-  logic                     taken;
-  logic [QUEUES-1:0]        queue_bit;
-  group_node_t              group_after;
-  logic [GROUPS-1:0]        group_bit;
-  logic [GROUPS-1:0]        group_active_after;
-  logic [GROUPS-1:0]        group_spent_after;
-  logic                     group_stays;
-  logic [1:0]               group_pointer_after;
-  logic [CLASSES-1:0]       class_bit;
-  logic [CLASSES-1:0]       class_active_after;
-  logic [CLASSES-1:0]       class_spent_after;
-  logic [2:0]               class_pointer_after;
-  logic [DEFICIT_WIDTH-1:0] class_deficit_after;
-  logic                     class_owed_after;
-  logic                     lock_after;
-  logic [GROUPS-1:0]        next_groups;
-  logic [1:0]               next_group;
-  logic                     swap;
 
   assign queue_node = s2_queue[0] ? queue_word[63:32] : queue_word[31:0];
   assign last_cell = queue_node.head_eop || queue_node.head_field == '0;
   assign charge = queue_node.head_eop && queue_node.head_field != '0 ? {1'b0, queue_node.head_field} : 9'd256;
+  assign queue_quantum = {4'd0, queue_units[queue_node.profile], 6'd0};
 
   // charges
   // A node gets its quantum at its first grant after a new round, so a spent node that a lock keeps granting gets none.
-  assign queue_refill = queue_node.owed && !(selected.cache_node.spent[s2_queue] && !s2_queue_round);
-  assign group_refill = selected.cache_node.owed && !(selected.group_spent[s2_group] && !s2_group_round);
-  assign class_refill = selected.owed && !(class_spent[s2_class] && !s2_class_round);
-  assign queue_refilled = refilled(queue_node.deficit, queue_refill, queue_quanta[queue_node.profile]);
-  assign group_refilled = refilled(selected.cache_node.deficit, group_refill, group_quanta[s2_class]);
-  assign class_refilled = refilled(selected.deficit, class_refill, class_quanta[s2_class]);
+  assign queue_was_spent = selected.cache_node.spent[s2_queue] && !s2_queue_round;
+  assign group_was_spent = selected.group_spent[s2_group] && !s2_group_round;
+  assign class_was_spent = class_spent[s2_class] && !s2_class_round;
+  assign queue_refill = queue_node.owed && !queue_was_spent;
+  assign group_refill = selected.cache_node.owed && !group_was_spent;
+  assign class_refill = selected.owed && !class_was_spent;
+  assign queue_refilled = queue_node.deficit + (queue_refill ? queue_quantum : '0);
+  assign group_refilled = selected.cache_node.deficit + (group_refill ? {4'd0, group_units[s2_class], 6'd0} : '0);
+  assign class_refilled = selected.deficit + (class_refill ? {4'd0, class_units[s2_class], 6'd0} : '0);
   assign queue_charged = queue_refilled - DEFICIT_WIDTH'(charge);
   assign group_charged = group_refilled - DEFICIT_WIDTH'(charge);
   assign class_charged = class_refilled - DEFICIT_WIDTH'(charge);
 
-  // A node still in debt after its quantum cancels the grant unless the port is locked. Only the nodes in debt change, keeping the quantum and staying spent and owed.
-  assign queue_debt = queue_refill && not_positive(queue_refilled);
+  // A value is zero or below when the value minus one is negative, which needs the carry alone. The deficits stay far from the 18-bit limits.
+  assign queue_spent_now = negative(queue_node.deficit + (queue_refill ? queue_quantum : '0) + ~DEFICIT_WIDTH'(charge));
+  assign group_spent_now = negative(group_refilled + ~DEFICIT_WIDTH'(charge));
+  assign class_spent_now = negative(class_refilled + ~DEFICIT_WIDTH'(charge));
+
+  // A node still in debt after its quantum cancels the grant unless the port is locked. Only the nodes in debt change, keeping the quantum and staying spent and owed, and the pointers stay.
+  assign queue_debt = queue_refill && negative(queue_node.deficit + queue_quantum - 1'b1);
   assign group_debt = group_refill && not_positive(group_refilled);
   assign class_debt = class_refill && not_positive(class_refilled);
   assign cancel = !lock_valid && (queue_debt || group_debt || class_debt);
-  assign queue_spent_now = cancel ? queue_debt : not_positive(queue_charged);
-  assign group_spent_now = cancel ? group_debt : not_positive(group_charged);
-  assign class_spent_now = cancel ? class_debt : not_positive(class_charged);
-  assign taken = !cancel && last_cell;
 
   // queue level
+  logic [QUEUES-1:0]  queue_bit;
+  logic [QUEUES-1:0]  queue_spent_base;
+  group_node_t        group_granted;
+  group_node_t        group_cancelled;
+
   assign queue_bit = QUEUES'(1) << s2_queue;
-  assign group_after.active = selected.cache_node.active & ~(taken ? queue_bit : '0);
-  assign group_after.spent = (s2_queue_round ? '0 : selected.cache_node.spent) | (queue_spent_now ? queue_bit : '0);
-  assign group_after.pointer = (group_after.active & ~group_after.spent & queue_bit) != '0 ? s2_queue : s2_queue + 3'd1;
-  assign group_after.deficit = !cancel ? group_charged : group_debt ? group_refilled : selected.cache_node.deficit;
-  assign group_after.owed = !cancel ? group_spent_now || (selected.cache_node.owed && !group_refill) : selected.cache_node.owed;
+  assign queue_spent_base = s2_queue_round ? '0 : selected.cache_node.spent;
+  assign group_granted.active = selected.cache_node.active & ~(last_cell ? queue_bit : '0);
+  assign group_granted.spent = queue_spent_base | (queue_spent_now ? queue_bit : '0);
+  assign group_granted.pointer = (group_granted.active & ~group_granted.spent & queue_bit) != '0 ? s2_queue : s2_queue + 3'd1;
+  assign group_granted.deficit = group_charged;
+  assign group_granted.owed = group_spent_now || (selected.cache_node.owed && !group_refill);
+
+  assign group_cancelled.active = selected.cache_node.active;
+  assign group_cancelled.spent = queue_spent_base | (queue_debt ? queue_bit : '0);
+  assign group_cancelled.pointer = selected.cache_node.pointer;
+  assign group_cancelled.deficit = group_debt ? group_refilled : selected.cache_node.deficit;
+  assign group_cancelled.owed = selected.cache_node.owed;
+
 
   // group level
+  logic [GROUPS-1:0]  group_bit;
+  logic [GROUPS-1:0]  group_spent_base;
+  logic [GROUPS-1:0]  group_active_granted;
+  logic [GROUPS-1:0]  group_spent_granted;
+  logic               group_stays;
+
   assign group_bit = GROUPS'(1) << s2_group;
-  assign group_active_after = (selected.group_active & ~group_bit) | (group_after.active != '0 ? group_bit : '0);
-  assign group_spent_after = (s2_group_round ? '0 : selected.group_spent) | (group_spent_now ? group_bit : '0);
-  assign group_stays = (group_active_after & ~group_spent_after & group_bit) != '0;
-  assign group_pointer_after = group_stays ? s2_group : s2_group + 2'd1;
+  assign group_spent_base = s2_group_round ? '0 : selected.group_spent;
+  assign group_active_granted = (selected.group_active & ~group_bit) | (group_granted.active != '0 ? group_bit : '0);
+  assign group_spent_granted = group_spent_base | (group_spent_now ? group_bit : '0);
+  assign group_stays = (group_active_granted & ~group_spent_granted & group_bit) != '0;
 
   // class level
+  logic [CLASSES-1:0] class_bit;
+  logic [CLASSES-1:0] class_spent_base;
+  logic [CLASSES-1:0] class_active_granted;
+  logic [CLASSES-1:0] class_spent_granted;
+
   assign class_bit = CLASSES'(1) << s2_class;
-  assign class_active_after = (class_active & ~class_bit) | (group_active_after != '0 ? class_bit : '0);
-  assign class_spent_after = (s2_class_round ? '0 : class_spent) | (class_spent_now ? class_bit : '0);
-  assign class_pointer_after = (class_active_after & ~class_spent_after & ~pause & class_bit) != '0 ? s2_class : s2_class + 3'd1;
-  assign class_deficit_after = !cancel ? class_charged : class_debt ? class_refilled : selected.deficit;
-  assign class_owed_after = !cancel ? class_spent_now || (selected.owed && !class_refill) : selected.owed;
+  assign class_spent_base = s2_class_round ? '0 : class_spent;
+  assign class_active_granted = (class_active & ~class_bit) | (group_active_granted != '0 ? class_bit : '0);
+  assign class_spent_granted = class_spent_base | (class_spent_now ? class_bit : '0);
 
   // lock and cache
-  // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load.
-  assign lock_after = !cancel && (lock_valid || packet_mode) && !last_cell;
-  assign next_groups = group_active_after & ~group_spent_after;
-  assign next_group = 2'(round_robin({4'd0, next_groups != '0 ? next_groups : group_active_after}, {1'b0, group_pointer_after}));
-  assign swap = !lock_after && !group_stays && group_active_after != '0 && next_group == s2_prefetch && next_group != s2_group;
+  // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. The prefetched group is the class's next choice unless an event in S1 made another group of the class active.
+  logic lock_granted;
+  logic swap;
+
+  assign lock_granted = (lock_valid || packet_mode) && !last_cell;
+  assign swap = !group_stays && !lock_granted && s2_prefetch_valid && !s2_disturbed;
 
   assign command_valid = s2_valid && !cancel;
   assign command_queue = {s2_class, s2_group, s2_queue};
@@ -469,11 +482,11 @@ module dqs_port_sched
       entry.queue_halves = s2_queue[0] ? 2'b10 : 2'b01;
       entry.queue_fields = {!cancel && !last_cell, 2'b01};
       entry.queue_data.head_field = queue_node.head_field - 8'd1;
-      entry.queue_data.owed = !cancel ? queue_spent_now || (queue_node.owed && !queue_refill) : queue_node.owed;
-      entry.queue_data.deficit = !cancel ? queue_charged : queue_debt ? queue_refilled : queue_node.deficit;
-      entry.group_valid = swap;
+      entry.queue_data.owed = cancel ? queue_node.owed : queue_spent_now || (queue_node.owed && !queue_refill);
+      entry.queue_data.deficit = cancel ? (queue_debt ? queue_refilled : queue_node.deficit) : queue_charged;
+      entry.group_valid = swap && !cancel;
       entry.group_whole = 1'b1;
-      entry.group_data = group_after;
+      entry.group_data = group_granted;
     end else if (aux_correction) begin
       entry.address = aux_queue[7:1];
       entry.queue_valid = 1'b1;
@@ -518,13 +531,13 @@ module dqs_port_sched
     class_written = 1'b0;
     if (s2_valid) begin
       class_written = 1'b1;
-      class_update.deficit = class_deficit_after;
-      class_update.owed = class_owed_after;
-      class_update.group_active = group_active_after;
-      class_update.group_spent = group_spent_after;
-      class_update.group_pointer = group_pointer_after;
+      class_update.deficit = class_charged;
+      class_update.owed = class_spent_now || (selected.owed && !class_refill);
+      class_update.group_active = group_active_granted;
+      class_update.group_spent = group_spent_granted;
+      class_update.group_pointer = group_stays ? s2_group : s2_group + 2'd1;
       class_update.cache_group = swap ? s2_prefetch : s2_group;
-      class_update.cache_node = swap ? group_word : group_after;
+      class_update.cache_node = swap ? group_word : group_granted;
     end else if (aux_correction) begin
       class_written = 1'b1;
       class_update.deficit = credited_class;
@@ -539,6 +552,13 @@ module dqs_port_sched
       class_update.group_active[head_queue[4:3]] = 1'b1;
       if (event_cached)
         class_update.cache_node.active[head_queue[2:0]] = 1'b1;
+    end
+    if (s2_valid && cancel) begin
+      class_update = selected;
+      class_update.group_spent = group_spent_base | (group_debt ? group_bit : '0);
+      class_update.cache_node = group_cancelled;
+      if (class_debt)
+        class_update.deficit = class_refilled;
     end
   end
 
@@ -559,13 +579,20 @@ module dqs_port_sched
     lock_valid_next = lock_valid;
     lock_queue_next = lock_queue;
     if (s2_valid) begin
-      class_active_next = class_active_after;
-      class_spent_next = class_spent_after;
-      class_pointer_next = class_pointer_after;
-      lock_valid_next = lock_after;
+      class_active_next = class_active_granted;
+      class_spent_next = class_spent_granted;
+      class_pointer_next = (class_active_granted & ~class_spent_granted & ~pause & class_bit) != '0 ? s2_class : s2_class + 3'd1;
+      lock_valid_next = lock_granted;
       lock_queue_next = command_queue;
     end else if (event_apply)
       class_active_next[event_class] = 1'b1;
+    if (s2_valid && cancel) begin
+      class_active_next = class_active;
+      class_spent_next = class_spent_base | (class_debt ? class_bit : '0);
+      class_pointer_next = class_pointer;
+      lock_valid_next = lock_valid;
+      lock_queue_next = lock_queue;
+    end
   end
 
   // PORT NODE AND WALKER

@@ -27,7 +27,6 @@ module dqs_write_back
   // The last stage keeps the entry written at the last edge, which a read sampled at that edge does not see.
   entry_t [WB_DIST-1:0] stage;
   entry_t [WB_DIST-1:0] stage_in;
-  logic   [WB_DIST-1:0] queue_match;
   logic   [WB_DIST-1:0] group_match;
 
   assign stage_in = {stage[WB_DIST-2:0], entry};
@@ -110,15 +109,38 @@ module dqs_write_back
   assign group_write_data = {8'd0, last.group_data};
   assign group_write_mask = {{38{last.group_whole}}, last.group_whole ? {QUEUES{1'b1}} : last.group_data.active};
 
-  // ADDRESS COMPARES
-  // The compares are made in the read cycle against the stages as they stand after the edge, so the next cycle only selects.
-  always_ff @(posedge clk)
-    for (int index = 0; index < WB_DIST; index++) begin
-      queue_match[index] <= stage_in[index].address == queue_read_address;
-      group_match[index] <= stage_in[index].address[6:2] == group_read_address;
+  function automatic logic [WB_DIST-1:0] first_hit(input logic [WB_DIST-1:0] hits);
+    logic seen;
+    seen = 1'b0;
+    for (int position = 0; position < WB_DIST; position++) begin
+      first_hit[position] = hits[position] && !seen;
+      seen = seen || hits[position];
     end
+  endfunction
+
+  // ADDRESS COMPARES
+  // The read cycle finds, for each field, the youngest stage that will hold a write to the word. The entry made in that cycle comes late, so only its address is compared then, and S2 checks its fields.
+  logic [1:0][2:0][WB_DIST-1:1] queue_older;
+  logic                         queue_newest;
+
+  always_ff @(posedge clk) begin
+    queue_newest <= entry.address == queue_read_address;
+    for (int half = 0; half < 2; half++)
+      for (int field = 0; field < 3; field++) begin
+        logic [WB_DIST-1:1] hits;
+        for (int index = 1; index < WB_DIST; index++)
+          hits[index] = stage[index-1].address == queue_read_address && stage[index-1].queue_valid && stage[index-1].queue_halves[half] && stage[index-1].queue_fields[field];
+        queue_older[half][field] <= (WB_DIST-1)'(first_hit({hits, 1'b0}) >> 1);
+      end
+  end
+
+  always_ff @(posedge clk)
+    for (int index = 0; index < WB_DIST; index++)
+      group_match[index] <= stage_in[index].address[6:2] == group_read_address;
+
 
   // QUEUE BYPASS
+  // Each field takes the youngest stage that writes it, else the macro. The selects come from flops and settle while the macro is read.
   logic [2:0][31:0] queue_field_bits;
 
   assign queue_field_bits[0] = 32'h0007_FFFF;
@@ -129,17 +151,13 @@ module dqs_write_back
     queue_word = '0;
     for (int half = 0; half < 2; half++)
       for (int field = 0; field < 3; field++) begin
-        logic        taken;
-        logic [31:0] value;
-        taken = 1'b0;
-        value = '0;
+        logic [WB_DIST-1:0] youngest;
+        logic [31:0]        value;
+        youngest[0] = queue_newest && stage[0].queue_valid && stage[0].queue_halves[half] && stage[0].queue_fields[field];
+        youngest[WB_DIST-1:1] = youngest[0] ? '0 : queue_older[half][field];
+        value = youngest == '0 ? queue_read_data[32*half +: 32] : '0;
         for (int index = 0; index < WB_DIST; index++)
-          if (!taken && queue_match[index] && stage[index].queue_valid && stage[index].queue_halves[half] && stage[index].queue_fields[field]) begin
-            taken = 1'b1;
-            value = stage[index].queue_data;
-          end
-        if (!taken)
-          value = queue_read_data[32*half +: 32];
+          value |= youngest[index] ? stage[index].queue_data : '0;
         queue_word[32*half +: 32] |= value & queue_field_bits[field];
       end
   end
@@ -147,21 +165,20 @@ module dqs_write_back
   // GROUP BYPASS
   // An entry that sets one active bit carries that bit alone in its active field.
   always_comb begin
-    group_word = group_read_data;
+    group_word = '0;
     for (int bit_index = 0; bit_index <= QUEUES; bit_index++) begin
-      logic        taken;
-      group_node_t value;
-      taken = 1'b0;
-      value = '0;
+      logic [WB_DIST-1:0] hits;
+      logic [WB_DIST-1:0] youngest;
+      group_node_t        value;
+      group_node_t        field_bits;
       for (int index = 0; index < WB_DIST; index++)
-        if (!taken && group_match[index] && stage[index].group_valid && (stage[index].group_whole || (bit_index < QUEUES && stage[index].group_data.active[bit_index % QUEUES]))) begin
-          taken = 1'b1;
-          value = stage[index].group_data;
-        end
-      if (taken && bit_index < QUEUES)
-        group_word.active[bit_index] = value.active[bit_index];
-      if (taken && bit_index == QUEUES)
-        group_word[$bits(group_node_t)-1:QUEUES] = value[$bits(group_node_t)-1:QUEUES];
+        hits[index] = group_match[index] && stage[index].group_valid && (stage[index].group_whole || (bit_index < QUEUES && stage[index].group_data.active[bit_index % QUEUES]));
+      youngest = first_hit(hits);
+      value = hits == '0 ? group_read_data : '0;
+      for (int index = 0; index < WB_DIST; index++)
+        value |= youngest[index] ? stage[index].group_data : '0;
+      field_bits = bit_index < QUEUES ? group_node_t'(1 << bit_index) : {{$bits(group_node_t)-QUEUES{1'b1}}, QUEUES'(0)};
+      group_word |= value & field_bits;
     end
   end
 
