@@ -27,8 +27,13 @@ TOP_PART_CORNERS  := slow:WC fast:BC typ:TC
 TOP_PART_LEF      := $(TOP_PART_VIEWS)/dqs_part_placed.lef
 TOP_PART_LIBS     := $(foreach corner,$(TOP_PART_CORNERS),$(TOP_PART_VIEWS)/dqs_part_placed_$(word 1,$(subst :, ,$(corner))).lib)
 
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
+# scan twin.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' \
   TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_PART_VIEWS=$(TOP_PART_VIEWS) \
   TOP_POWER_SOURCES=$(TOP_POWER_SOURCES)
 
@@ -58,7 +63,7 @@ top-abstract:
 	@grep -q 'cell ("dqs_part")' $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib || { echo "top-abstract: no dqs_part cell in the slow view"; exit 1; }
 	@echo "Partition views in $(TOP_PART_VIEWS), from the placed database: estimates until the partition is routed"
 
-$(TOP_PART_LEF) $(TOP_PART_LIBS) &:
+$(TOP_PART_LEF) $(TOP_PART_LIBS) &: $(wildcard $(TOP_PART_ODB))
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-abstract
 
 # SYNTHESIS, FLOORPLAN, PLACEMENT
