@@ -1,13 +1,9 @@
-# Top level dqs_top in ORFS, with the partitions as macros.
-
-TOP_ROOT      := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))/..
-TOP_ROOT      := $(abspath $(TOP_ROOT))
+TOP_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME     ?= /opt/orfs/flow
 THREADS       ?= 4
 
 TOP_WORK      := $(TOP_ROOT)/build/dqs_top
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/dqs_top/base
-TOP_LOGS      := $(TOP_WORK)/logs/asap7/dqs_top/base
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 

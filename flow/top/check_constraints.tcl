@@ -1,10 +1,10 @@
-# Reads one mode's SDC on a top database and fails on an object that matches nothing, an exception
-# without a path, or any check_setup warning (unconstrained endpoints among them).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_CHECK_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 
+# NAMES
+# Each object finder records a pattern that matches nothing.
 set ::unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command ::unchecked_$command

@@ -1,6 +1,4 @@
 # MACRO CHECK
-# Every macro is fixed inside the core, on its grid, in an orientation that keeps its pins on
-# track, and clear of the others.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
@@ -30,6 +28,7 @@ foreach inst $macros {
     set y_grid [ord::microns_to_dbu 2.16]
     set orientations {R0}
   } else {
+    # Only R0 and MY keep the FIFO pins on the M4 tracks.
     set x_grid [ord::microns_to_dbu 0.048]
     set y_grid [ord::microns_to_dbu 0.048]
     set orientations {R0 MY}

@@ -1,6 +1,4 @@
-# SUPPLY CHECK
-# Every supply pin must be on its net and every net must reach the grid, macros included. The top
-# has no supply pins, since it is fed at points on M9.
+# SUPPLY PINS
 set block [ord::get_db_block]
 set loose {}
 foreach inst [$block getInsts] {
@@ -18,6 +16,8 @@ if { [llength $loose] > 0 } {
   error "[llength $loose] supply pins are on no net: [lrange $loose 0 9]"
 }
 
+# GRID
+# The top has no supply pins, since it is fed at points on M9, so no terminals are required.
 foreach net {VDD VSS} {
   set errors $::env(REPORTS_DIR)/grid_$net.rpt
   file delete $errors

@@ -1,5 +1,3 @@
-# Feed points of the supply on the M9 straps, each net's points 50 um apart in x and y, written as
-# power.sources for the sign-off configuration. VSS points sit halfway between the VDD points.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
@@ -11,6 +9,7 @@ for {set y [expr {$die_height / 2 - $spacing / 2}]} {$y < $die_height} {set y [e
   lappend rows $y
 }
 
+# VSS points sit halfway between the VDD points, each net's points 50 um apart in x and y.
 set lines {}
 foreach net {VDD VSS} shift [list 0.0 [expr {$spacing / 2}]] {
   set straps {}
@@ -47,6 +46,7 @@ foreach net {VDD VSS} shift [list 0.0 [expr {$spacing / 2}]] {
   lappend lines "power.sources.$net = \[[join $points {, }]\]"
 }
 
+# power.sources of the sign-off configuration
 set output [open $::env(TOP_POWER_SOURCES) w]
 puts $output [join $lines \n]
 close $output

@@ -1,4 +1,3 @@
-# Partition row, channels and strips of the top, from the partition's LEF.
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }

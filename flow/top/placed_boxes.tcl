@@ -1,4 +1,3 @@
-# Outlines of the die and of every placed instance, in um, for the picture of the placement.
 read_db $::env(TOP_PLACED_ODB)
 set block [ord::get_db_block]
 set output [open $::env(TOP_PLACED_BOXES) w]

@@ -1,4 +1,3 @@
-# Picture of the placed top: die, partitions, FIFO macros and standard cells, one colour each.
 import pya
 
 kinds = ["die", "partition", "macro", "cell"]

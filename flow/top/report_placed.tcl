@@ -1,5 +1,4 @@
 # TIMING AFTER GLOBAL PLACEMENT
-# Worst setup paths at the slow corner, with parasitics estimated from the placement.
 file mkdir $::env(TOP_REPORT_DIR)
 set report $::env(TOP_REPORT_DIR)/global_place_timing.rpt
 report_worst_slack -max > $report

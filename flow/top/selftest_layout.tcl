@@ -1,5 +1,3 @@
-# Breaks the top's database in memory in one way, and passes only if the check meant to catch
-# that fault fails.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_SELFTEST_ODB)
@@ -15,6 +13,7 @@ proc fifo {block j} {
   error "no FIFO macro $j"
 }
 
+# BREAKAGE
 switch $::env(TOP_SELFTEST_CASE) {
   macro_overlap {
     set check check_macros.tcl
@@ -53,6 +52,8 @@ switch $::env(TOP_SELFTEST_CASE) {
   }
 }
 
+# CHECK
+# The case passes only if the check fails.
 set ::env(TOP_POWER_SOURCES) /dev/null
 if { [catch { source $::env(TOP_FLOW_DIR)/$check } message] } {
   puts "SELFTEST PASS $::env(TOP_SELFTEST_CASE): $message"
