@@ -1,0 +1,45 @@
+# Build, test and sign-off of dqs_top and its partition dqs_part.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+THREADS ?= 4
+SIGNOFF_JOBS ?= 12
+
+-include flow/flow.mk
+-include flow/top.mk
+-include model/murphi/model.mk
+
+.PHONY: help tools bench bench-check early ci ci-bench ci-mutants ci-flow ci-early
+
+help:
+	@echo "make bench      testbench runs on the RTL (Verilator)"
+	@echo "make ci         what CI runs: lock, design and bench checks, mutants, placement of dqs_part, early checks"
+	@echo "make part-place partition flow through global placement"
+
+# TOOLS
+tools:
+	@for tool in signoff verilator yosys openroad iverilog klayout python3; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+# FUNCTION
+bench:
+	bash tests/run_bench.sh
+
+ci-bench: tools
+	signoff run signoff/dqs_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_bench
+	signoff run signoff/dqs_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_part_bench
+
+ci-mutants: tools
+	signoff run signoff/dqs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_mutants
+
+# FLOW
+ci-flow: tools part-place check-floorplan check-floorplan-selftest
+
+ci-early: tools
+	signoff run signoff/dqs_part.toml --early $(PART_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/ci_part_early
+	signoff run signoff/dqs_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+
+ci: ci-bench ci-flow ci-early

@@ -1,0 +1,59 @@
+include = "signoff/dqs_part.limits.toml"
+design = "designs/dqs_part.json"
+
+[files]
+synth = "build/dqs_part/results/asap7/dqs_part/base/1_2_yosys.v"
+odb = "build/dqs_part/results/asap7/dqs_part/base/6_final.odb"
+gds = "build/dqs_part/results/asap7/dqs_part/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dqs_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dqs_part.shift.sdc"]
+
+# PORT BUDGETS
+# The partition's own budgets, derived in the specification (Partition port budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties scan_out low"
