@@ -11,8 +11,10 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
-set_timing_derate -early 0.95 -cell_delay -net_delay
-set_timing_derate -late 1.05 -cell_delay -net_delay
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 # The FIFO macros have a typical view only, so they are taken 10% either way at every corner.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
@@ -51,26 +53,14 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # SCAN PORTS
 # scan_en is held by case analysis above. The tester drives and samples the chains at 100 MHz and
 # keeps 3 ns of each 10 ns cycle on its side, which leaves more than the first and last stage of
-# any chain need. Chain 3 is the aclk chain.
-set scan_core_inputs {}
-set scan_core_outputs {}
-set scan_axi_inputs {}
-set scan_axi_outputs {}
-foreach port [get_ports {scan_in[*] scan_out[*]}] {
-  set name [get_full_name $port]
-  regexp {^(scan_in|scan_out)\[(\d+)\]$} $name -> kind chain
-  set domain [expr {$chain == 3 ? "axi" : "core"}]
-  set group scan_${domain}_[expr {$kind eq "scan_in" ? "inputs" : "outputs"}]
-  lappend $group $port
-}
-set_input_delay {*}$core -max 3000 $scan_core_inputs
-set_input_delay {*}$core -min 0 $scan_core_inputs
-set_output_delay {*}$core -max 3000 $scan_core_outputs
-set_output_delay {*}$core -min 0 $scan_core_outputs
-set_input_delay {*}$axi -max 3000 $scan_axi_inputs
-set_input_delay {*}$axi -min 0 $scan_axi_inputs
-set_output_delay {*}$axi -max 3000 $scan_axi_outputs
-set_output_delay {*}$axi -min 0 $scan_axi_outputs
+# any chain need. Chain 3 runs on aclk, whose edges fall on clk's, so every chain is timed against
+# clk.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 3000 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
+set_output_delay {*}$core -max 3000 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
 
 # RESETS
 # The input delays only give the reset pins a clock for check_setup. The bounds below replace them.
