@@ -14,8 +14,8 @@ module dqs_cfg
   output logic                                             cfg_ack,
   output logic [31:0]                                      cfg_rdata,
   output logic [15:0][QUANTUM_WIDTH-1:0]                   queue_units,
-  output logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] class_units,
-  output logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] group_units,
+  output logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] class_quanta,
+  output logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] group_quanta,
   output logic [PORTS-1:0]                                 packet_mode,
   output logic [PORTS-1:0]                                 profile_request,
   output logic [7:0]                                       profile_queue,
@@ -37,7 +37,7 @@ module dqs_cfg
   localparam logic [6:0] NODE_STATUS_WORD = 7'(NODE_STATUS_OFFSET >> 2);
   localparam logic [6:0] PROFILE_SET_WORD = 7'(PROFILE_SET_OFFSET >> 2);
 
-  // The ports see every quantum as at least the minimum, and a read returns the value written.
+  // The queue quanta reach the ports raised to the minimum, which keeps the compare off the grant's path. A read returns the value written.
   function automatic logic [QUANTUM_WIDTH-1:0] at_least_minimum(input logic [QUANTUM_WIDTH-1:0] quantum);
     at_least_minimum = quantum < QUANTUM_WIDTH'(QUANTUM_MIN) ? QUANTUM_WIDTH'(QUANTUM_MIN) : quantum;
   endfunction
@@ -63,9 +63,7 @@ module dqs_cfg
   assign write = cfg_req && cfg_write;
 
   // QUANTA
-  logic [15:0][QUANTUM_WIDTH-1:0]                   queue_quanta;
-  logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] class_quanta;
-  logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] group_quanta;
+  logic [15:0][QUANTUM_WIDTH-1:0] queue_quanta;
 
   // Each quantum register has its own clock gate, and all of them share one data input that holds the reset value during reset.
   logic [QUANTUM_WIDTH-1:0] quantum_input;
@@ -118,8 +116,6 @@ module dqs_cfg
 
     assign class_quanta[index / CLASSES][index % CLASSES] = class_quantum;
     assign group_quanta[index / CLASSES][index % CLASSES] = group_quantum;
-    assign class_units[index / CLASSES][index % CLASSES] = at_least_minimum(class_quantum);
-    assign group_units[index / CLASSES][index % CLASSES] = at_least_minimum(group_quantum);
   end
 
   // MODES

@@ -52,6 +52,11 @@ module dqs_event_buffer
       count <= count + 5'(push) - 5'(pop);
     end
 
+  // The mark keeps the buffer from overflowing, since a lost event strands its queue.
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(push && !pop && count == 5'(EVENT_DEPTH)));
+
   assign head_valid = count != 0;
   assign head_event = entries[read_pointer];
   assign below_mark = count < 5'(MARK);

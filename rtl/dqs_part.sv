@@ -65,8 +65,8 @@ module dqs_part
 
   // CONFIGURATION
   logic [15:0][QUANTUM_WIDTH-1:0]                   queue_units;
-  logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] class_units;
-  logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] group_units;
+  logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] class_quanta;
+  logic [PORTS-1:0][CLASSES-1:0][QUANTUM_WIDTH-1:0] group_quanta;
   logic [PORTS-1:0]                                 packet_mode;
   logic [PORTS-1:0]                                 profile_request;
   logic [7:0]                                       profile_queue;
@@ -89,8 +89,8 @@ module dqs_part
     .cfg_ack         (cfg_ack),
     .cfg_rdata       (cfg_rdata),
     .queue_units     (queue_units),
-    .class_units     (class_units),
-    .group_units     (group_units),
+    .class_quanta    (class_quanta),
+    .group_quanta    (group_quanta),
     .packet_mode     (packet_mode),
     .profile_request (profile_request),
     .profile_queue   (profile_queue),
@@ -127,8 +127,8 @@ module dqs_part
       .ready           (port_ready[port]),
       .picked          (picked[port]),
       .queue_units     (queue_units),
-      .class_units     (class_units[port]),
-      .group_units     (group_units[port]),
+      .class_quanta    (class_quanta[port]),
+      .group_quanta    (group_quanta[port]),
       .command_valid   (command_valid[port]),
       .command_queue   (command_queue[port]),
       .command_length  (command_length[port]),

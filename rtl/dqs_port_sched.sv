@@ -15,8 +15,8 @@ module dqs_port_sched
   output logic                           ready,
   input  logic                           picked,
   input  logic [15:0][QUANTUM_WIDTH-1:0] queue_units,   // quanta in 64-byte units, at least 16
-  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] class_units,
-  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] group_units,
+  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] class_quanta,
+  input  logic [CLASSES-1:0][QUANTUM_WIDTH-1:0] group_quanta,
   output logic                           command_valid,
   output logic [7:0]                     command_queue,
   output logic [FIELD_WIDTH-1:0]         command_length,
@@ -44,6 +44,10 @@ module dqs_port_sched
   } class_state_t;
 
   // DEFICIT ARITHMETIC
+  function automatic logic [DEFICIT_WIDTH-1:0] quantum_bytes(input logic [QUANTUM_WIDTH-1:0] quantum);
+    quantum_bytes = {4'd0, quantum < QUANTUM_WIDTH'(QUANTUM_MIN) ? QUANTUM_WIDTH'(QUANTUM_MIN) : quantum, 6'd0};
+  endfunction
+
   function automatic logic not_positive(input logic [DEFICIT_WIDTH-1:0] deficit);
     not_positive = deficit[DEFICIT_WIDTH-1] || deficit == '0;
   endfunction
@@ -138,7 +142,7 @@ module dqs_port_sched
   assign class_round = eligible_classes == '0;
   assign class_choice = round_robin(class_round ? waiting_classes : eligible_classes, class_pointer);
 
-  // every class knows its group, which tells whether its cache holds the group it needs
+  // group choice of every class
   always_comb
     for (int index = 0; index < CLASSES; index++) begin
       logic [GROUPS-1:0] eligible;
@@ -173,7 +177,7 @@ module dqs_port_sched
         chosen |= classes[index];
   end
 
-  // the queue of the cached group, and the group to prefetch
+  // queue choice and prefetch
   assign eligible_queues = chosen.cache_node.active & ~chosen.cache_node.spent;
   assign queue_round = eligible_queues == '0;
   assign choice_queue = lock_valid ? lock_queue[2:0] : round_robin(queue_round ? chosen.cache_node.active : eligible_queues, chosen.cache_node.pointer);
@@ -253,6 +257,7 @@ module dqs_port_sched
       aux_node <= node_read;
     end
 
+  // The credit of a correction is 256 minus the length, which is the length negated in 8 bits (0 for a full cell).
   always_ff @(posedge clk) begin
     s2_class <= choice_class;
     s2_group <= choice_group;
@@ -369,8 +374,8 @@ module dqs_port_sched
   assign group_refill = selected.cache_node.owed && !group_was_spent;
   assign class_refill = selected.owed && !class_was_spent;
   assign queue_refilled = queue_node.deficit + (queue_refill ? queue_quantum : '0);
-  assign group_refilled = selected.cache_node.deficit + (group_refill ? {4'd0, group_units[s2_class], 6'd0} : '0);
-  assign class_refilled = selected.deficit + (class_refill ? {4'd0, class_units[s2_class], 6'd0} : '0);
+  assign group_refilled = selected.cache_node.deficit + (group_refill ? quantum_bytes(group_quanta[s2_class]) : '0);
+  assign class_refilled = selected.deficit + (class_refill ? quantum_bytes(class_quanta[s2_class]) : '0);
   assign queue_charged = queue_refilled - DEFICIT_WIDTH'(charge);
   assign group_charged = group_refilled - DEFICIT_WIDTH'(charge);
   assign class_charged = class_refilled - DEFICIT_WIDTH'(charge);
@@ -405,7 +410,6 @@ module dqs_port_sched
   assign group_cancelled.pointer = selected.cache_node.pointer;
   assign group_cancelled.deficit = group_debt ? group_refilled : selected.cache_node.deficit;
   assign group_cancelled.owed = selected.cache_node.owed;
-
 
   // group level
   logic [GROUPS-1:0]  group_bit;

@@ -127,10 +127,16 @@ module dqs_write_back
     queue_newest <= entry.address == queue_read_address;
     for (int half = 0; half < 2; half++)
       for (int field = 0; field < 3; field++) begin
-        logic [WB_DIST-1:1] hits;
-        for (int index = 1; index < WB_DIST; index++)
-          hits[index] = stage[index-1].address == queue_read_address && stage[index-1].queue_valid && stage[index-1].queue_halves[half] && stage[index-1].queue_fields[field];
-        queue_older[half][field] <= (WB_DIST-1)'(first_hit({hits, 1'b0}) >> 1);
+        logic               seen;
+        logic [WB_DIST-1:1] youngest;
+        seen = 1'b0;
+        for (int index = 1; index < WB_DIST; index++) begin
+          logic hit;
+          hit = stage[index-1].address == queue_read_address && stage[index-1].queue_valid && stage[index-1].queue_halves[half] && stage[index-1].queue_fields[field];
+          youngest[index] = hit && !seen;
+          seen = seen || hit;
+        end
+        queue_older[half][field] <= youngest;
       end
   end
 
