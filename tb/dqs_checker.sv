@@ -14,7 +14,7 @@ class dqs_checker;
   int unsigned     shape_rate [16];
   int unsigned     shape_burst [16];
   longint          shape_changed [16];
-  int unsigned     mode_settle;
+  int              mode_settle;
 
   // STATE
   bit              core_ready;
@@ -234,9 +234,9 @@ class dqs_checker;
   // in packet mode, or has been in cell mode since the core became ready (so no node is in debt)
   // and holds a reported, uncommanded cell in a class unpaused for 20 cycles.
   function bit eligible(int port);
-    if (last_command_cycle[port] >= longint'(cycle) - 1) return 0;
-    if (qm.last_event_cycle[port] > longint'(cycle) - 32) return 0;
-    if (egress.short_cycle[port] > longint'(cycle) - 16) return 0;
+    if (last_command_cycle[port] >= cycle - 1) return 0;
+    if (qm.last_event_cycle[port] > cycle - 32) return 0;
+    if (egress.short_cycle[port] > cycle - 16) return 0;
     if (shape_rate[port] != 0 || cycle < shape_changed[port] + mode_settle) return 0;
     if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
     if (packet_mode_seen[port]) return 0;

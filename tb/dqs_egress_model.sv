@@ -81,23 +81,23 @@ class dqs_egress_model;
     for (int bit_index = 0; bit_index < 128; bit_index++)
       if (level[bit_index] != pause[bit_index]) begin
         pause_changed[bit_index] = cycle;
-        pause_raised[bit_index] = level[bit_index] ? longint'(cycle) : -1;
+        pause_raised[bit_index] = level[bit_index] ? cycle : -1;
       end
     pause = level;
     pause_history[cycle % 32] = level;
   endfunction
 
-  function bit [127:0] pause_before(int unsigned cycles);
+  function bit [127:0] pause_before(int cycles);
     return cycle >= cycles ? pause_history[(cycle - cycles) % 32] : '0;
   endfunction
 
   // a class paused on the pins for the whole of the last cycles
-  function bit paused_for(int port, int class_index, int unsigned cycles);
+  function bit paused_for(int port, int class_index, int cycles);
     longint raised = pause_raised[port * 8 + class_index];
     return raised >= 0 && cycle >= raised + cycles;
   endfunction
 
-  function bit pause_steady(int port, int class_index, int unsigned cycles);
+  function bit pause_steady(int port, int class_index, int cycles);
     return cycle >= pause_changed[port * 8 + class_index] + cycles;
   endfunction
 

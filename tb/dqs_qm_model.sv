@@ -183,7 +183,7 @@ class dqs_qm_model;
           int qid = buffer_qid[part][entry];
           int port = port_of(qid);
           if (ready && needs_correction(qid) &&
-              (last_event_cycle[port] >= longint'(cycle) - 1 || port_claimed[port]))
+              (last_event_cycle[port] >= cycle - 1 || port_claimed[port]))
             blocked = 1;
           port_claimed[port] = 1;
         end
@@ -231,7 +231,7 @@ class dqs_qm_model;
     end
     for (int step = 0; step < 16 && lane_count < 8; step++) begin
       int port = (lane_rotation * 2 + step) % 16;
-      if (port_used[port] || last_event_cycle[port] >= longint'(cycle) - 1) continue;
+      if (port_used[port] || last_event_cycle[port] >= cycle - 1) continue;
       foreach (pending_qid[port][entry]) begin
         if (pending_at[port][entry] <= cycle) begin
           int qid = pending_qid[port][entry];

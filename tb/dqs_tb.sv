@@ -529,7 +529,7 @@ module dqs_tb;
       "pause": begin
         egress.places = 16;
         egress.ample_mark = 12;
-        egress.drain_percent = 60;
+        egress.drain_percent = 35;
       end
       default: ;
     endcase

@@ -1,7 +1,7 @@
 // Common state of the testbench: cycle count, failure reporting and queue id fields.
 package dqs_tb_pkg;
 
-  longint unsigned cycle = 0;  // clk cycles since time zero
+  longint          cycle = 0;  // clk cycles since time zero
   int unsigned     fail_count = 0;
   int unsigned     fail_limit = 20;
 
