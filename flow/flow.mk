@@ -1,5 +1,3 @@
-# Partition dqs_part through OpenROAD-flow-scripts
-
 PART_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME   ?= /opt/orfs/flow
 PART_WORK   ?= $(PART_ROOT)/build/dqs_part
@@ -72,14 +70,30 @@ PART_CHECK = PART_ODB=$(PART_PLACED_ODB) \
 check-floorplan:
 	PART_CONFIG=$(PART_ROOT)/flow/dqs_part/config.mk $(PART_CHECK)
 
-# A settings file with a wrong utilization and a wrong top layer must fail both checks.
+# A settings file with a wrong utilization and a wrong top layer must fail both checks, and a
+# copy of the placed partition with one macro turned must fail the orientation check.
+PART_SELFTEST_LOG = $(PART_WORK)/check_floorplan_selftest.log
+PART_TURNED_ODB = $(PART_WORK)/check_floorplan_turned.odb
+
 check-floorplan-selftest:
+	@mkdir -p $(PART_WORK)
 	@PART_CONFIG=$(PART_ROOT)/tests/cases/floorplan/wrong_settings.mk $(PART_CHECK) \
-	  > $(PART_WORK)/check_floorplan_selftest.log 2>&1; status=$$?; \
-	cat $(PART_WORK)/check_floorplan_selftest.log; \
+	  > $(PART_SELFTEST_LOG) 2>&1; status=$$?; \
+	cat $(PART_SELFTEST_LOG); \
 	if [ $$status -ne 1 ]; then echo "SELFTEST FAIL: exit $$status, not 1"; exit 1; fi; \
 	for check in utilization routing_layers; do \
-	  grep -q "^FAIL $$check" $(PART_WORK)/check_floorplan_selftest.log || \
+	  grep -q "^FAIL $$check" $(PART_SELFTEST_LOG) || \
 	    { echo "SELFTEST FAIL: no failure of $$check"; exit 1; }; \
-	done; \
-	echo "SELFTEST PASS: the wrong settings were refused"
+	done
+	@PART_ODB=$(PART_PLACED_ODB) PART_TURNED_ODB=$(PART_TURNED_ODB) \
+	  openroad -exit -no_init -no_splash $(PART_ROOT)/tests/cases/floorplan/turned_macro.tcl \
+	  > $(PART_WORK)/check_floorplan_turned.log 2>&1
+	@PART_CONFIG=$(PART_ROOT)/flow/dqs_part/config.mk PART_ODB=$(PART_TURNED_ODB) \
+	  PART_SYNTH_ODB=$(PART_RESULTS)/1_synth.odb \
+	  openroad -exit -no_init -no_splash -threads $(PART_CORES) $(PART_ROOT)/scripts/check_floorplan.tcl \
+	  > $(PART_SELFTEST_LOG) 2>&1; status=$$?; \
+	grep "^FAIL\|^check_floorplan" $(PART_SELFTEST_LOG); \
+	if [ $$status -ne 1 ]; then echo "SELFTEST FAIL: exit $$status, not 1"; exit 1; fi; \
+	grep -q "^FAIL macro_orientation" $(PART_SELFTEST_LOG) || \
+	  { echo "SELFTEST FAIL: no failure of macro_orientation"; exit 1; }
+	@echo "SELFTEST PASS: wrong settings and a turned macro were refused"

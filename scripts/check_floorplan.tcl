@@ -1,7 +1,3 @@
-# Holds the placed partition and its flow settings to the floorplan and scan targets.
-# Inputs come from the environment: PART_ODB (placed database), PART_SYNTH_ODB (synthesized
-# database) and PART_CONFIG (the flow's config.mk).
-
 set targets {
   utilization 52
   utilization_tolerance 1
@@ -29,6 +25,8 @@ proc check { name body } {
 }
 
 # SETTINGS
+# PART_ODB is the placed database, PART_SYNTH_ODB the synthesized one and PART_CONFIG the
+# flow's settings file.
 foreach variable {PART_ODB PART_SYNTH_ODB PART_CONFIG} {
   if { ![info exists ::env($variable)] || ![file exists $::env($variable)] } {
     puts "FAIL inputs: $variable is not set or names no file"

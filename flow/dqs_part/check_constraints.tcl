@@ -10,17 +10,33 @@ if { $findings ne "" } {
 }
 
 # PATTERNS THAT MATCH NOTHING
-# The SDC is read again with each object query counting empty results. Reading it twice sets
+# The SDC is read again with each object query trying its patterns one by one, since a list
+# in which only some patterns match returns objects and a warning alone. Reading it twice sets
 # the same values, since no delay has a reference pin before the clock tree.
 set ::sdc_misses {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::sdc_checked_$command
   proc ::$command { args } [format {
-    set found [::sdc_checked_%1$s {*}$args]
-    if { [llength $found] == 0 } {
-      lappend ::sdc_misses "%1$s $args"
+    set flags {}
+    set patterns {}
+    for { set index 0 } { $index < [llength $args] } { incr index } {
+      set word [lindex $args $index]
+      if { $word in {-filter -of_objects} } {
+        lappend flags $word [lindex $args [incr index]]
+      } elseif { [string match -* $word] } {
+        lappend flags $word
+      } else {
+        lappend patterns {*}$word
+      }
     }
-    return $found
+    if { "-of_objects" ni $flags } {
+      foreach pattern $patterns {
+        if { [llength [::sdc_checked_%1$s -quiet {*}$flags $pattern]] == 0 } {
+          lappend ::sdc_misses "%1$s $pattern"
+        }
+      }
+    }
+    return [::sdc_checked_%1$s {*}$args]
   } $command]
 }
 foreach sdc [list $::env(PART_FUNC_SDC) $::env(PART_SHIFT_SDC)] {
