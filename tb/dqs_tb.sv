@@ -148,7 +148,7 @@ module dqs_tb;
 
   bit [127:0]      pause_level = 0;
   bit              events_on = 1;
-  bit              output_check_on = 0;
+  bit              output_check_on = 0;  // outputs are judged once the first reset has acted
   longint          reset_fall_cycle = -1;
   longint          reset_rise_cycle = -1;
   longint          ready_rise_cycle = -1;
@@ -171,7 +171,7 @@ module dqs_tb;
   always @(negedge clk) begin
     bit ready;
     cycle++;
-    ready = qs_ready;
+    ready = qs_ready && output_check_on;
 
     // outputs and ready
     if (output_check_on && $isunknown({qs_ready, eg_ready, dq_valid, dq_qid, dq_len, dq_eop, scan_out,
@@ -212,7 +212,7 @@ module dqs_tb;
       for (int half = 0; half < 2; half++) begin
         int lane;
         lane = part * 2 + half;
-        valid[half] = dq_valid[lane];
+        valid[half] = dq_valid[lane] && output_check_on;
         port_of_lane[half] = int'(dq_qid[lane * 12 +: 12]) >> 8;
       end
       for (int half = 0; half < 2; half++) begin

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds the dqs_top testbench with Verilator and runs every plusargs entry.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -54,8 +53,9 @@ for entry in "${plusargs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -E '^(- |FIGURE )' "$log" | grep -v '^\s*$' | tail -1 || true)
   echo "== $name ($(printf '%.1f' "$seconds") s, exit $status)"
-  grep -E '^(FIGURE|BENCH FAIL)' "$log" | head -8 || true
-  tail -3 "$log" | grep -v '^- ' || true
+  grep -E '^BENCH FAIL' "$log" | head -4 || true
+  grep -E '^FIGURE' "$log" || true
+  grep -v -E '^(- |FIGURE |BENCH FAIL)' "$log" | tail -2 || true
   if [[ $status -eq 0 && "$verdict" == "BENCH PASS" ]] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
     passed=$((passed + 1))
   else
