@@ -40,6 +40,7 @@ class dqs_checker;
   longint unsigned idle_checks;  // lane decisions that the idle rule could judge
   longint unsigned idle_eligible;  // of those, decisions with an eligible port left over
   int              max_byte_gap;
+  int              max_byte_excess;  // largest gap less its bound
   int              watch_port = -1;  // port whose grants are printed beside the model's
   bit              exact_port [16];  // ports whose every grant must be the model's
   int unsigned     exact_grants;
@@ -59,6 +60,7 @@ class dqs_checker;
     idle_checks = 0;
     idle_eligible = 0;
     max_byte_gap = 0;
+    max_byte_excess = -1000000;
     exact_grants = 0;
     foreach (credit_starved[part]) credit_starved[part] = 0;
     for (int qid = 0; qid < 4096; qid++) begin
@@ -205,6 +207,7 @@ class dqs_checker;
     longint bound = model.queue_quantum_bytes(qid) + 256;
     if (gap < 0) gap = -gap;
     if (gap > max_byte_gap) max_byte_gap = gap;
+    if (gap - bound > max_byte_excess) max_byte_excess = gap - bound;
     if (gap > bound) begin
       byte_misses++;
       if (byte_misses <= 4)

@@ -1105,8 +1105,8 @@ module dqs_tb;
       "drr":        test_drr();
       default:      fail($sformatf("unknown test %s", test));
     endcase
-    $display("%0d cells commanded, largest byte gap to the model %0d, %0d lane decisions judged",
-             qm.cells_commanded, checks.max_byte_gap, checks.idle_checks);
+    $display("%0d cells commanded, largest byte gap to the model %0d (%0d against its bound), %0d lane decisions judged",
+             qm.cells_commanded, checks.max_byte_gap, checks.max_byte_excess, checks.idle_checks);
     finish_run();
   end
 
