@@ -710,8 +710,8 @@ module dqs_tb;
 
   // EVENTS
   // Queues of ports 0 and 1 hold one one-cell packet at a time and refill as soon as it leaves,
-  // a few hold more and are reported again in the cycle their last cell is commanded, and every
-  // 500 cycles a further 32 queues of each port turn nonempty at once.
+  // a few hold more and are reported again as early as the protocol allows, and every 500 cycles
+  // a further 32 queues of each port turn nonempty at once.
   task automatic test_events();
     qm.turnaround_min = 0;
     qm.turnaround_max = 0;
@@ -827,6 +827,8 @@ module dqs_tb;
         if (response != OKAY) fail($sformatf("write held over the core reset answered %0d", response));
         if (u_axi.accept_time > ready_time + 3 * period_ns * 2.0)
           fail("the write held over the core reset was not accepted in the first aclk cycles of ready");
+        $display("core reset: the write held over the reset was accepted %.1f clk cycles after ready rose",
+                 (u_axi.accept_time - ready_time) / period_ns);
         for (int k = 0; k < 4; k++) checks.set_port_mode(k, k % 2 == 0);
       end
     join
