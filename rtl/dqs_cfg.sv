@@ -8,7 +8,7 @@ module dqs_cfg
   input  logic                                             cfg_req,
   input  logic                                             cfg_write,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]                                       cfg_addr,          // word aligned
+  input  logic [8:0]                                       cfg_addr,          // bits 1:0 are ignored
   input  logic [31:0]                                      cfg_wdata,         // registers hold their low bits only
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                                             cfg_ack,
@@ -50,9 +50,6 @@ module dqs_cfg
   logic [4:0] class_index;
   logic [4:0] group_index;
   logic       write;
-  logic       node_busy;
-  logic [1:0] node_port;
-  logic [63:0] node_result;
 
   assign word = cfg_addr[8:2];
   assign qtable_hit = word < CLASS_Q_WORD;
@@ -142,6 +139,10 @@ module dqs_cfg
     end
 
   // NODE READ
+  logic        node_busy;
+  logic [1:0]  node_port;
+  logic [63:0] node_result;
+
   // A write to NODE_READ while a read is under way is acked and has no effect.
   assign node_busy = node_request != '0;
 

@@ -48,10 +48,6 @@ module dqs_port_sched
     quantum_bytes = {4'd0, quantum < QUANTUM_WIDTH'(QUANTUM_MIN) ? QUANTUM_WIDTH'(QUANTUM_MIN) : quantum, 6'd0};
   endfunction
 
-  function automatic logic not_positive(input logic [DEFICIT_WIDTH-1:0] deficit);
-    not_positive = deficit[DEFICIT_WIDTH-1] || deficit == '0;
-  endfunction
-
   function automatic logic negative(input logic [DEFICIT_WIDTH-1:0] deficit);
     negative = deficit[DEFICIT_WIDTH-1];
   endfunction
@@ -387,8 +383,8 @@ module dqs_port_sched
 
   // A node still in debt after its quantum cancels the grant unless the port is locked. Only the nodes in debt change, keeping the quantum and staying spent and owed, and the pointers stay.
   assign queue_debt = queue_refill && negative(queue_node.deficit + queue_quantum - 1'b1);
-  assign group_debt = group_refill && not_positive(group_refilled);
-  assign class_debt = class_refill && not_positive(class_refilled);
+  assign group_debt = group_refill && negative(selected.cache_node.deficit + quantum_bytes(group_quanta[s2_class]) - 1'b1);
+  assign class_debt = class_refill && negative(selected.deficit + quantum_bytes(class_quanta[s2_class]) - 1'b1);
   assign cancel = !lock_valid && (queue_debt || group_debt || class_debt);
 
   // queue level
