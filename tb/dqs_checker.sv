@@ -231,18 +231,16 @@ class dqs_checker;
 
   // A port is eligible for a lane when the bench can tell that the lane pick must see it ready:
   // the core has been ready for 300 cycles and its partition never ran short of word credit (so
-  // the FIFO path stays idle), the port was not commanded in the previous cycle, no status event
-  // reached it for 32 cycles (its event buffer is empty and its group cache settled), its egress
-  // credit stayed at the ample mark for 16 cycles, its shaper is off, and it is locked mid-packet
-  // in packet mode, or has been in cell mode since the core became ready (so no node is in debt)
-  // and holds a reported, uncommanded cell in a class unpaused for 20 cycles.
+  // the FIFO path stays idle), no port of the partition has been in packet mode since the core
+  // became ready (a port in debt takes a lane and leaves it unused), the port was not commanded
+  // in the previous cycle, no status event reached it for 32 cycles (its event buffer is empty and
+  // its group cache settled), its egress credit stayed at the ample mark for 16 cycles, its shaper
+  // is off, and it holds a reported, uncommanded cell in a class unpaused for 20 cycles.
   function bit eligible(int port);
     if (last_command_cycle[port] >= cycle - 1) return 0;
     if (qm.last_event_cycle[port] > cycle - 32) return 0;
     if (egress.short_cycle[port] > cycle - 16) return 0;
     if (shape_rate[port] != 0 || cycle < shape_changed[port] + mode_settle) return 0;
-    if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
-    if (packet_mode_seen[port]) return 0;
     for (int class_index = 0; class_index < 8; class_index++)
       if (unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
           egress.pause_steady(port, class_index, 20))
@@ -253,6 +251,8 @@ class dqs_checker;
   function void check_lanes(int part, bit [1:0] valid, int first_port, int second_port);
     int count = valid[0] + valid[1];
     if (!idle_check_on || !core_ready || cycle < ready_cycle + 300 || credit_starved[part] || count == 2) return;
+    for (int port = part * 4; port < part * 4 + 4; port++)
+      if (packet_mode_seen[port]) return;
     idle_checks++;
     for (int port = part * 4; port < part * 4 + 4; port++) begin
       if ((valid[0] && port == first_port) || (valid[1] && port == second_port)) continue;
