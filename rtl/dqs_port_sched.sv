@@ -381,7 +381,7 @@ module dqs_port_sched
   assign group_spent_now = negative(group_refilled + ~DEFICIT_WIDTH'(charge));
   assign class_spent_now = negative(class_refilled + ~DEFICIT_WIDTH'(charge));
 
-  // A node still in debt after its quantum cancels the grant unless the port is locked. Only the nodes in debt change, keeping the quantum and staying spent and owed, and the pointers stay.
+  // A node still in debt after its quantum cancels the grant unless the port is locked. Every owed node of the choice keeps its quantum, the nodes in debt stay spent and owed, and the pointers stay.
   assign queue_debt = queue_refill && negative(queue_node.deficit + queue_quantum - 1'b1);
   assign group_debt = group_refill && negative(selected.cache_node.deficit + quantum_bytes(group_quanta[s2_class]) - 1'b1);
   assign class_debt = class_refill && negative(selected.deficit + quantum_bytes(class_quanta[s2_class]) - 1'b1);
@@ -404,8 +404,8 @@ module dqs_port_sched
   assign group_cancelled.active = selected.cache_node.active;
   assign group_cancelled.spent = queue_spent_base | (queue_debt ? queue_bit : '0);
   assign group_cancelled.pointer = selected.cache_node.pointer;
-  assign group_cancelled.deficit = group_debt ? group_refilled : selected.cache_node.deficit;
-  assign group_cancelled.owed = selected.cache_node.owed;
+  assign group_cancelled.deficit = group_refilled;
+  assign group_cancelled.owed = group_refill ? group_debt : selected.cache_node.owed;
 
   // group level
   logic [GROUPS-1:0]  group_bit;
@@ -482,8 +482,8 @@ module dqs_port_sched
       entry.queue_halves = s2_queue[0] ? 2'b10 : 2'b01;
       entry.queue_fields = {!cancel && !last_cell, 2'b01};
       entry.queue_data.head_field = queue_node.head_field - 8'd1;
-      entry.queue_data.owed = cancel ? queue_node.owed : queue_spent_now || (queue_node.owed && !queue_refill);
-      entry.queue_data.deficit = cancel ? (queue_debt ? queue_refilled : queue_node.deficit) : queue_charged;
+      entry.queue_data.owed = cancel ? (queue_refill ? queue_debt : queue_node.owed) : queue_spent_now || (queue_node.owed && !queue_refill);
+      entry.queue_data.deficit = cancel ? queue_refilled : queue_charged;
       entry.group_valid = swap && !cancel;
       entry.group_whole = 1'b1;
       entry.group_data = group_granted;
@@ -557,8 +557,8 @@ module dqs_port_sched
       class_update = selected;
       class_update.group_spent = group_spent_base | (group_debt ? group_bit : '0);
       class_update.cache_node = group_cancelled;
-      if (class_debt)
-        class_update.deficit = class_refilled;
+      class_update.deficit = class_refilled;
+      class_update.owed = class_refill ? class_debt : selected.owed;
     end
   end
 
