@@ -269,6 +269,8 @@ Where requests meet
 Resets
 ------
 
+Each reset pin may fall at any time and must stay low for at least three cycles of its own clock, so that its synchronized copy has reached the logic before the pin is released. The AXI slave's handshake outputs (``axi_bvalid``, ``axi_rvalid`` and the ready signals) fall with ``arst_n`` itself, as AXI asks, and stay low until the slave has left reset.
+
 .. list-table::
    :header-rows: 1
 

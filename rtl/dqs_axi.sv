@@ -2,6 +2,7 @@
 module dqs_axi (
   input  logic        aclk,
   input  logic        reset_n,
+  input  logic        reset_pin_n,     // arst_n before its synchronizer
   input  logic        scan_en,
   input  logic        core_ready,
   output logic        running,
@@ -31,7 +32,10 @@ module dqs_axi (
 );
 
   // ACCEPTANCE
+  logic        live;
   logic        ready;
+  logic        bvalid_held;
+  logic        rvalid_held;
   logic        write_address_full;
   logic        write_data_full;
   logic        read_address_full;
@@ -42,7 +46,13 @@ module dqs_axi (
   logic        write_data_clk;
   logic        read_address_clk;
 
-  assign ready = reset_n & core_ready;
+  // The handshake outputs follow the reset pin at once, as AXI asks, and stay low until the
+  // synchronized reset has cleared the slave. arst_n must therefore stay low for at least three
+  // aclk cycles, so that the synchronized reset arrives before the pin is released.
+  assign live = reset_pin_n & running;
+  assign ready = live & core_ready;
+  assign axi_bvalid = live & bvalid_held;
+  assign axi_rvalid = live & rvalid_held;
   assign axi_awready = ready & !write_address_full;
   assign axi_wready = ready & !write_data_full;
   assign axi_arready = ready & !read_address_full;
@@ -92,8 +102,8 @@ module dqs_axi (
   logic refuse_write;
   logic refuse_read;
 
-  assign write_waiting = write_address_full & write_data_full & !axi_bvalid & !(issued & issued_write);
-  assign read_waiting = read_address_full & !axi_rvalid & !(issued & !issued_write);
+  assign write_waiting = write_address_full & write_data_full & !bvalid_held & !(issued & issued_write);
+  assign read_waiting = read_address_full & !rvalid_held & !(issued & !issued_write);
 
   // A transfer held while the core left ready is refused with SLVERR and never issued.
   assign refuse_write = !issued & write_waiting & (write_lost | !core_ready);
@@ -136,13 +146,13 @@ module dqs_axi (
       write_address_full <= 1'b0;
       write_data_full <= 1'b0;
       write_lost <= 1'b0;
-      axi_bvalid <= 1'b0;
+      bvalid_held <= 1'b0;
       axi_bresp <= 2'b00;
     end else if (axi_bvalid & axi_bready) begin
       write_address_full <= 1'b0;
       write_data_full <= 1'b0;
       write_lost <= 1'b0;
-      axi_bvalid <= 1'b0;
+      bvalid_held <= 1'b0;
     end else begin
       if (axi_awvalid & axi_awready)
         write_address_full <= 1'b1;
@@ -154,7 +164,7 @@ module dqs_axi (
         write_lost <= 1'b1;
 
       if (refuse_write | (issued_write & (answered | abandoned))) begin
-        axi_bvalid <= 1'b1;
+        bvalid_held <= 1'b1;
         axi_bresp <= (refuse_write | abandoned | response_error) ? 2'b10 : 2'b00;
       end
     end
@@ -169,12 +179,12 @@ module dqs_axi (
     if (!reset_n) begin
       read_address_full <= 1'b0;
       read_lost <= 1'b0;
-      axi_rvalid <= 1'b0;
+      rvalid_held <= 1'b0;
       axi_rresp <= 2'b00;
     end else if (axi_rvalid & axi_rready) begin
       read_address_full <= 1'b0;
       read_lost <= 1'b0;
-      axi_rvalid <= 1'b0;
+      rvalid_held <= 1'b0;
     end else begin
       if (axi_arvalid & axi_arready)
         read_address_full <= 1'b1;
@@ -183,7 +193,7 @@ module dqs_axi (
         read_lost <= 1'b1;
 
       if (read_end) begin
-        axi_rvalid <= 1'b1;
+        rvalid_held <= 1'b1;
         axi_rresp <= (refuse_read | abandoned | response_error) ? 2'b10 : 2'b00;
       end
     end

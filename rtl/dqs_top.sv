@@ -395,6 +395,7 @@ module dqs_top (
   dqs_axi u_axi (
     .aclk            (aclk),
     .reset_n         (axi_reset_n),
+    .reset_pin_n     (arst_n),
     .scan_en         (scan_en),
     .core_ready      (core_ready),
     .running         (axi_running),

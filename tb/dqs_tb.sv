@@ -911,7 +911,7 @@ module dqs_tb;
           repeat (20 + random_below(200)) @(posedge aclk);
           random_phase();
           arst_n = 0;
-          repeat (1 + random_below(6)) @(posedge aclk);
+          repeat (3 + random_below(4)) @(posedge aclk);
           random_phase();
           arst_n = 1;
           repeat (60) @(posedge aclk);
