@@ -9,9 +9,9 @@ for {set y [expr {$die_height / 2 - $spacing / 2}]} {$y < $die_height} {set y [e
   lappend rows $y
 }
 
-# VSS points sit halfway between the VDD points, each net's points 50 um apart in x and y.
+# Each net's points are 50 um apart in x and y, starting at its westmost strap.
 set lines {}
-foreach net {VDD VSS} shift [list 0.0 [expr {$spacing / 2}]] {
+foreach net {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
@@ -29,7 +29,7 @@ foreach net {VDD VSS} shift [list 0.0 [expr {$spacing / 2}]] {
 
   set points {}
   set first [lindex $straps 0 0]
-  for {set target [expr {$first + $shift}]} {$target < $die_width} {set target [expr {$target + $spacing}]} {
+  for {set target $first} {$target < $die_width} {set target [expr {$target + $spacing}]} {
     set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
       list [expr {abs([lindex $strap 0] - $target)}] {*}$strap
     }]] 0]

@@ -37,8 +37,8 @@ set fifo_top [snap_down [expr {$part_y + $part_height - $fifo_height}] 0.048]
 set fifo_lower [snap_down [expr {$fifo_top - $fifo_height - 1.08}] 0.048]
 set part_x [dict get $geometry part_x]
 set fifo_places [list \
-  [list [expr {[lindex $part_x 0] + $part_width + $gap}] $fifo_top MY] \
-  [list [expr {[lindex $part_x 1] + $part_width + $gap}] $fifo_top MY] \
+  [list [snap_up [expr {[lindex $part_x 0] + $part_width + $gap}] 0.048] $fifo_top MY] \
+  [list [snap_up [expr {[lindex $part_x 1] + $part_width + $gap}] 0.048] $fifo_top MY] \
   [list [snap_down [expr {[lindex $part_x 2] - $gap - $fifo_width}] 0.048] $fifo_lower R0] \
   [list [snap_down [expr {[lindex $part_x 3] - $gap - $fifo_width}] 0.048] $fifo_top R0]]
 for {set j 0} {$j < 4} {incr j} {
