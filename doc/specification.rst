@@ -134,7 +134,7 @@ The lane pick takes the first ready port at or after its pointer for lane 0 and 
 Write-back and bypass
 ~~~~~~~~~~~~~~~~~~~~~
 
-Node updates reach the macros ``WB_DIST`` cycles after they are made, through a write-back pipeline of ``WB_DIST`` stages beside each port's macros. ``WB_DIST`` is a parameter of ``dqs_part`` (6, and 4 to 8 allowed). It sets the distance that write data may travel to the macros, and the size of the bypass, not the throughput.
+Node updates reach the macros ``WB_DIST`` cycles after they are made, through a write-back pipeline of ``WB_DIST`` stages beside each port's macros. ``WB_DIST`` is a parameter of ``dqs_part`` (4 to 8 allowed). It sets the distance that write data may travel to the macros, and the size of the bypass, not the throughput. We set it to 4: at 6 the partition had 6,763 flops, more than its 8 scan chains of 800 hold, and 28,000 mapped cells against the planned 24,000. Each stage costs 85 flops a port. The macros sit within 40 um of their port's logic, so four cycles leave ample time for the write data.
 
 An entry holds an optional queue-node part (address, half, data and a mask by field) and an optional group-node part (address, and either a whole node or one active bit to set). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written. That includes the entry that is written at the very edge at which the read is sampled, since the macro then returns the old word.
 

@@ -2,7 +2,7 @@
 module dqs_part
   import dqs_pkg::*;
 #(
-  parameter int WB_DIST = 6
+  parameter int WB_DIST = 4
 ) (
   input  logic                clk,
   input  logic                rst_n,
