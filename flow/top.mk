@@ -112,7 +112,7 @@ top-check-selftest:
 	echo 'set_input_delay 0 -clock clk [get_ports qs_missing]' | \
 	  cat $(TOP_ROOT)/constraints/dqs_top.func.sdc - > $(TOP_SELFTEST)/unmatched.sdc
 	grep -v 'set_output_delay.*qm_outputs' $(TOP_ROOT)/constraints/dqs_top.func.sdc > $(TOP_SELFTEST)/unconstrained.sdc
-	set -e; for case in unmatched:'match nothing' unconstrained:'check_setup'; do \
+	set -e; for case in unmatched:'match nothing' unconstrained:'missing set_output_delay'; do \
 	  name=$${case%%:*}; \
 	  if $(TOP_MAKE) TOP_CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_CHECK_SDC=$(TOP_SELFTEST)/$$name.sdc \
 	      TOP_CHECK_MODE=func RUN_SCRIPT=$(TOP_ROOT)/flow/top/check_constraints.tcl RUN_LOG_NAME_STEM=selftest_$$name run \
