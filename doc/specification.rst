@@ -66,7 +66,7 @@ Units
    * - unit
      - job
    * - ``dqs_evt_in``
-     - registers the 184-bit status bus and passes each of its four ports the event addressed to it
+     - registers the 168-bit status bus and passes each of its four ports the event addressed to it
    * - ``dqs_lane_pick``
      - picks two different ready ports per cycle by round robin and moves its pointer in the same cycle
    * - ``dqs_port_sched`` (x4)
@@ -77,6 +77,8 @@ Units
      - quantum table, class and group quanta, port modes and indirect node access over the configuration bus
    * - ``dqs_rf_32x46``, ``dqs_rf_128x64``
      - wrappers of the group-node and queue-node macros
+
+Queue ids inside a partition are 10 bits wide, with the local port in bits 9:8. The top drops bits 11:10 of the events that it relays to a partition, and the command FIFO puts the partition index back into the commands. The configuration bus carries a word address (``cfg_addr``, bits 8:2 of the offset in the partition's window) and the 14 data bits that the partition's registers use: bits 9:0 of the written word, and its bits 19:16 (the profile of ``PROFILE_SET``) in bus bits 13:10.
 
 Node storage
 ~~~~~~~~~~~~

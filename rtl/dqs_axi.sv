@@ -9,7 +9,7 @@ module dqs_axi (
   output logic        request_toggle,
   output logic        request_write,
   output logic [11:2] request_address,
-  output logic [31:0] request_data,
+  output logic [19:0] request_data,
   input  logic        response_toggle,
   input  logic        response_error,
   input  logic [31:0] response_data,
@@ -18,7 +18,7 @@ module dqs_axi (
   input  logic [11:2] axi_awaddr,
   input  logic        axi_wvalid,
   output logic        axi_wready,
-  input  logic [31:0] axi_wdata,
+  input  logic [19:0] axi_wdata,       // no register field lies above bit 19
   output logic        axi_bvalid,
   input  logic        axi_bready,
   output logic [1:0]  axi_bresp,
@@ -40,7 +40,7 @@ module dqs_axi (
   logic        write_data_full;
   logic        read_address_full;
   logic [11:2] write_address;
-  logic [31:0] write_data;
+  logic [19:0] write_data;
   logic [11:2] read_address;
   logic        write_address_clk;
   logic        write_data_clk;

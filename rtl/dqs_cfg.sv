@@ -7,10 +7,8 @@ module dqs_cfg
   input  logic                                             scan_en,
   input  logic                                             cfg_req,
   input  logic                                             cfg_write,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]                                       cfg_addr,          // bits 1:0 are ignored
-  input  logic [31:0]                                      cfg_wdata,         // registers hold their low bits only
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [6:0]                                       cfg_addr,          // word address, byte offset bits 8:2
+  input  logic [13:0]                                      cfg_wdata,         // PROFILE_SET's profile in bits 13:10
   output logic                                             cfg_ack,
   output logic [31:0]                                      cfg_rdata,
   output logic [15:0][QUANTUM_WIDTH-1:0]                   queue_units,
@@ -51,7 +49,7 @@ module dqs_cfg
   logic [4:0] group_index;
   logic       write;
 
-  assign word = cfg_addr[8:2];
+  assign word = cfg_addr;
   assign qtable_hit = word < CLASS_Q_WORD;
   assign class_hit = word >= CLASS_Q_WORD && word < GROUP_Q_WORD;
   assign group_hit = word >= GROUP_Q_WORD && word < PORT_MODE_WORD;
@@ -135,7 +133,7 @@ module dqs_cfg
   always_ff @(posedge clk)
     if (write && word == PROFILE_SET_WORD) begin
       profile_queue <= cfg_wdata[7:0];
-      profile_value <= cfg_wdata[19:16];
+      profile_value <= cfg_wdata[13:10];
     end
 
   // NODE READ

@@ -6,7 +6,7 @@ module dqs_cmd_fifo #(
   input  logic        reset_n,
   input  logic        scan_en,
   input  logic [1:0]  cmd_valid,
-  input  logic [23:0] cmd_qid,
+  input  logic [19:0] cmd_qid,             // local port and queue
   input  logic [15:0] cmd_len,
   input  logic [1:0]  cmd_eop,
   input  logic        credit_nonzero,      // word credit of this cycle
@@ -19,7 +19,7 @@ module dqs_cmd_fifo #(
 
   // RELAY STAGE
   logic        relay_valid;
-  logic [43:0] relay_word;
+  logic [39:0] relay_word;
   logic        relay_clk;
 
   dqs_clock_gate u_relay_gate (
@@ -37,19 +37,16 @@ module dqs_cmd_fifo #(
 
   always_ff @(posedge relay_clk)
     for (int lane = 0; lane < 2; lane++)
-      relay_word[22 * lane +: 22] <= {cmd_valid[lane],
-                                      cmd_qid[12 * lane +: 12] | 12'(PARTITION << 10),
-                                      cmd_len[8 * lane +: 8],
-                                      cmd_eop[lane]};
+      relay_word[20 * lane +: 20] <= {cmd_valid[lane], cmd_qid[10 * lane +: 10], cmd_len[8 * lane +: 8], cmd_eop[lane]};
 
   // PORT CHARGES
-  // Each lane is {valid, qid, len, eop}, and the two lanes of a word carry different ports.
+  // Each lane is {valid, local qid, len, eop}, and the two lanes of a word carry different ports.
   logic [1:0]      lane_valid;
   logic [1:0][1:0] lane_port;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign lane_valid[lane] = relay_word[22 * lane + 21];
-    assign lane_port[lane] = relay_word[22 * lane + 17 +: 2];
+    assign lane_valid[lane] = relay_word[20 * lane + 19];
+    assign lane_port[lane] = relay_word[20 * lane + 17 +: 2];
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_take
@@ -68,7 +65,7 @@ module dqs_cmd_fifo #(
   logic        ram_write;
   logic        ram_read;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] read_data;                 // bits 63:44 unused
+  logic [63:0] read_data;                 // bits 63:40 unused
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign bypass = relay_valid & (count == '0) & !read_pending & credit_nonzero;
@@ -100,12 +97,19 @@ module dqs_cmd_fifo #(
     .read_data     (read_data),
     .write_enable  (ram_write),
     .write_address (write_pointer),
-    .write_data    ({20'b0, relay_word}),
-    .write_mask    ({20'b0, {44{1'b1}}})
+    .write_data    ({24'b0, relay_word}),
+    .write_mask    ({24'b0, {40{1'b1}}})
   );
 
   // OUTPUT
+  // The partition index becomes qid bits 11:10 of both lanes.
+  logic [39:0] local_word;
+
   assign send = read_pending | bypass;
-  assign word = read_pending ? read_data[43:0] : relay_word;
+  assign local_word = read_pending ? read_data[39:0] : relay_word;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_word
+    assign word[22 * lane +: 22] = {local_word[20 * lane + 19], 2'(PARTITION), local_word[20 * lane +: 19]};
+  end
 
 endmodule

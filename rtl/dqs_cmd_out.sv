@@ -13,7 +13,7 @@ module dqs_cmd_out
   input  logic [PORTS-1:0][7:0]         port_length,
   input  logic [PORTS-1:0]              port_eop,
   output logic [1:0]                    cmd_valid,
-  output logic [23:0]                   cmd_qid,
+  output logic [19:0]                   cmd_qid,
   output logic [15:0]                   cmd_len,
   output logic [1:0]                    cmd_eop
 );
@@ -45,7 +45,6 @@ module dqs_cmd_out
     end
   end
 
-  // The local port goes in qid bits 9:8, and the top adds the partition in bits 11:10.
   always_ff @(posedge clk)
     if (!rst_n) begin
       cmd_valid <= '0;
@@ -55,7 +54,7 @@ module dqs_cmd_out
     end else
       for (int lane = 0; lane < 2; lane++) begin
         cmd_valid[lane] <= command_valid[lane];
-        cmd_qid[12*lane +: 12] <= command_valid[lane] ? {2'd0, command_port[lane], port_queue[command_port[lane]]} : '0;
+        cmd_qid[10*lane +: 10] <= command_valid[lane] ? {command_port[lane], port_queue[command_port[lane]]} : '0;
         cmd_len[8*lane +: 8] <= command_valid[lane] ? port_length[command_port[lane]] : '0;
         cmd_eop[lane] <= command_valid[lane] && port_eop[command_port[lane]];
       end

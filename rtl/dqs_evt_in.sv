@@ -6,9 +6,7 @@ module dqs_evt_in
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic [LANES-1:0]        evt_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [LANES*12-1:0]     evt_qid,              // the top sends only this partition's events
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [LANES*10-1:0]     evt_qid,              // local port and queue
   input  logic [LANES-1:0]        evt_empty,
   input  logic [LANES-1:0]        evt_eop,
   input  logic [LANES*8-1:0]      evt_field,
@@ -27,7 +25,7 @@ module dqs_evt_in
     for (int lane = 0; lane < LANES; lane++) begin
       logic [9:0] qid;
       logic       accepted;
-      qid = evt_qid[12*lane +: 10];
+      qid = evt_qid[10*lane +: 10];
       accepted = evt_valid[lane] && !(evt_empty[lane] && !evt_eop[lane]);
       for (int port = 0; port < PORTS; port++)
         if (accepted && qid[9:8] == port[1:0]) begin

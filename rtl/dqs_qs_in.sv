@@ -10,7 +10,7 @@ module dqs_qs_in (
   input  logic [7:0]            qs_eop,
   input  logic [63:0]           qs_field,
   output logic [3:0][7:0]       evt_valid,
-  output logic [1:0][95:0]      evt_qid,
+  output logic [1:0][79:0]      evt_qid,
   output logic [1:0][7:0]       evt_empty,
   output logic [1:0][7:0]       evt_eop,
   output logic [1:0][63:0]      evt_field
@@ -53,7 +53,7 @@ module dqs_qs_in (
 
   // RELAY STAGES
   // Half 0 serves partitions 0 and 1, half 1 partitions 2 and 3. Each valid is filtered
-  // by qid bits 11:10 before the relay register.
+  // by qid bits 11:10 before the relay register, which keeps only qid bits 9:0.
   for (genvar half = 0; half < 2; half++) begin : g_half
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       logic hit;
@@ -77,12 +77,12 @@ module dqs_qs_in (
         .gated_clk   (relay_clk)
       );
 
-      logic [21:0] relay_data;
+      logic [19:0] relay_data;
 
       always_ff @(posedge relay_clk)
-        relay_data <= {pin_qid[12 * lane +: 12], pin_empty[lane], pin_eop[lane], pin_field[8 * lane +: 8]};
+        relay_data <= {pin_qid[12 * lane +: 10], pin_empty[lane], pin_eop[lane], pin_field[8 * lane +: 8]};
 
-      assign evt_qid[half][12 * lane +: 12] = relay_data[21:10];
+      assign evt_qid[half][10 * lane +: 10] = relay_data[19:10];
       assign evt_empty[half][lane] = relay_data[9];
       assign evt_eop[half][lane] = relay_data[8];
       assign evt_field[half][8 * lane +: 8] = relay_data[7:0];

@@ -9,14 +9,14 @@ module dqs_regs (
   input  logic              request_toggle,
   input  logic              request_write,
   input  logic [11:2]       request_address,
-  input  logic [31:0]       request_data,
+  input  logic [19:0]       request_data,
   output logic              response_toggle,
   output logic              response_error,
   output logic [31:0]       response_data,
   output logic [3:0]        cfg_req,
   output logic [1:0]        cfg_write,
-  output logic [1:0][8:0]   cfg_addr,
-  output logic [1:0][31:0]  cfg_wdata,
+  output logic [1:0][6:0]   cfg_addr,
+  output logic [1:0][13:0]  cfg_wdata,
   input  logic [3:0]        cfg_ack,
   input  logic [3:0][31:0]  cfg_rdata,
   output logic [15:0]       rate_write,
@@ -61,7 +61,7 @@ module dqs_regs (
   logic        capture_clk;
   logic        captured_write;
   logic [11:2] captured_address;
-  logic [31:0] captured_data;
+  logic [19:0] captured_data;
 
   assign new_request = !busy & (request_toggle != request_seen);
 
@@ -151,7 +151,7 @@ module dqs_regs (
     logic [6:0] hub_offset;
     logic [2:0] hub_port;
     logic [1:0] hub_field;                 // 0 rate, 1 burst, 2 egress credit
-    logic [31:0] hub_wdata;
+    logic [19:0] hub_wdata;
     logic       hub_clk;
     logic       answer;
     logic       answer_clk;
@@ -187,8 +187,11 @@ module dqs_regs (
 
     assign cfg_req[2 * h +: 2] = part_request;
     assign cfg_write[h] = hub_write;
-    assign cfg_addr[h] = {hub_offset, 2'b00};
-    assign cfg_wdata[h] = hub_wdata;
+    assign cfg_addr[h] = hub_offset;
+
+    // No partition register holds bits 15:10, so PROFILE_SET's profile (bits 19:16) moves
+    // down to bus bits 13:10 and every data pin of the partitions is read.
+    assign cfg_wdata[h] = {hub_wdata[19:16], hub_wdata[9:0]};
     assign shape_data[h] = hub_wdata[15:0];
 
     for (genvar port = 0; port < 8; port++) begin : g_port

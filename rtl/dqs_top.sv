@@ -30,7 +30,7 @@ module dqs_top (
   input  logic [2:0]   axi_awprot,    // ignored
   input  logic         axi_wvalid,
   output logic         axi_wready,
-  input  logic [31:0]  axi_wdata,
+  input  logic [31:0]  axi_wdata,     // bits 31:20 hold no register field
   input  logic [3:0]   axi_wstrb,     // ignored
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         axi_bvalid,
@@ -71,7 +71,7 @@ module dqs_top (
   // STATUS EVENTS
   logic                core_ready;
   logic [3:0][7:0]     evt_valid;
-  logic [1:0][95:0]    evt_qid;
+  logic [1:0][79:0]    evt_qid;
   logic [1:0][7:0]     evt_empty;
   logic [1:0][7:0]     evt_eop;
   logic [1:0][63:0]    evt_field;
@@ -100,13 +100,13 @@ module dqs_top (
   logic [15:0]         port_ok;
   logic [127:0]        pause;
   logic [3:0][1:0]     cmd_valid;
-  logic [3:0][23:0]    cmd_qid;
+  logic [3:0][19:0]    cmd_qid;
   logic [3:0][15:0]    cmd_len;
   logic [3:0][1:0]     cmd_eop;
   logic [3:0]          cfg_req;
   logic [1:0]          cfg_write;
-  logic [1:0][8:0]     cfg_addr;
-  logic [1:0][31:0]    cfg_wdata;
+  logic [1:0][6:0]     cfg_addr;
+  logic [1:0][13:0]    cfg_wdata;
   logic [3:0]          cfg_ack;
   logic [3:0][31:0]    cfg_rdata;
   logic [3:0]          part_ready;
@@ -358,7 +358,7 @@ module dqs_top (
   logic                request_toggle;
   logic                request_write;
   logic [11:2]         request_address;
-  logic [31:0]         request_data;
+  logic [19:0]         request_data;
   logic                response_toggle;
   logic                response_error;
   logic [31:0]         response_data;
@@ -411,7 +411,7 @@ module dqs_top (
     .axi_awaddr      (axi_awaddr[11:2]),
     .axi_wvalid      (axi_wvalid),
     .axi_wready      (axi_wready),
-    .axi_wdata       (axi_wdata),
+    .axi_wdata       (axi_wdata[19:0]),
     .axi_bvalid      (axi_bvalid),
     .axi_bready      (axi_bready),
     .axi_bresp       (axi_bresp),
