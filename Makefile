@@ -11,12 +11,14 @@ SIGNOFF_JOBS ?= 12
 -include flow/top.mk
 -include model/murphi/model.mk
 
-.PHONY: help tools bench bench-check early ci ci-bench ci-mutants ci-flow ci-early
+.PHONY: help tools bench ci ci-bench ci-mutants ci-flow ci-early
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
 	@echo "make ci         what CI runs: lock, design and bench checks, mutants, placement of dqs_part, early checks"
 	@echo "make part-place partition flow through global placement"
+	@echo "make top-place  top flow through placement, on the partition's placed views"
+	@echo "make model      Murphi models of the QM link and the port pipeline (outside CI)"
 
 # TOOLS
 tools:
@@ -38,7 +40,7 @@ ci-mutants: tools
 # FLOW
 ci-flow: tools part-place check-floorplan check-floorplan-selftest
 
-ci-early: tools
+ci-early: tools top-abstract top-synth
 	signoff run signoff/dqs_part.toml --early $(PART_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/ci_part_early
 	signoff run signoff/dqs_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 

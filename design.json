@@ -83,7 +83,8 @@
   "macros": [
     "fakeregfile_32x46",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "dqs_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,116 @@
+include = "signoff/dqs_top.limits.toml"
+design = "design.json"
+
+# aclk is divided from clk outside the block with rising edges aligned.
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/dqs_top/results/asap7/dqs_top/base/1_2_yosys.v"
+odb = "build/dqs_top/results/asap7/dqs_top/base/6_final.odb"
+gds = "build/dqs_top/results/asap7/dqs_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+# The partition's views come from its placed database until it is routed, so timing through
+# them is an estimate.
+[[macro]]
+name = "dqs_part"
+lef = "build/part_abstract/dqs_part_placed.lef"
+lib = { slow = "build/part_abstract/dqs_part_placed_slow.lib", typical = "build/part_abstract/dqs_part_placed_typ.lib", fast = "build/part_abstract/dqs_part_placed_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dqs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dqs_top.shift.sdc"]
+
+# PORT BUDGETS
+# The specification's budgets are in the locked limits for the functional mode; these add the
+# scan ports and the shift mode.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "qs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "dq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.060]
+output_ns = [0.0, 1.060]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "arst_n"]
+modes = ["func"]
+reason = "the reset pins are asynchronous; each passes a two-flop synchronizer in its own domain for assertion and release"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties the top's scan_out bits low"
