@@ -133,9 +133,9 @@ When they rise, every credit counter of the block is zero. The QM then returns o
 AXI4-Lite slave
 ---------------
 
-The slave serves one read and one write at a time, with 32-bit data. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the core is not ready or the AXI domain is in reset. A write needs both its address and its data, in either order, and is answered with one response. ``axi_wstrb`` is ignored, so every write writes the whole register. ``axi_awprot`` and ``axi_arprot`` are ignored.
+The slave serves one read and one write at a time, with 32-bit data. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the AXI domain is in reset and while the core is not ready. The slave samples the core's ready state at each rising edge of ``aclk``, so the ready outputs follow ``qs_ready`` up to one ``aclk`` cycle late. A write needs both its address and its data, in either order, and is answered with one response. ``axi_wstrb`` is ignored, so every write writes the whole register. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
-Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that was accepted before the core fell out of ready (a core reset during the transfer). A read of an unmapped address returns zero with SLVERR, and a read of a write-only register returns zero with OKAY. Address bits 1:0 are ignored. When a write and a read are both ready in one cycle, the write goes first.
+Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that was accepted before the core fell out of ready or in the ``aclk`` cycle in which it fell (a core reset during the transfer). A read of an unmapped address returns zero with SLVERR, and a read of a write-only register returns zero with OKAY. Address bits 1:0 are ignored. When a write and a read are both ready in one cycle, the write goes first.
 
 Register map
 ~~~~~~~~~~~~

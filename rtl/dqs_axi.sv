@@ -31,6 +31,15 @@ module dqs_axi (
   output logic [1:0]  axi_rresp
 );
 
+  // CORE READY
+  // The slave uses only this aclk copy of core_ready, so that the ready outputs do not start from a
+  // clk register with the output budget taken off its cycle. The copy lags by up to one aclk
+  // cycle, and a transfer accepted in that cycle is refused like one that a core reset caught.
+  logic core_ready_held;
+
+  always_ff @(posedge aclk)
+    core_ready_held <= core_ready;
+
   // ACCEPTANCE
   logic        live;
   logic        ready;
@@ -50,7 +59,7 @@ module dqs_axi (
   // synchronized reset has cleared the slave. arst_n must therefore stay low for at least three
   // aclk cycles, so that the synchronized reset arrives before the pin is released.
   assign live = reset_pin_n & running;
-  assign ready = live & core_ready;
+  assign ready = live & core_ready_held;
   assign axi_bvalid = live & bvalid_held;
   assign axi_rvalid = live & rvalid_held;
   assign axi_awready = ready & !write_address_full;
@@ -106,14 +115,14 @@ module dqs_axi (
   assign read_waiting = read_address_full & !rvalid_held & !(issued & !issued_write);
 
   // A transfer held while the core left ready is refused with SLVERR and never issued.
-  assign refuse_write = !issued & write_waiting & (write_lost | !core_ready);
-  assign refuse_read = !issued & !write_waiting & read_waiting & (read_lost | !core_ready);
+  assign refuse_write = !issued & write_waiting & (write_lost | !core_ready_held);
+  assign refuse_read = !issued & !write_waiting & read_waiting & (read_lost | !core_ready_held);
   assign issue_write = !issued & write_waiting & !refuse_write;
   assign issue_read = !issued & !write_waiting & read_waiting & !refuse_read;
 
   // An issued transfer ends with the response toggle, or with SLVERR once the core is reset.
   assign answered = issued & (response_toggle != response_seen);
-  assign abandoned = issued & !core_ready;
+  assign abandoned = issued & !core_ready_held;
 
   assign request_write = issued_write;
   assign request_address = issued_write ? write_address : read_address;
@@ -160,7 +169,7 @@ module dqs_axi (
       if (axi_wvalid & axi_wready)
         write_data_full <= 1'b1;
 
-      if ((write_address_full | write_data_full) & !core_ready)
+      if ((write_address_full | write_data_full) & !core_ready_held)
         write_lost <= 1'b1;
 
       if (refuse_write | (issued_write & (answered | abandoned))) begin
@@ -189,7 +198,7 @@ module dqs_axi (
       if (axi_arvalid & axi_arready)
         read_address_full <= 1'b1;
 
-      if (read_address_full & !core_ready)
+      if (read_address_full & !core_ready_held)
         read_lost <= 1'b1;
 
       if (read_end) begin
