@@ -114,7 +114,7 @@ A command lane carries valid, queue id, the charged length (8 bits, 0 means 256)
 
 - Lanes 2j and 2j+1 carry partition j's commands as one ordered stream. A word is the two lanes of one cycle. The QM executes the commands of one word in lane order, lane 2j first.
 - Every cell of a packet is commanded, the last included. A one-cell packet's command carries its true length. A longer packet's commands carry 0 (256), and the last one carries ``eop``. The QM dequeues its own head cell and does not rely on the charged length.
-- The block holds a credit counter of free words at the QM for each partition. It counts up by one for each cycle with ``dq_credit[j]`` high and down by one for each word sent. A word is sent only while the count is above zero. The counter is 8 bits wide, so the QM holds at most 255 words of credit for a partition. ``dq_credit`` is counted only while ``qs_ready`` is high.
+- The block holds a credit counter of free words at the QM for each partition. It counts up by one for each cycle with ``dq_credit[j]`` high and down by one for each word sent. A word is sent only while the count is above zero. ``dq_credit`` is registered at the pins, so a credit is counted one cycle after its cycle on the pins, and a word sent against it appears on ``dq_*`` three cycles after that cycle at the earliest. The counter is 8 bits wide, so the QM holds at most 255 words of credit for a partition. ``dq_credit`` is counted only while ``qs_ready`` is high.
 
 Egress
 ------

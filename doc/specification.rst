@@ -194,9 +194,9 @@ Top
    * - ``dqs_qs_in``
      - pin registers of the 8 status lanes at mid-north, and one relay stage toward each half of the row
    * - ``dqs_cmd_fifo`` (x4)
-     - a 64-entry FIFO of one partition's command words in ``dqs_rf_64x64``, bypassed when empty and credit is available
+     - a 64-entry FIFO of one partition's command words in ``dqs_rf_64x64``, bypassed when empty and credit is available, and the partition's word credit counter
    * - ``dqs_dq_out``
-     - the QM word credits and the command pin registers at mid-north
+     - the pin registers of the dequeue commands and of ``dq_credit`` at mid-north
    * - ``dqs_egress``
      - 16 egress credit counters and the pause registers, in port order along the south edge
    * - ``dqs_shaper`` (x16)
@@ -211,7 +211,7 @@ Credits and flags
 
 A grant is counted against its port's egress credit and shaper tokens, and against its partition's FIFO space, when its command is written into the FIFO. Between a pick and that write, up to ``INFLIGHT`` = 3 grants of one port can be under way. The top therefore sets a port's ``port_ok`` only while its egress credit and its shaper tokens exceed 3, and while its partition's FIFO has more than 8 free words. No port is granted beyond its credit.
 
-The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero.
+The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero. The counter sits beside the FIFO control in the channel, where the FIFO decides in each cycle whether to send a word or read one ahead, and it takes each credit from the pin register at mid-north one cycle after the pins.
 
 Latency
 ~~~~~~~
@@ -267,7 +267,7 @@ Floorplan
 
 The outline is long and narrow, about 4.5:1, between the QM to the north and the egress pipe to the south. The first estimate is 500 x 112 um, and the outline is set from the first placement's area at RTL freeze.
 
-- North strip (about 12 um): the QM pins at mid-north, the status and command relay registers, the FIFO control, the credit counters of the QM link and the registers. AXI4-Lite pins on the west edge.
+- North strip (about 12 um): the QM pins and their pin registers at mid-north, the status and command relay registers, the FIFO control and word credit counter of each partition above its FIFO, and the registers. AXI4-Lite pins on the west edge.
 - Partition row: four partitions of about 114 x 93 um in one row, with channels of at most 12 um between them.
 - Command FIFOs: each 8.36 x 28 um macro stands at the north end of a channel next to its partition (FIFO 0 east of partition 0, FIFOs 1 and 2 in the middle channel, FIFO 3 west of partition 3).
 - South strip (about 7 um): the egress pins in port order, and each port's credit counter, pause register and shaper under its partition.

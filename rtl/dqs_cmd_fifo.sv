@@ -1,4 +1,4 @@
-// Command FIFO of one partition: relay register, 64 words in dqs_rf_64x64 and a bypass.
+// Command FIFO of one partition: relay register, 64 words in dqs_rf_64x64, a bypass and the word credit.
 module dqs_cmd_fifo #(
   parameter int PARTITION = 0
 ) (
@@ -9,8 +9,8 @@ module dqs_cmd_fifo #(
   input  logic [19:0] cmd_qid,             // local port and queue
   input  logic [15:0] cmd_len,
   input  logic [1:0]  cmd_eop,
-  input  logic        credit_nonzero,      // word credit of this cycle
-  input  logic        credit_next_nonzero, // word credit of the next cycle
+  input  logic        credit_returned,     // dq_credit after its pin register
+  output logic [7:0]  credit,
   output logic        send,
   output logic [43:0] word,
   output logic [3:0]  take,
@@ -53,6 +53,21 @@ module dqs_cmd_fifo #(
     assign take[port] = relay_valid & ((lane_valid[0] & (lane_port[0] == port)) |
                                        (lane_valid[1] & (lane_port[1] == port)));
   end
+
+  // WORD CREDIT
+  logic [7:0] credit_next;
+  logic       credit_nonzero;
+  logic       credit_next_nonzero;
+
+  assign credit_next = credit + 8'(credit_returned) - 8'(send);
+  assign credit_nonzero = credit != '0;
+  assign credit_next_nonzero = credit_next != '0;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      credit <= '0;
+    else
+      credit <= credit_next;
 
   // STORAGE CONTROL
   // A read is made only when the next cycle has word credit, so a word read from the macro

@@ -1,38 +1,29 @@
-// Word credit counters of the QM link and the pin registers of the dequeue commands.
+// Pin registers of the dequeue commands and of the word credits returned by the QM.
 module dqs_dq_out (
   input  logic             clk,
   input  logic             reset_n,
   input  logic             scan_en,
   input  logic             core_ready,
   input  logic [3:0]       dq_credit,
+  output logic [3:0]       credit_returned,
   input  logic [3:0]       send,
   input  logic [3:0][43:0] word,
-  output logic [3:0]       credit_nonzero,
-  output logic [3:0]       credit_next_nonzero,
-  output logic [3:0][7:0]  credit,
   output logic [7:0]       dq_valid,
   output logic [95:0]      dq_qid,
   output logic [63:0]      dq_len,
   output logic [7:0]       dq_eop
 );
 
+  // CREDIT PIN REGISTER
+  // A credit is taken only in a cycle in which qs_ready, which is core_ready, is high.
+  always_ff @(posedge clk)
+    if (!reset_n)
+      credit_returned <= '0;
+    else
+      credit_returned <= dq_credit & {4{core_ready}};
+
+  // COMMAND PIN REGISTERS
   for (genvar partition = 0; partition < 4; partition++) begin : g_partition
-
-    // WORD CREDIT
-    logic [7:0] credit_next;
-
-    assign credit_next = credit[partition] + {7'b0, dq_credit[partition] & core_ready}
-                         - {7'b0, send[partition]};
-    assign credit_nonzero[partition] = credit[partition] != '0;
-    assign credit_next_nonzero[partition] = credit_next != '0;
-
-    always_ff @(posedge clk)
-      if (!reset_n)
-        credit[partition] <= '0;
-      else
-        credit[partition] <= credit_next;
-
-    // PIN REGISTERS
     logic pin_clk;
 
     dqs_clock_gate u_pin_gate (

@@ -216,8 +216,8 @@ module dqs_top (
   );
 
   // COMMAND FIFOS
-  logic [3:0]          credit_nonzero;
-  logic [3:0]          credit_next_nonzero;
+  logic [3:0]          credit_returned;
+  logic [3:0][7:0]     word_credit;
   logic [3:0]          send;
   logic [3:0][43:0]    word;
   logic [15:0]         take;
@@ -226,93 +226,89 @@ module dqs_top (
   dqs_cmd_fifo #(
     .PARTITION (0)
   ) u_fifo0 (
-    .clk                 (clk),
-    .reset_n             (reset_n),
-    .scan_en             (scan_en),
-    .cmd_valid           (cmd_valid[0]),
-    .cmd_qid             (cmd_qid[0]),
-    .cmd_len             (cmd_len[0]),
-    .cmd_eop             (cmd_eop[0]),
-    .credit_nonzero      (credit_nonzero[0]),
-    .credit_next_nonzero (credit_next_nonzero[0]),
-    .send                (send[0]),
-    .word                (word[0]),
-    .take                (take[3:0]),
-    .space_ok            (space_ok[0])
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .cmd_valid       (cmd_valid[0]),
+    .cmd_qid         (cmd_qid[0]),
+    .cmd_len         (cmd_len[0]),
+    .cmd_eop         (cmd_eop[0]),
+    .credit_returned (credit_returned[0]),
+    .credit          (word_credit[0]),
+    .send            (send[0]),
+    .word            (word[0]),
+    .take            (take[3:0]),
+    .space_ok        (space_ok[0])
   );
 
   dqs_cmd_fifo #(
     .PARTITION (1)
   ) u_fifo1 (
-    .clk                 (clk),
-    .reset_n             (reset_n),
-    .scan_en             (scan_en),
-    .cmd_valid           (cmd_valid[1]),
-    .cmd_qid             (cmd_qid[1]),
-    .cmd_len             (cmd_len[1]),
-    .cmd_eop             (cmd_eop[1]),
-    .credit_nonzero      (credit_nonzero[1]),
-    .credit_next_nonzero (credit_next_nonzero[1]),
-    .send                (send[1]),
-    .word                (word[1]),
-    .take                (take[7:4]),
-    .space_ok            (space_ok[1])
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .cmd_valid       (cmd_valid[1]),
+    .cmd_qid         (cmd_qid[1]),
+    .cmd_len         (cmd_len[1]),
+    .cmd_eop         (cmd_eop[1]),
+    .credit_returned (credit_returned[1]),
+    .credit          (word_credit[1]),
+    .send            (send[1]),
+    .word            (word[1]),
+    .take            (take[7:4]),
+    .space_ok        (space_ok[1])
   );
 
   dqs_cmd_fifo #(
     .PARTITION (2)
   ) u_fifo2 (
-    .clk                 (clk),
-    .reset_n             (reset_n),
-    .scan_en             (scan_en),
-    .cmd_valid           (cmd_valid[2]),
-    .cmd_qid             (cmd_qid[2]),
-    .cmd_len             (cmd_len[2]),
-    .cmd_eop             (cmd_eop[2]),
-    .credit_nonzero      (credit_nonzero[2]),
-    .credit_next_nonzero (credit_next_nonzero[2]),
-    .send                (send[2]),
-    .word                (word[2]),
-    .take                (take[11:8]),
-    .space_ok            (space_ok[2])
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .cmd_valid       (cmd_valid[2]),
+    .cmd_qid         (cmd_qid[2]),
+    .cmd_len         (cmd_len[2]),
+    .cmd_eop         (cmd_eop[2]),
+    .credit_returned (credit_returned[2]),
+    .credit          (word_credit[2]),
+    .send            (send[2]),
+    .word            (word[2]),
+    .take            (take[11:8]),
+    .space_ok        (space_ok[2])
   );
 
   dqs_cmd_fifo #(
     .PARTITION (3)
   ) u_fifo3 (
-    .clk                 (clk),
-    .reset_n             (reset_n),
-    .scan_en             (scan_en),
-    .cmd_valid           (cmd_valid[3]),
-    .cmd_qid             (cmd_qid[3]),
-    .cmd_len             (cmd_len[3]),
-    .cmd_eop             (cmd_eop[3]),
-    .credit_nonzero      (credit_nonzero[3]),
-    .credit_next_nonzero (credit_next_nonzero[3]),
-    .send                (send[3]),
-    .word                (word[3]),
-    .take                (take[15:12]),
-    .space_ok            (space_ok[3])
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .cmd_valid       (cmd_valid[3]),
+    .cmd_qid         (cmd_qid[3]),
+    .cmd_len         (cmd_len[3]),
+    .cmd_eop         (cmd_eop[3]),
+    .credit_returned (credit_returned[3]),
+    .credit          (word_credit[3]),
+    .send            (send[3]),
+    .word            (word[3]),
+    .take            (take[15:12]),
+    .space_ok        (space_ok[3])
   );
 
   // DEQUEUE COMMANDS
-  logic [3:0][7:0]     word_credit;
-
   dqs_dq_out u_dq_out (
-    .clk                 (clk),
-    .reset_n             (reset_n),
-    .scan_en             (scan_en),
-    .core_ready          (core_ready),
-    .dq_credit           (dq_credit),
-    .send                (send),
-    .word                (word),
-    .credit_nonzero      (credit_nonzero),
-    .credit_next_nonzero (credit_next_nonzero),
-    .credit              (word_credit),
-    .dq_valid            (dq_valid),
-    .dq_qid              (dq_qid),
-    .dq_len              (dq_len),
-    .dq_eop              (dq_eop)
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .scan_en         (scan_en),
+    .core_ready      (core_ready),
+    .dq_credit       (dq_credit),
+    .credit_returned (credit_returned),
+    .send            (send),
+    .word            (word),
+    .dq_valid        (dq_valid),
+    .dq_qid          (dq_qid),
+    .dq_len          (dq_len),
+    .dq_eop          (dq_eop)
   );
 
   // EGRESS AND SHAPERS
