@@ -209,7 +209,7 @@ Top
 Credits and flags
 ~~~~~~~~~~~~~~~~~
 
-A grant is counted against its port's egress credit and shaper tokens, and against its partition's FIFO space, when its command is written into the FIFO. Between a pick and that write, up to ``INFLIGHT`` = 3 grants of one port can be under way. The top therefore sets a port's ``port_ok`` only while its egress credit and its shaper tokens exceed 3, and while its partition's FIFO has more than 8 free words. No port is granted beyond its credit.
+A grant is counted against its port's egress credit and shaper tokens, and against its partition's FIFO space, when its command is written into the FIFO. Between a pick and that write, up to ``INFLIGHT`` = 3 grants of one port can be under way. A pick in cycle P sees the counters of cycle P-2 (through the ``port_ok`` register and its copy in the partition), and a grant is written into the FIFO three cycles after its pick. The counters that a pick sees therefore lack the grants picked from cycle P-5 on, which for one port are at most those of cycles P-4, P-2 and P, and for one partition at most the six words of cycles P-5 to P. The top therefore sets a port's ``port_ok`` only while its egress credit and its shaper tokens exceed 3, and while its partition's FIFO has more than 8 free words. No port is granted beyond its credit.
 
 The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero. The counter sits beside the FIFO control in the channel, where the FIFO decides in each cycle whether to send a word or read one ahead, and it takes each credit from the pin register at mid-north one cycle after the pins.
 
