@@ -114,3 +114,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis, and the RTL ties the top's scan_out bits low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb", "axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is written whole, protection is not checked, and addresses are word aligned, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no register has a field above bit 19"
+
+[[allow]]
+what = "constant_output"
+names = ["dq_qid[10]", "dq_qid[11]", "dq_qid[22]", "dq_qid[23]", "dq_qid[34]", "dq_qid[35]", "dq_qid[46]", "dq_qid[47]", "dq_qid[58]", "dq_qid[59]", "dq_qid[70]", "dq_qid[71]", "dq_qid[82]", "dq_qid[83]", "dq_qid[94]", "dq_qid[95]"]
+reason = "lanes 2j and 2j+1 carry only partition j's queues, so the partition bits of their queue ids are constant"
