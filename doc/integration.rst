@@ -1,0 +1,54 @@
+Integration notes
+=================
+
+``dqs_top`` is delivered as a hard block for the traffic-manager pipe. These notes give what the chip needs around it. Ports, protocols and registers are in the interface specification, and the figures named here come from the runs recorded in runs/.
+
+Placement in the pipe
+---------------------
+
+The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's placed size: four partitions in one row with 11.88 um channels, a north strip of about 12 um and a south strip of about 6.5 um. The first top placement gave 563.5 x 125.3 um, with a partition of 130.2 x 106.7 um, before the partition was cut to ``WB_DIST`` = 4 (see runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - placement
+   * - ``qs_*``, ``dq_*``, ``clk``
+     - north
+     - centered, status lanes west of the middle and command lanes east of it, each lane's bits together
+   * - ``eg_*``
+     - south
+     - in port order, each port's bits under its partition
+   * - ``axi_*``, ``aclk``, ``arst_n``
+     - west
+     - 
+   * - ``scan_*``, ``scan_en``, ``rst_n``
+     - north
+     - a partition's chains above that partition
+
+Pins are on M4 to M7. The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh, so it takes every metal layer of the kit and the chip routes nothing across it.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``aclk`` must come from one source, with ``aclk`` divided by two and its rising edges aligned with ``clk`` at the pins. The block times every path between them as synchronous, with no exception. Both are 100 MHz in scan shift.
+
+``rst_n`` and ``arst_n`` may fall at any time and must stay low for at least three cycles of their own clock. Each is synchronized for assertion and release inside the block, so a reset acts two cycles after its pin falls. The timing of the asynchronous pins is bounded by a maximum delay in the constraints.
+
+Timing budgets
+--------------
+
+The port budgets are the specification's, measured from the mean clock arrival at the block's port registers: 590 ps for the QM links, 470 ps for egress and 1.06 ns for AXI4-Lite (against ``aclk``). Each port register is a flop next to its pin, with no logic in between, so the chip has the rest of the cycle for its side.
+
+The partition is hardened once and placed four times. Its own budgets (600 ps for inputs and for outputs, against the partition's mean clock arrival) come from the top's relay registers in the north strip, as the specification derives. The partition's Liberty views are written one corner per session, from constraints without a driving cell, and they are estimates until the partition is routed.
+
+Power
+-----
+
+The top's grid uses M7 straps and an M8/M9 mesh. It reaches the partitions' M6 supply pins through M7 straps, and the command FIFO macros through their own macro grids. The chip feeds VDD and VSS at points on the M9 straps, each rail's points 50 um apart in both directions (``power.sources`` of the top's sign-off configuration lists them). The IR-drop budget is 2.0% for the top grid and 1.0% inside a partition, with each SRAM taken at 1.0 mW, an estimate, since the macros have no power view.
+
+Test
+----
+
+The block has 36 scan chains of at most 800 flops, through ``scan_in`` and ``scan_out``: four in the top (three on ``clk`` and one on ``aclk``), and chains 4 + 8j to 11 + 8j in partition j. ``scan_en`` high selects shift on every chain and opens every clock gate. Chains are built from ASAP7 scan flops that have only an inverting output, so a chain inverts its data at each flop.
