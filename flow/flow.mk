@@ -38,7 +38,17 @@ PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # STAGES
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final
 
-part-synth:
+# The stages depend on the RTL alone, so a change of settings, hooks or constraints clears the
+# partition's build.
+PART_SETTINGS := $(wildcard $(PART_ROOT)/flow/dqs_part/*) $(PART_ROOT)/flow/flow.mk \
+                 $(wildcard $(PART_ROOT)/constraints/dqs_part.*.sdc)
+
+$(PART_WORK)/settings.stamp: $(PART_SETTINGS)
+	rm -rf $(PART_WORK)/results $(PART_WORK)/logs $(PART_WORK)/objects $(PART_WORK)/reports
+	mkdir -p $(PART_WORK)
+	touch $@
+
+part-synth: $(PART_WORK)/settings.stamp
 	@test -n "$(strip $(PART_VERILOG_FILES))" || { echo "No RTL for dqs_part"; exit 1; }
 	$(PART_ORFS) synth
 

@@ -23,8 +23,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # LIBRARIES AND CORNERS
-# The register files have a typical view only, so it is loaded at both corners.
-export ASAP7_USE_VT   = RVT LVT
+# LVT comes first and gives the flops and the clock tree. SLVT took the worst slack after
+# global placement from -288 to -116 ps, with about a fifth of the cells. The register files
+# have a typical view only, so it is loaded at both corners.
+export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
