@@ -35,9 +35,18 @@ module dqs_cmd_fifo #(
     else
       relay_valid <= |cmd_valid;
 
+  // A lone lane 1 command moves to lane 0, so that a word is always filled from lane 0.
+  logic [1:0][19:0] lane_in;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_in
+    assign lane_in[lane] = cmd_valid[lane] ? {1'b1, cmd_qid[10 * lane +: 10], cmd_len[8 * lane +: 8], cmd_eop[lane]} : '0;
+  end
+
   always_ff @(posedge relay_clk)
-    for (int lane = 0; lane < 2; lane++)
-      relay_word[20 * lane +: 20] <= {cmd_valid[lane], cmd_qid[10 * lane +: 10], cmd_len[8 * lane +: 8], cmd_eop[lane]};
+    if (cmd_valid[0])
+      relay_word <= {lane_in[1], lane_in[0]};
+    else
+      relay_word <= {20'b0, lane_in[1]};
 
   // PORT CHARGES
   // Each lane is {valid, local qid, len, eop}, and the two lanes of a word carry different ports.

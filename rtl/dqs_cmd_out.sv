@@ -32,31 +32,23 @@ module dqs_cmd_out
     lane_port <= {lane1_port, lane0_port};
 
   // OUTPUT REGISTER
-  // A port whose node was in debt makes no command, and the other lane's command then moves to lane 0.
-  logic [1:0]      command_valid;
-  logic [1:0][1:0] command_port;
+  // A port whose node was in debt makes no command and leaves its lane empty. The top moves a lone
+  // lane 1 command to lane 0, so the debt decision stays off the lane multiplexers here.
+  logic [1:0] command_valid;
 
-  always_comb begin
-    command_valid = {lane_valid[1] && port_valid[lane_port[1]], lane_valid[0] && port_valid[lane_port[0]]};
-    command_port = lane_port;
-    if (!command_valid[0]) begin
-      command_valid = {1'b0, command_valid[1]};
-      command_port[0] = lane_port[1];
-    end
-  end
+  assign command_valid = {lane_valid[1] && port_valid[lane_port[1]], lane_valid[0] && port_valid[lane_port[0]]};
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       cmd_valid <= '0;
-      cmd_qid <= '0;
-      cmd_len <= '0;
-      cmd_eop <= '0;
-    end else
-      for (int lane = 0; lane < 2; lane++) begin
-        cmd_valid[lane] <= command_valid[lane];
-        cmd_qid[10*lane +: 10] <= command_valid[lane] ? {command_port[lane], port_queue[command_port[lane]]} : '0;
-        cmd_len[8*lane +: 8] <= command_valid[lane] ? port_length[command_port[lane]] : '0;
-        cmd_eop[lane] <= command_valid[lane] && port_eop[command_port[lane]];
-      end
+    else
+      cmd_valid <= command_valid;
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 2; lane++) begin
+      cmd_qid[10*lane +: 10] <= {lane_port[lane], port_queue[lane_port[lane]]};
+      cmd_len[8*lane +: 8] <= port_length[lane_port[lane]];
+      cmd_eop[lane] <= port_eop[lane_port[lane]];
+    end
 
 endmodule
