@@ -45,3 +45,12 @@ ci-early: tools top-abstract top-synth
 	signoff run signoff/dqs_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
 ci: ci-bench ci-flow ci-early
+
+# PICTURES
+# Small pictures of the placed levels for runs/, coloured by port slice.
+.PHONY: pictures
+pictures:
+	PICTURE_ODB=$(PART_PLACED_ODB) PICTURE_BOXES=build/dqs_part/placed_boxes.txt \
+	  openroad -exit -no_init -no_splash scripts/placed_boxes.tcl > build/dqs_part/placed_boxes.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/placed_picture.py -rd boxes=build/dqs_part/placed_boxes.txt \
+	  -rd png=runs/dqs_part_placed.png -rd width=610 -rd height=500
