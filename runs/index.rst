@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that decided something. Times are at SS with 5% derates and the specification's uncertainty. A dash means the stage did not measure the figure. Records of the runs are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells, core area
+     - record
+   * - bench-1
+     - dqs_top
+     - RTL testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-1.rst
+   * - part-place-2
+     - dqs_part
+     - detailed placement
+     - -70.4
+     - -13.5
+     - 
+     - 
+     - 
+     - 36,833, 12,421 um2
+     - part-place.rst
+   * - top-place-1
+     - dqs_top
+     - global placement
+     - -331.7
+     - -5.89
+     - 
+     - 
+     - 
+     - 17,888, die 563.5 x 125.3 um
+     - top-place-1.rst
+   * - part-place-3
+     - dqs_part
+     - detailed placement
+     - -16.4
+     - -1.23
+     - 
+     - 
+     - 
+     - 36,615, 12,421 um2
+     - part-place.rst
