@@ -8,7 +8,7 @@ Six runs failed on the per-queue byte bound against the reference model, for exa
     BENCH FAIL cycle 2573: queue 0x933 served ... (bound 1280)
     workload: FIGURE gcells_per_s 6.800
 
-The ``drr`` run, in which the design and the model see the same queues, matched the model grant for grant over 4,532 grants. We therefore read the gap as a difference of view, not of rule: the design acts on a status event after a variable wait in its port's event buffer, while the model takes it a fixed lag after the pins. Shifting the model's lag from 5 to 6 or 7 cycles did not close the gap (the largest gap in workload stayed at 2,112 to 2,304 bytes against the bound of 1,280). The runs stay in, listed in tb/pending with their figures.
+The ``drr`` run, in which the design and the model see the same queues, matched the model grant for grant over 4,532 grants. We therefore read the gap as a difference of view, not of rule: the design acts on a status event after a variable wait in its port's event buffer, while the model takes it a fixed lag after the pins. Shifting the model's lag from 5 to 6 or 7 cycles did not close the gap (the largest gap in workload stayed at 2,112 to 2,304 bytes against the bound of 1,280). The runs stay in, listed in signoff/pending with their figures.
 
 The axi_reset run failed on a design fault::
 

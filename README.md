@@ -36,7 +36,7 @@ CI runs `bash .ci/run`, which runs `make ci`:
 - the partition flow through placement (`make part-place`), with `make check-floorplan` and its self-test on a bad input;
 - `signoff run --early` on the placed partition and on the top's synthesized netlist.
 
-The bench's runs that miss the per-queue byte bound are listed in tb/pending with their figures, so the bench check ends OPEN. Mutants and coverage will join CI once the bench passes.
+The bench's runs that miss the per-queue byte bound are listed in signoff/pending with their figures, so the bench check ends OPEN. Mutants and coverage will join CI once the bench passes.
 
 ## Make targets
 
