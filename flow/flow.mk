@@ -36,16 +36,53 @@ PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   PART_VERILOG_DEFINES='$(PART_VERILOG_DEFINES)'
 
 # STAGES
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-final
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-views
 
-# The stages depend on the RTL alone, so a change of settings, hooks or constraints clears the
-# partition's build.
-PART_SETTINGS := $(wildcard $(PART_ROOT)/flow/dqs_part/*) $(PART_ROOT)/flow/flow.mk \
-                 $(wildcard $(PART_ROOT)/constraints/dqs_part.*.sdc)
+# ORFS follows the RTL itself. A change of settings, hooks or constraints clears the results of
+# the stage that it belongs to and of every later stage: the files of the clock tree, routing
+# and final stages carry their stage's name, and everything else in flow/dqs_part belongs to
+# synthesis through placement.
+PART_FLOW := $(PART_ROOT)/flow/dqs_part
+PART_LOGS  = $(PART_WORK)/logs/asap7/dqs_part/base
+PART_REPORTS = $(PART_WORK)/reports/asap7/dqs_part/base
+PART_CTS_SETTINGS   := $(wildcard $(PART_FLOW)/cts*)
+PART_ROUTE_SETTINGS := $(wildcard $(PART_FLOW)/route*)
+PART_FINAL_SETTINGS := $(wildcard $(PART_FLOW)/final*)
+PART_VIEW_SETTINGS  := $(wildcard $(PART_FLOW)/views*) $(PART_FLOW)/save_picture.tcl
+PART_SETTINGS := $(filter-out $(PART_CTS_SETTINGS) $(PART_ROUTE_SETTINGS) $(PART_FINAL_SETTINGS) \
+                   $(PART_VIEW_SETTINGS),$(wildcard $(PART_FLOW)/*)) \
+                 $(wildcard $(PART_ROOT)/constraints/dqs_part.*.sdc) $(PART_WORK)/options.txt
+
+# The options on the ORFS command line are kept in a file that is rewritten only when they
+# change, so that an edit elsewhere in this file leaves the build alone.
+PART_OPTIONS = $(PART_DONT_USE) | $(PART_VERILOG_DEFINES) | $(PART_VERILOG_FILES)
+
+.PHONY: part-options
+$(PART_WORK)/options.txt: part-options
+	@mkdir -p $(@D)
+	@echo '$(PART_OPTIONS)' | cmp -s - $@ || echo '$(PART_OPTIONS)' > $@
 
 $(PART_WORK)/settings.stamp: $(PART_SETTINGS)
 	rm -rf $(PART_WORK)/results $(PART_WORK)/logs $(PART_WORK)/objects $(PART_WORK)/reports
 	mkdir -p $(PART_WORK)
+	touch $@
+
+# part_clear removes the results, logs and reports of the stages whose numbers are given.
+part_clear = for stage in $(1); do \
+  rm -rf $(PART_RESULTS)/$${stage}_* $(PART_LOGS)/$${stage}_* $(PART_REPORTS)/$${stage}_*; done
+
+$(PART_WORK)/cts.stamp: $(PART_WORK)/settings.stamp $(PART_CTS_SETTINGS)
+	$(call part_clear,4 5 6)
+	rm -f $(PART_RESULTS)/route.guide
+	touch $@
+
+$(PART_WORK)/route.stamp: $(PART_WORK)/cts.stamp $(PART_ROUTE_SETTINGS)
+	$(call part_clear,5 6)
+	rm -f $(PART_RESULTS)/route.guide
+	touch $@
+
+$(PART_WORK)/final.stamp: $(PART_WORK)/route.stamp $(PART_FINAL_SETTINGS)
+	$(call part_clear,6)
 	touch $@
 
 part-synth: $(PART_WORK)/settings.stamp
@@ -61,14 +98,50 @@ part-place: part-floorplan
 	  openroad -exit -no_init -no_splash -threads $(PART_CORES) \
 	  $(PART_ROOT)/flow/dqs_part/save_picture.tcl > $(PART_WORK)/placed_picture.log 2>&1
 
-part-cts: part-place
+part-cts: part-place $(PART_WORK)/cts.stamp
 	$(PART_ORFS) cts
 
-part-route: part-cts
+# Global routing alone, to judge overflow and slack before the detailed route.
+part-grt: part-cts $(PART_WORK)/route.stamp
+	$(PART_ORFS) grt
+
+part-route: part-grt
 	$(PART_ORFS) route
 
-part-final: part-route
+PART_FINAL_ODB = $(PART_RESULTS)/6_final.odb
+
+part-final: part-route $(PART_WORK)/final.stamp
 	$(PART_ORFS) finish
+	PART_PICTURE_ODB=$(PART_FINAL_ODB) PART_PICTURE=$(PART_WORK)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(PART_CORES) \
+	  $(PART_ROOT)/flow/dqs_part/save_picture.tcl > $(PART_WORK)/final_picture.log 2>&1
+	@test -s $(PART_WORK)/final.png || { echo "part-final: no picture written"; exit 1; }
+
+# TIMING VIEWS
+# One openroad session a corner, since with several corners loaded every view gets the slow
+# corner's clock to output.
+PART_VIEWS := $(PART_WORK)/views
+PART_VIEW_CORNERS := ss:WC tt:TC ff:BC
+PART_VIEW_FILES := $(PART_VIEWS)/dqs_part.lef \
+  $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/dqs_part_$(word 1,$(subst :, ,$(corner))).lib)
+
+part-views: part-final
+	mkdir -p $(PART_VIEWS)
+	rm -f $(PART_VIEW_FILES)
+	set -e; for pair in $(PART_VIEW_CORNERS); do \
+	  $(PART_ORFS) CORNER=$${pair##*:} RUN_SCRIPT=$(PART_FLOW)/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$${pair%%:*} PART_VIEW_CORNER=$${pair%%:*} PART_VIEWS=$(PART_VIEWS) \
+	    PART_FINAL_ODB=$(PART_FINAL_ODB) PART_FINAL_SPEF=$(PART_RESULTS)/6_final.spef \
+	    'PART_VIEW_LIBS=$$(LIB_FILES)' run; \
+	done
+	@for view in $(PART_VIEW_FILES); do \
+	  test -s $$view || { echo "part-views: $$view was not written"; exit 1; }; \
+	done
+	@for view in $(filter %.lib,$(PART_VIEW_FILES)); do \
+	  grep -q 'cell ("dqs_part")' $$view || { echo "part-views: no dqs_part cell in $$view"; exit 1; }; \
+	done
+	@grep -q '^MACRO dqs_part' $(PART_VIEWS)/dqs_part.lef || { echo "part-views: no dqs_part macro in the LEF"; exit 1; }
+	@echo "Partition views in $(PART_VIEWS), from the routed database"
 
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-selftest

@@ -77,6 +77,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PART_FLOW_DIR)/cts_timing.tcl
+# LATER STAGES
+# Each stage after placement has its own settings file, so that a change reruns the flow from
+# that stage only.
+include $(PART_FLOW_DIR)/cts.mk $(PART_FLOW_DIR)/final.mk
