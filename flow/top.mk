@@ -98,7 +98,7 @@ endef
 # CHECK SELFTEST
 # Each check must fail once on a floorplan or constraints broken on purpose.
 TOP_SELFTEST := $(TOP_WORK)/selftest
-TOP_LAYOUT_CASES := macro_overlap macro_orientation supply_pin supply_grid
+TOP_LAYOUT_CASES := macro_overlap macro_orientation supply_pin supply_grid scan_length
 
 top-check-selftest:
 	@test -f $(TOP_RESULTS)/2_floorplan.odb || { echo "top-check-selftest: run top-floorplan first"; exit 1; }

@@ -50,6 +50,8 @@ export TOP_SIDE_MARGIN    = 3.456
 export TOP_PART_HALO      = 1.08
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan_size.tcl
 export FOOTPRINT_TCL      = $(TOP_FLOW_DIR)/pins.tcl
+# The partition's swap serves the top unchanged: every flop to SDFH, every ICG's SE on scan_en.
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/dqs_part/scan_insert.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # MACRO PLACEMENT AND ROWS
@@ -66,8 +68,12 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/check_supply.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/report_placed.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TOP_REPORT_DIR        = $(TOP_ROOT)/build/dqs_top/reports
+
+# SCAN
+export TOP_SCAN_CHAIN_MAX = 800
+export TOP_SCAN_ORDER     = $(TOP_ROOT)/build/dqs_top/scan_chains.txt
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2

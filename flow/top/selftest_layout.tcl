@@ -47,6 +47,12 @@ switch $::env(TOP_SELFTEST_CASE) {
       }
     }
   }
+  scan_length {
+    # Every chain of the top is longer than 100 flops.
+    set check scan_stitch.tcl
+    set ::env(TOP_SCAN_CHAIN_MAX) 100
+    set ::env(TOP_SCAN_ORDER) /dev/null
+  }
   default {
     error "unknown case $::env(TOP_SELFTEST_CASE)"
   }

@@ -1,0 +1,194 @@
+set block [ord::get_db_block]
+
+# CLOCK DOMAIN OF A FLOP
+# Before the clock tree only clock gates and port buffers stand between a clock pin and its port.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  set ports [$net getBTerms]
+  if { [llength $ports] > 0 } {
+    return [[lindex $ports 0] getName]
+  }
+  foreach driver [$net getITerms] {
+    if { ![$driver isOutputSignal] } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [clock_port [$inst findITerm CLK]]
+    }
+    if { [regexp {^(BUF|HB|CKINV|INV)} $master] } {
+      return [clock_port [$inst findITerm A]]
+    }
+  }
+  return ""
+}
+
+# SCAN FLOPS BY DOMAIN
+set flops [dict create clk {} aclk {}]
+set plain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [string match SDFH* [$master getName]] } {
+    set domain [clock_port [$inst findITerm CLK]]
+    if { ![dict exists $flops $domain] } {
+      utl::error FLW 920 "[$inst getName] is clocked from '$domain', not from clk or aclk."
+    }
+    lassign [$inst getLocation] x y
+    dict lappend flops $domain [list $inst $x $y]
+  } elseif { [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] } {
+    lappend plain [$inst getName]
+  }
+}
+if { [llength $plain] > 0 } {
+  utl::error FLW 921 "[llength $plain] registers have no scan flop: [lrange $plain 0 9]"
+}
+
+# RING ORDER
+# Flops above split_y are taken west to east and the rest east to west, so that a ring starts and
+# ends at the west end, where the scan pins are.
+proc ring {entries split_y} {
+  set outward {}
+  set back {}
+  foreach entry $entries {
+    if { [lindex $entry 2] >= $split_y } {
+      lappend outward $entry
+    } else {
+      lappend back $entry
+    }
+  }
+  set order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $back]]
+  return [lmap entry $order { lindex $entry 0 }]
+}
+
+proc first_stage {inst} {
+  return [string match */first_stage* [$inst getName]]
+}
+
+# A synchronizer's second stage follows its first stage, so that the first stage drives nothing
+# outside the synchronizer and no chain ends on it.
+proc keep_synchronizers {order} {
+  set block [ord::get_db_block]
+  set seconds {}
+  foreach inst $order {
+    if { [first_stage $inst] } {
+      set second_name [string map {first_stage sync_out} [$inst getName]]
+      set second [$block findInst $second_name]
+      if { $second eq "NULL" || [lsearch -exact $order $second] < 0 } {
+        utl::error FLW 922 "[$inst getName] has no second stage $second_name in its domain."
+      }
+      dict set seconds $inst $second
+    }
+  }
+  set kept {}
+  foreach inst $order {
+    if { $inst in [dict values $seconds] } {
+      continue
+    }
+    lappend kept $inst
+    if { [dict exists $seconds $inst] } {
+      lappend kept [dict get $seconds $inst]
+    }
+  }
+  return $kept
+}
+
+# RINGS
+set die [$block getDieArea]
+set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set clk_ring [keep_synchronizers [ring [dict get $flops clk] $middle]]
+
+set aclk_entries [dict get $flops aclk]
+set aclk_middle [lindex [lsort -integer [lmap entry $aclk_entries { lindex $entry 2 }]] \
+  [expr { [llength $aclk_entries] / 2 }]]
+set aclk_ring [keep_synchronizers [ring $aclk_entries $aclk_middle]]
+
+# CHAINS
+# Chains 0 to 2 cut the clk ring into equal parts, and chain 3 is the aclk ring. A cut that would
+# leave a first stage last moves one flop on.
+set chains {}
+set count [llength $clk_ring]
+set start 0
+for { set chain 0 } { $chain < 3 } { incr chain } {
+  set end [expr { ($chain + 1) * $count / 3 }]
+  if { $end < $count && [first_stage [lindex $clk_ring [expr { $end - 1 }]]] } {
+    incr end
+  }
+  lappend chains [lrange $clk_ring $start [expr { $end - 1 }]]
+  set start $end
+}
+lappend chains $aclk_ring
+
+foreach order $chains {
+  if { [first_stage [lindex $order end]] } {
+    utl::error FLW 923 "A scan chain ends on the synchronizer stage [[lindex $order end] getName]."
+  }
+}
+
+# STITCHING
+# The chain enters at scan_in[k] and each flop's QN feeds the next flop's SI. The RTL ties
+# scan_out low through a buffer, so the buffer is moved from the tie to the last QN, and the tie
+# goes once nothing else uses it.
+set listing [open $::env(TOP_SCAN_ORDER) w]
+for { set chain 0 } { $chain < 4 } { incr chain } {
+  set order [lindex $chains $chain]
+  if { [llength $order] > $::env(TOP_SCAN_CHAIN_MAX) } {
+    utl::error FLW 924 "Scan chain $chain has [llength $order] flops, more than $::env(TOP_SCAN_CHAIN_MAX)."
+  }
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+  foreach inst $order {
+    set scan_pin [$inst findITerm SI]
+    $scan_pin disconnect
+    $scan_pin connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    puts $listing "$chain $position [$inst getName]"
+    incr position
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver NULL
+  foreach iterm [[$port getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "NULL" } {
+    utl::error FLW 925 "scan_out\[$chain\] has no driver in the netlist."
+  }
+  set driver_inst [$driver getInst]
+  if { [string match TIELO* [[$driver_inst getMaster] getName]] } {
+    set tie $driver_inst
+    $port disconnect
+    $port connect $previous
+  } else {
+    set buffer_input [$driver_inst findITerm A]
+    set tie NULL
+    foreach iterm [[$buffer_input getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]] } {
+        set tie [$iterm getInst]
+      }
+    }
+    if { $tie eq "NULL" } {
+      utl::error FLW 925 "scan_out\[$chain\] is not tied low in the netlist."
+    }
+    $buffer_input disconnect
+    $buffer_input connect $previous
+  }
+  set tie_net [[$tie findITerm L] getNet]
+  if { $tie_net eq "NULL" || [llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] == 1 } {
+    odb::dbInst_destroy $tie
+    if { $tie_net ne "NULL" } {
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts "Scan chain $chain: [llength $order] flops"
+}
+close $listing
+
+# TIMING AFTER GLOBAL PLACEMENT
+estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/report_placed.tcl
