@@ -6,7 +6,7 @@ Integration notes
 Placement in the pipe
 ---------------------
 
-The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's placed size: four partitions in one row with 11.88 um channels, a north strip of about 12 um and a south strip of about 6.5 um. The first top placement gave 563.5 x 125.3 um, with a partition of 130.2 x 106.7 um, before the partition was cut to ``WB_DIST`` = 4 (see runs/).
+The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's placed size: four partitions of 125.5 x 102.9 um in one row with 11.88 um channels, a north strip of 12.15 um and a south strip of 6.48 um, for a die of 544.5 x 121.5 um (run top-place-2).
 
 .. list-table::
    :header-rows: 1

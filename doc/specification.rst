@@ -270,7 +270,7 @@ The outline is long and narrow, about 4.5:1, between the QM to the north and the
 - North strip (about 12 um): the QM pins and their pin registers at mid-north, the status and command relay registers, the FIFO control and word credit counter of each partition above its FIFO, and the registers. AXI4-Lite pins on the west edge.
 - Partition row: four partitions of about 114 x 93 um in one row, with channels of at most 12 um between them.
 - Command FIFOs: each 8.36 x 28 um macro stands at the north end of a channel next to its partition (FIFO 0 east of partition 0, FIFOs 1 and 2 in the middle channel, FIFO 3 west of partition 3).
-- South strip (about 7 um): the egress pins in port order, and each port's credit counter, pause register and shaper under its partition.
+- South strip (about 7 um): the egress pins in port order and their pin registers. The placer puts the shapers and most of the egress counters in the north strip instead, next to the FIFO charges and the partitions' ``port_ok`` and ``pause`` pins that they serve (run top-place-2).
 
 Inside a partition each port owns a vertical slice, west to east in port order. Its queue macro sits on the south edge and its group macro above it, with their pins facing the slice's logic. The lane pick, the event filter and the command merge sit at the north center, where the top's buses arrive.
 

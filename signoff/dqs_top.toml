@@ -1,4 +1,4 @@
-include = "signoff/dqs_top.limits.toml"
+include = ["signoff/dqs_top.limits.toml", "signoff/dqs_top.power.toml"]
 design = "design.json"
 
 # aclk is divided from clk outside the block with rising edges aligned.
@@ -8,6 +8,12 @@ related_clocks = [["clk", "aclk"]]
 synth = "build/dqs_top/results/asap7/dqs_top/base/1_2_yosys.v"
 odb = "build/dqs_top/results/asap7/dqs_top/base/6_final.odb"
 gds = "build/dqs_top/results/asap7/dqs_top/base/6_final.gds"
+
+# The feed points follow the floorplan, so the committed copy must equal the one the floorplan
+# writes.
+[[rebuilt]]
+committed = "signoff/dqs_top.power.toml"
+built = "build/dqs_top/power_sources.toml"
 
 [[macro]]
 name = "fakeregfile_64x64"
