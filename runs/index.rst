@@ -56,3 +56,13 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,615, 12,421 um2
      - part-place.rst
+   * - top-place-2
+     - dqs_top
+     - detailed placement
+     - +42.2
+     - 0
+     - -10.9 ps at FF, before repair
+     - 
+     - 
+     - 17,560, die 544.5 x 121.5 um
+     - top-place-2.rst

@@ -14,11 +14,11 @@ The design is not signed off. Both levels are placed, and the partition is being
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | up to 2,304 bytes against 1,280 under load (open) | bench-1 |
 | SLVT share of cells | at most 35% | 19.4% (partition) | part-place-3 |
 | partition starting utilization | 52% | 52% (55% after placement) | part-place-3 |
-| channels between partitions | at most 12 um | 11.88 um | top-place-1 |
+| channels between partitions | at most 12 um | 11.88 um, die 544.5 x 121.5 um | top-place-2 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um | part-place-3 |
-| scan chains | at most 800 flops | 8 of 753 to 754 (partition) | part-place-3 |
-| top setup at placement | met | -331.7 ps before the RTL fixes it led to | top-place-1 |
-| cells | partition 24,000, top 13,000 | 36,615 placed, 17,888 placed | part-place-3, top-place-1 |
+| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 | part-place-3, top-place-2 |
+| top setup at placement | met | +42.2 ps (ideal clocks) | top-place-2 |
+| cells | partition 24,000, top 13,000 | 36,615 placed, 17,560 placed | part-place-3, top-place-2 |
 | static IR drop | 1.0% partition, 2.0% top | not run | |
 | flat timing with extracted parasitics | met at SS and FF | not run | |
 
