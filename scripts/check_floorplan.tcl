@@ -151,7 +151,10 @@ check macro_stack {
       lappend wrong "port $port has no queue or group macro"
       continue
     }
-    if { [[$queue getBBox] yMin] != [$core yMin] } {
+    # The queue macro may stand up to eight rows above the edge, to put its pins on the M4 tracks.
+    set rise [expr { [[$queue getBBox] yMin] - [$core yMin] }]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    if { $rise < 0 || $rise >= 8 * $row_height } {
       lappend wrong "port $port queue macro off the south edge"
     }
     if { [[$group getBBox] yMin] < [[$queue getBBox] yMax] } {
@@ -160,6 +163,37 @@ check macro_stack {
   }
   report macro_stack [expr { [llength $wrong] == 0 }] \
     [expr { [llength $wrong] ? [join $wrong ", "] : "queue macros on the south edge, group macros above" }]
+}
+
+# Every M4 signal pin of a macro lies on an M4 track, since the router fails on pins between
+# tracks.
+check macro_pin_tracks {
+  set track_y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set track_origin [lindex $track_y 0]
+  set track_pitch [expr { [lindex $track_y 1] - $track_origin }]
+  set off {}
+  set pins 0
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if { [$layer getName] ne "M4" } {
+          continue
+        }
+        incr pins
+        set center [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        if { ($center - $track_origin) % $track_pitch != 0 } {
+          lappend off "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  report macro_pin_tracks [expr { $pins > 0 && [llength $off] == 0 }] [expr { [llength $off] ?
+    "[llength $off] of $pins M4 pins between tracks, first [lindex $off 0]" :
+    "$pins M4 pins, all on the M4 tracks" }]
 }
 
 check macro_halo {

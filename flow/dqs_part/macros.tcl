@@ -1,5 +1,5 @@
 # PORT SLICES
-# Port k owns the k-th quarter of the core, west to east. Its queue macro stands on the south
+# Port k owns the k-th quarter of the core, west to east. Its queue macro stands at the south
 # edge at the slice's west side and its group macro above it, both mirrored (MY) so that the
 # left-edge pins face east into the slice's logic.
 set block [ord::get_db_block]
@@ -11,6 +11,38 @@ set row_height [$site getHeight]
 set slice_width [expr { ([$core xMax] - [$core xMin]) / 4 }]
 set slice_width [expr { $slice_width - $slice_width % $site_width }]
 set gap [expr { int(ceil($::env(PART_MACRO_HALO_Y) * $dbu / $row_height)) * $row_height }]
+
+# M4 TRACKS
+# The register file pins are 24 nm squares on M4. A macro on an arbitrary row leaves them
+# between two M4 tracks, and the detailed router then finds no path to some of them (DRT-0255).
+# Each macro therefore goes to the first row at or above its place that puts its pins on the
+# tracks, which is at most eight rows up.
+set track_y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $track_y 0]
+set track_pitch [expr { [lindex $track_y 1] - $track_origin }]
+
+proc on_track_row { master y row_height track_origin track_pitch } {
+  set offset NULL
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { $offset eq "NULL" && [[$box getTechLayer] getName] eq "M4" && [$mterm getSigType] eq "SIGNAL" } {
+          set offset [expr { ([$box yMin] + [$box yMax]) / 2 }]
+        }
+      }
+    }
+  }
+  if { $offset eq "NULL" } {
+    utl::error FLW 915 "[$master getName] has no signal pin on M4."
+  }
+  for { set step 0 } { $step < 8 } { incr step } {
+    if { ($y + $offset - $track_origin) % $track_pitch == 0 } {
+      return $y
+    }
+    incr y $row_height
+  }
+  utl::error FLW 916 "No row puts the pins of [$master getName] on the M4 tracks."
+}
 
 # The port slice is u_port<k>, or g_port[k].u_port where the RTL builds the slices in a loop.
 proc find_macro { block port memory } {
@@ -28,9 +60,10 @@ for { set port 0 } { $port < 4 } { incr port } {
   set queue [find_macro $block $port u_queue_ram]
   set group [find_macro $block $port u_group_ram]
   set x [expr { [$core xMin] + $port * $slice_width }]
-  set queue_y [$core yMin]
+  set queue_y [on_track_row [$queue getMaster] [$core yMin] $row_height $track_origin $track_pitch]
   set queue_top [expr { $queue_y + [[$queue getMaster] getHeight] }]
   set group_y [expr { $queue_y + int(ceil(($queue_top - $queue_y) / double($row_height))) * $row_height + $gap }]
+  set group_y [on_track_row [$group getMaster] $group_y $row_height $track_origin $track_pitch]
   foreach {inst y} [list $queue $queue_y $group $group_y] {
     $inst setOrient MY
     $inst setLocation $x $y
