@@ -66,3 +66,32 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 17,560, die 544.5 x 121.5 um
      - top-place-2.rst
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - after synthesis
+     - after placement (no taps)
+     - flops
+     - run
+   * - dqs_part, ``WB_DIST`` = 6
+     - 28,000 (mapped by Yosys alone, before the flow)
+     - 
+     - 6,763
+     - part-place.rst
+   * - dqs_part, ``WB_DIST`` = 4
+     - 37,521
+     - 36,615
+     - 6,027
+     - part-place-3
+   * - dqs_top, own cells
+     - 16,385
+     - 17,560
+     - 2,353
+     - top-place-2
+
+The specification planned 24,000 cells for the partition and 13,000 for the top. The flow's synthesis maps without ABC, to simple gates, which is most of the difference. ``WB_DIST`` = 4 gives the partition's count nearest the plan in the allowed range of 4 to 8.
