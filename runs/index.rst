@@ -56,6 +56,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,615, 12,421 um2
      - part-place.rst
+   * - visibility-1
+     - dqs_part
+     - RTL testbench, synthesis without placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,048 (not adopted)
+     - visibility-1.rst
    * - top-place-2
      - dqs_top
      - detailed placement
