@@ -154,7 +154,8 @@ check-floorplan:
 	PART_CONFIG=$(PART_ROOT)/flow/dqs_part/config.mk $(PART_CHECK)
 
 # A settings file with a wrong utilization and a wrong top layer must fail both checks, and a
-# copy of the placed partition with one macro turned must fail the orientation check.
+# copy of the placed partition with one macro turned and another off its tracks must fail the
+# orientation and pin track checks.
 PART_SELFTEST_LOG = $(PART_WORK)/check_floorplan_selftest.log
 PART_TURNED_ODB = $(PART_WORK)/check_floorplan_turned.odb
 
@@ -177,6 +178,8 @@ check-floorplan-selftest:
 	  > $(PART_SELFTEST_LOG) 2>&1; status=$$?; \
 	grep "^FAIL\|^check_floorplan" $(PART_SELFTEST_LOG); \
 	if [ $$status -ne 1 ]; then echo "SELFTEST FAIL: exit $$status, not 1"; exit 1; fi; \
-	grep -q "^FAIL macro_orientation" $(PART_SELFTEST_LOG) || \
-	  { echo "SELFTEST FAIL: no failure of macro_orientation"; exit 1; }
-	@echo "SELFTEST PASS: wrong settings and a turned macro were refused"
+	for check in macro_orientation macro_pin_tracks; do \
+	  grep -q "^FAIL $$check" $(PART_SELFTEST_LOG) || \
+	    { echo "SELFTEST FAIL: no failure of $$check"; exit 1; }; \
+	done
+	@echo "SELFTEST PASS: wrong settings, a turned macro and an off-track macro were refused"

@@ -12,4 +12,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setLocation $x $y
   }
 }
+
+# OFF-TRACK MACRO
+# Port 2's group macro is moved up by half an M4 pitch, so that its pins fall between tracks.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] &&
+       [regexp {^(?:u_port2|g_port\\?\[2\\?\]\.u_port)[./]u_group_ram[./]u_macro$} [$inst getName]] } {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] [expr {[$box yMin] + 24}]
+  }
+}
 write_db $::env(PART_TURNED_ODB)
