@@ -56,6 +56,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,615, 12,421 um2
      - part-place.rst
+   * - part-place-4
+     - dqs_part
+     - clock tree, repaired
+     - -9.0
+     - -0.02
+     - +11.4 ps SS, +9.5 ps FF
+     - 
+     - 
+     - 45,829, 61.8% of 12,421 um2
+     - part-cts.rst
    * - visibility-1
      - dqs_part
      - RTL testbench, synthesis without placement
