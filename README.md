@@ -4,11 +4,12 @@
 
 ![placed partition, one colour a port slice, macros in orange](runs/dqs_part_placed.png)
 
-The design is not signed off. Both levels are placed, and the partition is being taken through the clock tree and routing. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. Both levels are placed, the partition has its clock tree with setup and hold nearly met at both corners, and its first detailed route stopped on register-file pins that lay between tracks (fixed, and routing again). No level has reached GDS or a whole sign-off run yet. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition placed, WNS -16.4 ps, TNS -1.23 ns | part-place-3 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition after the clock tree: WNS -9.0 ps, TNS -17 ps (placed: -16.4 ps) | part-cts, part-place-3 |
+| hold at SS and FF | met | partition after the clock tree: +11.4 ps and +9.5 ps | part-cts |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
 | status event to first command | at most 18 cycles | 11 cycles | bench `latency` |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | up to 2,304 bytes against 1,280 under load (open) | bench-1 |
