@@ -66,6 +66,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 45,829, 61.8% of 12,421 um2
      - part-cts.rst
+   * - part-grt-4
+     - dqs_part
+     - global route
+     - -3.8
+     - -0.02
+     - 
+     - 0
+     - 
+     - 
+     - part-cts.rst
    * - visibility-1
      - dqs_part
      - RTL testbench, synthesis without placement

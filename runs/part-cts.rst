@@ -38,7 +38,10 @@ All eight such nets ended on register-file pins. The queue macros stood flush wi
      - +230.4 ps
    * - global route overflow
      - 0 (M2 46.5%, M3 45.3%)
-     - 
+     - 0 (M2 46.3%, M3 45.4%)
+   * - setup after global route, SS (worst, total)
+     - -3.97 ps
+     - -3.76 ps, -24 ps
    * - detailed route
      - stopped on macro pin access
      - 
