@@ -8,7 +8,7 @@ The design is not signed off. Both levels are placed, the partition has its cloc
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition after the clock tree: WNS -9.0 ps, TNS -17 ps (placed: -16.4 ps) | part-cts, part-place-3 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at global route: WNS -3.8 ps, TNS -24 ps, no overflow (after the tree -9.0 ps, placed -16.4 ps) | part-grt-4, part-cts, part-place-3 |
 | hold at SS and FF | met | partition after the clock tree: +11.4 ps and +9.5 ps | part-cts |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
 | status event to first command | at most 18 cycles | 11 cycles | bench `latency` |
