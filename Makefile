@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 12
 -include flow/flow.mk
 -include flow/top.mk
 -include model/murphi/model.mk
+-include scripts/*.mk
 
 .PHONY: help tools bench ci ci-bench ci-mutants ci-flow ci-early
 

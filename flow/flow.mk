@@ -27,21 +27,36 @@ endif
 # no scan twin.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# ORFS reads copies of the RTL and constraints that are rewritten only when their content
+# changes, since it follows file dates and a fresh checkout dates every file anew.
+PART_SOURCES := $(PART_WORK)/sources
+PART_CONSTRAINT_FILES := $(wildcard $(PART_ROOT)/constraints/dqs_part.*.sdc)
+PART_SOURCE_FILES = $(addprefix $(PART_SOURCES)/,$(notdir $(PART_VERILOG_FILES)))
+
 PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PART_ROOT)/flow/dqs_part/config.mk \
   WORK_HOME=$(PART_WORK) \
   NUM_CORES=$(PART_CORES) \
   DONT_USE_CELLS='$(PART_DONT_USE)' \
-  PART_VERILOG_FILES='$(PART_VERILOG_FILES)' \
-  PART_VERILOG_DEFINES='$(PART_VERILOG_DEFINES)'
+  PART_VERILOG_FILES='$(PART_SOURCE_FILES)' \
+  PART_VERILOG_DEFINES='$(PART_VERILOG_DEFINES)' \
+  PART_CONSTRAINTS=$(PART_SOURCES)
+
+.PHONY: part-sources
+part-sources:
+	@mkdir -p $(PART_SOURCES)
+	@for file in $(PART_VERILOG_FILES) $(PART_CONSTRAINT_FILES); do \
+	  cmp -s $$file $(PART_SOURCES)/$$(basename $$file) || cp $$file $(PART_SOURCES)/; \
+	done
 
 # STAGES
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-views
 
-# ORFS follows the RTL itself. A change of settings, hooks or constraints clears the results of
-# the stage that it belongs to and of every later stage: the files of the clock tree, routing
-# and final stages carry their stage's name, and everything else in flow/dqs_part belongs to
-# synthesis through placement.
+# A change of settings, hooks or constraints clears the results of the stage that it belongs
+# to and of every later stage: the files of the clock tree, routing and final stages carry
+# their stage's name, and everything else in flow/dqs_part belongs to synthesis through
+# placement. Each stamp follows a checksum file that is rewritten only when the content of its
+# files changes, so that a fresh checkout with new file dates keeps the results.
 PART_FLOW := $(PART_ROOT)/flow/dqs_part
 PART_LOGS  = $(PART_WORK)/logs/asap7/dqs_part/base
 PART_REPORTS = $(PART_WORK)/reports/asap7/dqs_part/base
@@ -50,19 +65,33 @@ PART_ROUTE_SETTINGS := $(wildcard $(PART_FLOW)/route*)
 PART_FINAL_SETTINGS := $(wildcard $(PART_FLOW)/final*)
 PART_VIEW_SETTINGS  := $(wildcard $(PART_FLOW)/views*) $(PART_FLOW)/save_picture.tcl
 PART_SETTINGS := $(filter-out $(PART_CTS_SETTINGS) $(PART_ROUTE_SETTINGS) $(PART_FINAL_SETTINGS) \
-                   $(PART_VIEW_SETTINGS),$(wildcard $(PART_FLOW)/*)) \
-                 $(wildcard $(PART_ROOT)/constraints/dqs_part.*.sdc) $(PART_WORK)/options.txt
+                   $(PART_VIEW_SETTINGS),$(wildcard $(PART_FLOW)/*)) $(PART_CONSTRAINT_FILES)
 
-# The options on the ORFS command line are kept in a file that is rewritten only when they
-# change, so that an edit elsewhere in this file leaves the build alone.
-PART_OPTIONS = $(PART_DONT_USE) | $(PART_VERILOG_DEFINES) | $(PART_VERILOG_FILES)
+# The options on the ORFS command line are kept with the settings, with paths from the
+# project's root.
+PART_OPTIONS = $(PART_DONT_USE) | $(PART_VERILOG_DEFINES) | \
+  $(patsubst $(PART_ROOT)/%,%,$(PART_VERILOG_FILES))
 
-.PHONY: part-options
-$(PART_WORK)/options.txt: part-options
-	@mkdir -p $(@D)
-	@echo '$(PART_OPTIONS)' | cmp -s - $@ || echo '$(PART_OPTIONS)' > $@
+.PHONY: part-checksums
+part-checksums:
+	@mkdir -p $(PART_WORK)
+	@{ echo '$(PART_OPTIONS)'; md5sum $(PART_SETTINGS) | sed 's| $(PART_ROOT)/| |'; } | \
+	  cmp -s - $(PART_WORK)/settings.sum || \
+	  { echo '$(PART_OPTIONS)'; md5sum $(PART_SETTINGS) | sed 's| $(PART_ROOT)/| |'; } > $(PART_WORK)/settings.sum
+	@for stage in cts route final; do \
+	  case $$stage in \
+	    cts) files="$(PART_CTS_SETTINGS)";; \
+	    route) files="$(PART_ROUTE_SETTINGS)";; \
+	    final) files="$(PART_FINAL_SETTINGS)";; \
+	  esac; \
+	  { echo $$stage; test -z "$$files" || md5sum $$files | sed 's| $(PART_ROOT)/| |'; } | \
+	    cmp -s - $(PART_WORK)/$$stage.sum || \
+	    { echo $$stage; test -z "$$files" || md5sum $$files | sed 's| $(PART_ROOT)/| |'; } > $(PART_WORK)/$$stage.sum; \
+	done
 
-$(PART_WORK)/settings.stamp: $(PART_SETTINGS)
+$(PART_WORK)/settings.sum $(PART_WORK)/cts.sum $(PART_WORK)/route.sum $(PART_WORK)/final.sum: part-checksums
+
+$(PART_WORK)/settings.stamp: $(PART_WORK)/settings.sum
 	rm -rf $(PART_WORK)/results $(PART_WORK)/logs $(PART_WORK)/objects $(PART_WORK)/reports
 	mkdir -p $(PART_WORK)
 	touch $@
@@ -71,21 +100,21 @@ $(PART_WORK)/settings.stamp: $(PART_SETTINGS)
 part_clear = for stage in $(1); do \
   rm -rf $(PART_RESULTS)/$${stage}_* $(PART_LOGS)/$${stage}_* $(PART_REPORTS)/$${stage}_*; done
 
-$(PART_WORK)/cts.stamp: $(PART_WORK)/settings.stamp $(PART_CTS_SETTINGS)
+$(PART_WORK)/cts.stamp: $(PART_WORK)/settings.stamp $(PART_WORK)/cts.sum
 	$(call part_clear,4 5 6)
 	rm -f $(PART_RESULTS)/route.guide
 	touch $@
 
-$(PART_WORK)/route.stamp: $(PART_WORK)/cts.stamp $(PART_ROUTE_SETTINGS)
+$(PART_WORK)/route.stamp: $(PART_WORK)/cts.stamp $(PART_WORK)/route.sum
 	$(call part_clear,5 6)
 	rm -f $(PART_RESULTS)/route.guide
 	touch $@
 
-$(PART_WORK)/final.stamp: $(PART_WORK)/route.stamp $(PART_FINAL_SETTINGS)
+$(PART_WORK)/final.stamp: $(PART_WORK)/route.stamp $(PART_WORK)/final.sum
 	$(call part_clear,6)
 	touch $@
 
-part-synth: $(PART_WORK)/settings.stamp
+part-synth: $(PART_WORK)/settings.stamp part-sources
 	@test -n "$(strip $(PART_VERILOG_FILES))" || { echo "No RTL for dqs_part"; exit 1; }
 	$(PART_ORFS) synth
 

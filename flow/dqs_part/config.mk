@@ -11,9 +11,11 @@ export PLATFORM        = asap7
 export VERILOG_FILES      = $(PART_VERILOG_FILES)
 export VERILOG_DEFINES    = $(PART_VERILOG_DEFINES)
 export SYNTH_HDL_FRONTEND = slang
-export PART_FUNC_SDC      = $(PART_ROOT)/constraints/dqs_part.func.sdc
+# PART_CONSTRAINTS is the flow's copy of constraints/ (flow/flow.mk).
+PART_CONSTRAINTS         ?= $(PART_ROOT)/constraints
+export PART_FUNC_SDC      = $(PART_CONSTRAINTS)/dqs_part.func.sdc
 export SDC_FILE           = $(PART_FUNC_SDC)
-export PART_SHIFT_SDC     = $(PART_ROOT)/constraints/dqs_part.shift.sdc
+export PART_SHIFT_SDC     = $(PART_CONSTRAINTS)/dqs_part.shift.sdc
 
 # MACROS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
