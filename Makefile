@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 12
 -include model/murphi/model.mk
 -include scripts/*.mk
 
-.PHONY: help tools bench ci ci-bench ci-mutants ci-flow ci-early
+.PHONY: help tools bench ci ci-bench ci-mutants ci-flow ci-early signoff
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
@@ -20,6 +20,7 @@ help:
 	@echo "make part-place partition flow through global placement"
 	@echo "make top-place  top flow through placement, on the partition's placed views"
 	@echo "make model      Murphi models of the QM link and the port pipeline (outside CI)"
+	@echo "make signoff    both levels from RTL to GDS, the sign-off command and our own checks (hours)"
 
 # TOOLS
 tools:
@@ -55,3 +56,22 @@ pictures:
 	  openroad -exit -no_init -no_splash scripts/placed_boxes.tcl > build/dqs_part/placed_boxes.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/placed_picture.py -rd boxes=build/dqs_part/placed_boxes.txt \
 	  -rd png=runs/dqs_part_placed.png -rd width=610 -rd height=500
+
+# SIGN-OFF
+# Both levels to GDS and their views, then the sign-off command on each level and our own
+# checks. The checks run even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop targets flat-timing
+
+signoff: tools
+	@failed=""; \
+	for step in part-views top-views; do \
+	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; break; }; \
+	done; \
+	for level in dqs_part dqs_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for step in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
