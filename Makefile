@@ -42,9 +42,16 @@ ci-mutants: tools
 # FLOW
 ci-flow: tools part-place check-floorplan check-floorplan-selftest
 
-ci-early: tools top-abstract top-synth
+# The top is synthesized on the partition's views from placement, since CI does not route the
+# partition.
+ci-early: tools
+	$(MAKE) --no-print-directory top-abstract top-synth TOP_PART_SOURCE=placed
 	signoff run signoff/dqs_part.toml --early $(PART_PLACED_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/ci_part_early
-	signoff run signoff/dqs_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+	signoff run signoff/dqs_top.toml --early $(TOP_SYNTH_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early \
+	  -D part_lef=build/part_abstract/dqs_part_placed.lef \
+	  -D part_slow_lib=build/part_abstract/dqs_part_placed_slow.lib \
+	  -D part_typical_lib=build/part_abstract/dqs_part_placed_typ.lib \
+	  -D part_fast_lib=build/part_abstract/dqs_part_placed_fast.lib
 
 ci: ci-bench ci-flow ci-early
 

@@ -15,13 +15,45 @@ TOP_VERILOG_FILES ?= $(wildcard $(patsubst %,$(TOP_ROOT)/rtl/%.sv,$(TOP_UNITS)))
 TOP_POWER_SOURCES ?= $(TOP_WORK)/power_sources.toml
 
 # PARTITION VIEWS
-# Written from the partition's placed database, so they are estimates until it is routed.
+# TOP_PART_SOURCE picks the views of dqs_part that the top is built on. With routed, the default,
+# they are those that make part-views writes from the routed partition, and the partition's GDS
+# is merged into the top's. With placed, they are the estimates that top-abstract writes from the
+# partition before it is routed, for work on the top in the meantime, and the top's GDS leaves
+# the partition empty:
+#   make top-final TOP_PART_SOURCE=placed
+# A change of source reruns the top from synthesis.
+TOP_PART_SOURCE ?= routed
+
+# The estimates are written from the partition's clock tree database when there is one. The
+# placed database has no tree, and its clock pin (1.1 pF) sent the top's tree builder after it
+# with 370 delay buffers and 3.5 ns of insertion.
 TOP_PART_VIEWS    := $(TOP_ROOT)/build/part_abstract
-TOP_PART_ODB      ?= $(PART_PLACED_ODB)
+TOP_PART_ODB      ?= $(firstword $(wildcard $(PART_RESULTS)/4_cts.odb) $(PART_PLACED_ODB))
 TOP_PART_CONFIG   ?= $(TOP_ROOT)/flow/dqs_part/config.mk
 TOP_PART_CORNERS  := slow:WC fast:BC typ:TC
-TOP_PART_LEF      := $(TOP_PART_VIEWS)/dqs_part_placed.lef
-TOP_PART_LIBS     := $(foreach corner,$(TOP_PART_CORNERS),$(TOP_PART_VIEWS)/dqs_part_placed_$(word 1,$(subst :, ,$(corner))).lib)
+TOP_PLACED_LEF    := $(TOP_PART_VIEWS)/dqs_part_placed.lef
+TOP_PLACED_LIBS   := $(foreach corner,$(TOP_PART_CORNERS),$(TOP_PART_VIEWS)/dqs_part_placed_$(word 1,$(subst :, ,$(corner))).lib)
+
+TOP_ROUTED_VIEWS  := $(TOP_ROOT)/build/dqs_part/views
+TOP_ROUTED_FILES  := $(TOP_ROUTED_VIEWS)/dqs_part.lef $(TOP_ROUTED_VIEWS)/dqs_part_ss.lib \
+                     $(TOP_ROUTED_VIEWS)/dqs_part_tt.lib $(TOP_ROUTED_VIEWS)/dqs_part_ff.lib
+TOP_ROUTED_ODB    := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/base/6_final.odb
+
+ifeq ($(TOP_PART_SOURCE),routed)
+TOP_PART_LEF      := $(TOP_ROUTED_VIEWS)/dqs_part.lef
+TOP_PART_SLOW_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_ss.lib
+TOP_PART_FAST_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_ff.lib
+TOP_PART_GDS      := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/base/6_final.gds
+TOP_PART_FILES    := $(TOP_ROUTED_FILES)
+else ifeq ($(TOP_PART_SOURCE),placed)
+TOP_PART_LEF      := $(TOP_PLACED_LEF)
+TOP_PART_SLOW_LIB := $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib
+TOP_PART_FAST_LIB := $(TOP_PART_VIEWS)/dqs_part_placed_fast.lib
+TOP_PART_GDS      :=
+TOP_PART_FILES    := $(TOP_PLACED_LEF) $(TOP_PLACED_LIBS)
+else
+$(error TOP_PART_SOURCE is '$(TOP_PART_SOURCE)', not routed or placed)
+endif
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no
 # scan twin.
@@ -30,11 +62,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_PART_VIEWS=$(TOP_PART_VIEWS) \
-  TOP_POWER_SOURCES=$(TOP_POWER_SOURCES)
+  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_PART_LEF=$(TOP_PART_LEF) \
+  TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
+  TOP_PART_GDS=$(TOP_PART_GDS) TOP_POWER_SOURCES=$(TOP_POWER_SOURCES)
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-check-floorplan top-check-place \
-  top-check-selftest top-cts top-route top-final top-clean
+  top-check-selftest top-cts top-grt top-route top-final top-views top-clean
 
 # ABSTRACT
 # One openroad session a corner: with several corners loaded, the fast view gets the slow
@@ -43,42 +76,125 @@ top-abstract:
 	@test -n "$(TOP_PART_ODB)" || { echo "top-abstract: PART_PLACED_ODB is not set"; exit 1; }
 	@test -f "$(TOP_PART_ODB)" || { echo "top-abstract: $(TOP_PART_ODB) is missing, run the partition to placement first"; exit 1; }
 	mkdir -p $(TOP_PART_VIEWS)
-	rm -f $(TOP_PART_LEF) $(TOP_PART_LIBS)
+	rm -f $(TOP_PLACED_LEF) $(TOP_PLACED_LIBS)
 	set -e; for pair in $(TOP_PART_CORNERS); do \
 	  corner=$${pair%%:*}; \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_PART_CONFIG) \
 	    WORK_HOME=$(TOP_PART_VIEWS) NUM_CORES=$(THREADS) CORNER=$${pair##*:} \
 	    RUN_SCRIPT=$(TOP_ROOT)/flow/top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    PART_CORNER=$$corner PART_PLACED_ODB=$(TOP_PART_ODB) \
+	    PART_CLOCK_TREE=$(if $(filter %/4_cts.odb,$(TOP_PART_ODB)),1,0) \
 	    PART_MODEL_SDC=$(TOP_ROOT)/flow/top/part_model.sdc PART_ABSTRACT_DIR=$(TOP_PART_VIEWS) \
 	    'PART_CORNER_LIBS=$$(LIB_FILES)' run; \
 	done
-	@for view in $(TOP_PART_LEF) $(TOP_PART_LIBS); do \
+	@for view in $(TOP_PLACED_LEF) $(TOP_PLACED_LIBS); do \
 	  test -s $$view || { echo "top-abstract: $$view was not written"; exit 1; }; \
 	done
 	@grep -q 'cell ("dqs_part")' $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib || { echo "top-abstract: no dqs_part cell in the slow view"; exit 1; }
-	@echo "Partition views in $(TOP_PART_VIEWS), from the placed database: estimates until the partition is routed"
+	@echo "Partition views in $(TOP_PART_VIEWS), from $(notdir $(TOP_PART_ODB)): estimates until the partition is routed"
 
-$(TOP_PART_LEF) $(TOP_PART_LIBS) &: $(wildcard $(TOP_PART_ODB))
+$(TOP_PLACED_LEF) $(TOP_PLACED_LIBS) &: $(wildcard $(TOP_PART_ODB))
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-abstract
 
+$(TOP_ROUTED_FILES) &: $(wildcard $(TOP_ROUTED_ODB))
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile part-views
+
+# RESTARTS
+# ORFS follows the RTL itself. A change of settings, hooks, constraints or partition views clears
+# the results of the stage that it belongs to and of every later stage. The files of the clock
+# tree, routing and final stages carry their stage's name. Checks and pictures read results and
+# change none, and everything else in flow/top belongs to synthesis through placement.
+TOP_FLOW    := $(TOP_ROOT)/flow/top
+TOP_LOGS     = $(TOP_WORK)/logs/asap7/dqs_top/base
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/dqs_top/base
+TOP_CTS_SETTINGS   := $(wildcard $(TOP_FLOW)/cts*)
+TOP_ROUTE_SETTINGS := $(wildcard $(TOP_FLOW)/route*)
+TOP_FINAL_SETTINGS := $(wildcard $(TOP_FLOW)/final*)
+TOP_VIEW_SETTINGS  := $(wildcard $(TOP_FLOW)/views*)
+TOP_READERS := $(addprefix $(TOP_FLOW)/,check_constraints.tcl selftest_layout.tcl placed_boxes.tcl \
+                 placed_png.py report_stage.tcl)
+TOP_SETTINGS := $(filter-out $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_FINAL_SETTINGS) \
+                  $(TOP_VIEW_SETTINGS) $(TOP_READERS),$(wildcard $(TOP_FLOW)/*)) \
+                $(wildcard $(TOP_ROOT)/constraints/dqs_top.*.sdc) $(TOP_PART_FILES) $(TOP_WORK)/options.txt
+
+# The options on the ORFS command line are kept in a file that is rewritten only when they
+# change.
+TOP_OPTIONS = $(TOP_DONT_USE) | $(TOP_PART_SOURCE) | $(TOP_VERILOG_FILES)
+
+.PHONY: top-options
+$(TOP_WORK)/options.txt: top-options
+	@mkdir -p $(@D)
+	@echo '$(TOP_OPTIONS)' | cmp -s - $@ || echo '$(TOP_OPTIONS)' > $@
+
+$(TOP_WORK)/settings.stamp: $(TOP_SETTINGS)
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+	mkdir -p $(TOP_WORK)
+	touch $@
+
+top_clear = for stage in $(1); do \
+  rm -rf $(TOP_RESULTS)/$${stage}_* $(TOP_LOGS)/$${stage}_* $(TOP_REPORTS)/$${stage}_*; done
+
+$(TOP_WORK)/cts.stamp: $(TOP_WORK)/settings.stamp $(TOP_CTS_SETTINGS)
+	$(call top_clear,4 5 6)
+	rm -f $(TOP_RESULTS)/route.guide
+	touch $@
+
+$(TOP_WORK)/route.stamp: $(TOP_WORK)/cts.stamp $(TOP_ROUTE_SETTINGS)
+	$(call top_clear,5 6)
+	rm -f $(TOP_RESULTS)/route.guide
+	touch $@
+
+$(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(TOP_FINAL_SETTINGS)
+	$(call top_clear,6)
+	touch $@
+
 # SYNTHESIS, FLOORPLAN, PLACEMENT
-top-synth: $(TOP_PART_LEF) $(TOP_PART_LIBS)
+# The checks and the picture are made again only for a new database.
+top-synth: $(TOP_WORK)/settings.stamp
 	@test -n "$(TOP_VERILOG_FILES)" || { echo "top-synth: no RTL in rtl/"; exit 1; }
 	$(TOP_MAKE) synth
 
 top-floorplan: top-synth
 	$(TOP_MAKE) floorplan
-	$(call top_check,$(TOP_RESULTS)/2_floorplan.odb,floorplan)
+	if [ $(TOP_RESULTS)/2_floorplan.odb -nt $(TOP_WORK)/floorplan_checked.stamp ]; then \
+	  $(call top_check,$(TOP_RESULTS)/2_floorplan.odb,floorplan) && touch $(TOP_WORK)/floorplan_checked.stamp; \
+	fi
 
 top-place: top-floorplan
 	$(TOP_MAKE) place
-	$(call top_check,$(TOP_PLACED_ODB),place)
-	$(TOP_MAKE) TOP_PLACED_ODB=$(TOP_PLACED_ODB) TOP_PLACED_BOXES=$(TOP_WORK)/placed_boxes.txt \
-	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/placed_boxes.tcl RUN_LOG_NAME_STEM=placed_boxes run
-	klayout -zz -r $(TOP_ROOT)/flow/top/placed_png.py -rd boxes=$(TOP_WORK)/placed_boxes.txt \
-	  -rd png=$(TOP_WORK)/placed.png
-	@test -s $(TOP_WORK)/placed.png || { echo "top-place: no picture written"; exit 1; }
+	if [ $(TOP_PLACED_ODB) -nt $(TOP_WORK)/place_checked.stamp ]; then \
+	  $(call top_check,$(TOP_PLACED_ODB),place) && \
+	  $(TOP_MAKE) TOP_PLACED_ODB=$(TOP_PLACED_ODB) TOP_PLACED_BOXES=$(TOP_WORK)/placed_boxes.txt \
+	    RUN_SCRIPT=$(TOP_FLOW)/placed_boxes.tcl RUN_LOG_NAME_STEM=placed_boxes run && \
+	  klayout -zz -r $(TOP_FLOW)/placed_png.py -rd boxes=$(TOP_WORK)/placed_boxes.txt \
+	    -rd png=$(TOP_WORK)/placed.png && \
+	  test -s $(TOP_WORK)/placed.png && touch $(TOP_WORK)/place_checked.stamp; \
+	fi
+	@test -f $(TOP_WORK)/place_checked.stamp || { echo "top-place: checks or picture failed"; exit 1; }
+
+# CLOCK TREE, ROUTING, FINAL
+# Each stage saves its database and is judged by report_stage.tcl at both corners, into
+# build/dqs_top/reports/STAGE_stage.rpt.
+define top_report
+	$(TOP_MAKE) TOP_STAGE=$(1) RUN_SCRIPT=$(TOP_FLOW)/report_stage.tcl RUN_LOG_NAME_STEM=report_$(1) run
+endef
+
+top-cts: top-place $(TOP_WORK)/cts.stamp
+	$(TOP_MAKE) cts
+	$(call top_report,cts)
+
+# Global routing alone, to judge overflow and slack before the detailed route.
+top-grt: top-cts $(TOP_WORK)/route.stamp
+	$(TOP_MAKE) grt
+	$(call top_report,grt)
+
+top-route: top-grt
+	$(TOP_MAKE) route
+	$(call top_report,route)
+
+top-final: top-route $(TOP_WORK)/final.stamp
+	$(TOP_MAKE) finish
+	$(call top_report,final)
 
 # CHECKS
 # Both modes' constraints on the floorplan and on the placed database.
@@ -89,9 +205,9 @@ top-check-place:
 	$(call top_check,$(TOP_PLACED_ODB),place)
 
 define top_check
-	set -e; for mode in func shift; do \
+	for mode in func shift; do \
 	  $(TOP_MAKE) TOP_CHECK_ODB=$(1) TOP_CHECK_SDC=$(TOP_ROOT)/constraints/dqs_top.$$mode.sdc TOP_CHECK_MODE=$$mode \
-	    RUN_SCRIPT=$(TOP_ROOT)/flow/top/check_constraints.tcl RUN_LOG_NAME_STEM=check_$(2)_$$mode run; \
+	    RUN_SCRIPT=$(TOP_ROOT)/flow/top/check_constraints.tcl RUN_LOG_NAME_STEM=check_$(2)_$$mode run || exit 1; \
 	done
 endef
 
@@ -123,9 +239,25 @@ top-check-selftest:
 	  echo "SELFTEST PASS $$name: $$(grep -m1 '^Error' $(TOP_SELFTEST)/$$name.log)"; \
 	done
 
-# LATER STAGES
-top-cts top-route top-final:
-	@echo "$@: the top flow ends at placement for now"; exit 1
+# HAND-OFF VIEWS
+# Netlist, SPEF, LEF and GDS of the routed top, and the SDC of each mode with the tree's
+# latencies in the port budgets. One openroad session a mode, since constraints add up.
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/dqs_top,.v .lef .gds _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
+
+top-views: top-final
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	for mode in func shift; do \
+	  $(TOP_MAKE) TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_MODE=$$mode RUN_SCRIPT=$(TOP_FLOW)/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$mode run || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dqs_top.gds
+	@for view in $(TOP_VIEW_FILES); do \
+	  test -s $$view || { echo "top-views: $$view was not written"; exit 1; }; \
+	done
+	@grep -q '^MACRO dqs_top' $(TOP_VIEWS)/dqs_top.lef || { echo "top-views: no dqs_top macro in the LEF"; exit 1; }
+	@echo "Views of the top in $(TOP_VIEWS), on the $(TOP_PART_SOURCE) partition views"
 
 top-clean:
-	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_VIEWS)

@@ -4,6 +4,13 @@ design = "design.json"
 # aclk is divided from clk outside the block with rising edges aligned.
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+part_lef = "build/dqs_part/views/dqs_part.lef"
+part_slow_lib = "build/dqs_part/views/dqs_part_ss.lib"
+part_typical_lib = "build/dqs_part/views/dqs_part_tt.lib"
+part_fast_lib = "build/dqs_part/views/dqs_part_ff.lib"
+part_gds = "build/dqs_part/results/asap7/dqs_part/base/6_final.gds"
+
 [files]
 synth = "build/dqs_top/results/asap7/dqs_top/base/1_2_yosys.v"
 odb = "build/dqs_top/results/asap7/dqs_top/base/6_final.odb"
@@ -27,12 +34,14 @@ model = ["model/macros/fakeregfile_32x46.v"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
 
-# The partition's views come from its placed database until it is routed, so timing through
-# them is an estimate.
+# The partition is signed off on its routed database, and the top is built on the views that
+# make part-views writes from it. CI, which does not route the partition, points these at the
+# views from its placed database (Makefile, ci-early).
 [[macro]]
 name = "dqs_part"
-lef = "build/part_abstract/dqs_part_placed.lef"
-lib = { slow = "build/part_abstract/dqs_part_placed_slow.lib", typical = "build/part_abstract/dqs_part_placed_typ.lib", fast = "build/part_abstract/dqs_part_placed_fast.lib" }
+lef = "$part_lef"
+lib = { slow = "$part_slow_lib", typical = "$part_typical_lib", fast = "$part_fast_lib" }
+gds = "$part_gds"
 
 [[mode]]
 name = "func"

@@ -14,13 +14,9 @@ export TOP_FUNC_SDC       = $(TOP_ROOT)/constraints/dqs_top.func.sdc
 export TOP_SHIFT_SDC      = $(TOP_ROOT)/constraints/dqs_top.shift.sdc
 
 # MACROS
-# The partition views come from its placed database until it is routed (flow/top.mk, top-abstract).
-TOP_PART_VIEWS  ?= $(TOP_ROOT)/build/part_abstract
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                         $(TOP_PART_VIEWS)/dqs_part_placed.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                         $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib
-export GDS_ALLOW_EMPTY = fake.*|dqs_part
+# The partition's views follow TOP_PART_SOURCE (flow/top.mk).
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TOP_PART_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_PART_SLOW_LIB)
 
 # LIBRARIES AND CORNERS
 # The register file has a typical view only, so it is loaded at both corners.
@@ -28,9 +24,9 @@ export ASAP7_USE_VT   = RVT LVT
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                        $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib
+                        $(TOP_PART_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-                        $(TOP_PART_VIEWS)/dqs_part_placed_fast.lib
+                        $(TOP_PART_FAST_LIB)
 
 # SYNTHESIS
 # Same mapping as the partition, so that instance names keep their hierarchy (u_fifo0/u_ram/u_macro).
@@ -68,7 +64,7 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/check_supply.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 export TOP_REPORT_DIR        = $(TOP_ROOT)/build/dqs_top/reports
 
 # SCAN
@@ -79,3 +75,8 @@ export TOP_SCAN_ORDER     = $(TOP_ROOT)/build/dqs_top/scan_chains.txt
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# LATER STAGES
+# Each stage after placement has its own settings file, so that a change reruns the flow from
+# that stage only.
+include $(TOP_FLOW_DIR)/cts.mk $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/final.mk

@@ -14,7 +14,9 @@ add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {2.156} -pitch {5
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {9.2} -pitch {21.6} -offset {4.0}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {10.9} -pitch {25.0} -offset {5.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
-add_pdn_connect -grid {top} -layers {M2 M7}
+# The stack from the rails to the M7 straps gets V6 arrays 34 nm apart by default, where the rules
+# want 45 (V6.S.1-2-3), so its cuts are spread.
+add_pdn_connect -grid {top} -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid {top} -layers {M7 M8}
 # Default via arrays break the spacing of V8 (gds/wires at sign-off), so the cuts are spread.
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
