@@ -33,8 +33,8 @@ bench:
 	bash tests/run_bench.sh
 
 ci-bench: tools
-	signoff run signoff/dqs_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_bench
-	signoff run signoff/dqs_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_part_bench
+	signoff run signoff/dqs_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_bench
+	signoff run signoff/dqs_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_part_bench
 
 ci-mutants: tools
 	signoff run signoff/dqs_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_mutants
