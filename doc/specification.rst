@@ -267,7 +267,7 @@ Floorplan
 
 The outline is long and narrow, about 4.5:1, between the QM to the north and the egress pipe to the south. The first estimate is 500 x 112 um, and the outline is set from the first placement's area at RTL freeze.
 
-- North strip (about 12 um): the QM pins and their pin registers at mid-north, the status and command relay registers, the FIFO control and word credit counter of each partition above its FIFO, and the registers. AXI4-Lite pins on the west edge.
+- North strip (18 um, first planned at 12 um): the QM pins and their pin registers at mid-north, the status and command relay registers, the FIFO control and word credit counter of each partition above its FIFO, and the registers. AXI4-Lite pins on the west edge.
 - Partition row: four partitions of about 114 x 93 um in one row, with channels of at most 12 um between them.
 - Command FIFOs: each 8.36 x 28 um macro stands at the north end of a channel next to its partition (FIFO 0 east of partition 0, FIFOs 1 and 2 in the middle channel, FIFO 3 west of partition 3).
 - South strip (about 7 um): the egress pins in port order and their pin registers. The placer puts the shapers and most of the egress counters in the north strip instead, next to the FIFO charges and the partitions' ``port_ok`` and ``pause`` pins that they serve (run top-place-2).
@@ -286,7 +286,7 @@ Inside a partition each port owns a vertical slice, west to east in port order. 
    * - core at 52% starting utilization
      - (3,840 + 1,532) / 0.52 = 10,330 um2, or about 114 x 91 um
 
-The die height is the north strip (12 um), the partition (93 um) and the south strip (7 um), 112 um in all.
+The die height is the north strip, the partition and the south strip. The plan gave 12 + 93 + 7 = 112 um. At 12 um the buses past the west end of the second partition's pins overflowed the north strip in global routing by up to 80 tracks (run top-cts-1, top-grt-1), so the strip is 18 um high and the die 127.4 um.
 
 Routing uses M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9 carry the top's power mesh, which joins the partitions' M6 supply pins through M7 straps.
 

@@ -40,7 +40,10 @@ export PART_CLOCK_GATE_MAP     = $(TOP_ROOT)/flow/dqs_part/clock_gate_map.v
 # FLOORPLAN
 # Outline from the partition's LEF: four in a row, channels and the two strips, in um.
 export TOP_CHANNEL_MAX    = 12
-export TOP_NORTH_STRIP    = 12
+# At 12 um the buses past the west end of u_part1's pins overflowed the north strip by up to 80
+# tracks, and even with M7 open over the partitions global routing cleared that only by detours
+# that added a third to the wire. The strip is made 18 um high.
+export TOP_NORTH_STRIP    = 18
 export TOP_SOUTH_STRIP    = 7
 export TOP_SIDE_MARGIN    = 3.456
 export TOP_PART_HALO      = 1.08

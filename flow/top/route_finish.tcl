@@ -1,0 +1,2 @@
+# PARTITIONS AS BLOCKS
+[[ord::get_db] findMaster dqs_part] setType BLOCK
