@@ -20,10 +20,13 @@ FLAT_PART_SPEF    ?= $(FLAT_ESTIMATES)/dqs_part.spef
 FLAT_TOP_NETLIST  ?= $(FLAT_ESTIMATES)/dqs_top.v
 FLAT_TOP_SPEF     ?= $(FLAT_ESTIMATES)/dqs_top.spef
 else
-FLAT_PART_NETLIST ?= $(FLAT_PART_RESULTS)/6_final.v
-FLAT_PART_SPEF    ?= $(FLAT_PART_RESULTS)/6_final.spef
-FLAT_TOP_NETLIST  ?= $(FLAT_TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF     ?= $(FLAT_TOP_RESULTS)/6_final.spef
+# The netlists and the parasitics of each corner that the sign-off runs of both levels write.
+# CORNER in a path stands for SS or FF.
+FLAT_SIGNOFF      := $(FLAT_ROOT)/build/signoff
+FLAT_PART_NETLIST ?= $(FLAT_SIGNOFF)/dqs_part/layout/final.v
+FLAT_PART_SPEF    ?= $(FLAT_SIGNOFF)/dqs_part/parasitics/CORNER.spef
+FLAT_TOP_NETLIST  ?= $(FLAT_SIGNOFF)/dqs_top/layout/final.v
+FLAT_TOP_SPEF     ?= $(FLAT_SIGNOFF)/dqs_top/parasitics/CORNER.spef
 endif
 FLAT_FUNC_SDC  ?= $(FLAT_ROOT)/constraints/dqs_top.func.sdc
 FLAT_SHIFT_SDC ?= $(FLAT_ROOT)/constraints/dqs_top.shift.sdc
@@ -45,8 +48,8 @@ FLAT_UNANNOTATED_MAX ?= 10
 # delays carry reference pins, which OpenSTA can't unset for the next mode.
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) \
   FLAT_LIBERTY="$(call flat_corner_libs,$(1)) $(FLAT_MACRO_LIBS)" \
-  FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(subst CORNER,$(1),$(FLAT_PART_SPEF)) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) \
   FLAT_INPUTS=$(FLAT_INPUTS) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
   FLAT_REPORT=$(4) \
   sta -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_ROOT)/scripts/flat_timing.tcl
