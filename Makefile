@@ -63,6 +63,8 @@ pictures:
 	  openroad -exit -no_init -no_splash scripts/placed_boxes.tcl > build/dqs_part/placed_boxes.log 2>&1
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/placed_picture.py -rd boxes=build/dqs_part/placed_boxes.txt \
 	  -rd png=runs/dqs_part_placed.png -rd width=610 -rd height=500
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/scale_picture.py -rd src=build/dqs_part/final.png \
+	  -rd dst=runs/dqs_part_routed.png -rd width=460 -rd height=400
 
 # SIGN-OFF
 # Both levels to GDS and their views, then the sign-off command on each level and our own

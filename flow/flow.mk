@@ -139,8 +139,12 @@ part-route: part-grt
 
 PART_FINAL_ODB = $(PART_RESULTS)/6_final.odb
 
+# ORFS merges the GDS again on every call of finish, since a phony target is among its inputs,
+# so finish is called only when the GDS is missing or older than the final DEF.
 part-final: part-route $(PART_WORK)/final.stamp
-	$(PART_ORFS) finish
+	$(PART_ORFS) $(PART_LOGS)/6_report.log
+	test -f $(PART_RESULTS)/6_final.gds -a $(PART_RESULTS)/6_final.gds -nt $(PART_RESULTS)/6_final.def || \
+	  $(PART_ORFS) finish
 	PART_PICTURE_ODB=$(PART_FINAL_ODB) PART_PICTURE=$(PART_WORK)/final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(PART_CORES) \
 	  $(PART_ROOT)/flow/dqs_part/save_picture.tcl > $(PART_WORK)/final_picture.log 2>&1

@@ -96,6 +96,56 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 17,560, die 544.5 x 121.5 um
      - top-place-2.rst
+   * - top-cts-1
+     - dqs_top
+     - clock tree, global route stopped
+     - -0.5
+     - -0.001
+     - -66.0 ps at FF
+     - about 850 H, 10,258 V
+     - 
+     - 23,896, die 544.5 x 121.5 um
+     - top-cts-1.rst
+   * - top-grt-1
+     - dqs_top
+     - global route (detailed route stopped, 17,023 violations after its first pass)
+     - -38.8
+     - -0.59
+     - +9.5 ps SS, +8.3 ps FF
+     - 0
+     - 
+     - 23,248, die 544.5 x 127.4 um
+     - top-grt-1.rst
+   * - part-route-1
+     - dqs_part
+     - detailed route, killed (out of memory) in iteration 2
+     - 
+     - 
+     - 
+     - 
+     - 3,137 after iteration 1
+     - 
+     - part-route.rst
+   * - part-route-2
+     - dqs_part
+     - GDS (flow's extraction)
+     - -9.0
+     - -0.02
+     - +19.4 ps SS, +4.7 ps FF
+     - 0
+     - 0
+     - 48,652, 62.7% of 12,421 um2
+     - part-route.rst
+   * - part-signoff-1
+     - dqs_part
+     - whole sign-off run, FAIL (bench open)
+     - -2.5
+     - -0.013
+     - +4.5 ps
+     - 
+     - 0 (drc passed)
+     - 6,193 um2 of cells, die 12,910 um2
+     - part-route.rst
 
 Cell counts
 -----------

@@ -2,28 +2,28 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![placed partition, one colour a port slice, macros in orange](runs/dqs_part_placed.png)
+![routed partition dqs_part, with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. Both levels are placed, the partition has its clock tree with setup and hold nearly met at both corners, and its first detailed route stopped on register-file pins that lay between tracks (fixed, and routing again). No level has reached GDS or a whole sign-off run yet. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. The partition is routed to GDS with no routing violation and has had its first whole sign-off run, which passed DRC, LVS, equivalence, crossings and the constraint checks, and failed on 2.5 ps of setup, 11 clock pins over the slew limit and the unbuffered scan outputs (part-signoff-1). Its power, IR drop, mutants and coverage are not measured yet, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The top is globally routed with no overflow on the partition's views from its clock tree (top-grt-1), and its detailed route has not finished, so the top has no GDS, no sign-off run and no flat timing yet. The RTL is not frozen. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at global route: WNS -3.8 ps, TNS -24 ps, no overflow (after the tree -9.0 ps, placed -16.4 ps) | part-grt-4, part-cts, part-place-3 |
-| hold at SS and FF | met | partition after the clock tree: +11.4 ps and +9.5 ps | part-cts |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: setup -2.5 ps, 9 endpoints, total -13 ps; top at global route: -38.8 ps on 18 scan enable pins (estimate) | part-signoff-1, top-grt-1 |
+| hold at SS and FF | met | partition at sign-off: +4.5 ps; top at global route +9.5 ps SS, +8.3 ps FF (estimate) | part-signoff-1, top-grt-1 |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
 | status event to first command | at most 18 cycles | 11 cycles | bench `latency` |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | up to 2,304 bytes against 1,280 under load (open) | bench-1 |
-| SLVT share of cells | at most 35% | 19.4% (partition) | part-place-3 |
-| partition starting utilization | 52% | 52% (55% after placement) | part-place-3 |
-| channels between partitions | at most 12 um | 11.88 um, die 544.5 x 121.5 um | top-place-2 |
+| SLVT share of cells | at most 35% | 17.6% (partition at global route), 0% (top) | `make targets` |
+| partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.4% after the floorplan's repair, 62.7% routed) | `make targets`, part-route-2 |
+| channels between partitions | at most 12 um | 11.88 um, die 544.5 x 127.4 um | top-grt-1 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um | part-place-3 |
-| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 | part-place-3, top-place-2 |
-| top setup at placement | met | +42.2 ps (ideal clocks) | top-place-2 |
-| cells | partition 24,000, top 13,000 | 36,615 placed, 17,560 placed | part-place-3, top-place-2 |
-| static IR drop | 1.0% partition, 2.0% top | not run | |
-| flat timing with extracted parasitics | met at SS and FF | not run | |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed | part-route-2, part-signoff-1 |
+| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89, every chain shifted in simulation | `make scan-shift-part`, `scan-shift-top` (on the global-route and placed netlists) |
+| cells | partition 24,000, top 13,000 | partition 48,652 routed (37,698 synthesized), top 23,248 at global route | part-route-2, top-grt-1 |
+| static IR drop | 1.0% partition, 2.0% top | not measured (needs the workload run to pass) | part-signoff-1 |
+| flat timing with extracted parasitics | met at SS and FF | not run (the top is not routed) | |
 
-Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. So are the top's figures, which use the partition's views from placement.
+Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. So are the top's figures, which use the partition's views from its clock-tree database.
 
 ## Tools
 
@@ -33,22 +33,38 @@ The project needs the machine's sign-off command `signoff`, which is its sign-of
 
 CI runs `bash .ci/run`, which runs `make ci`:
 
-- `signoff run --only lock,design,bench` on `signoff/dqs_top.toml` and `signoff/dqs_part.toml`;
+- `signoff run --only lock,design,bench,coverage` on `signoff/dqs_top.toml` and `signoff/dqs_part.toml`;
 - the partition flow through placement (`make part-place`), with `make check-floorplan` and its self-test on a bad input;
-- `signoff run --early` on the placed partition and on the top's synthesized netlist.
+- `signoff run --early` on the placed partition and on the top's synthesized netlist (on the partition's views from placement).
 
-The bench's runs that miss the per-queue byte bound are listed in signoff/pending with their figures, so the bench check ends OPEN. Mutants and coverage will join CI once the bench passes.
+The bench's runs that miss the per-queue byte bound are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
 
 ## Make targets
 
 | target | what it does |
 |---|---|
 | `make bench` | the testbench runs on the RTL (Verilator) |
-| `make part-synth`, `part-floorplan`, `part-place` | the partition through the flow, each stage saved |
-| `make top-abstract`, `top-synth`, `top-floorplan`, `top-place` | the partition's views, then the top through placement |
-| `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
+| `make part-synth`, `part-floorplan`, `part-place`, `part-cts`, `part-grt`, `part-route`, `part-final` | the partition through the flow, each stage saved |
+| `make part-views` | the partition's LEF and its Liberty views at SS, TT and FF, one session a corner, from the routed database |
+| `make top-abstract` | the partition's views from its clock-tree or placed database, for work on the top before the partition is routed |
+| `make top-synth` ... `top-final`, `top-views` | the top through the flow, on the routed partition's views (`TOP_PART_SOURCE=placed` for the earlier ones) |
+| `make check-floorplan`, `check-floorplan-selftest` | holds the placed partition to the floorplan and scan targets |
+| `make signoff` | both levels to GDS, the sign-off command on each level and the checks below (hours, outside CI) |
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
 | `make pictures` | the small layout picture in runs/ |
+
+A stage of the partition flow is rerun when the content of its settings, hooks, constraints or RTL changes, and not when only their dates do. The top's stages still follow file dates.
+
+## Our own checks
+
+The sign-off command does not measure these. Each has a self-test (`make NAME-selftest`) that shows it failing on the bad inputs in tests/cases/.
+
+| target | what it checks |
+|---|---|
+| `make scan-shift-part`, `scan-shift-top` | traces every scan chain in the final netlist against the flow's order file, then shifts a random pattern through all of them in Icarus with `scan_en` high; at the top the partitions' 32 chains are shifted through the linked partition netlist |
+| `make xprop` | a four-state Icarus simulation of the top, through reset, traffic and AXI accesses, in which no control output may be unknown after reset; it runs on Yosys's elaboration of the RTL, because Icarus 13 cannot read variable selects into packed struct members |
+| `make targets` | partition starting utilization (synthesized cells and macros over the core), channel width between the partitions, and the SLVT share of cells at each level |
+| `make flat-timing` | both levels flat in sta with extracted parasitics, one session a mode and corner (SS and FF, setup and hold), with the clock skew across the boundary and the spread of the port registers' clock arrival |
 
 ## Layout of the repository
 
@@ -56,11 +72,11 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 |---|---|
 | rtl/ | the SystemVerilog RTL, one module per file |
 | model/ | the reference model, the register-file models and the Murphi models |
-| tb/ | the testbench and its pending list |
+| tb/ | the testbench |
 | constraints/ | the SDC of each level and mode |
 | flow/ | the flow settings and Tcl hooks of each level |
-| signoff/ | the sign-off configurations and the specification's limits |
+| signoff/ | the sign-off configurations, the specification's limits and the pending list |
 | scripts/ | checks and pictures of the project's own |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and the records of runs |
-| tests/ | self-test inputs of the project's checks |
+| tests/ | the four-state testbench and the self-test inputs of our own checks |
