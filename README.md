@@ -18,7 +18,7 @@ The design is not signed off. The partition is routed to GDS with no routing vio
 | channels between partitions | at most 12 um | 11.88 um, die 544.5 x 127.4 um | top-grt-1 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um | part-place-3 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed | part-route-2, part-signoff-1 |
-| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89, every chain shifted in simulation | `make scan-shift-part`, `scan-shift-top` (on the global-route and placed netlists) |
+| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
 | cells | partition 24,000, top 13,000 | partition 48,652 routed (37,698 synthesized), top 23,248 at global route | part-route-2, top-grt-1 |
 | static IR drop | 1.0% partition, 2.0% top | not measured (needs the workload run to pass) | part-signoff-1 |
 | flat timing with extracted parasitics | met at SS and FF | not run (the top is not routed) | |
