@@ -79,7 +79,7 @@ Passed: lock, design, placement, size, structure, grid, equiv, parasitics, corne
      - each needs the workload run to pass first
    * - record
      - no row
-     - runs/signoff.csv is written by a run with ``--record``
+     - a second whole run with ``--record`` gave the same figures and verdict and wrote runs/signoff.csv
    * - bench, coverage
      - open and listed
      - the byte bound against the model (bench-1)
