@@ -146,6 +146,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (drc passed)
      - 6,193 um2 of cells, die 12,910 um2
      - part-route.rst
+   * - visibility-2
+     - dqs_part
+     - RTL testbench, synthesis without placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,496 (not adopted)
+     - visibility-2.rst
+   * - visibility-2-place
+     - dqs_part
+     - detailed placement (not adopted)
+     - -46.3
+     - -10.2
+     - 
+     - 
+     - 
+     - 36,052, 54.8%
+     - visibility-2.rst
 
 Cell counts
 -----------
