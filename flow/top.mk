@@ -12,6 +12,12 @@ TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 TOP_UNITS := dqs_pkg dqs_clock_gate dqs_sync dqs_qs_in dqs_cmd_fifo dqs_rf_64x64 dqs_dq_out \
              dqs_egress dqs_shaper dqs_axi dqs_regs dqs_top
 TOP_VERILOG_FILES ?= $(wildcard $(patsubst %,$(TOP_ROOT)/rtl/%.sv,$(TOP_UNITS)))
+
+# ORFS reads copies of the RTL and constraints that are rewritten only when their content
+# changes, since it follows file dates and a fresh checkout dates every file anew.
+TOP_SOURCES := $(TOP_WORK)/sources
+TOP_CONSTRAINT_FILES := $(wildcard $(TOP_ROOT)/constraints/dqs_top.*.sdc)
+TOP_SOURCE_FILES = $(addprefix $(TOP_SOURCES)/,$(notdir $(TOP_VERILOG_FILES)))
 TOP_POWER_SOURCES ?= $(TOP_WORK)/power_sources.toml
 
 # PARTITION VIEWS
@@ -62,7 +68,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)" TOP_PART_LEF=$(TOP_PART_LEF) \
+  TOP_VERILOG_FILES="$(TOP_SOURCE_FILES)" TOP_CONSTRAINTS=$(TOP_SOURCES) TOP_PART_LEF=$(TOP_PART_LEF) \
   TOP_PART_SLOW_LIB=$(TOP_PART_SLOW_LIB) TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB) \
   TOP_PART_GDS=$(TOP_PART_GDS) TOP_POWER_SOURCES=$(TOP_POWER_SOURCES)
 
@@ -103,7 +109,9 @@ $(TOP_ROUTED_FILES) &: $(wildcard $(TOP_ROUTED_ODB))
 # ORFS follows the RTL itself. A change of settings, hooks, constraints or partition views clears
 # the results of the stage that it belongs to and of every later stage. The files of the clock
 # tree, routing and final stages carry their stage's name. Checks and pictures read results and
-# change none, and everything else in flow/top belongs to synthesis through placement.
+# change none, and everything else in flow/top belongs to synthesis through placement. Each stamp
+# follows a checksum file that is rewritten only when the content of its files changes, so that a
+# fresh checkout with new file dates keeps the results.
 TOP_FLOW    := $(TOP_ROOT)/flow/top
 TOP_LOGS     = $(TOP_WORK)/logs/asap7/dqs_top/base
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/dqs_top/base
@@ -115,18 +123,28 @@ TOP_READERS := $(addprefix $(TOP_FLOW)/,check_constraints.tcl selftest_layout.tc
                  placed_png.py report_stage.tcl)
 TOP_SETTINGS := $(filter-out $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_FINAL_SETTINGS) \
                   $(TOP_VIEW_SETTINGS) $(TOP_READERS),$(wildcard $(TOP_FLOW)/*)) \
-                $(wildcard $(TOP_ROOT)/constraints/dqs_top.*.sdc) $(TOP_PART_FILES) $(TOP_WORK)/options.txt
+                $(wildcard $(TOP_ROOT)/constraints/dqs_top.*.sdc)
 
-# The options on the ORFS command line are kept in a file that is rewritten only when they
-# change.
-TOP_OPTIONS = $(TOP_DONT_USE) | $(TOP_PART_SOURCE) | $(TOP_VERILOG_FILES)
+# The options on the ORFS command line and the partition views are summed with the settings.
+# The views are made by rules of their own, so they are named as prerequisites too.
+TOP_OPTIONS = $(TOP_DONT_USE) | $(TOP_PART_SOURCE) | $(patsubst $(TOP_ROOT)/%,%,$(TOP_VERILOG_FILES))
+top_sum = { echo '$(1)'; test -z "$(strip $(2))" || md5sum $(2) | sed 's| $(TOP_ROOT)/| |'; }
 
-.PHONY: top-options
-$(TOP_WORK)/options.txt: top-options
-	@mkdir -p $(@D)
-	@echo '$(TOP_OPTIONS)' | cmp -s - $@ || echo '$(TOP_OPTIONS)' > $@
+.PHONY: top-checksums
+top-checksums: $(TOP_PART_FILES)
+	@mkdir -p $(TOP_WORK)
+	@$(call top_sum,$(TOP_OPTIONS),$(TOP_SETTINGS) $(TOP_PART_FILES)) | cmp -s - $(TOP_WORK)/settings.sum || \
+	  $(call top_sum,$(TOP_OPTIONS),$(TOP_SETTINGS) $(TOP_PART_FILES)) > $(TOP_WORK)/settings.sum
+	@$(call top_sum,cts,$(TOP_CTS_SETTINGS)) | cmp -s - $(TOP_WORK)/cts.sum || \
+	  $(call top_sum,cts,$(TOP_CTS_SETTINGS)) > $(TOP_WORK)/cts.sum
+	@$(call top_sum,route,$(TOP_ROUTE_SETTINGS)) | cmp -s - $(TOP_WORK)/route.sum || \
+	  $(call top_sum,route,$(TOP_ROUTE_SETTINGS)) > $(TOP_WORK)/route.sum
+	@$(call top_sum,final,$(TOP_FINAL_SETTINGS)) | cmp -s - $(TOP_WORK)/final.sum || \
+	  $(call top_sum,final,$(TOP_FINAL_SETTINGS)) > $(TOP_WORK)/final.sum
 
-$(TOP_WORK)/settings.stamp: $(TOP_SETTINGS)
+$(TOP_WORK)/settings.sum $(TOP_WORK)/cts.sum $(TOP_WORK)/route.sum $(TOP_WORK)/final.sum: top-checksums
+
+$(TOP_WORK)/settings.stamp: $(TOP_WORK)/settings.sum
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
 	mkdir -p $(TOP_WORK)
 	touch $@
@@ -134,23 +152,30 @@ $(TOP_WORK)/settings.stamp: $(TOP_SETTINGS)
 top_clear = for stage in $(1); do \
   rm -rf $(TOP_RESULTS)/$${stage}_* $(TOP_LOGS)/$${stage}_* $(TOP_REPORTS)/$${stage}_*; done
 
-$(TOP_WORK)/cts.stamp: $(TOP_WORK)/settings.stamp $(TOP_CTS_SETTINGS)
+$(TOP_WORK)/cts.stamp: $(TOP_WORK)/settings.stamp $(TOP_WORK)/cts.sum
 	$(call top_clear,4 5 6)
 	rm -f $(TOP_RESULTS)/route.guide
 	touch $@
 
-$(TOP_WORK)/route.stamp: $(TOP_WORK)/cts.stamp $(TOP_ROUTE_SETTINGS)
+$(TOP_WORK)/route.stamp: $(TOP_WORK)/cts.stamp $(TOP_WORK)/route.sum
 	$(call top_clear,5 6)
 	rm -f $(TOP_RESULTS)/route.guide
 	touch $@
 
-$(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(TOP_FINAL_SETTINGS)
+$(TOP_WORK)/final.stamp: $(TOP_WORK)/route.stamp $(TOP_WORK)/final.sum
 	$(call top_clear,6)
 	touch $@
 
+.PHONY: top-sources
+top-sources:
+	@mkdir -p $(TOP_SOURCES)
+	@for file in $(TOP_VERILOG_FILES) $(TOP_CONSTRAINT_FILES); do \
+	  cmp -s $$file $(TOP_SOURCES)/$$(basename $$file) || cp $$file $(TOP_SOURCES)/; \
+	done
+
 # SYNTHESIS, FLOORPLAN, PLACEMENT
 # The checks and the picture are made again only for a new database.
-top-synth: $(TOP_WORK)/settings.stamp
+top-synth: $(TOP_WORK)/settings.stamp top-sources
 	@test -n "$(TOP_VERILOG_FILES)" || { echo "top-synth: no RTL in rtl/"; exit 1; }
 	$(TOP_MAKE) synth
 

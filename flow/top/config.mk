@@ -9,9 +9,11 @@ export PLATFORM        = asap7
 # TOP_VERILOG_FILES comes from flow/top.mk.
 export VERILOG_FILES      = $(TOP_VERILOG_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE           = $(TOP_ROOT)/constraints/dqs_top.func.sdc
-export TOP_FUNC_SDC       = $(TOP_ROOT)/constraints/dqs_top.func.sdc
-export TOP_SHIFT_SDC      = $(TOP_ROOT)/constraints/dqs_top.shift.sdc
+# TOP_CONSTRAINTS is the flow's copy of constraints/ (flow/top.mk).
+TOP_CONSTRAINTS          ?= $(TOP_ROOT)/constraints
+export SDC_FILE           = $(TOP_CONSTRAINTS)/dqs_top.func.sdc
+export TOP_FUNC_SDC       = $(TOP_CONSTRAINTS)/dqs_top.func.sdc
+export TOP_SHIFT_SDC      = $(TOP_CONSTRAINTS)/dqs_top.shift.sdc
 
 # MACROS
 # The partition's views follow TOP_PART_SOURCE (flow/top.mk).
