@@ -10,3 +10,6 @@ export POST_CTS_TCL           = $(PART_FLOW_DIR)/cts_timing.tcl
 # Hold inside the partition reads a few ps worse once the top is timed flat, so hold is
 # repaired to 10 ps.
 export HOLD_SLACK_MARGIN = 10
+# Setup came out 9 ps short after routing and 2.5 ps short at sign-off with no margin, so the
+# repairs after the tree and after global routing aim 10 ps above the period.
+export SETUP_SLACK_MARGIN = 10
