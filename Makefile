@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 12
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/repair.mk
 -include model/murphi/model.mk
 -include scripts/*.mk
 

@@ -166,6 +166,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,052, 54.8%
      - visibility-2.rst
+   * - part-repair-1
+     - dqs_part
+     - ECO on the routed database, detailed route stopped
+     - +8.3 (before detailed route)
+     - 0
+     - +14.0 ps SS, +3.3 ps FF (before detailed route)
+     - 
+     - 1,330 after pass 2
+     - 48,672
+     - part-repair-1.rst
+   * - part-route-3
+     - dqs_part
+     - global route (detailed route not yet run)
+     - +1.9
+     - 0
+     - +9.7 ps
+     - 0
+     - 
+     - 48,405, 62.6%
+     - part-repair-1.rst
 
 Cell counts
 -----------

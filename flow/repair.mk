@@ -1,0 +1,31 @@
+# REPAIR OF THE ROUTED PARTITION
+# An ECO on the routed partition, written as the ORFS variant repair beside base, which it
+# leaves as it is. It starts from the routed database as it stands (make part-final) and reads
+# the parasitics that the sign-off command extracted from it.
+PART_REPAIR_RESULTS = $(PART_WORK)/results/asap7/dqs_part/repair
+PART_REPAIR_LOGS    = $(PART_WORK)/logs/asap7/dqs_part/repair
+PART_REPAIR_ODB     = $(PART_REPAIR_RESULTS)/6_final.odb
+PART_SIGNOFF_PARASITICS ?= $(PART_ROOT)/build/signoff/dqs_part/parasitics
+
+# Margins in ps. Setup missed by 2.5 ps at SS, and hold is repaired only where the edits broke it.
+PART_REPAIR_SETUP_MARGIN ?= 5
+PART_REPAIR_HOLD_MARGIN  ?= 2
+
+PART_REPAIR_ORFS = $(PART_ORFS) FLOW_VARIANT=repair
+
+.PHONY: part-repair
+part-repair: part-sources
+	@test -f $(PART_FINAL_ODB) || { echo "part-repair: no routed partition, run make part-final"; exit 1; }
+	rm -rf $(PART_REPAIR_RESULTS) $(PART_REPAIR_LOGS) $(PART_WORK)/reports/asap7/dqs_part/repair \
+	  $(PART_WORK)/objects/asap7/dqs_part/repair
+	$(PART_REPAIR_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/repair/dqs_part.tcl RUN_LOG_NAME_STEM=6_0_repair \
+	  PART_REPAIR_SOURCE=$(PART_RESULTS) PART_SIGNOFF_PARASITICS=$(PART_SIGNOFF_PARASITICS) \
+	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  PART_REPAIR_SETUP_MARGIN=$(PART_REPAIR_SETUP_MARGIN) PART_REPAIR_HOLD_MARGIN=$(PART_REPAIR_HOLD_MARGIN) run
+	@test -s $(PART_REPAIR_RESULTS)/6_1_fill.odb || { echo "part-repair: no repaired database written"; exit 1; }
+	$(PART_REPAIR_ORFS) do-6_report
+	$(PART_REPAIR_ORFS) do-gds
+	@for file in 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
+	  test -s $(PART_REPAIR_RESULTS)/$$file || { echo "part-repair: $$file was not written"; exit 1; }; \
+	done
+	@cat $(PART_WORK)/reports/asap7/dqs_part/repair/repair.rpt

@@ -1,0 +1,294 @@
+# LIBRARIES AND DATABASE
+# The typical corner is loaded only to read clock pin slew, which is judged there.
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners slow typical fast
+foreach {corner libs} [list slow $::env(SLOW_LIB_FILES) typical $::env(PART_TYPICAL_LIB_FILES) \
+                         fast $::env(FAST_LIB_FILES)] {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(PART_REPAIR_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+source $::env(FASTROUTE_TCL)
+
+# PARASITICS
+# Sign-off's own extraction is read for each corner. The flow's extraction is the fallback, and
+# it reads a few ps away from sign-off's at the fast corner. A sign-off extraction older than the
+# database belongs to an earlier route.
+foreach {corner name} {slow SS typical TT fast FF} {
+  set spef $::env(PART_SIGNOFF_PARASITICS)/$name.spef
+  if { ![file exists $spef] || [file mtime $spef] < [file mtime $::env(PART_REPAIR_SOURCE)/6_final.odb] } {
+    utl::warn FLW 930 "No current sign-off parasitics in $spef, so the flow's 6_final.spef is read for $corner."
+    set spef $::env(PART_REPAIR_SOURCE)/6_final.spef
+  }
+  read_spef -corner $corner $spef
+}
+report_parasitic_annotation
+
+set ::clock_tree_built 1
+read_sdc $::env(PART_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# FIGURES
+proc repair_figures { label } {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {side name} {max setup min hold} {
+      lappend lines [format "%s %s %s: worst %.1f ps, total %.1f ps" $label $corner $name \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  lappend lines [format "%s endpoints below 0 at any corner: %d setup, %d hold" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+
+  set scenes [list [sta::find_scene typical]]
+  set worst_slew 0
+  set worst_pin ""
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew 0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr { max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3]) }]
+      }
+    }
+    if { $slew > 60 } {
+      incr over
+    }
+    if { $slew > $worst_slew } {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  lappend lines [format "%s typical clock pin slew: worst %.1f ps at %s, %d pins over 60 ps" \
+    $label $worst_slew $worst_pin $over]
+
+  set bare 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![string match scan_out* [$bterm getName]] } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+        incr bare
+      }
+    }
+  }
+  lappend lines "$label scan_out ports driven by a flop: $bare"
+  puts [join $lines \n]
+  return $lines
+}
+
+set report_lines [repair_figures before]
+
+# ECO START
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
+# Nets that the edits touch are estimated from placement, and every other net keeps its extracted
+# parasitics.
+est::set_parasitics_src placement
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set touched_nets {}
+
+# REGISTER FILE CLOCK LEAVES
+# The tree hook hangs both clock pins of each register file (25 fF each) on the leaf net of its
+# nearest flop, after the tree builder has sized that leaf for a few flops. The leaf buffer then
+# drives three times its load over the long wire to the macro's edge, and the flops on that net
+# saw up to 92 ps of slew at TT. Each register file gets a leaf buffer of its own, beside its pins
+# and fed from the same branch as the old leaf, which keeps its insertion delay.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_leaves 0
+set microns [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set pins {}
+  set leaf NULL
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {clk$} [[$iterm getMTerm] getName]] } {
+      lappend pins $iterm
+      set leaf [$iterm getNet]
+    }
+  }
+  if { $leaf eq "NULL" } {
+    continue
+  }
+  set leaf_driver NULL
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if { $leaf_driver eq "NULL" || [llength [$leaf getITerms]] <= [llength $pins] + 1 } {
+    continue
+  }
+  set branch [[$leaf_driver findITerm A] getNet]
+
+  # The buffer goes 4 um from the pins towards the old leaf buffer.
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  set distance [expr { max(hypot($driver_x - $pin_x, $driver_y - $pin_y), 1.0) }]
+  set step [expr { min(4.0 * $microns, $distance) / $distance }]
+  set x [expr { ($pin_x + ($driver_x - $pin_x) * $step) / $microns }]
+  set y [expr { ($pin_y + ($driver_y - $pin_y) * $step) / $microns }]
+
+  lappend touched_nets [$leaf getName]
+  set load_pins {}
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $branch
+    lappend load_pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} [$inst getName]] _]
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets [$branch getName]] -load_pins $load_pins \
+    -location [list $x $y] -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name
+  lappend touched_nets [$branch getName]
+  incr clock_leaves
+  puts [format "Clock leaf: %s on its own %s at (%.1f, %.1f), off %s" [$inst getName] $clock_buffer \
+    $x $y [$leaf getName]]
+}
+
+# SCAN OUTPUT BUFFERS
+# The chains are stitched after the flow buffers the ports, so each scan_out is still driven by
+# the last flop of its chain.
+set port_buffer BUFx2_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if { ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "NULL" || ![[$driver getMaster] isSequential] } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set index [regsub -all {\D} [$bterm getName] {}]
+  lappend touched_nets [$net getName]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+    -load_pins [get_ports [$bterm getName]] \
+    -location [list [expr { $port_x / double($microns) }] [expr { $port_y / double($microns) - 1.0 }]] \
+    -buffer_name output_scan_out_$index -net_name net_scan_out_$index
+  incr port_buffers
+}
+
+# TIMING REPAIR
+# The clock edits move the register files' clocks by some ps either way, so setup and hold are
+# repaired after them, each to a small margin.
+repair_timing -setup -setup_margin $::env(PART_REPAIR_SETUP_MARGIN) -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(PART_REPAIR_HOLD_MARGIN) -skip_buffer_removal
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+       [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGE COUNTS AND TOUCHED NETS
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr added
+  } else {
+    lassign [dict get $before $name] master location
+    if { $master ne [[$inst getMaster] getName] } {
+      incr resized
+    } elseif { $location ne [$inst getLocation] } {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      lappend touched_nets [$net getName]
+    }
+  }
+}
+set removed [expr { [dict size $before] + $added - [llength [$block getInsts]] }]
+
+set destroyed 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+set counts [format "changes: %d clock leaf buffers, %d scan_out buffers, %d cells added in all, %d resized, %d removed, %d moved, %d nets rerouted" \
+  $clock_leaves $port_buffers $added $resized $removed $moved $destroyed]
+puts $counts
+lappend report_lines $counts
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+# Estimating every net from the global route would drop the extracted parasitics, so these
+# figures keep them and estimate only the touched nets from placement.
+lappend report_lines {*}[repair_figures edited]
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+set violations [drt::detailed_route_num_drvs]
+lappend report_lines "detailed route: $violations violations"
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# TIMING AFTER EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/repair.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/repair.spef
+}
+lappend report_lines {*}[repair_figures extracted]
+
+set report [open $::env(REPORTS_DIR)/repair.rpt w]
+puts $report [join $report_lines \n]
+close $report
+puts [join $report_lines \n]
+
+# RESULTS
+if { $violations > 0 || ![design_is_routed] } {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  utl::error FLW 931 "Detailed route left $violations violations or unrouted nets."
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
