@@ -65,7 +65,12 @@ endif
 # scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# TOP_ROUTE_END_ITER stops the detailed route after that many passes, with the violations left
+# in the database, for a first look at a whole layout (make top-final TOP_ROUTE_END_ITER=4).
+TOP_ROUTE_END_ITER ?=
+TOP_ROUTE_ARGS = $(if $(TOP_ROUTE_END_ITER),DETAILED_ROUTE_ARGS='-droute_end_iter $(TOP_ROUTE_END_ITER) -verbose 1 -drc_report_iter_step 1')
+
+TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TOP_ROUTE_ARGS) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' \
   TOP_VERILOG_FILES="$(TOP_SOURCE_FILES)" TOP_CONSTRAINTS=$(TOP_SOURCES) TOP_PART_LEF=$(TOP_PART_LEF) \
