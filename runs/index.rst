@@ -186,6 +186,46 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 48,405, 62.6%
      - part-repair-1.rst
+   * - top-route-2
+     - dqs_top
+     - detailed route stopped in pass 11 (global route on routed views)
+     - -2.0 (global route)
+     - -0.008
+     - +10.3 ps SS, +10.0 ps FF (global route)
+     - 0
+     - 224 after pass 10
+     - 24,135, die 544.5 x 127.4 um
+     - top-route-1.rst
+   * - top-route-4
+     - dqs_top
+     - GDS, detailed route limited to 5 passes
+     - -35.6
+     - -0.66
+     - -18.1 ps SS, -15.6 ps FF
+     - 0
+     - 858 (router)
+     - 24,135, die 544.5 x 127.4 um
+     - top-route-1.rst
+   * - top-signoff-1
+     - dqs_top
+     - whole sign-off run on the stopped route, FAIL
+     - -49.2
+     - -0.89
+     - -7.9 ps SS, -15.6 ps FF
+     - 
+     - 25 of 29 routing items fail, 28 shorts
+     - 24,135, die 544.5 x 127.4 um
+     - top-signoff-1.rst
+   * - flat-timing-1
+     - both levels flat
+     - sta on both sign-off runs' netlists and parasitics
+     - -29.7
+     - -1.72
+     - -75.0 ps SS, -15.6 ps FF
+     - 
+     - 
+     - 
+     - top-signoff-1.rst
 
 Cell counts
 -----------

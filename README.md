@@ -4,12 +4,12 @@
 
 ![routed partition dqs_part, with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The partition is routed to GDS with no routing violation and has had its first whole sign-off run, which passed DRC, LVS, equivalence, crossings and the constraint checks, and failed on 2.5 ps of setup, 11 clock pins over the slew limit and the unbuffered scan outputs (part-signoff-1). Its power, IR drop, mutants and coverage are not measured yet, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The top is globally routed with no overflow on the partition's views from its clock tree (top-grt-1), and its detailed route has not finished, so the top has no GDS, no sign-off run and no flat timing yet. The RTL is not frozen. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. Both levels have reached GDS and a whole sign-off run in both modes. The partition is routed with no routing violation and passed DRC, LVS, equivalence, crossings and the constraint checks, and failed on 2.5 ps of setup, 11 clock pins over the slew limit and the unbuffered scan outputs (part-signoff-1). These three are now fixed in its flow and the partition is rebuilt from its clock tree to global routing (part-route-3), not yet routed. The top is built on the routed partition's views. Its detailed route did not converge in the time at hand, so it was stopped after five passes with 858 violations in the north strip, and its first sign-off run shows every class of miss on that layout (top-signoff-1). Flat timing across both levels ran on the extracted parasitics of both sign-off runs. Power, IR drop, mutants and coverage are not measured, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: setup -2.5 ps, 9 endpoints, total -13 ps; top at global route: -38.8 ps on 18 scan enable pins (estimate) | part-signoff-1, top-grt-1 |
-| hold at SS and FF | met | partition at sign-off: +4.5 ps; top at global route +9.5 ps SS, +8.3 ps FF (estimate) | part-signoff-1, top-grt-1 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: setup -2.5 ps, 9 endpoints, total -13 ps; top at sign-off: -49.2 ps on 78 scan enable endpoints (unfinished route); flat: -29.7 ps | part-signoff-1, top-signoff-1, flat-timing-1 |
+| hold at SS and FF | met | partition +4.5 ps; top -7.9 ps SS, -15.6 ps FF; flat -75.0 ps SS, -15.6 ps FF | part-signoff-1, top-signoff-1, flat-timing-1 |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
 | status event to first command | at most 18 cycles | 11 cycles | bench `latency` |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | up to 2,304 bytes against 1,280 under load (open) | bench-1 |
@@ -17,13 +17,17 @@ The design is not signed off. The partition is routed to GDS with no routing vio
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.4% after the floorplan's repair, 62.7% routed) | `make targets`, part-route-2 |
 | channels between partitions | at most 12 um | 11.88 um, die 544.5 x 127.4 um | top-grt-1 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um | part-place-3 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed | part-route-2, part-signoff-1 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top routed on M2 to M7 with 858 router violations left (route stopped) | part-route-2, part-signoff-1, top-route-4 |
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
-| cells | partition 24,000, top 13,000 | partition 48,652 routed (37,698 synthesized), top 23,248 at global route | part-route-2, top-grt-1 |
+| cells | partition 24,000, top 13,000 | partition 48,652 routed (37,698 synthesized), top 24,135 routed | part-route-2, top-route-4 |
 | static IR drop | 1.0% partition, 2.0% top | not measured (needs the workload run to pass) | part-signoff-1 |
-| flat timing with extracted parasitics | met at SS and FF | not run (the top is not routed) | |
+| flat timing with extracted parasitics | met at SS and FF | functional mode: setup -29.7 ps and hold -75.0 ps at SS, setup +249.9 ps and hold -15.6 ps at FF; partition flops 74 to 126 ps ahead of the top's registers at SS | flat-timing-1 |
 
-Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. So are the top's figures, which use the partition's views from its clock-tree database.
+Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. The top's sign-off figures use the routed partition's Liberty views, and its layout still has the routing violations of a stopped route, so they show the classes of miss rather than final values.
+
+## RTL freeze
+
+The RTL is frozen at commit 50ec5b3, the last change to rtl/. From here on the design changes only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy. The freeze leaves one requirement open: five bench runs miss the per-queue byte bound, and three attempts to close it (runs bench-1, visibility-1 and visibility-2, at best 8 of 11 runs passing) each cost too many cells or too much timing to take in. The bound stays in signoff/pending with its cause.
 
 ## Tools
 
@@ -53,7 +57,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
 | `make pictures` | the small layout picture in runs/ |
 
-A stage of the partition flow is rerun when the content of its settings, hooks, constraints or RTL changes, and not when only their dates do. The top's stages still follow file dates.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database. `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`); its detailed route has not converged yet (runs/part-repair-1.rst).
 
 ## Our own checks
 
