@@ -46,11 +46,17 @@ Results
    * - lvs
      - 5 of 7
      - 28 shorts from the stopped route (VDD to VSS among them), 1,956 n-wells without a tap at y = 58.05 um
+   * - drc
+     - 3 of 8
+     - 37 markers of five spacing rules on M4, M5, M7, V4 and V5 in 143 of 715 windows, in the same hotspot
+   * - levels, goals, record
+     - fail
+     - the partition's run failed; no throughput figure from the failing workload run; no row in runs/signoff.csv, since this run was made without --record
    * - gatesim
      - 6 of 22
      - the five byte-bound runs on both netlists, and six runs on the final netlist from one random start, where an assertion of the event buffer fires before reset has acted
 
-A few lines from the tool::
+The run took 23 minutes, most of it in DRC. A few lines from the tool::
 
     fail setup/func/SS: -0.049205 ns (at least 0), scan_en to u_qs_in/evt_valid[28]$_SDFF_PN0_/SE; 78 of 8355 endpoints miss, by 0.8925 ns in all
     fail port_skew/func/SS/clk: 0.11973 ns (at most 0.0588), g_shaper[6].u_shaper/rate[12]$_SDFF_PN0_/CLK at 0.6866, mean 0.5668; 731 of 2264 port registers over
