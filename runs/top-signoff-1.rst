@@ -86,7 +86,7 @@ Flat timing
      - 84.1 ps
      - 53.8 ps
 
-The worst setup path into a partition is ``scan_en`` to the SE pins of ``u_part3`` (-24.8 ps). The partitions' flops are clocked 74 to 126 ps ahead of the top's registers next to them at SS, which the top's own sign-off shows as port register skew too.
+In shift mode setup holds (+1,089.9 ps at SS, +1,146.0 ps at FF) and hold misses by 63.6 ps at SS and 15.6 ps at FF. The four sessions took 6 to 25 minutes each at 2 threads, beside the top's sign-off run. The worst setup path into a partition is ``scan_en`` to the SE pins of ``u_part3`` (-24.8 ps). The partitions' flops are clocked 74 to 126 ps ahead of the top's registers next to them at SS, which the top's own sign-off shows as port register skew too.
 
 Next
 ----
