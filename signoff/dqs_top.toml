@@ -119,6 +119,13 @@ driver = "BUFx2_ASAP7_75t_L"
 
 # RESETS
 [[crossing]]
+scheme = "other"
+from = ["arst_n"]
+to = ["u_axi.axi_bresp[1]", "u_axi.axi_rresp[1]", "u_axi.bvalid_held", "u_axi.rvalid_held", "u_axi.read_address_full", "u_axi.write_address_full", "u_axi.write_data_full", "u_axi.read_lost", "u_axi.write_lost", "u_axi.u_read_address_gate.ENA", "u_axi.u_write_address_gate.ENA", "u_axi.u_write_data_gate.ENA"]
+modes = ["func"]
+reason = "the AXI slave drops its handshake as soon as arst_n falls, as AXI asks, so the raw pin gates these registers and clock-gate enables; its release reaches none of them, since they are held by the running flag, which the synchronized reset has cleared while the pin stays low for the three aclk cycles that the interface specification requires"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "arst_n"]
 modes = ["func"]
@@ -143,5 +150,5 @@ reason = "no register has a field above bit 19"
 
 [[allow]]
 what = "constant_output"
-names = ["dq_qid[10]", "dq_qid[11]", "dq_qid[22]", "dq_qid[23]", "dq_qid[34]", "dq_qid[35]", "dq_qid[46]", "dq_qid[47]", "dq_qid[58]", "dq_qid[59]", "dq_qid[70]", "dq_qid[71]", "dq_qid[82]", "dq_qid[83]", "dq_qid[94]", "dq_qid[95]"]
-reason = "lanes 2j and 2j+1 carry only partition j's queues, so the partition bits of their queue ids are constant"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of both response fields is always low"
