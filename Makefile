@@ -70,7 +70,7 @@ pictures:
 # SIGN-OFF
 # Both levels to GDS and their views, then the sign-off command on each level and our own
 # checks. The checks run even when an earlier one fails, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop targets flat-timing
+SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop targets flat-timing wells
 
 signoff: tools
 	@failed=""; \

@@ -61,13 +61,14 @@ A stage of either flow is rerun when the content of its settings, hooks, constra
 
 ## Our own checks
 
-The sign-off command does not measure these. Each has a self-test (`make NAME-selftest`) that shows it failing on the bad inputs in tests/cases/.
+The sign-off command does not measure these, except `make wells`, which stands in where the command's own check fails on the hierarchy. Each has a self-test (`make NAME-selftest`) that shows it failing on the bad inputs in tests/cases/.
 
 | target | what it checks |
 |---|---|
 | `make scan-shift-part`, `scan-shift-top` | traces every scan chain in the final netlist against the flow's order file, then shifts a random pattern through all of them in Icarus with `scan_en` high; at the top the partitions' 32 chains are shifted through the linked partition netlist |
 | `make xprop` | a four-state Icarus simulation of the top, through reset, traffic and AXI accesses, in which no control output may be unknown after reset; it runs on Yosys's elaboration of the RTL, because Icarus 13 cannot read variable selects into packed struct members |
 | `make targets` | partition starting utilization (synthesized cells and macros over the core), channel width between the partitions, and the SLVT share of cells at each level |
+| `make wells` | every n-well piece of the top's and the partition's GDS is overlapped by a tap cell at some depth; it stands in for the command's well check at the top, which does not see the taps inside the partition instances |
 | `make flat-timing` | both levels flat in sta with extracted parasitics, one session a mode and corner (SS and FF, setup and hold), with the clock skew across the boundary and the spread of the port registers' clock arrival |
 
 ## Layout of the repository
