@@ -314,11 +314,16 @@ module dqs_tb;
     $display("core reset: ready again %0d cycles after rst_n rose", ready_rise_cycle - reset_rise_cycle);
   endtask
 
+  // The design's assertions are held off until the pins release the first reset, because a random
+  // start can hold the synchronized resets high before it. They are back on two clk edges ahead of
+  // the reset inside. Verilator ignores the scope and switches the bench's assertions as well.
   task automatic start();
+    $assertoff(0, dut);
     wait_cycles(3);
     random_phase();
     rst_n = 1;
     arst_n = 1;
+    $asserton(0, dut);
     reset_rise_cycle = cycle;
     wait_cycles(4);
     output_check_on = 1;
