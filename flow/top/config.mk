@@ -68,7 +68,11 @@ export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/check_supply.tcl
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.60
+# The north strip holds nearly every cell of the top. At 0.60 and without padding its busiest
+# 10 um stretches were 64 to 68% full, and the detailed route stalled there on M2 and M3 shorts.
+export PLACE_DENSITY         = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 export TOP_REPORT_DIR        = $(TOP_ROOT)/build/dqs_top/reports
 

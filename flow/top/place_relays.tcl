@@ -91,3 +91,18 @@ dict for {parts members} $groups {
   puts [format "Status relays to %s: %d cells moved by %.1f um to x = %.1f um" [join $parts " and "] \
     [llength $members] [ord::dbu_to_microns $shift] [ord::dbu_to_microns [expr { round($target) }]]]
 }
+
+# SPREAD AROUND THE RELAYS
+# The groups land on cells that global placement had already packed above the partitions' pins,
+# up to 68% of the strip's area, and the detailed route there did not converge. With the groups
+# held where they are, global placement runs again from the present locations and spreads the
+# other cells around them. Its incremental mode does nothing once every cell is placed.
+set relay_cells [lsort -unique [concat {*}[dict values $groups]]]
+foreach inst $relay_cells {
+  $inst setPlacementStatus FIRM
+}
+global_placement -skip_initial_place -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+foreach inst $relay_cells {
+  $inst setPlacementStatus PLACED
+}
