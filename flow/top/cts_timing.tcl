@@ -1,28 +1,73 @@
-# FIFO CLOCK PINS ON THE REGISTER TREE
-# Each FIFO clock pin joins the leaf net of the nearest flop that shared its clock net. A net
-# without flops gets the pin back.
+# FIFO LEAF BUFFERS
+# Both clock pins of a FIFO macro load 25 fF each. Joined to the leaf net of the nearest flop,
+# u_fifo2's pins were 37 um from that leaf's flops, and the leaf's 53 pins saw 185 ps of clock
+# slew at TT against 60. Each FIFO therefore gets a leaf buffer of its own, 4 um from its pins,
+# fed from the branch that feeds the nearest flop's leaf, so that its insertion delay stays that
+# of the flops around it. A macro without flops on its clock net gets its pins back.
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set fifo_pins [dict create]
 foreach entry $::top_fifo_clocks {
   lassign $entry inst_name pin_name net_name flops
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best_net [$block findNet $net_name]
+  dict lappend fifo_pins $inst_name [list $pin_name $net_name $flops]
+}
+dict for {inst_name entries} $fifo_pins {
+  set inst [$block findInst $inst_name]
+  set iterms [lmap entry $entries { $inst findITerm [lindex $entry 0] }]
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+
+  set leaf NULL
   set best_distance -1
-  foreach flop $flops {
+  foreach flop [concat {*}[lmap entry $entries { lindex $entry 2 }]] {
     lassign $flop flop_name flop_pin
     set flop_inst [$block findInst $flop_name]
     set flop_net [[$flop_inst findITerm $flop_pin] getNet]
     lassign [$flop_inst getLocation] flop_x flop_y
     set distance [expr { abs($flop_x - $pin_x) + abs($flop_y - $pin_y) }]
     if { $flop_net ne "NULL" && ($best_distance < 0 || $distance < $best_distance) } {
-      set best_net $flop_net
+      set leaf $flop_net
       set best_distance $distance
     }
   }
-  $iterm connect $best_net
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its flop" $inst_name $pin_name \
-    [$best_net getName] [expr { max($best_distance, 0) / double([$block getDbUnitsPerMicron]) }]]
+  set leaf_driver NULL
+  if { $leaf ne "NULL" } {
+    foreach iterm [$leaf getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+  }
+  if { $leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]] } {
+    foreach iterm $iterms entry $entries {
+      $iterm connect [$block findNet [lindex $entry 1]]
+    }
+    puts "Clock tree: $inst_name has no leaf buffer near it and keeps its clock nets"
+    continue
+  }
+  set branch [[$leaf_driver findITerm A] getNet]
+
+  lassign [$leaf_driver getLocation] driver_x driver_y
+  set distance [expr { max(hypot($driver_x - $pin_x, $driver_y - $pin_y), 1.0) }]
+  set step [expr { min(4.0 * $microns, $distance) / $distance }]
+  set x [expr { $pin_x + ($driver_x - $pin_x) * $step }]
+  set y [expr { $pin_y + ($driver_y - $pin_y) * $step }]
+
+  set name [regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} $inst_name] _]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s on a leaf buffer of its own, fed from %s, nearest flop %.1f um away" \
+    $inst_name [$branch getName] [expr { $best_distance / double($microns) }]]
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # at_mean_arrival takes a reference pin only once the tree is built, so the SDC is read again
@@ -50,6 +95,49 @@ while { [mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] > 20 } {
 }
 puts [format "Clock tree: %d buffers at the aclk root, mean arrival at SS %.1f ps for clk and %.1f ps for aclk" \
   $added [mean_clock_arrival clk slow] [mean_clock_arrival aclk slow]]
+
+# PARTITION CLOCK PINS
+# The tree builder reaches the partitions' clock pins at about 254 ps at SS and counts their
+# internal insertion delay (the slow view's min and max clock tree paths), but the top's own
+# registers ended near 580 ps, and the partitions' flops ran 78 to 168 ps ahead of them across
+# the boundary. Buffers before each partition's clock pin bring the mean of its flops, taken as
+# the pin's arrival plus the mean of the two clock tree paths, to the mean of the top's registers.
+set part_lib [open $::env(TOP_PART_SLOW_LIB)]
+set part_insertion {}
+foreach {match value} [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $part_lib]] {
+  lappend part_insertion $value
+}
+close $part_lib
+if { [llength $part_insertion] != 2 } {
+  utl::error FLW 942 "The partition's slow view has [llength $part_insertion] clock tree paths, not a min and a max."
+}
+set part_insertion [expr { ([lindex $part_insertion 0] + [lindex $part_insertion 1]) / 2.0 }]
+foreach part [$block getInsts] {
+  if { [[$part getMaster] getName] ne "dqs_part" } {
+    continue
+  }
+  set pin [get_pins [$part getName]/clk]
+  lassign [[$part findITerm clk] getAvgXY] found pin_x pin_y
+  set added 0
+  while { 1 } {
+    sta::worst_slack_cmd max
+    set flops [expr { [get_property $pin arrival_max_rise] + $part_insertion }]
+    set top [mean_clock_arrival clk slow]
+    if { $top - $flops < 15 } {
+      break
+    }
+    if { [incr added] > 12 } {
+      utl::error FLW 943 [format "%s's flops are still %.1f ps ahead of the top's registers after 12 buffers." \
+        [$part getName] [expr { $top - $flops }]]
+    }
+    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $pin \
+      -location [list [ord::dbu_to_microns $pin_x] [expr { [ord::dbu_to_microns $pin_y] + 1.0 + $added }]] \
+      -buffer_name [$part getName]_clock_delay_$added -net_name [$part getName]_clock_delay_$added
+    estimate_parasitics -placement
+  }
+  puts [format "Clock tree: %d buffers before %s/clk, its flops at %.1f ps against the top's %.1f ps at SS" \
+    [expr { $added }] [$part getName] $flops $top]
+}
 
 # SETUP REPAIR
 repair_timing_helper -setup

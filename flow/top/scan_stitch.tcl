@@ -161,9 +161,18 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
   }
   set driver_inst [$driver getInst]
   if { [string match TIELO* [[$driver_inst getMaster] getName]] } {
+    # Synthesis left this port on the tie with no buffer, so one is added beside the port. The
+    # wire from the last flop is then an inner net, which the repair after placement buffers.
     set tie $driver_inst
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] output_scan_out_$chain]
+    set port_net [odb::dbNet_create $block net_scan_out_$chain]
     $port disconnect
-    $port connect $previous
+    $port connect $port_net
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [$port getFirstPinLocation] found port_x port_y
+    $buffer setLocation $port_x [expr { $port_y - 2 * [$block getDbUnitsPerMicron] }]
+    $buffer setPlacementStatus PLACED
   } else {
     set buffer_input [$driver_inst findITerm A]
     set tie NULL
@@ -188,6 +197,7 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
   puts "Scan chain $chain: [llength $order] flops"
 }
 close $listing
+global_connect
 
 # TIMING AFTER GLOBAL PLACEMENT
 estimate_parasitics -placement
