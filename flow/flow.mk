@@ -89,7 +89,10 @@ part-checksums:
 	    { echo $$stage; test -z "$$files" || md5sum $$files | sed 's| $(PART_ROOT)/| |'; } > $(PART_WORK)/$$stage.sum; \
 	done
 
+# With a recipe, even one that does nothing, make reads the dates of the checksum files again
+# after the checksums have run. Without one, a change restarted its stage one call of make late.
 $(PART_WORK)/settings.sum $(PART_WORK)/cts.sum $(PART_WORK)/route.sum $(PART_WORK)/final.sum: part-checksums
+	@:
 
 $(PART_WORK)/settings.stamp: $(PART_WORK)/settings.sum
 	rm -rf $(PART_WORK)/results $(PART_WORK)/logs $(PART_WORK)/objects $(PART_WORK)/reports

@@ -147,7 +147,10 @@ top-checksums: $(TOP_PART_FILES)
 	@$(call top_sum,final,$(TOP_FINAL_SETTINGS)) | cmp -s - $(TOP_WORK)/final.sum || \
 	  $(call top_sum,final,$(TOP_FINAL_SETTINGS)) > $(TOP_WORK)/final.sum
 
+# With a recipe, even one that does nothing, make reads the dates of the checksum files again
+# after the checksums have run. Without one, a change restarted its stage one call of make late.
 $(TOP_WORK)/settings.sum $(TOP_WORK)/cts.sum $(TOP_WORK)/route.sum $(TOP_WORK)/final.sum: top-checksums
+	@:
 
 $(TOP_WORK)/settings.stamp: $(TOP_WORK)/settings.sum
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
