@@ -69,9 +69,75 @@ dict for {inst_name entries} $fifo_pins {
 global_connect
 detailed_placement
 
+# REGISTER LEAVES BALANCED
+# The tree builder leaves the top's clk registers spread over about 150 ps at SS, since the
+# gated branches and the strip's long trunks end at different depths, and the port registers
+# must stay within 5% of the period of their mean. Each leaf whose registers arrive more than
+# 20 ps before the latest tenth of the leaves gets delay buffers at its input, one for each
+# 30 ps of difference.
+proc clock_leaves { clock } {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+      continue
+    }
+    set driver NULL
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    if { [get_name [lindex [get_property $pin clocks] 0]] ne $clock } {
+      continue
+    }
+    dict lappend leaves [$driver getName] [get_property $pin arrival_max_rise]
+  }
+  return [dict map {name arrivals} $leaves {
+    expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }
+  }]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set leaves [clock_leaves clk]
+set means [lsort -real [dict values $leaves]]
+set target [lindex $means [expr { int(0.9 * [llength $means]) }]]
+set inserted 0
+dict for {name mean} $leaves {
+  set count [expr { int(round(($target - $mean) / 30.0)) }]
+  if { $target - $mean < 20 || $count < 1 } {
+    continue
+  }
+  set driver [[ord::get_db_block] findInst $name]
+  set input [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]
+  lassign [$driver getLocation] driver_x driver_y
+  for { set k 0 } { $k < $count } { incr k } {
+    incr inserted
+    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $name/$input] \
+      -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+      -buffer_name leaf_delay_$inserted -net_name leaf_delay_$inserted
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set after [lsort -real [dict values [clock_leaves clk]]]
+puts [format "Clock tree: %d delay buffers on %d leaves, leaf means %.1f to %.1f ps before, %.1f to %.1f ps after, aim %.1f ps" \
+  $inserted [llength $means] [lindex $means 0] [lindex $means end] [lindex $after 0] [lindex $after end] $target]
+
 # PORT BUDGETS AFTER THE TREE
 # at_mean_arrival takes a reference pin only once the tree is built, so the SDC is read again
-# before timing repair, which the tree step itself skips.
+# before timing repair, which the tree step itself skips. It is read after the leaves are
+# balanced, since a port's reference pin can't be replaced once set.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement

@@ -96,31 +96,41 @@ proc keep_synchronizers {order} {
   return $kept
 }
 
-# RINGS
-set die [$block getDieArea]
-set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
-set clk_ring [keep_synchronizers [ring [dict get $flops clk] $middle]]
-
-set aclk_entries [dict get $flops aclk]
-set aclk_middle [lindex [lsort -integer [lmap entry $aclk_entries { lindex $entry 2 }]] \
-  [expr { [llength $aclk_entries] / 2 }]]
-set aclk_ring [keep_synchronizers [ring $aclk_entries $aclk_middle]]
-
 # CHAINS
-# Chains 0 to 2 cut the clk ring into equal parts, and chain 3 is the aclk ring. A cut that would
-# leave a first stage last moves one flop on.
-set chains {}
-set count [llength $clk_ring]
-set start 0
-for { set chain 0 } { $chain < 3 } { incr chain } {
-  set end [expr { ($chain + 1) * $count / 3 }]
-  if { $end < $count && [first_stage [lindex $clk_ring [expr { $end - 1 }]]] } {
-    incr end
-  }
-  lappend chains [lrange $clk_ring $start [expr { $end - 1 }]]
-  set start $end
+# The clk flops are cut into three bands by height, and each band is one chain, a ring that
+# starts and ends at the west end of the strip, where the scan pins are. Cut from one ring of the
+# whole strip, chain 2 ended at its east end, 530 um from its pin. A synchronizer's second stage
+# joins the band of its first stage. Chain 3 is the aclk ring.
+proc median_y {entries} {
+  return [lindex [lsort -integer [lmap entry $entries { lindex $entry 2 }]] [expr { [llength $entries] / 2 }]]
 }
-lappend chains $aclk_ring
+
+set clk_entries [lsort -integer -index 2 [dict get $flops clk]]
+set count [llength $clk_entries]
+set bands [dict create]
+for { set k 0 } { $k < $count } { incr k } {
+  set entry [lindex $clk_entries $k]
+  dict set bands [[lindex $entry 0] getName] [expr { $k * 3 / $count }]
+}
+foreach entry $clk_entries {
+  set name [[lindex $entry 0] getName]
+  if { [first_stage [lindex $entry 0]] } {
+    dict set bands [string map {first_stage sync_out} $name] [dict get $bands $name]
+  }
+}
+
+set chains {}
+for { set chain 0 } { $chain < 3 } { incr chain } {
+  set members {}
+  foreach entry $clk_entries {
+    if { [dict get $bands [[lindex $entry 0] getName]] == $chain } {
+      lappend members $entry
+    }
+  }
+  lappend chains [keep_synchronizers [ring $members [median_y $members]]]
+}
+set aclk_entries [dict get $flops aclk]
+lappend chains [keep_synchronizers [ring $aclk_entries [median_y $aclk_entries]]]
 
 foreach order $chains {
   if { [first_stage [lindex $order end]] } {
