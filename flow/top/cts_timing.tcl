@@ -187,7 +187,9 @@ foreach part [$block getInsts] {
   set added 0
   while { 1 } {
     sta::worst_slack_cmd max
-    set flops [expr { [get_property $pin arrival_max_rise] + $part_insertion }]
+    # The pin's arrival is taken midway between early and late at SS, as mean_clock_arrival takes it.
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set flops [expr { [sta::time_sta_ui [dict get $times clk slow]] + $part_insertion }]
     set top [mean_clock_arrival clk slow]
     if { $top - $flops < 15 } {
       break
