@@ -178,14 +178,24 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - part-repair-1.rst
    * - part-route-3
      - dqs_part
-     - global route (detailed route not yet run)
-     - +1.9
+     - GDS and views, routed with 0 violations in 7 passes
+     - -24.3 (+1.9 at global route)
+     - -0.136
+     - +5.9 ps FF
      - 0
-     - +9.7 ps
-     - 0
-     - 
+     - 0 (router)
      - 48,405, 62.6%
-     - part-repair-1.rst
+     - part-route-3.rst
+   * - part-signoff-2
+     - dqs_part
+     - whole sign-off run, OPEN (every miss listed), 20 passed
+     - -15.9
+     - -0.057
+     - +3.0 ps
+     - 
+     - 0
+     - 6,177 um2 of cells, core 12,421 um2
+     - part-route-3.rst
    * - top-route-2
      - dqs_top
      - detailed route stopped in pass 11 (global route on routed views)
@@ -216,6 +226,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 25 of 29 routing items fail, 28 shorts
      - 24,135, die 544.5 x 127.4 um
      - top-signoff-1.rst
+   * - top-route-5
+     - dqs_top
+     - detailed route stopped in pass 3 (part-route-2 views)
+     - -74.4 (global route)
+     - -0.943
+     - +10.8 ps SS, +8.7 ps FF (global route)
+     - 0
+     - 3,201 after pass 2
+     - 23,321, die 544.5 x 127.4 um
+     - top-route-5.rst
    * - flat-timing-1
      - both levels flat
      - sta on both sign-off runs' netlists and parasitics
