@@ -2,14 +2,14 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed partition dqs_part, with the queue and group register files along its south half](runs/dqs_part_routed.png)
+![routed partition dqs_part (part-route-3), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. Both levels have reached GDS and a whole sign-off run in both modes. The partition is routed with no routing violation and passed DRC, LVS, equivalence, crossings and the constraint checks, and failed on 2.5 ps of setup, 11 clock pins over the slew limit and the unbuffered scan outputs (part-signoff-1). These three are now fixed in its flow and the partition is rebuilt from its clock tree to global routing (part-route-3), not yet routed. The top is built on the routed partition's views. Its detailed route did not converge in the time at hand, so it was stopped after five passes with 858 violations in the north strip, and its first sign-off run shows every class of miss on that layout (top-signoff-1). Flat timing across both levels ran on the extracted parasitics of both sign-off runs. Power, IR drop, mutants and coverage are not measured, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. Both levels have reached GDS and a whole sign-off run in both modes. The partition, rebuilt with its clock tree fixes, is routed with no violation and its sign-off run ends OPEN with every miss listed (part-signoff-2). It passes DRC, LVS, equivalence, crossings, electrical, clocks and the constraint checks, and misses setup by 15.9 ps on the fan-out of its configuration address. The top's first sign-off run (top-signoff-1) was made on a detailed route stopped after five passes with 858 violations in the north strip, and shows every class of miss on that layout. Its strip is now spread, its clock leaves and the partitions' clock pins are balanced, and it is being rebuilt on the new partition's views (top-route-6, records in runs/top-route-5.rst). Flat timing across both levels ran on the extracted parasitics of part-signoff-1 and top-signoff-1. Power, IR drop, mutants and coverage are not measured, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: setup -2.5 ps, 9 endpoints, total -13 ps; top at sign-off: -49.2 ps on 78 scan enable endpoints (unfinished route); flat: -29.7 ps | part-signoff-1, top-signoff-1, flat-timing-1 |
-| hold at SS and FF | met | partition +4.5 ps; top -7.9 ps SS, -15.6 ps FF; flat -75.0 ps SS, -15.6 ps FF | part-signoff-1, top-signoff-1, flat-timing-1 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: setup -15.9 ps, 8 endpoints, total -57 ps; top at sign-off: -49.2 ps on 78 scan enable endpoints (unfinished route); flat: -29.7 ps | part-signoff-2, top-signoff-1, flat-timing-1 |
+| hold at SS and FF | met | partition +3.0 ps; top -7.9 ps SS, -15.6 ps FF; flat -75.0 ps SS, -15.6 ps FF | part-signoff-2, top-signoff-1, flat-timing-1 |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
 | status event to first command | at most 18 cycles | 11 cycles | bench `latency` |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | up to 2,304 bytes against 1,280 under load (open) | bench-1 |
@@ -17,9 +17,9 @@ The design is not signed off. Both levels have reached GDS and a whole sign-off 
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.4% after the floorplan's repair, 62.7% routed) | `make targets`, part-route-2 |
 | channels between partitions | at most 12 um | 11.88 um, die 544.5 x 127.4 um | top-grt-1 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um | part-place-3 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top routed on M2 to M7 with 858 router violations left (route stopped) | part-route-2, part-signoff-1, top-route-4 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top routed on M2 to M7 with 858 router violations left (route stopped) | part-route-3, part-signoff-2, top-route-4 |
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
-| cells | partition 24,000, top 13,000 | partition 48,652 routed (37,698 synthesized), top 24,135 routed | part-route-2, top-route-4 |
+| cells | partition 24,000, top 13,000 | partition 48,405 routed (37,698 synthesized), top 24,135 routed | part-route-3, top-route-4 |
 | static IR drop | 1.0% partition, 2.0% top | not measured (needs the workload run to pass) | part-signoff-1 |
 | flat timing with extracted parasitics | met at SS and FF | functional mode: setup -29.7 ps and hold -75.0 ps at SS, setup +249.9 ps and hold -15.6 ps at FF; partition flops 74 to 126 ps ahead of the top's registers at SS | flat-timing-1 |
 
