@@ -236,6 +236,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 3,201 after pass 2
      - 23,321, die 544.5 x 127.4 um
      - top-route-5.rst
+   * - top-route-6
+     - dqs_top
+     - detailed route running at pass 8 (part-route-3 views)
+     - -11.4 (global route)
+     - -0.017
+     - +15.5 ps SS, +9.8 ps FF (global route)
+     - 0
+     - 54 after pass 7
+     - 22,310, die 544.5 x 127.4 um
+     - top-route-5.rst
    * - flat-timing-1
      - both levels flat
      - sta on both sign-off runs' netlists and parasitics

@@ -70,13 +70,37 @@ Detailed route
      - 0
      - 1
      - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
    * - top-route-2 (8 threads)
      - 19,200
      - 6,477
      - 5,858
+     - 1,665
+     - 858
+     - 481
+     - 416
+     - 383
    * - top-route-5 (6 threads)
      - 15,616
      - 3,514
      - 3,201
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-route-6 (14 threads)
+     - 16,119
+     - 3,160
+     - 2,947
+     - 292
+     - 85
+     - 65
+     - 57
+     - 54
 
-top-route-5 was stopped in its fourth pass to give its cores to top-route-6, whose detailed route runs at 14 threads.
+top-route-5 was stopped in its fourth pass to give its cores to top-route-6. top-route-6 had 54 violations after pass 7, against 383 for top-route-2, and went on into the router's passes on its stubborn tiles. It had not ended when this record was written, so the top has no finished layout of this build and no sign-off run on it yet. The layout of top-signoff-1 (top-route-4) is the last one signed off in full.
