@@ -238,7 +238,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - top-route-5.rst
    * - top-route-6
      - dqs_top
-     - detailed route running at pass 8 (part-route-3 views)
+     - detailed route stopped in pass 8 (part-route-3 views)
      - -11.4 (global route)
      - -0.017
      - +15.5 ps SS, +9.8 ps FF (global route)

@@ -103,4 +103,6 @@ Detailed route
      - 57
      - 54
 
-top-route-5 was stopped in its fourth pass to give its cores to top-route-6. top-route-6 had 54 violations after pass 7, against 383 for top-route-2, and went on into the router's passes on its stubborn tiles. It had not ended when this record was written, so the top has no finished layout of this build and no sign-off run on it yet. The layout of top-signoff-1 (top-route-4) is the last one signed off in full.
+top-route-5 was stopped in its fourth pass to give its cores to top-route-6. top-route-6 had 54 violations after pass 7, against 383 for top-route-2, and went on into the router's pass on its stubborn tiles. That pass stood at 30% after 21 minutes with 38 GB of memory, against about 17 GB before, and the run was stopped there. The router writes no database when it is stopped, so the top has no finished layout of this build and no sign-off run on it. The layout of top-signoff-1 (top-route-4) is the last one signed off in full.
+
+Next run: the same build with the passes limited to eight (``make top-final TOP_ROUTE_END_ITER=8 THREADS=14``), which saves the layout with its last violations, so that they can be read and cleared by an ECO route.

@@ -4,7 +4,7 @@
 
 ![routed partition dqs_part (part-route-3), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. Both levels have reached GDS and a whole sign-off run in both modes. The partition, rebuilt with its clock tree fixes, is routed with no violation and its sign-off run ends OPEN with every miss listed (part-signoff-2). It passes DRC, LVS, equivalence, crossings, electrical, clocks and the constraint checks, and misses setup by 15.9 ps on the fan-out of its configuration address. The top's first sign-off run (top-signoff-1) was made on a detailed route stopped after five passes with 858 violations in the north strip, and shows every class of miss on that layout. Its strip is now spread, its clock leaves and the partitions' clock pins are balanced, and it is being rebuilt on the new partition's views (top-route-6, records in runs/top-route-5.rst). Flat timing across both levels ran on the extracted parasitics of part-signoff-1 and top-signoff-1. Power, IR drop, mutants and coverage are not measured, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. Both levels have reached GDS and a whole sign-off run in both modes. The partition, rebuilt with its clock tree fixes, is routed with no violation and its sign-off run ends OPEN with every miss listed (part-signoff-2). It passes DRC, LVS, equivalence, crossings, electrical, clocks and the constraint checks, and misses setup by 15.9 ps on the fan-out of its configuration address. The top's first sign-off run (top-signoff-1) was made on a detailed route stopped after five passes with 858 violations in the north strip, and shows every class of miss on that layout. Its strip is now spread and its clock leaves and the partitions' clock pins are balanced. Rebuilt on the new partition's views, its detailed route came down to 54 violations in eight passes, against 383 before, and was stopped in the router's pass on stubborn tiles, so this layout has no sign-off run yet (top-route-6, records in runs/top-route-5.rst). Flat timing across both levels ran on the extracted parasitics of part-signoff-1 and top-signoff-1. Power, IR drop, mutants and coverage are not measured, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
