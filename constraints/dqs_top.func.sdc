@@ -6,6 +6,12 @@ create_clock -name aclk -period 2352 -waveform {0 1176} [get_ports aclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# MODE
+# Sign-off holds scan_en low, as in functional operation.
+if { [info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE] } {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -47,9 +53,9 @@ set_output_delay {*}$axi -max 1060 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # SCAN PORTS
-# scan_en is held low in functional operation and changes only between shift and capture, so
-# its budget is small. It is still timed as a clk input, so that the flow repairs hold on the
-# shift paths.
+# Sign-off holds scan_en low above. The flow leaves it free and timed as a clk input, so that hold
+# is repaired on the shift paths along with the functional ones. Its distribution is timed in
+# shift mode.
 set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 

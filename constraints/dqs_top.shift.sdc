@@ -5,11 +5,6 @@ create_clock -name aclk -period 10000 -waveform {0 5000} [get_ports aclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# MODE
-# Shift mode holds the scan enable high, which selects the scan inputs of every flop and opens
-# every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -51,10 +46,13 @@ set_output_delay {*}$axi -max 1060 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # SCAN PORTS
-# scan_en is held by case analysis above. The tester drives and samples the chains at 100 MHz and
-# keeps 3 ns of each 10 ns cycle on its side, which leaves more than the first and last stage of
-# any chain need. Chain 3 runs on aclk, whose edges fall on clk's, so every chain is timed against
-# clk.
+# The tester drives and samples the chains at 100 MHz and keeps 3 ns of each 10 ns cycle on its
+# side, which leaves more than the first and last stage of any chain need. Chain 3 runs on aclk,
+# whose edges fall on clk's, so every chain is timed against clk. scan_en is not held here, so its
+# distribution to every scan flop and clock gate is timed at the same budget; the tester switches
+# it between shift and capture.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max 3000 $scan_inputs

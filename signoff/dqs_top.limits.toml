@@ -70,3 +70,7 @@ min = 6.8
 [[goal]]
 figure = "bench_status_to_dequeue_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 70000

@@ -15,8 +15,11 @@ add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {9.2} -pitch {21.6}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {10.9} -pitch {25.0} -offset {5.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 # The stack from the rails to the M7 straps gets V6 arrays 34 nm apart by default, where the rules
-# want 45 (V6.S.1-2-3), so its cuts are spread.
-add_pdn_connect -grid {top} -layers {M2 M7} -cut_pitch {0.08 0.08}
+# want 45 (V6.S.1-2-3), so its cuts are spread. Each stack is also cut to two columns. A stack as
+# wide as the strap put a 0.5 um pad on M3 to M6 at every rail under every strap, which closed
+# about a fifth of the strip's vertical tracks, and the last violations of top-route-6 were M3
+# shorts against those pads.
+add_pdn_connect -grid {top} -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid {top} -layers {M7 M8}
 # Default via arrays break the spacing of V8 (gds/wires at sign-off), so the cuts are spread.
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
