@@ -52,7 +52,7 @@ In packet mode (``PORT_MODE`` bit set) a port that grants the first cell of a lo
 Reference model
 ~~~~~~~~~~~~~~~
 
-The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event ``EVENT_LAG`` = 5 cycles after the event is on the pins, which is when the design can first act on it, and applies the rules above at once. Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
+The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event ``EVENT_LAG`` = 4 cycles after the event is on the pins and applies the rules above at once. That is the time at which every event takes effect in the design (see Events). Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
 
 Partition
 ---------
@@ -70,7 +70,7 @@ Units
    * - ``dqs_lane_pick``
      - picks two different ready ports per cycle by round robin and moves its pointer in the same cycle
    * - ``dqs_port_sched`` (x4)
-     - one port: port node and 8 class nodes in flops, cached group nodes, grant decision, write-back pipeline with bypass, event buffer, walker
+     - one port: port node and 8 class nodes in flops, cached group nodes, grant decision, write-back pipeline with bypass, one-entry event buffer, walker
    * - ``dqs_cmd_out``
      - puts the two granted ports' commands on lanes 0 and 1, registered
    * - ``dqs_cfg``
@@ -126,10 +126,10 @@ Grant loop
 
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
-- In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
+- In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
 - In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
 
-A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, its event buffer is below its mark, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
@@ -145,12 +145,14 @@ Head events, profile writes and corrections enter the same pipeline as the grant
 Events
 ~~~~~~
 
-``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. A port processes events at that rate even while it grants every second cycle, because head events use the cycles between its S2 cycles. A correction also needs one of those cycles for its S2, and the mark holds grants back when corrections and group loads fall behind. Events wait in a 16-entry buffer per port and are processed in order:
+``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. Events take priority over grants, so that each one takes effect at a fixed time. Call cycle E the cycle in which an event leaves ``dqs_evt_in``. The choice of every grant picked in cycle E+1 or later sees the event, and no earlier choice does. This is what the reference model's lag stands for.
 
-- A head event writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node.
-- A correction reads the queue node and the group node, and adds its credit to the three deficits in its own S2 in the next cycle. Where the group is at that S2 decides which copy gets the credit: the cache if the group is cached then, else the bypassed macro word, which is written back.
+- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. Group loads and node reads are not started in a cycle in which a head event arrives or waits, so nothing else can delay it.
+- A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. Where the group is at the correction's S2 decides which copy gets the credit: the cache if the group is cached then, else the bypassed macro word, which is written back.
 
-A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle, and one operation is under way at a time. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer. A port is held back from the lane pick while its buffer has ``WB_DIST`` + 5 entries or fewer free, which covers the grants still in flight. A lost event would leave its queue stranded, so the buffer never overflows.
+A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A port with a profile write waiting is held back from the lane pick until the write is done.
+
+Every event leaves the buffer within two cycles of arriving, and the QM sends a port at most one event in two cycles, so one entry is enough and no event is lost. Assertions in ``dqs_event_buffer`` and ``dqs_port_sched`` check both in simulation when assertions are enabled.
 
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,6 +178,8 @@ Two Murphi models check the QM link and the port pipeline (``make model``, about
      - every S2, prefetch, load and correction read equals the macro with all earlier writes landed, no field lost or restored, active bits follow the visible heads, deficits keep every charge and credit, no buffer overflow, and a port with work is ready or loading its group
 
 The port model leaves out the lock, pause and quanta other than one cell, and one of its four queues gets no events. It checks that a port with work is never stuck as a property of each state, not as a liveness proof, which did not finish. The models found two faults in an earlier revision of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the buffer whatever the mark. Both are fixed above. Each fault is kept as a broken model in tests/cases/murphi/, and ``make model-selftest`` checks that the verifier reports it.
+
+The port model still describes the earlier event handling, with a 3-entry buffer, a mark and events processed in free cycles after a variable wait. It has not been brought to the one-entry buffer and the event priority of Events, so the present event rules are checked only by the testbench and the assertions.
 
 The models fix these choices, which the RTL follows:
 
@@ -225,16 +229,16 @@ A status event on the pins to the first command for its queue, on the far partit
      - cycles
    * - top pin register, relay stage
      - 2
-   * - partition input register, event buffer, event processed
-     - 3
-   * - lane pick and S1, S2
+   * - partition input register, event buffer (read by the S1 choice)
      - 2
-   * - partition output register
-     - 1
+   * - lane pick and S1, then S2 into the partition output register
+     - 2
    * - top relay stage, then FIFO bypass into the pin register
      - 2
    * - total (limit 18)
-     - 10
+     - 8
+
+When the queue's group is not cached, the port loads it first, which adds 2 cycles. The latency run measures 10 cycles for this reason.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

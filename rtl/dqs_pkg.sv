@@ -13,7 +13,6 @@ package dqs_pkg;
   localparam int DEFICIT_WIDTH = 18;
   localparam int QUANTUM_WIDTH = 8;
   localparam int QUANTUM_MIN = 16;               // 64-byte units
-  localparam int EVENT_DEPTH = 16;               // event buffer entries per port
 
   // QUEUE NODE (one half of a queue macro word)
   typedef struct packed {

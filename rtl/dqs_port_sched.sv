@@ -69,7 +69,6 @@ module dqs_port_sched
   logic                           s2_queue_round;
   logic [1:0]                     s2_prefetch;
   logic                           s2_prefetch_valid;
-  logic                           s2_disturbed;
 
   logic                           aux_correction;
   logic                           aux_fill;
@@ -80,27 +79,25 @@ module dqs_port_sched
   logic [6:0]                     walk_count;
 
   // EVENT BUFFER
+  logic        slot_free;
   logic        head_valid;
   logic [17:0] head_event;
-  logic        below_mark;
+  logic        push;
   logic        pop;
   logic [7:0]  head_queue;
   logic        head_correction;
   logic        head_eop;
   logic [7:0]  head_field;
 
-  dqs_event_buffer #(
-    .WB_DIST (WB_DIST)
-  ) u_events (
+  dqs_event_buffer u_events (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (event_valid),
+    .push       (push),
     .push_event (event_data),
     .pop        (pop),
     .head_valid (head_valid),
-    .head_event (head_event),
-    .below_mark (below_mark)
+    .head_event (head_event)
   );
 
   assign {head_queue, head_correction, head_eop, head_field} = head_event;
@@ -123,6 +120,26 @@ module dqs_port_sched
         selected |= classes[index];
   end
 
+  // S1 VIEW
+  // The choice takes the active bits of a head event in the buffer, which is applied in the same cycle or, behind an S2, in the next.
+  logic                          head_due;
+  logic [CLASSES-1:0]            class_seen;
+  class_state_t [CLASSES-1:0]    class_view;
+
+  assign head_due = head_valid && !head_correction;
+
+  always_comb begin
+    class_seen = class_active;
+    class_view = classes;
+    for (int index = 0; index < CLASSES; index++)
+      if (head_due && event_class == 3'(index)) begin
+        class_seen[index] = 1'b1;
+        class_view[index].group_active = classes[index].group_active | (GROUPS'(1) << head_queue[4:3]);
+        if (classes[index].cache_group == head_queue[4:3])
+          class_view[index].cache_node.active = classes[index].cache_node.active | (QUEUES'(1) << head_queue[2:0]);
+      end
+  end
+
   // S1 CHOICE
   logic [CLASSES-1:0]            waiting_classes;
   logic [CLASSES-1:0]            eligible_classes;
@@ -133,7 +150,7 @@ module dqs_port_sched
   logic [CLASSES-1:0][1:0]       cache_groups;
   logic [CLASSES-1:0]            load_wanted;
 
-  assign waiting_classes = class_active & ~pause;
+  assign waiting_classes = class_seen & ~pause;
   assign eligible_classes = waiting_classes & ~class_spent;
   assign class_round = eligible_classes == '0;
   assign class_choice = round_robin(class_round ? waiting_classes : eligible_classes, class_pointer);
@@ -142,11 +159,11 @@ module dqs_port_sched
   always_comb
     for (int index = 0; index < CLASSES; index++) begin
       logic [GROUPS-1:0] eligible;
-      eligible = classes[index].group_active & ~classes[index].group_spent;
+      eligible = class_view[index].group_active & ~class_view[index].group_spent;
       group_round[index] = eligible == '0;
-      group_choice[index] = 2'(round_robin({4'd0, group_round[index] ? classes[index].group_active : eligible}, {1'b0, classes[index].group_pointer}));
-      cache_groups[index] = classes[index].cache_group;
-      load_wanted[index] = classes[index].group_active != '0 && group_choice[index] != classes[index].cache_group;
+      group_choice[index] = 2'(round_robin({4'd0, group_round[index] ? class_view[index].group_active : eligible}, {1'b0, class_view[index].group_pointer}));
+      cache_groups[index] = class_view[index].cache_group;
+      load_wanted[index] = class_view[index].group_active != '0 && group_choice[index] != class_view[index].cache_group;
     end
 
   logic [2:0]        choice_class;
@@ -170,7 +187,7 @@ module dqs_port_sched
     chosen = '0;
     for (int index = 0; index < CLASSES; index++)
       if (choice_class == 3'(index))
-        chosen |= classes[index];
+        chosen |= class_view[index];
   end
 
   // queue choice and prefetch
@@ -181,15 +198,29 @@ module dqs_port_sched
   assign group_candidates = (group_round[choice_class] ? chosen.group_active : chosen.group_active & ~chosen.group_spent) & other_groups;
   assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, group_choice[choice_class] + 2'd1}));
 
-  assign ready = walk_done && !s2_valid && !(aux_fill && aux_queue[7:5] == choice_class) && port_ok && below_mark && has_choice && choice_hit;
+  // EVENT SLOTS
+  // Events come before grants, so that each takes effect at a fixed time. A correction reads the nodes in the cycle it arrives if the port is not ready then, else in the next, in which the port is held back. Loads and node reads do not start while a head event arrives or waits, so only an S2 can delay it, and by one cycle. A profile write holds the port back until it gets a slot.
+  logic       head_arriving;
+  logic       head_waits;
+  logic       correction_arriving;
+  logic       correction_due;
+  logic [7:0] arriving_queue;
+  logic [7:0] arriving_field;
+
+  assign {arriving_queue, correction_arriving, arriving_field} = {event_data[17:9], event_data[7:0]};
+  assign head_arriving = event_valid && !correction_arriving;
+  assign head_waits = head_due && !slot_free;
+  assign correction_due = head_valid && head_correction;
+
+  assign ready = walk_done && !s2_valid && !(aux_fill && aux_queue[7:5] == choice_class) && port_ok && has_choice && choice_hit && !correction_due && !profile_request;
 
   // READ PORT
   // The macros are read whenever the port is ready, since a read that no pick follows is harmless and keeps the pick off the address path.
   logic read_free;
   logic node_read;
+  logic correction_now;
   logic correction_read;
   logic fill_read;
-  logic slot_free;
   logic event_apply;
   logic profile_write;
   logic [6:0] queue_read_address;
@@ -213,20 +244,38 @@ module dqs_port_sched
   assign load_class = load_classes[choice_class] ? choice_class : round_robin(load_classes, 3'd0);
 
   assign read_free = walk_done && !ready;
-  assign node_read = read_free && node_request && !aux_node;
-  assign correction_read = read_free && !node_read && !profile_request && head_valid && head_correction;
-  assign fill_read = read_free && !node_read && !correction_read && !profile_request && load_classes != '0;
+  assign correction_now = read_free && event_valid && correction_arriving;
+  assign correction_read = read_free && correction_due;
+  assign node_read = read_free && node_request && !aux_node && !correction_now && !correction_due && !head_arriving && !head_waits;
+  assign fill_read = read_free && !node_read && !correction_now && !correction_due && !head_arriving && !head_waits && !profile_request && load_classes != '0;
 
   assign slot_free = walk_done && !s2_valid && !aux_correction && !aux_fill && !aux_node;
-  assign profile_write = slot_free && profile_request;
-  assign event_apply = slot_free && !profile_request && head_valid && !head_correction;
+  assign event_apply = slot_free && head_due;
+  assign profile_write = slot_free && profile_request && !head_due;
+  assign push = event_valid && !correction_now;
   assign pop = event_apply || correction_read;
   assign profile_done = profile_write;
+
+  // fixed event time
+  logic head_late;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      head_late <= 1'b0;
+    else
+      head_late <= head_waits;
+
+  always_ff @(posedge clk)
+    if (rst_n && walk_done)
+      assert (!(head_late && !event_apply) && !(correction_due && !correction_read));
 
   always_comb begin
     queue_read_address = {choice_class, choice_group, choice_queue[2:1]};
     group_read_address = {choice_class, prefetch_group};
-    if (correction_read) begin
+    if (correction_now) begin
+      queue_read_address = arriving_queue[7:1];
+      group_read_address = arriving_queue[7:3];
+    end else if (correction_read) begin
       queue_read_address = head_queue[7:1];
       group_read_address = head_queue[7:3];
     end else if (fill_read) begin
@@ -237,8 +286,8 @@ module dqs_port_sched
     end
   end
 
-  assign queue_read_enable = ready || correction_read || (node_read && !node_memory);
-  assign group_read_enable = ready || correction_read || fill_read || (node_read && node_memory);
+  assign queue_read_enable = ready || correction_now || correction_read || (node_read && !node_memory);
+  assign group_read_enable = ready || correction_now || correction_read || fill_read || (node_read && node_memory);
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -248,7 +297,7 @@ module dqs_port_sched
       aux_node <= 1'b0;
     end else begin
       s2_valid <= picked;
-      aux_correction <= correction_read;
+      aux_correction <= correction_now || correction_read;
       aux_fill <= fill_read;
       aux_node <= node_read;
     end
@@ -263,9 +312,8 @@ module dqs_port_sched
     s2_queue_round <= queue_round && !lock_valid;
     s2_prefetch <= prefetch_group;
     s2_prefetch_valid <= other_groups != '0 && !lock_valid;
-    s2_disturbed <= event_apply && event_class == choice_class && !selected.group_active[head_queue[4:3]];
-    aux_queue <= correction_read ? head_queue : {load_class, group_choice[load_class], 3'd0};
-    aux_credit <= -head_field;
+    aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {load_class, group_choice[load_class], 3'd0};
+    aux_credit <= correction_now ? -arriving_field : -head_field;
   end
 
   // NODE MEMORIES
@@ -432,12 +480,12 @@ module dqs_port_sched
   assign class_spent_granted = class_spent_base | (class_spent_now ? class_bit : '0);
 
   // lock and cache
-  // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. The prefetched group is the class's next choice unless an event in S1 made another group of the class active.
+  // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
   logic lock_granted;
   logic swap;
 
   assign lock_granted = (lock_valid || packet_mode) && !last_cell;
-  assign swap = !group_stays && !lock_granted && s2_prefetch_valid && !s2_disturbed;
+  assign swap = !group_stays && !lock_granted && s2_prefetch_valid;
 
   assign command_valid = s2_valid && !cancel;
   assign command_queue = {s2_class, s2_group, s2_queue};

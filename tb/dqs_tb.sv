@@ -162,7 +162,7 @@ module dqs_tb;
   // The model sees an event EVENT_LAG cycles after the pins, when the design can first act on it,
   // and makes its grant when the design made its own, GRANT_DEPTH cycles before the command
   // reaches the pins without a FIFO backlog. Events therefore reach it that much later.
-  localparam int unsigned EVENT_LAG = 5;
+  localparam int unsigned EVENT_LAG = 4;
   localparam int unsigned GRANT_DEPTH = 4;
 
   // CYCLE STEP
