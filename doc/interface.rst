@@ -69,7 +69,7 @@ Ports
 Queue ids
 ---------
 
-A queue id is 12 bits: port (11:8), class (7:5), group (4:3) and queue (2:0). Port p belongs to partition p/4. Class 7 is the highest class number and has no priority over the others.
+A queue id is 12 bits: port (11:8), class (7:5), group (4:3) and queue (2:0). Port p belongs to partition p/4. In the frozen design class 7 is the highest class number and has no priority over the others. The class-7 ECO gives it priority (see Class-7 override).
 
 Status events
 -------------
@@ -122,6 +122,22 @@ Egress
 - ``eg_credit[p]`` high in a cycle returns one cell place of port p. A command for port p leaves the block only against a place, counted when the command enters its partition's FIFO. The counter is 8 bits wide, and ``eg_credit`` is counted only while ``eg_ready`` is high.
 - ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. Commands already picked, including those that wait in the command FIFO, are still sent, and a locked packet is finished first. Without a FIFO backlog a command of a paused class appears on ``dq_*`` at most 10 cycles after the pause is raised.
 - ``eg_ready`` rises with ``qs_ready``.
+
+Class-7 override
+----------------
+
+This section holds for the design with the class-7 ECO only. The specification's section Class-7 override gives the rule inside the port, with its deficits and pointers.
+
+A pick is the decision that commands one cell of a port. Without a FIFO backlog, its command is on ``dq_*`` four cycles after the pick. Class 7 of port p is waiting in a pick when both hold:
+
+- One of its queues holds a cell that was reported by a head event on the pins at least four cycles before the pick and that no earlier pick has commanded.
+- Class 7 of port p is not paused for the pick (see Egress).
+
+A pick of port p with class 7 waiting commands a cell of class 7, unless port p is locked mid-packet on another class. A locked packet is finished to its last cell, and the next pick takes class 7 if it is still waiting. In packet mode a class-7 packet of several cells locks its port as any packet does. When class 7 is not waiting, classes 0 to 6 share the port by DRR as in the frozen design, and the DRR continues from where it stood before the class-7 cells.
+
+Egress credit and the shaper hold back every class of a port alike, and a class-7 command counts against them as any command. While class 7 is paused, classes 0 to 6 are served. A class 7 that stays waiting takes every command of its port, so egress must pause it for the other classes of the port to be served.
+
+``CLASS_Q[k][7]`` can be written and read, and has no effect on the schedule.
 
 Ready and restart
 -----------------
@@ -265,6 +281,10 @@ Where requests meet
      - the write is done first, and the read returns the new value
    * - two events for one port in one cycle, or in two consecutive cycles
      - not allowed; the QM never sends them
+   * - class 7 becomes waiting while its port is locked on another class (class-7 ECO)
+     - the locked packet is finished first, then class 7 is commanded
+   * - a pause of class 7 and the picks of class-7 cells already made (class-7 ECO)
+     - the cells already picked are commanded, and later picks serve classes 0 to 6
 
 Resets
 ------

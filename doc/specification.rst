@@ -54,6 +54,8 @@ Reference model
 
 The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event ``EVENT_LAG`` = 4 cycles after the event is on the pins and applies the rules above at once. That is the time at which every event takes effect in the design (see Events). Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
 
+The model also holds the rule of the class-7 override (see Class-7 override) under its switch ``class7_override``, which is off by default, so that the frozen design is compared with the frozen rule. The testbench turns it on with the plusarg ``+class7_override``.
+
 Partition
 ---------
 
@@ -298,3 +300,76 @@ Power
 -----
 
 Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed at points on its M9 straps, each rail's points 50 um apart in both directions.
+
+Class-7 override
+----------------
+
+The override is a change made after sign-off as an ECO of the routed partition. It is the behaviour of the ECO'd design only. The frozen RTL does not have it, and there class 7 is a DRR class like the others. Every other rule of this specification holds for both designs.
+
+With the override, a nonempty class 7 wins its port over the DRR classes unless the port is locked mid-packet.
+
+Waiting class 7
+~~~~~~~~~~~~~~~
+
+Class 7 of a port is waiting for a choice when both hold:
+
+- The class is active as defined in Deficits: one of its queues has a visible cell that no earlier grant has claimed. A head event counts from the choices of cycle E+1 on, as in Events, so the override sees an event exactly when the DRR choice would.
+- The class is not paused for that choice. A paused class 7 does not override, because egress could not take its cells.
+
+Neither the class deficit nor the ``spent`` bit of class 7 takes part.
+
+Choice
+~~~~~~
+
+- A port that is locked chooses its locked queue, whatever the class. A packet of another class is therefore finished to its last cell before class 7 is served, and class 7 is chosen at the first choice after that cell.
+- A port that is not locked chooses class 7 whenever class 7 is waiting. Such a grant is an override grant.
+- Otherwise the class is chosen by DRR among classes 0 to 6, as in Deficits. Class 7 is never a DRR candidate, so its ``spent`` bit is never read. The class pointer may still hold 7 (after a grant on class 6 that moves it on), and the round robin then finds class 0 first.
+- Within class 7 the group and the queue are chosen by DRR, as in any class.
+- In packet mode the first cell of a class-7 packet of several cells locks the port as any packet does, and the port serves it to its last cell.
+
+Charges and pointers
+~~~~~~~~~~~~~~~~~~~~
+
+Every grant of class 7 is handled the same way, whether it was chosen by the override or belongs to a locked class-7 packet.
+
+- The queue and group levels are charged as usual, with their quanta, ``spent`` and ``owed`` flags, new rounds and pointer moves as in Deficits.
+- The class level is left alone. Class 7's deficit is not charged and receives no quantum, no class ``spent`` bit changes, the class pointer stays, and no new class round starts. The DRR among classes 0 to 6 therefore resumes where it stood when class 7 is no longer waiting.
+- A correction for a class-7 queue credits the queue and group deficits only.
+- Class 7's class deficit, ``owed`` flag and ``spent`` bit therefore keep their reset values (0, clear, clear), and ``CLASS_Q[k][7]`` has no effect.
+- A class-7 choice whose queue or group is still in debt after its quantum is not granted and leaves its slot unused, as in Deficits. Class 7 is chosen again at the next choice, where the node in debt is spent.
+
+Pause, credit and shaper
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Pause of class 7 follows the interface specification (Egress). While class 7 is paused the port serves classes 0 to 6 by DRR, and from the first choice that no longer sees the pause, class 7 overrides again. A pause raised during a locked class-7 packet takes effect at the end of the packet, as for any class.
+- ``port_ok`` holds back the whole port, class 7 included, so egress credit, the shaper and the FIFO space apply to class 7 as before and class-7 grants count against them. The first choice after ``port_ok`` returns takes class 7 if it is waiting then.
+
+A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
+
+Where the override meets other updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a head event that makes class 7 active leaves ``dqs_evt_in`` in cycle E
+     - choices of cycle E do not see it and may take a DRR class, choices from E+1 on take class 7
+   * - an override grant while every waiting class of 0 to 6 is spent
+     - no class round starts and the ``spent`` bits stay. The round starts at the next DRR choice, if it is still due then
+   * - an override grant that starts a new round at its group or queue level
+     - the round takes place at that level as in Deficits, and the class level is unchanged
+   * - a correction and a grant on one class-7 queue
+     - both are applied, with the credit once, to the queue and group deficits. The class deficit is unchanged
+   * - class 7 becomes waiting while the port is locked on another class
+     - the locked packet is finished, then class 7 is chosen
+   * - class 7 is paused while grants of class 7 are in flight
+     - grants already picked are made and their commands sent
+   * - the grant of class 7's last visible cell
+     - the next choice is a DRR choice among classes 0 to 6 from the unchanged class pointer and ``spent`` bits
+
+Port scheduler
+~~~~~~~~~~~~~~
+
+The override changes the S1 class choice, the S2 class-level update and the class credit of a correction in ``dqs_port_sched``. The S1 choice takes class 7 when it is in the waiting set of classes and the port is not locked. The S2 of a class-7 grant keeps class 7's deficit and ``owed`` flag, the class ``spent`` bits and the class pointer, and takes the active bit of class 7 from the grant as before. A correction for a class-7 queue leaves the class deficit. The readiness for the lane pick, the group loads and prefetch, the write-back pipeline and the event timing stay as they are, since the class-7 choice is made from the same flops as any other.
