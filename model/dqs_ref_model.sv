@@ -8,6 +8,7 @@ class dqs_ref_model;
   bit          packet_mode [16];
   bit          paused [16][8];
   int unsigned profile [4096];
+  bit          class7_override;  // the ECO's rule, kept over a core reset
 
   // QUEUE NODES
   int          queue_deficit [4096];
@@ -35,8 +36,13 @@ class dqs_ref_model;
   longint unsigned served_bytes [4096];
   int unsigned     pause_overrides;  // grants made from a paused class for want of another
   int unsigned     debt_slots;  // choices refused for debt
+  int unsigned     override_grants [16];
+  int unsigned     override_interruptions [16];  // override grants while the class at the pointer held part of its quantum
+  int unsigned     drr_resumptions [16];  // DRR grants right after a class-7 grant
+  int              last_class [16];
 
   function new();
+    class7_override = 0;
     reset();
   endfunction
 
@@ -75,6 +81,10 @@ class dqs_ref_model;
       packet_mode[port] = 0;
       class_pointer[port] = 0;
       locked_queue[port] = -1;
+      override_grants[port] = 0;
+      override_interruptions[port] = 0;
+      drr_resumptions[port] = 0;
+      last_class[port] = -1;
     end
     pause_overrides = 0;
     debt_slots = 0;
@@ -99,7 +109,7 @@ class dqs_ref_model;
         int credit = 256 - (field == 0 ? 256 : field);
         queue_deficit[qid] += credit;
         group_deficit[port][class_index][group] += credit;
-        class_deficit[port][class_index] += credit;
+        if (!class_level_skipped(class_index)) class_deficit[port][class_index] += credit;
       end
       return;
     end
@@ -114,7 +124,26 @@ class dqs_ref_model;
   // ELIGIBILITY
   function bit class_eligible(int port, int class_index, bit obey_pause);
     return class_active_count[port][class_index] != 0 && !class_spent[port][class_index] &&
-           !(obey_pause && paused[port][class_index]);
+           !(obey_pause && paused[port][class_index]) && !class_level_skipped(class_index);
+  endfunction
+
+  // CLASS-7 OVERRIDE
+  // Class 7 takes no part in the class-level DRR and is never charged there.
+  function bit class_level_skipped(int class_index);
+    return class7_override && class_index == 7;
+  endfunction
+
+  function bit class7_waiting(int port, bit obey_pause);
+    return class7_override && class_active_count[port][7] != 0 && !(obey_pause && paused[port][7]);
+  endfunction
+
+  function bit locked_elsewhere(int port);
+    return locked_queue[port] >= 0 && ((locked_queue[port] >> 5) & 7) != 7;
+  endfunction
+
+  function int choose_class(int port, bit obey_pause);
+    if (class7_waiting(port, obey_pause)) return 7;
+    return pick_class(port, obey_pause);
   endfunction
 
   function bit group_eligible(int port, int class_index, int group);
@@ -135,7 +164,9 @@ class dqs_ref_model;
     end
     if (choice >= 0) return choice;
     for (int class_index = 0; class_index < 8; class_index++)
-      if (class_active_count[port][class_index] != 0 && !(obey_pause && paused[port][class_index])) any_active = 1;
+      if (class_active_count[port][class_index] != 0 && !(obey_pause && paused[port][class_index]) &&
+          !class_level_skipped(class_index))
+        any_active = 1;
     if (!any_active) return -1;
 
     // new round
@@ -209,7 +240,7 @@ class dqs_ref_model;
   // is still in debt after its quantum costs the design a slot, and the model simply chooses again.
   function int grant(int port, output int length, output bit eop);
     int qid, class_index, group, index;
-    bit last, locked, debt;
+    bit last, locked, debt, skip_class;
     length = 0;
     eop = 0;
 
@@ -222,9 +253,9 @@ class dqs_ref_model;
         group = (qid >> 3) & 3;
         break;
       end
-      class_index = pick_class(port, 1);
+      class_index = choose_class(port, 1);
       if (class_index < 0) begin
-        class_index = pick_class(port, 0);
+        class_index = choose_class(port, 0);
         if (class_index < 0) return -1;
         pause_overrides++;
       end
@@ -233,12 +264,22 @@ class dqs_ref_model;
       debt = add_quantum(queue_deficit[qid], queue_owed[qid], queue_spent[qid], queue_quantum_bytes(qid));
       debt |= add_quantum(group_deficit[port][class_index][group], group_owed[port][class_index][group],
                           group_spent[port][class_index][group], bytes_of(group_quantum[port][class_index]));
-      debt |= add_quantum(class_deficit[port][class_index], class_owed[port][class_index],
-                          class_spent[port][class_index], bytes_of(class_quantum[port][class_index]));
+      if (!class_level_skipped(class_index))
+        debt |= add_quantum(class_deficit[port][class_index], class_owed[port][class_index],
+                            class_spent[port][class_index], bytes_of(class_quantum[port][class_index]));
       if (!debt) break;
       debt_slots++;
     end
     index = qid & 7;
+    skip_class = class_level_skipped(class_index);
+    if (skip_class && !locked) begin
+      int pointed = class_pointer[port];
+      override_grants[port]++;
+      if (class_eligible(port, pointed, 1) && !class_owed[port][pointed] && class_deficit[port][pointed] > 0)
+        override_interruptions[port]++;
+    end
+    if (!skip_class && last_class[port] == 7) drr_resumptions[port]++;
+    last_class[port] = class_index;
 
     // cell and packet
     if (head_cells[qid][0] == 1) begin
@@ -268,12 +309,13 @@ class dqs_ref_model;
     charge(queue_deficit[qid], queue_owed[qid], queue_spent[qid], length);
     charge(group_deficit[port][class_index][group], group_owed[port][class_index][group],
            group_spent[port][class_index][group], length);
-    charge(class_deficit[port][class_index], class_owed[port][class_index], class_spent[port][class_index], length);
+    if (!skip_class)
+      charge(class_deficit[port][class_index], class_owed[port][class_index], class_spent[port][class_index], length);
 
     // pointers
     queue_pointer[port][class_index][group] = queue_eligible(qid) ? index : (index + 1) % 8;
     group_pointer[port][class_index] = group_eligible(port, class_index, group) ? group : (group + 1) % 4;
-    class_pointer[port] = class_eligible(port, class_index, 1) ? class_index : (class_index + 1) % 8;
+    if (!skip_class) class_pointer[port] = class_eligible(port, class_index, 1) ? class_index : (class_index + 1) % 8;
     return qid;
   endfunction
 
