@@ -131,7 +131,7 @@ This section holds for the design with the class-7 ECO only. The specification's
 A pick is the decision that commands one cell of a port. Without a FIFO backlog, its command is on ``dq_*`` four cycles after the pick. Class 7 of port p is waiting in a pick when both hold:
 
 - One of its queues holds a cell that was reported by a head event on the pins at least four cycles before the pick and that no earlier pick has commanded.
-- Class 7 of port p is not paused for the pick (see Egress).
+- ``eg_pause[8p+7]`` was low on the pins two cycles before the pick. A pick sees a change of any pause bit at this time, in the frozen design too, which lies within the bound given in Egress.
 
 A pick of port p with class 7 waiting commands a cell of class 7, unless port p is locked mid-packet on another class. A locked packet is finished to its last cell, and the next pick takes class 7 if it is still waiting. In packet mode a class-7 packet of several cells locks its port as any packet does. When class 7 is not waiting, classes 0 to 6 share the port by DRR as in the frozen design, and the DRR continues from where it stood before the class-7 cells.
 

@@ -45,6 +45,14 @@ class dqs_checker;
   bit              exact_port [16];  // ports whose every grant must be the model's
   int unsigned     exact_grants;
 
+  // CLASS-7 OVERRIDE
+  int unsigned     override_judged;  // grants judged by the override rule
+  int unsigned     override_misses;
+  int unsigned     override_behind_lock [16];  // grants while class 7 waited behind a lock on another class
+  int unsigned     override_paused [16];  // grants of classes 0 to 6 while class 7 was active and paused
+  int              next_qid [16];  // -2 records the port's next command here
+  int              eop_trigger [16];  // queue whose last cell sets next_qid to -2
+
   function new(dqs_qm_model qm, dqs_egress_model egress, dqs_ref_model model);
     this.qm = qm;
     this.egress = egress;
@@ -62,6 +70,8 @@ class dqs_checker;
     max_byte_gap = 0;
     max_byte_excess = -1000000;
     exact_grants = 0;
+    override_judged = 0;
+    override_misses = 0;
     foreach (credit_starved[part]) credit_starved[part] = 0;
     for (int qid = 0; qid < 4096; qid++) begin
       design_bytes[qid] = 0;
@@ -78,6 +88,10 @@ class dqs_checker;
       grants[port] = 0;
       window_grants[port] = 0;
       exact_port[port] = 0;
+      override_behind_lock[port] = 0;
+      override_paused[port] = 0;
+      next_qid[port] = -1;
+      eop_trigger[port] = -1;
       lock_qid[port] = -1;
       last_command_cycle[port] = -1000;
       mode_changed[port] = -1000;
@@ -182,6 +196,14 @@ class dqs_checker;
                        shape_burst[port]));
     end
 
+    // class-7 override
+    if (core_ready && model.class7_override) check_override(part, qid);
+    if (next_qid[port] == -2) next_qid[port] = qid;
+    if (eop && qid == eop_trigger[port]) begin
+      next_qid[port] = -2;
+      eop_trigger[port] = -1;
+    end
+
     // model
     last_command_cycle[port] = cycle;
     design_bytes[qid] += length == 0 ? 256 : length;
@@ -199,6 +221,30 @@ class dqs_checker;
         compare_bytes(qid);
         if (model_qid >= 0 && model_qid != qid) compare_bytes(model_qid);
       end
+    end
+  endfunction
+
+  // The model's state before its grant is the design's at the pick, as for the byte bound. A grant
+  // of classes 0 to 6 is judged only when class 7's pause has been steady for 12 cycles, twice its
+  // way from the pins to the command, and while the partition had word credit, so that the command
+  // left without a FIFO backlog.
+  function void check_override(int part, int qid);
+    int port = port_of(qid);
+    int class_index = class_of(qid);
+    if (class_index != 7 && model.class_active_count[port][7] != 0 && model.paused[port][7]) override_paused[port]++;
+    if (!model.class7_waiting(port, 1)) return;
+    if (model.locked_elsewhere(port)) begin
+      override_behind_lock[port]++;
+      return;
+    end
+    if (credit_starved[part] || !egress.pause_steady(port, 7, 12)) return;
+    override_judged++;
+    if (class_index != 7) begin
+      override_misses++;
+      if (override_misses <= 4)
+        fail($sformatf("port %0d granted queue 0x%03x of class %0d while class 7 was waiting (%0d of its queues visible to the model)",
+                       port, qid, class_index, model.class_active_count[port][7]));
+      else fail_count++;
     end
   endfunction
 

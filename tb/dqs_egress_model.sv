@@ -12,6 +12,7 @@ class dqs_egress_model;
   int unsigned ample_mark;
   int unsigned drain_percent;
   int unsigned credit_percent;
+  bit          credit_held [16];  // no credit returned to the port
   longint unsigned commands [16];
 
   // PAUSE
@@ -30,6 +31,7 @@ class dqs_egress_model;
       uncredited[port] = 0;
       credit_count[port] = 0;
       short_cycle[port] = 0;
+      credit_held[port] = 0;
       commands[port] = 0;
     end
     pause = 0;
@@ -57,7 +59,7 @@ class dqs_egress_model;
         used[port]--;
         if (ready) uncredited[port]++;
       end
-      if (ready && uncredited[port] > 0 && random_below(100) < credit_percent) begin
+      if (ready && !credit_held[port] && uncredited[port] > 0 && random_below(100) < credit_percent) begin
         credit[port] = 1;
         uncredited[port]--;
         credit_count[port]++;

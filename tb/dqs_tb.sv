@@ -164,6 +164,10 @@ module dqs_tb;
   // reaches the pins without a FIFO backlog. Events therefore reach it that much later.
   localparam int unsigned EVENT_LAG = 4;
   localparam int unsigned GRANT_DEPTH = 4;
+  // A pick sees eg_pause two cycles after the pins (the top's pause register and the partition's
+  // copy). The model's pause is set at the end of a cycle for the commands of the next one, so it
+  // takes the pins of PAUSE_LAG + GRANT_DEPTH - 1 cycles ago.
+  localparam int unsigned PAUSE_LAG = 2;
 
   // CYCLE STEP
   // Outputs are read and inputs driven at the falling edge of clk, so a command read here can be
@@ -259,7 +263,7 @@ module dqs_tb;
     eg_pause = pause_level;
     begin
       bit [127:0] model_pause;
-      model_pause = egress.pause_before(8);
+      model_pause = egress.pause_before(PAUSE_LAG + GRANT_DEPTH - 1);
       for (int index = 0; index < 128; index++) model.paused[index / 8][index % 8] = model_pause[index];
     end
 
@@ -520,6 +524,164 @@ module dqs_tb;
     checks.close_window();
     print_rates("drr: 128-cell packets", 0, 15);
     drain(4000);
+  endtask
+
+  // CLASS-7 OVERRIDE
+  // Partition 0 runs in cell mode and partition 1 in packet mode, with classes 0 to 3 of their
+  // ports busy at class quanta of 12 cells, so that class 7 mostly arrives in the middle of a
+  // class's quantum. The cell-mode ports must make the model's grant every time. Packets in packet
+  // mode stay within 768 bytes, and the long packet of port 5 within its raised quanta, so that no
+  // node of a locked port falls into debt.
+  bit class7_bursts = 0;
+
+  function automatic void add_class7_packets(int port, int count);
+    repeat (count) begin
+      int qid = (port << 8) | (7 << 5) | (random_below(4) << 3) | random_below(8);
+      qm.add_packet(qid, port < 4 ? packet_bytes(0) : 1 + random_below(768));
+    end
+  endfunction
+
+  task automatic wait_next_command(int port, int unsigned limit);
+    int unsigned waited = 0;
+    while (checks.next_qid[port] < 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic test_class7();
+    bit override = model.class7_override;
+    int long_qid = 12'h538;
+    int unsigned lock_rounds = 0;
+    int unsigned credit_rounds = 0;
+    int unsigned interrupted [2] = '{0, 0};
+    int unsigned resumed [2] = '{0, 0};
+    int unsigned overrides [2] = '{0, 0};
+
+    // setup
+    set_port_modes(1, 4'b1111);
+    for (int port = 0; port < 8; port++)
+      for (int class_index = 0; class_index < 4; class_index++) set_class_quantum(port, class_index, 48);
+    set_class_quantum(5, 1, 64);
+    set_group_quantum(5, 1, 64);
+    set_queue_quantum(1, 1, 64);
+    set_profile(long_qid, 1);
+    for (int port = 0; port < 4; port++) checks.exact_port[port] = 1;
+    backlog_ports(0, 3, 4, 2, 2, 0);
+    backlog_ports(4, 7, 4, 2, 2, 2);
+    backlog_on = 1;
+    fill_backlog();
+    class7_bursts = 1;
+    fork
+      while (class7_bursts) begin
+        wait_cycles(150 + random_below(250));
+        if (class7_bursts)
+          for (int port = 0; port < 8; port++) add_class7_packets(port, 1 + random_below(3));
+      end
+    join_none
+    wait_cycles(1500);
+
+    // port 5 locked on a 12-cell packet of class 1 when class 7 arrives
+    for (int round = 0; round < 3; round++) begin
+      int unsigned waited = 0;
+      qm.add_packet(long_qid, 3072);
+      while (!(checks.lock_qid[5] == long_qid && qm.cells_sent[long_qid] >= 2) && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 3000) begin
+        fail("port 5 never locked on the 12-cell packet of queue 0x538");
+        break;
+      end
+      add_class7_packets(5, 2);
+      checks.eop_trigger[5] = long_qid;
+      wait_next_command(5, 400);
+      if (override && checks.next_qid[5] < 0) fail("port 5 made no grant after the locked packet of queue 0x538");
+      else if (override && class_of(checks.next_qid[5]) != 7)
+        fail($sformatf("port 5 granted queue 0x%03x after the locked packet with class 7 waiting", checks.next_qid[5]));
+      else if (override) lock_rounds++;
+      checks.next_qid[5] = -1;
+      checks.eop_trigger[5] = -1;
+      wait_cycles(100);
+    end
+
+    // class 7 paused on ports 1 and 7
+    for (int round = 0; round < 2; round++) begin
+      add_class7_packets(1, 3);
+      add_class7_packets(7, 3);
+      pause_level[1 * 8 + 7] = 1;
+      pause_level[7 * 8 + 7] = 1;
+      wait_cycles(300);
+      pause_level[1 * 8 + 7] = 0;
+      pause_level[7 * 8 + 7] = 0;
+      wait_cycles(200);
+    end
+
+    // ports 2 and 6 without egress credit while class 7 arrives
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned held_grants [2];
+      egress.credit_held[2] = 1;
+      egress.credit_held[6] = 1;
+      wait_cycles(200);
+      held_grants[0] = checks.grants[2];
+      held_grants[1] = checks.grants[6];
+      add_class7_packets(2, 2);
+      add_class7_packets(6, 2);
+      wait_cycles(100);
+      if (checks.grants[2] != held_grants[0] || checks.grants[6] != held_grants[1])
+        fail("port 2 or 6 was granted with its egress credit held");
+      // a port locked on another class finishes that packet first
+      foreach (held_grants[index]) begin
+        int port = index == 0 ? 2 : 6;
+        if (checks.lock_qid[port] >= 0 && class_of(checks.lock_qid[port]) != 7) checks.eop_trigger[port] = checks.lock_qid[port];
+        else checks.next_qid[port] = -2;
+      end
+      egress.credit_held[2] = 0;
+      egress.credit_held[6] = 0;
+      wait_next_command(2, 200);
+      wait_next_command(6, 200);
+      foreach (held_grants[index]) begin
+        int port = index == 0 ? 2 : 6;
+        if (override && checks.next_qid[port] < 0) fail($sformatf("port %0d made no grant after its credit returned", port));
+        else if (override && class_of(checks.next_qid[port]) != 7)
+          fail($sformatf("port %0d granted queue 0x%03x first after its credit returned, with class 7 waiting", port,
+                         checks.next_qid[port]));
+        else if (override) credit_rounds++;
+        checks.next_qid[port] = -1;
+        checks.eop_trigger[port] = -1;
+      end
+      wait_cycles(200);
+    end
+
+    // class 7 empty again
+    class7_bursts = 0;
+    wait_cycles(1000);
+    drain(20000);
+
+    // what the run reached
+    for (int port = 0; port < 8; port++) begin
+      interrupted[port / 4] += model.override_interruptions[port];
+      resumed[port / 4] += model.drr_resumptions[port];
+      overrides[port / 4] += model.override_grants[port];
+    end
+    $display("class7: override grants %0d in cell mode, %0d in packet mode, %0d of them in the middle of a class's quantum",
+             overrides[0], overrides[1], interrupted[0] + interrupted[1]);
+    $display("class7: %0d grants judged by the override rule, %0d of them missed, %0d behind a lock, %0d while class 7 was paused",
+             checks.override_judged, checks.override_misses, checks.override_behind_lock[5],
+             checks.override_paused[1] + checks.override_paused[7]);
+    $display("class7: %0d locked packets finished first, %0d credit returns served class 7 first, %0d DRR resumptions",
+             lock_rounds, credit_rounds, resumed[0] + resumed[1]);
+    if (!override) begin
+      $display("class7: the model runs without the override, so only the frozen rules are checked");
+      return;
+    end
+    if (interrupted[0] == 0 || interrupted[1] == 0)
+      fail("class 7 never arrived in the middle of a class's quantum in both cell and packet mode");
+    if (resumed[0] == 0 || resumed[1] == 0) fail("classes 0 to 6 never resumed after class 7 in both modes");
+    if (checks.override_behind_lock[5] == 0) fail("class 7 never waited behind a lock on port 5");
+    if (checks.override_paused[1] == 0 || checks.override_paused[7] == 0)
+      fail("ports 1 and 7 never served classes 0 to 6 with class 7 paused");
+    if (checks.override_judged == 0) fail("no grant was judged by the override rule");
   endtask
 
   // RUN SETTINGS BEFORE RESET
@@ -1094,6 +1256,10 @@ module dqs_tb;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($value$plusargs("watch_port=%d", checks.watch_port));
+    if ($test$plusargs("class7_override")) begin
+      model.class7_override = 1;
+      $display("the model takes the class-7 override");
+    end
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test)) test = "workload";
     prepare(test);
@@ -1110,6 +1276,7 @@ module dqs_tb;
       "axi_reset":  test_axi_reset();
       "registers":  test_registers();
       "drr":        test_drr();
+      "class7":     test_class7();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d cells commanded, largest byte gap to the model %0d (%0d against its bound), %0d lane decisions judged",

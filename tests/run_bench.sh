@@ -2,7 +2,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+design=${DESIGN:-design.json}
 out=build/bench
+[[ "$design" == design.json ]] || out=build/bench/$(basename "$design" .json)
+[[ -f "$design" || "$design" == design.json ]] || { echo "no design file $design"; exit 1; }
 mkdir -p "$out/runs"
 period_ns=1.176
 bench_files=(model/dqs_ref_model.sv tb/dqs_tb_pkg.sv tb/dqs_qm_model.sv tb/dqs_egress_model.sv
@@ -11,17 +14,17 @@ plusargs=("+test=workload" "+test=latency" "+test=fairness" "+test=packet" "+tes
           "+test=pause" "+test=core_reset" "+test=axi_reset" "+test=registers" "+test=drr")
 
 # FILE LISTS
-if [[ -f design.json ]]; then
-  mapfile -t rtl_files < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+if [[ -f "$design" ]]; then
+  mapfile -t rtl_files < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design")
   mapfile -t listed_bench < <(python3 -c '
-import json
-bench = json.load(open("design.json")).get("bench") or {}
-[print(f) for f in bench.get("files") or []]')
+import json, sys
+bench = json.load(open(sys.argv[1])).get("bench") or {}
+[print(f) for f in bench.get("files") or []]' "$design")
   mapfile -t listed_plusargs < <(python3 -c '
-import json
-bench = json.load(open("design.json")).get("bench") or {}
-[print(p) for p in bench.get("plusargs") or []]')
-  period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+import json, sys
+bench = json.load(open(sys.argv[1])).get("bench") or {}
+[print(p) for p in bench.get("plusargs") or []]' "$design")
+  period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
   (( ${#listed_bench[@]} )) && bench_files=("${listed_bench[@]}")
   (( ${#listed_plusargs[@]} )) && plusargs=("${listed_plusargs[@]}")
 else
