@@ -256,6 +256,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - top-signoff-1.rst
+   * - class7-bench-1
+     - dqs_top
+     - RTL testbench, class7 run on the frozen RTL (fails as it must)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - class7-bench-1.rst
 
 Cell counts
 -----------
