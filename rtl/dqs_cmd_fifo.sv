@@ -14,7 +14,7 @@ module dqs_cmd_fifo #(
   output logic        send,
   output logic [43:0] word,
   output logic [3:0]  take,
-  output logic        space_ok
+  output logic        hold                // picks held for a stall
 );
 
   // RELAY STAGE
@@ -78,40 +78,54 @@ module dqs_cmd_fifo #(
     else
       credit <= credit_next;
 
-  // STORAGE CONTROL
-  // A read is made only when the next cycle has word credit, so a word read from the macro
-  // is sent in the cycle after the read and needs no output register.
+  // STALL SLOTS
+  // While the FIFO holds a word, every cycle in which a pick could have been made takes one
+  // word of the macro, empty or not, and the words leave in order, one in each cycle with credit.
+  // The time at which each command reaches the pins therefore follows from the credit alone.
+  // The top holds the partition's picks while the words held, together with the relay cycles
+  // already open to picks, are more than the four cycles before a new pick arrives can send.
+  logic [4:0]  held;                      // hold of the last five cycles, bit 0 the latest
+  logic        possible;
+  logic        busy;
+  logic        record;
+  logic [2:0]  coming;
+  logic [2:0]  count;                     // at most five words
   logic [5:0]  write_pointer;
   logic [5:0]  read_pointer;
-  logic [6:0]  count;
   logic        read_pending;
   logic        bypass;
-  logic        ram_write;
   logic        ram_read;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_data;                 // bits 63:40 unused
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign bypass = relay_valid & (count == '0) & !read_pending & credit_nonzero;
-  assign ram_write = relay_valid & !bypass;
+  assign possible = !held[4];
+  assign busy = (count != '0) | read_pending;
+  assign record = possible & (busy | !credit_nonzero);
+  assign bypass = relay_valid & !busy & credit_nonzero;
   assign ram_read = (count != '0) & credit_next_nonzero;
+  assign coming = 3'(!held[0]) + 3'(!held[1]) + 3'(!held[2]) + 3'(!held[3]);
+  assign hold = 4'(count) + 4'(record) + 4'(coming) > 4'd4;
 
   always_ff @(posedge clk)
     if (!reset_n) begin
+      held <= '1;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
       read_pending <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + 6'(ram_write);
+      held <= {held[3:0], hold};
+      write_pointer <= write_pointer + 6'(record);
       read_pointer <= read_pointer + 6'(ram_read);
-      count <= count + 7'(ram_write) - 7'(ram_read);
+      count <= count + 3'(record) - 3'(ram_read);
       read_pending <= ram_read;
     end
 
-  // Words of up to six picks made after this count was taken can still arrive, so a pick
-  // needs more than 8 free words.
-  assign space_ok = count < 7'd56;
+  // A command reaches the relay three cycles after its pick, which saw hold two cycles earlier.
+  always_ff @(posedge clk)
+    if (reset_n)
+      assert (!(relay_valid && !possible) && count <= 3'd5);
 
   // MEMORY
   dqs_rf_64x64 u_ram (
@@ -119,9 +133,9 @@ module dqs_cmd_fifo #(
     .read_enable   (ram_read),
     .read_address  (read_pointer),
     .read_data     (read_data),
-    .write_enable  (ram_write),
+    .write_enable  (record),
     .write_address (write_pointer),
-    .write_data    ({24'b0, relay_word}),
+    .write_data    ({24'b0, relay_word[39:20], relay_valid, relay_word[18:0]}),
     .write_mask    ({24'b0, {40{1'b1}}})
   );
 
@@ -129,7 +143,7 @@ module dqs_cmd_fifo #(
   // The partition index becomes qid bits 11:10 of both lanes.
   logic [39:0] local_word;
 
-  assign send = read_pending | bypass;
+  assign send = bypass | (read_pending & read_data[19]);
   assign local_word = read_pending ? read_data[39:0] : relay_word;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_word

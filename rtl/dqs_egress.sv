@@ -7,7 +7,7 @@ module dqs_egress (
   input  logic [127:0]     eg_pause,
   input  logic [15:0]      take,
   input  logic [15:0]      token_ok,
-  input  logic [3:0]       space_ok,
+  input  logic [3:0]       hold,
   output logic [15:0]      port_ok,
   output logic [127:0]     pause,
   output logic [15:0][7:0] credit
@@ -51,6 +51,6 @@ module dqs_egress (
       port_ok <= '0;
     else
       for (int port = 0; port < 16; port++)
-        port_ok[port] <= (credit[port] > 8'd3) & token_ok[port] & space_ok[port / 4];
+        port_ok[port] <= (credit[port] > 8'd3) & token_ok[port] & !hold[port / 4];
 
 endmodule

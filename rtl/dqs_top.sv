@@ -221,7 +221,7 @@ module dqs_top (
   logic [3:0]          send;
   logic [3:0][43:0]    word;
   logic [15:0]         take;
-  logic [3:0]          space_ok;
+  logic [3:0]          hold;
 
   dqs_cmd_fifo #(
     .PARTITION (0)
@@ -238,7 +238,7 @@ module dqs_top (
     .send            (send[0]),
     .word            (word[0]),
     .take            (take[3:0]),
-    .space_ok        (space_ok[0])
+    .hold            (hold[0])
   );
 
   dqs_cmd_fifo #(
@@ -256,7 +256,7 @@ module dqs_top (
     .send            (send[1]),
     .word            (word[1]),
     .take            (take[7:4]),
-    .space_ok        (space_ok[1])
+    .hold            (hold[1])
   );
 
   dqs_cmd_fifo #(
@@ -274,7 +274,7 @@ module dqs_top (
     .send            (send[2]),
     .word            (word[2]),
     .take            (take[11:8]),
-    .space_ok        (space_ok[2])
+    .hold            (hold[2])
   );
 
   dqs_cmd_fifo #(
@@ -292,7 +292,7 @@ module dqs_top (
     .send            (send[3]),
     .word            (word[3]),
     .take            (take[15:12]),
-    .space_ok        (space_ok[3])
+    .hold            (hold[3])
   );
 
   // DEQUEUE COMMANDS
@@ -328,7 +328,7 @@ module dqs_top (
     .eg_pause   (eg_pause),
     .take       (take),
     .token_ok   (token_ok),
-    .space_ok   (space_ok),
+    .hold       (hold),
     .port_ok    (port_ok),
     .pause      (pause),
     .credit     (egress_credit)
