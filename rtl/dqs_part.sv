@@ -36,15 +36,29 @@ module dqs_part
   // INPUT REGISTERS
   logic [PORTS-1:0]              port_ok_held;
   logic [PORTS-1:0][CLASSES-1:0] pause_held;
+  logic                          cfg_req_held;
+  logic                          cfg_write_held;
+  logic [6:0]                    cfg_addr_held;
+  logic [13:0]                   cfg_wdata_held;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       port_ok_held <= '0;
       pause_held <= '0;
+      cfg_req_held <= 1'b0;
     end else begin
       port_ok_held <= port_ok;
       pause_held <= pause;
+      cfg_req_held <= cfg_req;
     end
+
+  // The top holds the request fields between accesses, so they are taken in every cycle and
+  // line up with the registered request.
+  always_ff @(posedge clk) begin
+    cfg_write_held <= cfg_write;
+    cfg_addr_held <= cfg_addr;
+    cfg_wdata_held <= cfg_wdata;
+  end
 
   // EVENTS
   logic [PORTS-1:0]       event_valid;
@@ -82,10 +96,10 @@ module dqs_part
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .cfg_req         (cfg_req),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
+    .cfg_req         (cfg_req_held),
+    .cfg_write       (cfg_write_held),
+    .cfg_addr        (cfg_addr_held),
+    .cfg_wdata       (cfg_wdata_held),
     .cfg_ack         (cfg_ack),
     .cfg_rdata       (cfg_rdata),
     .queue_units     (queue_units),
