@@ -115,12 +115,13 @@ A command lane carries valid, queue id, the charged length (8 bits, 0 means 256)
 - Lanes 2j and 2j+1 carry partition j's commands as one ordered stream. A word is the two lanes of one cycle. The QM executes the commands of one word in lane order, lane 2j first.
 - Every cell of a packet is commanded, the last included. A one-cell packet's command carries its true length. A longer packet's commands carry 0 (256), and the last one carries ``eop``. The QM dequeues its own head cell and does not rely on the charged length.
 - The block holds a credit counter of free words at the QM for each partition. It counts up by one for each cycle with ``dq_credit[j]`` high and down by one for each word sent. A word is sent only while the count is above zero. ``dq_credit`` is registered at the pins, so a credit is counted one cycle after its cycle on the pins, and a word sent against it appears on ``dq_*`` three cycles after that cycle at the earliest. The counter is 8 bits wide, so the QM holds at most 255 words of credit for a partition. ``dq_credit`` is counted only while ``qs_ready`` is high.
+- Commands picked while a partition's word credit runs short wait in the block, at most five words of them, and reach the pins later than the others. When a command reaches the pins follows from ``dq_credit`` and the commands on the pins alone, by the rule in the section Command FIFO of the DRR dequeue scheduler specification. A partition makes progress with any number of words of credit from one up.
 
 Egress
 ------
 
 - ``eg_credit[p]`` high in a cycle returns one cell place of port p. A command for port p leaves the block only against a place, counted when the command enters its partition's FIFO. The counter is 8 bits wide, and ``eg_credit`` is counted only while ``eg_ready`` is high.
-- ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. Commands already picked, including those that wait in the command FIFO, are still sent, and a locked packet is finished first. Without a FIFO backlog a command of a paused class appears on ``dq_*`` at most 10 cycles after the pause is raised.
+- ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. Commands already picked, including those that wait in the command FIFO, are still sent, and a locked packet is finished first. While no word waits in its partition's command FIFO, a command of a paused class appears on ``dq_*`` at most 10 cycles after the pause is raised.
 - ``eg_ready`` rises with ``qs_ready``.
 
 Ready and restart

@@ -54,6 +54,8 @@ Reference model
 
 The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event ``EVENT_LAG`` = 4 cycles after the event is on the pins and applies the rules above at once. That is the time at which every event takes effect in the design (see Events). Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
 
+The model's grant for a command belongs to the cycle P in which the design picked it. A command that took the FIFO bypass reaches the pins in cycle P+4. A command that waited for word credit reaches them later, and its pick cycle follows from the pins as given in Command FIFO. The grant for a command picked in cycle P sees the status events that were on the pins up to cycle P-4 and the pause levels that were on the pins in cycle P-5. Grants of one partition are made in the order of its commands on the pins, and the two commands of one word share their P.
+
 Partition
 ---------
 
@@ -198,7 +200,7 @@ Top
    * - ``dqs_qs_in``
      - pin registers of the 8 status lanes at mid-north, and one relay stage toward each half of the row
    * - ``dqs_cmd_fifo`` (x4)
-     - a 64-entry FIFO of one partition's command words in ``dqs_rf_64x64``, bypassed when empty and credit is available, and the partition's word credit counter
+     - one partition's relay register, word credit counter and bypass, and the words that wait for credit in ``dqs_rf_64x64``
    * - ``dqs_dq_out``
      - the pin registers of the dequeue commands and of ``dq_credit`` at mid-north
    * - ``dqs_egress``
@@ -213,9 +215,29 @@ Top
 Credits and flags
 ~~~~~~~~~~~~~~~~~
 
-A grant is counted against its port's egress credit and shaper tokens, and against its partition's FIFO space, when its command is written into the FIFO. Between a pick and that write, up to ``INFLIGHT`` = 3 grants of one port can be under way. A pick in cycle P sees the counters of cycle P-2 (through the ``port_ok`` register and its copy in the partition), and a grant is written into the FIFO three cycles after its pick. The counters that a pick sees therefore lack the grants picked from cycle P-5 on, which for one port are at most those of cycles P-4, P-2 and P, and for one partition at most the six words of cycles P-5 to P. The top therefore sets a port's ``port_ok`` only while its egress credit and its shaper tokens exceed 3, and while its partition's FIFO has more than 8 free words. No port is granted beyond its credit.
+A grant is counted against its port's egress credit and shaper tokens when its command enters the FIFO's relay register. Between a pick and that moment, up to ``INFLIGHT`` = 3 grants of one port can be under way. A pick in cycle P sees the counters of cycle P-2 (through the ``port_ok`` register and its copy in the partition), and a command enters the relay register three cycles after its pick. The counters that a pick sees therefore lack the grants picked from cycle P-5 on, which for one port are at most those of cycles P-4, P-2 and P. The top therefore sets a port's ``port_ok`` only while its egress credit and its shaper tokens exceed 3, and while the command FIFO does not hold its partition's picks (see Command FIFO). No port is granted beyond its credit.
 
 The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero. The counter sits beside the FIFO control in the channel, where the FIFO decides in each cycle whether to send a word or read one ahead, and it takes each credit from the pin register at mid-north one cycle after the pins.
+
+Command FIFO
+~~~~~~~~~~~~
+
+While a partition has word credit and no word waits, its commands go from the relay register straight to the pin register (the bypass). A word waits in the FIFO's macro only after the credit has run out. From then until the FIFO is empty again, every relay cycle that could hold a command is written to the macro, whether it holds one or not, and the words are read back in order, one in each cycle with credit. An empty word uses its cycle but no credit. Since empty cycles keep their place, the time at which each command reaches the pins depends only on the word credit, and the testbench can follow it from the pins.
+
+The top holds the partition's picks (its four ``port_ok`` flags) while the waiting words, together with the relay cycles already open to picks, are more than four. A hold in cycle t stops the picks of cycle t+2, whose commands would reach the relay register in t+5. When the credit runs out for one cycle only, five words are written, they leave in the five cycles after the next, and the partition loses two cycles of picks. At most five words wait. A partition never keeps a lasting backlog, because the hold leaves the waiting words room to drain before new picks arrive.
+
+A command is late, compared with the bypass, only when its relay cycle was written to the macro, that is when the word credit was zero in that cycle or earlier words still waited. It is then late by at least 2 cycles, and by at most 6 cycles plus the cycles without credit before it leaves. The exact timing follows from the pins by this rule, for partition j and cycles t of ``clk``:
+
+- c(t) is 1 when ``dq_credit[j]`` is high in cycle t while ``qs_ready`` is high, and w(t) is 1 when ``dq_valid[2j]`` is high in cycle t.
+- The word credit of cycle t is K(t), the sum of c up to cycle t-2 less the sum of w up to cycle t, both counted from the rise of ``qs_ready``.
+- The FIFO's state in cycle t is the number n(t) of words held, a flag r(t) that a word was read in cycle t-1, and the holds h(t-1) to h(t-5).
+- Relay cycle t is open when h(t-5) is 0. An open cycle is written as a word when n(t) > 0, r(t) = 1 or K(t) = 0. Otherwise its command, if there is one, takes the bypass and leaves in cycle t.
+- A word is read in cycle t when n(t) > 0 and K(t+1) > 0. Its command, if there is one, leaves in cycle t+1.
+- h(t) is 1 when n(t), plus one for a word written in t, plus the number of open cycles among t+1 to t+4, is more than 4.
+- n(t+1) is n(t) plus the word written in t less the word read in t, and r(t+1) is 1 when a word was read in t.
+- A command that leaves in cycle t is on the pins in cycle t+1. It was picked three cycles before its relay cycle.
+
+When ``qs_ready`` rises, every FIFO holds five empty words, its holds of the last five cycles are all 1, and its word credit is zero. These five words take the first five cycles with credit.
 
 Latency
 ~~~~~~~
@@ -243,7 +265,7 @@ When the queue's group is not cached, the port loads it first, which adds 2 cycl
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every signal between the top and a partition leaves a register on one side and enters a register on the other, and the top's relay registers sit in the north strip right above the partition. We give each side about half of the cycle:
+Every signal between the top and a partition leaves a register on one side and enters a register on the other, and the top's relay registers sit in the north strip right above the partition. This includes the configuration request (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``), which the partition registers at its inputs before the decode and the read multiplexer of ``dqs_cfg``. An access therefore reaches the partition's registers one cycle after the top's hub sends it. The hub waits for ``cfg_ack``, so nothing depends on a fixed access time. We give each side about half of the cycle:
 
 .. list-table::
    :header-rows: 1

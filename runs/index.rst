@@ -256,6 +256,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - top-signoff-1.rst
+   * - fifo-1
+     - dqs_top
+     - RTL testbench, partition synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fifo-1.rst
 
 Cell counts
 -----------
