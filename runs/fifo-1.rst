@@ -56,6 +56,8 @@ The bench in tb/ and model/ is unchanged. To check the rule, a copy of the bench
      - 4,214, 4,130, 4,210, 4,185
      - as left
 
+``signoff run --only lock,design,bench`` on both levels ends with the bench open, its four failing runs (packet, order, pause, core_reset) each under its row of the pending list, whose workload row is gone.
+
 Packet, pause and core_reset still miss the bound in every column (packet 1,536 to 2,048 bytes, pause 4,096 to 4,160, core_reset 1,536 to 2,304 after the change), for the debt cause given in visibility-2. The configuration register moves every register write by one cycle, which changes these runs' traffic, so their gaps moved against the first column without a change of cause. The same holds for workload on seed 3, which no longer runs short of credit. With the FIFO change alone (commit ddfeca2) it did, stored 5 words for 2 cycles each, and ran at 6.798 G cells/s with no byte gap.
 
 The bench has a QM credit knob (the QM's ``credit_percent``, ``execute_percent`` and ``buffer_words``) but no plusarg for it, so the same copy of the bench read them from plusargs. These runs were made on the final RTL and, for the first column, on 5e22b69:
