@@ -266,6 +266,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - class7-bench-1.rst
+   * - fifo-1
+     - dqs_top
+     - RTL testbench, partition synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fifo-1.rst
 
 Cell counts
 -----------
