@@ -3,11 +3,17 @@ MURPHI_BUILD := build/murphi
 MURPHI_THREADS ?= 4
 MURPHI_LIMIT ?= 300
 
+# Unpacked states run the port model about a seventh faster, at 330 MB.
+MURPHI_FLAGS := --pack-state off
+
 # Broken variants and the error that each must report
 MURPHI_CASES := \
   qm_link_late_correction:head_event_ahead_of_the_correction \
   port_pipeline_short_bypass:S2_read_differs_from_the_settled_queue_node \
-  port_pipeline_event_every_cycle:event_buffer_overflow
+  port_pipeline_event_every_cycle:event_buffer_overflow \
+  port_pipeline_choice_without_buffer:choice_does_not_see_exactly_the_events_before_its_cycle \
+  port_pipeline_correction_without_hold:correction_later_than_its_fixed_time \
+  port_pipeline_no_group_load:deadlock
 
 .PHONY: model model-selftest model-tools
 
@@ -20,7 +26,7 @@ model-tools:
 model: model-tools
 	@mkdir -p $(MURPHI_BUILD)
 	@for name in $(MURPHI_MODELS); do \
-	  rumur --quiet --threads $(MURPHI_THREADS) --output $(MURPHI_BUILD)/$$name.c model/murphi/$$name.m || exit 1; \
+	  rumur --quiet --threads $(MURPHI_THREADS) $(MURPHI_FLAGS) --output $(MURPHI_BUILD)/$$name.c model/murphi/$$name.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MURPHI_BUILD)/$$name $(MURPHI_BUILD)/$$name.c -lpthread || exit 1; \
 	  timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/$$name > $(MURPHI_BUILD)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MURPHI_BUILD)/$$name.log; then \
@@ -33,7 +39,7 @@ model-selftest: model-tools
 	@mkdir -p $(MURPHI_BUILD)
 	@for case in $(MURPHI_CASES); do \
 	  name=$${case%%:*}; message=$$(echo $${case#*:} | tr _ ' '); \
-	  rumur --quiet --threads $(MURPHI_THREADS) --output $(MURPHI_BUILD)/$$name.c tests/cases/murphi/$$name.m || exit 1; \
+	  rumur --quiet --threads $(MURPHI_THREADS) $(MURPHI_FLAGS) --output $(MURPHI_BUILD)/$$name.c tests/cases/murphi/$$name.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MURPHI_BUILD)/$$name $(MURPHI_BUILD)/$$name.c -lpthread || exit 1; \
 	  timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/$$name > $(MURPHI_BUILD)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q "error(s) found" $(MURPHI_BUILD)/$$name.log \
