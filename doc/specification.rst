@@ -162,7 +162,7 @@ After ``rst_n`` a walker in each port writes zero to all 32 group words and all 
 Protocol and pipeline models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two Murphi models check the QM link and the port pipeline (``make model``, about two minutes on four threads). They are run outside CI.
+Two Murphi models check the QM link and the port pipeline (``make model``, about four minutes on four threads). They are run outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -174,16 +174,40 @@ Two Murphi models check the QM link and the port pipeline (``make model``, about
      - 3 queues of one port, two packets a queue of 1 or 2 cells, 2 QM words, cell and packet mode (335,000 states)
      - every cell commanded once and in order with eop on the last, no unexpected message, word credits conserved, no overflow, and a nonempty queue always becomes visible again
    * - ``port_pipeline.m``
-     - ``WB_DIST`` = 2, one class of 2 groups of 2 queues, a 3-entry event buffer (6.1 million states)
-     - every S2, prefetch, load and correction read equals the macro with all earlier writes landed, no field lost or restored, active bits follow the visible heads, deficits keep every charge and credit, no buffer overflow, and a port with work is ready or loading its group
+     - ``WB_DIST`` = 2, one class of 2 groups of 2 queues, packets of 1 or 2 cells on 3 of the queues, a one-entry event buffer, a quantum of 2 cells (3.4 million states)
+     - write slot, read port and cache ownership, every read against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, no buffer overflow, eop order, and no deadlock
 
-The port model leaves out the lock, pause and quanta other than one cell, and one of its four queues gets no events. It checks that a port with work is never stuck as a property of each state, not as a liveness proof, which did not finish. The models found two faults in an earlier revision of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the buffer whatever the mark. Both are fixed above. Each fault is kept as a broken model in tests/cases/murphi/, and ``make model-selftest`` checks that the verifier reports it.
+The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. In each cycle the QM may send an event (at most one in two cycles), ``port_ok`` may be low, and a ready port may or may not be picked. Beside the port runs a reference scheduler that applies each grant in its pick cycle and each event at the end of the cycle in which it leaves ``dqs_evt_in``. The model checks the following:
 
-The port model still describes the earlier event handling, with a 3-entry buffer, a mark and events processed in free cycles after a variable wait. It has not been brought to the one-entry buffer and the event priority of Events, so the present event rules are checked only by the testbench and the assertions.
+- Ownership. At most one write-back entry and one macro read are made in a cycle. The cached group's macro word is left undefined while the group is cached, so any read that used it would stop the verifier.
+- Data. Every S2 read, and every prefetch, group load and correction read whose word is used, equals the macro with every earlier entry landed. With no operation under way and no event waiting, every node equals the reference.
+- Event time. At every pick the active bits of the choice equal those of the reference, and the chosen group and queue equal the reference's choice. A head event is applied in E+1, or in E+2 behind an S2, and a correction reads the nodes in E or E+1. These are the two assertions of the RTL.
+- Order. A command carries eop exactly on the last cell of its packet. Entries land in the order in which they were made, which the comparison with the reference covers.
+- No event lost. The buffer never overflows while the QM sends a port at most one event in two cycles.
+- No deadlock. The verifier finds no state in which the port is stuck, and from every state a grant or an idle port can still be reached (a liveness property).
+
+The port model leaves out:
+
+- The lock and packet mode, pause, the port level and classes beyond one, profiles and profile writes, node reads over the configuration bus, and the walker.
+- Cell lengths and real quanta. A cell is charged one unit, a correction credits one unit, and a deficit is held between 0 and the quantum of 2 units, so a node is spent at 0 and never in debt. The class deficit is left out.
+- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, but only a long packet under the lock can leave such a debt, and the model has no lock. The debt flag per node that the grant loop is to get is not in the RTL that the model follows, and is not modeled.
+- The fourth queue's packets. With packets on all four queues the model did not finish in five minutes, even with a quantum of one unit (over 11 million states).
+- Any latency between a command and the QM's next event for its queue, which may come in any later cycle.
+
+With a single class a group load can never start beside an S2, so a head event never waits while a load could start. The rule that loads do not start while a head event waits is therefore not exercised, and it matters only for loads in another class than the S2's. The middle stages of the write-back pipeline are left out (``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ).
+
+The port model found no fault in the rules of Events, Grant loop and Write-back. The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Three more broken models show that the checks of the event rules fail when a rule is dropped: a choice that sees a head event only once it is applied (the earlier timing, one cycle later), a correction that waits without holding the port back, and a port that never loads a missing group. ``make model-selftest`` checks that the verifier reports each one. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
+
+The port model rests on these decisions:
+
+- The reference takes a grant before the events of its own cycle, so a grant picked in E charges without a correction of E, as Events states.
+- The read register keeps only the half of the queue word in use, and the head fields of a queue without a packet are left undefined, like the cached group's word.
+- The QM sends a correction in any cycle after the last command of its packet, and a head event for a queue whose last command has left.
+- No deadlock is checked as reachability of a grant from every state, not as a fairness proof, so a path on which ``port_ok`` stays low or the lane pick passes the port over is not a failure.
 
 The models fix these choices, which the RTL follows:
 
-- A port makes at most one write-back entry a cycle. The slot goes to a grant's S2 first, then a correction's S2, a group load's install, and a head event.
+- A port makes at most one write-back entry a cycle. A grant's S2, a correction's S2, a group load's install and a head event never meet, so the priority among them in the RTL never decides.
 - A macro read returns the word before a write at the same edge.
 - The QM sends a packet's correction in the cycle in which it accepts the packet's last command.
 

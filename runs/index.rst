@@ -166,6 +166,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,052, 54.8%
      - visibility-2.rst
+   * - model-2
+     - port model (Murphi)
+     - 3,386,855 states, no error
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model-2.rst
    * - part-repair-1
      - dqs_part
      - ECO on the routed database, detailed route stopped
