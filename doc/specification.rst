@@ -147,7 +147,7 @@ Events
 
 ``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. Events take priority over grants, so that each one takes effect at a fixed time. Call cycle E the cycle in which an event leaves ``dqs_evt_in``. The choice of every grant picked in cycle E+1 or later sees the event, and no earlier choice does. This is what the reference model's lag stands for.
 
-- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. Group loads and node reads are not started in a cycle in which a head event arrives or waits, so nothing else can delay it.
+- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. Group loads and node reads are not started in a cycle in which a head event arrives or waits, so nothing else can delay it.
 - A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. Where the group is at the correction's S2 decides which copy gets the credit: the cache if the group is cached then, else the bypassed macro word, which is written back.
 
 A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A port with a profile write waiting is held back from the lane pick until the write is done.

@@ -88,16 +88,22 @@ module dqs_port_sched
   logic        head_correction;
   logic        head_eop;
   logic [7:0]  head_field;
+  logic [CLASSES-1:0] head_classes;
+  logic [GROUPS-1:0]  head_groups;
+  logic [QUEUES-1:0]  head_queues;
 
   dqs_event_buffer u_events (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (push),
-    .push_event (event_data),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_event (head_event)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (push),
+    .push_event   (event_data),
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .head_event   (head_event),
+    .head_classes (head_classes),
+    .head_groups  (head_groups),
+    .head_queues  (head_queues)
   );
 
   assign {head_queue, head_correction, head_eop, head_field} = head_event;
@@ -129,14 +135,13 @@ module dqs_port_sched
   assign head_due = head_valid && !head_correction;
 
   always_comb begin
-    class_seen = class_active;
+    class_seen = class_active | head_classes;
     class_view = classes;
     for (int index = 0; index < CLASSES; index++)
-      if (head_due && event_class == 3'(index)) begin
-        class_seen[index] = 1'b1;
-        class_view[index].group_active = classes[index].group_active | (GROUPS'(1) << head_queue[4:3]);
+      if (head_classes[index]) begin
+        class_view[index].group_active = classes[index].group_active | head_groups;
         if (classes[index].cache_group == head_queue[4:3])
-          class_view[index].cache_node.active = classes[index].cache_node.active | (QUEUES'(1) << head_queue[2:0]);
+          class_view[index].cache_node.active = classes[index].cache_node.active | head_queues;
       end
   end
 
