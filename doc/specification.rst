@@ -140,6 +140,8 @@ Node updates reach the macros ``WB_DIST`` cycles after they are made, through a 
 
 An entry holds an optional queue-node part (address, half, data and a mask by field) and an optional group-node part (address, and either a whole node or one active bit to set). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written. That includes the entry that is written at the very edge at which the read is sampled, since the macro then returns the old word.
 
+The valid bits of a grant's entry are known only at the end of S2, after the debt check, so the first stage's data registers are not clocked on them. Their clock gates open in every cycle in which the port makes an operation that can write: a walker step, an S2, a correction, a group load, a profile write or a head event. The first stage's valid bits are loaded in every cycle, and a stage whose valid bit is low is never read, so the extra loads change no result.
+
 Head events, profile writes and corrections enter the same pipeline as the grants' write-backs, as entries of their own. Entries reach the macro in the order in which they were made, so an older write-back never restores a field that a newer event has set, and no entry needs to be merged into another.
 
 Events

@@ -323,6 +323,8 @@ module dqs_port_sched
 
   // NODE MEMORIES
   entry_t      entry;
+  logic        entry_queue_load;
+  logic        entry_group_load;
   logic [63:0] queue_word;
   group_node_t group_word;
   logic [63:0] queue_read_data;
@@ -367,6 +369,8 @@ module dqs_port_sched
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .entry               (entry),
+    .queue_load          (entry_queue_load),
+    .group_load          (entry_group_load),
     .queue_read_address  (queue_read_address),
     .group_read_address  (group_read_address),
     .queue_read_data     (queue_read_data),
@@ -573,6 +577,10 @@ module dqs_port_sched
       entry.group_data.active = QUEUES'(1) << head_queue[2:0];
     end
   end
+
+  // Stage 0 of the write-back loads for every operation that can make an entry, since the entry's own valid bits wait for S2's debt check.
+  assign entry_queue_load = !walk_done || s2_valid || aux_correction || profile_write || event_apply;
+  assign entry_group_load = !walk_done || s2_valid || aux_correction || aux_fill || event_apply;
 
   // CLASS UPDATE
   logic         class_written;

@@ -8,6 +8,8 @@ module dqs_write_back
   input  logic        rst_n,
   input  logic        scan_en,
   input  entry_t      entry,
+  input  logic        queue_load,           // stage 0 clock enables, from flops
+  input  logic        group_load,
   input  logic [6:0]  queue_read_address,
   input  logic [4:0]  group_read_address,
   input  logic [63:0] queue_read_data,
@@ -31,6 +33,23 @@ module dqs_write_back
 
   assign stage_in = {stage[WB_DIST-2:0], entry};
 
+  // STAGE 0 ENABLES
+  // The entry's valid bits come late in S2, so stage 0 is clocked on a superset of them that depends on flops alone. Its valid bits still load every cycle, and a stage whose valid bit is low is never read.
+  logic [WB_DIST-1:0] queue_enable;
+  logic [WB_DIST-1:0] group_enable;
+
+  assign queue_enable[0] = queue_load;
+  assign group_enable[0] = group_load;
+
+  for (genvar index = 1; index < WB_DIST; index++) begin : g_enable
+    assign queue_enable[index] = stage_in[index].queue_valid;
+    assign group_enable[index] = stage_in[index].group_valid;
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(entry.queue_valid && !queue_load) && !(entry.group_valid && !group_load));
+
   // STAGES
   for (genvar index = 0; index < WB_DIST; index++) begin : g_stage
     logic        address_clk;
@@ -47,21 +66,21 @@ module dqs_write_back
 
     dqs_clock_gate u_address_gate (
       .clk         (clk),
-      .enable      (stage_in[index].queue_valid || stage_in[index].group_valid),
+      .enable      (queue_enable[index] || group_enable[index]),
       .test_enable (scan_en),
       .gated_clk   (address_clk)
     );
 
     dqs_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (stage_in[index].queue_valid),
+      .enable      (queue_enable[index]),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
 
     dqs_clock_gate u_group_gate (
       .clk         (clk),
-      .enable      (stage_in[index].group_valid),
+      .enable      (group_enable[index]),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );
