@@ -256,6 +256,56 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - top-signoff-1.rst
+   * - visibility-3-base
+     - dqs_part
+     - detailed placement of 6043be0
+     - -25.4
+     - -0.87
+     - 
+     - 
+     - 
+     - 38,897, 55.4%
+     - visibility-3.rst
+   * - visibility-3-head
+     - dqs_part
+     - detailed placement of 5e22b69
+     - -46.3
+     - -10.2
+     - 
+     - 
+     - 
+     - 36,052, 54.8%
+     - visibility-3.rst
+   * - visibility-3-view
+     - dqs_part
+     - detailed placement, decoded event buffer alone
+     - -106.4
+     - -3.93
+     - 
+     - 
+     - 
+     - 36,822, 54.7%
+     - visibility-3.rst
+   * - visibility-3-gates-only
+     - dqs_part
+     - detailed placement, stage 0 enables alone
+     - -57.4
+     - -3.14
+     - 
+     - 
+     - 
+     - 36,449, 55.0%
+     - visibility-3.rst
+   * - visibility-3-gates
+     - dqs_part
+     - detailed placement, both changes (334fb98)
+     - -8.1
+     - -0.15
+     - 
+     - 
+     - 
+     - 36,598, 54.7%
+     - visibility-3.rst
 
 Cell counts
 -----------
