@@ -69,10 +69,13 @@ export POST_PDN_TCL  = $(PART_FLOW_DIR)/check_supply.tcl
 # PLACEMENT
 export PLACE_DENSITY        = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PART_FLOW_DIR)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/place_checks.tcl
 export PART_SCAN_CHAINS     = 8
 export PART_SCAN_CHAIN_MAX  = 800
 export PART_SCAN_ORDER      = $(WORK_HOME)/scan_chains.txt
+# Spare cells for the class-7 ECO lie within this radius (um) of their port's class state.
+export PART_SPARE_RADIUS    = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2

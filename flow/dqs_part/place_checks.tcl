@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(PART_FLOW_DIR)/spare_checks.tcl
+
 # TIMING AFTER DETAILED PLACEMENT
 set report $::env(REPORTS_DIR)/3_5_place_dp_timing.rpt
 report_checks -path_delay max -group_path_count 20 -corner slow -format full_clock_expanded \
