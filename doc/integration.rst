@@ -52,3 +52,8 @@ Test
 ----
 
 The block has 36 scan chains of at most 800 flops, through ``scan_in`` and ``scan_out``: four in the top (three on ``clk`` and one on ``aclk``), and chains 4 + 8j to 11 + 8j in partition j. ``scan_en`` high selects shift on every chain and opens every clock gate. Chains are built from ASAP7 scan flops that have only an inverting output, so a chain inverts its data at each flop.
+
+Spare cells
+-----------
+
+Each partition carries 432 spare cells for the class-7 ECO, a group of 108 beside the class choice of each of its four ports: 78 gates, 8 flops and 22 tie cells. The specification lists them (Floorplan, Spare cells). Their inputs are tied low and their outputs are open, so they add no logic at the pins and no path to time. The spare flops are clocked by ``clk`` and are on no scan chain, so the chains and their lengths are as above.

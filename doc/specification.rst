@@ -294,6 +294,52 @@ The die height is the north strip, the partition and the south strip. The plan g
 
 Routing uses M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9 carry the top's power mesh, which joins the partitions' M6 supply pins through M7 straps.
 
+Spare cells
+~~~~~~~~~~~
+
+The class-7 change of the requirements is taken as an ECO on the routed partition, so every port slice carries a group of spare cells beside its class choice. The group is centered on the class state flops of its port (``class_active``, ``class_spent``, ``class_pointer`` and ``lock_valid`` of ``g_port[N].u_port``), and detailed placement legalizes it into the gaps around that point. Each group holds the same cells, all LVT like the partition's flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per port
+     - use in a small control change
+   * - INVx1, INVx2
+     - 8, 4
+     - inversions, a mux select
+   * - NAND2x1, NAND2x2, NOR2x1, NOR2x2
+     - 10, 2, 10, 2
+     - gating and enables
+   * - AND2x2, OR2x2
+     - 4, 4
+     - forcing bits of a choice
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 8, 8, 4
+     - priority terms
+   * - AO22x1
+     - 6
+     - a 2:1 mux, with an inverter for the select
+   * - XOR2x1, XNOR2x1
+     - 3, 3
+     - compares
+   * - BUFx2
+     - 2
+     - a buffer
+   * - DFFHQNx1, DFFHQNx2
+     - 6, 2
+     - registered flags
+   * - TIELOx1
+     - 22
+     - ties
+
+That is 86 spare cells and 22 ties a port, 432 cells in the partition, or 1.2% of the partition's 37,000 synthesized cells and 0.9% of its 48,000 routed cells.
+
+- Every spare input is tied low, four cells to a tie, and every output is left open. A spare is named after its port, function and number (``spare_p0_nand2_3``, ``spare_p2_dffx1_0``), a tie ``spare_pN_tielo_I`` and its net ``spare_pN_low_I``.
+- The spare flops are plain DFFHQN and stay off the scan chains, as the ECO's own flops will. Their D pins are tied, but their clock pins are on ``clk``, because a tied clock pin leaves an unclocked register that the constraint checks reject. The tree therefore already reaches them.
+- The cells are added after the chains are stitched and before detailed placement, and are fixed once legalized, so the clock tree, repairs and fill leave them in place. The gates with their ties and tie nets are also marked dont_touch. The flops are not, since the tree builder must move their clock pins to its leaves.
+- Every spare must lie within 10 um of its port's class state centroid, or placement fails. The list of spares with their places is written with the placement reports.
+
 Power
 -----
 
