@@ -256,6 +256,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - top-signoff-1.rst
+   * - spare-base
+     - dqs_part
+     - detailed placement, without spare cells
+     - -46.3
+     - -10.2
+     - 
+     - 
+     - 
+     - 36,052, 54.8%
+     - spare-1.rst
+   * - spare-2
+     - dqs_part
+     - detailed placement, 432 spare cells
+     - -48.4
+     - -10.3
+     - 
+     - 
+     - 
+     - 36,484, 55.2%
+     - spare-1.rst
 
 Cell counts
 -----------
