@@ -93,7 +93,7 @@ Checks
 ------
 
 - ``make check-floorplan`` passed all ten checks on spare-2, with the chains unchanged.
-- ``signoff run signoff/dqs_part.toml --early`` on spare-2's 3_place.odb gave SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and exceptions passed, as on spare-base, and 21,988 timed endpoints in both. The spare flops are clocked, so check_setup finds no unclocked register. In a scratch session, a spare flop with its clock pin tied was reported by check_setup as an unclocked register pin, which is why the flops take ``clk``.
+- ``signoff run signoff/dqs_part.toml --early`` on spare-2's 3_place.odb gave SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and exceptions passed, as on spare-base, and 21,988 timed endpoints in both. The spare flops are clocked, so check_setup finds no unclocked register. In a trial on a scratch copy of an earlier placed database, a spare flop with its clock pin tied was reported by check_setup as an unclocked register pin, which is why the flops take ``clk``.
 - ``structure``, run on spare-2's 3_place.odb with a scratch copy of the configuration that names it as the database, passed 6 of 6 items (no unlisted constant output, unread input, undriven net or fighting drivers). The open spare outputs and the tie nets need no ``[[allow]]`` entry, so the partition's sign-off configuration is unchanged. The same check on spare-1 stopped on the Yosys error above.
 - The spare check was shown to fail. On spare-1's database, with one spare output put to use, one input taken off its tie, one inverter moved 20 um and one spare flop added to the chain file, it reported all four and stopped the step (FLW-0923).
 
