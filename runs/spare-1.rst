@@ -97,7 +97,12 @@ Checks
 - ``structure``, run on spare-2's 3_place.odb with a scratch copy of the configuration that names it as the database, passed 6 of 6 items (no unlisted constant output, unread input, undriven net or fighting drivers). The open spare outputs and the tie nets need no ``[[allow]]`` entry, so the partition's sign-off configuration is unchanged. The same check on spare-1 stopped on the Yosys error above.
 - The spare check was shown to fail. On spare-1's database, with one spare output put to use, one input taken off its tie, one inverter moved 20 um and one spare flop added to the chain file, it reported all four and stopped the step (FLW-0923).
 
+Clock tree
+----------
+
+We took spare-2 on through the clock tree and its repairs (``make part-cts THREADS=3 PART_CORES=3``, run spare-2-cts) and compared 4_cts.odb with 3_place.odb. All 432 spares are still there, none moved or resized, and the 392 gates, ties and tie nets marked dont_touch kept the mark. The tree builder took the 32 spare flops onto 12 of its leaf nets (``clknet_leaf_15_clk_regs`` and others), with no ODB error. We did not compare this stage's slack with a run without spares.
+
 Not checked
 -----------
 
-We did not run the clock tree, routing or the whole sign-off run with the spares, so ``equiv``, ``gatesim``, ``electrical``, ``clocks`` and the rest have not seen them. Whether the tree builder takes the 32 spare flops onto its leaves without trouble, and whether the dont_touch gates and their FIRM placement survive repair and fill, will first show in the next partition build.
+We did not route the partition with the spares or run the whole sign-off on it, so ``equiv``, ``gatesim``, ``electrical``, ``clocks`` and the rest have not seen them, and fill has not run.
