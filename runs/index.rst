@@ -299,6 +299,9 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
    * - visibility-3-head
      - dqs_part
      - detailed placement of 5e22b69
+   * - spare-base
+     - dqs_part
+     - detailed placement, without spare cells
      - -46.3
      - -10.2
      - 
@@ -336,6 +339,17 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,598, 54.7%
      - visibility-3.rst
+     - spare-1.rst
+   * - spare-2
+     - dqs_part
+     - detailed placement, 432 spare cells
+     - -48.4
+     - -10.3
+     - 
+     - 
+     - 
+     - 36,484, 55.2%
+     - spare-1.rst
 
 Cell counts
 -----------
