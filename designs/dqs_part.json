@@ -44,6 +44,7 @@
       "tb/dqs_tb_pkg.sv",
       "tb/dqs_qm_model.sv",
       "tb/dqs_egress_model.sv",
+      "tb/dqs_fifo_follower.sv",
       "tb/dqs_checker.sv",
       "tb/dqs_axi_master.sv",
       "tb/dqs_tb.sv"

@@ -157,17 +157,24 @@ module dqs_tb;
   longint unsigned max_cycles = 60000;
   longint unsigned trace_from = 0;  // cycles whose events and commands are printed
   longint unsigned trace_to = 0;
-  longint unsigned model_event_cycle [$];
-  bit [21:0]       model_event [$];
-  // The model sees an event EVENT_LAG cycles after the pins, when the design can first act on it,
-  // and makes its grant when the design made its own, GRANT_DEPTH cycles before the command
-  // reaches the pins without a FIFO backlog. Events therefore reach it that much later.
+  longint unsigned model_event_cycle [4][$];  // per partition
+  bit [21:0]       model_event [4][$];
+  // The model's grant for a command belongs to its pick cycle, which the FIFO follower takes from
+  // the pins. It sees the events of the pins up to EVENT_LAG cycles before the pick and the pause
+  // of the pins PAUSE_LAG cycles before it, behind the top's pause register and the partition's copy.
   localparam int unsigned EVENT_LAG = 4;
-  localparam int unsigned GRANT_DEPTH = 4;
-  // A pick sees eg_pause two cycles after the pins (the top's pause register and the partition's
-  // copy). The model's pause is set at the end of a cycle for the commands of the next one, so it
-  // takes the pins of PAUSE_LAG + GRANT_DEPTH - 1 cycles ago.
   localparam int unsigned PAUSE_LAG = 2;
+
+  dqs_fifo_follower fifo = new();
+
+  function automatic void apply_events(int part, longint last_cycle);
+    while (model_event[part].size() != 0 && longint'(model_event_cycle[part][0]) <= last_cycle) begin
+      bit [21:0] entry;
+      entry = model_event[part].pop_front();
+      void'(model_event_cycle[part].pop_front());
+      model.status_event(entry[11:0], entry[21], entry[20], entry[19:12]);
+    end
+  endfunction
 
   // CYCLE STEP
   // Outputs are read and inputs driven at the falling edge of clk, so a command read here can be
@@ -184,8 +191,11 @@ module dqs_tb;
     if (output_check_on && eg_ready !== qs_ready) fail("eg_ready differs from qs_ready");
     if (!ready && checks.core_ready) begin
       checks.ready_fell();
-      model_event.delete();
-      model_event_cycle.delete();
+      fifo.ready_fell();
+      foreach (model_event[part]) begin
+        model_event[part].delete();
+        model_event_cycle[part].delete();
+      end
     end
     if (ready && !checks.core_ready) begin
       ready_rise_cycle = cycle;
@@ -193,14 +203,9 @@ module dqs_tb;
       qm.restart();
       egress.restart();
       checks.ready_rose();
+      fifo.ready_rose();
     end
     checks.start_cycle();
-    while (model_event.size() != 0 && model_event_cycle[0] + EVENT_LAG + GRANT_DEPTH <= cycle) begin
-      bit [21:0] entry;
-      entry = model_event.pop_front();
-      void'(model_event_cycle.pop_front());
-      model.status_event(entry[11:0], entry[21], entry[20], entry[19:12]);
-    end
 
     if (cycle >= trace_from && cycle < trace_to) begin
       for (int lane = 0; lane < 8; lane++)
@@ -219,6 +224,16 @@ module dqs_tb;
         valid[half] = dq_valid[lane] && output_check_on;
         port_of_lane[half] = int'(dq_qid[lane * 12 +: 12]) >> 8;
       end
+
+      // the model's view at the pick
+      fifo.step(part, valid, egress.pause_before(PAUSE_LAG + fifo.PICK_TO_RELAY + 1));
+      if (fifo.pick_cycle[part] >= 0) begin
+        apply_events(part, fifo.pick_cycle[part] - EVENT_LAG);
+        for (int port = part * 4; port < part * 4 + 4; port++)
+          for (int class_index = 0; class_index < 8; class_index++)
+            model.paused[port][class_index] = fifo.pick_pause[part][port * 8 + class_index];
+      end
+
       for (int half = 0; half < 2; half++) begin
         int lane;
         lane = part * 2 + half;
@@ -231,6 +246,7 @@ module dqs_tb;
       if (valid == 2'b11 && port_of_lane[0] == port_of_lane[1])
         fail($sformatf("partition %0d commanded port %0d on both lanes", part, port_of_lane[0]));
       checks.check_lanes(part, valid, port_of_lane[0], port_of_lane[1]);
+      apply_events(part, fifo.first_open_pick(part) - EVENT_LAG);
     end
 
     // execution and status events
@@ -251,21 +267,17 @@ module dqs_tb;
       if (qm.event_valid[lane] && checks.core_ready)
         begin
           if (!qm.event_empty[lane]) checks.reported(qm.event_qid[lane], qm.event_eop[lane] ? 1 : qm.event_field[lane] + 1);
-          model_event_cycle.push_back(cycle);
-          model_event.push_back({qm.event_empty[lane], qm.event_eop[lane], 8'(qm.event_field[lane]), 12'(qm.event_qid[lane])});
+          model_event_cycle[qm.event_qid[lane] >> 10].push_back(cycle);
+          model_event[qm.event_qid[lane] >> 10].push_back({qm.event_empty[lane], qm.event_eop[lane], 8'(qm.event_field[lane]), 12'(qm.event_qid[lane])});
         end
     end
 
     // credits and pause
     dq_credit = qm.step_credit(ready);
+    fifo.credit(dq_credit);
     eg_credit = egress.step_credit(ready);
     egress.set_pause(pause_level);
     eg_pause = pause_level;
-    begin
-      bit [127:0] model_pause;
-      model_pause = egress.pause_before(PAUSE_LAG + GRANT_DEPTH - 1);
-      for (int index = 0; index < 128; index++) model.paused[index / 8][index % 8] = model_pause[index];
-    end
 
     if (cycle >= max_cycles) begin
       fail($sformatf("watchdog: the run did not end within %0d cycles", max_cycles));
@@ -905,8 +917,11 @@ module dqs_tb;
   endtask
 
   // ORDER
+  // Word credit runs short, so most commands wait in the FIFO macro. Every port is in cell mode
+  // and unpaused, so each grant must be the model's at the pick cycle that the pins give.
   task automatic test_order();
     backlog_ports(0, 15, 4, 2, 4, 0);
+    for (int port = 0; port < 16; port++) checks.exact_port[port] = 1;
     backlog_on = 1;
     fill_backlog();
     wait_cycles(3000);
@@ -914,6 +929,7 @@ module dqs_tb;
              qm.words_seen[2] + qm.words_seen[3], qm.credit_count[0], qm.credit_count[1], qm.credit_count[2],
              qm.credit_count[3]);
     drain(20000);
+    $display("order: %0d grants compared with the model one by one", checks.exact_grants);
   endtask
 
   // PAUSE
@@ -1263,6 +1279,7 @@ module dqs_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test)) test = "workload";
     prepare(test);
+    void'($value$plusargs("credit_percent=%d", qm.credit_percent));
     start();
     case (test)
       "workload":   test_workload();
@@ -1281,6 +1298,9 @@ module dqs_tb;
     endcase
     $display("%0d cells commanded, largest byte gap to the model %0d (%0d against its bound), %0d lane decisions judged",
              qm.cells_commanded, checks.max_byte_gap, checks.max_byte_excess, checks.idle_checks);
+    $display("FIFO: %0d of %0d words late, %0d written to the macro, at most %0d held, longest wait %0d cycles, %0d cycles held",
+             fifo.total(fifo.words_late), fifo.total(fifo.words_sent), fifo.total(fifo.words_written), fifo.most_held,
+             fifo.longest_wait, fifo.total(fifo.hold_cycles));
     finish_run();
   end
 
