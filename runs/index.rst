@@ -276,6 +276,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - fifo-1.rst
+   * - bench-2
+     - dqs_top
+     - RTL testbench, model following the command FIFO from the pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-2.rst
 
 Cell counts
 -----------
