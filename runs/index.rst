@@ -350,6 +350,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,484, 55.2%
      - spare-1.rst
+   * - bench-2
+     - dqs_top
+     - RTL testbench, model following the command FIFO from the pins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-2.rst
 
 Cell counts
 -----------
