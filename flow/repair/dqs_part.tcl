@@ -216,6 +216,7 @@ check_placement -verbose
 set added 0
 set resized 0
 set moved 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
@@ -230,6 +231,8 @@ foreach inst [$block getInsts] {
       continue
     }
   }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && ![$net isSpecial] } {
@@ -259,11 +262,18 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 lappend report_lines {*}[repair_figures edited]
 
 # DETAILED ROUTE
+# Only the touched nets, and those with wires over the changed cells, are routed. Every other
+# net is held as it is (flow/eco/route.tcl).
+source [file dirname [info script]]/../eco/route.tcl
+lassign [eco_hold_nets $block [lsort -unique $touched_nets] $changed_boxes] held freed
+set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 set violations [drt::detailed_route_num_drvs]
-lappend report_lines "detailed route: $violations violations"
+eco_release_nets $held
+lappend report_lines [format "detailed route: %d violations in %d s, %d nets held, %d rerouted beside the changed cells" \
+  $violations [expr { [clock seconds] - $start }] [expr { [llength $held] / 3 }] [llength $freed]]
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

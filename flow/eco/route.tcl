@@ -1,0 +1,100 @@
+# HELD NETS
+# detailed_route reads every routed net back from the database and sweeps the whole die with
+# it. It also drops the TAPER marks on the pin stubs of non-default-rule nets, so every clock
+# root pin beside a rail then reads as an NDR spacing violation that no pass can mend. The nets
+# that an ECO leaves alone are therefore shown to the router as special nets, with their wires
+# copied as fixed shapes, and they are put back exactly as they were after the route.
+#
+# A held net with a wire on M2 or below inside one of the boxes (the changed cells) is rerouted
+# instead, so that it cannot shut a new pin off from its access points.
+proc eco_hold_nets { block released boxes } {
+  set skip [dict create]
+  foreach name $released {
+    dict set skip $name 1
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  set freed {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" || [dict exists $skip [$net getName]] } {
+      continue
+    }
+    set shapes {}
+    set blocking 0
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while { [$iterator getNextPath $path] } {
+      while { [$iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+          lappend shapes [list $via {*}[$shape getViaXY]]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+          lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax]]
+        }
+        if { !$blocking && $level <= 2 } {
+          foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if { [$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1 } {
+              set blocking 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if { $blocking } {
+      odb::dbWire_destroy $wire
+      lappend freed [$net getName]
+      continue
+    }
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $swire {*}$shape NONE
+    }
+
+    # The router reads the guides of special nets too, and stops on them (DRT-0218). The
+    # access points that the database keeps for held pins would point into pin access data
+    # that the router rebuilds, and it then crashes as it writes them back.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire $guides
+  }
+  utl::info FLW 960 "ECO route: [expr { [llength $held] / 3 }] nets held, [llength $freed] more rerouted beside the changed cells."
+  return [list $held $freed]
+}
+
+proc eco_release_nets { held } {
+  set box [odb::Rect]
+  foreach {net wire guides} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
+      $box init $x1 $y1 $x2 $y2
+      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $to_term
+    }
+  }
+}
