@@ -280,6 +280,18 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# RESULTS
+# The database is written ahead of the extraction, which rewrites every wire in order and drops
+# the router's patch shapes (75,117 RECT patches on part-route-3).
+if { $violations > 0 || ![design_is_routed] } {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  puts [join $report_lines \n]
+  utl::error FLW 931 "Detailed route left $violations violations or unrouted nets."
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
 # TIMING AFTER EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -293,12 +305,3 @@ set report [open $::env(REPORTS_DIR)/repair.rpt w]
 puts $report [join $report_lines \n]
 close $report
 puts [join $report_lines \n]
-
-# RESULTS
-if { $violations > 0 || ![design_is_routed] } {
-  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-  utl::error FLW 931 "Detailed route left $violations violations or unrouted nets."
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
