@@ -256,6 +256,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - top-signoff-1.rst
+   * - part-repair-2
+     - dqs_part
+     - ECO on part-route-3, routed with 0 violations, GDS
+     - +9.8 (flow's extraction)
+     - 0
+     - +17.1 ps SS, +3.5 ps FF
+     - 
+     - 0 (router)
+     - 48,414
+     - part-repair-2.rst
 
 Cell counts
 -----------
