@@ -266,6 +266,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - top-signoff-1.rst
+   * - debt-1
+     - dqs_part
+     - RTL testbench, synthesis without placement (not taken)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 38,839 (23,667 before, same count)
+     - debt-1.rst
    * - class7-bench-1
      - dqs_top
      - RTL testbench, class7 run on the frozen RTL (fails as it must)
