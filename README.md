@@ -27,7 +27,14 @@ Figures that rest on the register-file macros use their typical-only Liberty vie
 
 ## RTL freeze
 
-The RTL is frozen at commit 50ec5b3, the last change to rtl/. From here on the design changes only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy. The freeze leaves one requirement open: five bench runs miss the per-queue byte bound, and three attempts to close it (runs bench-1, visibility-1 and visibility-2, at best 8 of 11 runs passing) each cost too many cells or too much timing to take in. The bound stays in signoff/pending with its cause.
+The RTL was first frozen at commit 50ec5b3 with five bench runs missing the per-queue byte bound. It was reopened for that failing bench, since no layout can sign off while the bench fails, and frozen again at commit 88afe6f, the last change to rtl/. The reopened RTL takes these changes:
+
+- every status event takes effect at a fixed time (events before grants, a one-entry event buffer decoded as the event enters it), which closes the workload gap (visibility-2, visibility-3);
+- the command FIFO keeps its storage in use with a timing that the reference model follows from the pins, which closes order (fifo-1, bench-2);
+- the configuration request is registered at the partition's inputs, which takes the cfg_addr paths of part-signoff-2 off the read multiplexer (fifo-1);
+- the write-back stage 0 clock gates open on enables from flops (visibility-3).
+
+Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. One attempt at that cause (debt-1) passed packet and pause but cost 64% more cells and packet-mode throughput below line rate, and was not taken. The runs stay in signoff/pending with their figures. From here on the design changes only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy.
 
 ## Tools
 
