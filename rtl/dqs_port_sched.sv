@@ -204,7 +204,7 @@ module dqs_port_sched
   assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, group_choice[choice_class] + 2'd1}));
 
   // EVENT SLOTS
-  // Events come before grants, so that each takes effect at a fixed time. A correction reads the nodes in the cycle it arrives if the port is not ready then, else in the next, in which the port is held back. Loads and node reads do not start while a head event arrives or waits, so only an S2 can delay it, and by one cycle. A profile write holds the port back until it gets a slot.
+  // Events come before grants, so that each takes effect at a fixed time. A correction reads the nodes in the cycle it arrives if the port is not ready then, else in the next, in which the port is held back. Loads and node reads do not start while a head event arrives or waits, so only an S2 can delay it, and by one cycle. A profile write or a node read holds the port back until it gets a slot, since a port granted every second cycle under events every second cycle would leave it no slot.
   logic       head_arriving;
   logic       head_waits;
   logic       correction_arriving;
@@ -217,7 +217,7 @@ module dqs_port_sched
   assign head_waits = head_due && !slot_free;
   assign correction_due = head_valid && head_correction;
 
-  assign ready = walk_done && !s2_valid && !(aux_fill && aux_queue[7:5] == choice_class) && port_ok && has_choice && choice_hit && !correction_due && !profile_request;
+  assign ready = walk_done && !s2_valid && !(aux_fill && aux_queue[7:5] == choice_class) && port_ok && has_choice && choice_hit && !correction_due && !profile_request && !node_request;
 
   // READ PORT
   // The macros are read whenever the port is ready, since a read that no pick follows is harmless and keeps the pick off the address path.

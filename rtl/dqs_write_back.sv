@@ -138,25 +138,16 @@ module dqs_write_back
   endfunction
 
   // ADDRESS COMPARES
-  // The read cycle finds, for each field, the youngest stage that will hold a write to the word. The entry made in that cycle comes late, so only its address is compared then, and S2 checks its fields.
-  logic [1:0][2:0][WB_DIST-1:1] queue_older;
+  // The read cycle compares the read address with every stage that will hold a write to the word. The entry made in that cycle comes late, so only its address is compared then, and S2 checks its fields. The youngest match is picked in S2 from these flops, which keeps the priority off the read address path.
+  logic [1:0][2:0][WB_DIST-1:1] queue_hits;
   logic                         queue_newest;
 
   always_ff @(posedge clk) begin
     queue_newest <= entry.address == queue_read_address;
     for (int half = 0; half < 2; half++)
-      for (int field = 0; field < 3; field++) begin
-        logic               seen;
-        logic [WB_DIST-1:1] youngest;
-        seen = 1'b0;
-        for (int index = 1; index < WB_DIST; index++) begin
-          logic hit;
-          hit = stage[index-1].address == queue_read_address && stage[index-1].queue_valid && stage[index-1].queue_halves[half] && stage[index-1].queue_fields[field];
-          youngest[index] = hit && !seen;
-          seen = seen || hit;
-        end
-        queue_older[half][field] <= youngest;
-      end
+      for (int field = 0; field < 3; field++)
+        for (int index = 1; index < WB_DIST; index++)
+          queue_hits[half][field][index] <= stage[index-1].address == queue_read_address && stage[index-1].queue_valid && stage[index-1].queue_halves[half] && stage[index-1].queue_fields[field];
   end
 
   always_ff @(posedge clk)
@@ -178,8 +169,10 @@ module dqs_write_back
       for (int field = 0; field < 3; field++) begin
         logic [WB_DIST-1:0] youngest;
         logic [31:0]        value;
+        youngest = first_hit({queue_hits[half][field], 1'b0});
         youngest[0] = queue_newest && stage[0].queue_valid && stage[0].queue_halves[half] && stage[0].queue_fields[field];
-        youngest[WB_DIST-1:1] = youngest[0] ? '0 : queue_older[half][field];
+        if (youngest[0])
+          youngest[WB_DIST-1:1] = '0;
         value = youngest == '0 ? queue_read_data[32*half +: 32] : '0;
         for (int index = 0; index < WB_DIST; index++)
           value |= youngest[index] ? stage[index].queue_data : '0;
