@@ -121,7 +121,7 @@ Egress
 ------
 
 - ``eg_credit[p]`` high in a cycle returns one cell place of port p. A command for port p leaves the block only against a place, counted when the command enters its partition's FIFO. The counter is 8 bits wide, and ``eg_credit`` is counted only while ``eg_ready`` is high.
-- ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. Commands already picked, including those that wait in the command FIFO, are still sent, and a locked packet is finished first. While no word waits in its partition's command FIFO, a command of a paused class appears on ``dq_*`` at most 10 cycles after the pause is raised.
+- ``eg_pause[8p+c]`` is a level. A pick of port p made from the fourth cycle after the pause is sampled chooses no cell of class c, unless the port is locked mid-packet on class c. Commands already picked, including those that wait in the command FIFO, are still sent, and a locked packet is finished first. While no word waits in its partition's command FIFO, a command of a paused class appears on ``dq_*`` at most 10 cycles after the pause is raised, unless the port is locked mid-packet on that class, in which case the packet's remaining cells follow.
 - ``eg_ready`` rises with ``qs_ready``.
 
 Class-7 override

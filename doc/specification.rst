@@ -133,7 +133,7 @@ A port's grant takes two cycles, S1 and S2, and a port is granted at most every 
 - In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
 - In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
 
-A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
@@ -142,7 +142,7 @@ Write-back and bypass
 
 Node updates reach the macros ``WB_DIST`` cycles after they are made, through a write-back pipeline of ``WB_DIST`` stages beside each port's macros. ``WB_DIST`` is a parameter of ``dqs_part`` (4 to 8 allowed). It sets the distance that write data may travel to the macros, and the size of the bypass, not the throughput. We set it to 4: at 6 the partition had 6,763 flops, more than its 8 scan chains of 800 hold, and 28,000 mapped cells against the planned 24,000. Each stage costs 85 flops a port. The macros sit within 40 um of their port's logic, so four cycles leave ample time for the write data.
 
-An entry holds an optional queue-node part (address, half, data and a mask by field) and an optional group-node part (address, and either a whole node or one active bit to set). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written. That includes the entry that is written at the very edge at which the read is sampled, since the macro then returns the old word.
+An entry holds an optional queue-node part (address, half, data and a mask by field) and an optional group-node part (address, and either a whole node or one active bit to set). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written. That includes the entry that is written at the very edge at which the read is sampled, since the macro then returns the old word. The read cycle registers, for each stage, whether the stage will write a field of the word read. The youngest of those is chosen in S2 from these flops, beside the macro's read, so the read address drives only the compares.
 
 The valid bits of a grant's entry are known only at the end of S2, after the debt check, so the first stage's data registers are not clocked on them. Their clock gates open in every cycle in which the port makes an operation that can write: a walker step, an S2, a correction, a group load, a profile write or a head event. The first stage's valid bits are loaded in every cycle, and a stage whose valid bit is low is never read, so the extra loads change no result.
 
@@ -153,10 +153,10 @@ Events
 
 ``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. Events take priority over grants, so that each one takes effect at a fixed time. Call cycle E the cycle in which an event leaves ``dqs_evt_in``. The choice of every grant picked in cycle E+1 or later sees the event, and no earlier choice does. This is what the reference model's lag stands for.
 
-- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. Group loads and node reads are not started in a cycle in which a head event arrives or waits, so nothing else can delay it.
+- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. Group loads and node reads are not started in cycle E, nor in E+1 when a grant's S2 takes E+1, so nothing else can delay the event.
 - A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. Where the group is at the correction's S2 decides which copy gets the credit: the cache if the group is cached then, else the bypassed macro word, which is written back.
 
-A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A port with a profile write waiting is held back from the lane pick until the write is done.
+A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
 
 Every event leaves the buffer within two cycles of arriving, and the QM sends a port at most one event in two cycles, so one entry is enough and no event is lost. Assertions in ``dqs_event_buffer`` and ``dqs_port_sched`` check both in simulation when assertions are enabled.
 
@@ -305,7 +305,7 @@ Every signal between the top and a partition leaves a register on one side and e
    * - outputs ``cmd_*``, ``cfg_ack``, ``cfg_rdata``, ``ready``
      - needed 600 ps before the next edge (output delay 600 ps)
 
-This leaves the partition about 540 ps from an input pin to its first register, after uncertainty and setup, and 576 ps from a register to an output pin. The top's side gets the same 600 ps for clock-to-output of its relay register and the wire of at most 60 um to the partition's north edge.
+This leaves the partition 541 ps from an input pin to its first register after uncertainty, less the register's setup time, and 541 ps from a register to an output pin after uncertainty. The top's side gets the rest of the cycle for the clock-to-output of its register and the wire to the partition's north edge. For the relays this wire is short, since they sit right above the partition. The configuration request leaves one of two hubs in the north strip, each between the two partitions that it serves, so its wire is up to about 130 um, which the flow buffers well within the top's side. ``cfg_req`` is a one-cycle pulse for each access, and a hub starts no access to a partition until the partition's one-cycle ``cfg_ack`` for the previous one has arrived.
 
 Clocks, resets and test
 -----------------------
