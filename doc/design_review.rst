@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, and a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule). Each review worked concrete cases through the plan, and each finding below was fixed in the specification or is stated there as a limit. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), and a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO). Each review worked concrete cases through the plan, and each finding below was fixed in the specification or is stated there as a limit. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review
 ------------
@@ -181,3 +181,49 @@ Review of the revised plan
      - high
      - The QM sends at most one event per port in any two consecutive cycles. That still allows 8 events per cycle for the pipe and one-cell packets at line rate (0.46 events per cycle for a port).
      - ``make model``, ``events``
+
+Review of the second revision
+-----------------------------
+
+The reviewer had only the requirements, the specification and the interface. The command FIFO rule was also checked against a small model of its pin rule over 3,000 random credit and load patterns, and the write-back gating and the class-7 override rules survived every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R4-1
+     - Ports 0 to 3 of a partition all busy, port 0 picked every second cycle, its egress credit returned every cycle and a head event for it every second cycle that reaches the port in its S1 cycle. A node read then never finds a cycle in which the port is neither in S1 nor taking an event, and ``NODE_STATUS`` stays busy far past its 16 cycles.
+     - high
+     - A port with a node read waiting is held back from the lane pick, as for a profile write, so the read starts within two cycles.
+     - ``registers`` (node read under that load)
+   * - R4-2
+     - "Loads and node reads are not started in a cycle in which a head event arrives or waits" reads two ways. If "waits" means every cycle in the buffer, a group load behind an uncached event starts a cycle later (11 cycles to the pins, not 10), and a stream of events every second cycle holds the load off for the whole stream.
+     - medium
+     - The text now says what the RTL does: not in cycle E, nor in E+1 when a grant's S2 takes E+1.
+     - ``latency`` (10 cycles), ``make model``
+   * - R4-3
+     - The budget text gave the top's side of every partition input a wire of at most 60 um, but the configuration request leaves a hub that serves two partitions, up to about 130 um away.
+     - medium
+     - The text names the hubs and their wire. The top's side keeps the rest of the cycle after the partition's 600 ps, which the flow buffers and the top's sign-off times.
+     - top sign-off (setup at SS)
+   * - R4-4
+     - The plan did not say whether ``cfg_req`` is a pulse or a level. Held as a level until ``cfg_ack``, the registered request would repeat an access, and a write followed by a read-back could take the write's second acknowledge.
+     - medium
+     - ``cfg_req`` is a one-cycle pulse per access, with one access outstanding, and ``cfg_ack`` is a one-cycle pulse, as the RTL has them.
+     - ``registers``, ``axi_reset``
+   * - R4-5
+     - The interface bounds a paused class's commands at 10 cycles after the pause, while a locked packet of that class is finished first. A 200-cell locked packet sends for about 400 cycles.
+     - medium
+     - The bound excludes the remaining cells of a packet that the port is locked on.
+     - ``pause``, ``class7``
+   * - R4-6
+     - Figures: the input and output margins of the port budgets were given before and after setup inconsistently, and the spare cells are counted against a synthesized total that differs from the write-back section's.
+     - low
+     - The margins are 541 ps after uncertainty on both sides. The synthesized cell count is given once, from the partition's synthesis of this revision. The reviewer also read ``rst_n`` as registered at the partition's input, which would break "every register sees it on the same edge"; the partition uses the top's synchronized reset directly, so that part needs no fix.
+     - partition synthesis (runs/)
+
