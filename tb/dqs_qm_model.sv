@@ -29,6 +29,7 @@ class dqs_qm_model;
   int unsigned lane_rotation;
   longint      last_event_cycle [16];  // also set when a correction is reserved
   longint unsigned events_sent [16];
+  int          event_parity [16];  // head events only in cycles of this parity, -1 for any
 
   // LANES OF THE CURRENT CYCLE
   bit          event_valid [8];
@@ -59,6 +60,7 @@ class dqs_qm_model;
       correction_field[port] = 0;
       last_event_cycle[port] = -1000;
       events_sent[port] = 0;
+      event_parity[port] = -1;
     end
     for (int lane = 0; lane < 8; lane++) begin
       event_valid[lane] = 0;
@@ -232,6 +234,7 @@ class dqs_qm_model;
     for (int step = 0; step < 16 && lane_count < 8; step++) begin
       int port = (lane_rotation * 2 + step) % 16;
       if (port_used[port] || last_event_cycle[port] >= cycle - 1) continue;
+      if (event_parity[port] >= 0 && cycle % 2 != event_parity[port]) continue;
       foreach (pending_qid[port][entry]) begin
         if (pending_at[port][entry] <= cycle) begin
           int qid = pending_qid[port][entry];

@@ -1116,6 +1116,66 @@ module dqs_tb;
     drain(20000);
   endtask
 
+  // NODE READ UNDER LOAD
+  // Ports 0 to 3 each hold one-cell packets on 32 queues of group 0 and build up visible cells while
+  // paused, so that afterwards the lane pick grants every port in every second cycle. Port 0's head
+  // events are held to one parity of cycle. An event on the pins in cycle t leaves the partition's
+  // event stage in t+3 and a pick in P is on the pins in P+4, so events 7 cycles ahead of port 0's
+  // commands reach the port in the cycle of its pick (offset 0), and one cycle later with offset 1.
+  task automatic node_read_under_load();
+    logic [63:0] word;
+    logic [63:0] expected [2];
+    bit          memory [2] = '{0, 1};
+    int          address [2] = '{7'h62, 24};
+
+    // known words of a paused class-6 queue
+    pause_level[6] = 1;
+    set_profile(12'h0c5, 9);
+    qm.add_packet(12'h0c5, 600);
+    expected[0] = (64'(2) << 55) | (64'(9) << 51);
+    expected[1] = 64'h20;
+
+    // visible cells built up under pause
+    for (int port = 0; port < 4; port++)
+      for (int class_index = 0; class_index < 4; class_index++) pause_level[port * 8 + class_index] = 1;
+    backlog_ports(0, 3, 4, 1, 8, 4);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(120);
+    for (int port = 0; port < 4; port++)
+      for (int class_index = 0; class_index < 4; class_index++) pause_level[port * 8 + class_index] = 0;
+    wait_cycles(60);
+
+    for (int offset = 0; offset < 2; offset++) begin
+      longint unsigned grants_before, events_before;
+      qm.event_parity[0] = int'((checks.last_command_cycle[0] + 1 + offset) % 2);
+      wait_cycles(20);
+      grants_before = checks.grants[0];
+      events_before = qm.events_sent[0];
+      wait_cycles(40);
+      $display("registers: node read at event offset %0d, port 0 granted %0d times with %0d head events in 40 cycles",
+               offset, checks.grants[0] - grants_before, qm.events_sent[0] - events_before);
+      if (checks.grants[0] - grants_before < 19 || qm.events_sent[0] - events_before < 19 ||
+          (qm.last_event_cycle[0] - checks.last_command_cycle[0] + 9) % 2 != offset)
+        fail($sformatf("port 0 is not granted and sent head events every second cycle at offset %0d", offset));
+      node_read(0, memory[offset], address[offset], word);
+      if (word != expected[offset])
+        fail($sformatf("%s word 0x%02x of port 0 reads 0x%016x under load, expected 0x%016x",
+                       memory[offset] ? "group" : "queue", address[offset], word, expected[offset]));
+
+      // A read left waiting ends while port 0 is paused, so that the next offset starts afresh.
+      for (int class_index = 0; class_index < 4; class_index++) pause_level[class_index] = 1;
+      wait_cycles(30);
+      for (int class_index = 0; class_index < 4; class_index++) pause_level[class_index] = 0;
+      wait_cycles(60);
+    end
+
+    qm.event_parity[0] = -1;
+    pause_level[6] = 0;
+    drain(2000);
+    backlog_queue.delete();
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] data;
@@ -1242,6 +1302,8 @@ module dqs_tb;
     if (word[37:19] != {model.group_owed[5][2][1], 18'(model.group_deficit[5][2][1])} || word[7:0] != 0)
       fail($sformatf("group word 9 of port 5 reads 0x%016x, model deficit %0d owed %0d", word,
                      model.group_deficit[5][2][1], model.group_owed[5][2][1]));
+
+    node_read_under_load();
 
     // shaper at one eighth of a cell per cycle
     set_shaper(9, 16'h2000, 8);
