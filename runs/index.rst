@@ -380,6 +380,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (router)
      - 48,414
      - part-repair-2.rst
+   * - bench-3
+     - dqs_top
+     - RTL testbench, node read under a full grant and event load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench-3.rst
 
 Cell counts
 -----------
