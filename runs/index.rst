@@ -309,6 +309,13 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
    * - visibility-3-head
      - dqs_part
      - detailed placement of 5e22b69
+     - -46.3
+     - -10.2
+     - 
+     - 
+     - 
+     - 36,052, 54.8%
+     - visibility-3.rst
    * - spare-base
      - dqs_part
      - detailed placement, without spare cells
@@ -318,7 +325,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - 36,052, 54.8%
-     - visibility-3.rst
+     - spare-1.rst
    * - visibility-3-view
      - dqs_part
      - detailed placement, decoded event buffer alone
@@ -349,7 +356,6 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 36,598, 54.7%
      - visibility-3.rst
-     - spare-1.rst
    * - spare-2
      - dqs_part
      - detailed placement, 432 spare cells
