@@ -29,3 +29,41 @@ part-repair: part-sources
 	  test -s $(PART_REPAIR_RESULTS)/$$file || { echo "part-repair: $$file was not written"; exit 1; }; \
 	done
 	@cat $(PART_WORK)/reports/asap7/dqs_part/repair/repair.rpt
+
+# REPAIR OF THE ROUTED TOP
+# The same ECO on the routed top, on the partition views that the top was built on. Its
+# parasitics are sign-off's extraction when that is newer than the database, else the flow's.
+TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/dqs_top/repair
+TOP_REPAIR_LOGS    = $(TOP_WORK)/logs/asap7/dqs_top/repair
+TOP_REPAIR_REPORTS = $(TOP_WORK)/reports/asap7/dqs_top/repair
+TOP_FINAL_ODB      = $(TOP_RESULTS)/6_final.odb
+TOP_SIGNOFF_PARASITICS ?= $(TOP_ROOT)/build/signoff/dqs_top/parasitics
+
+# Margins in ps, slew and capacitance in percent of the limit. Hold keeps the 10 ps that the flow
+# keeps for flat timing.
+TOP_REPAIR_SLEW_MARGIN  ?= 5
+TOP_REPAIR_CAP_MARGIN   ?= 5
+TOP_REPAIR_SETUP_MARGIN ?= 5
+TOP_REPAIR_HOLD_MARGIN  ?= 10
+
+TOP_REPAIR_ORFS = $(TOP_MAKE) FLOW_VARIANT=repair
+
+.PHONY: top-repair
+top-repair: top-sources
+	@test -f $(TOP_FINAL_ODB) || { echo "top-repair: no routed top, run make top-final"; exit 1; }
+	@for view in $(TOP_PART_FILES) $(TOP_PART_GDS); do \
+	  test -s $$view || { echo "top-repair: $$view is missing"; exit 1; }; \
+	done
+	rm -rf $(TOP_REPAIR_RESULTS) $(TOP_REPAIR_LOGS) $(TOP_REPAIR_REPORTS) $(TOP_WORK)/objects/asap7/dqs_top/repair
+	$(TOP_REPAIR_ORFS) RUN_SCRIPT=$(TOP_ROOT)/flow/repair/dqs_top.tcl RUN_LOG_NAME_STEM=6_0_repair \
+	  TOP_REPAIR_SOURCE=$(TOP_RESULTS) TOP_SIGNOFF_PARASITICS=$(TOP_SIGNOFF_PARASITICS) \
+	  'TOP_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_PART_TYPICAL_LIB)' \
+	  TOP_REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) TOP_REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
+	  TOP_REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) TOP_REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) run
+	@test -s $(TOP_REPAIR_RESULTS)/6_1_fill.odb || { echo "top-repair: no repaired database written"; exit 1; }
+	$(TOP_REPAIR_ORFS) do-6_report
+	$(TOP_REPAIR_ORFS) do-gds
+	@for file in 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
+	  test -s $(TOP_REPAIR_RESULTS)/$$file || { echo "top-repair: $$file was not written"; exit 1; }; \
+	done
+	@cat $(TOP_REPAIR_REPORTS)/repair.rpt

@@ -49,12 +49,14 @@ ifeq ($(TOP_PART_SOURCE),routed)
 TOP_PART_LEF      := $(TOP_ROUTED_VIEWS)/dqs_part.lef
 TOP_PART_SLOW_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_ss.lib
 TOP_PART_FAST_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_ff.lib
+TOP_PART_TYPICAL_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_tt.lib
 TOP_PART_GDS      := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/base/6_final.gds
 TOP_PART_FILES    := $(TOP_ROUTED_FILES)
 else ifeq ($(TOP_PART_SOURCE),placed)
 TOP_PART_LEF      := $(TOP_PLACED_LEF)
 TOP_PART_SLOW_LIB := $(TOP_PART_VIEWS)/dqs_part_placed_slow.lib
 TOP_PART_FAST_LIB := $(TOP_PART_VIEWS)/dqs_part_placed_fast.lib
+TOP_PART_TYPICAL_LIB := $(TOP_PART_VIEWS)/dqs_part_placed_typ.lib
 TOP_PART_GDS      :=
 TOP_PART_FILES    := $(TOP_PLACED_LEF) $(TOP_PLACED_LIBS)
 else

@@ -32,58 +32,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PART_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# FIGURES
-proc repair_figures { label } {
-  set lines {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {side name} {max setup min hold} {
-      lappend lines [format "%s %s %s: worst %.1f ps, total %.1f ps" $label $corner $name \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-  }
-  lappend lines [format "%s endpoints below 0 at any corner: %d setup, %d hold" $label \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-
-  set scenes [list [sta::find_scene typical]]
-  set worst_slew 0
-  set worst_pin ""
-  set over 0
-  foreach pin [all_registers -clock_pins] {
-    set slew 0
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        set slew [expr { max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3]) }]
-      }
-    }
-    if { $slew > 60 } {
-      incr over
-    }
-    if { $slew > $worst_slew } {
-      set worst_slew $slew
-      set worst_pin [get_full_name $pin]
-    }
-  }
-  lappend lines [format "%s typical clock pin slew: worst %.1f ps at %s, %d pins over 60 ps" \
-    $label $worst_slew $worst_pin $over]
-
-  set bare 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if { ![string match scan_out* [$bterm getName]] } {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
-        incr bare
-      }
-    }
-  }
-  lappend lines "$label scan_out ports driven by a flop: $bare"
-  puts [join $lines \n]
-  return $lines
-}
-
+source [file dirname [info script]]/figures.tcl
 set report_lines [repair_figures before]
 
 # ECO START

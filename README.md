@@ -52,6 +52,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make part-views` | the partition's LEF and its Liberty views at SS, TT and FF, one session a corner, from the routed database |
 | `make top-abstract` | the partition's views from its clock-tree or placed database, for work on the top before the partition is routed |
 | `make top-synth` ... `top-final`, `top-views` | the top through the flow, on the routed partition's views (`TOP_PART_SOURCE=placed` for the earlier ones) |
+| `make top-repair` | an ECO on the routed top (ORFS variant `repair`): slew, capacitance, setup and hold repaired with the unchanged cells locked, and only the changed nets routed again |
 | `make check-floorplan`, `check-floorplan-selftest` | holds the placed partition to the floorplan and scan targets |
 | `make signoff` | both levels to GDS, the sign-off command on each level and the checks below (hours, outside CI) |
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
