@@ -94,8 +94,11 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+
+# The padding is off for the check, since the tree and the flow's repairs placed some cells
+# without it.
 set_placement_padding -global -left 0 -right 0
+check_placement -verbose
 
 # CHANGE COUNTS AND TOUCHED NETS
 set added 0
