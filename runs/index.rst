@@ -370,6 +370,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (router)
      - 48,414
      - part-repair-2.rst
+   * - top-repair-1
+     - dqs_top
+     - ECO stage on stand-ins (top-route-7's global route, top-route-4's routed layout), ECO route stopped in pass 2
+     - +5.2 (standin-1, before detailed route)
+     - 0
+     - +14.8 ps SS, +10.0 ps FF (before detailed route)
+     - 
+     - 10,632 after pass 1 (standin-1)
+     - 
+     - top-repair-1.rst
 
 Cell counts
 -----------
