@@ -276,6 +276,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 38,839 (23,667 before, same count)
      - debt-1.rst
+   * - part-route-4
+     - dqs_part
+     - global route of 8be0ec9 (detailed route stopped in pass 0)
+     - -0.25
+     - -0.00033
+     - met
+     - 0
+     - 
+     - 45,315, 62%
+     - part-route-4.rst
    * - class7-bench-1
      - dqs_top
      - RTL testbench, class7 run on the frozen RTL (fails as it must)
