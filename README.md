@@ -4,22 +4,22 @@
 
 ![routed partition dqs_part (part-route-3), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. Both levels have reached GDS and a whole sign-off run in both modes. The partition, rebuilt with its clock tree fixes, is routed with no violation and its sign-off run ends OPEN with every miss listed (part-signoff-2). It passes DRC, LVS, equivalence, crossings, electrical, clocks and the constraint checks, and misses setup by 15.9 ps on the fan-out of its configuration address. The top's first sign-off run (top-signoff-1) was made on a detailed route stopped after five passes with 858 violations in the north strip, and shows every class of miss on that layout. Its strip is now spread and its clock leaves and the partitions' clock pins are balanced. Rebuilt on the new partition's views, its detailed route came down to 54 violations in eight passes, against 383 before, and was stopped in the router's pass on stubborn tiles, so this layout has no sign-off run yet (top-route-6, records in runs/top-route-5.rst). Flat timing across both levels ran on the extracted parasitics of part-signoff-1 and top-signoff-1. Power, IR drop, mutants and coverage are not measured, because the sign-off command needs every bench run to pass first, and five runs miss the per-queue byte bound against the model. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On the reopened RTL, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap, and three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause that the pending list gives. The partition has been rebuilt on it through global routing with no overflow and setup within 0.25 ps (part-route-4); its detailed route, sign-off run and the top on its views are the next runs. The layout figures in the table come from the partition and top of the first RTL freeze (part-route-3, part-signoff-2, top-signoff-1, flat-timing-1), except where the run named is newer. The top's detailed route now converges much further since its rail-to-M7 via stacks were narrowed (top-route-7: 63 violations after four passes, against 292 for top-route-6), and the ECO stages that route only the changed nets are in place at both levels (part-repair-2 routed a partition ECO to 0 violations in 8 minutes). Power, IR drop, mutants and coverage are not yet measured: mutants and coverage need every bench run to pass, and power and IR drop need a sign-off run on the reopened RTL. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: setup -15.9 ps, 8 endpoints, total -57 ps; top at sign-off: -49.2 ps on 78 scan enable endpoints (unfinished route); flat: -29.7 ps | part-signoff-2, top-signoff-1, flat-timing-1 |
 | hold at SS and FF | met | partition +3.0 ps; top -7.9 ps SS, -15.6 ps FF; flat -75.0 ps SS, -15.6 ps FF | part-signoff-2, top-signoff-1, flat-timing-1 |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
-| status event to first command | at most 18 cycles | 11 cycles | bench `latency` |
-| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | up to 2,304 bytes against 1,280 under load (open) | bench-1 |
+| status event to first command | at most 18 cycles | 10 cycles | bench `latency` (bench-2) |
+| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open) | bench-2, debt-1 |
 | SLVT share of cells | at most 35% | 17.6% (partition at global route), 0% (top) | `make targets` |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.4% after the floorplan's repair, 62.7% routed) | `make targets`, part-route-2 |
 | channels between partitions | at most 12 um | 11.88 um, die 544.5 x 127.4 um | top-grt-1 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um | part-place-3 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top routed on M2 to M7 with 858 router violations left (route stopped) | part-route-3, part-signoff-2, top-route-4 |
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
-| cells | partition 24,000, top 13,000 | partition 48,405 routed (37,698 synthesized), top 24,135 routed | part-route-3, top-route-4 |
+| cells | partition 24,000, top 13,000 | partition 35,882 synthesized and 45,315 at global route with 432 spare cells (reopened RTL), 48,405 routed on the first freeze; top 24,135 routed | part-route-4, part-route-3, top-route-4 |
 | static IR drop | 1.0% partition, 2.0% top | not measured (needs the workload run to pass) | part-signoff-1 |
 | flat timing with extracted parasitics | met at SS and FF | functional mode: setup -29.7 ps and hold -75.0 ps at SS, setup +249.9 ps and hold -15.6 ps at FF; partition flops 74 to 126 ps ahead of the top's registers at SS | flat-timing-1 |
 
@@ -27,12 +27,13 @@ Figures that rest on the register-file macros use their typical-only Liberty vie
 
 ## RTL freeze
 
-The RTL was first frozen at commit 50ec5b3 with five bench runs missing the per-queue byte bound. It was reopened for that failing bench, since no layout can sign off while the bench fails, and frozen again at commit 88afe6f, the last change to rtl/. The reopened RTL takes these changes:
+The RTL was first frozen at commit 50ec5b3 with five bench runs missing the per-queue byte bound. It was reopened for that failing bench, since no layout can sign off while the bench fails, and frozen again at commit 8be0ec9, the last change to rtl/. The reopened RTL takes these changes:
 
 - every status event takes effect at a fixed time (events before grants, a one-entry event buffer decoded as the event enters it), which closes the workload gap (visibility-2, visibility-3);
 - the command FIFO keeps its storage in use with a timing that the reference model follows from the pins, which closes order (fifo-1, bench-2);
 - the configuration request is registered at the partition's inputs, which takes the cfg_addr paths of part-signoff-2 off the read multiplexer (fifo-1);
-- the write-back stage 0 clock gates open on enables from flops (visibility-3).
+- the write-back stage 0 clock gates open on enables from flops, and the bypass picks its youngest stage in S2 from flops (visibility-3, part-route-4);
+- a waiting node read holds its port back from the lane pick, from the design review of this revision (bench-3).
 
 Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. One attempt at that cause (debt-1) passed packet and pause but cost 64% more cells and packet-mode throughput below line rate, and was not taken. The runs stay in signoff/pending with their figures. From here on the design changes only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy.
 
