@@ -12,6 +12,7 @@ SIGNOFF_JOBS ?= 12
 -include flow/repair.mk
 -include model/murphi/model.mk
 -include scripts/*.mk
+-include eco/eco.mk
 
 .PHONY: help tools bench ci ci-bench ci-mutants ci-flow ci-early signoff
 
@@ -21,6 +22,7 @@ help:
 	@echo "make part-place partition flow through global placement"
 	@echo "make top-place  top flow through placement, on the partition's placed views"
 	@echo "make model      Murphi models of the QM link and the port pipeline (outside CI)"
+	@echo "make eco-rtl    the ECO's RTL: rtl/ copied to build/eco_rtl/ with the patches of eco/"
 	@echo "make signoff    both levels from RTL to GDS, the sign-off command and our own checks (hours)"
 
 # TOOLS
