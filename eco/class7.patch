@@ -1,31 +1,28 @@
 --- a/rtl/dqs_port_sched.sv
 +++ b/rtl/dqs_port_sched.sv
-@@ -147,6 +147,8 @@
+@@ -147,6 +147,7 @@
  
    // S1 CHOICE
    logic [CLASSES-1:0]            waiting_classes;
 +  logic                          class7_waiting;
-+  logic [CLASSES-1:0]            drr_classes;     // waiting classes 0 to 6
    logic [CLASSES-1:0]            eligible_classes;
    logic                          class_round;
    logic [2:0]                    class_choice;
-@@ -155,10 +157,13 @@
+@@ -155,10 +156,12 @@
    logic [CLASSES-1:0][1:0]       cache_groups;
    logic [CLASSES-1:0]            load_wanted;
  
-+  // class 7 overrides the DRR classes
++  // A waiting class 7 takes the choice. The round robin decides only while class 7 is not waiting, so it never picks class 7 and needs no mask.
    assign waiting_classes = class_seen & ~pause;
--  assign eligible_classes = waiting_classes & ~class_spent;
 +  assign class7_waiting = waiting_classes[CLASSES-1];
-+  assign drr_classes = {1'b0, waiting_classes[CLASSES-2:0]};
-+  assign eligible_classes = drr_classes & ~class_spent;
+   assign eligible_classes = waiting_classes & ~class_spent;
    assign class_round = eligible_classes == '0;
 -  assign class_choice = round_robin(class_round ? waiting_classes : eligible_classes, class_pointer);
-+  assign class_choice = class7_waiting ? 3'(CLASSES - 1) : round_robin(class_round ? drr_classes : eligible_classes, class_pointer);
++  assign class_choice = class7_waiting ? 3'(CLASSES - 1) : round_robin(class_round ? waiting_classes : eligible_classes, class_pointer);
  
    // group choice of every class
    always_comb
-@@ -312,7 +317,7 @@
+@@ -312,7 +315,7 @@
      s2_class <= choice_class;
      s2_group <= choice_group;
      s2_queue <= choice_queue;
@@ -34,7 +31,7 @@
      s2_group_round <= group_round[class_choice] && !lock_valid;
      s2_queue_round <= queue_round && !lock_valid;
      s2_prefetch <= prefetch_group;
-@@ -479,14 +484,17 @@
+@@ -479,14 +482,17 @@
  
    // class level
    logic [CLASSES-1:0] class_bit;
@@ -53,7 +50,7 @@
  
    // lock and cache
    // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
-@@ -642,7 +650,8 @@
+@@ -642,7 +648,8 @@
      if (s2_valid) begin
        class_active_next = class_active_granted;
        class_spent_next = class_spent_granted;
@@ -63,7 +60,7 @@
        lock_valid_next = lock_granted;
        lock_queue_next = command_queue;
      end else if (event_apply)
-@@ -688,8 +697,14 @@
+@@ -688,8 +695,14 @@
        .gated_clk   (class_clk)
      );
  
