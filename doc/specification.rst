@@ -469,3 +469,13 @@ Port scheduler
 ~~~~~~~~~~~~~~
 
 The override changes the S1 class choice, the S2 class-level update and the class credit of a correction in ``dqs_port_sched``. The S1 choice takes class 7 when it is in the waiting set of classes and the port is not locked. The S2 of a class-7 grant keeps class 7's deficit and ``owed`` flag, the class ``spent`` bits and the class pointer, and takes the active bit of class 7 from the grant as before. A correction for a class-7 queue leaves the class deficit. The readiness for the lane pick, the group loads and prefetch, the write-back pipeline and the event timing stay as they are, since the class-7 choice is made from the same flops as any other.
+
+The ECO's RTL is the frozen RTL with the patch ``eco/class7.patch``, which changes only ``dqs_port_sched``:
+
+- ``class7_waiting`` is bit 7 of ``waiting_classes``, so it follows ``class_seen`` and ``pause`` exactly as the DRR classes do. While it is set, ``class_choice`` is 7, and ``choice_class`` still gives the locked queue first.
+- The round robin over the classes is unchanged. It decides only while class 7 is not waiting, and class 7 is then not in its request, so it never picks class 7 and needs no mask.
+- ``s2_class_round`` is not set for an override grant, so such a grant never clears the class ``spent`` bits.
+- In S2, ``s2_class7`` (bit 7 of ``class_bit``) keeps ``class_pointer`` and keeps class 7 out of ``class_spent_granted``.
+- The deficit and ``owed`` flops of class 7 load their reset values whenever the class node is written. This covers the charge of a grant and the credit of a correction. Since class 7 is never ``owed``, it never receives a class quantum or cancels a grant for class debt.
+
+Mapped on the spare cells, the change takes 14 of the 86 spare gates of a port and none of its spare flops. Another 20 pins are tied low: the D inputs of class 7's deficit and ``owed`` flops, and the term that sets ``class_spent[7]`` (run eco-rtl-1).

@@ -63,6 +63,8 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make signoff` | both levels to GDS, the sign-off command on each level and the checks below (hours, outside CI) |
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
 | `make pictures` | the small layout picture in runs/ |
+| `make eco-rtl` | the class-7 ECO's RTL: a copy of rtl/ in build/eco_rtl/ with the patch in eco/ applied, stopping when a hunk does not apply cleanly |
+| `make eco-bench`, `eco-xprop` | the testbench runs of designs/dqs_top_eco.json and the four-state simulation, on that copy |
 
 A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database. `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). Its detailed route holds every net that the ECO leaves alone and routes only the changed nets, in about 8 minutes at 4 threads (runs/part-repair-2.rst).
 
@@ -89,6 +91,7 @@ The sign-off command does not measure these, except `make wells`, which stands i
 | flow/ | the flow settings and Tcl hooks of each level |
 | signoff/ | the sign-off configurations, the specification's limits and the pending list |
 | scripts/ | checks and pictures of the project's own |
+| eco/ | the class-7 ECO's RTL patch and its make targets |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and the records of runs |
 | tests/ | the four-state testbench and the self-test inputs of our own checks |
