@@ -474,8 +474,7 @@ The ECO's RTL is the frozen RTL with the patch ``eco/class7.patch``, which chang
 
 - ``class7_waiting`` is bit 7 of ``waiting_classes``, so it follows ``class_seen`` and ``pause`` exactly as the DRR classes do. While it is set, ``class_choice`` is 7, and ``choice_class`` still gives the locked queue first.
 - The round robin over the classes is unchanged. It decides only while class 7 is not waiting, and class 7 is then not in its request, so it never picks class 7 and needs no mask.
-- ``s2_class_round`` is not set for an override grant, so such a grant never clears the class ``spent`` bits.
-- In S2, ``s2_class7`` (bit 7 of ``class_bit``) keeps ``class_pointer`` and keeps class 7 out of ``class_spent_granted``.
+- In S2, ``s2_class7`` (bit 7 of ``class_bit``) keeps ``class_pointer`` and keeps class 7 out of ``class_spent_granted``. Class 7 is therefore never spent, so while it waits it is eligible, ``class_round`` is low, and an override grant clears no class ``spent`` bits.
 - The deficit and ``owed`` flops of class 7 load their reset values whenever the class node is written. This covers the charge of a grant and the credit of a correction. Since class 7 is never ``owed``, it never receives a class quantum or cancels a grant for class debt.
 
-Mapped on the spare cells, the change takes 14 of the 86 spare gates of a port and none of its spare flops. Another 20 pins are tied low: the D inputs of class 7's deficit and ``owed`` flops, and the term that sets ``class_spent[7]`` (run eco-rtl-1).
+Mapped on the spare cells, the change takes 11 of the 86 spare gates of a port and none of its spare flops. Another 20 pins are tied low: the D inputs of class 7's deficit and ``owed`` flops, and the term that sets ``class_spent[7]`` (run eco-rtl-1).

@@ -12,7 +12,7 @@
    logic [CLASSES-1:0][1:0]       cache_groups;
    logic [CLASSES-1:0]            load_wanted;
  
-+  // A waiting class 7 takes the choice. The round robin decides only while class 7 is not waiting, so it never picks class 7 and needs no mask.
++  // A waiting class 7 takes the choice. The round robin decides only while class 7 is not waiting, so it never picks class 7 and needs no mask. Class 7 is never spent, so while it waits it is eligible and its grant starts no class round.
    assign waiting_classes = class_seen & ~pause;
 +  assign class7_waiting = waiting_classes[CLASSES-1];
    assign eligible_classes = waiting_classes & ~class_spent;
@@ -22,15 +22,6 @@
  
    // group choice of every class
    always_comb
-@@ -312,7 +315,7 @@
-     s2_class <= choice_class;
-     s2_group <= choice_group;
-     s2_queue <= choice_queue;
--    s2_class_round <= class_round && !lock_valid;
-+    s2_class_round <= class_round && !lock_valid && !class7_waiting;
-     s2_group_round <= group_round[class_choice] && !lock_valid;
-     s2_queue_round <= queue_round && !lock_valid;
-     s2_prefetch <= prefetch_group;
 @@ -479,14 +482,17 @@
  
    // class level

@@ -65,6 +65,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make pictures` | the small layout picture in runs/ |
 | `make eco-rtl` | the class-7 ECO's RTL: a copy of rtl/ in build/eco_rtl/ with the patch in eco/ applied, stopping when a hunk does not apply cleanly |
 | `make eco-bench`, `eco-xprop` | the testbench runs of designs/dqs_top_eco.json and the four-state simulation, on that copy |
+| `make eco-cells` | Yosys maps one port scheduler from rtl/ and from the copy alike, for the size of the change |
 
 A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database. `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). Its detailed route holds every net that the ECO leaves alone and routes only the changed nets, in about 8 minutes at 4 threads (runs/part-repair-2.rst).
 
