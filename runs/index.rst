@@ -396,6 +396,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - bench-3.rst
+   * - eco-rtl-1
+     - dqs_top
+     - RTL testbench on the class-7 ECO's patched copy of the RTL, and a Yosys map of dqs_port_sched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dqs_port_sched 5,631 (5,689 frozen)
+     - eco-rtl-1.rst
 
 Cell counts
 -----------
