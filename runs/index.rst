@@ -416,6 +416,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 10,632 after pass 1 (standin-1)
      - 
      - top-repair-1.rst
+   * - eco-rtl-1
+     - dqs_top
+     - RTL testbench on the class-7 ECO's patched copy of the RTL, and a Yosys map of dqs_port_sched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dqs_port_sched 5,631 (5,689 frozen)
+     - eco-rtl-1.rst
 
 Cell counts
 -----------
