@@ -78,7 +78,7 @@ TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TOP_ROUTE_ARG
   TOP_PART_GDS=$(TOP_PART_GDS) TOP_POWER_SOURCES=$(TOP_POWER_SOURCES)
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-check-floorplan top-check-place \
-  top-check-selftest top-cts top-grt top-route top-final top-views top-clean
+  top-check-selftest top-cts top-grt top-route top-route-clean top-final top-views top-clean
 
 # ABSTRACT
 # One openroad session a corner: with several corners loaded, the fast view gets the slow
@@ -121,13 +121,16 @@ TOP_FLOW    := $(TOP_ROOT)/flow/top
 TOP_LOGS     = $(TOP_WORK)/logs/asap7/dqs_top/base
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/dqs_top/base
 TOP_CTS_SETTINGS   := $(wildcard $(TOP_FLOW)/cts*)
-TOP_ROUTE_SETTINGS := $(wildcard $(TOP_FLOW)/route*)
+# The clean route repairs a routed database and is not a setting of the route stage, so a change
+# to it must not throw that database away.
+TOP_CLEAN_SCRIPT   := $(TOP_FLOW)/route_clean.tcl
+TOP_ROUTE_SETTINGS := $(filter-out $(TOP_CLEAN_SCRIPT),$(wildcard $(TOP_FLOW)/route*))
 TOP_FINAL_SETTINGS := $(wildcard $(TOP_FLOW)/final*)
 TOP_VIEW_SETTINGS  := $(wildcard $(TOP_FLOW)/views*)
 TOP_READERS := $(addprefix $(TOP_FLOW)/,check_constraints.tcl selftest_layout.tcl placed_boxes.tcl \
                  placed_png.py report_stage.tcl)
 TOP_SETTINGS := $(filter-out $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_FINAL_SETTINGS) \
-                  $(TOP_VIEW_SETTINGS) $(TOP_READERS),$(wildcard $(TOP_FLOW)/*)) \
+                  $(TOP_VIEW_SETTINGS) $(TOP_READERS) $(TOP_CLEAN_SCRIPT),$(wildcard $(TOP_FLOW)/*)) \
                 $(wildcard $(TOP_ROOT)/constraints/dqs_top.*.sdc)
 
 # The options on the ORFS command line and the partition views are summed with the settings.
@@ -223,6 +226,35 @@ top-grt: top-cts $(TOP_WORK)/route.stamp
 
 top-route: top-grt
 	$(TOP_MAKE) route
+	$(call top_report,route)
+
+# CLEAN ROUTE
+# A detailed route stopped with violations (TOP_ROUTE_END_ITER) is mended on its database by
+# route_clean.tcl, which reroutes only the nets that the last report names and their near
+# neighbours, with every other net held. The database and report with the markers are kept as
+# 5_2_route_markers.odb and 5_route_drc_markers.rpt, and the clean database takes the place of
+# 5_2_route.odb, from which the fill step and make top-final go on. The target fails if any
+# marker is left.
+TOP_CLEAN_MARKERS = $(TOP_REPORTS)/5_route_drc.rpt
+
+top-route-clean:
+	@test -s $(TOP_RESULTS)/5_2_route.odb || { echo "top-route-clean: no 5_2_route.odb, run make top-route"; exit 1; }
+	@test -f $(TOP_CLEAN_MARKERS) || { echo "top-route-clean: no $(notdir $(TOP_CLEAN_MARKERS)) beside the routed database"; exit 1; }
+	@test $(TOP_CLEAN_MARKERS) -nt $(TOP_RESULTS)/5_1_grt.odb || { echo "top-route-clean: $(notdir $(TOP_CLEAN_MARKERS)) is older than the global route"; exit 1; }
+	if grep -q '^violation type' $(TOP_CLEAN_MARKERS); then \
+	  rm -f $(TOP_RESULTS)/5_2_route_clean.odb $(TOP_RESULTS)/5_2_route_clean-failed.odb && \
+	  $(TOP_MAKE) TOP_CLEAN_SOURCE=$(TOP_RESULTS)/5_2_route.odb TOP_CLEAN_MARKERS=$(TOP_CLEAN_MARKERS) \
+	    TOP_CLEAN_RESULT=$(TOP_RESULTS)/5_2_route_clean.odb RUN_SCRIPT=$(TOP_CLEAN_SCRIPT) \
+	    RUN_LOG_NAME_STEM=5_2_route_clean run && \
+	  test -s $(TOP_RESULTS)/5_2_route_clean.odb && \
+	  mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_markers.odb && \
+	  mv $(TOP_CLEAN_MARKERS) $(TOP_REPORTS)/5_route_drc_markers.rpt && \
+	  cp $(TOP_REPORTS)/5_route_clean_drc.rpt $(TOP_CLEAN_MARKERS) && \
+	  mv $(TOP_RESULTS)/5_2_route_clean.odb $(TOP_RESULTS)/5_2_route.odb; \
+	else \
+	  echo "top-route-clean: no markers in $(notdir $(TOP_CLEAN_MARKERS))"; \
+	fi
+	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_report,route)
 
 top-final: top-route $(TOP_WORK)/final.stamp

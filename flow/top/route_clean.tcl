@@ -1,0 +1,137 @@
+read_db $::env(TOP_CLEAN_SOURCE)
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# MARKERS
+# The router's own report of its last pass. Each marker names its sources as net:, iterm:,
+# bterm: or inst: with the names escaped as in the database.
+set markers {}
+set entries 0
+set report [open $::env(TOP_CLEAN_MARKERS)]
+while { [gets $report line] >= 0 } {
+  if { [regexp {^violation type: (.*)$} $line -> type] } {
+    set sources {}
+    incr entries
+  } elseif { [regexp {^\s*srcs:(.*)$} $line -> text] } {
+    set sources [regexp -all -inline {\S+} $text]
+  } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+                x1 y1 x2 y2 layer] } {
+    lappend markers [list $type $layer $sources [list $x1 $y1 $x2 $y2]]
+  }
+}
+close $report
+if { $entries == 0 || [llength $markers] != $entries } {
+  utl::error FLW 974 "[llength $markers] markers read from $entries entries of $::env(TOP_CLEAN_MARKERS)."
+}
+utl::info FLW 970 "[llength $markers] markers read from $::env(TOP_CLEAN_MARKERS)."
+
+# NETS OF THE MARKERS
+# A marker whose sources are all supply nets, macro obstructions or fixed pins cannot be mended
+# by routing, and its cause lies in the floorplan, the pins or the grid. The stage stops on it
+# before any routing.
+set released [dict create]
+set fixed_markers {}
+foreach marker $markers {
+  lassign $marker type layer sources
+  set signal 0
+  foreach source $sources {
+    set name [string range $source [expr { [string first : $source] + 1 }] end]
+    set net NULL
+    switch -glob $source {
+      net:* {
+        set net [$block findNet $name]
+      }
+      iterm:* {
+        set iterm [$block findITerm $name]
+        if { $iterm ne "NULL" } {
+          set net [$iterm getNet]
+        }
+      }
+      bterm:* {
+        set bterm [$block findBTerm $name]
+        if { $bterm ne "NULL" } {
+          set net [$bterm getNet]
+        }
+      }
+    }
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set released [$net getName] marker
+      set signal 1
+    }
+  }
+  if { !$signal } {
+    lappend fixed_markers $marker
+  }
+}
+foreach marker $fixed_markers {
+  lassign $marker type layer sources box
+  puts "not routable: $type on $layer at ($box): $sources"
+}
+if { [llength $fixed_markers] > 0 } {
+  utl::error FLW 973 "[llength $fixed_markers] markers name no signal net, so no route can mend them."
+}
+utl::info FLW 971 "[dict size $released] nets named by the markers."
+
+# PIN BOXES
+# Held nets with a wire on M2 or below over a cell of a rerouted net are rerouted as well, so
+# that they cannot shut its pins off (flow/eco/route.tcl). Nets within half a micron of a marker
+# on its layer were rerouted as neighbours in a first version. On top-route-4's layout that took
+# 77 long bus nets of the north strip in with 6 markers, and the route stalled at 23 violations,
+# most of them on those buses.
+set boxes {}
+dict for {name reason} $released {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# GLOBAL ROUTE OF THE RELEASED NETS
+# The route hooks set the layers and make dqs_part a CORE master around the global route, as in
+# the route stage.
+source $::env(TOP_FLOW_DIR)/route_prepare.tcl
+global_route -start_incremental
+set destroyed 0
+dict for {name reason} $released {
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  grt::add_net_to_route $net
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clean.rpt
+source $::env(TOP_FLOW_DIR)/route_finish.tcl
+
+# DETAILED ROUTE
+# Every other net is held as fixed shapes (flow/eco/route.tcl).
+source $::env(TOP_FLOW_DIR)/../eco/route.tcl
+lassign [eco_hold_nets $block [dict keys $released] [lsort -unique $boxes]] held freed
+set start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clean_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_clean.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+set violations [drt::detailed_route_num_drvs]
+set seconds [expr { [clock seconds] - $start }]
+eco_release_nets $held
+
+# RESULTS
+set lines [list "markers read: [llength $markers]" \
+  "nets rerouted: [expr { [dict size $released] + [llength $freed] }] ([dict size $released] named by markers, [llength $freed] over their cells)" \
+  "wires destroyed: $destroyed" \
+  "nets held: [expr { [llength $held] / 3 }]" \
+  "detailed route: $violations violations in $seconds s"]
+set summary [open $::env(REPORTS_DIR)/route_clean.rpt w]
+puts $summary [join $lines \n]
+close $summary
+puts [join $lines \n]
+
+if { $violations > 0 || ![design_is_routed] } {
+  write_db [file rootname $::env(TOP_CLEAN_RESULT)]-failed.odb
+  utl::error FLW 972 "The clean route left $violations violations or unrouted nets."
+}
+write_db $::env(TOP_CLEAN_RESULT)
