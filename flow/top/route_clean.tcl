@@ -40,19 +40,28 @@ foreach marker $markers {
     switch -glob $source {
       net:* {
         set net [$block findNet $name]
+        set found [expr { $net ne "NULL" }]
       }
       iterm:* {
         set iterm [$block findITerm $name]
-        if { $iterm ne "NULL" } {
+        set found [expr { $iterm ne "NULL" }]
+        if { $found } {
           set net [$iterm getNet]
         }
       }
       bterm:* {
         set bterm [$block findBTerm $name]
-        if { $bterm ne "NULL" } {
+        set found [expr { $bterm ne "NULL" }]
+        if { $found } {
           set net [$bterm getNet]
         }
       }
+      default {
+        set found 1
+      }
+    }
+    if { !$found } {
+      utl::error FLW 975 "A marker names $source, which is not in the database."
     }
     if { $net ne "NULL" && ![$net isSpecial] } {
       dict set released [$net getName] marker
@@ -108,13 +117,15 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 source $::env(TOP_FLOW_DIR)/route_finish.tcl
 
 # DETAILED ROUTE
-# Every other net is held as fixed shapes (flow/eco/route.tcl).
+# Every other net is held as fixed shapes (flow/eco/route.tcl). The route ends after pass 5,
+# ahead of the router's passes on stubborn tiles. On top-route-4's layout the count stood at 20
+# from pass 4 on, and the first such pass grew to 10 GB in two minutes (38 GB in top-route-6).
 source $::env(TOP_FLOW_DIR)/../eco/route.tcl
 lassign [eco_hold_nets $block [dict keys $released] [lsort -unique $boxes]] held freed
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clean_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_clean.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+  -droute_end_iter 6 -verbose 1 -drc_report_iter_step 1
 set violations [drt::detailed_route_num_drvs]
 set seconds [expr { [clock seconds] - $start }]
 eco_release_nets $held
