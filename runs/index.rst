@@ -256,6 +256,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 54 after pass 7
      - 22,310, die 544.5 x 127.4 um
      - top-route-5.rst
+   * - top-route-7
+     - dqs_top
+     - detailed route stopped in pass 4 (two-column via stacks)
+     - +0.6 (global route)
+     - 0
+     - +14.6 ps SS, +9.2 ps FF (global route)
+     - 
+     - 63 after pass 3
+     - 22,239, die 544.5 x 127.4 um
+     - top-route-7.rst
    * - flat-timing-1
      - both levels flat
      - sta on both sign-off runs' netlists and parasitics

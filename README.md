@@ -64,7 +64,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
 | `make pictures` | the small layout picture in runs/ |
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database. `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). Its detailed route holds every net that the ECO leaves alone and routes only the changed nets, in about 8 minutes at 4 threads (runs/part-repair-2.rst).
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). Its detailed route holds every net that the ECO leaves alone and routes only the changed nets, in about 8 minutes at 4 threads (runs/part-repair-2.rst).
 
 ## Our own checks
 
