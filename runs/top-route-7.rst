@@ -25,7 +25,7 @@ Detailed route
      - stopped at 10% after 15 min
    * - top-route-7b (6 threads)
      - 10,988 (56 min)
-     - running
+     - stopped at 80% (3,910) after 49 min
      - 
      - 
      - 
@@ -45,7 +45,7 @@ On the old grid, top-route-6 came to 292 violations after pass 3 and 54 after pa
 The markers
 -----------
 
-Neither run has yet given the markers of its last pass. top-route-7 reports markers every fifth pass (``-drc_report_iter_step 5``) and was stopped in pass 4, so it wrote none. top-route-7b writes a report after every pass from pass 1 on, and was still in pass 1 when this record was written. The placement of the 63 markers by strip, channel and partition, their nets and the shapes under them are therefore not known yet, and the layer table above is all that we have of them:
+Neither run has yet given the markers of its last pass. top-route-7 reports markers every fifth pass (``-drc_report_iter_step 5``) and was stopped in pass 4, so it wrote none. top-route-7b writes a report after every pass from pass 1 on, and was stopped at 80% of pass 1 so that the session could land. The placement of the 63 markers by strip, channel and partition, their nets and the shapes under them are therefore not known yet, and the layer table above is all that we have of them:
 
 - M3 holds 27 (11 spacing, 8 shorts, 7 rechecks). On the old grid these were shorts against the stacks' pads. The new pads are 0.11 um wide in place of 0.51, and whether the M3 markers that are left still lie at the stacks is not known.
 - M6 holds 9 (7 spacing, 2 shorts). M6 is the layer of the partitions' supply pins and of the M6 to M7 vias of the partition grid, and M6 metal spacing was the largest group of pass 0 (1,418). Whether the pass 3 markers lie against those shapes is the first thing to read in top-route-7b's report.
@@ -109,7 +109,7 @@ On top-route-4's layout the cause of the markers that the stage cannot clear is 
 Not checked
 -----------
 
-- The stage has not run on top-route-7b's database, which did not exist when this record was written. It is to be run as ``make top-route-clean THREADS=6`` once top-route-7b has written 5_2_route.odb and its report. The before-and-after figures of top-route-7b are therefore missing.
+- The stage has not run on top-route-7b's database, which was never written, since the run was stopped in pass 1. It is to be run as ``make top-route-clean THREADS=6`` once top-route-7b has written 5_2_route.odb and its report. The before-and-after figures of top-route-7b are therefore missing.
 - No trial has ended with 0 violations, so the swap of the databases, the fill step and the route stage's report after it have not run. The make target was only seen to stop when there is no routed database.
 - The timing of the rerouted nets was not measured. Clock nets named by a marker are rerouted with the rest (2 of the 6 nets of the second and third trials), which moves their delays.
 - The router's own check was not run on the databases after the trials.
