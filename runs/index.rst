@@ -266,6 +266,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 63 after pass 3
      - 22,239, die 544.5 x 127.4 um
      - top-route-7.rst
+   * - top-route-7b
+     - dqs_top
+     - detailed route terminated in pass 1, no database
+     - 
+     - 
+     - 
+     - 
+     - 10,988 after pass 0
+     - 22,239, die 544.5 x 127.4 um
+     - top-route-7.rst
    * - flat-timing-1
      - both levels flat
      - sta on both sign-off runs' netlists and parasitics

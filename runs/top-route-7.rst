@@ -1,9 +1,9 @@
 Top route 7: the last markers and a clean route of their nets
 =============================================================
 
-The top's detailed route has not converged in one run. top-route-6 reached 54 violations after pass 7 and its pass on stubborn tiles was stopped at 38 GB (runs/top-route-5.rst). The rail-to-M7 via stacks were then cut to two columns, since the full-width stacks put a 0.5 um pad on M3 to M6 at every rail under every strap. top-route-7 is the first route on that grid, and top-route-7b is the same build stopped after pass 3 so that its database is written with its markers (``make top-route TOP_ROUTE_END_ITER=4``, 6 threads).
+The top's detailed route has not converged in one run. top-route-6 reached 54 violations after pass 7 and its pass on stubborn tiles was stopped at 38 GB (runs/top-route-5.rst). The rail-to-M7 via stacks were then cut to two columns, since the full-width stacks put a 0.5 um pad on M3 to M6 at every rail under every strap. top-route-7 is the first route on that grid. top-route-7b was the same build, to stop after pass 3 so that its database would be written with its markers (``make top-route TOP_ROUTE_END_ITER=4``, 6 threads), but it was terminated in pass 1 and wrote neither a database nor a report.
 
-We wrote a stage that clears such markers on the routed database (``make top-route-clean``, flow/top/route_clean.tcl) and tried it on the one routed layout of the top that exists, top-route-4's. top-route-7b had not finished its passes when this record was written, so the stage has not yet run on it.
+We wrote a stage that clears such markers on the routed database (``make top-route-clean``, flow/top/route_clean.tcl) and tried it on the one routed layout of the top that exists, top-route-4's. It has not run on a layout of the new grid.
 
 Detailed route
 --------------
@@ -25,12 +25,12 @@ Detailed route
      - stopped at 10% after 15 min
    * - top-route-7b (6 threads)
      - 10,988 (56 min)
-     - running
+     - terminated at 80% after 49 min (3,910 so far)
      - 
      - 
      - 
 
-The two runs route the same global route with the same settings, and pass 0 ended with the same count and the same table, so the router is deterministic here and top-route-7b is expected to end pass 3 with the 63 markers of top-route-7. The last table of top-route-7::
+The two runs route the same global route with the same settings, and pass 0 ended with the same count and the same table, so the router is deterministic here, and a rerun that stops after pass 3 can be expected to leave the 63 markers of top-route-7. The last table of top-route-7::
 
     [INFO DRT-0199]   Number of violations = 63.
     Viol/Layer          M1     M2     M3     M4     M5     M6
@@ -45,10 +45,10 @@ On the old grid, top-route-6 came to 292 violations after pass 3 and 54 after pa
 The markers
 -----------
 
-Neither run has yet given the markers of its last pass. top-route-7 reports markers every fifth pass (``-drc_report_iter_step 5``) and was stopped in pass 4, so it wrote none. top-route-7b writes a report after every pass from pass 1 on, and was still in pass 1 when this record was written. The placement of the 63 markers by strip, channel and partition, their nets and the shapes under them are therefore not known yet, and the layer table above is all that we have of them:
+Neither run gave the markers of its last pass. top-route-7 reports markers every fifth pass (``-drc_report_iter_step 5``) and was stopped in pass 4, so it wrote none. top-route-7b writes a report after every pass from pass 1 on, and was terminated before the end of pass 1. The placement of the 63 markers by strip, channel and partition, their nets and the shapes under them are therefore not known, and the layer table above is all that we have of them:
 
 - M3 holds 27 (11 spacing, 8 shorts, 7 rechecks). On the old grid these were shorts against the stacks' pads. The new pads are 0.11 um wide in place of 0.51, and whether the M3 markers that are left still lie at the stacks is not known.
-- M6 holds 9 (7 spacing, 2 shorts). M6 is the layer of the partitions' supply pins and of the M6 to M7 vias of the partition grid, and M6 metal spacing was the largest group of pass 0 (1,418). Whether the pass 3 markers lie against those shapes is the first thing to read in top-route-7b's report.
+- M6 holds 9 (7 spacing, 2 shorts). M6 is the layer of the partitions' supply pins and of the M6 to M7 vias of the partition grid, and M6 metal spacing was the largest group of pass 0 (1,418). Whether the pass 3 markers lie against those shapes is the first thing to read in the next run's report.
 - M2 and M4 hold 14 and 11, with 6 and 5 end-of-line keep-outs. In the router's own check on top-route-4's layout (below), 50 of the 55 keep-outs named a single net.
 
 Clean route
@@ -104,12 +104,12 @@ With the named net left out of the incremental global route, so that it kept its
 Cause and fix
 -------------
 
-On top-route-4's layout the cause of the markers that the stage cannot clear is the grid: its 7-wide stacks from the rails to M7 leave 0.51 um pads on M3 to M6 at every rail under every strap, and the rerouted nets of the cells below them short to those pads. That is the cause that the two-column stacks (flow/top/pdn.tcl) already address, and it is not to be covered by rerouting. For top-route-7 the causes cannot be given until top-route-7b's last report is read. If its markers name only VDD, VSS or a partition, the stage stops on them before routing and lists them, and the fix then belongs in the grid or the pins, not in this stage.
+On top-route-4's layout the cause of the markers that the stage cannot clear is the grid: its 7-wide stacks from the rails to M7 leave 0.51 um pads on M3 to M6 at every rail under every strap, and the rerouted nets of the cells below them short to those pads. That is the cause that the two-column stacks (flow/top/pdn.tcl) already address, and it is not to be covered by rerouting. For top-route-7 the causes cannot be given until a run writes the report of its last pass. If its markers name only VDD, VSS or a partition, the stage stops on them before routing and lists them, and the fix then belongs in the grid or the pins, not in this stage.
 
 Not checked
 -----------
 
-- The stage has not run on top-route-7b's database, which did not exist when this record was written. It is to be run as ``make top-route-clean THREADS=6`` once top-route-7b has written 5_2_route.odb and its report. The before-and-after figures of top-route-7b are therefore missing.
+- The stage has not run on a layout of the new grid, since top-route-7b was terminated before it wrote one. The next step is the same build stopped after pass 3 (``make top-route TOP_ROUTE_END_ITER=4``, about 2 h 30 min at 8 threads by top-route-7's pass times, and longer at 6), then ``make top-route-clean THREADS=6``. The before-and-after figures on that layout are therefore missing.
 - No trial has ended with 0 violations, so the swap of the databases, the fill step and the route stage's report after it have not run. The make target was only seen to stop when there is no routed database.
 - The timing of the rerouted nets was not measured. Clock nets named by a marker are rerouted with the rest (2 of the 6 nets of the second and third trials), which moves their delays.
 - The router's own check was not run on the databases after the trials.
