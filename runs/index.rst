@@ -446,6 +446,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - dqs_port_sched 5,631 (5,689 frozen)
      - eco-rtl-1.rst
+   * - debt-2
+     - dqs_part
+     - RTL testbench, synthesis without placement (not taken)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,534 (26,131 before, same count)
+     - debt-2.rst
 
 Cell counts
 -----------
