@@ -160,4 +160,4 @@ What remains
 Decision
 --------
 
-The change makes packet pass on all four seeds with no byte gap and raises a port's grant rate in packet mode, but it misses the cell and path limits, and pause and core_reset still miss the bound. It is kept on the branch debt2 and is not taken into the RTL.
+The change makes packet pass on all four seeds with no byte gap and raises a port's grant rate in packet mode, but it misses the cell and path limits, and pause and core_reset still miss the bound. It is not taken into the RTL.
