@@ -115,6 +115,7 @@ A command lane carries valid, queue id, the charged length (8 bits, 0 means 256)
 - Lanes 2j and 2j+1 carry partition j's commands as one ordered stream. A word is the two lanes of one cycle. The QM executes the commands of one word in lane order, lane 2j first.
 - Every cell of a packet is commanded, the last included. A one-cell packet's command carries its true length. A longer packet's commands carry 0 (256), and the last one carries ``eop``. The QM dequeues its own head cell and does not rely on the charged length.
 - The block holds a credit counter of free words at the QM for each partition. It counts up by one for each cycle with ``dq_credit[j]`` high and down by one for each word sent. A word is sent only while the count is above zero. ``dq_credit`` is registered at the pins, so a credit is counted one cycle after its cycle on the pins, and a word sent against it appears on ``dq_*`` three cycles after that cycle at the earliest. The counter is 8 bits wide, so the QM holds at most 255 words of credit for a partition. ``dq_credit`` is counted only while ``qs_ready`` is high.
+- A pick is the decision that commands one cell of a port. Without a FIFO backlog, its command is on ``dq_*`` four cycles after the pick.
 - Commands picked while a partition's word credit runs short wait in the block, at most five words of them, and reach the pins later than the others. When a command reaches the pins follows from ``dq_credit`` and the commands on the pins alone, by the rule in the section Command FIFO of the DRR dequeue scheduler specification. A partition makes progress with any number of words of credit from one up.
 
 Egress
@@ -129,7 +130,7 @@ Class-7 override
 
 This section holds for the design with the class-7 ECO only. The specification's section Class-7 override gives the rule inside the port, with its deficits and pointers.
 
-A pick is the decision that commands one cell of a port. Without a FIFO backlog, its command is on ``dq_*`` four cycles after the pick. Class 7 of port p is waiting in a pick when both hold:
+Class 7 of port p is waiting in a pick when both hold:
 
 - One of its queues holds a cell that was reported by a head event on the pins at least four cycles before the pick and that no earlier pick has commanded.
 - ``eg_pause[8p+7]`` was low on the pins two cycles before the pick. A pick sees a change of any pause bit at this time, in the frozen design too, which lies within the bound given in Egress.
@@ -225,7 +226,7 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - ``PORT_MODE``
      - RW
      - 0
-     - bit k: port k is in packet mode
+     - bit k: port k is in packet mode, for the picks from four cycles before the write's response (see below)
    * - 0x150
      - ``NODE_READ``
      - WO
@@ -252,6 +253,10 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - 
      - bits 9:8 port k, bits 7:0 queue within the port, bits 19:16 profile. Writes that queue's profile.
 
+A ``PORT_MODE`` write counts for every pick of the partition's ports from cycle B-4 on, where B is the first cycle of ``clk`` in which ``axi_bvalid`` is high with the write's OKAY response. Earlier picks use the old value. Without a FIFO backlog, the first command picked under the new value is therefore on ``dq_*`` in cycle B. A command that waits in the command FIFO reaches the pins later, and its pick cycle follows from the pins as Dequeue commands gives. A write whose response an AXI reset drops still takes effect, at a time that the pins do not show.
+
+A pick in packet mode that commands any cell of a packet but its last locks the port to that queue until the packet's last cell. Normally this is the packet's first cell. A packet that is part-way when packet mode comes on, with its first cells commanded in cell mode, locks the port at its next cell. When packet mode goes off, a locked packet is finished under its lock, and later picks serve the port by cell.
+
 A node read returns the node word as the scheduler sees it, with every write-back in flight applied. Its data are valid once ``NODE_STATUS`` bit 0 is low, which is at most 16 cycles of ``clk`` after the write to ``NODE_READ``.
 
 Where requests meet
@@ -272,7 +277,11 @@ Where requests meet
      - the read returns the node before or after the grant; the order is free
    * - a write to ``QTABLE``, ``CLASS_Q`` or ``GROUP_Q`` and a grant that uses it
      - the grant uses the old or the new quantum; the order is free
-   * - a write to ``PORT_MODE`` while the port is locked
+   * - a write to ``PORT_MODE`` and the picks of its ports
+     - picks from four cycles before the write's response on ``axi_bvalid`` use the new value, earlier picks the old one
+   * - packet mode comes on while a packet of the port is part-way
+     - the port locks at the packet's next cell and serves it to its last cell
+   * - packet mode goes off while the port is locked
      - the lock holds until the end of the packet
    * - ``eg_credit[p]`` and a command for port p in one cycle
      - both count, and the counter changes by their difference

@@ -47,14 +47,42 @@ A queue's head packet is described by an end-of-packet flag and an 8-bit field, 
 - Every cell of a longer packet but the last is charged 256 bytes, and the field counts down. The cell granted at a count of zero is the last. It is charged 256 bytes, its command carries eop and a length of 0 (256), and the queue stops being active.
 - The QM reports the true length of that last cell in a correction event. The credit (256 minus the length) is applied to the queue, group and class deficits when the correction event is processed.
 
-In packet mode (``PORT_MODE`` bit set) a port that grants the first cell of a longer packet locks to that queue until its last cell. While locked, the port's choice is the locked queue, whatever the class pause and the deficits say, and charges are applied as usual. Pause of the locked class takes effect at the end of the packet. Egress credit and the shaper still apply: a locked port without credit is not granted. In cell mode every cell is chosen afresh, so the cells of different packets of one port interleave.
+In packet mode (``PORT_MODE`` bit set) a port that grants any cell of a packet but its last locks to that queue until the last cell. While locked, the port's choice is the locked queue, whatever the class pause and the deficits say, and charges are applied as usual. Pause of the locked class takes effect at the end of the packet. Egress credit and the shaper still apply: a locked port without credit is not granted. In cell mode every cell is chosen afresh, so the cells of different packets of one port interleave.
+
+The mode that counts for a grant is the one at its pick. We chose the following rules for a change of mode in traffic, because they need no state beyond the lock and a user can tell from the pins when a write counts:
+
+- A ``PORT_MODE`` write counts for the picks from four cycles before its response on ``axi_bvalid`` (interface specification, Register map). Without a FIFO backlog, the first command picked under the new mode is on the pins in the first cycle of the response.
+- Normally a packet locks the port at its first cell. A packet whose first cells were granted in cell mode locks it at its next cell once packet mode is on, and the rest of the packet follows without interleaving. A rule that locked only on first cells would need a bit per queue to say whether its head packet has begun, which the queue node does not have (its head field counts the cells still to come).
+- When packet mode goes off, a locked packet keeps its lock to its last cell, and the port's next choice is made by cell.
+
+The four cycles come from the fixed path of a write. ``dqs_axi`` hands a write to ``dqs_regs`` on an ``aclk`` edge (cycle 0), and every later step takes a fixed number of ``clk`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - request toggle from ``dqs_axi``, captured by ``dqs_regs`` at the end of the cycle
+   * - 2
+     - ``cfg_req`` from the hub
+   * - 3
+     - the partition's input register
+   * - 4
+     - ``PORT_MODE`` in ``dqs_cfg`` holds the new value, ``cfg_ack`` is high
+   * - 6
+     - response toggle from ``dqs_regs``, on an ``aclk`` edge
+   * - 8
+     - ``axi_bvalid`` from the next ``aclk`` edge (cycle B)
+
+``dqs_port_sched`` registers its ``PORT_MODE`` bit with the choice, so a pick in cycle 4 is the first to take the new value. A write that waits for an earlier transfer only starts later, so the four cycles between the register and the response hold on every path.
 
 Reference model
 ~~~~~~~~~~~~~~~
 
 The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event ``EVENT_LAG`` = 4 cycles after the event is on the pins and applies the rules above at once. That is the time at which every event takes effect in the design (see Events). Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
 
-The model's grant for a command belongs to the cycle P in which the design picked it. A command that took the FIFO bypass reaches the pins in cycle P+4. A command that waited for word credit reaches them later, and its pick cycle follows from the pins as given in Command FIFO. The grant for a command picked in cycle P sees the status events that were on the pins up to cycle P-4 and the pause levels that were on the pins in cycle P-2. Grants of one partition are made in the order of its commands on the pins, and the two commands of one word share their P.
+The model's grant for a command belongs to the cycle P in which the design picked it. A command that took the FIFO bypass reaches the pins in cycle P+4. A command that waited for word credit reaches them later, and its pick cycle follows from the pins as given in Command FIFO. The grant for a command picked in cycle P sees the status events that were on the pins up to cycle P-4 and the pause levels that were on the pins in cycle P-2. Grants of one partition are made in the order of its commands on the pins, and the two commands of one word share their P. The model's packet mode follows each ``PORT_MODE`` write from the pick given in Cells and packets, and the testbench takes the write's address, data and response from the pins.
 
 The model also holds the rule of the class-7 override (see Class-7 override) under its switch ``class7_override``, which is off by default, so that the frozen design is compared with the frozen rule. The testbench turns it on with the plusarg ``+class7_override``.
 
@@ -131,7 +159,7 @@ Grant loop
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
 - In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as S1 registered it. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
 
 A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
 
@@ -293,7 +321,7 @@ When the queue's group is not cached, the port loads it first, which adds 2 cycl
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every signal between the top and a partition leaves a register on one side and enters a register on the other, and the top's relay registers sit in the north strip right above the partition. This includes the configuration request (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``), which the partition registers at its inputs before the decode and the read multiplexer of ``dqs_cfg``. An access therefore reaches the partition's registers one cycle after the top's hub sends it. The hub waits for ``cfg_ack``, so nothing depends on a fixed access time. We give each side about half of the cycle:
+Every signal between the top and a partition leaves a register on one side and enters a register on the other, and the top's relay registers sit in the north strip right above the partition. This includes the configuration request (``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``), which the partition registers at its inputs before the decode and the read multiplexer of ``dqs_cfg``. An access therefore reaches the partition's registers one cycle after the top's hub sends it. The hub waits for ``cfg_ack``. Only the time at which a ``PORT_MODE`` write counts depends on the access time (see Cells and packets). We give each side about half of the cycle:
 
 .. list-table::
    :header-rows: 1
