@@ -300,7 +300,7 @@ class dqs_ref_model;
         class_active_count[port][class_index]--;
       end
       locked_queue[port] = -1;
-    end else if (packet_mode[port] && cells_done[qid] == 1) begin
+    end else if (packet_mode[port]) begin
       locked_queue[port] = qid;
     end
     served_bytes[qid] += length;

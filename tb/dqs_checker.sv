@@ -104,7 +104,6 @@ class dqs_checker;
   function void set_port_mode(int port, bit value);
     packet_mode[port] = value;
     packet_mode_seen[port] |= value;
-    model.packet_mode[port] = value;
     mode_changed[port] = cycle;
   endfunction
 
@@ -155,7 +154,6 @@ class dqs_checker;
     int port = port_of(qid);
     int class_index = class_of(qid);
     int index = packet_index[qid];
-    bit multi_cell = !(index == 0 && eop);
     int model_qid, model_length;
     bit model_eop;
 
@@ -183,7 +181,7 @@ class dqs_checker;
         lock_qid[port] = -1;
       end
     end
-    if (lock_qid[port] < 0 && index == 0 && multi_cell && !(mode_steady(port) && !packet_mode[port])) begin
+    if (lock_qid[port] < 0 && !eop && !(mode_steady(port) && !packet_mode[port])) begin
       lock_qid[port] = qid;
       lock_enforced[port] = mode_steady(port);
     end

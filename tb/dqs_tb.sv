@@ -165,6 +165,37 @@ module dqs_tb;
   localparam int unsigned EVENT_LAG = 4;
   localparam int unsigned PAUSE_LAG = 2;
 
+  // PORT_MODE writes as the pins show them. A write counts for the picks from MODE_LEAD cycles
+  // before the first cycle of its OKAY response on axi_bvalid.
+  localparam int unsigned MODE_LEAD = 4;
+  logic [11:0]     seen_write_address = 0;
+  logic [3:0]      seen_write_data = 0;
+  bit              bvalid_before = 0;
+  longint          mode_cycle [4][$];  // per partition, the first pick of each write
+  bit [3:0]        mode_value [4][$];
+
+  function automatic void watch_mode_writes();
+    if (!aclk) begin
+      if (axi_awvalid && axi_awready) seen_write_address = axi_awaddr;
+      if (axi_wvalid && axi_wready) seen_write_data = axi_wdata[3:0];
+    end
+    if (axi_bvalid && !bvalid_before && axi_bresp == OKAY && seen_write_address[11] &&
+        seen_write_address[8:2] == PORT_MODE[8:2]) begin
+      int part = int'(seen_write_address[10:9]);
+      mode_cycle[part].push_back(cycle - MODE_LEAD);
+      mode_value[part].push_back(seen_write_data);
+    end
+    bvalid_before = axi_bvalid;
+  endfunction
+
+  function automatic void apply_modes(int part, longint pick);
+    while (mode_cycle[part].size() != 0 && mode_cycle[part][0] <= pick) begin
+      bit [3:0] modes = mode_value[part].pop_front();
+      void'(mode_cycle[part].pop_front());
+      for (int k = 0; k < 4; k++) model.packet_mode[part * 4 + k] = modes[k];
+    end
+  endfunction
+
   dqs_fifo_follower fifo = new();
 
   function automatic void apply_events(int part, longint last_cycle);
@@ -195,6 +226,8 @@ module dqs_tb;
       foreach (model_event[part]) begin
         model_event[part].delete();
         model_event_cycle[part].delete();
+        mode_cycle[part].delete();
+        mode_value[part].delete();
       end
     end
     if (ready && !checks.core_ready) begin
@@ -206,6 +239,7 @@ module dqs_tb;
       fifo.ready_rose();
     end
     checks.start_cycle();
+    watch_mode_writes();
 
     if (cycle >= trace_from && cycle < trace_to) begin
       for (int lane = 0; lane < 8; lane++)
@@ -229,6 +263,7 @@ module dqs_tb;
       fifo.step(part, valid, egress.pause_before(PAUSE_LAG + fifo.PICK_TO_RELAY + 1));
       if (fifo.pick_cycle[part] >= 0) begin
         apply_events(part, fifo.pick_cycle[part] - EVENT_LAG);
+        apply_modes(part, fifo.pick_cycle[part]);
         for (int port = part * 4; port < part * 4 + 4; port++)
           for (int class_index = 0; class_index < 8; class_index++)
             model.paused[port][class_index] = fifo.pick_pause[part][port * 8 + class_index];
