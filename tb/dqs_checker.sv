@@ -181,7 +181,7 @@ class dqs_checker;
         lock_qid[port] = -1;
       end
     end
-    if (lock_qid[port] < 0 && !eop && !(mode_steady(port) && !packet_mode[port])) begin
+    if (lock_qid[port] < 0 && index == 0 && !eop && !(mode_steady(port) && !packet_mode[port])) begin
       lock_qid[port] = qid;
       lock_enforced[port] = mode_steady(port);
     end
