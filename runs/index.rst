@@ -456,6 +456,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 35,534 (26,131 before, same count)
      - debt-2.rst
+   * - mode-1
+     - dqs_top
+     - RTL testbench, partition synthesis without placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25,582 (25,741 before, same count)
+     - mode-1.rst
 
 Cell counts
 -----------

@@ -1,0 +1,131 @@
+Mode 1: when a PORT_MODE write counts
+=====================================
+
+core_reset writes ``PORT_MODE`` of partitions 0 and 2 right after the core reset, while traffic runs, and on main it missed the per-queue byte bound on seeds 1 to 4 with 278, 292, 287 and 237 failed checks. debt-2 found that most of these misses start at the mode write and not at a debt. The interface specification said what a write does to a locked port, but not from which pick a write counts, nor what a packet that is part-way when packet mode comes on does. The design and the testbench's model had each chosen something different:
+
+- Timing. The partition's ``PORT_MODE`` register takes the new value four cycles before the write's response on ``axi_bvalid``, and S2 read it directly, so the picks from five cycles before the response locked under the new mode. The model changed the mode when ``set_port_modes`` started the write (partition 2), which is about 20 cycles early, and after the task saw the response (the write held over the core reset, partition 0), which is late.
+- Part-way packets. The design locked at any cell but the last in packet mode, so a packet begun in cell mode locked the port at its next cell. The model locked only on a packet's first cell.
+
+Both sides kept a locked packet's lock to its last cell when packet mode went off.
+
+Rule
+----
+
+We wrote the rule into the interface specification (Register map, Where requests meet) and the DRR dequeue scheduler specification (Cells and packets, Reference model):
+
+- A ``PORT_MODE`` write counts for the picks from cycle B-4 on, where B is the first cycle of its OKAY response on ``axi_bvalid``. Without a FIFO backlog, the first command picked under the new value is on ``dq_*`` in cycle B.
+- A packet that is part-way when packet mode comes on locks the port at its next cell.
+- When packet mode goes off, a locked packet is finished under its lock.
+
+The response is the only point of the write that the pins show on every path. The time from the handshakes to the partition depends on a transfer already under way, but from ``dqs_axi``'s hand-off to ``dqs_regs`` on an ``aclk`` edge every step takes a fixed number of ``clk`` cycles, and the register changes four cycles before ``axi_bvalid`` rises. A user also expects a write to hold once it is answered, and in cycle B the first command under the new mode reaches the pins. Locking at the next cell costs nothing, while a lock on first cells only would need a bit per queue to mark a begun packet, and the queue node has none to spare. Locking the rest of the packet also keeps it together at egress.
+
+Which side deviated from the rule:
+
+- the design by one pick in the timing (B-5 instead of B-4)
+- the model in the timing (the start of the write, or after its response) and in the part-way lock
+
+Change
+------
+
+- ``dqs_port_sched`` registers its ``PORT_MODE`` bit with the choice (``s2_packet_mode``), and S2 locks under that bit. That is one flop a port, off the path to the read addresses.
+- The testbench takes each ``PORT_MODE`` write's address and data from the AXI handshakes on the pins. At the first cycle of an OKAY response it schedules the model's new modes for the partition's picks from that cycle less ``MODE_LEAD`` = 4, and applies them at the pick cycle that the FIFO follower gives for each word.
+- The model locks on any cell but the last in packet mode.
+
+The run itself was not changed. It still writes ``PORT_MODE`` in traffic after the core reset.
+
+A diagnostic copy of the bench (not committed) printed the register and the response on seed 1. The partition's register changes four cycles before ``axi_bvalid`` for all eight writes of the run, for example at cycle 1,035 for partition 2 with the response at 1,039, and ``s2_packet_mode`` of port 8 changes one cycle after the register, so the pick in cycle 1,035 is the first with the new mode. The model locked on a part-way packet 6, 10, 9 and 6 times on seeds 1 to 4, all between cycles 1,037 and 1,055, just after partition 2's write. One of them on seed 1 is port 11's packet on queue 0xb02, at its second cell of six, which debt-2 traced. A model that locks on first cells only fails core_reset on this RTL with 144, 347, 338 and 240 checks, so the comparison covers the part-way rule. The one-pick difference in timing is not judged on its own. With the old S2 timing and the new bench, core_reset failed 54, 255, 134 and 73 checks, where the debt misses below hide the difference.
+
+Results
+-------
+
+The bench was built as ``tests/run_bench.sh`` builds it, with two threads, and the 11 runs were started with ``+seed=1`` to ``+seed=4``, on main (2d18801) and on this change (d597040):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - main
+     - mode-1
+   * - runs passing, seeds 1 to 4
+     - 8, 8, 8, 8
+     - 8, 8, 8, 8
+   * - core_reset, largest byte gap (failed checks)
+     - 1,600 (278), 1,536 (292), 2,304 (287), 1,536 (237)
+     - 1,536 (54), 1,536 (255), 1,600 (196), 1,536 (44)
+   * - packet
+     - 2,048 (109), 1,536 (10), 1,536 (36), 2,048 (233)
+     - the same
+   * - pause
+     - 4,096 (526), 4,160 (987), 4,160 (227), 4,096 (196)
+     - the same
+   * - workload throughput, latency
+     - 6.800, 6.800, 6.799, 6.800 G cells/s, 10 cycles
+     - the same
+   * - partition cells, flops (Yosys, ABC, RVT SS)
+     - 25,741, 5,002
+     - 25,582, 5,006
+
+The figures of every run but core_reset are the same as on main, down to the cells commanded. On seed 1 core_reset ends with::
+
+    BENCH FAIL cycle 517: queue 0x854 served 1536 bytes, the model 0 (bound 1280)
+    24155 cells commanded, largest byte gap to the model 1536 (256 against its bound), 204 lane decisions judged
+    54 checks failed
+
+The cells come from ``read_slang``, ``synth -flatten``, ``dfflibmap`` and ``abc`` on the RVT SS libraries with the macros as black boxes. This script gives 25,741 cells for main, where debt-2 counted 26,131 with the same steps, so only the two columns of this table compare. ABC's result moves by more than the change, which adds four flops and no gate beyond the flops' inputs.
+
+The 44 runs of this change were repeated with Verilator's ``--assert``. No assertion fired, and every run kept its verdict and its count. ``make xprop`` passes. ``make eco-rtl`` applies ``eco/class7.patch`` to the changed RTL with no fuzz. The ECO's 12 runs on the patched copy (the files and plusargs of ``designs/dqs_top_eco.json``, built and started like the runs above, not through ``make eco-bench``) pass 9 of 12 on seeds 1 to 4. class7 passes, packet and pause keep the frozen design's counts, and core_reset fails 103, 78, 35 and 19 checks (largest gaps 1,792, 1,600, 1,536, 2,048 bytes) against 243, 204, 152 and 202 in eco-rtl-1.
+
+What remains
+------------
+
+Every failed check of core_reset is now a byte miss from the debt cause of debt-1 and debt-2. A diagnostic copy printed each port's S2 with its cancels and each attempt of the model's grant loop, and for each port we took the first grant at which the design's cancelled choices or its grant differ from the model's attempts or grant:
+
+.. list-table:: core_reset on this change, misses by port
+   :header-rows: 1
+
+   * - seed
+     - port
+     - first difference
+     - first miss
+     - misses
+   * - 1
+     - 8, before the reset
+     - cycle 234, cancels on 0x804 and 0x809 that the model makes at 251
+     - 517, queue 0x854
+     - 10
+   * - 
+     - 9
+     - 1,652, a cancel on 0x910 where the model grants 0x90b
+     - 1,986, queue 0x90c
+     - 44
+   * - 2
+     - 9, before the reset
+     - 408, a cancel on 0x90f
+     - 592, queue 0x933
+     - 9
+   * - 
+     - 2, 9, 8, 10
+     - 1,088, 1,162, 1,390, 1,465, a cancel each (0x211, 0x919, 0x805, 0xa3c)
+     - 1,178 to 1,677
+     - 55, 65, 67, 59
+   * - 3
+     - 2, before the reset
+     - 472, a cancel on 0x216
+     - 678, queue 0x2b0
+     - 6
+   * - 
+     - 2, 9, 11
+     - 1,131, 1,313, 1,316, a cancel each (0x221, 0x90c, 0xb2d)
+     - 1,316 to 1,543
+     - 80, 59, 51
+   * - 4
+     - 0
+     - 1,552, a cancel on 0x015
+     - 1,822, queue 0x05d
+     - 44
+
+The core reset falls near cycle 870 and the core is ready again near 1,015 on every seed. On seed 1 the two writes after it are answered at cycles 1,023 and 1,039. On every seed the first difference after the reset comes 50 or more cycles after the last of them, at a cancelled choice in debt on a port in packet mode. None of the ports parts from the model at the mode write.
+
+- core_reset, packet and pause still miss for the debt cause, and stay in the pending list.
+- The counts of core_reset move with small changes in timing, because a cancelled slot makes the design and the model pass a node at different times. debt-2's diagnostic copy, which took the model's mode from the design's register and kept the first-cell lock, failed 127, 219, 184 and 135 checks, and the two sets of counts do not compare one to one.
+- No bench run holds packet mode steady for 64 cycles over a packet that it found part-way, so the checker's own lock rule (no interleaving in a locked packet) judges only packets locked at their first cell.
