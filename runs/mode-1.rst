@@ -3,7 +3,7 @@ Mode 1: when a PORT_MODE write counts
 
 core_reset writes ``PORT_MODE`` of partitions 0 and 2 right after the core reset, while traffic runs, and on main it missed the per-queue byte bound on seeds 1 to 4 with 278, 292, 287 and 237 failed checks. debt-2 found that most of these misses start at the mode write and not at a debt. The interface specification said what a write does to a locked port, but not from which pick a write counts, nor what a packet that is part-way when packet mode comes on does. The design and the testbench's model had each chosen something different:
 
-- Timing. The partition's ``PORT_MODE`` register takes the new value four cycles before the write's response on ``axi_bvalid``, and S2 read it directly, so the picks from five cycles before the response locked under the new mode. The model changed the mode when ``set_port_modes`` started the write (partition 2), which is about 20 cycles early, and after the task saw the response (the write held over the core reset, partition 0), which is late.
+- Timing. The partition's ``PORT_MODE`` register takes the new value four cycles before the write's response on ``axi_bvalid``, and S2 read it directly, so the picks from five cycles before the response locked under the new mode. The model changed the mode when ``set_port_modes`` started the write (partition 2), about 15 cycles before the response, and after the task saw the response for the write held over the core reset (partition 0), a few cycles late.
 - Part-way packets. The design locked at any cell but the last in packet mode, so a packet begun in cell mode locked the port at its next cell. The model locked only on a packet's first cell.
 
 Both sides kept a locked packet's lock to its last cell when packet mode went off.
