@@ -69,7 +69,6 @@ module dqs_port_sched
   logic                           s2_queue_round;
   logic [1:0]                     s2_prefetch;
   logic                           s2_prefetch_valid;
-  logic                           s2_packet_mode;  // PORT_MODE bit at the pick
 
   logic                           aux_correction;
   logic                           aux_fill;
@@ -318,7 +317,6 @@ module dqs_port_sched
     s2_queue_round <= queue_round && !lock_valid;
     s2_prefetch <= prefetch_group;
     s2_prefetch_valid <= other_groups != '0 && !lock_valid;
-    s2_packet_mode <= packet_mode;
     aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {load_class, group_choice[load_class], 3'd0};
     aux_credit <= correction_now ? -arriving_field : -head_field;
   end
@@ -495,8 +493,7 @@ module dqs_port_sched
   logic lock_granted;
   logic swap;
 
-  // Any cell but the last locks under the mode of its pick, so a packet that is part-way when packet mode comes on locks at its next cell. Taking the mode at the pick puts a PORT_MODE write's first pick four cycles ahead of its response on axi_bvalid.
-  assign lock_granted = (lock_valid || s2_packet_mode) && !last_cell;
+  assign lock_granted = (lock_valid || packet_mode) && !last_cell;
   assign swap = !group_stays && !lock_granted && s2_prefetch_valid;
 
   assign command_valid = s2_valid && !cancel;
