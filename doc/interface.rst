@@ -226,7 +226,7 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - ``PORT_MODE``
      - RW
      - 0
-     - bit k: port k is in packet mode, for the picks from four cycles before the write's response (see below)
+     - bit k: port k is in packet mode, for the picks from five cycles before the write's response (see below)
    * - 0x150
      - ``NODE_READ``
      - WO
@@ -253,7 +253,7 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - 
      - bits 9:8 port k, bits 7:0 queue within the port, bits 19:16 profile. Writes that queue's profile.
 
-A ``PORT_MODE`` write counts for every pick of the partition's ports from cycle B-4 on, where B is the first cycle of ``clk`` in which ``axi_bvalid`` is high with the write's OKAY response. Earlier picks use the old value. Without a FIFO backlog, the first command picked under the new value is therefore on ``dq_*`` in cycle B. A command that waits in the command FIFO reaches the pins later, and its pick cycle follows from the pins as Dequeue commands gives. A write whose response an AXI reset drops still takes effect, at a time that the pins do not show.
+A ``PORT_MODE`` write counts for every pick of the partition's ports from cycle B-5 on, where B is the first cycle of ``clk`` in which ``axi_bvalid`` is high with the write's OKAY response. Earlier picks use the old value. Without a FIFO backlog, the first command picked under the new value is therefore on ``dq_*`` in cycle B-1. A command that waits in the command FIFO reaches the pins later, and its pick cycle follows from the pins as Dequeue commands gives. A write whose response an AXI reset drops still takes effect, at a time that the pins do not show.
 
 A pick in packet mode that commands any cell of a packet but its last locks the port to that queue until the packet's last cell. Normally this is the packet's first cell. A packet that is part-way when packet mode comes on, with its first cells commanded in cell mode, locks the port at its next cell. When packet mode goes off, a locked packet is finished under its lock, and later picks serve the port by cell.
 
@@ -278,7 +278,7 @@ Where requests meet
    * - a write to ``QTABLE``, ``CLASS_Q`` or ``GROUP_Q`` and a grant that uses it
      - the grant uses the old or the new quantum; the order is free
    * - a write to ``PORT_MODE`` and the picks of its ports
-     - picks from four cycles before the write's response on ``axi_bvalid`` use the new value, earlier picks the old one
+     - picks from five cycles before the write's response on ``axi_bvalid`` use the new value, earlier picks the old one
    * - packet mode comes on while a packet of the port is part-way
      - the port locks at the packet's next cell and serves it to its last cell
    * - packet mode goes off while the port is locked

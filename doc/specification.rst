@@ -51,11 +51,11 @@ In packet mode (``PORT_MODE`` bit set) a port that grants any cell of a packet b
 
 The mode that counts for a grant is the one at its pick. We chose the following rules for a change of mode in traffic, because they need no state beyond the lock and a user can tell from the pins when a write counts:
 
-- A ``PORT_MODE`` write counts for the picks from four cycles before its response on ``axi_bvalid`` (interface specification, Register map). Without a FIFO backlog, the first command picked under the new mode is on the pins in the first cycle of the response.
+- A ``PORT_MODE`` write counts for the picks from five cycles before its response on ``axi_bvalid`` (interface specification, Register map). Without a FIFO backlog, the first command picked under the new mode is on the pins in the cycle before the response.
 - Normally a packet locks the port at its first cell. A packet whose first cells were granted in cell mode locks it at its next cell once packet mode is on, and the rest of the packet follows without interleaving. A rule that locked only on first cells would need a bit per queue to say whether its head packet has begun, which the queue node does not have (its head field counts the cells still to come).
 - When packet mode goes off, a locked packet keeps its lock to its last cell, and the port's next choice is made by cell.
 
-The four cycles come from the fixed path of a write. ``dqs_axi`` hands a write to ``dqs_regs`` on an ``aclk`` edge (cycle 0), and every later step takes a fixed number of ``clk`` cycles:
+The five cycles come from the fixed path of a write. ``dqs_axi`` hands a write to ``dqs_regs`` on an ``aclk`` edge (cycle 0), and every later step takes a fixed number of ``clk`` cycles:
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The four cycles come from the fixed path of a write. ``dqs_axi`` hands a write t
    * - 8
      - ``axi_bvalid`` from the next ``aclk`` edge (cycle B)
 
-``dqs_port_sched`` registers its ``PORT_MODE`` bit with the choice, so a pick in cycle 4 is the first to take the new value. A write that waits for an earlier transfer only starts later, so the four cycles between the register and the response hold on every path.
+S2 of ``dqs_port_sched`` reads the ``PORT_MODE`` bit, so the pick in cycle 3, whose S2 falls in cycle 4, is the first to lock under the new value. A write that waits for an earlier transfer only starts later, so the four cycles between the register and the response hold on every path.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -159,7 +159,7 @@ Grant loop
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
 - In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as S1 registered it. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
 
 A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
 

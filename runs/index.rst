@@ -458,13 +458,13 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - debt-2.rst
    * - mode-1
      - dqs_top
-     - RTL testbench, partition synthesis without placement
+     - RTL testbench (bench and specification only, RTL unchanged)
      - 
      - 
      - 
      - 
      - 
-     - 25,582 (25,741 before, same count)
+     - 
      - mode-1.rst
 
 Cell counts

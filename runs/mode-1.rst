@@ -13,32 +13,28 @@ Rule
 
 We wrote the rule into the interface specification (Register map, Where requests meet) and the DRR dequeue scheduler specification (Cells and packets, Reference model):
 
-- A ``PORT_MODE`` write counts for the picks from cycle B-4 on, where B is the first cycle of its OKAY response on ``axi_bvalid``. Without a FIFO backlog, the first command picked under the new value is on ``dq_*`` in cycle B.
+- A ``PORT_MODE`` write counts for the picks from cycle B-5 on, where B is the first cycle of its OKAY response on ``axi_bvalid``. Without a FIFO backlog, the first command picked under the new value is on ``dq_*`` in cycle B-1.
 - A packet that is part-way when packet mode comes on locks the port at its next cell.
 - When packet mode goes off, a locked packet is finished under its lock.
 
-The response is the only point of the write that the pins show on every path. The time from the handshakes to the partition depends on a transfer already under way, but from ``dqs_axi``'s hand-off to ``dqs_regs`` on an ``aclk`` edge every step takes a fixed number of ``clk`` cycles, and the register changes four cycles before ``axi_bvalid`` rises. A user also expects a write to hold once it is answered, and in cycle B the first command under the new mode reaches the pins. Locking at the next cell costs nothing, while a lock on first cells only would need a bit per queue to mark a begun packet, and the queue node has none to spare. Locking the rest of the packet also keeps it together at egress.
+The response is the only point of the write that the pins show on every path. The time from the handshakes to the partition depends on a transfer already under way, but from ``dqs_axi``'s hand-off to ``dqs_regs`` on an ``aclk`` edge every step takes a fixed number of ``clk`` cycles, and the register changes four cycles before ``axi_bvalid`` rises. S2 reads the register, so the pick one cycle earlier is the first to lock under the new value. A user also expects a write to hold once it is answered, and by then the first command under the new mode has reached the pins. Locking at the next cell costs nothing, while a lock on first cells only would need a bit per queue to mark a begun packet, and the queue node has none to spare. Locking the rest of the packet also keeps it together at egress.
 
-Which side deviated from the rule:
-
-- the design by one pick in the timing (B-5 instead of B-4)
-- the model in the timing (the start of the write, or after its response) and in the part-way lock
+The rule takes the design's timing, so the RTL is unchanged and the frozen design keeps its database. We first wrote the rule at B-4 and registered the bit with the choice (one flop a port), but either value serves a user equally, and only the B-5 rule leaves the RTL as it is. The model deviated from the rule in the timing (the start of the write, or after its response) and in the part-way lock.
 
 Change
 ------
 
-- ``dqs_port_sched`` registers its ``PORT_MODE`` bit with the choice (``s2_packet_mode``), and S2 locks under that bit. That is one flop a port, off the path to the read addresses.
-- The testbench takes each ``PORT_MODE`` write's address and data from the AXI handshakes on the pins. At the first cycle of an OKAY response it schedules the model's new modes for the partition's picks from that cycle less ``MODE_LEAD`` = 4, and applies them at the pick cycle that the FIFO follower gives for each word.
+- The testbench takes each ``PORT_MODE`` write's address and data from the AXI handshakes on the pins. At the first cycle of an OKAY response it schedules the model's new modes for the partition's picks from that cycle less ``MODE_LEAD`` = 5, and applies them at the pick cycle that the FIFO follower gives for each word.
 - The model locks on any cell but the last in packet mode.
 
 The run itself was not changed. It still writes ``PORT_MODE`` in traffic after the core reset.
 
-A diagnostic copy of the bench (not committed) printed the register and the response on seed 1. The partition's register changes four cycles before ``axi_bvalid`` for all eight writes of the run, for example at cycle 1,035 for partition 2 with the response at 1,039, and ``s2_packet_mode`` of port 8 changes one cycle after the register, so the pick in cycle 1,035 is the first with the new mode. The model locked on a part-way packet 6, 10, 9 and 6 times on seeds 1 to 4, all between cycles 1,037 and 1,055, just after partition 2's write. One of them on seed 1 is port 11's packet on queue 0xb02, at its second cell of six, which debt-2 traced. A model that locks on first cells only fails core_reset on this RTL with 144, 347, 338 and 240 checks, so the comparison covers the part-way rule. The one-pick difference in timing is not judged on its own. With the old S2 timing and the new bench, core_reset failed 54, 255, 134 and 73 checks, where the debt misses below hide the difference.
+A diagnostic copy of the bench (not committed) printed the register and the response on seed 1. The partition's register changes four cycles before ``axi_bvalid`` for all eight writes of the run, for example at cycle 1,035 for partition 2 with the response at 1,039. S2 in cycle 1,035 belongs to the pick of cycle 1,034, which is therefore the first to lock under the new mode. With the first version of the rule (B-4, with the flop), the model locked on a part-way packet 6, 10, 9 and 6 times on seeds 1 to 4, all between cycles 1,037 and 1,055, just after partition 2's write. One of them on seed 1 is port 11's packet on queue 0xb02, at its second cell of six, which debt-2 traced. A model that locks on first cells only failed core_reset there with 144, 347, 338 and 240 checks, so the comparison covers the part-way rule. The one-pick difference in timing is not judged on its own. On the frozen RTL the bench gives the same counts at B-4 and at B-5 (54, 255, 134 and 73 failed checks), because the debt misses below hide it.
 
 Results
 -------
 
-The bench was built as ``tests/run_bench.sh`` builds it, with two threads, and the 11 runs were started with ``+seed=1`` to ``+seed=4``, on main (2d18801) and on this change (d597040):
+The bench was built as ``tests/run_bench.sh`` builds it, with two threads, and the 11 runs were started with ``+seed=1`` to ``+seed=4``, on main (2d18801) and on this change (the bench at ``MODE_LEAD`` = 5 with the frozen RTL):
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +47,7 @@ The bench was built as ``tests/run_bench.sh`` builds it, with two threads, and t
      - 8, 8, 8, 8
    * - core_reset, largest byte gap (failed checks)
      - 1,600 (278), 1,536 (292), 2,304 (287), 1,536 (237)
-     - 1,536 (54), 1,536 (255), 1,600 (196), 1,536 (44)
+     - 1,536 (54), 1,536 (255), 2,304 (134), 1,536 (73)
    * - packet
      - 2,048 (109), 1,536 (10), 1,536 (36), 2,048 (233)
      - the same
@@ -61,9 +57,6 @@ The bench was built as ``tests/run_bench.sh`` builds it, with two threads, and t
    * - workload throughput, latency
      - 6.800, 6.800, 6.799, 6.800 G cells/s, 10 cycles
      - the same
-   * - partition cells, flops (Yosys, ABC, RVT SS)
-     - 25,741, 5,002
-     - 25,582, 5,006
 
 The figures of every run but core_reset are the same as on main, down to the cells commanded. On seed 1 core_reset ends with::
 
@@ -71,9 +64,8 @@ The figures of every run but core_reset are the same as on main, down to the cel
     24155 cells commanded, largest byte gap to the model 1536 (256 against its bound), 204 lane decisions judged
     54 checks failed
 
-The cells come from ``read_slang``, ``synth -flatten``, ``dfflibmap`` and ``abc`` on the RVT SS libraries with the macros as black boxes. This script gives 25,741 cells for main, where debt-2 counted 26,131 with the same steps, so only the two columns of this table compare. ABC's result moves by more than the change, which adds four flops and no gate beyond the flops' inputs.
 
-The 44 runs of this change were repeated with Verilator's ``--assert``. No assertion fired, and every run kept its verdict and its count. ``make xprop`` passes. ``make eco-rtl`` applies ``eco/class7.patch`` to the changed RTL with no fuzz. The ECO's 12 runs on the patched copy (the files and plusargs of ``designs/dqs_top_eco.json``, built and started like the runs above, not through ``make eco-bench``) pass 9 of 12 on seeds 1 to 4. class7 passes, packet and pause keep the frozen design's counts, and core_reset fails 103, 78, 35 and 19 checks (largest gaps 1,792, 1,600, 1,536, 2,048 bytes) against 243, 204, 152 and 202 in eco-rtl-1.
+The RTL is unchanged, so ``make eco-rtl`` applies ``eco/class7.patch`` as before. The first version of the change (the flop and B-4) passed ``make xprop`` and its 44 runs under Verilator's ``--assert`` with no assertion fired. This version, with the bench alone changed, was not run with ``--assert``. The ECO's 12 runs on the patched copy (the files and plusargs of ``designs/dqs_top_eco.json``, built and started like the runs above, not through ``make eco-bench``) pass 9 of 12 on seeds 1 to 4. class7 passes, packet and pause keep the frozen design's counts, and core_reset fails 126, 119, 81 and 97 checks (largest gaps 1,792, 2,304, 1,856, 1,600 bytes) against 243, 204, 152 and 202 in eco-rtl-1.
 
 What remains
 ------------

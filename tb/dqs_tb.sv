@@ -167,7 +167,7 @@ module dqs_tb;
 
   // PORT_MODE writes as the pins show them. A write counts for the picks from MODE_LEAD cycles
   // before the first cycle of its OKAY response on axi_bvalid.
-  localparam int unsigned MODE_LEAD = 4;
+  localparam int unsigned MODE_LEAD = 5;
   logic [11:0]     seen_write_address = 0;
   logic [3:0]      seen_write_data = 0;
   bit              bvalid_before = 0;

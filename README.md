@@ -12,7 +12,7 @@ The design is not signed off. The RTL was reopened for the failing bench and fro
 | hold at SS and FF | met | partition +3.0 ps; top -7.9 ps SS, -15.6 ps FF; flat -75.0 ps SS, -15.6 ps FF | part-signoff-2, top-signoff-1, flat-timing-1 |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
 | status event to first command | at most 18 cycles | 10 cycles | bench `latency` (bench-2) |
-| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 1,600 bytes against 1,280 (open) | bench-2, debt-1, mode-1 |
+| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open) | bench-2, debt-1, mode-1 |
 | SLVT share of cells | at most 35% | 17.6% (partition at global route), 0% (top) | `make targets` |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.4% after the floorplan's repair, 62.7% routed) | `make targets`, part-route-2 |
 | channels between partitions | at most 12 um | 11.88 um, die 544.5 x 127.4 um | top-grt-1 |
