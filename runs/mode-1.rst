@@ -70,9 +70,9 @@ The RTL is unchanged, so ``make eco-rtl`` applies ``eco/class7.patch`` as before
 What remains
 ------------
 
-Every failed check of core_reset is now a byte miss from the debt cause of debt-1 and debt-2. A diagnostic copy printed each port's S2 with its cancels and each attempt of the model's grant loop, and for each port we took the first grant at which the design's cancelled choices or its grant differ from the model's attempts or grant:
+Every failed check of core_reset traced on the first version of the rule (B-4 with the flop, 54, 255, 196 and 44 failed checks) is a byte miss from the debt cause of debt-1 and debt-2. The final version was not traced port by port. A diagnostic copy printed each port's S2 with its cancels and each attempt of the model's grant loop, and for each port we took the first grant at which the design's cancelled choices or its grant differ from the model's attempts or grant:
 
-.. list-table:: core_reset on this change, misses by port
+.. list-table:: core_reset on the first version of the rule, misses by port
    :header-rows: 1
 
    * - seed
