@@ -298,12 +298,12 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - debt-1.rst
    * - part-route-4
      - dqs_part
-     - global route of 8be0ec9 (detailed route stopped in pass 0)
-     - -0.25
-     - -0.00033
-     - met
+     - GDS and views of 8be0ec9, routed with 0 violations in 8 passes
+     - -4.4 (-0.25 at global route)
+     - -0.014
+     - +3.8 ps FF
      - 0
-     - 
+     - 0 (router)
      - 45,315, 62%
      - part-route-4.rst
    * - class7-bench-1
