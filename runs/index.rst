@@ -456,6 +456,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 35,534 (26,131 before, same count)
      - debt-2.rst
+   * - debt-3
+     - dqs_part
+     - RTL testbench, synthesis without placement (not taken)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,295 (25,741 before, same count)
+     - debt-3.rst
    * - mode-1
      - dqs_top
      - RTL testbench (bench and specification only, RTL unchanged)
