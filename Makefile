@@ -71,16 +71,18 @@ pictures:
 
 # SIGN-OFF
 # Both levels to GDS and their views, then the sign-off command on each level and our own
-# checks. The checks run even when an earlier one fails, and the target fails if any did.
+# checks. The checks run even when an earlier one fails, and the target fails if any did. With
+# PART_VARIANT=repair the partition's repair stage runs after its route, and everything after it
+# takes the repaired database.
 SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop targets flat-timing wells
 
 signoff: tools
 	@failed=""; \
-	for step in part-views top-views; do \
+	for step in part-final $(if $(filter repair,$(PART_VARIANT)),part-repair) part-views top-views; do \
 	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; break; }; \
 	done; \
 	for level in dqs_part dqs_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) -D part_variant=$(PART_VARIANT) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for step in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

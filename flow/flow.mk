@@ -153,6 +153,13 @@ part-final: part-route $(PART_WORK)/final.stamp
 	  $(PART_ROOT)/flow/dqs_part/save_picture.tcl > $(PART_WORK)/final_picture.log 2>&1
 	@test -s $(PART_WORK)/final.png || { echo "part-final: no picture written"; exit 1; }
 
+# SIGNED DATABASE
+# The views, the top's GDS, the scan and well checks and sign-off take one variant of the routed
+# partition: base as the route left it, or repair after the ECO of flow/repair.mk
+# (make part-repair), for example make part-views signoff PART_VARIANT=repair.
+PART_VARIANT ?= base
+PART_SIGNED_RESULTS = $(PART_WORK)/results/asap7/dqs_part/$(PART_VARIANT)
+
 # TIMING VIEWS
 # One openroad session a corner, since with several corners loaded every view gets the slow
 # corner's clock to output.
@@ -162,12 +169,13 @@ PART_VIEW_FILES := $(PART_VIEWS)/dqs_part.lef \
   $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/dqs_part_$(word 1,$(subst :, ,$(corner))).lib)
 
 part-views: part-final
+	@test -s $(PART_SIGNED_RESULTS)/6_final.odb || { echo "part-views: no $(PART_VARIANT) database, run make part-repair"; exit 1; }
 	mkdir -p $(PART_VIEWS)
 	rm -f $(PART_VIEW_FILES)
 	set -e; for pair in $(PART_VIEW_CORNERS); do \
 	  $(PART_ORFS) CORNER=$${pair##*:} RUN_SCRIPT=$(PART_FLOW)/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$${pair%%:*} PART_VIEW_CORNER=$${pair%%:*} PART_VIEWS=$(PART_VIEWS) \
-	    PART_FINAL_ODB=$(PART_FINAL_ODB) PART_FINAL_SPEF=$(PART_RESULTS)/6_final.spef \
+	    PART_FINAL_ODB=$(PART_SIGNED_RESULTS)/6_final.odb PART_FINAL_SPEF=$(PART_SIGNED_RESULTS)/6_final.spef \
 	    'PART_VIEW_LIBS=$$(LIB_FILES)' run; \
 	done
 	@for view in $(PART_VIEW_FILES); do \
@@ -177,7 +185,7 @@ part-views: part-final
 	  grep -q 'cell ("dqs_part")' $$view || { echo "part-views: no dqs_part cell in $$view"; exit 1; }; \
 	done
 	@grep -q '^MACRO dqs_part' $(PART_VIEWS)/dqs_part.lef || { echo "part-views: no dqs_part macro in the LEF"; exit 1; }
-	@echo "Partition views in $(PART_VIEWS), from the routed database"
+	@echo "Partition views in $(PART_VIEWS), from the routed database ($(PART_VARIANT))"
 
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-selftest

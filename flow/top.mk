@@ -43,14 +43,14 @@ TOP_PLACED_LIBS   := $(foreach corner,$(TOP_PART_CORNERS),$(TOP_PART_VIEWS)/dqs_
 TOP_ROUTED_VIEWS  := $(TOP_ROOT)/build/dqs_part/views
 TOP_ROUTED_FILES  := $(TOP_ROUTED_VIEWS)/dqs_part.lef $(TOP_ROUTED_VIEWS)/dqs_part_ss.lib \
                      $(TOP_ROUTED_VIEWS)/dqs_part_tt.lib $(TOP_ROUTED_VIEWS)/dqs_part_ff.lib
-TOP_ROUTED_ODB    := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/base/6_final.odb
+TOP_ROUTED_ODB    := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/$(PART_VARIANT)/6_final.odb
 
 ifeq ($(TOP_PART_SOURCE),routed)
 TOP_PART_LEF      := $(TOP_ROUTED_VIEWS)/dqs_part.lef
 TOP_PART_SLOW_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_ss.lib
 TOP_PART_FAST_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_ff.lib
 TOP_PART_TYPICAL_LIB := $(TOP_ROUTED_VIEWS)/dqs_part_tt.lib
-TOP_PART_GDS      := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/base/6_final.gds
+TOP_PART_GDS      := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/$(PART_VARIANT)/6_final.gds
 TOP_PART_FILES    := $(TOP_ROUTED_FILES)
 else ifeq ($(TOP_PART_SOURCE),placed)
 TOP_PART_LEF      := $(TOP_PLACED_LEF)

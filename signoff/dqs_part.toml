@@ -1,10 +1,15 @@
 include = "signoff/dqs_part.limits.toml"
 design = "designs/dqs_part.json"
 
+# The routed database as the route left it (base), or after the repair stage's ECO
+# (signoff run ... -D part_variant=repair).
+[vars]
+part_variant = "base"
+
 [files]
 synth = "build/dqs_part/results/asap7/dqs_part/base/1_2_yosys.v"
-odb = "build/dqs_part/results/asap7/dqs_part/base/6_final.odb"
-gds = "build/dqs_part/results/asap7/dqs_part/base/6_final.gds"
+odb = "build/dqs_part/results/asap7/dqs_part/$part_variant/6_final.odb"
+gds = "build/dqs_part/results/asap7/dqs_part/$part_variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"

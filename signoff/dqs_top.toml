@@ -9,7 +9,7 @@ part_lef = "build/dqs_part/views/dqs_part.lef"
 part_slow_lib = "build/dqs_part/views/dqs_part_ss.lib"
 part_typical_lib = "build/dqs_part/views/dqs_part_tt.lib"
 part_fast_lib = "build/dqs_part/views/dqs_part_ff.lib"
-part_gds = "build/dqs_part/results/asap7/dqs_part/base/6_final.gds"
+part_variant = "base"
 
 [files]
 synth = "build/dqs_top/results/asap7/dqs_top/base/1_2_yosys.v"
@@ -41,7 +41,7 @@ model = ["model/macros/fakeregfile_128x64.v"]
 name = "dqs_part"
 lef = "$part_lef"
 lib = { slow = "$part_slow_lib", typical = "$part_typical_lib", fast = "$part_fast_lib" }
-gds = "$part_gds"
+gds = "build/dqs_part/results/asap7/dqs_part/$part_variant/6_final.gds"
 
 [[mode]]
 name = "func"
