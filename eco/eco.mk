@@ -60,3 +60,63 @@ eco-cells: eco-rtl
 	  [ -n "$$cells" ] || { echo "eco-cells: no cell count in $(ECO_CELLS_BUILD)/$$name.stat"; exit 1; }; \
 	  echo "eco-cells: dqs_port_sched from $$source: $$cells cells, $$flops flops"; \
 	done
+
+# PATCHED PARTITION NETLIST
+# The flow's own synthesis of the patched RTL, written into the variant eco beside base. It is
+# the netlist that the ECO'd layout is proved against. The RTL is read from a copy of its own,
+# since the base flow's sources folder must keep the frozen files.
+PART_ECO_VARIANT  := eco
+PART_ECO_RESULTS   = $(PART_WORK)/results/asap7/dqs_part/$(PART_ECO_VARIANT)
+PART_ECO_LOGS      = $(PART_WORK)/logs/asap7/dqs_part/$(PART_ECO_VARIANT)
+PART_ECO_REPORTS   = $(PART_WORK)/reports/asap7/dqs_part/$(PART_ECO_VARIANT)
+PART_ECO_SOURCES   = $(PART_WORK)/eco_sources
+PART_ECO_DESIGN   := $(PART_ROOT)/designs/dqs_part_eco.json
+PART_ECO_RTL_FILES = $(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PART_ECO_DESIGN))
+PART_ECO_ORFS = $(PART_ORFS) FLOW_VARIANT=$(PART_ECO_VARIANT) \
+  PART_VERILOG_FILES='$(addprefix $(PART_ECO_SOURCES)/,$(notdir $(PART_ECO_RTL_FILES)))'
+
+.PHONY: part-eco-synth
+
+part-eco-synth: eco-rtl part-sources
+	@mkdir -p $(PART_ECO_SOURCES)
+	@for file in $(PART_ECO_RTL_FILES); do \
+	  cmp -s $$file $(PART_ECO_SOURCES)/$$(basename $$file) || cp $$file $(PART_ECO_SOURCES)/; \
+	done
+	$(PART_ECO_ORFS) $(PART_ECO_RESULTS)/1_2_yosys.v
+
+# ECO ON THE ROUTED PARTITION
+# The class-7 change mapped onto the spare cells of each port, as the variant eco beside base,
+# which it leaves as it is. It starts from the routed database (make part-final), finds the nets
+# that it taps in that database's own netlist, rewires spares and cuts nets by script, and routes
+# the changed nets alone. PART_ECO_EDITS_ONLY=1 stops after the edits, for an early equivalence
+# run on a database that is not routed yet.
+PART_ECO_SOURCE_ODB ?= $(PART_FINAL_ODB)
+PART_ECO_EDITS_ONLY ?= 0
+PART_ECO_NETS = $(PART_ECO_RESULTS)/class7_nets.tcl
+
+.PHONY: part-eco
+
+part-eco: part-sources
+	@test -f $(PART_ECO_SOURCE_ODB) || { echo "part-eco: no routed partition, run make part-final"; exit 1; }
+	@mkdir -p $(PART_ECO_RESULTS) $(PART_ECO_LOGS) $(PART_ECO_REPORTS)
+	rm -f $(PART_ECO_RESULTS)/6_* $(PART_ECO_RESULTS)/class7_* $(PART_ECO_LOGS)/6_* $(PART_ECO_REPORTS)/*
+	@date +%s > $(PART_ECO_LOGS)/start_time
+	PART_ECO_SOURCE_ODB=$(PART_ECO_SOURCE_ODB) PART_ECO_SOURCE_NETLIST=$(PART_ECO_RESULTS)/class7_source.v \
+	  openroad -exit -no_init -no_splash -threads $(PART_CORES) $(PART_ROOT)/flow/eco/source_netlist.tcl \
+	  > $(PART_ECO_LOGS)/6_0_eco_netlist.log 2>&1
+	python3 eco/class7_nets.py $(PART_ECO_RESULTS)/class7_source.v $(wordlist 2,5,$(ECO_LIBERTY)) > $(PART_ECO_NETS)
+	$(PART_ECO_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/part_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  PART_ECO_SOURCE_ODB=$(PART_ECO_SOURCE_ODB) PART_ECO_NETS=$(PART_ECO_NETS) \
+	  PART_ECO_EDITS_ONLY=$(PART_ECO_EDITS_ONLY) \
+	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
+ifeq ($(PART_ECO_EDITS_ONLY),0)
+	@test -s $(PART_ECO_RESULTS)/6_1_fill.odb || { echo "part-eco: no ECO database written"; exit 1; }
+	$(PART_ECO_ORFS) do-6_report
+	$(PART_ECO_ORFS) do-gds
+	@for file in 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
+	  test -s $(PART_ECO_RESULTS)/$$file || { echo "part-eco: $$file was not written"; exit 1; }; \
+	done
+endif
+	@cat $(PART_ECO_REPORTS)/eco.rpt
+	@echo "part-eco: $$(( $$(date +%s) - $$(cat $(PART_ECO_LOGS)/start_time) )) s from the routed database"

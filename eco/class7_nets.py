@@ -1,0 +1,297 @@
+"""Finds the nets of the frozen partition netlist that the class-7 ECO taps and cuts, and writes
+them as a Tcl table for flow/eco/part_eco.tcl.
+
+Synthesis left no class_choice net: the round robin over the classes is spread into the gates
+that consume it. The ECO therefore masks the waiting bits of classes 0 to 6, and class_round,
+where they enter that logic, and keeps the unmasked class_round for the s2_class_round register.
+Nets are named by the synthesis counter (_00762_ and so on), so each one is found by its function:
+every register output, macro output and input port gets random values, the netlist is evaluated
+64-bit-parallel, and a net is taken when its values equal the RTL signal's over every pattern.
+
+usage: class7_nets.py NETLIST.v LIBERTY... > class7_nets.tcl
+"""
+import collections
+import gzip
+import random
+import re
+import sys
+
+PATTERNS = 4096
+PORTS = 4
+CLASSES = 8
+# class 7's owed flag and deficit in the packed class state of dqs_port_sched (69 bits a class)
+CLASS7_VALUE_BITS = range(7 * 69 + 50, 8 * 69)
+SEQUENTIAL = re.compile(r'^(SDFH|DFFHQN|ICG)')
+
+
+# LIBERTY FUNCTIONS
+def read_functions(paths):
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        cell = None
+        for line in opener(path, 'rt'):
+            found = re.match(r'\s*cell\s*\(\s*"?(\w+?)_ASAP7_75t_[A-Z]+"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                continue
+            found = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+            if found:
+                pin = found.group(1)
+                continue
+            found = re.match(r'\s*function\s*:\s*"(.*)"\s*;', line)
+            if found and cell:
+                expression = found.group(1).replace('!', ' ~').replace('*', ' & ').replace('+', ' | ')
+                functions[(cell, pin)] = compile(expression.strip(), cell, 'eval')
+    return functions
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, path, functions):
+        text = open(path).read()
+        self.functions = functions
+        self.cells = []
+        for found in re.finditer(r'^\s*(\w+?)_ASAP7_75t_(?:L|R|SL)\s+(\\\S+|\S+)\s*\((.*?)\);', text, re.M | re.S):
+            pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\(\s*(\\\S+\s|[^\s\)]+)\s*\)', found.group(3))}
+            self.cells.append((found.group(1), found.group(2).strip(), pins))
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for index, (cell, name, pins) in enumerate(self.cells):
+            for pin, net in pins.items():
+                if (cell, pin) in functions or pin in ('QN', 'GCLK') or (cell, pin) == ('TIELOx1', 'L'):
+                    self.driver[net] = (index, pin)
+                else:
+                    self.loads[net].append((index, pin))
+        self.flops = {name: pins for cell, name, pins in self.cells if SEQUENTIAL.match(cell) and 'QN' in pins}
+        self.mask = (1 << PATTERNS) - 1
+        self.random = random.Random(1)
+        self.values = {}
+        for cell, name, pins in self.cells:
+            if cell == 'TIELOx1':
+                self.values[pins['L']] = 0
+            elif SEQUENTIAL.match(cell):
+                for pin in ('QN', 'GCLK'):
+                    if pin in pins:
+                        self.values[pins[pin]] = self.random.getrandbits(PATTERNS)
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            if top not in self.driver:
+                self.values[top] = self.random.getrandbits(PATTERNS)
+                stack.pop()
+                continue
+            index, pin = self.driver[top]
+            cell, name, pins = self.cells[index]
+            code = self.functions[(cell, pin)]
+            missing = [pins[name] for name in code.co_names if pins[name] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.values[top] = eval(code, {}, {name: self.values[pins[name]] for name in code.co_names}) & self.mask
+            stack.pop()
+        return self.values[net]
+
+    def flop(self, name):
+        for full, pins in self.flops.items():
+            if full == name or full.startswith(name + '$'):
+                return full, pins
+        raise SystemExit('no register %s in the netlist' % name)
+
+    def state(self, name):
+        return ~self.value(self.flop(name)[1]['QN']) & self.mask
+
+    def tree_loads(self, net):
+        """loads of a net and of its buffered copies, with the buffers themselves left out"""
+        loads = []
+        stack = [net]
+        while stack:
+            for index, pin in self.loads[stack.pop()]:
+                cell, name, pins = self.cells[index]
+                if cell.startswith('BUF'):
+                    stack.append(pins['Y'])
+                else:
+                    loads.append((index, pin))
+        return loads
+
+    def root(self, net):
+        while net in self.driver and self.cells[self.driver[net][0]][0].startswith('BUF'):
+            net = self.cells[self.driver[net][0]][2]['A']
+        return net
+
+    def cone(self, net):
+        cells = set()
+        stack = [net]
+        while stack:
+            top = stack.pop()
+            if top not in self.driver:
+                continue
+            index, out = self.driver[top]
+            cell, name, pins = self.cells[index]
+            if SEQUENTIAL.match(cell) or index in cells:
+                continue
+            cells.add(index)
+            stack.extend(other for pin, other in pins.items() if pin != out)
+        return cells
+
+
+def round_robin(request, start, mask):
+    """dqs_pkg::round_robin, bit-parallel over the patterns"""
+    choice = [0, 0, 0]
+    for bit in range(PATTERNS):
+        asked = [index for index in range(CLASSES) if (request[index] >> bit) & 1]
+        first = sum(((start[b] >> bit) & 1) << b for b in range(3))
+        upper = [index for index in asked if index >= first]
+        pick = upper[0] if upper else asked[0] if asked else 0
+        for b in range(3):
+            choice[b] |= ((pick >> b) & 1) << bit
+    return choice
+
+
+# SEARCH
+def find_port(netlist, by_value, port, reset_low):
+    mask = netlist.mask
+    prefix = '\\g_port[%d].u_port/' % port
+
+    def named(value, local=True):
+        nets = [net for net in by_value.get(value, []) if not local or net.startswith(prefix)]
+        return [net for net in nets if netlist.root(net) == net or netlist.root(net) not in nets]
+
+    active = [netlist.state(prefix + 'class_active[%d]' % index) for index in range(CLASSES)]
+    spent = [netlist.state(prefix + 'class_spent[%d]' % index) for index in range(CLASSES)]
+    pointer = [netlist.state(prefix + 'class_pointer[%d]' % b) for b in range(3)]
+    s2_class = [netlist.state(prefix + 's2_class[%d]' % b) for b in range(3)]
+    pause = [netlist.state('\\pause_held[%d]' % (CLASSES * port + index)) for index in range(CLASSES)]
+    head = [netlist.value(prefix + 'head_classes[%d]' % index) for index in range(CLASSES)]
+    lock = netlist.state(prefix + 'lock_valid')
+    waiting = [(active[index] | head[index]) & ~pause[index] & mask for index in range(CLASSES)]
+    eligible = [waiting[index] & ~spent[index] & mask for index in range(CLASSES)]
+    class_round = mask
+    for value in eligible:
+        class_round &= ~value
+    port_entry = {'port': port}
+
+    waiting7 = named(waiting[7])
+    if not waiting7:
+        raise SystemExit('port %d: no net carries class7_waiting' % port)
+    port_entry['waiting7'] = waiting7[0]
+
+    # class7_waiting inverted, straight from the QN outputs of its three registers
+    registers = [prefix + 'class_active[7]', prefix + 'u_events/head_classes[7]',
+                 '\\pause_held[%d]' % (CLASSES * port + 7)]
+    active_n, head_n, pause_n = [netlist.flop(name)[1]['QN'] for name in registers]
+    values = [netlist.value(net) for net in (active_n, head_n, pause_n)]
+    if (values[0] & values[1]) | ~values[2] & mask != ~waiting[7] & mask:
+        raise SystemExit('port %d: class7_waiting is not (class_active | head_classes) & ~pause of its registers' % port)
+    port_entry['waiting7_n'] = (active_n, head_n, pause_n)
+
+    # class_round: the inputs of the s2_class_round register's D gate other than the lock
+    d_net = netlist.flop(prefix + 's2_class_round')[1]['D']
+    d_index, d_out = netlist.driver[d_net]
+    d_cell, d_name, d_pins = netlist.cells[d_index]
+    terms = []
+    product = mask
+    for pin, net in d_pins.items():
+        if pin == d_out or netlist.value(net) in (lock, ~lock & mask):
+            continue
+        terms.append((netlist.root(net), d_name, pin))
+        product &= netlist.value(net)
+    if product != class_round & ~lock & mask and product != class_round:
+        raise SystemExit('port %d: the D gate of s2_class_round is not class_round and not lock' % port)
+    port_entry['class_round'] = terms
+    round_cone = netlist.cone(d_net)
+
+    # waiting bits of classes 0 to 6
+    port_entry['waiting'] = []
+    for index in range(CLASSES - 1):
+        nets = named(waiting[index])
+        if len(nets) != 1:
+            raise SystemExit('port %d class %d: %d nets carry the waiting bit' % (port, index, len(nets)))
+        driver, out = netlist.driver[nets[0]]
+        cell, name, pins = netlist.cells[driver]
+        pause_pins = [pin for pin, net in pins.items() if netlist.value(net) == pause[index]]
+        if len(pause_pins) != 1:
+            raise SystemExit('port %d class %d: %s has no single pause pin' % (port, index, name))
+        pause_n = netlist.flop('\\pause_held[%d]' % (CLASSES * port + index))[1]['QN']
+        keep = []
+        if driver in round_cone:
+            keep = [netlist.cells[load][1:2] + (pin,) for load, pin in netlist.tree_loads(nets[0]) if load in round_cone]
+        port_entry['waiting'].append((nets[0], name, cell, pause_pins[0], pause_n, keep))
+
+    # s2_class == 7 from two nets whose AND it is
+    pairs = [(s2_class[2], s2_class[0] & s2_class[1]), (s2_class[0], s2_class[1] & s2_class[2]),
+             (s2_class[1], s2_class[0] & s2_class[2])]
+    port_entry['s2_class7'] = None
+    for first, second in pairs:
+        if named(first, False) and named(second, False):
+            port_entry['s2_class7'] = (named(first, False)[0], named(second, False)[0])
+            break
+    if port_entry['s2_class7'] is None:
+        raise SystemExit('port %d: no pair of nets gives s2_class == 7' % port)
+
+    local = [net for net in reset_low if net.startswith(prefix)]
+    port_entry['reset_low'] = (local or reset_low)[0]
+    port_entry['pointer'] = [netlist.flop(prefix + 'class_pointer[%d]' % b) for b in range(3)]
+    port_entry['spent7'] = netlist.flop(prefix + 'class_spent[7]')
+    port_entry['s2_valid_n'] = netlist.flop(prefix + 's2_valid')[1]['QN']
+    port_entry['s2_class_round_n'] = netlist.flop(prefix + 's2_class_round')[1]['QN']
+    port_entry['class7_values'] = [netlist.flop(prefix + 'class_view[%d]' % bit)[0] for bit in CLASS7_VALUE_BITS]
+    return port_entry
+
+
+# TCL TABLE
+def odb_name(name):
+    name = name[1:] if name.startswith('\\') else name
+    return '{' + name.replace('[', '\\[').replace(']', '\\]') + '}'
+
+
+def write_table(entries):
+    lines = ['set class7_ports {']
+    for entry in entries:
+        lines.append('  {')
+        lines.append('    port %d' % entry['port'])
+        lines.append('    waiting7 %s' % odb_name(entry['waiting7']))
+        lines.append('    waiting7_n {%s}' % ' '.join(odb_name(net) for net in entry['waiting7_n']))
+        lines.append('    class_round {')
+        for root, gate, pin in entry['class_round']:
+            lines.append('      {%s %s %s}' % (odb_name(root), odb_name(gate), pin))
+        lines.append('    }')
+        lines.append('    waiting {')
+        for net, name, cell, pin, pause_n, keep in entry['waiting']:
+            kept = ' '.join('{%s %s}' % (odb_name(load), load_pin) for load, load_pin in keep)
+            lines.append('      {%s %s %s %s %s {%s}}' % (odb_name(net), odb_name(name), cell, pin, odb_name(pause_n), kept))
+        lines.append('    }')
+        lines.append('    s2_class7 {%s %s}' % tuple(odb_name(net) for net in entry['s2_class7']))
+        lines.append('    reset_low %s' % odb_name(entry['reset_low']))
+        lines.append('    pointer {%s}' % ' '.join('{%s %s}' % (odb_name(name), odb_name(pins['QN'])) for name, pins in entry['pointer']))
+        lines.append('    spent7 {%s %s}' % (odb_name(entry['spent7'][0]), odb_name(entry['spent7'][1]['QN'])))
+        lines.append('    s2_valid_n %s' % odb_name(entry['s2_valid_n']))
+        lines.append('    s2_class_round_n %s' % odb_name(entry['s2_class_round_n']))
+        lines.append('    class7_values {')
+        for name in entry['class7_values']:
+            lines.append('      %s' % odb_name(name))
+        lines.append('    }')
+        lines.append('  }')
+    lines.append('}')
+    return '\n'.join(lines)
+
+
+def main():
+    netlist = Netlist(sys.argv[1], read_functions(sys.argv[2:]))
+    by_value = collections.defaultdict(list)
+    for net in netlist.driver:
+        by_value[netlist.value(net)].append(net)
+    reset_low = by_value.get(~netlist.value('rst_n') & netlist.mask, [])
+    if not reset_low:
+        raise SystemExit('no net carries the inverted reset')
+    entries = [find_port(netlist, by_value, port, reset_low) for port in range(PORTS)]
+    print(write_table(entries))
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,349 @@
+# LIBRARIES AND DATABASE
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners slow typical fast
+foreach {corner libs} [list slow $::env(SLOW_LIB_FILES) typical $::env(PART_TYPICAL_LIB_FILES) \
+                         fast $::env(FAST_LIB_FILES)] {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(PART_ECO_SOURCE_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+source $::env(FASTROUTE_TCL)
+
+# PARASITICS
+# The routed database comes with the flow's extraction. A global-route database has none, and
+# its nets are estimated from the guides.
+set source_spef [file rootname $::env(PART_ECO_SOURCE_ODB)].spef
+set ::clock_tree_built 1
+read_sdc $::env(PART_FUNC_SDC)
+set_propagated_clock [all_clocks]
+if { [file exists $source_spef] } {
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $source_spef
+  }
+} else {
+  utl::warn FLW 940 "No $source_spef beside the source database, so its nets are estimated from the global route."
+  estimate_parasitics -global_routing
+}
+
+source [file dirname [info script]]/../repair/figures.tcl
+set report_lines [repair_figures before]
+
+# NET TABLE
+# eco/class7_nets.py writes class7_ports from the source database's own netlist.
+source $::env(PART_ECO_NETS)
+
+# ECO START
+set block [ord::get_db_block]
+set start_time [clock seconds]
+remove_fillers
+global_route -start_incremental
+est::set_parasitics_src placement
+
+set ::touched_nets {}
+set ::changed_cells {}
+
+proc eco_net { block name } {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 941 "ECO: no net $name in the database."
+  }
+  return $net
+}
+
+proc eco_inst { block name } {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 942 "ECO: no instance $name in the database."
+  }
+  return $inst
+}
+
+# Connects a pin to a net and notes both nets and the cell for the route.
+proc eco_connect { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 943 "ECO: [$inst getName] has no pin $pin."
+  }
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    lappend ::touched_nets [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend ::touched_nets [$net getName]
+  lappend ::changed_cells $inst
+}
+
+# Takes the next free spare of a master in a port. Spare inputs are tied low and their outputs
+# open, and both they and their tie nets are dont_touch, which odb enforces on connections.
+proc eco_spare { port master } {
+  set base [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
+  set key "$port $base"
+  if { ![dict exists $::free_spares $key] || [llength [dict get $::free_spares $key]] == 0 } {
+    utl::error FLW 944 "ECO: port $port has no free spare $base."
+  }
+  set inst [lindex [dict get $::free_spares $key] 0]
+  dict set ::free_spares $key [lrange [dict get $::free_spares $key] 1 end]
+  dict incr ::spares_used $base
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  return $inst
+}
+
+# A gate from the spares of a port, with its inputs and a new output net.
+proc eco_gate { block port master inputs output_name } {
+  set inst [eco_spare $port $master]
+  foreach {pin net} $inputs {
+    eco_connect $inst $pin $net
+  }
+  set output [odb::dbNet_create $block $output_name]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      eco_connect $inst [[$iterm getMTerm] getName] $output
+    }
+  }
+  return $output
+}
+
+# Moves every load of a net to another, but the pins listed in keep, which stay on (or move to)
+# the net itself. Buffers on the net go along with their loads.
+proc eco_split { block net target keep } {
+  set kept [dict create]
+  foreach iterm [$target getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set source [[$iterm getInst] getName]
+    }
+  }
+  foreach pair $keep {
+    lassign $pair inst_name pin
+    dict set kept "$inst_name/$pin" 1
+    eco_connect [eco_inst $block $inst_name] $pin $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if { [$iterm isOutputSignal] || [dict exists $kept "[$inst getName]/$pin"] ||
+         [$inst getName] eq $source } {
+      continue
+    }
+    eco_connect $inst $pin $target
+  }
+}
+
+# Free spares by port and master, in the order of their names
+set ::spares_used [dict create]
+set ::free_spares [dict create]
+set spare_names {}
+foreach inst [$block getInsts] {
+  if { [string match spare_p* [$inst getName]] && ![[$inst getMaster] isSequential] &&
+       ![string match *tielo* [$inst getName]] } {
+    lappend spare_names [$inst getName]
+  }
+}
+foreach name [lsort -dictionary $spare_names] {
+  set inst [$block findInst $name]
+  regexp {^spare_p(\d)_} $name -> port
+  dict lappend ::free_spares "$port [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {}]" $inst
+}
+
+# CLASS-7 OVERRIDE
+foreach entry $class7_ports {
+  set port [dict get $entry port]
+
+  # S1: the choice logic sees the waiting bits of classes 0 to 6 masked while class 7 waits.
+  # Where a waiting bit also feeds class_round for s2_class_round, its gate is copied for the
+  # choice, and the original keeps the class_round loads.
+  # The inverted class7_waiting is built again from its registers, two gates from their outputs,
+  # since the waiting bits are on the path to the macros' read address.
+  lassign [dict get $entry waiting7_n] active_n head_n pause_n
+  set seen_n [eco_gate $block $port NAND2x1 [list A [eco_net $block $active_n] B [eco_net $block $head_n]] \
+    eco_p${port}_class7_seen]
+  set waiting7_n [eco_gate $block $port NAND2x2 [list A $seen_n B [eco_net $block $pause_n]] \
+    eco_p${port}_waiting7_n]
+  set waiting7_early [eco_gate $block $port AND2x2 [list A $seen_n B [eco_net $block $pause_n]] \
+    eco_p${port}_waiting7]
+  set class 0
+  foreach item [dict get $entry waiting] {
+    lassign $item net_name driver_name master pause_pin pause_n_name keep
+    set pause [eco_gate $block $port NAND2x1 [list A [eco_net $block $pause_n_name] B $waiting7_n] \
+      eco_p${port}_pause_$class]
+    set driver [eco_inst $block $driver_name]
+    if { [llength $keep] == 0 } {
+      eco_connect $driver $pause_pin $pause
+    } else {
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if { [$iterm isInputSignal] } {
+          lappend inputs $pin [expr { $pin eq $pause_pin ? $pause : [$iterm getNet] }]
+        }
+      }
+      set masked [eco_gate $block $port $master $inputs eco_p${port}_waiting_$class]
+      eco_split $block [eco_net $block $net_name] $masked $keep
+    }
+    incr class
+  }
+
+  # class_round for the choice is class_round or class7_waiting. s2_class_round keeps the
+  # unmasked class_round.
+  set term 0
+  foreach item [dict get $entry class_round] {
+    lassign $item root_name gate_name gate_pin
+    set root [eco_net $block $root_name]
+    set masked [eco_gate $block $port OR2x2 [list A $root B $waiting7_early] eco_p${port}_class_round_$term]
+    eco_split $block $root $masked [list [list $gate_name $gate_pin]]
+    incr term
+  }
+
+  # S2: s2_class == 7
+  lassign [dict get $entry s2_class7] first second
+  set pair [list A [eco_net $block $first] B [eco_net $block $second]]
+  set s2_class7 [eco_gate $block $port AND2x2 $pair eco_p${port}_s2_class7]
+  set s2_class7_n [eco_gate $block $port NAND2x1 $pair eco_p${port}_s2_class7_n]
+  set reset_low [eco_net $block [dict get $entry reset_low]]
+
+  # A class-7 grant holds the class pointer, ahead of the reset term.
+  set bit 0
+  foreach item [dict get $entry pointer] {
+    lassign $item flop_name pointer_n_name
+    set flop [eco_inst $block $flop_name]
+    set next [[$flop findITerm D] getNet]
+    set held [eco_gate $block $port NOR2x1 [list A [eco_net $block $pointer_n_name] B $reset_low] \
+      eco_p${port}_pointer_held_$bit]
+    set chosen [eco_gate $block $port AO22x1 [list A1 $s2_class7 A2 $held B1 $s2_class7_n B2 $next] \
+      eco_p${port}_pointer_next_$bit]
+    eco_connect $flop D $chosen
+    incr bit
+  }
+
+  # A class-7 grant never sets class_spent[7]. It keeps the bit unless a class round clears it.
+  lassign [dict get $entry spent7] flop_name spent7_n_name
+  set flop [eco_inst $block $flop_name]
+  set next [[$flop findITerm D] getNet]
+  set kept [eco_gate $block $port OR2x2 [list A [eco_net $block $spent7_n_name] B $reset_low] \
+    eco_p${port}_spent7_reset]
+  set round [eco_gate $block $port NOR2x1 [list A [eco_net $block [dict get $entry s2_valid_n]] \
+    B [eco_net $block [dict get $entry s2_class_round_n]]] eco_p${port}_round_granted]
+  set held [eco_gate $block $port NOR2x1 [list A $kept B $round] eco_p${port}_spent7_held]
+  set chosen [eco_gate $block $port AO22x1 [list A1 $s2_class7 A2 $held B1 $s2_class7_n B2 $next] \
+    eco_p${port}_spent7_next]
+  eco_connect $flop D $chosen
+
+  # Class 7's deficit and owed flops load zero. Each takes the nearest tie of its port.
+  set ties {}
+  foreach inst [$block getInsts] {
+    if { [string match "spare_p${port}_tielo_*" [$inst getName]] } {
+      lappend ties $inst
+    }
+  }
+  foreach flop_name [dict get $entry class7_values] {
+    set flop [eco_inst $block $flop_name]
+    lassign [$flop getLocation] flop_x flop_y
+    set nearest ""
+    set best 0
+    foreach tie $ties {
+      lassign [$tie getLocation] tie_x tie_y
+      set distance [expr { abs($tie_x - $flop_x) + abs($tie_y - $flop_y) }]
+      if { $nearest eq "" || $distance < $best } {
+        set nearest $tie
+        set best $distance
+      }
+    }
+    set low [[$nearest findITerm L] getNet]
+    $low setDoNotTouch 0
+    eco_connect $flop D $low
+  }
+}
+
+# CHANGE COUNTS
+set used 0
+set kinds {}
+foreach {kind count} [lsort -stride 2 $::spares_used] {
+  incr used $count
+  lappend kinds "$count $kind"
+}
+set cell_line "changes: $used spare gates used ([join $kinds {, }]), 0 cells added, moved or removed"
+set ::touched_nets [lsort -unique $::touched_nets]
+set changed_boxes {}
+foreach inst [lsort -unique $::changed_cells] {
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set destroyed 0
+foreach name $::touched_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+lappend report_lines $cell_line "nets changed: [llength $::touched_nets], $destroyed of them with a wire destroyed"
+puts [join [lrange $report_lines end-1 end] \n]
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+lappend report_lines {*}[repair_figures edited]
+
+# The global-route database of the partition is for the early equivalence run only: it has no
+# detailed routes to hold, so the stage stops after the edits.
+if { [info exists ::env(PART_ECO_EDITS_ONLY)] && $::env(PART_ECO_EDITS_ONLY) } {
+  write_db $::env(RESULTS_DIR)/6_0_eco_edits.odb
+  set report [open $::env(REPORTS_DIR)/eco.rpt w]
+  puts $report [join $report_lines \n]
+  close $report
+  report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} \
+    -digits 1 > $::env(REPORTS_DIR)/eco_edits_setup.rpt
+  exit 0
+}
+
+# DETAILED ROUTE
+# Only the changed nets, and those with wires over the changed cells, are routed. Every other
+# net is held as it is (flow/eco/route.tcl).
+source [file dirname [info script]]/route.tcl
+lassign [eco_hold_nets $block $::touched_nets $changed_boxes] held freed
+set route_start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+set violations [drt::detailed_route_num_drvs]
+eco_release_nets $held
+lappend report_lines [format "detailed route: %d violations in %d s, %d nets held, %d rerouted beside the changed cells" \
+  $violations [expr { [clock seconds] - $route_start }] [expr { [llength $held] / 3 }] [llength $freed]]
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# RESULTS
+# The database is written ahead of the extraction, which drops the router's patch shapes.
+if { $violations > 0 || ![design_is_routed] } {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  puts [join $report_lines \n]
+  utl::error FLW 945 "Detailed route left $violations violations or unrouted nets."
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+lappend report_lines "ECO stage before extraction: [expr { [clock seconds] - $start_time }] s"
+
+# TIMING AFTER EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+lappend report_lines {*}[repair_figures extracted]
+
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report [join $report_lines \n]
+close $report
+puts [join $report_lines \n]
