@@ -106,18 +106,25 @@ class Netlist:
     def state(self, name):
         return ~self.value(self.flop(name)[1]['QN']) & self.mask
 
-    def tree_loads(self, net):
-        """loads of a net and of its buffered copies, with the buffers themselves left out"""
-        loads = []
-        stack = [net]
-        while stack:
-            for index, pin in self.loads[stack.pop()]:
-                cell, name, pins = self.cells[index]
-                if cell.startswith('BUF'):
-                    stack.append(pins['Y'])
+    def moves(self, net, keep):
+        """pins to move from a net to its masked copy: every load but those that keep accepts. A
+        buffer goes along when all loads behind it go, else its loads go one by one."""
+        moves = []
+        whole = True
+        for index, pin in self.loads[net]:
+            cell, name, pins = self.cells[index]
+            if cell.startswith('BUF'):
+                behind, all_go = self.moves(pins['Y'], keep)
+                if all_go:
+                    moves.append((name, pin))
                 else:
-                    loads.append((index, pin))
-        return loads
+                    moves.extend(behind)
+                    whole = False
+            elif keep(index, pin):
+                whole = False
+            else:
+                moves.append((name, pin))
+        return moves, whole
 
     def root(self, net):
         while net in self.driver and self.cells[self.driver[net][0]][0].startswith('BUF'):
@@ -176,33 +183,41 @@ def find_port(netlist, by_value, port, reset_low):
         class_round &= ~value
     port_entry = {'port': port}
 
-    waiting7 = named(waiting[7])
-    if not waiting7:
-        raise SystemExit('port %d: no net carries class7_waiting' % port)
-    port_entry['waiting7'] = waiting7[0]
-
-    # class7_waiting inverted, straight from the QN outputs of its three registers
+    # class7_waiting from the QN outputs of its three registers
     registers = [prefix + 'class_active[7]', prefix + 'u_events/head_classes[7]',
                  '\\pause_held[%d]' % (CLASSES * port + 7)]
     active_n, head_n, pause_n = [netlist.flop(name)[1]['QN'] for name in registers]
     values = [netlist.value(net) for net in (active_n, head_n, pause_n)]
     if (values[0] & values[1]) | ~values[2] & mask != ~waiting[7] & mask:
         raise SystemExit('port %d: class7_waiting is not (class_active | head_classes) & ~pause of its registers' % port)
-    port_entry['waiting7_n'] = (active_n, head_n, pause_n)
+    port_entry['waiting7_inputs'] = (active_n, head_n, pause_n)
 
-    # class_round: the inputs of the s2_class_round register's D gate other than the lock
+    # class_round: the inputs of the s2_class_round register's D gate other than the lock. The
+    # masked copy goes to the choice, but not to the request terms of classes 0 to 6 (class_round
+    # or not spent), which their masked waiting bits already clear.
     d_net = netlist.flop(prefix + 's2_class_round')[1]['D']
     d_index, d_out = netlist.driver[d_net]
     d_cell, d_name, d_pins = netlist.cells[d_index]
+    not_spent = set(~spent[index] & mask for index in range(CLASSES - 1))
+
+    def round_keep(index, pin):
+        cell, name, pins = netlist.cells[index]
+        if index == d_index:
+            return True
+        others = [net for other, net in pins.items() if other != pin and (cell, other) not in netlist.functions]
+        return any(netlist.value(net) in not_spent for net in others)
+
     terms = []
     product = mask
     for pin, net in d_pins.items():
         if pin == d_out or netlist.value(net) in (lock, ~lock & mask):
             continue
-        terms.append((netlist.root(net), d_name, pin))
+        root = netlist.root(net)
+        if root not in [term[0] for term in terms]:
+            terms.append((root, netlist.moves(root, round_keep)[0]))
         product &= netlist.value(net)
-    if product != class_round & ~lock & mask and product != class_round:
-        raise SystemExit('port %d: the D gate of s2_class_round is not class_round and not lock' % port)
+    if product != class_round:
+        raise SystemExit('port %d: the D gate of s2_class_round is not class_round and the lock' % port)
     port_entry['class_round'] = terms
     round_cone = netlist.cone(d_net)
 
@@ -218,10 +233,10 @@ def find_port(netlist, by_value, port, reset_low):
         if len(pause_pins) != 1:
             raise SystemExit('port %d class %d: %s has no single pause pin' % (port, index, name))
         pause_n = netlist.flop('\\pause_held[%d]' % (CLASSES * port + index))[1]['QN']
-        keep = []
+        moves = []
         if driver in round_cone:
-            keep = [netlist.cells[load][1:2] + (pin,) for load, pin in netlist.tree_loads(nets[0]) if load in round_cone]
-        port_entry['waiting'].append((nets[0], name, cell, pause_pins[0], pause_n, keep))
+            moves = netlist.moves(nets[0], lambda load, pin: load in round_cone)[0]
+        port_entry['waiting'].append((name, cell, pause_pins[0], pause_n, moves))
 
     # s2_class == 7 from two nets whose AND it is
     pairs = [(s2_class[2], s2_class[0] & s2_class[1]), (s2_class[0], s2_class[1] & s2_class[2]),
@@ -255,16 +270,16 @@ def write_table(entries):
     for entry in entries:
         lines.append('  {')
         lines.append('    port %d' % entry['port'])
-        lines.append('    waiting7 %s' % odb_name(entry['waiting7']))
-        lines.append('    waiting7_n {%s}' % ' '.join(odb_name(net) for net in entry['waiting7_n']))
+        lines.append('    waiting7_inputs {%s}' % ' '.join(odb_name(net) for net in entry['waiting7_inputs']))
         lines.append('    class_round {')
-        for root, gate, pin in entry['class_round']:
-            lines.append('      {%s %s %s}' % (odb_name(root), odb_name(gate), pin))
+        for root, moves in entry['class_round']:
+            moved = ' '.join('{%s %s}' % (odb_name(load), pin) for load, pin in moves)
+            lines.append('      {%s {%s}}' % (odb_name(root), moved))
         lines.append('    }')
         lines.append('    waiting {')
-        for net, name, cell, pin, pause_n, keep in entry['waiting']:
-            kept = ' '.join('{%s %s}' % (odb_name(load), load_pin) for load, load_pin in keep)
-            lines.append('      {%s %s %s %s %s {%s}}' % (odb_name(net), odb_name(name), cell, pin, odb_name(pause_n), kept))
+        for name, cell, pin, pause_n, moves in entry['waiting']:
+            moved = ' '.join('{%s %s}' % (odb_name(load), load_pin) for load, load_pin in moves)
+            lines.append('      {%s %s %s %s {%s}}' % (odb_name(name), cell, pin, odb_name(pause_n), moved))
         lines.append('    }')
         lines.append('    s2_class7 {%s %s}' % tuple(odb_name(net) for net in entry['s2_class7']))
         lines.append('    reset_low %s' % odb_name(entry['reset_low']))

@@ -113,28 +113,11 @@ proc eco_gate { block port master inputs output_name } {
   return $output
 }
 
-# Moves every load of a net to another, but the pins listed in keep, which stay on (or move to)
-# the net itself. Buffers on the net go along with their loads.
-proc eco_split { block net target keep } {
-  set kept [dict create]
-  foreach iterm [$target getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set source [[$iterm getInst] getName]
-    }
-  }
-  foreach pair $keep {
+# Moves the listed pins onto a net.
+proc eco_move { block net pins } {
+  foreach pair $pins {
     lassign $pair inst_name pin
-    dict set kept "$inst_name/$pin" 1
     eco_connect [eco_inst $block $inst_name] $pin $net
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if { [$iterm isOutputSignal] || [dict exists $kept "[$inst getName]/$pin"] ||
-         [$inst getName] eq $source } {
-      continue
-    }
-    eco_connect $inst $pin $target
   }
 }
 
@@ -160,23 +143,28 @@ foreach entry $class7_ports {
 
   # S1: the choice logic sees the waiting bits of classes 0 to 6 masked while class 7 waits.
   # Where a waiting bit also feeds class_round for s2_class_round, its gate is copied for the
-  # choice, and the original keeps the class_round loads.
-  # The inverted class7_waiting is built again from its registers, two gates from their outputs,
-  # since the waiting bits are on the path to the macros' read address.
-  lassign [dict get $entry waiting7_n] active_n head_n pause_n
-  set seen_n [eco_gate $block $port NAND2x1 [list A [eco_net $block $active_n] B [eco_net $block $head_n]] \
-    eco_p${port}_class7_seen]
-  set waiting7_n [eco_gate $block $port NAND2x2 [list A $seen_n B [eco_net $block $pause_n]] \
-    eco_p${port}_waiting7_n]
-  set waiting7_early [eco_gate $block $port AND2x2 [list A $seen_n B [eco_net $block $pause_n]] \
-    eco_p${port}_waiting7]
+  # choice, and the original keeps the class_round loads. The masks are built from the registers
+  # behind class7_waiting, one gate from their outputs, since the waiting bits are on the path to
+  # the macros' read address. A class is masked when it is paused, or when class 7 is seen and
+  # not paused.
+  lassign [dict get $entry waiting7_inputs] active_n head_n pause7_n
+  set pause7 [eco_gate $block $port INVx2 [list A [eco_net $block $pause7_n]] eco_p${port}_pause7]
+
+  # Two copies of the AND share the eight loads.
+  set unseen7 {}
+  foreach copy {0 1} {
+    lappend unseen7 [eco_gate $block $port AND2x2 [list A [eco_net $block $active_n] B [eco_net $block $head_n]] \
+      eco_p${port}_class7_unseen_$copy]
+  }
+  set waiting7 [eco_gate $block $port NOR2x1 [list A [lindex $unseen7 1] B $pause7] eco_p${port}_waiting7]
+
   set class 0
   foreach item [dict get $entry waiting] {
-    lassign $item net_name driver_name master pause_pin pause_n_name keep
-    set pause [eco_gate $block $port NAND2x1 [list A [eco_net $block $pause_n_name] B $waiting7_n] \
-      eco_p${port}_pause_$class]
+    lassign $item driver_name master pause_pin pause_n_name moves
+    set pause [eco_gate $block $port OAI21x1 [list A1 [lindex $unseen7 [expr { $class / 4 }]] A2 $pause7 \
+      B [eco_net $block $pause_n_name]] eco_p${port}_pause_$class]
     set driver [eco_inst $block $driver_name]
-    if { [llength $keep] == 0 } {
+    if { [llength $moves] == 0 } {
       eco_connect $driver $pause_pin $pause
     } else {
       set inputs {}
@@ -186,20 +174,19 @@ foreach entry $class7_ports {
           lappend inputs $pin [expr { $pin eq $pause_pin ? $pause : [$iterm getNet] }]
         }
       }
-      set masked [eco_gate $block $port $master $inputs eco_p${port}_waiting_$class]
-      eco_split $block [eco_net $block $net_name] $masked $keep
+      eco_move $block [eco_gate $block $port $master $inputs eco_p${port}_waiting_$class] $moves
     }
     incr class
   }
 
-  # class_round for the choice is class_round or class7_waiting. s2_class_round keeps the
-  # unmasked class_round.
+  # The choice's class_round is class_round or class7_waiting, where class 7's request and the
+  # choice read it. s2_class_round keeps the unmasked class_round.
   set term 0
   foreach item [dict get $entry class_round] {
-    lassign $item root_name gate_name gate_pin
-    set root [eco_net $block $root_name]
-    set masked [eco_gate $block $port OR2x2 [list A $root B $waiting7_early] eco_p${port}_class_round_$term]
-    eco_split $block $root $masked [list [list $gate_name $gate_pin]]
+    lassign $item root_name moves
+    set masked [eco_gate $block $port OR2x2 [list A [eco_net $block $root_name] B $waiting7] \
+      eco_p${port}_class_round_$term]
+    eco_move $block $masked $moves
     incr term
   }
 
