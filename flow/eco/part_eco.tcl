@@ -88,7 +88,7 @@ proc eco_spare { port master } {
   }
   set inst [lindex [dict get $::free_spares $key] 0]
   dict set ::free_spares $key [lrange [dict get $::free_spares $key] 1 end]
-  dict incr ::spares_used $base
+  dict incr ::spares_used $key
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
@@ -138,6 +138,7 @@ foreach name [lsort -dictionary $spare_names] {
 }
 
 # CLASS-7 OVERRIDE
+set tied 0
 foreach entry $class7_ports {
   set port [dict get $entry port]
 
@@ -247,17 +248,25 @@ foreach entry $class7_ports {
     set low [[$nearest findITerm L] getNet]
     $low setDoNotTouch 0
     eco_connect $flop D $low
+    incr tied
   }
 }
 
 # CHANGE COUNTS
 set used 0
-set kinds {}
-foreach {kind count} [lsort -stride 2 $::spares_used] {
+set kinds [dict create]
+set by_port [dict create]
+foreach key [lsort [dict keys $::spares_used]] {
+  lassign $key port base
+  set count [dict get $::spares_used $key]
   incr used $count
-  lappend kinds "$count $kind"
+  dict incr kinds $base $count
+  dict lappend by_port $port "$count $base"
 }
-set cell_line "changes: $used spare gates used ([join $kinds {, }]), 0 cells added, moved or removed"
+foreach port [lsort [dict keys $by_port]] {
+  lappend report_lines "port $port: [join [dict get $by_port $port] {, }]"
+}
+set cell_line "changes: $used spare gates used ([join [lmap {base count} [lsort -stride 2 $kinds] { list $count $base }] {, }]), 0 cells added, moved or removed"
 set ::touched_nets [lsort -unique $::touched_nets]
 set changed_boxes {}
 foreach inst [lsort -unique $::changed_cells] {
@@ -272,8 +281,8 @@ foreach name $::touched_nets {
     incr destroyed
   }
 }
-lappend report_lines $cell_line "nets changed: [llength $::touched_nets], $destroyed of them with a wire destroyed"
-puts [join [lrange $report_lines end-1 end] \n]
+lappend report_lines $cell_line "D pins tied low: $tied" "nets changed: [llength $::touched_nets], $destroyed of them with a wire destroyed"
+puts [join [lrange $report_lines end-6 end] \n]
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 lappend report_lines {*}[repair_figures edited]
