@@ -68,6 +68,8 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make eco-rtl` | the class-7 ECO's RTL: a copy of rtl/ in build/eco_rtl/ with the patch in eco/ applied, stopping when a hunk does not apply cleanly |
 | `make eco-bench`, `eco-xprop` | the testbench runs of designs/dqs_top_eco.json and the four-state simulation, on that copy |
 | `make eco-cells` | Yosys maps one port scheduler from rtl/ and from the copy alike, for the size of the change |
+| `make part-eco-synth` | the flow's synthesis of the patched RTL, in the partition's ORFS variant `eco`, which the ECO's layout is proved against |
+| `make part-eco` | the class-7 ECO on the routed partition (variant `eco`): spare gates rewired by script from the nets that eco/class7_nets.py finds in the database's netlist, only the changed nets routed again, to GDS; sign-off by signoff/dqs_part_eco.toml |
 
 A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). Its detailed route holds every net that the ECO leaves alone and routes only the changed nets, in about 8 minutes at 4 threads (runs/part-repair-2.rst).
 
@@ -94,7 +96,7 @@ The sign-off command does not measure these, except `make wells`, which stands i
 | flow/ | the flow settings and Tcl hooks of each level |
 | signoff/ | the sign-off configurations, the specification's limits and the pending list |
 | scripts/ | checks and pictures of the project's own |
-| eco/ | the class-7 ECO's RTL patch and its make targets |
+| eco/ | the class-7 ECO's RTL patch, the net finder of its layout stage and their make targets |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and the records of runs |
 | tests/ | the four-state testbench and the self-test inputs of our own checks |
