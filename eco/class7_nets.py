@@ -207,18 +207,33 @@ def find_port(netlist, by_value, port, reset_low):
         others = [net for other, net in pins.items() if other != pin and (cell, other) not in netlist.functions]
         return any(netlist.value(net) in not_spent for net in others)
 
+    # Class 7's own request term (class_round or not spent) takes class7_waiting on its
+    # not-spent input instead, which is off the class_round path.
     terms = []
+    not_spent7 = {}
     product = mask
     for pin, net in d_pins.items():
         if pin == d_out or netlist.value(net) in (lock, ~lock & mask):
             continue
         root = netlist.root(net)
-        if root not in [term[0] for term in terms]:
-            terms.append((root, netlist.moves(root, round_keep)[0]))
+        if root in [term[0] for term in terms]:
+            continue
+        moves = []
+        for name, load_pin in netlist.moves(root, round_keep)[0]:
+            index = [i for i, cell in enumerate(netlist.cells) if cell[1] == name][0]
+            cell, _, pins = netlist.cells[index]
+            spent7_pins = [other for other, other_net in pins.items() if other != load_pin and
+                           (cell, other) not in netlist.functions and netlist.value(other_net) == ~spent[7] & mask]
+            if spent7_pins and not cell.startswith('BUF'):
+                not_spent7.setdefault(pins[spent7_pins[0]], set()).add((name, spent7_pins[0]))
+            else:
+                moves.append((name, load_pin))
+        terms.append((root, moves))
         product &= netlist.value(net)
     if product != class_round:
         raise SystemExit('port %d: the D gate of s2_class_round is not class_round and the lock' % port)
-    port_entry['class_round'] = terms
+    port_entry['class_round'] = [term for term in terms if term[1]]
+    port_entry['not_spent7'] = [(net, sorted(pins)) for net, pins in not_spent7.items()]
     round_cone = netlist.cone(d_net)
 
     # waiting bits of classes 0 to 6
@@ -275,6 +290,11 @@ def write_table(entries):
         for root, moves in entry['class_round']:
             moved = ' '.join('{%s %s}' % (odb_name(load), pin) for load, pin in moves)
             lines.append('      {%s {%s}}' % (odb_name(root), moved))
+        lines.append('    }')
+        lines.append('    not_spent7 {')
+        for net, moves in entry['not_spent7']:
+            moved = ' '.join('{%s %s}' % (odb_name(load), pin) for load, pin in moves)
+            lines.append('      {%s {%s}}' % (odb_name(net), moved))
         lines.append('    }')
         lines.append('    waiting {')
         for name, cell, pin, pause_n, moves in entry['waiting']:

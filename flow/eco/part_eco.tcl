@@ -180,8 +180,17 @@ foreach entry $class7_ports {
     incr class
   }
 
-  # The choice's class_round is class_round or class7_waiting, where class 7's request and the
-  # choice read it. s2_class_round keeps the unmasked class_round.
+  # The choice's class_round is class_round or class7_waiting. Class 7's request term takes
+  # class7_waiting on its not-spent input instead, off the class_round path, and other readers
+  # of class_round in the choice take the masked copy. s2_class_round keeps the unmasked one.
+  set term 0
+  foreach item [dict get $entry not_spent7] {
+    lassign $item net_name moves
+    set masked [eco_gate $block $port OR2x2 [list A [eco_net $block $net_name] B $waiting7] \
+      eco_p${port}_not_spent7_$term]
+    eco_move $block $masked $moves
+    incr term
+  }
   set term 0
   foreach item [dict get $entry class_round] {
     lassign $item root_name moves
