@@ -139,6 +139,12 @@ foreach name [lsort -dictionary $spare_names] {
 
 # CLASS-7 OVERRIDE
 set tied 0
+set ties {}
+foreach inst [$block getInsts] {
+  if { [string match spare_p*_tielo_* [$inst getName]] } {
+    lappend ties $inst
+  }
+}
 foreach entry $class7_ports {
   set port [dict get $entry port]
 
@@ -234,13 +240,8 @@ foreach entry $class7_ports {
     eco_p${port}_spent7_next]
   eco_connect $flop D $chosen
 
-  # Class 7's deficit and owed flops load zero. Each takes the nearest tie of its port.
-  set ties {}
-  foreach inst [$block getInsts] {
-    if { [string match "spare_p${port}_tielo_*" [$inst getName]] } {
-      lappend ties $inst
-    }
-  }
+  # Class 7's deficit and owed flops load zero. Each takes the nearest spare tie, of any port,
+  # since some of these flops lie far from their own port's group.
   foreach flop_name [dict get $entry class7_values] {
     set flop [eco_inst $block $flop_name]
     lassign [$flop getLocation] flop_x flop_y
