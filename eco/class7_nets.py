@@ -1,12 +1,13 @@
 """Finds the nets of the frozen partition netlist that the class-7 ECO taps and cuts, and writes
 them as a Tcl table for flow/eco/part_eco.tcl.
 
-Synthesis left no class_choice net: the round robin over the classes is spread into the gates
-that consume it. The ECO therefore masks the waiting bits of classes 0 to 6, and class_round,
-where they enter that logic, and keeps the unmasked class_round for the s2_class_round register.
-Nets are named by the synthesis counter (_00762_ and so on), so each one is found by its function:
-every register output, macro output and input port gets random values, the netlist is evaluated
-64-bit-parallel, and a net is taken when its values equal the RTL signal's over every pattern.
+Synthesis spread the class choice over the gates that read it, so no one net carries
+class_choice to all its readers. The ECO therefore masks the waiting bits of classes 0 to 6, and
+class_round, where they enter that logic, and keeps the unmasked class_round for the
+s2_class_round register. Nets are named by the synthesis counter (_00762_ and so on), so each one
+is found by its function: every register output, macro output and input port gets random values
+over 4,096 patterns at once, and a net is taken when its values equal the RTL signal's on every
+pattern. Any net that is not found, or found more than once, stops the script.
 
 usage: class7_nets.py NETLIST.v LIBERTY... > class7_nets.tcl
 """
@@ -147,19 +148,6 @@ class Netlist:
         return cells
 
 
-def round_robin(request, start, mask):
-    """dqs_pkg::round_robin, bit-parallel over the patterns"""
-    choice = [0, 0, 0]
-    for bit in range(PATTERNS):
-        asked = [index for index in range(CLASSES) if (request[index] >> bit) & 1]
-        first = sum(((start[b] >> bit) & 1) << b for b in range(3))
-        upper = [index for index in asked if index >= first]
-        pick = upper[0] if upper else asked[0] if asked else 0
-        for b in range(3):
-            choice[b] |= ((pick >> b) & 1) << bit
-    return choice
-
-
 # SEARCH
 def find_port(netlist, by_value, port, reset_low):
     mask = netlist.mask
@@ -171,7 +159,6 @@ def find_port(netlist, by_value, port, reset_low):
 
     active = [netlist.state(prefix + 'class_active[%d]' % index) for index in range(CLASSES)]
     spent = [netlist.state(prefix + 'class_spent[%d]' % index) for index in range(CLASSES)]
-    pointer = [netlist.state(prefix + 'class_pointer[%d]' % b) for b in range(3)]
     s2_class = [netlist.state(prefix + 's2_class[%d]' % b) for b in range(3)]
     pause = [netlist.state('\\pause_held[%d]' % (CLASSES * port + index)) for index in range(CLASSES)]
     head = [netlist.value(prefix + 'head_classes[%d]' % index) for index in range(CLASSES)]
@@ -188,7 +175,7 @@ def find_port(netlist, by_value, port, reset_low):
                  '\\pause_held[%d]' % (CLASSES * port + 7)]
     active_n, head_n, pause_n = [netlist.flop(name)[1]['QN'] for name in registers]
     values = [netlist.value(net) for net in (active_n, head_n, pause_n)]
-    if (values[0] & values[1]) | ~values[2] & mask != ~waiting[7] & mask:
+    if ((values[0] & values[1]) | (~values[2] & mask)) != ~waiting[7] & mask:
         raise SystemExit('port %d: class7_waiting is not (class_active | head_classes) & ~pause of its registers' % port)
     port_entry['waiting7_inputs'] = (active_n, head_n, pause_n)
 
