@@ -7,7 +7,7 @@ class_round, where they enter that logic, and keeps the unmasked class_round for
 s2_class_round register. Nets are named by the synthesis counter (_00762_ and so on), so each one
 is found by its function: every register output, macro output and input port gets random values
 over 4,096 patterns at once, and a net is taken when its values equal the RTL signal's on every
-pattern. Any net that is not found, or found more than once, stops the script.
+pattern. A net that is not found stops the script.
 
 usage: class7_nets.py NETLIST.v LIBERTY... > class7_nets.tcl
 """
