@@ -13,11 +13,12 @@ gds = "$eco/6_final.gds"
 
 # FROZEN DESIGN
 # The ECO rewires spare cells that the frozen layout already holds, so no cell is added, moved
-# or removed and the clock tree, pins and outline stay as they are.
+# or removed and the clock tree, pins and outline stay as they are. The spare gates it uses are
+# swapped to their SLVT twins in place, so the base layers are not kept.
 [frozen]
 start = "$base/6_final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the class-7 override is a metal-only ECO on the spare cells of the routed partition"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the class-7 override is an ECO on the spare cells of the routed partition, with no cell added, moved or removed"
 
 [[macro]]
 name = "fakeregfile_32x46"

@@ -79,7 +79,9 @@ proc eco_connect { inst pin net } {
 }
 
 # Takes the next free spare of a master in a port. Spare inputs are tied low and their outputs
-# open, and both they and their tie nets are dont_touch, which odb enforces on connections.
+# open, and both they and their tie nets are dont_touch, which odb enforces on connections. A
+# spare in use becomes its SLVT twin, of the same footprint, since the masks lie on the S1 path
+# to the macros' read address (6 ps of setup at SS on the global-route database).
 proc eco_spare { port master } {
   set base [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
   set key "$port $base"
@@ -90,6 +92,10 @@ proc eco_spare { port master } {
   dict set ::free_spares $key [lrange [dict get $::free_spares $key] 1 end]
   dict incr ::spares_used $key
   $inst setDoNotTouch 0
+  set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if { $fast ne "NULL" } {
+    $inst swapMaster $fast
+  }
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
       [$iterm getNet] setDoNotTouch 0
@@ -98,11 +104,64 @@ proc eco_spare { port master } {
   return $inst
 }
 
-# A gate from the spares of a port, with its inputs and a new output net.
+proc eco_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The copy of a net, behind its buffers, whose driver lies nearest to a cell. A register output
+# is taken only when it has no buffered copy, since a long wire on it slows the paths it starts.
+# Copies behind hold buffers are left alone, since they are late by design.
+proc eco_tap { net inst } {
+  set root $net
+  while { [set driver [eco_driver $root]] ne "NULL" && [string match BUF* [[$driver getMaster] getName]] } {
+    set root [[$driver findITerm A] getNet]
+  }
+  set copies {}
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue top]
+    lappend copies $top
+    foreach iterm [$top getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]] &&
+           ![string match hold* [$load getName]] } {
+        lappend queue [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  set root_driver [eco_driver $root]
+  if { [llength $copies] > 1 && $root_driver ne "NULL" && [[$root_driver getMaster] isSequential] } {
+    set copies [lrange $copies 1 end]
+  }
+  lassign [$inst getLocation] x y
+  set best $net
+  set best_distance -1
+  foreach copy $copies {
+    set driver [eco_driver $copy]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [$driver getLocation] copy_x copy_y
+    set distance [expr { abs($copy_x - $x) + abs($copy_y - $y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A gate from the spares of a port, with its inputs and a new output net. Each input is taken
+# from the nearest copy of its net.
 proc eco_gate { block port master inputs output_name } {
   set inst [eco_spare $port $master]
   foreach {pin net} $inputs {
-    eco_connect $inst $pin $net
+    eco_connect $inst $pin [eco_tap $net $inst]
   }
   set output [odb::dbNet_create $block $output_name]
   foreach iterm [$inst getITerms] {
@@ -295,6 +354,12 @@ lappend report_lines $cell_line "D pins tied low: $tied" "nets changed: [llength
 puts [join [lrange $report_lines end-6 end] \n]
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# On a routed source the changed nets are estimated from placement and the others keep their
+# extracted parasitics. On a global-route source every net is estimated from the new guides.
+if { ![file exists $source_spef] } {
+  estimate_parasitics -global_routing
+}
 lappend report_lines {*}[repair_figures edited]
 
 # The global-route database of the partition is for the early equivalence run only: it has no
