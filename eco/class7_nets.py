@@ -219,7 +219,23 @@ def find_port(netlist, by_value, port, reset_low):
         product &= netlist.value(net)
     if product != class_round:
         raise SystemExit('port %d: the D gate of s2_class_round is not class_round and the lock' % port)
+
+    # A reader that inverts class_round from its terms alone is replaced by a NOR of the terms and
+    # class7_waiting, which adds no gate to the class_round path.
+    roots = [term[0] for term in terms]
+    inverters = {}
+    for root, moves in terms:
+        for name, load_pin in moves:
+            index = [i for i, cell in enumerate(netlist.cells) if cell[1] == name][0]
+            cell, _, pins = netlist.cells[index]
+            inputs = [netlist.root(net) for other, net in pins.items() if (cell, other) not in netlist.functions]
+            output = [net for other, net in pins.items() if (cell, other) in netlist.functions]
+            if sorted(inputs) == sorted(roots) and netlist.value(output[0]) == ~class_round & mask:
+                inverters[name] = output[0]
+    terms = [(root, [move for move in moves if move[0] not in inverters]) for root, moves in terms]
     port_entry['class_round'] = [term for term in terms if term[1]]
+    port_entry['class_round_terms'] = roots
+    port_entry['class_round_inverters'] = sorted(inverters.values())
     port_entry['not_spent7'] = [(net, sorted(pins)) for net, pins in not_spent7.items()]
     round_cone = netlist.cone(d_net)
 
@@ -278,6 +294,8 @@ def write_table(entries):
             moved = ' '.join('{%s %s}' % (odb_name(load), pin) for load, pin in moves)
             lines.append('      {%s {%s}}' % (odb_name(root), moved))
         lines.append('    }')
+        lines.append('    class_round_terms {%s}' % ' '.join(odb_name(net) for net in entry['class_round_terms']))
+        lines.append('    class_round_inverters {%s}' % ' '.join(odb_name(net) for net in entry['class_round_inverters']))
         lines.append('    not_spent7 {')
         for net, moves in entry['not_spent7']:
             moved = ' '.join('{%s %s}' % (odb_name(load), pin) for load, pin in moves)

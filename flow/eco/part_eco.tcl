@@ -256,6 +256,23 @@ foreach entry $class7_ports {
     eco_move $block $masked $moves
     incr term
   }
+  set terms [lmap name [dict get $entry class_round_terms] { eco_net $block $name }]
+  foreach name [dict get $entry class_round_inverters] {
+    set inverted [eco_net $block $name]
+    set loads {}
+    foreach iterm [$inverted getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    if { [llength $terms] == 2 } {
+      set masked [eco_gate $block $port AOI21x1 [list A1 [lindex $terms 0] A2 [lindex $terms 1] B $waiting7] \
+        eco_p${port}_class_round_n]
+    } else {
+      set masked [eco_gate $block $port NOR2x1 [list A [lindex $terms 0] B $waiting7] eco_p${port}_class_round_n]
+    }
+    eco_move $block $masked $loads
+  }
   set term 0
   foreach item [dict get $entry class_round] {
     lassign $item root_name moves
