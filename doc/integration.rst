@@ -56,4 +56,4 @@ The block has 36 scan chains of at most 800 flops, through ``scan_in`` and ``sca
 Spare cells
 -----------
 
-Each partition carries 432 spare cells for the class-7 ECO, a group of 108 beside the class choice of each of its four ports: 78 gates, 8 flops and 22 tie cells. The specification lists them (Floorplan, Spare cells). Their inputs are tied low and their outputs are open, so they add no logic at the pins and no path to time. The spare flops are clocked by ``clk`` and are on no scan chain, so the chains and their lengths are as above. The class-7 ECO (``make part-eco``) rewires 24 to 31 spare gates of each port and adds, moves or removes no cell, so the partition's outline, pins, abstract and scan chains stay those of the frozen layout.
+Each partition carries 432 spare cells for the class-7 ECO, a group of 108 beside the class choice of each of its four ports: 78 gates, 8 flops and 22 tie cells. The specification lists them (Floorplan, Spare cells). Their inputs are tied low and their outputs are open, so they add no logic at the pins and no path to time. The spare flops are clocked by ``clk`` and are on no scan chain, so the chains and their lengths are as above. The class-7 ECO (``make part-eco``) rewires 24 to 31 spare gates of each port, swapped to SLVT in place, and adds, moves or removes no cell, so the partition's outline, pins, abstract and scan chains stay those of the frozen layout.

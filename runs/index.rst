@@ -446,14 +446,14 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - dqs_port_sched 5,631 (5,689 frozen)
      - eco-rtl-1.rst
-   * - part-eco-1a
+   * - part-eco-1
      - dqs_part
-     - class-7 ECO edits on part-route-4's global-route database (24 to 31 spare gates a port, no new cell), not detail-routed
-     - -5.0 (stage's session, global-route estimate)
-     - -0.04
-     - +22.0 ps SS, +3.2 ps FF
+     - class-7 ECO on part-route-4's routed database (111 spare gates, no cell added or moved), routed with 0 violations, GDS
+     - -27.1 (flow's extraction)
+     - -0.52
+     - +14.2 ps SS, +3.4 ps FF
      - 
-     - 
+     - 0 (router)
      - 45,315 (none added)
      - part-eco-1.rst
 

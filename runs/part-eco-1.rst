@@ -1,35 +1,35 @@
 Partition ECO 1: the class-7 override on the spare cells
 ========================================================
 
-The class-7 override (specification, Class-7 override) is taken as an ECO on the routed partition. ``make part-eco`` writes the ORFS variant ``eco`` beside ``base`` and leaves ``base`` as it is. It writes the netlist of the source database, finds in it the nets that the change taps (``eco/class7_nets.py``), rewires spare gates and cuts nets by script (``flow/eco/part_eco.tcl``), routes only the changed nets with the held-net route of part-repair-2, and writes 6_final.odb, .v, .def, .spef, .sdc and .gds as the repair stage does. ``make part-eco-synth`` synthesizes the patched RTL with the flow's own script into the same variant, and ``signoff/dqs_part_eco.toml`` proves the ECO's layout against it and against the patched RTL.
+The class-7 override (specification, Class-7 override) is taken as an ECO on the routed partition. ``make part-eco`` writes the ORFS variant ``eco`` beside ``base`` and leaves ``base`` as it is. It writes the netlist of the source database, finds in it the nets that the change taps (``eco/class7_nets.py``), rewires spare gates and cuts nets by script (``flow/eco/part_eco.tcl``), routes only the changed nets with the held-net route of part-repair-2, and writes 6_final.odb, .v, .def, .spef, .sdc and .gds as the repair stage does. ``make part-eco-synth`` synthesizes the patched RTL with the flow's own script into the same variant, and ``signoff/dqs_part_eco.toml`` proves the ECO's layout against that netlist and against the patched RTL.
 
-The partition's detailed route on the frozen RTL (part-route-4's database) had not landed when this record was written, so the stage ran on its global-route database, 5_1_grt.odb, which has the same netlist, with ``PART_ECO_EDITS_ONLY=1``. That mode makes every edit and the incremental global route, writes 6_0_eco_edits.odb and stops, since a global-route database has no detailed wires to hold. The figures below come from that run, part-eco-1a.
+part-eco-1 ran on part-route-4's routed database (the frozen RTL, detailed route 0 violations after 2 h 35 min). The stage was developed on the same run's global-route database, which has the same netlist, with ``PART_ECO_EDITS_ONLY=1``: that mode makes every edit and the incremental global route, writes 6_0_eco_edits.odb and stops (run part-eco-1a).
 
 Gate-level change
 -----------------
 
-Synthesis spread the class choice over the gates that read it. Nets equal to the three ``class_choice`` bits exist, but ``choice_class`` (the D inputs of ``s2_class``), the group choice and the read addresses are built from the round robin's inner terms (in port 0 an AO222 and AO211 tree over the waiting bits and ``class_round``) and not from them, so forcing those nets to 7 would not reach them. The cut that holds is at the inputs of the choice logic, as the patch's own reasoning suggests. While class 7 waits, every waiting bit of classes 0 to 6 that the choice reads is cleared, and so the round robin sees class 7 alone and picks it. ``class_round`` must stay unmasked for ``s2_class_round``, and class 7's request term (``class_round`` or not spent) must still be true when class 7 is spent, so that term takes ``class7_waiting`` on its not-spent input.
+Synthesis spread the class choice over the gates that read it. Nets equal to the three ``class_choice`` bits exist, but ``choice_class`` (the D inputs of ``s2_class``), the group choice and the read addresses are built from the round robin's inner terms (in port 0 an AO222 and AO211 tree over the waiting bits and ``class_round``) and not from them, so forcing those nets to 7 would not reach them. The cut that holds is at the inputs of the choice logic. While class 7 waits, every waiting bit of classes 0 to 6 that the choice reads is cleared, so the round robin sees class 7 alone and picks it. ``class_round`` stays unmasked for ``s2_class_round``. The choice reads it through a request term per class (``class_round`` or not spent), and only class 7's term needs a mask, since the other terms meet masked waiting bits. That term takes ``class7_waiting`` on its not-spent input, which keeps the mask off the ``class_round`` path.
 
-The nets carry synthesis counter names (``_00762_``), which differ between the four ports. ``eco/class7_nets.py`` therefore finds each one by its function. It evaluates the netlist on 4,096 random patterns of register, macro and port values and takes the net whose values equal the RTL signal's, and it stops when one is missing. It then follows each waiting net and ``class_round`` to their readers.
+The nets carry synthesis counter names (``_00762_``), which differ between the four ports. ``eco/class7_nets.py`` finds each one by its function. It evaluates the netlist on 4,096 random patterns of register, macro and port values, takes the net whose values equal the RTL signal's, and stops when one is missing. It then follows each waiting net and ``class_round`` to their readers.
 
 .. list-table:: Change per port
    :header-rows: 1
 
    * - logic
-     - cells
+     - spare gates
      - nets tapped or cut
-   * - ``class7_waiting`` from the QN outputs of ``class_active[7]``, ``head_classes[7]`` and ``pause_held[7]``, one gate from the registers
-     - 2 AND2 (the two copies share eight loads), 1 INVx2, 1 NOR2
-     - 3 QN nets tapped
+   * - ``class7_waiting`` again from the QN outputs of ``class_active[7]``, ``head_classes[7]`` and ``pause_held[7]``, one gate from the registers
+     - 2 AND2 (two copies share eight loads), 1 INVx2, 1 NOR2
+     - 3 register outputs tapped
    * - mask of classes 0 to 6: the pause input of each waiting gate becomes ``pause[i]`` or ``class7_waiting``
      - 7 OAI21
-     - ports 0 and 3: the pause pin of the 7 waiting AOI21 gates cut and rewired. Ports 1 and 2, where the same gates also feed ``class_round``: the 7 gates copied onto spare AOI21, and their choice loads moved to the copies (21 and 29 pins, 4 and 1 of them buffer inputs)
+     - ports 0 and 3: the pause pin of the 7 waiting AOI21 gates cut and rewired. Ports 1 and 2, where the same gates also feed ``class_round``: the 7 gates copied onto spare AOI21 and their choice loads moved to the copies (21 and 29 pins, 4 and 1 of them buffer inputs)
    * - class 7's request term
      - 1 OR2
      - its not-spent input (``class_spent[7]`` QN) cut
-   * - other readers of ``class_round`` in the choice
-     - port 3: 2 OR2
-     - port 3: the two inputs of one NAND2 cut
+   * - port 3's NAND2 that inverts ``class_round`` for the choice
+     - 1 AOI21 of the two ``class_round`` terms and ``class7_waiting``
+     - the NAND2's output loads moved
    * - ``s2_class7`` from ``s2_class[2]`` and ``s2_class[0] & s2_class[1]``, which exist as nets
      - 1 AND2, 1 NAND2
      - 
@@ -43,8 +43,8 @@ The nets carry synthesis counter names (``_00762_``), which differ between the f
      - 
      - 19 D pins moved from the shared ``class_input`` nets to the nearest spare tie
    * - total
-     - 24, 31, 31 and 26 gates in ports 0 to 3, 112 in all
-     - 
+     - 24, 31, 31 and 25 gates in ports 0 to 3, 111 in all
+     - 387 nets changed
 
 .. list-table:: Spare gates used
    :header-rows: 1
@@ -71,7 +71,7 @@ The nets carry synthesis counter names (``_00762_``), which differ between the f
      - 0
      - 7
      - 7
-     - 0
+     - 1
      - 8
    * - INVx2
      - 1
@@ -101,81 +101,115 @@ The nets carry synthesis counter names (``_00762_``), which differ between the f
      - 2
      - 2
      - 2
-     - 4
+     - 2
      - 4
    * - all
      - 24
      - 31
      - 31
-     - 26
+     - 25
      - 78 gates
 
-No spare flop and no new cell was needed, and no cell was added, moved, resized or removed. The 76 tied D pins take spare ties of their port's group or a neighbour's. Class 7's deficit flops lie up to 90 um from the nearest group, so some tie nets are long.
+No spare flop and no new cell was needed. The spare gates in use are swapped in place to their SLVT twins, which have the same footprint, and each input is taken from the buffered copy of its net nearest to the gate, never from a register output that has a copy, nor behind a hold buffer. Class 7's deficit flops lie up to 90 um from the nearest spare group, so some tie nets are long.
 
-The first mask cost setup. Taken from the existing ``class7_waiting`` net, with an inverter and a NAND2 per class, it put three gates in front of the waiting bits, on the path to the macros' read address, and setup at SS in the stage's session went from -0.3 ps to -134.1 ps on the global-route database. Building ``class7_waiting`` again from its registers brought that to -23.0 ps, the OAI21 in place of the NAND2 to -16.5 ps, and keeping the masked ``class_round`` off the request terms of classes 0 to 6, whose waiting bits are already masked, with class 7's term masked on its not-spent input, to -5.0 ps (total -0.04 ns).
+Route
+-----
 
-Equivalence
------------
+The edits changed 387 nets, 276 of which had wires. The router saw 1,052 nets: those 387, 633 held nets with M1 or M2 wires over a changed cell, and nets that had no wire in part-route-4 either. The other 42,006 nets were held as they were::
 
-``signoff run signoff/dqs_part_eco.toml --only equiv,rtl,structure -D odb=6_0_eco_edits.odb`` passed on part-eco-1a::
+    [INFO FLW-0960] ECO route: 42006 nets held, 633 more rerouted beside the changed cells.
+    [INFO DRT-0199]   Number of violations = 2529.
+    [INFO DRT-0199]   Number of violations = 347.
+    [INFO DRT-0199]   Number of violations = 249.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    detailed route: 0 violations in 1704 s, 42006 nets held, 633 rerouted beside the changed cells
 
-    PASS  structure    6 of 6 items passed, 29 s
-    PASS  equiv        6 of 6 items passed, 41 s
-    PASS  rtl          6 of 6 items passed, 105 s
+Pin access took 6 min 30 s and the six passes 22 min. The sign-off command's frozen check counts 932 nets rerouted.
 
-equiv proved 4,998 of 4,998 registers' next states and 1,008 of 1,008 macro inputs against the patched netlist, and 4,922 registers' clocks. The 76 registers more in the first count are class 7's deficit and ``owed`` flops, which the patched netlist replaces by constants. ``--only equivalence`` is not a name that the command takes, so the group was run as ``--only equiv,rtl``.
+Equivalence and sign-off
+------------------------
 
-A wrong edit fails. In a scratch copy of the stage, with the pause pin of class 3's waiting gate in port 0 left on ``pause[3]`` (one wire left out)::
+``--only equivalence`` is not a name that the command takes, so the logic group was run (``signoff run signoff/dqs_part_eco.toml --only logic -j 4 --out build/signoff_eco_eq``) on part-eco-1::
+
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  structure    6 of 6 items passed, 56 s
+    PASS  crossings    2 of 2 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 112 s
+    PASS  frozen       6 of 6 items passed, 140 s
+    PASS  rtl          6 of 6 items passed, 204 s
+    SIGNOFF PARTIAL dqs_part_eco (not signed off): 6 passed
+
+equiv and rtl proved 4,998 of 4,998 registers' next states, 74 of 74 outputs and 1,008 of 1,008 macro inputs equal to the patched netlist and to the patched RTL, and 4,922 registers' clocks and resets. The 76 registers more in the first count are class 7's deficit and ``owed`` flops, which the patched netlist replaces by constants. frozen found no change of ports, clock tree, placement, pins, pin order or outline, with 0 cells added, removed or moved and 111 resized (the SLVT swaps).
+
+A wrong edit fails. In a scratch copy of the stage on the global-route database, with the pause pin of class 3's waiting gate in port 0 left on ``pause[3]`` (one wire left out)::
 
     FAIL  equiv        4 of 6 items passed, 68 s
             fail registers: 103 of 4998 registers' next states differ from the synthesised netlist: g_port[0].u_port.aux_correction, ...
             fail macros: 14 of 1008 macro inputs differ from the synthesised netlist: g_port[0].u_port.u_queue_ram.u_macro/raddr_in[0], ...
 
-A second scratch copy left out class 7's request-term OR in port 2, and equiv passed it. That OR matters only while ``class_spent[7]`` is set, which the patched design never reaches after reset, so the check judges the registers from reachable states and does not see the omission. The stage keeps the OR, so that the ECO does not rest on that invariant.
-
-Route
------
-
-The ECO's detailed route has not run, since it needs the routed database. On part-eco-1a the edits changed 385 nets: the spare gates' new nets, the nets that lost or gained a pin, and the tie nets. The stage destroys their wires after the edits, routes them with every other net held (flow/eco/route.tcl), along with held nets whose M1 or M2 wires lie over a changed cell, and fails on any violation left.
+A second scratch copy left out class 7's request-term OR in port 2, and equiv passed it. That OR matters only while ``class_spent[7]`` is set, which the patched design never reaches after reset, so the check judges the registers from reachable states and does not see the omission. The stage keeps the OR, so that the ECO is equal to the patched netlist in every state.
 
 Timing
 ------
 
-The stage reads the source database's SPEF when there is one, and on a global-route database it estimates every net from the guides. After the edits the changed nets are estimated from placement. In the stage's own session on part-eco-1a:
+The stage's session reads part-route-4's 6_final.spef for the frozen layout and extracts the ECO's layout after the route (the flow's extraction, not sign-off's):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - before the edits
-     - after the edits
+     - part-route-4
+     - part-eco-1
    * - setup at SS, worst (total)
-     - -0.3 ps (-0.3 ps)
-     - -5.0 ps (-41.2 ps), 16 endpoints
+     - -4.4 ps (-14.0 ps), 7 endpoints
+     - -27.1 ps (-517.8 ps), 60 endpoints
    * - hold at SS
-     - +25.4 ps
-     - +22.0 ps
+     - +14.1 ps
+     - +14.2 ps
    * - hold at FF
-     - +10.0 ps
-     - +3.2 ps
+     - +3.8 ps
+     - +3.4 ps
    * - setup at FF
-     - +189.4 ps
-     - +189.4 ps
-   * - slew, capacitance
-     - no pin over the limit
-     - no pin over the limit
+     - +189.0 ps
+     - +188.7 ps
+   * - worst slew
+     - 289.6 ps (limit 320)
+     - 306.3 ps
+   * - capacitance, clock pin slew, scan outputs
+     - within limits
+     - within limits
 
-The worst setup path after the edits runs from ``class_active[7]`` of port 1 through the copied AOI21 of a waiting bit to ``queue_hits`` of the write-back. The stage repairs nothing, so that no cell is added or moved, and the hold at FF stays met but under the 10 ps that the flow keeps for flat timing.
+The masks lie on the S1 path from the class state to the macros' read address, which already missed by 4.4 ps, and they add two gates to the class-7 side of it. The stage adds no buffer and sizes no cell, so that nothing is legalized, and this miss is open. On the global-route database, with every net estimated from the guides, the versions of the stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - setup at SS, worst (total)
+   * - frozen layout
+     - -0.3 ps (-0.3 ps)
+   * - masks built from the registers, inputs taken from register outputs
+     - -52.7 ps (-14.18 ns)
+   * - inputs from the nearest buffered copy
+     - -39.0 ps (-2.09 ns)
+   * - spares in use swapped to SLVT
+     - -32.7 ps (-1.07 ns)
+   * - port 3's inverted ``class_round`` reader replaced, not masked
+     - -23.3 ps (-0.90 ns)
+
+A first version took the mask from the existing ``class7_waiting`` net through an inverter. Its figures in the session were estimated from placement for the changed nets, which read far too well (-5.0 ps where the guides give -52.7 ps), and the stage now estimates every net from the guides on a global-route source. On a routed source the "edited" figures of this run repeated the frozen layout's, since the SPEF still held the old parasitics of the changed nets, and the stage no longer prints them there.
 
 Time
 ----
 
-The stage took 110 to 145 s on part-eco-1a, of which about 10 s are the net search, without the detailed route, the final report and the GDS. part-repair-2 routed 50 nets on a routed partition in 7 min 45 s and reached GDS in 23 min 45 s. The rebuild it saves is the whole flow: part-route-4 took 57 min from synthesis to the end of global routing (4 min synthesis, 3 min floorplan, 12 min placement, 18 min clock tree, 20 min global routing), and its detailed route had run 2 h without converging (2,207 violations after pass 2) when this record was written. part-route-3's detailed route took 2 h 17 min.
+``make part-eco`` took 2,554 s (42.6 min) from the routed database to GDS at 4 threads: 31.4 min to the written database, of which 28.4 min are the detailed route, and the rest for the final report and the GDS. A rebuild from the frozen RTL took 57 min to the end of global routing in part-route-4 (4 min synthesis, 3 min floorplan, 12 min placement, 18 min clock tree, 20 min global routing), 2 h 35 min of detailed route, and the final stage, so about 3 h 40 min, with other runs beside it on the machine.
 
 Not run
 -------
 
-- The ECO on the routed database, its detailed route, final report and GDS: the routed database had not landed.
-- The timing and layout groups of the sign-off command, frozen, and every check that reads the GDS or extracted parasitics. The [frozen] table names base's 6_final.odb, which does not exist yet.
+- The timing group of the sign-off command had not finished when this record was written, and the layout and decks groups (routing, antennas, grid, DRC, LVS) were not run on the ECO's layout. The longest tie nets are the ones to watch for antennas.
 - The bench, gate simulation and coverage on the ECO's netlist.
+- Timing repair: the 27.1 ps setup miss at SS is left as it is.
 - The timing views of the ECO'd partition and the top on them.

@@ -41,7 +41,6 @@ set block [ord::get_db_block]
 set start_time [clock seconds]
 remove_fillers
 global_route -start_incremental
-est::set_parasitics_src placement
 
 set ::touched_nets {}
 set ::changed_cells {}
@@ -372,12 +371,13 @@ puts [join [lrange $report_lines end-6 end] \n]
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# On a routed source the changed nets are estimated from placement and the others keep their
-# extracted parasitics. On a global-route source every net is estimated from the new guides.
+# On a global-route source every net is estimated again from the new guides. On a routed source
+# the SPEF still holds the old parasitics of the changed nets, so the figures wait for the
+# extraction after the route.
 if { ![file exists $source_spef] } {
   estimate_parasitics -global_routing
+  lappend report_lines {*}[repair_figures edited]
 }
-lappend report_lines {*}[repair_figures edited]
 
 # The global-route database of the partition is for the early equivalence run only: it has no
 # detailed routes to hold, so the stage stops after the edits.
