@@ -181,7 +181,20 @@ The stage's session reads part-route-4's 6_final.spef for the frozen layout and 
      - within limits
      - within limits
 
-The masks lie on the S1 path from the class state to the macros' read address, which already missed by 4.4 ps, and they add two gates to the class-7 side of it. The stage adds no buffer and sizes no cell, so that nothing is legalized, and this miss is open. On the global-route database, with every net estimated from the guides, the versions of the stage read:
+The sign-off command's timing group (``--only timing --out build/signoff_eco_timing``) read the same setup miss with its own extraction, and passed the rest::
+
+    PASS  parasitics   3 of 3 items passed, 247 s
+    PASS  electrical   13 of 13 items passed, 247 s
+    FAIL  slack        35 of 36 items passed, 248 s
+            fail setup/func/SS: -0.027062 ns (at least 0), g_port[2].u_port/class_active[7]$_SDFFE_PN0P_/QN to g_port[2].u_port/u_write_back/queue_hits[3]$_DFF_P_/D; 60 of 11042 endpoints miss, by 0.5178 ns in all
+    PASS  corners      11 of 11 items passed, 248 s
+    PASS  exceptions   3 of 3 items passed, 576 s
+    PASS  constrained  19 of 19 items passed, 576 s
+    PASS  clocks       10 of 10 items passed, 577 s
+    PASS  sdc          20 of 20 items passed, 577 s
+    figures: period_ns=1.176 setup_slack_ns=-0.027062 hold_slack_ns=0.00339 timed_endpoints=22248 exceptions=2 excepted_endpoints=0
+
+The miss now stands in signoff/pending. The masks lie on the S1 path from the class state to the macros' read address, which already missed by 4.4 ps, and they add two gates to the class-7 side of it. The stage adds no buffer and sizes no cell, so that nothing is legalized, and this miss is open. On the global-route database, with every net estimated from the guides, the versions of the stage read:
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +222,7 @@ Time
 Not run
 -------
 
-- The timing group of the sign-off command had not finished when this record was written, and the layout and decks groups (routing, antennas, grid, DRC, LVS) were not run on the ECO's layout. The longest tie nets are the ones to watch for antennas.
+- The decks group (DRC, LVS) on the ECO's GDS. The layout group was started last (``--only layout --out build/signoff_eco_layout``): placement, grid and macros passed and antenna is N/A for the kit, and routing, power and drop had not ended when this record was written.
 - The bench, gate simulation and coverage on the ECO's netlist.
 - Timing repair: the 27.1 ps setup miss at SS is left as it is.
 - The timing views of the ECO'd partition and the top on them.

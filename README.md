@@ -4,7 +4,7 @@
 
 ![routed partition dqs_part (part-route-3), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On the reopened RTL, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap, and three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause that the pending list gives. The partition has been rebuilt on it through global routing with no overflow and setup within 0.25 ps (part-route-4); its detailed route, sign-off run and the top on its views are the next runs. The layout figures in the table come from the partition and top of the first RTL freeze (part-route-3, part-signoff-2, top-signoff-1, flat-timing-1), except where the run named is newer. The top's detailed route now converges much further since its rail-to-M7 via stacks were narrowed (top-route-7: 63 violations after four passes, against 292 for top-route-6), and the ECO stages that route only the changed nets are in place at both levels (part-repair-2 routed a partition ECO to 0 violations in 8 minutes). Power, IR drop, mutants and coverage are not yet measured: mutants and coverage need every bench run to pass, and power and IR drop need a sign-off run on the reopened RTL. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On the reopened RTL, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap, and three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause that the pending list gives. The partition has been rebuilt on it through global routing with no overflow and setup within 0.25 ps (part-route-4); its detailed route, sign-off run and the top on its views are the next runs. The layout figures in the table come from the partition and top of the first RTL freeze (part-route-3, part-signoff-2, top-signoff-1, flat-timing-1), except where the run named is newer. The top's detailed route now converges much further since its rail-to-M7 via stacks were narrowed (top-route-7: 63 violations after four passes, against 292 for top-route-6), and the ECO stages that route only the changed nets are in place at both levels (part-repair-2 routed a partition ECO to 0 violations in 8 minutes). The class-7 ECO has run on the routed partition on spare gates alone, routed clean and proved equal to the patched RTL, with setup missed by 27.1 ps at SS (part-eco-1). Power, IR drop, mutants and coverage are not yet measured: mutants and coverage need every bench run to pass, and power and IR drop need a sign-off run on the reopened RTL. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
