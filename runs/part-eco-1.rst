@@ -128,14 +128,14 @@ The edits changed 387 nets, 276 of which had wires. The router saw 1,052 nets: t
 
 Pin access took 6 min 30 s and the six passes 22 min. The sign-off command's frozen check counts 932 nets rerouted.
 
-The router's 0 is not the sign-off command's. Its layout group (``--only layout --out build/signoff_eco_layout``) passed placement, grid and macros, gave antenna N/A for the kit, and failed routing on 326 markers::
+The router's 0 is not the sign-off command's. Power (55.3 mW on the workload) and the static drop passed in the same group, and failed only on the pending rows for the partition and the top, which also matched the ECO's name and are now written for those two levels. Its layout group (``--only layout --out build/signoff_eco_layout``) passed placement, grid and macros, gave antenna N/A for the kit, and failed routing on 326 markers::
 
     FAIL  routing      5 of 15 items passed, 658 s
             fail rules/Corner_Spacing/M2: 108 in .../routing/violations.txt: _033_ and net7138 at 25.909 96.453 um, clknet_0_g_port[0].u_port/g_class[3].class_clk and clknet_3_6__leaf_g_port[0].u_port/g_class[7].class_clk at 21.053 78.399 um, ...
             fail rules/Corner_Spacing/M3: 178 ...
             fail rules/Lef58EolKeepOut/M4: 12 ...
 
-Every marker has at least one net whose wiring in the ECO's DEF differs from part-route-4's, and many are on clock nets that were freed because a tied flop of class 7 lies under them. The 76 tied D pins make their flops changed cells, so the held nets over them, clock leaves among them, are routed again, and the router does not see the corner spacing that the command checks. Whether part-route-4 itself has such markers was being checked when this record was written (``signoff run signoff/dqs_part.toml --only routing``). The likely fix is to free only the nets that shut a changed pin off from its access points, and not every net over a changed cell; it has not been tried.
+Every marker has at least one net whose wiring in the ECO's DEF differs from part-route-4's, and many are on clock nets that were freed because a tied flop of class 7 lies under them. The 76 tied D pins make their flops changed cells, so the held nets over them, clock leaves among them, are routed again, and the router does not see the corner spacing that the command checks. part-route-4 itself passes the same check (``signoff run signoff/dqs_part.toml --only routing``: 6 of 6 items, 234,390 um of wire), so the markers come from the ECO route. The likely fix is to free only the nets that shut a changed pin off from its access points, and not every net over a changed cell; it has not been tried.
 
 Equivalence and sign-off
 ------------------------
@@ -231,7 +231,7 @@ Time
 Not run
 -------
 
-- The decks group (DRC, LVS) on the ECO's GDS, and power and drop of the layout group, which had not ended when this record was written.
+- The decks group (DRC, LVS) on the ECO's GDS.
 - The bench, gate simulation and coverage on the ECO's netlist.
 - Timing repair: the 27.1 ps setup miss at SS is left as it is.
 - The timing views of the ECO'd partition and the top on them.
