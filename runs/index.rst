@@ -476,6 +476,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - mode-1.rst
+   * - part-eco-1
+     - dqs_part
+     - class-7 ECO on part-route-4's routed database (111 spare gates, no cell added or moved), routed with 0 violations, GDS
+     - -27.1 (flow's extraction)
+     - -0.52
+     - +14.2 ps SS, +3.4 ps FF
+     - 
+     - 0 (router)
+     - 45,315 (none added)
+     - part-eco-1.rst
 
 Cell counts
 -----------

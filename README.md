@@ -4,7 +4,7 @@
 
 ![routed partition dqs_part (part-route-3), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On the reopened RTL, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap, and three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause that the pending list gives. The partition has been rebuilt on it through global routing with no overflow and setup within 0.25 ps (part-route-4); its detailed route, sign-off run and the top on its views are the next runs. The layout figures in the table come from the partition and top of the first RTL freeze (part-route-3, part-signoff-2, top-signoff-1, flat-timing-1), except where the run named is newer. The top's detailed route now converges much further since its rail-to-M7 via stacks were narrowed (top-route-7: 63 violations after four passes, against 292 for top-route-6), and the ECO stages that route only the changed nets are in place at both levels (part-repair-2 routed a partition ECO to 0 violations in 8 minutes). Power, IR drop, mutants and coverage are not yet measured: mutants and coverage need every bench run to pass, and power and IR drop need a sign-off run on the reopened RTL. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On the reopened RTL, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap, and three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause that the pending list gives. The partition has been rebuilt on it through global routing with no overflow and setup within 0.25 ps (part-route-4); its detailed route, sign-off run and the top on its views are the next runs. The layout figures in the table come from the partition and top of the first RTL freeze (part-route-3, part-signoff-2, top-signoff-1, flat-timing-1), except where the run named is newer. The top's detailed route now converges much further since its rail-to-M7 via stacks were narrowed (top-route-7: 63 violations after four passes, against 292 for top-route-6), and the ECO stages that route only the changed nets are in place at both levels (part-repair-2 routed a partition ECO to 0 violations in 8 minutes). The class-7 ECO has run on the routed partition on spare gates alone, routed clean and proved equal to the patched RTL, with setup missed by 27.1 ps at SS (part-eco-1). Power, IR drop, mutants and coverage are not yet measured: mutants and coverage need every bench run to pass, and power and IR drop need a sign-off run on the reopened RTL. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,6 +68,8 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make eco-rtl` | the class-7 ECO's RTL: a copy of rtl/ in build/eco_rtl/ with the patch in eco/ applied, stopping when a hunk does not apply cleanly |
 | `make eco-bench`, `eco-xprop` | the testbench runs of designs/dqs_top_eco.json and the four-state simulation, on that copy |
 | `make eco-cells` | Yosys maps one port scheduler from rtl/ and from the copy alike, for the size of the change |
+| `make part-eco-synth` | the flow's synthesis of the patched RTL, in the partition's ORFS variant `eco`, which the ECO's layout is proved against |
+| `make part-eco` | the class-7 ECO on the routed partition (variant `eco`): spare gates rewired by script from the nets that eco/class7_nets.py finds in the database's netlist, only the changed nets routed again, to GDS; sign-off by signoff/dqs_part_eco.toml |
 
 A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). Its detailed route holds every net that the ECO leaves alone and routes only the changed nets, in about 8 minutes at 4 threads (runs/part-repair-2.rst).
 
@@ -94,7 +96,7 @@ The sign-off command does not measure these, except `make wells`, which stands i
 | flow/ | the flow settings and Tcl hooks of each level |
 | signoff/ | the sign-off configurations, the specification's limits and the pending list |
 | scripts/ | checks and pictures of the project's own |
-| eco/ | the class-7 ECO's RTL patch and its make targets |
+| eco/ | the class-7 ECO's RTL patch, the net finder of its layout stage and their make targets |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | the run table and the records of runs |
 | tests/ | the four-state testbench and the self-test inputs of our own checks |
