@@ -7,8 +7,9 @@ PART_REPAIR_LOGS    = $(PART_WORK)/logs/asap7/dqs_part/repair
 PART_REPAIR_ODB     = $(PART_REPAIR_RESULTS)/6_final.odb
 PART_SIGNOFF_PARASITICS ?= $(PART_ROOT)/build/signoff/dqs_part/parasitics
 
-# Margins in ps. Setup missed by 2.5 ps at SS, and hold is repaired only where the edits broke it.
-PART_REPAIR_SETUP_MARGIN ?= 5
+# Margins in ps. Hold is repaired only where the edits broke it. On part-route-4 a setup margin of
+# 5 ps resized two cells and left -2.5 ps after extraction, and 20 ps closed it.
+PART_REPAIR_SETUP_MARGIN ?= 20
 PART_REPAIR_HOLD_MARGIN  ?= 2
 
 PART_REPAIR_ORFS = $(PART_ORFS) FLOW_VARIANT=repair

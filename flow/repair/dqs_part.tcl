@@ -140,8 +140,10 @@ foreach bterm [$block getBTerms] {
 
 # TIMING REPAIR
 # The clock edits move the register files' clocks by some ps either way, so setup and hold are
-# repaired after them, each to a small margin.
-repair_timing -setup -setup_margin $::env(PART_REPAIR_SETUP_MARGIN) -skip_buffer_removal
+# repaired after them, each to a small margin. Setup repair adds no buffers: on part-route-4 a
+# rebuffer stopped the stage with RSZ-0074 on a net whose global route the incremental router
+# had not rebuilt, and sizes, swaps and clones serve a few ps.
+repair_timing -setup -setup_margin $::env(PART_REPAIR_SETUP_MARGIN) -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $::env(PART_REPAIR_HOLD_MARGIN) -skip_buffer_removal
 
 # LEGALIZATION
