@@ -476,6 +476,36 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - mode-1.rst
+   * - part-signoff-3
+     - dqs_part
+     - whole sign-off run on part-route-4, FAIL only on the pending rows of power and IR drop, which now pass; every other miss listed
+     - -4.4
+     - -0.014
+     - +3.8 ps FF
+     - 
+     - 0
+     - 5,592 um2 of cells, die 12,116 um2
+     - part-signoff-3.rst
+   * - part-repair-3
+     - dqs_part
+     - repair stage on part-route-4 (22 cells resized, 34 nets routed again), GDS; sign-off run part-signoff-4
+     - +5.0 (sign-off)
+     - 0
+     - +3.8 ps FF
+     - 
+     - 128 routing and 37 DRC markers at sign-off (router 0)
+     - 5,592 um2 of cells
+     - part-repair-3.rst
+   * - top-route-8
+     - dqs_top
+     - detailed route in pass 4 (79 markers after pass 3), on the partition's clock tree views
+     - +1.0 (global route)
+     - 0
+     - +14.4 ps SS, +9.7 ps FF (global route)
+     - 0
+     - 79 after pass 3
+     - 22,228, die 529.0 x 124.2 um
+     - top-route-8.rst
    * - part-eco-1
      - dqs_part
      - class-7 ECO on part-route-4's routed database (111 spare gates, no cell added or moved), routed with 0 violations, GDS

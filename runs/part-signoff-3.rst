@@ -1,7 +1,7 @@
 Partition sign-off 3: the reopened RTL routed
 =============================================
 
-``signoff run signoff/dqs_part.toml --record -j 6`` on part-route-4's routed database (commit 8be0ec9's RTL, the flow of 1f96bb9's parent), 20 min 21 s::
+``signoff run signoff/dqs_part.toml --record -j 6`` on part-route-4's routed database (the RTL of commit 8be0ec9), 20 min 21 s::
 
     SIGNOFF FAIL dqs_part (not signed off): 21 passed; failed: power, ir; open: bench, coverage,
     mutants, gatesim, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -56,4 +56,4 @@ The repair stage (``make part-repair``) takes this path on the routed database, 
 
 The IR drop is measured with ideal supplies at the partition's 22 M6 pin shapes a rail, so it is the partition's own share of the drop. The top's share is measured at the top. The power of the register files rests on their typical-only Liberty and the 1.0 mW each of the specification, so the power and IR figures are estimates.
 
-This run's folder was later emptied by a second sign-off run started by mistake (a ``make -n signoff``, which runs the recipe's sign-off commands since the recipe calls make). The figures above come from this run's log and its report, read before that, and runs/signoff.csv keeps its recorded figures.
+This run's folder was later emptied by a second sign-off run started by mistake (a ``make -n signoff``, which runs the recipe's sign-off commands since the recipe calls make). The figures above come from this run's log and its report, read before that. runs/signoff.csv now holds the figures of part-signoff-4, the repaired variant (part-repair-3).
