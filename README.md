@@ -2,28 +2,32 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed partition dqs_part (part-route-3), with the queue and group register files along its south half](runs/dqs_part_routed.png)
+![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On the reopened RTL, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap, and three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause that the pending list gives. The partition has been rebuilt on it through global routing with no overflow and setup within 0.25 ps (part-route-4); its detailed route, sign-off run and the top on its views are the next runs. The layout figures in the table come from the partition and top of the first RTL freeze (part-route-3, part-signoff-2, top-signoff-1, flat-timing-1), except where the run named is newer. The top's detailed route now converges much further since its rail-to-M7 via stacks were narrowed (top-route-7: 63 violations after four passes, against 292 for top-route-6), and the ECO stages that route only the changed nets are in place at both levels (part-repair-2 routed a partition ECO to 0 violations in 8 minutes). The class-7 ECO has run on the routed partition on spare gates alone, routed clean and proved equal to the patched RTL, with setup missed by 27.1 ps at SS (part-eco-1). Power, IR drop, mutants and coverage are not yet measured: mutants and coverage need every bench run to pass, and power and IR drop need a sign-off run on the reopened RTL. The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either.
+
+The partition was routed on the reopened RTL with no router violation (part-route-4) and signed off in every layout check: DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) pass (part-signoff-3). Setup at SS misses by 4.4 ps on 7 endpoints. The repair stage closes it (+5.0 ps at sign-off), but its ECO route leaves 128 routing markers that the router does not see against the nets it holds (part-repair-3, part-signoff-4), so the unrepaired database stays the signed variant. The top was rebuilt on the new partition outline (529.0 x 124.2 um) and routes to 79 markers after four passes, most of them against the pads of the rail-to-M7 via stacks in the north strip, where the buses run (top-route-8). It has no routed database on the reopened RTL yet, so the top's and the flat figures below are still those of the first freeze (top-signoff-1, flat-timing-1). The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL, with setup missed by 27.1 ps and 326 routing markers of the same kind (part-eco-1).
+
+The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: setup -15.9 ps, 8 endpoints, total -57 ps; top at sign-off: -49.2 ps on 78 scan enable endpoints (unfinished route); flat: -29.7 ps | part-signoff-2, top-signoff-1, flat-timing-1 |
-| hold at SS and FF | met | partition +3.0 ps; top -7.9 ps SS, -15.6 ps FF; flat -75.0 ps SS, -15.6 ps FF | part-signoff-2, top-signoff-1, flat-timing-1 |
-| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | bench `workload` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: -4.4 ps on 7 endpoints, total -14 ps (+5.0 ps after the repair stage, whose layout has routing markers); top: +1.0 ps at global route, not signed off on the reopened RTL (first freeze: -49.2 ps); flat: -29.7 ps on the first freeze | part-signoff-3, part-signoff-4, top-route-8, top-signoff-1, flat-timing-1 |
+| hold at SS and FF | met | partition +26.0 ps SS, +3.8 ps FF; top +14.4 ps SS, +9.7 ps FF at global route (first freeze at sign-off: -7.9 ps SS, -15.6 ps FF); flat -75.0 ps SS, -15.6 ps FF on the first freeze | part-signoff-3, top-route-8, top-signoff-1, flat-timing-1 |
+| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle), also in the partition's sign-off run | bench `workload`, part-signoff-3 |
 | status event to first command | at most 18 cycles | 10 cycles | bench `latency` (bench-2) |
-| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open) | bench-2, debt-1, mode-1 |
-| SLVT share of cells | at most 35% | 17.6% (partition at global route), 0% (top) | `make targets` |
-| partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.4% after the floorplan's repair, 62.7% routed) | `make targets`, part-route-2 |
-| channels between partitions | at most 12 um | 11.88 um, die 544.5 x 127.4 um | top-grt-1 |
-| partition outline | about 114 x 93 um | 125.5 x 102.9 um | part-place-3 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top routed on M2 to M7 with 858 router violations left (route stopped) | part-route-3, part-signoff-2, top-route-4 |
-| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
-| cells | partition 24,000, top 13,000 | partition 35,882 synthesized and 45,315 at global route with 432 spare cells (reopened RTL), 48,405 routed on the first freeze; top 24,135 routed | part-route-4, part-route-3, top-route-4 |
-| static IR drop | 1.0% partition, 2.0% top | not measured (needs the workload run to pass) | part-signoff-1 |
-| flat timing with extracted parasitics | met at SS and FF | functional mode: setup -29.7 ps and hold -75.0 ps at SS, setup +249.9 ps and hold -15.6 ps at FF; partition flops 74 to 126 ps ahead of the top's registers at SS | flat-timing-1 |
+| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | bench-2, debt-1, debt-2, debt-3, mode-1 |
+| SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top at global route) | `make targets` on part-route-4 and top-route-8 |
+| partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | `make targets` on part-route-4, part-signoff-3 |
+| channels between partitions | at most 12 um | 11.88 um, die 529.0 x 124.2 um (65,700 um2, goal at most 70,000) | top-route-8 |
+| partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | part-route-4 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top on M2 to M7 with 79 router markers after pass 3 (route not finished) | part-signoff-3, top-route-8 |
+| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
+| cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,228 at global route | part-signoff-3, top-route-8 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (VSS), 0.94% (VDD), an estimate with 1.0 mW a register file; top not measured | part-signoff-3 |
+| flat timing with extracted parasitics | met at SS and FF | first freeze, functional mode: setup -29.7 ps and hold -75.0 ps at SS, setup +249.9 ps and hold -15.6 ps at FF; not run on the reopened RTL | flat-timing-1 |
 
-Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. The top's sign-off figures use the routed partition's Liberty views, and its layout still has the routing violations of a stopped route, so they show the classes of miss rather than final values.
+Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. The top's sign-off figures of the first freeze used the routed partition's Liberty views on a layout with the violations of a stopped route, so they show the classes of miss rather than final values.
 
 ## RTL freeze
 
