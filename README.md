@@ -39,7 +39,7 @@ The RTL was first frozen at commit 50ec5b3 with five bench runs missing the per-
 - the write-back stage 0 clock gates open on enables from flops, and the bypass picks its youngest stage in S2 from flops (visibility-3, part-route-4);
 - a waiting node read holds its port back from the lane pick, from the design review of this revision (bench-3).
 
-Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. One attempt at that cause (debt-1) passed packet and pause but cost 64% more cells and packet-mode throughput below line rate, and was not taken. The runs stay in signoff/pending with their figures. From here on the design changes only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy.
+Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. Three attempts at that cause were made and none was taken: debt flags with passes one a cycle (debt-1: packet and pause pass, 64% more cells, ports in packet mode below line rate), passes made within the grant (debt-2: packet passes, 36% more cells, pause still fails) and passes kept and undone (debt-3: packet passes at 13.8% more cells, pause fails by more, ports 1% slower). A fourth cause in core_reset, the time at which a PORT_MODE write counts, was closed by a rule in the interface specification that the design already kept, with the testbench changed to follow it (mode-1). The runs stay in signoff/pending with their figures. From here on the design changes only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy.
 
 ## Tools
 
