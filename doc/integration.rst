@@ -6,7 +6,7 @@ Integration notes
 Placement in the pipe
 ---------------------
 
-The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's placed size: four partitions of 125.5 x 102.9 um in one row with 11.88 um channels, a north strip of 18 um and a south strip of about 6.5 um, for a die of 544.5 x 127.4 um (run top-grt-1). The first placement had a 12.15 um north strip and a die of 544.5 x 121.5 um (run top-place-2).
+The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's synthesized size: four partitions of 121.6 x 99.6 um in one row with 11.88 um channels, a north strip of 18 um and a south strip of about 6.5 um, for a die of 529.0 x 124.2 um (runs part-route-4, top-route-8). The first freeze's partitions were 125.5 x 102.9 um in a die of 544.5 x 127.4 um (run top-grt-1).
 
 .. list-table::
    :header-rows: 1
