@@ -393,9 +393,10 @@ if { [info exists ::env(PART_ECO_EDITS_ONLY)] && $::env(PART_ECO_EDITS_ONLY) } {
 
 # DETAILED ROUTE
 # Only the changed nets, and those with wires over the changed cells, are routed. Every other
-# net is held as it is (flow/eco/route.tcl).
+# net is held as it is, and its shapes from M2 up are shown to the router as obstructions as
+# well (flow/eco/route.tcl).
 source [file dirname [info script]]/route.tcl
-lassign [eco_hold_nets $block $::touched_nets $changed_boxes] held freed
+lassign [eco_hold_nets $block $::touched_nets $changed_boxes 1] held freed
 set route_start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
@@ -430,6 +431,34 @@ foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
 }
 lappend report_lines {*}[repair_figures extracted]
+
+# SETUP REPAIR
+# The masks lengthen the S1 path to the macros' read address, which already missed at SS. Only
+# Vt swaps are made, which keep each footprint and its pins, so no cell moves and no wire
+# changes. They are judged on the extraction and then made in the written database, since
+# this session's copy has lost the router's patches.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 5
+set swaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict get $masters [$inst getName]] ne $master } {
+    lappend swaps [$inst getName] $master
+  }
+}
+lappend report_lines "setup repair: [expr { [llength $swaps] / 2 }] cells swapped to a faster Vt"
+lappend report_lines {*}[repair_figures repaired]
+
+set written [odb::dbDatabase_create]
+odb::read_db $written $::env(RESULTS_DIR)/6_1_fill.odb
+set written_block [[$written getChip] getBlock]
+foreach { name master } $swaps {
+  [$written_block findInst $name] swapMaster [$written findMaster $master]
+}
+odb::write_db $written $::env(RESULTS_DIR)/6_1_fill.odb
 
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
 puts $report [join $report_lines \n]

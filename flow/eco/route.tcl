@@ -7,7 +7,48 @@
 #
 # A held net with a wire on M2 or below inside one of the boxes (the changed cells) is rerouted
 # instead, so that it cannot shut a new pin off from its access points.
-proc eco_hold_nets { block released boxes } {
+#
+# The router checks no corner spacing between its own wires and special nets, so with obstruct
+# set the held shapes from M2 up are also drawn as obstructions, which it does check. They are
+# removed again with the special wires.
+#
+# dbWirePathItr skips the router's patches (RECT in the DEF), so they are read from the wire's
+# own codes and held as well. Left out, they were hidden from the router, and its new wires
+# broke end-of-line rules against them once the held wires were put back.
+set ::eco_decoder [odb::dbWireDecoder]
+
+proc eco_wire_patches { wire } {
+  set offsets {}
+  set count [$wire length]
+  for { set index 0 } { $index < $count } { incr index } {
+    if { ([$wire getOpcode $index] & 0x1f) == 14 } {
+      lappend offsets [list [$wire getData $index] [$wire getData [expr { $index + 1 }]] \
+        [$wire getData [expr { $index + 2 }]] [$wire getData [expr { $index + 3 }]]]
+    }
+  }
+  if { [llength $offsets] == 0 } {
+    return {}
+  }
+  set patches {}
+  set decoder $::eco_decoder
+  $decoder begin $wire
+  while { [set code [$decoder next]] != 12 } {
+    if { $code == 8 } {
+      lassign [$decoder getPoint] x y
+      set offsets [lassign $offsets offset]
+      lassign $offset x1 y1 x2 y2
+      lappend patches [list [$decoder getLayer] [expr { $x + $x1 }] [expr { $y + $y1 }] \
+        [expr { $x + $x2 }] [expr { $y + $y2 }]]
+    }
+  }
+  if { [llength $offsets] > 0 } {
+    utl::error FLW 961 "ECO route: patches of [[$wire getNet] getName] do not match its wire codes."
+  }
+  return $patches
+}
+
+proc eco_hold_nets { block released boxes { obstruct 0 } } {
+  set ::eco_obstructions {}
   set skip [dict create]
   foreach name $released {
     dict set skip $name 1
@@ -57,9 +98,28 @@ proc eco_hold_nets { block released boxes } {
       continue
     }
 
+    lappend shapes {*}[eco_wire_patches $wire]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
       odb::dbSBox_create $swire {*}$shape NONE
+      if { !$obstruct } {
+        continue
+      }
+      if { [llength $shape] == 3 } {
+        lassign $shape via x y
+        set parts [lmap part [$via getBoxes] {
+          list [$part getTechLayer] [expr { $x + [$part xMin] }] [expr { $y + [$part yMin] }] \
+            [expr { $x + [$part xMax] }] [expr { $y + [$part yMax] }]
+        }]
+      } else {
+        set parts [list $shape]
+      }
+      foreach part $parts {
+        set layer [lindex $part 0]
+        if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 } {
+          lappend ::eco_obstructions [odb::dbObstruction_create $block {*}$part]
+        }
+      }
     }
 
     # The router reads the guides of special nets too, and stops on them (DRT-0218). The
@@ -80,10 +140,17 @@ proc eco_hold_nets { block released boxes } {
     lappend held $net $wire $guides
   }
   utl::info FLW 960 "ECO route: [expr { [llength $held] / 3 }] nets held, [llength $freed] more rerouted beside the changed cells."
+  if { $obstruct } {
+    utl::info FLW 963 "ECO route: [llength $::eco_obstructions] held shapes from M2 up shown as obstructions."
+  }
   return [list $held $freed]
 }
 
 proc eco_release_nets { held } {
+  foreach obstruction $::eco_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::eco_obstructions {}
   set box [odb::Rect]
   foreach {net wire guides} $held {
     $net destroySWires
