@@ -441,7 +441,10 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Without an incremental global route open, swapMaster crashes in the router's callback.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 5
+global_route -end_incremental
 set swaps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
