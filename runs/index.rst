@@ -486,6 +486,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (router)
      - 45,315 (none added)
      - part-eco-1.rst
+   * - part-eco-2
+     - dqs_part
+     - class-7 ECO route with the held shapes as obstructions, stopped in its second pass at 25.7 GB; Vt-swap setup repair on part-eco-1's layout (26 cells)
+     - +5.1 (flow's extraction), +5.05 (sign-off), on part-eco-1's layout with the swaps
+     - 0
+     - +14.2 ps SS, +3.4 ps FF
+     - 
+     - 5,646 after pass 1 (router), not finished
+     - 45,315 (none added)
+     - part-eco-2.rst
 
 Cell counts
 -----------
