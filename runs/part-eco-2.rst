@@ -73,12 +73,12 @@ Route
 
 The router now reports corner spacing against held wires. Its first pass took 13 min and left 5,646 violations (part-eco-1: 8 min, 2,529), and the second pass had come down to 1,970 at 80% of the die. The process had then grown to 25.7 GB (part-eco-1 peaked at 11.7 GB), with 2.1 GB left on the machine beside two other runs, and the run was stopped 39 min after its start. No layout was written.
 
-The obstructions need to cover only the shapes near the changed nets (their guides with a margin), which would bring memory back near part-eco-1's and remove most of the false line ends. That version has not been run.
+route.tcl now draws only the held shapes within two gcells of a routed net's guides or a changed cell. In the crop check with all 933 changed nets as routed nets, that gave 637,086 obstructions over the die in place of 1,191,311 and the same 145 markers in the box, so no shape that the box needs was left out. The memory and the passes of the full route with this version have not been measured.
 
 Setup repair
 ------------
 
-The repair was run alone on part-eco-1's 6_final.odb, extracted with the flow's rules as in the stage (``build/eco2_dev``, not in the stage itself):
+The repair was run alone on part-eco-1's 6_final.odb, extracted with the flow's rules as in the stage (``build/eco2_dev``, not in the stage itself).
 
 The repair found 88 endpoints under the 5 ps margin and swapped 26 cells to SLVT (6 scan flops, 20 gates and buffers) in 45 s::
 
@@ -108,7 +108,7 @@ The repair found 88 endpoints under the 5 ps margin and swapped 26 cells to SLVT
      - 306.3 ps (limit 320)
      - 306.3 ps
 
-The swapped layout (part-eco-1's routing with the 26 swaps) was written to build/eco2_dev/vt_test.odb and given to the sign-off command's timing group (``signoff run signoff/dqs_part_eco.toml --only timing -j 4 -D odb=../../../../../eco2_dev/vt_test.odb --out build/eco_check_1``):
+The swapped layout (part-eco-1's routing with the 26 swaps) was written to build/eco2_dev/vt_test.odb and given to the sign-off command's timing group (``signoff run signoff/dqs_part_eco.toml --only timing -j 4 -D odb=../../../../../eco2_dev/vt_test.odb --out build/eco_check_1``)::
 
     PASS  parasitics   3 of 3 items passed, 232 s
     PASS  electrical   13 of 13 items passed, 232 s
@@ -117,6 +117,8 @@ The swapped layout (part-eco-1's routing with the 26 swaps) was written to build
     PASS  corners      11 of 11 items passed, 233 s
 
 Its own extraction gives +5.05 ps of setup at SS (``g_port[0].u_port/u_write_back/queue_hits[12]``) and +3.39 ps of hold at FF (``pause_held[2]`` scan input). The pending row of the setup miss is removed. Note that this layout has part-eco-1's routing, so it still carries the 326 markers.
+
+The logic group on the swapped layout (``--only logic -j 4 -D odb=../../../../../eco2_dev/vt_test.odb --out build/eco_check_2``) passed size, structure, crossings, equiv, frozen and rtl, with 137 cells resized (part-eco-1's 111 and the 26 swaps).
 
 Figures
 -------
@@ -140,9 +142,13 @@ Figures
      - +3.39 ps
      - +3.39 ps
 
+Time
+----
+
+part-eco-2 was stopped 39 min after its start, in the router's second pass. Its pin access took 7 min 45 s and its first pass 13 min, against 6 min 30 s and 8 min in part-eco-1. The repair alone took 45 s after a 2 min extraction. The sign-off timing group took 532 s and the logic group 222 s at 4 cores.
+
 Not run
 -------
 
-- The full stage to GDS with the obstructions, and the sign-off routing and timing groups on its layout.
-- The logic group on a layout with the Vt swaps (frozen counts them as resized cells, as it counted part-eco-1's 111).
+- The full stage to GDS with the obstructions, and the sign-off routing and timing groups on its layout. The variant folder holds no 6_final files now, since the stopped run removed part-eco-1's before it started (a copy of part-eco-1's 6_final.odb is in build/eco2_dev).
 - The repair step inside the stage. It was run only in a session of its own on part-eco-1's layout.

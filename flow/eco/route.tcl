@@ -10,7 +10,8 @@
 #
 # The router checks no corner spacing between its own wires and special nets, so with obstruct
 # set the held shapes from M2 up are also drawn as obstructions, which it does check. They are
-# removed again with the special wires.
+# removed again with the special wires. Only shapes within two gcells of a routed net's guides
+# or a changed cell are drawn, since all of them took the route to 25.7 GB.
 #
 # dbWirePathItr skips the router's patches (RECT in the DEF), so they are read from the wire's
 # own codes and held as well. Left out, they were hidden from the router, and its new wires
@@ -49,6 +50,7 @@ proc eco_wire_patches { wire } {
 
 proc eco_hold_nets { block released boxes { obstruct 0 } } {
   set ::eco_obstructions {}
+  set parked {}
   set skip [dict create]
   foreach name $released {
     dict set skip $name 1
@@ -117,7 +119,7 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
       foreach part $parts {
         set layer [lindex $part 0]
         if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 } {
-          lappend ::eco_obstructions [odb::dbObstruction_create $block {*}$part]
+          lappend parked $part
         }
       }
     }
@@ -140,8 +142,46 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
     lappend held $net $wire $guides
   }
   utl::info FLW 960 "ECO route: [expr { [llength $held] / 3 }] nets held, [llength $freed] more rerouted beside the changed cells."
+
+  # Obstructions near the routed nets
   if { $obstruct } {
-    utl::info FLW 963 "ECO route: [llength $::eco_obstructions] held shapes from M2 up shown as obstructions."
+    set bin [$block getDbUnitsPerMicron]
+    set margin [expr { 2 * 570 }]
+    set near [dict create]
+    set areas $boxes
+    foreach name [concat $released $freed] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" } {
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2
+      for { set x [expr { ($x1 - $margin) / $bin }] } { $x <= ($x2 + $margin) / $bin } { incr x } {
+        for { set y [expr { ($y1 - $margin) / $bin }] } { $y <= ($y2 + $margin) / $bin } { incr y } {
+          dict set near $x,$y 1
+        }
+      }
+    }
+    foreach part $parked {
+      lassign $part layer x1 y1 x2 y2
+      set hit 0
+      for { set x [expr { $x1 / $bin }] } { $x <= $x2 / $bin && !$hit } { incr x } {
+        for { set y [expr { $y1 / $bin }] } { $y <= $y2 / $bin } { incr y } {
+          if { [dict exists $near $x,$y] } {
+            set hit 1
+            break
+          }
+        }
+      }
+      if { $hit } {
+        lappend ::eco_obstructions [odb::dbObstruction_create $block {*}$part]
+      }
+    }
+    utl::info FLW 963 "ECO route: [llength $::eco_obstructions] held shapes from M2 up near the routed nets shown as obstructions."
   }
   return [list $held $freed]
 }
