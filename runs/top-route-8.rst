@@ -51,7 +51,7 @@ Detailed route
      - 2,294 (67 min)
      - 1,500 (40 min)
      - 79 (22 min)
-     - 40 at 50% after 57 min
+     - 30 at 80% after about 1 h 35 min, and still there 25 min later
    * - top-route-7 (8 threads, old outline)
      - 10,988
      - 2,066
@@ -76,4 +76,4 @@ This run writes the router's markers after every pass, so the 79 markers of pass
 What follows
 ------------
 
-Pass 4 was still running when the session ended, so this run has no database yet. The cause of its markers points at the grid, not the router: the north strip needs fewer rail-to-M7 stacks under the buses (for example at every fourth rail there, within the top's 2.0% IR budget), so that the columns of pads open, and that is the next change to the top's grid script before the top is routed on the partition's routed views. The clean route (``make top-route-clean``) has still not run on a layout of the new grid, and the marker report of pass 3 names 22 markers on signal nets only that it could take.
+Pass 4 reached 80% with 30 violations and made no progress in the 25 minutes before the run had to be stopped, as top-route-7's pass 4 had, so this run wrote no database. A top route should stop after pass 3 (``TOP_ROUTE_END_ITER=3``), where the markers are few and the database is written. The cause of its markers points at the grid, not the router: the north strip needs fewer rail-to-M7 stacks under the buses (for example at every fourth rail there, within the top's 2.0% IR budget), so that the columns of pads open, and that is the next change to the top's grid script before the top is routed on the partition's routed views. The clean route (``make top-route-clean``) has still not run on a layout of the new grid, and the marker report of pass 3 names 22 markers on signal nets only that it could take.
