@@ -67,8 +67,9 @@ endif
 # scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-# TOP_ROUTE_END_ITER stops the detailed route after that many passes, with the violations left
-# in the database, for a first look at a whole layout (make top-final TOP_ROUTE_END_ITER=4).
+# TOP_ROUTE_END_ITER stops the detailed route after that pass, counted from 0, with the violations
+# left in the database (make top-route TOP_ROUTE_END_ITER=3). Pass 4 stalled in top-route-7 and
+# top-route-8.
 TOP_ROUTE_END_ITER ?=
 TOP_ROUTE_ARGS = $(if $(TOP_ROUTE_END_ITER),DETAILED_ROUTE_ARGS='-droute_end_iter $(TOP_ROUTE_END_ITER) -verbose 1 -drc_report_iter_step 1')
 

@@ -75,7 +75,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make part-eco-synth` | the flow's synthesis of the patched RTL, in the partition's ORFS variant `eco`, which the ECO's layout is proved against |
 | `make part-eco` | the class-7 ECO on the routed partition (variant `eco`): spare gates rewired by script from the nets that eco/class7_nets.py finds in the database's netlist, only the changed nets routed again, to GDS; sign-off by signoff/dqs_part_eco.toml |
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after N passes with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks and `make signoff` take the repaired database instead of the routed one (`signoff run signoff/dqs_part.toml -D part_variant=repair` for the command alone). The default stays `base` while the repair's route leaves markers that the router does not report.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after pass N, counted from 0, with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks and `make signoff` take the repaired database instead of the routed one (`signoff run signoff/dqs_part.toml -D part_variant=repair` for the command alone). The default stays `base` while the repair's route leaves markers that the router does not report.
 
 ## Our own checks
 
