@@ -6,7 +6,7 @@
 
 The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either.
 
-The partition was routed on the reopened RTL with no router violation (part-route-4) and signed off in every layout check: DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) pass (part-signoff-3). Setup at SS misses by 4.4 ps on 7 endpoints. The repair stage closes it (+5.0 ps at sign-off), but its ECO route leaves 128 routing markers that the router does not see against the nets it holds (part-repair-3, part-signoff-4), so the unrepaired database stays the signed variant. The top was rebuilt on the new partition outline (529.0 x 124.2 um) and routes to 79 markers after four passes, most of them against the pads of the rail-to-M7 via stacks in the north strip, where the buses run (top-route-8). It has no routed database on the reopened RTL yet, so the top's and the flat figures below are still those of the first freeze (top-signoff-1, flat-timing-1). The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL, with setup missed by 27.1 ps and 326 routing markers of the same kind (part-eco-1). The markers come from the held nets' shapes, which the router saw without their patches and checks for no corner spacing. The ECO route now keeps the patches and, for the class-7 stage, draws nearby held shapes as obstructions, and the stage ends with a repair by threshold-voltage swaps (+5.05 ps when run by hand on part-eco-1's layout), but no complete run has tried these yet (part-eco-2).
+The partition was routed on the reopened RTL with no router violation (part-route-4), and its sign-off run passes every layout check: DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) pass (part-signoff-3). Setup at SS misses by 4.4 ps on 7 endpoints. The repair stage closes it (+5.0 ps at sign-off), but its ECO route leaves 128 routing markers that the router does not see against the nets it holds (part-repair-3, part-signoff-4), so the unrepaired database stays the signed variant. The top was rebuilt on the new partition outline (529.0 x 124.2 um) and routes to 79 markers after four passes, most of them against the pads of the rail-to-M7 via stacks in the north strip, where the buses run (top-route-8). It has no routed database on the reopened RTL yet, so the top's and the flat figures below are still those of the first freeze (top-signoff-1, flat-timing-1). The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL, with setup missed by 27.1 ps and 326 routing markers of the same kind (part-eco-1). The markers come from the held nets' shapes, which the router saw without their patches and checks for no corner spacing. The ECO route now keeps the patches and, for the class-7 stage, draws nearby held shapes as obstructions, and the stage ends with a repair by threshold-voltage swaps (+5.05 ps when run by hand on part-eco-1's layout), but no complete run has tried these yet (part-eco-2).
 
 The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
