@@ -16,6 +16,9 @@ if { [llength $loose] > 0 } {
   error "[llength $loose] supply pins are on no net: [lrange $loose 0 9]"
 }
 
+# RAIL STACKS
+source $::env(TOP_FLOW_DIR)/thin_stacks.tcl
+
 # GRID
 # The top has no supply pins, since it is fed at points on M9, so no terminals are required.
 foreach net {VDD VSS} {
