@@ -87,11 +87,11 @@ part-eco-synth: eco-rtl part-sources
 
 # ECO ON THE ROUTED PARTITION
 # The class-7 change mapped onto the spare cells of each port, as the variant eco beside base,
-# which it leaves as it is. It starts from the routed database (make part-final), finds the nets
+# which it leaves as it is. It starts from the signed routed database (PART_VARIANT), finds the nets
 # that it taps in that database's own netlist, rewires spares and cuts nets by script, and routes
 # the changed nets alone. PART_ECO_EDITS_ONLY=1 stops after the edits, for an early equivalence
 # run on a database that is not routed yet.
-PART_ECO_SOURCE_ODB ?= $(PART_FINAL_ODB)
+PART_ECO_SOURCE_ODB ?= $(PART_SIGNED_RESULTS)/6_final.odb
 PART_ECO_EDITS_ONLY ?= 0
 PART_ECO_NETS = $(PART_ECO_RESULTS)/class7_nets.tcl
 

@@ -1,9 +1,10 @@
 include = "signoff/dqs_part.limits.toml"
 design = "designs/dqs_part_eco.json"
 
+# The ECO starts from the signed routed database, base or repair (-D part_variant=repair).
 [vars]
 eco = "build/dqs_part/results/asap7/dqs_part/eco"
-base = "build/dqs_part/results/asap7/dqs_part/base"
+part_variant = "base"
 odb = "6_final.odb"
 
 [files]
@@ -16,7 +17,7 @@ gds = "$eco/6_final.gds"
 # or removed and the clock tree, pins and outline stay as they are. The spare gates it uses are
 # swapped to their SLVT twins in place, so the base layers are not kept.
 [frozen]
-start = "$base/6_final.odb"
+start = "build/dqs_part/results/asap7/dqs_part/$part_variant/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the class-7 override is an ECO on the spare cells of the routed partition, with no cell added, moved or removed"
 

@@ -214,9 +214,10 @@ lappend report_lines {*}[repair_figures edited]
 
 # DETAILED ROUTE
 # Only the touched nets, and those with wires over the changed cells, are routed. Every other
-# net is held as it is (flow/eco/route.tcl).
+# net is held as it is (flow/eco/route.tcl), and the held shapes near the routed nets are also
+# drawn as obstructions, since part-repair-3's route broke corner spacing against them.
 source [file dirname [info script]]/../eco/route.tcl
-lassign [eco_hold_nets $block [lsort -unique $touched_nets] $changed_boxes] held freed
+lassign [eco_hold_nets $block [lsort -unique $touched_nets] $changed_boxes 1] held freed
 set start [clock seconds]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
