@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 12
 -include scripts/*.mk
 -include eco/eco.mk
 
-.PHONY: help tools bench ci ci-bench ci-mutants ci-flow ci-early signoff
+.PHONY: help tools bench ci ci-bench ci-mutants ci-flow ci-early views signoff
 
 help:
 	@echo "make bench      testbench runs on the RTL (Verilator)"
@@ -23,7 +23,8 @@ help:
 	@echo "make top-place  top flow through placement, on the partition's placed views"
 	@echo "make model      Murphi models of the QM link and the port pipeline (outside CI)"
 	@echo "make eco-rtl    the ECO's RTL: rtl/ copied to build/eco_rtl/ with the patches of eco/"
-	@echo "make signoff    both levels from RTL to GDS, the sign-off command and our own checks (hours)"
+	@echo "make views      hand-off views of both levels, before and after the class-7 ECO"
+	@echo "make signoff    both levels from RTL to GDS, the ECO, the sign-off command and our own checks (hours)"
 
 # TOOLS
 tools:
@@ -69,20 +70,44 @@ pictures:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/scale_picture.py -rd src=build/dqs_part/final.png \
 	  -rd dst=runs/dqs_part_routed.png -rd width=460 -rd height=400
 
+# HAND-OFF VIEWS
+# Both levels before and after the class-7 ECO: GDS, LEF, Liberty at SS, TT and FF, netlist,
+# SPEF of each corner and the SDC of each mode.
+views: part-views part-handoff top-views part-eco-views top-eco-views
+	$(MAKE) --no-print-directory part-handoff PART_VARIANT=eco
+
 # SIGN-OFF
-# Both levels to GDS and their views, then the sign-off command on each level and our own
-# checks. The checks run even when an earlier one fails, and the target fails if any did. With
-# PART_VARIANT=repair the partition's repair stage runs after its route, and everything after it
-# takes the repaired database.
-SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop targets flat-timing wells
+# Both levels to GDS and their views, the class-7 ECO and the top reassembled with it, then the
+# sign-off command on the four configurations and our own checks. The checks run even when an
+# earlier one fails, and the target fails if any did. With PART_VARIANT=repair or
+# TOP_VARIANT=repair the repair stage of that level runs after its route, and everything after
+# it, the ECO too, takes the repaired database.
+SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop targets flat-timing wells part-eco-lef \
+  flat-timing-eco
+SIGNOFF_STEPS = part-final $(if $(filter repair,$(PART_VARIANT)),part-repair) part-views top-final \
+  $(if $(filter repair,$(TOP_VARIANT)),top-repair) top-views part-eco part-eco-views top-eco
+SIGNOFF_VARIANTS = -D part_variant=$(PART_VARIANT) -D top_variant=$(TOP_VARIANT)
+SIGNOFF_PART_VIEWS = build/dqs_part/views$(if $(filter-out base,$(PART_VARIANT)),_$(PART_VARIANT))
+SIGNOFF_ARGS_dqs_part     = -D part_variant=$(PART_VARIANT)
+SIGNOFF_ARGS_dqs_top      = $(SIGNOFF_VARIANTS) -D part_lef=$(SIGNOFF_PART_VIEWS)/dqs_part.lef \
+  -D part_slow_lib=$(SIGNOFF_PART_VIEWS)/dqs_part_ss.lib -D part_typical_lib=$(SIGNOFF_PART_VIEWS)/dqs_part_tt.lib \
+  -D part_fast_lib=$(SIGNOFF_PART_VIEWS)/dqs_part_ff.lib
+SIGNOFF_ARGS_dqs_part_eco = -D part_variant=$(PART_VARIANT)
+SIGNOFF_ARGS_dqs_top_eco  = -D top_variant=$(TOP_VARIANT)
 
 signoff: tools
 	@failed=""; \
-	for step in part-final $(if $(filter repair,$(PART_VARIANT)),part-repair) part-views top-views; do \
+	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; break; }; \
 	done; \
-	for level in dqs_part dqs_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) -D part_variant=$(PART_VARIANT) --out build/signoff/$$level || failed="$$failed $$level"; \
+	for level in dqs_part dqs_top dqs_part_eco dqs_top_eco; do \
+	  case $$level in \
+	    dqs_part) args="$(SIGNOFF_ARGS_dqs_part)";; \
+	    dqs_top) args="$(SIGNOFF_ARGS_dqs_top)";; \
+	    dqs_part_eco) args="$(SIGNOFF_ARGS_dqs_part_eco)";; \
+	    dqs_top_eco) args="$(SIGNOFF_ARGS_dqs_top_eco)";; \
+	  esac; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $$args --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
 	for step in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -120,3 +120,79 @@ ifeq ($(PART_ECO_EDITS_ONLY),0)
 endif
 	@cat $(PART_ECO_REPORTS)/eco.rpt
 	@echo "part-eco: $$(( $$(date +%s) - $$(cat $(PART_ECO_LOGS)/start_time) )) s from the routed database"
+
+# VIEWS OF THE ECO'D PARTITION
+# Written like those of the signed partition, into build/dqs_part/views_eco. The ECO must keep
+# outline, pins and obstructions, so its LEF must equal the signed one line for line.
+PART_ECO_VIEWS = $(PART_WORK)/views_eco
+PART_ECO_LEF_DIFF = $(PART_ECO_VIEWS)/lef.diff
+
+.PHONY: part-eco-views part-eco-lef part-eco-lef-selftest
+
+part-eco-views:
+	@test -s $(PART_ECO_RESULTS)/6_final.odb || { echo "part-eco-views: no ECO database, run make part-eco"; exit 1; }
+	$(MAKE) --no-print-directory part-views PART_VARIANT=$(PART_ECO_VARIANT)
+
+part_eco_lef_compare = test -s $(1) -a -s $(2) || { echo "part-eco-lef: FAIL, $(1) or $(2) is missing"; exit 1; }; \
+  if diff -u $(1) $(2) > $(3); then \
+    echo "part-eco-lef: PASS, $(2) equals $(1) ($$(wc -l < $(1)) lines)"; \
+  else \
+    echo "part-eco-lef: FAIL, $$(grep -c '^[-+][^-+]' $(3)) lines differ, see $(3)"; exit 1; \
+  fi
+
+part-eco-lef:
+	@$(call part_eco_lef_compare,$(PART_VIEWS)/dqs_part.lef,$(PART_ECO_VIEWS)/dqs_part.lef,$(PART_ECO_LEF_DIFF))
+
+# A copy of the ECO'd LEF with the first pin shape moved by one track must fail the comparison.
+part-eco-lef-selftest:
+	@mkdir -p $(PART_ECO_VIEWS)/selftest
+	@awk '!done && /RECT/ { sub(/RECT [0-9.]+/, "RECT 0.072"); done = 1 } { print }' \
+	  $(PART_ECO_VIEWS)/dqs_part.lef > $(PART_ECO_VIEWS)/selftest/moved_pin.lef
+	@if ( $(call part_eco_lef_compare,$(PART_VIEWS)/dqs_part.lef,$(PART_ECO_VIEWS)/selftest/moved_pin.lef,$(PART_ECO_VIEWS)/selftest/lef.diff) ); then \
+	  echo "SELFTEST FAIL: a moved pin passed the LEF comparison"; exit 1; \
+	else \
+	  echo "SELFTEST PASS: a moved pin fails the LEF comparison"; \
+	fi
+
+# REASSEMBLED TOP
+# The signed top with four instances of the ECO'd partition, as the variant eco of the top. Its
+# database, netlist, constraints and parasitics are copied unchanged, and only the GDS is
+# merged again by the flow, with the ECO'd partition's layout in place of the signed one.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dqs_top/eco
+TOP_ECO_VIEWS   = $(TOP_WORK)/views_eco
+TOP_ECO_FILES  := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+.PHONY: top-eco top-eco-views
+
+top-eco:
+	@test -s $(PART_ECO_RESULTS)/6_final.gds || { echo "top-eco: no ECO'd partition layout, run make part-eco"; exit 1; }
+	@for file in $(TOP_ECO_FILES) 6_final.gds; do \
+	  test -s $(TOP_SIGNED_RESULTS)/$$file || { echo "top-eco: no $$file of the signed top ($(TOP_VARIANT))"; exit 1; }; \
+	done
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dqs_top/eco $(TOP_WORK)/objects/asap7/dqs_top/eco
+	mkdir -p $(TOP_ECO_RESULTS)
+	cd $(TOP_SIGNED_RESULTS) && cp $(TOP_ECO_FILES) $(TOP_ECO_RESULTS)/
+	$(TOP_MAKE) FLOW_VARIANT=eco TOP_PART_GDS=$(PART_ECO_RESULTS)/6_final.gds do-gds
+	@test -s $(TOP_ECO_RESULTS)/6_final.gds || { echo "top-eco: no GDS merged"; exit 1; }
+	@grep -q "$(PART_ECO_RESULTS)/6_final.gds" $(TOP_WORK)/logs/asap7/dqs_top/eco/6_1_merge.log || \
+	  { echo "top-eco: the merge did not read the ECO'd partition's GDS"; exit 1; }
+	@echo "top-eco: $(TOP_ECO_RESULTS) is the $(TOP_VARIANT) top with the ECO'd partition's layout"
+
+# The top's hand-off views after the ECO differ from the signed ones in the GDS alone.
+top-eco-views: top-views
+	@test -s $(TOP_ECO_RESULTS)/6_final.gds || { echo "top-eco-views: no reassembled top, run make top-eco"; exit 1; }
+	rm -rf $(TOP_ECO_VIEWS)
+	cp -r $(TOP_VIEWS) $(TOP_ECO_VIEWS)
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_VIEWS)/dqs_top.gds
+
+# FLAT TIMING AFTER THE ECO
+# The netlists and parasitics that the sign-off runs of the ECO'd partition and the reassembled
+# top write.
+.PHONY: flat-timing-eco
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_WORK=$(CURDIR)/build/flat_timing_eco \
+	  FLAT_PART_NETLIST=$(CURDIR)/build/signoff/dqs_part_eco/layout/final.v \
+	  FLAT_PART_SPEF=$(CURDIR)/build/signoff/dqs_part_eco/parasitics/CORNER.spef \
+	  FLAT_TOP_NETLIST=$(CURDIR)/build/signoff/dqs_top_eco/layout/final.v \
+	  FLAT_TOP_SPEF=$(CURDIR)/build/signoff/dqs_top_eco/parasitics/CORNER.spef

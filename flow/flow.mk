@@ -162,10 +162,11 @@ PART_SIGNED_RESULTS = $(PART_WORK)/results/asap7/dqs_part/$(PART_VARIANT)
 
 # TIMING VIEWS
 # One openroad session a corner, since with several corners loaded every view gets the slow
-# corner's clock to output.
-PART_VIEWS := $(PART_WORK)/views
+# corner's clock to output. The top is built on the views of base, so the views of any other
+# variant go into a folder of their own and leave the top's settings as they are.
+PART_VIEWS = $(PART_WORK)/views$(if $(filter-out base,$(PART_VARIANT)),_$(PART_VARIANT))
 PART_VIEW_CORNERS := ss:WC tt:TC ff:BC
-PART_VIEW_FILES := $(PART_VIEWS)/dqs_part.lef \
+PART_VIEW_FILES = $(PART_VIEWS)/dqs_part.lef \
   $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/dqs_part_$(word 1,$(subst :, ,$(corner))).lib)
 
 part-views: part-final
@@ -186,6 +187,28 @@ part-views: part-final
 	done
 	@grep -q '^MACRO dqs_part' $(PART_VIEWS)/dqs_part.lef || { echo "part-views: no dqs_part macro in the LEF"; exit 1; }
 	@echo "Partition views in $(PART_VIEWS), from the routed database ($(PART_VARIANT))"
+
+# HAND-OFF FILES
+# Beside the timing views: netlist, SPEF of each corner, the SDC of each mode and the GDS.
+PART_HANDOFF_FILES = $(addprefix $(PART_VIEWS)/dqs_part,.v .gds _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
+
+.PHONY: part-handoff
+
+part-handoff:
+	@test -s $(PART_SIGNED_RESULTS)/6_final.odb || { echo "part-handoff: no $(PART_VARIANT) database"; exit 1; }
+	mkdir -p $(PART_VIEWS)
+	rm -f $(PART_HANDOFF_FILES)
+	set -e; for mode in func shift; do \
+	  $(PART_ORFS) RUN_SCRIPT=$(PART_FLOW)/views_handoff.tcl RUN_LOG_NAME_STEM=handoff_$$mode \
+	    PART_VIEW_MODE=$$mode PART_VIEWS=$(PART_VIEWS) \
+	    PART_FINAL_ODB=$(PART_SIGNED_RESULTS)/6_final.odb PART_FINAL_SPEF=$(PART_SIGNED_RESULTS)/6_final.spef \
+	    'PART_VIEW_LIBS=$$(LIB_FILES)' run; \
+	done
+	cp $(PART_SIGNED_RESULTS)/6_final.gds $(PART_VIEWS)/dqs_part.gds
+	@for file in $(PART_HANDOFF_FILES); do \
+	  test -s $$file || { echo "part-handoff: $$file was not written"; exit 1; }; \
+	done
+	@echo "Partition hand-off files in $(PART_VIEWS), from the routed database ($(PART_VARIANT))"
 
 # FLOORPLAN CHECK
 .PHONY: check-floorplan check-floorplan-selftest

@@ -5,6 +5,11 @@ THREADS       ?= 4
 TOP_WORK      := $(TOP_ROOT)/build/dqs_top
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/dqs_top/base
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+
+# The views and sign-off take one variant of the routed top: base as the route left it, or
+# repair after the ECO of flow/repair.mk (make top-repair).
+TOP_VARIANT ?= base
+TOP_SIGNED_RESULTS = $(TOP_WORK)/results/asap7/dqs_top/$(TOP_VARIANT)
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 
 # The top's own units and the package and clock gate that it shares with the partition. The
@@ -43,7 +48,9 @@ TOP_PLACED_LIBS   := $(foreach corner,$(TOP_PART_CORNERS),$(TOP_PART_VIEWS)/dqs_
 TOP_ROUTED_VIEWS  := $(TOP_ROOT)/build/dqs_part/views
 TOP_ROUTED_FILES  := $(TOP_ROUTED_VIEWS)/dqs_part.lef $(TOP_ROUTED_VIEWS)/dqs_part_ss.lib \
                      $(TOP_ROUTED_VIEWS)/dqs_part_tt.lib $(TOP_ROUTED_VIEWS)/dqs_part_ff.lib
-TOP_ROUTED_ODB    := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/$(PART_VARIANT)/6_final.odb
+# The top is built on the views of the routed partition as the route left it (base), which
+# every variant of it shares in outline and pins. Its GDS takes the signed variant's layout.
+TOP_ROUTED_ODB    := $(TOP_ROOT)/build/dqs_part/results/asap7/dqs_part/base/6_final.odb
 
 ifeq ($(TOP_PART_SOURCE),routed)
 TOP_PART_LEF      := $(TOP_ROUTED_VIEWS)/dqs_part.lef
@@ -111,7 +118,7 @@ $(TOP_PLACED_LEF) $(TOP_PLACED_LIBS) &: $(wildcard $(TOP_PART_ODB))
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-abstract
 
 $(TOP_ROUTED_FILES) &: $(wildcard $(TOP_ROUTED_ODB))
-	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile part-views
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile part-views PART_VARIANT=base
 
 # RESTARTS
 # ORFS follows the RTL itself. A change of settings, hooks, constraints or partition views clears
@@ -311,21 +318,34 @@ top-check-selftest:
 # Netlist, SPEF, LEF and GDS of the routed top, and the SDC of each mode with the tree's
 # latencies in the port budgets. One openroad session a mode, since constraints add up.
 TOP_VIEWS := $(TOP_WORK)/views
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/dqs_top,.v .lef .gds _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc)
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/dqs_top,.v .lef .gds _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc \
+  _ss.lib _tt.lib _ff.lib)
+
+# Liberty views, one session a corner, each with the partition's view and the platform's cells
+# of that corner.
+TOP_VIEW_CORNERS := ss:WC:$(TOP_ROUTED_VIEWS)/dqs_part_ss.lib tt:TC:$(TOP_ROUTED_VIEWS)/dqs_part_tt.lib \
+  ff:BC:$(TOP_ROUTED_VIEWS)/dqs_part_ff.lib
 
 top-views: top-final
 	rm -rf $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEWS)
+	@test -s $(TOP_SIGNED_RESULTS)/6_final.odb || { echo "top-views: no $(TOP_VARIANT) database, run make top-repair"; exit 1; }
 	for mode in func shift; do \
-	  $(TOP_MAKE) TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_MODE=$$mode RUN_SCRIPT=$(TOP_FLOW)/views.tcl \
+	  $(TOP_MAKE) FLOW_VARIANT=$(TOP_VARIANT) TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_MODE=$$mode RUN_SCRIPT=$(TOP_FLOW)/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$mode run || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dqs_top.gds
+	for entry in $(TOP_VIEW_CORNERS); do \
+	  corner=$${entry%%:*}; rest=$${entry#*:}; kit=$${rest%%:*}; part_lib=$${rest#*:}; \
+	  $(TOP_MAKE) FLOW_VARIANT=$(TOP_VARIANT) TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_CORNER=$$corner \
+	    "TOP_VIEW_LIBS=\$$($${kit}_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $$part_lib" \
+	    RUN_SCRIPT=$(TOP_FLOW)/views_lib.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	cp $(TOP_SIGNED_RESULTS)/6_final.gds $(TOP_VIEWS)/dqs_top.gds
 	@for view in $(TOP_VIEW_FILES); do \
 	  test -s $$view || { echo "top-views: $$view was not written"; exit 1; }; \
 	done
 	@grep -q '^MACRO dqs_top' $(TOP_VIEWS)/dqs_top.lef || { echo "top-views: no dqs_top macro in the LEF"; exit 1; }
-	@echo "Views of the top in $(TOP_VIEWS), on the $(TOP_PART_SOURCE) partition views"
+	@echo "Views of the top in $(TOP_VIEWS), from the routed top ($(TOP_VARIANT)) on the $(TOP_PART_SOURCE) partition views"
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports $(TOP_VIEWS)

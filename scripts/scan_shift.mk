@@ -6,7 +6,7 @@ SCAN_WORK := $(SCAN_ROOT)/build/scan_shift
 # netlist is written into build/scan_shift, for example
 #   make scan-shift-top SCAN_TOP_ODB=$(TOP_RESULTS)/3_place.odb SCAN_PART_ODB=$(PART_RESULTS)/5_1_grt.odb
 SCAN_PART_NETLIST ?= $(SCAN_ROOT)/build/dqs_part/results/asap7/dqs_part/$(or $(PART_VARIANT),base)/6_final.v
-SCAN_TOP_NETLIST  ?= $(SCAN_ROOT)/build/dqs_top/results/asap7/dqs_top/base/6_final.v
+SCAN_TOP_NETLIST  ?= $(SCAN_ROOT)/build/dqs_top/results/asap7/dqs_top/$(or $(TOP_VARIANT),base)/6_final.v
 SCAN_PART_ODB ?=
 SCAN_TOP_ODB  ?=
 SCAN_PART_ORDER ?= $(SCAN_ROOT)/build/dqs_part/scan_chains.txt

@@ -1,12 +1,11 @@
 TARGETS_BUILD := build/targets
 TARGETS_THREADS ?= 2
 TARGETS_PART_RESULTS := build/dqs_part/results/asap7/dqs_part/base
-TARGETS_TOP_RESULTS := build/dqs_top/results/asap7/dqs_top/base
 
 TARGETS_PART_SYNTH_ODB ?= $(TARGETS_PART_RESULTS)/1_synth.odb
 TARGETS_PART_FLOORPLAN_ODB ?= $(TARGETS_PART_RESULTS)/2_floorplan.odb
-TARGETS_PART_ODB ?= $(TARGETS_PART_RESULTS)/6_final.odb
-TARGETS_TOP_ODB ?= $(TARGETS_TOP_RESULTS)/6_final.odb
+TARGETS_PART_ODB ?= build/dqs_part/results/asap7/dqs_part/$(or $(PART_VARIANT),base)/6_final.odb
+TARGETS_TOP_ODB ?= build/dqs_top/results/asap7/dqs_top/$(or $(TOP_VARIANT),base)/6_final.odb
 TARGETS_LIMITS ?=
 
 # Bad inputs, each with the setting that it overrides, whether the failing targets still show a

@@ -1,6 +1,6 @@
 WELLS_BUILD ?= build/wells
 WELLS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-WELLS_TOP_GDS ?= build/dqs_top/results/asap7/dqs_top/base/6_final.gds
+WELLS_TOP_GDS ?= build/dqs_top/results/asap7/dqs_top/$(or $(TOP_VARIANT),base)/6_final.gds
 WELLS_PART_GDS ?= build/dqs_part/results/asap7/dqs_part/$(or $(PART_VARIANT),base)/6_final.gds
 WELLS_NWELL ?= 1/0
 WELLS_TAP ?= TAPCELL*

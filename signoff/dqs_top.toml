@@ -10,11 +10,13 @@ part_slow_lib = "build/dqs_part/views/dqs_part_ss.lib"
 part_typical_lib = "build/dqs_part/views/dqs_part_tt.lib"
 part_fast_lib = "build/dqs_part/views/dqs_part_ff.lib"
 part_variant = "base"
+top_variant = "base"
 
+# The routed top as the route left it (base), or after its repair stage (-D top_variant=repair).
 [files]
 synth = "build/dqs_top/results/asap7/dqs_top/base/1_2_yosys.v"
-odb = "build/dqs_top/results/asap7/dqs_top/base/6_final.odb"
-gds = "build/dqs_top/results/asap7/dqs_top/base/6_final.gds"
+odb = "build/dqs_top/results/asap7/dqs_top/$top_variant/6_final.odb"
+gds = "build/dqs_top/results/asap7/dqs_top/$top_variant/6_final.gds"
 
 # The feed points follow the floorplan, so the committed copy must equal the one the floorplan
 # writes.
