@@ -57,3 +57,34 @@ Spare cells
 -----------
 
 Each partition carries 432 spare cells for the class-7 ECO, a group of 108 beside the class choice of each of its four ports: 78 gates, 8 flops and 22 tie cells. The specification lists them (Floorplan, Spare cells). Their inputs are tied low and their outputs are open, so they add no logic at the pins and no path to time. The spare flops are clocked by ``clk`` and are on no scan chain, so the chains and their lengths are as above. The class-7 ECO (``make part-eco``) rewires 24 to 31 spare gates of each port, swapped to SLVT in place, and adds, moves or removes no cell, so the partition's outline, pins, abstract and scan chains stay those of the frozen layout.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels, before and after the class-7 ECO. The chip uses them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - folder
+     - use
+   * - GDS
+     - ``build/dqs_top/views``, ``build/dqs_top/views_eco``
+     - stream-in for the chip's DRC and LVS, with the partition merged into the top
+   * - LEF abstract
+     - ``build/dqs_top/views``
+     - floorplan and routing of the chip: size, pins on M4 to M7 and obstructions on every layer
+   * - Liberty at SS, TT and FF
+     - ``build/dqs_top/views``
+     - chip timing at the block's boundary, one file a corner, written without a driving cell
+   * - netlist and SPEF
+     - ``build/dqs_top/views``
+     - flat timing of the chip, with the partition's netlist and SPEF below
+   * - SDC, ``func`` and ``shift``
+     - ``build/dqs_top/views``
+     - the block's own constraints with the budgets resolved against its clock arrival
+
+The partition's views are in ``build/dqs_part/views`` (as signed off) and ``build/dqs_part/views_eco`` (after the ECO): LEF, Liberty at each corner, netlist, SPEF, SDC of each mode and GDS. The chip needs them only for flat timing, since the top's GDS already holds four copies of the partition. The partition's port budgets are those of the timing budgets above. ASAP7 has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
+
+The ECO leaves the partition's LEF as it was, so the chip's floorplan does not change (``make part-eco-lef`` compares the two line by line). The top after the ECO has the same netlist, SPEF, LEF and SDC as before it, and only its GDS and the partition's timing views change.
