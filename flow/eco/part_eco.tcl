@@ -392,19 +392,12 @@ if { [info exists ::env(PART_ECO_EDITS_ONLY)] && $::env(PART_ECO_EDITS_ONLY) } {
 }
 
 # DETAILED ROUTE
-# Only the changed nets, and those with wires over the changed cells, are routed. Every other
-# net is held as it is, and its shapes from M2 up are shown to the router as obstructions as
-# well (flow/eco/route.tcl).
+# Only the changed nets, and those with wires over the changed cells, are routed, in rounds
+# that also reroute the nets of the last round's markers. Every other net is held as it is, and
+# its shapes near the routed nets are drawn as obstructions (flow/eco/route.tcl).
 source [file dirname [info script]]/route.tcl
-lassign [eco_hold_nets $block $::touched_nets $changed_boxes 1] held freed
-set route_start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-set violations [drt::detailed_route_num_drvs]
-eco_release_nets $held
-lappend report_lines [format "detailed route: %d violations in %d s, %d nets held, %d rerouted beside the changed cells" \
-  $violations [expr { [clock seconds] - $route_start }] [expr { [llength $held] / 3 }] [llength $freed]]
+lassign [eco_route $block $::touched_nets $changed_boxes $::env(REPORTS_DIR)] violations route_lines
+lappend report_lines {*}$route_lines
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -9,9 +9,11 @@
 # instead, so that it cannot shut a new pin off from its access points.
 #
 # The router checks no corner spacing between its own wires and special nets, so with obstruct
-# set the held shapes from M2 up are also drawn as obstructions, which it does check. They are
-# removed again with the special wires. Only shapes within two gcells of a routed net's guides
-# or a changed cell are drawn, since all of them took the route to 25.7 GB.
+# set the held shapes on M2 to M4 are also drawn as obstructions, which it does check. They are
+# removed again with the special wires. Every corner-spacing and end-of-line marker of
+# part-repair-3 and part-eco-1 lay on M2 to M4. Only shapes within a gcell of a routed net's
+# guides or a changed cell are drawn, since all of them from M2 up took the route to 25.7 GB,
+# and those within two gcells to 27 GB (part-repair-4).
 #
 # dbWirePathItr skips the router's patches (RECT in the DEF), so they are read from the wire's
 # own codes and held as well. Left out, they were hidden from the router, and its new wires
@@ -50,6 +52,7 @@ proc eco_wire_patches { wire } {
 
 proc eco_hold_nets { block released boxes { obstruct 0 } } {
   set ::eco_obstructions {}
+  set ::eco_obstruction_shapes {}
   set parked {}
   set skip [dict create]
   foreach name $released {
@@ -118,8 +121,8 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
       }
       foreach part $parts {
         set layer [lindex $part 0]
-        if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 } {
-          lappend parked $part
+        if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 4 } {
+          lappend parked [list {*}$part [$net getName]]
         }
       }
     }
@@ -146,7 +149,7 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
   # Obstructions near the routed nets
   if { $obstruct } {
     set bin [$block getDbUnitsPerMicron]
-    set margin [expr { 2 * 570 }]
+    set margin 570
     set near [dict create]
     set areas $boxes
     foreach name [concat $released $freed] {
@@ -167,7 +170,7 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
       }
     }
     foreach part $parked {
-      lassign $part layer x1 y1 x2 y2
+      lassign $part layer x1 y1 x2 y2 name
       set hit 0
       for { set x [expr { $x1 / $bin }] } { $x <= $x2 / $bin && !$hit } { incr x } {
         for { set y [expr { $y1 / $bin }] } { $y <= $y2 / $bin } { incr y } {
@@ -178,10 +181,11 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
         }
       }
       if { $hit } {
-        lappend ::eco_obstructions [odb::dbObstruction_create $block {*}$part]
+        lappend ::eco_obstructions [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+        lappend ::eco_obstruction_shapes [list [$layer getName] $x1 $y1 $x2 $y2 $name]
       }
     }
-    utl::info FLW 963 "ECO route: [llength $::eco_obstructions] held shapes from M2 up near the routed nets shown as obstructions."
+    utl::info FLW 963 "ECO route: [llength $::eco_obstructions] held shapes on M2 to M4 near the routed nets shown as obstructions."
   }
   return [list $held $freed]
 }
@@ -204,4 +208,96 @@ proc eco_release_nets { held } {
       $copy setIsConnectedToTerm $to_term
     }
   }
+}
+
+# ROUTE IN ROUNDS
+# The router cannot move a held shape, so a marker between a routed net and a held one can stay
+# through every pass: part-repair-4 kept 11 from pass 5 on. Each round therefore stops after a
+# few passes, and the next one reroutes the nets that the markers name, with the held nets whose
+# obstruction a marker touches, while every other net is held again, the last round's new wires
+# too. The changed cells' boxes count in the first round only, since their pins were reached then.
+proc eco_route { block released boxes report_dir { rounds 3 } { passes 6 } } {
+  set routed $released
+  set lines {}
+  set violations -1
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set last $round
+    set start [clock seconds]
+    lassign [eco_hold_nets $block $routed $boxes 1] held freed
+    set report $report_dir/5_route_drc_round$round.rpt
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set next [eco_marker_nets $block $report]
+    eco_release_nets $held
+    lappend lines [format "detailed route, round %d: %d nets routed, %d rerouted beside the changed cells, %d held, %d violations in %d s" \
+      $round [llength $routed] [llength $freed] [expr { [llength $held] / 3 }] $violations \
+      [expr { [clock seconds] - $start }]]
+    if { $violations == 0 } {
+      break
+    }
+    if { [llength $next] == 0 } {
+      lappend lines "detailed route: the markers name no net that a route could move"
+      break
+    }
+    foreach name $next {
+      set wire [[$block findNet $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    set routed $next
+    set boxes {}
+  }
+  file copy -force $report_dir/5_route_drc_round$last.rpt $report_dir/5_route_drc.rpt
+  return [list $violations $lines]
+}
+
+# Nets that a marker names, and held nets whose obstruction lies within 0.1 um of a marker on
+# its layer. Called while the held nets are still special, so those are named as well.
+proc eco_marker_nets { block report } {
+  if { ![file exists $report] } {
+    utl::error FLW 964 "ECO route: the router wrote no report $report."
+  }
+  set markers {}
+  set entries 0
+  set names [dict create]
+  set channel [open $report]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^violation type:} $line] } {
+      incr entries
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> text] } {
+      foreach source [regexp -all -inline {\S+} $text] {
+        if { [string match net:* $source] } {
+          set net [$block findNet [string range $source 4 end]]
+          if { $net eq "NULL" } {
+            utl::error FLW 965 "ECO route: a marker names $source, which is not in the database."
+          }
+          if { [$net getSigType] ni {POWER GROUND} } {
+            dict set names [$net getName] 1
+          }
+        }
+      }
+    } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+                  x1 y1 x2 y2 layer] } {
+      set bin [$block getDbUnitsPerMicron]
+      lappend markers [list $layer [expr { round(($x1 - 0.1) * $bin) }] [expr { round(($y1 - 0.1) * $bin) }] \
+        [expr { round(($x2 + 0.1) * $bin) }] [expr { round(($y2 + 0.1) * $bin) }]]
+    }
+  }
+  close $channel
+  if { [llength $markers] != $entries } {
+    utl::error FLW 966 "ECO route: [llength $markers] markers read from $entries entries of $report."
+  }
+  foreach shape $::eco_obstruction_shapes {
+    lassign $shape layer x1 y1 x2 y2 name
+    foreach marker $markers {
+      lassign $marker marker_layer mx1 my1 mx2 my2
+      if { $layer eq $marker_layer && $x1 < $mx2 && $x2 > $mx1 && $y1 < $my2 && $y2 > $my1 } {
+        dict set names $name 1
+      }
+    }
+  }
+  utl::info FLW 967 "ECO route: $entries markers name [dict size $names] nets."
+  return [dict keys $names]
 }

@@ -213,19 +213,13 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 lappend report_lines {*}[repair_figures edited]
 
 # DETAILED ROUTE
-# Only the touched nets, and those with wires over the changed cells, are routed. Every other
-# net is held as it is (flow/eco/route.tcl), and the held shapes near the routed nets are also
-# drawn as obstructions, since part-repair-3's route broke corner spacing against them.
+# Only the touched nets, and those with wires over the changed cells, are routed, in rounds
+# that also reroute the nets of the last round's markers. Every other net is held as it is, and
+# its shapes near the routed nets are drawn as obstructions, since part-repair-3's route broke
+# corner spacing against them (flow/eco/route.tcl).
 source [file dirname [info script]]/../eco/route.tcl
-lassign [eco_hold_nets $block [lsort -unique $touched_nets] $changed_boxes 1] held freed
-set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-set violations [drt::detailed_route_num_drvs]
-eco_release_nets $held
-lappend report_lines [format "detailed route: %d violations in %d s, %d nets held, %d rerouted beside the changed cells" \
-  $violations [expr { [clock seconds] - $start }] [expr { [llength $held] / 3 }] [llength $freed]]
+lassign [eco_route $block [lsort -unique $touched_nets] $changed_boxes $::env(REPORTS_DIR)] violations route_lines
+lappend report_lines {*}$route_lines
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
