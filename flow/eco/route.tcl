@@ -240,12 +240,19 @@ proc eco_route { block released boxes report_dir { rounds 3 } { passes 6 } } {
       lappend lines "detailed route: the markers name no net that a route could move"
       break
     }
+
+    # The nets of the next round get new guides from an incremental global route. With the
+    # guides that they had, the second detailed route stopped on 21 of 27 such nets with
+    # DRT-0218 (guide not connected to the design).
+    global_route -start_incremental
     foreach name $next {
-      set wire [[$block findNet $name] getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
       }
+      grt::add_net_to_route $net
     }
+    global_route -end_incremental
     set routed $next
     set boxes {}
   }
