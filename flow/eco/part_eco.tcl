@@ -396,7 +396,7 @@ if { [info exists ::env(PART_ECO_EDITS_ONLY)] && $::env(PART_ECO_EDITS_ONLY) } {
 # that also reroute the nets of the last round's markers. Every other net is held as it is, and
 # its shapes near the routed nets are drawn as obstructions (flow/eco/route.tcl).
 source [file dirname [info script]]/route.tcl
-lassign [eco_route $block $::touched_nets $changed_boxes $::env(REPORTS_DIR)] violations route_lines
+lassign [eco_route $block $::touched_nets $changed_boxes $::env(REPORTS_DIR)/5_route_drc.rpt] violations route_lines
 lappend report_lines {*}$route_lines
 
 # FILL AND SUPPLIES

@@ -216,7 +216,9 @@ proc eco_release_nets { held } {
 # few passes, and the next one reroutes the nets that the markers name, with the held nets whose
 # obstruction a marker touches, while every other net is held again, the last round's new wires
 # too. The changed cells' boxes count in the first round only, since their pins were reached then.
-proc eco_route { block released boxes report_dir { rounds 3 } { passes 6 } } {
+# A stage that must set up the global router defines eco_global_route_prepare and
+# eco_global_route_finish.
+proc eco_route { block released boxes report { rounds 3 } { passes 6 } } {
   set routed $released
   set lines {}
   set violations -1
@@ -224,11 +226,11 @@ proc eco_route { block released boxes report_dir { rounds 3 } { passes 6 } } {
     set last $round
     set start [clock seconds]
     lassign [eco_hold_nets $block $routed $boxes 1] held freed
-    set report $report_dir/5_route_drc_round$round.rpt
-    file delete $report
-    detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+    set round_report [file rootname $report]_round$round.rpt
+    file delete $round_report
+    detailed_route -output_drc $round_report -droute_end_iter $passes -verbose 1
     set violations [drt::detailed_route_num_drvs]
-    set next [eco_marker_nets $block $report]
+    set next [eco_marker_nets $block $round_report]
     eco_release_nets $held
     lappend lines [format "detailed route, round %d: %d nets routed, %d rerouted beside the changed cells, %d held, %d violations in %d s" \
       $round [llength $routed] [llength $freed] [expr { [llength $held] / 3 }] $violations \
@@ -244,6 +246,9 @@ proc eco_route { block released boxes report_dir { rounds 3 } { passes 6 } } {
     # The nets of the next round get new guides from an incremental global route. With the
     # guides that they had, the second detailed route stopped on 21 of 27 such nets with
     # DRT-0218 (guide not connected to the design).
+    if { [llength [info commands eco_global_route_prepare]] > 0 } {
+      eco_global_route_prepare
+    }
     global_route -start_incremental
     foreach name $next {
       set net [$block findNet $name]
@@ -253,10 +258,13 @@ proc eco_route { block released boxes report_dir { rounds 3 } { passes 6 } } {
       grt::add_net_to_route $net
     }
     global_route -end_incremental
+    if { [llength [info commands eco_global_route_finish]] > 0 } {
+      eco_global_route_finish
+    }
     set routed $next
     set boxes {}
   }
-  file copy -force $report_dir/5_route_drc_round$last.rpt $report_dir/5_route_drc.rpt
+  file copy -force [file rootname $report]_round$last.rpt $report
   return [list $violations $lines]
 }
 

@@ -218,7 +218,7 @@ lappend report_lines {*}[repair_figures edited]
 # its shapes near the routed nets are drawn as obstructions, since part-repair-3's route broke
 # corner spacing against them (flow/eco/route.tcl).
 source [file dirname [info script]]/../eco/route.tcl
-lassign [eco_route $block [lsort -unique $touched_nets] $changed_boxes $::env(REPORTS_DIR)] violations route_lines
+lassign [eco_route $block [lsort -unique $touched_nets] $changed_boxes $::env(REPORTS_DIR)/5_route_drc.rpt] violations route_lines
 lappend report_lines {*}$route_lines
 
 # FILL AND SUPPLIES

@@ -117,24 +117,27 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 source $::env(TOP_FLOW_DIR)/route_finish.tcl
 
 # DETAILED ROUTE
-# Every other net is held as fixed shapes (flow/eco/route.tcl). The route ends after pass 5,
-# ahead of the router's passes on stubborn tiles. On top-route-4's layout the count stood at 20
-# from pass 4 on, and the first such pass grew to 10 GB in two minutes (38 GB in top-route-6).
+# Every other net is held as fixed shapes, with its shapes on M2 to M4 near the routed nets drawn
+# as obstructions, in rounds of six passes that end ahead of the router's passes on stubborn
+# tiles (flow/eco/route.tcl). On top-route-4's layout the count stood at 20 from pass 4 on, and
+# the first such pass grew to 10 GB in two minutes (38 GB in top-route-6).
 source $::env(TOP_FLOW_DIR)/../eco/route.tcl
-lassign [eco_hold_nets $block [dict keys $released] [lsort -unique $boxes]] held freed
+proc eco_global_route_prepare {} {
+  source $::env(TOP_FLOW_DIR)/route_prepare.tcl
+}
+proc eco_global_route_finish {} {
+  source $::env(TOP_FLOW_DIR)/route_finish.tcl
+}
 set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_clean_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_clean.log \
-  -droute_end_iter 6 -verbose 1 -drc_report_iter_step 1
-set violations [drt::detailed_route_num_drvs]
+lassign [eco_route $block [dict keys $released] [lsort -unique $boxes] \
+  $::env(REPORTS_DIR)/5_route_clean_drc.rpt] violations route_lines
 set seconds [expr { [clock seconds] - $start }]
-eco_release_nets $held
 
 # RESULTS
 set lines [list "markers read: [llength $markers]" \
-  "nets rerouted: [expr { [dict size $released] + [llength $freed] }] ([dict size $released] named by markers, [llength $freed] over their cells)" \
+  "nets named by markers: [dict size $released]" \
   "wires destroyed: $destroyed" \
-  "nets held: [expr { [llength $held] / 3 }]" \
+  {*}$route_lines \
   "detailed route: $violations violations in $seconds s"]
 set summary [open $::env(REPORTS_DIR)/route_clean.rpt w]
 puts $summary [join $lines \n]

@@ -1,0 +1,34 @@
+Partition repair 4 to 6: the ECO route with obstructions and rounds
+===================================================================
+
+part-repair-3 closed setup on the routed partition, but its ECO route left 128 corner-spacing and end-of-line markers against the nets that it held (runs/part-repair-3.rst). The ECO route now keeps the held nets' patches and draws their shapes near the routed nets as obstructions, which the router checks for those rules (runs/part-eco-2.rst). These runs are the repair stage on part-route-4's database with that route, at 4 threads beside the top's detailed route. The stage's timing repair was the same in each: 22 cells resized, setup at SS +20.0 ps in the stage's own session, no cell added or moved.
+
+The parasitics came from a sign-off run on the base database alone (``signoff run signoff/dqs_part.toml --only parasitics,slack --out build/signoff/part_base``, -4.4 ps at SS as in part-signoff-3), since ``build/signoff/dqs_part`` held part-signoff-4's extraction of the repaired layout, which the stage would have read as current.
+
+part-repair-4
+-------------
+
+Obstructions from M2 up within two gcells of the routed nets (490,039 shapes). The router went from 1,955 violations after pass 0 to 81, 44, 44, 17 and 11, and stayed at 11 from pass 5 on, at 27 GB, which left 7 GB for the top's route beside it. It was stopped in its seventh pass. The report of pass 5 shows why no pass mends them::
+
+    violation type: Corner Spacing
+        srcs: net:g_port\[1\].u_port/_01457_ obstruction:  obstruction: ...
+        bbox = (39.9330, 73.2510) - (39.9780, 73.2780) on Layer M2
+    violation type: Lef58EolKeepOut
+        srcs: net:g_port\[1\].u_port/_01412_ obstruction:  obstruction: ...
+        bbox = (42.1470, 72.4410) - (42.1930, 72.4680) on Layer M2
+
+Each of the 11 lies between a routed net and a held one, at a pin that the routed net must reach beside the held wire, and only moving the held wire can clear it.
+
+part-repair-5
+-------------
+
+The route now runs in rounds (flow/eco/route.tcl). A round stops after six passes, and the next round reroutes the nets that the markers name, with the held nets whose obstructions a marker touches, while every other net is held again. Obstructions are drawn on M2 to M4 only, where every marker of part-repair-3 and part-eco-1 lay, and within one gcell (404,201 shapes). Round 1 followed part-repair-4's counts exactly (1,951, 194, 81, 44, 44, 11) in 37 min at up to 26 GB. Its 11 markers named 27 nets. Round 2 held 42,888 nets with 150,903 obstructions, and the router stopped on 21 of the 27 nets::
+
+    [ERROR DRT-0218] Guide is not connected to design for net g_port\[1\].u_port/_02058_
+
+The guides of these nets had been taken off while they were held and put back afterwards. A test session that held and released every net showed the same guides before and after, so the cause is not in the copy. The nets of a later round now get new guides from an incremental global route, as the top's clean route does.
+
+part-repair-6
+-------------
+
+The same stage with the incremental global route for the nets of a later round.
