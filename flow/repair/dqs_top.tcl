@@ -164,18 +164,18 @@ source $::env(TOP_FLOW_DIR)/route_finish.tcl
 lappend report_lines {*}[repair_figures edited]
 
 # DETAILED ROUTE
-# Only the touched nets, and those with wires over the changed cells, are routed. Every other
-# net is held as it is (flow/eco/route.tcl).
+# Only the touched nets, and those with wires over the changed cells, are routed, in rounds
+# that also reroute the nets of the last round's markers. Every other net is held as it is,
+# with its shapes near the routed nets drawn as obstructions (flow/eco/route.tcl).
 source [file dirname [info script]]/../eco/route.tcl
-lassign [eco_hold_nets $block $touched_nets $changed_boxes] held freed
-set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-set violations [drt::detailed_route_num_drvs]
-eco_release_nets $held
-lappend report_lines [format "detailed route: %d violations in %d s, %d nets held, %d rerouted beside the changed cells" \
-  $violations [expr { [clock seconds] - $start }] [expr { [llength $held] / 3 }] [llength $freed]]
+proc eco_global_route_prepare {} {
+  source $::env(TOP_FLOW_DIR)/route_prepare.tcl
+}
+proc eco_global_route_finish {} {
+  source $::env(TOP_FLOW_DIR)/route_finish.tcl
+}
+lassign [eco_route $block $touched_nets $changed_boxes $::env(REPORTS_DIR)/5_route_drc.rpt] violations route_lines
+lappend report_lines {*}$route_lines
 
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log]
 lappend report_lines "antenna check: $antenna_nets nets over the ratio"
