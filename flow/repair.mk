@@ -1,3 +1,19 @@
+# REROUTE ROUNDS
+# A stage whose ECO route leaves markers writes 6_1_fill-failed.odb and the nets for another
+# round (reroute_nets.txt). Each further round is a session of its own (flow/eco/reroute.tcl),
+# up to ECO_REROUTE_ROUNDS of them, and a clean round writes 6_1_fill.odb. Arguments: the
+# stage's ORFS command, its results and reports folders, and the global router's settings.
+ECO_REROUTE_ROUNDS ?= 3
+eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 1 ))); do \
+    test -s $(2)/6_1_fill-failed.odb -a -s $(2)/reroute_nets.txt || break; \
+    mv $(2)/6_1_fill-failed.odb $(2)/6_1_fill-round$$round.odb; \
+    mv $(2)/reroute_nets.txt $(2)/reroute_nets_round$$round.txt; \
+    $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute_round$$round \
+      ECO_REROUTE_SOURCE=$(2)/6_1_fill-round$$round.odb ECO_REROUTE_NETS=$(2)/reroute_nets_round$$round.txt \
+      ECO_REROUTE_RESULT=$(2)/6_1_fill.odb ECO_REROUTE_FAILED=$(2)/6_1_fill-failed.odb \
+      ECO_REROUTE_NEXT=$(2)/reroute_nets.txt ECO_REROUTE_REPORT=$(3)/5_route_drc_round$$round.rpt $(4) run || true; \
+  done
+
 # REPAIR OF THE ROUTED PARTITION
 # An ECO on the routed partition, written as the ORFS variant repair beside base, which it
 # leaves as it is. It starts from the routed database as it stands (make part-final) and reads
@@ -22,7 +38,8 @@ part-repair: part-sources
 	$(PART_REPAIR_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/repair/dqs_part.tcl RUN_LOG_NAME_STEM=6_0_repair \
 	  PART_REPAIR_SOURCE=$(PART_RESULTS) PART_SIGNOFF_PARASITICS=$(PART_SIGNOFF_PARASITICS) \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  PART_REPAIR_SETUP_MARGIN=$(PART_REPAIR_SETUP_MARGIN) PART_REPAIR_HOLD_MARGIN=$(PART_REPAIR_HOLD_MARGIN) run
+	  PART_REPAIR_SETUP_MARGIN=$(PART_REPAIR_SETUP_MARGIN) PART_REPAIR_HOLD_MARGIN=$(PART_REPAIR_HOLD_MARGIN) run || true
+	$(call eco_reroute,$(PART_REPAIR_ORFS),$(PART_REPAIR_RESULTS),$(PART_WORK)/reports/asap7/dqs_part/repair,'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)')
 	@test -s $(PART_REPAIR_RESULTS)/6_1_fill.odb || { echo "part-repair: no repaired database written"; exit 1; }
 	$(PART_REPAIR_ORFS) do-6_report
 	$(PART_REPAIR_ORFS) do-gds
@@ -60,7 +77,8 @@ top-repair: top-sources
 	  TOP_REPAIR_SOURCE=$(TOP_RESULTS) TOP_SIGNOFF_PARASITICS=$(TOP_SIGNOFF_PARASITICS) \
 	  'TOP_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_PART_TYPICAL_LIB)' \
 	  TOP_REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) TOP_REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
-	  TOP_REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) TOP_REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) run
+	  TOP_REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) TOP_REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) run || true
+	$(call eco_reroute,$(TOP_REPAIR_ORFS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_REPORTS),ECO_REROUTE_PREPARE=$(TOP_FLOW)/route_prepare.tcl ECO_REROUTE_FINISH=$(TOP_FLOW)/route_finish.tcl)
 	@test -s $(TOP_REPAIR_RESULTS)/6_1_fill.odb || { echo "top-repair: no repaired database written"; exit 1; }
 	$(TOP_REPAIR_ORFS) do-6_report
 	$(TOP_REPAIR_ORFS) do-gds

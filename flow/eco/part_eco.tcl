@@ -392,9 +392,9 @@ if { [info exists ::env(PART_ECO_EDITS_ONLY)] && $::env(PART_ECO_EDITS_ONLY) } {
 }
 
 # DETAILED ROUTE
-# Only the changed nets, and those with wires over the changed cells, are routed, in rounds
-# that also reroute the nets of the last round's markers. Every other net is held as it is, and
-# its shapes near the routed nets are drawn as obstructions (flow/eco/route.tcl).
+# Only the changed nets, and those with wires over the changed cells, are routed. Every other
+# net is held as it is, and its shapes near the routed nets are drawn as obstructions
+# (flow/eco/route.tcl). Later rounds for the nets of the markers run in sessions of their own.
 source [file dirname [info script]]/route.tcl
 lassign [eco_route $block $::touched_nets $changed_boxes $::env(REPORTS_DIR)/5_route_drc.rpt] violations route_lines
 lappend report_lines {*}$route_lines
@@ -406,14 +406,19 @@ global_connect
 
 # RESULTS
 # The database is written ahead of the extraction, which drops the router's patch shapes.
+# A route with markers leaves its database and the nets for another round (make part-eco).
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 if { $violations > 0 || ![design_is_routed] } {
   write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  eco_write_next_nets $::env(RESULTS_DIR)/reroute_nets.txt
+  set report [open $::env(REPORTS_DIR)/eco.rpt w]
+  puts $report [join $report_lines \n]
+  close $report
   puts [join $report_lines \n]
   utl::error FLW 945 "Detailed route left $violations violations or unrouted nets."
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 lappend report_lines "ECO stage before extraction: [expr { [clock seconds] - $start_time }] s"
 
 # TIMING AFTER EXTRACTION

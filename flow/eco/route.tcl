@@ -212,60 +212,35 @@ proc eco_release_nets { held } {
 
 # ROUTE IN ROUNDS
 # The router cannot move a held shape, so a marker between a routed net and a held one can stay
-# through every pass: part-repair-4 kept 11 from pass 5 on. Each round therefore stops after a
-# few passes, and the next one reroutes the nets that the markers name, with the held nets whose
+# through every pass: part-repair-4 kept 11 from pass 5 on. A round therefore stops after six
+# passes, and the next round reroutes the nets that its markers name, with the held nets whose
 # obstruction a marker touches, while every other net is held again, the last round's new wires
-# too. The changed cells' boxes count in the first round only, since their pins were reached then.
-# A stage that must set up the global router defines eco_global_route_prepare and
-# eco_global_route_finish.
-proc eco_route { block released boxes report { rounds 3 } { passes 6 } } {
-  set routed $released
-  set lines {}
-  set violations -1
-  for { set round 1 } { $round <= $rounds } { incr round } {
-    set last $round
-    set start [clock seconds]
-    lassign [eco_hold_nets $block $routed $boxes 1] held freed
-    set round_report [file rootname $report]_round$round.rpt
-    file delete $round_report
-    detailed_route -output_drc $round_report -droute_end_iter $passes -verbose 1
-    set violations [drt::detailed_route_num_drvs]
-    set next [eco_marker_nets $block $round_report]
-    eco_release_nets $held
-    lappend lines [format "detailed route, round %d: %d nets routed, %d rerouted beside the changed cells, %d held, %d violations in %d s" \
-      $round [llength $routed] [llength $freed] [expr { [llength $held] / 3 }] $violations \
-      [expr { [clock seconds] - $start }]]
-    if { $violations == 0 } {
-      break
-    }
-    if { [llength $next] == 0 } {
-      lappend lines "detailed route: the markers name no net that a route could move"
-      break
-    }
+# too. Each round is a session of its own (flow/eco/reroute.tcl): a second detailed route in one
+# session stopped with DRT-0218 (guide not connected to the design) on the nets that the first
+# had held, even with new guides (part-repair-5, top-route-9), since the router keeps its pin
+# access from the first call, which skipped the pins of special nets. The nets for the next
+# round are left in ::eco_next_nets.
+proc eco_route { block released boxes report { passes 6 } } {
+  set start [clock seconds]
+  lassign [eco_hold_nets $block $released $boxes 1] held freed
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set ::eco_next_nets [eco_marker_nets $block $report]
+  eco_release_nets $held
+  set line [format "detailed route: %d nets routed, %d rerouted beside the changed cells, %d held, %d violations in %d s" \
+    [llength $released] [llength $freed] [expr { [llength $held] / 3 }] $violations \
+    [expr { [clock seconds] - $start }]]
+  return [list $violations [list $line]]
+}
 
-    # The nets of the next round get new guides from an incremental global route. With the
-    # guides that they had, the second detailed route stopped on 21 of 27 such nets with
-    # DRT-0218 (guide not connected to the design).
-    if { [llength [info commands eco_global_route_prepare]] > 0 } {
-      eco_global_route_prepare
-    }
-    global_route -start_incremental
-    foreach name $next {
-      set net [$block findNet $name]
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      grt::add_net_to_route $net
-    }
-    global_route -end_incremental
-    if { [llength [info commands eco_global_route_finish]] > 0 } {
-      eco_global_route_finish
-    }
-    set routed $next
-    set boxes {}
+# The nets for the next round, one name a line, for flow/eco/reroute.tcl.
+proc eco_write_next_nets { path } {
+  set channel [open $path w]
+  foreach name $::eco_next_nets {
+    puts $channel $name
   }
-  file copy -force [file rootname $report]_round$last.rpt $report
-  return [list $violations $lines]
+  close $channel
 }
 
 # Nets that a marker names, and held nets whose obstruction lies within 0.1 um of a marker on

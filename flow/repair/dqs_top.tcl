@@ -164,16 +164,10 @@ source $::env(TOP_FLOW_DIR)/route_finish.tcl
 lappend report_lines {*}[repair_figures edited]
 
 # DETAILED ROUTE
-# Only the touched nets, and those with wires over the changed cells, are routed, in rounds
-# that also reroute the nets of the last round's markers. Every other net is held as it is,
-# with its shapes near the routed nets drawn as obstructions (flow/eco/route.tcl).
+# Only the touched nets, and those with wires over the changed cells, are routed. Every other
+# net is held as it is, with its shapes near the routed nets drawn as obstructions
+# (flow/eco/route.tcl). Later rounds for the nets of the markers run in sessions of their own.
 source [file dirname [info script]]/../eco/route.tcl
-proc eco_global_route_prepare {} {
-  source $::env(TOP_FLOW_DIR)/route_prepare.tcl
-}
-proc eco_global_route_finish {} {
-  source $::env(TOP_FLOW_DIR)/route_finish.tcl
-}
 lassign [eco_route $block $touched_nets $changed_boxes $::env(REPORTS_DIR)/5_route_drc.rpt] violations route_lines
 lappend report_lines {*}$route_lines
 
@@ -188,14 +182,19 @@ global_connect
 # RESULTS
 # The database is written ahead of the extraction, which rewrites every wire in order and drops
 # the router's patch shapes.
+# A route with markers leaves its database and the nets for another round (make top-repair).
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 if { $violations > 0 || ![design_is_routed] } {
   write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  eco_write_next_nets $::env(RESULTS_DIR)/reroute_nets.txt
+  set report [open $::env(REPORTS_DIR)/repair.rpt w]
+  puts $report [join $report_lines \n]
+  close $report
   puts [join $report_lines \n]
   utl::error FLW 971 "Detailed route left $violations violations or unrouted nets."
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 
 # TIMING AFTER EXTRACTION
 define_process_corner -ext_model_index 0 X

@@ -117,17 +117,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 source $::env(TOP_FLOW_DIR)/route_finish.tcl
 
 # DETAILED ROUTE
-# Every other net is held as fixed shapes, with its shapes on M2 to M4 near the routed nets drawn
-# as obstructions, in rounds of six passes that end ahead of the router's passes on stubborn
-# tiles (flow/eco/route.tcl). On top-route-4's layout the count stood at 20 from pass 4 on, and
-# the first such pass grew to 10 GB in two minutes (38 GB in top-route-6).
+# Every other net is held as fixed shapes, with its shapes on M2 to M4 near the routed nets
+# drawn as obstructions, in a round of six passes that ends ahead of the router's passes on
+# stubborn tiles (flow/eco/route.tcl). Later rounds run in sessions of their own. On
+# top-route-4's layout the count stood at 20 from pass 4 on, and the first such pass grew to
+# 10 GB in two minutes (38 GB in top-route-6).
 source $::env(TOP_FLOW_DIR)/../eco/route.tcl
-proc eco_global_route_prepare {} {
-  source $::env(TOP_FLOW_DIR)/route_prepare.tcl
-}
-proc eco_global_route_finish {} {
-  source $::env(TOP_FLOW_DIR)/route_finish.tcl
-}
 set start [clock seconds]
 lassign [eco_route $block [dict keys $released] [lsort -unique $boxes] \
   $::env(REPORTS_DIR)/5_route_clean_drc.rpt] violations route_lines
@@ -146,6 +141,7 @@ puts [join $lines \n]
 
 if { $violations > 0 || ![design_is_routed] } {
   write_db [file rootname $::env(TOP_CLEAN_RESULT)]-failed.odb
+  eco_write_next_nets [file rootname $::env(TOP_CLEAN_RESULT)]-nets.txt
   utl::error FLW 972 "The clean route left $violations violations or unrouted nets."
 }
 write_db $::env(TOP_CLEAN_RESULT)
