@@ -252,14 +252,27 @@ top-route-clean:
 	@test -f $(TOP_CLEAN_MARKERS) || { echo "top-route-clean: no $(notdir $(TOP_CLEAN_MARKERS)) beside the routed database"; exit 1; }
 	@test $(TOP_CLEAN_MARKERS) -nt $(TOP_RESULTS)/5_1_grt.odb || { echo "top-route-clean: $(notdir $(TOP_CLEAN_MARKERS)) is older than the global route"; exit 1; }
 	if grep -q '^violation type' $(TOP_CLEAN_MARKERS); then \
-	  rm -f $(TOP_RESULTS)/5_2_route_clean.odb $(TOP_RESULTS)/5_2_route_clean-failed.odb && \
-	  $(TOP_MAKE) TOP_CLEAN_SOURCE=$(TOP_RESULTS)/5_2_route.odb TOP_CLEAN_MARKERS=$(TOP_CLEAN_MARKERS) \
+	  rm -f $(TOP_RESULTS)/5_2_route_clean*.odb $(TOP_RESULTS)/5_2_route_clean-nets*.txt && \
+	  { $(TOP_MAKE) TOP_CLEAN_SOURCE=$(TOP_RESULTS)/5_2_route.odb TOP_CLEAN_MARKERS=$(TOP_CLEAN_MARKERS) \
 	    TOP_CLEAN_RESULT=$(TOP_RESULTS)/5_2_route_clean.odb RUN_SCRIPT=$(TOP_CLEAN_SCRIPT) \
-	    RUN_LOG_NAME_STEM=5_2_route_clean run && \
+	    RUN_LOG_NAME_STEM=5_2_route_clean run || true; } && \
+	  for round in 2 3 4; do \
+	    test -s $(TOP_RESULTS)/5_2_route_clean-failed.odb -a -s $(TOP_RESULTS)/5_2_route_clean-nets.txt || break; \
+	    mv $(TOP_RESULTS)/5_2_route_clean-failed.odb $(TOP_RESULTS)/5_2_route_clean-round$$round.odb; \
+	    mv $(TOP_RESULTS)/5_2_route_clean-nets.txt $(TOP_RESULTS)/5_2_route_clean-nets$$round.txt; \
+	    $(TOP_MAKE) RUN_SCRIPT=$(TOP_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=5_2_route_clean_round$$round \
+	      ECO_REROUTE_SOURCE=$(TOP_RESULTS)/5_2_route_clean-round$$round.odb \
+	      ECO_REROUTE_NETS=$(TOP_RESULTS)/5_2_route_clean-nets$$round.txt \
+	      ECO_REROUTE_RESULT=$(TOP_RESULTS)/5_2_route_clean.odb ECO_REROUTE_FAILED=$(TOP_RESULTS)/5_2_route_clean-failed.odb \
+	      ECO_REROUTE_NEXT=$(TOP_RESULTS)/5_2_route_clean-nets.txt \
+	      ECO_REROUTE_REPORT=$(TOP_REPORTS)/5_route_clean_drc_round$$round.rpt \
+	      ECO_REROUTE_PREPARE=$(TOP_FLOW)/route_prepare.tcl ECO_REROUTE_FINISH=$(TOP_FLOW)/route_finish.tcl \
+	      ECO_REROUTE_FILL=0 run || true; \
+	  done; \
 	  test -s $(TOP_RESULTS)/5_2_route_clean.odb && \
 	  mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_markers.odb && \
 	  mv $(TOP_CLEAN_MARKERS) $(TOP_REPORTS)/5_route_drc_markers.rpt && \
-	  cp $(TOP_REPORTS)/5_route_clean_drc.rpt $(TOP_CLEAN_MARKERS) && \
+	  cp $$(ls -t $(TOP_REPORTS)/5_route_clean_drc*.rpt | head -1) $(TOP_CLEAN_MARKERS) && \
 	  mv $(TOP_RESULTS)/5_2_route_clean.odb $(TOP_RESULTS)/5_2_route.odb; \
 	else \
 	  echo "top-route-clean: no markers in $(notdir $(TOP_CLEAN_MARKERS))"; \

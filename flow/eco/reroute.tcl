@@ -6,6 +6,9 @@ foreach variable {ECO_REROUTE_SETUP ECO_REROUTE_PREPARE ECO_REROUTE_FINISH} {
     set ::env($variable) ""
   }
 }
+if { ![info exists ::env(ECO_REROUTE_FILL)] } {
+  set ::env(ECO_REROUTE_FILL) 1
+}
 if { $::env(ECO_REROUTE_SETUP) ne "" } {
   source $::env(ECO_REROUTE_SETUP)
 }
@@ -51,7 +54,10 @@ lassign [eco_route $block $names {} $::env(ECO_REROUTE_REPORT)] violations lines
 puts [join $lines \n]
 
 # FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
+# A database from before the flow's fill step (the top's clean route) is left without fill.
+if { $::env(ECO_REROUTE_FILL) } {
+  filler_placement $::env(FILL_CELLS)
+}
 check_placement
 global_connect
 
