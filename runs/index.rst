@@ -526,6 +526,36 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 5,646 after pass 1 (router), not finished
      - 45,315 (none added)
      - part-eco-2.rst
+   * - part-repair-4 to -6
+     - dqs_part
+     - repair stage's ECO route with obstructions: 11 markers left from pass 5 on at 27 GB (4); rounds in one session stopped with DRT-0218 (5); rounds in sessions of their own (6)
+     - +20.0 (stage's own session, before the route)
+     - 0
+     - 
+     - 
+     - 11 after round 1 (router)
+     - 22 cells resized
+     - part-repair-4.rst
+   * - top-route-9
+     - dqs_top
+     - detailed route, 4 passes, on the routed partition's views, a third of the rail stacks
+     - +0.3 at global route; -40.6 after pass 3 (flow's extraction)
+     - -0.04
+     - -15.1 ps FF
+     - 0
+     - 15 (router)
+     - 22,025 cells, 24.9% of the rows
+     - top-route-9.rst
+   * - top-signoff-2
+     - dqs_top
+     - whole sign-off run and flat timing (flat-timing-2) on top-route-9's layout
+     - -40.6 (1 endpoint); flat -40.6
+     - -0.04
+     - -13.2 ps FF; flat -8.2 ps FF
+     - 
+     - 15 routing markers, 2 LVS short groups; IR drop 7.78%
+     - 
+     - top-signoff-2.rst
 
 Cell counts
 -----------

@@ -128,6 +128,13 @@ modes = ["func"]
 reason = "the AXI slave drops its handshake as soon as arst_n falls, as AXI asks, so the raw pin gates these registers and clock-gate enables; its release reaches none of them, since they are held by the running flag, which the synchronized reset has cleared while the pin stays low for the three aclk cycles that the interface specification requires"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "arst_n"]
+to = ["u_reset_sync.first_stage", "u_axi_reset_sync.first_stage"]
+modes = ["shift"]
+reason = "the synchronizers' first stages are scan flops, and in shift scan_en selects their scan input, so the reset pins do not reach them; the synchronizers themselves are checked in func"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "arst_n"]
 modes = ["func"]

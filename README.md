@@ -66,16 +66,20 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make top-synth` ... `top-final`, `top-views` | the top through the flow, on the routed partition's views (`TOP_PART_SOURCE=placed` for the earlier ones) |
 | `make top-repair` | an ECO on the routed top (ORFS variant `repair`): slew, capacitance, setup and hold repaired with the unchanged cells locked, and only the changed nets routed again |
 | `make check-floorplan`, `check-floorplan-selftest` | holds the placed partition to the floorplan and scan targets |
-| `make signoff` | both levels to GDS, the sign-off command on each level and the checks below (hours, outside CI) |
+| `make signoff` | both levels to GDS, the class-7 ECO and the reassembled top, the sign-off command on the four configurations and the checks below (hours, outside CI) |
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
 | `make pictures` | the small layout picture in runs/ |
 | `make eco-rtl` | the class-7 ECO's RTL: a copy of rtl/ in build/eco_rtl/ with the patch in eco/ applied, stopping when a hunk does not apply cleanly |
 | `make eco-bench`, `eco-xprop` | the testbench runs of designs/dqs_top_eco.json and the four-state simulation, on that copy |
 | `make eco-cells` | Yosys maps one port scheduler from rtl/ and from the copy alike, for the size of the change |
 | `make part-eco-synth` | the flow's synthesis of the patched RTL, in the partition's ORFS variant `eco`, which the ECO's layout is proved against |
-| `make part-eco` | the class-7 ECO on the routed partition (variant `eco`): spare gates rewired by script from the nets that eco/class7_nets.py finds in the database's netlist, only the changed nets routed again, to GDS; sign-off by signoff/dqs_part_eco.toml |
+| `make part-eco` | the class-7 ECO on the signed routed partition (variant `eco`): spare gates rewired by script from the nets that eco/class7_nets.py finds in the database's netlist, only the changed nets routed again, to GDS; sign-off by signoff/dqs_part_eco.toml |
+| `make part-eco-views`, `part-eco-lef` | the ECO'd partition's views in build/dqs_part/views_eco, and the line-by-line comparison of its LEF with the signed one (self-test `part-eco-lef-selftest`) |
+| `make top-eco` | the signed top reassembled with the ECO'd partition (top variant `eco`): the top's database, netlist and parasitics copied unchanged, the GDS merged again; sign-off by signoff/dqs_top_eco.toml |
+| `make flat-timing-eco` | flat timing on the sign-off runs of the ECO'd partition and the reassembled top |
+| `make views` | the hand-off views of both levels before and after the ECO: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode (doc/integration.rst) |
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after pass N, counted from 0, with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks and `make signoff` take the repaired database instead of the routed one (`signoff run signoff/dqs_part.toml -D part_variant=repair` for the command alone). The default stays `base` while the repair's route leaves markers that the router does not report.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after pass N, counted from 0, with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one (`signoff run signoff/dqs_part.toml -D part_variant=repair` for the command alone), and `TOP_VARIANT=repair` does the same for the top. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to three more rounds, each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst).
 
 ## Our own checks
 
