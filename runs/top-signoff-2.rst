@@ -42,7 +42,7 @@ What fails
      - 1,936 n-well pieces without a tap
      - the command does not see the taps inside the partitions (pending row, tool)
 
-The top's repair stage is for the timing, slew and clock slew misses, and the clean route for the markers. The shift-mode crossings are those of the reset pins into the synchronizers' first stages, which are scan flops, so in shift their input is the scan data. They now have an entry of their own for shift mode in the top's sign-off configurations.
+The top's repair stage is for the timing, slew and clock slew misses, and the clean route for the markers. The shift-mode crossings are those of the reset pins into the synchronizers' first stages and the AXI slave's registers. In shift, scan_en selects every flop's scan input and opens every clock gate, so the pins reach no register. They now have an entry of their own for shift mode in the top's sign-off configurations, and ``signoff run signoff/dqs_top.toml --only crossings`` then passed on this layout (8 items).
 
 Static IR drop
 --------------

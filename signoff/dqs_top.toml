@@ -130,9 +130,8 @@ reason = "the AXI slave drops its handshake as soon as arst_n falls, as AXI asks
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "arst_n"]
-to = ["u_reset_sync.first_stage", "u_axi_reset_sync.first_stage"]
 modes = ["shift"]
-reason = "the synchronizers' first stages are scan flops, and in shift scan_en selects their scan input, so the reset pins do not reach them; the synchronizers themselves are checked in func"
+reason = "in shift scan_en selects the scan input of every flop, the reset synchronizers' first stages and the AXI slave's registers included, and opens every clock gate, so the reset pins reach no register; the same crossings are checked in func"
 
 [[crossing]]
 scheme = "synchroniser"
