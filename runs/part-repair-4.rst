@@ -28,7 +28,30 @@ The route now runs in rounds (flow/eco/route.tcl). A round stops after six passe
 
 The guides of these nets had been taken off while they were held and put back afterwards. A test session that held and released every net showed the same guides before and after, so the cause is not in the copy. The nets of a later round now get new guides from an incremental global route, as the top's clean route does.
 
-part-repair-6
--------------
+part-repair-6 and part-repair-7
+-------------------------------
 
-The same stage with the incremental global route for the nets of a later round.
+part-repair-6 added an incremental global route for the nets of a later round, in the same session. The top's clean route ran the same code beside it (top-route-9) and stopped in its second round with DRT-0218 on 7 nets as well, so part-repair-6 was stopped before it got there. New guides do not help: the router keeps its pin access from the first call, which skipped the pins of the nets that were special then.
+
+Each later round is now a session of its own. A stage whose route leaves markers writes its database as 6_1_fill-failed.odb with the nets for the next round, and make runs flow/eco/reroute.tcl on it, up to three times: an incremental global route of those nets, then the held route of six passes. part-repair-7 (``make part-repair PART_SIGNOFF_PARASITICS=build/signoff/part_base/parasitics``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed
+     - held, obstructions
+     - violations after each pass
+     - time
+   * - 1 (the stage)
+     - 70, with 34 more over the changed cells
+     - 42,780, 404,201
+     - 1,951, 194, 81, 44, 44, 11, 11
+     - 45 min
+   * - 2 (reroute.tcl)
+     - the 27 that the 11 markers name
+     - 42,888, 150,903
+     - 281, 25, 16, 1, 1, 0
+     - 15 min at 9 GB
+
+The stage took 52 min from the routed database to GDS. The repaired database has the same 22 resized cells as part-repair-3 and reached the router's 0 without a pass on stubborn tiles.

@@ -2,32 +2,38 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
+![routed top dqs_top (top-route-9, 529.0 x 124.2 um): four partitions in a row, the command FIFO macros in the channels, the top's logic in the north strip](runs/dqs_top_routed.png)
+
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
 The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either.
 
-The partition was routed on the reopened RTL with no router violation (part-route-4), and its sign-off run passes every layout check: DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) pass (part-signoff-3). Setup at SS misses by 4.4 ps on 7 endpoints. The repair stage closes it (+5.0 ps at sign-off), but its ECO route leaves 128 routing markers that the router does not see against the nets it holds (part-repair-3, part-signoff-4), so the unrepaired database stays the signed variant. The top was rebuilt on the new partition outline (529.0 x 124.2 um) and routes to 79 markers after four passes, most of them against the pads of the rail-to-M7 via stacks in the north strip, where the buses run (top-route-8). It has no routed database on the reopened RTL yet, so the top's and the flat figures below are still those of the first freeze (top-signoff-1, flat-timing-1). The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL, with setup missed by 27.1 ps and 326 routing markers of the same kind (part-eco-1). The markers come from the held nets' shapes, which the router saw without their patches and checks for no corner spacing. The ECO route now keeps the patches and, for the class-7 stage, draws nearby held shapes as obstructions, and the stage ends with a repair by threshold-voltage swaps (+5.05 ps when run by hand on part-eco-1's layout), but no complete run has tried these yet (part-eco-2).
+The partition was routed on the reopened RTL with no router violation (part-route-4), and its sign-off run passes every layout check: DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) pass (part-signoff-3). Setup at SS misses by 4.4 ps on 7 endpoints, so this database as the route left it stays the signed variant. The repair stage closes setup (+0.1 ps at sign-off), and its ECO route now shows the held nets' nearby shapes to the router as obstructions and reroutes the nets of its markers in further rounds, each a session of its own. That took its routing markers from 128 to 12, all corner spacing on one 73-pin net that the router reported clean (part-repair-7, part-signoff-5).
+
+The top was rebuilt on the routed partition's views with a third of the rail-to-M7 via stacks in the strips, and its detailed route came to 15 markers after four passes, against 79 before (top-route-9). Its first sign-off run on the reopened RTL (top-signoff-2, on that layout before the clean route and the top's repair stage) passes DRC, equivalence, crossings, clocks' port skew, power (28.9 mW) and the throughput goal. It misses setup by 40.6 ps on one clock-gate enable, hold by 13.2 ps at FF on the eg_pause inputs, and the slew limit on 179 pins, which the top's repair stage is for. Static IR drop was measured for the first time and misses badly: 7.78% on VDD against 2.0%, in the north strip's first row, whose rail lies in the partitions' grid halo and has stacks only in the channels, and 2.3 to 2.8% on the other rows of the strip, which is 20 to 37 um from the nearer row of feed points. The fix changes the top's grid and feed points and needs a rebuild of the top. Flat timing on both routed levels (flat-timing-2) shows the boundary in order: the partitions' flops sit 4 to 50 ps after the top's registers next to them, and the port registers spread 34.7 ps against 58.8 ps.
+
+The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL (part-eco-1). Its route now works as the repair stage's, and its run from the repaired database had not finished when this was written (part-eco-3). The ECO's hand-off (make part-eco-views, part-eco-lef, top-eco, flat-timing-eco, make views and signoff/dqs_top_eco.toml) is in place and has not run yet, except the partition's hand-off files on the signed database.
 
 The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: -4.4 ps on 7 endpoints, total -14 ps (+5.0 ps after the repair stage, whose layout has routing markers); top: +1.0 ps at global route, not signed off on the reopened RTL (first freeze: -49.2 ps); flat: -29.7 ps on the first freeze | part-signoff-3, part-signoff-4, top-route-8, top-signoff-1, flat-timing-1 |
-| hold at SS and FF | met | partition +26.0 ps SS, +3.8 ps FF; top +14.4 ps SS, +9.7 ps FF at global route (first freeze at sign-off: -7.9 ps SS, -15.6 ps FF); flat -75.0 ps SS, -15.6 ps FF on the first freeze | part-signoff-3, top-route-8, top-signoff-1, flat-timing-1 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: -4.4 ps on 7 endpoints, total -14 ps (+0.1 ps after the repair stage, whose layout has 12 routing markers); top: -40.6 ps on 1 endpoint before the top's repair stage; flat: -40.6 ps, the top's own path | part-signoff-3, part-signoff-5, top-signoff-2, flat-timing-2 |
+| hold at SS and FF | met | partition +26.0 ps SS, +3.8 ps FF; top -1.5 ps SS, -13.2 ps FF before the top's repair stage; flat -1.5 ps SS, -8.2 ps FF (-7.4 ps across the boundary) | part-signoff-3, top-signoff-2, flat-timing-2 |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle), also in the partition's sign-off run | bench `workload`, part-signoff-3 |
 | status event to first command | at most 18 cycles | 10 cycles | bench `latency` (bench-2) |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | bench-2, debt-1, debt-2, debt-3, mode-1 |
-| SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top at global route) | `make targets` on part-route-4 and top-route-8 |
+| SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top) | `make targets` on part-route-4 and top-route-8 |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | `make targets` on part-route-4, part-signoff-3 |
 | channels between partitions | at most 12 um | 11.88 um, die 529.0 x 124.2 um (65,700 um2, goal at most 70,000) | top-route-8 |
 | partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | part-route-4 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top on M2 to M7 with 79 router markers after pass 3 (route not finished) | part-signoff-3, top-route-8 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no violation, DRC and LVS passed; top on M2 to M7 with 15 router markers after pass 3 (clean route not yet completed), DRC passed in the windows drawn | part-signoff-3, top-route-9, top-signoff-2 |
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
-| cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,228 at global route | part-signoff-3, top-route-8 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (VSS), 0.94% (VDD), an estimate with 1.0 mW a register file; top not measured | part-signoff-3 |
-| flat timing with extracted parasitics | met at SS and FF | first freeze, functional mode: setup -29.7 ps and hold -75.0 ps at SS, setup +249.9 ps and hold -15.6 ps at FF; not run on the reopened RTL | flat-timing-1 |
+| cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,025 routed | part-signoff-3, top-route-9 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (VSS), 0.94% (VDD); top 7.78% (VDD), 5.14% (VSS), both estimates with 1.0 mW added to each register file | part-signoff-3, top-signoff-2 |
+| flat timing with extracted parasitics | met at SS and FF | functional mode: setup -40.6 ps and hold -1.5 ps at SS, setup +298.1 ps and hold -8.2 ps at FF, on the top before its repair stage | flat-timing-2 |
 
-Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. The top's sign-off figures of the first freeze used the routed partition's Liberty views on a layout with the violations of a stopped route, so they show the classes of miss rather than final values.
+Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. The top's sign-off figures are those of a layout before its clean route and repair stage, so they show the classes of miss rather than final values.
 
 ## RTL freeze
 
@@ -68,7 +74,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make check-floorplan`, `check-floorplan-selftest` | holds the placed partition to the floorplan and scan targets |
 | `make signoff` | both levels to GDS, the class-7 ECO and the reassembled top, the sign-off command on the four configurations and the checks below (hours, outside CI) |
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
-| `make pictures` | the small layout picture in runs/ |
+| `make pictures` | the small layout pictures in runs/ |
 | `make eco-rtl` | the class-7 ECO's RTL: a copy of rtl/ in build/eco_rtl/ with the patch in eco/ applied, stopping when a hunk does not apply cleanly |
 | `make eco-bench`, `eco-xprop` | the testbench runs of designs/dqs_top_eco.json and the four-state simulation, on that copy |
 | `make eco-cells` | Yosys maps one port scheduler from rtl/ and from the copy alike, for the size of the change |
@@ -79,7 +85,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make flat-timing-eco` | flat timing on the sign-off runs of the ECO'd partition and the reassembled top |
 | `make views` | the hand-off views of both levels before and after the ECO: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode (doc/integration.rst) |
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after pass N, counted from 0, with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one (`signoff run signoff/dqs_part.toml -D part_variant=repair` for the command alone), and `TOP_VARIANT=repair` does the same for the top. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to three more rounds, each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst).
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after pass N, counted from 0, with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one (`signoff run signoff/dqs_part.toml -D part_variant=repair` for the command alone), and `TOP_VARIANT=repair` does the same for the top. The default of both is `base`. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to three more rounds, each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst).
 
 ## Our own checks
 
