@@ -55,3 +55,41 @@ Each later round is now a session of its own. A stage whose route leaves markers
      - 15 min at 9 GB
 
 The stage took 52 min from the routed database to GDS. The repaired database has the same 22 resized cells as part-repair-3 and reached the router's 0 without a pass on stubborn tiles.
+
+Sign-off
+--------
+
+``signoff run signoff/dqs_part.toml -D part_variant=repair -j 8 --record`` (part-signoff-5, 17 min)::
+
+    SIGNOFF FAIL dqs_part (not signed off): 21 passed; failed: routing, drc, slack; open: bench,
+    coverage, mutants, gatesim
+
+Slack fails only because its pending row, written for the unrepaired database, has nothing left to excuse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - part-signoff-4 (part-repair-3)
+     - part-signoff-5 (part-repair-7)
+   * - setup at SS, hold at FF
+     - +5.0 ps, +3.8 ps
+     - +0.1 ps, +3.7 ps
+   * - routing rules
+     - 128 markers
+     - 12 markers: corner spacing on M2 (7) and M3 (5)
+   * - DRC in the 36 windows drawn
+     - 37 markers
+     - 11 markers: M2.S.6 (6) and M3.S.6 (5)
+   * - power, IR drop
+     - 56.0 mW, 0.96%
+     - 56.0 mW, pass
+
+Eleven of the 12 routing markers lie between ``g_port[0].u_port/net7089``, a net of 73 pins that round 1 routed, and held nets around (48, 15) um, for example::
+
+    Corner Spacing/M2: g_port[0].u_port/_02460_ and g_port[0].u_port/net7089 at 47.868 13.635 um
+    Corner Spacing/M3: g_port[0].u_port/net7089 and queue_units[10] at 48.771 12.571 um
+
+The router reported none of them, so the held shapes there were not drawn as obstructions. They are drawn only within a gcell of the routed nets' guides, and the router's wire for this net must have left its guides by more than that. This was not confirmed, and the next step is to draw the obstructions from the routed nets' own bounding boxes, or to check the routed nets with the router's checker after the held nets are released and route another round on its markers.
+
+Setup at SS is met by 0.1 ps, against +5.0 ps on part-repair-3's layout with the same 22 resizes, since the reroutes moved the parasitics of the repaired paths.
