@@ -147,7 +147,7 @@ part-eco-lef:
 # A copy of the ECO'd LEF with the first pin shape moved by one track must fail the comparison.
 part-eco-lef-selftest:
 	@mkdir -p $(PART_ECO_VIEWS)/selftest
-	@awk '!done && /RECT/ { sub(/RECT [0-9.]+/, "RECT 0.072"); done = 1 } { print }' \
+	@awk '!done && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.072); done = 1 } { print }' \
 	  $(PART_ECO_VIEWS)/dqs_part.lef > $(PART_ECO_VIEWS)/selftest/moved_pin.lef
 	@if ( $(call part_eco_lef_compare,$(PART_VIEWS)/dqs_part.lef,$(PART_ECO_VIEWS)/selftest/moved_pin.lef,$(PART_ECO_VIEWS)/selftest/lef.diff) ); then \
 	  echo "SELFTEST FAIL: a moved pin passed the LEF comparison"; exit 1; \
