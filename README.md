@@ -12,7 +12,7 @@ The partition was routed on the reopened RTL with no router violation (part-rout
 
 The top was rebuilt on the routed partition's views with a third of the rail-to-M7 via stacks in the strips, and its detailed route came to 15 markers after four passes, against 79 before (top-route-9). Its first sign-off run on the reopened RTL (top-signoff-2, on that layout before the clean route and the top's repair stage) passes DRC, equivalence, crossings, clocks' port skew, power (28.9 mW) and the throughput goal. It misses setup by 40.6 ps on one clock-gate enable, hold by 13.2 ps at FF on the eg_pause inputs, and the slew limit on 179 pins, which the top's repair stage is for. Static IR drop was measured for the first time and misses badly: 7.78% on VDD against 2.0%, in the north strip's first row, whose rail lies in the partitions' grid halo and has stacks only in the channels, and 2.3 to 2.8% on the other rows of the strip, which is 20 to 37 um from the nearer row of feed points. The fix changes the top's grid and feed points and needs a rebuild of the top. Flat timing on both routed levels (flat-timing-2) shows the boundary in order: the partitions' flops sit 4 to 50 ps after the top's registers next to them, and the port registers spread 34.7 ps against 58.8 ps.
 
-The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL (part-eco-1). Its route now works as the repair stage's, and its run from the repaired database had not finished when this was written (part-eco-3). The ECO's hand-off (make part-eco-views, part-eco-lef, top-eco, flat-timing-eco, make views and signoff/dqs_top_eco.toml) is in place and has not run yet, except the partition's hand-off files on the signed database.
+The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL (part-eco-1). Its route now works as the repair stage's, and its run from the repaired database had not finished when this was written (part-eco-3). The ECO's hand-off (make part-eco-views, part-eco-lef, top-eco, flat-timing-eco, make views and signoff/dqs_top_eco.toml) is in place and has not run on an ECO'd database yet. Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, its Liberty views at SS, TT and FF among them, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views.
 
 The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
