@@ -31,7 +31,7 @@ The guides of these nets had been taken off while they were held and put back af
 part-repair-6 and part-repair-7
 -------------------------------
 
-part-repair-6 added an incremental global route for the nets of a later round, in the same session. The top's clean route ran the same code beside it (top-route-9) and stopped in its second round with DRT-0218 on 7 nets as well, so part-repair-6 was stopped before it got there. New guides do not help: the router keeps its pin access from the first call, which skipped the pins of the nets that were special then.
+part-repair-6 added an incremental global route for the nets of a later round, in the same session. The top's clean route ran the same code beside it (top-route-9) and stopped in its second round with DRT-0218 on 7 nets as well, so part-repair-6 was stopped before it got there. New guides do not help. The likely cause, which was not confirmed, is that the router keeps its pin access from the first call, which skipped the pins of the nets that were special then.
 
 Each later round is now a session of its own. A stage whose route leaves markers writes its database as 6_1_fill-failed.odb with the nets for the next round, and make runs flow/eco/reroute.tcl on it, up to three times: an incremental global route of those nets, then the held route of six passes. part-repair-7 (``make part-repair PART_SIGNOFF_PARASITICS=build/signoff/part_base/parasitics``):
 

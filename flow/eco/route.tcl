@@ -217,9 +217,9 @@ proc eco_release_nets { held } {
 # obstruction a marker touches, while every other net is held again, the last round's new wires
 # too. Each round is a session of its own (flow/eco/reroute.tcl): a second detailed route in one
 # session stopped with DRT-0218 (guide not connected to the design) on the nets that the first
-# had held, even with new guides (part-repair-5, top-route-9), since the router keeps its pin
-# access from the first call, which skipped the pins of special nets. The nets for the next
-# round are left in ::eco_next_nets.
+# had held, even with new guides (part-repair-5, top-route-9). The likely cause, not confirmed,
+# is that the router keeps its pin access from the first call, which skipped the pins of special
+# nets. The nets for the next round are left in ::eco_next_nets.
 proc eco_route { block released boxes report { passes 6 } } {
   set start [clock seconds]
   lassign [eco_hold_nets $block $released $boxes 1] held freed
