@@ -536,6 +536,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 11 after round 1 (router)
      - 22 cells resized
      - part-repair-4.rst
+   * - part-signoff-5
+     - dqs_part
+     - whole sign-off run on part-repair-7 (PART_VARIANT=repair), 21 checks pass
+     - +0.1
+     - 0
+     - +3.7 ps FF
+     - 
+     - 12 routing markers, 11 DRC markers
+     - 
+     - part-repair-4.rst
    * - top-route-9
      - dqs_top
      - detailed route, 4 passes, on the routed partition's views, a third of the rail stacks
