@@ -64,3 +64,16 @@ Clean route
 -----------
 
 ``make top-route-clean`` reroutes the nets that the markers name, now with the held shapes near them drawn as obstructions (flow/eco/route.tcl). Its first run released 11 nets and 238 more with wires over their cells, and the router went from 1,356 to 23 violations in six passes, then 17 in a pass on stubborn tiles. The second round, in the same session, stopped with DRT-0218 on 7 nets, as part-repair-5's did, and the stage now runs each round in a session of its own.
+
+Repair stage (stopped)
+----------------------
+
+``make top-repair THREADS=4`` ran on this layout with top-signoff-2's extraction. Its edits, judged in the stage's own session with placement parasitics on the touched nets, close the timing::
+
+    changes: 391 cells added, 39 resized, 0 removed, 0 moved, 775 nets with other pins, 854 touched nets, 463 wires removed
+    edited slow setup: worst 7.3 ps, total 0.0 ps
+    edited fast hold: worst 10.0 ps, total 0.0 ps
+    edited max slew: 60 pins over the limit, worst 347.6 ps against 320.0 ps
+    edited typical clock pin slew: worst 133.5 ps at u_fifo2/u_ram/u_macro/rclk, 4 pins over 60 ps
+
+Its ECO route held 21,723 nets, rerouted 600 beside the changed cells and drew 511,534 obstructions. It was stopped as it began, since the machine's memory was down to 7 GB with the class-7 ECO's route and a CI run beside it. 60 slew misses and the FIFO's clock pin slew are left by the edits themselves, and the layout is to be rebuilt for the IR drop in any case (top-signoff-2).
