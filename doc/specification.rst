@@ -423,7 +423,9 @@ That is 86 spare cells and 22 ties a port, 432 cells in the partition, or 1.2% o
 Power
 -----
 
-Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed at points on its M9 straps, each rail's points 50 um apart in both directions.
+Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed at points on its M9 straps, each rail's points 50 um apart in both directions. The rows of points start at the middle of the north strip, where most of the top's cells are, and step south over the partitions (y = 115.2, 65.2 and 15.2 um on VDD). The VSS straps on M9 end at the last VSS strap on M8, so the north row of VSS points sits on that crossing at y = 112.5 um.
+
+The partitions' grid keeps a halo of 0.54 um, half of the rows' 1.08 um. pdngen draws no rail stack inside that halo, and with a halo as wide as the rows' the rail along the partitions' north edge was fed only in the channels.
 
 In the strips, each M1/M2 rail joins the M7 straps of its net through a via stack under every third strap, one strap further along on each following rail. A rail then runs at most 16.2 um from a stack. Taking 15 mW for the top's own logic (an estimate, since a partition's 37,000 cells take about 10 mW at SS) spread over the north strip's 33 rails of each net, a rail carries about 1.4 uA per um. With the rails' 28 ohm per um (M1 and M2 together), the drop along a rail between two stacks is i r L^2 / 8, about 1.3 mV or 0.2% of 0.63 V, against 0.14 mV with a stack under every strap. The stacks that are left out free the M3 to M6 tracks under the north strip's buses (run top-route-9).
 

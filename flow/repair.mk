@@ -1,11 +1,20 @@
 # REROUTE ROUNDS
 # A stage whose ECO route leaves markers writes 6_1_fill-failed.odb and the nets for another
 # round (reroute_nets.txt). Each further round is a session of its own (flow/eco/reroute.tcl),
-# up to ECO_REROUTE_ROUNDS of them, and a clean round writes 6_1_fill.odb. Arguments: the
-# stage's ORFS command, its results and reports folders, and the global router's settings.
+# up to ECO_REROUTE_ROUNDS of them. A clean database (6_1_fill.odb) is first checked afresh by
+# the router's checker (flow/eco/check_route.tcl), which sends it back as a failed one when a
+# marker names a net that the stage routed. Arguments: the stage's ORFS command, its results and
+# reports folders, and the global router's settings.
 ECO_REROUTE_ROUNDS ?= 3
-eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 1 ))); do \
+eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 2 ))); do \
+    if test -s $(2)/6_1_fill.odb; then \
+      $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/check_route.tcl RUN_LOG_NAME_STEM=6_0_check_round$$round \
+        ECO_CHECK_SOURCE=$(2)/6_1_fill.odb ECO_CHECK_NETS=$(2)/routed_nets.txt \
+        ECO_CHECK_FAILED=$(2)/6_1_fill-failed.odb ECO_CHECK_NEXT=$(2)/reroute_nets.txt \
+        ECO_CHECK_REPORT=$(3)/5_route_check_round$$round.rpt run || true; \
+    fi; \
     test -s $(2)/6_1_fill-failed.odb -a -s $(2)/reroute_nets.txt || break; \
+    test $$round -le $$(( $(ECO_REROUTE_ROUNDS) + 1 )) || break; \
     mv $(2)/6_1_fill-failed.odb $(2)/6_1_fill-round$$round.odb; \
     mv $(2)/reroute_nets.txt $(2)/reroute_nets_round$$round.txt; \
     $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute_round$$round \

@@ -50,6 +50,9 @@ proc eco_wire_patches { wire } {
   return $patches
 }
 
+# Obstructions are drawn within this distance of the routed nets' guides, in database units.
+set ::eco_obstruction_margin 570
+
 proc eco_hold_nets { block released boxes { obstruct 0 } } {
   set ::eco_obstructions {}
   set ::eco_obstruction_shapes {}
@@ -149,7 +152,7 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
   # Obstructions near the routed nets
   if { $obstruct } {
     set bin [$block getDbUnitsPerMicron]
-    set margin 570
+    set margin $::eco_obstruction_margin
     set near [dict create]
     set areas $boxes
     foreach name [concat $released $freed] {
@@ -228,10 +231,20 @@ proc eco_route { block released boxes report { passes 6 } } {
   set violations [drt::detailed_route_num_drvs]
   set ::eco_next_nets [eco_marker_nets $block $report]
   eco_release_nets $held
+  eco_append_routed_nets [concat $released $freed]
   set line [format "detailed route: %d nets routed, %d rerouted beside the changed cells, %d held, %d violations in %d s" \
     [llength $released] [llength $freed] [expr { [llength $held] / 3 }] $violations \
     [expr { [clock seconds] - $start }]]
   return [list $violations [list $line]]
+}
+
+# Every net that the stage's rounds have routed, for the check of flow/eco/check_route.tcl.
+proc eco_append_routed_nets { names } {
+  set channel [open $::env(RESULTS_DIR)/routed_nets.txt a]
+  foreach name $names {
+    puts $channel $name
+  }
+  close $channel
 }
 
 # The nets for the next round, one name a line, for flow/eco/reroute.tcl.
@@ -244,18 +257,23 @@ proc eco_write_next_nets { path } {
 }
 
 # Nets that a marker names, and held nets whose obstruction lies within 0.1 um of a marker on
-# its layer. Called while the held nets are still special, so those are named as well.
-proc eco_marker_nets { block report } {
+# its layer. Called while the held nets are still special, so those are named as well. With a
+# dictionary of routed nets, a marker that names none of them is left out, and the count of those
+# kept is left in ::eco_marker_count.
+proc eco_marker_nets { block report { routed {} } } {
   if { ![file exists $report] } {
     utl::error FLW 964 "ECO route: the router wrote no report $report."
   }
   set markers {}
   set entries 0
+  set skipped 0
   set names [dict create]
+  set entry_names {}
   set channel [open $report]
   while { [gets $channel line] >= 0 } {
     if { [regexp {^violation type:} $line] } {
       incr entries
+      set entry_names {}
     } elseif { [regexp {^\s*srcs:(.*)$} $line -> text] } {
       foreach source [regexp -all -inline {\S+} $text] {
         if { [string match net:* $source] } {
@@ -264,20 +282,28 @@ proc eco_marker_nets { block report } {
             utl::error FLW 965 "ECO route: a marker names $source, which is not in the database."
           }
           if { [$net getSigType] ni {POWER GROUND} } {
-            dict set names [$net getName] 1
+            lappend entry_names [$net getName]
           }
         }
       }
     } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
                   x1 y1 x2 y2 layer] } {
+      if { [dict size $routed] > 0 && [llength [lmap name $entry_names {
+             if { [dict exists $routed $name] } { set name } else { continue } }]] == 0 } {
+        incr skipped
+        continue
+      }
+      foreach name $entry_names {
+        dict set names $name 1
+      }
       set bin [$block getDbUnitsPerMicron]
       lappend markers [list $layer [expr { round(($x1 - 0.1) * $bin) }] [expr { round(($y1 - 0.1) * $bin) }] \
         [expr { round(($x2 + 0.1) * $bin) }] [expr { round(($y2 + 0.1) * $bin) }]]
     }
   }
   close $channel
-  if { [llength $markers] != $entries } {
-    utl::error FLW 966 "ECO route: [llength $markers] markers read from $entries entries of $report."
+  if { [llength $markers] + $skipped != $entries } {
+    utl::error FLW 966 "ECO route: [expr { [llength $markers] + $skipped }] markers read from $entries entries of $report."
   }
   foreach shape $::eco_obstruction_shapes {
     lassign $shape layer x1 y1 x2 y2 name
@@ -288,6 +314,7 @@ proc eco_marker_nets { block report } {
       }
     }
   }
-  utl::info FLW 967 "ECO route: $entries markers name [dict size $names] nets."
+  set ::eco_marker_count [llength $markers]
+  utl::info FLW 967 "ECO route: $entries markers, $skipped of them on no routed net, name [dict size $names] nets."
   return [dict keys $names]
 }

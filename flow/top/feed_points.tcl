@@ -4,8 +4,12 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set spacing 50.0
 
+# The rows are laid from the middle of the north strip southwards, since most of the top's cells
+# are there. With rows over the partitions only, the strip lay 20 to 37 um from the nearer row
+# and drew its current along the straps (top-signoff-2).
+set north_strip [expr {$die_height - $::env(TOP_NORTH_STRIP) / 2.0}]
 set rows {}
-for {set y [expr {$die_height / 2 - $spacing / 2}]} {$y < $die_height} {set y [expr {$y + $spacing}]} {
+for {set y $north_strip} {$y > 0} {set y [expr {$y - $spacing}]} {
   lappend rows $y
 }
 
@@ -37,10 +41,11 @@ foreach net {VDD VSS} {
     if { $distance > $spacing / 4 } {
       continue
     }
+    # pdngen ends each M9 strap at its net's last M8 strap, so a point beyond the end is moved
+    # onto that crossing (VSS ends 11 um below the top edge).
     foreach y $rows {
-      if { $y > $low && $y < $high } {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
-      }
+      set y [expr { min(max($y, $low + 0.8), $high - 0.8) }]
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
     }
   }
   lappend lines "power.sources.$net = \[[join $points {, }]\]"

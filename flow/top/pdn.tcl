@@ -27,8 +27,10 @@ add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114}
 # PARTITIONS
 # The partitions' supply pins are on M6 and join the M7 straps. pdngen's V6 arrays stand 34 nm
 # apart where the rules want 45 (V6.S.1-2-3), so the cut pitch is given.
+# The halo is half of the rows' 1.08 um, since pdngen draws no rail stack inside it, and the
+# rail along the partitions' north edge lies 1.08 um from them (top-signoff-2: 49 mV on it).
 define_pdn_grid -name {partition} -voltage_domains {CORE} -macro -cells {dqs_part} \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid {partition} -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # COMMAND FIFOS

@@ -1,0 +1,37 @@
+# DATABASE
+read_db $::env(ECO_CHECK_SOURCE)
+set block [ord::get_db_block]
+source [file dirname [info script]]/route.tcl
+set ::eco_obstruction_shapes {}
+
+# NETS ROUTED BY THE STAGE
+set routed [dict create]
+set channel [open $::env(ECO_CHECK_NETS)]
+while { [gets $channel line] >= 0 } {
+  if { [string trim $line] ne "" } {
+    dict set routed [string trim $line] 1
+  }
+}
+close $channel
+if { [dict size $routed] == 0 } {
+  utl::error FLW 990 "Route check: $::env(ECO_CHECK_NETS) names no net."
+}
+
+# CHECK
+# A round can end with no marker in the router's own count and still leave some: part-signoff-5's
+# fresh check found 12 corner-spacing markers on M2 and M3 beside a net routed in round 1, against
+# held wires that were not drawn as obstructions. The checker is therefore run on the whole
+# database, and a marker that names a net of the stage sends the nets that it names to another
+# round. Markers on other nets only are the base route's and are left alone here.
+file delete $::env(ECO_CHECK_REPORT)
+drt::check_drc -output_file $::env(ECO_CHECK_REPORT)
+set names [eco_marker_nets $block $::env(ECO_CHECK_REPORT) $routed]
+
+# RESULT
+if { $::eco_marker_count > 0 } {
+  file rename -force $::env(ECO_CHECK_SOURCE) $::env(ECO_CHECK_FAILED)
+  set ::eco_next_nets $names
+  eco_write_next_nets $::env(ECO_CHECK_NEXT)
+  utl::error FLW 991 "Route check: $::eco_marker_count markers on the stage's nets, [llength $names] nets for another round."
+}
+utl::info FLW 992 "Route check: no marker on the [dict size $routed] nets of the stage."
