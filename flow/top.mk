@@ -243,8 +243,9 @@ top-route: top-grt
 # route_clean.tcl, which reroutes only the nets that the last report names and those with wires
 # over their cells, with every other net held. The database and report with the markers are kept as
 # 5_2_route_markers.odb and 5_route_drc_markers.rpt, and the clean database takes the place of
-# 5_2_route.odb, from which the fill step and make top-final go on. The target fails if any
-# marker is left.
+# 5_2_route.odb, from which the fill step and make top-final go on. Each clean database is first
+# checked afresh by the router's checker, as in the ECO stages (flow/repair.mk). The target fails
+# if any marker is left.
 TOP_CLEAN_MARKERS = $(TOP_REPORTS)/5_route_drc.rpt
 
 top-route-clean:
@@ -252,12 +253,19 @@ top-route-clean:
 	@test -f $(TOP_CLEAN_MARKERS) || { echo "top-route-clean: no $(notdir $(TOP_CLEAN_MARKERS)) beside the routed database"; exit 1; }
 	@test $(TOP_CLEAN_MARKERS) -nt $(TOP_RESULTS)/5_1_grt.odb || { echo "top-route-clean: $(notdir $(TOP_CLEAN_MARKERS)) is older than the global route"; exit 1; }
 	if grep -q '^violation type' $(TOP_CLEAN_MARKERS); then \
-	  rm -f $(TOP_RESULTS)/5_2_route_clean*.odb $(TOP_RESULTS)/5_2_route_clean-nets*.txt && \
+	  rm -f $(TOP_RESULTS)/5_2_route_clean*.odb $(TOP_RESULTS)/5_2_route_clean-nets*.txt $(TOP_RESULTS)/routed_nets.txt && \
 	  { $(TOP_MAKE) TOP_CLEAN_SOURCE=$(TOP_RESULTS)/5_2_route.odb TOP_CLEAN_MARKERS=$(TOP_CLEAN_MARKERS) \
 	    TOP_CLEAN_RESULT=$(TOP_RESULTS)/5_2_route_clean.odb RUN_SCRIPT=$(TOP_CLEAN_SCRIPT) \
 	    RUN_LOG_NAME_STEM=5_2_route_clean run || true; } && \
-	  for round in 2 3 4; do \
+	  for round in 2 3 4 5; do \
+	    if test -s $(TOP_RESULTS)/5_2_route_clean.odb; then \
+	      $(TOP_MAKE) RUN_SCRIPT=$(TOP_ROOT)/flow/eco/check_route.tcl RUN_LOG_NAME_STEM=5_2_route_check_round$$round \
+	        ECO_CHECK_SOURCE=$(TOP_RESULTS)/5_2_route_clean.odb ECO_CHECK_NETS=$(TOP_RESULTS)/routed_nets.txt \
+	        ECO_CHECK_FAILED=$(TOP_RESULTS)/5_2_route_clean-failed.odb ECO_CHECK_NEXT=$(TOP_RESULTS)/5_2_route_clean-nets.txt \
+	        ECO_CHECK_REPORT=$(TOP_REPORTS)/5_route_check_round$$round.rpt run || true; \
+	    fi; \
 	    test -s $(TOP_RESULTS)/5_2_route_clean-failed.odb -a -s $(TOP_RESULTS)/5_2_route_clean-nets.txt || break; \
+	    test $$round -le 4 || break; \
 	    mv $(TOP_RESULTS)/5_2_route_clean-failed.odb $(TOP_RESULTS)/5_2_route_clean-round$$round.odb; \
 	    mv $(TOP_RESULTS)/5_2_route_clean-nets.txt $(TOP_RESULTS)/5_2_route_clean-nets$$round.txt; \
 	    $(TOP_MAKE) RUN_SCRIPT=$(TOP_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=5_2_route_clean_round$$round \
