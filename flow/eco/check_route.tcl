@@ -23,8 +23,41 @@ if { [dict size $routed] == 0 } {
 # held wires that were not drawn as obstructions. The checker is therefore run on the whole
 # database, and a marker that names a net of the stage sends the nets that it names to another
 # round. Markers on other nets only are the base route's and are left alone here.
+# The check covers the routed nets' wires and 2 um around them. A check of the whole partition
+# took 27.5 GB.
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set area {}
+dict for {name unused} $routed {
+  set net [$block findNet $name]
+  if { $net eq "NULL" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  $iterator begin [$net getWire]
+  while { [$iterator getNextPath $path] } {
+    while { [$iterator getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if { $area eq "" } {
+        set area $box
+      } else {
+        set area [list [expr { min([lindex $area 0], [lindex $box 0]) }] [expr { min([lindex $area 1], [lindex $box 1]) }] \
+          [expr { max([lindex $area 2], [lindex $box 2]) }] [expr { max([lindex $area 3], [lindex $box 3]) }]]
+      }
+    }
+  }
+}
+if { $area eq "" } {
+  utl::error FLW 993 "Route check: no net of $::env(ECO_CHECK_NETS) has a wire."
+}
+set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
+set die [$block getDieArea]
+set area [list [expr { max([$die xMin], [lindex $area 0] - $margin) }] [expr { max([$die yMin], [lindex $area 1] - $margin) }] \
+  [expr { min([$die xMax], [lindex $area 2] + $margin) }] [expr { min([$die yMax], [lindex $area 3] + $margin) }]]
+utl::info FLW 994 "Route check: area [lmap value $area { expr { $value / double([$block getDbUnitsPerMicron]) } }] um."
 file delete $::env(ECO_CHECK_REPORT)
-drt::check_drc -output_file $::env(ECO_CHECK_REPORT)
+drt::check_drc -box $area -output_file $::env(ECO_CHECK_REPORT)
 set names [eco_marker_nets $block $::env(ECO_CHECK_REPORT) $routed]
 
 # RESULT
