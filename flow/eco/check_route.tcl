@@ -58,7 +58,44 @@ set area [list [expr { max([$die xMin], [lindex $area 0] - $margin) }] [expr { m
 utl::info FLW 994 "Route check: area [lmap value $area { expr { $value / double([$block getDbUnitsPerMicron]) } }] um."
 file delete $::env(ECO_CHECK_REPORT)
 drt::check_drc -box $area -output_file $::env(ECO_CHECK_REPORT)
-set names [eco_marker_nets $block $::env(ECO_CHECK_REPORT) $routed]
+eco_marker_nets $block $::env(ECO_CHECK_REPORT) $routed
+
+# RECHECK OF EACH MARKER
+# A check over a large area also reports markers on lines where its tiles meet: on the base route,
+# end-of-line markers at y = 75.78 um left no marker when checked again in a 5 by 4 um box around
+# them. Each marker is therefore checked again in a box 2 um around it, and kept only if a marker
+# on its layer comes back there.
+set reach [expr { 2 * [$block getDbUnitsPerMicron] }]
+set recheck [file rootname $::env(ECO_CHECK_REPORT)]_recheck.rpt
+set names [dict create]
+set kept 0
+foreach entry $::eco_marker_entries {
+  lassign $entry layer x1 y1 x2 y2 entry_names
+  drt::check_drc -box [list [expr { $x1 - $reach }] [expr { $y1 - $reach }] [expr { $x2 + $reach }] [expr { $y2 + $reach }]] \
+    -output_file $recheck
+  set found 0
+  set channel [open $recheck]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+            rx1 ry1 rx2 ry2 rlayer] } {
+      set bin [$block getDbUnitsPerMicron]
+      if { $rlayer eq $layer && $rx1 * $bin <= $x2 + 100 && $rx2 * $bin >= $x1 - 100 && \
+           $ry1 * $bin <= $y2 + 100 && $ry2 * $bin >= $y1 - 100 } {
+        set found 1
+      }
+    }
+  }
+  close $channel
+  if { $found } {
+    incr kept
+    foreach name $entry_names {
+      dict set names $name 1
+    }
+  }
+}
+utl::info FLW 995 "Route check: $kept of $::eco_marker_count markers on the stage's nets found again."
+set ::eco_marker_count $kept
+set names [dict keys $names]
 
 # RESULT
 if { $::eco_marker_count > 0 } {

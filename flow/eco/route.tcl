@@ -259,7 +259,7 @@ proc eco_write_next_nets { path } {
 # Nets that a marker names, and held nets whose obstruction lies within 0.1 um of a marker on
 # its layer. Called while the held nets are still special, so those are named as well. With a
 # dictionary of routed nets, a marker that names none of them is left out, and the count of those
-# kept is left in ::eco_marker_count.
+# kept is left in ::eco_marker_count, with each one's layer, box and nets in ::eco_marker_entries.
 proc eco_marker_nets { block report { routed {} } } {
   if { ![file exists $report] } {
     utl::error FLW 964 "ECO route: the router wrote no report $report."
@@ -269,6 +269,7 @@ proc eco_marker_nets { block report { routed {} } } {
   set skipped 0
   set names [dict create]
   set entry_names {}
+  set ::eco_marker_entries {}
   set channel [open $report]
   while { [gets $channel line] >= 0 } {
     if { [regexp {^violation type:} $line] } {
@@ -297,6 +298,8 @@ proc eco_marker_nets { block report { routed {} } } {
         dict set names $name 1
       }
       set bin [$block getDbUnitsPerMicron]
+      lappend ::eco_marker_entries [list $layer [expr { round($x1 * $bin) }] [expr { round($y1 * $bin) }] \
+        [expr { round($x2 * $bin) }] [expr { round($y2 * $bin) }] $entry_names]
       lappend markers [list $layer [expr { round(($x1 - 0.1) * $bin) }] [expr { round(($y1 - 0.1) * $bin) }] \
         [expr { round(($x2 + 0.1) * $bin) }] [expr { round(($y2 + 0.1) * $bin) }]]
     }
