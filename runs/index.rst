@@ -566,6 +566,56 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 15 routing markers, 2 LVS short groups; IR drop 7.78%
      - 
      - top-signoff-2.rst
+   * - part-route-5
+     - dqs_part
+     - rebuilt from synthesis to the timing views, equal to part-route-4
+     - -0.25 at global route; -4.4 at sign-off
+     - -0.014
+     - +3.8 ps FF
+     - 0
+     - 0 (router)
+     - 
+     - part-route-5.rst
+   * - top-place-3
+     - dqs_top
+     - placement on the partition's placed views, new feed rows and halo, IR estimate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top-place-3.rst
+   * - part-repair-8
+     - dqs_part
+     - repair stage with a fresh router check after each clean round
+     - +20.0 in the stage's session
+     - 0
+     - +3.8 ps FF
+     - 
+     - 0 after round 4 and the check
+     - 22 cells resized
+     - part-repair-8.rst
+   * - top-route-10
+     - dqs_top
+     - detailed route, 4 passes, on the partition's placed views and the new grid
+     - +0.6 at global route; -15.0 after pass 3
+     - 
+     - -5.4 ps FF
+     - 0
+     - 40 (router)
+     - 
+     - top-route-11.rst
+   * - top-route-11
+     - dqs_top
+     - detailed route, 4 passes, on part-route-5's views and the new grid
+     - +1.4 at global route; +2.4 after pass 3 (flow's extraction)
+     - 0
+     - -22.5 ps FF
+     - 0
+     - 59 (router)
+     - 21,932 cells, 25.0% of the rows
+     - top-route-11.rst
 
 Cell counts
 -----------
