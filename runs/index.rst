@@ -596,6 +596,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 after round 4 and the check
      - 22 cells resized
      - part-repair-8.rst
+   * - part-signoff-6
+     - dqs_part
+     - whole sign-off run on part-repair-8 (PART_VARIANT=repair), 21 checks pass
+     - +0.2
+     - 0
+     - +3.7 ps FF
+     - 
+     - 12 routing markers, 11 DRC markers
+     - 
+     - part-repair-8.rst
    * - top-route-10
      - dqs_top
      - detailed route, 4 passes, on the partition's placed views and the new grid

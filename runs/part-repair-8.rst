@@ -64,3 +64,13 @@ Run
 The stage then stopped with no repaired database, as it must when a marker is left. The check with the marker recheck was added after this and run by hand on the database of round 4: ``0 of 4 markers on the stage's nets found again``, no marker on the 127 nets of the stage (86 s, 34.5 GB, since the area is nearly the whole partition). That database was then taken as 6_1_fill.odb, and the flow's report and GDS steps were run on it (do-6_report, do-gds). The stage as committed has not yet run from start to end with the recheck.
 
 The check over most of the partition takes 34.5 GB, more than the route itself, so it must not run beside another large job.
+
+Sign-off
+--------
+
+``signoff run signoff/dqs_part.toml -D part_variant=repair -j 8 --record`` (part-signoff-6, 26 min) on this database: 21 checks pass, setup at SS +0.2 ps, hold +3.7 ps, power 56.0 mW, IR drop passes. Setup now passes, so the command asks for the pending row of the base variant's setup miss to go, which stays while base is the signed variant. Routing and DRC fail on the same 12 corner-spacing markers as part-signoff-5 (M2 7, M3 5), 11 of them between ``g_port[0].u_port/net7089`` and its neighbours::
+
+    Corner Spacing/M2: g_port[0].u_port/_02460_ and g_port[0].u_port/net7089 at 47.868 13.635 um
+    Corner Spacing/M3: g_port[0].u_port/net7089 and queue_units[10] at 48.771 12.571 um
+
+The route check did see these 11 markers in each of its three runs, but left them out, since none of their nets is in the stage's list of routed nets (134 names). The same area of the base route has no marker, so the stage changed ``net7089`` or its neighbours without routing them by name, for example through the held wires that it puts back or a resized cell's pins. This is not yet found. The check's filter should compare with the base route's markers in the same area instead of with the list of nets.

@@ -8,9 +8,9 @@
 
 The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either.
 
-The partition was routed on the reopened RTL with no router violation (part-route-4), and its sign-off run passes every layout check: DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) pass (part-signoff-3). Setup at SS misses by 4.4 ps on 7 endpoints, so this database as the route left it stays the signed variant. The repair stage closes setup (+0.1 ps at sign-off), and its ECO route now shows the held nets' nearby shapes to the router as obstructions and reroutes the nets of its markers in further rounds, each a session of its own. That took its routing markers from 128 to 12, all corner spacing on one 73-pin net that the router reported clean (part-repair-7, part-signoff-5).
+The partition was routed on the reopened RTL with no router violation (part-route-4), and its sign-off run passes every layout check: DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) pass (part-signoff-3). Setup at SS misses by 4.4 ps on 7 endpoints, so this database as the route left it stays the signed variant. The repair stage closes setup (+0.1 ps at sign-off), and its ECO route now shows the held nets' nearby shapes to the router as obstructions and reroutes the nets of its markers in further rounds, each a session of its own. That took its routing markers from 128 to 12, all corner spacing on one 73-pin net that the router reported clean (part-repair-7, part-signoff-5). The partition was rebuilt on a new machine to the same database (part-route-5), and the repair stage now checks each clean round afresh with the router's checker. Its sign-off run gives setup +0.2 ps, but the same 12 markers remain, on nets that the stage did not route by name, which the check left out (part-repair-8, part-signoff-6).
 
-The top was rebuilt on the routed partition's views with a third of the rail-to-M7 via stacks in the strips, and its detailed route came to 15 markers after four passes, against 79 before (top-route-9). Its first sign-off run on the reopened RTL (top-signoff-2, on that layout before the clean route and the top's repair stage) passes DRC, equivalence, crossings, clocks' port skew, power (28.9 mW) and the throughput goal. It misses setup by 40.6 ps on one clock-gate enable, hold by 13.2 ps at FF on the eg_pause inputs, and the slew limit on 179 pins, which the top's repair stage is for. Static IR drop was measured for the first time and misses badly: 7.78% on VDD against 2.0%, in the north strip's first row, whose rail lies in the partitions' grid halo and has stacks only in the channels, and 2.3 to 2.8% on the other rows of the strip, which is 20 to 37 um from the nearer row of feed points. The fix changes the top's grid and feed points and needs a rebuild of the top. Flat timing on both routed levels (flat-timing-2) shows the boundary in order: the partitions' flops sit 4 to 50 ps after the top's registers next to them, and the port registers spread 34.7 ps against 58.8 ps.
+The top was rebuilt on the routed partition's views with a third of the rail-to-M7 via stacks in the strips, and its detailed route came to 15 markers after four passes, against 79 before (top-route-9). Its first sign-off run on the reopened RTL (top-signoff-2, on that layout before the clean route and the top's repair stage) passes DRC, equivalence, crossings, clocks' port skew, power (28.9 mW) and the throughput goal. It misses setup by 40.6 ps on one clock-gate enable, hold by 13.2 ps at FF on the eg_pause inputs, and the slew limit on 179 pins, which the top's repair stage is for. Static IR drop was measured for the first time and misses badly: 7.78% on VDD against 2.0%, in the north strip's first row, whose rail lies in the partitions' grid halo and has stacks only in the channels, and 2.3 to 2.8% on the other rows of the strip, which is 20 to 37 um from the nearer row of feed points. The grid now has a 0.54 um partition halo and a row of feed points over the north strip. An IR estimate on a placed top puts the strip at 13.3 mV (2.1%) against 57.9 mV for the old grid, with the FIFO macros still at 28 to 30 mV (top-place-3). The top was rebuilt on it and routed to its fourth pass with 59 markers and setup +2.4 ps (top-route-11); its sign-off run on that layout has not been made. Flat timing on both routed levels (flat-timing-2) shows the boundary in order: the partitions' flops sit 4 to 50 ps after the top's registers next to them, and the port registers spread 34.7 ps against 58.8 ps.
 
 The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL (part-eco-1). Its route now works as the repair stage's, and its run from the repaired database had not finished when this was written (part-eco-3). The ECO's hand-off (make part-eco-views, part-eco-lef, top-eco, flat-timing-eco, make views and signoff/dqs_top_eco.toml) is in place and has not run on an ECO'd database yet. Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, its Liberty views at SS, TT and FF among them, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views.
 
