@@ -111,7 +111,7 @@ part-eco: part-sources
 	  PART_ECO_EDITS_ONLY=$(PART_ECO_EDITS_ONLY) \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run || test $(PART_ECO_EDITS_ONLY) = 0
 ifeq ($(PART_ECO_EDITS_ONLY),0)
-	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)')
+	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_ECO_SOURCE_ODB))
 	@test -s $(PART_ECO_RESULTS)/6_1_fill.odb || { echo "part-eco: no ECO database written"; exit 1; }
 	$(PART_ECO_ORFS) do-6_report
 	$(PART_ECO_ORFS) do-gds

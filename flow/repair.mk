@@ -3,15 +3,16 @@
 # round (reroute_nets.txt). Each further round is a session of its own (flow/eco/reroute.tcl),
 # up to ECO_REROUTE_ROUNDS of them. A clean database (6_1_fill.odb) is first checked afresh by
 # the router's checker (flow/eco/check_route.tcl), which sends it back as a failed one when a
-# marker names a net that the stage routed. Arguments: the stage's ORFS command, its results and
-# reports folders, and the global router's settings.
+# new marker is found, compared with the database that the stage started from. Arguments: the
+# stage's ORFS command, its results and reports folders, the global router's settings and that
+# database.
 ECO_REROUTE_ROUNDS ?= 3
 eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 2 ))); do \
     if test -s $(2)/6_1_fill.odb; then \
       $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/check_route.tcl RUN_LOG_NAME_STEM=6_0_check_round$$round \
         ECO_CHECK_SOURCE=$(2)/6_1_fill.odb ECO_CHECK_NETS=$(2)/routed_nets.txt \
         ECO_CHECK_FAILED=$(2)/6_1_fill-failed.odb ECO_CHECK_NEXT=$(2)/reroute_nets.txt \
-        ECO_CHECK_REPORT=$(3)/5_route_check_round$$round.rpt run || true; \
+        ECO_CHECK_REPORT=$(3)/5_route_check_round$$round.rpt ECO_CHECK_REFERENCE=$(5) run || true; \
     fi; \
     test -s $(2)/6_1_fill-failed.odb -a -s $(2)/reroute_nets.txt || break; \
     test $$round -le $$(( $(ECO_REROUTE_ROUNDS) + 1 )) || break; \
@@ -48,7 +49,7 @@ part-repair: part-sources
 	  PART_REPAIR_SOURCE=$(PART_RESULTS) PART_SIGNOFF_PARASITICS=$(PART_SIGNOFF_PARASITICS) \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  PART_REPAIR_SETUP_MARGIN=$(PART_REPAIR_SETUP_MARGIN) PART_REPAIR_HOLD_MARGIN=$(PART_REPAIR_HOLD_MARGIN) run || true
-	$(call eco_reroute,$(PART_REPAIR_ORFS),$(PART_REPAIR_RESULTS),$(PART_WORK)/reports/asap7/dqs_part/repair,'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)')
+	$(call eco_reroute,$(PART_REPAIR_ORFS),$(PART_REPAIR_RESULTS),$(PART_WORK)/reports/asap7/dqs_part/repair,'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_FINAL_ODB))
 	@test -s $(PART_REPAIR_RESULTS)/6_1_fill.odb || { echo "part-repair: no repaired database written"; exit 1; }
 	$(PART_REPAIR_ORFS) do-6_report
 	$(PART_REPAIR_ORFS) do-gds
@@ -87,7 +88,7 @@ top-repair: top-sources
 	  'TOP_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_PART_TYPICAL_LIB)' \
 	  TOP_REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) TOP_REPAIR_CAP_MARGIN=$(TOP_REPAIR_CAP_MARGIN) \
 	  TOP_REPAIR_SETUP_MARGIN=$(TOP_REPAIR_SETUP_MARGIN) TOP_REPAIR_HOLD_MARGIN=$(TOP_REPAIR_HOLD_MARGIN) run || true
-	$(call eco_reroute,$(TOP_REPAIR_ORFS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_REPORTS),ECO_REROUTE_PREPARE=$(TOP_FLOW)/route_prepare.tcl ECO_REROUTE_FINISH=$(TOP_FLOW)/route_finish.tcl)
+	$(call eco_reroute,$(TOP_REPAIR_ORFS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_REPORTS),ECO_REROUTE_PREPARE=$(TOP_FLOW)/route_prepare.tcl ECO_REROUTE_FINISH=$(TOP_FLOW)/route_finish.tcl,$(TOP_FINAL_ODB))
 	@test -s $(TOP_REPAIR_RESULTS)/6_1_fill.odb || { echo "top-repair: no repaired database written"; exit 1; }
 	$(TOP_REPAIR_ORFS) do-6_report
 	$(TOP_REPAIR_ORFS) do-gds

@@ -626,6 +626,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 59 (router)
      - 21,932 cells, 25.0% of the rows
      - top-route-11.rst
+   * - part-route-6
+     - dqs_part
+     - rebuilt from synthesis to the timing views on a new machine, equal to part-route-5
+     - -4.4 at sign-off
+     - -0.014
+     - +3.8 ps FF
+     - 0
+     - 0 (router)
+     - 
+     - part-route-6.rst
 
 Cell counts
 -----------

@@ -318,6 +318,31 @@ proc eco_marker_nets { block report { routed {} } } {
     }
   }
   set ::eco_marker_count [llength $markers]
+  set ::eco_marker_skipped $skipped
   utl::info FLW 967 "ECO route: $entries markers, $skipped of them on no routed net, name [dict size $names] nets."
   return [dict keys $names]
+}
+
+# A check over a large area also reports markers on lines where its tiles meet: on the base route,
+# end-of-line markers at y = 75.78 um left no marker when checked again in a 5 by 4 um box around
+# them. A marker (layer and box in database units) therefore counts only if a marker on its layer
+# comes back in a check of a box 2 um around it.
+proc eco_marker_found { block layer x1 y1 x2 y2 report } {
+  set bin [$block getDbUnitsPerMicron]
+  set reach [expr { 2 * $bin }]
+  drt::check_drc -box [list [expr { $x1 - $reach }] [expr { $y1 - $reach }] [expr { $x2 + $reach }] [expr { $y2 + $reach }]] \
+    -output_file $report
+  set found 0
+  set channel [open $report]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+            rx1 ry1 rx2 ry2 rlayer] } {
+      if { $rlayer eq $layer && $rx1 * $bin <= $x2 + 100 && $rx2 * $bin >= $x1 - 100 && \
+           $ry1 * $bin <= $y2 + 100 && $ry2 * $bin >= $y1 - 100 } {
+        set found 1
+      }
+    }
+  }
+  close $channel
+  return $found
 }
