@@ -11,8 +11,12 @@ define_pdn_grid -name {top} -voltage_domains {CORE}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {2.156} -pitch {5.4} -offset {1.2}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {9.2} -pitch {21.6} -offset {4.0}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {10.9} -pitch {25.0} -offset {5.0}
+# M8 and M9 carry no signals, so their straps are as wide as the rules allow without extra cut
+# rules (under 1.805 um) and 1.0 um apart. Each partition draws about 89 mA from this mesh, and
+# with 1.6 um straps 21.6 and 25 um apart an IR estimate on top-place-4 put 77 mV on the
+# partitions' pins, against 31 mV with these.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.8} -spacing {1.0} -pitch {5.6} -offset {2.0}
+add_pdn_stripe -grid {top} -layer {M9} -width {1.8} -spacing {1.0} -pitch {5.6} -offset {2.0}
 add_pdn_connect -grid {top} -layers {M1 M2}
 # The stack from the rails to the M7 straps gets V6 arrays 34 nm apart by default, where the rules
 # want 45 (V6.S.1-2-3), so its cuts are spread. Each stack is also cut to two columns. A stack as
