@@ -5,8 +5,9 @@
 # the router's checker (flow/eco/check_route.tcl), which sends it back as a failed one when a
 # new marker is found, compared with the database that the stage started from. Arguments: the
 # stage's ORFS command, its results and reports folders, the global router's settings and that
-# database.
-ECO_REROUTE_ROUNDS ?= 3
+# database. part-repair-9 needed six reroute rounds: rounds 3 to 6 moved the markers back and forth
+# between 13 and 4 nets beside the queue macro of port 0 before round 7 left none.
+ECO_REROUTE_ROUNDS ?= 6
 eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 2 ))); do \
     if test -s $(2)/6_1_fill.odb; then \
       $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/check_route.tcl RUN_LOG_NAME_STEM=6_0_check_round$$round \

@@ -636,6 +636,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (router)
      - 
      - part-route-6.rst
+   * - top-place-4
+     - dqs_top
+     - placement, IR estimates of the M8/M9 mesh with the partitions' current
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top-place-4.rst
 
 Cell counts
 -----------

@@ -24,21 +24,11 @@ if { [dict size $routed] == 0 } {
 # round is checked afresh. With a reference database (the one the stage started from) the whole
 # die is checked and a marker counts when the reference has none at the same place: part-repair-8
 # changed wires of nets that it never routed by name (11 markers around g_port[0].u_port/net7089),
-# which a filter by net name missed. The die is checked in tiles, since one check of the whole
-# partition took 34.5 GB. Without a reference only the routed nets' wires and 2 um around them are
-# checked, and a marker counts when it names a routed net.
+# which a filter by net name missed. Without a reference only the routed nets' wires and 2 um
+# around them are checked, and a marker counts when it names a routed net.
 set die [$block getDieArea]
-set areas {}
 if { $reference ne "" } {
-  set tile [expr { 40 * $bin }]
-  for { set x [$die xMin] } { $x < [$die xMax] } { incr x $tile } {
-    for { set y [$die yMin] } { $y < [$die yMax] } { incr y $tile } {
-      lappend areas [list $x $y [expr { min([$die xMax], $x + $tile) }] [expr { min([$die yMax], $y + $tile) }]]
-    }
-  }
-  # Each tile is checked with 2 um around it and keeps only the markers centred inside it, since
-  # markers where the checked boxes end are false (408 of 412 on a probed copy of part-route-6).
-  set margin [expr { 2 * $bin }]
+  set area [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 } else {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -66,9 +56,20 @@ if { $reference ne "" } {
   if { $area eq "" } {
     utl::error FLW 993 "Route check: no net of $::env(ECO_CHECK_NETS) has a wire."
   }
-  set margin [expr { 2 * $bin }]
-  lappend areas [list [expr { max([$die xMin], [lindex $area 0] - $margin) }] [expr { max([$die yMin], [lindex $area 1] - $margin) }] \
-    [expr { min([$die xMax], [lindex $area 2] + $margin) }] [expr { min([$die yMax], [lindex $area 3] + $margin) }]]
+  set reach [expr { 2 * $bin }]
+  set area [list [expr { max([$die xMin], [lindex $area 0] - $reach) }] [expr { max([$die yMin], [lindex $area 1] - $reach) }] \
+    [expr { min([$die xMax], [lindex $area 2] + $reach) }] [expr { min([$die yMax], [lindex $area 3] + $reach) }]]
+}
+
+# The area is checked in tiles of 40 um, since one check of the whole partition took 34.5 GB.
+# Each tile is checked with 2 um around it and keeps only the markers centred inside it.
+set tile [expr { 40 * $bin }]
+set margin [expr { 2 * $bin }]
+set areas {}
+for { set x [lindex $area 0] } { $x < [lindex $area 2] } { incr x $tile } {
+  for { set y [lindex $area 1] } { $y < [lindex $area 3] } { incr y $tile } {
+    lappend areas [list $x $y [expr { min([lindex $area 2], $x + $tile) }] [expr { min([lindex $area 3], $y + $tile) }]]
+  }
 }
 
 # CHECK
@@ -77,11 +78,8 @@ set count 0
 set skipped 0
 foreach area $areas {
   lassign $area ax1 ay1 ax2 ay2
-  set box $area
-  if { $reference ne "" } {
-    set box [list [expr { max([$die xMin], $ax1 - $margin) }] [expr { max([$die yMin], $ay1 - $margin) }] \
-      [expr { min([$die xMax], $ax2 + $margin) }] [expr { min([$die yMax], $ay2 + $margin) }]]
-  }
+  set box [list [expr { max([$die xMin], $ax1 - $margin) }] [expr { max([$die yMin], $ay1 - $margin) }] \
+    [expr { min([$die xMax], $ax2 + $margin) }] [expr { min([$die yMax], $ay2 + $margin) }]]
   utl::info FLW 994 "Route check: area [lmap value $box { expr { $value / double($bin) } }] um."
   file delete $::env(ECO_CHECK_REPORT)
   drt::check_drc -box $box -output_file $::env(ECO_CHECK_REPORT)
@@ -91,7 +89,7 @@ foreach area $areas {
     lassign $entry layer x1 y1 x2 y2
     set x [expr { ($x1 + $x2) / 2 }]
     set y [expr { ($y1 + $y2) / 2 }]
-    if { $reference ne "" && ($x < $ax1 || $x >= $ax2 || $y < $ay1 || $y >= $ay2) } {
+    if { $x < $ax1 || $x >= $ax2 || $y < $ay1 || $y >= $ay2 } {
       continue
     }
     incr count
