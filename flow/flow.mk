@@ -155,9 +155,9 @@ part-final: part-route $(PART_WORK)/final.stamp
 
 # SIGNED DATABASE
 # The views, the top's GDS, the scan and well checks and sign-off take one variant of the routed
-# partition: base as the route left it, or repair after the ECO of flow/repair.mk
-# (make part-repair), for example make part-views signoff PART_VARIANT=repair.
-PART_VARIANT ?= base
+# partition: repair after the ECO of flow/repair.mk (make part-repair), the signed variant since
+# part-signoff-7, or base as the route left it (PART_VARIANT=base).
+PART_VARIANT ?= repair
 PART_SIGNED_RESULTS = $(PART_WORK)/results/asap7/dqs_part/$(PART_VARIANT)
 
 # TIMING VIEWS

@@ -646,6 +646,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - top-place-4.rst
+   * - part-repair-9
+     - dqs_part
+     - repair stage with the route check against part-route-6, six reroute rounds
+     - +20.0 in the stage's session
+     - 0
+     - +3.8 ps FF
+     - 
+     - 0 after round 7 and the check
+     - 22 cells resized
+     - part-repair-9.rst
+   * - part-signoff-7
+     - dqs_part
+     - whole sign-off run on part-repair-9, every check passes but the bench's
+     - +0.13
+     - 0
+     - +3.7 ps FF
+     - 
+     - 0 routing, 0 DRC, LVS passed; IR 0.96%
+     - 
+     - part-repair-9.rst
 
 Cell counts
 -----------

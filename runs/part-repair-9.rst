@@ -48,3 +48,20 @@ Run
      - none new (406 places, 403 in the reference, 3 not found again)
 
 Rounds 3 to 6 moved the markers back and forth between the same two groups of nets beside the queue macro of port 0 (``queue_units`` nets and the port's local nets, against held wires drawn as obstructions) until round 7 left none.
+
+Sign-off (part-signoff-7)
+-------------------------
+
+``signoff run signoff/dqs_part.toml -D part_variant=repair --record`` on this database, 8 min:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 372 s
+   PASS  drc          3 of 3 items passed, 440 s
+   PASS  lvs          7 of 7 items passed, 169 s
+   FAIL  slack        36 of 37 items passed, 128 s
+           fail pending/setup/func/SS: nothing fails under the pending row dqs_part:slack:setup/func/SS: remove the row
+   PASS  ir           2 of 2 items passed, 490 s
+   figures: ... power_mw=55.996 period_ns=1.176 setup_slack_ns=0.000131 hold_slack_ns=0.003668 ...
+
+Setup is +0.131 ps at SS and hold +3.668 ps at FF, in both modes; static IR drop is 0.96% (6.0 mV). The only failed item was the pending row for the setup miss of the base variant, which is now removed. The repair variant is the signed one from here on (``PART_VARIANT`` and ``part_variant`` default to repair). The bench, gatesim, coverage and mutants rows stay open on the debt cause.

@@ -1,10 +1,10 @@
 include = "signoff/dqs_part.limits.toml"
 design = "designs/dqs_part.json"
 
-# The routed database as the route left it (base), or after the repair stage's ECO
-# (signoff run ... -D part_variant=repair).
+# The routed database after the repair stage's ECO (repair), or as the route left it
+# (signoff run ... -D part_variant=base).
 [vars]
-part_variant = "base"
+part_variant = "repair"
 
 [files]
 synth = "build/dqs_part/results/asap7/dqs_part/base/1_2_yosys.v"

@@ -1,10 +1,10 @@
 include = "signoff/dqs_part.limits.toml"
 design = "designs/dqs_part_eco.json"
 
-# The ECO starts from the signed routed database, base or repair (-D part_variant=repair).
+# The ECO starts from the signed routed database, repair or base (-D part_variant=base).
 [vars]
 eco = "build/dqs_part/results/asap7/dqs_part/eco"
-part_variant = "base"
+part_variant = "repair"
 odb = "6_final.odb"
 
 [files]

@@ -9,7 +9,7 @@ part_lef = "build/dqs_part/views/dqs_part.lef"
 part_slow_lib = "build/dqs_part/views/dqs_part_ss.lib"
 part_typical_lib = "build/dqs_part/views/dqs_part_tt.lib"
 part_fast_lib = "build/dqs_part/views/dqs_part_ff.lib"
-part_variant = "base"
+part_variant = "repair"
 top_variant = "base"
 
 # The routed top as the route left it (base), or after its repair stage (-D top_variant=repair).
