@@ -666,6 +666,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 routing, 0 DRC, LVS passed; IR 0.96%
      - 
      - part-repair-9.rst
+   * - top-route-12
+     - dqs_top
+     - detailed route, 4 passes, on part-route-6's views, the wider M8/M9 mesh and the partitions' edge strips closed
+     - -1.3 at global route; -11.8 after pass 3 (flow's extraction)
+     - -0.01
+     - -5.8 ps FF
+     - 0
+     - 50 (router)
+     - 22,101 cells, 25.1% of the rows
+     - top-route-12.rst
 
 Cell counts
 -----------
