@@ -676,6 +676,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 50 (router)
      - 22,101 cells, 25.1% of the rows
      - top-route-12.rst
+   * - top-signoff-3
+     - dqs_top
+     - whole sign-off run on top-route-12's layout with the signed partition
+     - -11.8 (1 endpoint)
+     - -0.01
+     - -2.8 ps FF
+     - 
+     - 50 routing markers, 2 DRC markers, 2 LVS short groups; IR drop 3.20%
+     - 
+     - top-signoff-3.rst
 
 Cell counts
 -----------

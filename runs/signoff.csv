@@ -17,16 +17,16 @@ dqs_part,wire_length_um,234472
 dqs_top,bench_cycles,6992
 dqs_top,bench_gcells_per_s,6.8
 dqs_top,bench_status_to_dequeue_cycles,10
-dqs_top,cell_area_um2,2780.33
+dqs_top,cell_area_um2,2800.54
 dqs_top,core_area_um2,65022.1
 dqs_top,die_area_um2,65699.8
 dqs_top,excepted_endpoints,76
 dqs_top,exceptions,9
-dqs_top,hold_slack_ns,-0.013178
+dqs_top,hold_slack_ns,-0.002854
 dqs_top,max_delays_ns,3.528
 dqs_top,period_ns,1.176
-dqs_top,power_mw,28.9072
-dqs_top,setup_slack_ns,-0.040583
+dqs_top,power_mw,253.212
+dqs_top,setup_slack_ns,-0.011757
 dqs_top,synth_cells,16442
 dqs_top,timed_endpoints,14805
-dqs_top,wire_length_um,276855
+dqs_top,wire_length_um,283381

@@ -49,4 +49,4 @@ Most of the gain is on M8, which carries the current of each column of feed poin
 What is left
 ------------
 
-The estimate stays above the top's 12.6 mV (2.0%) at the partitions' pins and at the FIFO macros, even with the partitions at 0 W at the FIFOs. The sign-off command's figure on the routed top decides the row; it has not been measured on this mesh yet. The feed points along a row are now 44.8 to 50.4 um apart, since each sits on the strap of its rail nearest to 50 um from the last and the straps are 5.6 um apart.
+The estimate stays above the top's 12.6 mV (2.0%) at the partitions' pins and at the FIFO macros, even with the partitions at 0 W at the FIFOs. The sign-off command measured 3.20% on VDD and 3.05% on VSS on this mesh, at the partitions' centres (top-signoff-3), against 7.78% and 5.14% for the first mesh with the partitions at 0 W (top-signoff-2). The feed points along a row are now 44.8 to 50.4 um apart, since each sits on the strap of its rail nearest to 50 um from the last and the straps are 5.6 um apart.
