@@ -176,6 +176,9 @@ if {[llength $register_files]} {
 # CONSTRAINTS
 # The tree is built in both netlists, so the SDC's port budgets count from the mean arrival.
 set ::clock_tree_built 1
+# Timed as sign-off times each level, with scan_en held low in the functional mode. flat-timing-3
+# timed it as a clk input there and missed by 14.3 ps from scan_en to clock-gate SE pins of u_part2.
+set ::SIGNOFF_MODE $mode
 if {[catch {source $sdc} message]} {
   fail "sdc $sdc ($message)"
   finish

@@ -10,7 +10,7 @@ The design is not signed off. The RTL was reopened for the failing bench and fro
 
 The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is now the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). The stage's route check now compares the whole die with the routed database that the stage starts from, which caught the 12 markers that part-signoff-6 had found, and six reroute rounds cleared them. The partition's run ends FAIL only on the bench, gatesim, coverage and mutants rows of signoff/pending, which the debt cause holds open.
 
-The top's M8/M9 mesh now has 1.8 um straps at a 5.6 um pitch, since the top carries the four partitions' 56 mW each, and the partitions' 1.08 um edge strips, which their LEF leaves open, are obstructed at the top. Its route came to 50 markers after four passes (top-route-12). Its sign-off run on that layout, before the clean route and the top's repair stage, measured static IR drop at 3.20% on VDD and 3.05% on VSS against 2.0%, down from 7.78% and 5.14% with the partitions' current left out, with the worst nodes at the partitions' centres (top-signoff-3). It passes equivalence, crossings, power (253.2 mW with the partitions) and the goals, and misses setup by 11.8 ps on one clock-gate enable, hold by 2.8 ps at FF on three scan inputs, slew on 159 pins, the routing markers with 2 DRC markers and 2 LVS short groups on them, and the wells item, a `tool:` row. Flat timing was last run on both routed levels in flat-timing-2, on earlier layouts.
+The top's M8/M9 mesh now has 1.8 um straps at a 5.6 um pitch, since the top carries the four partitions' 56 mW each, and the partitions' 1.08 um edge strips, which their LEF leaves open, are obstructed at the top. Its route came to 50 markers after four passes (top-route-12). Its sign-off run on that layout, before the clean route and the top's repair stage, measured static IR drop at 3.20% on VDD and 3.05% on VSS against 2.0%, down from 7.78% and 5.14% with the partitions' current left out, with the worst nodes at the partitions' centres (top-signoff-3). It passes equivalence, crossings, power (253.2 mW with the partitions) and the goals, and misses setup by 11.8 ps on one clock-gate enable, hold by 2.8 ps at FF on three scan inputs, slew on 159 pins, the routing markers with 2 DRC markers and 2 LVS short groups on them, and the wells item, a `tool:` row. Flat timing on both levels' current layouts misses only on the top's own paths (-11.8 ps setup, -2.8 ps hold at FF) and by 0.8 ps of hold across the boundary into u_part0, with the port registers 24.9 ps from their mean against 58.8 ps (flat-timing-4).
 
 The class-7 ECO runs on the routed partition on spare gates alone and is proved equal to the patched RTL (part-eco-1). Its route now works as the repair stage's, and its run from the repaired database had not finished when this was written (part-eco-3). The ECO's hand-off (make part-eco-views, part-eco-lef, top-eco, flat-timing-eco, make views and signoff/dqs_top_eco.toml) is in place and has not run on an ECO'd database yet. Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, its Liberty views at SS, TT and FF among them, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views.
 
@@ -18,8 +18,8 @@ The table gives the specification's targets against what has been measured, with
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: +0.13 ps (repair variant); top: -11.8 ps on 1 endpoint before the top's repair stage; flat: -40.6 ps on earlier layouts | part-signoff-7, top-signoff-3, flat-timing-2 |
-| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top -2.8 ps FF on 3 endpoints before the top's repair stage; flat -1.5 ps SS, -8.2 ps FF on earlier layouts | part-signoff-7, top-signoff-3, flat-timing-2 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: +0.13 ps (repair variant); top: -11.8 ps on 1 endpoint before the top's repair stage; flat: -11.8 ps, the same path | part-signoff-7, top-signoff-3, flat-timing-4 |
+| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top -2.8 ps FF on 3 endpoints before the top's repair stage; flat +12.5 ps SS, -2.8 ps FF (-0.8 ps across the boundary) | part-signoff-7, top-signoff-3, flat-timing-4 |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle), also in the partition's sign-off run | bench `workload`, part-signoff-3 |
 | status event to first command | at most 18 cycles | 10 cycles | bench `latency` (bench-2) |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | bench-2, debt-1, debt-2, debt-3, mode-1 |
@@ -31,7 +31,7 @@ The table gives the specification's targets against what has been measured, with
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
 | cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,025 routed | part-signoff-3, top-route-9 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 3.20% (VDD), 3.05% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | part-signoff-7, top-signoff-3 |
-| flat timing with extracted parasitics | met at SS and FF | functional mode: setup -40.6 ps and hold -1.5 ps at SS, setup +298.1 ps and hold -8.2 ps at FF, on the top before its repair stage | flat-timing-2 |
+| flat timing with extracted parasitics | met at SS and FF | functional mode: setup -11.8 ps and hold +12.5 ps at SS, setup +307.3 ps and hold -2.8 ps at FF; shift mode passes at SS; on the top before its repair stage | flat-timing-4 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. The top's sign-off figures are those of a layout before its clean route and repair stage, so they show the classes of miss rather than final values.
 
