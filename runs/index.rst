@@ -690,7 +690,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - both
      - flat timing on part-signoff-7 and top-signoff-3, scan_en held low in the functional mode (flat-timing-3 without it: -14.3 ps)
      - -11.8 (top's own path)
-     - -0.06
+     - -0.012
      - -2.8 ps FF; -0.8 ps across the boundary
      - 
      - 
