@@ -171,7 +171,7 @@ top-eco:
 	  test -s $(TOP_SIGNED_RESULTS)/$$file || { echo "top-eco: no $$file of the signed top ($(TOP_VARIANT))"; exit 1; }; \
 	done
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dqs_top/eco $(TOP_WORK)/objects/asap7/dqs_top/eco
-	mkdir -p $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dqs_top/eco
 	cd $(TOP_SIGNED_RESULTS) && cp $(TOP_ECO_FILES) $(TOP_ECO_RESULTS)/
 	$(TOP_MAKE) FLOW_VARIANT=eco TOP_PART_GDS=$(PART_ECO_RESULTS)/6_final.gds do-gds
 	@test -s $(TOP_ECO_RESULTS)/6_final.gds || { echo "top-eco: no GDS merged"; exit 1; }

@@ -696,6 +696,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - flat-timing-3.rst
+   * - part-eco-4
+     - dqs_part
+     - class-7 ECO on part-repair-9, routed clean in six rounds, and its sign-off run
+     - -12.1 (38 endpoints)
+     - -0.21
+     - +3.4 ps FF
+     - 
+     - 0 routing, 0 DRC, LVS passed; 48 slew pins
+     - 111 spare gates used
+     - part-eco-4.rst
 
 Cell counts
 -----------
