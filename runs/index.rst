@@ -706,6 +706,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 routing, 0 DRC, LVS passed; 48 slew pins
      - 111 spare gates used
      - part-eco-4.rst
+   * - top-eco-1
+     - dqs_top
+     - the signed top reassembled with part-eco-4's layout, and its sign-off run
+     - -11.8 (1 endpoint)
+     - -0.01
+     - -2.8 ps FF
+     - 
+     - as top-signoff-3; IR drop 3.16%; throughput 6.783 G cells/s
+     - 
+     - top-eco-1.rst
 
 Cell counts
 -----------

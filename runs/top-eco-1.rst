@@ -1,0 +1,11 @@
+Top ECO 1: the top reassembled with the class-7 partition
+=========================================================
+
+``make top-eco THREADS=4`` copied the signed top's database, netlist, constraints and parasitics (top-route-12 after pass 3, base) into the variant eco and merged the GDS again with the ECO'd partition's layout (part-eco-4). The first call failed because the merge writes its log into a folder that the recipe had just removed; the recipe now makes it again. ``signoff run signoff/dqs_top_eco.toml --record`` then ran on the result (commit bd5d1cc, 14 min).
+
+The figures equal top-signoff-3's, apart from the partition's power (55.3 mW a copy, 250.2 mW in all) and IR drop (3.16% on VDD, 19.9 mV at ``u_part2``, and 3.01% on VSS). Every layout and timing miss is the signed top's, and the top's pending rows now cover the reassembled top too (``dqs_top*``). Two misses are its own:
+
+- ``frozen`` cannot run: ``frozen.start is the final layout itself``. The reassembled top's database is a copy of the signed one by design, so the start and the final layout are the same file content.
+- The throughput goal misses: 6.783 G cells/s against 6.8, with the class-7 override on in the workload run (7,000 cycles against 6,992). The partition's ECO run gives the same figure. The cause was not traced.
+
+The bench's debt rows failed in this first run under their class-7 names, since the run started before the pending rows were widened to them; a second run without ``--record`` (build/signoff/top_eco_check) checks the widened rows.
