@@ -12,7 +12,7 @@ The partition was routed on the reopened RTL with no router violation (part-rout
 
 The top's M8/M9 mesh now has 1.8 um straps at a 5.6 um pitch, since the top carries the four partitions' 56 mW each, and the partitions' 1.08 um edge strips, which their LEF leaves open, are obstructed at the top. Its route came to 50 markers after four passes (top-route-12). Its sign-off run on that layout, before the clean route and the top's repair stage, measured static IR drop at 3.20% on VDD and 3.05% on VSS against 2.0%, down from 7.78% and 5.14% with the partitions' current left out, with the worst nodes at the partitions' centres (top-signoff-3). It passes equivalence, crossings, power (253.2 mW with the partitions) and the goals, and misses setup by 11.8 ps on one clock-gate enable, hold by 2.8 ps at FF on three scan inputs, slew on 159 pins, the routing markers with 2 DRC markers and 2 LVS short groups on them, and the wells item, a `tool:` row. Flat timing on both levels' current layouts misses only on the top's own paths (-11.8 ps setup, -2.8 ps hold at FF) and by 0.8 ps of hold across the boundary into u_part0, with the port registers 24.9 ps from their mean against 58.8 ps (flat-timing-4).
 
-The class-7 ECO now runs on the signed partition's routed database, on 111 spare gates with no cell added, moved or removed, and its route ends clean against that database in six rounds, in 77 min against about 88 min for a rebuild (part-eco-4). Its sign-off run passes routing, DRC, LVS, equivalence with the patched RTL, the frozen outline, pins and clock tree, power and IR drop, and its LEF equals the signed one. It misses setup by 12.1 ps on 38 endpoints and slew on 48 pins, since the stage's Vt-swap repair runs only after a clean first route, and the bench rows of the debt cause. make top-eco merged the ECO'd layout into the unchanged top. Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views; neither was run again on the current layouts.
+The class-7 ECO now runs on the signed partition's routed database, on 111 spare gates with no cell added, moved or removed, and its route ends clean against that database in six rounds, in 77 min against about 88 min for a rebuild (part-eco-4). Its sign-off run passes routing, DRC, LVS, equivalence with the patched RTL, the frozen outline, pins and clock tree, power and IR drop, and its LEF equals the signed one. It misses setup by 12.1 ps on 38 endpoints and slew on 48 pins, since the stage's Vt-swap repair runs only after a clean first route, and the bench rows of the debt cause. make top-eco merged the ECO'd layout into the unchanged top, whose sign-off run gives the signed top's figures (IR drop 3.16%) and misses the throughput goal with the override on, 6.783 against 6.8 G cells/s (top-eco-1). Flat timing after the ECO misses by 12.1 ps, the ECO'd partition's own path (flat-timing-eco-1). Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views; neither was run again on the current layouts.
 
 The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
 
