@@ -8,7 +8,7 @@ The figures equal top-signoff-3's, apart from the partition's power (55.3 mW a c
 - ``frozen`` cannot run: ``frozen.start is the final layout itself``. The reassembled top's database is a copy of the signed one by design, so the start and the final layout are the same file content.
 - The throughput goal misses: 6.783 G cells/s against 6.8, with the class-7 override on in the workload run (7,000 cycles against 6,992). The partition's ECO run gives the same figure. The cause was not traced.
 
-The bench's debt rows failed in this first run under their class-7 names, since the run started before the pending rows were widened to them; a second run without ``--record`` (build/signoff/top_eco_check) checks the widened rows.
+The bench's debt rows failed in this first run under their class-7 names, since the run started before the pending rows were widened to them; a second run without ``--record`` (``--out build/signoff/top_eco_check``) ended ``SIGNOFF OPEN dqs_top_eco (not signed off): 18 passed``, with every failed item on the pending list.
 
 Flat timing after the ECO (flat-timing-eco-1)
 ---------------------------------------------
