@@ -113,6 +113,8 @@ part-eco: part-sources
 ifeq ($(PART_ECO_EDITS_ONLY),0)
 	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_ECO_SOURCE_ODB))
 	@test -s $(PART_ECO_RESULTS)/6_1_fill.odb || { echo "part-eco: no ECO database written"; exit 1; }
+	$(PART_ECO_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/vt_repair.tcl RUN_LOG_NAME_STEM=6_0_vt_repair \
+	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 	$(PART_ECO_ORFS) do-6_report
 	$(PART_ECO_ORFS) do-gds
 	@for file in 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \

@@ -14,8 +14,8 @@ gds = "$eco/6_final.gds"
 
 # FROZEN DESIGN
 # The ECO rewires spare cells that the frozen layout already holds, so no cell is added, moved
-# or removed and the clock tree, pins and outline stay as they are. The spare gates it uses are
-# swapped to their SLVT twins in place, so the base layers are not kept.
+# or removed and the clock tree, pins and outline stay as they are. Setup and slew are repaired
+# by swapping cells to their SLVT twins in place, so the base layers are not kept.
 [frozen]
 start = "build/dqs_part/results/asap7/dqs_part/$part_variant/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]

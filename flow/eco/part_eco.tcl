@@ -421,45 +421,7 @@ if { $violations > 0 || ![design_is_routed] } {
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 lappend report_lines "ECO stage before extraction: [expr { [clock seconds] - $start_time }] s"
 
-# TIMING AFTER EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/eco.spef
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
-}
-lappend report_lines {*}[repair_figures extracted]
-
-# SETUP REPAIR
-# The masks lengthen the S1 path to the macros' read address, which already missed at SS. Only
-# Vt swaps are made, which keep each footprint and its pins, so no cell moves and no wire
-# changes. They are judged on the extraction and then made in the written database, since
-# this session's copy has lost the router's patches.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-# Without an incremental global route open, swapMaster crashes in the router's callback.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 5
-global_route -end_incremental
-set swaps {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [dict get $masters [$inst getName]] ne $master } {
-    lappend swaps [$inst getName] $master
-  }
-}
-lappend report_lines "setup repair: [expr { [llength $swaps] / 2 }] cells swapped to a faster Vt"
-lappend report_lines {*}[repair_figures repaired]
-
-set written [odb::dbDatabase_create]
-odb::read_db $written $::env(RESULTS_DIR)/6_1_fill.odb
-set written_block [[$written getChip] getBlock]
-foreach { name master } $swaps {
-  [$written_block findInst $name] swapMaster [$written findMaster $master]
-}
-odb::write_db $written $::env(RESULTS_DIR)/6_1_fill.odb
+# The setup and slew repair by Vt swaps runs after the last reroute round (flow/eco/vt_repair.tcl).
 
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
 puts $report [join $report_lines \n]
