@@ -3,18 +3,26 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set spacing 50.0
+set pad 16.0
+set step 1.8
 
+# BUMP ROWS
 # The rows are laid from the middle of the north strip southwards, since most of the top's cells
 # are there. With rows over the partitions only, the strip lay 20 to 37 um from the nearer row
-# and drew its current along the straps (top-signoff-2).
+# and drew its current along the straps (top-signoff-2). A pad stays inside the die.
 set north_strip [expr {$die_height - $::env(TOP_NORTH_STRIP) / 2.0}]
 set rows {}
 for {set y $north_strip} {$y > 0} {set y [expr {$y - $spacing}]} {
-  lappend rows $y
+  lappend rows [expr { min(max($y, $pad / 2), $die_height - $pad / 2) }]
 }
 
-# Each net's points are 50 um apart in x and y, starting at its westmost strap.
+# Each rail's bumps are 50 um apart in x and y, and the VSS columns sit halfway between the VDD
+# columns, so that the pads of the two rails do not overlap. A bump is a 16 um square pad, which
+# joins every M9 strap of its rail under it. One point per bump put 2.7% on M9 (0.4 ohm a square),
+# far more than the pad's own spread, so the points are laid 1.8 um apart along each strap under
+# the pad.
 set lines {}
+set first_column {VDD 0.0 VSS 25.0}
 foreach net {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -32,22 +40,32 @@ foreach net {VDD VSS} {
   set straps [lsort -real -index 0 $straps]
 
   set points {}
-  set first [lindex $straps 0 0]
-  for {set target $first} {$target < $die_width} {set target [expr {$target + $spacing}]} {
-    set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
-      list [expr {abs([lindex $strap 0] - $target)}] {*}$strap
-    }]] 0]
-    lassign $nearest distance x low high
-    if { $distance > $spacing / 4 } {
-      continue
-    }
-    # pdngen ends each M9 strap at its net's last M8 strap, so a point beyond the end is moved
-    # onto that crossing (VSS ends 11 um below the top edge).
-    foreach y $rows {
-      set y [expr { min(max($y, $low + 0.8), $high - 0.8) }]
-      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+  set bumps 0
+  set start [expr {[lindex $straps 0 0] + [dict get $first_column $net]}]
+  for {set column $start} {$column < $die_width} {set column [expr {$column + $spacing}]} {
+    set center [expr { min(max($column, $pad / 2), $die_width - $pad / 2) }]
+    foreach row $rows {
+      set covered 0
+      foreach strap $straps {
+        lassign $strap x low high
+        if { abs($x - $center) > $pad / 2 } {
+          continue
+        }
+        # pdngen ends each M9 strap at its net's last M8 strap, so points stop 0.8 um short of it.
+        set bottom [expr { max($row - $pad / 2 + $step / 2, $low + 0.8) }]
+        set top [expr { min($row + $pad / 2 - $step / 2, $high - 0.8) }]
+        for {set y $bottom} {$y <= $top + 1e-6} {set y [expr {$y + $step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          incr covered
+        }
+      }
+      if { $covered == 0 } {
+        error "the $net bump at ($center, $row) covers no M9 strap of its rail"
+      }
+      incr bumps
     }
   }
+  puts "$net: $bumps bumps, [llength $points] feed points"
   lappend lines "power.sources.$net = \[[join $points {, }]\]"
 }
 
