@@ -46,7 +46,7 @@ The partition is hardened once and placed four times. Its own budgets (600 ps fo
 Power
 -----
 
-The top's grid uses M7 straps and an M8/M9 mesh. It reaches the partitions' M6 supply pins through M7 straps, and the command FIFO macros through their own macro grids. The chip feeds VDD and VSS at points on the M9 straps, each rail's points 50 um apart in both directions (``power.sources`` of the top's sign-off configuration lists them). The IR-drop budget is 2.0% for the top grid and 1.0% inside a partition, with each SRAM taken at 1.0 mW, an estimate, since the macros have no power view.
+The top's grid uses M7 straps and an M8/M9 mesh. It reaches the partitions' M6 supply pins through M7 straps, and the command FIFO macros through their own macro grids. The chip feeds VDD and VSS through bumps, each rail's bumps 50 um apart in both directions and the VSS columns halfway between the VDD columns. Each bump is taken as a 16 um square pad over the M9 straps of its rail (``power.sources`` of the top's sign-off configuration lists the points where the pads meet the straps). The package's bump map must give at least this pad size and pitch over the block, or the top's IR drop must be analysed again. The IR-drop budget is 2.0% for the top grid and 1.0% inside a partition, with each SRAM taken at 1.0 mW, an estimate, since the macros have no power view.
 
 Test
 ----

@@ -423,7 +423,9 @@ That is 86 spare cells and 22 ties a port, 432 cells in the partition, or 1.2% o
 Power
 -----
 
-Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed at points on its M9 straps, each rail's points 50 um apart in both directions. The rows of points start at the middle of the north strip, where most of the top's cells are, and step south over the partitions (y = 115.2, 65.2 and 15.2 um on both rails). Along a row each point sits on the M9 strap of its rail nearest to 50 um from the last, so the points are 44.8 to 50.4 um apart.
+Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed by bumps, each rail's bumps 50 um apart in both directions. The rows of bumps start at the middle of the north strip, where most of the top's cells are, and step south over the partitions (y = 115.2, 65.2 and 15.2 um on both rails). The VSS columns sit halfway between the VDD columns, 25 um from them, so that the pads of the two rails never overlap.
+
+Each bump is taken as a 16 um square pad, which joins every M9 strap of its rail under it, three straps at the 5.6 um pitch. The sign-off configuration lists the points where the pad meets its straps, 1.8 um apart along each strap, 720 points for VDD and 713 for VSS. M9 is thin (0.4 ohm a square), so the pad's own spread matters. With one point per bump the routed top (top-route-12) read 3.20% on VDD and 3.05% on VSS. With the pads it read 2.66% and 2.48% (an estimate, run top-ir-3). The pad size is our assumption and must be confirmed against the package's bump map.
 
 Each partition draws about 89 mA at SS (56 mW at 0.63 V, part-signoff-6) through its M6 supply pins, so the top's mesh carries about 0.36 A on each rail, far more than its own logic. M8 and M9 carry no signals, so their straps are 1.8 um wide and 1.0 um apart (5.6 um pitch for a pair), which is as wide as the rules allow without the wide-wire cut rules of 1.805 um. An IR estimate with analyze_power_grid on a placed top, with 56 mW on each partition's pins and 1.0 mW on each FIFO (run top-place-4, an estimate), put 77 mV on the partitions' pins with the first mesh (1.6 um straps 21.6 and 25 um apart) and 31 mV with this one. Most of the gain is on M8, which spreads the current of each column of feed points along the row.
 

@@ -716,6 +716,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - as top-signoff-3; IR drop 3.16%; throughput 6.783 G cells/s
      - 
      - top-eco-1.rst
+   * - top-ir-3
+     - dqs_top
+     - power and IR drop only, on top-signoff-3's database, each bump a 16 um pad over its rail's M9 straps
+     - 
+     - 
+     - 
+     - 
+     - IR drop 2.66% VDD, 2.48% VSS (estimate)
+     - 
+     - top-ir-3.rst
 
 Cell counts
 -----------
