@@ -75,9 +75,9 @@ endif
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # TOP_ROUTE_END_ITER stops the detailed route after that pass, counted from 0, with the violations
-# left in the database (make top-route TOP_ROUTE_END_ITER=3). Pass 4 stalled in top-route-7 and
-# top-route-8.
-TOP_ROUTE_END_ITER ?=
+# left in the database for make top-route-clean. Pass 4 stalled in top-route-7 and top-route-8, and
+# top-route-12 came to 50 markers after pass 3. An empty value lets the router run to its end.
+TOP_ROUTE_END_ITER ?= 3
 TOP_ROUTE_ARGS = $(if $(TOP_ROUTE_END_ITER),DETAILED_ROUTE_ARGS='-droute_end_iter $(TOP_ROUTE_END_ITER) -verbose 1 -drc_report_iter_step 1')
 
 TOP_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(TOP_ROUTE_ARGS) \
@@ -244,11 +244,24 @@ top-route: top-grt
 # over their cells, with every other net held. The database and report with the markers are kept as
 # 5_2_route_markers.odb and 5_route_drc_markers.rpt, and the clean database takes the place of
 # 5_2_route.odb, from which the fill step and make top-final go on. Each clean database is first
-# checked afresh by the router's checker, as in the ECO stages (flow/repair.mk). The target fails
-# if any marker is left.
+# checked afresh by the router's checker, as in the ECO stages (flow/repair.mk). When markers are
+# left after the last round, the last round's database takes the place of the routed one if it has
+# fewer markers, and the fill step goes on from it, so that sign-off's routing check judges what is
+# left. TOP_CLEAN_KEEP=0 makes the target fail instead. top-route-clean-2 stopped at 18 markers in
+# rounds 2 to 4, 16 of them beside the command FIFOs of the middle channel, whose cause lies in the
+# floorplan. The stage runs once for each global route.
 TOP_CLEAN_MARKERS = $(TOP_REPORTS)/5_route_drc.rpt
+TOP_CLEAN_KEEP ?= 1
+TOP_CLEAN_STAMP = $(TOP_RESULTS)/route_clean.stamp
+top_markers = $$(grep -c '^violation type' $(1) 2>/dev/null || true)
 
-top-route-clean:
+top-route-clean: top-route
+	@if test -f $(TOP_CLEAN_STAMP) -a $(TOP_CLEAN_STAMP) -nt $(TOP_RESULTS)/5_1_grt.odb; then \
+	  echo "top-route-clean: done for this global route ($$(cat $(TOP_CLEAN_STAMP)))"; exit 0; \
+	fi; $(MAKE) --no-print-directory -f $(TOP_ROOT)/Makefile top-route-clean-run
+
+.PHONY: top-route-clean-run
+top-route-clean-run:
 	@test -s $(TOP_RESULTS)/5_2_route.odb || { echo "top-route-clean: no 5_2_route.odb, run make top-route"; exit 1; }
 	@test -f $(TOP_CLEAN_MARKERS) || { echo "top-route-clean: no $(notdir $(TOP_CLEAN_MARKERS)) beside the routed database"; exit 1; }
 	@test $(TOP_CLEAN_MARKERS) -nt $(TOP_RESULTS)/5_1_grt.odb || { echo "top-route-clean: $(notdir $(TOP_CLEAN_MARKERS)) is older than the global route"; exit 1; }
@@ -277,18 +290,28 @@ top-route-clean:
 	      ECO_REROUTE_PREPARE=$(TOP_FLOW)/route_prepare.tcl ECO_REROUTE_FINISH=$(TOP_FLOW)/route_finish.tcl \
 	      ECO_REROUTE_FILL=0 run || true; \
 	  done; \
-	  test -s $(TOP_RESULTS)/5_2_route_clean.odb && \
+	  last=$$(ls -t $(TOP_REPORTS)/5_route_clean_drc*.rpt | head -1); \
+	  if test -s $(TOP_RESULTS)/5_2_route_clean.odb; then \
+	    best=$(TOP_RESULTS)/5_2_route_clean.odb; \
+	  elif test $(TOP_CLEAN_KEEP) = 1 -a -s $(TOP_RESULTS)/5_2_route_clean-failed.odb && \
+	       test $(call top_markers,$$last) -lt $(call top_markers,$(TOP_CLEAN_MARKERS)); then \
+	    best=$(TOP_RESULTS)/5_2_route_clean-failed.odb; \
+	    echo "top-route-clean: $(call top_markers,$$last) markers left, the database of $$(basename $$last) kept"; \
+	  else \
+	    echo "top-route-clean: $(call top_markers,$$last) markers left after the last round"; exit 1; \
+	  fi; \
 	  mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_markers.odb && \
 	  mv $(TOP_CLEAN_MARKERS) $(TOP_REPORTS)/5_route_drc_markers.rpt && \
-	  cp $$(ls -t $(TOP_REPORTS)/5_route_clean_drc*.rpt | head -1) $(TOP_CLEAN_MARKERS) && \
-	  mv $(TOP_RESULTS)/5_2_route_clean.odb $(TOP_RESULTS)/5_2_route.odb; \
+	  cp $$last $(TOP_CLEAN_MARKERS) && \
+	  mv $$best $(TOP_RESULTS)/5_2_route.odb; \
 	else \
 	  echo "top-route-clean: no markers in $(notdir $(TOP_CLEAN_MARKERS))"; \
 	fi
 	$(TOP_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_report,route)
+	echo "$(call top_markers,$(TOP_CLEAN_MARKERS)) markers left" > $(TOP_CLEAN_STAMP)
 
-top-final: top-route $(TOP_WORK)/final.stamp
+top-final: top-route-clean $(TOP_WORK)/final.stamp
 	$(TOP_MAKE) finish
 	$(call top_report,final)
 
