@@ -726,6 +726,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - IR drop 2.66% VDD, 2.48% VSS (estimate)
      - 
      - top-ir-3.rst
+   * - class7-throughput-1
+     - dqs_top
+     - RTL testbench, workload with the class-7 override traced cycle by cycle
+     - 
+     - 
+     - 
+     - 
+     - 6.783 G cells/s, 59 of 60 lost slots in the window's first 330 cycles
+     - 
+     - class7-throughput-1.rst
 
 Cell counts
 -----------
