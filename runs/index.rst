@@ -736,6 +736,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 6.783 G cells/s, 59 of 60 lost slots in the window's first 330 cycles
      - 
      - class7-throughput-1.rst
+   * - top-route-clean-2
+     - dqs_top
+     - clean route on top-route-12 and four rounds, then top-final
+     - -11.6 (flow's extraction)
+     - -0.01
+     - -5.3 ps FF (flow's extraction)
+     - 
+     - 50 to 18 router markers, 16 of them beside the middle channel's FIFOs
+     - 22,101 cells
+     - top-route-clean-2.rst
 
 Cell counts
 -----------
