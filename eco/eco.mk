@@ -112,6 +112,15 @@ part-eco: part-sources
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run || test $(PART_ECO_EDITS_ONLY) = 0
 ifeq ($(PART_ECO_EDITS_ONLY),0)
 	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_ECO_SOURCE_ODB))
+	$(MAKE) --no-print-directory part-eco-finish
+endif
+	@cat $(PART_ECO_REPORTS)/eco.rpt
+	@echo "part-eco: $$(( $$(date +%s) - $$(cat $(PART_ECO_LOGS)/start_time) )) s from the routed database"
+
+# The Vt-swap repair on the clean ECO database, then the final report and the GDS. It changes no
+# wire, so it can run again on its own output.
+.PHONY: part-eco-finish
+part-eco-finish:
 	@test -s $(PART_ECO_RESULTS)/6_1_fill.odb || { echo "part-eco: no ECO database written"; exit 1; }
 	$(PART_ECO_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/vt_repair.tcl RUN_LOG_NAME_STEM=6_0_vt_repair \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
@@ -120,9 +129,6 @@ ifeq ($(PART_ECO_EDITS_ONLY),0)
 	@for file in 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
 	  test -s $(PART_ECO_RESULTS)/$$file || { echo "part-eco: $$file was not written"; exit 1; }; \
 	done
-endif
-	@cat $(PART_ECO_REPORTS)/eco.rpt
-	@echo "part-eco: $$(( $$(date +%s) - $$(cat $(PART_ECO_LOGS)/start_time) )) s from the routed database"
 
 # VIEWS OF THE ECO'D PARTITION
 # Written like those of the signed partition, into build/dqs_part/views_eco. The ECO must keep

@@ -38,14 +38,19 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # SLEW
-# The ECO's nets run from spare gates of the smallest size over distances that the spares were
-# not placed for. Each driver of a pin over the slew limit takes its SLVT twin.
-set slew_lines [split [report_check_types -max_slew -violators -no_line_splits] \n]
+# A held net that a reroute round moves can come out longer than it was (a 101-pin net of port 1
+# went from 287 to 354 ps in part-eco-4). Each driver of a pin over the slew limit takes its SLVT
+# twin, which gains a few ps where the wire does not dominate.
+# report_check_types prints its report and returns nothing, so the report is caught.
+with_output_to_variable slew_report { report_check_types -max_slew -violators -no_line_splits }
+set slew_lines [split $slew_report \n]
 set drivers {}
+set over_pins 0
 foreach line $slew_lines {
   if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
     continue
   }
+  incr over_pins
   set pin [get_pins -quiet $name]
   if { $pin eq "" } {
     continue
@@ -53,6 +58,9 @@ foreach line $slew_lines {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     lappend drivers [get_name [get_cells -of_objects $driver]]
   }
+}
+if { $over_pins == 0 && [sta::max_slew_violation_count] > 0 } {
+  utl::error FLW 950 "[sta::max_slew_violation_count] pins are over the slew limit, but none was read from the report."
 }
 set slew_swaps 0
 foreach name [lsort -unique $drivers] {
