@@ -56,18 +56,14 @@ foreach line $slew_lines {
     continue
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    lappend drivers [get_name [get_cells -of_objects $driver]]
+    lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   }
 }
 if { $over_pins == 0 && [sta::max_slew_violation_count] > 0 } {
   utl::error FLW 950 "[sta::max_slew_violation_count] pins are over the slew limit, but none was read from the report."
 }
 set slew_swaps 0
-foreach name [lsort -unique $drivers] {
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" } {
-    continue
-  }
+foreach inst [lsort -unique $drivers] {
   set master [[$inst getMaster] getName]
   set twin [regsub {_(R|L)$} $master _SL]
   if { $twin eq $master } {
