@@ -5,14 +5,14 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-part_lef = "build/dqs_part/views/dqs_part.lef"
-part_slow_lib = "build/dqs_part/views/dqs_part_ss.lib"
-part_typical_lib = "build/dqs_part/views/dqs_part_tt.lib"
-part_fast_lib = "build/dqs_part/views/dqs_part_ff.lib"
+part_lef = "build/dqs_part/views_repair/dqs_part.lef"
+part_slow_lib = "build/dqs_part/views_repair/dqs_part_ss.lib"
+part_typical_lib = "build/dqs_part/views_repair/dqs_part_tt.lib"
+part_fast_lib = "build/dqs_part/views_repair/dqs_part_ff.lib"
 part_variant = "repair"
-top_variant = "base"
+top_variant = "repair"
 
-# The routed top as the route left it (base), or after its repair stage (-D top_variant=repair).
+# The routed top after its repair stage (repair), or as the route left it (-D top_variant=base).
 [files]
 synth = "build/dqs_top/results/asap7/dqs_top/base/1_2_yosys.v"
 odb = "build/dqs_top/results/asap7/dqs_top/$top_variant/6_final.odb"

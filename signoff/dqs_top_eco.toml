@@ -12,7 +12,7 @@ part_lef = "build/dqs_part/views_eco/dqs_part.lef"
 part_slow_lib = "build/dqs_part/views_eco/dqs_part_ss.lib"
 part_typical_lib = "build/dqs_part/views_eco/dqs_part_tt.lib"
 part_fast_lib = "build/dqs_part/views_eco/dqs_part_ff.lib"
-top_variant = "base"
+top_variant = "repair"
 
 [files]
 synth = "build/dqs_top/results/asap7/dqs_top/base/1_2_yosys.v"

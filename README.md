@@ -85,7 +85,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make flat-timing-eco` | flat timing on the sign-off runs of the ECO'd partition and the reassembled top |
 | `make views` | the hand-off views of both levels before and after the ECO: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode (doc/integration.rst) |
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. `make top-route TOP_ROUTE_END_ITER=N` stops the top's detailed route after pass N, counted from 0, with its violations left in the database, and `make top-route-clean` then reroutes only the nets that the router's last report names, with every other net held, and fails if any violation is left (runs/top-route-7.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one (`signoff run signoff/dqs_part.toml -D part_variant=repair` for the command alone), and `TOP_VARIANT=repair` does the same for the top. The default of both is `base`. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to three more rounds, each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to three more rounds, each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
 
 ## Our own checks
 
