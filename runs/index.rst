@@ -746,6 +746,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 50 to 18 router markers, 16 of them beside the middle channel's FIFOs
      - 22,101 cells
      - top-route-clean-2.rst
+   * - part-eco-5
+     - dqs_part
+     - class-7 ECO on part-repair-9 with the Vt repair after the reroute rounds, and its sign-off run
+     - +6.8
+     - 0
+     - +3.4 ps FF
+     - 
+     - 0 routing, 0 DRC, LVS passed; 28 slew pins on one rerouted net
+     - 111 spare gates used
+     - part-eco-5.rst
 
 Cell counts
 -----------

@@ -24,8 +24,8 @@ dqs_part_eco,excepted_endpoints,0
 dqs_part_eco,exceptions,2
 dqs_part_eco,hold_slack_ns,0.003391
 dqs_part_eco,period_ns,1.176
-dqs_part_eco,power_mw,55.2905
-dqs_part_eco,setup_slack_ns,-0.012114
+dqs_part_eco,power_mw,55.2948
+dqs_part_eco,setup_slack_ns,0.006811
 dqs_part_eco,synth_cells,35299
 dqs_part_eco,timed_endpoints,22248
 dqs_part_eco,wire_length_um,236025
