@@ -7,7 +7,7 @@ TOP_RESULTS   := $(TOP_WORK)/results/asap7/dqs_top/base
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
 # The views and sign-off take one variant of the routed top: repair, the signed one, after the ECO
-# of flow/repair.mk (make top-repair, top-repair-1), or base as the route left it.
+# of flow/repair.mk (make top-repair, top-repair-2), or base as the route left it.
 TOP_VARIANT ?= repair
 TOP_SIGNED_RESULTS = $(TOP_WORK)/results/asap7/dqs_top/$(TOP_VARIANT)
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb

@@ -756,6 +756,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 routing, 0 DRC, LVS passed; 28 slew pins on one rerouted net
      - 111 spare gates used
      - part-eco-5.rst
+   * - top-repair-2, top-signoff-4
+     - dqs_top
+     - the top's repair stage on top-route-clean-2, and the whole sign-off run
+     - +16.8
+     - 0
+     - +6.1 ps FF
+     - 
+     - 18 routing markers, 0 DRC, no LVS short; 54 slew pins, 8 clock pins; IR drop 2.66%
+     - 22,360 cells
+     - top-repair-2.rst
 
 Cell counts
 -----------
