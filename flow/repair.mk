@@ -69,10 +69,9 @@ TOP_FINAL_ODB      = $(TOP_RESULTS)/6_final.odb
 TOP_SIGNOFF_PARASITICS ?= $(TOP_ROOT)/build/signoff/dqs_top/parasitics
 
 # Margins in ps, slew and capacitance in percent of the limit. Hold keeps the 10 ps that the flow
-# keeps for flat timing. The resizer estimates the new nets from placement, which read the long
-# wires of the north strip short: with a slew margin of 5%, sign-off found 54 of the 206 pins still
-# over the limit (top-signoff-4).
-TOP_REPAIR_SLEW_MARGIN  ?= 20
+# keeps for flat timing. A slew margin of 20% resized four times as many cells and left more pins
+# over the limit after extraction (131 against 54, top-repair-3).
+TOP_REPAIR_SLEW_MARGIN  ?= 5
 TOP_REPAIR_CAP_MARGIN   ?= 5
 TOP_REPAIR_SETUP_MARGIN ?= 5
 TOP_REPAIR_HOLD_MARGIN  ?= 10

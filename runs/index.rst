@@ -766,6 +766,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 18 routing markers, 0 DRC, no LVS short; 54 slew pins, 8 clock pins; IR drop 2.66%
      - 22,360 cells
      - top-repair-2.rst
+   * - top-repair-3
+     - dqs_top
+     - the top's repair stage with clock leaf moves and a 20% slew margin, timing checks of sign-off only; taken back
+     - -128.3 (3 endpoints)
+     - -0.13
+     - -1.7 ps FF
+     - 
+     - 131 slew pins; port skew 191 ps against 58.8
+     - 
+     - top-repair-3.rst
 
 Cell counts
 -----------

@@ -76,7 +76,7 @@ Sign-off
 
 Setup, hold, DRC and the LVS shorts pass, so their pending rows were removed. The wells item still reports 1,936 n-well pieces of the partitions without a tap, since the command counts the top's own taps only, and stays a ``tool:`` row with ``make wells`` standing in. The levels item fails because the partition's own run is not a PASS (the bench rows).
 
-Causes of what is left, and the fixes taken into top-repair-3:
+Causes of what is left, and the fixes tried in top-repair-3, which made things worse and were taken back:
 
 - Slew: the resizer estimates the nets it builds from placement, which reads the long wires of the north strip short, so 54 of the 206 pins were still over the limit after extraction. The margin is now 20%.
 - Clock pin slew: the tree builder hung two registers of the capture clock (u_regs/captured_write, captured_data[15]) at x = 27 um on a leaf whose buffer stands at x = 151 um. The stage now moves a register more than 60 um from its leaf buffer to the nearest leaf of the same clock.

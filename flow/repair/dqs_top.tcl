@@ -70,59 +70,6 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
-# CLOCK LEAVES
-# The tree builder hung two registers of the capture clock at x = 27 um on a leaf whose buffer
-# stands at x = 151 um, and the wire gave them 94 ps of clock pin slew at TT (top-signoff-4). A
-# register more than 60 um from its leaf buffer moves to the nearest leaf buffer of the same
-# clock, which is at the same depth of the tree.
-set microns [$block getDbUnitsPerMicron]
-set leaves [dict create]
-foreach net [$block getNets] {
-  if { ![regexp {^clknet_.*leaf_(?:\d+_)?(.+)$} [$net getName] -> clock] } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      dict lappend leaves $clock [list $net $x $y]
-    }
-  }
-}
-set moved_pins 0
-dict for {clock drivers} $leaves {
-  foreach entry $drivers {
-    lassign $entry net driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr { hypot($x - $driver_x, $y - $driver_y) / $microns }]
-      if { $distance <= 60.0 } {
-        continue
-      }
-      set nearest $net
-      set nearest_distance $distance
-      foreach other $drivers {
-        lassign $other other_net other_x other_y
-        set other_distance [expr { hypot($x - $other_x, $y - $other_y) / $microns }]
-        if { $other_distance < $nearest_distance } {
-          set nearest $other_net
-          set nearest_distance $other_distance
-        }
-      }
-      if { $nearest ne $net && $nearest_distance <= 60.0 } {
-        $iterm disconnect
-        $iterm connect $nearest
-        incr moved_pins
-        puts [format "Clock leaf: %s/%s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$net getName] $distance [$nearest getName] $nearest_distance]
-      }
-    }
-  }
-}
-lappend report_lines "clock leaves: $moved_pins register clock pins moved to a nearer leaf"
-
 # SLEW AND CAPACITANCE
 repair_design -slew_margin $::env(TOP_REPAIR_SLEW_MARGIN) -cap_margin $::env(TOP_REPAIR_CAP_MARGIN) -verbose
 
