@@ -61,12 +61,15 @@ part-repair: part-sources
 
 # REPAIR OF THE ROUTED TOP
 # The same ECO on the routed top, on the partition views that the top was built on. Its
-# parasitics are sign-off's extraction when that is newer than the database, else the flow's.
+# parasitics are the flow's extraction. Sign-off's extraction serves only when it was made from
+# this routed database (TOP_SIGNOFF_PARASITICS=build/signoff/NAME/parasitics after a run with
+# -D top_variant=base): the sign-off configuration takes the repair variant, and top-repair-4 read
+# its extraction, newer than the routed database but of another netlist, for the base top.
 TOP_REPAIR_RESULTS = $(TOP_WORK)/results/asap7/dqs_top/repair
 TOP_REPAIR_LOGS    = $(TOP_WORK)/logs/asap7/dqs_top/repair
 TOP_REPAIR_REPORTS = $(TOP_WORK)/reports/asap7/dqs_top/repair
 TOP_FINAL_ODB      = $(TOP_RESULTS)/6_final.odb
-TOP_SIGNOFF_PARASITICS ?= $(TOP_ROOT)/build/signoff/dqs_top/parasitics
+TOP_SIGNOFF_PARASITICS ?=
 
 # Margins in ps, slew and capacitance in percent of the limit. Hold keeps the 10 ps that the flow
 # keeps for flat timing. A slew margin of 20% resized four times as many cells and left more pins

@@ -17,4 +17,4 @@ The stage moved 14 clock pins, among them the clock gates u_regs/u_response_gate
 
 The leaves of the top's ``clk`` tree are not at one depth: the tree delays the top's own registers to the partitions' insertion delay, and some leaves lie ahead of those delays. Moving u_response_gate to such a leaf made its gated registers 191 ps early, which broke setup on its enable and the port skew of response_data. The assumption behind the move was wrong. The wider slew margin made the resizer upsize drivers in place of buffering long nets, which its placement estimate judged enough and the extraction did not.
 
-Both changes were taken back, and top-repair-4 reran the stage of top-repair-2 unchanged. The clock pin slew of the capture clock's two registers stays open. A fix would move a register only between leaves with the same insertion delay, or add a leaf buffer beside the far registers fed from the same branch, and judge it by sign-off's extraction, which this run did not do.
+Both changes were taken back. top-repair-4, meant to rerun the stage of top-repair-2 unchanged, added 447 cells where top-repair-2 had added 259, and was stopped: it had read sign-off's extraction of top-repair-3's layout, which was newer than the routed database, for a database of another netlist. The stage now reads the flow's extraction unless sign-off's is named, and top-repair-5 reran it. The clock pin slew of the capture clock's two registers stays open. A fix would move a register only between leaves with the same insertion delay, or add a leaf buffer beside the far registers fed from the same branch, and judge it by sign-off's extraction, which this run did not do.
