@@ -776,6 +776,36 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 131 slew pins; port skew 191 ps against 58.8
      - 
      - top-repair-3.rst
+   * - top-repair-5, top-signoff-6
+     - dqs_top
+     - the repair stage of top-repair-2 again, and the whole sign-off run: OPEN
+     - +16.8
+     - 0
+     - +6.1 ps FF
+     - 
+     - as top-signoff-4
+     - 22,360 cells
+     - top-signoff-6.rst
+   * - flat-timing-5
+     - both
+     - flat timing on part-signoff-7 and top-signoff-6: PASS
+     - +13.2
+     - 0
+     - +4.6 ps FF; +7.1 ps across the boundary
+     - 
+     - port registers 27.1 ps from their mean
+     - 
+     - top-signoff-6.rst
+   * - top-eco-2, flat-timing-eco-2
+     - both
+     - the repaired top reassembled with part-eco-5, its sign-off run (OPEN) and flat timing after the ECO (PASS)
+     - +6.8 (flat), +16.8 (top)
+     - 0
+     - +4.8 ps FF (flat)
+     - 
+     - IR drop 2.62%; throughput 6.783 G cells/s with the override
+     - 
+     - top-eco-2.rst
 
 Cell counts
 -----------

@@ -6,34 +6,35 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either.
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every sign-off run now ends OPEN, with each failure on a row of signoff/pending, and flat timing passes before the ECO.
 
-The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is now the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). The stage's route check now compares the whole die with the routed database that the stage starts from, which caught the 12 markers that part-signoff-6 had found, and six reroute rounds cleared them. The partition's run ends FAIL only on the bench, gatesim, coverage and mutants rows of signoff/pending, which the debt cause holds open.
+The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). It ends open only on the bench, gatesim, coverage and mutants rows of signoff/pending, which the debt cause holds open.
 
-The top's M8/M9 mesh now has 1.8 um straps at a 5.6 um pitch, since the top carries the four partitions' 56 mW each, and the partitions' 1.08 um edge strips, which their LEF leaves open, are obstructed at the top. Its route came to 50 markers after four passes (top-route-12). Its sign-off run on that layout, before the clean route and the top's repair stage, measured static IR drop at 3.20% on VDD and 3.05% on VSS against 2.0%, down from 7.78% and 5.14% with the partitions' current left out, with the worst nodes at the partitions' centres (top-signoff-3). It passes equivalence, crossings, power (253.2 mW with the partitions) and the goals, and misses setup by 11.8 ps on one clock-gate enable, hold by 2.8 ps at FF on three scan inputs, slew on 159 pins, the routing markers with 2 DRC markers and 2 LVS short groups on them, and the wells item, a `tool:` row. Flat timing on both levels' current layouts misses only on the top's own paths (-11.8 ps setup, -2.8 ps hold at FF) and by 0.8 ps of hold across the boundary into u_part0, with the port registers 24.9 ps from their mean against 58.8 ps (flat-timing-4).
+The top's signed variant is now its repair stage too. Its route stops after pass 3, the clean route took the markers from 50 to 18 (top-route-clean-2), and the repair stage added 259 cells, resized 42 and routed them clean against that database (top-repair-2, rerun unchanged as top-repair-5). Its sign-off run passes setup (+16.8 ps), hold (+6.1 ps at FF), DRC, the LVS shorts, equivalence, crossings, power (253.2 mW with the partitions at 56 mW each) and the goals (top-signoff-6, as top-signoff-4). It misses on 18 router markers, 16 of them where the lower FIFO of the middle channel routes past the upper FIFO's pins at the edge of u_part2, on slew (54 pins, worst 352 ps), on clock pin slew (8 pins, 94.2 ps at TT, two registers of the capture clock 124 um from their leaf buffer), on IR drop and on the wells item, a `tool:` row. The bumps are now taken as 16 um pads over the M9 straps, which took IR drop from 3.20% to 2.66% on VDD and from 3.05% to 2.48% on VSS against 2.0%, the third attempt at it (top-ir-3). A repair with clock leaf moves and a wider slew margin made setup, slew and port skew worse and was taken back (top-repair-3). Flat timing on both levels' signed layouts now passes in both modes at SS and FF: setup +13.2 ps and hold +12.8 ps at SS, hold +4.6 ps at FF, the worst boundary hold +7.1 ps, and the port registers 27.1 ps from their mean against 58.8 ps (flat-timing-5).
 
-The class-7 ECO now runs on the signed partition's routed database, on 111 spare gates with no cell added, moved or removed, and its route ends clean against that database in six rounds, in 77 min against about 88 min for a rebuild (part-eco-4). Its sign-off run passes routing, DRC, LVS, equivalence with the patched RTL, the frozen outline, pins and clock tree, power and IR drop, and its LEF equals the signed one. It misses setup by 12.1 ps on 38 endpoints and slew on 48 pins, since the stage's Vt-swap repair runs only after a clean first route, and the bench rows of the debt cause. make top-eco merged the ECO'd layout into the unchanged top, whose sign-off run gives the signed top's figures (IR drop 3.16%) and misses the throughput goal with the override on, 6.783 against 6.8 G cells/s (top-eco-1). Flat timing after the ECO misses by 12.1 ps, the ECO'd partition's own path (flat-timing-eco-1). Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views; neither was run again on the current layouts.
+The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell added, moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild. Its Vt repair now runs on the clean database after the reroute rounds, so setup is met (+6.8 ps), and its sign-off run passes routing, DRC, LVS, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-5). It misses slew on 28 pins at SS, all on one net that the ECO did not change but a reroute round rerouted, and the bench rows of the debt cause. make top-eco merged the ECO'd layout into the repaired top. Its sign-off run gives the repaired top's timing (setup +16.8 ps, hold +6.1 ps at FF), IR drop of 2.62% and 2.45% with the ECO'd partitions at 55.3 mW, and ends OPEN on the pending rows, among them the frozen item, which the command cannot judge because the reassembled top's database is the signed one by design (top-eco-2). Flat timing after the ECO passes too, at SS and FF in both modes: setup +6.8 ps at SS, the ECO'd partition's own path, and hold +4.8 ps at FF (flat-timing-eco-2). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views; neither was run again on the current layouts.
 
-The table gives the specification's targets against what has been measured, with the run that measured each figure (records in [runs/](runs/index.rst)).
+The table gives the specification's targets against what has been measured before and after the ECO, with the run that measured each figure (records in [runs/](runs/index.rst), commit of each run in its record).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition at sign-off: +0.13 ps (repair variant); top: -11.8 ps on 1 endpoint before the top's repair stage; flat: -11.8 ps, the same path | part-signoff-7, top-signoff-3, flat-timing-4 |
-| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top -2.8 ps FF on 3 endpoints before the top's repair stage; flat +12.5 ps SS, -2.8 ps FF (-0.8 ps across the boundary) | part-signoff-7, top-signoff-3, flat-timing-4 |
-| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle), also in the partition's sign-off run | bench `workload`, part-signoff-3 |
-| status event to first command | at most 18 cycles | 10 cycles | bench `latency` (bench-2) |
-| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | bench-2, debt-1, debt-2, debt-3, mode-1 |
-| SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top) | `make targets` on part-route-4 and top-route-8 |
-| partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | `make targets` on part-route-4, part-signoff-3 |
-| channels between partitions | at most 12 um | 11.88 um, die 529.0 x 124.2 um (65,700 um2, goal at most 70,000) | top-route-8 |
-| partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | part-route-4 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7 with 50 router markers after pass 3 (clean route not yet completed), 2 DRC markers on them | part-signoff-7, top-route-12, top-signoff-3 |
-| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
-| cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,025 routed | part-signoff-3, top-route-9 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 3.20% (VDD), 3.05% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | part-signoff-7, top-signoff-3 |
-| flat timing with extracted parasitics | met at SS and FF | functional mode: setup -11.8 ps and hold +12.5 ps at SS, setup +307.3 ps and hold -2.8 ps at FF; shift mode passes at SS; on the top before its repair stage | flat-timing-4 |
+| target | specification | before the ECO | after the ECO | runs |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +16.8 ps; flat +13.2 ps | partition +6.8 ps; top +16.8 ps; flat +6.8 ps | part-signoff-7, top-signoff-6, flat-timing-5; part-eco-5, top-eco-2, flat-timing-eco-2 |
+| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +12.8 ps SS, +6.1 ps FF; flat +12.8 ps SS, +4.6 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +12.8 ps SS, +6.1 ps FF; flat +12.8 ps SS, +4.8 ps FF | as above |
+| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run) | bench `workload`, part-signoff-3, part-eco-5, class7-throughput-1 |
+| status event to first command | at most 18 cycles | 10 cycles | 10 cycles | bench `latency` (bench-2), part-eco-5 |
+| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | the same, and the override run passes | bench-2, debt-1, debt-2, debt-3, mode-1, class7-bench-1 |
+| SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top) | 142 more cells in SLVT (111 spares, 31 Vt swaps), share not measured again | `make targets` on part-route-4 and top-route-8, part-eco-5 |
+| partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | unchanged | `make targets` on part-route-4, part-signoff-3 |
+| channels between partitions | at most 12 um | 11.88 um, die 529.0 x 124.2 um (65,700 um2, goal at most 70,000) | unchanged | top-route-8, top-signoff-6 |
+| partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | unchanged, LEF equal line for line | part-route-4, part-eco-5 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7 with 18 router markers, DRC passed | partition routing, DRC and LVS passed; top as before | part-signoff-7, top-signoff-6, part-eco-5, top-eco-2 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top 54 pins over 320 ps, 8 clock pins at 94.2 ps | partition 28 pins over 320 ps at SS; top as before | part-signoff-7, top-signoff-6, part-eco-5 |
+| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | unchanged, no spare flop on a chain | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
+| cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,360 placed after repair | partition 35,299 synthesized from the patched RTL | part-signoff-3, top-signoff-6, part-eco-5 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.66% (VDD), 2.48% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.62% (VDD), 2.45% (VSS) | part-signoff-7, top-signoff-6, part-eco-5, top-eco-2 |
+| flat timing with extracted parasitics | met at SS and FF | met: functional setup +13.2 ps and hold +12.8 ps at SS, hold +4.6 ps at FF, shift mode met at SS and FF, port registers 27.1 ps from their mean (limit 58.8 ps) | met: functional setup +6.8 ps and hold +12.8 ps at SS, hold +4.8 ps at FF, shift mode met, port registers 27.1 ps from their mean | flat-timing-5, flat-timing-eco-2 |
 
-Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates. The top's sign-off figures are those of a layout before its clean route and repair stage, so they show the classes of miss rather than final values.
+Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
 
 ## RTL freeze
 
@@ -85,7 +86,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make flat-timing-eco` | flat timing on the sign-off runs of the ECO'd partition and the reassembled top |
 | `make views` | the hand-off views of both levels before and after the ECO: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode (doc/integration.rst) |
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to three more rounds, each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to six more rounds (`ECO_REROUTE_ROUNDS`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
 
 ## Our own checks
 
