@@ -70,7 +70,7 @@ pictures:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/scale_picture.py -rd src=build/dqs_part/final.png \
 	  -rd dst=runs/dqs_part_routed.png -rd width=460 -rd height=400
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/scale_picture.py \
-	  -rd src=build/dqs_top/reports/asap7/dqs_top/base/final_all.webp.png \
+	  -rd src=build/dqs_top/reports/asap7/dqs_top/$(TOP_VARIANT)/final_all.webp.png \
 	  -rd dst=runs/dqs_top_routed.png -rd width=880 -rd height=222
 
 # HAND-OFF VIEWS

@@ -2,7 +2,7 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed top dqs_top (top-route-12, 529.0 x 124.2 um): four partitions in a row, the command FIFO macros in the channels, the top's logic in the north strip](runs/dqs_top_routed.png)
+![routed top dqs_top (top-repair-5, 529.0 x 124.2 um): four partitions in a row, the command FIFO macros in the channels, the top's logic in the north strip](runs/dqs_top_routed.png)
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
