@@ -6,7 +6,7 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every sign-off run now ends OPEN, with each failure on a row of signoff/pending, and flat timing passes before the ECO.
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. The top's sign-off runs before and after the ECO end OPEN, with each failure on a row of signoff/pending. The partition's last runs ended FAIL only on a pending row that their own result had made stale (a setup row that passed), which was then removed, and they were not run again. Flat timing passes before and after the ECO.
 
 The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). It ends open only on the bench, gatesim, coverage and mutants rows of signoff/pending, which the debt cause holds open.
 
