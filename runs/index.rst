@@ -806,6 +806,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - IR drop 2.62%; throughput 6.783 G cells/s with the override
      - 
      - top-eco-2.rst
+   * - part-signoff-8, part-eco-6
+     - dqs_part
+     - both partition configurations again after the stale setup rows were removed: OPEN
+     - +0.13, +6.8
+     - 0
+     - +3.7 ps FF, +3.4 ps FF
+     - 
+     - as part-signoff-7 and part-eco-5
+     - 
+     - part-signoff-8.rst
 
 Cell counts
 -----------

@@ -6,9 +6,9 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. The top's sign-off runs before and after the ECO end OPEN, with each failure on a row of signoff/pending. The partition's last runs ended FAIL only on a pending row that their own result had made stale (a setup row that passed), which was then removed, and they were not run again. Flat timing passes before and after the ECO.
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, now ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-6, part-eco-6 in part-signoff-8, top-eco-2), and flat timing passes before and after the ECO.
 
-The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). It ends open only on the bench, gatesim, coverage and mutants rows of signoff/pending, which the debt cause holds open.
+The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). Its run ends OPEN on the bench, gatesim, coverage and mutants rows of signoff/pending alone, which the debt cause holds open (part-signoff-8).
 
 The top's signed variant is now its repair stage too. Its route stops after pass 3, the clean route took the markers from 50 to 18 (top-route-clean-2), and the repair stage added 259 cells, resized 42 and routed them clean against that database (top-repair-2, rerun unchanged as top-repair-5). Its sign-off run passes setup (+16.8 ps), hold (+6.1 ps at FF), DRC, the LVS shorts, equivalence, crossings, power (253.2 mW with the partitions at 56 mW each) and the goals (top-signoff-6, as top-signoff-4). It misses on 18 router markers, 16 of them where the lower FIFO of the middle channel routes past the upper FIFO's pins at the edge of u_part2, on slew (54 pins, worst 352 ps), on clock pin slew (8 pins, 94.2 ps at TT, two registers of the capture clock 124 um from their leaf buffer), on IR drop and on the wells item, a `tool:` row. The bumps are now taken as 16 um pads over the M9 straps, which took IR drop from 3.20% to 2.66% on VDD and from 3.05% to 2.48% on VSS against 2.0%, the third attempt at it (top-ir-3). A repair with clock leaf moves and a wider slew margin made setup, slew and port skew worse and was taken back (top-repair-3). Flat timing on both levels' signed layouts now passes in both modes at SS and FF: setup +13.2 ps and hold +12.8 ps at SS, hold +4.6 ps at FF, the worst boundary hold +7.1 ps, and the port registers 27.1 ps from their mean against 58.8 ps (flat-timing-5).
 
