@@ -80,40 +80,12 @@ views: part-views part-handoff top-views part-eco-views top-eco-views
 	$(MAKE) --no-print-directory part-handoff PART_VARIANT=eco
 
 # SIGN-OFF
-# Both levels to GDS and their views, the class-7 ECO and the top reassembled with it, then the
-# sign-off command on the four configurations and our own checks. The checks run even when an
-# earlier one fails, and the target fails if any did. With PART_VARIANT=repair or
-# TOP_VARIANT=repair the repair stage of that level runs after its route, and everything after
-# it, the ECO too, takes the repaired database.
-SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop targets flat-timing wells part-eco-lef \
-  flat-timing-eco
-SIGNOFF_STEPS = part-final $(if $(filter repair,$(PART_VARIANT)),part-repair) part-views top-final \
-  $(if $(filter repair,$(TOP_VARIANT)),top-repair) top-views part-eco part-eco-views top-eco
-SIGNOFF_VARIANTS = -D part_variant=$(PART_VARIANT) -D top_variant=$(TOP_VARIANT)
-SIGNOFF_PART_VIEWS = build/dqs_part/views$(if $(filter-out base,$(PART_VARIANT)),_$(PART_VARIANT))
-SIGNOFF_ARGS_dqs_part     = -D part_variant=$(PART_VARIANT)
-SIGNOFF_ARGS_dqs_top      = $(SIGNOFF_VARIANTS) -D part_lef=$(SIGNOFF_PART_VIEWS)/dqs_part.lef \
-  -D part_slow_lib=$(SIGNOFF_PART_VIEWS)/dqs_part_ss.lib -D part_typical_lib=$(SIGNOFF_PART_VIEWS)/dqs_part_tt.lib \
-  -D part_fast_lib=$(SIGNOFF_PART_VIEWS)/dqs_part_ff.lib
-SIGNOFF_ARGS_dqs_part_eco = -D part_variant=$(PART_VARIANT)
-SIGNOFF_ARGS_dqs_top_eco  = -D top_variant=$(TOP_VARIANT)
-
+# Both levels to GDS and their hand-off views, the class-7 ECO and the top reassembled with it,
+# then the sign-off command on the four configurations and our own checks (scripts/signoff.sh).
+# Each build stage runs at the thread count of the run that made the signed layout, the top and the
+# ECO side by side, and each step logs into build/signoff/logs. The checks run even when an
+# earlier step fails, and the target fails if any did. With PART_VARIANT=base or TOP_VARIANT=base
+# the repair stage of that level is left out, and everything after it takes the routed database.
 signoff: tools
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || { failed="$$failed $$step"; break; }; \
-	done; \
-	for level in dqs_part dqs_top dqs_part_eco dqs_top_eco; do \
-	  case $$level in \
-	    dqs_part) args="$(SIGNOFF_ARGS_dqs_part)";; \
-	    dqs_top) args="$(SIGNOFF_ARGS_dqs_top)";; \
-	    dqs_part_eco) args="$(SIGNOFF_ARGS_dqs_part_eco)";; \
-	    dqs_top_eco) args="$(SIGNOFF_ARGS_dqs_top_eco)";; \
-	  esac; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $$args --out build/signoff/$$level || failed="$$failed $$level"; \
-	done; \
-	for step in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	MAKE='$(MAKE)' PART_VARIANT=$(PART_VARIANT) TOP_VARIANT=$(TOP_VARIANT) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	  bash scripts/signoff.sh

@@ -1,0 +1,132 @@
+#!/bin/bash
+# make signoff: both levels from RTL to GDS, their hand-off views, the class-7 ECO and the top
+# reassembled with it, then the sign-off command on the four configurations and our own checks.
+#
+# Each build stage runs at the thread count of the run that made the signed layout, since the
+# placer and the routers repeat exactly only at one count: the partition's route at 8 threads
+# (part-route-6), its repair at 5 (part-repair-9), the ECO at 6 (part-eco-5) and the top at 6
+# (top-route-12, top-route-clean-2, top-repair-5). The partition's repair reads sign-off's
+# extraction of the routed partition, as part-repair-9 did.
+#
+# After the partition's views, the top and the ECO'd partition are built side by side, and after
+# both, the two top-level sign-off runs and the checks. Each step writes its output to
+# build/signoff/logs/STEP.log. A failed build stage stops the stages that need its result; the
+# sign-off runs and the checks run in any case, and the script fails if any step failed.
+#
+# Called by the Makefile with MAKE, PART_VARIANT, TOP_VARIANT and SIGNOFF_JOBS in the environment.
+set -u
+cd "$(dirname "$0")/.."
+
+: "${MAKE:=make}" "${PART_VARIANT:=repair}" "${TOP_VARIANT:=repair}" "${SIGNOFF_JOBS:=12}"
+logs=build/signoff/logs
+failed_list=$logs/failed.txt
+mkdir -p "$logs"
+rm -f "$failed_list"
+: > "$failed_list"
+
+# Half the sign-off jobs for each of two runs side by side.
+side_jobs=$(( SIGNOFF_JOBS / 2 > 1 ? SIGNOFF_JOBS / 2 : 1 ))
+
+note() { echo "make signoff: $* ($(date -u '+%Y-%m-%d %H:%M:%S UTC'))"; }
+fail() { echo "$1" >> "$failed_list"; note "$1 failed, see $logs/$1.log"; return 1; }
+
+# step NAME MAKE-ARGUMENTS...
+step() {
+  local name=$1; shift
+  note "$name started"
+  if $MAKE --no-print-directory "$@" > "$logs/$name.log" 2>&1; then
+    note "$name done"
+  else
+    fail "$name"
+  fi
+}
+
+# check LEVEL JOBS EXTRA-ARGUMENTS...: the sign-off command on one configuration.
+part_views=build/dqs_part/views$([ "$PART_VARIANT" = base ] || echo "_$PART_VARIANT")
+check() {
+  local level=$1 jobs=$2; shift 2
+  local args=()
+  case $level in
+    dqs_part|dqs_part_eco) args=(-D "part_variant=$PART_VARIANT");;
+    dqs_top) args=(-D "part_variant=$PART_VARIANT" -D "top_variant=$TOP_VARIANT"
+                   -D "part_lef=$part_views/dqs_part.lef" -D "part_slow_lib=$part_views/dqs_part_ss.lib"
+                   -D "part_typical_lib=$part_views/dqs_part_tt.lib" -D "part_fast_lib=$part_views/dqs_part_ff.lib");;
+    dqs_top_eco) args=(-D "top_variant=$TOP_VARIANT");;
+  esac
+  note "signoff $level started"
+  if signoff run "signoff/$level.toml" -j "$jobs" "${args[@]}" "$@" --out "build/signoff/$level" \
+       > "$logs/signoff_$level.log" 2>&1; then
+    note "signoff $level: $(grep -h -o 'SIGNOFF [A-Z]*' "$logs/signoff_$level.log" | tail -1)"
+  else
+    note "signoff $level: $(grep -h -o 'SIGNOFF [A-Z]*' "$logs/signoff_$level.log" | tail -1)"
+    fail "signoff_$level"
+  fi
+}
+
+# PARTITION
+built=1
+step part-final part-final PART_CORES=8 || built=0
+if [ $built = 1 ] && [ "$PART_VARIANT" = repair ]; then
+  # Sign-off's extraction of the routed partition, which the repair stage reads. Its timing
+  # misses are what the repair is for, so only the parasitics are judged here.
+  note "part-extract started"
+  signoff run signoff/dqs_part.toml --only timing -D part_variant=base -j 4 --out build/signoff/part_base \
+    > "$logs/part-extract.log" 2>&1
+  for corner in SS TT FF; do
+    test -s build/signoff/part_base/parasitics/$corner.spef || { fail part-extract; built=0; break; }
+  done
+  [ $built = 0 ] || note "part-extract done"
+  [ $built = 0 ] || step part-repair part-repair PART_CORES=5 \
+    PART_SIGNOFF_PARASITICS="$PWD/build/signoff/part_base/parasitics" || built=0
+fi
+[ $built = 0 ] || step part-views part-views PART_CORES=4 || built=0
+# The top is built on the views of the routed partition as the route left it (flow/top.mk). They are
+# written here, before the ECO's views, which log into the same folder.
+if [ $built = 1 ] && [ "$PART_VARIANT" != base ]; then
+  step part-views-base part-views PART_VARIANT=base PART_CORES=4 || built=0
+fi
+
+# TOP AND ECO SIDE BY SIDE
+if [ $built = 1 ]; then
+  (
+    step top-final top-final THREADS=6 &&
+    { [ "$TOP_VARIANT" != repair ] || step top-repair top-repair THREADS=6; } &&
+    step top-views top-views THREADS=4
+  ) &
+  top_chain=$!
+  (
+    step part-eco part-eco PART_CORES=6 &&
+    step part-eco-views part-eco-views PART_CORES=4 &&
+    step part-handoff part-handoff PART_CORES=4 &&
+    step part-handoff-eco part-handoff PART_VARIANT=eco PART_CORES=4
+    check dqs_part "$side_jobs"
+    check dqs_part_eco "$side_jobs"
+  ) &
+  eco_chain=$!
+  wait $top_chain; top_built=$?
+  wait $eco_chain
+  if [ $top_built = 0 ] && ! grep -q -x -e part-eco -e part-eco-views -e part-handoff -e part-handoff-eco "$failed_list"; then
+    step top-eco top-eco THREADS=4 && step top-eco-views top-eco-views THREADS=4
+  else
+    note "top-eco skipped, since a stage that it needs failed"
+    echo top-eco >> "$failed_list"
+  fi
+else
+  note "the top, the ECO and their views skipped, since the partition was not built"
+  echo top-final >> "$failed_list"
+  check dqs_part "$side_jobs"
+  check dqs_part_eco "$side_jobs"
+fi
+
+# SIGN-OFF OF THE TOP AND OUR OWN CHECKS
+# Flat timing reads the netlists and parasitics that the sign-off runs of both levels write.
+( check dqs_top "$side_jobs"; step flat-timing -j4 flat-timing FLAT_THREADS=1 ) &
+( check dqs_top_eco "$side_jobs"; step flat-timing-eco -j4 flat-timing-eco FLAT_THREADS=1 ) &
+( for name in scan-shift-part scan-shift-top xprop targets wells part-eco-lef; do step $name $name; done ) &
+wait
+
+if [ -s "$failed_list" ]; then
+  echo "make signoff: failed: $(tr '\n' ' ' < "$failed_list")"
+  exit 1
+fi
+echo "make signoff: every step passed"
