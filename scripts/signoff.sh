@@ -13,6 +13,11 @@
 # build/signoff/logs/STEP.log. A failed build stage stops the stages that need its result; the
 # sign-off runs and the checks run in any case, and the script fails if any step failed.
 #
+# A run that is stopped goes on where it stopped when it is started again on the same commit: each
+# step that ended writes a stamp with the commit, the variants and its arguments, and a step whose
+# stamp matches is not run again unless a step before it in the same chain ran. A sign-off run's
+# stamp keeps its verdict. With changes in the checkout that git sees, no stamp is read or written.
+#
 # Called by the Makefile with MAKE, PART_VARIANT, TOP_VARIANT and SIGNOFF_JOBS in the environment.
 set -u
 cd "$(dirname "$0")/.."
@@ -30,12 +35,40 @@ side_jobs=$(( SIGNOFF_JOBS / 2 > 1 ? SIGNOFF_JOBS / 2 : 1 ))
 note() { echo "make signoff: $* ($(date -u '+%Y-%m-%d %H:%M:%S UTC'))"; }
 fail() { echo "$1" >> "$failed_list"; note "$1 failed, see $logs/$1.log"; return 1; }
 
+# RESUME STAMPS
+stamps=build/signoff/steps
+mkdir -p "$stamps"
+if [ -z "$(git status --porcelain --untracked-files=normal -- . ':!build' 2>/dev/null)" ] &&
+   commit=$(git rev-parse HEAD 2>/dev/null); then
+  stamp_key="$commit $PART_VARIANT $TOP_VARIANT"
+else
+  stamp_key=
+  note "the checkout has changes or no commit, so every step runs"
+fi
+# Set once a step runs in this shell; a subshell's chain keeps its own copy.
+ran=0
+stamp_ok() {  # NAME ARGUMENTS...: the step ended before on this commit and nothing before it ran
+  [ -n "$stamp_key" ] && [ $ran = 0 ] && [ -f "$stamps/$1" ] &&
+    [ "$(head -1 "$stamps/$1")" = "$stamp_key | ${*:2}" ]
+}
+stamp_write() {  # NAME ARGUMENTS... [, verdict on stdin]
+  [ -n "$stamp_key" ] || return 0
+  { echo "$stamp_key | ${*:2}"; cat; } > "$stamps/$1"
+}
+
 # step NAME MAKE-ARGUMENTS...
 step() {
   local name=$1; shift
+  if stamp_ok "$name" "$@"; then
+    note "$name ended before on this commit, not run again"
+    return 0
+  fi
+  ran=1
+  rm -f "$stamps/$name"
   note "$name started"
   if $MAKE --no-print-directory "$@" > "$logs/$name.log" 2>&1; then
     note "$name done"
+    stamp_write "$name" "$@" < /dev/null
   else
     fail "$name"
   fi
@@ -53,14 +86,23 @@ check() {
                    -D "part_typical_lib=$part_views/dqs_part_tt.lib" -D "part_fast_lib=$part_views/dqs_part_ff.lib");;
     dqs_top_eco) args=(-D "top_variant=$TOP_VARIANT");;
   esac
-  note "signoff $level started"
-  if signoff run "signoff/$level.toml" -j "$jobs" "${args[@]}" "$@" --out "build/signoff/$level" \
-       > "$logs/signoff_$level.log" 2>&1; then
-    note "signoff $level: $(grep -h -o 'SIGNOFF [A-Z]*' "$logs/signoff_$level.log" | tail -1)"
+  local verdict
+  if stamp_ok "signoff_$level" "${args[@]}" "$@"; then
+    verdict=$(sed -n 2p "$stamps/signoff_$level")
+    note "signoff $level ended before on this commit with $verdict, not run again"
   else
-    note "signoff $level: $(grep -h -o 'SIGNOFF [A-Z]*' "$logs/signoff_$level.log" | tail -1)"
-    fail "signoff_$level"
+    ran=1
+    rm -f "$stamps/signoff_$level"
+    note "signoff $level started"
+    local status=0
+    signoff run "signoff/$level.toml" -j "$jobs" "${args[@]}" "$@" --out "build/signoff/$level" \
+      > "$logs/signoff_$level.log" 2>&1 || status=$?
+    verdict="$(grep -h -o 'SIGNOFF [A-Z]*' "$logs/signoff_$level.log" | tail -1) (exit $status)"
+    # A run that was stopped writes no verdict and no stamp.
+    grep -q 'SIGNOFF [A-Z]' <<< "$verdict" && echo "$verdict" | stamp_write "signoff_$level" "${args[@]}" "$@"
+    note "signoff $level: $verdict"
   fi
+  case $verdict in *"(exit 0)") ;; *) fail "signoff_$level";; esac
 }
 
 # PARTITION
@@ -69,13 +111,17 @@ step part-final part-final PART_CORES=8 || built=0
 if [ $built = 1 ] && [ "$PART_VARIANT" = repair ]; then
   # Sign-off's extraction of the routed partition, which the repair stage reads. Its timing
   # misses are what the repair is for, so only the parasitics are judged here.
-  note "part-extract started"
-  signoff run signoff/dqs_part.toml --only timing -D part_variant=base -j 4 --out build/signoff/part_base \
-    > "$logs/part-extract.log" 2>&1
-  for corner in SS TT FF; do
-    test -s build/signoff/part_base/parasitics/$corner.spef || { fail part-extract; built=0; break; }
-  done
-  [ $built = 0 ] || note "part-extract done"
+  if ! stamp_ok part-extract; then
+    ran=1
+    rm -f "$stamps/part-extract"
+    note "part-extract started"
+    signoff run signoff/dqs_part.toml --only timing -D part_variant=base -j 4 --out build/signoff/part_base \
+      > "$logs/part-extract.log" 2>&1
+    for corner in SS TT FF; do
+      test -s build/signoff/part_base/parasitics/$corner.spef || { fail part-extract; built=0; break; }
+    done
+    [ $built = 0 ] || { note "part-extract done"; stamp_write part-extract < /dev/null; }
+  fi
   [ $built = 0 ] || step part-repair part-repair PART_CORES=5 \
     PART_SIGNOFF_PARASITICS="$PWD/build/signoff/part_base/parasitics" || built=0
 fi
@@ -88,13 +134,16 @@ fi
 
 # TOP AND ECO SIDE BY SIDE
 if [ $built = 1 ]; then
+  rm -f "$logs/ran_top" "$logs/ran_eco"
   (
+    trap '[ $ran = 0 ] || touch "$logs/ran_top"' EXIT
     step top-final top-final THREADS=6 &&
     { [ "$TOP_VARIANT" != repair ] || step top-repair top-repair THREADS=6; } &&
     step top-views top-views THREADS=4
   ) &
   top_chain=$!
   (
+    trap '[ $ran = 0 ] || touch "$logs/ran_eco"' EXIT
     step part-eco part-eco PART_CORES=6 &&
     step part-eco-views part-eco-views PART_CORES=4 &&
     step part-handoff part-handoff PART_CORES=4 &&
@@ -105,6 +154,7 @@ if [ $built = 1 ]; then
   eco_chain=$!
   wait $top_chain; top_built=$?
   wait $eco_chain
+  [ ! -f "$logs/ran_top" ] && [ ! -f "$logs/ran_eco" ] || ran=1
   if [ $top_built = 0 ] && ! grep -q -x -e part-eco -e part-eco-views -e part-handoff -e part-handoff-eco "$failed_list"; then
     step top-eco top-eco THREADS=4 && step top-eco-views top-eco-views THREADS=4
   else
