@@ -111,7 +111,9 @@ step part-final part-final PART_CORES=8 || built=0
 if [ $built = 1 ] && [ "$PART_VARIANT" = repair ]; then
   # Sign-off's extraction of the routed partition, which the repair stage reads. Its timing
   # misses are what the repair is for, so only the parasitics are judged here.
-  if ! stamp_ok part-extract; then
+  if stamp_ok part-extract; then
+    note "part-extract ended before on this commit, not run again"
+  else
     ran=1
     rm -f "$stamps/part-extract"
     note "part-extract started"
