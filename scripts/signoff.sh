@@ -13,10 +13,13 @@
 # build/signoff/logs/STEP.log. A failed build stage stops the stages that need its result; the
 # sign-off runs and the checks run in any case, and the script fails if any step failed.
 #
-# A run that is stopped goes on where it stopped when it is started again on the same commit: each
-# step that ended writes a stamp with the commit, the variants and its arguments, and a step whose
-# stamp matches is not run again unless a step before it in the same chain ran. A sign-off run's
-# stamp keeps its verdict. With changes in the checkout that git sees, no stamp is read or written.
+# A run that is stopped goes on where it stopped when it is started again: each step that ended
+# writes a stamp with a checksum of the committed files that it can read, the variants and its
+# arguments, and a step whose stamp matches is not run again unless a step before it in the same
+# chain ran. Records and documents are read by no step, the pending list only by the checks, the
+# top's files by no partition stage, and the repair and ECO files by no stage up to the top's
+# final one. A sign-off run's stamp keeps its verdict. With changes in the checkout that git sees,
+# no stamp is read or written.
 #
 # Called by the Makefile with MAKE, PART_VARIANT, TOP_VARIANT and SIGNOFF_JOBS in the environment.
 set -u
@@ -39,28 +42,59 @@ fail() { echo "$1" >> "$failed_list"; note "$1 failed, see $logs/$1.log"; return
 stamps=build/signoff/steps
 mkdir -p "$stamps"
 if [ -z "$(git status --porcelain --untracked-files=normal -- . ':!build' 2>/dev/null)" ] &&
-   commit=$(git rev-parse HEAD 2>/dev/null); then
-  stamp_key="$commit $PART_VARIANT $TOP_VARIANT"
+   git rev-parse HEAD > /dev/null 2>&1; then
+  stamps_on=1
 else
-  stamp_key=
+  stamps_on=0
   note "the checkout has changes or no commit, so every step runs"
 fi
+
+# Files that a step can read, as path patterns left out of the checksum
+unread_by_all='^(runs/|doc/|README\.md$|\.ci/)'
+unread_by_builds='^(signoff/pending$|tests/|scripts/signoff\.sh$)'
+unread_by_part='^(flow/top/|flow/top\.mk$|flow/repair/dqs_top\.tcl$|constraints/dqs_top|signoff/dqs_top)'
+unread_by_top_route='^(flow/repair/|eco/|signoff/)'
+step_class() {
+  case $1 in
+    signoff_dqs_part*) echo part-check;;
+    part-*) echo part;;
+    top-final) echo top-route;;
+    top-*) echo build;;
+    *) echo check;;
+  esac
+}
+content_key() {  # NAME
+  local class
+  class=$(step_class "$1")
+  git ls-files -s | awk '{print $2, $4}' | grep -v -E " $unread_by_all" |
+    { case $class in
+        part) grep -v -E " $unread_by_builds" | grep -v -E " $unread_by_part";;
+        top-route) grep -v -E " $unread_by_builds" | grep -v -E " $unread_by_top_route";;
+        build) grep -v -E " $unread_by_builds";;
+        part-check) grep -v -E " $unread_by_part";;
+        *) cat;;
+      esac; } | md5sum | cut -d' ' -f1
+}
+stamp_line() {  # NAME ARGUMENTS...
+  echo "$(content_key "$1") $PART_VARIANT $TOP_VARIANT | ${*:2}"
+}
+
 # Set once a step runs in this shell; a subshell's chain keeps its own copy.
 ran=0
-stamp_ok() {  # NAME ARGUMENTS...: the step ended before on this commit and nothing before it ran
-  [ -n "$stamp_key" ] && [ $ran = 0 ] && [ -f "$stamps/$1" ] &&
-    [ "$(head -1 "$stamps/$1")" = "$stamp_key | ${*:2}" ]
+stamp_ok() {  # NAME ARGUMENTS...: the step ended before on these files and nothing before it ran
+  [ $stamps_on = 1 ] && [ $ran = 0 ] && [ -f "$stamps/$1" ] &&
+    [ "$(head -1 "$stamps/$1")" = "$(stamp_line "$@")" ]
 }
 stamp_write() {  # NAME ARGUMENTS... [, verdict on stdin]
-  [ -n "$stamp_key" ] || return 0
-  { echo "$stamp_key | ${*:2}"; cat; } > "$stamps/$1"
+  [ $stamps_on = 1 ] || return 0
+  { stamp_line "$@"; cat; } > "$stamps/$1"
 }
 
 # step NAME MAKE-ARGUMENTS...
 step() {
   local name=$1; shift
   if stamp_ok "$name" "$@"; then
-    note "$name ended before on this commit, not run again"
+    note "$name ended before on the same files, not run again"
     return 0
   fi
   ran=1
@@ -89,7 +123,7 @@ check() {
   local verdict
   if stamp_ok "signoff_$level" "${args[@]}" "$@"; then
     verdict=$(sed -n 2p "$stamps/signoff_$level")
-    note "signoff $level ended before on this commit with $verdict, not run again"
+    note "signoff $level ended before on the same files with $verdict, not run again"
   else
     ran=1
     rm -f "$stamps/signoff_$level"
@@ -112,7 +146,7 @@ if [ $built = 1 ] && [ "$PART_VARIANT" = repair ]; then
   # Sign-off's extraction of the routed partition, which the repair stage reads. Its timing
   # misses are what the repair is for, so only the parasitics are judged here.
   if stamp_ok part-extract; then
-    note "part-extract ended before on this commit, not run again"
+    note "part-extract ended before on the same files, not run again"
   else
     ran=1
     rm -f "$stamps/part-extract"
