@@ -49,10 +49,11 @@ else
   note "the checkout has changes or no commit, so every step runs"
 fi
 
-# Files that a step can read, as path patterns left out of the checksum
-unread_by_all='^(runs/|doc/|README\.md$|\.ci/)'
-unread_by_builds='^(signoff/pending$|tests/|scripts/signoff\.sh$)'
-unread_by_part='^(flow/top/|flow/top\.mk$|flow/repair/dqs_top\.tcl$|constraints/dqs_top|signoff/dqs_top)'
+# Files that a step can read, as patterns of the paths (each followed by a space) left out of
+# the checksum
+unread_by_all='^(runs/|doc/|README\.md |\.ci/)'
+unread_by_builds='^(signoff/pending |tests/|scripts/signoff\.sh )'
+unread_by_part='^(flow/top/|flow/top\.mk |flow/repair/dqs_top\.tcl |constraints/dqs_top|signoff/dqs_top)'
 unread_by_top_route='^(flow/repair/|eco/|signoff/)'
 step_class() {
   case $1 in
@@ -66,12 +67,12 @@ step_class() {
 content_key() {  # NAME
   local class
   class=$(step_class "$1")
-  git ls-files -s | awk '{print $2, $4}' | grep -v -E " $unread_by_all" |
+  git ls-files -s | awk '{print $4, $2}' | grep -v -E "$unread_by_all" |
     { case $class in
-        part) grep -v -E " $unread_by_builds" | grep -v -E " $unread_by_part";;
-        top-route) grep -v -E " $unread_by_builds" | grep -v -E " $unread_by_top_route";;
-        build) grep -v -E " $unread_by_builds";;
-        part-check) grep -v -E " $unread_by_part";;
+        part) grep -v -E "$unread_by_builds" | grep -v -E "$unread_by_part";;
+        top-route) grep -v -E "$unread_by_builds" | grep -v -E "$unread_by_top_route";;
+        build) grep -v -E "$unread_by_builds";;
+        part-check) grep -v -E "$unread_by_part";;
         *) cat;;
       esac; } | md5sum | cut -d' ' -f1
 }
