@@ -8,9 +8,9 @@
 # (top-route-12, top-route-clean-2, top-repair-5). The partition's repair reads sign-off's
 # extraction of the routed partition, as part-repair-9 did.
 #
-# After the partition's views, the top and the ECO'd partition are built side by side, and after
-# both, the two top-level sign-off runs and the checks. Each step writes its output to
-# build/signoff/logs/STEP.log. A failed build stage stops the stages that need its result; the
+# After the partition's views, the top is built beside the partition's sign-off run, then the
+# class-7 ECO alone, then the other sign-off runs and the checks side by side. Each step writes
+# its output to build/signoff/logs/STEP.log. A failed build stage stops the stages that need its result; the
 # sign-off runs and the checks run in any case, and the script fails if any step failed.
 #
 # A run that is stopped goes on where it stopped when it is started again: each step that ended
@@ -137,7 +137,8 @@ check() {
     grep -q 'SIGNOFF [A-Z]' <<< "$verdict" && echo "$verdict" | stamp_write "signoff_$level" "${args[@]}" "$@"
     note "signoff $level: $verdict"
   fi
-  case $verdict in *"(exit 0)") ;; *) fail "signoff_$level";; esac
+  # OPEN ends with exit 0, and only a PASS signs a level off.
+  case $verdict in "SIGNOFF PASS (exit 0)") ;; *) fail "signoff_$level";; esac
 }
 
 # PARTITION
@@ -169,9 +170,14 @@ if [ $built = 1 ] && [ "$PART_VARIANT" != base ]; then
   step part-views-base part-views PART_VARIANT=base PART_CORES=4 || built=0
 fi
 
-# TOP AND ECO SIDE BY SIDE
+part_ran=$ran
+
+# TOP
+# The partition's own sign-off runs beside the top's build. The class-7 ECO runs alone after it:
+# its reroute rounds grew to 42.6 GB at 6 threads beside the top's route and were stopped by the
+# kernel (release-1).
 if [ $built = 1 ]; then
-  rm -f "$logs/ran_top" "$logs/ran_eco"
+  rm -f "$logs/ran_top" "$logs/ran_part"
   (
     trap '[ $ran = 0 ] || touch "$logs/ran_top"' EXIT
     step top-final top-final THREADS=6 &&
@@ -180,36 +186,65 @@ if [ $built = 1 ]; then
   ) &
   top_chain=$!
   (
-    trap '[ $ran = 0 ] || touch "$logs/ran_eco"' EXIT
-    step part-eco part-eco PART_CORES=6 &&
-    step part-eco-views part-eco-views PART_CORES=4 &&
-    step part-handoff part-handoff PART_CORES=4 &&
-    step part-handoff-eco part-handoff PART_VARIANT=eco PART_CORES=4
+    trap '[ $ran = 0 ] || touch "$logs/ran_part"' EXIT
+    step part-handoff part-handoff PART_CORES=4
     check dqs_part "$side_jobs"
-    check dqs_part_eco "$side_jobs"
   ) &
-  eco_chain=$!
   wait $top_chain; top_built=$?
-  wait $eco_chain
-  [ ! -f "$logs/ran_top" ] && [ ! -f "$logs/ran_eco" ] || ran=1
-  if [ $top_built = 0 ] && ! grep -q -x -e part-eco -e part-eco-views -e part-handoff -e part-handoff-eco "$failed_list"; then
-    step top-eco top-eco THREADS=4 && step top-eco-views top-eco-views THREADS=4
-  else
-    note "top-eco skipped, since a stage that it needs failed"
-    echo top-eco >> "$failed_list"
-  fi
+  wait
+  top_ran=$part_ran
+  [ ! -f "$logs/ran_top" ] || top_ran=1
+  sign_ran=$top_ran
+  [ ! -f "$logs/ran_part" ] || sign_ran=1
+
+  # ECO
+  ran=$part_ran
+  eco_built=0
+  step part-eco part-eco PART_CORES=6 && eco_built=1
+  eco_ran=$ran
 else
-  note "the top, the ECO and their views skipped, since the partition was not built"
+  note "the top and the ECO skipped, since the partition was not built"
   echo top-final >> "$failed_list"
+  top_built=1
+  eco_built=0
   check dqs_part "$side_jobs"
-  check dqs_part_eco "$side_jobs"
+  top_ran=1 sign_ran=1 eco_ran=1
 fi
 
-# SIGN-OFF OF THE TOP AND OUR OWN CHECKS
+# SIGN-OFF OF BOTH LEVELS AND OUR OWN CHECKS
 # Flat timing reads the netlists and parasitics that the sign-off runs of both levels write.
-( check dqs_top "$side_jobs"; step flat-timing -j4 flat-timing FLAT_THREADS=1 ) &
-( check dqs_top_eco "$side_jobs"; step flat-timing-eco -j4 flat-timing-eco FLAT_THREADS=1 ) &
-( for name in scan-shift-part scan-shift-top xprop targets wells part-eco-lef; do step $name $name; done ) &
+(
+  ran=$sign_ran
+  if [ "$top_built" = 0 ]; then
+    check dqs_top "$side_jobs"
+    step flat-timing -j4 flat-timing FLAT_THREADS=1
+  else
+    check dqs_top "$side_jobs"
+  fi
+) &
+(
+  ran=$eco_ran
+  if [ $eco_built = 1 ]; then
+    step part-eco-views part-eco-views PART_CORES=4 &&
+    step part-handoff-eco part-handoff PART_VARIANT=eco PART_CORES=4
+    check dqs_part_eco "$side_jobs"
+    [ $top_ran = 0 ] || ran=1
+    if [ "$top_built" = 0 ]; then
+      step top-eco top-eco THREADS=4 && step top-eco-views top-eco-views THREADS=4
+    else
+      note "top-eco skipped, since the top was not built"
+      echo top-eco >> "$failed_list"
+    fi
+  else
+    note "the ECO's views and the reassembled top skipped, since the ECO was not built"
+    echo top-eco >> "$failed_list"
+    check dqs_part_eco "$side_jobs"
+  fi
+  check dqs_top_eco "$side_jobs"
+  step flat-timing-eco -j4 flat-timing-eco FLAT_THREADS=1
+) &
+( [ $sign_ran = 0 ] && [ $eco_ran = 0 ] || ran=1
+  for name in scan-shift-part scan-shift-top xprop targets wells part-eco-lef; do step $name $name; done ) &
 wait
 
 if [ -s "$failed_list" ]; then
