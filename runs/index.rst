@@ -816,6 +816,56 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - as part-signoff-7 and part-eco-5
      - 
      - part-signoff-8.rst
+   * - top-repair-6, top-signoff-7
+     - dqs_top
+     - repair stage with slow drivers sized up and every far clock group on its own leaf buffer, whole sign-off run; taken back
+     - +31.7
+     - 0
+     - -5.8 ps FF, 6 endpoints
+     - 
+     - 18 routing markers, DRC passed; 7 slew pins, clock pins passed
+     - 
+     - top-repair-6.rst
+   * - top-repair-7, top-signoff-8
+     - dqs_top
+     - repair stage with near clock leaves on a larger buffer, sign-off stopped before DRC; taken back
+     - 
+     - 
+     - -2.3 ps FF, 1 endpoint
+     - 
+     - 7 slew pins, 6 clock pins at 68.1 ps
+     - 
+     - top-repair-7.rst
+   * - top-repair-8, top-signoff-9
+     - dqs_top
+     - repair stage with slow drivers sized up and far clock sinks on their own leaf buffer, whole sign-off run: OPEN
+     - +16.0
+     - 0
+     - +6.4 ps FF
+     - 
+     - 18 routing markers; 7 slew pins, 6 clock pins at 72.9 ps; IR drop 2.66%
+     - 22,360 cells
+     - top-repair-8.rst
+   * - top-eco-3, flat-timing-6, flat-timing-eco-3
+     - both
+     - the top of top-repair-8 reassembled with part-eco-5, its sign-off run, and flat timing before and after the ECO: PASS
+     - +13.2, +6.8 (flat)
+     - 0
+     - +4.6 ps FF, +4.8 ps FF (flat)
+     - 
+     - port registers 25.8 ps from their mean
+     - 
+     - top-repair-8.rst
+   * - release-1
+     - both
+     - make signoff from a clean clone, stopped after the partition's repair, views and sign-off run
+     - +0.13 (partition)
+     - 0
+     - +3.7 ps FF (partition)
+     - 
+     - partition databases and views equal to part-route-6 and part-repair-9
+     - 
+     - release-1.rst
 
 Cell counts
 -----------

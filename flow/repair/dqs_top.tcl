@@ -70,8 +70,161 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
+# FAR CLOCK SINKS
+# Clock pins over the limit at TT with the margin are taken by leaf. The tree builder hung two
+# registers of u_regs on a capture-clock leaf whose buffer stands 124 um away, and they saw 94 ps
+# of slew at TT against 60 (top-signoff-6). Sinks that far from their leaf buffer get a leaf
+# buffer of their own beside them, fed from the branch that feeds the old one, so that they keep
+# its depth in the tree. Moving them to the nearest leaf of another depth broke setup and port
+# skew (top-repair-3). A nearer group keeps its leaf as it is. A second buffer on a busy branch
+# delayed that branch's other leaves and broke hold at FF on g_shaper[9] (top-repair-6), and a
+# larger leaf buffer read better in the stage's estimate but worse at sign-off (top-repair-7).
+set clock_buffer BUFx12_ASAP7_75t_R
+set far_distance 60.0
+set microns [$block getDbUnitsPerMicron]
+set typical [list [sta::find_scene typical]]
+proc clock_pin_slew { pin scenes } {
+  set slew 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr { max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3]) }]
+    }
+  }
+  return $slew
+}
+proc leaf_driver { leaf } {
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [clock_pin_slew $pin $typical]
+  if { $slew <= 57 } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set leaf [$iterm getNet]
+  set driver [leaf_driver $leaf]
+  if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+    puts [format "Far clock sink: %s at %.1f ps has no leaf buffer and is left as it is" [get_full_name $pin] $slew]
+    continue
+  }
+  dict lappend far_sinks [$leaf getName] [list $iterm $pin]
+  puts [format "Far clock sink: %s at %.1f ps on %s" [get_full_name $pin] $slew [$leaf getName]]
+}
+
+set clock_leaves 0
+dict for {leaf_name entries} $far_sinks {
+  set leaf [$block findNet $leaf_name]
+  set iterms [lmap entry $entries { lindex $entry 0 }]
+  set pins [lmap entry $entries { lindex $entry 1 }]
+  set driver [leaf_driver $leaf]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set sum_x [expr { $sum_x + $pin_x }]
+    set sum_y [expr { $sum_y + $pin_y }]
+  }
+  set centre_x [expr { $sum_x / [llength $iterms] }]
+  set centre_y [expr { $sum_y / [llength $iterms] }]
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr { max(hypot($driver_x - $centre_x, $driver_y - $centre_y), 1.0) }]
+
+  # Near sinks
+  if { $distance / $microns <= $far_distance || [llength $iterms] >= [llength [$leaf getITerms]] - 1 } {
+    puts [format "Far clock sink: %d pins of %s are %.0f um from their leaf buffer and keep it" \
+      [llength $iterms] $leaf_name [expr { $distance / $microns }]]
+    continue
+  }
+
+  # Far sinks
+  # The buffer goes 4 um from the sinks' centre towards the old leaf buffer.
+  set branch [[$driver findITerm A] getNet]
+  set step [expr { min(4.0 * $microns, $distance) / $distance }]
+  set x [expr { ($centre_x + ($driver_x - $centre_x) * $step) / $microns }]
+  set y [expr { ($centre_y + ($driver_y - $centre_y) * $step) / $microns }]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  incr clock_leaves
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets [$branch getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name clkbuf_far_$clock_leaves -net_name clknet_far_$clock_leaves
+  puts [format "Far clock sink: %d pins of %s on clkbuf_far_%d at (%.1f, %.1f), %.0f um from the old leaf buffer" \
+    [llength $iterms] $leaf_name $clock_leaves $x $y [expr { $distance / $microns }]]
+}
+lappend report_lines "far clock sinks: $clock_leaves leaf buffers added"
+
 # SLEW AND CAPACITANCE
 repair_design -slew_margin $::env(TOP_REPAIR_SLEW_MARGIN) -cap_margin $::env(TOP_REPAIR_CAP_MARGIN) -verbose
+
+# SLOW DRIVERS
+# repair_design leaves some drivers over the slew limit as they are. In top-repair-2 it left 62
+# pins, mostly INVx2 of u_qs_in and u_regs that drive about 130 um of north-strip wire to the pins
+# of two partitions, and sign-off found 54 of them. Each driver of a pin still over the limit on
+# its extracted net is sized up to the next drive strength of its own kind, up to four steps,
+# until it meets the limit with the margin. report_check_types prints its report and returns
+# nothing, so the report is caught.
+set slow [list [sta::find_scene slow]]
+set slew_goal [expr { [sta::max_slew_check_limit] * (1.0 - $::env(TOP_REPAIR_SLEW_MARGIN) / 100.0) }]
+proc driver_slew { pin scenes } {
+  set slew 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr { max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3]) }]
+    }
+  }
+  return $slew
+}
+with_output_to_variable slew_report { report_check_types -max_slew -violators -no_line_splits }
+set drivers {}
+set over_pins 0
+foreach line [split $slew_report \n] {
+  if { ![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+    continue
+  }
+  incr over_pins
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    lappend drivers [get_full_name $driver]
+  }
+}
+if { $over_pins == 0 && [sta::max_slew_violation_count] > 0 } {
+  utl::error FLW 972 "[sta::max_slew_violation_count] pins are over the slew limit, but none was read from the report."
+}
+set sized_up 0
+foreach name [lsort -unique $drivers] {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(.+)x([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> kind size vt] } {
+    puts "Slow driver: $name is a $master, left as it is"
+    continue
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+    if { [regexp "^${kind}x(\[0-9\]+)_ASAP7_75t_$vt\$" [get_name $cell] -> other] && $other > $size } {
+      lappend sizes $other
+    }
+  }
+  set start [driver_slew $pin $slow]
+  set slew $start
+  foreach other [lrange [lsort -integer -unique $sizes] 0 3] {
+    $inst swapMaster [[ord::get_db] findMaster ${kind}x${other}_ASAP7_75t_$vt]
+    set slew [driver_slew $pin $slow]
+    if { $slew <= $slew_goal } {
+      break
+    }
+  }
+  incr sized_up
+  puts [format "Slow driver: %s %s to %s, %.1f ps to %.1f ps" $name $master [[$inst getMaster] getName] $start $slew]
+}
+lappend report_lines "slow drivers: $sized_up of [llength [lsort -unique $drivers]] sized up, $over_pins pins were over"
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -skip_buffer_removal -verbose

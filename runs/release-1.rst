@@ -1,0 +1,62 @@
+Release 1: make signoff from a clean clone (in progress)
+========================================================
+
+Release 1.0 needs one ``make signoff`` from a clean checkout whose figures are then compared with the README. We cloned main into an empty folder beside no build results and ran it there with an empty HOME and only the tools' paths set, as CI does::
+
+   env -i PATH=... HOME=<empty> FLOW_HOME=/opt/orfs/flow PDK_ROOT=/opt/pdk PYTHON_EXE=/opt/eda/bin/python3 make signoff
+
+The whole target takes longer than one working session, so the run was made to go on where it stops (scripts/signoff.sh): each ended step leaves a stamp with a checksum of the committed files that it can read. The stages run at the thread counts of the signed runs, and the top and the class-7 ECO are built side by side.
+
+What ran so far
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - time (UTC, 2026-12-23)
+     - result
+   * - part-final
+     - 1241275
+     - 01:22 to 02:57 (95 min, 8 threads)
+     - 6_final.def and 6_final.v equal to part-route-6 apart from the date
+   * - part-final again
+     - 827fec3
+     - 03:07 to 03:08
+     - nothing to do, since the partition's inputs were unchanged
+   * - part-extract
+     - 827fec3
+     - 03:08 to 03:12
+     - sign-off's parasitics of the routed partition, SS, TT and FF
+   * - part-repair
+     - 827fec3
+     - 03:12 to 04:06 (54 min, 5 threads)
+     - 6_final.def and 6_final.v equal to part-repair-9's, with no step by hand
+   * - part-views, part-views-base
+     - 827fec3
+     - 04:06 to 04:11
+     - LEF and Liberty at SS, TT and FF equal to those of part-repair-9, file for file
+   * - top-final and part-eco, side by side
+     - 827fec3
+     - 04:11 to 05:05
+     - top-final reached its global route; part-eco was stopped by the kernel in reroute round 2 at 04:46 (below)
+   * - signoff dqs_part
+     - 827fec3
+     - 04:46 to 04:55 (-j 6)
+     - SIGNOFF OPEN on bench, coverage, mutants and gatesim alone; setup +0.131 ps, hold +3.668 ps, 56.0 mW, the figures of part-signoff-8
+
+The run was first started on commit 1241275, whose stamps followed the commit alone. It was stopped at 03:06, three minutes into the partition's repair, and started again on 827fec3, whose stamps follow the files' content, so that a later record or document does not rebuild the partition. make found the routed partition up to date, so nothing of part-final was lost.
+
+part-repair-9 had needed its rounds 5 to 7 run by hand, and it read sign-off's extraction from a run made by hand. In this run both came from make, and the repaired partition is the same database. The partition's layouts before and after its repair are therefore rebuilt exactly from the committed files.
+
+The class-7 ECO's second reroute round grew to 42.6 GB at 6 threads, with the top's repair stage of the main checkout (top-repair-7, about 21 GB) on the machine beside it, and the kernel stopped it::
+
+       Completing 70% with 36 violations.
+       elapsed time = 00:02:32, memory = 42391.92 (MB).
+   bash: line 1: 30456 Killed   /opt/orfs/tools/install/OpenROAD/bin/openroad ... flow/eco/reroute.tcl
+   part-eco: no ECO database written
+
+The release run's top-final had been held (SIGSTOP) from 04:23 to 04:59 at the start of its global route to leave room for that repair stage, so the ECO and the repair stage ran side by side. Since the ECO's rounds alone can take most of the machine, make signoff now runs the ECO alone after the top's build, with only the partition's sign-off run beside the top (commit 6395bb8). The release run was stopped at 05:05 to give the machine to the top's repair stage (top-repair-8). Its stamps keep the partition's steps and its sign-off run.
+
+Not yet run: the top's route, repair and views, the ECO and its views, the hand-off files, the other three sign-off runs, flat timing before and after the ECO and our own checks. The run goes on from its stamps in the next session, on the commit that it is then given.

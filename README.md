@@ -2,39 +2,43 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed top dqs_top (top-repair-5, 529.0 x 124.2 um): four partitions in a row, the command FIFO macros in the channels, the top's logic in the north strip](runs/dqs_top_routed.png)
+![routed top dqs_top (top-repair-8, 529.0 x 124.2 um): four partitions in a row, the command FIFO macros in the channels, the top's logic in the north strip](runs/dqs_top_routed.png)
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, now ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-6, part-eco-6 in part-signoff-8, top-eco-2), and flat timing passes before and after the ECO.
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-9, part-eco-6 in part-signoff-8, top-eco-3), and flat timing passes before and after the ECO (flat-timing-6, flat-timing-eco-3).
 
 The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). Its run ends OPEN on the bench, gatesim, coverage and mutants rows of signoff/pending alone, which the debt cause holds open (part-signoff-8).
 
-The top's signed variant is now its repair stage too. Its route stops after pass 3, the clean route took the markers from 50 to 18 (top-route-clean-2), and the repair stage added 259 cells, resized 42 and routed them clean against that database (top-repair-2, rerun unchanged as top-repair-5). Its sign-off run passes setup (+16.8 ps), hold (+6.1 ps at FF), DRC, the LVS shorts, equivalence, crossings, power (253.2 mW with the partitions at 56 mW each) and the goals (top-signoff-6, as top-signoff-4). It misses on 18 router markers, 16 of them where the lower FIFO of the middle channel routes past the upper FIFO's pins at the edge of u_part2, on slew (54 pins, worst 352 ps), on clock pin slew (8 pins, 94.2 ps at TT, two registers of the capture clock 124 um from their leaf buffer), on IR drop and on the wells item, a `tool:` row. The bumps are now taken as 16 um pads over the M9 straps, which took IR drop from 3.20% to 2.66% on VDD and from 3.05% to 2.48% on VSS against 2.0%, the third attempt at it (top-ir-3). A repair with clock leaf moves and a wider slew margin made setup, slew and port skew worse and was taken back (top-repair-3). Flat timing on both levels' signed layouts now passes in both modes at SS and FF: setup +13.2 ps and hold +12.8 ps at SS, hold +4.6 ps at FF, the worst boundary hold +7.1 ps, and the port registers 27.1 ps from their mean against 58.8 ps (flat-timing-5).
+The top's signed variant is its repair stage too. Its route stops after pass 3, the clean route took the markers from 50 to 18 (top-route-clean-2), and the repair stage, an ECO on that database, now also sizes up the drivers that the resizer leaves over the slew limit and gives clock sinks more than 60 um from their leaf buffer a leaf buffer of their own on the same branch. It added 259 cells, resized 104 and routed them clean against the routed database (top-repair-8). Its sign-off run passes setup, hold at SS and FF, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-9). It misses on 18 router markers, 16 of them where the lower FIFO of the middle channel routes past the upper FIFO's pins at the edge of u_part2, on slew (7 pins, worst 334 ps, against 54 pins before the new steps), on clock pin slew (6 pins, worst 72.9 ps at TT, against 94.2 ps), on IR drop and on the wells item, a `tool:` row. Two other forms of the clock step broke hold at FF and were taken back (top-repair-6, top-repair-7), as was a repair with clock leaf moves and a wider slew margin (top-repair-3). The bumps are taken as 16 um pads over the M9 straps, which took IR drop from 3.20% to 2.66% on VDD and from 3.05% to 2.48% on VSS against 2.0%, the third attempt at it (top-ir-3). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +13.2 ps and hold +11.5 ps at SS, hold +4.6 ps at FF, the worst boundary hold +6.3 ps, and the port registers 25.8 ps from their mean against 58.8 ps (flat-timing-6).
 
-The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell added, moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild. Its Vt repair now runs on the clean database after the reroute rounds, so setup is met (+6.8 ps), and its sign-off run passes routing, DRC, LVS, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-5). It misses slew on 28 pins at SS, all on one net that the ECO did not change but a reroute round rerouted, and the bench rows of the debt cause. make top-eco merged the ECO'd layout into the repaired top. Its sign-off run gives the repaired top's timing (setup +16.8 ps, hold +6.1 ps at FF), IR drop of 2.62% and 2.45% with the ECO'd partitions at 55.3 mW, and ends OPEN on the pending rows, among them the frozen item, which the command cannot judge because the reassembled top's database is the signed one by design (top-eco-2). Flat timing after the ECO passes too, at SS and FF in both modes: setup +6.8 ps at SS, the ECO'd partition's own path, and hold +4.8 ps at FF (flat-timing-eco-2). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views; neither was run again on the current layouts.
+The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell added, moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild. Its Vt repair now runs on the clean database after the reroute rounds, so setup is met (+6.8 ps), and its sign-off run passes routing, DRC, LVS, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-5). It misses slew on 28 pins at SS, all on one net that the ECO did not change but a reroute round rerouted, and the bench rows of the debt cause. make top-eco merged the ECO'd layout into the repaired top of top-repair-8. Its sign-off run gives the repaired top's timing (setup +16.0 ps, hold +6.4 ps at FF), IR drop of 2.62% and 2.45% with the ECO'd partitions at 55.3 mW, and ends OPEN on the pending rows, among them the frozen item, which the command cannot judge because the reassembled top's database is the signed one by design (top-eco-3). Flat timing after the ECO passes too, at SS and FF in both modes: setup +6.8 ps at SS, the ECO'd partition's own path, and hold +4.8 ps at FF (flat-timing-eco-3). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views; neither was run again on the current layouts by hand, and `make signoff` now writes both (see Release 1.0).
 
 The table gives the specification's targets against what has been measured before and after the ECO, with the run that measured each figure (records in [runs/](runs/index.rst), commit of each run in its record).
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +16.8 ps; flat +13.2 ps | partition +6.8 ps; top +16.8 ps; flat +6.8 ps | part-signoff-7, top-signoff-6, flat-timing-5; part-eco-5, top-eco-2, flat-timing-eco-2 |
-| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +12.8 ps SS, +6.1 ps FF; flat +12.8 ps SS, +4.6 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +12.8 ps SS, +6.1 ps FF; flat +12.8 ps SS, +4.8 ps FF | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +16.0 ps; flat +13.2 ps | partition +6.8 ps; top +16.0 ps; flat +6.8 ps | part-signoff-7, top-signoff-9, flat-timing-6; part-eco-5, top-eco-3, flat-timing-eco-3 |
+| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +11.5 ps SS, +6.4 ps FF; flat +11.5 ps SS, +4.6 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +11.5 ps SS, +6.4 ps FF; flat +11.5 ps SS, +4.8 ps FF | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run) | bench `workload`, part-signoff-3, part-eco-5, class7-throughput-1 |
 | status event to first command | at most 18 cycles | 10 cycles | 10 cycles | bench `latency` (bench-2), part-eco-5 |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | the same, and the override run passes | bench-2, debt-1, debt-2, debt-3, mode-1, class7-bench-1 |
 | SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top) | 142 more cells in SLVT (111 spares, 31 Vt swaps), share not measured again | `make targets` on part-route-4 and top-route-8, part-eco-5 |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | unchanged | `make targets` on part-route-4, part-signoff-3 |
-| channels between partitions | at most 12 um | 11.88 um, die 529.0 x 124.2 um (65,700 um2, goal at most 70,000) | unchanged | top-route-8, top-signoff-6 |
+| channels between partitions | at most 12 um | 11.88 um, die 529.0 x 124.2 um (65,700 um2, goal at most 70,000) | unchanged | top-route-8, top-signoff-9 |
 | partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | unchanged, LEF equal line for line | part-route-4, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7 with 18 router markers, DRC passed | partition routing, DRC and LVS passed; top as before | part-signoff-7, top-signoff-6, part-eco-5, top-eco-2 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top 54 pins over 320 ps, 8 clock pins at 94.2 ps | partition 28 pins over 320 ps at SS; top as before | part-signoff-7, top-signoff-6, part-eco-5 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7 with 18 router markers, DRC passed | partition routing, DRC and LVS passed; top as before | part-signoff-7, top-signoff-9, part-eco-5, top-eco-3 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top 7 pins over 320 ps (worst 334 ps), 6 clock pins over 60 ps (worst 72.9 ps) | partition 28 pins over 320 ps at SS; top as before | part-signoff-7, top-signoff-9, part-eco-5, top-eco-3 |
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | unchanged, no spare flop on a chain | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
 | cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,360 placed after repair | partition 35,299 synthesized from the patched RTL | part-signoff-3, top-signoff-6, part-eco-5 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.66% (VDD), 2.48% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.62% (VDD), 2.45% (VSS) | part-signoff-7, top-signoff-6, part-eco-5, top-eco-2 |
-| flat timing with extracted parasitics | met at SS and FF | met: functional setup +13.2 ps and hold +12.8 ps at SS, hold +4.6 ps at FF, shift mode met at SS and FF, port registers 27.1 ps from their mean (limit 58.8 ps) | met: functional setup +6.8 ps and hold +12.8 ps at SS, hold +4.8 ps at FF, shift mode met, port registers 27.1 ps from their mean | flat-timing-5, flat-timing-eco-2 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.66% (VDD), 2.48% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.62% (VDD), 2.45% (VSS) | part-signoff-7, top-signoff-9, part-eco-5, top-eco-3 |
+| flat timing with extracted parasitics | met at SS and FF | met: functional setup +13.2 ps and hold +11.5 ps at SS, hold +4.6 ps at FF, shift mode met at SS and FF, port registers 25.8 ps from their mean (limit 58.8 ps) | met: functional setup +6.8 ps and hold +11.5 ps at SS, hold +4.8 ps at FF, shift mode met, port registers 25.8 ps from their mean | flat-timing-6, flat-timing-eco-3 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
+
+## Release 1.0
+
+Release 1.0 is the commit from which one `make signoff` in a clean clone rebuilds every result, compared with this README before it is tagged. That run has started and is not finished (runs/release-1.rst). Started from an empty folder with an empty HOME, it rebuilt the routed partition, its repair stage and its views exactly as signed, database and views equal file for file to part-route-6 and part-repair-9, and the partition's sign-off run gave the figures of part-signoff-8. The top, the ECO, the other sign-off runs and the checks are still to run, and the run goes on from its stamps. Until it ends, the figures in the table come from the runs named there. The class-7 ECO's reroute rounds took 42.6 GB beside the top's repair stage and were stopped by the kernel, so `make signoff` now runs the ECO alone.
 
 ## RTL freeze
 
@@ -73,7 +77,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make top-synth` ... `top-final`, `top-views` | the top through the flow, on the routed partition's views (`TOP_PART_SOURCE=placed` for the earlier ones) |
 | `make top-repair` | an ECO on the routed top (ORFS variant `repair`): slew, capacitance, setup and hold repaired with the unchanged cells locked, and only the changed nets routed again |
 | `make check-floorplan`, `check-floorplan-selftest` | holds the placed partition to the floorplan and scan targets |
-| `make signoff` | both levels to GDS, the class-7 ECO and the reassembled top, the sign-off command on the four configurations and the checks below (hours, outside CI) |
+| `make signoff` | both levels to GDS with their hand-off views, the class-7 ECO and the reassembled top, the sign-off command on the four configurations and the checks below (about seven hours, outside CI); each step logs into build/signoff/logs |
 | `make model`, `model-selftest` | the Murphi models of the QM link and the port pipeline |
 | `make pictures` | the small layout pictures in runs/ |
 | `make eco-rtl` | the class-7 ECO's RTL: a copy of rtl/ in build/eco_rtl/ with the patch in eco/ applied, stopping when a hunk does not apply cleanly |
@@ -85,6 +89,8 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make top-eco` | the signed top reassembled with the ECO'd partition (top variant `eco`): the top's database, netlist and parasitics copied unchanged, the GDS merged again; sign-off by signoff/dqs_top_eco.toml |
 | `make flat-timing-eco` | flat timing on the sign-off runs of the ECO'd partition and the reassembled top |
 | `make views` | the hand-off views of both levels before and after the ECO: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode (doc/integration.rst) |
+
+`make signoff` (scripts/signoff.sh) runs each build stage at the thread count of the run that made the signed layout, since the routers repeat exactly only at one count: the partition's route at 8 threads, its repair at 5, the ECO at 6 and the top at 6. The partition's repair reads sign-off's extraction of the routed partition, which the script makes first (build/signoff/part_base). After the partition's views, the top and the ECO'd partition are built side by side, then the two top-level sign-off runs and our own checks. A stopped run goes on where it stopped: each step that ended leaves a stamp with a checksum of the committed files that it can read, so a new record or document rebuilds nothing, a change to the top's files rebuilds no partition stage, and a change to the repair or ECO scripts leaves the top's route standing. With uncommitted changes every step runs.
 
 A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to six more rounds (`ECO_REROUTE_ROUNDS`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
 
