@@ -48,16 +48,16 @@ dqs_top,wire_length_um,285012
 dqs_top_eco,bench_cycles,7000
 dqs_top_eco,bench_gcells_per_s,6.783
 dqs_top_eco,bench_status_to_dequeue_cycles,10
-dqs_top_eco,cell_area_um2,2828.02
+dqs_top_eco,cell_area_um2,2829.09
 dqs_top_eco,core_area_um2,65022.1
 dqs_top_eco,die_area_um2,65699.8
 dqs_top_eco,excepted_endpoints,76
 dqs_top_eco,exceptions,9
-dqs_top_eco,hold_slack_ns,0.006107
+dqs_top_eco,hold_slack_ns,0.006444
 dqs_top_eco,max_delays_ns,3.528
 dqs_top_eco,period_ns,1.176
-dqs_top_eco,power_mw,250.275
-dqs_top_eco,setup_slack_ns,0.016827
+dqs_top_eco,power_mw,250.274
+dqs_top_eco,setup_slack_ns,0.016001
 dqs_top_eco,synth_cells,16442
 dqs_top_eco,timed_endpoints,14805
-dqs_top_eco,wire_length_um,284530
+dqs_top_eco,wire_length_um,285012
