@@ -45,6 +45,14 @@ What ran so far
      - 827fec3
      - 04:46 to 04:55 (-j 6)
      - SIGNOFF OPEN on bench, coverage, mutants and gatesim alone; setup +0.131 ps, hold +3.668 ps, 56.0 mW, the figures of part-signoff-8
+   * - part-handoff, signoff dqs_part
+     - 4536c64
+     - 06:20 to 06:32
+     - hand-off files written; SIGNOFF OPEN on the same items
+   * - top-final
+     - 4536c64
+     - from 06:20
+     - stopped by the end of the session
 
 The run was first started on commit 1241275, whose stamps followed the commit alone. It was stopped at 03:06, three minutes into the partition's repair, and started again on 827fec3, whose stamps follow the files' content, so that a later record or document does not rebuild the partition. make found the routed partition up to date, so nothing of part-final was lost.
 
@@ -59,4 +67,6 @@ The class-7 ECO's second reroute round grew to 42.6 GB at 6 threads, with the to
 
 The release run's top-final had been held (SIGSTOP) from 04:23 to 04:59 at the start of its global route to leave room for that repair stage, so the ECO and the repair stage ran side by side. Since the ECO's rounds alone can take most of the machine, make signoff now runs the ECO alone after the top's build, with only the partition's sign-off run beside the top (commit 6395bb8). The release run was stopped at 05:05 to give the machine to the top's repair stage (top-repair-8). Its stamps keep the partition's steps and its sign-off run.
 
-Not yet run: the top's route, repair and views, the ECO and its views, the hand-off files, the other three sign-off runs, flat timing before and after the ECO and our own checks. The run goes on from its stamps in the next session, on the commit that it is then given.
+The run was started again at 06:20 on commit 4536c64, which changed the make signoff script, the top's repair stage and records since 827fec3. The five partition steps were not run again (their stamps held), the partition's hand-off files (netlist, SPEF at SS, TT and FF, SDC of both modes, GDS) were written in 1 min, and the partition's sign-off run, run again because its script changed, ended SIGNOFF OPEN at 06:32 on the same items as before. The top's build from its global route was still running when the session ended, which stops it.
+
+Not yet run: the top's route, repair and views, the ECO and its views and hand-off files, the other three sign-off runs, flat timing before and after the ECO and our own checks. The run goes on from its stamps in the next session.
