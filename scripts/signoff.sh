@@ -51,8 +51,8 @@ fi
 
 # Files that a step can read, as patterns of the paths (each followed by a space) left out of
 # the checksum
-unread_by_all='^(runs/|doc/|README\.md |\.ci/)'
-unread_by_builds='^(signoff/pending |tests/|scripts/signoff\.sh )'
+unread_by_all='^(runs/|doc/|README\.md |\.ci/|scripts/signoff\.sh )'
+unread_by_builds='^(signoff/pending |tests/)'
 unread_by_part='^(flow/top/|flow/top\.mk |flow/repair/dqs_top\.tcl |constraints/dqs_top|signoff/dqs_top)'
 unread_by_top_route='^(flow/repair/|eco/|signoff/)'
 step_class() {
@@ -227,6 +227,8 @@ fi
   if [ $eco_built = 1 ]; then
     step part-eco-views part-eco-views PART_CORES=4 &&
     step part-handoff-eco part-handoff PART_VARIANT=eco PART_CORES=4
+    # The ECO's sign-off runs read the patched RTL and its synthesis (release-1 ran without them).
+    step eco-rtl eco-rtl && step part-eco-synth part-eco-synth PART_CORES=4
     check dqs_part_eco "$side_jobs"
     [ $top_ran = 0 ] || ran=1
     if [ "$top_built" = 0 ]; then
@@ -238,6 +240,7 @@ fi
   else
     note "the ECO's views and the reassembled top skipped, since the ECO was not built"
     echo top-eco >> "$failed_list"
+    step eco-rtl eco-rtl && step part-eco-synth part-eco-synth PART_CORES=4
     check dqs_part_eco "$side_jobs"
   fi
   check dqs_top_eco "$side_jobs"
