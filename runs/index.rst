@@ -858,14 +858,43 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - top-repair-8.rst
    * - release-1
      - both
-     - make signoff from a clean clone, stopped after the partition's repair, views and sign-off run
-     - +0.13 (partition)
+     - make signoff from a clean clone, every stage to GDS, the ECO, four sign-off runs, flat timing and our own checks
+     - +0.13 (partition), +16.0 (top), +13.2 and +6.8 (flat)
      - 0
-     - +3.7 ps FF (partition)
+     - +3.7 ps FF (partition), +6.4 ps FF (top), +4.6 and +4.8 ps FF (flat)
      - 
-     - partition databases and views equal to part-route-6 and part-repair-9
+     - databases equal to part-route-6, part-repair-9, top-route-clean-2 and top-repair-8; the ECO one Vt swap apart from part-eco-5
      - 
      - release-1.rst
+   * - flat-timing-7
+     - both
+     - flat timing with a check of the slew behind the partitions' pins (branch top-floorplan), on the signed layouts: FAIL
+     - +13.2
+     - 0
+     - 
+     - 
+     - 169 pins over 320 ps, worst 708 ps
+     - 
+     - flat-timing-7.rst
+   * - top-ir-4
+     - dqs_top
+     - power and IR checks on regridded copies of the signed top, M7 straps doubled over the partitions
+     - 
+     - 
+     - 
+     - 
+     - VDD 2.39%, VSS 2.61% (control 2.67%, 2.62%)
+     - 
+     - top-ir-4.rst
+   * - top-route-13, top-signoff-10
+     - dqs_top
+     - the top rebuilt with one FIFO to a channel and the slew limit on the partitions' pins (branch top-floorplan), whole sign-off run: FAIL
+     - -58.0 (4 endpoints)
+     - -0.15
+     - -16.1 ps FF, 132 endpoints
+     - 0 routing markers, DRC passed; 11 slew pins; port skew 68.4 ps against 58.8
+     - 537.4 x 124.2 um
+     - top-route-13.rst
 
 Cell counts
 -----------
