@@ -71,8 +71,8 @@ What ran so far
      - dqs_top OPEN on the items of top-signoff-9; flat timing PASS before and after the ECO with the figures of flat-timing-6 and flat-timing-eco-3; scan-shift-part, scan-shift-top, xprop, targets, wells and part-eco-lef passed; dqs_part_eco and dqs_top_eco FAIL (below)
    * - eco-rtl, part-eco-synth, sign-off runs again
      - 625596c
-     - from 11:33
-     - the ECO's two sign-off runs with the patched RTL and its synthesis in place (below)
+     - 11:33 to 12:16
+     - dqs_part OPEN and dqs_top OPEN as before; dqs_part_eco OPEN on bench, coverage, mutants, gatesim and electrical (28 slew pins), setup +6.8 ps, hold +3.4 ps, 55.3 mW, the figures of part-eco-5; dqs_top_eco OPEN on the rows of top-eco-3; flat timing before and after the ECO PASS with the same figures; own checks passed again. make signoff exits 2, since no level reaches SIGNOFF PASS
 
 The run was first started on commit 1241275, whose stamps followed the commit alone. It was stopped at 03:06, three minutes into the partition's repair, and started again on 827fec3, whose stamps follow the files' content, so that a later record or document does not rebuild the partition. make found the routed partition up to date, so nothing of part-final was lost.
 

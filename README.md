@@ -38,7 +38,7 @@ Figures that rest on the register-file macros use their typical-only Liberty vie
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0. One `make signoff` in a clean clone, with an empty HOME and only the tools' paths set, rebuilt every result from the committed files (runs/release-1.rst). The run took three sessions and went on from its stamps each time. It gave the routed partition, its repair stage and its views equal file for file to part-route-6 and part-repair-9, and the routed and repaired top equal to top-route-clean-2 and top-repair-8 (DEF and netlist). The class-7 ECO routed clean in six rounds, and its netlist differs from part-eco-5's in the threshold voltage of one cell, since part-eco-5's Vt step ran three passes while it was fixed and make runs it once. The sign-off runs of dqs_part and dqs_top ended OPEN on the rows of signoff/pending, with the figures of part-signoff-8 and top-signoff-9, flat timing passed before and after the ECO with the figures of flat-timing-6 and flat-timing-eco-3, and our own checks passed. The run found that make signoff did not build the patched RTL and its synthesis, which the ECO's sign-off configurations name, so both of the ECO's runs failed on missing files. make signoff builds them now, and the ECO's runs were made again on that commit (release-1). The design is not signed off. Every miss is a row of signoff/pending, and no level reaches SIGNOFF PASS.
+Release 1.0 is the commit tagged v1.0. One `make signoff` in a clean clone, with an empty HOME and only the tools' paths set, rebuilt every result from the committed files (runs/release-1.rst). The run took three sessions and went on from its stamps each time. It gave the routed partition, its repair stage and its views equal file for file to part-route-6 and part-repair-9, and the routed and repaired top equal to top-route-clean-2 and top-repair-8 (DEF and netlist). The class-7 ECO routed clean in six rounds, and its netlist differs from part-eco-5's in the threshold voltage of one cell, since part-eco-5's Vt step ran three passes while it was fixed and make runs it once. The sign-off runs of dqs_part and dqs_top ended OPEN on the rows of signoff/pending, with the figures of part-signoff-8 and top-signoff-9, flat timing passed before and after the ECO with the figures of flat-timing-6 and flat-timing-eco-3, and our own checks passed. The run found that make signoff did not build the patched RTL and its synthesis, which the ECO's sign-off configurations name, so both of the ECO's runs failed on missing files. make signoff builds them now (commit 625596c), and on that commit the ECO's runs ended OPEN with the figures of part-eco-5 and top-eco-3 (release-1). The design is not signed off. Every miss is a row of signoff/pending, and no level reaches SIGNOFF PASS.
 
 A probe after the run found a fault that neither level's sign-off run judges. The partitions' timing views carry no transition limit on their pins, and 169 of those pins see more than the cells' 320 ps at SS, up to 708 ps on the cfg_ and evt_ buses from the north strip (flat-timing-7). Setup and hold on these wires are timed, flat and at the top. Branch `top-floorplan` holds the fix: the limit on the whole top in its SDC, a flat-timing check of the cells behind the partitions' pins, and one command FIFO to a channel, which routes the top clean. Its rebuilt top misses setup by 58 ps, hold at FF by 16 ps and port skew (68.4 against 58.8 ps), so it is not on main (top-route-13). Doubling the M7 straps over the partitions took the top's IR drop only to 2.39% (top-ir-4).
 
