@@ -112,10 +112,28 @@ part-eco: part-sources
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run || test $(PART_ECO_EDITS_ONLY) = 0
 ifeq ($(PART_ECO_EDITS_ONLY),0)
 	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_ECO_SOURCE_ODB))
+	$(MAKE) --no-print-directory part-eco-slew
 	$(MAKE) --no-print-directory part-eco-finish
 endif
 	@cat $(PART_ECO_REPORTS)/eco.rpt
 	@echo "part-eco: $$(( $$(date +%s) - $$(cat $(PART_ECO_LOGS)/start_time) )) s from the routed database"
+
+# SLEW STEP
+# Nets over the slew limit on the clean ECO database are buffered, and the changed nets are
+# routed with rounds of their own. The margin is in percent of the limit.
+PART_ECO_SLEW_MARGIN ?= 5
+
+.PHONY: part-eco-slew
+part-eco-slew:
+	@test -s $(PART_ECO_RESULTS)/6_1_fill.odb || { echo "part-eco: no ECO database written"; exit 1; }
+	mv $(PART_ECO_RESULTS)/6_1_fill.odb $(PART_ECO_RESULTS)/6_1_fill-routed.odb
+	$(PART_ECO_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=6_0_slew_extract \
+	  ECO_EXTRACT_SOURCE=$(PART_ECO_RESULTS)/6_1_fill-routed.odb ECO_EXTRACT_SPEF=$(PART_ECO_RESULTS)/6_1_fill-routed.spef run
+	$(PART_ECO_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/slew_repair.tcl RUN_LOG_NAME_STEM=6_0_slew \
+	  ECO_SLEW_SOURCE=$(PART_ECO_RESULTS)/6_1_fill-routed.odb ECO_SLEW_SPEF=$(PART_ECO_RESULTS)/6_1_fill-routed.spef \
+	  PART_ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) \
+	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run || true
+	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_ECO_SOURCE_ODB),_slew)
 
 # The Vt-swap repair on the clean ECO database, then the final report and the GDS. It changes no
 # wire, so it can run again on its own output.

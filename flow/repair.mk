@@ -4,25 +4,25 @@
 # up to ECO_REROUTE_ROUNDS of them. A clean database (6_1_fill.odb) is first checked afresh by
 # the router's checker (flow/eco/check_route.tcl), which sends it back as a failed one when a
 # new marker is found, compared with the database that the stage started from. Arguments: the
-# stage's ORFS command, its results and reports folders, the global router's settings and that
-# database. part-repair-9 needed six reroute rounds: rounds 3 to 6 moved the markers back and forth
+# stage's ORFS command, its results and reports folders, the global router's settings, that
+# database, and a suffix for the rounds' files when a stage runs them more than once. part-repair-9 needed six reroute rounds: rounds 3 to 6 moved the markers back and forth
 # between 13 and 4 nets beside the queue macro of port 0 before round 7 left none.
 ECO_REROUTE_ROUNDS ?= 6
 eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 2 ))); do \
     if test -s $(2)/6_1_fill.odb; then \
-      $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/check_route.tcl RUN_LOG_NAME_STEM=6_0_check_round$$round \
+      $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/check_route.tcl RUN_LOG_NAME_STEM=6_0_check$(6)_round$$round \
         ECO_CHECK_SOURCE=$(2)/6_1_fill.odb ECO_CHECK_NETS=$(2)/routed_nets.txt \
         ECO_CHECK_FAILED=$(2)/6_1_fill-failed.odb ECO_CHECK_NEXT=$(2)/reroute_nets.txt \
-        ECO_CHECK_REPORT=$(3)/5_route_check_round$$round.rpt ECO_CHECK_REFERENCE=$(5) run || true; \
+        ECO_CHECK_REPORT=$(3)/5_route_check$(6)_round$$round.rpt ECO_CHECK_REFERENCE=$(5) run || true; \
     fi; \
     test -s $(2)/6_1_fill-failed.odb -a -s $(2)/reroute_nets.txt || break; \
     test $$round -le $$(( $(ECO_REROUTE_ROUNDS) + 1 )) || break; \
-    mv $(2)/6_1_fill-failed.odb $(2)/6_1_fill-round$$round.odb; \
-    mv $(2)/reroute_nets.txt $(2)/reroute_nets_round$$round.txt; \
-    $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute_round$$round \
-      ECO_REROUTE_SOURCE=$(2)/6_1_fill-round$$round.odb ECO_REROUTE_NETS=$(2)/reroute_nets_round$$round.txt \
+    mv $(2)/6_1_fill-failed.odb $(2)/6_1_fill$(6)-round$$round.odb; \
+    mv $(2)/reroute_nets.txt $(2)/reroute_nets$(6)_round$$round.txt; \
+    $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute$(6)_round$$round \
+      ECO_REROUTE_SOURCE=$(2)/6_1_fill$(6)-round$$round.odb ECO_REROUTE_NETS=$(2)/reroute_nets$(6)_round$$round.txt \
       ECO_REROUTE_RESULT=$(2)/6_1_fill.odb ECO_REROUTE_FAILED=$(2)/6_1_fill-failed.odb \
-      ECO_REROUTE_NEXT=$(2)/reroute_nets.txt ECO_REROUTE_REPORT=$(3)/5_route_drc_round$$round.rpt $(4) run || true; \
+      ECO_REROUTE_NEXT=$(2)/reroute_nets.txt ECO_REROUTE_REPORT=$(3)/5_route_drc$(6)_round$$round.rpt $(4) run || true; \
   done
 
 # REPAIR OF THE ROUTED PARTITION
