@@ -13,13 +13,14 @@ odb = "$eco/$odb"
 gds = "$eco/6_final.gds"
 
 # FROZEN DESIGN
-# The ECO rewires spare cells that the frozen layout already holds, so no cell is added, moved
-# or removed and the clock tree, pins and outline stay as they are. Setup and slew are repaired
-# by swapping cells to their SLVT twins in place, so the base layers are not kept.
+# The ECO rewires spare cells that the frozen layout already holds, so no cell is moved or
+# removed and the clock tree, pins and outline stay as they are. A net that its route left over
+# the slew limit gets a buffer in a free site, and setup is repaired by swapping cells to their
+# SLVT twins in place, so the base layers are not kept.
 [frozen]
 start = "build/dqs_part/results/asap7/dqs_part/$part_variant/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the class-7 override is an ECO on the spare cells of the routed partition, with no cell added, moved or removed"
+reason = "the class-7 override is an ECO on the spare cells of the routed partition, with no cell moved or removed and buffers added only where its reroute left a net over the slew limit"
 
 [[macro]]
 name = "fakeregfile_32x46"
