@@ -895,6 +895,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 routing markers, DRC passed; 11 slew pins; port skew 68.4 ps against 58.8
      - 537.4 x 124.2 um
      - top-route-13.rst
+   * - part-eco-7
+     - dqs_part
+     - slew step after the ECO's reroute rounds, on part-eco-5's database, whole sign-off run: OPEN on the debt rows
+     - +7.0
+     - 0
+     - +3.4 ps FF
+     - 
+     - electrical passed (worst 301.4 ps), routing, DRC, LVS, frozen passed; 1 buffer added
+     - 
+     - part-eco-7.rst
 
 Cell counts
 -----------

@@ -17,18 +17,18 @@ dqs_part,wire_length_um,234472
 dqs_part_eco,bench_cycles,7000
 dqs_part_eco,bench_gcells_per_s,6.783
 dqs_part_eco,bench_status_to_dequeue_cycles,10
-dqs_part_eco,cell_area_um2,5591.97
+dqs_part_eco,cell_area_um2,5592.41
 dqs_part_eco,core_area_um2,11642.6
 dqs_part_eco,die_area_um2,12115.8
 dqs_part_eco,excepted_endpoints,0
 dqs_part_eco,exceptions,2
-dqs_part_eco,hold_slack_ns,0.003391
+dqs_part_eco,hold_slack_ns,0.003407
 dqs_part_eco,period_ns,1.176
-dqs_part_eco,power_mw,55.2948
-dqs_part_eco,setup_slack_ns,0.006811
+dqs_part_eco,power_mw,55.2947
+dqs_part_eco,setup_slack_ns,0.006958
 dqs_part_eco,synth_cells,35299
 dqs_part_eco,timed_endpoints,22248
-dqs_part_eco,wire_length_um,236025
+dqs_part_eco,wire_length_um,236032
 dqs_top,bench_cycles,6992
 dqs_top,bench_gcells_per_s,6.8
 dqs_top,bench_status_to_dequeue_cycles,10
