@@ -25,6 +25,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# PARTITION PIN SLEW
+# The partitions' timing views carry no transition limit on their pins, and each partition is
+# signed off with a BUFx2 at its inputs. The cells' own 320 ps limit is set on the whole design,
+# so that the wires from the north strip to the partitions' pins are held to it too.
+set_max_transition 320 [current_design]
+
 # QM AND EGRESS PORTS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

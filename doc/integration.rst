@@ -6,7 +6,7 @@ Integration notes
 Placement in the pipe
 ---------------------
 
-The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's synthesized size: four partitions of 121.6 x 99.6 um in one row with 11.88 um channels, a north strip of 18 um and a south strip of about 6.5 um, for a die of 529.0 x 124.2 um (runs part-route-4, top-route-8). The first freeze's partitions were 125.5 x 102.9 um in a die of 544.5 x 127.4 um (run top-grt-1).
+The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's synthesized size: four partitions of 121.6 x 99.6 um in one row with 11.88 um channels, a north strip of 18 um and a south strip of about 6.5 um, and an east margin as wide as a channel for the last command FIFO, for a die of 537.4 x 124.2 um (runs part-route-4, top-route-13). The first freeze's partitions were 125.5 x 102.9 um in a die of 544.5 x 127.4 um (run top-grt-1).
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ Timing budgets
 
 The port budgets are the specification's, measured from the mean clock arrival at the block's port registers: 590 ps for the QM links, 470 ps for egress and 1.06 ns for AXI4-Lite (against ``aclk``). Each port register is a flop next to its pin, with no logic in between, so the chip has the rest of the cycle for its side.
 
-The partition is hardened once and placed four times. Its own budgets (600 ps for inputs and for outputs, against the partition's mean clock arrival) come from the top's relay registers in the north strip, as the specification derives. The partition's Liberty views are written one corner per session, from constraints without a driving cell, and they are estimates until the partition is routed.
+The partition is hardened once and placed four times. Its own budgets (600 ps for inputs and for outputs, against the partition's mean clock arrival) come from the top's relay registers in the north strip, as the specification derives. The partition's Liberty views are written one corner per session, from constraints without a driving cell, and they are estimates until the partition is routed. The views carry no transition limit on the partition's pins, and the partition is signed off with a BUFx2 driving each input, so the top's constraints set the cells' 320 ps limit on the whole design, which holds the wires to the partitions' pins to it. Flat timing also checks the slew at the cells behind those pins.
 
 Power
 -----

@@ -119,7 +119,7 @@ flat-timing-estimates:
 
 # SELFTEST
 # Each case must fail with its own message: a SPEF that is not there, a partition netlist that
-# doesn't link, a partition SPEF with the clock net alone, and clk at 300 ps.
+# doesn't link, a partition SPEF with the clock net alone, clk at 300 ps, and a 100 ps slew limit.
 FLAT_CASES    := $(FLAT_ROOT)/tests/cases/flat_timing
 FLAT_SELFTEST := $(FLAT_ROOT)/build/flat_timing/selftest
 
@@ -129,7 +129,8 @@ flat-timing-selftest:
 	    "missing_spef|missing file $(FLAT_CASES)/absent.spef|FLAT_PART_SPEF=$(FLAT_CASES)/absent.spef" \
 	    "wrong_module|link error|FLAT_PART_NETLIST=$(FLAT_CASES)/wrong_module.v" \
 	    "clock_only_spef|not fully annotated|FLAT_PART_SPEF=$(FLAT_CASES)/clock_only.spef" \
-	    "short_period|negative setup slack|FLAT_FUNC_SDC=$(FLAT_CASES)/short_period.sdc"; do \
+	    "short_period|negative setup slack|FLAT_FUNC_SDC=$(FLAT_CASES)/short_period.sdc" \
+	    "tight_slew|slew inside the partitions|FLAT_FUNC_SDC=$(FLAT_CASES)/tight_slew.sdc"; do \
 	  IFS='|' read name message override <<< "$$case"; \
 	  log=$(FLAT_SELFTEST)/$$name.log; \
 	  if $(MAKE) --no-print-directory -f $(FLAT_ROOT)/Makefile flat-timing FLAT_CORNERS=SS FLAT_MODES=func \

@@ -359,6 +359,42 @@ foreach {side check} {max setup min hold} {
   }
 }
 
+# SLEW BEHIND THE PARTITIONS' PINS
+# The partitions' timing views set no transition limit on their pins, so neither level's sign-off
+# run judges the slew that the top's wires bring to the cells behind them. Here those cells carry
+# their library's limit. Pins of the top's own cells are judged by the top's sign-off run and only
+# counted.
+set slew_report [captured { report_check_types -max_slew -violators -no_line_splits }]
+set inside_over {}
+set outside_over 0
+foreach line [split $slew_report \n] {
+  set line [string trim $line]
+  if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] ||
+      [regexp {^-+$} $line]} continue
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name slew]} {
+    fail "unparsed slew report line: $line"
+    continue
+  }
+  if {[partition_of $name] ne ""} {
+    lappend inside_over [list $name $slew]
+  } else {
+    incr outside_over
+  }
+}
+set counted [expr {[llength $inside_over] + $outside_over}]
+if {$counted != [sta::max_slew_violation_count]} {
+  fail "slew report lists $counted pins, but [sta::max_slew_violation_count] are over the limit"
+}
+set inside_over [lsort -real -decreasing -index 1 $inside_over]
+if {[llength $inside_over]} {
+  lassign [lindex $inside_over 0] worst_pin worst_slew
+  note "slew inside the partitions: [llength $inside_over] pins over the limit, worst $worst_slew ps at $worst_pin"
+  fail "slew inside the partitions"
+} else {
+  note "slew inside the partitions: 0 pins over the limit"
+}
+note "slew at the top's own cells: $outside_over pins over the limit"
+
 # PORT REGISTERS
 # The registers that capture the qs_, eg_ and axi_ inputs and launch the dq_ and eg_ outputs,
 # reached from the port through buffers and inverters alone. Inverters are let through because

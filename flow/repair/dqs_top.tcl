@@ -171,8 +171,12 @@ repair_design -slew_margin $::env(TOP_REPAIR_SLEW_MARGIN) -cap_margin $::env(TOP
 # its extracted net is sized up to the next drive strength of its own kind, up to four steps,
 # until it meets the limit with the margin. report_check_types prints its report and returns
 # nothing, so the report is caught.
+# Drivers within the guard below the limit are taken too, with a tighter limit on the design for
+# the report alone. Sign-off found 6 drivers over the limit after top-repair-8 that this step had
+# read at 303 to 316 ps, since the ECO route added up to 11% to their wires.
 set slow [list [sta::find_scene slow]]
-set slew_goal [expr { [sta::max_slew_check_limit] * (1.0 - $::env(TOP_REPAIR_SLEW_MARGIN) / 100.0) }]
+set slew_limit [sta::max_slew_check_limit]
+set slew_goal [expr { $slew_limit * (1.0 - $::env(TOP_REPAIR_SLEW_MARGIN) / 100.0) }]
 proc driver_slew { pin scenes } {
   set slew 0
   foreach vertex [$pin vertices] {
@@ -182,7 +186,9 @@ proc driver_slew { pin scenes } {
   }
   return $slew
 }
+set_max_transition [expr { $slew_limit * (1.0 - $::env(TOP_REPAIR_SLEW_GUARD) / 100.0) }] [current_design]
 with_output_to_variable slew_report { report_check_types -max_slew -violators -no_line_splits }
+set_max_transition $slew_limit [current_design]
 set drivers {}
 set over_pins 0
 foreach line [split $slew_report \n] {
@@ -224,7 +230,7 @@ foreach name [lsort -unique $drivers] {
   incr sized_up
   puts [format "Slow driver: %s %s to %s, %.1f ps to %.1f ps" $name $master [[$inst getMaster] getName] $start $slew]
 }
-lappend report_lines "slow drivers: $sized_up of [llength [lsort -unique $drivers]] sized up, $over_pins pins were over"
+lappend report_lines "slow drivers: $sized_up of [llength [lsort -unique $drivers]] sized up, $over_pins pins were over the guard"
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(TOP_REPAIR_SETUP_MARGIN) -skip_buffer_removal -verbose

@@ -28,7 +28,8 @@ proc top_geometry {} {
   for {set j 0} {$j < 4} {incr j} {
     lappend part_x [expr {$margin + $j * $pitch}]
   }
-  set die_width [expr {2 * $margin + 4 * $part_width + 3 * $channel}]
+  # The east margin is as wide as a channel, since it holds the last command FIFO.
+  set die_width [expr {$margin + 4 * $part_width + 4 * $channel}]
   set die_height [expr {$part_y + $part_height + $north}]
 
   return [dict create part_width $part_width part_height $part_height channel $channel \

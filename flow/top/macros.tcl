@@ -27,20 +27,18 @@ for {set j 0} {$j < 4} {incr j} {
 }
 
 # COMMAND FIFOS
-# Each stands at the north end of a channel beside its partition, with its pins (west edge of the
-# LEF) facing the open side of the channel, where its wires rise to the north strip. FIFOs 1 and 2
-# share the middle channel, one above the other. Only R0 and MY keep the pins on the M4 tracks.
-set fifo_width 8.36
+# Each stands at the north end of the channel east of its partition, the last one in the east
+# margin, with its pins (west edge of the LEF, mirrored) facing the open side of the channel, where
+# its wires rise to the north strip. With two FIFOs in one channel, the wires of the lower one
+# rose past the pins of the upper one through the 3 um beside it (16 of the 18 route markers of
+# top-signoff-9). Only R0 and MY keep the pins on the M4 tracks.
 set fifo_height 28.0
 set gap 0.432
 set fifo_top [snap_down [expr {$part_y + $part_height - $fifo_height}] 0.048]
-set fifo_lower [snap_down [expr {$fifo_top - $fifo_height - 1.08}] 0.048]
-set part_x [dict get $geometry part_x]
-set fifo_places [list \
-  [list [snap_up [expr {[lindex $part_x 0] + $part_width + $gap}] 0.048] $fifo_top MY] \
-  [list [snap_up [expr {[lindex $part_x 1] + $part_width + $gap}] 0.048] $fifo_top MY] \
-  [list [snap_down [expr {[lindex $part_x 2] - $gap - $fifo_width}] 0.048] $fifo_lower R0] \
-  [list [snap_down [expr {[lindex $part_x 3] - $gap - $fifo_width}] 0.048] $fifo_top R0]]
+set fifo_places {}
+foreach x [dict get $geometry part_x] {
+  lappend fifo_places [list [snap_up [expr {$x + $part_width + $gap}] 0.048] $fifo_top MY]
+}
 for {set j 0} {$j < 4} {incr j} {
   set inst [find_macro $block "u_fifo$j*" fakeregfile_64x64]
   lassign [lindex $fifo_places $j] x y orientation

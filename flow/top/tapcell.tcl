@@ -13,15 +13,15 @@ proc keep_out {block x1 y1 x2 y2} {
 }
 
 # KEEP-OUTS
-# A halo around each partition, and the channels between them. They are made after macro
-# placement, which would count them against the free area a second time.
+# A halo around each partition, the channels between them and the east margin. They are made
+# after macro placement, which would count them against the free area a second time.
 foreach x $part_x {
   keep_out $block [expr {$x - $halo}] [expr {$part_y - $halo}] \
     [expr {$x + $part_width + $halo}] [expr {$part_y + $part_height + $halo}]
 }
-for {set j 0} {$j < 3} {incr j} {
+for {set j 0} {$j < 4} {incr j} {
   set west [expr {[lindex $part_x $j] + $part_width}]
-  set east [lindex $part_x [expr {$j + 1}]]
+  set east [expr {$west + [dict get $geometry channel]}]
   keep_out $block $west [expr {$part_y - $halo}] $east [expr {$part_y + $part_height + $halo}]
 }
 
