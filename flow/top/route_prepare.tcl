@@ -2,6 +2,13 @@
 # The floorplan stored these settings, and they are read again so that a change reruns from here.
 source $::env(TOP_FLOW_DIR)/route_layers.tcl
 
+# SLEW MARGIN
+# The flow's repair after global routing judges slew on the global route's estimate, which read the
+# 338 pins that the routed top had over the limit 19% lower on average, and up to 45% lower
+# (top-route-13). It therefore repairs to a margin below the limit. Only that repair reads the
+# variable, so placement keeps its own.
+set ::env(SLEW_MARGIN) $::env(TOP_GRT_SLEW_MARGIN)
+
 # PARTITIONS AS CORE CELLS
 # The global router takes M7 away over the whole of a BLOCK whose obstructions end on M6, when M7
 # is the top routing layer. The partitions then leave no vertical track between the strips. As a
