@@ -513,4 +513,4 @@ The ECO's RTL is the frozen RTL with the patch ``eco/class7.patch``, which chang
 - In S2, ``s2_class7`` (bit 7 of ``class_bit``) keeps ``class_pointer`` and keeps class 7 out of ``class_spent_granted``. Class 7 is therefore never spent, so while it waits it is eligible, ``class_round`` is low, and an override grant clears no class ``spent`` bits.
 - The deficit and ``owed`` flops of class 7 load their reset values whenever the class node is written. This covers the charge of a grant and the credit of a correction. Since class 7 is never ``owed``, it never receives a class quantum or cancels a grant for class debt.
 
-On the routed partition the change is made by rewiring spare gates only, with no spare flop and no new cell (run part-eco-1). Synthesis spread the class choice over the gates that read it, so the ECO masks the waiting bits of classes 0 to 6, and ``class_round`` where the choice reads it, with ``class7_waiting``, and holds ``class_pointer`` and ``class_spent[7]`` in front of their flops. This takes 24 to 31 of the 78 spare gates of a port, which are swapped in place to their SLVT twins, and the D inputs of class 7's 19 deficit and ``owed`` flops are tied low.
+On the routed partition the change is made by rewiring spare gates only, with no spare flop and no new cell (run part-eco-1). Synthesis spread the class choice over the gates that read it, so the ECO masks the waiting bits of classes 0 to 6, and ``class_round`` where the choice reads it, with ``class7_waiting``, and holds ``class_pointer`` and ``class_spent[7]`` in front of their flops. This takes 24 to 31 of the 78 spare gates of a port, which are swapped in place to their SLVT twins, and the D inputs of class 7's 19 deficit and ``owed`` flops are tied low. A net that the ECO's route takes up again whole can come out over the slew limit, so after the reroute rounds each such net gets a buffer in a free site, and setup is repaired by Vt swaps (one buffer, on a 101-pin net of port 1, in run part-eco-7).

@@ -905,6 +905,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - electrical passed (worst 301.4 ps), routing, DRC, LVS, frozen passed; 1 buffer added
      - 
      - part-eco-7.rst
+   * - top-route-14, top-signoff-11, flat-timing-8
+     - dqs_top
+     - the one-FIFO-a-channel top again from its tree, with smaller sink clusters and a 25% slew margin after global routing, whole sign-off run: OPEN; flat timing PASS
+     - +0.2
+     - 0
+     - +5.3 ps FF; flat +3.2 ps FF
+     - 0
+     - routing, DRC and slew passed; 13 clock pins at 80.2 ps; port skew 23.4 ps; IR drop 2.63%
+     - 537.4 x 124.2 um, 22,770 cells
+     - top-route-14.rst
+   * - top-eco-4, flat-timing-eco-4
+     - both
+     - the top of top-route-14 reassembled with part-eco-7, its sign-off run (OPEN), and flat timing after the ECO: PASS
+     - +0.2 (top), +0.2 (flat)
+     - 0
+     - +5.3 ps FF (top), +2.4 ps FF (flat)
+     - 
+     - IR drop 2.60%; throughput 6.783 G cells/s with the override
+     - 
+     - top-route-14.rst
 
 Cell counts
 -----------

@@ -32,32 +32,32 @@ dqs_part_eco,wire_length_um,236032
 dqs_top,bench_cycles,6992
 dqs_top,bench_gcells_per_s,6.8
 dqs_top,bench_status_to_dequeue_cycles,10
-dqs_top,cell_area_um2,2829.09
-dqs_top,core_area_um2,65022.1
-dqs_top,die_area_um2,65699.8
+dqs_top,cell_area_um2,2868.69
+dqs_top,core_area_um2,66059.3
+dqs_top,die_area_um2,66746.1
 dqs_top,excepted_endpoints,76
 dqs_top,exceptions,9
-dqs_top,hold_slack_ns,0.006444
+dqs_top,hold_slack_ns,0.005327
 dqs_top,max_delays_ns,3.528
 dqs_top,period_ns,1.176
-dqs_top,power_mw,253.229
-dqs_top,setup_slack_ns,0.016001
+dqs_top,power_mw,253.092
+dqs_top,setup_slack_ns,0.000215
 dqs_top,synth_cells,16442
 dqs_top,timed_endpoints,14805
-dqs_top,wire_length_um,285012
+dqs_top,wire_length_um,284457
 dqs_top_eco,bench_cycles,7000
 dqs_top_eco,bench_gcells_per_s,6.783
 dqs_top_eco,bench_status_to_dequeue_cycles,10
-dqs_top_eco,cell_area_um2,2829.09
-dqs_top_eco,core_area_um2,65022.1
-dqs_top_eco,die_area_um2,65699.8
+dqs_top_eco,cell_area_um2,2868.69
+dqs_top_eco,core_area_um2,66059.3
+dqs_top_eco,die_area_um2,66746.1
 dqs_top_eco,excepted_endpoints,76
 dqs_top_eco,exceptions,9
-dqs_top_eco,hold_slack_ns,0.006444
+dqs_top_eco,hold_slack_ns,0.005327
 dqs_top_eco,max_delays_ns,3.528
 dqs_top_eco,period_ns,1.176
-dqs_top_eco,power_mw,250.274
-dqs_top_eco,setup_slack_ns,0.016001
+dqs_top_eco,power_mw,250.123
+dqs_top_eco,setup_slack_ns,0.000215
 dqs_top_eco,synth_cells,16442
 dqs_top_eco,timed_endpoints,14805
-dqs_top_eco,wire_length_um,285012
+dqs_top_eco,wire_length_um,284457

@@ -2,37 +2,37 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed top dqs_top (top-repair-8, 529.0 x 124.2 um): four partitions in a row, the command FIFO macros in the channels, the top's logic in the north strip](runs/dqs_top_routed.png)
+![routed top dqs_top (top-route-14, 537.4 x 124.2 um): four partitions in a row, one command FIFO macro at the north end of the channel east of each, the last in the east margin, the top's logic in the north strip](runs/dqs_top_routed.png)
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-9, part-eco-6 in part-signoff-8, top-eco-3), and flat timing passes before and after the ECO (flat-timing-6, flat-timing-eco-3).
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-4), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-4).
 
 The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). Its run ends OPEN on the bench, gatesim, coverage and mutants rows of signoff/pending alone, which the debt cause holds open (part-signoff-8).
 
-The top's signed variant is its repair stage too. Its route stops after pass 3, the clean route took the markers from 50 to 18 (top-route-clean-2), and the repair stage, an ECO on that database, now also sizes up the drivers that the resizer leaves over the slew limit and gives clock sinks more than 60 um from their leaf buffer a leaf buffer of their own on the same branch. It added 259 cells, resized 104 and routed them clean against the routed database (top-repair-8). Its sign-off run passes setup, hold at SS and FF, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-9). It misses on 18 router markers, 16 of them where the lower FIFO of the middle channel routes past the upper FIFO's pins at the edge of u_part2, on slew (7 pins, worst 334 ps, against 54 pins before the new steps), on clock pin slew (6 pins, worst 72.9 ps at TT, against 94.2 ps), on IR drop and on the wells item, a `tool:` row. Two other forms of the clock step broke hold at FF and were taken back (top-repair-6, top-repair-7), as was a repair with clock leaf moves and a wider slew margin (top-repair-3). The bumps are taken as 16 um pads over the M9 straps, which took IR drop from 3.20% to 2.66% on VDD and from 3.05% to 2.48% on VSS against 2.0%, the third attempt at it (top-ir-3). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +13.2 ps and hold +11.5 ps at SS, hold +4.6 ps at FF, the worst boundary hold +6.3 ps, and the port registers 25.8 ps from their mean against 58.8 ps (flat-timing-6).
+The top's signed variant is its repair stage too, on a floorplan with one command FIFO at the north end of the channel east of each partition and the last FIFO in an east margin as wide as a channel (die 537.4 x 124.2 um). The former floorplan put two FIFOs in the middle channel, and 16 of the 18 router markers that its route kept lay where the lower FIFO's wires passed the upper one's pins (top-route-clean-2). The top's SDC sets the cells' 320 ps slew limit on the whole design, so that the wires to the partitions' pins are repaired too, since the partitions' views carry no pin limit and 169 of those pins were over it (flat-timing-7). The flow's repair after global routing works to a 25% slew margin, because its estimate read the routed top's slew 19% low on average, and the tree is built from sink clusters of at most 15 pins within 25 um. The route ends clean after the clean route's two rounds, and the repair stage, an ECO on that database, added 169 cells, resized 10 and routed them clean (top-route-14). Its sign-off run passes setup (+0.2 ps at SS), hold (+13.0 ps at SS, +5.3 ps at FF), port skew (23.4 ps), routing, slew, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-11). It misses on clock pin slew (13 pins, worst 80.2 ps at TT, on one leaf whose sinks spread over about 140 um of the north strip), on IR drop (2.63% on VDD and 2.47% on VSS against 2.0%) and on the wells item, a `tool:` row. Clock pin slew has had four attempts (top-repair-3, top-repair-6, top-repair-7, top-route-14) and IR drop four (top-place-3, top-signoff-3, top-ir-3, top-ir-4). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, the partitions' flops 1.1 to 30.6 ps later than the top's registers beside them, and no pin inside the partitions or at the top's cells over the slew limit (flat-timing-8). The top before this floorplan (top-repair-8, release 1.0) met timing with 18 router markers and 7 slew pins.
 
-The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell added, moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild. Its Vt repair now runs on the clean database after the reroute rounds, so setup is met (+6.8 ps), and its sign-off run passes routing, DRC, LVS, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-5). It misses slew on 28 pins at SS, all on one net that the ECO did not change but a reroute round rerouted, and the bench rows of the debt cause. make top-eco merged the ECO'd layout into the repaired top of top-repair-8. Its sign-off run gives the repaired top's timing (setup +16.0 ps, hold +6.4 ps at FF), IR drop of 2.62% and 2.45% with the ECO'd partitions at 55.3 mW, and ends OPEN on the pending rows, among them the frozen item, which the command cannot judge because the reassembled top's database is the signed one by design (top-eco-3). Flat timing after the ECO passes too, at SS and FF in both modes: setup +6.8 ps at SS, the ECO'd partition's own path, and hold +4.8 ps at FF (flat-timing-eco-3). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). Before the ECO, make top-views wrote the top's eleven hand-off files from top-route-9's layout, and make part-handoff the partition's netlist, SPEF, SDC and GDS beside its timing views; neither was run again on the current layouts by hand, and `make signoff` now writes both (see Release 1.0).
+The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco merged the ECO'd layout into the repaired top of top-route-14. Its sign-off run gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF), IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows, among them the frozen item, which the command cannot judge because the reassembled top's database is the signed one by design (top-eco-4). Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-4). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). The hand-off views of both levels are written by `make views` and `make signoff`, and were not written again by hand on the layouts of this revision.
 
 The table gives the specification's targets against what has been measured before and after the ECO, with the run that measured each figure (records in [runs/](runs/index.rst), commit of each run in its record).
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +16.0 ps; flat +13.2 ps | partition +6.8 ps; top +16.0 ps; flat +6.8 ps | part-signoff-7, top-signoff-9, flat-timing-6; part-eco-5, top-eco-3, flat-timing-eco-3 |
-| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +11.5 ps SS, +6.4 ps FF; flat +11.5 ps SS, +4.6 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +11.5 ps SS, +6.4 ps FF; flat +11.5 ps SS, +4.8 ps FF | as above |
-| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run) | bench `workload`, part-signoff-3, part-eco-5, class7-throughput-1 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +0.2 ps; flat +0.2 ps | partition +7.0 ps; top +0.2 ps; flat +0.2 ps | part-signoff-7, top-signoff-11, flat-timing-8; part-eco-7, top-eco-4, flat-timing-eco-4 |
+| hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +3.2 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +2.4 ps FF | as above |
+| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run) | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1 |
 | status event to first command | at most 18 cycles | 10 cycles | 10 cycles | bench `latency` (bench-2), part-eco-5 |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | the same, and the override run passes | bench-2, debt-1, debt-2, debt-3, mode-1, class7-bench-1 |
 | SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top) | 142 more cells in SLVT (111 spares, 31 Vt swaps), share not measured again | `make targets` on part-route-4 and top-route-8, part-eco-5 |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | unchanged | `make targets` on part-route-4, part-signoff-3 |
-| channels between partitions | at most 12 um | 11.88 um, die 529.0 x 124.2 um (65,700 um2, goal at most 70,000) | unchanged | top-route-8, top-signoff-9 |
+| channels between partitions | at most 12 um | 11.88 um, one FIFO in each and one in an east margin of that width, die 537.4 x 124.2 um (66,746 um2, goal at most 70,000) | unchanged | top-route-14, top-signoff-11 |
 | partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | unchanged, LEF equal line for line | part-route-4, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7 with 18 router markers, DRC passed | partition routing, DRC and LVS passed; top as before | part-signoff-7, top-signoff-9, part-eco-5, top-eco-3 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top 7 pins over 320 ps (worst 334 ps), 6 clock pins over 60 ps (worst 72.9 ps) | partition 28 pins over 320 ps at SS; top as before | part-signoff-7, top-signoff-9, part-eco-5, top-eco-3 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7, routing and DRC passed | partition routing, DRC and LVS passed; top as before | part-signoff-7, top-signoff-11, part-eco-7, top-eco-4 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top slew passes, the partitions' pins included, and 13 clock pins are over 60 ps (worst 80.2 ps) | partition passes (worst 301.4 ps); top as before | part-signoff-7, top-signoff-11, flat-timing-8, part-eco-7, top-eco-4 |
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | unchanged, no spare flop on a chain | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
-| cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,360 placed after repair | partition 35,299 synthesized from the patched RTL | part-signoff-3, top-signoff-6, part-eco-5 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.66% (VDD), 2.48% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.62% (VDD), 2.45% (VSS) | part-signoff-7, top-signoff-9, part-eco-5, top-eco-3 |
-| flat timing with extracted parasitics | met at SS and FF | met: functional setup +13.2 ps and hold +11.5 ps at SS, hold +4.6 ps at FF, shift mode met at SS and FF, port registers 25.8 ps from their mean (limit 58.8 ps) | met: functional setup +6.8 ps and hold +11.5 ps at SS, hold +4.8 ps at FF, shift mode met, port registers 25.8 ps from their mean | flat-timing-6, flat-timing-eco-3 |
+| cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,770 placed after repair | partition 35,299 synthesized from the patched RTL, one buffer added in layout | part-signoff-3, top-signoff-11, part-eco-7 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.63% (VDD), 2.47% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.60% (VDD), 2.44% (VSS) | part-signoff-7, top-signoff-11, part-eco-7, top-eco-4 |
+| flat timing with extracted parasitics | met at SS and FF | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, shift mode met at SS and FF, port registers 24.9 ps from their mean (limit 58.8 ps), no pin over the slew limit | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF, shift mode met, port registers 24.9 ps from their mean | flat-timing-8, flat-timing-eco-4 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
 
@@ -40,7 +40,7 @@ Figures that rest on the register-file macros use their typical-only Liberty vie
 
 Release 1.0 is the commit tagged v1.0. One `make signoff` in a clean clone, with an empty HOME and only the tools' paths set, rebuilt every result from the committed files (runs/release-1.rst). The run took three sessions and went on from its stamps each time. It gave the routed partition, its repair stage and its views equal file for file to part-route-6 and part-repair-9, and the routed and repaired top equal to top-route-clean-2 and top-repair-8 (DEF and netlist). The class-7 ECO routed clean in six rounds, and its netlist differs from part-eco-5's in the threshold voltage of one cell, since part-eco-5's Vt step ran three passes while it was fixed and make runs it once. The sign-off runs of dqs_part and dqs_top ended OPEN on the rows of signoff/pending, with the figures of part-signoff-8 and top-signoff-9, flat timing passed before and after the ECO with the figures of flat-timing-6 and flat-timing-eco-3, and our own checks passed. The run found that make signoff did not build the patched RTL and its synthesis, which the ECO's sign-off configurations name, so both of the ECO's runs failed on missing files. make signoff builds them now (commit 625596c), and on that commit the ECO's runs ended OPEN with the figures of part-eco-5 and top-eco-3 (release-1). The design is not signed off. Every miss is a row of signoff/pending, and no level reaches SIGNOFF PASS.
 
-A probe after the run found a fault that neither level's sign-off run judges. The partitions' timing views carry no transition limit on their pins, and 169 of those pins see more than the cells' 320 ps at SS, up to 708 ps on the cfg_ and evt_ buses from the north strip (flat-timing-7). Setup and hold on these wires are timed, flat and at the top. Branch `top-floorplan` holds the fix: the limit on the whole top in its SDC, a flat-timing check of the cells behind the partitions' pins, and one command FIFO to a channel, which routes the top clean. Its rebuilt top misses setup by 58 ps, hold at FF by 16 ps and port skew (68.4 against 58.8 ps), so it is not on main (top-route-13). Doubling the M7 straps over the partitions took the top's IR drop only to 2.39% (top-ir-4).
+Main has changed since release 1.0, and no `make signoff` has been run on it yet. A probe after the release run found that 169 of the partitions' pins saw more than the cells' 320 ps at SS, up to 708 ps, which neither level's sign-off run judged, since the partitions' views carry no pin limit (flat-timing-7). The top was therefore rebuilt with that limit on the whole design, one command FIFO to a channel and the repair margins above (top-route-13, top-route-14), flat timing now checks the slew behind the partitions' pins, and the class-7 ECO has its slew step (part-eco-7). The figures above are from those runs. Doubling the M7 straps over the partitions took the top's IR drop only to 2.39% (top-ir-4).
 
 ## RTL freeze
 
