@@ -897,7 +897,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - top-route-13.rst
    * - part-eco-7
      - dqs_part
-     - slew step after the ECO's reroute rounds, on part-eco-5's database, whole sign-off run: OPEN on the debt rows
+     - slew step after the ECO's reroute rounds, on part-eco-5's database and then in a whole make part-eco (part-eco-8), sign-off runs: OPEN on the debt rows
      - +7.0
      - 0
      - +3.4 ps FF

@@ -44,3 +44,8 @@ The buffer (a BUFx24, ``g_port[1].u_port/load_slew13732``) drives 58 of the net'
      - passed
 
 The sign-off run ends OPEN on the bench, gatesim, coverage and mutants rows of the debt cause alone, and every other check passes. The frozen table allows the buffer, since its placement item counts only start cells that moved or were removed. The slew row left signoff/pending (commit 511508f).
+
+Whole stage again (part-eco-8)
+------------------------------
+
+``make part-eco PART_CORES=6`` was then run alone on commit e2f27ed, from the signed partition, followed by ``make part-eco-views part-eco-lef`` and ``signoff run signoff/dqs_part_eco.toml -j 6 --record``. The edits and the six route rounds gave the markers of part-eco-5 (148, 28, 34, 2, 14, 0), the slew step added the same buffer and routed clean, and the stage took 70 min. Its netlist differs from part-eco-7's in the threshold voltage of two cells: ``_08588_``, as in the release run, and ``place6304``, whose SLVT swap from part-eco-5 is no longer needed once its net is buffered. The sign-off run gives the same figures (setup +7.0 ps, hold +3.4 ps at FF, 55.3 mW) and ends OPEN on the debt cause's rows alone. The build now holds this database. The reassembled top and flat timing after the ECO (top-eco-4, flat-timing-eco-4) were run on part-eco-7's layout and were not run again.

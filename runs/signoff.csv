@@ -24,7 +24,7 @@ dqs_part_eco,excepted_endpoints,0
 dqs_part_eco,exceptions,2
 dqs_part_eco,hold_slack_ns,0.003407
 dqs_part_eco,period_ns,1.176
-dqs_part_eco,power_mw,55.2947
+dqs_part_eco,power_mw,55.2943
 dqs_part_eco,setup_slack_ns,0.006958
 dqs_part_eco,synth_cells,35299
 dqs_part_eco,timed_endpoints,22248
