@@ -4,9 +4,9 @@
 #
 # Each build stage runs at the thread count of the run that made the signed layout, since the
 # placer and the routers repeat exactly only at one count: the partition's route at 8 threads
-# (part-route-6), its repair at 5 (part-repair-9), the ECO at 6 (part-eco-5) and the top at 6
-# (top-route-12, top-route-clean-2, top-repair-5). The partition's repair reads sign-off's
-# extraction of the routed partition, as part-repair-9 did.
+# (part-route-6), its repair at 5 (part-repair-9), the ECO at 6 (part-eco-8), and the top's
+# placement and tree at 4, its route at 6 and its repair at 4 (top-route-13, top-route-14). The
+# partition's repair reads sign-off's extraction of the routed partition, as part-repair-9 did.
 #
 # After the partition's views, the top is built beside the partition's sign-off run, then the
 # class-7 ECO alone, then the other sign-off runs and the checks side by side. Each step writes
@@ -59,7 +59,7 @@ step_class() {
   case $1 in
     signoff_dqs_part*) echo part-check;;
     part-*) echo part;;
-    top-final) echo top-route;;
+    top-cts|top-final) echo top-route;;
     top-*) echo build;;
     *) echo check;;
   esac
@@ -180,8 +180,9 @@ if [ $built = 1 ]; then
   rm -f "$logs/ran_top" "$logs/ran_part"
   (
     trap '[ $ran = 0 ] || touch "$logs/ran_top"' EXIT
+    step top-cts top-cts THREADS=4 &&
     step top-final top-final THREADS=6 &&
-    { [ "$TOP_VARIANT" != repair ] || step top-repair top-repair THREADS=6; } &&
+    { [ "$TOP_VARIANT" != repair ] || step top-repair top-repair THREADS=4; } &&
     step top-views top-views THREADS=4
   ) &
   top_chain=$!
