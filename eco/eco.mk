@@ -183,8 +183,9 @@ part-eco-lef-selftest:
 
 # REASSEMBLED TOP
 # The signed top with four instances of the ECO'd partition, as the variant eco of the top. Its
-# database, netlist, constraints and parasitics are copied unchanged, and only the GDS is
-# merged again by the flow, with the ECO'd partition's layout in place of the signed one.
+# netlist, constraints and parasitics are copied unchanged. The database is read again from the
+# signed top's DEF with the ECO'd partition's abstract, and the GDS is merged again by the flow
+# with the ECO'd partition's layout in place of the signed one.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/dqs_top/eco
 TOP_ECO_VIEWS   = $(TOP_WORK)/views_eco
 TOP_ECO_FILES  := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
@@ -198,7 +199,11 @@ top-eco:
 	done
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dqs_top/eco $(TOP_WORK)/objects/asap7/dqs_top/eco
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/asap7/dqs_top/eco
-	cd $(TOP_SIGNED_RESULTS) && cp $(TOP_ECO_FILES) $(TOP_ECO_RESULTS)/
+	cd $(TOP_SIGNED_RESULTS) && cp $(filter-out 6_final.odb,$(TOP_ECO_FILES)) $(TOP_ECO_RESULTS)/
+	$(TOP_MAKE) FLOW_VARIANT=eco RUN_SCRIPT=$(TOP_ROOT)/flow/eco/top_reassemble.tcl RUN_LOG_NAME_STEM=6_0_reassemble \
+	  TOP_ECO_PART_LEF=$(PART_ECO_VIEWS)/dqs_part.lef TOP_ECO_SIGNED_DEF=$(TOP_SIGNED_RESULTS)/6_final.def \
+	  TOP_ECO_ODB=$(TOP_ECO_RESULTS)/6_final.odb run
+	@test -s $(TOP_ECO_RESULTS)/6_final.odb || { echo "top-eco: no reassembled database"; exit 1; }
 	$(TOP_MAKE) FLOW_VARIANT=eco TOP_PART_GDS=$(PART_ECO_RESULTS)/6_final.gds do-gds
 	@test -s $(TOP_ECO_RESULTS)/6_final.gds || { echo "top-eco: no GDS merged"; exit 1; }
 	@grep -q "$(PART_ECO_RESULTS)/6_final.gds" $(TOP_WORK)/logs/asap7/dqs_top/eco/6_1_merge.log || \

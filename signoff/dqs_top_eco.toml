@@ -4,9 +4,9 @@ design = "designs/dqs_top_eco.json"
 # aclk is divided from clk outside the block with rising edges aligned.
 related_clocks = [["clk", "aclk"]]
 
-# The top after the class-7 ECO of its partition. Its own database, netlist and parasitics are
-# those of the signed top (top_variant), and only the partition's views and layout are the
-# ECO'd ones (make top-eco).
+# The top after the class-7 ECO of its partition. Its netlist and parasitics are those of the
+# signed top (top_variant), its database is the signed top's DEF read with the ECO'd partition's
+# abstract, and the partition's views and layout are the ECO'd ones (make top-eco).
 [vars]
 part_lef = "build/dqs_part/views_eco/dqs_part.lef"
 part_slow_lib = "build/dqs_part/views_eco/dqs_part_ss.lib"
@@ -25,7 +25,7 @@ gds = "build/dqs_top/results/asap7/dqs_top/eco/6_final.gds"
 [frozen]
 start = "build/dqs_top/results/asap7/dqs_top/$top_variant/6_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "via"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the class-7 override is an ECO inside the partition, and the top is reassembled with the ECO'd partition's views and layout and no change of its own"
 
 # The feed points follow the floorplan, so the committed copy must equal the one the floorplan
