@@ -925,6 +925,36 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - IR drop 2.60%; throughput 6.783 G cells/s with the override
      - 
      - top-route-14.rst
+   * - top-ir-5
+     - dqs_top
+     - power and IR checks on a regridded copy of top-route-14, M9 straps at a tenth of the bump pitch
+     - 
+     - 
+     - 
+     - 
+     - VDD 2.58%, VSS 2.49% (control 2.63%, 2.47%)
+     - 
+     - top-ir-5.rst
+   * - top-eco-5, flat-timing-eco-5
+     - both
+     - the top of top-route-14 read again from its DEF with part-eco-8's abstract, its sign-off run (OPEN, frozen passed), and flat timing after the ECO: PASS
+     - +0.2 (top), +0.2 (flat)
+     - 0
+     - +5.3 ps FF (top), +2.4 ps FF (flat)
+     - 
+     - frozen, routing and DRC passed; IR drop 2.60%; throughput 6.783 G cells/s with the override
+     - 
+     - top-eco-5.rst
+   * - top-lvs-1, wells-1
+     - both
+     - the lvs group alone on top-route-14, and make wells on the GDS of top-route-14 and part-eco-8
+     - 
+     - 
+     - 
+     - 
+     - command: 1,936 n-well pieces untapped (tool row); make wells: 0 of 1,976 and 0 of 484
+     - 
+     - top-eco-5.rst
 
 Cell counts
 -----------

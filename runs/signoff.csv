@@ -56,7 +56,7 @@ dqs_top_eco,exceptions,9
 dqs_top_eco,hold_slack_ns,0.005327
 dqs_top_eco,max_delays_ns,3.528
 dqs_top_eco,period_ns,1.176
-dqs_top_eco,power_mw,250.123
+dqs_top_eco,power_mw,250.122
 dqs_top_eco,setup_slack_ns,0.000215
 dqs_top_eco,synth_cells,16442
 dqs_top_eco,timed_endpoints,14805

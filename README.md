@@ -6,19 +6,19 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-4), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-4).
+The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-5), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-5).
 
 The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). Its run ends OPEN on the bench, gatesim, coverage and mutants rows of signoff/pending alone, which the debt cause holds open (part-signoff-8).
 
-The top's signed variant is its repair stage too, on a floorplan with one command FIFO at the north end of the channel east of each partition and the last FIFO in an east margin as wide as a channel (die 537.4 x 124.2 um). The former floorplan put two FIFOs in the middle channel, and 16 of the 18 router markers that its route kept lay where the lower FIFO's wires passed the upper one's pins (top-route-clean-2). The top's SDC sets the cells' 320 ps slew limit on the whole design, so that the wires to the partitions' pins are repaired too, since the partitions' views carry no pin limit and 169 of those pins were over it (flat-timing-7). The flow's repair after global routing works to a 25% slew margin, because its estimate read the routed top's slew 19% low on average, and the tree is built from sink clusters of at most 15 pins within 25 um. The route ends clean after the clean route's two rounds, and the repair stage, an ECO on that database, added 169 cells, resized 10 and routed them clean (top-route-14). Its sign-off run passes setup (+0.2 ps at SS), hold (+13.0 ps at SS, +5.3 ps at FF), port skew (23.4 ps), routing, slew, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-11). It misses on clock pin slew (13 pins, worst 80.2 ps at TT, on one leaf whose sinks spread over about 140 um of the north strip), on IR drop (2.63% on VDD and 2.47% on VSS against 2.0%) and on the wells item, a `tool:` row. Clock pin slew has had four attempts (top-repair-3, top-repair-6, top-repair-7, top-route-14) and IR drop four (top-place-3, top-signoff-3, top-ir-3, top-ir-4). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, the partitions' flops 1.1 to 30.6 ps later than the top's registers beside them, and no pin inside the partitions or at the top's cells over the slew limit (flat-timing-8). The top before this floorplan (top-repair-8, release 1.0) met timing with 18 router markers and 7 slew pins.
+The top's signed variant is its repair stage too, on a floorplan with one command FIFO at the north end of the channel east of each partition and the last FIFO in an east margin as wide as a channel (die 537.4 x 124.2 um). The former floorplan put two FIFOs in the middle channel, and 16 of the 18 router markers that its route kept lay where the lower FIFO's wires passed the upper one's pins (top-route-clean-2). The top's SDC sets the cells' 320 ps slew limit on the whole design, so that the wires to the partitions' pins are repaired too, since the partitions' views carry no pin limit and 169 of those pins were over it (flat-timing-7). The flow's repair after global routing works to a 25% slew margin, because its estimate read the routed top's slew 19% low on average, and the tree is built from sink clusters of at most 15 pins within 25 um. The route ends clean after the clean route's two rounds, and the repair stage, an ECO on that database, added 169 cells, resized 10 and routed them clean (top-route-14). Its sign-off run passes setup (+0.2 ps at SS), hold (+13.0 ps at SS, +5.3 ps at FF), port skew (23.4 ps), routing, slew, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-11). It misses on clock pin slew (13 pins, worst 80.2 ps at TT, on one leaf whose sinks spread over about 140 um of the north strip), on IR drop (2.63% on VDD and 2.47% on VSS against 2.0%) and on the wells item, a `tool:` row. Clock pin slew has had four attempts (top-repair-3, top-repair-6, top-repair-7, top-route-14) and IR drop five (top-place-3, top-signoff-3, top-ir-3, top-ir-4, top-ir-5). The wells item was tried again on this top and gave the same 1,936 pieces, while `make wells` finds none untapped (top-lvs-1, wells-1). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, the partitions' flops 1.1 to 30.6 ps later than the top's registers beside them, and no pin inside the partitions or at the top's cells over the slew limit (flat-timing-8). The top before this floorplan (top-repair-8, release 1.0) met timing with 18 router markers and 7 slew pins.
 
-The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco merged the ECO'd layout into the repaired top of top-route-14. Its sign-off run gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF), IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows, among them the frozen item, which the command cannot judge because the reassembled top's database is the signed one by design (top-eco-4). Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-4). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). The hand-off views of both levels are written by `make views` and `make signoff`, and were not written again by hand on the layouts of this revision.
+The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database), and a whole `make part-eco` with it gave the same routes, buffer and figures (part-eco-8). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco reads the repaired top of top-route-14 again from its DEF with the ECO'd partition's abstract, and merges the ECO'd layout into its GDS. Its sign-off run passes the frozen check (every cell, wire, pin and the outline of the top as signed), gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF) and IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows (top-eco-5). Until top-eco-4 the database was a copy of the signed one, which the command refused as its own frozen start. Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-5). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). The hand-off views of both levels are written by `make views` and `make signoff`. On the layouts of this revision they were written by the targets one at a time (top-eco-5).
 
 The table gives the specification's targets against what has been measured before and after the ECO, with the run that measured each figure (records in [runs/](runs/index.rst), commit of each run in its record).
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +0.2 ps; flat +0.2 ps | partition +7.0 ps; top +0.2 ps; flat +0.2 ps | part-signoff-7, top-signoff-11, flat-timing-8; part-eco-7, top-eco-4, flat-timing-eco-4 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +0.2 ps; flat +0.2 ps | partition +7.0 ps; top +0.2 ps; flat +0.2 ps | part-signoff-7, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
 | hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +3.2 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +2.4 ps FF | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run) | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1 |
 | status event to first command | at most 18 cycles | 10 cycles | 10 cycles | bench `latency` (bench-2), part-eco-5 |
@@ -27,12 +27,12 @@ The table gives the specification's targets against what has been measured befor
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | unchanged | `make targets` on part-route-4, part-signoff-3 |
 | channels between partitions | at most 12 um | 11.88 um, one FIFO in each and one in an east margin of that width, die 537.4 x 124.2 um (66,746 um2, goal at most 70,000) | unchanged | top-route-14, top-signoff-11 |
 | partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | unchanged, LEF equal line for line | part-route-4, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7, routing and DRC passed | partition routing, DRC and LVS passed; top as before | part-signoff-7, top-signoff-11, part-eco-7, top-eco-4 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top slew passes, the partitions' pins included, and 13 clock pins are over 60 ps (worst 80.2 ps) | partition passes (worst 301.4 ps); top as before | part-signoff-7, top-signoff-11, flat-timing-8, part-eco-7, top-eco-4 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7, routing and DRC passed | partition routing, DRC and LVS passed; top as before, and its frozen layout passed | part-signoff-7, top-signoff-11, part-eco-7, top-eco-5 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top slew passes, the partitions' pins included, and 13 clock pins are over 60 ps (worst 80.2 ps) | partition passes (worst 301.4 ps); top as before | part-signoff-7, top-signoff-11, flat-timing-8, part-eco-7, top-eco-5 |
 | scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | unchanged, no spare flop on a chain | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
 | cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,770 placed after repair | partition 35,299 synthesized from the patched RTL, one buffer added in layout | part-signoff-3, top-signoff-11, part-eco-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.63% (VDD), 2.47% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.60% (VDD), 2.44% (VSS) | part-signoff-7, top-signoff-11, part-eco-7, top-eco-4 |
-| flat timing with extracted parasitics | met at SS and FF | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, shift mode met at SS and FF, port registers 24.9 ps from their mean (limit 58.8 ps), no pin over the slew limit | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF, shift mode met, port registers 24.9 ps from their mean | flat-timing-8, flat-timing-eco-4 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.63% (VDD), 2.47% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.60% (VDD), 2.44% (VSS) | part-signoff-7, top-signoff-11, part-eco-7, top-eco-5 |
+| flat timing with extracted parasitics | met at SS and FF | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, shift mode met at SS and FF, port registers 24.9 ps from their mean (limit 58.8 ps), no pin over the slew limit | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF, shift mode met, port registers 24.9 ps from their mean | flat-timing-8, flat-timing-eco-5 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
 
@@ -88,7 +88,7 @@ The bench's runs that miss the per-queue byte bound are listed in signoff/pendin
 | `make part-eco-synth` | the flow's synthesis of the patched RTL, in the partition's ORFS variant `eco`, which the ECO's layout is proved against |
 | `make part-eco` | the class-7 ECO on the signed routed partition (variant `eco`): spare gates rewired by script from the nets that eco/class7_nets.py finds in the database's netlist, only the changed nets routed again, to GDS; sign-off by signoff/dqs_part_eco.toml |
 | `make part-eco-views`, `part-eco-lef` | the ECO'd partition's views in build/dqs_part/views_eco, and the line-by-line comparison of its LEF with the signed one (self-test `part-eco-lef-selftest`) |
-| `make top-eco` | the signed top reassembled with the ECO'd partition (top variant `eco`): the top's database, netlist and parasitics copied unchanged, the GDS merged again; sign-off by signoff/dqs_top_eco.toml |
+| `make top-eco` | the signed top reassembled with the ECO'd partition (top variant `eco`): the database read again from the signed top's DEF with the ECO'd partition's LEF, the netlist and parasitics copied unchanged, the GDS merged again; sign-off by signoff/dqs_top_eco.toml |
 | `make flat-timing-eco` | flat timing on the sign-off runs of the ECO'd partition and the reassembled top |
 | `make views` | the hand-off views of both levels before and after the ECO: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode (doc/integration.rst) |
 
