@@ -67,6 +67,25 @@ The wells row is a ``tool:`` row, and it was tried again. The lvs group alone on
    WELLS PASS dqs_top: 0 of 1976 n-well pieces untapped, 10102 tap instances (TAPCELL*), layer 1/0
    WELLS PASS dqs_part: 0 of 484 n-well pieces untapped, 2268 tap instances (TAPCELL*), layer 1/0
 
+Targets
+-------
+
+``make targets`` ran on the repaired layouts (``PART_VARIANT=repair TOP_VARIANT=repair``) and on those after the ECO (``eco``). All four targets pass on both:
+
+.. code-block:: text
+
+   PASS slvt_part    21.4% (9208 of 43039)      limit 35%    .../dqs_part/repair/6_final.odb
+   PASS slvt_part    21.7% (9348 of 43040)      limit 35%    .../dqs_part/eco/6_final.odb
+   PASS slvt_top     0.0% (0 of 22770)          limit 35%    .../dqs_top/eco/6_final.odb
+   PASS channels     11.880 11.880 11.880       limit 12 um  .../dqs_top/eco/6_final.odb
+
+``make scan-shift-part scan-shift-top PART_VARIANT=eco TOP_VARIANT=repair`` (9 min) traced and shifted every chain of part-eco-8 and of top-route-14 with four copies of it: 8 chains of 624 or 625 flops in the partition, and at the top its own chains of 756, 756, 756 and 89 flops beside the partitions' 32.
+
+.. code-block:: text
+
+   SCAN SHIFT PASS dqs_part: 8 chains, 689 cycles, 53 s
+   SCAN SHIFT PASS dqs_top: 36 chains, 820 cycles, 463 s
+
 Hand-off views
 --------------
 

@@ -23,13 +23,13 @@ The table gives the specification's targets against what has been measured befor
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run) | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1 |
 | status event to first command | at most 18 cycles | 10 cycles | 10 cycles | bench `latency` (bench-2), part-eco-5 |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | the same, and the override run passes | bench-2, debt-1, debt-2, debt-3, mode-1, class7-bench-1 |
-| SLVT share of cells | at most 35% | 21.4% (partition routed), 0% (top) | 142 more cells in SLVT (111 spares, 31 Vt swaps), share not measured again | `make targets` on part-route-4 and top-route-8, part-eco-5 |
+| SLVT share of cells | at most 35% | partition 21.4% (9,208 of 43,039 cells), top 0% | partition 21.7% (9,348 of 43,040), top 0% | `make targets` on part-repair-9 and top-route-14, and on part-eco-8 and top-eco-5 (top-eco-5) |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | unchanged | `make targets` on part-route-4, part-signoff-3 |
 | channels between partitions | at most 12 um | 11.88 um, one FIFO in each and one in an east margin of that width, die 537.4 x 124.2 um (66,746 um2, goal at most 70,000) | unchanged | top-route-14, top-signoff-11 |
 | partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | unchanged, LEF equal line for line | part-route-4, part-eco-5 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed; top on M2 to M7, routing and DRC passed | partition routing, DRC and LVS passed; top as before, and its frozen layout passed | part-signoff-7, top-signoff-11, part-eco-7, top-eco-5 |
 | slew and clock pin slew | 320 ps, 60 ps at TT | partition passes; top slew passes, the partitions' pins included, and 13 clock pins are over 60 ps (worst 80.2 ps) | partition passes (worst 301.4 ps); top as before | part-signoff-7, top-signoff-11, flat-timing-8, part-eco-7, top-eco-5 |
-| scan chains | at most 800 flops | partition 8 of 753 to 754, top 754, 755, 755 and 89 on the first freeze, every chain shifted in simulation | unchanged, no spare flop on a chain | `make scan-shift-part` on the routed partition, `scan-shift-top` on the placed top |
+| scan chains | at most 800 flops | partition 8 of 624 to 625 flops, top 756, 756, 756 and 89 beside the partitions' 32 | unchanged, no spare flop on a chain; every chain shifted in simulation on part-eco-8 and on top-route-14 with it | `make scan-shift-part`, `scan-shift-top` (top-eco-5) |
 | cells | partition 24,000, top 13,000 | partition 35,874 synthesized, 45,315 routed with 432 spare cells; top 16,442 synthesized, 22,770 placed after repair | partition 35,299 synthesized from the patched RTL, one buffer added in layout | part-signoff-3, top-signoff-11, part-eco-7 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.96% (6.0 mV); top 2.63% (VDD), 2.47% (VSS) with the partitions at 56 mW each; all estimates with 1.0 mW added to each register file | partition 0.96%; top 2.60% (VDD), 2.44% (VSS) | part-signoff-7, top-signoff-11, part-eco-7, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, shift mode met at SS and FF, port registers 24.9 ps from their mean (limit 58.8 ps), no pin over the slew limit | met: functional setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF, shift mode met, port registers 24.9 ps from their mean | flat-timing-8, flat-timing-eco-5 |
