@@ -955,6 +955,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - command: 1,936 n-well pieces untapped (tool row); make wells: 0 of 1,976 and 0 of 484
      - 
      - top-eco-5.rst
+   * - top-route-15
+     - dqs_top
+     - the top of top-route-14 routed again from its tree with a second global route without the SDC (branch leaf-layers), to the repair stage
+     - +4.3
+     - 0
+     - +7.6 ps
+     - 0
+     - clock wire on M2 3,622 to 284 um; 12 clock pins over 60 ps, worst 73.1 ps; 1 routing marker (M6 spacing)
+     - 537.4 x 124.2 um
+     - top-route-15.rst
+   * - release-2
+     - both
+     - make signoff in a clean clone of e5d4b1a, through the top's tree so far
+     - +0.13 (partition)
+     - 0
+     - +3.7 ps FF (partition)
+     - 
+     - partition, its repair and the top's tree equal to the signed ones
+     - 
+     - release-2.rst
 
 Cell counts
 -----------

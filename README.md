@@ -10,7 +10,7 @@ The design is not signed off. The RTL was reopened for the failing bench and fro
 
 The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). Its run ends OPEN on the bench, gatesim, coverage and mutants rows of signoff/pending alone, which the debt cause holds open (part-signoff-8).
 
-The top's signed variant is its repair stage too, on a floorplan with one command FIFO at the north end of the channel east of each partition and the last FIFO in an east margin as wide as a channel (die 537.4 x 124.2 um). The former floorplan put two FIFOs in the middle channel, and 16 of the 18 router markers that its route kept lay where the lower FIFO's wires passed the upper one's pins (top-route-clean-2). The top's SDC sets the cells' 320 ps slew limit on the whole design, so that the wires to the partitions' pins are repaired too, since the partitions' views carry no pin limit and 169 of those pins were over it (flat-timing-7). The flow's repair after global routing works to a 25% slew margin, because its estimate read the routed top's slew 19% low on average, and the tree is built from sink clusters of at most 15 pins within 25 um. The route ends clean after the clean route's two rounds, and the repair stage, an ECO on that database, added 169 cells, resized 10 and routed them clean (top-route-14). Its sign-off run passes setup (+0.2 ps at SS), hold (+13.0 ps at SS, +5.3 ps at FF), port skew (23.4 ps), routing, slew, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-11). It misses on clock pin slew (13 pins, worst 80.2 ps at TT, on one leaf whose sinks spread over about 140 um of the north strip), on IR drop (2.63% on VDD and 2.47% on VSS against 2.0%) and on the wells item, a `tool:` row. Clock pin slew has had four attempts (top-repair-3, top-repair-6, top-repair-7, top-route-14) and IR drop five (top-place-3, top-signoff-3, top-ir-3, top-ir-4, top-ir-5). The wells item was tried again on this top and gave the same 1,936 pieces, while `make wells` finds none untapped (top-lvs-1, wells-1). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, the partitions' flops 1.1 to 30.6 ps later than the top's registers beside them, and no pin inside the partitions or at the top's cells over the slew limit (flat-timing-8). The top before this floorplan (top-repair-8, release 1.0) met timing with 18 router markers and 7 slew pins.
+The top's signed variant is its repair stage too, on a floorplan with one command FIFO at the north end of the channel east of each partition and the last FIFO in an east margin as wide as a channel (die 537.4 x 124.2 um). The former floorplan put two FIFOs in the middle channel, and 16 of the 18 router markers that its route kept lay where the lower FIFO's wires passed the upper one's pins (top-route-clean-2). The top's SDC sets the cells' 320 ps slew limit on the whole design, so that the wires to the partitions' pins are repaired too, since the partitions' views carry no pin limit and 169 of those pins were over it (flat-timing-7). The flow's repair after global routing works to a 25% slew margin, because its estimate read the routed top's slew 19% low on average, and the tree is built from sink clusters of at most 15 pins within 25 um. The route ends clean after the clean route's two rounds, and the repair stage, an ECO on that database, added 169 cells, resized 10 and routed them clean (top-route-14). Its sign-off run passes setup (+0.2 ps at SS), hold (+13.0 ps at SS, +5.3 ps at FF), port skew (23.4 ps), routing, slew, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-11). It misses on clock pin slew (13 pins, worst 80.2 ps at TT, on one leaf whose sinks spread over about 140 um of the north strip), on IR drop (2.63% on VDD and 2.47% on VSS against 2.0%) and on the wells item, a `tool:` row. Clock pin slew has had five attempts (top-repair-3, top-repair-6, top-repair-7, top-route-14, top-route-15) and IR drop five (top-place-3, top-signoff-3, top-ir-3, top-ir-4, top-ir-5). The wells item was tried again on this top and gave the same 1,936 pieces, while `make wells` finds none untapped (top-lvs-1, wells-1). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, the partitions' flops 1.1 to 30.6 ps later than the top's registers beside them, and no pin inside the partitions or at the top's cells over the slew limit (flat-timing-8). The top before this floorplan (top-repair-8, release 1.0) met timing with 18 router markers and 7 slew pins.
 
 The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database), and a whole `make part-eco` with it gave the same routes, buffer and figures (part-eco-8). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco reads the repaired top of top-route-14 again from its DEF with the ECO'd partition's abstract, and merges the ECO'd layout into its GDS. Its sign-off run passes the frozen check (every cell, wire, pin and the outline of the top as signed), gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF) and IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows (top-eco-5). Until top-eco-4 the database was a copy of the signed one, which the command refused as its own frozen start. Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-5). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). The hand-off views of both levels are written by `make views` and `make signoff`. On the layouts of this revision they were written by the targets one at a time (top-eco-5).
 
@@ -40,7 +40,7 @@ Figures that rest on the register-file macros use their typical-only Liberty vie
 
 Release 1.0 is the commit tagged v1.0. One `make signoff` in a clean clone, with an empty HOME and only the tools' paths set, rebuilt every result from the committed files (runs/release-1.rst). The run took three sessions and went on from its stamps each time. It gave the routed partition, its repair stage and its views equal file for file to part-route-6 and part-repair-9, and the routed and repaired top equal to top-route-clean-2 and top-repair-8 (DEF and netlist). The class-7 ECO routed clean in six rounds, and its netlist differs from part-eco-5's in the threshold voltage of one cell, since part-eco-5's Vt step ran three passes while it was fixed and make runs it once. The sign-off runs of dqs_part and dqs_top ended OPEN on the rows of signoff/pending, with the figures of part-signoff-8 and top-signoff-9, flat timing passed before and after the ECO with the figures of flat-timing-6 and flat-timing-eco-3, and our own checks passed. The run found that make signoff did not build the patched RTL and its synthesis, which the ECO's sign-off configurations name, so both of the ECO's runs failed on missing files. make signoff builds them now (commit 625596c), and on that commit the ECO's runs ended OPEN with the figures of part-eco-5 and top-eco-3 (release-1). The design is not signed off. Every miss is a row of signoff/pending, and no level reaches SIGNOFF PASS.
 
-Main has changed since release 1.0, and no `make signoff` has been run on it yet. A probe after the release run found that 169 of the partitions' pins saw more than the cells' 320 ps at SS, up to 708 ps, which neither level's sign-off run judged, since the partitions' views carry no pin limit (flat-timing-7). The top was therefore rebuilt with that limit on the whole design, one command FIFO to a channel and the repair margins above (top-route-13, top-route-14), flat timing now checks the slew behind the partitions' pins, and the class-7 ECO has its slew step (part-eco-7). The figures above are from those runs. Doubling the M7 straps over the partitions took the top's IR drop only to 2.39% (top-ir-4).
+Main has changed since release 1.0. A `make signoff` on commit e5d4b1a was started in a clean clone and had rebuilt the partition, its repair stage and the top's placement and tree equal to the signed ones when this revision was committed (release-2); it goes on from its stamps. A probe after the release run found that 169 of the partitions' pins saw more than the cells' 320 ps at SS, up to 708 ps, which neither level's sign-off run judged, since the partitions' views carry no pin limit (flat-timing-7). The top was therefore rebuilt with that limit on the whole design, one command FIFO to a channel and the repair margins above (top-route-13, top-route-14), flat timing now checks the slew behind the partitions' pins, and the class-7 ECO has its slew step (part-eco-7). The figures above are from those runs. Doubling the M7 straps over the partitions took the top's IR drop only to 2.39% (top-ir-4).
 
 ## RTL freeze
 
