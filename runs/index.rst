@@ -975,6 +975,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - partition, its repair and the top's tree equal to the signed ones
      - 
      - release-2.rst
+   * - class7-throughput-2
+     - dqs_top
+     - RTL testbench, workload with the class-7 override on three changes to the group loads in copies of the ECO's RTL
+     - 
+     - 
+     - 
+     - 
+     - 6.784, 6.791 and 6.793 G cells/s on seed 1 (6.783 before), none at 6.8; every other run as before
+     - 5,647, 6,026 and 5,925 cells in a port scheduler (5,631 before)
+     - class7-throughput-2.rst
 
 Cell counts
 -----------
