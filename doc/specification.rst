@@ -478,7 +478,7 @@ Pause, credit and shaper
 
 A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
 
-The override costs slots when class 7 turns nonempty while its cache holds another group. The port then loads the new group before its next grant and is not ready for two cycles, or three when another head event arrives in the cycle the load would start. While class 7's queues appear one by one, as in the first cycles of the workload run, such loads lower the run's figure from 6.800 to 6.783 G cells/s (run class7-throughput-1). Shorter loads were tried in the RTL and gave at most 6.793, at 300 to 400 cells a port, more than the spare cells hold (run class7-throughput-2).
+The override costs slots when class 7 turns nonempty while its cache holds another group. The port then loads the new group before its next grant and is not ready for two cycles, or three when another head event arrives in the cycle the load would start. While class 7's queues appear one by one, as in the first cycles of the workload run, such loads lower the run's figure from 6.800 to 6.783 G cells/s (run class7-throughput-1). Shorter loads were tried in the RTL and gave at most 6.793. A write-through cache for class 7, with loads started on speculation, gave 6.800 at about 2,200 more cells in the partition, far more than the spare cells hold (run class7-throughput-2).
 
 Where the override meets other updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -977,13 +977,13 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - release-2.rst
    * - class7-throughput-2
      - dqs_top
-     - RTL testbench, workload with the class-7 override on three changes to the group loads in copies of the ECO's RTL
+     - RTL testbench, workload with the class-7 override on four changes to the group loads in copies of the ECO's RTL, the fourth also placed
      - 
      - 
      - 
      - 
-     - 6.784, 6.791 and 6.793 G cells/s on seed 1 (6.783 before), none at 6.8; every other run as before
-     - 5,647, 6,026 and 5,925 cells in a port scheduler (5,631 before)
+     - 6.784, 6.791, 6.793 and 6.800 G cells/s on seed 1 (6.783 before); every other run as before; attempt 4 placed at -90.8 ps, -40.5 ns
+     - 5,647, 6,026, 5,925 and 6,219 cells in a port scheduler (5,631 before); 37,495 synthesized cells in the partition with attempt 4 (35,307)
      - class7-throughput-2.rst
 
 Cell counts

@@ -12,7 +12,7 @@ The partition was routed on the reopened RTL with no router violation (part-rout
 
 The top's signed variant is its repair stage too, on a floorplan with one command FIFO at the north end of the channel east of each partition and the last FIFO in an east margin as wide as a channel (die 537.4 x 124.2 um). The former floorplan put two FIFOs in the middle channel, and 16 of the 18 router markers that its route kept lay where the lower FIFO's wires passed the upper one's pins (top-route-clean-2). The top's SDC sets the cells' 320 ps slew limit on the whole design, so that the wires to the partitions' pins are repaired too, since the partitions' views carry no pin limit and 169 of those pins were over it (flat-timing-7). The flow's repair after global routing works to a 25% slew margin, because its estimate read the routed top's slew 19% low on average, and the tree is built from sink clusters of at most 15 pins within 25 um. The route ends clean after the clean route's two rounds, and the repair stage, an ECO on that database, added 169 cells, resized 10 and routed them clean (top-route-14). Its sign-off run passes setup (+0.2 ps at SS), hold (+13.0 ps at SS, +5.3 ps at FF), port skew (23.4 ps), routing, slew, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-11). It misses on clock pin slew (13 pins, worst 80.2 ps at TT, on one leaf whose sinks spread over about 140 um of the north strip), on IR drop (2.63% on VDD and 2.47% on VSS against 2.0%) and on the wells item, a `tool:` row. Clock pin slew has had five attempts (top-repair-3, top-repair-6, top-repair-7, top-route-14, top-route-15) and IR drop five (top-place-3, top-signoff-3, top-ir-3, top-ir-4, top-ir-5). The wells item was tried again on this top and gave the same 1,936 pieces, while `make wells` finds none untapped (top-lvs-1, wells-1). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, the partitions' flops 1.1 to 30.6 ps later than the top's registers beside them, and no pin inside the partitions or at the top's cells over the slew limit (flat-timing-8). The top before this floorplan (top-repair-8, release 1.0) met timing with 18 router markers and 7 slew pins.
 
-The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database), and a whole `make part-eco` with it gave the same routes, buffer and figures (part-eco-8). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco reads the repaired top of top-route-14 again from its DEF with the ECO'd partition's abstract, and merges the ECO'd layout into its GDS. Its sign-off run passes the frozen check (every cell, wire, pin and the outline of the top as signed), gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF) and IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows (top-eco-5). Until top-eco-4 the database was a copy of the signed one, which the command refused as its own frozen start. Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-5). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). Three attempts at those loads, each in the ECO's RTL, shortened them but left 6.784, 6.791 and 6.793 on seed 1, and the last two would need 300 to 400 more cells in each port scheduler than the spare cells hold (class7-throughput-2). The hand-off views of both levels are written by `make views` and `make signoff`. On the layouts of this revision they were written by the targets one at a time (top-eco-5).
+The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database), and a whole `make part-eco` with it gave the same routes, buffer and figures (part-eco-8). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco reads the repaired top of top-route-14 again from its DEF with the ECO'd partition's abstract, and merges the ECO'd layout into its GDS. Its sign-off run passes the frozen check (every cell, wire, pin and the outline of the top as signed), gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF) and IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows (top-eco-5). Until top-eco-4 the database was a copy of the signed one, which the command refused as its own frozen start. Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-5). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). Three attempts at those loads, each in the ECO's RTL, shortened them but left 6.784, 6.791 and 6.793 on seed 1. A fourth, a write-through cache for class 7 with loads started on speculation, gives 6.800 on seed 1 in the RTL, but it adds about 2,200 cells to the partition, far more than the spare cells hold, so it would need an ECO that places new cells (class7-throughput-2). The hand-off views of both levels are written by `make views` and `make signoff`. On the layouts of this revision they were written by the targets one at a time (top-eco-5).
 
 The table gives the specification's targets against what has been measured before and after the ECO, with the run that measured each figure (records in [runs/](runs/index.rst), commit of each run in its record).
 
@@ -20,7 +20,7 @@ The table gives the specification's targets against what has been measured befor
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +0.2 ps; flat +0.2 ps | partition +7.0 ps; top +0.2 ps; flat +0.2 ps | part-signoff-7, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
 | hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +3.2 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +2.4 ps FF | as above |
-| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run, three attempts) | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1, class7-throughput-2 |
+| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run; four attempts, the fourth at 6.800 in the RTL only) | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1, class7-throughput-2 |
 | status event to first command | at most 18 cycles | 10 cycles | 10 cycles | bench `latency` (bench-2), part-eco-5 |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | the same, and the override run passes | bench-2, debt-1, debt-2, debt-3, mode-1, class7-bench-1 |
 | SLVT share of cells | at most 35% | partition 21.4% (9,208 of 43,039 cells), top 0% | partition 21.7% (9,348 of 43,040), top 0% | `make targets` on part-repair-9 and top-route-14, and on part-eco-8 and top-eco-5 (top-eco-5) |
