@@ -3,7 +3,7 @@ Class-7 throughput 2: four attempts at the group loads
 
 class7-throughput-1 traced the 6.783 G cells/s of the workload run with the class-7 override to group loads at the start of the measuring window. A lost slot is a partition cycle in which only one port was ready. In every such cycle on seeds 1 to 4 the port that should have been ready was loading a group of class 7, or was held by its command FIFO. This run tried four changes to the patched port scheduler, each aimed at one part of the load. The first three do not reach 6.8 on any seed. The fourth reaches 6.800 on seed 1, the seed of the sign-off run, but it needs about 2,200 more cells in the partition than the ECO's spare cells can hold, so none is taken.
 
-What was run: the testbench (Verilator with ``--assert``, so that the RTL's own assertions were checked) on copies of the ECO's RTL (``make eco-rtl`` at 227baf7) with the attempts applied, all twelve runs of the ECO's list on seeds 1 to 4, and the port scheduler mapped as ``make eco-cells`` maps it. The patches are in ``class7-throughput-2/`` beside this record, each on top of the one before. For the counts below, a copy of the partition printed the state of every port in each cycle in which fewer than two ports were ready (not committed). Attempt 4 and, for comparison, the patched RTL were also taken through the partition flow to placement (``make part-place`` in clones of 9a5ca57 with ``rtl/dqs_port_sched.sv`` replaced, at 4 and 3 threads). Attempts 1 to 3 were not synthesized by the flow or placed.
+What was run: the testbench (Verilator with ``--assert``, so that the RTL's own assertions were checked) on copies of the ECO's RTL (``make eco-rtl`` at 227baf7) with the attempts applied, all twelve runs of the ECO's list on seeds 1 to 4, and the port scheduler mapped as ``make eco-cells`` maps it. The patches are in ``class7-throughput-2/`` beside this record, each on top of the one before. For the counts below, a copy of the partition printed the state of every port in each cycle in which fewer than two ports were ready (not committed). Attempt 4 and, for comparison, the patched RTL were also taken through the partition flow to global routing (``make part-place`` and ``make part-grt`` in clones of 9a5ca57 with ``rtl/dqs_port_sched.sv`` replaced, at 4 and 3 threads). Attempts 1 to 3 were not synthesized by the flow or placed.
 
 Where the slots go
 ------------------
@@ -122,10 +122,16 @@ The flow's synthesis and placement of attempt 4 against the patched RTL:
    * - total negative slack, failing endpoints
      - -12.4 ns, 706
      - -40.5 ns, 1,328
-   * - worst slack to the register files' read addresses, by port
+   * - worst setup slack and total after the tree (flow's repair in)
+     - -113.6 ps, -13.4 ns
+     - -104.8 ps, -29.3 ns
+   * - worst setup slack and total after global routing (flow's repair in), overflow
+     - -27.1 ps, -1.7 ns, 0
+     - -44.1 ps, -8.0 ns, 0
+   * - worst slack to the register files' read addresses, by port (placement)
      - -3.9, 89.8, 94.4, 116.1 ps
      - 76.0, 80.6, 26.0, 24.2 ps
-   * - worst slack to the class state flops, by port
+   * - worst slack to the class state flops, by port (placement)
      - -40.5, 15.4, 3.0, 7.5 ps
      - -60.1, 6.1, -11.3, -90.8 ps
 
@@ -135,6 +141,6 @@ The flow's synthesis and placement of attempt 4 against the patched RTL:
    Endpoint: g_port[3].u_port/classes[494]$_DFF_P_
                                    -90.84   slack (VIOLATED)
 
-The worst paths of attempt 4 run from the queue macro's read data through S2 to class 7's state flops, and every read address keeps a positive slack (24.2 ps at worst). Placement figures vary from run to run: the frozen RTL's own placement in the release run on this machine (release-3, 8 threads) read -94.5 ps and -38.8 ns, and the later stages of the frozen flow brought it to +0.13 ps (part-repair-9). Those stages were not run on attempt 4.
+The worst paths of attempt 4 run from the queue macro's read data through S2 to class 7's state flops, and every read address keeps a positive slack (24.2 ps at worst). Placement figures vary from run to run: the frozen RTL's own placement in the release run on this machine (release-3, 8 threads) read -94.5 ps and -38.8 ns, its global route -0.25 ps, and its repair stage brings it to +0.13 ps (part-repair-9). After global routing attempt 4 misses by 17 ps more than the patched RTL, with almost five times its total. Its detailed route and repair were not run.
 
-The figure reads 6.800 only with at most one lost cycle in the window (24,000 slots). Attempts 1 to 3 shorten the loads but do not remove them. Attempt 4 meets the goal on the seed of the sign-off run, but it adds about 2,200 cells to the partition, while about 50 spare gates and 8 spare flops are left near each port's class logic (part-eco-4 used 111 of the 312 spare gates). Taking it needs an ECO that places new cells in the routed partition's free sites, which the ECO stage does not do. The ECO stays as part-eco-8 built it, and the goal stays listed in signoff/pending with these attempts.
+The figure reads 6.800 only with at most one lost cycle in the window (24,000 slots). Attempts 1 to 3 shorten the loads but do not remove them. Attempt 4 meets the goal on the seed of the sign-off run, but it misses setup by 44.1 ps after global routing, 17 ps more than the patched RTL, and it adds about 2,200 cells to the partition, while about 50 spare gates and 8 spare flops are left near each port's class logic (part-eco-4 used 111 of the 312 spare gates). Taking it needs an ECO that places new cells in the routed partition's free sites, which the ECO stage does not do. The ECO stays as part-eco-8 built it, and the goal stays listed in signoff/pending with these attempts.

@@ -982,7 +982,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - 
-     - 6.784, 6.791, 6.793 and 6.800 G cells/s on seed 1 (6.783 before); every other run as before; attempt 4 placed at -90.8 ps, -40.5 ns
+     - 6.784, 6.791, 6.793 and 6.800 G cells/s on seed 1 (6.783 before); every other run as before; attempt 4 at -44.1 ps and -8.0 ns after global routing (patched RTL -27.1 ps, -1.7 ns)
      - 5,647, 6,026, 5,925 and 6,219 cells in a port scheduler (5,631 before); 37,495 synthesized cells in the partition with attempt 4 (35,307)
      - class7-throughput-2.rst
 
