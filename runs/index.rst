@@ -975,6 +975,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - partition, its repair and the top's tree equal to the signed ones
      - 
      - release-2.rst
+   * - release-3
+     - both
+     - make signoff in a clean clone of 227baf7 on a new machine, through the partition's sign-off run and the top's tree
+     - +0.13 (partition)
+     - 0
+     - +3.7 ps FF (partition)
+     - 0
+     - partition route, repair and sign-off figures equal to part-route-6, part-repair-9 and part-signoff-8
+     - 35,874 synthesized (partition)
+     - release-3.rst
    * - class7-throughput-2
      - dqs_top
      - RTL testbench, workload with the class-7 override on four changes to the group loads in copies of the ECO's RTL, the fourth also placed

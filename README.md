@@ -40,7 +40,7 @@ Figures that rest on the register-file macros use their typical-only Liberty vie
 
 Release 1.0 is the commit tagged v1.0. One `make signoff` in a clean clone, with an empty HOME and only the tools' paths set, rebuilt every result from the committed files (runs/release-1.rst). The run took three sessions and went on from its stamps each time. It gave the routed partition, its repair stage and its views equal file for file to part-route-6 and part-repair-9, and the routed and repaired top equal to top-route-clean-2 and top-repair-8 (DEF and netlist). The class-7 ECO routed clean in six rounds, and its netlist differs from part-eco-5's in the threshold voltage of one cell, since part-eco-5's Vt step ran three passes while it was fixed and make runs it once. The sign-off runs of dqs_part and dqs_top ended OPEN on the rows of signoff/pending, with the figures of part-signoff-8 and top-signoff-9, flat timing passed before and after the ECO with the figures of flat-timing-6 and flat-timing-eco-3, and our own checks passed. The run found that make signoff did not build the patched RTL and its synthesis, which the ECO's sign-off configurations name, so both of the ECO's runs failed on missing files. make signoff builds them now (commit 625596c), and on that commit the ECO's runs ended OPEN with the figures of part-eco-5 and top-eco-3 (release-1). The design is not signed off. Every miss is a row of signoff/pending, and no level reaches SIGNOFF PASS.
 
-Main has changed since release 1.0. A `make signoff` on commit e5d4b1a was started in a clean clone and had rebuilt the partition, its repair stage and the top's placement and tree equal to the signed ones when this revision was committed (release-2); it goes on from its stamps. A probe after the release run found that 169 of the partitions' pins saw more than the cells' 320 ps at SS, up to 708 ps, which neither level's sign-off run judged, since the partitions' views carry no pin limit (flat-timing-7). The top was therefore rebuilt with that limit on the whole design, one command FIFO to a channel and the repair margins above (top-route-13, top-route-14), flat timing now checks the slew behind the partitions' pins, and the class-7 ECO has its slew step (part-eco-7). The figures above are from those runs. Doubling the M7 straps over the partitions took the top's IR drop only to 2.39% (top-ir-4).
+Main has changed since release 1.0. A `make signoff` on commit e5d4b1a rebuilt the partition, its repair stage and the top's placement and tree equal to the signed ones (release-2), and then its machine was replaced, with every build result on it. A new `make signoff` on commit 227baf7 on the new machine rebuilt the partition and its repair stage with every figure of part-route-6 and part-repair-9, and the partition's sign-off run gave part-signoff-8's figures (OPEN on the bench rows alone). It reached the top's route when the session ended (release-3). It is compared with the records' figures, since no earlier database is left to compare with. A probe after the release run found that 169 of the partitions' pins saw more than the cells' 320 ps at SS, up to 708 ps, which neither level's sign-off run judged, since the partitions' views carry no pin limit (flat-timing-7). The top was therefore rebuilt with that limit on the whole design, one command FIFO to a channel and the repair margins above (top-route-13, top-route-14), flat timing now checks the slew behind the partitions' pins, and the class-7 ECO has its slew step (part-eco-7). The figures above are from those runs. Doubling the M7 straps over the partitions took the top's IR drop only to 2.39% (top-ir-4).
 
 ## RTL freeze
 
