@@ -81,7 +81,7 @@ Second review
    * - R2-1
      - Queue 0 of a group has four times its siblings' quantum, and all have one-cell packets. After each grant a queue is hidden for a round trip, the pointer moves on with the quantum unspent, and the ratio becomes 1:1 instead of 4:1. A model that picks only among visible queues repeats the error.
      - high
-     - Partly. A node keeps its unspent deficit while it waits, and receives a new quantum only after a new round, which starts when no visible child has unspent deficit. With one-cell packets queue 0 is hidden between its packets, so rounds still start without it: the fairness run gives it 1.00 times a sibling's cells (the model 0.95) against a quantum ratio of 4. The rate limit of one queue (DR-3) bounds what any scheduler with this view can give it. Open, and listed in signoff/pending.
+     - Partly. A node keeps its unspent deficit while it waits, and receives a new quantum only after a new round, which starts when no visible child has unspent deficit. With one-cell packets queue 0 is hidden between its packets, so rounds still start without it: the fairness run gives it 1.00 times a sibling's cells (the model 0.95) against a quantum ratio of 4. Queue 0 thus gets about a third of its weighted share (4 of 11 of its group's cells), although it is far below the rate limit of one queue (DR-3). Open, and listed in signoff/pending.
      - ``fairness`` (ratio printed)
    * - R2-2
      - A grant's write-back of a group or queue node is still in flight when a head event for that node arrives and is written. The older write-back then restores the old bits, and the queue is never served again.

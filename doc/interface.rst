@@ -144,14 +144,14 @@ Egress credit and the shaper hold back every class of a port alike, and a class-
 Ready and restart
 -----------------
 
-``qs_ready`` and ``eg_ready`` are high while the core is ready: out of reset, and with every partition's node memory cleared. They fall two cycles after ``rst_n`` falls and rise about 140 cycles after it rises.
+``qs_ready`` and ``eg_ready`` are high while the core is ready: out of reset, and with every partition's node memory cleared. They fall at the second rising edge of ``clk`` after ``rst_n`` falls, and rise about 140 cycles after it rises.
 
 When they rise, every credit counter of the block is zero. The QM then returns one word credit for each free word of its command buffer and reports the head packet of every nonempty queue again (at most 512 cycles on 8 lanes). Egress returns one credit for each free place of its buffer, and each place still in use returns its credit when its cell leaves. A packet that a core reset cut short at egress is not resumed. Before it reports the queues again, the QM executes or discards every command that it accepted before the reset.
 
 AXI4-Lite slave
 ---------------
 
-The slave serves one read and one write at a time, with 32-bit data. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the AXI domain is in reset and while the core is not ready. The slave samples the core's ready state at each rising edge of ``aclk``, so the ready outputs follow ``qs_ready`` up to one ``aclk`` cycle late. A write needs both its address and its data, in either order, and is answered with one response. ``axi_wstrb`` is ignored, so every write writes the whole register. ``axi_awprot`` and ``axi_arprot`` are ignored.
+The slave serves one read and one write at a time, with 32-bit data. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the AXI domain is in reset and while the core is not ready. The slave samples the core's ready state at each rising edge of ``aclk``, so the ready outputs follow ``qs_ready`` up to one ``aclk`` cycle late. A write needs both its address and its data, in either order, and is answered with one response. A write counts as accepted from the first of its address and data to be taken. ``axi_wstrb`` is ignored, so every write writes the whole register. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
 Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that was accepted before the core fell out of ready or in the ``aclk`` cycle in which it fell (a core reset during the transfer). A read of an unmapped address returns zero with SLVERR, and a read of a write-only register returns zero with OKAY. Address bits 1:0 are ignored. When a write and a read are both ready in one cycle, the write goes first.
 
@@ -182,12 +182,12 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - ``SHAPE_RATE[p]``
      - RW
      - 0
-     - bits 15:0: tokens added per cycle, in 1/65536 cell. 0 turns the shaper of port p off.
+     - bits 15:0: tokens added per cycle, in 1/65536 cell. 0 turns the shaper of port p off. A shaper that is turned on starts with between zero and its depth of tokens.
    * - 0x104 + 8p
      - ``SHAPE_BURST[p]``
      - RW
      - 0x10
-     - bits 7:0: bucket depth in cells, used as at least 4
+     - bits 7:0: bucket depth in cells, used as at least 4. A lowered depth cuts the tokens at once.
    * - 0x200 + 4p
      - ``EG_CREDIT[p]``
      - RO
@@ -236,7 +236,7 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - ``NODE_DATA_LO``
      - RO
      - 0
-     - bits 31:0 of the word last read
+     - bits 31:0 of the word last read. In a queue word they hold the queue whose bit 0 is clear.
    * - 0x158
      - ``NODE_DATA_HI``
      - RO
@@ -253,11 +253,13 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - 
      - bits 9:8 port k, bits 7:0 queue within the port, bits 19:16 profile. Writes that queue's profile.
 
-A ``PORT_MODE`` write counts for every pick of the partition's ports from cycle B-5 on, where B is the first cycle of ``clk`` in which ``axi_bvalid`` is high with the write's OKAY response. Earlier picks use the old value. Without a FIFO backlog, the first command picked under the new value is therefore on ``dq_*`` in cycle B-1. A command that waits in the command FIFO reaches the pins later, and its pick cycle follows from the pins as Dequeue commands gives. A write whose response an AXI reset drops still takes effect, at a time that the pins do not show.
+Bits that a table does not list read as zero.
+
+A ``PORT_MODE`` write counts for every pick of the partition's ports from cycle B-5 on, where B is the first cycle of ``clk`` in which ``axi_bvalid`` is high with the write's OKAY response. Earlier picks use the old value. Without a FIFO backlog, the first command picked under the new value is therefore on ``dq_*`` in cycle B-1. A command that waits in the command FIFO reaches the pins later, and its pick cycle follows from the pins as Dequeue commands gives. A write whose response an AXI reset drops may take effect, at a time that the pins do not show.
 
 A pick in packet mode that commands any cell of a packet but its last locks the port to that queue until the packet's last cell. Normally this is the packet's first cell. A packet that is part-way when packet mode comes on, with its first cells commanded in cell mode, locks the port at its next cell. When packet mode goes off, a locked packet is finished under its lock, and later picks serve the port by cell.
 
-A node read returns the node word as the scheduler sees it, with every write-back in flight applied. Its data are valid once ``NODE_STATUS`` bit 0 is low, which is at most 16 cycles of ``clk`` after the write to ``NODE_READ``.
+A node read returns the node word as the scheduler sees it, with every write-back in flight applied. Its data are valid once ``NODE_STATUS`` bit 0 is low, which is at most 16 cycles of ``clk`` after the first cycle of the write's response. A write to ``NODE_READ`` while a read is under way has no effect, and ``NODE_DATA_LO`` and ``NODE_DATA_HI`` hold the previous word until bit 0 of ``NODE_STATUS`` is low.
 
 Where requests meet
 -------------------
@@ -272,11 +274,11 @@ Where requests meet
    * - a correction and a grant on one queue
      - both charges are applied, the correction's credit once
    * - ``PROFILE_SET`` and a grant or event on one queue node
-     - the profile is written and the other fields keep the grant's or event's values. A grant in the same cycle uses either profile
+     - the profile is written and the other fields keep the grant's or event's values. Grants picked from the first cycle of the write's response on use the new profile, grants picked before the write is taken the old one, and grants in between either
    * - ``NODE_READ`` and a grant on one node
      - the read returns the node before or after the grant; the order is free
    * - a write to ``QTABLE``, ``CLASS_Q`` or ``GROUP_Q`` and a grant that uses it
-     - the grant uses the old or the new quantum; the order is free
+     - grants picked from the first cycle of the write's response on use the new quantum, grants picked before the write is taken the old one, and grants in between either
    * - a write to ``PORT_MODE`` and the picks of its ports
      - picks from five cycles before the write's response on ``axi_bvalid`` use the new value, earlier picks the old one
    * - packet mode comes on while a packet of the port is part-way
@@ -309,7 +311,7 @@ Each reset pin may fall at any time and must stay low for at least three cycles 
    * - ``rst_n`` alone
      - resets the partitions, the FIFOs, all credit counters, the shapers and every register (to the values above). ``qs_ready`` and ``eg_ready`` fall, so no event is accepted. The AXI slave stops accepting new transfers, and answers SLVERR to a transfer that it accepted before. When ``rst_n`` is released, the walkers clear the node memories and the core becomes ready again.
    * - ``arst_n`` alone
-     - resets the AXI slave. A transfer under way is dropped without a response. A partition access that it had already started still completes, its response is discarded, and the next transfer waits for it. The registers and the core keep working.
+     - resets the AXI slave. A transfer under way is dropped without a response. A write whose address and data were both taken may take effect or not, and one with only its address or its data taken has none. A partition access that it had already started still completes, its response is discarded, and the next transfer waits for it. The registers and the core keep working.
    * - both
      - both of the above
 

@@ -30,7 +30,7 @@ A grant charges the cell's length to the queue, its group and its class. At each
 #. The charged length is subtracted.
 #. If the deficit is now zero or below, the node becomes ``spent`` in its parent and ``owed`` in itself.
 
-Each parent picks among its eligible children by round robin, starting at its pointer. The pointer stays on the chosen child while that child remains eligible after the grant, and moves one past it otherwise, so a node is served until its deficit is spent. When a parent has active children but none eligible, a new round starts: all its ``spent`` bits clear and the pick runs over the active children. A node that waits without a visible cell keeps its unspent deficit, and a node receives a quantum only at its first grant after a new round. This is the rule that keeps DRR weights with one-cell packets.
+Each parent picks among its eligible children by round robin, starting at its pointer. The pointer stays on the chosen child while that child remains eligible after the grant, and moves one past it otherwise, so a node is served until its deficit is spent. For a class, eligible after the grant is judged with the pause levels on the pins one cycle after those that its pick saw. When a parent has active children but none eligible, a new round starts: all its ``spent`` bits clear and the pick runs over the active children. At the class level only active classes that are not paused count, and a round starts only at a choice. A node that waits without a visible cell keeps its unspent deficit, and a node receives a quantum only at its first grant after a new round. With one-cell packets a queue is hidden for a round trip after each packet and rounds start without it, so a larger quantum gives it no larger share (a listed miss).
 
 A node whose deficit is still zero or below after its quantum is added is not granted. It keeps the quantum, stays ``spent`` and ``owed``, and the port's slot goes unused. Only a long packet in packet mode leaves such a debt, because in cell mode a node is charged at most 256 bytes past zero and every quantum is larger. A node in debt therefore waits one round for each quantum it owes, as in ordinary DRR.
 
@@ -47,7 +47,7 @@ A queue's head packet is described by an end-of-packet flag and an 8-bit field, 
 - Every cell of a longer packet but the last is charged 256 bytes, and the field counts down. The cell granted at a count of zero is the last. It is charged 256 bytes, its command carries eop and a length of 0 (256), and the queue stops being active.
 - The QM reports the true length of that last cell in a correction event. The credit (256 minus the length) is applied to the queue, group and class deficits when the correction event is processed.
 
-In packet mode (``PORT_MODE`` bit set) a port that grants any cell of a packet but its last locks to that queue until the last cell. While locked, the port's choice is the locked queue, whatever the class pause and the deficits say, and charges are applied as usual. Pause of the locked class takes effect at the end of the packet. Egress credit and the shaper still apply: a locked port without credit is not granted. In cell mode every cell is chosen afresh, so the cells of different packets of one port interleave.
+In packet mode (``PORT_MODE`` bit set) a port that grants any cell of a packet but its last locks to that queue until the last cell. While locked, the port's choice is the locked queue, whatever the class pause and the deficits say, and charges are applied as usual, but no new round starts and a spent node receives no quantum. Pause of the locked class takes effect at the end of the packet. Egress credit and the shaper still apply: a locked port without credit is not granted. In cell mode every cell is chosen afresh, so the cells of different packets of one port interleave.
 
 The mode that counts for a grant is the one at its pick. We chose the following rules for a change of mode in traffic, because they need no state beyond the lock and a user can tell from the pins when a write counts:
 
@@ -111,6 +111,59 @@ Units
      - wrappers of the group-node and queue-node macros
 
 Queue ids inside a partition are 10 bits wide, with the local port in bits 9:8. The top drops bits 11:10 of the events that it relays to a partition, and the command FIFO puts the partition index back into the commands. The configuration bus carries a word address (``cfg_addr``, bits 8:2 of the offset in the partition's window) and the 14 data bits that the partition's registers use: bits 9:0 of the written word, and its bits 19:16 (the profile of ``PROFILE_SET``) in bus bits 13:10.
+
+Ports
+~~~~~
+
+``dqs_part`` is also built and signed off on its own, so its pins are listed here with their timing, which is the same for every ``WB_DIST``. Cycles are counted at the partition's pins, and every port is on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, synchronous (the top's synchronized core reset)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan shift enable and the 8 chains
+   * - ``evt_valid``, ``evt_qid``, ``evt_empty``, ``evt_eop``, ``evt_field``
+     - in
+     - 8, 80, 8, 8, 64
+     - status events on 8 lanes, with 10-bit queue ids. An event on the pins in cycle t counts for the picks from cycle t+2.
+   * - ``port_ok``
+     - in
+     - 4
+     - bit k allows port k to be picked. The level in cycle t counts for the pick of cycle t+1.
+   * - ``pause``
+     - in
+     - 32
+     - bit 8k+c pauses class c of port k. The level in cycle t counts for the pick of cycle t+1.
+   * - ``cmd_valid``, ``cmd_qid``, ``cmd_len``, ``cmd_eop``
+     - out
+     - 2, 20, 16, 2
+     - commands on lanes 0 and 1, with 10-bit queue ids. A command is on the pins two cycles after its pick.
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 7, 14
+     - configuration access, with ``cfg_req`` high for one cycle. A ``PORT_MODE`` write counts from the pick in the cycle after ``cfg_req``.
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - ``cfg_ack`` is high for one cycle, two cycles after ``cfg_req``. For ``PROFILE_SET`` it is high in the cycle after the port has written the profile, three cycles after ``cfg_req`` at the earliest. ``cfg_rdata`` holds a read's data in the cycle of ``cfg_ack`` and is zero otherwise.
+   * - ``ready``
+     - out
+     - 1
+     - low in reset, and high once the four walkers have finished, 128 cycles after ``rst_n`` rises
 
 Node storage
 ~~~~~~~~~~~~
