@@ -153,7 +153,7 @@ AXI4-Lite slave
 
 The slave serves one read and one write at a time, with 32-bit data. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the AXI domain is in reset and while the core is not ready. The slave samples the core's ready state at each rising edge of ``aclk``, so the ready outputs follow ``qs_ready`` up to one ``aclk`` cycle late. A write needs both its address and its data, in either order, and is answered with one response. A write counts as accepted from the first of its address and data to be taken. ``axi_wstrb`` is ignored, so every write writes the whole register. ``axi_awprot`` and ``axi_arprot`` are ignored.
 
-Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that was accepted before the core fell out of ready or in the ``aclk`` cycle in which it fell (a core reset during the transfer). A read of an unmapped address returns zero with SLVERR, and a read of a write-only register returns zero with OKAY. Address bits 1:0 are ignored. When a write and a read are both ready in one cycle, the write goes first.
+Responses are OKAY, or SLVERR for an address that holds no register, for a write to a read-only register, and for a transfer that a core reset caught. A core reset ends every transfer under way: a transfer whose response rises on ``axi_bvalid`` or ``axi_rvalid`` no later than the first cycle in which ``qs_ready`` is low ends with its own response and read data, and every other transfer accepted before the core is ready again is answered SLVERR with zero read data. Without a wait for an earlier transfer, the response rises 6 cycles of ``clk`` after the ``aclk`` edge that takes a read of ``ID``, ``STATUS`` or ``DQ_CREDIT``, 8 cycles after it for ``SHAPE_RATE``, ``SHAPE_BURST`` and ``EG_CREDIT``, and 10 cycles after it for a partition register. A read of an unmapped address returns zero with SLVERR, and a read of a write-only register returns zero with OKAY. Address bits 1:0 are ignored. When a write and a read are both ready in one cycle, the write goes first.
 
 Register map
 ~~~~~~~~~~~~
@@ -309,9 +309,9 @@ Each reset pin may fall at any time and must stay low for at least three cycles 
    * - reset
      - what it does
    * - ``rst_n`` alone
-     - resets the partitions, the FIFOs, all credit counters, the shapers and every register (to the values above). ``qs_ready`` and ``eg_ready`` fall, so no event is accepted. The AXI slave stops accepting new transfers, and answers SLVERR to a transfer that it accepted before. When ``rst_n`` is released, the walkers clear the node memories and the core becomes ready again.
+     - resets the partitions, the FIFOs, all credit counters, the shapers and every register (to the values above). ``qs_ready`` and ``eg_ready`` fall, so no event is accepted. The AXI slave stops accepting new transfers, and answers SLVERR to every transfer whose response has not risen by the first cycle in which ``qs_ready`` is low. When ``rst_n`` is released, the walkers clear the node memories and the core becomes ready again.
    * - ``arst_n`` alone
-     - resets the AXI slave. A transfer under way is dropped without a response. A write whose address and data were both taken may take effect or not, and one with only its address or its data taken has none. A partition access that it had already started still completes, its response is discarded, and the next transfer waits for it. The registers and the core keep working.
+     - resets the AXI slave. A transfer under way is dropped without a response. A write whose address and data were both taken may take effect or not, and one with only its address or its data taken has none, provided that the master holds its valid signals low while ``arst_n`` is low, as AXI requires. The handshake outputs fall with the pin itself, while the slave takes transfers on its synchronized reset, which follows two ``aclk`` edges later. A partition access that it had already started still completes, its response is discarded, and the next transfer waits for it. The registers and the core keep working.
    * - both
      - both of the above
 

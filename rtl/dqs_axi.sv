@@ -32,22 +32,29 @@ module dqs_axi (
 );
 
   // CORE READY
-  // The slave uses only this aclk copy of core_ready, so that the ready outputs do not start from a
-  // clk register with the output budget taken off its cycle. The copy lags by up to one aclk
-  // cycle, and a transfer accepted in that cycle is refused like one that a core reset caught.
+  // The ready outputs use only this aclk copy of core_ready, so that they do not start from a clk
+  // register with the output budget taken off its cycle. The copy lags by up to one aclk cycle,
+  // and a transfer accepted in that cycle is refused like one that a core reset caught.
   logic core_ready_held;
 
   always_ff @(posedge aclk)
     core_ready_held <= core_ready;
 
   // ACCEPTANCE
-  logic        live;
   logic        ready;
   logic        bvalid_held;
   logic        rvalid_held;
   logic        write_address_full;
   logic        write_data_full;
   logic        read_address_full;
+  logic        write_address_ready;
+  logic        write_data_ready;
+  logic        read_address_ready;
+  logic        write_address_taken;
+  logic        write_data_taken;
+  logic        read_address_taken;
+  logic        write_response_taken;
+  logic        read_response_taken;
   logic [11:2] write_address;
   logic [19:0] write_data;
   logic [11:2] read_address;
@@ -55,34 +62,45 @@ module dqs_axi (
   logic        write_data_clk;
   logic        read_address_clk;
 
-  // The handshake outputs follow the reset pin at once, as AXI asks, and stay low until the
-  // synchronized reset has cleared the slave. arst_n must therefore stay low for at least three
-  // aclk cycles, so that the synchronized reset arrives before the pin is released.
-  assign live = reset_pin_n & running;
-  assign ready = live & core_ready_held;
-  assign axi_bvalid = live & bvalid_held;
-  assign axi_rvalid = live & rvalid_held;
-  assign axi_awready = ready & !write_address_full;
-  assign axi_wready = ready & !write_data_full;
-  assign axi_arready = ready & !read_address_full;
+  assign ready = running & core_ready_held;
+  assign write_address_ready = ready & !write_address_full;
+  assign write_data_ready = ready & !write_data_full;
+  assign read_address_ready = ready & !read_address_full;
+
+  assign write_address_taken = axi_awvalid & write_address_ready;
+  assign write_data_taken = axi_wvalid & write_data_ready;
+  assign read_address_taken = axi_arvalid & read_address_ready;
+  assign write_response_taken = bvalid_held & axi_bready;
+  assign read_response_taken = rvalid_held & axi_rready;
+
+  // The handshake outputs fall with the reset pin itself, as AXI asks, and stay low until the
+  // synchronized reset has cleared the slave, so arst_n must stay low for at least three aclk
+  // cycles. Nothing else sees the pin, because a pin that falls close to an aclk edge could set a
+  // full flag while its register keeps the old value. The slave can therefore still take a
+  // transfer in the two aclk cycles before the synchronized reset, and drops it with the others.
+  assign axi_awready = reset_pin_n & write_address_ready;
+  assign axi_wready = reset_pin_n & write_data_ready;
+  assign axi_arready = reset_pin_n & read_address_ready;
+  assign axi_bvalid = reset_pin_n & bvalid_held;
+  assign axi_rvalid = reset_pin_n & rvalid_held;
 
   dqs_clock_gate u_write_address_gate (
     .clk         (aclk),
-    .enable      (axi_awvalid & axi_awready),
+    .enable      (write_address_taken),
     .test_enable (scan_en),
     .gated_clk   (write_address_clk)
   );
 
   dqs_clock_gate u_write_data_gate (
     .clk         (aclk),
-    .enable      (axi_wvalid & axi_wready),
+    .enable      (write_data_taken),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
 
   dqs_clock_gate u_read_address_gate (
     .clk         (aclk),
-    .enable      (axi_arvalid & axi_arready),
+    .enable      (read_address_taken),
     .test_enable (scan_en),
     .gated_clk   (read_address_clk)
   );
@@ -120,9 +138,12 @@ module dqs_axi (
   assign issue_write = !issued & write_waiting & !refuse_write;
   assign issue_read = !issued & !write_waiting & read_waiting & !refuse_read;
 
-  // An issued transfer ends with the response toggle, or with SLVERR once the core is reset.
+  // An issued transfer ends with the response toggle, or with SLVERR once the core is reset. The
+  // reset clears response_toggle one clk cycle after core_ready falls, while the aclk copy can
+  // still be high, so core_ready itself ends the transfer and the cleared toggle is never taken
+  // for an answer.
   assign answered = issued & (response_toggle != response_seen);
-  assign abandoned = issued & !core_ready_held;
+  assign abandoned = issued & !(core_ready_held & core_ready);
 
   assign request_write = issued_write;
   assign request_address = issued_write ? write_address : read_address;
@@ -157,16 +178,16 @@ module dqs_axi (
       write_lost <= 1'b0;
       bvalid_held <= 1'b0;
       axi_bresp <= 2'b00;
-    end else if (axi_bvalid & axi_bready) begin
+    end else if (write_response_taken) begin
       write_address_full <= 1'b0;
       write_data_full <= 1'b0;
       write_lost <= 1'b0;
       bvalid_held <= 1'b0;
     end else begin
-      if (axi_awvalid & axi_awready)
+      if (write_address_taken)
         write_address_full <= 1'b1;
 
-      if (axi_wvalid & axi_wready)
+      if (write_data_taken)
         write_data_full <= 1'b1;
 
       if ((write_address_full | write_data_full) & !core_ready_held)
@@ -190,12 +211,12 @@ module dqs_axi (
       read_lost <= 1'b0;
       rvalid_held <= 1'b0;
       axi_rresp <= 2'b00;
-    end else if (axi_rvalid & axi_rready) begin
+    end else if (read_response_taken) begin
       read_address_full <= 1'b0;
       read_lost <= 1'b0;
       rvalid_held <= 1'b0;
     end else begin
-      if (axi_arvalid & axi_arready)
+      if (read_address_taken)
         read_address_full <= 1'b1;
 
       if (read_address_full & !core_ready_held)

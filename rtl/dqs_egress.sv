@@ -9,6 +9,8 @@ module dqs_egress (
   input  logic [15:0]      token_ok,
   input  logic [3:0]       hold,
   output logic [15:0]      port_ok,
+  output logic [15:0][1:0] in_flight,     // picks that the counters do not hold yet
+  output logic [15:0][1:0] uncharged,     // picks made and not charged after this cycle
   output logic [127:0]     pause,
   output logic [15:0][7:0] credit
 );
@@ -43,14 +45,34 @@ module dqs_egress (
         credit[port] <= credit[port] + {7'b0, returned} - {7'b0, take[port]};
   end
 
+  // PICKS IN FLIGHT
+  // A pick in cycle P needs port_ok in cycle P-1 and is charged by take in cycle P+3, and a port
+  // is never picked in two cycles in a row. The counters of cycle t therefore lack the pick that
+  // take shows and at most one pick in each of the cycle pairs t-2, t-1 and t, t+1. The picks of
+  // cycles t-2 to t are made and still to be charged after this cycle.
+  logic [15:0][2:0] port_ok_history;      // bit 0 the latest
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      port_ok_history <= '0;
+    else
+      for (int port = 0; port < 16; port++)
+        port_ok_history[port] <= {port_ok_history[port][1:0], port_ok[port]};
+
+  for (genvar port = 0; port < 16; port++) begin : g_flight
+    logic [2:0] history;
+
+    assign history = port_ok_history[port];
+    assign in_flight[port] = 2'(take[port]) + 2'(history[2] | history[1]) + 2'(history[0] | port_ok[port]);
+    assign uncharged[port] = (history[2] & history[0]) ? 2'd2 : 2'(|history);
+  end
+
   // PORT FLAGS
-  // Up to three grants of a port are under way between a pick and the FIFO write that counts
-  // them, so a port needs four credits and four whole tokens for one more pick.
   always_ff @(posedge clk)
     if (!reset_n)
       port_ok <= '0;
     else
       for (int port = 0; port < 16; port++)
-        port_ok[port] <= (credit[port] > 8'd3) & token_ok[port] & !hold[port / 4];
+        port_ok[port] <= (credit[port] > 8'(in_flight[port])) & token_ok[port] & !hold[port / 4];
 
 endmodule

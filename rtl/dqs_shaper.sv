@@ -7,6 +7,8 @@ module dqs_shaper (
   input  logic        burst_write,
   input  logic [15:0] write_data,
   input  logic        take,
+  input  logic [1:0]  in_flight,
+  input  logic [1:0]  uncharged,
   output logic [15:0] rate,
   output logic [7:0]  burst,
   output logic        token_ok
@@ -43,29 +45,31 @@ module dqs_shaper (
       burst <= write_data[7:0];
 
   // BUCKET
-  // Tokens are cells with a 16-bit fraction. The level is clamped at zero, which is reached
-  // only while the shaper is off or after the burst was lowered with grants in flight.
-  logic [23:0] tokens;
+  // Tokens are cells with a 16-bit fraction. A pick is charged three cycles after it is made, so
+  // the ceiling stands above the depth by the picks made and not yet charged (up to 257 cells),
+  // and no token is clamped away for them. The level is clamped at zero only after grants made
+  // while the shaper was off.
+  logic [24:0] tokens;
   logic [7:0]  depth;
-  logic signed [25:0] level;
-  logic signed [25:0] ceiling;
+  logic signed [26:0] level;
+  logic signed [26:0] ceiling;
 
-  // A depth below 4 cells could never raise token_ok, so it is used as 4.
+  // SHAPE_BURST below 4 is used as 4
   assign depth = (burst < 8'd4) ? 8'd4 : burst;
 
-  assign level = $signed({2'b00, tokens}) + $signed({10'b0, rate}) - (take ? 26'sh10000 : 26'sh0);
-  assign ceiling = $signed({2'b00, depth, 16'h0000});
+  assign level = $signed({2'b00, tokens}) + $signed({11'b0, rate}) - (take ? 27'sh10000 : 27'sh0);
+  assign ceiling = $signed({2'b00, 9'(depth) + 9'(uncharged), 16'h0000});
 
   always_ff @(posedge clk)
     if (!reset_n)
       tokens <= '0;
     else if (level < 0)
       tokens <= '0;
-    else if (level > ceiling)
-      tokens <= ceiling[23:0];
+    else if (level >= ceiling)
+      tokens <= ceiling[24:0];
     else
-      tokens <= level[23:0];
+      tokens <= level[24:0];
 
-  assign token_ok = (rate == '0) | (tokens[23:16] > 8'd3);
+  assign token_ok = (rate == '0) | (tokens[24:16] > 9'(in_flight));
 
 endmodule

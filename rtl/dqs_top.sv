@@ -313,6 +313,8 @@ module dqs_top (
 
   // EGRESS AND SHAPERS
   logic [15:0]         token_ok;
+  logic [15:0][1:0]    in_flight;
+  logic [15:0][1:0]    uncharged;
   logic [15:0][7:0]    egress_credit;
   logic [15:0]         rate_write;
   logic [15:0]         burst_write;
@@ -330,6 +332,8 @@ module dqs_top (
     .token_ok   (token_ok),
     .hold       (hold),
     .port_ok    (port_ok),
+    .in_flight  (in_flight),
+    .uncharged  (uncharged),
     .pause      (pause),
     .credit     (egress_credit)
   );
@@ -343,6 +347,8 @@ module dqs_top (
       .burst_write (burst_write[port]),
       .write_data  (shape_data[port / 8]),
       .take        (take[port]),
+      .in_flight   (in_flight[port]),
+      .uncharged   (uncharged[port]),
       .rate        (rate[port]),
       .burst       (burst[port]),
       .token_ok    (token_ok[port])

@@ -122,13 +122,6 @@ driver = "BUFx2_ASAP7_75t_L"
 # RESETS
 [[crossing]]
 scheme = "other"
-from = ["arst_n"]
-to = ["u_axi.axi_bresp[1]", "u_axi.axi_rresp[1]", "u_axi.bvalid_held", "u_axi.rvalid_held", "u_axi.read_address_full", "u_axi.write_address_full", "u_axi.write_data_full", "u_axi.read_lost", "u_axi.write_lost", "u_axi.u_read_address_gate.ENA", "u_axi.u_write_address_gate.ENA", "u_axi.u_write_data_gate.ENA"]
-modes = ["func"]
-reason = "the AXI slave drops its handshake as soon as arst_n falls, as AXI asks, so the raw pin gates these registers and clock-gate enables; its release reaches none of them, since they are held by the running flag, which the synchronized reset has cleared while the pin stays low for the three aclk cycles that the interface specification requires"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n", "arst_n"]
 modes = ["shift"]
 reason = "in shift scan_en selects the scan input of every flop, the reset synchronizers' first stages and the AXI slave's registers included, and opens every clock gate, so the reset pins reach no register; the same crossings are checked in func"
