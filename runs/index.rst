@@ -995,6 +995,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 6.784, 6.791, 6.793 and 6.800 G cells/s on seed 1 (6.783 before); every other run as before; attempt 4 at -44.1 ps and -8.0 ns after global routing (patched RTL -27.1 ps, -1.7 ns)
      - 5,647, 6,026, 5,925 and 6,219 cells in a port scheduler (5,631 before); 37,495 synthesized cells in the partition with attempt 4 (35,307)
      - class7-throughput-2.rst
+   * - top-faults-1
+     - dqs_top
+     - placement on the partition's placed views, with the egress, shaper and AXI mends
+     - -4.3
+     - -0.030
+     - 
+     - 
+     - 
+     - 10,754 own cells (Yosys)
+     - top-faults-1.rst
 
 Cell counts
 -----------
