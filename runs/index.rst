@@ -892,6 +892,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - -58.0 (4 endpoints)
      - -0.15
      - -16.1 ps FF, 132 endpoints
+     - 
      - 0 routing markers, DRC passed; 11 slew pins; port skew 68.4 ps against 58.8
      - 537.4 x 124.2 um
      - top-route-13.rst
