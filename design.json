@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=registers",
-      "+test=drr"
+      "+test=drr",
+      "+test=egress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=registers",
-      "+test=drr"
+      "+test=drr",
+      "+test=egress"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1006,6 +1006,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 10,754 own cells (Yosys)
      - top-faults-1.rst
+   * - bench-4
+     - dqs_top
+     - RTL testbench, the idle-lane rule in packet mode and a test for each fault found in simulation
+     - 
+     - 
+     - 
+     - 
+     - 7 of 12 runs pass on both lists; packet 7.133 grants per cycle, events 7.993 (7.842 with the override), egress and axi_reset pass after the top's mends
+     - 
+     - bench-4.rst
 
 Cell counts
 -----------

@@ -9,7 +9,6 @@ class dqs_checker;
 
   // CONFIGURATION MIRROR
   bit              packet_mode [16];
-  bit              packet_mode_seen [16];  // packet mode since the core became ready, so debts are possible
   longint          mode_changed [16];
   int unsigned     shape_rate [16];
   int unsigned     shape_burst [16];
@@ -38,7 +37,9 @@ class dqs_checker;
   bit              window_open;
   longint unsigned window_cycles;
   longint unsigned idle_checks;  // lane decisions that the idle rule could judge
-  longint unsigned idle_eligible;  // of those, decisions with an eligible port left over
+  longint unsigned idle_lanes;  // lanes left empty beside an eligible port
+  longint unsigned idle_misses;  // eligible ports left over, one failed check each
+  longint unsigned idle_cycles;  // cycles in which the idle rule was armed
   int              max_byte_gap;
   int              max_byte_excess;  // largest gap less its bound
   int              watch_port = -1;  // port whose grants are printed beside the model's
@@ -66,7 +67,9 @@ class dqs_checker;
     window_open = 0;
     window_cycles = 0;
     idle_checks = 0;
-    idle_eligible = 0;
+    idle_lanes = 0;
+    idle_misses = 0;
+    idle_cycles = 0;
     max_byte_gap = 0;
     max_byte_excess = -1000000;
     exact_grants = 0;
@@ -81,7 +84,6 @@ class dqs_checker;
     foreach (unclaimed[port, class_index]) unclaimed[port][class_index] = 0;
     for (int port = 0; port < 16; port++) begin
       packet_mode[port] = 0;
-      packet_mode_seen[port] = 0;
       shape_rate[port] = 0;
       lock_enforced[port] = 0;
       tokens[port] = 0;
@@ -103,7 +105,6 @@ class dqs_checker;
   // CONFIGURATION CHANGES, called when a write starts and when it ends
   function void set_port_mode(int port, bit value);
     packet_mode[port] = value;
-    packet_mode_seen[port] |= value;
     mode_changed[port] = cycle;
   endfunction
 
@@ -125,7 +126,6 @@ class dqs_checker;
     for (int port = 0; port < 16; port++) begin
       lock_qid[port] = -1;
       packet_mode[port] = 0;
-      packet_mode_seen[port] = 0;
       mode_changed[port] = cycle;
       shape_rate[port] = 0;
       shape_burst[port] = 16;
@@ -275,16 +275,18 @@ class dqs_checker;
 
   // A port is eligible for a lane when the bench can tell that the lane pick must see it ready:
   // the core has been ready for 300 cycles and its partition never ran short of word credit (so
-  // the FIFO path stays idle), no port of the partition has been in packet mode since the core
-  // became ready (a port in debt takes a lane and leaves it unused), the port was not commanded
-  // in the previous cycle, no status event reached it for 32 cycles (its event buffer is empty and
-  // its group cache settled), its egress credit stayed at the ample mark for 16 cycles, its shaper
-  // is off, and it holds a reported, uncommanded cell in a class unpaused for 20 cycles.
+  // the FIFO path stays idle), the port was not commanded in the previous cycle, no status event
+  // reached it for 32 cycles (its event buffer is empty and its group cache settled), its egress
+  // credit stayed at the ample mark for 16 cycles and its shaper is off. It must then be locked
+  // mid-packet, whatever the pause of the locked class, or hold a reported, uncommanded cell in a
+  // class unpaused for 20 cycles. A node in debt does not make a port ineligible, in packet mode
+  // as in cell mode, because the ideal scheduler passes over it within the same grant.
   function bit eligible(int port);
     if (last_command_cycle[port] >= cycle - 1) return 0;
     if (qm.last_event_cycle[port] > cycle - 32) return 0;
     if (egress.short_cycle[port] > cycle - 16) return 0;
     if (shape_rate[port] != 0 || cycle < shape_changed[port] + mode_settle) return 0;
+    if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
     for (int class_index = 0; class_index < 8; class_index++)
       if (unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
           egress.pause_steady(port, class_index, 20))
@@ -294,17 +296,26 @@ class dqs_checker;
 
   function void check_lanes(int part, bit [1:0] valid, int first_port, int second_port);
     int count = valid[0] + valid[1];
-    if (!idle_check_on || !core_ready || cycle < ready_cycle + 300 || credit_starved[part] || count == 2) return;
-    for (int port = part * 4; port < part * 4 + 4; port++)
-      if (packet_mode_seen[port]) return;
+    int left_over = 0;
+    if (!idle_check_on || !core_ready || cycle < ready_cycle + 300) return;
+    if (part == 0) idle_cycles++;
+    if (credit_starved[part] || count == 2) return;
     idle_checks++;
     for (int port = part * 4; port < part * 4 + 4; port++) begin
       if ((valid[0] && port == first_port) || (valid[1] && port == second_port)) continue;
-      if (eligible(port)) begin
-        idle_eligible++;
-        fail($sformatf("partition %0d used %0d lanes while port %0d was eligible", part, count, port));
-      end
+      if (!eligible(port)) continue;
+      left_over++;
+      if (count + left_over <= 2) idle_lanes++;
+      idle_misses++;
+      if (idle_misses <= 4)
+        fail($sformatf("partition %0d used %0d lanes while port %0d was eligible%s", part, count, port,
+                       lock_qid[port] >= 0 ? $sformatf(", locked on queue 0x%03x", lock_qid[port]) : ""));
+      else fail_count++;
     end
+  endfunction
+
+  function real idle_lanes_per_1000_cycles();
+    return idle_cycles == 0 ? 0.0 : 1000.0 * real'(idle_lanes) / real'(idle_cycles);
   endfunction
 
   // MEASUREMENT WINDOW

@@ -4,7 +4,7 @@ import dqs_tb_pkg::*;
 class dqs_egress_model;
 
   // CELL PLACES
-  int unsigned places;
+  int unsigned places [16];
   int          used [16];
   int          uncredited [16];
   int          credit_count [16];  // credit returned less commands seen
@@ -22,11 +22,11 @@ class dqs_egress_model;
   bit [127:0]  pause_history [32];
 
   function new();
-    places = 32;
     ample_mark = 20;
     drain_percent = 100;
     credit_percent = 100;
     for (int port = 0; port < 16; port++) begin
+      places[port] = 32;
       used[port] = 0;
       uncredited[port] = 0;
       credit_count[port] = 0;
@@ -46,8 +46,8 @@ class dqs_egress_model;
     commands[port]++;
     used[port]++;
     credit_count[port]--;
-    if (used[port] > int'(places))
-      fail($sformatf("egress overflow on port %0d: %0d cells for %0d places", port, used[port], places));
+    if (used[port] > int'(places[port]))
+      fail($sformatf("egress overflow on port %0d: %0d cells for %0d places", port, used[port], places[port]));
     if (credit_count[port] < 0) fail($sformatf("port %0d commanded beyond its egress credit", port));
   endfunction
 
@@ -72,7 +72,7 @@ class dqs_egress_model;
   // Places freed during the reset are counted here, in-use places when their cells leave.
   function void restart();
     for (int port = 0; port < 16; port++) begin
-      uncredited[port] = places - used[port];
+      uncredited[port] = places[port] - used[port];
       credit_count[port] = 0;
       short_cycle[port] = cycle;
     end

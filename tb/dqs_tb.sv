@@ -472,6 +472,9 @@ module dqs_tb;
       5: return roll < 30 ? 64 : roll < 60 ? 1500 : roll < 85 ? 4000 : 1 + random_below(256);
       6: return 1500;
       7: return 32768;
+      8: return 1280 + 1 + random_below(256);
+      9: return 8960 + 1 + random_below(256);
+      10: return 256 * random_below(8) + 1 + random_below(256);
       default: return 256;
     endcase
   endfunction
@@ -521,6 +524,24 @@ module dqs_tb;
       end
     end
   endtask
+
+  // With every port of a partition busy, the partition has a second eligible port in every cycle,
+  // so no slot of the measuring window may be left without a grant, and every port gets 0.5 cells
+  // per cycle.
+  function automatic void judge_full_rate(string label, int first_port = 0, int last_port = 15);
+    longint unsigned granted = 0;
+    longint unsigned slots = (last_port - first_port + 1) / 2 * checks.window_cycles;
+    real slowest = 1.0;
+    for (int port = first_port; port <= last_port; port++) begin
+      granted += checks.window_grants[port];
+      if (checks.window_rate(port, port) < slowest) slowest = checks.window_rate(port, port);
+    end
+    $display("FIGURE %s_grants_per_cycle %.3f", label, checks.window_rate(first_port, last_port));
+    $display("FIGURE %s_slowest_port_cells_per_cycle %.3f", label, slowest);
+    if (granted < slots)
+      fail($sformatf("%s: %0d of %0d slots without a grant over %0d cycles with every port busy", label,
+                     slots - granted, slots, checks.window_cycles));
+  endfunction
 
   function automatic void print_rates(string label, int first_port, int last_port);
     $display("%s: %.3f grants per cycle over %0d cycles on ports %0d to %0d", label,
@@ -741,10 +762,11 @@ module dqs_tb;
         qm.execute_percent = 50;
       end
       "pause": begin
-        egress.places = 16;
+        foreach (egress.places[port]) egress.places[port] = 16;
         egress.ample_mark = 12;
         egress.drain_percent = 35;
       end
+      "egress": foreach (egress.places[port]) egress.places[port] = 1 + port % 3;
       default: ;
     endcase
   endfunction
@@ -920,6 +942,93 @@ module dqs_tb;
     backlog_queue.delete();
     backlog_depth = 2;
 
+    // every port backlogged with frames longer than the quanta
+    packet_full_rate("packet_frames_6", 8);
+    packet_full_rate("packet_frames_36", 9);
+
+    // packets of 1 to 24 cells arriving at random on 150 queues, from a fresh start
+    pulse_core_reset(8);
+    for (int part = 0; part < 4; part++) set_port_modes(part, 4'b1111);
+    begin
+      int queues [150];
+      foreach (queues[index]) queues[index] = random_below(4096);
+      repeat (3000) begin
+        @(negedge clk);
+        if (random_below(2) != 0)
+          qm.add_packet(queues[random_below(150)], 256 * random_below(24) + 1 + random_below(256));
+      end
+      drain(20000);
+    end
+    $display("FIGURE packet_idle_lanes_per_1000_cycles %.1f", checks.idle_lanes_per_1000_cycles());
+  endtask
+
+  // Queues 0, 2, 4 and 6 of group 0 of classes 0 to 6 of every port hold two packets, with no QM
+  // turnaround, at the reset quanta of 1,024 bytes.
+  task automatic packet_full_rate(string label, int unsigned mix);
+    for (int port = 0; port < 16; port++)
+      for (int class_index = 0; class_index < 7; class_index++)
+        for (int index = 0; index < 8; index += 2) begin
+          int qid = (port << 8) | (class_index << 5) | index;
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = mix;
+        end
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    checks.open_window();
+    wait_cycles(4000);
+    checks.close_window();
+    judge_full_rate(label);
+    drain(20000);
+    backlog_queue.delete();
+  endtask
+
+  // GROUPS GOING EMPTY
+  // Queues spread over the groups of their classes, each with two packets of 1 to 8 cells and no QM
+  // turnaround, so that a cached group often goes empty while the next is still to be loaded.
+  // Random queues of every port: with the class-7 override its queues stay in class 7, without it
+  // they move to class 6.
+  task automatic spread_full_rate(int unsigned count);
+    bit taken [4096];
+    while (backlog_queue.size() < count) begin
+      int qid = random_below(4096);
+      if (!model.class7_override && class_of(qid) == 7) qid -= 1 << 5;
+      if (taken[qid]) continue;
+      taken[qid] = 1;
+      backlog_queue.push_back(qid);
+      queue_mix[qid] = 10;
+    end
+    measure_full_rate("spread", 0, 15);
+  endtask
+
+  // One queue in each group of classes 0 to 6 of the four ports of partition 0.
+  task automatic groups_full_rate();
+    for (int port = 0; port < 4; port++)
+      for (int class_index = 0; class_index < 7; class_index++)
+        for (int group = 0; group < 4; group++) begin
+          int qid = (port << 8) | (class_index << 5) | (group << 3) | random_below(8);
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = 10;
+        end
+    measure_full_rate("groups", 0, 3);
+  endtask
+
+  task automatic measure_full_rate(string label, int first_port, int last_port);
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_period = 4;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    checks.open_window();
+    wait_cycles(6000);
+    checks.close_window();
+    judge_full_rate(label, first_port, last_port);
+    drain(20000);
+    backlog_queue.delete();
   endtask
 
   // EVENTS
@@ -949,6 +1058,10 @@ module dqs_tb;
     print_rates("events: ports 0 and 1", 0, 1);
     $display("events: %0d status events to port 0, %0d to port 1", qm.events_sent[0], qm.events_sent[1]);
     drain(6000);
+    backlog_queue.delete();
+
+    spread_full_rate(640);
+    groups_full_rate();
   endtask
 
   // ORDER
@@ -1022,6 +1135,7 @@ module dqs_tb;
     $display("pause: %0d locked packets finished under pause, model overrode pause %0d times", locked_tests,
              model.pause_overrides);
     drain(20000);
+    $display("FIGURE idle_lanes_per_1000_cycles %.1f", checks.idle_lanes_per_1000_cycles());
   endtask
 
   // CORE RESET
@@ -1075,6 +1189,47 @@ module dqs_tb;
     end
     node_read(7, 0, 8'h33, word);
     if (word != 0) fail($sformatf("queue word 0x33 of port 7 reads 0x%016x after the walker", word));
+  endtask
+
+  // EGRESS AND SHAPERS
+  // Every port first has an egress buffer of one to three places in all (set before reset), and
+  // every cell must still leave against a place. After a core reset the buffers are ample and
+  // ports 0 to 7 are shaped to SHAPE_RATE 25571 (0.390 cells per cycle) at the depths below. A
+  // backlogged port must then get the bucket's rate at every depth. A backlogged port keeps less
+  // than 4 cells in its bucket, so over the 4,000-cycle window its count can differ from the rate
+  // only by those cells at the two ends and the picks under way at each, and 0.002 cells per cycle
+  // (8 cells) is allowed either way.
+  localparam int unsigned SHAPE_DEPTHS [8] = '{0, 1, 2, 3, 4, 6, 8, 16};
+  localparam int unsigned SHAPE_TEST_RATE = 25571;
+
+  task automatic test_egress();
+    real rate = real'(SHAPE_TEST_RATE) / 65536.0;
+
+    // one to three places
+    for (int port = 0; port < 16; port++) repeat (6) qm.add_packet((port << 8) | 8'h11, 1 + random_below(256));
+    drain(2000);
+    wait_cycles(20);
+    for (int port = 0; port < 16; port++) reg_expect(EG_CREDIT + 12'(4 * port), 32'hff, egress.places[port]);
+
+    // shaped ports
+    foreach (egress.places[port]) egress.places[port] = 32;
+    pulse_core_reset(8);
+    for (int port = 0; port < 8; port++) set_shaper(port, SHAPE_TEST_RATE, SHAPE_DEPTHS[port]);
+    backlog_ports(0, 7, 1, 1, 8, 1);
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    checks.open_window();
+    wait_cycles(4000);
+    checks.close_window();
+    for (int port = 0; port < 8; port++) begin
+      real measured = checks.window_rate(port, port);
+      $display("FIGURE shaper_cells_per_cycle_depth_%0d %.4f", SHAPE_DEPTHS[port], measured);
+      if (measured < rate - 0.002 || measured > rate + 0.002)
+        fail($sformatf("port %0d runs at %.4f cells per cycle with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
+                       port, measured, SHAPE_TEST_RATE, SHAPE_DEPTHS[port], rate));
+    end
+    drain(4000);
   endtask
 
   // AXI RESET
@@ -1149,6 +1304,73 @@ module dqs_tb;
     end
     $display("axi_reset: %0d registers checked after 4 resets of the AXI domain", register_now.num());
     drain(20000);
+
+    // transfers taken just before a core reset, with an odd and an even number of responses since
+    // the reset before
+    pulse_core_reset(8);
+    for (int reads_before = 1; reads_before <= 2; reads_before++)
+      for (int fall = 1; fall <= 12; fall++)
+        for (int kind = 0; kind < 4; kind++) core_reset_after_transfer(kind, reads_before, fall);
+  endtask
+
+  // A core reset takes qs_ready low FALL clk cycles after the aclk edge at which the slave takes a
+  // read of QTABLE[5] of partition 0 (kind 0), a write to it (kind 1), a write to the read-only ID
+  // (kind 2) or a read of STATUS (kind 3). A transfer whose response rises no later than the first
+  // cycle with qs_ready low must end with its own response and data, and any other with SLVERR and
+  // zero data. The reads of ID before it leave a response that differs from each own one.
+  task automatic core_reset_after_transfer(int kind, int unsigned reads_before, int unsigned fall);
+    logic [11:0] address = kind == 3 ? STATUS : kind == 2 ? ID : window(0, QTABLE + 12'(4 * 5));
+    logic [31:0] own_data = kind == 3 ? 32'h1 : 32'h10;
+    int          own_response = kind == 2 ? SLVERR : OKAY;
+    bit          write = kind == 1 || kind == 2;
+    logic [31:0] data = 0;
+    int          response;
+    int          low_step = -1;
+    int          rise_step = -1;
+    bit          own;
+    string       history;
+    if (reads_before == 1) history = "after one read of ID";
+    else history = "after two reads of ID";
+    repeat (reads_before) reg_expect(ID, '1, ID_VALUE);
+    fork
+      if (write) u_axi.write(address, 32'h0000_0021, response);
+      else u_axi.read(address, data, response);
+      begin
+        // Step 0 is the half cycle before the taking edge and step k the half cycle after the
+        // k-th clk edge from it. rst_n falls at step FALL - 1, so that qs_ready falls at the
+        // FALL-th edge and is first seen low at step FALL + 1.
+        int unsigned waited = 0;
+        do begin
+          @(negedge clk iff !aclk);
+          waited++;
+        end while (!(write ? axi_awvalid && axi_awready && axi_wvalid && axi_wready : axi_arvalid && axi_arready) &&
+                   waited < 100);
+        if (waited >= 100) fail($sformatf("the transfer to 0x%03x was not taken within 100 aclk cycles", address));
+        for (int step = 0; step < 40; step++) begin
+          if (step > 0) @(negedge clk);
+          if (!qs_ready && low_step < 0) low_step = step;
+          if ((write ? axi_bvalid : axi_rvalid) && rise_step < 0) rise_step = step;
+          if (step == fall - 1) begin
+            rst_n = 0;
+            reset_fall_cycle = cycle;
+          end
+          if (step == fall + 7) begin
+            random_phase();
+            rst_n = 1;
+            reset_rise_cycle = cycle;
+          end
+        end
+      end
+    join
+    own = rise_step >= 0 && rise_step <= low_step;
+    if (write && (rise_step < 0 || response != (own ? own_response : SLVERR)))
+      fail($sformatf("write to 0x%03x %s answered %0d, expected %0d, with qs_ready falling %0d and the response rising %0d clk edges after the taking edge",
+                     address, history, response, own ? own_response : SLVERR, low_step - 1, rise_step - 1));
+    if (!write && (rise_step < 0 || response != (own ? own_response : SLVERR) || data != (own ? own_data : 0)))
+      fail($sformatf("read of 0x%03x %s answered %0d with 0x%08x, expected %0d with 0x%08x, with qs_ready falling %0d and the response rising %0d clk edges after the taking edge",
+                     address, history, response, data, own ? own_response : SLVERR, own ? own_data : 32'h0,
+                     low_step - 1, rise_step - 1));
+    wait_ready(300);
   endtask
 
   // NODE READ UNDER LOAD
@@ -1391,10 +1613,11 @@ module dqs_tb;
       "registers":  test_registers();
       "drr":        test_drr();
       "class7":     test_class7();
+      "egress":     test_egress();
       default:      fail($sformatf("unknown test %s", test));
     endcase
-    $display("%0d cells commanded, largest byte gap to the model %0d (%0d against its bound), %0d lane decisions judged",
-             qm.cells_commanded, checks.max_byte_gap, checks.max_byte_excess, checks.idle_checks);
+    $display("%0d cells commanded, largest byte gap to the model %0d (%0d against its bound), %0d lane decisions judged, %0d lanes idle beside an eligible port",
+             qm.cells_commanded, checks.max_byte_gap, checks.max_byte_excess, checks.idle_checks, checks.idle_lanes);
     $display("FIFO: %0d of %0d words late, %0d written to the macro, at most %0d held, longest wait %0d cycles, %0d cycles held",
              fifo.total(fifo.words_late), fifo.total(fifo.words_sent), fifo.total(fifo.words_written), fifo.most_held,
              fifo.longest_wait, fifo.total(fifo.hold_cycles));

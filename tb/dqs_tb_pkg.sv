@@ -3,11 +3,15 @@ package dqs_tb_pkg;
 
   longint          cycle = 0;  // clk cycles since time zero
   int unsigned     fail_count = 0;
+  int unsigned     fail_printed = 0;  // checks that cap their own lines count the rest without printing
   int unsigned     fail_limit = 20;
 
   function automatic void fail(string message);
     fail_count++;
-    if (fail_count <= fail_limit) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (fail_printed < fail_limit) begin
+      fail_printed++;
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
   endfunction
 
   function automatic int port_of(int qid);

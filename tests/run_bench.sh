@@ -11,7 +11,7 @@ period_ns=1.176
 bench_files=(model/dqs_ref_model.sv tb/dqs_tb_pkg.sv tb/dqs_qm_model.sv tb/dqs_egress_model.sv
              tb/dqs_fifo_follower.sv tb/dqs_checker.sv tb/dqs_axi_master.sv tb/dqs_tb.sv)
 plusargs=("+test=workload" "+test=latency" "+test=fairness" "+test=packet" "+test=events" "+test=order"
-          "+test=pause" "+test=core_reset" "+test=axi_reset" "+test=registers" "+test=drr")
+          "+test=pause" "+test=core_reset" "+test=axi_reset" "+test=registers" "+test=drr" "+test=egress")
 
 # FILE LISTS
 if [[ -f "$design" ]]; then
