@@ -32,7 +32,7 @@ A grant charges the cell's length to the queue, its group and its class. At each
 
 Each parent picks among its eligible children by round robin, starting at its pointer. The pointer stays on the chosen child while that child remains eligible after the grant, and moves one past it otherwise, so a node is served until its deficit is spent. For a class, eligible after the grant is judged with the pause levels on the pins one cycle after those that its pick saw. When a parent has active children but none eligible, a new round starts: all its ``spent`` bits clear and the pick runs over the active children. At the class level only active classes that are not paused count, and a round starts only at a choice. A node that waits without a visible cell keeps its unspent deficit, and a node receives a quantum only at its first grant after a new round. With one-cell packets a queue is hidden for a round trip after each packet and rounds start without it, so a larger quantum gives it no larger share (a listed miss).
 
-A node whose deficit is still zero or below after its quantum is added is not granted. It keeps the quantum, stays ``spent`` and ``owed``, and the port's slot goes unused. Only a long packet in packet mode leaves such a debt, because in cell mode a node is charged at most 256 bytes past zero and every quantum is larger. A node in debt therefore waits one round for each quantum it owes, as in ordinary DRR.
+A node whose deficit is still zero or below after its quantum is added is not granted. It keeps the quantum, stays ``spent`` and ``owed``, and the port's slot goes unused. Every other owed node of that choice also receives its quantum. The ideal scheduler passes over such a node and chooses again within the same grant, so the unused slot breaks the rule that no lane idles while a second eligible port exists (a listed miss, with its figures in signoff/pending). Only a long packet in packet mode leaves such a debt, because in cell mode a node is charged at most 256 bytes past zero and every quantum is larger. A node in debt therefore waits one round for each quantum it owes, as in ordinary DRR.
 
 Quanta are kept in units of 64 bytes, from 16 (1,024 bytes) to 255 (16,320 bytes). A value below 16 is used as 16. Every quantum is therefore at least four cells, at every level. A queue's 4-bit profile selects one of 16 entries of its partition's quantum table. Group and class quanta are one register each per port and class, so the four groups of a class share a quantum.
 
@@ -204,7 +204,7 @@ Each port owns one group-node macro (32 words of 46 bits, one group a word, addr
    * - 45:38
      - zero
 
-The port node (class active, spent and pointer, and the lock) and the 8 class nodes (deficit, owed, group active and spent bits, group pointer) are flops. Each class also holds one group node in flops, the cache of its current group. The cached copy is the only valid copy of that group while it is cached, and it is written back to the macro when another group replaces it.
+The port node (class active, spent and pointer, and the lock) and the 8 class nodes (deficit, owed, group active and spent bits, group pointer) are flops. Each class also holds one group node in flops, the cache of its current group. The cache writes through: every change to the cached node (a grant's S2, a head event, a correction) is also written to the macro, so the macro always holds the current node and a load never writes back the group that it replaces.
 
 Grant loop
 ~~~~~~~~~~
@@ -214,7 +214,7 @@ A port's grant takes two cycles, S1 and S2, and a port is granted at most every 
 - In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
 - In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
 
-A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache. When the group is missing (after an event made a group active that is not cached, or when a prefetch was overtaken by an event), the port loads it before it becomes ready again. To keep this rare, a port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle.
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle. A load reads the group macro in a cycle in which the port is not in S1 (often a grant's S2), and in the load's second cycle the choice takes the node straight from the macro's bypassed read data, so the port can be picked then. The load is installed in the cache at the end of that cycle only if its class, unless locked, still chooses that group, since an S2 beside it may have moved the choice. A head event that arrives, or waits behind an S2, while the read port is free loads its own group, so a class that turns nonempty finds its group in time. A port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle. Under a lock the prefetch is off, so after a locked packet's last cell the next choice can wait one cycle for a load.
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
@@ -225,7 +225,7 @@ Node updates reach the macros ``WB_DIST`` cycles after they are made, through a 
 
 An entry holds an optional queue-node part (address, half, data and a mask by field) and an optional group-node part (address, and either a whole node or one active bit to set). Every macro read in S2 takes, for each field, the value of the youngest entry that writes it, and the macro's value where no entry does. It therefore returns what the macro would hold if every entry made before S2 had already been written. That includes the entry that is written at the very edge at which the read is sampled, since the macro then returns the old word. The read cycle registers, for each stage, whether the stage will write a field of the word read. The youngest of those is chosen in S2 from these flops, beside the macro's read, so the read address drives only the compares.
 
-The valid bits of a grant's entry are known only at the end of S2, after the debt check, so the first stage's data registers are not clocked on them. Their clock gates open in every cycle in which the port makes an operation that can write: a walker step, an S2, a correction, a group load, a profile write or a head event. The first stage's valid bits are loaded in every cycle, and a stage whose valid bit is low is never read, so the extra loads change no result.
+The valid bits of a grant's entry are known only at the end of S2, after the debt check, so the first stage's data registers are not clocked on them. Their clock gates open in every cycle in which the port makes an operation that can write: a walker step, an S2, a correction, a profile write or a head event. The first stage's valid bits are loaded in every cycle, and a stage whose valid bit is low is never read, so the extra loads change no result.
 
 Head events, profile writes and corrections enter the same pipeline as the grants' write-backs, as entries of their own. Entries reach the macro in the order in which they were made, so an older write-back never restores a field that a newer event has set, and no entry needs to be merged into another.
 
@@ -234,10 +234,10 @@ Events
 
 ``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. Events take priority over grants, so that each one takes effect at a fixed time. Call cycle E the cycle in which an event leaves ``dqs_evt_in``. The choice of every grant picked in cycle E+1 or later sees the event, and no earlier choice does. This is what the reference model's lag stands for.
 
-- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit, in the cached group or by a masked write of the group node. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. Group loads and node reads are not started in cycle E, nor in E+1 when a grant's S2 takes E+1, so nothing else can delay the event.
-- A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. Where the group is at the correction's S2 decides which copy gets the credit: the cache if the group is cached then, else the bypassed macro word, which is written back.
+- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit by a masked write of the group node, and in the cache too when its group is cached. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. A head event that arrives in E, or waits in E+1 behind an S2, while the read port is free starts the load of its own group and is applied with that load in its second cycle. Node reads and loads ahead of need are not started in E, nor in E+1 when a grant's S2 takes E+1, so nothing else can delay the event.
+- A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. The group's credit is added to the bypassed macro word, which is written back, and to the cache as well when the group is cached then.
 
-A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
+A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load, and a load goes to an arriving or waiting head's group before a load ahead of need. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A head event is also applied in the second cycle of the load of its own group, where the load and the event write the same class. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
 
 Every event leaves the buffer within two cycles of arriving, and the QM sends a port at most one event in two cycles, so one entry is enough and no event is lost. Assertions in ``dqs_event_buffer`` and ``dqs_port_sched`` check both in simulation when assertions are enabled.
 
@@ -281,7 +281,7 @@ The port model leaves out:
 - The fourth queue's packets. With packets on all four queues the model did not finish in five minutes, even with a quantum of one unit (over 11 million states).
 - Any latency between a command and the QM's next event for its queue, which may come in any later cycle.
 
-With a single class a group load can never start beside an S2, so a head event never waits while a load could start. The rule that loads do not start while a head event waits is therefore not exercised, and it matters only for loads in another class than the S2's. The middle stages of the write-back pipeline are left out (``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ).
+The models follow the RTL before the write-through cache and the loads started by head events (runs model-2 and loads-1), and those two rules are not modeled. With a single class a group load can never start beside an S2, so a head event never waits while a load could start. The rule that loads do not start while a head event waits is therefore not exercised, and it matters only for loads in another class than the S2's. The middle stages of the write-back pipeline are left out (``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ).
 
 The port model found no fault in the rules of Events, Grant loop and Write-back. The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Three more broken models show that the checks of the event rules fail when a rule is dropped: a choice that sees a head event only once it is applied (the earlier timing, one cycle later), a correction that waits without holding the port back, and a port that never loads a missing group. ``make model-selftest`` checks that the verifier reports each one. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
 
@@ -294,7 +294,7 @@ The port model rests on these decisions:
 
 The models fix these choices, which the RTL follows:
 
-- A port makes at most one write-back entry a cycle. A grant's S2, a correction's S2, a group load's install and a head event never meet, so the priority among them in the RTL never decides.
+- A port makes at most one write-back entry a cycle. A grant's S2, a correction's S2 and a head event never meet, so the priority among them in the RTL never decides. A load makes no entry.
 - A macro read returns the word before a write at the same edge.
 - The QM sends a packet's correction in the cycle in which it accepts the packet's last command.
 
@@ -371,7 +371,7 @@ A status event on the pins to the first command for its queue, on the far partit
    * - total (limit 18)
      - 8
 
-When the queue's group is not cached, the port loads it first, which adds 2 cycles. The latency run measures 10 cycles for this reason.
+When the queue's group is not cached, the head event starts its load as it arrives, and the choice takes the loaded node in the load's second cycle, so the latency run measures these 8 cycles too.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -533,7 +533,7 @@ Pause, credit and shaper
 
 A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
 
-The override costs slots when class 7 turns nonempty while its cache holds another group. The port then loads the new group before its next grant and is not ready for two cycles, or three when another head event arrives in the cycle the load would start. While class 7's queues appear one by one, as in the first cycles of the workload run, such loads lower the run's figure from 6.800 to 6.783 G cells/s (run class7-throughput-1). Shorter loads were tried in the RTL and gave at most 6.793. A write-through cache for class 7, with loads started on speculation, gave 6.800 at about 2,200 more cells in the partition, far more than the spare cells hold (run class7-throughput-2).
+Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. That head starts the load of its group, and the choice takes the loaded node in the load's second cycle, so the override costs no slot: the workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1). Before the write-through cache and these loads it gave 6.783 (runs class7-throughput-1 and class7-throughput-2).
 
 Where the override meets other updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@
  
    // group choice of every class
    always_comb
-@@ -479,14 +482,17 @@
+@@ -492,14 +495,17 @@
  
    // class level
    logic [CLASSES-1:0] class_bit;
@@ -41,7 +41,7 @@
  
    // lock and cache
    // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
-@@ -642,7 +648,8 @@
+@@ -651,7 +657,8 @@
      if (s2_valid) begin
        class_active_next = class_active_granted;
        class_spent_next = class_spent_granted;
@@ -51,7 +51,7 @@
        lock_valid_next = lock_granted;
        lock_queue_next = command_queue;
      end else if (event_apply)
-@@ -688,8 +695,14 @@
+@@ -697,8 +704,14 @@
        .gated_clk   (class_clk)
      );
  

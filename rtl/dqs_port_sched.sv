@@ -109,7 +109,7 @@ module dqs_port_sched
   assign {head_queue, head_correction, head_eop, head_field} = head_event;
 
   // SELECTED CLASS
-  // A grant's S2, a correction, a load, a node read and an event never share a cycle, so one copy of the class they address serves them all.
+  // A grant's S2, a correction, a load, a node read and an event never share a cycle, except a load and the head event that started it, which address one class. One copy of the class they address therefore serves them all.
   logic [2:0]   aux_class;
   logic [2:0]   event_class;
   logic [2:0]   selected_class;
@@ -175,8 +175,13 @@ module dqs_port_sched
   logic [1:0]        choice_group;
   logic [2:0]        choice_queue;
   logic              choice_hit;
+  logic              choice_loaded;
   logic              has_choice;
   class_state_t      chosen;
+  logic [QUEUES-1:0] choice_active;
+  logic [QUEUES-1:0] choice_spent;
+  logic [2:0]        choice_pointer;
+  group_node_t       group_word;
   logic [GROUPS-1:0] group_candidates;
   logic [GROUPS-1:0] other_groups;
   logic [1:0]        prefetch_group;
@@ -185,7 +190,8 @@ module dqs_port_sched
 
   assign choice_class = lock_valid ? lock_queue[7:5] : class_choice;
   assign choice_group = lock_valid ? lock_queue[4:3] : group_choice[class_choice];
-  assign choice_hit = cache_groups[choice_class] == choice_group;
+  assign choice_loaded = aux_fill && aux_queue[7:3] == {choice_class, choice_group};
+  assign choice_hit = cache_groups[choice_class] == choice_group || choice_loaded;
   assign has_choice = lock_valid || waiting_classes != '0;
 
   always_comb begin
@@ -196,15 +202,19 @@ module dqs_port_sched
   end
 
   // queue choice and prefetch
-  assign eligible_queues = chosen.cache_node.active & ~chosen.cache_node.spent;
+  // In a load's second cycle the choice takes the loaded group straight from the macro. A head event due then is the one that started the load, and its queue is added.
+  assign choice_active = choice_loaded ? group_word.active | (head_due ? head_queues : '0) : chosen.cache_node.active;
+  assign choice_spent = choice_loaded ? group_word.spent : chosen.cache_node.spent;
+  assign choice_pointer = choice_loaded ? group_word.pointer : chosen.cache_node.pointer;
+  assign eligible_queues = choice_active & ~choice_spent;
   assign queue_round = eligible_queues == '0;
-  assign choice_queue = lock_valid ? lock_queue[2:0] : round_robin(queue_round ? chosen.cache_node.active : eligible_queues, chosen.cache_node.pointer);
+  assign choice_queue = lock_valid ? lock_queue[2:0] : round_robin(queue_round ? choice_active : eligible_queues, choice_pointer);
   assign other_groups = chosen.group_active & ~(GROUPS'(1) << group_choice[choice_class]);
   assign group_candidates = (group_round[choice_class] ? chosen.group_active : chosen.group_active & ~chosen.group_spent) & other_groups;
   assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, group_choice[choice_class] + 2'd1}));
 
   // EVENT SLOTS
-  // Events come before grants, so that each takes effect at a fixed time. A correction reads the nodes in the cycle it arrives if the port is not ready then, else in the next, in which the port is held back. Loads and node reads do not start while a head event arrives or waits, so only an S2 can delay it, and by one cycle. A profile write or a node read holds the port back until it gets a slot, since a port granted every second cycle under events every second cycle would leave it no slot.
+  // Events come before grants, so that each takes effect at a fixed time. A correction reads the nodes in the cycle it arrives if the port is not ready then, else in the next, in which the port is held back. A head event that arrives or waits while the read port is free has it load the head's group, and is applied with that load, so only an S2 can delay it, and by one cycle. A profile write or a node read holds the port back until it gets a slot, since a port granted every second cycle under events every second cycle would leave it no slot.
   logic       head_arriving;
   logic       head_waits;
   logic       correction_arriving;
@@ -214,10 +224,10 @@ module dqs_port_sched
 
   assign {arriving_queue, correction_arriving, arriving_field} = {event_data[17:9], event_data[7:0]};
   assign head_arriving = event_valid && !correction_arriving;
-  assign head_waits = head_due && !slot_free;
+  assign head_waits = head_due && !slot_free && !aux_fill;
   assign correction_due = head_valid && head_correction;
 
-  assign ready = walk_done && !s2_valid && !(aux_fill && aux_queue[7:5] == choice_class) && port_ok && has_choice && choice_hit && !correction_due && !profile_request && !node_request;
+  assign ready = walk_done && !s2_valid && port_ok && has_choice && choice_hit && !correction_due && !profile_request && !node_request;
 
   // READ PORT
   // The macros are read whenever the port is ready, since a read that no pick follows is harmless and keeps the pick off the address path.
@@ -234,6 +244,8 @@ module dqs_port_sched
   logic       group_read_enable;
   logic [CLASSES-1:0] load_classes;
   logic [2:0] load_class;
+  logic       head_present;
+  logic [4:0] fill_group;
 
   // Groups are loaded ahead of need in any class but the one that S2 or a load is changing, and the locked one.
   always_comb begin
@@ -247,15 +259,17 @@ module dqs_port_sched
   end
 
   assign load_class = load_classes[choice_class] ? choice_class : round_robin(load_classes, 3'd0);
+  assign head_present = head_arriving || head_waits;
+  assign fill_group = head_arriving ? arriving_queue[7:3] : head_waits ? head_queue[7:3] : {load_class, group_choice[load_class]};
 
   assign read_free = walk_done && !ready;
   assign correction_now = read_free && event_valid && correction_arriving;
   assign correction_read = read_free && correction_due;
-  assign node_read = read_free && node_request && !aux_node && !correction_now && !correction_due && !head_arriving && !head_waits;
-  assign fill_read = read_free && !node_read && !correction_now && !correction_due && !head_arriving && !head_waits && !profile_request && load_classes != '0;
+  assign node_read = read_free && node_request && !aux_node && !correction_now && !correction_due && !head_present;
+  assign fill_read = read_free && !node_read && !correction_now && !correction_due && !profile_request && (head_present || load_classes != '0);
 
   assign slot_free = walk_done && !s2_valid && !aux_correction && !aux_fill && !aux_node;
-  assign event_apply = slot_free && head_due;
+  assign event_apply = (slot_free || aux_fill) && head_due;
   assign profile_write = slot_free && profile_request && !head_due;
   assign push = event_valid && !correction_now;
   assign pop = event_apply || correction_read;
@@ -272,7 +286,7 @@ module dqs_port_sched
 
   always_ff @(posedge clk)
     if (rst_n && walk_done)
-      assert (!(head_late && !event_apply) && !(correction_due && !correction_read));
+      assert (!(head_late && !event_apply) && !(correction_due && !correction_read) && !(aux_fill && head_due && aux_queue[7:3] != head_queue[7:3]));
 
   always_comb begin
     queue_read_address = {choice_class, choice_group, choice_queue[2:1]};
@@ -284,7 +298,7 @@ module dqs_port_sched
       queue_read_address = head_queue[7:1];
       group_read_address = head_queue[7:3];
     end else if (fill_read) begin
-      group_read_address = {load_class, group_choice[load_class]};
+      group_read_address = fill_group;
     end else if (node_read) begin
       queue_read_address = node_word;
       group_read_address = node_word[4:0];
@@ -317,7 +331,7 @@ module dqs_port_sched
     s2_queue_round <= queue_round && !lock_valid;
     s2_prefetch <= prefetch_group;
     s2_prefetch_valid <= other_groups != '0 && !lock_valid;
-    aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {load_class, group_choice[load_class], 3'd0};
+    aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {fill_group, 3'd0};
     aux_credit <= correction_now ? -arriving_field : -head_field;
   end
 
@@ -326,7 +340,6 @@ module dqs_port_sched
   logic        entry_queue_load;
   logic        entry_group_load;
   logic [63:0] queue_word;
-  group_node_t group_word;
   logic [63:0] queue_read_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [45:0] group_read_data;                  // bits 45:38 are always written zero
@@ -508,22 +521,22 @@ module dqs_port_sched
   logic [DEFICIT_WIDTH-1:0] credited_class;
   logic [DEFICIT_WIDTH-1:0] credited_group;
   logic                     aux_cached;
+  logic                     fill_taken;
 
   assign {correction_owed, correction_deficit} = aux_queue[0] ? queue_word[50:32] : queue_word[18:0];
   assign credit = DEFICIT_WIDTH'(aux_credit);
   assign aux_cached = selected.cache_group == aux_queue[4:3];
   assign credited_class = selected.deficit + credit;
-  assign credited_group = (aux_cached ? selected.cache_node.deficit : group_word.deficit) + credit;
+  assign credited_group = group_word.deficit + credit;
+
+  // A load is taken only if its class, unless locked, would still choose the group, since a head event or an S2 may have moved the choice after the read.
+  assign fill_taken = group_choice[aux_queue[7:5]] == aux_queue[4:3] && !(lock_valid && lock_queue[7:5] == aux_queue[7:5]);
 
   assign node_done = aux_node;
-  assign node_data = !node_memory ? queue_word : 64'(selected.cache_group == node_word[1:0] ? selected.cache_node : group_word);
-
-  // EVENT
-  logic event_cached;
-
-  assign event_cached = selected.cache_group == head_queue[4:3];
+  assign node_data = !node_memory ? queue_word : 64'(group_word);
 
   // WRITE-BACK ENTRY
+  // Every change to a cached group is also written to the macro, so the macro always holds the current node and a load never writes back the group that it replaces.
   always_comb begin
     entry = '0;
     if (!walk_done) begin
@@ -541,9 +554,9 @@ module dqs_port_sched
       entry.queue_data.head_field = queue_node.head_field - 8'd1;
       entry.queue_data.owed = cancel ? (queue_refill ? queue_debt : queue_node.owed) : queue_spent_now || (queue_node.owed && !queue_refill);
       entry.queue_data.deficit = cancel ? queue_refilled : queue_charged;
-      entry.group_valid = swap && !cancel;
+      entry.group_valid = 1'b1;
       entry.group_whole = 1'b1;
-      entry.group_data = group_granted;
+      entry.group_data = cancel ? group_cancelled : group_granted;
     end else if (aux_correction) begin
       entry.address = aux_queue[7:1];
       entry.queue_valid = 1'b1;
@@ -551,15 +564,10 @@ module dqs_port_sched
       entry.queue_fields = 3'b001;
       entry.queue_data.owed = correction_owed;
       entry.queue_data.deficit = correction_deficit + credit;
-      entry.group_valid = !aux_cached;
+      entry.group_valid = 1'b1;
       entry.group_whole = 1'b1;
       entry.group_data = group_word;
       entry.group_data.deficit = credited_group;
-    end else if (aux_fill) begin
-      entry.address = {aux_class, selected.cache_group, 2'd0};
-      entry.group_valid = 1'b1;
-      entry.group_whole = 1'b1;
-      entry.group_data = selected.cache_node;
     end else if (profile_write) begin
       entry.address = profile_queue[7:1];
       entry.queue_valid = 1'b1;
@@ -573,14 +581,14 @@ module dqs_port_sched
       entry.queue_fields = 3'b100;
       entry.queue_data.head_eop = head_eop;
       entry.queue_data.head_field = head_field;
-      entry.group_valid = !event_cached;
+      entry.group_valid = 1'b1;
       entry.group_data.active = QUEUES'(1) << head_queue[2:0];
     end
   end
 
   // Stage 0 of the write-back loads for every operation that can make an entry, since the entry's own valid bits wait for S2's debt check.
   assign entry_queue_load = !walk_done || s2_valid || aux_correction || profile_write || event_apply;
-  assign entry_group_load = !walk_done || s2_valid || aux_correction || aux_fill || event_apply;
+  assign entry_group_load = !walk_done || s2_valid || aux_correction || event_apply;
 
   // CLASS UPDATE
   logic         class_written;
@@ -604,14 +612,15 @@ module dqs_port_sched
       class_update.deficit = credited_class;
       if (aux_cached)
         class_update.cache_node.deficit = credited_group;
-    end else if (aux_fill) begin
+    end else if (aux_fill && fill_taken) begin
       class_written = 1'b1;
       class_update.cache_group = aux_queue[4:3];
       class_update.cache_node = group_word;
-    end else if (event_apply) begin
+    end
+    if (event_apply) begin
       class_written = 1'b1;
       class_update.group_active[head_queue[4:3]] = 1'b1;
-      if (event_cached)
+      if (class_update.cache_group == head_queue[4:3])
         class_update.cache_node.active[head_queue[2:0]] = 1'b1;
     end
     if (s2_valid && cancel) begin

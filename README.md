@@ -6,13 +6,15 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. The RTL was reopened for the failing bench and frozen again (see RTL freeze). On it, 8 of the 11 bench runs pass on seeds 1 to 4, with workload at 6.800 G cells/s and no byte gap. Three packet-mode runs (packet, pause, core_reset) still miss the per-queue byte bound for the debt cause, which has now had three attempts (debt-1, debt-2, debt-3), none of them taken, and they stay in signoff/pending with their best figures. Since the bench fails, gatesim, coverage and mutants cannot pass either. Every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-5), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-5).
+The design is not signed off. Simulation found faults in the frozen RTL, and the RTL was reopened for them (see RTL freeze). The top's three faults, egress credit and shaper tokens reserved for three grants, a transfer caught by a core reset answered OKAY with the previous response, and the raw `arst_n` in the AXI slave's acceptance, are mended at commit 4388321 (top-faults-1). Of the partition's two, the group loads that left lanes idle are mended in the port scheduler (a write-through group cache and one-cycle loads started by the arriving head, loads-1), and a choice still in debt after its quantum still leaves its lane empty. The testbench has a run or a phase for each fault and judges the idle-lane rule in packet mode again (bench-4). 8 of its 12 runs pass on both lists, with workload at 6.800 G cells/s, 6.800 also with the class-7 override. packet, pause, core_reset and drr fail for the debt cause, each on a row of signoff/pending. With every port backlogged in packet mode the block grants 7.140 cells per cycle (six-cell frames) and 6.058 (36-cell frames) against 8. A fourth attempt at the debt cause, pass counters and masks in the choice, reached 8.000 and 7.992 grants per cycle and passed pause and drr, but it placed at -229.5 ps with 29% more cell area, so it is not taken (debt-4). Since the bench fails, gatesim, coverage and mutants cannot pass either.
+
+The layouts and figures below are of the RTL before these mends, and both levels and the class-7 ECO need a new layout run, which has not been made. The mended partition places at -44.8 ps before its tree, against -94.5 ps for the frozen RTL (loads-1), and the mended top at -4.3 ps on the partition's placed views (top-faults-1). On those layouts every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-5), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-5).
 
 The partition was routed on the reopened RTL with no router violation (part-route-4, rebuilt unchanged as part-route-5 and part-route-6), and its repair stage, an ECO on the routed database, is the signed variant. Its sign-off run passes every check but the bench's: setup +0.13 ps and hold +3.7 ps at FF in both modes, DRC, LVS, routing, electrical, clocks, equivalence, power (56.0 mW at SS, an estimate on the register files' typical views) and static IR drop (0.96% of its 1.0%) (part-repair-9, part-signoff-7). Its run ends OPEN on the bench, gatesim, coverage and mutants rows of signoff/pending alone, which the debt cause holds open (part-signoff-8).
 
 The top's signed variant is its repair stage too, on a floorplan with one command FIFO at the north end of the channel east of each partition and the last FIFO in an east margin as wide as a channel (die 537.4 x 124.2 um). The former floorplan put two FIFOs in the middle channel, and 16 of the 18 router markers that its route kept lay where the lower FIFO's wires passed the upper one's pins (top-route-clean-2). The top's SDC sets the cells' 320 ps slew limit on the whole design, so that the wires to the partitions' pins are repaired too, since the partitions' views carry no pin limit and 169 of those pins were over it (flat-timing-7). The flow's repair after global routing works to a 25% slew margin, because its estimate read the routed top's slew 19% low on average, and the tree is built from sink clusters of at most 15 pins within 25 um. The route ends clean after the clean route's two rounds, and the repair stage, an ECO on that database, added 169 cells, resized 10 and routed them clean (top-route-14). Its sign-off run passes setup (+0.2 ps at SS), hold (+13.0 ps at SS, +5.3 ps at FF), port skew (23.4 ps), routing, slew, DRC, the LVS shorts, equivalence, crossings, power and the goals (top-signoff-11). It misses on clock pin slew (13 pins, worst 80.2 ps at TT, on one leaf whose sinks spread over about 140 um of the north strip), on IR drop (2.63% on VDD and 2.47% on VSS against 2.0%) and on the wells item, a `tool:` row. Clock pin slew has had five attempts (top-repair-3, top-repair-6, top-repair-7, top-route-14, top-route-15) and IR drop five (top-place-3, top-signoff-3, top-ir-3, top-ir-4, top-ir-5). The wells item was tried again on this top and gave the same 1,936 pieces, while `make wells` finds none untapped (top-lvs-1, wells-1). Flat timing on both levels' signed layouts passes in both modes at SS and FF: setup +0.2 ps and hold +13.0 ps at SS, hold +3.2 ps at FF, the partitions' flops 1.1 to 30.6 ps later than the top's registers beside them, and no pin inside the partitions or at the top's cells over the slew limit (flat-timing-8). The top before this floorplan (top-repair-8, release 1.0) met timing with 18 router markers and 7 slew pins.
 
-The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database), and a whole `make part-eco` with it gave the same routes, buffer and figures (part-eco-8). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco reads the repaired top of top-route-14 again from its DEF with the ECO'd partition's abstract, and merges the ECO'd layout into its GDS. Its sign-off run passes the frozen check (every cell, wire, pin and the outline of the top as signed), gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF) and IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows (top-eco-5). Until top-eco-4 the database was a copy of the signed one, which the command refused as its own frozen start. Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-5). The workload run with the override on gives 6.783 G cells/s against the goal of 6.8: the slots are lost in the first 330 cycles of the measuring window, where class 7's queues appear one by one, and the design grants 8 cells a cycle after that (class7-throughput-1). Three attempts at those loads, each in the ECO's RTL, shortened them but left 6.784, 6.791 and 6.793 on seed 1. A fourth, a write-through cache for class 7 with loads started on speculation, gives 6.800 on seed 1 in the RTL, but it adds about 2,200 cells to the partition, far more than the spare cells hold, so it would need an ECO that places new cells (class7-throughput-2). The hand-off views of both levels are written by `make views` and `make signoff`. On the layouts of this revision they were written by the targets one at a time (top-eco-5).
+The class-7 ECO runs on the signed partition's routed database, on 111 spare gates with no cell moved or removed, and its route ends clean against that database in six rounds, in 64 min against about 88 min for a rebuild (part-eco-5). A net that the ECO's route took up again whole came out over the slew limit (28 pins at SS, worst 352 ps), so a slew step after the reroute rounds now buffers such nets on the extracted database and routes the changed nets. It added one buffer and took the worst slew to 301.4 ps (part-eco-7, run on part-eco-5's database), and a whole `make part-eco` with it gave the same routes, buffer and figures (part-eco-8). The Vt repair then runs on the clean database, and setup is met (+7.0 ps). The ECO'd partition's sign-off run passes every check but the bench rows of the debt cause and the checks that follow them: routing, DRC, LVS, electrical, equivalence with the patched RTL, the frozen outline, pins, placement and clock tree, power and IR drop (part-eco-7). make top-eco reads the repaired top of top-route-14 again from its DEF with the ECO'd partition's abstract, and merges the ECO'd layout into its GDS. Its sign-off run passes the frozen check (every cell, wire, pin and the outline of the top as signed), gives the top's timing (setup +0.2 ps, hold +5.3 ps at FF) and IR drop of 2.60% and 2.44% with the ECO'd partitions, and ends OPEN on the pending rows (top-eco-5). Until top-eco-4 the database was a copy of the signed one, which the command refused as its own frozen start. Flat timing after the ECO passes too, at SS and FF in both modes: setup +0.2 ps and hold +13.0 ps at SS, hold +2.4 ps at FF (flat-timing-eco-5). On the laid-out ECO the workload run with the override on gives 6.783 G cells/s against the goal of 6.8, the slots lost to group loads where class 7's queues appear one by one (class7-throughput-1, class7-throughput-2). The port scheduler of loads-1 loses none and gives 6.800 with the override in the RTL, and it waits for the next layout run. The hand-off views of both levels are written by `make views` and `make signoff`. On the layouts of this revision they were written by the targets one at a time (top-eco-5).
 
 The table gives the specification's targets against what has been measured before and after the ECO, with the run that measured each figure (records in [runs/](runs/index.rst), commit of each run in its record).
 
@@ -20,9 +22,12 @@ The table gives the specification's targets against what has been measured befor
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +0.2 ps; flat +0.2 ps | partition +7.0 ps; top +0.2 ps; flat +0.2 ps | part-signoff-7, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
 | hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +3.2 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +2.4 ps FF | as above |
-| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.783 G cells/s with the override on (open, start-up of the run; four attempts, the fourth at 6.800 in the RTL only) | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1, class7-throughput-2 |
-| status event to first command | at most 18 cycles | 10 cycles | 10 cycles | bench `latency` (bench-2), part-eco-5 |
-| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 2,048, 4,160 and 2,304 bytes against 1,280 (open after three attempts at the cause) | the same, and the override run passes | bench-2, debt-1, debt-2, debt-3, mode-1, class7-bench-1 |
+| throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on in the RTL of loads-1, on seeds 1 to 12; 6.783 on the laid-out ECO | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1, loads-1 |
+| grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 7.140 with six-cell frames, 6.058 with 36-cell frames, 481.0 idle lanes per 1,000 cycles (open, debt cause; debt-4 reached 8.000 and 7.992 in the RTL only) | the same | bench `packet` (bench-4, loads-1), debt-4 |
+| idle lanes in the pause run | none | 4.0 per 1,000 cycles on seed 1; drr 108 idle lanes beside a port in packet mode (open, debt cause) | the same | bench `pause`, `drr` (bench-4, loads-1) |
+| grants per cycle, queues spread over the groups | 8 | 8.000 with 640 random queues, 2.000 in one partition with one queue a group (7.993 and 1.998 before loads-1) | 8.000 and 2.000 with the override (7.842 before) | bench `events` (bench-4, loads-1) |
+| status event to first command | at most 18 cycles | 8 cycles (10 on the laid-out RTL) | 8 cycles (10 on the laid-out ECO) | bench `latency` (bench-2, loads-1), part-eco-5 |
+| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 9,216, 4,166 and 1,536 bytes against 1,280 on seed 1 (open after four attempts at the cause) | the same, and the override run passes | bench-2, bench-4, loads-1, debt-1 to debt-4, mode-1, class7-bench-1 |
 | SLVT share of cells | at most 35% | partition 21.4% (9,208 of 43,039 cells), top 0% | partition 21.7% (9,348 of 43,040), top 0% | `make targets` on part-repair-9 and top-route-14, and on part-eco-8 and top-eco-5 (top-eco-5) |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (55.1% after the floorplan's repair, 61.8% routed) | unchanged | `make targets` on part-route-4, part-signoff-3 |
 | channels between partitions | at most 12 um | 11.88 um, one FIFO in each and one in an east margin of that width, die 537.4 x 124.2 um (66,746 um2, goal at most 70,000) | unchanged | top-route-14, top-signoff-11 |
@@ -52,7 +57,9 @@ The RTL was first frozen at commit 50ec5b3 with five bench runs missing the per-
 - the write-back stage 0 clock gates open on enables from flops, and the bypass picks its youngest stage in S2 from flops (visibility-3, part-route-4);
 - a waiting node read holds its port back from the lane pick, from the design review of this revision (bench-3).
 
-Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. Three attempts at that cause were made and none was taken: debt flags with passes one a cycle (debt-1: packet and pause pass, 64% more cells, ports in packet mode below line rate), passes made within the grant (debt-2: packet passes, 36% more cells, pause still fails) and passes kept and undone (debt-3: packet passes at 13.8% more cells, pause fails by more, ports 1% slower). A fourth cause in core_reset, the time at which a PORT_MODE write counts, was closed by a rule in the interface specification that the design already kept, with the testbench changed to follow it (mode-1). The runs stay in signoff/pending with their figures. From here on the design changes only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy.
+Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. Three attempts at that cause were made and none was taken: debt flags with passes one a cycle (debt-1: packet and pause pass, 64% more cells, ports in packet mode below line rate), passes made within the grant (debt-2: packet passes, 36% more cells, pause still fails) and passes kept and undone (debt-3: packet passes at 13.8% more cells, pause fails by more, ports 1% slower). A fourth cause in core_reset, the time at which a PORT_MODE write counts, was closed by a rule in the interface specification that the design already kept, with the testbench changed to follow it (mode-1). The runs stay in signoff/pending with their figures. Until these faults were found, the design changed only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy. The mends change rtl/ itself, since they need a new layout run of each level, and the class-7 ECO stays a patch on that run's database (its patch only took new line numbers).
+
+The RTL was reopened again for faults that simulation found after the freeze, each with a test in the bench (bench-4). The top's are mended at commit 4388321: `port_ok` and the shaper count the picks still in flight instead of reserving three, the bucket's clamp stands above its depth by the picks not yet charged, the AXI slave ends a transfer caught by a core reset on `core_ready` itself, and its acceptance no longer sees the raw `arst_n` (top-faults-1). The group loads are mended in the port scheduler, whose group cache now writes through, with loads started by the arriving head and the loaded node taken by the choice in the load's second cycle (loads-1). The lanes left empty by choices in debt are open after a fourth attempt (debt-4). The idle-lane rule is judged in packet mode again, so packet and drr fail beside pause and core_reset.
 
 ## Tools
 
@@ -66,7 +73,7 @@ CI runs `bash .ci/run`, which runs `make ci`:
 - the partition flow through placement (`make part-place`), with `make check-floorplan` and its self-test on a bad input;
 - `signoff run --early` on the placed partition and on the top's synthesized netlist (on the partition's views from placement).
 
-The bench's runs that miss the per-queue byte bound are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
+The bench's failing runs (packet, events, pause, core_reset and drr) are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
 
 ## Make targets
 
