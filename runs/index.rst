@@ -1016,6 +1016,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 7 of 12 runs pass on both lists; packet 7.133 grants per cycle, events 7.993 (7.842 with the override), egress and axi_reset pass after the top's mends
      - 
      - bench-4.rst
+   * - loads-1
+     - dqs_part
+     - RTL testbench and detailed placement, write-through group cache and one-cycle loads started by the arriving head (taken)
+     - -44.8
+     - -2.47
+     - 
+     - 
+     - events 8.000 and 2.000 grants per cycle; override workload 6.800 G cells/s; 8 of 12 runs pass on both lists
+     - 5,606 cells in a port scheduler (5,689); placement area 12,301 um2
+     - loads-1.rst
+   * - debt-4
+     - dqs_part
+     - RTL testbench and detailed placement, pass counters and masks in the choice (not taken)
+     - -229.5
+     - -364
+     - 
+     - 
+     - packet 8.000 and 7.992 grants per cycle, pause and drr pass, core_reset fails
+     - 7,649 um2 of cells (5,946)
+     - debt-4.rst
 
 Cell counts
 -----------
