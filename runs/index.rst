@@ -1036,6 +1036,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - packet 8.000 and 7.992 grants per cycle, pause and drr pass, core_reset fails
      - 7,649 um2 of cells (5,946)
      - debt-4.rst
+   * - bypass-1
+     - dqs_part
+     - detailed placement, the write-back's address compares moved off the end of the queue choice in two ways (not taken)
+     - -81.4
+     - -36.6
+     - 
+     - 
+     - the bench's output unchanged
+     - 
+     - bypass-1.rst
 
 Cell counts
 -----------
