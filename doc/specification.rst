@@ -82,7 +82,7 @@ Reference model
 
 The reference model (``model/dqs_ref_model.sv``) is the ideal single scheduler: one cell at a time, with no pipeline. It receives every status event ``EVENT_LAG`` = 4 cycles after the event is on the pins and applies the rules above at once. That is the time at which every event takes effect in the design (see Events). Each time the design grants a cell on a port, the model makes one grant on that port from the queues visible to it then. The testbench compares each queue's served bytes in the design and in the model, which must stay within one quantum plus one cell (the queue's quantum plus 256 bytes).
 
-The model's grant for a command belongs to the cycle P in which the design picked it. A command that took the FIFO bypass reaches the pins in cycle P+4. A command that waited for word credit reaches them later, and its pick cycle follows from the pins as given in Command FIFO. The grant for a command picked in cycle P sees the status events that were on the pins up to cycle P-4 and the pause levels that were on the pins in cycle P-2. Grants of one partition are made in the order of its commands on the pins, and the two commands of one word share their P. The model's packet mode follows each ``PORT_MODE`` write from the pick given in Cells and packets, and the testbench takes the write's address, data and response from the pins.
+The model's grant for a command belongs to the cycle P in which the design picked it. A command that took the FIFO bypass reaches the pins in cycle P+4. A command that waited for word credit reaches them later, and its pick cycle follows from the pins as given in Command FIFO. The grant for a command picked in cycle P sees the status events that were on the pins up to cycle P-4 and the pause levels that were on the pins in cycle P-2. Grants of one partition are made in the order of its commands on the pins, and the two commands of one word share their P. The model's packet mode follows each ``PORT_MODE`` write from the pick given in Cells and packets, and the testbench takes the write's address, data and response from the pins. Since the first command under a new mode can be on the pins one cycle before the write's response, the testbench makes the model's grants for a word in the cycle after the word is on the pins.
 
 The model also holds the rule of the class-7 override (see Class-7 override) under its switch ``class7_override``, which is off by default, so that the frozen design is compared with the frozen rule. The testbench turns it on with the plusarg ``+class7_override``.
 

@@ -1046,6 +1046,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - the bench's output unchanged
      - 
      - bypass-1.rst
+   * - bench-5
+     - dqs_top
+     - RTL testbench, a PORT_MODE write in the model from the pick that it counts from, and a phase that checks that pick
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs pass on both lists; core_reset passes on seed 3 of the main list, and debt-4's final version passes it on seeds 1 to 4 of both lists
+     - 
+     - bench-5.rst
 
 Cell counts
 -----------

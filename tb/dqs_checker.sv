@@ -54,6 +54,19 @@ class dqs_checker;
   int              next_qid [16];  // -2 records the port's next command here
   int              eop_trigger [16];  // queue whose last cell sets next_qid to -2
 
+  // COMMANDS AWAITING THE MODEL'S GRANT, per partition
+  int              deferred_qid [4][$];
+  int unsigned     deferred_length [4][$];
+  bit              deferred_eop [4][$];
+  longint          deferred_cycle [4][$];
+  bit              deferred_steady [4][$];  // the override rule may judge the grant
+
+  // PORT_MODE CHANGES ON PORTS WITH EXACT GRANTS
+  longint          mode_from [16];  // M, first pick under the port's latest mode change
+  longint          open_pick [16];  // the port's last pick that locked or not by its mode alone
+  int              open_qid [16];
+  int unsigned     mode_decisive [2];  // such picks whose next grant shows the mode, in cycle M-1 and M
+
   function new(dqs_qm_model qm, dqs_egress_model egress, dqs_ref_model model);
     this.qm = qm;
     this.egress = egress;
@@ -75,6 +88,7 @@ class dqs_checker;
     exact_grants = 0;
     override_judged = 0;
     override_misses = 0;
+    mode_decisive = '{0, 0};
     foreach (credit_starved[part]) credit_starved[part] = 0;
     for (int qid = 0; qid < 4096; qid++) begin
       design_bytes[qid] = 0;
@@ -97,6 +111,8 @@ class dqs_checker;
       lock_qid[port] = -1;
       last_command_cycle[port] = -1000;
       mode_changed[port] = -1000;
+      mode_from[port] = -1000;
+      open_pick[port] = -1;
       shape_changed[port] = -1000;
       shape_burst[port] = 16;
     end
@@ -127,6 +143,8 @@ class dqs_checker;
       lock_qid[port] = -1;
       packet_mode[port] = 0;
       mode_changed[port] = cycle;
+      mode_from[port] = -1000;
+      open_pick[port] = -1;
       shape_rate[port] = 0;
       shape_burst[port] = 16;
       shape_changed[port] = cycle;
@@ -154,8 +172,6 @@ class dqs_checker;
     int port = port_of(qid);
     int class_index = class_of(qid);
     int index = packet_index[qid];
-    int model_qid, model_length;
-    bit model_eop;
 
     if (port / 4 != part) fail($sformatf("queue 0x%03x commanded on the lanes of partition %0d", qid, part));
     packet_index[qid] = eop ? 0 : index + 1;
@@ -195,25 +211,58 @@ class dqs_checker;
     end
 
     // class-7 override
-    if (core_ready && model.class7_override) check_override(part, qid);
     if (next_qid[port] == -2) next_qid[port] = qid;
     if (eop && qid == eop_trigger[port]) begin
       next_qid[port] = -2;
       eop_trigger[port] = -1;
     end
 
-    // model
+    // model, granted in the next cycle
     last_command_cycle[port] = cycle;
     design_bytes[qid] += length == 0 ? 256 : length;
-    if (core_ready) begin
+    deferred_qid[part].push_back(qid);
+    deferred_length[part].push_back(length);
+    deferred_eop[part].push_back(eop);
+    deferred_cycle[part].push_back(cycle);
+    deferred_steady[part].push_back(!credit_starved[part] && egress.pause_steady(port, 7, 12));
+  endfunction
+
+  // THE MODEL'S GRANTS FOR A WORD
+  // Called in the cycle after the word was on the pins, once the bench has seen whether a PORT_MODE
+  // response rose then, because such a write counts from the pick of a word that took the bypass.
+  // The model has seen the events, pauses and modes of the pick cycle, and design_bytes is still
+  // that of the word's cycle.
+  function void grant_word(int part, longint pick);
+    while (deferred_qid[part].size() != 0) begin
+      int qid = deferred_qid[part].pop_front();
+      int unsigned length = deferred_length[part].pop_front();
+      bit eop = deferred_eop[part].pop_front();
+      longint shown = deferred_cycle[part].pop_front();
+      bit steady = deferred_steady[part].pop_front();
+      int port = port_of(qid);
+      int model_qid, model_length;
+      bit model_eop, decisive, lock_open;
+
+      if (!core_ready) continue;
+      if (model.class7_override) check_override(part, qid, steady);
+      decisive = exact_port[port] && pick >= 0 && lock_decides(port);
+      lock_open = model.locked_queue[port] < 0;
       model_qid = model.grant(port, model_length, model_eop);
       if (port == watch_port)
-        $display("%0d port %0d design 0x%03x %0d%s model 0x%03x %0d%s", cycle, port, qid, length == 0 ? 256 : length,
+        $display("%0d port %0d design 0x%03x %0d%s model 0x%03x %0d%s", shown, port, qid, length == 0 ? 256 : length,
                  eop ? " eop" : "", model_qid, model_length, model_eop ? " eop" : "");
       if (exact_port[port]) begin
         exact_grants++;
         if (model_qid != qid)
           fail($sformatf("port %0d granted queue 0x%03x where the model grants queue 0x%03x", port, qid, model_qid));
+        if (decisive && model_qid != qid)
+          fail($sformatf("port %0d took the other mode at its pick in cycle %0d, with a PORT_MODE write counting from pick %0d",
+                         port, open_pick[port], mode_from[port]));
+      end
+      open_pick[port] = -1;
+      if (exact_port[port] && pick >= 0 && lock_open && model_qid >= 0 && !model_eop) begin
+        open_pick[port] = pick;
+        open_qid[port] = model_qid;
       end
       if (model_check_on) begin
         compare_bytes(qid);
@@ -222,11 +271,28 @@ class dqs_checker;
     end
   endfunction
 
+  // A pick that is not under a lock and does not end its packet locks the port by its mode alone.
+  // When it falls in cycle M-1 or M, the port's next grant shows which mode it took if the queue's
+  // class is paused for that grant and another class waits, because then only a lock keeps the port
+  // on the queue.
+  function bit lock_decides(int port);
+    int class_index;
+    if (open_pick[port] < 0 || open_pick[port] < mode_from[port] - 1 || open_pick[port] > mode_from[port]) return 0;
+    class_index = class_of(open_qid[port]);
+    if (!model.paused[port][class_index]) return 0;
+    for (int other = 0; other < 8; other++)
+      if (other != class_index && model.class_active_count[port][other] != 0 && !model.paused[port][other]) begin
+        mode_decisive[open_pick[port] == mode_from[port]]++;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   // The model's state before its grant is the design's at the pick, as for the byte bound. A grant
   // of classes 0 to 6 is judged only when class 7's pause has been steady for 12 cycles, twice its
   // way from the pins to the command, and while the partition had word credit, so that the command
-  // left without a FIFO backlog.
-  function void check_override(int part, int qid);
+  // left without a FIFO backlog. Both are taken when the command is on the pins.
+  function void check_override(int part, int qid, bit steady);
     int port = port_of(qid);
     int class_index = class_of(qid);
     if (class_index != 7 && model.class_active_count[port][7] != 0 && model.paused[port][7]) override_paused[port]++;
@@ -235,7 +301,7 @@ class dqs_checker;
       override_behind_lock[port]++;
       return;
     end
-    if (credit_starved[part] || !egress.pause_steady(port, 7, 12)) return;
+    if (!steady) return;
     override_judged++;
     if (class_index != 7) begin
       override_misses++;

@@ -147,6 +147,7 @@ module dqs_tb;
   dqs_checker      checks = new(qm, egress, model);
 
   bit [127:0]      pause_level = 0;
+  bit [15:0]       pause_in_turn = 0;  // ports whose classes 0 and 1 take turns unpaused
   bit              events_on = 1;
   bit              output_check_on = 0;  // outputs are judged once the first reset has acted
   longint          reset_fall_cycle = -1;
@@ -166,7 +167,9 @@ module dqs_tb;
   localparam int unsigned PAUSE_LAG = 2;
 
   // PORT_MODE writes as the pins show them. A write counts for the picks from MODE_LEAD cycles
-  // before the first cycle of its OKAY response on axi_bvalid.
+  // before the first cycle of its OKAY response on axi_bvalid. The command of the first such pick
+  // can be on the pins in the cycle before that response, so the model grants every word one cycle
+  // after the pins show it.
   localparam int unsigned MODE_LEAD = 5;
   logic [11:0]     seen_write_address = 0;
   logic [3:0]      seen_write_data = 0;
@@ -191,12 +194,30 @@ module dqs_tb;
   function automatic void apply_modes(int part, longint pick);
     while (mode_cycle[part].size() != 0 && mode_cycle[part][0] <= pick) begin
       bit [3:0] modes = mode_value[part].pop_front();
-      void'(mode_cycle[part].pop_front());
-      for (int k = 0; k < 4; k++) model.packet_mode[part * 4 + k] = modes[k];
+      longint first = mode_cycle[part].pop_front();
+      for (int k = 0; k < 4; k++) begin
+        if (model.packet_mode[part * 4 + k] != modes[k]) checks.mode_from[part * 4 + k] = first;
+        model.packet_mode[part * 4 + k] = modes[k];
+      end
     end
   endfunction
 
   dqs_fifo_follower fifo = new();
+  longint          word_pick [4] = '{-1, -1, -1, -1};  // pick cycle of the word on the pins in the last cycle
+  bit [127:0]      word_pause [4];
+
+  // The model's view at the pick, then its grants.
+  function automatic void grant_last_word(int part);
+    if (word_pick[part] >= 0) begin
+      apply_events(part, word_pick[part] - EVENT_LAG);
+      apply_modes(part, word_pick[part]);
+      for (int port = part * 4; port < part * 4 + 4; port++)
+        for (int class_index = 0; class_index < 8; class_index++)
+          model.paused[port][class_index] = word_pause[part][port * 8 + class_index];
+    end
+    checks.grant_word(part, word_pick[part]);
+    word_pick[part] = -1;
+  endfunction
 
   function automatic void apply_events(int part, longint last_cycle);
     while (model_event[part].size() != 0 && longint'(model_event_cycle[part][0]) <= last_cycle) begin
@@ -220,6 +241,13 @@ module dqs_tb;
                                        axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
       fail("an output is unknown after reset");
     if (output_check_on && eg_ready !== qs_ready) fail("eg_ready differs from qs_ready");
+
+    // model grants for the last cycle's words
+    // The responses are taken before a fall of qs_ready clears the writes, because a write answered
+    // in the first cycle with qs_ready low is answered OKAY and counts for the words before the reset.
+    watch_mode_writes();
+    for (int part = 0; part < 4; part++) grant_last_word(part);
+
     if (!ready && checks.core_ready) begin
       checks.ready_fell();
       fifo.ready_fell();
@@ -239,7 +267,6 @@ module dqs_tb;
       fifo.ready_rose();
     end
     checks.start_cycle();
-    watch_mode_writes();
 
     if (cycle >= trace_from && cycle < trace_to) begin
       for (int lane = 0; lane < 8; lane++)
@@ -259,15 +286,10 @@ module dqs_tb;
         port_of_lane[half] = int'(dq_qid[lane * 12 +: 12]) >> 8;
       end
 
-      // the model's view at the pick
+      // pick cycle and pause of the word
       fifo.step(part, valid, egress.pause_before(PAUSE_LAG + fifo.PICK_TO_RELAY + 1));
-      if (fifo.pick_cycle[part] >= 0) begin
-        apply_events(part, fifo.pick_cycle[part] - EVENT_LAG);
-        apply_modes(part, fifo.pick_cycle[part]);
-        for (int port = part * 4; port < part * 4 + 4; port++)
-          for (int class_index = 0; class_index < 8; class_index++)
-            model.paused[port][class_index] = fifo.pick_pause[part][port * 8 + class_index];
-      end
+      word_pick[part] = fifo.pick_cycle[part];
+      word_pause[part] = fifo.pick_pause[part];
 
       for (int half = 0; half < 2; half++) begin
         int lane;
@@ -281,7 +303,7 @@ module dqs_tb;
       if (valid == 2'b11 && port_of_lane[0] == port_of_lane[1])
         fail($sformatf("partition %0d commanded port %0d on both lanes", part, port_of_lane[0]));
       checks.check_lanes(part, valid, port_of_lane[0], port_of_lane[1]);
-      apply_events(part, fifo.first_open_pick(part) - EVENT_LAG);
+      apply_events(part, (word_pick[part] >= 0 ? word_pick[part] : fifo.first_open_pick(part)) - EVENT_LAG);
     end
 
     // execution and status events
@@ -311,8 +333,13 @@ module dqs_tb;
     dq_credit = qm.step_credit(ready);
     fifo.credit(dq_credit);
     eg_credit = egress.step_credit(ready);
-    egress.set_pause(pause_level);
     eg_pause = pause_level;
+    for (int port = 0; port < 16; port++)
+      if (pause_in_turn[port]) begin
+        eg_pause[port * 8] = (cycle + port) % 4 != 0;
+        eg_pause[port * 8 + 1] = (cycle + port) % 4 != 2;
+      end
+    egress.set_pause(eg_pause);
 
     if (cycle >= max_cycles) begin
       fail($sformatf("watchdog: the run did not end within %0d cycles", max_cycles));
@@ -475,6 +502,7 @@ module dqs_tb;
       8: return 1280 + 1 + random_below(256);
       9: return 8960 + 1 + random_below(256);
       10: return 256 * random_below(8) + 1 + random_below(256);
+      11: return 257 + random_below(768);
       default: return 256;
     endcase
   endfunction
@@ -1189,6 +1217,48 @@ module dqs_tb;
     end
     node_read(7, 0, 8'h33, word);
     if (word != 0) fail($sformatf("queue word 0x33 of port 7 reads 0x%016x after the walker", word));
+
+    mode_writes_in_traffic();
+  endtask
+
+  // PORT_MODE WRITES IN TRAFFIC
+  // Ports 5 and 6 hold packets of 2 to 4 cells in four queues of class 0 and four of class 1. Each
+  // class is unpaused in one cycle of four, class 1 two cycles after class 0, so in cell mode every
+  // pick takes the other class and only a lock keeps a port on its queue. Port 6 runs one cycle
+  // behind port 5, so the two are picked on cycles of opposite parity, while responses on axi_bvalid
+  // keep one parity. Each write then meets one port in the cycle before it counts and the other in
+  // its first cycle, and a mode taken one pick early or late shows as a grant unlike the model's.
+  // Packets of at most 4 cells leave no node in debt at the reset quanta. The pauses stay on until
+  // the queues are empty, because the model moves the class pointer by the pause of the pick and
+  // not by that of the next cycle.
+  task automatic mode_writes_in_traffic();
+    int ports [2] = '{5, 6};
+    int unsigned writes = 0;
+    backlog_queue.delete();
+    backlog_depth = 2;
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    foreach (ports[index]) begin
+      backlog_ports(ports[index], ports[index], 2, 1, 4, 11);
+      checks.exact_port[ports[index]] = 1;
+      pause_in_turn[ports[index]] = 1;
+    end
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(200);
+    repeat (24) begin
+      set_port_modes(1, writes % 2 == 0 ? 4'b0110 : 4'b0000);
+      writes++;
+      wait_cycles(30 + random_below(60));
+    end
+    drain(4000);
+    backlog_queue.delete();
+    foreach (ports[index]) checks.exact_port[ports[index]] = 0;
+    pause_in_turn = 0;
+    $display("core_reset: %0d PORT_MODE writes in traffic, the mode shown by %0d picks in the cycle before a write counts and %0d in its first cycle",
+             writes, checks.mode_decisive[0], checks.mode_decisive[1]);
+    if (checks.mode_decisive[0] == 0 || checks.mode_decisive[1] == 0)
+      fail("the PORT_MODE writes in traffic did not show the mode of both picks next to the pick from which a write counts");
   endtask
 
   // EGRESS AND SHAPERS
@@ -1616,6 +1686,7 @@ module dqs_tb;
       "egress":     test_egress();
       default:      fail($sformatf("unknown test %s", test));
     endcase
+    for (int part = 0; part < 4; part++) grant_last_word(part);
     $display("%0d cells commanded, largest byte gap to the model %0d (%0d against its bound), %0d lane decisions judged, %0d lanes idle beside an eligible port",
              qm.cells_commanded, checks.max_byte_gap, checks.max_byte_excess, checks.idle_checks, checks.idle_lanes);
     $display("FIFO: %0d of %0d words late, %0d written to the macro, at most %0d held, longest wait %0d cycles, %0d cycles held",
