@@ -73,7 +73,7 @@ CI runs `bash .ci/run`, which runs `make ci`:
 - the partition flow through placement (`make part-place`), with `make check-floorplan` and its self-test on a bad input;
 - `signoff run --early` on the placed partition and on the top's synthesized netlist (on the partition's views from placement).
 
-The bench's failing runs (packet, events, pause, core_reset and drr) are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
+The bench's failing runs (packet, pause, core_reset and drr) are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
 
 ## Make targets
 
