@@ -1056,6 +1056,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 8 of 12 runs pass on both lists; core_reset passes on seed 3 of the main list, and debt-4's final version passes it on seeds 1 to 4 of both lists
      - 
      - bench-5.rst
+   * - crossings-1
+     - dqs_top
+     - placement on the partition's views from its clock tree, and the sign-off command's crossing check on the placed database, before and after the AXI mend
+     - 
+     - 
+     - 
+     - 
+     - crossings fail before the mend (arst_n reaches 12 registers and gate enables) and pass after it
+     - 
+     - crossings-1.rst
 
 Cell counts
 -----------
