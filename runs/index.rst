@@ -1066,6 +1066,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - crossings fail before the mend (arst_n reaches 12 registers and gate enables) and pass after it
      - 
      - crossings-1.rst
+   * - debt-5
+     - dqs_part
+     - RTL testbench and detailed placement, debt bits beside the active bits and leave sets in flops (not taken)
+     - -288.7
+     - -460
+     - 
+     - 
+     - packet 8.000 and 8.000 grants per cycle on seeds 1 to 4; with bench-5's bench core_reset fails in its new phase, and class7 on the ECO's list
+     - 60,627 cells, 8,749 um2 (36,697, 6,028)
+     - debt-5.rst
 
 Cell counts
 -----------

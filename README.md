@@ -6,7 +6,7 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. Simulation found faults in the frozen RTL, and the RTL was reopened for them (see RTL freeze). The top's three faults, egress credit and shaper tokens reserved for three grants, a transfer caught by a core reset answered OKAY with the previous response, and the raw `arst_n` in the AXI slave's acceptance, are mended at commit 4388321 (top-faults-1). Of the partition's two, the group loads that left lanes idle are mended in the port scheduler (a write-through group cache and one-cycle loads started by the arriving head, loads-1), and a choice still in debt after its quantum still leaves its lane empty. The testbench has a run or a phase for each fault and judges the idle-lane rule in packet mode again (bench-4). 8 of its 12 runs pass on both lists, with workload at 6.800 G cells/s, 6.800 also with the class-7 override. packet, pause, core_reset and drr fail for the debt cause, each on a row of signoff/pending. With every port backlogged in packet mode the block grants 7.140 cells per cycle (six-cell frames) and 6.058 (36-cell frames) against 8. A fourth attempt at the debt cause, pass counters and masks in the choice, reached 8.000 and 7.992 grants per cycle and passed pause and drr, but it placed at -229.5 ps with 29% more cell area, so it is not taken (debt-4). Since the bench fails, gatesim, coverage and mutants cannot pass either.
+The design is not signed off. Simulation found faults in the frozen RTL, and the RTL was reopened for them (see RTL freeze). The top's three faults, egress credit and shaper tokens reserved for three grants, a transfer caught by a core reset answered OKAY with the previous response, and the raw `arst_n` in the AXI slave's acceptance, are mended at commit 4388321 (top-faults-1). Of the partition's two, the group loads that left lanes idle are mended in the port scheduler (a write-through group cache and one-cycle loads started by the arriving head, loads-1), and a choice still in debt after its quantum still leaves its lane empty. The testbench has a run or a phase for each fault and judges the idle-lane rule in packet mode again (bench-4). 8 of its 12 runs pass on both lists, with workload at 6.800 G cells/s, 6.800 also with the class-7 override. packet, pause, core_reset and drr fail for the debt cause, each on a row of signoff/pending. With every port backlogged in packet mode the block grants 7.140 cells per cycle (six-cell frames) and 6.058 (36-cell frames) against 8. A fourth attempt at the debt cause, pass counters and masks in the choice, reached 8.000 and 7.992 grants per cycle and passed pause and drr, but it placed at -229.5 ps with 29% more cell area, so it is not taken (debt-4). A fifth, with debt bits beside the active bits and the children that leave debt first kept in flops, granted 8.000 in both packet phases but grew the partition by 45%, placed at -288.7 ps and failed two bench runs, so it is not taken either (debt-5). Since the bench fails, gatesim, coverage and mutants cannot pass either.
 
 The layouts and figures below are of the RTL before these mends, and both levels and the class-7 ECO need a new layout run, which has not been made. The mended partition places at -44.8 ps before its tree, against -94.5 ps for the frozen RTL (loads-1), and the mended top at -4.3 ps on the partition's placed views (top-faults-1). On those layouts every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-5), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-5).
 
@@ -59,7 +59,7 @@ The RTL was first frozen at commit 50ec5b3 with five bench runs missing the per-
 
 Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. Three attempts at that cause were made and none was taken: debt flags with passes one a cycle (debt-1: packet and pause pass, 64% more cells, ports in packet mode below line rate), passes made within the grant (debt-2: packet passes, 36% more cells, pause still fails) and passes kept and undone (debt-3: packet passes at 13.8% more cells, pause fails by more, ports 1% slower). A fourth cause in core_reset, the time at which a PORT_MODE write counts, was closed by a rule in the interface specification that the design already kept, with the testbench changed to follow it (mode-1). The runs stay in signoff/pending with their figures. Until these faults were found, the design changed only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy. The mends change rtl/ itself, since they need a new layout run of each level, and the class-7 ECO stays a patch on that run's database (its patch only took new line numbers).
 
-The RTL was reopened again for faults that simulation found after the freeze, each with a test in the bench (bench-4). The top's are mended at commit 4388321: `port_ok` and the shaper count the picks still in flight instead of reserving three, the bucket's clamp stands above its depth by the picks not yet charged, the AXI slave ends a transfer caught by a core reset on `core_ready` itself, and its acceptance no longer sees the raw `arst_n` (top-faults-1). The sign-off command's crossing check, run on placed tops since the routed one has not been rebuilt, finds `arst_n` at 12 registers and gate enables of the slave before the mend and only at its synchronizer after it, with no waiver (crossings-1). The group loads are mended in the port scheduler, whose group cache now writes through, with loads started by the arriving head and the loaded node taken by the choice in the load's second cycle (loads-1). The lanes left empty by choices in debt are open after a fourth attempt (debt-4). The idle-lane rule is judged in packet mode again, so packet and drr fail beside pause and core_reset.
+The RTL was reopened again for faults that simulation found after the freeze, each with a test in the bench (bench-4). The top's are mended at commit 4388321: `port_ok` and the shaper count the picks still in flight instead of reserving three, the bucket's clamp stands above its depth by the picks not yet charged, the AXI slave ends a transfer caught by a core reset on `core_ready` itself, and its acceptance no longer sees the raw `arst_n` (top-faults-1). The sign-off command's crossing check, run on placed tops since the routed one has not been rebuilt, finds `arst_n` at 12 registers and gate enables of the slave before the mend and only at its synchronizer after it, with no waiver (crossings-1). The group loads are mended in the port scheduler, whose group cache now writes through, with loads started by the arriving head and the loaded node taken by the choice in the load's second cycle (loads-1). The lanes left empty by choices in debt are open after a fifth attempt (debt-4, debt-5). The idle-lane rule is judged in packet mode again, so packet and drr fail beside pause and core_reset.
 
 ## Tools
 
