@@ -45,3 +45,5 @@ With bench-5's bench the patch fails core_reset on both lists in the phase of PO
 The worst placed paths run from the configuration's node-read address and from ``pause_held`` through the class choice to the class nodes and to the flops of the leave sets, which are made again in the cycle that their inputs change. The leave sets, the rounds, the sweeps and the counts' decoding grow each port scheduler by about 60%.
 
 The attempt is not taken: it is the first that meets the rule in both packet phases on every seed, but it adds 45% to the partition's cell area, which the partition's outline and its 52% starting utilization cannot hold, and its timing at placement is six times main's. It also fails the bench, as above. Its inexact cases by design (counts above 17 quanta, a queue's round modulo 16) were not measured.
+
+A next attempt can keep this rule and its node formats, which the bench's packet phases accept, but should first find where the 24,000 added cells go, and then make the leave sets in a cycle of their own from registered counts instead of in the cycle that changes their inputs.

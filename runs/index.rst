@@ -1076,6 +1076,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - packet 8.000 and 8.000 grants per cycle on seeds 1 to 4; with bench-5's bench core_reset fails in its new phase, and class7 on the ECO's list
      - 60,627 cells, 8,749 um2 (36,697, 6,028)
      - debt-5.rst
+   * - part-route-7
+     - dqs_part
+     - detailed route of 301d169, the first layout after the group-load mend (its repair stage not finished)
+     - -17.3
+     - -1.46
+     - -0.22
+     - 
+     - 0 violations
+     - 43,105 cells, 61% utilization
+     - part-route-7.rst
 
 Cell counts
 -----------
