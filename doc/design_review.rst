@@ -205,7 +205,7 @@ The reviewer had only the requirements, the specification and the interface. The
      - "Loads and node reads are not started in a cycle in which a head event arrives or waits" reads two ways. If "waits" means every cycle in the buffer, a group load behind an uncached event starts a cycle later (11 cycles to the pins, not 10), and a stream of events every second cycle holds the load off for the whole stream.
      - medium
      - The text now says what the RTL does: not in cycle E, nor in E+1 when a grant's S2 takes E+1.
-     - ``latency`` (10 cycles), ``make model``
+     - ``latency`` (8 cycles), ``make model``
    * - R4-3
      - The budget text gave the top's side of every partition input a wire of at most 60 um, but the configuration request leaves a hub that serves two partitions, up to about 130 um away.
      - medium

@@ -533,7 +533,7 @@ Pause, credit and shaper
 
 A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
 
-Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. That head starts the load of its group, and the choice takes the loaded node in the load's second cycle, so the override costs no slot: the workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1). Before the write-through cache and these loads it gave 6.783 (runs class7-throughput-1 and class7-throughput-2).
+Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. That head starts the load of its group, and the choice takes the loaded node in the load's second cycle, so the override costs no slot: the workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
 
 Where the override meets other updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
