@@ -326,7 +326,7 @@ Credits and flags
 
 A grant is counted against its port's egress credit and shaper tokens when its command enters the FIFO's relay register (``take``). A pick in cycle P needs ``port_ok`` in cycle P-1, which the top sets from the counters of cycle P-2, and its command enters the relay register in cycle P+3. The counters of cycle t therefore lack the picks of cycles t-3 to t+1. The pick of t-3 is known exactly, since its ``take`` is high in t. Of the others only those whose ``port_ok`` was high can exist, and since a port is never picked in two cycles running, at most one falls in the pair t-2, t-1 and one in the pair t, t+1. The top keeps the last three ``port_ok`` values of each port and counts these picks in flight (0 to 3). It sets ``port_ok`` while the egress credit exceeds that count, the shaper's whole tokens exceed it (or the shaper is off), and the command FIFO does not hold the partition's picks (see Command FIFO). No port is granted beyond its credit, and a port with a single credit is still served.
 
-The bucket adds its rate in every cycle and is clamped at its depth. A pick lowers the tokens only three cycles later, so the clamp stands above the depth by the picks made and not yet charged (at most 2). Without that margin a small bucket would drop the tokens that arrive while its picks are under way.
+The bucket adds its rate in every cycle and is clamped at its depth. A pick lowers the tokens only three cycles later, and the flag already requires the tokens to exceed the picks in flight, so no burst exceeds the depth plus the tokens that the rate adds during the burst. A bucket of depth 4 still reaches its configured rate (0.390 cells per cycle at every depth in run egress).
 
 The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero. The counter sits beside the FIFO control in the channel, where the FIFO decides in each cycle whether to send a word or read one ahead, and it takes each credit from the pin register at mid-north one cycle after the pins.
 

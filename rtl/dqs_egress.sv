@@ -10,7 +10,6 @@ module dqs_egress (
   input  logic [3:0]       hold,
   output logic [15:0]      port_ok,
   output logic [15:0][1:0] in_flight,     // picks that the counters do not hold yet
-  output logic [15:0][1:0] uncharged,     // picks made and not charged after this cycle
   output logic [127:0]     pause,
   output logic [15:0][7:0] credit
 );
@@ -48,8 +47,7 @@ module dqs_egress (
   // PICKS IN FLIGHT
   // A pick in cycle P needs port_ok in cycle P-1 and is charged by take in cycle P+3, and a port
   // is never picked in two cycles in a row. The counters of cycle t therefore lack the pick that
-  // take shows and at most one pick in each of the cycle pairs t-2, t-1 and t, t+1. The picks of
-  // cycles t-2 to t are made and still to be charged after this cycle.
+  // take shows and at most one pick in each of the cycle pairs t-2, t-1 and t, t+1.
   logic [15:0][2:0] port_ok_history;      // bit 0 the latest
 
   always_ff @(posedge clk)
@@ -64,7 +62,6 @@ module dqs_egress (
 
     assign history = port_ok_history[port];
     assign in_flight[port] = 2'(take[port]) + 2'(history[2] | history[1]) + 2'(history[0] | port_ok[port]);
-    assign uncharged[port] = (history[2] & history[0]) ? 2'd2 : 2'(|history);
   end
 
   // PORT FLAGS

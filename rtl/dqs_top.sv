@@ -314,7 +314,6 @@ module dqs_top (
   // EGRESS AND SHAPERS
   logic [15:0]         token_ok;
   logic [15:0][1:0]    in_flight;
-  logic [15:0][1:0]    uncharged;
   logic [15:0][7:0]    egress_credit;
   logic [15:0]         rate_write;
   logic [15:0]         burst_write;
@@ -333,7 +332,6 @@ module dqs_top (
     .hold       (hold),
     .port_ok    (port_ok),
     .in_flight  (in_flight),
-    .uncharged  (uncharged),
     .pause      (pause),
     .credit     (egress_credit)
   );
@@ -348,7 +346,6 @@ module dqs_top (
       .write_data  (shape_data[port / 8]),
       .take        (take[port]),
       .in_flight   (in_flight[port]),
-      .uncharged   (uncharged[port]),
       .rate        (rate[port]),
       .burst       (burst[port]),
       .token_ok    (token_ok[port])
