@@ -52,8 +52,10 @@ fi
 # Files that a step can read, as patterns of the paths (each followed by a space) left out of
 # the checksum
 unread_by_all='^(runs/|doc/|README\.md |\.ci/|scripts/signoff\.sh )'
-unread_by_builds='^(signoff/pending |tests/)'
+unread_by_builds='^(signoff/pending |tests/|tb/|model/dqs_ref_model\.sv |model/murphi/)'
 unread_by_part='^(flow/top/|flow/top\.mk |flow/repair/dqs_top\.tcl |constraints/dqs_top|signoff/dqs_top)'
+# RTL of the top alone, which the partition's build stages do not read (designs/dqs_part.json)
+unread_by_part_build='^(design\.json |rtl/(dqs_top|dqs_qs_in|dqs_cmd_fifo|dqs_dq_out|dqs_egress|dqs_shaper|dqs_axi|dqs_regs|dqs_rf_64x64|dqs_sync)\.sv )'
 unread_by_top_route='^(flow/repair/|eco/|signoff/)'
 step_class() {
   case $1 in
@@ -69,7 +71,7 @@ content_key() {  # NAME
   class=$(step_class "$1")
   git ls-files -s | awk '{print $4, $2}' | grep -v -E "$unread_by_all" |
     { case $class in
-        part) grep -v -E "$unread_by_builds" | grep -v -E "$unread_by_part";;
+        part) grep -v -E "$unread_by_builds" | grep -v -E "$unread_by_part" | grep -v -E "$unread_by_part_build";;
         top-route) grep -v -E "$unread_by_builds" | grep -v -E "$unread_by_top_route";;
         build) grep -v -E "$unread_by_builds";;
         part-check) grep -v -E "$unread_by_part";;

@@ -51,10 +51,13 @@ if { $::env(ECO_REROUTE_FINISH) ne "" } {
 # DETAILED ROUTE
 source [file dirname [info script]]/route.tcl
 
-# A round routes a few dozen nets, so obstructions can reach further from their guides at little
-# cost. The wires beside the markers that part-signoff-5 found had probably left their guides by
-# more than the first round's margin.
-set ::eco_obstruction_margin 2000
+# A round of a few dozen nets can draw obstructions further from their guides at little cost.
+# The wires beside the markers that part-signoff-5 found had probably left their guides by more
+# than the first round's margin. A round of 98 nets with the wide margin reached 45.5 GB and was
+# killed (part-route-7), so longer lists keep the first round's margin.
+if { [llength $names] <= 40 } {
+  set ::eco_obstruction_margin 2000
+}
 lassign [eco_route $block $names {} $::env(ECO_REROUTE_REPORT)] violations lines
 puts [join $lines \n]
 
