@@ -87,7 +87,13 @@ part-checksums:
 	  { echo $$stage; test -z "$$files" || md5sum $$files | sed 's| $(PART_ROOT)/| |'; } | \
 	    cmp -s - $(PART_WORK)/$$stage.sum || \
 	    { echo $$stage; test -z "$$files" || md5sum $$files | sed 's| $(PART_ROOT)/| |'; } > $(PART_WORK)/$$stage.sum; \
+	  test -z "$$files" || touch -r $(PART_WORK)/$$stage.sum $$files; \
 	done
+	@touch -r $(PART_WORK)/settings.sum $(PART_SETTINGS)
+
+# ORFS also follows the dates of the hooks that it is given, and a fresh checkout dates them
+# anew, so the floorplan of part-route-7's results ran again in a new checkout. Each file
+# therefore takes the date of its checksum file, which changes only with the content.
 
 # With a recipe, even one that does nothing, make reads the dates of the checksum files again
 # after the checksums have run. Without one, a change restarted its stage one call of make late.

@@ -159,6 +159,13 @@ top-checksums: $(TOP_PART_FILES)
 	  $(call top_sum,route,$(TOP_ROUTE_SETTINGS)) > $(TOP_WORK)/route.sum
 	@$(call top_sum,final,$(TOP_FINAL_SETTINGS)) | cmp -s - $(TOP_WORK)/final.sum || \
 	  $(call top_sum,final,$(TOP_FINAL_SETTINGS)) > $(TOP_WORK)/final.sum
+	@touch -r $(TOP_WORK)/settings.sum $(TOP_SETTINGS)
+	@test -z "$(strip $(TOP_CTS_SETTINGS))" || touch -r $(TOP_WORK)/cts.sum $(TOP_CTS_SETTINGS)
+	@test -z "$(strip $(TOP_ROUTE_SETTINGS))" || touch -r $(TOP_WORK)/route.sum $(TOP_ROUTE_SETTINGS)
+	@test -z "$(strip $(TOP_FINAL_SETTINGS))" || touch -r $(TOP_WORK)/final.sum $(TOP_FINAL_SETTINGS)
+
+# ORFS follows the dates of its hooks, so each takes the date of its checksum file, as in the
+# partition's flow.
 
 # With a recipe, even one that does nothing, make reads the dates of the checksum files again
 # after the checksums have run. Without one, a change restarted its stage one call of make late.
