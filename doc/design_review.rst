@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), and a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO). Each review worked concrete cases through the plan, and each finding below was fixed in the specification or is stated there as a limit. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), and a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node). Each review worked concrete cases through the plan. Each finding of the first four was fixed in the specification or is stated there as a limit, and the fixes of the fifth are proposals that the specification does not contain yet. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review
 ------------
@@ -227,3 +227,52 @@ The reviewer had only the requirements, the specification and the interface. The
      - The margins are 541 ps after uncertainty on both sides. The synthesized cell count is given once, from the partition's synthesis of this revision. The reviewer also read ``rst_n`` as registered at the partition's input, which would break "every register sees it on the same edge"; the partition uses the top's synchronized reset directly, so that part needs no fix.
      - partition synthesis (runs/)
 
+Fifth review
+------------
+
+The fifth review covered the change to the group loads: the write-through group cache, the load that a head event starts for its own group, the choice from the loaded node in the load's second cycle, and the loads ahead of need. The reviewer had the requirements, the specification and the interface. The port scheduler's RTL was read after the findings were written, and each case was simulated on the port scheduler alone with a directed testbench that is not kept in the repository. The change removed the rule that a port loads a missing group before it becomes ready again. A cache that holds another group than the choice, with none of the remaining loads bringing the chosen one, therefore stops the port until a head event for that group arrives, and the QM sends none for queues that it has already reported (R5-1 to R5-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R5-1
+     - Packet mode, group quanta of 1,024 bytes, the port locked on a 20-cell packet of class 3 group 0, which is spent after its fourth cell. A head for class 3 group 1 starts its load, and "installed only if its class, unless locked, still chooses that group" installs it, either because the class is locked or because its DRR choice is now group 1. The next locked cell's S2 then charges group 1, or the port waits for group 0, which nothing loads. With "locked" read as the port, a class-5 load during the lock is installed although class 5 chooses its cached group 0, and after the packet class 5 waits for a group that no load brings.
+     - high
+     - Proposed: a load is installed when its group is the one that its class's choice takes in the load's second cycle, and the locked class's choice is the locked queue's group. The RTL installs no load in the locked class and judges the other classes by their own choice.
+     - no run aims at it yet (``packet`` with heads for other groups of the locked class, ``class7`` with class-7 heads for two groups during another class's packet)
+   * - R5-2
+     - Packet mode, group 0 with 256 bytes of deficit left and group 1 eligible. The first cell of a 5-cell packet of group 0 spends group 0 and sets the lock in its S2. The lock flop is still clear in that S2 and S1 made the prefetch, so "while the port is locked ... the swap waits" does not stop the swap to group 1. The locked queue's group is then missing, and no load brings it back, since the locked class loads nothing ahead of need.
+     - high
+     - Proposed: the S2 that sets the lock takes no swap. The RTL has this rule (the swap needs ``lock_granted`` low).
+     - no run aims at it yet (``packet``, a first cell that spends its group beside an eligible group)
+   * - R5-3
+     - "Whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded" names the next active group, not the choice. Packet mode, one class, a group quantum of four cells. After a locked packet in group 0 the pointer is on group 1, which is active and spent, and group 2 is eligible. The load ahead of need fetches group 1, which the class does not choose, so it is not installed and is fetched again in each spare cycle, and the port stalls. Read as "the next eligible group", the rule names none when every active group is spent, and the new round would start only at a choice.
+     - high
+     - Proposed: whenever the group that a class's choice would take (its first eligible group from the pointer, or with none eligible the first active one, and under a lock the locked queue's group) is neither cached nor being loaded, that group is loaded in the next cycle with the read port free, after head loads. This is the RTL's rule (``load_wanted``) apart from the locked class, and it turns R5-1 and R5-2 into lost cycles.
+     - no run aims at it yet (``packet`` with three groups of one class and frames longer than the group quantum), and ``make model`` once the port model has the new loads
+   * - R5-4
+     - Four busy ports in one partition, port 0 in packet mode. After a locked packet's last cell, when its group is no longer eligible, the port has no prefetched group ("Under a lock the prefetch is off"). In the cycle after that cell's S2 it is eligible but not ready, and a lane idles beside it. The wait is two cycles when an event reaches the port in that cycle, because loads ahead of need do not start in E. "The swap waits for the packet's last cell" also implies a swap that the missing prefetch rules out. The RTL shows the one-cycle wait.
+     - medium
+     - Proposed: keep the S1 prefetch under the lock and take the swap in the S2 of the packet's last cell, which knows from the queue node that the count is zero. Otherwise the wait of one or two cycles must be listed as a miss beside the debt case.
+     - ``packet`` counts it only for a port that had no event for 32 cycles, and there not apart from the debt cause
+   * - R5-5
+     - The S1 bullet says that the choice is made from flops, and the class-7 section says the same ("the same flops as any other"), while the Grant loop takes the loaded node from the macro's bypassed read data. A port built to the S1 bullet is not ready in a load's second cycle, so a head for an uncached group reaches the pins 9 cycles after the event instead of the 8 that Latency gives, and the override loses a slot. Events also calls E+2 a cycle "which no S2 can take", although the head's own load takes it.
+     - low
+     - Proposed: the S1 bullet names both sources of the group node, the class-7 sentence says "the same logic", and Events says "no other S2". The RTL follows the Grant loop.
+     - ``latency`` (8 cycles)
+   * - R5-6
+     - With write-through nothing writes the cache back, and the plan gives neither the cache's state after ``rst_n`` nor whether a head for a cached group starts a load. Take a core reset while group 0 of class 0 is cached with queues 0 and 1 active, followed by a head for queue 1 alone. A design that keeps the cache's data flops without reset and skips the load for a cached group grants queue 0, which the QM has not reported since the reset.
+     - low
+     - Proposed: ``rst_n`` clears every class's cached node to group 0 with all fields zero, which is the walker's word. The RTL does so.
+     - ``core_reset``
+   * - R5-7
+     - The plan does not say whether the read port is free while the port is ready but not picked. The RTL reads the macros for the choice in every ready cycle, so a head that arrives then is applied in E+1 without a load. When the head makes an uncached group the port's choice (a class ahead in the round robin, or class 7 with the ECO), the port is eligible but not ready in E+1, and is ready from E+2 after a load ahead of need. "Only an S2 can delay it" and "the override costs no slot" then fail.
+     - medium
+     - Proposed: state the RTL's rule and list the lost cycle beside R5-4, or hold the port back from the lane pick in E when a head for an uncached group arrives, so that its load takes E.
+     - no run judges it, since the idle-lane rule skips a port for 32 cycles after an event
