@@ -59,7 +59,7 @@ The RTL was first frozen at commit 50ec5b3 with five bench runs missing the per-
 
 Three runs (packet, pause and core_reset) still miss the bound in packet mode, where a node can still be in debt after its quantum. Three attempts at that cause were made and none was taken: debt flags with passes one a cycle (debt-1: packet and pause pass, 64% more cells, ports in packet mode below line rate), passes made within the grant (debt-2: packet passes, 36% more cells, pause still fails) and passes kept and undone (debt-3: packet passes at 13.8% more cells, pause fails by more, ports 1% slower). A fourth cause in core_reset, the time at which a PORT_MODE write counts, was closed by a rule in the interface specification that the design already kept, with the testbench changed to follow it (mode-1). The runs stay in signoff/pending with their figures. Until these faults were found, the design changed only by ECOs on the routed databases, with any RTL change as a patch that the flow applies to a copy. The mends change rtl/ itself, since they need a new layout run of each level, and the class-7 ECO stays a patch on that run's database (its patch only took new line numbers).
 
-The RTL was reopened again for faults that simulation found after the freeze, each with a test in the bench (bench-4). The top's are mended at commit 4388321: `port_ok` and the shaper count the picks still in flight instead of reserving three, the bucket's clamp stands above its depth by the picks not yet charged, the AXI slave ends a transfer caught by a core reset on `core_ready` itself, and its acceptance no longer sees the raw `arst_n` (top-faults-1). The sign-off command's crossing check, run on placed tops since the routed one has not been rebuilt, finds `arst_n` at 12 registers and gate enables of the slave before the mend and only at its synchronizer after it, with no waiver (crossings-1). The group loads are mended in the port scheduler, whose group cache now writes through, with loads started by the arriving head and the loaded node taken by the choice in the load's second cycle (loads-1). The lanes left empty by choices in debt are open after a fifth attempt (debt-4, debt-5). The idle-lane rule is judged in packet mode again, so packet and drr fail beside pause and core_reset.
+The RTL was reopened again for faults that simulation found after the freeze, each with a test in the bench (bench-4). The top's are mended at commit 4388321: `port_ok` and the shaper count the picks still in flight instead of reserving three, the AXI slave ends a transfer caught by a core reset on `core_ready` itself, and its acceptance no longer sees the raw `arst_n` (top-faults-1). The sign-off command's crossing check, run on placed tops since the routed one has not been rebuilt, finds `arst_n` at 12 registers and gate enables of the slave before the mend and only at its synchronizer after it, with no waiver (crossings-1). A margin above the bucket's depth that the first of these mends added let a port that had been idle with credit burst two cells past its depth, and the bucket is now clamped at its depth alone (commit 0702a6d). The group loads are mended in the port scheduler, whose group cache now writes through, with loads started by the arriving head and the loaded node taken by the choice in the load's second cycle (loads-1). The lanes left empty by choices in debt are open after a fifth attempt (debt-4, debt-5). The idle-lane rule is judged in packet mode again, so packet and drr fail beside pause and core_reset.
 
 ## Tools
 
