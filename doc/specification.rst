@@ -211,10 +211,17 @@ Grant loop
 
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
-- In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
+- In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, and an S1 under a lock makes no prefetch. The locked queue's group therefore stays cached up to the packet's last cell, and that cell's S2 swaps nothing in.
 
-A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle. A load reads the group macro in a cycle in which the port is not in S1 (often a grant's S2), and in the load's second cycle the choice takes the node straight from the macro's bypassed read data, so the port can be picked then. The load is installed in the cache at the end of that cycle only if its class, unless locked, still chooses that group, since an S2 beside it may have moved the choice. A head event that arrives, or waits behind an S2, while the read port is free loads its own group, so a class that turns nonempty finds its group in time. A port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle. Under a lock the prefetch is off, so after a locked packet's last cell the next choice can wait one cycle for a load.
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle.
+
+A group load reads the group macro in a cycle in which the port is not ready (often a grant's S2). While the port is ready, its macros are read for the S1 choice whether or not it is picked, which keeps the pick off the read address, so a ready port starts no load. The choice can take the loaded node in the load's second cycle, so the port can be picked then. At the end of that cycle the load is installed in its class's cache when the class's group choice of that cycle is the loaded group, and never in the locked class, whose locked group stays cached. The choice is judged in that cycle because a grant's S2 in the load's first cycle, or the head event applied with the load, may have moved it. A load that is not installed changes nothing, since the macro already holds the node. Loads are started in two ways:
+
+- A head event loads its own group as it arrives (see Events), so a class that turns nonempty normally finds its group in time.
+- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load in its second cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number.
+
+Under a lock the prefetch is off, so after a locked packet's last cell the next choice can wait one cycle for a load.
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
@@ -234,17 +241,17 @@ Events
 
 ``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. Events take priority over grants, so that each one takes effect at a fixed time. Call cycle E the cycle in which an event leaves ``dqs_evt_in``. The choice of every grant picked in cycle E+1 or later sees the event, and no earlier choice does. This is what the reference model's lag stands for.
 
-- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit by a masked write of the group node, and in the cache too when its group is cached. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. A head event that arrives in E, or waits in E+1 behind an S2, while the read port is free starts the load of its own group and is applied with that load in its second cycle. Node reads and loads ahead of need are not started in E, nor in E+1 when a grant's S2 takes E+1, so nothing else can delay the event.
+- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit by a masked write of the group node, and in the cache too when its group is cached. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no other S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. A head event that arrives in E while the port is not ready, or waits in E+1 behind a grant's S2, starts the load of its own group, whether or not that group is cached, and is applied with that load in its second cycle. Node reads and loads ahead of need are not started in E, nor in E+1 when a grant's S2 takes E+1, so nothing else can delay the event.
 - A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. The group's credit is added to the bypassed macro word, which is written back, and to the cache as well when the group is cached then.
 
-A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load, and a load goes to an arriving or waiting head's group before a load ahead of need. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A head event is also applied in the second cycle of the load of its own group, where the load and the event write the same class. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
+A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not ready (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then to the load of an arriving or waiting head's group, then to a node read, and last to a load ahead of need. No load is started while a profile write waits, and a head event that arrives then is applied without one. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A head event is also applied in the second cycle of the load of its own group, where the load and the event write the same class. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
 
 Every event leaves the buffer within two cycles of arriving, and the QM sends a port at most one event in two cycles, so one entry is enough and no event is lost. Assertions in ``dqs_event_buffer`` and ``dqs_port_sched`` check both in simulation when assertions are enabled.
 
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. The partition's ``ready`` output rises when all four walkers have finished.
+After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. While ``rst_n`` is low, the port node, the class nodes and every class's cache are cleared, so each cache holds group 0 with every field zero, which is the word that the walker writes. The partition's ``ready`` output rises when all four walkers have finished.
 
 Protocol and pipeline models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,7 +568,7 @@ Where the override meets other updates
 Port scheduler
 ~~~~~~~~~~~~~~
 
-The override changes the S1 class choice, the S2 class-level update and the class credit of a correction in ``dqs_port_sched``. The S1 choice takes class 7 when it is in the waiting set of classes and the port is not locked. The S2 of a class-7 grant keeps class 7's deficit and ``owed`` flag, the class ``spent`` bits and the class pointer, and takes the active bit of class 7 from the grant as before. A correction for a class-7 queue leaves the class deficit. The readiness for the lane pick, the group loads and prefetch, the write-back pipeline and the event timing stay as they are, since the class-7 choice is made from the same flops as any other.
+The override changes the S1 class choice, the S2 class-level update and the class credit of a correction in ``dqs_port_sched``. The S1 choice takes class 7 when it is in the waiting set of classes and the port is not locked. The S2 of a class-7 grant keeps class 7's deficit and ``owed`` flag, the class ``spent`` bits and the class pointer, and takes the active bit of class 7 from the grant as before. A correction for a class-7 queue leaves the class deficit. The readiness for the lane pick, the group loads and prefetch, the write-back pipeline and the event timing stay as they are, since the class-7 choice is made by the same logic as any other.
 
 The ECO's RTL is the frozen RTL with the patch ``eco/class7.patch``, which changes only ``dqs_port_sched``:
 
