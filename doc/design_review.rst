@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), and a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node). Each review worked concrete cases through the plan. Each finding of the first four was fixed in the specification or is stated there as a limit, and the fixes of the fifth are proposals that the specification does not contain yet. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), and a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node). Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review
 ------------
@@ -259,7 +259,7 @@ The fifth review covered the change to the group loads: the write-through group 
    * - R5-4
      - Four busy ports in one partition, port 0 in packet mode. After a locked packet's last cell, when its group is no longer eligible, the port has no prefetched group ("Under a lock the prefetch is off"). In the cycle after that cell's S2 it is eligible but not ready, and a lane idles beside it. The wait is two cycles when an event reaches the port in that cycle, because loads ahead of need do not start in E. "The swap waits for the packet's last cell" also implies a swap that the missing prefetch rules out. The RTL shows the one-cycle wait.
      - medium
-     - Proposed: keep the S1 prefetch under the lock and take the swap in the S2 of the packet's last cell, which knows from the queue node that the count is zero. Otherwise the wait of one or two cycles must be listed as a miss beside the debt case.
+     - Stated as a limit in the Grant loop and listed in signoff/pending. The wait is one cycle, two or three when an event takes the read port or loads another group of the class in those cycles. No design change yet. The fix to make keeps the S1 prefetch under the lock and takes the swap in the S2 of the packet's last cell, which knows from the queue node that the count is zero.
      - ``packet`` counts it only for a port that had no event for 32 cycles, and there not apart from the debt cause
    * - R5-5
      - The S1 bullet says that the choice is made from flops, and the class-7 section says the same ("the same flops as any other"), while the Grant loop takes the loaded node from the macro's bypassed read data. A port built to the S1 bullet is not ready in a load's second cycle, so a head for an uncached group reaches the pins 9 cycles after the event instead of the 8 that Latency gives, and the override loses a slot. Events also calls E+2 a cycle "which no S2 can take", although the head's own load takes it.
@@ -274,5 +274,5 @@ The fifth review covered the change to the group loads: the write-through group 
    * - R5-7
      - The plan does not say whether the read port is free while the port is ready but not picked. The RTL reads the macros for the choice in every ready cycle, so a head that arrives then is applied in E+1 without a load. When the head makes an uncached group the port's choice (a class ahead in the round robin, or class 7 with the ECO), the port is eligible but not ready in E+1, and is ready from E+2 after a load ahead of need. "Only an S2 can delay it" and "the override costs no slot" then fail.
      - medium
-     - Proposed: state the RTL's rule and list the lost cycle beside R5-4, or hold the port back from the lane pick in E when a head for an uncached group arrives, so that its load takes E.
+     - Events states the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending. No design change yet. The fix to make holds the port back from the lane pick in E when a head for an uncached group arrives, so that its load takes E.
      - no run judges it, since the idle-lane rule skips a port for 32 cycles after an event

@@ -14,6 +14,8 @@ We limit one port to one grant every second cycle (0.5 cells per cycle), which l
 
 A port that was picked in the previous cycle is not eligible for the lane pick. With two busy ports a partition therefore grants one cell per cycle and idles a lane every cycle, with three busy ports it grants 1.5. We read the requirement that no lane idles while a second eligible port exists with this meaning of eligible. Each busy port still gets 0.5 cells per cycle, above its line rate.
 
+The present design misses that requirement in three cases, each a listed miss: a choice still in debt after its quantum (see Deficits), the wait for a group after a locked packet (see Grant loop), and a head event that reaches a ready port that is not picked (see Events).
+
 A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
 
 Scheduling
@@ -221,7 +223,7 @@ A group load reads the group macro in a cycle in which the port is not ready (of
 - A head event loads its own group as it arrives (see Events), so a class that turns nonempty normally finds its group in time.
 - A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load in its second cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number.
 
-Under a lock the prefetch is off, so after a locked packet's last cell the next choice can wait one cycle for a load.
+After a locked packet the port can wait for a group, which is a limit of the present design. When the port's next choice after the packet's last cell lies in another group of the locked class (the locked queue's group is no longer eligible, because it has no other active queue or it is spent), nothing has brought that group in, since under the lock the prefetch is off, a head event's load is not installed in the locked class, and the class loads nothing ahead of need. With the last cell picked in cycle P, its S2 in P+1 releases the lock, the load ahead of need reads in P+2 and the port is ready in P+3, so in P+2 the port is eligible but not ready. The wait grows by one cycle when an event for the port that leaves the choice unchanged takes the read port in P+2 (a correction, or a head event for a group other than the one needed), and by one more when a head event for another group of the same class is loaded in P+1 or P+2, because that load's second cycle starts no load ahead of need in its class. The wait is therefore one to three cycles. A lane of the partition idles in each of them unless two other ports are ready, and the requirement that no lane idles while a second eligible port exists is not met (a listed miss).
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
@@ -245,6 +247,8 @@ Events
 - A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. The group's credit is added to the bypassed macro word, which is written back, and to the cache as well when the group is cached then.
 
 A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not ready (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then to the load of an arriving or waiting head's group, then to a node read, and last to a load ahead of need. No load is started while a profile write waits, and a head event that arrives then is applied without one. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A head event is also applied in the second cycle of the load of its own group, where the load and the event write the same class. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
+
+A head event that arrives while the port is ready and is not picked finds the read port taken by the S1 read, so it is applied in E+1 without a load. This is a limit of the present design. When the event makes a group that is not cached the port's choice from E+1 on (for example a class that the class round robin reaches first, or class 7 under the override), the port is eligible but not ready in E+1, the load ahead of need reads in E+1, and the port is ready again in E+2. Both lanes of E went to other ports, which cannot be picked in E+1, so a lane of the partition idles in E+1 beside this port, and the requirement that no lane idles while a second eligible port exists is not met (a listed miss). When the port is not ready in E, or is picked in E, the head loads its group in E or E+1 and no cycle is lost.
 
 Every event leaves the buffer within two cycles of arriving, and the QM sends a port at most one event in two cycles, so one entry is enough and no event is lost. Assertions in ``dqs_event_buffer`` and ``dqs_port_sched`` check both in simulation when assertions are enabled.
 
@@ -540,7 +544,7 @@ Pause, credit and shaper
 
 A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
 
-Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. That head starts the load of its group, and the choice takes the loaded node in the load's second cycle, so the override costs no slot: the workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
+Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. When the port is not ready as the head arrives, the head starts the load of its group and the choice takes the loaded node in the load's second cycle, so the override costs no slot. A head for a group that is not cached costs one cycle when it arrives while the port is ready and not picked (see Events). The workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
 
 Where the override meets other updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
