@@ -14,6 +14,8 @@ We limit one port to one grant every second cycle (0.5 cells per cycle), which l
 
 A port that was picked in the previous cycle is not eligible for the lane pick. With two busy ports a partition therefore grants one cell per cycle and idles a lane every cycle, with three busy ports it grants 1.5. We read the requirement that no lane idles while a second eligible port exists with this meaning of eligible. Each busy port still gets 0.5 cells per cycle, above its line rate.
 
+The present design misses that requirement in three cases, each a listed miss: a choice still in debt after its quantum (see Deficits), the wait for a group after a locked packet (see Grant loop), and a head event that reaches a ready port that is not picked (see Events).
+
 A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
 
 Scheduling
@@ -211,10 +213,17 @@ Grant loop
 
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
-- In S1 the port's choice is made from flops: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of the cached group. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. While the port is locked, the locked queue's group stays in the cache, and the swap waits for the packet's last cell.
+- In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, and an S1 under a lock makes no prefetch. The locked queue's group therefore stays cached up to the packet's last cell, and that cell's S2 swaps nothing in.
 
-A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle. A load reads the group macro in a cycle in which the port is not in S1 (often a grant's S2), and in the load's second cycle the choice takes the node straight from the macro's bypassed read data, so the port can be picked then. The load is installed in the cache at the end of that cycle only if its class, unless locked, still chooses that group, since an S2 beside it may have moved the choice. A head event that arrives, or waits behind an S2, while the read port is free loads its own group, so a class that turns nonempty finds its group in time. A port also loads ahead of need: whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded in a spare cycle. Under a lock the prefetch is off, so after a locked packet's last cell the next choice can wait one cycle for a load.
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle.
+
+A group load reads the group macro in a cycle in which the port is not ready (often a grant's S2). While the port is ready, its macros are read for the S1 choice whether or not it is picked, which keeps the pick off the read address, so a ready port starts no load. The choice can take the loaded node in the load's second cycle, so the port can be picked then. At the end of that cycle the load is installed in its class's cache when the class's group choice of that cycle is the loaded group, and never in the locked class, whose locked group stays cached. The choice is judged in that cycle because a grant's S2 in the load's first cycle, or the head event applied with the load, may have moved it. A load that is not installed changes nothing, since the macro already holds the node. Loads are started in two ways:
+
+- A head event loads its own group as it arrives (see Events), so a class that turns nonempty normally finds its group in time.
+- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load in its second cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number.
+
+After a locked packet the port can wait for a group, which is a limit of the present design. When the port's next choice after the packet's last cell lies in another group of the locked class (the locked queue's group is no longer eligible, because it has no other active queue or it is spent), nothing has brought that group in, since under the lock the prefetch is off, a head event's load is not installed in the locked class, and the class loads nothing ahead of need. With the last cell picked in cycle P, its S2 in P+1 releases the lock, the load ahead of need reads in P+2 and the port is ready in P+3, so in P+2 the port is eligible but not ready. The wait grows by one cycle when an event for the port that leaves the choice unchanged takes the read port in P+2 (a correction, or a head event for a group other than the one needed), and by one more when a head event for another group of the same class is loaded in P+1 or P+2, because that load's second cycle starts no load ahead of need in its class. The wait is therefore one to three cycles. A lane of the partition idles in each of them unless two other ports are ready, and the requirement that no lane idles while a second eligible port exists is not met (a listed miss).
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
@@ -234,17 +243,19 @@ Events
 
 ``dqs_evt_in`` passes each port at most one event in any two consecutive cycles, since that is the most the QM sends. Events take priority over grants, so that each one takes effect at a fixed time. Call cycle E the cycle in which an event leaves ``dqs_evt_in``. The choice of every grant picked in cycle E+1 or later sees the event, and no earlier choice does. This is what the reference model's lag stands for.
 
-- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit by a masked write of the group node, and in the cache too when its group is cached. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. A head event that arrives in E, or waits in E+1 behind an S2, while the read port is free starts the load of its own group and is applied with that load in its second cycle. Node reads and loads ahead of need are not started in E, nor in E+1 when a grant's S2 takes E+1, so nothing else can delay the event.
+- A head event enters the port's one-entry event buffer and is applied in cycle E+1. It writes the queue node's head fields (a masked write) and sets the queue's ``active`` bit by a masked write of the group node, and in the cache too when its group is cached. When a grant's S2 takes cycle E+1, the event is applied in E+2, which no other S2 can take. The S1 choice reads the event's active bits from the buffer in either case. The buffer stores the event's class, group and queue a second time as one-hot bits, written as the event enters, and the class bits are cleared as it leaves (a correction sets none), so the choice takes them from flops without a decoder. A head event that arrives in E while the port is not ready, or waits in E+1 behind a grant's S2, starts the load of its own group, whether or not that group is cached, and is applied with that load in its second cycle. Node reads and loads ahead of need are not started in E, nor in E+1 when a grant's S2 takes E+1, so nothing else can delay the event.
 - A correction reads the queue node and the group node in cycle E if the port is not ready then, and adds its credit to the three deficits in its own S2 in E+1. If the port is ready in cycle E, the correction waits in the buffer and reads in E+1, and the port is held back from the lane pick in that cycle. A grant picked in E then charges without the credit, and every later one with it. The group's credit is added to the bypassed macro word, which is written back, and to the cache as well when the group is cached then.
 
-A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not in S1 (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then a node read, then a group load, and a load goes to an arriving or waiting head's group before a load ahead of need. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A head event is also applied in the second cycle of the load of its own group, where the load and the event write the same class. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
+A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not ready (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then to the load of an arriving or waiting head's group, then to a node read, and last to a load ahead of need. No load is started while a profile write waits, and a head event that arrives then is applied without one. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A head event is also applied in the second cycle of the load of its own group, where the load and the event write the same class. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
+
+A head event that arrives while the port is ready and is not picked finds the read port taken by the S1 read, so it is applied in E+1 without a load. This is a limit of the present design. When the event makes a group that is not cached the port's choice from E+1 on (for example a class that the class round robin reaches first, or class 7 under the override), the port is eligible but not ready in E+1, the load ahead of need reads in E+1, and the port is ready again in E+2. Both lanes of E went to other ports, which cannot be picked in E+1, so a lane of the partition idles in E+1 beside this port, and the requirement that no lane idles while a second eligible port exists is not met (a listed miss). When the port is not ready in E, or is picked in E, the head loads its group in E or E+1 and no cycle is lost.
 
 Every event leaves the buffer within two cycles of arriving, and the QM sends a port at most one event in two cycles, so one entry is enough and no event is lost. Assertions in ``dqs_event_buffer`` and ``dqs_port_sched`` check both in simulation when assertions are enabled.
 
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. The partition's ``ready`` output rises when all four walkers have finished.
+After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. While ``rst_n`` is low, the port node, the class nodes and every class's cache are cleared, so each cache holds group 0 with every field zero, which is the word that the walker writes. The partition's ``ready`` output rises when all four walkers have finished.
 
 Protocol and pipeline models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,7 +544,7 @@ Pause, credit and shaper
 
 A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
 
-Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. That head starts the load of its group, and the choice takes the loaded node in the load's second cycle, so the override costs no slot: the workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
+Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. When the port is not ready as the head arrives, the head starts the load of its group and the choice takes the loaded node in the load's second cycle, so the override costs no slot. A head for a group that is not cached costs one cycle when it arrives while the port is ready and not picked (see Events). The workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
 
 Where the override meets other updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,7 +572,7 @@ Where the override meets other updates
 Port scheduler
 ~~~~~~~~~~~~~~
 
-The override changes the S1 class choice, the S2 class-level update and the class credit of a correction in ``dqs_port_sched``. The S1 choice takes class 7 when it is in the waiting set of classes and the port is not locked. The S2 of a class-7 grant keeps class 7's deficit and ``owed`` flag, the class ``spent`` bits and the class pointer, and takes the active bit of class 7 from the grant as before. A correction for a class-7 queue leaves the class deficit. The readiness for the lane pick, the group loads and prefetch, the write-back pipeline and the event timing stay as they are, since the class-7 choice is made from the same flops as any other.
+The override changes the S1 class choice, the S2 class-level update and the class credit of a correction in ``dqs_port_sched``. The S1 choice takes class 7 when it is in the waiting set of classes and the port is not locked. The S2 of a class-7 grant keeps class 7's deficit and ``owed`` flag, the class ``spent`` bits and the class pointer, and takes the active bit of class 7 from the grant as before. A correction for a class-7 queue leaves the class deficit. The readiness for the lane pick, the group loads and prefetch, the write-back pipeline and the event timing stay as they are, since the class-7 choice is made by the same logic as any other.
 
 The ECO's RTL is the frozen RTL with the patch ``eco/class7.patch``, which changes only ``dqs_port_sched``:
 
