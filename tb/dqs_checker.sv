@@ -46,6 +46,17 @@ class dqs_checker;
   bit              exact_port [16];  // ports whose every grant must be the model's
   int unsigned     exact_grants;
 
+  // FIRST BURST AFTER AN IDLE TIME
+  bit              burst_on [16];
+  longint          burst_start [16];  // pin cycle of the port's first command
+  longint          burst_end [16];  // pin cycle of the first burst's last command
+  int unsigned     burst_commands [16];
+  int unsigned     burst_length [16];  // commands before the first gap of more than BURST_GAP cycles
+  bit              burst_closed [16];
+  real             burst_excess [16];  // largest count less its bound
+  int unsigned     burst_misses [16];
+  localparam int   BURST_GAP = 4;
+
   // CLASS-7 OVERRIDE
   int unsigned     override_judged;  // grants judged by the override rule
   int unsigned     override_misses;
@@ -115,6 +126,7 @@ class dqs_checker;
       open_pick[port] = -1;
       shape_changed[port] = -1000;
       shape_burst[port] = 16;
+      burst_on[port] = 0;
     end
   endfunction
 
@@ -148,6 +160,7 @@ class dqs_checker;
       shape_rate[port] = 0;
       shape_burst[port] = 16;
       shape_changed[port] = cycle;
+      burst_on[port] = 0;
     end
     for (int qid = 0; qid < 4096; qid++) design_bytes[qid] = 0;
   endfunction
@@ -208,6 +221,7 @@ class dqs_checker;
       if (tokens[port] < -4.0 && cycle >= shape_changed[port] + mode_settle)
         fail($sformatf("port %0d commanded beyond its shaper (rate %0d burst %0d)", port, shape_rate[port],
                        shape_burst[port]));
+      if (burst_on[port]) judge_burst(port);
     end
 
     // class-7 override
@@ -323,6 +337,49 @@ class dqs_checker;
       if (byte_misses <= 4)
         fail($sformatf("queue 0x%03x served %0d bytes, the model %0d (bound %0d)", qid, design_bytes[qid],
                        model.served_bytes[qid], bound));
+      else fail_count++;
+    end
+  endfunction
+
+  // FIRST BURST AFTER AN IDLE TIME
+  // Armed while the port's bucket is full and the port has no cell. The bucket stays at its depth
+  // until the first grant is charged, and from then on it gains only the rate, so the n-th command
+  // from the first must satisfy n <= depth + rate x (cycles from the first command to the n-th, both
+  // counted). The flag needs a whole token for every pick, so no rounding is allowed.
+  function void watch_burst(int port);
+    burst_on[port] = 1;
+    burst_commands[port] = 0;
+    burst_length[port] = 0;
+    burst_closed[port] = 0;
+    burst_excess[port] = -1000.0;
+    burst_misses[port] = 0;
+  endfunction
+
+  function void end_burst(int port);
+    burst_on[port] = 0;
+  endfunction
+
+  function real burst_bound(int port, longint last);
+    return real'(shape_burst[port]) + real'(shape_rate[port]) / 65536.0 * real'(last - burst_start[port] + 1);
+  endfunction
+
+  function void judge_burst(int port);
+    real bound;
+    if (burst_commands[port] == 0) burst_start[port] = cycle;
+    else if (cycle > burst_end[port] + BURST_GAP) burst_closed[port] = 1;
+    burst_commands[port]++;
+    if (!burst_closed[port]) begin
+      burst_length[port] = burst_commands[port];
+      burst_end[port] = cycle;
+    end
+    bound = burst_bound(port, cycle);
+    if (real'(burst_commands[port]) - bound > burst_excess[port]) burst_excess[port] = real'(burst_commands[port]) - bound;
+    if (real'(burst_commands[port]) > bound) begin
+      burst_misses[port]++;
+      if (burst_misses[port] == 1)
+        fail($sformatf("port %0d sent %0d commands in the %0d cycles after an idle time, bound %.2f (rate %0d depth %0d)",
+                       port, burst_commands[port], cycle - burst_start[port] + 1, bound, shape_rate[port],
+                       shape_burst[port]));
       else fail_count++;
     end
   endfunction

@@ -1272,8 +1272,17 @@ module dqs_tb;
   localparam int unsigned SHAPE_DEPTHS [8] = '{0, 1, 2, 3, 4, 6, 8, 16};
   localparam int unsigned SHAPE_TEST_RATE = 25571;
 
+  // After a core reset, ports in every partition are shaped at SHAPE_RATE 2000 (0.0305 cells per
+  // cycle) and idle for 3,000 cycles, which fills even a bucket of 40 from empty. Each then holds two
+  // packets of 1 to 8 cells in eight queues, and the checker bounds its commands from the first on.
+  localparam int unsigned BURST_PORTS [6] = '{0, 9, 5, 14, 3, 10};
+  localparam int unsigned BURST_SETTINGS [6] = '{0, 0, 16, 16, 40, 40};  // SHAPE_BURST, 0 is used as 4
+  localparam int unsigned BURST_RATE = 2000;
+  localparam int unsigned BURST_IDLE = 3000;
+
   task automatic test_egress();
     real rate = real'(SHAPE_TEST_RATE) / 65536.0;
+    real excess = -1000.0;
 
     // one to three places
     for (int port = 0; port < 16; port++) repeat (6) qm.add_packet((port << 8) | 8'h11, 1 + random_below(256));
@@ -1299,6 +1308,37 @@ module dqs_tb;
         fail($sformatf("port %0d runs at %.4f cells per cycle with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
                        port, measured, SHAPE_TEST_RATE, SHAPE_DEPTHS[port], rate));
     end
+    drain(4000);
+
+    // first burst after an idle time
+    foreach (egress.places[port]) egress.places[port] = 64;
+    pulse_core_reset(8);
+    backlog_queue.delete();
+    foreach (BURST_PORTS[index]) set_shaper(BURST_PORTS[index], BURST_RATE, BURST_SETTINGS[index]);
+    wait_cycles(BURST_IDLE);
+    foreach (BURST_PORTS[index]) begin
+      checks.watch_burst(BURST_PORTS[index]);
+      backlog_ports(BURST_PORTS[index], BURST_PORTS[index], 4, 1, 2, 10);
+    end
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(600);
+    foreach (BURST_PORTS[index]) begin
+      int port = BURST_PORTS[index];
+      checks.end_burst(port);
+      if (checks.burst_commands[port] == 0) begin
+        fail($sformatf("port %0d sent no command after its idle time", port));
+        continue;
+      end
+      if (checks.burst_excess[port] > excess) excess = checks.burst_excess[port];
+      $display("port %0d, depth %0d: first burst %0d commands in %0d cycles (bound %.2f), %0d in the %0d cycles from the first",
+               port, checks.shape_burst[port], checks.burst_length[port],
+               checks.burst_end[port] - checks.burst_start[port] + 1,
+               checks.burst_bound(port, checks.burst_end[port]), checks.burst_commands[port],
+               cycle - checks.burst_start[port] + 1);
+    end
+    $display("FIGURE shaper_burst_excess_cells %.3f", excess);
+    foreach (BURST_PORTS[index]) set_shaper(BURST_PORTS[index], 0, 16);
     drain(4000);
   endtask
 
