@@ -27,9 +27,11 @@ class dqs_checker;
   bit              lock_enforced [16];
   longint          last_command_cycle [16];
   real             tokens [16];
+  real             lowest_tokens;  // lowest level of a judged bucket after a command
   bit              idle_check_on;
   bit              model_check_on;
   int unsigned     byte_misses;
+  int unsigned     shaper_misses;
 
   // COUNTS
   longint unsigned grants [16];
@@ -55,7 +57,7 @@ class dqs_checker;
   bit              burst_closed [16];
   real             burst_excess [16];  // largest count less its bound
   int unsigned     burst_misses [16];
-  localparam int   BURST_GAP = 4;
+  localparam int   BURST_GAP = 2;  // a port is picked at most every second cycle
 
   // CLASS-7 OVERRIDE
   int unsigned     override_judged;  // grants judged by the override rule
@@ -88,6 +90,8 @@ class dqs_checker;
     core_ready = 0;
     ready_cycle = 0;
     byte_misses = 0;
+    shaper_misses = 0;
+    lowest_tokens = 1000.0;
     window_open = 0;
     window_cycles = 0;
     idle_checks = 0;
@@ -216,11 +220,25 @@ class dqs_checker;
     end
 
     // shaper
+    // The design charges a grant at its take and never goes below zero tokens. Without a FIFO
+    // backlog the model charges it one cycle later, at the pins, so the model's bucket is the
+    // design's one cycle late and may lie below zero only by one cycle's rate, for the order of
+    // rate, clamp and charge within a cycle. Once words have waited in the FIFO, grants of the port
+    // can still be in it when the model's bucket clamps, and their tokens are lost to the model, so
+    // the partition keeps the older limit of -4.
     if (shape_rate[port] != 0) begin
+      real limit = credit_starved[part] ? -4.0 : -real'(shape_rate[port]) / 65536.0;
       tokens[port] -= 1.0;
-      if (tokens[port] < -4.0 && cycle >= shape_changed[port] + mode_settle)
-        fail($sformatf("port %0d commanded beyond its shaper (rate %0d burst %0d)", port, shape_rate[port],
-                       shape_burst[port]));
+      if (cycle >= shape_changed[port] + mode_settle) begin
+        if (tokens[port] < lowest_tokens) lowest_tokens = tokens[port];
+        if (tokens[port] < limit) begin
+          shaper_misses++;
+          if (shaper_misses <= 4)
+            fail($sformatf("port %0d commanded beyond its shaper (rate %0d burst %0d, %.3f tokens left in the model)",
+                           port, shape_rate[port], shape_burst[port], tokens[port]));
+          else fail_count++;
+        end
+      end
       if (burst_on[port]) judge_burst(port);
     end
 

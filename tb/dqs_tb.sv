@@ -1338,6 +1338,7 @@ module dqs_tb;
                cycle - checks.burst_start[port] + 1);
     end
     $display("FIGURE shaper_burst_excess_cells %.3f", excess);
+    $display("FIGURE shaper_lowest_model_tokens %.3f", checks.lowest_tokens);
     foreach (BURST_PORTS[index]) set_shaper(BURST_PORTS[index], 0, 16);
     drain(4000);
   endtask
