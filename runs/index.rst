@@ -1086,6 +1086,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 violations
      - 43,105 cells, 61% utilization
      - part-route-7.rst
+   * - bench-6
+     - dqs_top
+     - RTL testbench, the first burst of a shaper after an idle time at depths 4, 16 and 40, and the token check's limit tightened without a FIFO backlog
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs pass on seeds 1 and 2 (main list); egress fails on fe7769a's shaper at 1.816 cells over the burst bound and passes on 0702a6d at -0.184
+     - 
+     - bench-6.rst
 
 Cell counts
 -----------
