@@ -34,6 +34,9 @@ PART_REPAIR_LOGS    = $(PART_WORK)/logs/asap7/dqs_part/repair
 PART_REPAIR_ODB     = $(PART_REPAIR_RESULTS)/6_final.odb
 PART_SIGNOFF_PARASITICS ?= $(PART_ROOT)/build/signoff/dqs_part/parasitics
 
+# The clean database then gets the ECO's Vt-swap repair on its own extraction, which changes no
+# wire. On the RTL of loads-1 the sizing alone left -1.9 ps before its route (part-route-7).
+
 # Margins in ps. Hold is repaired only where the edits broke it. On part-route-4 a setup margin of
 # 5 ps resized two cells and left -2.5 ps after extraction, and 20 ps closed it.
 PART_REPAIR_SETUP_MARGIN ?= 20
@@ -52,6 +55,8 @@ part-repair: part-sources
 	  PART_REPAIR_SETUP_MARGIN=$(PART_REPAIR_SETUP_MARGIN) PART_REPAIR_HOLD_MARGIN=$(PART_REPAIR_HOLD_MARGIN) run || true
 	$(call eco_reroute,$(PART_REPAIR_ORFS),$(PART_REPAIR_RESULTS),$(PART_WORK)/reports/asap7/dqs_part/repair,'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_FINAL_ODB))
 	@test -s $(PART_REPAIR_RESULTS)/6_1_fill.odb || { echo "part-repair: no repaired database written"; exit 1; }
+	$(PART_REPAIR_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/vt_repair.tcl RUN_LOG_NAME_STEM=6_0_vt_repair \
+	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
 	$(PART_REPAIR_ORFS) do-6_report
 	$(PART_REPAIR_ORFS) do-gds
 	@for file in 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
