@@ -844,6 +844,7 @@ var
   changing: ClassBits;
   load_classes: ClassBits;
   load_class: Class;
+  load_held: boolean;
   next: Choice;
   other_groups: GroupBits;
   candidates: GroupBits;
@@ -902,6 +903,7 @@ begin
   else
     load_class := FirstClass(load_classes, 0);
   end;
+  load_held := cache_group[load_class] = group_choice[load_class] | Loading(load_class, group_choice[load_class]);
 
   -- event slots and read port
   head_due := HeadDue();
@@ -1021,6 +1023,7 @@ begin
       operation_class := buffer.class;
       operation_group := buffer.group;
     else
+      assert !load_held "load ahead of need of a group that its class holds";
       operation_class := load_class;
       operation_group := group_choice[load_class];
     end;
