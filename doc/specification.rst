@@ -249,7 +249,7 @@ After ``rst_n`` a walker in each port writes zero to all 32 group words and all 
 Protocol and pipeline models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two Murphi models check the QM link and the port pipeline (``make model``, about four minutes on four threads). They are run outside CI.
+Two Murphi models check the QM link and the port pipeline (``make model``, about three minutes on four threads). They are run outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -261,34 +261,48 @@ Two Murphi models check the QM link and the port pipeline (``make model``, about
      - 3 queues of one port, two packets a queue of 1 or 2 cells, 2 QM words, cell and packet mode (335,000 states)
      - every cell commanded once and in order with eop on the last, no unexpected message, word credits conserved, no overflow, and a nonempty queue always becomes visible again
    * - ``port_pipeline.m``
-     - ``WB_DIST`` = 2, one class of 2 groups of 2 queues, packets of 1 or 2 cells on 3 of the queues, a one-entry event buffer, a quantum of 2 cells (3.4 million states)
-     - write slot, read port and cache ownership, every read against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, no buffer overflow, eop order, and no deadlock
+     - ``WB_DIST`` = 2, two classes of 2 groups of 2 queues, packets of 1 or 2 cells on one queue of class 0 and on one queue in each group of class 1, a one-entry event buffer, a quantum of 2 cells (1.5 million states, 128 s in run model-3)
+     - write slot, read port and cache ownership, the cache written through, every read and load against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, the loads in time for the next choice, no buffer overflow, eop order, and no deadlock
 
-The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. In each cycle the QM may send an event (at most one in two cycles), ``port_ok`` may be low, and a ready port may or may not be picked. Beside the port runs a reference scheduler that applies each grant in its pick cycle and each event at the end of the cycle in which it leaves ``dqs_evt_in``. The model checks the following:
+The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice over both classes with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, the write-back entries of every S2, head event and correction, which also write a cached group to its macro, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. A head event that arrives, or waits behind an S2, while the read port is free loads its own group and is applied with that load. Any other cycle with the read port free loads ahead of need, for the class of the choice if it wants a load and else for the lowest class that does, but never for the class of an S2 or of a load in its second cycle. In a load's second cycle the choice takes the bypassed macro word with the head event's queue added, and the load is installed only if its class still chooses the group.
 
-- Ownership. At most one write-back entry and one macro read are made in a cycle. The cached group's macro word is left undefined while the group is cached, so any read that used it would stop the verifier.
-- Data. Every S2 read, and every prefetch, group load and correction read whose word is used, equals the macro with every earlier entry landed. With no operation under way and no event waiting, every node equals the reference.
-- Event time. At every pick the active bits of the choice equal those of the reference, and the chosen group and queue equal the reference's choice. A head event is applied in E+1, or in E+2 behind an S2, and a correction reads the nodes in E or E+1. These are the two assertions of the RTL.
+In each cycle the QM may send an event (at most one in two cycles), ``port_ok`` may be low, and a ready port may or may not be picked. Beside the port runs a reference scheduler that applies each grant in its pick cycle and each event at the end of the cycle in which it leaves ``dqs_evt_in``. The model checks the following:
+
+- Ownership. At most one write-back entry and one macro read are made in a cycle, and a head event applied beside a load belongs to the load's group (an assertion of the RTL).
+- Data. Every S2 read, prefetch, group load and correction read equals the macro with every earlier entry landed. In every state the macro word of each class's cached group, with the entries still to land, equals the cache. With no operation under way and no event waiting, every node equals the reference.
+- Event time. At every pick the active bits of the classes, of the groups of each class and of the chosen group (the loaded word included) equal those of the reference, and the chosen class, group and queue equal the reference's choice. A head event is applied in every cycle without an S2, so in E+1, or in E+2 behind an S2, and a correction reads the nodes in E or E+1. These are two more assertions of the RTL.
+- Loads. A head event that arrives, or waits, while the read port is free has its group at the next choice if that choice needs it. After a cycle in which the read port was free and unused, the next choice finds its group unless its class was the one that an S2 or a load was changing. A load ahead of need never reads a group that its class holds or is loading.
 - Order. A command carries eop exactly on the last cell of its packet. Entries land in the order in which they were made, which the comparison with the reference covers.
 - No event lost. The buffer never overflows while the QM sends a port at most one event in two cycles.
 - No deadlock. The verifier finds no state in which the port is stuck, and from every state a grant or an idle port can still be reached (a liveness property).
 
 The port model leaves out:
 
-- The lock and packet mode, pause, the port level and classes beyond one, profiles and profile writes, node reads over the configuration bus, and the walker.
-- Cell lengths and real quanta. A cell is charged one unit, a correction credits one unit, and a deficit is held between 0 and the quantum of 2 units, so a node is spent at 0 and never in debt. The class deficit is left out.
-- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, but only a long packet under the lock can leave such a debt, and the model has no lock. The debt flag per node that the grant loop is to get is not in the RTL that the model follows, and is not modeled.
-- The fourth queue's packets. With packets on all four queues the model did not finish in five minutes, even with a quantum of one unit (over 11 million states).
+- The lock and packet mode, with the locked class's terms in the load rules, pause, the port's classes 2 to 7 and groups 2 and 3 of a class, profiles and profile writes, node reads over the configuration bus, and the walker.
+- Cell lengths and real quanta. A cell is charged one unit, a correction credits one unit, and a queue or group deficit is held between 0 and the quantum of 2 units, so a node is spent at 0 and never in debt.
+- The class deficit. Every grant spends its class, as a class quantum of one cell would, so two active classes take turns.
+- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, but only a long packet under the lock can leave such a debt, and the model has no lock.
+- Two queues with packets in one group. With a fourth queue the model did not finish: over 16 million states in 600 s with three queues in class 1, and over 10 million in 400 s with the queue of class 0 limited to one-cell packets (run model-3). The queue pointer and spent bits of a group with two active queues, and entries for the other half of a queue word, are therefore not exercised under the present load rules.
 - Any latency between a command and the QM's next event for its queue, which may come in any later cycle.
+- The middle stages of the write-back pipeline. ``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ.
 
-The models follow the RTL before the write-through cache and the loads started by head events (runs model-2 and loads-1), and those two rules are not modeled. With a single class a group load can never start beside an S2, so a head event never waits while a load could start. The rule that loads do not start while a head event waits is therefore not exercised, and it matters only for loads in another class than the S2's. The middle stages of the write-back pipeline are left out (``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ).
+The port model found no fault in the write-through cache, the loads, the event times or the bypass. It found that a load ahead of need can come one cycle later than Grant loop states. When a head event loads a group of its class while that class chooses another group that is not cached, the load is dropped, and in its second cycle the class may not load ahead of need, so the group that the class chooses is loaded a cycle later and the port can lose a ready cycle (run model-3 gives the trace). The exclusion of the S2's class never decides, because in an S2 the class still chooses its cached group unless its own head event waits, and that head's load comes first. A broken model without that exclusion reached the same 1,502,750 states without an error.
 
-The port model found no fault in the rules of Events, Grant loop and Write-back. The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Three more broken models show that the checks of the event rules fail when a rule is dropped: a choice that sees a head event only once it is applied (the earlier timing, one cycle later), a correction that waits without holding the port back, and a port that never loads a missing group. ``make model-selftest`` checks that the verifier reports each one. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
+The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Fifteen more broken models show that a check fails when one rule is dropped or changed:
+
+- A choice that sees a head event only once it is applied, a correction that waits without holding the port back, and a port that is not ready while its choice needs a new round of groups (reported as a deadlock).
+- A grant, a head event or a correction that changes a cached group in the cache alone.
+- A load without the bypass, a load that is always installed or never installed, and a loaded word without the head event's queue.
+- A port that never loads a missing group, a head event that does not load its group on arrival, a load ahead of need before a waiting head's load, no load ahead of need beside an S2, and a class that loads again in its own load's second cycle.
+
+``make model-selftest`` checks that the verifier reports each one with its own error. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
 
 The port model rests on these decisions:
 
 - The reference takes a grant before the events of its own cycle, so a grant picked in E charges without a correction of E, as Events states.
-- The read register keeps only the half of the queue word in use, and the head fields of a queue without a packet are left undefined, like the cached group's word.
+- The check after a free read cycle excuses the class of an S2 or of a load in its second cycle, because the RTL loads ahead of need in neither.
+- The loads are checked at the end of each cycle on the state that the next choice reads, so the checks need no state of their own.
+- The read register keeps only the half of the queue word in use. The head fields of a queue without a packet are left undefined, and so is the last stage of the write-back pipeline unless the read of the last cycle addresses its word.
 - The QM sends a correction in any cycle after the last command of its packet, and a head event for a queue whose last command has left.
 - No deadlock is checked as reachability of a grant from every state, not as a fairness proof, so a path on which ``port_ok`` stays low or the lane pick passes the port over is not a failure.
 
