@@ -282,7 +282,7 @@ The port model leaves out:
 - Cell lengths and real quanta. A cell is charged one unit, a correction credits one unit, and a queue or group deficit is held between 0 and the quantum of 2 units, so a node is spent at 0 and never in debt.
 - The class deficit. Every grant spends its class, as a class quantum of one cell would, so two active classes take turns.
 - Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, but only a long packet under the lock can leave such a debt, and the model has no lock.
-- Two queues with packets in one group. With a fourth queue the model did not finish: over 16 million states in 600 s with three queues in class 1, and over 10 million in 400 s with the queue of class 0 limited to one-cell packets (run model-3). The queue pointer and spent bits of a group with two active queues, and entries for the other half of a queue word, are therefore not exercised under the present load rules.
+- Two queues with packets in one group. With a fourth queue the model did not finish: over 15.9 million states in 600 s with three queues in class 1, and over 10 million in 400 s with the queue of class 0 limited to one-cell packets (run model-3). The queue pointer and spent bits of a group with two active queues, and entries for the other half of a queue word, are therefore not exercised under the present load rules.
 - Any latency between a command and the QM's next event for its queue, which may come in any later cycle.
 - The middle stages of the write-back pipeline. ``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ.
 
