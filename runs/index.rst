@@ -1086,6 +1086,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 violations
      - 43,105 cells, 61% utilization
      - part-route-7.rst
+   * - model-3
+     - port model (Murphi)
+     - 1,502,750 states, no error, two classes and the present group loads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model-3.rst
 
 Cell counts
 -----------
