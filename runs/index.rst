@@ -1096,6 +1096,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 8 of 12 runs pass on seeds 1 and 2 (main list); egress fails on fe7769a's shaper at 1.816 cells over the burst bound and passes on 0702a6d at -0.184
      - 
      - bench-6.rst
+   * - model-3
+     - port model (Murphi)
+     - 1,502,750 states, no error, two classes and the present group loads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model-3.rst
 
 Cell counts
 -----------
