@@ -53,12 +53,19 @@ source [file dirname [info script]]/route.tcl
 
 # A round of a few dozen nets can draw obstructions further from their guides at little cost.
 # The wires beside the markers that part-signoff-5 found had probably left their guides by more
-# than the first round's margin. A round of 98 nets with the wide margin reached 45.5 GB and was
-# killed (part-route-7), so longer lists keep the first round's margin.
+# than the first round's margin. Longer lists keep the first round's margin, which draws fewer
+# shapes.
 if { [llength $names] <= 40 } {
   set ::eco_obstruction_margin 2000
 }
-lassign [eco_route $block $names {} $::env(ECO_REROUTE_REPORT)] violations lines
+# The router's stubborn-tiles pass (its sixth) grew round 2 of the partition's repair from 27 GB
+# to over 41 GB on 65 markers that it did not lower, so a stage can end its rounds a pass sooner
+# and leave the markers to the next round.
+set passes 6
+if { [info exists ::env(ECO_REROUTE_PASSES)] && $::env(ECO_REROUTE_PASSES) ne "" } {
+  set passes $::env(ECO_REROUTE_PASSES)
+}
+lassign [eco_route $block $names {} $::env(ECO_REROUTE_REPORT) $passes] violations lines
 puts [join $lines \n]
 
 # FILL AND SUPPLIES
