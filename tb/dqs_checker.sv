@@ -26,10 +26,25 @@ class dqs_checker;
   int              lock_qid [16];
   bit              lock_enforced [16];
   longint          last_command_cycle [16];
+  longint          lock_end_cycle [16];  // last cell of a locked packet on the pins
+  longint unsigned lock_ends [16];
+  bit              config_open [16];  // a profile write or node read of the port under way
+  longint          config_closed [16];
   real             tokens [16];
   bit              idle_check_on;
   bit              model_check_on;
   int unsigned     byte_misses;
+
+  // EVENTS ON THE PINS, per port
+  // An event on the pins in cycle t counts for the picks from t + EVENT_TO_PICK on, and a pick in
+  // P is on the pins in P + PICK_TO_PINS. A correction may hold its port back from the first of
+  // those picks.
+  localparam int   EVENT_TO_PICK = 4;
+  localparam int   PICK_TO_PINS = 4;
+  longint          correction_cycle [16][$];  // corrections down to the one that may hold the judged pick
+  longint          head_cycle [16][$];  // head events not yet seen by the judged pick, and the one it first sees
+  int              head_class [16][$];
+  int unsigned     head_cells [16][$];
 
   // COUNTS
   longint unsigned grants [16];
@@ -40,6 +55,9 @@ class dqs_checker;
   longint unsigned idle_lanes;  // lanes left empty beside an eligible port
   longint unsigned idle_misses;  // eligible ports left over, one failed check each
   longint unsigned idle_cycles;  // cycles in which the idle rule was armed
+  longint unsigned lost_after_lock;  // idle lanes beside a port not picked since its locked packet's last cell
+  longint unsigned lost_after_head;  // idle lanes at the first pick that sees a head event
+  longint unsigned lost_other;
   int              max_byte_gap;
   int              max_byte_excess;  // largest gap less its bound
   int              watch_port = -1;  // port whose grants are printed beside the model's
@@ -83,6 +101,9 @@ class dqs_checker;
     idle_lanes = 0;
     idle_misses = 0;
     idle_cycles = 0;
+    lost_after_lock = 0;
+    lost_after_head = 0;
+    lost_other = 0;
     max_byte_gap = 0;
     max_byte_excess = -1000000;
     exact_grants = 0;
@@ -110,6 +131,10 @@ class dqs_checker;
       eop_trigger[port] = -1;
       lock_qid[port] = -1;
       last_command_cycle[port] = -1000;
+      lock_end_cycle[port] = -1000;
+      lock_ends[port] = 0;
+      config_open[port] = 0;
+      config_closed[port] = -1000;
       mode_changed[port] = -1000;
       mode_from[port] = -1000;
       open_pick[port] = -1;
@@ -129,6 +154,13 @@ class dqs_checker;
     shape_burst[port] = burst < 4 ? 4 : burst;
     shape_changed[port] = cycle;
     tokens[port] = shape_burst[port];
+  endfunction
+
+  // A profile write or node read holds its port back from the lane pick until it is done, which
+  // is by the write's response for a profile and by the end of the NODE_STATUS poll for a read.
+  function void config_access(int port, bit open);
+    config_open[port] = open;
+    if (!open) config_closed[port] = cycle;
   endfunction
 
   function bit mode_steady(int port);
@@ -160,9 +192,17 @@ class dqs_checker;
     foreach (credit_starved[part]) credit_starved[part] = 0;
   endfunction
 
-  // A HEAD EVENT SENT
+  // EVENTS SENT
   function void reported(int qid, int unsigned cells);
-    unclaimed[port_of(qid)][class_of(qid)] += cells;
+    int port = port_of(qid);
+    unclaimed[port][class_of(qid)] += cells;
+    head_cycle[port].push_back(cycle);
+    head_class[port].push_back(class_of(qid));
+    head_cells[port].push_back(cells);
+  endfunction
+
+  function void corrected(int qid);
+    correction_cycle[port_of(qid)].push_back(cycle);
   endfunction
 
   // ONE COMMAND ON THE PINS
@@ -194,6 +234,8 @@ class dqs_checker;
                          port, qid, lock_qid[port]));
         lock_qid[port] = -1;
       end else if (eop) begin
+        lock_end_cycle[port] = cycle;
+        lock_ends[port]++;
         lock_qid[port] = -1;
       end
     end
@@ -341,22 +383,48 @@ class dqs_checker;
 
   // A port is eligible for a lane when the bench can tell that the lane pick must see it ready:
   // the core has been ready for 300 cycles and its partition never ran short of word credit (so
-  // the FIFO path stays idle), the port was not commanded in the previous cycle, no status event
-  // reached it for 32 cycles (its event buffer is empty and its group cache settled), its egress
-  // credit stayed at the ample mark for 16 cycles and its shaper is off. It must then be locked
-  // mid-packet, whatever the pause of the locked class, or hold a reported, uncommanded cell in a
-  // class unpaused for 20 cycles. A node in debt does not make a port ineligible, in packet mode
-  // as in cell mode, because the ideal scheduler passes over it within the same grant.
+  // the FIFO path stays idle), the port was not commanded in the previous cycle, its egress credit
+  // stayed at the ample mark for 16 cycles and its shaper is off. It must then be locked
+  // mid-packet, whatever the pause of the locked class, or hold a cell that the judged pick sees
+  // and no earlier pick took, in a class unpaused for 20 cycles. A node in debt does not make a
+  // port ineligible, in packet mode as in cell mode, because the ideal scheduler passes over it
+  // within the same grant.
+  // Events take effect at fixed times, so a port is judged in every cycle. The cells of a head
+  // event count from the first pick that sees it, and only a correction in the cycle before that
+  // pick may hold the port back from it.
   function bit eligible(int port);
+    int judged = cycle - PICK_TO_PINS;
     if (last_command_cycle[port] >= cycle - 1) return 0;
-    if (qm.last_event_cycle[port] > cycle - 32) return 0;
+    while (correction_cycle[port].size() != 0 && correction_cycle[port][0] < judged - EVENT_TO_PICK)
+      void'(correction_cycle[port].pop_front());
+    if (correction_cycle[port].size() != 0 && correction_cycle[port][0] == judged - EVENT_TO_PICK) return 0;
+    if (config_open[port] || judged <= config_closed[port]) return 0;
     if (egress.short_cycle[port] > cycle - 16) return 0;
     if (shape_rate[port] != 0 || cycle < shape_changed[port] + mode_settle) return 0;
     if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
     for (int class_index = 0; class_index < 8; class_index++)
-      if (unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
+      if (visible_cells(port, class_index) > 0 && !egress.pause[port * 8 + class_index] &&
           egress.pause_steady(port, class_index, 20))
         return 1;
+    return 0;
+  endfunction
+
+  function int visible_cells(int port, int class_index);
+    int cells = unclaimed[port][class_index];
+    while (head_cycle[port].size() != 0 && head_cycle[port][0] < cycle - PICK_TO_PINS - EVENT_TO_PICK) begin
+      void'(head_cycle[port].pop_front());
+      void'(head_class[port].pop_front());
+      void'(head_cells[port].pop_front());
+    end
+    foreach (head_cycle[port][index])
+      if (head_cycle[port][index] > cycle - PICK_TO_PINS - EVENT_TO_PICK && head_class[port][index] == class_index)
+        cells -= head_cells[port][index];
+    return cells;
+  endfunction
+
+  function bit head_first_seen(int port);
+    foreach (head_cycle[port][index])
+      if (head_cycle[port][index] == cycle - PICK_TO_PINS - EVENT_TO_PICK) return 1;
     return 0;
   endfunction
 
@@ -368,14 +436,25 @@ class dqs_checker;
     if (credit_starved[part] || count == 2) return;
     idle_checks++;
     for (int port = part * 4; port < part * 4 + 4; port++) begin
+      string cause = "";
+      longint after_lock = cycle - lock_end_cycle[port];
+      bit waits_after_lock;
       if ((valid[0] && port == first_port) || (valid[1] && port == second_port)) continue;
       if (!eligible(port)) continue;
       left_over++;
-      if (count + left_over <= 2) idle_lanes++;
+      waits_after_lock = lock_end_cycle[port] > ready_cycle && last_command_cycle[port] == lock_end_cycle[port] && after_lock >= 2;
+      if (waits_after_lock) cause = $sformatf(", %0d picks after its locked packet's last cell", after_lock);
+      else if (head_first_seen(port)) cause = ", at the first pick that sees a head event";
+      if (count + left_over <= 2) begin
+        idle_lanes++;
+        if (waits_after_lock) lost_after_lock++;
+        else if (head_first_seen(port)) lost_after_head++;
+        else lost_other++;
+      end
       idle_misses++;
       if (idle_misses <= 4)
-        fail($sformatf("partition %0d used %0d lanes while port %0d was eligible%s", part, count, port,
-                       lock_qid[port] >= 0 ? $sformatf(", locked on queue 0x%03x", lock_qid[port]) : ""));
+        fail($sformatf("partition %0d used %0d lanes while port %0d was eligible%s%s", part, count, port,
+                       lock_qid[port] >= 0 ? $sformatf(", locked on queue 0x%03x", lock_qid[port]) : "", cause));
       else fail_count++;
     end
   endfunction

@@ -324,6 +324,7 @@ module dqs_tb;
       if (qm.event_valid[lane] && checks.core_ready)
         begin
           if (!qm.event_empty[lane]) checks.reported(qm.event_qid[lane], qm.event_eop[lane] ? 1 : qm.event_field[lane] + 1);
+          else if (qm.event_eop[lane]) checks.corrected(qm.event_qid[lane]);
           model_event_cycle[qm.event_qid[lane] >> 10].push_back(cycle);
           model_event[qm.event_qid[lane] >> 10].push_back({qm.event_empty[lane], qm.event_eop[lane], 8'(qm.event_field[lane]), 12'(qm.event_qid[lane])});
         end
@@ -452,7 +453,9 @@ module dqs_tb;
 
   task automatic set_profile(int qid, int profile);
     model.profile[qid] = profile;
+    checks.config_access(port_of(qid), 1);
     reg_write(window(qid >> 10, PROFILE_SET), (profile << 16) | (((qid >> 8) & 3) << 8) | (qid & 255));
+    checks.config_access(port_of(qid), 0);
   endtask
 
   task automatic set_port_modes(int part, bit [3:0] modes);
@@ -471,9 +474,11 @@ module dqs_tb;
   // NODE READ, returns the 64-bit word
   task automatic node_read(int port, bit group_memory, int word, output logic [63:0] data);
     logic [31:0] status, low, high;
+    checks.config_access(port, 1);
     reg_write(window(port / 4, NODE_READ), ((port % 4) << 8) | (group_memory << 7) | word);
     wait_cycles(16);
     reg_read(window(port / 4, NODE_STATUS), status);
+    checks.config_access(port, 0);
     if (status[0]) fail("NODE_STATUS still shows a node read 16 cycles after NODE_READ");
     reg_read(window(port / 4, NODE_DATA_LO), low);
     reg_read(window(port / 4, NODE_DATA_HI), high);
