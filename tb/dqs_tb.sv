@@ -508,6 +508,7 @@ module dqs_tb;
       9: return 8960 + 1 + random_below(256);
       10: return 256 * random_below(8) + 1 + random_below(256);
       11: return 257 + random_below(768);
+      12: return 256 * random_below(4) + 1 + random_below(256);
       default: return 256;
     endcase
   endfunction
@@ -993,6 +994,126 @@ module dqs_tb;
       drain(20000);
     end
     $display("FIGURE packet_idle_lanes_per_1000_cycles %.1f", checks.idle_lanes_per_1000_cycles());
+
+    lock_end_lanes();
+    unpicked_head_lanes();
+  endtask
+
+  // LANES LOST TO GROUP LOADS
+  // Both phases count the lanes that the checker finds idle beside an eligible port, and each such
+  // lane fails. Their packets stay within the quanta, so no node falls into debt, and a lost lane
+  // has no other cause than the group that the port waits for.
+  longint unsigned lost_from [4];
+
+  function automatic void start_lost_lanes();
+    lost_from = '{checks.lost_after_lock, checks.lost_after_head, checks.lost_other, longint'(model.debt_slots)};
+  endfunction
+
+  // The figure is the count of the phase's own cause, after a lock or at a head's first pick.
+  function automatic void judge_lost_lanes(string label, bit after_head, string cause, int unsigned cases, string case_name);
+    longint unsigned after_lock = checks.lost_after_lock - lost_from[0];
+    longint unsigned at_head = checks.lost_after_head - lost_from[1];
+    longint unsigned other = checks.lost_other - lost_from[2];
+    longint unsigned debt = longint'(model.debt_slots) - lost_from[3];
+    longint unsigned lost = after_head ? at_head : after_lock;
+    $display("FIGURE %s_lost_lanes %0d", label, lost);
+    $display("%s: lanes lost %0d after a locked packet, %0d at a head's first pick, %0d other, with %0d %s", label,
+             after_lock, at_head, other, cases, case_name);
+    if (debt != 0) fail($sformatf("%s: %0d choices in debt, so the lost lanes have another cause", label, debt));
+    if (cases == 0) fail($sformatf("%s: no %s", label, case_name));
+    if (lost != 0) fail($sformatf("%s: %0d lanes idle beside a port %s", label, lost, cause));
+  endfunction
+
+  // Port 0 in packet mode holds one queue in each group of class 0, so that its group goes empty at
+  // the end of every locked packet while another group waits. Ports 1 to 3 keep partition 0 busy
+  // with one-cell packets in a single group. Port 0's quanta are 255.
+  task automatic lock_end_lanes();
+    longint unsigned ends;
+    pulse_core_reset(8);
+    set_port_modes(0, 4'b0001);
+    set_queue_quantum(0, 0, 255);
+    set_class_quantum(0, 0, 255);
+    set_group_quantum(0, 0, 255);
+    for (int group = 0; group < 4; group++) begin
+      backlog_queue.push_back(group << 3);
+      queue_mix[group << 3] = 12;
+    end
+    backlog_ports(1, 3, 1, 1, 8, 1);
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    start_lost_lanes();
+    ends = checks.lock_ends[0];
+    wait_cycles(1500);
+    judge_lost_lanes("lock_end", 0, "waiting for its group after a locked packet", checks.lock_ends[0] - ends,
+                     "locked packets on port 0");
+    drain(2000);
+    backlog_queue.delete();
+  endtask
+
+  // Each partition's port 4j serves class 2 from one long packet, and ports 4j+1 and 4j+2 serve
+  // one-cell packets of class 0. In each round the bench pauses all three, sends port 4j one cell
+  // of class 0, so that it is picked alone in pick P0 and its class pointer stops on class 1, and
+  // releases the pauses for pick P0+2. Ports 4j+1 and 4j+2 then take both lanes of P0+2 ahead of
+  // port 4j, which is ready and not picked when a head event for a group of class 1 that the class
+  // does not hold leaves dqs_evt_in. That head makes class 1 the choice from P0+3, and the lane
+  // that port 4j leaves idle then is the phase's figure. The times follow from the pins: a pause
+  // counts for the pick two cycles after it is on the pins, and a head for the picks from four.
+  task automatic at_pins(longint pins_cycle);
+    do @(posedge clk); while (cycle < pins_cycle - 1);
+  endtask
+
+  task automatic pause_unpicked_round(bit level);
+    for (int port = 0; port < 16; port += 4) begin
+      pause_level[port * 8 + 2] = level;
+      pause_level[(port + 1) * 8] = level;
+      pause_level[(port + 2) * 8] = level;
+    end
+  endtask
+
+  task automatic unpicked_head_lanes();
+    int unsigned trials = 0;
+    pulse_core_reset(8);
+    for (int port = 0; port < 16; port += 4) begin
+      set_class_quantum(port, 0, 255);
+      set_class_quantum(port, 1, 255);
+      backlog_queue.push_back((port << 8) | (2 << 5));
+      queue_mix[(port << 8) | (2 << 5)] = 7;
+      backlog_ports(port + 1, port + 2, 1, 1, 8, 1);
+    end
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    start_lost_lanes();
+    for (int round = 0; round < 64; round++) begin
+      longint base;
+      bit [15:0] sent = 0;
+      @(posedge clk);
+      pause_unpicked_round(1);
+      base = cycle + 14;
+      at_pins(base);
+      for (int port = 0; port < 16; port += 4) qm.add_packet(port << 8, 256);
+      at_pins(base + 1);
+      for (int port = 0; port < 16; port += 4) sent[port] = qm.last_event_cycle[port] == base;
+      at_pins(base + 3);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5) | ((round % 4) << 3), 256);
+      at_pins(base + 4);
+      pause_unpicked_round(0);
+      for (int port = 0; port < 16; port += 4)
+        if (sent[port] && qm.last_event_cycle[port] == base + 3) trials++;
+      wait_cycles(12);
+    end
+    judge_lost_lanes("unpicked_head", 1, "whose choice a head event moved to a group that it does not hold", trials,
+                     "rounds in which both heads of port 4j left on time");
+    pause_level = 0;
+    drain(2000);
+    backlog_queue.delete();
   endtask
 
   // Queues 0, 2, 4 and 6 of group 0 of classes 0 to 6 of every port hold two packets, with no QM
