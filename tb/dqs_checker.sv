@@ -72,6 +72,14 @@ class dqs_checker;
   int              next_qid [16];  // -2 records the port's next command here
   int              eop_trigger [16];  // queue whose last cell sets next_qid to -2
 
+  // GROUP CASES UNDER A LOCK, counted on the model
+  int unsigned     lock_heads_spent;  // heads for another group of the locked class, the locked group spent
+  int unsigned     lock_heads_class;  // heads for another group of the locked class, the locked group unspent
+  int unsigned     lock_heads_other;  // heads for another class
+  int unsigned     first_cells_spent;  // first cells of locked packets that spend their group beside an eligible group
+  int unsigned     lock_ends_past_active;  // last cells after which the choice is not the next active group
+  int unsigned     lock_ends_new_round;  // last cells after which only a new round finds a group
+
   // COMMANDS AWAITING THE MODEL'S GRANT, per partition
   int              deferred_qid [4][$];
   int unsigned     deferred_length [4][$];
@@ -110,6 +118,12 @@ class dqs_checker;
     override_judged = 0;
     override_misses = 0;
     mode_decisive = '{0, 0};
+    lock_heads_spent = 0;
+    lock_heads_class = 0;
+    lock_heads_other = 0;
+    first_cells_spent = 0;
+    lock_ends_past_active = 0;
+    lock_ends_new_round = 0;
     foreach (credit_starved[part]) credit_starved[part] = 0;
     for (int qid = 0; qid < 4096; qid++) begin
       design_bytes[qid] = 0;
@@ -284,12 +298,15 @@ class dqs_checker;
       int port = port_of(qid);
       int model_qid, model_length;
       bit model_eop, decisive, lock_open;
+      bit spent_before [8][4];
 
       if (!core_ready) continue;
       if (model.class7_override) check_override(part, qid, steady);
       decisive = exact_port[port] && pick >= 0 && lock_decides(port);
       lock_open = model.locked_queue[port] < 0;
+      spent_before = model.group_spent[port];
       model_qid = model.grant(port, model_length, model_eop);
+      if (model_qid >= 0) count_lock_cases(port, model_qid, lock_open, model_eop, spent_before);
       if (port == watch_port)
         $display("%0d port %0d design 0x%03x %0d%s model 0x%03x %0d%s", shown, port, qid, length == 0 ? 256 : length,
                  eop ? " eop" : "", model_qid, model_length, model_eop ? " eop" : "");
@@ -311,6 +328,46 @@ class dqs_checker;
         if (model_qid >= 0 && model_qid != qid) compare_bytes(model_qid);
       end
     end
+  endfunction
+
+  // A grant that sets the lock and spends its group beside an eligible group, and the last cell
+  // of a locked packet after which the class's choice is not the next active group after the
+  // locked one, or is found only by a new round.
+  function void count_lock_cases(int port, int qid, bit lock_open, bit eop, bit spent_before [8][4]);
+    int class_index = class_of(qid);
+    int group = group_of(qid);
+    int pointer = model.group_pointer[port][class_index];
+    int choice = -1;
+    int next_active = -1;
+    bit any_active = 0;
+    if (lock_open && model.locked_queue[port] == qid && !spent_before[class_index][group] &&
+        model.group_spent[port][class_index][group])
+      for (int other = 0; other < 4; other++)
+        if (other != group && model.group_eligible(port, class_index, other)) begin
+          first_cells_spent++;
+          break;
+        end
+    if (lock_open || !eop) return;
+    for (int step = 0; step < 4; step++) begin
+      int candidate = (pointer + step) % 4;
+      int after = (group + 1 + step) % 4;
+      if (choice < 0 && model.group_eligible(port, class_index, candidate)) choice = candidate;
+      if (next_active < 0 && after != group && model.group_active_count[port][class_index][after] != 0) next_active = after;
+      if (model.group_active_count[port][class_index][candidate] != 0) any_active = 1;
+    end
+    if (choice < 0 && any_active) lock_ends_new_round++;
+    else if (choice >= 0 && choice != group && choice != next_active) lock_ends_past_active++;
+  endfunction
+
+  // A head event as the model takes it, beside a lock.
+  function void count_lock_head(int qid);
+    int port = port_of(qid);
+    int locked = model.locked_queue[port];
+    if (locked < 0) return;
+    if (class_of(qid) != class_of(locked)) lock_heads_other++;
+    else if (group_of(qid) == group_of(locked)) return;
+    else if (model.group_spent[port][class_of(locked)][group_of(locked)]) lock_heads_spent++;
+    else lock_heads_class++;
   endfunction
 
   // A pick that is not under a lock and does not end its packet locks the port by its mode alone.

@@ -224,6 +224,7 @@ module dqs_tb;
       bit [21:0] entry;
       entry = model_event[part].pop_front();
       void'(model_event_cycle[part].pop_front());
+      if (!entry[21]) checks.count_lock_head(entry[11:0]);
       model.status_event(entry[11:0], entry[21], entry[20], entry[19:12]);
     end
   endfunction
@@ -1216,7 +1217,161 @@ module dqs_tb;
 
     spread_full_rate(640);
     groups_full_rate();
+
+    locked_group_loads();
   endtask
+
+  // GROUP LOADS AROUND A LOCK
+  // Eight ports in packet mode, in three phases whose chosen group leaves the cache at a lock and
+  // must come back by a load: heads for other groups of the locked class and of other classes
+  // during a locked packet, first cells that spend their group beside an eligible group, and three
+  // groups of one class with frames longer than the group quantum. Queue and class quanta are 255
+  // and no frame is longer than its group can take without debt, so every grant is made. Every
+  // reported cell must be commanded, and the model must have met each phase's case. The idle-lane
+  // rule is off, since each locked packet's end here costs the wait that the packet run measures.
+  localparam int LOCK_PORTS [8] = '{0, 3, 5, 6, 9, 10, 12, 15};
+  localparam int LOCK_CLASSES [4] = '{0, 3, 5, 7};
+
+  task automatic locked_group_loads();
+    int unsigned cases [6];
+    pulse_core_reset(8);
+    for (int part = 0; part < 4; part++) begin
+      set_queue_quantum(part, 0, 255);
+      set_port_modes(part, 4'b1111);
+    end
+    foreach (LOCK_PORTS[index]) begin
+      set_group_quantum(LOCK_PORTS[index], 3, 64);
+      foreach (LOCK_CLASSES[class_index]) set_class_quantum(LOCK_PORTS[index], LOCK_CLASSES[class_index], 255);
+    end
+    checks.idle_check_on = 0;
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    cases = '{checks.lock_heads_spent, checks.lock_heads_class, checks.lock_heads_other, checks.first_cells_spent,
+              checks.lock_ends_past_active, checks.lock_ends_new_round};
+
+    heads_in_lock();
+    $display("events: lock heads, %0d heads for another group of the locked class with the locked group spent, %0d with it unspent, %0d for other classes",
+             checks.lock_heads_spent - cases[0], checks.lock_heads_class - cases[1], checks.lock_heads_other - cases[2]);
+    if (checks.lock_heads_spent == cases[0] || checks.lock_heads_other == cases[2])
+      fail("events: no head for another group of a spent locked class, or for another class, during a locked packet");
+
+    first_cells_spending();
+    $display("events: first cells, %0d first cells of locked packets spent their group beside an eligible group",
+             checks.first_cells_spent - cases[3]);
+    if (checks.first_cells_spent == cases[3]) fail("events: no first cell of a locked packet spent its group beside an eligible group");
+
+    frames_past_quantum();
+    $display("events: long frames, after %0d locked packets the choice was not the next active group, and after %0d only a new round found one",
+             checks.lock_ends_past_active - cases[4], checks.lock_ends_new_round - cases[5]);
+    if (checks.lock_ends_past_active == cases[4] || checks.lock_ends_new_round == cases[5])
+      fail("events: no locked packet ended with its class choosing past the next active group, or in a new round");
+    checks.idle_check_on = 1;
+  endtask
+
+  // Class 3 group 0 sends frames of 9 to 16 cells at a group quantum of 16 cells, so that the group
+  // is often spent under the lock. Once the lock shows on the pins, six heads follow in random
+  // order: two for other groups of class 3, two for groups 0 and 2 of class 5 and two for groups 1
+  // and 3 of class 7.
+  task automatic heads_in_lock();
+    fork
+      heads_in_lock_port(LOCK_PORTS[0]);
+      heads_in_lock_port(LOCK_PORTS[1]);
+      heads_in_lock_port(LOCK_PORTS[2]);
+      heads_in_lock_port(LOCK_PORTS[3]);
+      heads_in_lock_port(LOCK_PORTS[4]);
+      heads_in_lock_port(LOCK_PORTS[5]);
+      heads_in_lock_port(LOCK_PORTS[6]);
+      heads_in_lock_port(LOCK_PORTS[7]);
+    join
+    drain(1000);
+  endtask
+
+  task automatic heads_in_lock_port(int port);
+    int locked = (port << 8) | (3 << 5);
+    int others [6] = '{(3 << 5) | (1 << 3), (3 << 5) | (2 << 3), 5 << 5, (5 << 5) | (2 << 3), (7 << 5) | (1 << 3), (7 << 5) | (3 << 3)};
+    repeat (24) begin
+      int unsigned waited = 0;
+      qm.add_packet(locked, 256 * (9 + random_below(8)));
+      while (checks.lock_qid[port] != locked && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 400) begin
+        fail($sformatf("events: port %0d never locked on queue 0x%03x", port, locked));
+        return;
+      end
+      others.shuffle();
+      foreach (others[index]) begin
+        wait_cycles(random_below(3));
+        qm.add_packet((port << 8) | others[index] | random_below(8), 1 + random_below(1024));
+      end
+      waited = 0;
+      while (port_cells_held(port) && waited < 600) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 600) begin
+        fail($sformatf("events: port %0d left cells uncommanded 600 cycles after a locked packet with heads for other groups", port));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit port_cells_held(int port);
+    for (int qid = port << 8; qid < (port + 1) << 8; qid++)
+      if (qm.packets_held(qid) != 0) return 1;
+    return 0;
+  endfunction
+
+  // Groups 0 and 1 of class 0 hold four queues each with frames of 1 to 4 cells, at the reset group
+  // quantum of four cells.
+  task automatic first_cells_spending();
+    foreach (LOCK_PORTS[index])
+      for (int group = 0; group < 2; group++)
+        for (int queue_index = 0; queue_index < 4; queue_index++) begin
+          int qid = (LOCK_PORTS[index] << 8) | (group << 3) | queue_index;
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = 12;
+        end
+    backlog_depth = 2;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1500);
+    drain(2000);
+    backlog_queue.delete();
+  endtask
+
+  // Groups 0 to 2 of class 0 hold one queue each, at the reset group quantum of four cells. Each
+  // queue gets a new frame a few cycles after the last one left, of 5 to 7 cells when the group's
+  // deficit allows it without debt, and else of as many cells as it allows.
+  task automatic frames_past_quantum();
+    longint empty_since [8][3];
+    foreach (empty_since[index, group]) empty_since[index][group] = cycle;
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge clk);
+      foreach (LOCK_PORTS[index])
+        for (int group = 0; group < 3; group++) begin
+          int port = LOCK_PORTS[index];
+          int qid = (port << 8) | (group << 3);
+          if (qm.packets_held(qid) != 0) empty_since[index][group] = cycle;
+          else if (cycle > empty_since[index][group] + 1 && random_below(6) == 0)
+            qm.add_packet(qid, 256 * frame_cells(port, group));
+        end
+    end
+    drain(1000);
+  endtask
+
+  // The deficit that the group will start the frame with, and the most cells that leave it above
+  // zero once its next quantum is added. The model grants a frame's last cell in the cycle after
+  // its command, so the caller waits two cycles after the queue manager has executed it.
+  function automatic int frame_cells(int port, int group);
+    int quantum = dqs_ref_model::bytes_of(model.group_quantum[port][0]);
+    int start = model.group_deficit[port][0][group] + (model.group_owed[port][0][group] ? quantum : 0);
+    int most = (start + quantum - 1) / 256;
+    if (most >= 7) return 5 + random_below(3);
+    if (most >= 5) return 5 + random_below(most - 4);
+    return most < 1 ? 1 : 1 + random_below(most);
+  endfunction
 
   // ORDER
   // Word credit runs short, so most commands wait in the FIFO macro. Every port is in cell mode
