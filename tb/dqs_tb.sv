@@ -1103,15 +1103,21 @@ module dqs_tb;
       at_pins(base + 1);
       for (int port = 0; port < 16; port += 4) sent[port] = qm.last_event_cycle[port] == base;
       at_pins(base + 3);
-      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5) | ((round % 4) << 3), 256);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5) | (((round + 1) % 4) << 3), 256);
       at_pins(base + 4);
       pause_unpicked_round(0);
+      for (int port = 0; port < 16; port += 4) sent[port] = sent[port] && qm.last_event_cycle[port] == base + 3;
+
+      // a round counts when the pins show port 4j alone in P0 and left out of P0+2
+      at_pins(base + 11);
       for (int port = 0; port < 16; port += 4)
-        if (sent[port] && qm.last_event_cycle[port] == base + 3) trials++;
-      wait_cycles(12);
+        if (sent[port] && checks.last_command_cycle[port] == base + 8 && checks.last_command_cycle[port + 1] == base + 10 &&
+            checks.last_command_cycle[port + 2] == base + 10)
+          trials++;
+      wait_cycles(5);
     end
     judge_lost_lanes("unpicked_head", 1, "whose choice a head event moved to a group that it does not hold", trials,
-                     "rounds in which both heads of port 4j left on time");
+                     "rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2");
     pause_level = 0;
     drain(2000);
     backlog_queue.delete();
