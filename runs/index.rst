@@ -1086,6 +1086,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 violations
      - 43,105 cells, 61% utilization
      - part-route-7.rst
+   * - bench-7
+     - dqs_top
+     - RTL testbench, the idle-lane rule from the fixed event times, two phases that count the lanes lost to group loads and three that check the loads around a lock
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs pass on the main list, 7 of 12 on the ECO's (class7 now fails on R5-4); lock_end 139 lost lanes after 169 locked packets, unpicked_head 256 in 256 rounds, the three lock phases pass
+     - 
+     - bench-7.rst
 
 Cell counts
 -----------
