@@ -26,12 +26,27 @@ class dqs_checker;
   int              lock_qid [16];
   bit              lock_enforced [16];
   longint          last_command_cycle [16];
+  longint          lock_end_cycle [16];  // last cell of a locked packet on the pins
+  longint unsigned lock_ends [16];
+  bit              config_open [16];  // a profile write or node read of the port under way
+  longint          config_closed [16];
   real             tokens [16];
   real             lowest_tokens;  // lowest level of a judged bucket after a command
   bit              idle_check_on;
   bit              model_check_on;
   int unsigned     byte_misses;
   int unsigned     shaper_misses;
+
+  // EVENTS ON THE PINS, per port
+  // An event on the pins in cycle t counts for the picks from t + EVENT_TO_PICK on, and a pick in
+  // P is on the pins in P + PICK_TO_PINS. A correction may hold its port back from the first of
+  // those picks.
+  localparam int   EVENT_TO_PICK = 4;
+  localparam int   PICK_TO_PINS = 4;
+  longint          correction_cycle [16][$];  // corrections down to the one that may hold the judged pick
+  longint          head_cycle [16][$];  // head events not yet seen by the judged pick, and the one it first sees
+  int              head_class [16][$];
+  int unsigned     head_cells [16][$];
 
   // COUNTS
   longint unsigned grants [16];
@@ -42,6 +57,9 @@ class dqs_checker;
   longint unsigned idle_lanes;  // lanes left empty beside an eligible port
   longint unsigned idle_misses;  // eligible ports left over, one failed check each
   longint unsigned idle_cycles;  // cycles in which the idle rule was armed
+  longint unsigned lost_after_lock;  // idle lanes beside a port not picked since its locked packet's last cell
+  longint unsigned lost_after_head;  // idle lanes at the first pick that sees a head event
+  longint unsigned lost_other;
   int              max_byte_gap;
   int              max_byte_excess;  // largest gap less its bound
   int              watch_port = -1;  // port whose grants are printed beside the model's
@@ -66,6 +84,14 @@ class dqs_checker;
   int unsigned     override_paused [16];  // grants of classes 0 to 6 while class 7 was active and paused
   int              next_qid [16];  // -2 records the port's next command here
   int              eop_trigger [16];  // queue whose last cell sets next_qid to -2
+
+  // GROUP CASES UNDER A LOCK, counted on the model
+  int unsigned     lock_heads_spent;  // heads for another group of the locked class, the locked group spent
+  int unsigned     lock_heads_class;  // heads for another group of the locked class, the locked group unspent
+  int unsigned     lock_heads_other;  // heads for another class
+  int unsigned     first_cells_spent;  // first cells of locked packets that spend their group beside an eligible group
+  int unsigned     lock_ends_past_active;  // last cells after which the choice is not the next active group
+  int unsigned     lock_ends_new_round;  // last cells after which only a new round finds a group
 
   // COMMANDS AWAITING THE MODEL'S GRANT, per partition
   int              deferred_qid [4][$];
@@ -98,12 +124,21 @@ class dqs_checker;
     idle_lanes = 0;
     idle_misses = 0;
     idle_cycles = 0;
+    lost_after_lock = 0;
+    lost_after_head = 0;
+    lost_other = 0;
     max_byte_gap = 0;
     max_byte_excess = -1000000;
     exact_grants = 0;
     override_judged = 0;
     override_misses = 0;
     mode_decisive = '{0, 0};
+    lock_heads_spent = 0;
+    lock_heads_class = 0;
+    lock_heads_other = 0;
+    first_cells_spent = 0;
+    lock_ends_past_active = 0;
+    lock_ends_new_round = 0;
     foreach (credit_starved[part]) credit_starved[part] = 0;
     for (int qid = 0; qid < 4096; qid++) begin
       design_bytes[qid] = 0;
@@ -125,6 +160,10 @@ class dqs_checker;
       eop_trigger[port] = -1;
       lock_qid[port] = -1;
       last_command_cycle[port] = -1000;
+      lock_end_cycle[port] = -1000;
+      lock_ends[port] = 0;
+      config_open[port] = 0;
+      config_closed[port] = -1000;
       mode_changed[port] = -1000;
       mode_from[port] = -1000;
       open_pick[port] = -1;
@@ -145,6 +184,13 @@ class dqs_checker;
     shape_burst[port] = burst < 4 ? 4 : burst;
     shape_changed[port] = cycle;
     tokens[port] = shape_burst[port];
+  endfunction
+
+  // A profile write or node read holds its port back from the lane pick until it is done, which
+  // is by the write's response for a profile and by the end of the NODE_STATUS poll for a read.
+  function void config_access(int port, bit open);
+    config_open[port] = open;
+    if (!open) config_closed[port] = cycle;
   endfunction
 
   function bit mode_steady(int port);
@@ -177,9 +223,17 @@ class dqs_checker;
     foreach (credit_starved[part]) credit_starved[part] = 0;
   endfunction
 
-  // A HEAD EVENT SENT
+  // EVENTS SENT
   function void reported(int qid, int unsigned cells);
-    unclaimed[port_of(qid)][class_of(qid)] += cells;
+    int port = port_of(qid);
+    unclaimed[port][class_of(qid)] += cells;
+    head_cycle[port].push_back(cycle);
+    head_class[port].push_back(class_of(qid));
+    head_cells[port].push_back(cells);
+  endfunction
+
+  function void corrected(int qid);
+    correction_cycle[port_of(qid)].push_back(cycle);
   endfunction
 
   // ONE COMMAND ON THE PINS
@@ -211,6 +265,8 @@ class dqs_checker;
                          port, qid, lock_qid[port]));
         lock_qid[port] = -1;
       end else if (eop) begin
+        lock_end_cycle[port] = cycle;
+        lock_ends[port]++;
         lock_qid[port] = -1;
       end
     end
@@ -274,12 +330,15 @@ class dqs_checker;
       int port = port_of(qid);
       int model_qid, model_length;
       bit model_eop, decisive, lock_open;
+      bit spent_before [8][4];
 
       if (!core_ready) continue;
       if (model.class7_override) check_override(part, qid, steady);
       decisive = exact_port[port] && pick >= 0 && lock_decides(port);
       lock_open = model.locked_queue[port] < 0;
+      spent_before = model.group_spent[port];
       model_qid = model.grant(port, model_length, model_eop);
+      if (model_qid >= 0) count_lock_cases(port, model_qid, lock_open, model_eop, spent_before);
       if (port == watch_port)
         $display("%0d port %0d design 0x%03x %0d%s model 0x%03x %0d%s", shown, port, qid, length == 0 ? 256 : length,
                  eop ? " eop" : "", model_qid, model_length, model_eop ? " eop" : "");
@@ -301,6 +360,46 @@ class dqs_checker;
         if (model_qid >= 0 && model_qid != qid) compare_bytes(model_qid);
       end
     end
+  endfunction
+
+  // A grant that sets the lock and spends its group beside an eligible group, and the last cell
+  // of a locked packet after which the class's choice is not the next active group after the
+  // locked one, or is found only by a new round.
+  function void count_lock_cases(int port, int qid, bit lock_open, bit eop, bit spent_before [8][4]);
+    int class_index = class_of(qid);
+    int group = group_of(qid);
+    int pointer = model.group_pointer[port][class_index];
+    int choice = -1;
+    int next_active = -1;
+    bit any_active = 0;
+    if (lock_open && model.locked_queue[port] == qid && !spent_before[class_index][group] &&
+        model.group_spent[port][class_index][group])
+      for (int other = 0; other < 4; other++)
+        if (other != group && model.group_eligible(port, class_index, other)) begin
+          first_cells_spent++;
+          break;
+        end
+    if (lock_open || !eop) return;
+    for (int step = 0; step < 4; step++) begin
+      int candidate = (pointer + step) % 4;
+      int after = (group + 1 + step) % 4;
+      if (choice < 0 && model.group_eligible(port, class_index, candidate)) choice = candidate;
+      if (next_active < 0 && after != group && model.group_active_count[port][class_index][after] != 0) next_active = after;
+      if (model.group_active_count[port][class_index][candidate] != 0) any_active = 1;
+    end
+    if (choice < 0 && any_active) lock_ends_new_round++;
+    else if (choice >= 0 && choice != group && choice != next_active) lock_ends_past_active++;
+  endfunction
+
+  // A head event as the model takes it, beside a lock.
+  function void count_lock_head(int qid);
+    int port = port_of(qid);
+    int locked = model.locked_queue[port];
+    if (locked < 0) return;
+    if (class_of(qid) != class_of(locked)) lock_heads_other++;
+    else if (group_of(qid) == group_of(locked)) return;
+    else if (model.group_spent[port][class_of(locked)][group_of(locked)]) lock_heads_spent++;
+    else lock_heads_class++;
   endfunction
 
   // A pick that is not under a lock and does not end its packet locks the port by its mode alone.
@@ -416,22 +515,48 @@ class dqs_checker;
 
   // A port is eligible for a lane when the bench can tell that the lane pick must see it ready:
   // the core has been ready for 300 cycles and its partition never ran short of word credit (so
-  // the FIFO path stays idle), the port was not commanded in the previous cycle, no status event
-  // reached it for 32 cycles (its event buffer is empty and its group cache settled), its egress
-  // credit stayed at the ample mark for 16 cycles and its shaper is off. It must then be locked
-  // mid-packet, whatever the pause of the locked class, or hold a reported, uncommanded cell in a
-  // class unpaused for 20 cycles. A node in debt does not make a port ineligible, in packet mode
-  // as in cell mode, because the ideal scheduler passes over it within the same grant.
+  // the FIFO path stays idle), the port was not commanded in the previous cycle, its egress credit
+  // stayed at the ample mark for 16 cycles and its shaper is off. It must then be locked
+  // mid-packet, whatever the pause of the locked class, or hold a cell that the judged pick sees
+  // and no earlier pick took, in a class unpaused for 20 cycles. A node in debt does not make a
+  // port ineligible, in packet mode as in cell mode, because the ideal scheduler passes over it
+  // within the same grant.
+  // Events take effect at fixed times, so a port is judged in every cycle. The cells of a head
+  // event count from the first pick that sees it, and only a correction in the cycle before that
+  // pick may hold the port back from it.
   function bit eligible(int port);
+    int judged = cycle - PICK_TO_PINS;
     if (last_command_cycle[port] >= cycle - 1) return 0;
-    if (qm.last_event_cycle[port] > cycle - 32) return 0;
+    while (correction_cycle[port].size() != 0 && correction_cycle[port][0] < judged - EVENT_TO_PICK)
+      void'(correction_cycle[port].pop_front());
+    if (correction_cycle[port].size() != 0 && correction_cycle[port][0] == judged - EVENT_TO_PICK) return 0;
+    if (config_open[port] || judged <= config_closed[port]) return 0;
     if (egress.short_cycle[port] > cycle - 16) return 0;
     if (shape_rate[port] != 0 || cycle < shape_changed[port] + mode_settle) return 0;
     if (lock_qid[port] >= 0 && lock_enforced[port]) return 1;
     for (int class_index = 0; class_index < 8; class_index++)
-      if (unclaimed[port][class_index] > 0 && !egress.pause[port * 8 + class_index] &&
+      if (visible_cells(port, class_index) > 0 && !egress.pause[port * 8 + class_index] &&
           egress.pause_steady(port, class_index, 20))
         return 1;
+    return 0;
+  endfunction
+
+  function int visible_cells(int port, int class_index);
+    int cells = unclaimed[port][class_index];
+    while (head_cycle[port].size() != 0 && head_cycle[port][0] < cycle - PICK_TO_PINS - EVENT_TO_PICK) begin
+      void'(head_cycle[port].pop_front());
+      void'(head_class[port].pop_front());
+      void'(head_cells[port].pop_front());
+    end
+    foreach (head_cycle[port][index])
+      if (head_cycle[port][index] > cycle - PICK_TO_PINS - EVENT_TO_PICK && head_class[port][index] == class_index)
+        cells -= head_cells[port][index];
+    return cells;
+  endfunction
+
+  function bit head_first_seen(int port);
+    foreach (head_cycle[port][index])
+      if (head_cycle[port][index] == cycle - PICK_TO_PINS - EVENT_TO_PICK) return 1;
     return 0;
   endfunction
 
@@ -443,14 +568,25 @@ class dqs_checker;
     if (credit_starved[part] || count == 2) return;
     idle_checks++;
     for (int port = part * 4; port < part * 4 + 4; port++) begin
+      string cause = "";
+      longint after_lock = cycle - lock_end_cycle[port];
+      bit waits_after_lock;
       if ((valid[0] && port == first_port) || (valid[1] && port == second_port)) continue;
       if (!eligible(port)) continue;
       left_over++;
-      if (count + left_over <= 2) idle_lanes++;
+      waits_after_lock = lock_end_cycle[port] > ready_cycle && last_command_cycle[port] == lock_end_cycle[port] && after_lock >= 2;
+      if (waits_after_lock) cause = $sformatf(", %0d picks after its locked packet's last cell", after_lock);
+      else if (head_first_seen(port)) cause = ", at the first pick that sees a head event";
+      if (count + left_over <= 2) begin
+        idle_lanes++;
+        if (waits_after_lock) lost_after_lock++;
+        else if (head_first_seen(port)) lost_after_head++;
+        else lost_other++;
+      end
       idle_misses++;
       if (idle_misses <= 4)
-        fail($sformatf("partition %0d used %0d lanes while port %0d was eligible%s", part, count, port,
-                       lock_qid[port] >= 0 ? $sformatf(", locked on queue 0x%03x", lock_qid[port]) : ""));
+        fail($sformatf("partition %0d used %0d lanes while port %0d was eligible%s%s", part, count, port,
+                       lock_qid[port] >= 0 ? $sformatf(", locked on queue 0x%03x", lock_qid[port]) : "", cause));
       else fail_count++;
     end
   endfunction

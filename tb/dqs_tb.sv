@@ -224,6 +224,7 @@ module dqs_tb;
       bit [21:0] entry;
       entry = model_event[part].pop_front();
       void'(model_event_cycle[part].pop_front());
+      if (!entry[21]) checks.count_lock_head(entry[11:0]);
       model.status_event(entry[11:0], entry[21], entry[20], entry[19:12]);
     end
   endfunction
@@ -324,6 +325,7 @@ module dqs_tb;
       if (qm.event_valid[lane] && checks.core_ready)
         begin
           if (!qm.event_empty[lane]) checks.reported(qm.event_qid[lane], qm.event_eop[lane] ? 1 : qm.event_field[lane] + 1);
+          else if (qm.event_eop[lane]) checks.corrected(qm.event_qid[lane]);
           model_event_cycle[qm.event_qid[lane] >> 10].push_back(cycle);
           model_event[qm.event_qid[lane] >> 10].push_back({qm.event_empty[lane], qm.event_eop[lane], 8'(qm.event_field[lane]), 12'(qm.event_qid[lane])});
         end
@@ -452,7 +454,9 @@ module dqs_tb;
 
   task automatic set_profile(int qid, int profile);
     model.profile[qid] = profile;
+    checks.config_access(port_of(qid), 1);
     reg_write(window(qid >> 10, PROFILE_SET), (profile << 16) | (((qid >> 8) & 3) << 8) | (qid & 255));
+    checks.config_access(port_of(qid), 0);
   endtask
 
   task automatic set_port_modes(int part, bit [3:0] modes);
@@ -471,9 +475,11 @@ module dqs_tb;
   // NODE READ, returns the 64-bit word
   task automatic node_read(int port, bit group_memory, int word, output logic [63:0] data);
     logic [31:0] status, low, high;
+    checks.config_access(port, 1);
     reg_write(window(port / 4, NODE_READ), ((port % 4) << 8) | (group_memory << 7) | word);
     wait_cycles(16);
     reg_read(window(port / 4, NODE_STATUS), status);
+    checks.config_access(port, 0);
     if (status[0]) fail("NODE_STATUS still shows a node read 16 cycles after NODE_READ");
     reg_read(window(port / 4, NODE_DATA_LO), low);
     reg_read(window(port / 4, NODE_DATA_HI), high);
@@ -503,6 +509,7 @@ module dqs_tb;
       9: return 8960 + 1 + random_below(256);
       10: return 256 * random_below(8) + 1 + random_below(256);
       11: return 257 + random_below(768);
+      12: return 256 * random_below(4) + 1 + random_below(256);
       default: return 256;
     endcase
   endfunction
@@ -988,6 +995,132 @@ module dqs_tb;
       drain(20000);
     end
     $display("FIGURE packet_idle_lanes_per_1000_cycles %.1f", checks.idle_lanes_per_1000_cycles());
+
+    lock_end_lanes();
+    unpicked_head_lanes();
+  endtask
+
+  // LANES LOST TO GROUP LOADS
+  // Both phases count the lanes that the checker finds idle beside an eligible port, and each such
+  // lane fails. Their packets stay within the quanta, so no node falls into debt, and a lost lane
+  // has no other cause than the group that the port waits for.
+  longint unsigned lost_from [4];
+
+  function automatic void start_lost_lanes();
+    lost_from = '{checks.lost_after_lock, checks.lost_after_head, checks.lost_other, longint'(model.debt_slots)};
+  endfunction
+
+  // The figure is the count of the phase's own cause, after a lock or at a head's first pick.
+  function automatic void judge_lost_lanes(string label, bit after_head, string cause, int unsigned cases, string case_name);
+    longint unsigned after_lock = checks.lost_after_lock - lost_from[0];
+    longint unsigned at_head = checks.lost_after_head - lost_from[1];
+    longint unsigned other = checks.lost_other - lost_from[2];
+    longint unsigned debt = longint'(model.debt_slots) - lost_from[3];
+    longint unsigned lost = after_head ? at_head : after_lock;
+    $display("FIGURE %s_lost_lanes %0d", label, lost);
+    $display("%s: lanes lost %0d after a locked packet, %0d at a head's first pick, %0d other, with %0d %s", label,
+             after_lock, at_head, other, cases, case_name);
+    if (debt != 0) fail($sformatf("%s: %0d choices in debt, so the lost lanes have another cause", label, debt));
+    if (cases == 0) fail($sformatf("%s: no %s", label, case_name));
+    if (lost != 0) fail($sformatf("%s: %0d lanes idle beside a port %s", label, lost, cause));
+  endfunction
+
+  // Port 0 in packet mode holds one queue in each group of class 0, so that its group goes empty at
+  // the end of every locked packet while another group waits. Ports 1 to 3 keep partition 0 busy
+  // with one-cell packets in a single group. Port 0's quanta are 255.
+  task automatic lock_end_lanes();
+    longint unsigned ends;
+    pulse_core_reset(8);
+    set_port_modes(0, 4'b0001);
+    set_queue_quantum(0, 0, 255);
+    set_class_quantum(0, 0, 255);
+    set_group_quantum(0, 0, 255);
+    for (int group = 0; group < 4; group++) begin
+      backlog_queue.push_back(group << 3);
+      queue_mix[group << 3] = 12;
+    end
+    backlog_ports(1, 3, 1, 1, 8, 1);
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    start_lost_lanes();
+    ends = checks.lock_ends[0];
+    wait_cycles(1500);
+    judge_lost_lanes("lock_end", 0, "waiting for its group after a locked packet", checks.lock_ends[0] - ends,
+                     "locked packets on port 0");
+    drain(2000);
+    backlog_queue.delete();
+  endtask
+
+  // Each partition's port 4j serves class 2 from one long packet, and ports 4j+1 and 4j+2 serve
+  // one-cell packets of class 0. In each round the bench pauses all three, sends port 4j one cell
+  // of class 0, so that it is picked alone in pick P0 and its class pointer stops on class 1, and
+  // releases the pauses for pick P0+2. Ports 4j+1 and 4j+2 then take both lanes of P0+2 ahead of
+  // port 4j, which is ready and not picked when a head event for a group of class 1 that the class
+  // does not hold leaves dqs_evt_in. That head makes class 1 the choice from P0+3, and the lane
+  // that port 4j leaves idle then is the phase's figure. The times follow from the pins: a pause
+  // counts for the pick two cycles after it is on the pins, and a head for the picks from four.
+  task automatic at_pins(longint pins_cycle);
+    do @(posedge clk); while (cycle < pins_cycle - 1);
+  endtask
+
+  task automatic pause_unpicked_round(bit level);
+    for (int port = 0; port < 16; port += 4) begin
+      pause_level[port * 8 + 2] = level;
+      pause_level[(port + 1) * 8] = level;
+      pause_level[(port + 2) * 8] = level;
+    end
+  endtask
+
+  task automatic unpicked_head_lanes();
+    int unsigned trials = 0;
+    pulse_core_reset(8);
+    for (int port = 0; port < 16; port += 4) begin
+      set_class_quantum(port, 0, 255);
+      set_class_quantum(port, 1, 255);
+      backlog_queue.push_back((port << 8) | (2 << 5));
+      queue_mix[(port << 8) | (2 << 5)] = 7;
+      backlog_ports(port + 1, port + 2, 1, 1, 8, 1);
+    end
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    start_lost_lanes();
+    for (int round = 0; round < 64; round++) begin
+      longint base;
+      bit [15:0] sent = 0;
+      @(posedge clk);
+      pause_unpicked_round(1);
+      base = cycle + 14;
+      at_pins(base);
+      for (int port = 0; port < 16; port += 4) qm.add_packet(port << 8, 256);
+      at_pins(base + 1);
+      for (int port = 0; port < 16; port += 4) sent[port] = qm.last_event_cycle[port] == base;
+      at_pins(base + 3);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5) | (((round + 1) % 4) << 3), 256);
+      at_pins(base + 4);
+      pause_unpicked_round(0);
+      for (int port = 0; port < 16; port += 4) sent[port] = sent[port] && qm.last_event_cycle[port] == base + 3;
+
+      // a round counts when the pins show port 4j alone in P0 and left out of P0+2
+      at_pins(base + 11);
+      for (int port = 0; port < 16; port += 4)
+        if (sent[port] && checks.last_command_cycle[port] == base + 8 && checks.last_command_cycle[port + 1] == base + 10 &&
+            checks.last_command_cycle[port + 2] == base + 10)
+          trials++;
+      wait_cycles(5);
+    end
+    judge_lost_lanes("unpicked_head", 1, "whose choice a head event moved to a group that it does not hold", trials,
+                     "rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2");
+    pause_level = 0;
+    drain(2000);
+    backlog_queue.delete();
   endtask
 
   // Queues 0, 2, 4 and 6 of group 0 of classes 0 to 6 of every port hold two packets, with no QM
@@ -1090,7 +1223,161 @@ module dqs_tb;
 
     spread_full_rate(640);
     groups_full_rate();
+
+    locked_group_loads();
   endtask
+
+  // GROUP LOADS AROUND A LOCK
+  // Eight ports in packet mode, in three phases whose chosen group leaves the cache at a lock and
+  // must come back by a load: heads for other groups of the locked class and of other classes
+  // during a locked packet, first cells that spend their group beside an eligible group, and three
+  // groups of one class with frames longer than the group quantum. Queue and class quanta are 255
+  // and no frame is longer than its group can take without debt, so every grant is made. Every
+  // reported cell must be commanded, and the model must have met each phase's case. The idle-lane
+  // rule is off, since each locked packet's end here costs the wait that the packet run measures.
+  localparam int LOCK_PORTS [8] = '{0, 3, 5, 6, 9, 10, 12, 15};
+  localparam int LOCK_CLASSES [4] = '{0, 3, 5, 7};
+
+  task automatic locked_group_loads();
+    int unsigned cases [6];
+    pulse_core_reset(8);
+    for (int part = 0; part < 4; part++) begin
+      set_queue_quantum(part, 0, 255);
+      set_port_modes(part, 4'b1111);
+    end
+    foreach (LOCK_PORTS[index]) begin
+      set_group_quantum(LOCK_PORTS[index], 3, 64);
+      foreach (LOCK_CLASSES[class_index]) set_class_quantum(LOCK_PORTS[index], LOCK_CLASSES[class_index], 255);
+    end
+    checks.idle_check_on = 0;
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    cases = '{checks.lock_heads_spent, checks.lock_heads_class, checks.lock_heads_other, checks.first_cells_spent,
+              checks.lock_ends_past_active, checks.lock_ends_new_round};
+
+    heads_in_lock();
+    $display("events: lock heads, %0d heads for another group of the locked class with the locked group spent, %0d with it unspent, %0d for other classes",
+             checks.lock_heads_spent - cases[0], checks.lock_heads_class - cases[1], checks.lock_heads_other - cases[2]);
+    if (checks.lock_heads_spent == cases[0] || checks.lock_heads_other == cases[2])
+      fail("events: no head for another group of a spent locked class, or for another class, during a locked packet");
+
+    first_cells_spending();
+    $display("events: first cells, %0d first cells of locked packets spent their group beside an eligible group",
+             checks.first_cells_spent - cases[3]);
+    if (checks.first_cells_spent == cases[3]) fail("events: no first cell of a locked packet spent its group beside an eligible group");
+
+    frames_past_quantum();
+    $display("events: long frames, after %0d locked packets the choice was not the next active group, and after %0d only a new round found one",
+             checks.lock_ends_past_active - cases[4], checks.lock_ends_new_round - cases[5]);
+    if (checks.lock_ends_past_active == cases[4] || checks.lock_ends_new_round == cases[5])
+      fail("events: no locked packet ended with its class choosing past the next active group, or in a new round");
+    checks.idle_check_on = 1;
+  endtask
+
+  // Class 3 group 0 sends frames of 9 to 16 cells at a group quantum of 16 cells, so that the group
+  // is often spent under the lock. Once the lock shows on the pins, six heads follow in random
+  // order: two for other groups of class 3, two for groups 0 and 2 of class 5 and two for groups 1
+  // and 3 of class 7.
+  task automatic heads_in_lock();
+    fork
+      heads_in_lock_port(LOCK_PORTS[0]);
+      heads_in_lock_port(LOCK_PORTS[1]);
+      heads_in_lock_port(LOCK_PORTS[2]);
+      heads_in_lock_port(LOCK_PORTS[3]);
+      heads_in_lock_port(LOCK_PORTS[4]);
+      heads_in_lock_port(LOCK_PORTS[5]);
+      heads_in_lock_port(LOCK_PORTS[6]);
+      heads_in_lock_port(LOCK_PORTS[7]);
+    join
+    drain(1000);
+  endtask
+
+  task automatic heads_in_lock_port(int port);
+    int locked = (port << 8) | (3 << 5);
+    int others [6] = '{(3 << 5) | (1 << 3), (3 << 5) | (2 << 3), 5 << 5, (5 << 5) | (2 << 3), (7 << 5) | (1 << 3), (7 << 5) | (3 << 3)};
+    repeat (24) begin
+      int unsigned waited = 0;
+      qm.add_packet(locked, 256 * (9 + random_below(8)));
+      while (checks.lock_qid[port] != locked && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 400) begin
+        fail($sformatf("events: port %0d never locked on queue 0x%03x", port, locked));
+        return;
+      end
+      others.shuffle();
+      foreach (others[index]) begin
+        wait_cycles(random_below(3));
+        qm.add_packet((port << 8) | others[index] | random_below(8), 1 + random_below(1024));
+      end
+      waited = 0;
+      while (port_cells_held(port) && waited < 600) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 600) begin
+        fail($sformatf("events: port %0d left cells uncommanded 600 cycles after a locked packet with heads for other groups", port));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit port_cells_held(int port);
+    for (int qid = port << 8; qid < (port + 1) << 8; qid++)
+      if (qm.packets_held(qid) != 0) return 1;
+    return 0;
+  endfunction
+
+  // Groups 0 and 1 of class 0 hold four queues each with frames of 1 to 4 cells, at the reset group
+  // quantum of four cells.
+  task automatic first_cells_spending();
+    foreach (LOCK_PORTS[index])
+      for (int group = 0; group < 2; group++)
+        for (int queue_index = 0; queue_index < 4; queue_index++) begin
+          int qid = (LOCK_PORTS[index] << 8) | (group << 3) | queue_index;
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = 12;
+        end
+    backlog_depth = 2;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1500);
+    drain(2000);
+    backlog_queue.delete();
+  endtask
+
+  // Groups 0 to 2 of class 0 hold one queue each, at the reset group quantum of four cells. Each
+  // queue gets a new frame a few cycles after the last one left, of 5 to 7 cells when the group's
+  // deficit allows it without debt, and else of as many cells as it allows.
+  task automatic frames_past_quantum();
+    longint empty_since [8][3];
+    foreach (empty_since[index, group]) empty_since[index][group] = cycle;
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge clk);
+      foreach (LOCK_PORTS[index])
+        for (int group = 0; group < 3; group++) begin
+          int port = LOCK_PORTS[index];
+          int qid = (port << 8) | (group << 3);
+          if (qm.packets_held(qid) != 0) empty_since[index][group] = cycle;
+          else if (cycle > empty_since[index][group] + 1 && random_below(6) == 0)
+            qm.add_packet(qid, 256 * frame_cells(port, group));
+        end
+    end
+    drain(1000);
+  endtask
+
+  // The deficit that the group will start the frame with, and the most cells that leave it above
+  // zero once its next quantum is added. The model grants a frame's last cell in the cycle after
+  // its command, so the caller waits two cycles after the queue manager has executed it.
+  function automatic int frame_cells(int port, int group);
+    int quantum = dqs_ref_model::bytes_of(model.group_quantum[port][0]);
+    int start = model.group_deficit[port][0][group] + (model.group_owed[port][0][group] ? quantum : 0);
+    int most = (start + quantum - 1) / 256;
+    if (most >= 7) return 5 + random_below(3);
+    if (most >= 5) return 5 + random_below(most - 4);
+    return most < 1 ? 1 : 1 + random_below(most);
+  endfunction
 
   // ORDER
   // Word credit runs short, so most commands wait in the FIFO macro. Every port is in cell mode
