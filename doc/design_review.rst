@@ -245,22 +245,22 @@ The fifth review covered the change to the group loads: the write-through group 
      - Packet mode, group quanta of 1,024 bytes, the port locked on a 20-cell packet of class 3 group 0, which is spent after its fourth cell. A head for class 3 group 1 starts its load, and "installed only if its class, unless locked, still chooses that group" installs it, either because the class is locked or because its DRR choice is now group 1. The next locked cell's S2 then charges group 1, or the port waits for group 0, which nothing loads. With "locked" read as the port, a class-5 load during the lock is installed although class 5 chooses its cached group 0, and after the packet class 5 waits for a group that no load brings.
      - high
      - The specification's Grant loop states the RTL's rule. A load is installed only when its class's group choice in the load's second cycle is the loaded group, and never in the locked class, whose group stays cached. The proposal took the locked queue's group as that class's choice instead, which leaves the same cache.
-     - no run aims at it yet (``packet`` with heads for other groups of the locked class, ``class7`` with class-7 heads for two groups during another class's packet)
+     - ``events`` (heads during a lock, with class-7 heads for two groups on the ECO's list)
    * - R5-2
      - Packet mode, group 0 with 256 bytes of deficit left and group 1 eligible. The first cell of a 5-cell packet of group 0 spends group 0 and sets the lock in its S2. The lock flop is still clear in that S2 and S1 made the prefetch, so "while the port is locked ... the swap waits" does not stop the swap to group 1. The locked queue's group is then missing, and no load brings it back, since the locked class loads nothing ahead of need.
      - high
      - The Grant loop states that an S2 after which the port is locked, the S2 that sets the lock included, makes no swap, as the RTL has it (the swap needs ``lock_granted`` low).
-     - no run aims at it yet (``packet``, a first cell that spends its group beside an eligible group)
+     - ``events`` (a first cell that spends its group)
    * - R5-3
      - "Whenever a class's cached group is not eligible and another group of that class is active, the next such group is loaded" names the next active group, not the choice. Packet mode, one class, a group quantum of four cells. After a locked packet in group 0 the pointer is on group 1, which is active and spent, and group 2 is eligible. The load ahead of need fetches group 1, which the class does not choose, so it is not installed and is fetched again in each spare cycle, and the port stalls. Read as "the next eligible group", the rule names none when every active group is spent, and the new round would start only at a choice.
      - high
      - The Grant loop defines the load ahead of need by the group that the class's choice would take (its first eligible group from the pointer, or with none eligible the first active one) when that group is not cached, after head loads, as ``load_wanted`` does. As in the RTL, the locked class, the class of a grant's S2 and the class of a load in its second cycle start none. The proposal's load for the locked class is not needed, since its group stays cached.
-     - no run aims at it yet (``packet`` with three groups of one class and frames longer than the group quantum), and ``make model`` once the port model has the new loads
+     - ``events`` (three groups with frames longer than the group quantum)
    * - R5-4
      - Four busy ports in one partition, port 0 in packet mode. After a locked packet's last cell, when its group is no longer eligible, the port has no prefetched group ("Under a lock the prefetch is off"). In the cycle after that cell's S2 it is eligible but not ready, and a lane idles beside it. The wait is two cycles when an event reaches the port in that cycle, because loads ahead of need do not start in E. "The swap waits for the packet's last cell" also implies a swap that the missing prefetch rules out. The RTL shows the one-cycle wait.
      - medium
      - Stated as a limit in the Grant loop and listed in signoff/pending. The wait is one cycle, two or three when an event takes the read port or loads another group of the class in those cycles. No design change yet. The fix to make keeps the S1 prefetch under the lock and takes the swap in the S2 of the packet's last cell, which knows from the queue node that the count is zero.
-     - ``packet`` counts it only for a port that had no event for 32 cycles, and there not apart from the debt cause
+     - ``packet`` (``lock_end_lost_lanes``, 139 after 169 locked packets), a listed miss
    * - R5-5
      - The S1 bullet says that the choice is made from flops, and the class-7 section says the same ("the same flops as any other"), while the Grant loop takes the loaded node from the macro's bypassed read data. A port built to the S1 bullet is not ready in a load's second cycle, so a head for an uncached group reaches the pins 9 cycles after the event instead of the 8 that Latency gives, and the override loses a slot. Events also calls E+2 a cycle "which no S2 can take", although the head's own load takes it.
      - low
@@ -270,9 +270,9 @@ The fifth review covered the change to the group loads: the write-through group 
      - With write-through nothing writes the cache back, and the plan gives neither the cache's state after ``rst_n`` nor whether a head for a cached group starts a load. Take a core reset while group 0 of class 0 is cached with queues 0 and 1 active, followed by a head for queue 1 alone. A design that keeps the cache's data flops without reset and skips the load for a cached group grants queue 0, which the QM has not reported since the reset.
      - low
      - Reset and initialization states that ``rst_n`` clears every class's cache to group 0 with all fields zero, the walker's word, and Events that a head loads its own group whether or not it is cached, as the RTL does.
-     - ``core_reset``
+     - ``core_reset``, which has no phase that builds a stale cache after the reset
    * - R5-7
      - The plan does not say whether the read port is free while the port is ready but not picked. The RTL reads the macros for the choice in every ready cycle, so a head that arrives then is applied in E+1 without a load. When the head makes an uncached group the port's choice (a class ahead in the round robin, or class 7 with the ECO), the port is eligible but not ready in E+1, and is ready from E+2 after a load ahead of need. "Only an S2 can delay it" and "the override costs no slot" then fail.
      - medium
      - Events states the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending. No design change yet. The fix to make holds the port back from the lane pick in E when a head for an uncached group arrives, so that its load takes E.
-     - no run judges it, since the idle-lane rule skips a port for 32 cycles after an event
+     - ``packet`` (``unpicked_head_lost_lanes``, 256 in 256 rounds), a listed miss

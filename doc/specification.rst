@@ -14,7 +14,7 @@ We limit one port to one grant every second cycle (0.5 cells per cycle), which l
 
 A port that was picked in the previous cycle is not eligible for the lane pick. With two busy ports a partition therefore grants one cell per cycle and idles a lane every cycle, with three busy ports it grants 1.5. We read the requirement that no lane idles while a second eligible port exists with this meaning of eligible. Each busy port still gets 0.5 cells per cycle, above its line rate.
 
-The present design misses that requirement in four cases, each a listed miss: a choice still in debt after its quantum (see Deficits), the wait for a group after a locked packet and the wait behind a dropped load (see Grant loop), and a head event that reaches a ready port that is not picked (see Events).
+The present design misses that requirement in five cases, each a listed miss: a choice still in debt after its quantum (see Deficits), the wait for a group after a locked packet, the wait behind a dropped load and a load ahead of need that finds no free read cycle (see Grant loop), and a head event that reaches a ready port that is not picked (see Events).
 
 A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
 
@@ -221,7 +221,7 @@ A port is ready for the lane pick when it was not picked in the previous cycle, 
 A group load reads the group macro in a cycle in which the port is not ready (often a grant's S2). While the port is ready, its macros are read for the S1 choice whether or not it is picked, which keeps the pick off the read address, so a ready port starts no load. The choice can take the loaded node in the load's second cycle, so the port can be picked then. At the end of that cycle the load is installed in its class's cache when the class's group choice of that cycle is the loaded group, and never in the locked class, whose locked group stays cached. The choice is judged in that cycle because a grant's S2 in the load's first cycle, or the head event applied with the load, may have moved it. A load that is not installed changes nothing, since the macro already holds the node. Loads are started in two ways:
 
 - A head event loads its own group as it arrives (see Events), so a class that turns nonempty normally finds its group in time.
-- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load in its second cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number. A head event can load a group of its class while that class chooses another group that is not cached. The load is then not installed, and since its second cycle starts no load ahead of need in that class, the chosen group is read one cycle later and the port can be eligible and not ready for that cycle, a limit of the present design (a listed miss, found by the port model in run model-3).
+- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load in its second cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number. A head event can load a group of its class while that class chooses another group that is not cached. The load is then not installed, and since its second cycle starts no load ahead of need in that class, the chosen group is read one cycle later and the port can be eligible and not ready for that cycle, a limit of the present design (a listed miss, found by the port model in run model-3). A port that is picked every second cycle, with head events for it in the other cycles, gives its read port to the S1 reads and to the heads' own loads, so a load ahead of need that its next choice needs in another class finds no free cycle and the port waits one pick or more (19 picks for port 0 of run core_reset, bench-7), also a listed miss.
 
 After a locked packet the port can wait for a group, which is a limit of the present design. When the port's next choice after the packet's last cell lies in another group of the locked class (the locked queue's group is no longer eligible, because it has no other active queue or it is spent), nothing has brought that group in, since under the lock the prefetch is off, a head event's load is not installed in the locked class, and the class loads nothing ahead of need. With the last cell picked in cycle P, its S2 in P+1 releases the lock, the load ahead of need reads in P+2 and the port is ready in P+3, so in P+2 the port is eligible but not ready. The wait grows by one cycle when an event for the port that leaves the choice unchanged takes the read port in P+2 (a correction, or a head event for a group other than the one needed), and by one more when a head event for another group of the same class is loaded in P+1 or P+2, because that load's second cycle starts no load ahead of need in its class. The wait is therefore one to three cycles. A lane of the partition idles in each of them unless two other ports are ready, and the requirement that no lane idles while a second eligible port exists is not met (a listed miss).
 
