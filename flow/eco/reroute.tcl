@@ -58,9 +58,10 @@ source [file dirname [info script]]/route.tcl
 if { [llength $names] <= 40 } {
   set ::eco_obstruction_margin 2000
 }
-# The router's stubborn-tiles pass (its sixth) grew round 2 of the partition's repair from 27 GB
-# to over 41 GB on 65 markers that it did not lower, so a stage can end its rounds a pass sooner
-# and leave the markers to the next round.
+# The router's stubborn-tiles iteration (number 5, counted from 0) grew round 2 of the
+# partition's repair from 27 GB past 44 GB on 65 markers that iterations 3 and 4 had not lowered,
+# so a stage can end its rounds sooner (the last iteration, inclusive) and leave the markers to
+# the next round.
 set passes 6
 if { [info exists ::env(ECO_REROUTE_PASSES)] && $::env(ECO_REROUTE_PASSES) ne "" } {
   set passes $::env(ECO_REROUTE_PASSES)
