@@ -1086,6 +1086,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 violations
      - 43,105 cells, 61% utilization
      - part-route-7.rst
+   * - debt-6
+     - dqs_part
+     - RTL testbench and detailed placement, where debt-5's cells go, and holds in place of its S2 checks (not taken)
+     - -229.2
+     - -326
+     - 
+     - 
+     - 12, 12, 12 and 10 of 12 runs on seeds 1 to 4 of the main list, 10, 11, 10 and 10 on the ECO's; core_reset waits for sweeps, class7 meets a bench weakness
+     - 55,609 cells, 8,290 um2 (36,697, 6,028)
+     - debt-6.rst
 
 Cell counts
 -----------
