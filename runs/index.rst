@@ -1116,6 +1116,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 8 of 12 runs pass on the main list, 7 of 12 on the ECO's (class7 now fails on R5-4); lock_end 139 lost lanes after 169 locked packets, unpicked_head 256 in 256 rounds, the three lock phases pass
      - 
      - bench-7.rst
+   * - debt-6
+     - dqs_part
+     - RTL testbench and detailed placement, where debt-5's cells go, and holds in place of its S2 checks (not taken)
+     - -229.2
+     - -326
+     - 
+     - 
+     - 12, 12, 12 and 10 of 12 runs on seeds 1 to 4 of the main list, 10, 11, 10 and 10 on the ECO's; core_reset waits for sweeps, class7 meets a bench weakness
+     - 55,609 cells, 8,290 um2 (36,697, 6,028)
+     - debt-6.rst
 
 Cell counts
 -----------
