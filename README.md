@@ -6,7 +6,7 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. Simulation found faults in the frozen RTL, and the RTL was reopened for them (see RTL freeze). The top's three faults, egress credit and shaper tokens reserved for three grants, a transfer caught by a core reset answered OKAY with the previous response, and the raw `arst_n` in the AXI slave's acceptance, are mended at commit 4388321 (top-faults-1). Of the partition's two, the group loads that left lanes idle are mended in the port scheduler (a write-through group cache and one-cycle loads started by the arriving head, loads-1), and a choice still in debt after its quantum still leaves its lane empty. The testbench has a run or a phase for each fault and judges the idle-lane rule in packet mode again (bench-4). 8 of its 12 runs pass on both lists, with workload at 6.800 G cells/s, 6.800 also with the class-7 override. packet, pause, core_reset and drr fail for the debt cause, each on a row of signoff/pending. With every port backlogged in packet mode the block grants 7.140 cells per cycle (six-cell frames) and 6.058 (36-cell frames) against 8. A fourth attempt at the debt cause, pass counters and masks in the choice, reached 8.000 and 7.992 grants per cycle and passed pause and drr, but it placed at -229.5 ps with 29% more cell area, so it is not taken (debt-4). A fifth, with debt bits beside the active bits and the children that leave debt first kept in flops, granted 8.000 in both packet phases but grew the partition by 45%, placed at -288.7 ps and failed two bench runs, so it is not taken either (debt-5). Since the bench fails, gatesim, coverage and mutants cannot pass either. Two smaller losses of the new group loads are stated in the specification as limits and listed in signoff/pending: a lane idles for one to three cycles after a locked packet whose group is no longer the port's choice, and for one cycle when a head for an uncached group that becomes the choice reaches a ready port that was not picked (design review, R5-4 and R5-7). No bench figure exists for either yet.
+The design is not signed off. Simulation found faults in the frozen RTL, and the RTL was reopened for them (see RTL freeze). The top's three faults, egress credit and shaper tokens reserved for three grants, a transfer caught by a core reset answered OKAY with the previous response, and the raw `arst_n` in the AXI slave's acceptance, are mended at commit 4388321 (top-faults-1). Of the partition's two, the group loads that left lanes idle are mended in the port scheduler (a write-through group cache and one-cycle loads started by the arriving head, loads-1), and a choice still in debt after its quantum still leaves its lane empty. The testbench has a run or a phase for each fault, and it judges the idle-lane rule in every cycle from the fixed event times of the specification (bench-4, bench-7). 8 of its 12 runs pass on the main list and 7 on the ECO's, with workload at 6.800 G cells/s, 6.800 also with the class-7 override. packet, pause, core_reset and drr fail for the debt cause, and class7 on the ECO's list for the wait after a locked packet, each on a row of signoff/pending. With every port backlogged in packet mode the block grants 7.140 cells per cycle (six-cell frames) and 6.058 (36-cell frames) against 8. A fourth attempt at the debt cause, pass counters and masks in the choice, reached 8.000 and 7.992 grants per cycle and passed pause and drr, but it placed at -229.5 ps with 29% more cell area, so it is not taken (debt-4). A fifth, with debt bits beside the active bits and the children that leave debt first kept in flops, granted 8.000 in both packet phases but grew the partition by 45%, placed at -288.7 ps and failed two bench runs, so it is not taken either (debt-5). A sixth found where the fifth's cells go and replaced its S2 checks with holds, and still grew the partition by 52% and placed at -229.2 ps (debt-6). After six attempts the debt cause stands as a listed miss with its best figures, and the layout of both levels goes on from the present RTL. Since the bench fails, gatesim, coverage and mutants cannot pass either. Four smaller losses of the group loads are stated in the specification as limits and listed in signoff/pending: a lane idles for one to three cycles after a locked packet whose group is no longer the port's choice (139 lanes after 169 locked packets in the packet run), for one cycle when a head for an uncached group that becomes the choice reaches a ready port that was not picked (256 in 256 rounds), for one cycle behind a load that was dropped (found by the port model, model-3), and for one pick or more when head events take every free read cycle (design review, R5-4 and R5-7, bench-7). The bench's class7 run also has a weakness that debt-6 found by reasoning: it checks that the grant after a locked packet is of class 7 without checking that class 7's head events have reached the port.
 
 The layouts and figures below are of the RTL before these mends, and both levels and the class-7 ECO need a new layout run, which has not been made. The mended partition places at -44.8 ps before its tree, against -94.5 ps for the frozen RTL (loads-1), and the mended top at -4.3 ps on the partition's placed views (top-faults-1). On those layouts every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-5), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-5).
 
@@ -23,8 +23,8 @@ The table gives the specification's targets against what has been measured befor
 | core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +0.13 ps; top +0.2 ps; flat +0.2 ps | partition +7.0 ps; top +0.2 ps; flat +0.2 ps | part-signoff-7, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
 | hold at SS and FF | met | partition +26.0 ps SS, +3.7 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +3.2 ps FF | partition +26.5 ps SS, +3.4 ps FF; top +13.0 ps SS, +5.3 ps FF; flat +13.0 ps SS, +2.4 ps FF | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on in the RTL of loads-1, on seeds 1 to 12; 6.783 on the laid-out ECO | bench `workload`, part-signoff-3, part-eco-7, class7-throughput-1, loads-1 |
-| grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 7.140 with six-cell frames, 6.058 with 36-cell frames, 481.0 idle lanes per 1,000 cycles (open, debt cause; debt-4 reached 8.000 and 7.992 in the RTL only) | the same | bench `packet` (bench-4, loads-1), debt-4 |
-| idle lanes in the pause run | none | 4.0 per 1,000 cycles on seed 1; drr 108 idle lanes beside a port in packet mode (open, debt cause) | the same | bench `pause`, `drr` (bench-4, loads-1) |
+| grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 7.140 with six-cell frames, 6.058 with 36-cell frames, 1,231.0 idle lanes per 1,000 cycles (open, debt cause; debt-4 to debt-6 reached 8.000 in the RTL only) | the same | bench `packet` (bench-4, loads-1, bench-7), debt-4 to debt-6 |
+| idle lanes in the pause run | none | 202.8 per 1,000 cycles on seed 1; drr 683 failed checks, idle lanes beside ports in packet mode (open, debt cause and the wait after a locked packet) | the same | bench `pause`, `drr` (bench-4, loads-1, bench-7) |
 | grants per cycle, queues spread over the groups | 8 | 8.000 with 640 random queues, 2.000 in one partition with one queue a group (7.993 and 1.998 before loads-1) | 8.000 and 2.000 with the override (7.842 before) | bench `events` (bench-4, loads-1) |
 | status event to first command | at most 18 cycles | 8 cycles (10 on the laid-out RTL) | 8 cycles (10 on the laid-out ECO) | bench `latency` (bench-2, loads-1), part-eco-5 |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs on seeds 1 to 4; packet, pause and core_reset up to 9,216, 4,166 and 1,536 bytes against 1,280 on seed 1 (open after four attempts at the cause) | the same, and the override run passes | bench-2, bench-4, loads-1, debt-1 to debt-4, mode-1, class7-bench-1 |
@@ -101,7 +101,7 @@ The bench's failing runs (packet, pause, core_reset and drr) are listed in signo
 
 `make signoff` (scripts/signoff.sh) runs each build stage at the thread count of the run that made the signed layout, since the routers repeat exactly only at one count: the partition's route at 8 threads, its repair at 5 and its ECO at 6, and the top's placement and tree at 4, its route at 6 and its repair at 4. The partition's repair reads sign-off's extraction of the routed partition, which the script makes first (build/signoff/part_base). After the partition's views, the top is built beside the partition's sign-off run, then the ECO alone, since its reroute rounds need most of the machine's memory, and then the other sign-off runs and our own checks. A stopped run goes on where it stopped: each step that ended leaves a stamp with a checksum of the committed files that it can read, so a new record or document rebuilds nothing, a change to the top's files rebuilds no partition stage, and a change to the repair or ECO scripts leaves the top's route standing. With uncommitted changes every step runs.
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to six more rounds (`ECO_REROUTE_ROUNDS`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do: ORFS follows the dates of its hooks, so each hook takes the date of its stage's checksum file. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to six more rounds (`ECO_REROUTE_ROUNDS`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
 
 ## Our own checks
 
