@@ -26,6 +26,7 @@ class dqs_checker;
   int              lock_qid [16];
   bit              lock_enforced [16];
   longint          last_command_cycle [16];
+  int              last_command_qid [16];
   longint          lock_end_cycle [16];  // last cell of a locked packet on the pins
   longint unsigned lock_ends [16];
   bit              config_open [16];  // a profile write or node read of the port under way
@@ -60,6 +61,7 @@ class dqs_checker;
   longint unsigned lost_after_lock;  // idle lanes beside a port not picked since its locked packet's last cell
   longint unsigned lost_after_head;  // idle lanes at the first pick that sees a head event
   longint unsigned lost_other;
+  longint unsigned part_idle_lanes [4];  // idle_lanes by partition
   int              max_byte_gap;
   int              max_byte_excess;  // largest gap less its bound
   int              watch_port = -1;  // port whose grants are printed beside the model's
@@ -140,6 +142,7 @@ class dqs_checker;
     lock_ends_past_active = 0;
     lock_ends_new_round = 0;
     foreach (credit_starved[part]) credit_starved[part] = 0;
+    foreach (part_idle_lanes[part]) part_idle_lanes[part] = 0;
     for (int qid = 0; qid < 4096; qid++) begin
       design_bytes[qid] = 0;
       cells_granted[qid] = 0;
@@ -160,6 +163,7 @@ class dqs_checker;
       eop_trigger[port] = -1;
       lock_qid[port] = -1;
       last_command_cycle[port] = -1000;
+      last_command_qid[port] = -1;
       lock_end_cycle[port] = -1000;
       lock_ends[port] = 0;
       config_open[port] = 0;
@@ -307,6 +311,7 @@ class dqs_checker;
 
     // model, granted in the next cycle
     last_command_cycle[port] = cycle;
+    last_command_qid[port] = qid;
     design_bytes[qid] += length == 0 ? 256 : length;
     deferred_qid[part].push_back(qid);
     deferred_length[part].push_back(length);
@@ -579,6 +584,7 @@ class dqs_checker;
       else if (head_first_seen(port)) cause = ", at the first pick that sees a head event";
       if (count + left_over <= 2) begin
         idle_lanes++;
+        part_idle_lanes[part]++;
         if (waits_after_lock) lost_after_lock++;
         else if (head_first_seen(port)) lost_after_head++;
         else lost_other++;

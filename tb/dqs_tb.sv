@@ -998,6 +998,7 @@ module dqs_tb;
 
     lock_end_lanes();
     unpicked_head_lanes();
+    dropped_load_lanes();
   endtask
 
   // LANES LOST TO GROUP LOADS
@@ -1010,13 +1011,13 @@ module dqs_tb;
     lost_from = '{checks.lost_after_lock, checks.lost_after_head, checks.lost_other, longint'(model.debt_slots)};
   endfunction
 
-  // The figure is the count of the phase's own cause, after a lock or at a head's first pick.
-  function automatic void judge_lost_lanes(string label, bit after_head, string cause, int unsigned cases, string case_name);
+  // The figure is the count of the phase's own cause, which each phase takes from the checker.
+  function automatic void judge_lost_lanes(string label, longint unsigned lost, string cause, int unsigned cases,
+                                           string case_name);
     longint unsigned after_lock = checks.lost_after_lock - lost_from[0];
     longint unsigned at_head = checks.lost_after_head - lost_from[1];
     longint unsigned other = checks.lost_other - lost_from[2];
     longint unsigned debt = longint'(model.debt_slots) - lost_from[3];
-    longint unsigned lost = after_head ? at_head : after_lock;
     $display("FIGURE %s_lost_lanes %0d", label, lost);
     $display("%s: lanes lost %0d after a locked packet, %0d at a head's first pick, %0d other, with %0d %s", label,
              after_lock, at_head, other, cases, case_name);
@@ -1049,8 +1050,8 @@ module dqs_tb;
     start_lost_lanes();
     ends = checks.lock_ends[0];
     wait_cycles(1500);
-    judge_lost_lanes("lock_end", 0, "waiting for its group after a locked packet", checks.lock_ends[0] - ends,
-                     "locked packets on port 0");
+    judge_lost_lanes("lock_end", checks.lost_after_lock - lost_from[0], "waiting for its group after a locked packet",
+                     checks.lock_ends[0] - ends, "locked packets on port 0");
     drain(2000);
     backlog_queue.delete();
   endtask
@@ -1116,8 +1117,128 @@ module dqs_tb;
           trials++;
       wait_cycles(5);
     end
-    judge_lost_lanes("unpicked_head", 1, "whose choice a head event moved to a group that it does not hold", trials,
+    judge_lost_lanes("unpicked_head", checks.lost_after_head - lost_from[1],
+                     "whose choice a head event moved to a group that it does not hold", trials,
                      "rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2");
+    pause_level = 0;
+    drain(2000);
+    backlog_queue.delete();
+  endtask
+
+  // Each partition's port 4j gets one-cell packets in classes 0 to 2 at class quanta of 255 and a
+  // group quantum of 255 in class 1, so that class 0 and the groups of class 1 are never spent in the
+  // phase, and ports 4j+1 and 4j+2 serve one-cell packets of class 0 with their head events in odd
+  // cycles. With base the even pin cycle of the head of queue 0x00, pick Pk is the pick in cycle
+  // base+k and is on the pins in base+k+4, and a head of port 4j on the pins in base+k-3 reaches its
+  // scheduler in base+k. A round counts only after a grant of queue 0x29 left class 1 empty, so that
+  // the class holds group 1 and its pointer stands on group 2. Queue 0x40 is held by a pause of class
+  // 2 and taken alone in P3, and the head of queue 0x00 that arrives then waits behind that S2 and
+  // loads its group. Ports 4j+1 and 4j+2 take both lanes of P5, so port 4j is ready and not picked
+  // when the head of queue 0x20 arrives, and group 0 of class 1, now the class's choice, is not
+  // loaded. Port 4j takes queue 0x00 in P6, and the head of queue 0x29 arrives in P7, the S2, and
+  // loads group 1 while the class chooses group 0. The load is dropped in P8, which starts no load in
+  // class 1, so group 0 is read only in P9. Ports 4j+1 and 4j+2 are paused for P7 and take both lanes
+  // of P8, and the lanes of P9, where only port 4j can be picked, are the phase's figure. Class 1 of
+  // port 4j is never paused, so the checker judges the port in P9.
+  function automatic void pause_dropped_round(bit level);
+    for (int port = 0; port < 16; port += 4) begin
+      pause_level[(port + 1) * 8] = level;
+      pause_level[(port + 2) * 8] = level;
+    end
+  endfunction
+
+  task automatic dropped_load_lanes();
+    int unsigned trials = 0;
+    longint unsigned lost = 0;
+    pulse_core_reset(8);
+    for (int port = 0; port < 16; port += 4) begin
+      for (int class_index = 0; class_index < 3; class_index++) set_class_quantum(port, class_index, 255);
+      set_group_quantum(port, 1, 255);
+      backlog_ports(port + 1, port + 2, 1, 1, 8, 1);
+      qm.event_parity[port + 1] = 1;
+      qm.event_parity[port + 2] = 1;
+    end
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(300);
+    start_lost_lanes();
+    for (int round = 0; round < 32; round++) begin
+      longint base;
+      bit [15:0] counts = 0;
+      longint unsigned granted [16];
+      longint unsigned idle_before [4];
+
+      // queue 0x40 held by its pause
+      @(posedge clk);
+      for (int port = 0; port < 16; port += 4) begin
+        pause_level[port * 8 + 2] = 1;
+        counts[port] = checks.last_command_qid[port] == ((port << 8) | 12'h029);
+        granted[port] = checks.cells_granted[port << 8];
+      end
+      base = cycle + 12 + (cycle % 2);
+      at_pins(base - 6);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | 12'h040, 256);
+
+      // heads of queues 0x00, 0x20 and 0x29
+      at_pins(base);
+      for (int port = 0; port < 16; port += 4) begin
+        counts[port] = counts[port] && qm.last_event_cycle[port] == base - 6;
+        qm.add_packet(port << 8, 256);
+      end
+      at_pins(base + 1);
+      pause_dropped_round(1);
+      for (int port = 0; port < 16; port += 4) begin
+        pause_level[port * 8 + 2] = 0;
+        counts[port] = counts[port] && qm.last_event_cycle[port] == base;
+      end
+      at_pins(base + 2);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | 12'h020, 256);
+      at_pins(base + 3);
+      pause_dropped_round(0);
+      for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base + 2;
+      at_pins(base + 4);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | 12'h029, 256);
+      at_pins(base + 5);
+      pause_dropped_round(1);
+      for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base + 4;
+      at_pins(base + 6);
+      pause_dropped_round(0);
+
+      // picks as planned: port 4j alone in P3, left out of P5, queue 0x00 in P6, both lanes of P8 elsewhere
+      at_pins(base + 8);
+      for (int port = 0; port < 16; port += 4)
+        counts[port] = counts[port] && checks.last_command_cycle[port] == base + 7 &&
+                       checks.last_command_cycle[port + 1] < base + 7 && checks.last_command_cycle[port + 2] < base + 7;
+      at_pins(base + 10);
+      for (int port = 0; port < 16; port += 4)
+        counts[port] = counts[port] && checks.last_command_cycle[port] == base + 7 &&
+                       checks.last_command_cycle[port + 1] == base + 9 && checks.last_command_cycle[port + 2] == base + 9;
+      at_pins(base + 11);
+      for (int port = 0; port < 16; port += 4)
+        counts[port] = counts[port] && checks.last_command_cycle[port] == base + 10 &&
+                       checks.cells_granted[port << 8] == granted[port] + 1;
+      at_pins(base + 13);
+      for (int port = 0; port < 16; port += 4) begin
+        counts[port] = counts[port] && checks.last_command_cycle[port] == base + 10 &&
+                       checks.last_command_cycle[port + 1] == base + 12 && checks.last_command_cycle[port + 2] == base + 12;
+        idle_before[port / 4] = checks.part_idle_lanes[port / 4];
+      end
+
+      // lanes of P9
+      at_pins(base + 14);
+      for (int port = 0; port < 16; port += 4)
+        if (counts[port]) begin
+          trials++;
+          lost += checks.part_idle_lanes[port / 4] - idle_before[port / 4];
+        end
+      wait_cycles(4);
+    end
+    judge_lost_lanes("dropped_load", lost, "whose class dropped a head's load and chose a group that it does not hold",
+                     trials, "rounds with port 4j picked alone in P3, left out of P5 and picked in P6");
+    for (int port = 0; port < 16; port++) qm.event_parity[port] = -1;
     pause_level = 0;
     drain(2000);
     backlog_queue.delete();
