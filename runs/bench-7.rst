@@ -168,3 +168,8 @@ Weaknesses and what was not run
 - The unpicked-head phase depends on the lane pick passing over port 4j in P0+2. A round that does not show this on the pins is not counted, and the check fails only when no round counts.
 - The new phases take about 1 s in each of packet and events. On a machine loaded by other runs packet took 4.4 to 5.4 s and events 3.3 to 5.5 s.
 - Not run: gate-level simulation, coverage, mutants of the sign-off command, ``make model`` and ``make signoff``. Seeds 3 and 4 were not run.
+
+dropped_load phase
+------------------
+
+The packet run now ends with a phase that builds the port model's trace of a dropped load (run model-3) on port 4j of every partition, with a cell of class 2 held by a pause in place of the trace's first head of queue 0x28, queue 0x29 for its second head, and pauses of ports 4j+1 and 4j+2 that leave port 4j alone to take a lane in cycle 9 of the trace, where it is eligible and not ready. A round counts only when the pins show the planned heads and picks after a grant of queue 0x29 that left class 1 holding group 1, and the phase fails on a lane lost in that cycle, on a choice in debt and when no round counts. On seeds 1 and 2 it reports ``FIGURE dropped_load_lost_lanes 124``, one lane in each of the 124 rounds that counted (the first round after its reset cannot count), so packet fails 62,501 checks on seed 1 and 57,992 on seed 2, while a copy of ``dqs_port_sched`` outside the repository whose class may load ahead of need in the second cycle of a dropped load loses no lane in the same 124 rounds.
