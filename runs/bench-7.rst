@@ -174,4 +174,4 @@ dropped_load phase
 
 The packet run now ends with a phase that builds the port model's trace of a dropped load (run model-3) on port 4j of every partition, with a cell of class 2 held by a pause in place of the trace's first head of queue 0x28, queue 0x29 for its second head, and pauses of ports 4j+1 and 4j+2 that leave port 4j alone to take a lane in cycle 9 of the trace, where it is eligible and not ready. A round counts only when the pins show the planned heads and picks after a grant of queue 0x29 that left class 1 holding group 1, and the phase fails on a lane lost in that cycle, on a choice in debt and when no round counts. On seeds 1 and 2 it reports ``FIGURE dropped_load_lost_lanes 124``, one lane in each of the 124 rounds that counted (the first round after its reset cannot count), so packet fails 62,501 checks on seed 1 and 57,992 on seed 2, while a copy of ``dqs_port_sched`` outside the repository whose class may load ahead of need in the second cycle of a dropped load loses no lane in the same 124 rounds.
 
-By reasoning, not run: outside the dropped_load phase the idle-lane rule counts a port as eligible two picks after a head's own load, in the cycle in which its load ahead of need can only just start (the read port went to the S1 read and then to the head's load). The specification does not list that cycle as a limit, so the rule may flag a lane there that the design's stated rules allow. The dropped_load phase keeps that cycle out of its count by filling both lanes.
+By reasoning, not run: outside the dropped_load phase the idle-lane rule counts a port as eligible in the cycle after a head's own load, the cycle in which its load ahead of need can only just start (the read port went to the S1 read and then to the head's load). The specification does not list that cycle as a limit, so the rule may flag a lane there that the design's stated rules allow. The dropped_load phase keeps that cycle out of its count by filling both lanes.
