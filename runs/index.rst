@@ -1086,6 +1086,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 violations
      - 43,105 cells, 61% utilization
      - part-route-7.rst
+   * - part-repair-10
+     - dqs_part
+     - repair stage of part-route-7 to its reroute round 6 (not finished)
+     - -1.9 (sizing, before the route)
+     - -0.006
+     - 
+     - 
+     - 0 violations after round 5, 6 new markers in the check of round 6
+     - 14 cells added, 198 resized
+     - part-repair-10.rst
    * - bench-6
      - dqs_top
      - RTL testbench, the first burst of a shaper after an idle time at depths 4, 16 and 40, and the token check's limit tightened without a FIFO backlog

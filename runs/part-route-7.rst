@@ -31,4 +31,4 @@ Part route 7: the partition with the group-load mend, routed
      - -1.46 ns
      - 0 violations after 8 passes (18,652, 4,651, 4,240, 95, 16, 15, 15 and 0) in 2 h 01 min at 8 threads, 43,105 cells, 61% utilization; hold -0.22 ps in the flow's report
 
-The route is clean, and its setup miss is of the size that the repair stage closed before (part-route-4 routed at -4.4 ps in sign-off's timing and its repair met it). The repair stage started on sign-off's extraction at 01:15, its first reroute round left markers, and its next round had 233 at half its pass when the session ended, so neither the repair, the views, the top nor any sign-off run of this layout exists. The debt cause is still open, so this layout will be superseded by the one with its mend, and it is recorded for the figures of the mended partition alone.
+The route is clean, and its setup miss is of the size that the repair stage closed before (part-route-4 routed at -4.4 ps in sign-off's timing and its repair met it). The repair stage started on sign-off's extraction at 01:15, its ECO route left markers, and its second round was killed at 45.5 GB in the router's stubborn-tiles iteration (part-repair-10), so neither the repair, the views, the top nor any sign-off run of this layout exists. The debt cause is still open, so this layout will be superseded by the one with its mend, and it is recorded for the figures of the mended partition alone.
