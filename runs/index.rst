@@ -1088,12 +1088,12 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - part-route-7.rst
    * - part-repair-10
      - dqs_part
-     - repair stage of part-route-7 to its reroute round 6 (not finished)
-     - -1.9 (sizing, before the route)
-     - -0.006
+     - repair stage of part-route-7, routed clean after two rounds by hand beyond its six
+     - -20.1 (flow's extraction; -1.9 in the sizing before the route)
+     - -2.18
+     - +25.2 SS, +3.2 FF
      - 
-     - 
-     - 0 violations after round 5, 6 new markers in the check of round 6
+     - no new marker against part-route-7
      - 14 cells added, 198 resized
      - part-repair-10.rst
    * - bench-6
