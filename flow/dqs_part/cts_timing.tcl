@@ -29,8 +29,12 @@ foreach entry $::part_macro_clocks {
 # Both clock pins of a register file load 25 fF each, and the tree builder sized the flop's leaf
 # for a few flops. On the routed partition such leaves drove about 61 fF over a long wire to the
 # macro's edge, and their flops saw up to 92 ps of clock slew at TT against 60. Each register
-# file therefore gets a leaf buffer of its own, 4 um from its pins and fed from the branch that
-# feeds the flop's leaf, so that its insertion delay stays that of the flops beside it.
+# file therefore gets a leaf buffer of its own, 4 um from its pins.
+#
+# The buffer is fed one level above the flop's leaf. Fed beside the leaf, its 50 fF load made the
+# read clock about 75 ps later than the flops that take the read data, and the paths from the
+# read data were the partition's worst (-17.3 ps routed) while the paths into the macros kept
+# more than 100 ps.
 set macro_leaves 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -57,6 +61,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set branch [[$leaf_driver findITerm A] getNet]
+  foreach iterm [$branch getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set branch [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
 
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   lassign [$leaf_driver getLocation] driver_x driver_y
@@ -79,7 +88,7 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   incr macro_leaves
 }
-puts "Clock tree: $macro_leaves register files on leaf buffers of their own"
+puts "Clock tree: $macro_leaves register files on leaf buffers of their own, one level above the flops"
 
 # SCAN OUTPUT BUFFERS
 # The chains are stitched after the flow has buffered the ports, so each scan_out is still driven
