@@ -64,6 +64,7 @@ class Netlist:
                     self.driver[net] = (index, pin)
                 else:
                     self.loads[net].append((index, pin))
+        self.index = {name: index for index, (cell, name, pins) in enumerate(self.cells)}
         self.flops = {name: pins for cell, name, pins in self.cells if SEQUENTIAL.match(cell) and 'QN' in pins}
         self.mask = (1 << PATTERNS) - 1
         self.random = random.Random(1)
@@ -179,82 +180,107 @@ def find_port(netlist, by_value, port, reset_low):
         raise SystemExit('port %d: class7_waiting is not (class_active | head_classes) & ~pause of its registers' % port)
     port_entry['waiting7_inputs'] = (active_n, head_n, pause_n)
 
-    # class_round: the inputs of the s2_class_round register's D gate other than the lock. The
-    # masked copy goes to the choice, but not to the request terms of classes 0 to 6 (class_round
-    # or not spent), which their masked waiting bits already clear.
+    # class_round: the inputs of the s2_class_round register's D gate other than the lock. Each
+    # input is a term that is high with class_round (an AND of terms), or one that is high while
+    # some class is eligible (a NOR of OR trees). The masked copy goes to the choice, but not to
+    # the request terms of classes 0 to 6 (class_round or not spent, in either polarity), which
+    # their masked waiting bits already clear. Nets equal to a term, such as a gate clone's, give
+    # up their loads to the same copy.
     d_net = netlist.flop(prefix + 's2_class_round')[1]['D']
     d_index, d_out = netlist.driver[d_net]
     d_cell, d_name, d_pins = netlist.cells[d_index]
-    not_spent = set(~spent[index] & mask for index in range(CLASSES - 1))
+    spent_values = set(spent[index] for index in range(CLASSES - 1)) | \
+        set(~spent[index] & mask for index in range(CLASSES - 1))
+    spent7_values = {~spent[7] & mask: 'high', spent[7]: 'low'}
 
     def round_keep(index, pin):
         cell, name, pins = netlist.cells[index]
         if index == d_index:
             return True
         others = [net for other, net in pins.items() if other != pin and (cell, other) not in netlist.functions]
-        return any(netlist.value(net) in not_spent for net in others)
+        return any(netlist.value(net) in spent_values for net in others)
 
-    # Class 7's own request term (class_round or not spent) takes class7_waiting on its
-    # not-spent input instead, which is off the class_round path.
+    # Class 7's own request term takes class7_waiting in place of not spent, which is off the
+    # class_round path.
     terms = []
     not_spent7 = {}
-    product = mask
+    high_product = mask
+    low_sum = 0
     for pin, net in d_pins.items():
         if pin == d_out or netlist.value(net) in (lock, ~lock & mask):
             continue
-        root = netlist.root(net)
-        if root in [term[0] for term in terms]:
+        value = netlist.value(net)
+        if value & class_round == class_round:
+            polarity = 'high'
+            high_product &= value
+        elif value & class_round == 0:
+            polarity = 'low'
+            low_sum |= value
+        else:
+            raise SystemExit('port %d: input %s of the s2_class_round D gate is not a class_round term' % (port, pin))
+        if value in [term[2] for term in terms]:
             continue
+        root = netlist.root(net)
+        equal = [root] + sorted(set(netlist.root(other) for other in by_value[value]) - {root})
         moves = []
-        for name, load_pin in netlist.moves(root, round_keep)[0]:
-            index = [i for i, cell in enumerate(netlist.cells) if cell[1] == name][0]
-            cell, _, pins = netlist.cells[index]
-            spent7_pins = [other for other, other_net in pins.items() if other != load_pin and
-                           (cell, other) not in netlist.functions and netlist.value(other_net) == ~spent[7] & mask]
-            if spent7_pins and not cell.startswith('BUF'):
-                not_spent7.setdefault(pins[spent7_pins[0]], set()).add((name, spent7_pins[0]))
-            else:
-                moves.append((name, load_pin))
-        terms.append((root, moves))
-        product &= netlist.value(net)
-    if product != class_round:
+        for copy in equal:
+            for name, load_pin in netlist.moves(copy, round_keep)[0]:
+                index = netlist.index[name]
+                cell, _, pins = netlist.cells[index]
+                spent7_pins = [other for other, other_net in pins.items() if other != load_pin and
+                               (cell, other) not in netlist.functions and netlist.value(other_net) in spent7_values]
+                if spent7_pins and not cell.startswith('BUF'):
+                    spent7_net = pins[spent7_pins[0]]
+                    not_spent7.setdefault(spent7_net, set()).add((name, spent7_pins[0]))
+                else:
+                    moves.append((name, load_pin))
+        terms.append((root, moves, value, polarity))
+    if high_product & ~low_sum & mask != class_round:
         raise SystemExit('port %d: the D gate of s2_class_round is not class_round and the lock' % port)
 
-    # A reader that inverts class_round from its terms alone is replaced by a NOR of the terms and
-    # class7_waiting, which adds no gate to the class_round path.
+    # A reader that inverts class_round from its high terms alone is replaced by a NOR of the
+    # terms and class7_waiting, which adds no gate to the class_round path.
     roots = [term[0] for term in terms]
     inverters = {}
-    for root, moves in terms:
-        for name, load_pin in moves:
-            index = [i for i, cell in enumerate(netlist.cells) if cell[1] == name][0]
-            cell, _, pins = netlist.cells[index]
-            inputs = [netlist.root(net) for other, net in pins.items() if (cell, other) not in netlist.functions]
-            output = [net for other, net in pins.items() if (cell, other) in netlist.functions]
-            if sorted(inputs) == sorted(roots) and netlist.value(output[0]) == ~class_round & mask:
-                inverters[name] = output[0]
-    terms = [(root, [move for move in moves if move[0] not in inverters]) for root, moves in terms]
+    if all(term[3] == 'high' for term in terms):
+        for root, moves, value, polarity in terms:
+            for name, load_pin in moves:
+                cell, _, pins = netlist.cells[netlist.index[name]]
+                inputs = [netlist.root(net) for other, net in pins.items() if (cell, other) not in netlist.functions]
+                output = [net for other, net in pins.items() if (cell, other) in netlist.functions]
+                if sorted(inputs) == sorted(roots) and netlist.value(output[0]) == ~class_round & mask:
+                    inverters[name] = output[0]
+    terms = [(root, [move for move in moves if move[0] not in inverters], polarity)
+             for root, moves, value, polarity in terms]
     port_entry['class_round'] = [term for term in terms if term[1]]
     port_entry['class_round_terms'] = roots
     port_entry['class_round_inverters'] = sorted(inverters.values())
-    port_entry['not_spent7'] = [(net, sorted(pins)) for net, pins in not_spent7.items()]
+    port_entry['not_spent7'] = [(net, sorted(pins), spent7_values[netlist.value(net)])
+                                for net, pins in not_spent7.items()]
     round_cone = netlist.cone(d_net)
 
-    # waiting bits of classes 0 to 6
+    # waiting bits of classes 0 to 6, and their inverses where a gate of their own makes them
     port_entry['waiting'] = []
     for index in range(CLASSES - 1):
-        nets = named(waiting[index])
-        if len(nets) != 1:
-            raise SystemExit('port %d class %d: %d nets carry the waiting bit' % (port, index, len(nets)))
-        driver, out = netlist.driver[nets[0]]
-        cell, name, pins = netlist.cells[driver]
-        pause_pins = [pin for pin, net in pins.items() if netlist.value(net) == pause[index]]
-        if len(pause_pins) != 1:
-            raise SystemExit('port %d class %d: %s has no single pause pin' % (port, index, name))
+        nets = [(net, 'high') for net in named(waiting[index])] + \
+               [(net, 'low') for net in named(~waiting[index] & mask)]
+        nets = [(net, polarity) for net, polarity in nets
+                if not netlist.cells[netlist.driver[net][0]][0].startswith('INV')]
+        if not nets:
+            raise SystemExit('port %d class %d: no net carries the waiting bit' % (port, index))
         pause_n = netlist.flop('\\pause_held[%d]' % (CLASSES * port + index))[1]['QN']
-        moves = []
-        if driver in round_cone:
-            moves = netlist.moves(nets[0], lambda load, pin: load in round_cone)[0]
-        port_entry['waiting'].append((name, cell, pause_pins[0], pause_n, moves))
+        for net, polarity in nets:
+            driver, out = netlist.driver[net]
+            cell, name, pins = netlist.cells[driver]
+            pause_pins = [(pin, 'high' if netlist.value(other) == pause[index] else 'low')
+                          for pin, other in pins.items() if pin != out and
+                          netlist.value(other) in (pause[index], ~pause[index] & mask)]
+            if len(pause_pins) != 1:
+                raise SystemExit('port %d class %d: %s has no single pause pin' % (port, index, name))
+            moves = []
+            if driver in round_cone:
+                moves = netlist.moves(net, lambda load, pin: load in round_cone)[0]
+            port_entry['waiting'].append((name, cell, pause_pins[0][0], pause_pins[0][1], index, pause_n, moves))
 
     # s2_class == 7 from two nets whose AND it is
     pairs = [(s2_class[2], s2_class[0] & s2_class[1]), (s2_class[0], s2_class[1] & s2_class[2]),
@@ -290,21 +316,22 @@ def write_table(entries):
         lines.append('    port %d' % entry['port'])
         lines.append('    waiting7_inputs {%s}' % ' '.join(odb_name(net) for net in entry['waiting7_inputs']))
         lines.append('    class_round {')
-        for root, moves in entry['class_round']:
+        for root, moves, polarity in entry['class_round']:
             moved = ' '.join('{%s %s}' % (odb_name(load), pin) for load, pin in moves)
-            lines.append('      {%s {%s}}' % (odb_name(root), moved))
+            lines.append('      {%s %s {%s}}' % (odb_name(root), polarity, moved))
         lines.append('    }')
         lines.append('    class_round_terms {%s}' % ' '.join(odb_name(net) for net in entry['class_round_terms']))
         lines.append('    class_round_inverters {%s}' % ' '.join(odb_name(net) for net in entry['class_round_inverters']))
         lines.append('    not_spent7 {')
-        for net, moves in entry['not_spent7']:
+        for net, moves, polarity in entry['not_spent7']:
             moved = ' '.join('{%s %s}' % (odb_name(load), pin) for load, pin in moves)
-            lines.append('      {%s {%s}}' % (odb_name(net), moved))
+            lines.append('      {%s %s {%s}}' % (odb_name(net), polarity, moved))
         lines.append('    }')
         lines.append('    waiting {')
-        for name, cell, pin, pause_n, moves in entry['waiting']:
+        for name, cell, pin, polarity, index, pause_n, moves in entry['waiting']:
             moved = ' '.join('{%s %s}' % (odb_name(load), load_pin) for load, load_pin in moves)
-            lines.append('      {%s %s %s %s {%s}}' % (odb_name(name), cell, pin, odb_name(pause_n), moved))
+            lines.append('      {%s %s %s %s %d %s {%s}}' % (odb_name(name), cell, pin, polarity, index,
+                                                          odb_name(pause_n), moved))
         lines.append('    }')
         lines.append('    s2_class7 {%s %s}' % tuple(odb_name(net) for net in entry['s2_class7']))
         lines.append('    reset_low %s' % odb_name(entry['reset_low']))

@@ -223,11 +223,20 @@ foreach entry $class7_ports {
   }
   set waiting7 [eco_gate $block $port NOR2x1 [list A [lindex $unseen7 1] B $pause7] eco_p${port}_waiting7]
 
-  set class 0
+  # A pin that takes the inverted pause gets the inverted mask. Gates of one class share a mask.
+  set masks [dict create]
+  set copy_count 0
   foreach item [dict get $entry waiting] {
-    lassign $item driver_name master pause_pin pause_n_name moves
-    set pause [eco_gate $block $port OAI21x1 [list A1 [lindex $unseen7 [expr { $class / 4 }]] A2 $pause7 \
-      B [eco_net $block $pause_n_name]] eco_p${port}_pause_$class]
+    lassign $item driver_name master pause_pin polarity class pause_n_name moves
+    if { ![dict exists $masks "$class high"] } {
+      dict set masks "$class high" [eco_gate $block $port OAI21x1 [list A1 [lindex $unseen7 [expr { $class / 4 }]] \
+        A2 $pause7 B [eco_net $block $pause_n_name]] eco_p${port}_pause_$class]
+    }
+    if { $polarity eq "low" && ![dict exists $masks "$class low"] } {
+      dict set masks "$class low" [eco_gate $block $port INVx1 [list A [dict get $masks "$class high"]] \
+        eco_p${port}_pause_n_$class]
+    }
+    set pause [dict get $masks "$class $polarity"]
     set driver [eco_inst $block $driver_name]
     if { [llength $moves] == 0 } {
       eco_connect $driver $pause_pin $pause
@@ -239,9 +248,9 @@ foreach entry $class7_ports {
           lappend inputs $pin [expr { $pin eq $pause_pin ? $pause : [$iterm getNet] }]
         }
       }
-      eco_move $block [eco_gate $block $port $master $inputs eco_p${port}_waiting_$class] $moves
+      eco_move $block [eco_gate $block $port $master $inputs eco_p${port}_waiting_${class}_$copy_count] $moves
+      incr copy_count
     }
-    incr class
   }
 
   # The choice's class_round is class_round or class7_waiting. Class 7's request term takes
@@ -249,9 +258,14 @@ foreach entry $class7_ports {
   # of class_round in the choice take the masked copy. s2_class_round keeps the unmasked one.
   set term 0
   foreach item [dict get $entry not_spent7] {
-    lassign $item net_name moves
-    set masked [eco_gate $block $port OR2x2 [list A [eco_net $block $net_name] B $waiting7] \
-      eco_p${port}_not_spent7_$term]
+    lassign $item net_name polarity moves
+    if { $polarity eq "high" } {
+      set masked [eco_gate $block $port OR2x2 [list A [eco_net $block $net_name] B $waiting7] \
+        eco_p${port}_not_spent7_$term]
+    } else {
+      set masked [eco_gate $block $port NOR2x1 [list A [eco_net $block [lindex [dict get $entry spent7] 1]] \
+        B $waiting7] eco_p${port}_spent7_$term]
+    }
     eco_move $block $masked $moves
     incr term
   }
@@ -272,14 +286,28 @@ foreach entry $class7_ports {
     }
     eco_move $block $masked $loads
   }
+  # A term that is high while some class is eligible is cleared instead, by an AO22 with
+  # class7_waiting's inverse as (class 7 unseen or paused). Four AO22 are kept for the class
+  # pointer and class_spent[7], so further terms take an AND2 with an inverted class7_waiting.
   set term 0
   foreach item [dict get $entry class_round] {
-    lassign $item root_name moves
-    set masked [eco_gate $block $port OR2x2 [list A [eco_net $block $root_name] B $waiting7] \
-      eco_p${port}_class_round_$term]
+    lassign $item root_name polarity moves
+    set root [eco_net $block $root_name]
+    if { $polarity eq "high" } {
+      set masked [eco_gate $block $port OR2x2 [list A $root B $waiting7] eco_p${port}_class_round_$term]
+    } elseif { [llength [dict get $::free_spares "$port AO22x1"]] > 4 } {
+      set masked [eco_gate $block $port AO22x1 [list A1 $root A2 [lindex $unseen7 0] B1 $root B2 $pause7] \
+        eco_p${port}_class_round_$term]
+    } else {
+      if { ![info exists not_waiting7] } {
+        set not_waiting7 [eco_gate $block $port INVx1 [list A $waiting7] eco_p${port}_not_waiting7]
+      }
+      set masked [eco_gate $block $port AND2x2 [list A $root B $not_waiting7] eco_p${port}_class_round_$term]
+    }
     eco_move $block $masked $moves
     incr term
   }
+  unset -nocomplain not_waiting7
 
   # S2: s2_class == 7
   lassign [dict get $entry s2_class7] first second
