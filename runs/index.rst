@@ -1136,6 +1136,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 12, 12, 12 and 10 of 12 runs on seeds 1 to 4 of the main list, 10, 11, 10 and 10 on the ECO's; core_reset waits for sweeps, class7 meets a bench weakness
      - 55,609 cells, 8,290 um2 (36,697, 6,028)
      - debt-6.rst
+   * - part-eco-9
+     - dqs_part
+     - class-7 ECO's edits alone on part-repair-10's database (110 spare gates, no cell added or moved), not routed; the net search and edits now take the mended netlist's class choice
+     - 
+     - 
+     - 
+     - 
+     - equiv, rtl and frozen passed; eco-bench 7 of 12 at seed 1
+     - none added
+     - part-eco-9.rst
 
 Cell counts
 -----------
