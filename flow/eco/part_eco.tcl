@@ -223,7 +223,8 @@ foreach entry $class7_ports {
   }
   set waiting7 [eco_gate $block $port NOR2x1 [list A [lindex $unseen7 1] B $pause7] eco_p${port}_waiting7]
 
-  # A pin that takes the inverted pause gets the inverted mask. Gates of one class share a mask.
+  # A pin that takes the inverted pause gets the mask through an INVx1, one gate more on the
+  # path to the read address. Gates of one class share a mask.
   set masks [dict create]
   set copy_count 0
   foreach item [dict get $entry waiting] {
