@@ -48,6 +48,7 @@ class dqs_checker;
   longint          head_cycle [16][$];  // head events not yet seen by the judged pick, and the one it first sees
   int              head_class [16][$];
   int unsigned     head_cells [16][$];
+  longint          recent_heads [16][$];  // head events of the last 10 cycles
 
   // COUNTS
   longint unsigned grants [16];
@@ -61,6 +62,8 @@ class dqs_checker;
   longint unsigned lost_after_lock;  // idle lanes beside a port not picked since its locked packet's last cell
   longint unsigned lost_after_head;  // idle lanes at the first pick that sees a head event
   longint unsigned lost_other;
+  longint unsigned lost_after_head_load;  // idle lanes in the cycle after a head's own load
+  longint unsigned lost_after_head_load_lock;  // of those, beside a port waiting after its locked packet
   longint unsigned part_idle_lanes [4];  // idle_lanes by partition
   int              max_byte_gap;
   int              max_byte_excess;  // largest gap less its bound
@@ -131,6 +134,8 @@ class dqs_checker;
     lost_after_lock = 0;
     lost_after_head = 0;
     lost_other = 0;
+    lost_after_head_load = 0;
+    lost_after_head_load_lock = 0;
     max_byte_gap = 0;
     max_byte_excess = -1000000;
     exact_grants = 0;
@@ -237,6 +242,8 @@ class dqs_checker;
     head_cycle[port].push_back(cycle);
     head_class[port].push_back(class_of(qid));
     head_cells[port].push_back(cells);
+    recent_heads[port].push_back(cycle);
+    while (recent_heads[port][0] < cycle - 10) void'(recent_heads[port].pop_front());
   endfunction
 
   function void corrected(int qid);
@@ -576,6 +583,20 @@ class dqs_checker;
     return 0;
   endfunction
 
+  // A port picked in P-2 gives its read port to that S1 and, in the grant's S2 in P-1, to the load
+  // of a head that left dqs_evt_in in P-2 or P-1. A load ahead of need for another group can start
+  // only in P, the judged pick. Such a head is on the pins nine or eight cycles before the lanes.
+  // The idle-lane rule still judges P, because the specification lists that wait as a limit of the
+  // design (Grant loop, loads ahead of need), and these lanes are only counted apart.
+  function bit after_head_load(int port);
+    if (last_command_cycle[port] != cycle - 2) return 0;
+    foreach (recent_heads[port][index])
+      if (recent_heads[port][index] == cycle - PICK_TO_PINS - EVENT_TO_PICK - 1 ||
+          recent_heads[port][index] == cycle - PICK_TO_PINS - EVENT_TO_PICK)
+        return 1;
+    return 0;
+  endfunction
+
   function void check_lanes(int part, bit [1:0] valid, int first_port, int second_port);
     int count = valid[0] + valid[1];
     int left_over = 0;
@@ -593,9 +614,14 @@ class dqs_checker;
       waits_after_lock = lock_end_cycle[port] > ready_cycle && last_command_cycle[port] == lock_end_cycle[port] && after_lock >= 2;
       if (waits_after_lock) cause = $sformatf(", %0d picks after its locked packet's last cell", after_lock);
       else if (head_first_seen(port)) cause = ", at the first pick that sees a head event";
+      if (after_head_load(port)) cause = {cause, ", in the cycle after a head's own load"};
       if (count + left_over <= 2) begin
         idle_lanes++;
         part_idle_lanes[part]++;
+        if (after_head_load(port)) begin
+          lost_after_head_load++;
+          if (waits_after_lock) lost_after_head_load_lock++;
+        end
         if (waits_after_lock) lost_after_lock++;
         else if (head_first_seen(port)) lost_after_head++;
         else lost_other++;

@@ -351,6 +351,11 @@ module dqs_tb;
 
   // RUN END
   task automatic finish_run();
+    if (checks.idle_cycles != 0) begin
+      $display("FIGURE head_load_lost_lanes %0d", checks.lost_after_head_load);
+      $display("idle lanes: %0d of %0d in the cycle after a head's own load, %0d of them after a locked packet's last cell",
+               checks.lost_after_head_load, checks.idle_lanes, checks.lost_after_head_load_lock);
+    end
     if (fail_count == 0) $display("BENCH PASS");
     else $display("%0d checks failed", fail_count);
     $finish;
