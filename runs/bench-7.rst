@@ -175,3 +175,97 @@ dropped_load phase
 The packet run now ends with a phase that builds the port model's trace of a dropped load (run model-3) on port 4j of every partition, with a cell of class 2 held by a pause in place of the trace's first head of queue 0x28, queue 0x29 for its second head, and pauses of ports 4j+1 and 4j+2 that leave port 4j alone to take a lane in cycle 9 of the trace, where it is eligible and not ready. A round counts only when the pins show the planned heads and picks after a grant of queue 0x29 that left class 1 holding group 1, and the phase fails on a lane lost in that cycle, on a choice in debt and when no round counts. On seeds 1 and 2 it reports ``FIGURE dropped_load_lost_lanes 124``, one lane in each of the 124 rounds that counted (the first round after its reset cannot count), so packet fails 62,501 checks on seed 1 and 57,992 on seed 2, while a copy of ``dqs_port_sched`` outside the repository whose class may load ahead of need in the second cycle of a dropped load loses no lane in the same 124 rounds.
 
 By reasoning, not run: outside the dropped_load phase the idle-lane rule counts a port as eligible in the cycle after a head's own load, the cycle in which its load ahead of need can only just start (the read port went to the S1 read and then to the head's load). The specification does not list that cycle as a limit, so the rule may flag a lane there that the design's stated rules allow. The dropped_load phase keeps that cycle out of its count by filling both lanes.
+
+Override check and head loads
+-----------------------------
+
+The class7 run locks port 5 three times on a 12-cell packet of queue 0x538, adds two packets of class 7 once two cells of it have been executed, and requires the port's next grant after the packet's last cell to be of class 7. The check did not ask whether class 7's head events had reached the port by the pick of that grant. When the heads arrive after the last cell, the check judges a grant that the override does not bind (the failure of debt-6), or it passes without judging anything when the port happens to pick class 7.
+
+The checker now decides, as the grant reaches the pins, whether class 7 was waiting at its pick. It counts class 7's cells as the idle-lane rule counts a port's cells: a head's cells from the first pick that sees the head, four cycles after the head is on the pins (Events), less every cell commanded by an earlier pick. A grant is judged when such a cell exists, class 7 has been unpaused for 12 cycles and partition 1 never ran short of word credit, since only then does the pick lie four cycles before the pins. The run prints ``FIGURE class7_lock_end_grants_judged`` and fails when no grant is judged. The stimulus is unchanged, and on the ECO's list the run judges 3 of 3 grants on seed 1 and fails the same 752 checks as before, all of them idle lanes.
+
+A first version took class 7's state from the model at the pick. On a design that serves other classes where the model serves class 7, the model runs out of class-7 cells early, and that version judged none of the three rounds of the second input below and one of the first. The count from the pins does not depend on the model. The check was seen to fail on three inputs built outside the repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input, class7 on seed 1
+     - judged
+     - result
+   * - the frozen RTL with the model's override (``+test=class7 +class7_override``)
+     - 3
+     - fails three times, "port 5 granted queue 0x520 after the locked packet with class 7 waiting" (cycle 2282), 0x541 (2463) and 0x549 (2674), beside 440 missed override grants
+   * - the ECO's ``dqs_port_sched`` with class 7 kept out of the class choice for seven cycles after any lock drops
+     - 3
+     - fails three times, "port 5 granted queue 0x521 after the locked packet with class 7 waiting" (cycle 2268), 0x549 (2510) and 0x521 (2694)
+   * - the ECO's RTL, with class 7's packets added to port 5 only after the packet's last cell
+     - 0
+     - fails, "no grant after port 5's locked packet was picked with class 7 waiting". The check before this change fails three times on this input, for queues 0x540, 0x541 and 0x540 of class 2 (cycles 2334, 2488 and 2752), the grants that the new check leaves unjudged
+
+By reasoning, the dropped_load section above left open whether the idle-lane rule flags lanes that the specification allows in the cycle after a head's own load. The checker now counts those lanes apart. For a judged pick P, the port was picked in P-2 and a head event for it left ``dqs_evt_in`` in P-2 or P-1. The read port then went to the S1 read in P-2 and to the head's load in the S2 of P-1, and a load ahead of need for another group can start in P at the earliest. On the pins the head is nine or eight cycles before the judged lanes and the port's last command two. The count is printed as ``FIGURE head_load_lost_lanes`` in every run in which the rule is armed, beside the part of it that also follows a locked packet's last cell.
+
+.. list-table:: Idle lanes in the cycle after a head's own load, seed 1 (after a locked packet's last cell, of all idle lanes)
+   :header-rows: 1
+
+   * - run
+     - main list
+     - ECO's list
+   * - packet
+     - 337 (321, of 32,797)
+     - 334 (315, of 32,917)
+   * - pause
+     - 5 (0, of 306)
+     - 5 (0, of 306)
+   * - core_reset
+     - 306 (234, of 1,074)
+     - 299 (243, of 1,162)
+   * - drr
+     - 0 (of 683)
+     - 0 (of 683)
+   * - class7
+     - 365 (357, of 681), run by hand, since the main list has no class7
+     - 389 (380, of 729)
+
+The specification holds a port back from the lane pick only for a correction, a profile write or a node read, and it does not allow that cycle as a hold. Events gives the read port to the load of an arriving head before a load ahead of need. Grant loop starts a load ahead of need in the next cycle in which the read port is free and makes the port ready only when its choice's group is cached or loaded in that cycle, so the port cannot be ready in P. Grant loop states the resulting wait as a limit of the present design and a listed miss: a port picked every second cycle whose heads' own loads take the other cycles waits one pick or more for a load ahead of need in another class (row lane_idle_load_starved). A single head whose load takes the S2 between two picks is the shortest case of that rule, and the specification does not name it separately. The lanes after a locked packet's last cell fall two cycles after the pick of that cell, the first cycle of the wait of one to three cycles that Grant loop states after a locked packet whether or not a head arrives (row lane_idle_after_locked_packet). The rule is therefore kept, and these lanes are counted as the design's.
+
+The figure counts lanes in that cycle, not lanes that the head's load caused. The probe described above traced every idle lane of pause to the debt cause, so pause's 5 lanes are debt lanes that fall in that cycle, and lanes of the other runs can have other causes as well.
+
+.. list-table:: Checks failed, seed 1, before (7232088) and after
+   :header-rows: 1
+
+   * - run
+     - main list, before
+     - main list, after
+     - ECO's list, before
+     - ECO's list, after
+   * - packet
+     - 62,501
+     - 62,501
+     - 61,301
+     - 61,301
+   * - pause
+     - 1,403
+     - 1,403
+     - 1,403
+     - 1,403
+   * - core_reset
+     - 1,338
+     - 1,338
+     - 1,417
+     - 1,417
+   * - drr
+     - 683
+     - 683
+     - 683
+     - 683
+   * - class7
+     - 710 (by hand)
+     - 710 (by hand)
+     - 752
+     - 752, with ``class7_lock_end_grants_judged`` 3
+   * - workload, latency, fairness, events, order, axi_reset, registers, egress
+     - pass
+     - pass
+     - pass
+     - pass
+
+Not run: seeds 2 to 4, gate-level simulation and ``make signoff``. The lock rounds judge at most three grants a run. The credit rounds of ports 2 and 6 still require class 7 first without checking that class 7 waits at the pick, although their packets are added 100 cycles before the credit returns.

@@ -89,7 +89,7 @@ class dqs_checker;
   int unsigned     override_paused [16];  // grants of classes 0 to 6 while class 7 was active and paused
   int              next_qid [16];  // -2 records the port's next command here
   int              eop_trigger [16];  // queue whose last cell sets next_qid to -2
-  int              next_binding [16];  // class 7 waiting at the pick of next_qid's grant, -1 until the model takes it
+  bit              next_binding [16];  // class 7 waiting at the pick of next_qid's grant
 
   // GROUP CASES UNDER A LOCK, counted on the model
   int unsigned     lock_heads_spent;  // heads for another group of the locked class, the locked group spent
@@ -105,7 +105,6 @@ class dqs_checker;
   bit              deferred_eop [4][$];
   longint          deferred_cycle [4][$];
   bit              deferred_steady [4][$];  // the override rule may judge the grant
-  bit              deferred_next [4][$];  // the grant recorded in next_qid
 
   // PORT_MODE CHANGES ON PORTS WITH EXACT GRANTS
   longint          mode_from [16];  // M, first pick under the port's latest mode change
@@ -168,7 +167,7 @@ class dqs_checker;
       override_paused[port] = 0;
       next_qid[port] = -1;
       eop_trigger[port] = -1;
-      next_binding[port] = -1;
+      next_binding[port] = 0;
       lock_qid[port] = -1;
       last_command_cycle[port] = -1000;
       last_command_qid[port] = -1;
@@ -259,6 +258,12 @@ class dqs_checker;
     int index = packet_index[qid];
     bit recorded = next_qid[port] == -2;
 
+    // Class 7 waits at the pick of a recorded grant when a cell of it is visible to that pick and
+    // commanded by no earlier one, as the idle-lane rule counts cells.
+    if (recorded)
+      next_binding[port] = !credit_starved[part] && visible_cells(port, 7) > 0 && !egress.pause[port * 8 + 7] &&
+                           egress.pause_steady(port, 7, 12);
+
     if (port / 4 != part) fail($sformatf("queue 0x%03x commanded on the lanes of partition %0d", qid, part));
     packet_index[qid] = eop ? 0 : index + 1;
     unclaimed[port][class_index]--;
@@ -329,7 +334,6 @@ class dqs_checker;
     deferred_eop[part].push_back(eop);
     deferred_cycle[part].push_back(cycle);
     deferred_steady[part].push_back(!credit_starved[part] && egress.pause_steady(port, 7, 12));
-    deferred_next[part].push_back(recorded);
   endfunction
 
   // THE MODEL'S GRANTS FOR A WORD
@@ -344,17 +348,11 @@ class dqs_checker;
       bit eop = deferred_eop[part].pop_front();
       longint shown = deferred_cycle[part].pop_front();
       bit steady = deferred_steady[part].pop_front();
-      bit recorded = deferred_next[part].pop_front();
       int port = port_of(qid);
       int model_qid, model_length;
       bit model_eop, decisive, lock_open;
       bit spent_before [8][4];
 
-      // The model has seen the events of the pins up to EVENT_TO_PICK cycles before the pick, so
-      // class 7 waits for this grant only when its head events reached the port in time.
-      if (recorded)
-        next_binding[port] = core_ready && pick >= 0 && steady && model.class7_waiting(port, 1) &&
-                             !model.locked_elsewhere(port);
       if (!core_ready) continue;
       if (model.class7_override) check_override(part, qid, steady);
       decisive = exact_port[port] && pick >= 0 && lock_decides(port);
