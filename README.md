@@ -6,7 +6,7 @@
 
 ![routed partition dqs_part (part-route-4), with the queue and group register files along its south half](runs/dqs_part_routed.png)
 
-The design is not signed off. Simulation found faults in the frozen RTL, and the RTL was reopened for them (see RTL freeze). The top's three faults, egress credit and shaper tokens reserved for three grants, a transfer caught by a core reset answered OKAY with the previous response, and the raw `arst_n` in the AXI slave's acceptance, are mended at commit 4388321 (top-faults-1). Of the partition's two, the group loads that left lanes idle are mended in the port scheduler (a write-through group cache and one-cycle loads started by the arriving head, loads-1), and a choice still in debt after its quantum still leaves its lane empty. The testbench has a run or a phase for each fault, and it judges the idle-lane rule in every cycle from the fixed event times of the specification (bench-4, bench-7). 8 of its 12 runs pass on the main list and 7 on the ECO's, with workload at 6.800 G cells/s, 6.800 also with the class-7 override. packet, pause, core_reset and drr fail for the debt cause, and class7 on the ECO's list for the wait after a locked packet, each on a row of signoff/pending. With every port backlogged in packet mode the block grants 7.140 cells per cycle (six-cell frames) and 6.058 (36-cell frames) against 8. A fourth attempt at the debt cause, pass counters and masks in the choice, reached 8.000 and 7.992 grants per cycle and passed pause and drr, but it placed at -229.5 ps with 29% more cell area, so it is not taken (debt-4). A fifth, with debt bits beside the active bits and the children that leave debt first kept in flops, granted 8.000 in both packet phases but grew the partition by 45%, placed at -288.7 ps and failed two bench runs, so it is not taken either (debt-5). A sixth found where the fifth's cells go and replaced its S2 checks with holds, and still grew the partition by 52% and placed at -229.2 ps (debt-6). After six attempts the debt cause stands as a listed miss with its best figures, and the layout of both levels goes on from the present RTL. Since the bench fails, gatesim, coverage and mutants cannot pass either. Four smaller losses of the group loads are stated in the specification as limits and listed in signoff/pending: a lane idles for one to three cycles after a locked packet whose group is no longer the port's choice (139 lanes after 169 locked packets in the packet run), for one cycle when a head for an uncached group that becomes the choice reaches a ready port that was not picked (256 in 256 rounds), for one cycle behind a load that was dropped (found by the port model, model-3, and 124 lanes in 124 rounds in the packet run), and for one pick or more when head events take every free read cycle (design review, R5-4 and R5-7, bench-7). The bench's class7 run also has a weakness that debt-6 found by reasoning: it checks that the grant after a locked packet is of class 7 without checking that class 7's head events have reached the port. By reasoning, not run, the idle-lane rule may also flag a port as eligible in the cycle after a head's own load, when the port's next load ahead of need cannot have started yet, a case that the specification does not list (bench-7).
+The design is not signed off. Simulation found faults in the frozen RTL, and the RTL was reopened for them (see RTL freeze). The top's three faults, egress credit and shaper tokens reserved for three grants, a transfer caught by a core reset answered OKAY with the previous response, and the raw `arst_n` in the AXI slave's acceptance, are mended at commit 4388321 (top-faults-1). Of the partition's two, the group loads that left lanes idle are mended in the port scheduler (a write-through group cache and one-cycle loads started by the arriving head, loads-1), and a choice still in debt after its quantum still leaves its lane empty. The testbench has a run or a phase for each fault, and it judges the idle-lane rule in every cycle from the fixed event times of the specification (bench-4, bench-7). 8 of its 12 runs pass on the main list and 7 on the ECO's, with workload at 6.800 G cells/s, 6.800 also with the class-7 override. packet, pause, core_reset and drr fail for the debt cause, and class7 on the ECO's list for the wait after a locked packet, each on a row of signoff/pending. With every port backlogged in packet mode the block grants 7.140 cells per cycle (six-cell frames) and 6.058 (36-cell frames) against 8. A fourth attempt at the debt cause, pass counters and masks in the choice, reached 8.000 and 7.992 grants per cycle and passed pause and drr, but it placed at -229.5 ps with 29% more cell area, so it is not taken (debt-4). A fifth, with debt bits beside the active bits and the children that leave debt first kept in flops, granted 8.000 in both packet phases but grew the partition by 45%, placed at -288.7 ps and failed two bench runs, so it is not taken either (debt-5). A sixth found where the fifth's cells go and replaced its S2 checks with holds, and still grew the partition by 52% and placed at -229.2 ps (debt-6). After six attempts the debt cause stands as a listed miss with its best figures, and the layout of both levels goes on from the present RTL. Since the bench fails, gatesim, coverage and mutants cannot pass either. Four smaller losses of the group loads are stated in the specification as limits and listed in signoff/pending: a lane idles for one to three cycles after a locked packet whose group is no longer the port's choice (139 lanes after 169 locked packets in the packet run), for one cycle when a head for an uncached group that becomes the choice reaches a ready port that was not picked (256 in 256 rounds), for one cycle behind a load that was dropped (found by the port model, model-3, and 124 lanes in 124 rounds in the packet run), and for one pick or more when head events take every free read cycle (design review, R5-4 and R5-7, bench-7). The class7 run judges the grant after a locked packet only when class 7's head events have reached the port by its pick (3 of 3 grants on seed 1). The idle-lane rule keeps flagging the cycle after a head's own load, in which the port's load ahead of need can only start, because the specification lists that wait as a limit (337 lanes of packet on seed 1, bench-7).
 
 The layouts and figures below are of the RTL before these mends, and both levels and the class-7 ECO need a new layout run, which has not been finished. The mended partition is routed clean at -17.3 ps (part-route-7), and its repair stage sized setup to -1.9 ps before its route, but after its reroute rounds, clean against the routed database, the flow's extraction reads -20.1 ps (part-repair-10). The partition's timing is therefore not closed, and its views, the top, the ECO and the sign-off runs of the mended RTL do not exist yet. The mended partition places at -44.8 ps before its tree, against -94.5 ps for the frozen RTL (loads-1), and the mended top at -4.3 ps on the partition's placed views (top-faults-1). On those layouts every level's sign-off run, before and after the ECO, ends OPEN, with each failure on a row of signoff/pending (part-signoff-8, top-signoff-11, part-eco-7, top-eco-5), and flat timing passes before and after the ECO (flat-timing-8, flat-timing-eco-5).
 
