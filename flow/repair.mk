@@ -37,9 +37,12 @@ PART_SIGNOFF_PARASITICS ?= $(PART_ROOT)/build/signoff/dqs_part/parasitics
 # The clean database then gets the ECO's Vt-swap repair on its own extraction, which changes no
 # wire. On the RTL of loads-1 the sizing alone left -1.9 ps before its route (part-route-7).
 
-# Margins in ps. Hold is repaired only where the edits broke it. On part-route-4 a setup margin of
-# 5 ps resized two cells and left -2.5 ps after extraction, and 20 ps closed it.
-PART_REPAIR_SETUP_MARGIN ?= 20
+# Margins in ps. Hold is repaired only where the edits broke it. The sizing repairs failing paths
+# only, since the nets that it routes again come out longer than their placement estimates: with
+# a margin of 20 ps, part-repair-10 resized 198 cells, routed 998 nets again and ended at -20.1 ps
+# against -17.3 ps before the stage. The Vt-swap step, which keeps every wire, then takes the
+# last paths to its own 5 ps margin.
+PART_REPAIR_SETUP_MARGIN ?= 0
 PART_REPAIR_HOLD_MARGIN  ?= 2
 
 PART_REPAIR_ORFS = $(PART_ORFS) FLOW_VARIANT=repair

@@ -138,6 +138,12 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 
+# SLEW
+# The route can leave a pin a few ps over the slew limit at one corner of sign-off's extraction
+# (11 scan-enable pins of u_cfg at FF behind one BUFx10 in part-route-8), which the flow's own
+# report at SS does not show. Their drivers are repaired here, with every corner loaded.
+repair_design -slew_margin 0 -cap_margin 0
+
 # TIMING REPAIR
 # The clock edits move the register files' clocks by some ps either way, so setup and hold are
 # repaired after them, each to a small margin. Setup repair adds no buffers: on part-route-4 a
