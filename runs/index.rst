@@ -1096,6 +1096,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - no new marker against part-route-7
      - 14 cells added, 198 resized
      - part-repair-10.rst
+   * - part-route-8
+     - dqs_part
+     - part-route-7 from the clock tree with each register file's leaf buffer one level above the flops' leaf
+     - -2.07 (sign-off's extraction, 3 endpoints)
+     - -0.002
+     - +26.0 SS, +4.9 FF
+     - 0 after the global route
+     - 0 violations
+     - 45,053 cells, 60.8% utilization
+     - part-route-8.rst
    * - bench-6
      - dqs_top
      - RTL testbench, the first burst of a shaper after an idle time at depths 4, 16 and 40, and the token check's limit tightened without a FIFO backlog
