@@ -95,6 +95,10 @@ PART_ECO_SOURCE_ODB ?= $(PART_SIGNED_RESULTS)/6_final.odb
 PART_ECO_EDITS_ONLY ?= 0
 PART_ECO_NETS = $(PART_ECO_RESULTS)/class7_nets.tcl
 
+# The reroute rounds end after the router's iteration 4, as the partition's repair does: its
+# stubborn-tiles iteration took the machine past 41 GB on markers that it did not lower
+# (part-repair-10), and part-eco-5's rounds peaked at 42.8 GB.
+
 .PHONY: part-eco
 
 part-eco: part-sources
@@ -111,7 +115,7 @@ part-eco: part-sources
 	  PART_ECO_EDITS_ONLY=$(PART_ECO_EDITS_ONLY) \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run || test $(PART_ECO_EDITS_ONLY) = 0
 ifeq ($(PART_ECO_EDITS_ONLY),0)
-	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_ECO_SOURCE_ODB))
+	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)' ECO_REROUTE_PASSES=4,$(PART_ECO_SOURCE_ODB))
 	$(MAKE) --no-print-directory part-eco-slew
 	$(MAKE) --no-print-directory part-eco-finish
 endif
@@ -133,7 +137,7 @@ part-eco-slew:
 	  ECO_SLEW_SOURCE=$(PART_ECO_RESULTS)/6_1_fill-routed.odb ECO_SLEW_SPEF=$(PART_ECO_RESULTS)/6_1_fill-routed.spef \
 	  PART_ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run || true
-	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)',$(PART_ECO_SOURCE_ODB),_slew)
+	$(call eco_reroute,$(PART_ECO_ORFS),$(PART_ECO_RESULTS),$(PART_ECO_REPORTS),'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)' ECO_REROUTE_PASSES=4,$(PART_ECO_SOURCE_ODB),_slew)
 
 # The Vt-swap repair on the clean ECO database, then the final report and the GDS. It changes no
 # wire, so it can run again on its own output.

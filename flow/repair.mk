@@ -7,7 +7,8 @@
 # stage's ORFS command, its results and reports folders, the global router's settings, that
 # database, and a suffix for the rounds' files when a stage runs them more than once. part-repair-9 needed six reroute rounds: rounds 3 to 6 moved the markers back and forth
 # between 13 and 4 nets beside the queue macro of port 0 before round 7 left none.
-ECO_REROUTE_ROUNDS ?= 6
+# part-repair-10 needed two rounds beyond six, run by hand.
+ECO_REROUTE_ROUNDS ?= 8
 eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 2 ))); do \
     if test -s $(2)/6_1_fill.odb; then \
       $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/check_route.tcl RUN_LOG_NAME_STEM=6_0_check$(6)_round$$round \
