@@ -46,6 +46,13 @@ PART_SIGNOFF_PARASITICS ?= $(PART_ROOT)/build/signoff/dqs_part/parasitics
 PART_REPAIR_SETUP_MARGIN ?= 0
 PART_REPAIR_HOLD_MARGIN  ?= 2
 
+# With PART_REPAIR_EDITS=0 the stage makes Vt swaps alone, which keep every wire, on a copy of the
+# routed database. On part-route-8 the edits were one buffer, one Vt swap and one pin swap, and
+# their reroute rounds did not converge (16 markers, then 6 new after a clean round, 8, 9, 23, 2
+# and 7), while the routed database missed setup by 2.07 ps on 3 endpoints and slew by 5.3 ps on
+# 11 pins at FF, which the Vt step's setup and slew swaps serve.
+PART_REPAIR_EDITS ?= 0
+
 PART_REPAIR_ORFS = $(PART_ORFS) FLOW_VARIANT=repair
 
 .PHONY: part-repair
@@ -53,11 +60,16 @@ part-repair: part-sources
 	@test -f $(PART_FINAL_ODB) || { echo "part-repair: no routed partition, run make part-final"; exit 1; }
 	rm -rf $(PART_REPAIR_RESULTS) $(PART_REPAIR_LOGS) $(PART_WORK)/reports/asap7/dqs_part/repair \
 	  $(PART_WORK)/objects/asap7/dqs_part/repair
+ifeq ($(PART_REPAIR_EDITS),1)
 	$(PART_REPAIR_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/repair/dqs_part.tcl RUN_LOG_NAME_STEM=6_0_repair \
 	  PART_REPAIR_SOURCE=$(PART_RESULTS) PART_SIGNOFF_PARASITICS=$(PART_SIGNOFF_PARASITICS) \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  PART_REPAIR_SETUP_MARGIN=$(PART_REPAIR_SETUP_MARGIN) PART_REPAIR_HOLD_MARGIN=$(PART_REPAIR_HOLD_MARGIN) run || true
 	$(call eco_reroute,$(PART_REPAIR_ORFS),$(PART_REPAIR_RESULTS),$(PART_WORK)/reports/asap7/dqs_part/repair,'ECO_REROUTE_SETUP=$$(FASTROUTE_TCL)' ECO_REROUTE_PASSES=4,$(PART_FINAL_ODB))
+else
+	mkdir -p $(PART_REPAIR_RESULTS) $(PART_REPAIR_LOGS) $(PART_WORK)/reports/asap7/dqs_part/repair
+	cp $(PART_RESULTS)/6_1_fill.odb $(PART_RESULTS)/6_1_fill.sdc $(PART_REPAIR_RESULTS)/
+endif
 	@test -s $(PART_REPAIR_RESULTS)/6_1_fill.odb || { echo "part-repair: no repaired database written"; exit 1; }
 	$(PART_REPAIR_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/vt_repair.tcl RUN_LOG_NAME_STEM=6_0_vt_repair \
 	  'PART_TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' run
@@ -66,7 +78,7 @@ part-repair: part-sources
 	@for file in 6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.sdc 6_final.gds; do \
 	  test -s $(PART_REPAIR_RESULTS)/$$file || { echo "part-repair: $$file was not written"; exit 1; }; \
 	done
-	@cat $(PART_WORK)/reports/asap7/dqs_part/repair/repair.rpt
+	@cd $(PART_WORK)/reports/asap7/dqs_part/repair && cat $$(ls repair.rpt 2>/dev/null) eco.rpt
 
 # REPAIR OF THE ROUTED TOP
 # The same ECO on the routed top, on the partition views that the top was built on. Its
