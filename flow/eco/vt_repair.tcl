@@ -62,30 +62,6 @@ foreach line $slew_lines {
 if { $over_pins == 0 && [sta::max_slew_violation_count] > 0 } {
   utl::error FLW 950 "[sta::max_slew_violation_count] pins are over the slew limit, but none was read from the report."
 }
-# A driver's output slew also follows its input slew. On part-route-8 the SLVT twin of the
-# BUFx10 that drives 69 scan-enable pins left 8 of them at 322.8 ps at FF behind two more buffers
-# from scan_en, so each buffer or inverter that feeds a driver takes its twin too, two levels up.
-set chain $drivers
-for {set level 0} {$level < 2} {incr level} {
-  set feeding {}
-  foreach inst $chain {
-    if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-      continue
-    }
-    set net [[$inst findITerm A] getNet]
-    if { $net eq "NULL" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] } {
-        lappend feeding [$iterm getInst]
-      }
-    }
-  }
-  lappend drivers {*}$feeding
-  set chain $feeding
-}
-
 set slew_swaps 0
 foreach inst [lsort -unique $drivers] {
   set master [[$inst getMaster] getName]
@@ -99,7 +75,7 @@ foreach inst [lsort -unique $drivers] {
     incr slew_swaps
   }
 }
-lappend report_lines "slew repair: $slew_swaps drivers of pins over the slew limit and their buffers swapped to SLVT"
+lappend report_lines "slew repair: $slew_swaps drivers of pins over the slew limit swapped to SLVT"
 
 # SETUP
 repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 5
