@@ -69,6 +69,7 @@ ifeq ($(PART_REPAIR_EDITS),1)
 else
 	mkdir -p $(PART_REPAIR_RESULTS) $(PART_REPAIR_LOGS) $(PART_WORK)/reports/asap7/dqs_part/repair
 	cp $(PART_RESULTS)/6_1_fill.odb $(PART_RESULTS)/6_1_fill.sdc $(PART_REPAIR_RESULTS)/
+	cp $(PART_RESULTS)/6_1_fill.sdc $(PART_REPAIR_RESULTS)/6_final.sdc
 endif
 	@test -s $(PART_REPAIR_RESULTS)/6_1_fill.odb || { echo "part-repair: no repaired database written"; exit 1; }
 	$(PART_REPAIR_ORFS) RUN_SCRIPT=$(PART_ROOT)/flow/eco/vt_repair.tcl RUN_LOG_NAME_STEM=6_0_vt_repair \
