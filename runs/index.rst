@@ -1106,6 +1106,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 violations
      - 45,053 cells, 60.8% utilization
      - part-route-8.rst
+   * - part-repair-11
+     - dqs_part
+     - repair stage of part-route-8: the sizing's three edits did not route clean in six rounds, so the stage now makes Vt swaps alone
+     - +5.3 (flow's extraction)
+     - 0
+     - +27.4 SS, +4.9 FF
+     - 
+     - no wire changed
+     - 6 Vt swaps; 8 pins at 322.8 ps against 320 ps at FF
+     - part-repair-11.rst
    * - bench-6
      - dqs_top
      - RTL testbench, the first burst of a shaper after an idle time at depths 4, 16 and 40, and the token check's limit tightened without a FIFO backlog

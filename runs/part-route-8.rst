@@ -40,7 +40,7 @@ Fix
 
 The file's leaf buffer is now fed one level higher, from the net that feeds the branch (commit 65ceeef). Nothing else changed: same synthesis, floorplan and placement as part-route-7, and the flow was run again from the clock tree.
 
-What was run: ``make part-grt`` and ``make part-final`` at 8 threads on a clone of 65ceeef with part-route-7's build folder, which took the flow from the clock tree (12:53 to 13:05 through the global route, 13:07 to 15:06 for the route and the final report, beside other runs). The top's own RTL does not enter the partition's stages.
+What was run: ``make part-grt`` and ``make part-final`` at 8 threads on a clone of 65ceeef with part-route-7's build folder, which took the flow from the clock tree (12:53 to 13:05 through the global route, 13:07 to 15:04 for the route and the final report, beside other runs). The top's own RTL does not enter the partition's stages.
 
 .. list-table::
    :header-rows: 1
