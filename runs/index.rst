@@ -1116,6 +1116,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - no wire changed
      - 6 Vt swaps; 8 pins at 322.8 ps against 320 ps at FF
      - part-repair-11.rst
+   * - part-signoff-9
+     - dqs_part
+     - sign-off run of part-repair-11 (and of part-route-8's base): OPEN on the debt rows and on 8 slew pins at FF
+     - +5.3
+     - 0
+     - +4.9 ps FF
+     - 
+     - DRC, LVS and routing passed
+     - 36,689 synthesized cells, 12,301 um2; IR drop 0.96%, 56.56 mW
+     - part-signoff-9.rst
    * - bench-6
      - dqs_top
      - RTL testbench, the first burst of a shaper after an idle time at depths 4, 16 and 40, and the token check's limit tightened without a FIFO backlog

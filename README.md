@@ -10,7 +10,7 @@ The design is not signed off. Every miss is a row of signoff/pending with its fi
 
 The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze: the egress credit and the shaper count the picks in flight, the bucket is clamped at its depth, the AXI slave answers a transfer caught by a core reset with SLVERR and no longer sees the raw `arst_n` in its acceptance (commits 4388321 and 0702a6d), and the port scheduler's group cache writes through, with loads started by the arriving head (commit 26924d0, the last change to the partition's RTL). The testbench has a run or a phase for each fault. 8 of its 12 runs pass on the main list and 7 of 12 on the class-7 ECO's list, with workload at 6.800 G cells/s, also with the override. One fault is not mended: in packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Six attempts at that cause missed (debt-1 to debt-6), the best of them at 8.000 grants per cycle but 29% to 52% more cells and more than 200 ps of negative slack after placement, so the cause stands as a listed miss, and gatesim, coverage and mutants cannot pass while the bench fails. Four smaller losses of a lane after group loads are limits stated in the specification and listed in signoff/pending (design review R5-4 and R5-7, the port model's dropped load, and a load ahead of need that finds no free read cycle), and class7 fails on the ECO's list for the first of them.
 
-The partition of the present RTL is routed with every register file clocked one tree level above the flops that take its read data. It routes at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8, against -17.3 ps on 267 endpoints in part-route-7), and its repair stage was running when this was written (part-repair-11). The class-7 ECO's edits run on the mended netlist, and the edited partition passes equivalence with the patched RTL (part-eco-9, on part-route-7's repaired database). The top of the present RTL has not been laid out on the new partition yet.
+The partition of the present RTL is routed with every register file clocked one tree level above the flops that take its read data. It routes at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8, against -17.3 ps on 267 endpoints in part-route-7), Its repair stage makes Vt swaps alone, which keep every wire, because the sizing's three edits gave reroute rounds that did not converge. Six swaps close setup at +5.3 ps, and 8 scan-enable pins of `u_cfg` stay at 322.8 ps against 320 ps at FF, a listed miss (part-repair-11). Its sign-off run ends OPEN on the debt rows and that slew row alone: timing, DRC, LVS, routing, equivalence, crossings, power (56.56 mW) and IR drop (0.96% of its 1.0%) pass (part-signoff-9). The class-7 ECO's edits run on the mended netlist, and the edited partition passes equivalence with the patched RTL (part-eco-9, on part-route-7's repaired database). The top of the present RTL has not been laid out on the new partition yet.
 
 The layouts of the RTL before these mends stand as the last complete set: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
@@ -18,8 +18,8 @@ The table gives the specification's targets against what has been measured, with
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition -2.07 ps (part-route-8); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-route-8, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
-| hold at SS and FF | met | partition +26.0 ps SS, +4.9 ps FF (part-route-8); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +5.3 ps (part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
+| hold at SS and FF | met | partition +27.0 ps SS, +4.9 ps FF (part-signoff-9); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
 | grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 7.140 with six-cell frames, 6.058 with 36-cell frames, 1,231.0 idle lanes per 1,000 cycles (debt cause) | the same | bench `packet` (bench-4, loads-1, bench-7), debt-4 to debt-6 |
 | idle lanes in the pause run | none | 202.8 per 1,000 cycles on seed 1; drr 683 failed checks (debt cause, wait after a locked packet) | the same | bench `pause`, `drr` (bench-7) |
@@ -29,12 +29,12 @@ The table gives the specification's targets against what has been measured, with
 | SLVT share of cells | at most 35% | partition 21.4% (old); top 0% (old) | partition 21.7% (old); top 0% (old) | `make targets` |
 | partition starting utilization | 52% | 51.9% of synthesized cells and macros (old), 60.8% routed (part-route-8) | unchanged | `make targets` on part-route-4, part-route-8 |
 | channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old) | unchanged | top-route-14 |
-| partition outline | about 114 x 93 um | 121.6 x 99.6 um (12,116 um2, goal at most 13,000) | unchanged, LEF equal line for line (old) | part-route-4, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6 with no router violation (part-route-8); top on M2 to M7 (old) | as before (old) | part-route-8, top-signoff-11, part-eco-7 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition 11 scan-enable pins at 325.3 ps at FF (part-route-8); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-route-8, top-signoff-11, part-eco-7 |
+| partition outline | about 114 x 93 um | 122.5 x 100.4 um (12,301 um2, goal at most 13,000) | unchanged, LEF equal line for line (old) | part-signoff-9, part-eco-5 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-9); top on M2 to M7 (old) | as before (old) | part-route-8, top-signoff-11, part-eco-7 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition 8 scan-enable pins at 322.8 ps at FF, open (part-signoff-9); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-9, top-signoff-11, part-eco-7 |
 | scan chains | at most 800 flops | partition 8 of 624 to 625 flops, top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
-| cells | partition 24,000, top 13,000 | partition 36,697 synthesized, 45,053 routed with taps and spares (part-route-7, part-route-8); top 16,442 synthesized (old) | partition 35,299 synthesized from the patched RTL (old) | part-route-8, top-signoff-11, part-eco-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (old); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-7, top-signoff-11, top-eco-5 |
+| cells | partition 24,000, top 13,000 | partition 36,689 synthesized, 45,053 routed with taps and spares (part-signoff-9, part-route-8); top 16,442 synthesized (old) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-9, top-signoff-11, part-eco-7 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (part-signoff-9); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-9, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
@@ -83,7 +83,7 @@ The bench's failing runs (packet, pause, core_reset and drr) are listed in signo
 
 `make signoff` (scripts/signoff.sh) runs each build stage at the thread count of the run that made the signed layout, since the routers repeat exactly only at one count: the partition's route at 8 threads, its repair at 5 and its ECO at 6, and the top's placement and tree at 4, its route at 6 and its repair at 4. The partition's repair reads sign-off's extraction of the routed partition, which the script makes first (build/signoff/part_base). After the partition's views, the top is built beside the partition's sign-off run, then the ECO alone, since its reroute rounds need most of the machine's memory, and then the other sign-off runs and our own checks. A stopped run goes on where it stopped: each step that ended leaves a stamp with a checksum of the committed files that it can read, so a new record or document rebuilds nothing, a change to the top's files rebuilds no partition stage, and a change to the repair or ECO scripts leaves the top's route standing. With uncommitted changes every step runs.
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do: ORFS follows the dates of its hooks, so each hook takes the date of its stage's checksum file. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`) that resizes cells for setup and routes only the changed nets, with every other net held (runs/part-repair-2.rst, runs/part-repair-3.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to eight more rounds (`ECO_REROUTE_ROUNDS`), each ending after the router's iteration 4 (`ECO_REROUTE_PASSES`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do: ORFS follows the dates of its hooks, so each hook takes the date of its stage's checksum file. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). It makes Vt swaps alone, which keep every wire, and with `PART_REPAIR_EDITS=1` it first repairs slew and resizes cells on failing paths and routes only the changed nets, with every other net held (runs/part-repair-3.rst, runs/part-repair-11.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to eight more rounds (`ECO_REROUTE_ROUNDS`), each ending after the router's iteration 4 (`ECO_REROUTE_PASSES`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
 
 ## Our own checks
 
