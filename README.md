@@ -10,7 +10,7 @@ The design is not signed off. Every miss is a row of signoff/pending with its fi
 
 The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze: the egress credit and the shaper count the picks in flight, the bucket is clamped at its depth, the AXI slave answers a transfer caught by a core reset with SLVERR and no longer sees the raw `arst_n` in its acceptance (commits 4388321 and 0702a6d), and the port scheduler's group cache writes through, with loads started by the arriving head (commit 26924d0, the last change to the partition's RTL). The testbench has a run or a phase for each fault. 8 of its 12 runs pass on the main list and 7 of 12 on the class-7 ECO's list, with workload at 6.800 G cells/s, also with the override. One fault is not mended: in packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Six attempts at that cause missed (debt-1 to debt-6), the best of them at 8.000 grants per cycle but 29% to 52% more cells and more than 200 ps of negative slack after placement, so the cause stands as a listed miss, and gatesim, coverage and mutants cannot pass while the bench fails. Four smaller losses of a lane after group loads are limits stated in the specification and listed in signoff/pending (design review R5-4 and R5-7, the port model's dropped load, and a load ahead of need that finds no free read cycle), and class7 fails on the ECO's list for the first of them.
 
-The partition of the present RTL is routed with every register file clocked one tree level above the flops that take its read data. It routes at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8, against -17.3 ps on 267 endpoints in part-route-7), Its repair stage makes Vt swaps alone, which keep every wire, because the sizing's three edits gave reroute rounds that did not converge. Six swaps close setup at +5.3 ps, and 8 scan-enable pins of `u_cfg` stay at 322.8 ps against 320 ps at FF, a listed miss (part-repair-11). Its sign-off run ends OPEN on the debt rows and that slew row alone: timing, DRC, LVS, routing, equivalence, crossings, power (56.56 mW) and IR drop (0.96% of its 1.0%) pass (part-signoff-9). The class-7 ECO's edits run on the mended netlist, and the edited partition passes equivalence with the patched RTL (part-eco-9, on part-route-7's repaired database). The top of the present RTL has not been laid out on the new partition yet.
+The partition of the present RTL is routed with every register file clocked one tree level above the flops that take its read data. It routes at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8, against -17.3 ps on 267 endpoints in part-route-7), Its repair stage makes Vt swaps alone, which keep every wire, because the sizing's three edits gave reroute rounds that did not converge. Six swaps close setup at +5.3 ps, and 8 scan-enable pins of `u_cfg` stay at 322.8 ps against 320 ps at FF, a listed miss (part-repair-11). Its sign-off run ends OPEN on the debt rows and that slew row alone: timing, DRC, LVS, routing, equivalence, crossings, power (56.56 mW) and IR drop (0.96% of its 1.0%) pass (part-signoff-9). The class-7 ECO's edits run on the mended netlist, and the edited partition passes equivalence with the patched RTL, on part-route-7's repaired database and on part-repair-11's (part-eco-9). Its route and sign-off on the new layout have not been run. The top of the present RTL has not been laid out on the new partition yet.
 
 The layouts of the RTL before these mends stand as the last complete set: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
