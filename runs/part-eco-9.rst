@@ -132,4 +132,4 @@ Not run
 Edits on part-repair-11
 -----------------------
 
-The same edits ran on the repaired database of the new layout (part-route-8 with part-repair-11), on a clone of commit 02d7c74: ``make eco-rtl part-eco-synth``, ``make part-eco PART_ECO_EDITS_ONLY=1 PART_CORES=4`` and ``signoff run signoff/dqs_part_eco.toml --only equiv,rtl,frozen -D odb=6_0_eco_edits.odb -j 4``. The net search needed no change. The stage used the same 110 spare gates per port type as above, tied 76 D pins low and changed 364 nets, 254 with a wire destroyed, and equiv, rtl and frozen passed (149, 262 and 185 s). The ECO's route, slew step and sign-off on this layout were not run.
+The same edits ran on the repaired database of the new layout (part-route-8 with part-repair-11), on a clone of commit 02d7c74: ``make eco-rtl part-eco-synth``, ``make part-eco PART_ECO_EDITS_ONLY=1 PART_CORES=4`` and ``signoff run signoff/dqs_part_eco.toml --only equiv,rtl,frozen -D odb=6_0_eco_edits.odb -j 4``. The net search needed no change. The stage used 110 spare gates, with the same counts per port and type as above, tied 76 D pins low and changed 364 nets, 254 with a wire destroyed, and equiv, rtl and frozen passed (149, 262 and 185 s). The ECO's route, slew step and sign-off on this layout were not run.
