@@ -6,10 +6,12 @@ module dqs_egress (
   input  logic [15:0]      eg_credit,
   input  logic [127:0]     eg_pause,
   input  logic [15:0]      take,
+  input  logic [15:0]      picked,        // lane picks of the previous cycle
   input  logic [15:0]      token_ok,
   input  logic [3:0]       hold,
   output logic [15:0]      port_ok,
   output logic [15:0][1:0] in_flight,     // picks that the counters do not hold yet
+  output logic [15:0]      uncharged,     // picks made and not yet taken, beside take
   output logic [127:0]     pause,
   output logic [15:0][7:0] credit
 );
@@ -45,23 +47,30 @@ module dqs_egress (
   end
 
   // PICKS IN FLIGHT
-  // A pick in cycle P needs port_ok in cycle P-1 and is charged by take in cycle P+3, and a port
-  // is never picked in two cycles in a row. The counters of cycle t therefore lack the pick that
-  // take shows and at most one pick in each of the cycle pairs t-2, t-1 and t, t+1.
-  logic [15:0][2:0] port_ok_history;      // bit 0 the latest
+  // A pick in cycle P needs port_ok in cycle P-1, reaches picked in P+1 and is charged by take in
+  // P+3, and a port is never picked in two cycles in a row. The counters of cycle t therefore lack
+  // the pick that take shows, the picks of t-2 and t-1, which picked and its delayed copy show, and
+  // at most one pick in t or t+1, which port_ok allowed. Only picks that were made are counted, so a
+  // port that waits for its lane reserves no more than one cell. A pick cancelled in S2 is counted
+  // until its take would have come.
+  logic [15:0] picked_delayed;
+  logic [15:0] port_ok_delayed;
 
   always_ff @(posedge clk)
-    if (!reset_n)
-      port_ok_history <= '0;
-    else
-      for (int port = 0; port < 16; port++)
-        port_ok_history[port] <= {port_ok_history[port][1:0], port_ok[port]};
+    if (!reset_n) begin
+      picked_delayed <= '0;
+      port_ok_delayed <= '0;
+    end else begin
+      picked_delayed <= picked;
+      port_ok_delayed <= port_ok;
+    end
 
   for (genvar port = 0; port < 16; port++) begin : g_flight
-    logic [2:0] history;
+    logic possible;
 
-    assign history = port_ok_history[port];
-    assign in_flight[port] = 2'(take[port]) + 2'(history[2] | history[1]) + 2'(history[0] | port_ok[port]);
+    assign possible = (port_ok_delayed[port] & !picked[port]) | port_ok[port];
+    assign uncharged[port] = picked_delayed[port] | picked[port];
+    assign in_flight[port] = 2'(take[port]) + 2'(uncharged[port]) + 2'(possible);
   end
 
   // PORT FLAGS

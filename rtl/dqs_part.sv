@@ -28,6 +28,7 @@ module dqs_part
   input  logic [13:0]         cfg_wdata,
   output logic                cfg_ack,
   output logic [31:0]         cfg_rdata,
+  output logic [PORTS-1:0]    port_picked,
   output logic                ready
 );
 
@@ -161,6 +162,13 @@ module dqs_part
   end
 
   assign ready = &walk_done;
+
+  // The top counts a port's picks until its command reaches the FIFO.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      port_picked <= '0;
+    else
+      port_picked <= picked;
 
   // LANES
   logic       lane0_valid;

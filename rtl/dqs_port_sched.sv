@@ -69,6 +69,7 @@ module dqs_port_sched
   logic                           s2_queue_round;
   logic [1:0]                     s2_prefetch;
   logic                           s2_prefetch_valid;
+  logic                           s2_prefetch_eligible;
 
   logic                           aux_correction;
   logic                           aux_fill;
@@ -209,9 +210,9 @@ module dqs_port_sched
   assign eligible_queues = choice_active & ~choice_spent;
   assign queue_round = eligible_queues == '0;
   assign choice_queue = lock_valid ? lock_queue[2:0] : round_robin(queue_round ? choice_active : eligible_queues, choice_pointer);
-  assign other_groups = chosen.group_active & ~(GROUPS'(1) << group_choice[choice_class]);
+  assign other_groups = chosen.group_active & ~(GROUPS'(1) << choice_group);
   assign group_candidates = (group_round[choice_class] ? chosen.group_active : chosen.group_active & ~chosen.group_spent) & other_groups;
-  assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, group_choice[choice_class] + 2'd1}));
+  assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, choice_group + 2'd1}));
 
   // EVENT SLOTS
   // Events come before grants, so that each takes effect at a fixed time. A correction reads the nodes in the cycle it arrives if the port is not ready then, else in the next, in which the port is held back. A head event that arrives or waits while the read port is free has it load the head's group, and is applied with that load, so only an S2 can delay it, and by one cycle. A profile write or a node read holds the port back until it gets a slot, since a port granted every second cycle under events every second cycle would leave it no slot.
@@ -246,13 +247,14 @@ module dqs_port_sched
   logic [2:0] load_class;
   logic       head_present;
   logic [4:0] fill_group;
+  logic       fill_taken;
 
-  // Groups are loaded ahead of need in any class but the one that S2 or a load is changing, and the locked one.
+  // Groups are loaded ahead of need in any class but the one that S2 is changing, the one whose load is taken in this cycle, and the locked one. A class whose load is dropped can start the load of its own choice at once.
   always_comb begin
     load_classes = load_wanted;
     if (s2_valid)
       load_classes[s2_class] = 1'b0;
-    if (aux_fill)
+    if (aux_fill && fill_taken)
       load_classes[aux_queue[7:5]] = 1'b0;
     if (lock_valid)
       load_classes[lock_queue[7:5]] = 1'b0;
@@ -330,7 +332,8 @@ module dqs_port_sched
     s2_group_round <= group_round[class_choice] && !lock_valid;
     s2_queue_round <= queue_round && !lock_valid;
     s2_prefetch <= prefetch_group;
-    s2_prefetch_valid <= other_groups != '0 && !lock_valid;
+    s2_prefetch_valid <= other_groups != '0;
+    s2_prefetch_eligible <= group_candidates != '0;
     aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {fill_group, 3'd0};
     aux_credit <= correction_now ? -arriving_field : -head_field;
   end
@@ -451,7 +454,7 @@ module dqs_port_sched
   assign group_spent_now = negative(group_refilled + ~DEFICIT_WIDTH'(charge));
   assign class_spent_now = negative(class_refilled + ~DEFICIT_WIDTH'(charge));
 
-  // A node still in debt after its quantum cancels the grant unless the port is locked. Every owed node of the choice keeps its quantum, the nodes in debt stay spent and owed, and the pointers stay.
+  // A node still in debt after its quantum cancels the grant unless the port is locked. Every owed node of the choice keeps its quantum, the nodes in debt stay spent and owed, and the pointers stay. A group in debt gives the cache to the prefetched group when that group is eligible, since it is then the class's next choice.
   assign queue_debt = queue_refill && negative(queue_node.deficit + queue_quantum - 1'b1);
   assign group_debt = group_refill && negative(selected.cache_node.deficit + quantum_bytes(group_quanta[s2_class]) - 1'b1);
   assign class_debt = class_refill && negative(selected.deficit + quantum_bytes(class_quanta[s2_class]) - 1'b1);
@@ -502,7 +505,7 @@ module dqs_port_sched
   assign class_spent_granted = class_spent_base | (class_spent_now ? class_bit : '0);
 
   // lock and cache
-  // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
+  // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. The prefetch runs under the lock too, from the locked group, and the packet's last cell swaps it in, so the class's next group is cached when the lock ends. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
   logic lock_granted;
   logic swap;
 
@@ -521,7 +524,6 @@ module dqs_port_sched
   logic [DEFICIT_WIDTH-1:0] credited_class;
   logic [DEFICIT_WIDTH-1:0] credited_group;
   logic                     aux_cached;
-  logic                     fill_taken;
 
   assign {correction_owed, correction_deficit} = aux_queue[0] ? queue_word[50:32] : queue_word[18:0];
   assign credit = DEFICIT_WIDTH'(aux_credit);
@@ -627,6 +629,10 @@ module dqs_port_sched
       class_update = selected;
       class_update.group_spent = group_spent_base | (group_debt ? group_bit : '0);
       class_update.cache_node = group_cancelled;
+      if (group_debt && s2_prefetch_eligible) begin
+        class_update.cache_group = s2_prefetch;
+        class_update.cache_node = group_word;
+      end
       class_update.deficit = class_refilled;
       class_update.owed = class_refill ? class_debt : selected.owed;
     end

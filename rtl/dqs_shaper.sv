@@ -8,6 +8,7 @@ module dqs_shaper (
   input  logic [15:0] write_data,
   input  logic        take,
   input  logic [1:0]  in_flight,
+  input  logic        uncharged,
   output logic [15:0] rate,
   output logic [7:0]  burst,
   output logic        token_ok
@@ -44,9 +45,9 @@ module dqs_shaper (
       burst <= write_data[7:0];
 
   // BUCKET
-  // Tokens are cells with a 16-bit fraction. The ceiling is the depth alone, because a margin
-  // taken from port_ok would also count picks that were allowed but never made, and an idle port
-  // would then burst past its depth. The level is clamped at zero only after grants made while
+  // Tokens are cells with a 16-bit fraction. The ceiling stands above the depth only by a pick that
+  // was made and is not yet charged, so an idle port stops at its depth and a busy one loses no
+  // token while its charge is on the way. The level is clamped at zero only after grants made while
   // the shaper was off.
   logic [24:0] tokens;
   logic [7:0]  depth;
@@ -57,7 +58,7 @@ module dqs_shaper (
   assign depth = (burst < 8'd4) ? 8'd4 : burst;
 
   assign level = $signed({2'b00, tokens}) + $signed({11'b0, rate}) - (take ? 27'sh10000 : 27'sh0);
-  assign ceiling = $signed({2'b00, 1'b0, depth, 16'h0000});
+  assign ceiling = $signed({2'b00, 9'({1'b0, depth} + 9'(uncharged)), 16'h0000});
 
   always_ff @(posedge clk)
     if (!reset_n)
