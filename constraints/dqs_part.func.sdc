@@ -30,7 +30,7 @@ if { ![info exists part_load] } {
   set part_load 5
 }
 set data_inputs [get_ports {rst_n scan_en scan_in[*] evt_* port_ok[*] pause[*] cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set data_outputs [get_ports {scan_out[*] cmd_* cfg_ack cfg_rdata[*] ready}]
+set data_outputs [get_ports {scan_out[*] cmd_* cfg_ack cfg_rdata[*] port_picked[*] ready}]
 if { $part_driver ne "" } {
   set_driving_cell -lib_cell $part_driver -pin Y $data_inputs
   set_driving_cell -lib_cell $part_driver -pin Y [get_ports clk]

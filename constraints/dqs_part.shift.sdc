@@ -27,7 +27,7 @@ if { ![info exists part_load] } {
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set data_inputs [get_ports {rst_n evt_* port_ok[*] pause[*] cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set data_outputs [get_ports {cmd_* cfg_ack cfg_rdata[*] ready}]
+set data_outputs [get_ports {cmd_* cfg_ack cfg_rdata[*] port_picked[*] ready}]
 if { $part_driver ne "" } {
   set_driving_cell -lib_cell $part_driver -pin Y [get_ports {clk scan_en}]
   set_driving_cell -lib_cell $part_driver -pin Y $scan_inputs

@@ -236,7 +236,7 @@ check pin_sides {
       lappend wrong "$name ($layer, not on the north edge)"
     } elseif { $name eq "clk" && abs($x - $center) > $dbu } {
       lappend wrong "clk [microns [expr { $x - $center }]] um from the center"
-    } elseif { [regexp {^(evt_|cfg_|cmd_|port_ok|pause)} $name] && abs($x - $center) > $width / 4.0 } {
+    } elseif { [regexp {^(evt_|cfg_|cmd_|port_ok|port_picked|pause)} $name] && abs($x - $center) > $width / 4.0 } {
       lappend wrong "$name outside the center half"
     }
   }

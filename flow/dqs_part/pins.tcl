@@ -3,7 +3,7 @@
 # lie west of clk, commands, configuration and test east of it.
 set block [ord::get_db_block]
 set west_patterns {evt_valid* evt_qid* evt_empty* evt_eop* evt_field*}
-set east_patterns {port_ok* pause* cmd_valid* cmd_qid* cmd_len* cmd_eop* cfg_* ready rst_n scan_en scan_in* scan_out*}
+set east_patterns {port_ok* port_picked* pause* cmd_valid* cmd_qid* cmd_len* cmd_eop* cfg_* ready rst_n scan_en scan_in* scan_out*}
 
 proc pins_matching { block patterns } {
   set names {}
