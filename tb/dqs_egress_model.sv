@@ -14,6 +14,9 @@ class dqs_egress_model;
   int unsigned credit_percent;
   bit          credit_held [16];  // no credit returned to the port
   longint unsigned commands [16];
+  int unsigned return_delay_min;  // 0 with return_delay_max: cells drain by drain_percent
+  int unsigned return_delay_max;
+  longint      return_due [16][$];
 
   // PAUSE
   bit [127:0]  pause;
@@ -25,6 +28,8 @@ class dqs_egress_model;
     ample_mark = 20;
     drain_percent = 100;
     credit_percent = 100;
+    return_delay_min = 0;
+    return_delay_max = 0;
     for (int port = 0; port < 16; port++) begin
       places[port] = 32;
       used[port] = 0;
@@ -42,9 +47,18 @@ class dqs_egress_model;
     end
   endfunction
 
+  // Cells still due when the delay goes off are left to drain_percent.
+  function void set_return_delay(int unsigned shortest, int unsigned longest);
+    return_delay_min = shortest;
+    return_delay_max = longest;
+    if (longest == 0) foreach (return_due[port]) return_due[port].delete();
+  endfunction
+
   function void command(int port);
     commands[port]++;
     used[port]++;
+    if (return_delay_max != 0)
+      return_due[port].push_back(cycle + return_delay_min + random_below(return_delay_max - return_delay_min + 1));
     credit_count[port]--;
     if (used[port] > int'(places[port]))
       fail($sformatf("egress overflow on port %0d: %0d cells for %0d places", port, used[port], places[port]));
@@ -52,10 +66,18 @@ class dqs_egress_model;
   endfunction
 
   // CELLS LEAVE, CREDIT RETURNS
+  // With a return delay, a cell leaves that many cycles after its command was on the pins. The pin
+  // carries one credit a cycle, so cells that leave together return their places in turn.
   function bit [15:0] step_credit(bit ready);
     bit [15:0] credit = 0;
     for (int port = 0; port < 16; port++) begin
-      if (used[port] > 0 && random_below(100) < drain_percent) begin
+      if (return_delay_max != 0) begin
+        while (return_due[port].size() != 0 && return_due[port][0] <= cycle) begin
+          void'(return_due[port].pop_front());
+          used[port]--;
+          if (ready) uncredited[port]++;
+        end
+      end else if (used[port] > 0 && random_below(100) < drain_percent) begin
         used[port]--;
         if (ready) uncredited[port]++;
       end

@@ -1763,6 +1763,48 @@ module dqs_tb;
     $display("FIGURE shaper_lowest_model_tokens %.3f", checks.lowest_tokens);
     foreach (BURST_PORTS[index]) set_shaper(BURST_PORTS[index], 0, 16);
     drain(4000);
+
+    shaper_beside_busy_ports(0);
+    shaper_beside_busy_ports(5);
+  endtask
+
+  // SHAPER BESIDE BUSY PORTS
+  // Port 4 is shaped and ports 5 to 7 are not, and all four hold cells all the time, so that port 4
+  // often waits for a lane with its flag set. Its rate must not fall below SHAPE_RATE for it.
+  // SHAPE_BURST 0 is used as depth 4. Over the 8,000-cycle window 0.002 cells per cycle is 16 cells.
+  localparam int unsigned BUSY_SHAPED_PORT = 4;
+  localparam int unsigned BUSY_SHAPE_RATE = 27614;
+
+  task automatic shaper_beside_busy_ports(int unsigned burst);
+    real rate = real'(BUSY_SHAPE_RATE) / 65536.0;
+    real measured;
+    int unsigned depth = burst < 4 ? 4 : burst;
+    foreach (egress.places[port]) egress.places[port] = 64;
+    egress.set_return_delay(1, 2);
+    backlog_queue.delete();
+    pulse_core_reset(8);
+    set_shaper(BUSY_SHAPED_PORT, BUSY_SHAPE_RATE, burst);
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_ports(4, 7, 4, 1, 2, 10);
+    backlog_depth = 2;
+    backlog_period = 1;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    checks.open_window();
+    wait_cycles(8000);
+    checks.close_window();
+    measured = checks.window_rate(BUSY_SHAPED_PORT, BUSY_SHAPED_PORT);
+    $display("FIGURE shaper_busy_neighbours_depth_%0d %.4f", depth, measured);
+    print_rates("egress: shaper beside busy ports, ports 5 to 7", 5, 7);
+    if (measured < rate - 0.002)
+      fail($sformatf("port %0d runs at %.4f cells per cycle beside busy ports with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
+                     BUSY_SHAPED_PORT, measured, BUSY_SHAPE_RATE, burst, rate));
+    drain(4000);
+    backlog_queue.delete();
+    backlog_period = 4;
+    egress.set_return_delay(0, 0);
   endtask
 
   // AXI RESET
