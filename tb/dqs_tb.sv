@@ -515,6 +515,7 @@ module dqs_tb;
       10: return 256 * random_below(8) + 1 + random_below(256);
       11: return 257 + random_below(768);
       12: return 256 * random_below(4) + 1 + random_below(256);
+      13: return 512 + 1 + random_below(256);
       default: return 256;
     endcase
   endfunction
@@ -1013,6 +1014,64 @@ module dqs_tb;
     lock_end_lanes();
     unpicked_head_lanes();
     dropped_load_lanes();
+
+    // every quantum at 255, every port in packet mode
+    pulse_core_reset(8);
+    for (int part = 0; part < 4; part++) begin
+      for (int profile = 0; profile < 16; profile++) set_queue_quantum(part, profile, 255);
+      set_port_modes(part, 4'b1111);
+    end
+    for (int port = 0; port < 16; port++)
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        set_class_quantum(port, class_index, 255);
+        set_group_quantum(port, class_index, 255);
+      end
+    no_debt_full_rate("packet_no_debt_frames_6", 8);
+    no_debt_full_rate("packet_no_debt_frames_3", 13);
+  endtask
+
+  // PACKET MODE WITHOUT DEBT
+  // Every quantum is 255 (16,320 bytes), so that no frame leaves a node in debt, and queue 0 of each
+  // group of classes 0 to 3 holds two frames. The ports then lose a lane only to their own waits,
+  // and each must get the line rate. The bound of 7.99 grants per cycle leaves 40 of the window's
+  // 32,000 slots unused.
+  task automatic no_debt_full_rate(string label, int unsigned mix);
+    longint unsigned debt_before;
+    real slowest = 1.0;
+    real rate;
+    for (int port = 0; port < 16; port++)
+      for (int class_index = 0; class_index < 4; class_index++)
+        for (int group = 0; group < 4; group++) begin
+          int qid = (port << 8) | (class_index << 5) | (group << 3);
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = mix;
+        end
+    egress.set_return_delay(1, 2);
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_period = 1;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    debt_before = model.debt_slots;
+    checks.open_window();
+    wait_cycles(4000);
+    checks.close_window();
+
+    rate = checks.window_rate(0, 15);
+    for (int port = 0; port < 16; port++)
+      if (checks.window_rate(port, port) < slowest) slowest = checks.window_rate(port, port);
+    $display("FIGURE %s_grants_per_cycle %.3f", label, rate);
+    $display("FIGURE %s_slowest_port_cells_per_cycle %.3f", label, slowest);
+    if (model.debt_slots != debt_before)
+      fail($sformatf("%s: %0d choices in debt in the window", label, model.debt_slots - debt_before));
+    if (rate < 7.99) fail($sformatf("%s: %.3f grants per cycle with every port busy and no debt, expected 8", label, rate));
+    if (slowest < 0.46) fail($sformatf("%s: a port runs at %.3f cells per cycle, below the line rate of 0.46", label, slowest));
+    drain(20000);
+    backlog_queue.delete();
+    backlog_period = 4;
+    egress.set_return_delay(0, 0);
   endtask
 
   // LANES LOST TO GROUP LOADS
