@@ -1419,6 +1419,51 @@ module dqs_tb;
     groups_full_rate();
 
     locked_group_loads();
+    random_heads();
+  endtask
+
+  // RANDOM HEADS IN CELL MODE
+  // Partition 0 in cell mode gets packets of 1 to 6 cells at random on 30 random queues of each
+  // port, and the idle-lane rule judges every cycle of the phase and its drain. The rate is 0.40
+  // packets a cycle, well below the two lanes, because ports that stay backlogged in every class
+  // seldom see a head make a new group their choice.
+  localparam int unsigned RANDOM_HEAD_QUEUES = 30;
+  localparam int unsigned RANDOM_HEAD_PERCENT = 40;
+  localparam int unsigned RANDOM_HEAD_CYCLES = 12000;
+
+  task automatic random_heads();
+    int queues [$];
+    longint unsigned idle_before;
+    longint unsigned idle;
+    pulse_core_reset(8);
+    for (int port = 0; port < 4; port++) begin
+      bit taken [256];
+      while (queues.size() < (port + 1) * RANDOM_HEAD_QUEUES) begin
+        int index = random_below(256);
+        if (taken[index]) continue;
+        taken[index] = 1;
+        queues.push_back((port << 8) | index);
+      end
+    end
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+
+    // traffic once the idle-lane rule is armed
+    wait_cycles(300);
+    start_lost_lanes();
+    idle_before = checks.idle_lanes;
+    repeat (RANDOM_HEAD_CYCLES) begin
+      @(negedge clk);
+      if (random_below(100) < RANDOM_HEAD_PERCENT)
+        qm.add_packet(queues[random_below(queues.size())], 256 * random_below(6) + 1 + random_below(256));
+    end
+    drain(20000);
+
+    idle = checks.idle_lanes - idle_before;
+    $display("FIGURE random_heads_idle_lanes %0d", idle);
+    $display("random_heads: lanes lost %0d after a locked packet, %0d at a head's first pick, %0d other",
+             checks.lost_after_lock - lost_from[0], checks.lost_after_head - lost_from[1], checks.lost_other - lost_from[2]);
+    if (idle != 0) fail($sformatf("random_heads: %0d lanes idle beside an eligible port", idle));
   endtask
 
   // GROUP LOADS AROUND A LOCK
