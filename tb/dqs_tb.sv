@@ -515,6 +515,7 @@ module dqs_tb;
       10: return 256 * random_below(8) + 1 + random_below(256);
       11: return 257 + random_below(768);
       12: return 256 * random_below(4) + 1 + random_below(256);
+      13: return 512 + 1 + random_below(256);
       default: return 256;
     endcase
   endfunction
@@ -1013,6 +1014,64 @@ module dqs_tb;
     lock_end_lanes();
     unpicked_head_lanes();
     dropped_load_lanes();
+
+    // every quantum at 255, every port in packet mode
+    pulse_core_reset(8);
+    for (int part = 0; part < 4; part++) begin
+      for (int profile = 0; profile < 16; profile++) set_queue_quantum(part, profile, 255);
+      set_port_modes(part, 4'b1111);
+    end
+    for (int port = 0; port < 16; port++)
+      for (int class_index = 0; class_index < 8; class_index++) begin
+        set_class_quantum(port, class_index, 255);
+        set_group_quantum(port, class_index, 255);
+      end
+    no_debt_full_rate("packet_no_debt_frames_6", 8);
+    no_debt_full_rate("packet_no_debt_frames_3", 13);
+  endtask
+
+  // PACKET MODE WITHOUT DEBT
+  // Every quantum is 255 (16,320 bytes), so that no frame leaves a node in debt, and queue 0 of each
+  // group of classes 0 to 3 holds two frames. The ports then lose a lane only to their own waits,
+  // and each must get the line rate. The bound of 7.99 grants per cycle leaves 40 of the window's
+  // 32,000 slots unused.
+  task automatic no_debt_full_rate(string label, int unsigned mix);
+    longint unsigned debt_before;
+    real slowest = 1.0;
+    real rate;
+    for (int port = 0; port < 16; port++)
+      for (int class_index = 0; class_index < 4; class_index++)
+        for (int group = 0; group < 4; group++) begin
+          int qid = (port << 8) | (class_index << 5) | (group << 3);
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = mix;
+        end
+    egress.set_return_delay(1, 2);
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_period = 1;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    debt_before = model.debt_slots;
+    checks.open_window();
+    wait_cycles(4000);
+    checks.close_window();
+
+    rate = checks.window_rate(0, 15);
+    for (int port = 0; port < 16; port++)
+      if (checks.window_rate(port, port) < slowest) slowest = checks.window_rate(port, port);
+    $display("FIGURE %s_grants_per_cycle %.3f", label, rate);
+    $display("FIGURE %s_slowest_port_cells_per_cycle %.3f", label, slowest);
+    if (model.debt_slots != debt_before)
+      fail($sformatf("%s: %0d choices in debt in the window", label, model.debt_slots - debt_before));
+    if (rate < 7.99) fail($sformatf("%s: %.3f grants per cycle with every port busy and no debt, expected 8", label, rate));
+    if (slowest < 0.46) fail($sformatf("%s: a port runs at %.3f cells per cycle, below the line rate of 0.46", label, slowest));
+    drain(20000);
+    backlog_queue.delete();
+    backlog_period = 4;
+    egress.set_return_delay(0, 0);
   endtask
 
   // LANES LOST TO GROUP LOADS
@@ -1360,6 +1419,51 @@ module dqs_tb;
     groups_full_rate();
 
     locked_group_loads();
+    random_heads();
+  endtask
+
+  // RANDOM HEADS IN CELL MODE
+  // Partition 0 in cell mode gets packets of 1 to 6 cells at random on 30 random queues of each
+  // port, and the idle-lane rule judges every cycle of the phase and its drain. The rate is 0.40
+  // packets a cycle, well below the two lanes, because ports that stay backlogged in every class
+  // seldom see a head make a new group their choice.
+  localparam int unsigned RANDOM_HEAD_QUEUES = 30;
+  localparam int unsigned RANDOM_HEAD_PERCENT = 40;
+  localparam int unsigned RANDOM_HEAD_CYCLES = 12000;
+
+  task automatic random_heads();
+    int queues [$];
+    longint unsigned idle_before;
+    longint unsigned idle;
+    pulse_core_reset(8);
+    for (int port = 0; port < 4; port++) begin
+      bit taken [256];
+      while (queues.size() < (port + 1) * RANDOM_HEAD_QUEUES) begin
+        int index = random_below(256);
+        if (taken[index]) continue;
+        taken[index] = 1;
+        queues.push_back((port << 8) | index);
+      end
+    end
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+
+    // traffic once the idle-lane rule is armed
+    wait_cycles(300);
+    start_lost_lanes();
+    idle_before = checks.idle_lanes;
+    repeat (RANDOM_HEAD_CYCLES) begin
+      @(negedge clk);
+      if (random_below(100) < RANDOM_HEAD_PERCENT)
+        qm.add_packet(queues[random_below(queues.size())], 256 * random_below(6) + 1 + random_below(256));
+    end
+    drain(20000);
+
+    idle = checks.idle_lanes - idle_before;
+    $display("FIGURE random_heads_idle_lanes %0d", idle);
+    $display("random_heads: lanes lost %0d after a locked packet, %0d at a head's first pick, %0d other",
+             checks.lost_after_lock - lost_from[0], checks.lost_after_head - lost_from[1], checks.lost_other - lost_from[2]);
+    if (idle != 0) fail($sformatf("random_heads: %0d lanes idle beside an eligible port", idle));
   endtask
 
   // GROUP LOADS AROUND A LOCK
@@ -1763,6 +1867,48 @@ module dqs_tb;
     $display("FIGURE shaper_lowest_model_tokens %.3f", checks.lowest_tokens);
     foreach (BURST_PORTS[index]) set_shaper(BURST_PORTS[index], 0, 16);
     drain(4000);
+
+    shaper_beside_busy_ports(0);
+    shaper_beside_busy_ports(5);
+  endtask
+
+  // SHAPER BESIDE BUSY PORTS
+  // Port 4 is shaped and ports 5 to 7 are not, and all four hold cells all the time, so that port 4
+  // often waits for a lane with its flag set. Its rate must not fall below SHAPE_RATE for it.
+  // SHAPE_BURST 0 is used as depth 4. Over the 8,000-cycle window 0.002 cells per cycle is 16 cells.
+  localparam int unsigned BUSY_SHAPED_PORT = 4;
+  localparam int unsigned BUSY_SHAPE_RATE = 27614;
+
+  task automatic shaper_beside_busy_ports(int unsigned burst);
+    real rate = real'(BUSY_SHAPE_RATE) / 65536.0;
+    real measured;
+    int unsigned depth = burst < 4 ? 4 : burst;
+    foreach (egress.places[port]) egress.places[port] = 64;
+    egress.set_return_delay(1, 2);
+    backlog_queue.delete();
+    pulse_core_reset(8);
+    set_shaper(BUSY_SHAPED_PORT, BUSY_SHAPE_RATE, burst);
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_ports(4, 7, 4, 1, 2, 10);
+    backlog_depth = 2;
+    backlog_period = 1;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    checks.open_window();
+    wait_cycles(8000);
+    checks.close_window();
+    measured = checks.window_rate(BUSY_SHAPED_PORT, BUSY_SHAPED_PORT);
+    $display("FIGURE shaper_busy_neighbours_depth_%0d %.4f", depth, measured);
+    print_rates("egress: shaper beside busy ports, ports 5 to 7", 5, 7);
+    if (measured < rate - 0.002)
+      fail($sformatf("port %0d runs at %.4f cells per cycle beside busy ports with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
+                     BUSY_SHAPED_PORT, measured, BUSY_SHAPE_RATE, burst, rate));
+    drain(4000);
+    backlog_queue.delete();
+    backlog_period = 4;
+    egress.set_return_delay(0, 0);
   endtask
 
   // AXI RESET
