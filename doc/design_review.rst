@@ -174,7 +174,7 @@ Review of the revised plan
    * - R3-11
      - A shaper bucket below four cells never reaches the flag's threshold, and its port is never granted again.
      - low
-     - A bucket depth below 4 is used as 4.
+     - A bucket depth below 5 is used as 5, the least depth that also keeps its rate beside busy ports of its partition (see the specification, Credits and flags).
      - ``registers``
    * - R3-12
      - A model of the port pipeline overflowed the event buffer with one event a cycle for one port, whatever the mark: a correction needs a read and an S2, and a group load an install, so a port drains fewer than one event a cycle even without grants.

@@ -187,7 +187,7 @@ Addresses are byte addresses. Partition j's window starts at 0x800 + 0x200 j, an
      - ``SHAPE_BURST[p]``
      - RW
      - 0x10
-     - bits 7:0: bucket depth in cells, used as at least 4. A lowered depth cuts the tokens at once.
+     - bits 7:0: bucket depth in cells, used as at least 5. A lowered depth cuts the tokens at once.
    * - 0x200 + 4p
      - ``EG_CREDIT[p]``
      - RO

@@ -355,6 +355,7 @@ module dqs_top (
       .take        (take[port]),
       .in_flight   (in_flight[port]),
       .uncharged   (uncharged[port]),
+      .picked      (port_picked[port]),
       .rate        (rate[port]),
       .burst       (burst[port]),
       .token_ok    (token_ok[port])
