@@ -8,8 +8,7 @@ module dqs_shaper (
   input  logic [15:0] write_data,
   input  logic        take,
   input  logic [1:0]  in_flight,
-  input  logic        uncharged,
-  input  logic        picked,        // lane pick of the previous cycle
+  input  logic [2:0]  recent_picks,  // lane picks of the three previous cycles, bit 0 the latest
   output logic [15:0] rate,
   output logic [7:0]  burst,
   output logic        token_ok
@@ -46,38 +45,38 @@ module dqs_shaper (
       burst <= write_data[7:0];
 
   // BUCKET
-  // Tokens are cells with a 16-bit fraction. The ceiling stands above the depth only by a pick that
-  // was made and is not yet charged, so an idle port stops at its depth and a busy one loses no
-  // token while its charge is on the way. A pick of this cycle is known only in the next, so what the
-  // clamp cut off is kept for one cycle and given back when that pick shows. The level is clamped at
-  // zero only after grants made while the shaper was off.
+  // Tokens are cells with a 16-bit fraction. The ceiling stands above the depth only by picks that
+  // were made and are not yet charged, so an idle port stops at its depth and a busy one loses no
+  // token while its charge is on the way. The pick of the clamp's own cycle is known one cycle
+  // later, so the clamp leaves one cell of room for it and the next cycle cuts the tokens back when
+  // that pick was not made. The level is clamped at zero only after grants made while the shaper
+  // was off.
   logic [24:0] tokens;
-  logic [16:0] clipped;
+  logic [24:0] held;
   logic [7:0]  depth;
+  logic [8:0]  held_ceiling;
   logic signed [26:0] level;
   logic signed [26:0] ceiling;
 
   // SHAPE_BURST below 5 is used as 5, the least depth that keeps the rate beside busy ports
   assign depth = (burst < 8'd5) ? 8'd5 : burst;
 
-  assign level = $signed({2'b00, tokens}) + $signed({11'b0, rate}) + $signed({10'b0, picked ? clipped : 17'd0}) - (take ? 27'sh10000 : 27'sh0);
-  assign ceiling = $signed({2'b00, 9'({1'b0, depth} + 9'(uncharged)), 16'h0000});
+  assign held_ceiling = {1'b0, depth} + 9'(recent_picks[2] | recent_picks[1]) + 9'(recent_picks[0]);
+  assign held = (tokens[24:16] >= held_ceiling) ? {held_ceiling, 16'h0000} : tokens;
+
+  assign level = $signed({2'b00, held}) + $signed({11'b0, rate}) - (take ? 27'sh10000 : 27'sh0);
+  assign ceiling = $signed({2'b00, 9'({1'b0, depth} + 9'(recent_picks[1] | recent_picks[0]) + 9'd1), 16'h0000});
 
   always_ff @(posedge clk)
-    if (!reset_n) begin
+    if (!reset_n)
       tokens <= '0;
-      clipped <= '0;
-    end else if (level < 0) begin
+    else if (level < 0)
       tokens <= '0;
-      clipped <= '0;
-    end else if (level >= ceiling) begin
+    else if (level >= ceiling)
       tokens <= ceiling[24:0];
-      clipped <= (level - ceiling > 27'sh10000) ? 17'h10000 : 17'(level - ceiling);
-    end else begin
+    else
       tokens <= level[24:0];
-      clipped <= '0;
-    end
 
-  assign token_ok = (rate == '0) | (tokens[24:16] > 9'(in_flight));
+  assign token_ok = (rate == '0) | (held[24:16] > 9'(in_flight));
 
 endmodule

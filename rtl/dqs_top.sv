@@ -319,7 +319,7 @@ module dqs_top (
   // EGRESS AND SHAPERS
   logic [15:0]         token_ok;
   logic [15:0][1:0]    in_flight;
-  logic [15:0]         uncharged;
+  logic [15:0][2:0]    recent_picks;
   logic [15:0][7:0]    egress_credit;
   logic [15:0]         rate_write;
   logic [15:0]         burst_write;
@@ -328,37 +328,36 @@ module dqs_top (
   logic [15:0][7:0]    burst;
 
   dqs_egress u_egress (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .core_ready (core_ready),
-    .eg_credit  (eg_credit),
-    .eg_pause   (eg_pause),
-    .take       (take),
-    .picked     (port_picked),
-    .token_ok   (token_ok),
-    .hold       (hold),
-    .port_ok    (port_ok),
-    .in_flight  (in_flight),
-    .uncharged  (uncharged),
-    .pause      (pause),
-    .credit     (egress_credit)
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .core_ready   (core_ready),
+    .eg_credit    (eg_credit),
+    .eg_pause     (eg_pause),
+    .take         (take),
+    .picked       (port_picked),
+    .token_ok     (token_ok),
+    .hold         (hold),
+    .port_ok      (port_ok),
+    .in_flight    (in_flight),
+    .recent_picks (recent_picks),
+    .pause        (pause),
+    .credit       (egress_credit)
   );
 
   for (genvar port = 0; port < 16; port++) begin : g_shaper
     dqs_shaper u_shaper (
-      .clk         (clk),
-      .reset_n     (reset_n),
-      .scan_en     (scan_en),
-      .rate_write  (rate_write[port]),
-      .burst_write (burst_write[port]),
-      .write_data  (shape_data[port / 8]),
-      .take        (take[port]),
-      .in_flight   (in_flight[port]),
-      .uncharged   (uncharged[port]),
-      .picked      (port_picked[port]),
-      .rate        (rate[port]),
-      .burst       (burst[port]),
-      .token_ok    (token_ok[port])
+      .clk          (clk),
+      .reset_n      (reset_n),
+      .scan_en      (scan_en),
+      .rate_write   (rate_write[port]),
+      .burst_write  (burst_write[port]),
+      .write_data   (shape_data[port / 8]),
+      .take         (take[port]),
+      .in_flight    (in_flight[port]),
+      .recent_picks (recent_picks[port]),
+      .rate         (rate[port]),
+      .burst        (burst[port]),
+      .token_ok     (token_ok[port])
     );
   end
 
