@@ -14,6 +14,7 @@ class dqs_checker;
   int unsigned     shape_burst [16];
   longint          shape_changed [16];
   int              mode_settle;
+  localparam int unsigned LEAST_DEPTH = 5;  // SHAPE_BURST below 5 is used as 5
 
   // STATE
   bit              core_ready;
@@ -192,7 +193,7 @@ class dqs_checker;
 
   function void set_shaper(int port, int unsigned rate, int unsigned burst);
     shape_rate[port] = rate;
-    shape_burst[port] = burst < 4 ? 4 : burst;
+    shape_burst[port] = burst < LEAST_DEPTH ? LEAST_DEPTH : burst;
     shape_changed[port] = cycle;
     tokens[port] = shape_burst[port];
   endfunction

@@ -1790,19 +1790,19 @@ module dqs_tb;
   // EGRESS AND SHAPERS
   // Every port first has an egress buffer of one to three places in all (set before reset), and
   // every cell must still leave against a place. After a core reset the buffers are ample and
-  // ports 0 to 7 are shaped to SHAPE_RATE 25571 (0.390 cells per cycle) at the depths below. A
-  // backlogged port must then get the bucket's rate at every depth. A backlogged port keeps less
-  // than 4 cells in its bucket, so over the 4,000-cycle window its count can differ from the rate
-  // only by those cells at the two ends and the picks under way at each, and 0.002 cells per cycle
-  // (8 cells) is allowed either way.
-  localparam int unsigned SHAPE_DEPTHS [8] = '{0, 1, 2, 3, 4, 6, 8, 16};
+  // ports 0 to 7 are shaped to SHAPE_RATE 25571 (0.390 cells per cycle) at the SHAPE_BURST values
+  // below, of which 0 to 4 give the least depth of 5. A backlogged port must then get the bucket's
+  // rate at every depth. A backlogged port keeps less than 4 cells in its bucket, so over the
+  // 4,000-cycle window its count can differ from the rate only by those cells at the two ends and
+  // the picks under way at each, and 0.002 cells per cycle (8 cells) is allowed either way.
+  localparam int unsigned SHAPE_BURSTS [8] = '{0, 1, 3, 4, 5, 6, 8, 16};
   localparam int unsigned SHAPE_TEST_RATE = 25571;
 
   // After a core reset, ports in every partition are shaped at SHAPE_RATE 2000 (0.0305 cells per
   // cycle) and idle for 3,000 cycles, which fills even a bucket of 40 from empty. Each then holds two
   // packets of 1 to 8 cells in eight queues, and the checker bounds its commands from the first on.
   localparam int unsigned BURST_PORTS [6] = '{0, 9, 5, 14, 3, 10};
-  localparam int unsigned BURST_SETTINGS [6] = '{0, 0, 16, 16, 40, 40};  // SHAPE_BURST, 0 is used as 4
+  localparam int unsigned BURST_SETTINGS [6] = '{0, 0, 16, 16, 40, 40};  // SHAPE_BURST, 0 is used as 5
   localparam int unsigned BURST_RATE = 2000;
   localparam int unsigned BURST_IDLE = 3000;
 
@@ -1819,7 +1819,7 @@ module dqs_tb;
     // shaped ports
     foreach (egress.places[port]) egress.places[port] = 32;
     pulse_core_reset(8);
-    for (int port = 0; port < 8; port++) set_shaper(port, SHAPE_TEST_RATE, SHAPE_DEPTHS[port]);
+    for (int port = 0; port < 8; port++) set_shaper(port, SHAPE_TEST_RATE, SHAPE_BURSTS[port]);
     backlog_ports(0, 7, 1, 1, 8, 1);
     backlog_on = 1;
     fill_backlog();
@@ -1829,10 +1829,10 @@ module dqs_tb;
     checks.close_window();
     for (int port = 0; port < 8; port++) begin
       real measured = checks.window_rate(port, port);
-      $display("FIGURE shaper_cells_per_cycle_depth_%0d %.4f", SHAPE_DEPTHS[port], measured);
+      $display("FIGURE shaper_cells_per_cycle_burst_%0d %.4f", SHAPE_BURSTS[port], measured);
       if (measured < rate - 0.002 || measured > rate + 0.002)
         fail($sformatf("port %0d runs at %.4f cells per cycle with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
-                       port, measured, SHAPE_TEST_RATE, SHAPE_DEPTHS[port], rate));
+                       port, measured, SHAPE_TEST_RATE, SHAPE_BURSTS[port], rate));
     end
     drain(4000);
 
@@ -1875,14 +1875,14 @@ module dqs_tb;
   // SHAPER BESIDE BUSY PORTS
   // Port 4 is shaped and ports 5 to 7 are not, and all four hold cells all the time, so that port 4
   // often waits for a lane with its flag set. Its rate must not fall below SHAPE_RATE for it.
-  // SHAPE_BURST 0 is used as depth 4. Over the 8,000-cycle window 0.002 cells per cycle is 16 cells.
+  // SHAPE_BURST 0 and 5 both give a depth of 5, the least one, so the two runs differ only in the
+  // register value. Over the 8,000-cycle window 0.002 cells per cycle is 16 cells.
   localparam int unsigned BUSY_SHAPED_PORT = 4;
   localparam int unsigned BUSY_SHAPE_RATE = 27614;
 
   task automatic shaper_beside_busy_ports(int unsigned burst);
     real rate = real'(BUSY_SHAPE_RATE) / 65536.0;
     real measured;
-    int unsigned depth = burst < 4 ? 4 : burst;
     foreach (egress.places[port]) egress.places[port] = 64;
     egress.set_return_delay(1, 2);
     backlog_queue.delete();
@@ -1900,7 +1900,7 @@ module dqs_tb;
     wait_cycles(8000);
     checks.close_window();
     measured = checks.window_rate(BUSY_SHAPED_PORT, BUSY_SHAPED_PORT);
-    $display("FIGURE shaper_busy_neighbours_depth_%0d %.4f", depth, measured);
+    $display("FIGURE shaper_busy_neighbours_burst_%0d %.4f", burst, measured);
     print_rates("egress: shaper beside busy ports, ports 5 to 7", 5, 7);
     if (measured < rate - 0.002)
       fail($sformatf("port %0d runs at %.4f cells per cycle beside busy ports with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
