@@ -1801,6 +1801,8 @@ module dqs_tb;
   // After a core reset, ports in every partition are shaped at SHAPE_RATE 2000 (0.0305 cells per
   // cycle) and idle for 3,000 cycles, which fills even a bucket of 40 from empty. Each then holds two
   // packets of 1 to 8 cells in eight queues, and the checker bounds its commands from the first on.
+  // The first burst must also hold at least the depth, since the two shaped ports of a partition fit
+  // its two lanes. Without it, a model deeper than the bucket in the design would pass.
   localparam int unsigned BURST_PORTS [6] = '{0, 9, 5, 14, 3, 10};
   localparam int unsigned BURST_SETTINGS [6] = '{0, 0, 16, 16, 40, 40};  // SHAPE_BURST, 0 is used as 5
   localparam int unsigned BURST_RATE = 2000;
@@ -1862,6 +1864,9 @@ module dqs_tb;
                checks.burst_end[port] - checks.burst_start[port] + 1,
                checks.burst_bound(port, checks.burst_end[port]), checks.burst_commands[port],
                cycle - checks.burst_start[port] + 1);
+      if (checks.burst_length[port] < checks.shape_burst[port])
+        fail($sformatf("port %0d sent a first burst of %0d commands from a full bucket of depth %0d",
+                       port, checks.burst_length[port], checks.shape_burst[port]));
     end
     $display("FIGURE shaper_burst_excess_cells %.3f", excess);
     $display("FIGURE shaper_lowest_model_tokens %.3f", checks.lowest_tokens);
