@@ -259,8 +259,8 @@ The fifth review covered the change to the group loads: the write-through group 
    * - R5-4
      - Four busy ports in one partition, port 0 in packet mode. After a locked packet's last cell, when its group is no longer eligible, the port has no prefetched group ("Under a lock the prefetch is off"). In the cycle after that cell's S2 it is eligible but not ready, and a lane idles beside it. The wait is two cycles when an event reaches the port in that cycle, because loads ahead of need do not start in E. "The swap waits for the packet's last cell" also implies a swap that the missing prefetch rules out. The RTL shows the one-cycle wait.
      - medium
-     - Stated as a limit in the Grant loop and listed in signoff/pending. The wait is one cycle, two or three when an event takes the read port or loads another group of the class in those cycles. No design change yet. The fix to make keeps the S1 prefetch under the lock and takes the swap in the S2 of the packet's last cell, which knows from the queue node that the count is zero.
-     - ``packet`` (``lock_end_lost_lanes``, 139 after 169 locked packets), a listed miss
+     - S1 prefetches under the lock too, from the locked group, and the S2 of the packet's last cell, which knows from the queue node that the count is zero, swaps the prefetched group in when the locked group stops being eligible (Grant loop).
+     - ``packet`` (``lock_end_lost_lanes``, 0 after 227 locked packets, against 139 after 169 before the fix, bench-8), and ``packet_no_debt`` (8.000 grants per cycle with six-cell and three-cell frames)
    * - R5-5
      - The S1 bullet says that the choice is made from flops, and the class-7 section says the same ("the same flops as any other"), while the Grant loop takes the loaded node from the macro's bypassed read data. A port built to the S1 bullet is not ready in a load's second cycle, so a head for an uncached group reaches the pins 9 cycles after the event instead of the 8 that Latency gives, and the override loses a slot. Events also calls E+2 a cycle "which no S2 can take", although the head's own load takes it.
      - low

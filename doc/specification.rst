@@ -162,6 +162,10 @@ Ports
      - out
      - 1, 32
      - ``cfg_ack`` is high for one cycle, two cycles after ``cfg_req``. For ``PROFILE_SET`` it is high in the cycle after the port has written the profile, three cycles after ``cfg_req`` at the earliest. ``cfg_rdata`` holds a read's data in the cycle of ``cfg_ack`` and is zero otherwise.
+   * - ``port_picked``
+     - out
+     - 4
+     - bit k is high in the cycle after port k was picked, whether or not the grant is cancelled in S2
    * - ``ready``
      - out
      - 1
@@ -214,16 +218,16 @@ Grant loop
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
 - In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, and an S1 under a lock makes no prefetch. The locked queue's group therefore stays cached up to the packet's last cell, and that cell's S2 swaps nothing in.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice.
 
 A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle.
 
 A group load reads the group macro in a cycle in which the port is not ready (often a grant's S2). While the port is ready, its macros are read for the S1 choice whether or not it is picked, which keeps the pick off the read address, so a ready port starts no load. The choice can take the loaded node in the load's second cycle, so the port can be picked then. At the end of that cycle the load is installed in its class's cache when the class's group choice of that cycle is the loaded group, and never in the locked class, whose locked group stays cached. The choice is judged in that cycle because a grant's S2 in the load's first cycle, or the head event applied with the load, may have moved it. A load that is not installed changes nothing, since the macro already holds the node. Loads are started in two ways:
 
 - A head event loads its own group as it arrives (see Events), so a class that turns nonempty normally finds its group in time.
-- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load in its second cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number. A head event can load a group of its class while that class chooses another group that is not cached. The load is then not installed, and since its second cycle starts no load ahead of need in that class, the chosen group is read one cycle later and the port can be eligible and not ready for that cycle, a limit of the present design (a listed miss, found by the port model in run model-3). A port that is picked every second cycle, with head events for it in the other cycles, gives its read port to the S1 reads and to the heads' own loads, so a load ahead of need that its next choice needs in another class finds no free cycle and the port waits one pick or more (19 picks for port 0 of run core_reset, bench-7), also a listed miss.
+- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load that is installed in that cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number. A head event can load a group of its class while that class chooses another group that is not cached. The load is then not installed, and the class loads its own choice in the load's second cycle, in which the port is eligible and not ready, a limit of the present design (a listed miss). The class's choice is left uncached in this way after a head event at a port that was ready and not picked (see Events). A port that is picked every second cycle, with head events for it in the other cycles, gives its read port to the S1 reads and to the heads' own loads, so a load ahead of need that its next choice needs in another class finds no free cycle and the port waits one pick or more (19 picks for port 0 of run core_reset, bench-7), also a listed miss.
 
-After a locked packet the port can wait for a group, which is a limit of the present design. When the port's next choice after the packet's last cell lies in another group of the locked class (the locked queue's group is no longer eligible, because it has no other active queue or it is spent), nothing has brought that group in, since under the lock the prefetch is off, a head event's load is not installed in the locked class, and the class loads nothing ahead of need. With the last cell picked in cycle P, its S2 in P+1 releases the lock, the load ahead of need reads in P+2 and the port is ready in P+3, so in P+2 the port is eligible but not ready. The wait grows by one cycle when an event for the port that leaves the choice unchanged takes the read port in P+2 (a correction, or a head event for a group other than the one needed), and by one more when a head event for another group of the same class is loaded in P+1 or P+2, because that load's second cycle starts no load ahead of need in its class. The wait is therefore one to three cycles. A lane of the partition idles in each of them unless two other ports are ready, and the requirement that no lane idles while a second eligible port exists is not met (a listed miss).
+After a locked packet the port does not wait for a group. When its next choice lies in another group of the locked class, the prefetch made under the lock is swapped in by the last cell's S2. A head event for another group of the locked class is applied during the lock without installing its load, so the prefetch sees its group. A head event that arrives in the last cell's S2 loads its group there, and the load is installed in the next cycle if the class chooses that group, because the lock is released by then.
 
 The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
@@ -349,9 +353,9 @@ Top
 Credits and flags
 ~~~~~~~~~~~~~~~~~
 
-A grant is counted against its port's egress credit and shaper tokens when its command enters the FIFO's relay register (``take``). A pick in cycle P needs ``port_ok`` in cycle P-1, which the top sets from the counters of cycle P-2, and its command enters the relay register in cycle P+3. The counters of cycle t therefore lack the picks of cycles t-3 to t+1. The pick of t-3 is known exactly, since its ``take`` is high in t. Of the others only those whose ``port_ok`` was high can exist, and since a port is never picked in two cycles running, at most one falls in the pair t-2, t-1 and one in the pair t, t+1. The top keeps the last three ``port_ok`` values of each port and counts these picks in flight (0 to 3). It sets ``port_ok`` while the egress credit exceeds that count, the shaper's whole tokens exceed it (or the shaper is off), and the command FIFO does not hold the partition's picks (see Command FIFO). No port is granted beyond its credit, and a port with a single credit is still served.
+A grant is counted against its port's egress credit and shaper tokens when its command enters the FIFO's relay register (``take``). A pick in cycle P needs ``port_ok`` in cycle P-1, which the top sets from the counters of cycle P-2, and its command enters the relay register in cycle P+3. The counters of cycle t therefore lack the picks of cycles t-3 to t+1. The pick of t-3 is known exactly, since its ``take`` is high in t. The partition reports each pick on ``port_picked`` in the cycle after it, so the picks of t-2 and t-1 are known as well, and at most one of them was made, since a port is never picked in two cycles running. Of the picks of t and t+1 only those whose ``port_ok`` was high can exist, and at most one of them, none in t after a pick in t-1. The top counts these picks in flight (0 to 3). A pick that S2 cancels is counted until its ``take`` would have come. It sets ``port_ok`` while the egress credit exceeds that count, the shaper's whole tokens exceed it (or the shaper is off), and the command FIFO does not hold the partition's picks (see Command FIFO). No port is granted beyond its credit, and a port with a single credit is still served.
 
-The bucket adds its rate in every cycle and is clamped at its depth. A pick lowers the tokens only three cycles later, and the flag already requires the tokens to exceed the picks in flight, so no burst exceeds the depth plus the tokens that the rate adds during the burst. A bucket of depth 4 still reaches its configured rate (0.390 cells per cycle at every depth in run egress).
+The bucket adds its rate in every cycle and is clamped at its depth plus the picks of t-2 and t-1, which are made and not yet charged (at most one). A pick lowers the tokens only three cycles after it is made, so without that margin the tokens that arrive meanwhile would be clamped away whenever the bucket is full. A port that has been idle has no pick under way, so its bucket stops at the depth, and since the flag requires the tokens to exceed the picks in flight, no burst exceeds the depth plus the tokens that the rate adds during the burst. The pick of cycle t itself is known only in t+1, so the clamp of cycle t leaves one more cell for it, and in t+1, when ``port_picked`` shows whether that pick was made, the tokens are held to the exact ceiling before the flag and the next level use them. Only picks that were made are reserved, so a port that waits for its lane beside busy ports keeps its tokens. The flag still reserves a possible pick in t or t+1, so a bucket needs room above that reservation. At 0.4214 cells per cycle beside three busy ports of its partition, a bucket of depth 4 reached 0.4181 to 0.4189 and one of depth 5 reached 0.4210 to 0.4214 (seeds 1 to 5, run bench-8), so the least depth is 5 (see the register map).
 
 The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero. The counter sits beside the FIFO control in the channel, where the FIFO decides in each cycle whether to send a word or read one ahead, and it takes each credit from the pin register at mid-north one cycle after the pins.
 
@@ -410,7 +414,7 @@ Every signal between the top and a partition leaves a register on one side and e
      - budget at the partition's pins
    * - inputs ``evt_*``, ``port_ok``, ``pause``, ``cfg_*``, ``rst_n``
      - arrive 600 ps after the clock's mean arrival
-   * - outputs ``cmd_*``, ``cfg_ack``, ``cfg_rdata``, ``ready``
+   * - outputs ``cmd_*``, ``cfg_ack``, ``cfg_rdata``, ``port_picked``, ``ready``
      - needed 600 ps before the next edge (output delay 600 ps)
 
 This leaves the partition 541 ps from an input pin to its first register after uncertainty, less the register's setup time, and 541 ps from a register to an output pin after uncertainty. The top's side gets the rest of the cycle for the clock-to-output of its register and the wire to the partition's north edge. For the relays this wire is short, since they sit right above the partition. The configuration request leaves one of two hubs in the north strip, each between the two partitions that it serves, so its wire is up to about 130 um, which the flow buffers well within the top's side. ``cfg_req`` is a one-cycle pulse for each access, and a hub starts no access to a partition until the partition's one-cycle ``cfg_ack`` for the previous one has arrived.
