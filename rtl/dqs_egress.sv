@@ -11,7 +11,7 @@ module dqs_egress (
   input  logic [3:0]       hold,
   output logic [15:0]      port_ok,
   output logic [15:0][1:0] in_flight,     // picks that the counters do not hold yet
-  output logic [15:0][2:0] recent_picks,  // picks of the three previous cycles, bit 0 the latest
+  output logic [15:0][1:0] recent_picks,  // picks of the two previous cycles, bit 0 the latest
   output logic [127:0]     pause,
   output logic [15:0][7:0] credit
 );
@@ -54,17 +54,14 @@ module dqs_egress (
   // port that waits for its lane reserves no more than one cell. A pick cancelled in S2 is counted
   // until its take would have come.
   logic [15:0] picked_delayed;
-  logic [15:0] picked_earlier;
   logic [15:0] port_ok_delayed;
 
   always_ff @(posedge clk)
     if (!reset_n) begin
       picked_delayed <= '0;
-      picked_earlier <= '0;
       port_ok_delayed <= '0;
     end else begin
       picked_delayed <= picked;
-      picked_earlier <= picked_delayed;
       port_ok_delayed <= port_ok;
     end
 
@@ -72,7 +69,7 @@ module dqs_egress (
     logic possible;
 
     assign possible = (port_ok_delayed[port] & !picked[port]) | port_ok[port];
-    assign recent_picks[port] = {picked_earlier[port], picked_delayed[port], picked[port]};
+    assign recent_picks[port] = {picked_delayed[port], picked[port]};
     assign in_flight[port] = 2'(take[port]) + 2'(picked_delayed[port] | picked[port]) + 2'(possible);
   end
 

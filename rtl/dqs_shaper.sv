@@ -8,7 +8,7 @@ module dqs_shaper (
   input  logic [15:0] write_data,
   input  logic        take,
   input  logic [1:0]  in_flight,
-  input  logic [2:0]  recent_picks,  // lane picks of the three previous cycles, bit 0 the latest
+  input  logic [1:0]  recent_picks,  // lane picks of the two previous cycles, bit 0 the latest
   output logic [15:0] rate,
   output logic [7:0]  burst,
   output logic        token_ok
@@ -49,8 +49,9 @@ module dqs_shaper (
   // were made and are not yet charged, so an idle port stops at its depth and a busy one loses no
   // token while its charge is on the way. The pick of the clamp's own cycle is known one cycle
   // later, so the clamp leaves one cell of room for it and the next cycle cuts the tokens back when
-  // that pick was not made. The level is clamped at zero only after grants made while the shaper
-  // was off.
+  // that pick was not made. A pick three cycles back counts only through its take, so a pick that
+  // S2 cancelled leaves no room once the flag stops reserving for it. The level is clamped at zero
+  // only after grants made while the shaper was off.
   logic [24:0] tokens;
   logic [24:0] held;
   logic [7:0]  depth;
@@ -61,7 +62,7 @@ module dqs_shaper (
   // SHAPE_BURST below 5 is used as 5, the least depth that keeps the rate beside busy ports
   assign depth = (burst < 8'd5) ? 8'd5 : burst;
 
-  assign held_ceiling = {1'b0, depth} + 9'(recent_picks[2] | recent_picks[1]) + 9'(recent_picks[0]);
+  assign held_ceiling = {1'b0, depth} + 9'(take | recent_picks[1]) + 9'(recent_picks[0]);
   assign held = (tokens[24:16] >= held_ceiling) ? {held_ceiling, 16'h0000} : tokens;
 
   assign level = $signed({2'b00, held}) + $signed({11'b0, rate}) - (take ? 27'sh10000 : 27'sh0);

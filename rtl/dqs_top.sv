@@ -319,7 +319,7 @@ module dqs_top (
   // EGRESS AND SHAPERS
   logic [15:0]         token_ok;
   logic [15:0][1:0]    in_flight;
-  logic [15:0][2:0]    recent_picks;
+  logic [15:0][1:0]    recent_picks;
   logic [15:0][7:0]    egress_credit;
   logic [15:0]         rate_write;
   logic [15:0]         burst_write;
