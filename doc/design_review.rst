@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), and a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node). Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node), and a sixth one of the lock prefetch, the swap at a choice cancelled for debt, the load after a dropped load and the shaper's ceiling from picks made. Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made. The sixth review's findings are still open, and its fix column gives the change to make. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review
 ------------
@@ -276,3 +276,38 @@ The fifth review covered the change to the group loads: the write-through group 
      - medium
      - Events states the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending. No design change yet. The fix to make holds the port back from the lane pick in E when a head for an uncached group arrives, so that its load takes E.
      - ``packet`` (``unpicked_head_lost_lanes``, 256 in 256 rounds), a listed miss
+
+Sixth review
+------------
+
+The sixth review covered the S1 prefetch under a lock with the swap in the S2 of the packet's last cell, the swap to the prefetched group at a choice cancelled for group debt, the load ahead of need that a dropped load's class may start in the load's second cycle, and the egress count and shaper ceiling taken from the partition's picks, with the clamp's cut given back and a least depth of 5. The reviewer read the RTL of the port scheduler, the partition, the egress counters and the shaper, and worked the cases below cycle by cycle. The bench was run on seed 1 on this revision, on the revision before the changes and on the revision before the cut-back, and the ECO's list was run on this revision. Two failing bench runs were traced at the port scheduler with a copy of the RTL that prints its state, and the egress counters and shapers were simulated with a model of a partition's lane pick and port timing in a directed testbench. Neither is kept in the repository. No fault was found in the lock prefetch, where a head for another group of the locked class is seen by the prefetch and its bypassed read when its load ends in the last cell's S1, and is installed in the cycle after the last cell's S2 when its load starts in that S2 and the class then chooses its group. No fault was found when the locked group is spent during the lock, since the prefetch then takes the first other active group from the locked one, which is the first choice of the new round at the group level after the last cell. No fault was found in the cancel swap, since the pointer that stays on the cancelled group makes the prefetched group the next choice, also when the cancelled choice started a new round of groups (the cancel clears those ``spent`` bits) and when queue or class debt comes with the group debt. No fault was found in the load that a dropped load's class starts in the load's second cycle, since the only change to the class in that cycle is the head event that the choice already sees. The class-7 patch applies to this revision without fuzz, and class7 passes on the ECO's list. A core reset clears ``port_picked``, the delayed picks and the shaper's cut on the same edge as the picks, and no fault was found there. After clamps in two cycles running, only the first cut can come back, because a port is never picked in two cycles running, and a port at a rate of 0.5 or more loses the second cut but is held at 0.5 cells per cycle by the lane pick anyway, which is no fault. In the directed model a port with a depth of 5 reached its rate at 0.4214, 0.45, 0.47, 0.48, 0.49 and 0.5 cells per cycle beside 0 to 3 ports that were always ready, within 2 cells in 20,000 cycles, so the least depth of 5 is enough there. The lock_end and dropped_load phases of packet lose no lane, against 139 and 124 before the changes. The runs packet, pause, core_reset and drr fail before and after the changes on the listed misses. The port model was not rerun, and no flow was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R6-1
+     - The shaper now uses a ``SHAPE_BURST`` below 5 as 5, but the bench's checker still takes it as 4 in its model bucket and in the bound of the first burst. The first-burst phase of the egress run passed before the cut-back and fails on this revision. At cycle 9163 ports 0 and 9, at ``SHAPE_BURST`` 0 and ``SHAPE_RATE`` 2000, send 5 commands in the 9 cycles after an idle time against a bound of 4.27, and the model's bucket reads -0.756 tokens. The busy-neighbour phase also labels the figure of ``SHAPE_BURST`` 0 as depth 4.
+     - medium
+     - None in the RTL, which does what the register map says. The checker's shaper setting and the busy-neighbour phase are to take a value below 5 as 5. With both edits on a copy of the bench the egress run passes (first-burst excess -0.092 cells, lowest model tokens 0.062, depth 5 at 0.4210 and 0.4211).
+     - ``egress``
+   * - R6-2
+     - A pick that S2 cancels for debt shows on ``port_picked`` like a granted one. For two cycles it raises the shaper's ceiling by a cell and has the clamp's cut given back, although no take follows, so a full bucket can hold up to a cell above its depth with no grant in flight. In the directed model the port, at ``SHAPE_RATE`` 6554 (0.1 cells per cycle) and ``SHAPE_BURST`` 5, idled for 3,000 cycles and then had its first two picks cancelled. Counted from its first take, it sent 45 cells, 0.1 cells over the bound of depth plus rate times the cycles, where it stays 0.1 cells under without the cancels. Three cancelled picks gave 0.3 cells over, and at ``SHAPE_RATE`` 2000 they gave 0.09 cells over. A single cancelled pick stayed under the bound. Cancelled choices come in runs in packet mode when nodes owe several quanta, as in the pause run.
+     - low
+     - To make in the top. A pick counts as not yet charged in P+2 only when its command is on the partition's pins in P+2, which the top can see on the lanes that the relay register takes, and the clamp's cut of P is kept to P+2 and given back only with that command. The egress credit count may keep counting the cancelled pick until its take would have come, which only holds the port back. In the directed model, picks removed from ``port_picked`` as soon as they are cancelled left every case 0.3 cells under the bound. The fix itself has not been simulated.
+     - none yet, since egress has no choice in debt
+   * - R6-3
+     - The specification still states the rules before these changes. Grant loop says that an S1 under a lock makes no prefetch and that the last cell's S2 swaps nothing in, states the wait after a locked packet and the wait after a dropped load as limits, and says that a load's second cycle starts no load ahead of need in its class. Credits and flags counts the picks in flight from the last three ``port_ok`` values, gives the ceiling as the depth alone and says that a bucket of depth 4 reaches its rate. The partition's Ports table has no ``port_picked``. The port model of Protocol and pipeline models follows the old load rule, and one of its broken models (a class that loads again in its own load's second cycle) is now what the RTL does after a dropped load. The listed misses of the wait after a locked packet and the wait after a dropped load are still open, although their bench phases now lose no lane.
+     - medium
+     - Grant loop, Credits and flags, Ports, and Protocol and pipeline models are to state the RTL's rules, with ``port_picked`` one cycle after the pick. The port model is to install or drop a load as the RTL does and let a dropped load's class load again, and is to be rerun. The two listed misses are to be closed with the figures of the lock_end and dropped_load phases.
+     - ``packet`` (lock_end_lost_lanes 0, dropped_load_lost_lanes 0), ``make model``
+   * - R6-4
+     - The random_heads phase of events, added to the bench after these changes, fails on any idle lane, and it fails on seed 1 with 2 lanes on the main list and 4 on the ECO's list. Both lanes of the main list were traced to the limit of R5-7. For the lane judged in cycle 35859, port 3 of partition 0 was ready and not picked when a head for class 4 group 1 arrived, its choice in the next cycle was that uncached group, and its load ahead of need read in that cycle. The lane judged in cycle 36350 shows the same on port 2 with a head for class 7 group 0. No fault of these changes was seen in the phase.
+     - low
+     - None in the RTL beyond the design change that R5-7 keeps. The phase is to count the lanes at a head's first pick apart, as the packet run does, and to fail only on the others.
+     - ``events`` (random_heads_idle_lanes 2)
