@@ -294,20 +294,20 @@ The sixth review covered the S1 prefetch under a lock with the swap in the S2 of
    * - R6-1
      - The shaper now uses a ``SHAPE_BURST`` below 5 as 5, but the bench's checker still takes it as 4 in its model bucket and in the bound of the first burst. The first-burst phase of the egress run passed before the cut-back and fails on this revision. At cycle 9163 ports 0 and 9, at ``SHAPE_BURST`` 0 and ``SHAPE_RATE`` 2000, send 5 commands in the 9 cycles after an idle time against a bound of 4.27, and the model's bucket reads -0.756 tokens. The busy-neighbour phase also labels the figure of ``SHAPE_BURST`` 0 as depth 4.
      - medium
-     - None in the RTL, which does what the register map says. The checker's shaper setting and the busy-neighbour phase are to take a value below 5 as 5. With both edits on a copy of the bench the egress run passes (first-burst excess -0.092 cells, lowest model tokens 0.062, depth 5 at 0.4210 and 0.4211).
-     - ``egress``
+     - None in the RTL, which does what the register map says. The checker takes a value below 5 as 5, the busy-neighbour figures are named by the register value, and the egress run also fails when a full bucket's first burst is shorter than its depth, so a checker that is deeper than the design is caught too.
+     - ``egress`` (passes, bench-8)
    * - R6-2
      - A pick that S2 cancels for debt shows on ``port_picked`` like a granted one. For two cycles it raises the shaper's ceiling by a cell and has the clamp's cut given back, although no take follows, so a full bucket can hold up to a cell above its depth with no grant in flight. In the directed model the port, at ``SHAPE_RATE`` 6554 (0.1 cells per cycle) and ``SHAPE_BURST`` 5, idled for 3,000 cycles and then had its first two picks cancelled. Counted from its first take, it sent 45 cells, 0.1 cells over the bound of depth plus rate times the cycles, where it stays 0.1 cells under without the cancels. Three cancelled picks gave 0.3 cells over, and at ``SHAPE_RATE`` 2000 they gave 0.09 cells over. A single cancelled pick stayed under the bound. Cancelled choices come in runs in packet mode when nodes owe several quanta, as in the pause run.
      - low
-     - To make in the top. A pick counts as not yet charged in P+2 only when its command is on the partition's pins in P+2, which the top can see on the lanes that the relay register takes, and the clamp's cut of P is kept to P+2 and given back only with that command. The egress credit count may keep counting the cancelled pick until its take would have come, which only holds the port back. In the directed model, picks removed from ``port_picked`` as soon as they are cancelled left every case 0.3 cells under the bound. The fix itself has not been simulated.
-     - none yet, since egress has no choice in debt
+     - The cut-back register was replaced by a clamp that leaves one cell for the pick of its own cycle and is held to the exact ceiling in the next cycle. That ceiling counts the pick of three cycles back through its ``take`` rather than ``port_picked``, so a cancelled pick holds room only in the two cycles in which the flag's count of picks in flight still reserves it, and no unreserved token is left. This differs from the fix proposed here, and the directed case was not run on it.
+     - none, since egress has no choice in debt
    * - R6-3
      - The specification still states the rules before these changes. Grant loop says that an S1 under a lock makes no prefetch and that the last cell's S2 swaps nothing in, states the wait after a locked packet and the wait after a dropped load as limits, and says that a load's second cycle starts no load ahead of need in its class. Credits and flags counts the picks in flight from the last three ``port_ok`` values, gives the ceiling as the depth alone and says that a bucket of depth 4 reaches its rate. The partition's Ports table has no ``port_picked``. The port model of Protocol and pipeline models follows the old load rule, and one of its broken models (a class that loads again in its own load's second cycle) is now what the RTL does after a dropped load. The listed misses of the wait after a locked packet and the wait after a dropped load are still open, although their bench phases now lose no lane.
      - medium
-     - Grant loop, Credits and flags, Ports, and Protocol and pipeline models are to state the RTL's rules, with ``port_picked`` one cycle after the pick. The port model is to install or drop a load as the RTL does and let a dropped load's class load again, and is to be rerun. The two listed misses are to be closed with the figures of the lock_end and dropped_load phases.
+     - Grant loop, Credits and flags and Ports state the RTL's rules, with ``port_picked`` one cycle after the pick. The port model is to install or drop a load as the RTL does and let a dropped load's class load again, and is to be rerun. The wait after a locked packet is closed. After a dropped load the port still waits one cycle, the load's second cycle, which the dropped_load phase does not judge, because both lanes of that cycle go to other ports, so that row stays open.
      - ``packet`` (lock_end_lost_lanes 0, dropped_load_lost_lanes 0), ``make model``
    * - R6-4
      - The random_heads phase of events, added to the bench after these changes, fails on any idle lane, and it fails on seed 1 with 2 lanes on the main list and 4 on the ECO's list. Both lanes of the main list were traced to the limit of R5-7. For the lane judged in cycle 35859, port 3 of partition 0 was ready and not picked when a head for class 4 group 1 arrived, its choice in the next cycle was that uncached group, and its load ahead of need read in that cycle. The lane judged in cycle 36350 shows the same on port 2 with a head for class 7 group 0. No fault of these changes was seen in the phase.
      - low
-     - None in the RTL beyond the design change that R5-7 keeps. The phase is to count the lanes at a head's first pick apart, as the packet run does, and to fail only on the others.
+     - None in the RTL beyond the design change that R5-7 keeps. The phase judges every idle lane, so events fails until that change is made, and it is listed in signoff/pending.
      - ``events`` (random_heads_idle_lanes 2)
