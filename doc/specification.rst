@@ -355,7 +355,7 @@ Credits and flags
 
 A grant is counted against its port's egress credit and shaper tokens when its command enters the FIFO's relay register (``take``). A pick in cycle P needs ``port_ok`` in cycle P-1, which the top sets from the counters of cycle P-2, and its command enters the relay register in cycle P+3. The counters of cycle t therefore lack the picks of cycles t-3 to t+1. The pick of t-3 is known exactly, since its ``take`` is high in t. The partition reports each pick on ``port_picked`` in the cycle after it, so the picks of t-2 and t-1 are known as well, and at most one of them was made, since a port is never picked in two cycles running. Of the picks of t and t+1 only those whose ``port_ok`` was high can exist, and at most one of them, none in t after a pick in t-1. The top counts these picks in flight (0 to 3). A pick that S2 cancels is counted until its ``take`` would have come. It sets ``port_ok`` while the egress credit exceeds that count, the shaper's whole tokens exceed it (or the shaper is off), and the command FIFO does not hold the partition's picks (see Command FIFO). No port is granted beyond its credit, and a port with a single credit is still served.
 
-The bucket adds its rate in every cycle and is clamped at its depth plus the picks of t-2 and t-1, which are made and not yet charged (at most one). A pick lowers the tokens only three cycles after it is made, so without that margin the tokens that arrive meanwhile would be clamped away whenever the bucket is full. A port that has been idle has no pick under way, so its bucket stops at the depth, and since the flag requires the tokens to exceed the picks in flight, no burst exceeds the depth plus the tokens that the rate adds during the burst. The pick of cycle t itself is known only in t+1, so the clamp of cycle t leaves one more cell for it, and in t+1, when ``port_picked`` shows whether that pick was made, the tokens are held to the exact ceiling before the flag and the next level use them. That ceiling counts the pick of t-2 through its ``take``, so a pick that S2 cancelled keeps no room once the count of picks in flight no longer reserves it. Only picks that were made are reserved, so a port that waits for its lane beside busy ports keeps its tokens. The flag still reserves a possible pick in t or t+1, so a bucket needs room above that reservation. At 0.4214 cells per cycle beside three busy ports of its partition, a bucket of depth 4 reached 0.4181 to 0.4189 and one of depth 5 reached 0.4210 to 0.4214 (seeds 1 to 5, run bench-8), so the least depth is 5 (see the register map).
+The bucket adds its rate in every cycle and is clamped at its depth plus the picks of t-2 and t-1, which are made and not yet charged (at most one). A pick lowers the tokens only three cycles after it is made, so without that margin the tokens that arrive meanwhile would be clamped away whenever the bucket is full. A port that has been idle has no pick under way, so its bucket stops at the depth, and since the flag requires the tokens to exceed the picks in flight, no burst exceeds the depth plus the tokens that the rate adds during the burst. The pick of cycle t itself is known only in t+1, so the clamp of cycle t leaves one more cell for it, and in t+1, when ``port_picked`` shows whether that pick was made, the tokens are held to the exact ceiling before the flag and the next level use them. That ceiling counts the pick of t-3 through its ``take``, so a pick that S2 cancelled keeps no room once the count of picks in flight no longer reserves it. Only picks that were made are reserved, so a port that waits for its lane beside busy ports keeps its tokens. The flag still reserves a possible pick in t or t+1, so a bucket needs room above that reservation. At 0.4214 cells per cycle beside three busy ports of its partition, a bucket of depth 4 reached 0.4181 to 0.4189 and one of depth 5 reached 0.4210 to 0.4214 (seeds 1 to 5, run bench-8), so the least depth is 5 (see the register map).
 
 The QM returns one word of credit for partition j on ``dq_credit[j]``. A word leaves the FIFO (or its bypass) only while the word credit of that partition is above zero. The counter sits beside the FIFO control in the channel, where the FIFO decides in each cycle whether to send a word or read one ahead, and it takes each credit from the pin register at mid-north one cycle after the pins.
 
