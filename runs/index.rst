@@ -1176,6 +1176,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - equiv, rtl and frozen passed; eco-bench 7 of 12 at seed 1
      - none added
      - part-eco-9.rst
+   * - bench-8
+     - dqs_top
+     - RTL testbench, the lock prefetch, the cancel swap, a dropped load's class loading its own choice, and the shaper from picks made with a least depth of 5; three new checks
+     - 
+     - 
+     - 
+     - 
+     - 7 of 12 runs pass on each list (class7 and egress now pass, events newly fails on R5-7); lock_end 0 lost lanes, dropped_load 0, unpicked_head 256; packet mode without debt 8.000 grants per cycle; depth 5 beside busy ports 0.4210 of 0.4214
+     - 
+     - bench-8.rst
 
 Cell counts
 -----------
