@@ -11,7 +11,8 @@ MURPHI_CASES := \
   qm_link_late_correction:head_event_ahead_of_the_correction \
   port_pipeline_short_bypass:S2_read_differs_from_the_settled_queue_node \
   port_pipeline_event_every_cycle:event_buffer_overflow \
-  port_pipeline_choice_without_buffer:choice_does_not_see_exactly_the_events_before_its_cycle \
+  port_pipeline_choice_without_buffer:choice_misses_its_group_after_a_dropped_load \
+  port_pipeline_port_view_without_buffer:choice_does_not_see_exactly_the_events_before_its_cycle \
   port_pipeline_correction_without_hold:correction_later_than_its_fixed_time \
   port_pipeline_no_group_load:head_event_without_its_group_at_the_choice \
   port_pipeline_no_new_round:deadlock \
@@ -24,8 +25,10 @@ MURPHI_CASES := \
   port_pipeline_no_load_beside_s2:choice_misses_its_group_after_a_free_read_cycle \
   port_pipeline_reload:load_ahead_of_need_of_a_group_that_its_class_holds \
   port_pipeline_load_before_head:head_event_applied_with_the_load_of_another_group \
-  port_pipeline_load_always_taken:S2_without_its_group_in_the_cache \
-  port_pipeline_load_never_taken:S2_without_its_group_in_the_cache
+  port_pipeline_load_always_taken:choice_misses_its_group_after_a_dropped_load \
+  port_pipeline_load_never_taken:choice_misses_its_group_after_a_free_read_cycle \
+  port_pipeline_ready_without_hit:S2_without_its_group_in_the_cache \
+  port_pipeline_dropped_load_blocks:choice_misses_its_group_after_a_dropped_load
 
 .PHONY: model model-selftest model-tools
 

@@ -845,6 +845,8 @@ var
   load_classes: ClassBits;
   load_class: Class;
   load_held: boolean;
+  load_dropped: boolean;
+  dropped_class: Class;
   next: Choice;
   other_groups: GroupBits;
   candidates: GroupBits;
@@ -893,9 +895,11 @@ begin
     candidates := other_groups;
   end;
 
-  -- loads ahead of need, in any class but the one that S2 or a load is changing
+  -- loads ahead of need, in any class but the one that S2 or a taken load is changing
+  -- A class whose load is dropped chooses another group, and it may load that group in the
+  -- dropped load's second cycle.
   for each: Class do
-    changing[each] := (s2_valid & s2_class = each) | (operation = GROUP_LOAD & operation_class = each);
+    changing[each] := (s2_valid & s2_class = each) | Loading(each, group_choice[each]);
     -- Broken: no load ahead of need starts beside an S2.
     load_classes[each] := AnyGroup(views[each].active) & group_choice[each] != cache_group[each] & !changing[each]
                           & !s2_valid;
@@ -937,7 +941,10 @@ begin
     TakeSlot(taken);
     CorrectionS2(made);
   end;
+  load_dropped := false;
   if operation = GROUP_LOAD then
+    load_dropped := group_choice[operation_class] != operation_group;
+    dropped_class := operation_class;
     LoadS2(group_choice[operation_class] = operation_group);
   end;
   if event_apply then
@@ -1092,8 +1099,13 @@ begin
      & next.group = buffer.group then
     assert next.hit "head event without its group at the choice";
   end;
+  if load_dropped & read_free & !correction_now & !correction_read & !head_arriving & next.valid then
+    if next.class = dropped_class then
+      assert next.hit "choice misses its group after a dropped load";
+    end;
+  end;
   if read_free & !correction_now & !correction_read & !load_read & next.valid then
-    assert next.hit | changing[next.class] "choice misses its group after a free read cycle";
+    assert next.hit "choice misses its group after a free read cycle";
   end;
 end;
 
