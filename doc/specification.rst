@@ -260,7 +260,7 @@ After ``rst_n`` a walker in each port writes zero to all 32 group words and all 
 Protocol and pipeline models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two Murphi models check the QM link and the port pipeline (``make model``, about three minutes on four threads). They are run outside CI.
+Two Murphi models check the QM link and the port pipeline (``make model``, about three and a half minutes on two threads in run model-4). They are run outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -272,46 +272,48 @@ Two Murphi models check the QM link and the port pipeline (``make model``, about
      - 3 queues of one port, two packets a queue of 1 or 2 cells, 2 QM words, cell and packet mode (335,000 states)
      - every cell commanded once and in order with eop on the last, no unexpected message, word credits conserved, no overflow, and a nonempty queue always becomes visible again
    * - ``port_pipeline.m``
-     - ``WB_DIST`` = 2, two classes of 2 groups of 2 queues, packets of 1 or 2 cells on one queue of class 0 and on one queue in each group of class 1, a one-entry event buffer, a quantum of 2 cells (1.5 million states, 128 s in run model-3)
-     - write slot, read port and cache ownership, the cache written through, every read and load against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, the loads in time for the next choice, no buffer overflow, eop order, and no deadlock
+     - ``WB_DIST`` = 2, two classes of 2 groups of 2 queues, packets of 1 or 2 cells on one queue of class 0 and on one queue in each group of class 1, a one-entry event buffer, a quantum of 2 cells (1.5 million states, 188 s on two threads in run model-4)
+     - write slot, read port and cache ownership, the cache written through, every read and load against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, the loads in time for the next choice, also after a dropped load, no buffer overflow, eop order, and no deadlock
 
-The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice over both classes with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, the write-back entries of every S2, head event and correction, which also write a cached group to its macro, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. A head event that arrives, or waits behind an S2, while the read port is free loads its own group and is applied with that load. Any other cycle with the read port free loads ahead of need, for the class of the choice if it wants a load and else for the lowest class that does, but never for the class of an S2 or of a load in its second cycle. In a load's second cycle the choice takes the bypassed macro word with the head event's queue added, and the load is installed only if its class still chooses the group.
+The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice over both classes with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, the write-back entries of every S2, head event and correction, which also write a cached group to its macro, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. A head event that arrives, or waits behind an S2, while the read port is free loads its own group and is applied with that load. Any other cycle with the read port free loads ahead of need, for the class of the choice if it wants a load and else for the lowest class that does, but never for the class of an S2 or of a load that is installed in that cycle. In a load's second cycle the choice takes the bypassed macro word with the head event's queue added, and the load is installed only if its class still chooses the group. A class whose load is dropped can therefore load the group that it now chooses in that same cycle, as the RTL does from commit c15979b on.
 
 In each cycle the QM may send an event (at most one in two cycles), ``port_ok`` may be low, and a ready port may or may not be picked. Beside the port runs a reference scheduler that applies each grant in its pick cycle and each event at the end of the cycle in which it leaves ``dqs_evt_in``. The model checks the following:
 
 - Ownership. At most one write-back entry and one macro read are made in a cycle, and a head event applied beside a load belongs to the load's group (an assertion of the RTL).
 - Data. Every S2 read, prefetch, group load and correction read equals the macro with every earlier entry landed. In every state the macro word of each class's cached group, with the entries still to land, equals the cache. With no operation under way and no event waiting, every node equals the reference.
 - Event time. At every pick the active bits of the classes, of the groups of each class and of the chosen group (the loaded word included) equal those of the reference, and the chosen class, group and queue equal the reference's choice. A head event is applied in every cycle without an S2, so in E+1, or in E+2 behind an S2, and a correction reads the nodes in E or E+1. These are two more assertions of the RTL.
-- Loads. A head event that arrives, or waits, while the read port is free has its group at the next choice if that choice needs it. After a cycle in which the read port was free and unused, the next choice finds its group unless its class was the one that an S2 or a load was changing. A load ahead of need never reads a group that its class holds or is loading.
+- Loads. A head event that arrives, or waits, while the read port is free has its group at the next choice if that choice needs it. After a dropped load, the next choice in the load's class finds its group, unless in the load's second cycle the port was ready or the read port went to a correction or to an arriving head's load. After every cycle in which the read port was free and unused, the next choice finds its group, with no class excused. A load ahead of need never reads a group that its class holds or is loading.
 - Order. A command carries eop exactly on the last cell of its packet. Entries land in the order in which they were made, which the comparison with the reference covers.
 - No event lost. The buffer never overflows while the QM sends a port at most one event in two cycles.
 - No deadlock. The verifier finds no state in which the port is stuck, and from every state a grant or an idle port can still be reached (a liveness property).
 
 The port model leaves out:
 
-- The lock and packet mode, with the locked class's terms in the load rules, pause, the port's classes 2 to 7 and groups 2 and 3 of a class, profiles and profile writes, node reads over the configuration bus, and the walker.
+- The lock and packet mode, with the locked class's terms in the load rules and the prefetch under the lock that the packet's last cell swaps in, pause, the port's classes 2 to 7 and groups 2 and 3 of a class, profiles and profile writes, node reads over the configuration bus, and the walker.
 - Cell lengths and real quanta. A cell is charged one unit, a correction credits one unit, and a queue or group deficit is held between 0 and the quantum of 2 units, so a node is spent at 0 and never in debt.
 - The class deficit. Every grant spends its class, as a class quantum of one cell would, so two active classes take turns.
-- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, but only a long packet under the lock can leave such a debt, and the model has no lock.
+- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, and hands the cache to the prefetched group when a group in debt is cancelled and that group is eligible. Only a long packet under the lock can leave such a debt, and the model has no lock.
 - Two queues with packets in one group. With a fourth queue the model did not finish: over 15.9 million states in 600 s with three queues in class 1, and over 10 million in 400 s with the queue of class 0 limited to one-cell packets (run model-3). The queue pointer and spent bits of a group with two active queues, and entries for the other half of a queue word, are therefore not exercised under the present load rules.
 - Any latency between a command and the QM's next event for its queue, which may come in any later cycle.
 - The middle stages of the write-back pipeline. ``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ.
 
-The port model found no fault in the write-through cache, the loads, the event times or the bypass. It found that a load ahead of need can come one cycle after the choice needs it, which Grant loop now states as a limit. When a head event loads a group of its class while that class chooses another group that is not cached, the load is dropped, and in its second cycle the class may not load ahead of need, so the group that the class chooses is loaded a cycle later and the port can lose a ready cycle (run model-3 gives the trace). The exclusion of the S2's class never decides, because in an S2 the class still chooses its cached group unless its own head event waits, and that head's load comes first. A broken model without that exclusion reached the same 1,502,750 states without an error.
+The port model found no fault in the write-through cache, the loads, the event times or the bypass. Under the earlier load rule it found that a load ahead of need could come one cycle after the choice needed it (run model-3 gives the trace). When a head event loaded a group of its class while that class chose another group that was not cached, the load was dropped, and its second cycle started no load ahead of need in that class, so the chosen group was read a cycle later and the port could lose a ready cycle.
 
-The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Fifteen more broken models show that a check fails when one rule is dropped or changed:
+Under the present rule that cycle is not lost in the model (run model-4). After a dropped load the class's choice finds its group one cycle sooner, and the broken model with the earlier rule fails that check on the trace of run model-3 with the two groups of class 1 exchanged. The check after a free read cycle now holds with no class excused, at the same 1,498,142 states. Under the earlier rule it excused the class of an S2 and of a load in its second cycle. In run model-3 the exclusion of the S2's class from loads ahead of need never decided, because in an S2 the class still chooses its cached group unless its own head event waits, and that head's load comes first. A broken model without that exclusion reached the same 1,502,750 states without an error there, and it was not rerun under the present rule.
 
-- A choice that sees a head event only once it is applied, a correction that waits without holding the port back, and a port that is not ready while its choice needs a new round of groups (reported as a deadlock).
+The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Eighteen more broken models show that a check fails when one rule is dropped or changed:
+
+- A choice that sees a head event only once it is applied, in all its views or in the port's class bits alone, a correction that waits without holding the port back, a port that is not ready while its choice needs a new round of groups (reported as a deadlock), and a port that is ready whether or not its choice finds its group.
 - A grant, a head event or a correction that changes a cached group in the cache alone.
 - A load without the bypass, a load that is always installed or never installed, and a loaded word without the head event's queue.
-- A port that never loads a missing group, a head event that does not load its group on arrival, a load ahead of need before a waiting head's load, no load ahead of need beside an S2, and a class that loads again in its own load's second cycle.
+- A port that never loads a missing group, a head event that does not load its group on arrival, a load ahead of need before a waiting head's load, no load ahead of need beside an S2, a class that loads again in its own load's second cycle, and a class whose dropped load blocks its own load ahead of need (the earlier rule).
 
-``make model-selftest`` checks that the verifier reports each one with its own error. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
+``make model-selftest`` checks that the verifier reports each one with its own error. Under the present checks the choice without the buffer in any view and the loads that are always or never installed are caught first by the two checks after a dropped load and after a free read cycle. The port's class bits without the buffer and the port that is ready without its group were added so that the view check and the check of the cache in S2 each still have a broken model. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
 
 The port model rests on these decisions:
 
 - The reference takes a grant before the events of its own cycle, so a grant picked in E charges without a correction of E, as Events states.
-- The check after a free read cycle excuses the class of an S2 or of a load in its second cycle, because the RTL loads ahead of need in neither.
+- The check after a dropped load passes over a second cycle in which the port is ready or the read port goes to a correction or to an arriving head's load, because each of these comes before a load ahead of need.
 - The loads are checked at the end of each cycle on the state that the next choice reads, so the checks need no state of their own.
 - The read register keeps only the half of the queue word in use. The head fields of a queue without a packet are left undefined, and so is the last stage of the write-back pipeline unless the read of the last cycle addresses its word.
 - The QM sends a correction in any cycle after the last command of its packet, and a head event for a queue whose last command has left.
