@@ -1176,6 +1176,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - equiv, rtl and frozen passed; eco-bench 7 of 12 at seed 1
      - none added
      - part-eco-9.rst
+   * - model-4
+     - port model (Murphi)
+     - 1,498,142 states, no error, a dropped load's class loads in its second cycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model-4.rst
 
 Cell counts
 -----------
