@@ -1179,6 +1179,13 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
    * - bench-8
      - dqs_top
      - RTL testbench, the lock prefetch, the cancel swap, a dropped load's class loading its own choice, and the shaper from picks made with a least depth of 5; three new checks
+     - 
+     - 
+     - 
+     - 
+     - 7 of 12 runs pass on each list (class7 and egress now pass, events newly fails on R5-7); lock_end 0 lost lanes, dropped_load 0, unpicked_head 256; packet mode without debt 8.000 grants per cycle; depth 5 beside busy ports 0.4210 of 0.4214
+     - 
+     - bench-8.rst
    * - model-4
      - port model (Murphi)
      - 1,498,142 states, no error, a dropped load's class loads in its second cycle
@@ -1186,15 +1193,9 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - 
-<<<<<<< HEAD
-     - 7 of 12 runs pass on each list (class7 and egress now pass, events newly fails on R5-7); lock_end 0 lost lanes, dropped_load 0, unpicked_head 256; packet mode without debt 8.000 grants per cycle; depth 5 beside busy ports 0.4210 of 0.4214
-     - 
-     - bench-8.rst
-=======
      - 
      - 
      - model-4.rst
->>>>>>> 71b8442ac8fe1d0597a857f5938e875b925e0708
 
 Cell counts
 -----------
