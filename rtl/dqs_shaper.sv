@@ -52,32 +52,36 @@ module dqs_shaper (
   // that pick was not made. A pick three cycles back counts only through its take, so a pick that
   // S2 cancelled leaves no room once the flag stops reserving for it. The level is clamped at zero
   // only after grants made while the shaper was off.
-  logic [24:0] tokens;
-  logic [24:0] held;
-  logic [7:0]  depth;
-  logic [8:0]  held_ceiling;
-  logic signed [26:0] level;
+  logic [24:0]        tokens;
+  logic [7:0]         depth;
+  logic [8:0]         held_ceiling;
+  logic               held;
+  logic signed [26:0] level_own;
+  logic signed [26:0] level_held;
   logic signed [26:0] ceiling;
+  logic [24:0]        next_own;
+  logic [24:0]        next_held;
 
   // SHAPE_BURST below 5 is used as 5, the least depth that keeps the rate beside busy ports
   assign depth = (burst < 8'd5) ? 8'd5 : burst;
 
   assign held_ceiling = {1'b0, depth} + 9'(take | recent_picks[1]) + 9'(recent_picks[0]);
-  assign held = (tokens[24:16] >= held_ceiling) ? {held_ceiling, 16'h0000} : tokens;
+  assign held = tokens[24:16] >= held_ceiling;
 
-  assign level = $signed({2'b00, held}) + $signed({11'b0, rate}) - (take ? 27'sh10000 : 27'sh0);
+  // Both levels are formed side by side, so the cut-back adds no adder in front of the clamp.
+  assign level_own = $signed({2'b00, tokens}) + $signed({11'b0, rate}) - (take ? 27'sh10000 : 27'sh0);
+  assign level_held = $signed({2'b00, held_ceiling, 16'h0000}) + $signed({11'b0, rate}) - (take ? 27'sh10000 : 27'sh0);
   assign ceiling = $signed({2'b00, 9'({1'b0, depth} + 9'(recent_picks[1] | recent_picks[0]) + 9'd1), 16'h0000});
+
+  assign next_own = (level_own < 0) ? '0 : (level_own >= ceiling) ? ceiling[24:0] : level_own[24:0];
+  assign next_held = (level_held >= ceiling) ? ceiling[24:0] : level_held[24:0];
 
   always_ff @(posedge clk)
     if (!reset_n)
       tokens <= '0;
-    else if (level < 0)
-      tokens <= '0;
-    else if (level >= ceiling)
-      tokens <= ceiling[24:0];
     else
-      tokens <= level[24:0];
+      tokens <= held ? next_held : next_own;
 
-  assign token_ok = (rate == '0) | (held[24:16] > 9'(in_flight));
+  assign token_ok = (rate == '0) | (tokens[24:16] > 9'(in_flight) && held_ceiling > 9'(in_flight));
 
 endmodule
