@@ -1196,6 +1196,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - model-4.rst
+   * - top-grt-2
+     - dqs_top
+     - global route on the partition's clock-tree estimates of part-route-9's flow, RTL of bench-8 with the shaper's levels side by side (an estimate)
+     - +1.2
+     - 0.00
+     - +22.5 ps SS, +7.8 ps FF
+     - 0
+     - 
+     - 24,947, die 540.9 x 125.0 um
+     - top-grt-2.rst
 
 Cell counts
 -----------
