@@ -8,33 +8,49 @@
 
 The design is not signed off. Every miss is a row of signoff/pending with its figure and cause.
 
-The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze: the egress credit and the shaper count the picks in flight, the bucket is clamped at its depth, the AXI slave answers a transfer caught by a core reset with SLVERR and no longer sees the raw `arst_n` in its acceptance (commits 4388321 and 0702a6d), and the port scheduler's group cache writes through, with loads started by the arriving head (commit 26924d0, the last change to the partition's RTL). The testbench has a run or a phase for each fault. 8 of its 12 runs pass on the main list and 7 of 12 on the class-7 ECO's list, with workload at 6.800 G cells/s, also with the override. One fault is not mended: in packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Six attempts at that cause missed (debt-1 to debt-6), the best of them at 8.000 grants per cycle but 29% to 52% more cells and more than 200 ps of negative slack after placement, so the cause stands as a listed miss, and gatesim, coverage and mutants cannot pass while the bench fails. Four smaller losses of a lane after group loads are limits stated in the specification and listed in signoff/pending (design review R5-4 and R5-7, the port model's dropped load, and a load ahead of need that finds no free read cycle), and class7 fails on the ECO's list for the first of them.
+The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze. Since the last layouts it also has four more (commits c15979b to 36b8b80):
 
-The partition of the present RTL is routed with every register file clocked one tree level above the flops that take its read data. It routes at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8, against -17.3 ps on 267 endpoints in part-route-7), Its repair stage makes Vt swaps alone, which keep every wire, because the sizing's three edits gave reroute rounds that did not converge. Six swaps close setup at +5.3 ps, and 8 scan-enable pins of `u_cfg` stay at 322.8 ps against 320 ps at FF, a listed miss (part-repair-11). Its sign-off run ends OPEN on the debt rows and that slew row alone: timing, DRC, LVS, routing, equivalence, crossings, power (56.56 mW) and IR drop (0.96% of its 1.0%) pass (part-signoff-9). The class-7 ECO's edits run on the mended netlist, and the edited partition passes equivalence with the patched RTL, on part-route-7's repaired database and on part-repair-11's (part-eco-9). Its route and sign-off on the new layout have not been run. The top of the present RTL has not been laid out on the new partition yet.
+- S1 prefetches under a lock, and the last cell's S2 swaps the next group in, so a port no longer waits for a group after a locked packet.
+- A choice cancelled for group debt hands the cache to the prefetched group.
+- A dropped load's class loads its own choice at once.
+- The egress count and the shaper's ceiling take the picks that the partition reports on `port_picked`, with a least bucket depth of 5.
+
+The testbench passes 7 of its 12 runs on the main list and 7 of 12 on the class-7 ECO's list (bench-8). Workload runs at 6.800 G cells/s, also with the override on, and class7 and egress pass. Packet mode with no node in debt reaches 8.000 grants per cycle.
+
+Two causes are not mended, so five runs fail:
+
+- In packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Six attempts at that cause missed (debt-1 to debt-6).
+- A head event that reaches a ready port that is not picked costs a lane when it makes an uncached group the choice, so events fails (design review R5-7). The head's group can only be read in the head's own cycle, and that cycle's group read goes to the prefetch.
+
+Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
+
+PART_STATE
+
+The partition before these mends (RTL of commit 35c4290) was routed at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8). Vt swaps closed it at +5.3 ps, and 8 scan-enable pins of `u_cfg` stayed at 322.8 ps against 320 ps at FF (part-repair-11). Its sign-off run ended OPEN on the debt rows and that slew row (part-signoff-9). The class-7 ECO's edits passed equivalence on that layout (part-eco-9).
 
 The layouts of the RTL before these mends stand as the last complete set: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
-The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). A figure of a layout before the mends is marked (old).
+The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). A figure of a layout of the RTL before the present mends is marked (old).
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +5.3 ps (part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
-| hold at SS and FF | met | partition +27.0 ps SS, +4.9 ps FF (part-signoff-9); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | PART_SETUP; partition +5.3 ps (old, part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
+| hold at SS and FF | met | PART_HOLD; partition +27.0 ps SS, +4.9 ps FF (old, part-signoff-9); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
-| grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 7.140 with six-cell frames, 6.058 with 36-cell frames, 1,231.0 idle lanes per 1,000 cycles (debt cause) | the same | bench `packet` (bench-4, loads-1, bench-7), debt-4 to debt-6 |
-| idle lanes in the pause run | none | 202.8 per 1,000 cycles on seed 1; drr 683 failed checks (debt cause, wait after a locked packet) | the same | bench `pause`, `drr` (bench-7) |
+| grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.152 with six-cell frames and 6.055 with 36-cell frames (debt cause) | the same | bench `packet` (bench-8), debt-4 to debt-6 |
+| idle lanes in the pause run | none | 172.8 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); events 2 lanes with random heads (R5-7) | the same, events 4 lanes | bench `pause`, `drr`, `events` (bench-8) |
 | grants per cycle, queues spread over the groups | 8 | 8.000 with 640 random queues, 2.000 in one partition with one queue a group | 8.000 and 2.000 with the override | bench `events` (loads-1) |
 | status event to first command | at most 18 cycles | 8 cycles | 8 cycles | bench `latency` (loads-1) |
-| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,166 and 1,536 bytes against 1,280 on seed 1 (debt cause) | the same, and the override run passes | bench-2, bench-4, loads-1 |
+| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,096 and 1,792 bytes against 1,280 on seed 1 (debt cause, bench-8) | the same, and the override run passes | bench-2, bench-4, loads-1 |
 | SLVT share of cells | at most 35% | partition 21.4% (old); top 0% (old) | partition 21.7% (old); top 0% (old) | `make targets` |
-| partition starting utilization | 52% | 51.9% of synthesized cells and macros (old), 60.8% routed (part-route-8) | unchanged | `make targets` on part-route-4, part-route-8 |
+| partition starting utilization | 52% | 51.9% of synthesized cells and macros (old), 60.8% routed (old, part-route-8) | unchanged | `make targets` on part-route-4, part-route-8 |
 | channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old) | unchanged | top-route-14 |
-| partition outline | about 114 x 93 um | 122.5 x 100.4 um (12,301 um2, goal at most 13,000) | unchanged, LEF equal line for line (old) | part-signoff-9, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-9); top on M2 to M7 (old) | as before (old) | part-route-8, top-signoff-11, part-eco-7 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition 8 scan-enable pins at 322.8 ps at FF, open (part-signoff-9); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-9, top-signoff-11, part-eco-7 |
+| partition outline | about 114 x 93 um | 122.5 x 100.4 um (12,301 um2, goal at most 13,000), also for the present RTL (part-route-9) | unchanged, LEF equal line for line (old) | part-signoff-9, part-eco-5 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (old, part-signoff-9); top on M2 to M7 (old) | as before (old) | part-route-8, top-signoff-11, part-eco-7 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition 8 scan-enable pins at 322.8 ps at FF, open (old, part-signoff-9); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-9, top-signoff-11, part-eco-7 |
 | scan chains | at most 800 flops | partition 8 of 624 to 625 flops, top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
-| cells | partition 24,000, top 13,000 | partition 36,689 synthesized, 45,053 routed with taps and spares (part-signoff-9, part-route-8); top 16,442 synthesized (old) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-9, top-signoff-11, part-eco-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (part-signoff-9); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-9, top-signoff-11, top-eco-5 |
+| cells | partition 24,000, top 13,000 | partition 36,227 synthesized (part-route-9), 36,689 and 45,053 routed with taps and spares before the present mends (part-route-8); top 19,333 synthesized (top-grt-2, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-9, top-signoff-11, part-eco-7 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (old, part-signoff-9); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-9, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
@@ -55,7 +71,7 @@ CI runs `bash .ci/run`, which runs `make ci`:
 - the partition flow through placement (`make part-place`), with `make check-floorplan` and its self-test on a bad input;
 - `signoff run --early` on the placed partition and on the top's synthesized netlist (on the partition's views from placement).
 
-The bench's failing runs (packet, pause, core_reset and drr) are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
+The bench's failing runs (packet, events, pause, core_reset and drr) are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
 
 ## Make targets
 
