@@ -1206,6 +1206,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 24,947, die 540.9 x 125.0 um
      - top-grt-2.rst
+   * - part-route-9, part-signoff-10
+     - dqs_part
+     - detailed route of 8daf021 (bench-8's partition RTL), and sign-off of the routed database without its repair stage
+     - -32.3
+     - -5.48
+     - +22.2 ps SS, +0.02 ps FF
+     - 0
+     - 0 (DRC and LVS passed)
+     - 36,219 synthesized, 7,215 um2 at 61%, outline 122.5 x 100.4 um
+     - part-route-9.rst
 
 Cell counts
 -----------

@@ -24,7 +24,7 @@ Two causes are not mended, so five runs fail:
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-PART_STATE
+The partition of the present RTL is routed with 0 violations (part-route-9): 36,227 cells, the same outline of 122.472 x 100.44 um, 61% utilization. It misses setup by 32.3 ps on 440 endpoints in sign-off's extraction. The worst paths run from the S2 class select into the cached group's bits, where the swap of a choice cancelled for group debt added a select. Its sign-off run on the routed database, without the repair stage, passes DRC, LVS, routing, equivalence, crossings, power (56.61 mW) and IR drop (0.94% and 0.96% of 1.0%), and hold is met by 0.02 ps at FF (part-signoff-10). The repair stage, the partition's views, the top on them, the class-7 ECO and flat timing have not been run on this layout. The top of the present RTL has only been built through global routing on the partition's clock-tree estimates: +1.2 ps, no overflow (top-grt-2, an estimate).
 
 The partition before these mends (RTL of commit 35c4290) was routed at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8). Vt swaps closed it at +5.3 ps, and 8 scan-enable pins of `u_cfg` stayed at 322.8 ps against 320 ps at FF (part-repair-11). Its sign-off run ended OPEN on the debt rows and that slew row (part-signoff-9). The class-7 ECO's edits passed equivalence on that layout (part-eco-9).
 
@@ -34,8 +34,8 @@ The table gives the specification's targets against what has been measured, with
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | PART_SETUP; partition +5.3 ps (old, part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
-| hold at SS and FF | met | PART_HOLD; partition +27.0 ps SS, +4.9 ps FF (old, part-signoff-9); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition -32.3 ps, open (part-signoff-10); partition +5.3 ps (old, part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-10, part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
+| hold at SS and FF | met | partition +22.2 ps SS, +0.02 ps FF (part-signoff-10); partition +27.0 ps SS, +4.9 ps FF (old, part-signoff-9); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
 | grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.152 with six-cell frames and 6.055 with 36-cell frames (debt cause) | the same | bench `packet` (bench-8), debt-4 to debt-6 |
 | idle lanes in the pause run | none | 172.8 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); events 2 lanes with random heads (R5-7) | the same, events 4 lanes | bench `pause`, `drr`, `events` (bench-8) |
@@ -43,14 +43,14 @@ The table gives the specification's targets against what has been measured, with
 | status event to first command | at most 18 cycles | 8 cycles | 8 cycles | bench `latency` (loads-1) |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,096 and 1,792 bytes against 1,280 on seed 1 (debt cause, bench-8) | the same, and the override run passes | bench-2, bench-4, loads-1 |
 | SLVT share of cells | at most 35% | partition 21.4% (old); top 0% (old) | partition 21.7% (old); top 0% (old) | `make targets` |
-| partition starting utilization | 52% | 51.9% of synthesized cells and macros (old), 60.8% routed (old, part-route-8) | unchanged | `make targets` on part-route-4, part-route-8 |
+| partition starting utilization | 52% | 51.8% of synthesized cells and macros at placement, 61% routed (part-route-9) | unchanged | CI's floorplan check, part-route-9 |
 | channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old) | unchanged | top-route-14 |
 | partition outline | about 114 x 93 um | 122.5 x 100.4 um (12,301 um2, goal at most 13,000), also for the present RTL (part-route-9) | unchanged, LEF equal line for line (old) | part-signoff-9, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (old, part-signoff-9); top on M2 to M7 (old) | as before (old) | part-route-8, top-signoff-11, part-eco-7 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition 8 scan-enable pins at 322.8 ps at FF, open (old, part-signoff-9); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-9, top-signoff-11, part-eco-7 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-10); top on M2 to M7 (old) | as before (old) | part-route-9, top-signoff-11, part-eco-7 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes (part-signoff-10), and the layout before it had 8 scan-enable pins at 322.8 ps at FF (old, part-signoff-9); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-9, top-signoff-11, part-eco-7 |
 | scan chains | at most 800 flops | partition 8 of 624 to 625 flops, top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
 | cells | partition 24,000, top 13,000 | partition 36,227 synthesized (part-route-9), 36,689 and 45,053 routed with taps and spares before the present mends (part-route-8); top 19,333 synthesized (top-grt-2, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-9, top-signoff-11, part-eco-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.96% (old, part-signoff-9); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-9, top-signoff-11, top-eco-5 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.94% (VDD) and 0.96% (VSS) (part-signoff-10); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-10, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
