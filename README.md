@@ -8,7 +8,7 @@
 
 The design is not signed off. Every miss is a row of signoff/pending with its figure and cause.
 
-The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze. Since the last layouts it also has four more (commits c15979b to 36b8b80):
+The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze. Since the layout of part-route-8 it also has four more mends (commits c15979b to 36b8b80):
 
 - S1 prefetches under a lock, and the last cell's S2 swaps the next group in, so a port no longer waits for a group after a locked packet.
 - A choice cancelled for group debt hands the cache to the prefetched group.
@@ -28,7 +28,7 @@ The partition of the present RTL is routed with 0 violations (part-route-9): 36,
 
 The partition before these mends (RTL of commit 35c4290) was routed at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8). Vt swaps closed it at +5.3 ps, and 8 scan-enable pins of `u_cfg` stayed at 322.8 ps against 320 ps at FF (part-repair-11). Its sign-off run ended OPEN on the debt rows and that slew row (part-signoff-9). The class-7 ECO's edits passed equivalence on that layout (part-eco-9).
 
-The layouts of the RTL before these mends stand as the last complete set: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
+The last complete set of layouts is older still, of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
 The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). A figure of a layout of the RTL before the present mends is marked (old).
 
