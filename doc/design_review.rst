@@ -274,7 +274,7 @@ The fifth review covered the change to the group loads: the write-through group 
    * - R5-7
      - The plan does not say whether the read port is free while the port is ready but not picked. The RTL reads the macros for the choice in every ready cycle, so a head that arrives then is applied in E+1 without a load. When the head makes an uncached group the port's choice (a class ahead in the round robin, or class 7 with the ECO), the port is eligible but not ready in E+1, and is ready from E+2 after a load ahead of need. "Only an S2 can delay it" and "the override costs no slot" then fail.
      - medium
-     - Events states the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending. No design change yet. The fix to make holds the port back from the lane pick in E when a head for an uncached group arrives, so that its load takes E.
+     - Events states the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending. No design change yet. Holding the port back from the lane pick in E, so that the head's load takes E, would lose the lane of E whenever the port would have been picked there beside fewer than two other ready ports. Hiding the head's group from the choice until a load brings it (tried in bench-8) still lost 247 of the 256 lanes, since the port must be held whenever a hidden group would move the start of a round. The head's group has to be loaded in E, and the group read of E goes to the prefetch while the pick is not yet known.
      - ``packet`` (``unpicked_head_lost_lanes``, 256 in 256 rounds), a listed miss
 
 Sixth review
