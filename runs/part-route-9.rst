@@ -1,7 +1,7 @@
 Partition route 9: the first layout of bench-8's RTL
 ====================================================
 
-The partition's RTL changed in c15979b and 8daf021. S1 prefetches under a lock, a choice cancelled for group debt swaps in the prefetched group, a dropped load's class loads its own choice at once, and the partition reports its lane picks on a new output, ``port_picked``, whose pin lies east of ``clk`` with the other pins to the top. The flow ran from synthesis in a clone of 8daf021 (``make part-grt THREADS=8``, then ``make part-final THREADS=8``). A top-only RTL change came later (36b8b80), and none of the partition's inputs changed after 8daf021. The routed database was signed off as the route left it (``signoff run signoff/dqs_part.toml -D part_variant=base -j 12``, part-signoff-10), and the repair stage was not run.
+The partition's RTL changed in c15979b and 8daf021. S1 prefetches under a lock, a choice cancelled for group debt swaps in the prefetched group, a dropped load's class loads its own choice at once, and the partition reports its lane picks on a new output, ``port_picked``, whose pin lies east of ``clk`` with the other pins to the top. The flow ran from synthesis in a clone of 8daf021 (``make part-grt THREADS=8``, then ``make part-final THREADS=8``). A top-only RTL change came later (36b8b80), and none of the partition's inputs changed after 8daf021. The routed database was signed off as the route left it (``signoff run signoff/dqs_part.toml -D part_variant=base -j 12``, part-signoff-10), and the repair stage ran after it (see below).
 
 Results
 -------
@@ -51,11 +51,24 @@ The five paths of the report start at ``s2_class[0]`` of port 2 and end in bit 5
 
 ``s2_class`` selects the class that S2 updates. It reaches its loads through two buffers in series with fanouts of 80 and 72 (0.19 ns), and the path then crosses the S2 update into the class node. The cached group's bits take the cancel's select at the end of that update, and c15979b added one more select there: the swap of a choice cancelled for group debt. That select waits for the group's debt check. Part-route-8's worst paths ended in the class nodes too (named ``class_view`` in that netlist), at -2.07 ps, so this change adds about 30 ps to them. We did not time a netlist without the swap, so this cause is reasoned from the path and the change, not measured.
 
+Repair stage
+------------
+
+``make part-repair PART_CORES=5`` ran afterwards on the sign-off run's parasitics, with Vt swaps alone, the stage's default. It swapped 12 cells. Its own report, on sign-off's extraction, gives::
+
+   repaired slow setup: worst -13.1 ps, total -69.9 ps
+   repaired slow hold: worst 22.2 ps, total 0.0 ps
+   repaired fast hold: worst 0.0 ps, total 0.0 ps
+   repaired endpoints below 0 at any corner: 8 setup, 0 hold
+   repaired max slew: 0 pins over the limit, worst 261.4 ps against 320.0 ps
+
+No sign-off run was made on the repaired database.
+
 What failed or was not run
 --------------------------
 
-- Setup misses by 32.3 ps, which the repair stage's Vt swaps are unlikely to close (they gained 7.4 ps in part-repair-11). The next layout is to compute the swap's select in S1, or to take the swap out. It is listed in signoff/pending.
+- Setup misses by 32.3 ps as routed, and by 13.1 ps on 8 endpoints after the Vt swaps. The next layout is to compute the swap's select in S1, or to take the swap out. It is listed in signoff/pending.
 - Hold at FF is met by 0.02 ps.
-- The repair stage, the partition's views, the top on the routed views, the class-7 ECO and flat timing were not run on this layout.
+- The sign-off of the repaired database, the partition's views, the top on the routed views, the class-7 ECO and flat timing were not run on this layout.
 
 The picture runs/dqs_part_routed.png is this layout.

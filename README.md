@@ -24,7 +24,7 @@ Two causes are not mended, so five runs fail:
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-The partition of the present RTL is routed with 0 violations (part-route-9): 36,227 cells, the same outline of 122.472 x 100.44 um, 61% utilization. It misses setup by 32.3 ps on 440 endpoints in sign-off's extraction. The worst paths run from the S2 class select into the cached group's bits, where the swap of a choice cancelled for group debt added a select. Its sign-off run on the routed database, without the repair stage, passes DRC, LVS, routing, equivalence, crossings, power (56.61 mW) and IR drop (0.94% and 0.96% of 1.0%), and hold is met by 0.02 ps at FF (part-signoff-10). The repair stage, the partition's views, the top on them, the class-7 ECO and flat timing have not been run on this layout. The top of the present RTL has only been built through global routing on the partition's clock-tree estimates: +1.2 ps, no overflow (top-grt-2, an estimate).
+The partition of the present RTL is routed with 0 violations (part-route-9): 36,227 cells, the same outline of 122.472 x 100.44 um, 61% utilization. It misses setup by 32.3 ps on 440 endpoints in sign-off's extraction. The worst paths run from the S2 class select into the cached group's bits, where the swap of a choice cancelled for group debt added a select. Its sign-off run on the routed database, without the repair stage, passes DRC, LVS, routing, equivalence, crossings, power (56.61 mW) and IR drop (0.94% and 0.96% of 1.0%), and hold is met by 0.02 ps at FF (part-signoff-10). Its repair stage's 12 Vt swaps leave -13.1 ps on 8 endpoints in the stage's own report, and that database was not signed off. The partition's views, the top on them, the class-7 ECO and flat timing have not been run on this layout. The top of the present RTL has only been built through global routing on the partition's clock-tree estimates: +1.2 ps, no overflow (top-grt-2, an estimate).
 
 The partition before these mends (RTL of commit 35c4290) was routed at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8). Vt swaps closed it at +5.3 ps, and 8 scan-enable pins of `u_cfg` stayed at 322.8 ps against 320 ps at FF (part-repair-11). Its sign-off run ended OPEN on the debt rows and that slew row (part-signoff-9). The class-7 ECO's edits passed equivalence on that layout (part-eco-9).
 
