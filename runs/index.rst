@@ -1208,7 +1208,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - top-grt-2.rst
    * - part-route-9, part-signoff-10
      - dqs_part
-     - detailed route of 8daf021 (bench-8's partition RTL), and sign-off of the routed database without its repair stage
+     - detailed route of 8daf021 (bench-8's partition RTL), sign-off of the routed database (part-signoff-10), and Vt swaps with sign-off of the repaired one (-14.3 ps on 8 endpoints, part-signoff-11)
      - -32.3
      - -5.48
      - +22.2 ps SS, +0.02 ps FF

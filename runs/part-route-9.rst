@@ -62,13 +62,13 @@ Repair stage
    repaired endpoints below 0 at any corner: 8 setup, 0 hold
    repaired max slew: 0 pins over the limit, worst 261.4 ps against 320.0 ps
 
-No sign-off run was made on the repaired database.
+The sign-off run on the repaired database (``signoff run signoff/dqs_part.toml -j 8``, part-signoff-11) ended ``SIGNOFF OPEN dqs_part (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, slack``. Setup is -14.3 ps on 8 of 11,134 endpoints, and the worst path now runs from the input ``rst_n`` to the enable of a class node's clock gate (``g_port[1].u_port/g_class[4].u_gate/ENA``). Hold is met by 0.02 ps at FF, power is 56.61 mW and IR drop 0.94% and 0.96%, and DRC, LVS, routing, slew and equivalence pass.
 
 What failed or was not run
 --------------------------
 
-- Setup misses by 32.3 ps as routed, and by 13.1 ps on 8 endpoints after the Vt swaps. The next layout is to compute the swap's select in S1, or to take the swap out. It is listed in signoff/pending.
+- Setup misses by 32.3 ps as routed, and by 14.3 ps on 8 endpoints after the Vt swaps (part-signoff-11). The next layout is to compute the swap's select in S1, or to take the swap out. It is listed in signoff/pending.
 - Hold at FF is met by 0.02 ps.
-- The sign-off of the repaired database, the partition's views, the top on the routed views, the class-7 ECO and flat timing were not run on this layout.
+- The partition's views, the top on the routed views, the class-7 ECO and flat timing were not run on this layout.
 
 The picture runs/dqs_part_routed.png is this layout.

@@ -24,7 +24,7 @@ Two causes are not mended, so five runs fail:
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-The partition of the present RTL is routed with 0 violations (part-route-9): 36,227 cells, the same outline of 122.472 x 100.44 um, 61% utilization. It misses setup by 32.3 ps on 440 endpoints in sign-off's extraction. The worst paths run from the S2 class select into the cached group's bits, where the swap of a choice cancelled for group debt added a select. Its sign-off run on the routed database, without the repair stage, passes DRC, LVS, routing, equivalence, crossings, power (56.61 mW) and IR drop (0.94% and 0.96% of 1.0%), and hold is met by 0.02 ps at FF (part-signoff-10). Its repair stage's 12 Vt swaps leave -13.1 ps on 8 endpoints in the stage's own report, and that database was not signed off. The partition's views, the top on them, the class-7 ECO and flat timing have not been run on this layout. The top of the present RTL has only been built through global routing on the partition's clock-tree estimates: +1.2 ps, no overflow (top-grt-2, an estimate).
+The partition of the present RTL is routed with 0 violations (part-route-9): 36,227 cells, the same outline of 122.472 x 100.44 um, 61% utilization. It misses setup by 32.3 ps on 440 endpoints in sign-off's extraction. The worst paths run from the S2 class select into the cached group's bits, where the swap of a choice cancelled for group debt added a select. Its sign-off run on the routed database, without the repair stage, passes DRC, LVS, routing, equivalence, crossings, power (56.61 mW) and IR drop (0.94% and 0.96% of 1.0%), and hold is met by 0.02 ps at FF (part-signoff-10). Its repair stage's 12 Vt swaps leave -14.3 ps on 8 endpoints, the worst from the input `rst_n` to a class node's clock gate, and the repaired database's sign-off run ends OPEN on the bench rows and that setup miss (part-signoff-11). The partition's views, the top on them, the class-7 ECO and flat timing have not been run on this layout. The top of the present RTL has only been built through global routing on the partition's clock-tree estimates: +1.2 ps, no overflow (top-grt-2, an estimate).
 
 The partition before these mends (RTL of commit 35c4290) was routed at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8). Vt swaps closed it at +5.3 ps, and 8 scan-enable pins of `u_cfg` stayed at 322.8 ps against 320 ps at FF (part-repair-11). Its sign-off run ended OPEN on the debt rows and that slew row (part-signoff-9). The class-7 ECO's edits passed equivalence on that layout (part-eco-9).
 
@@ -34,7 +34,7 @@ The table gives the specification's targets against what has been measured, with
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition -32.3 ps, open (part-signoff-10); partition +5.3 ps (old, part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-10, part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition -32.3 ps routed, -14.3 ps after Vt swaps, open (part-signoff-10, part-signoff-11); partition +5.3 ps (old, part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-10, part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
 | hold at SS and FF | met | partition +22.2 ps SS, +0.02 ps FF (part-signoff-10); partition +27.0 ps SS, +4.9 ps FF (old, part-signoff-9); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
 | grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.152 with six-cell frames and 6.055 with 36-cell frames (debt cause) | the same | bench `packet` (bench-8), debt-4 to debt-6 |
