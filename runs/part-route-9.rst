@@ -34,7 +34,7 @@ Results
      - 60.8%
      - 7,215 um2, 61%
 
-The sign-off run (part-signoff-10) ended FAIL on slack, on electrical, whose pending row for the former layout's scan-enable slew found nothing to excuse, and on record, whose figures were those of part-signoff-9. These checks passed: DRC, LVS, routing, placement, grid, macros, equivalence (``equiv`` and ``rtl``), crossings, constraints, clocks, corners and parasitics. Power was 56.61 mW and static IR drop 0.94% on VDD and 0.96% on VSS against the partition's 1.0%. bench, coverage, mutants and gatesim were OPEN on the rows of signoff/pending. The run had no ``../shared`` beside its clone, so its lock check was not made (N/A). A second run with ``--record``, in the same clone with the lock beside it and with the pending list changed (the former slew row removed, a setup row added), ended ``SIGNOFF OPEN dqs_part (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack``, and its figures are the partition's rows of runs/signoff.csv.
+The sign-off run (part-signoff-10) ended FAIL on slack, on electrical, whose pending row for the former layout's scan-enable slew found nothing to excuse, and on record, whose figures were those of part-signoff-9. These checks passed: DRC, LVS, routing, placement, grid, macros, equivalence (``equiv`` and ``rtl``), crossings, constraints, clocks, corners and parasitics. Power was 56.61 mW and static IR drop 0.94% on VDD and 0.96% on VSS against the partition's 1.0%. bench, coverage, mutants and gatesim were OPEN on the rows of signoff/pending. The clone had no copy of the locked limits beside it, so the run made no lock check (N/A). A second run with ``--record``, in the same clone with the lock beside it and with the pending list changed (the former slew row removed, a setup row added), ended ``SIGNOFF OPEN dqs_part (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, slack``, and its figures are the partition's rows of runs/signoff.csv.
 
 The worst paths
 ---------------
