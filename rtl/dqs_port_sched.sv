@@ -70,6 +70,7 @@ module dqs_port_sched
   logic [1:0]                     s2_prefetch;
   logic                           s2_prefetch_valid;
   logic                           s2_prefetch_eligible;
+  logic                           s2_group_owes;
 
   logic                           aux_correction;
   logic                           aux_fill;
@@ -214,6 +215,22 @@ module dqs_port_sched
   assign group_candidates = (group_round[choice_class] ? chosen.group_active : chosen.group_active & ~chosen.group_spent) & other_groups;
   assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, choice_group + 2'd1}));
 
+  // group debt ahead of S2
+  // The swap of a grant cancelled for group debt takes its select from this flag, which S1 makes
+  // from the same group node as the choice, so that S2's own debt check stays off the cache's
+  // select. A correction applied between S1 and S2 can raise the deficit, and the flag then
+  // swaps a group that is not in debt. The cache holds no state of its own, so such a swap costs
+  // only a load.
+  logic [DEFICIT_WIDTH-1:0] choice_group_deficit;
+  logic                     choice_group_owed;
+  logic                     choice_group_spent;
+  logic                     choice_group_owes;
+
+  assign choice_group_deficit = choice_loaded ? group_word.deficit : chosen.cache_node.deficit;
+  assign choice_group_owed = choice_loaded ? group_word.owed : chosen.cache_node.owed;
+  assign choice_group_spent = chosen.group_spent[choice_group] && !group_round[choice_class];
+  assign choice_group_owes = choice_group_owed && !choice_group_spent && negative(choice_group_deficit + quantum_bytes(group_quanta[choice_class]) - 1'b1);
+
   // EVENT SLOTS
   // Events come before grants, so that each takes effect at a fixed time. A correction reads the nodes in the cycle it arrives if the port is not ready then, else in the next, in which the port is held back. A head event that arrives or waits while the read port is free has it load the head's group, and is applied with that load, so only an S2 can delay it, and by one cycle. A profile write or a node read holds the port back until it gets a slot, since a port granted every second cycle under events every second cycle would leave it no slot.
   logic       head_arriving;
@@ -334,6 +351,7 @@ module dqs_port_sched
     s2_prefetch <= prefetch_group;
     s2_prefetch_valid <= other_groups != '0;
     s2_prefetch_eligible <= group_candidates != '0;
+    s2_group_owes <= choice_group_owes;
     aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {fill_group, 3'd0};
     aux_credit <= correction_now ? -arriving_field : -head_field;
   end
@@ -629,7 +647,7 @@ module dqs_port_sched
       class_update = selected;
       class_update.group_spent = group_spent_base | (group_debt ? group_bit : '0);
       class_update.cache_node = group_cancelled;
-      if (group_debt && s2_prefetch_eligible) begin
+      if (s2_group_owes && s2_prefetch_eligible) begin
         class_update.cache_group = s2_prefetch;
         class_update.cache_node = group_word;
       end
@@ -638,8 +656,15 @@ module dqs_port_sched
     end
   end
 
-  // One reset term serves all eight classes, whose gates open during reset.
-  assign class_input = rst_n ? class_update : '0;
+  // The class nodes clear one cycle after the port, from a registered copy of rst_n, because the
+  // input's budget leaves too little time for its tree to reach the clock gate enables. The walker
+  // runs in that cycle, so no class write is lost.
+  logic class_reset;
+
+  always_ff @(posedge clk)
+    class_reset <= !rst_n;
+
+  assign class_input = class_reset ? '0 : class_update;
 
   // PORT NEXT STATE
   logic [CLASSES-1:0] class_active_next;
@@ -698,7 +723,7 @@ module dqs_port_sched
 
     dqs_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((class_written && selected_class == index) || !rst_n),
+      .enable      ((class_written && selected_class == index) || class_reset),
       .test_enable (scan_en),
       .gated_clk   (class_clk)
     );
