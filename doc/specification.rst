@@ -218,7 +218,7 @@ Grant loop
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
 - In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice. That group debt is found in S1 from the node that the choice reads, so that S2's debt check stays off the cache's select. A correction applied between S1 and S2 can leave the group out of debt, and the swap then costs a load and changes no node.
 
 A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle.
 
@@ -229,7 +229,7 @@ A group load reads the group macro in a cycle in which the port is not ready (of
 
 After a locked packet the port does not wait for a group. When its next choice lies in another group of the locked class, the prefetch made under the lock is swapped in by the last cell's S2. A head event for another group of the locked class is applied during the lock without installing its load, so the prefetch sees its group. A head event that arrives in the last cell's S2 loads its group there, and the load is installed in the next cycle if the class chooses that group, because the lock is released by then.
 
-The lane pick takes the first ready port at or after its pointer for lane 0 and the next one for lane 1, and moves the pointer one past the last port picked. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
+The lane pick first takes the ready ports that were picked two cycles before, and then the other ready ports. Within each set it goes in round-robin order, from its pointer for lane 0 and from one past lane 0's port for lane 1, and it moves the pointer one past the last port picked. At most two ports were picked two cycles before, so a port that is ready every second cycle keeps that rate beside ports that their shapers release in other cycles. A ready port that was picked in neither of the two previous cycles gets a lane within two cycles, because a port is never picked in two cycles in a row. Both commands of a cycle leave the partition in one registered word. A grant cancelled for debt leaves its lane empty, and the top's relay register moves a lone lane 1 command to lane 0, which keeps the debt decision off the partition's lane multiplexers.
 
 Write-back and bypass
 ~~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +259,7 @@ Every event leaves the buffer within two cycles of arriving, and the QM sends a 
 Reset and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. While ``rst_n`` is low, the port node, the class nodes and every class's cache are cleared, so each cache holds group 0 with every field zero, which is the word that the walker writes. The partition's ``ready`` output rises when all four walkers have finished.
+After ``rst_n`` a walker in each port writes zero to all 32 group words and all 128 queue words, which takes 128 cycles. Every queue is then inactive with a zero deficit and profile 0. While ``rst_n`` is low the port node is cleared. The class nodes and every class's cache are cleared one cycle later, from a flop of ``rst_n``, because the reset input's budget leaves its tree too little time to reach the class nodes' clock gates. Each cache then holds group 0 with every field zero, which is the word that the walker writes. No class node is written in that cycle, since the walker runs. The partition's ``ready`` output rises when all four walkers have finished.
 
 Protocol and pipeline models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,7 +426,7 @@ Clocks, resets and test
 
 ``clk`` (850 MHz) enters at mid-north and runs along the north strip to each partition's clock pin at the center of its north edge and to the top's register groups. The top's sinks are delayed to the partitions' internal insertion delay, so that skew across the boundary stays small. ``aclk`` (425 MHz) is divided from ``clk`` outside the block with its rising edges aligned, so the AXI slave and the registers are timed as one synchronous system. It enters on the west edge and is balanced to ``clk`` at the AXI registers.
 
-``rst_n`` and ``arst_n`` are asserted and released asynchronously at the pins. Each passes through a two-stage synchronizer in its own domain, for assertion and release alike, and only the synchronizer's output drives the synchronous resets of the logic. A reset therefore acts two cycles after the pin falls, and every register sees it on the same edge. ASAP7 scan flops have no reset pin, which is a further reason for synchronous resets.
+``rst_n`` and ``arst_n`` are asserted and released asynchronously at the pins. Each passes through a two-stage synchronizer in its own domain, for assertion and release alike, and only the synchronizer's output drives the synchronous resets of the logic. A reset therefore acts two cycles after the pin falls, and every register sees it on the same edge, except the partition's class nodes, which see it one edge later (see Reset and initialization). ASAP7 scan flops have no reset pin, which is a further reason for synchronous resets.
 
 Registers with a common enable sit behind clock gates (``dqs_clock_gate``, an ICG with its test enable on ``scan_en``). The design has full scan: 8 chains per partition and 4 in the top (three on ``clk`` and one on ``aclk``), each of at most 800 flops, none ending on a synchronizer stage. In shift mode both clocks run at 100 MHz with ``scan_en`` at 1.
 
