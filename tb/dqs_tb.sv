@@ -816,7 +816,10 @@ module dqs_tb;
         egress.ample_mark = 12;
         egress.drain_percent = 35;
       end
-      "egress": foreach (egress.places[port]) egress.places[port] = 1 + port % 3;
+      "egress": begin
+        foreach (egress.places[port]) egress.places[port] = 1 + port % 3;
+        max_cycles = 100000;
+      end
       default: ;
     endcase
   endfunction
@@ -1812,6 +1815,9 @@ module dqs_tb;
     real rate = real'(SHAPE_TEST_RATE) / 65536.0;
     real excess = -1000.0;
 
+    // Drawn before any traffic, so that they follow from the seed alone and not from the design.
+    draw_random_shapers();
+
     // one to three places
     for (int port = 0; port < 16; port++) repeat (6) qm.add_packet((port << 8) | 8'h11, 1 + random_below(256));
     drain(2000);
@@ -1875,6 +1881,7 @@ module dqs_tb;
 
     shaper_beside_busy_ports(0);
     shaper_beside_busy_ports(5);
+    unshaped_beside_shaped_ports();
   endtask
 
   // SHAPER BESIDE BUSY PORTS
@@ -1910,6 +1917,117 @@ module dqs_tb;
     if (measured < rate - 0.002)
       fail($sformatf("port %0d runs at %.4f cells per cycle beside busy ports with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
                      BUSY_SHAPED_PORT, measured, BUSY_SHAPE_RATE, burst, rate));
+    drain(4000);
+    backlog_queue.delete();
+    backlog_period = 4;
+    egress.set_return_delay(0, 0);
+  endtask
+
+  // UNSHAPED PORT BESIDE SHAPED PORTS
+  // Three ports of a partition are shaped below 0.5 cells per cycle and the fourth is not. All four
+  // hold two packets of 1 to 8 cells in queues 0, 2, 4 and 6 of group 0 of classes 0 to 6, with no
+  // QM turnaround. Their demand leaves the two lanes room, so the unshaped port must get a lane
+  // every second cycle and each shaped port its rate. A port picked every second cycle gets exactly
+  // half of the window's cycles, and one cell is allowed for the window's ends. A shaped port may
+  // fall short of its rate by 0.002 cells per cycle, as beside busy ports.
+  localparam int unsigned THIRD_RATES [4] = '{21845, 0, 21845, 21845};  // by port of the partition, 0 is off
+  localparam int unsigned THIRD_BURSTS [4] = '{0, 0, 0, 0};
+  localparam int unsigned MIXED_RATES [4] = '{27806, 0, 21581, 5890};
+  localparam int unsigned MIXED_BURSTS [4] = '{0, 0, 22, 13};
+  localparam int unsigned RANDOM_SETTINGS = 3;
+  localparam int unsigned UNSHAPED_WINDOW = 6000;
+  int          random_part [RANDOM_SETTINGS];
+  int          random_unshaped [RANDOM_SETTINGS];  // port of the partition
+  int unsigned random_rates [RANDOM_SETTINGS][4];
+  int unsigned random_bursts [RANDOM_SETTINGS][4];
+  int unsigned random_off_rate [RANDOM_SETTINGS];  // the unshaped port's rate before it is turned off
+
+  // Shaped rates lie between 0.0625 and 0.5 cells per cycle, and SHAPE_BURST between 0 and 40.
+  function automatic void draw_random_shapers();
+    for (int index = 0; index < RANDOM_SETTINGS; index++) begin
+      random_part[index] = random_below(4);
+      random_unshaped[index] = random_below(4);
+      random_off_rate[index] = 4096 + random_below(28672);
+      for (int offset = 0; offset < 4; offset++) begin
+        random_rates[index][offset] = offset == random_unshaped[index] ? 0 : 4096 + random_below(28672);
+        random_bursts[index][offset] = random_below(41);
+      end
+    end
+  endfunction
+
+  // The unshaped port of a random setting is shaped first and turned off before the traffic.
+  task automatic unshaped_beside_shaped_ports();
+    unshaped_beside_shaped("shaper_unshaped_thirds", 1, 1, THIRD_RATES, THIRD_BURSTS, 0);
+    unshaped_beside_shaped("shaper_unshaped_mixed", 1, 1, MIXED_RATES, MIXED_BURSTS, 0);
+    for (int index = 0; index < RANDOM_SETTINGS; index++)
+      unshaped_beside_shaped($sformatf("shaper_unshaped_random_%0d", index), random_part[index], random_unshaped[index],
+                             random_rates[index], random_bursts[index], random_off_rate[index]);
+  endtask
+
+  task automatic unshaped_beside_shaped(string label, int part, int unshaped, int unsigned rates [4],
+                                        int unsigned bursts [4], int unsigned off_rate);
+    int open_port = part * 4 + unshaped;
+    real measured;
+
+    // settings after a core reset
+    foreach (egress.places[port]) egress.places[port] = 64;
+    egress.set_return_delay(1, 2);
+    backlog_queue.delete();
+    pulse_core_reset(8);
+    for (int offset = 0; offset < 4; offset++)
+      if (rates[offset] != 0) set_shaper(part * 4 + offset, rates[offset], bursts[offset]);
+    if (off_rate != 0) begin
+      set_shaper(open_port, off_rate, bursts[unshaped]);
+      set_shaper(open_port, 0, bursts[unshaped]);
+    end
+
+    // traffic
+    for (int port = part * 4; port < part * 4 + 4; port++)
+      for (int class_index = 0; class_index < 7; class_index++)
+        for (int index = 0; index < 8; index += 2) begin
+          int qid = (port << 8) | (class_index << 5) | index;
+          backlog_queue.push_back(qid);
+          queue_mix[qid] = 10;
+        end
+    qm.turnaround_min = 0;
+    qm.turnaround_max = 0;
+    backlog_depth = 2;
+    backlog_period = 1;
+    backlog_on = 1;
+    fill_backlog();
+    wait_cycles(1000);
+    checks.open_window();
+    wait_cycles(UNSHAPED_WINDOW);
+    checks.close_window();
+
+    // A random setting's partition changes with the seed, so its figure is named by its index.
+    measured = checks.window_rate(open_port, open_port);
+    if (off_rate != 0)
+      $display("FIGURE %s %.4f", label, measured);
+    else
+      for (int port = part * 4; port < part * 4 + 4; port++)
+        $display("FIGURE %s_port_%0d %.4f", label, port, checks.window_rate(port, port));
+    $display("egress: %s, port %0d unshaped, %0d cells in %0d cycles, %.4f cells per cycle", label, open_port,
+             checks.window_grants[open_port], checks.window_cycles, measured);
+    if (measured < 0.5 - 1.0 / real'(checks.window_cycles))
+      fail($sformatf("%s: unshaped port %0d runs at %.4f cells per cycle beside shaped ports of its partition, expected 0.5",
+                     label, open_port, measured));
+    for (int offset = 0; offset < 4; offset++) begin
+      int port = part * 4 + offset;
+      real rate = real'(rates[offset]) / 65536.0;
+      if (rates[offset] == 0) continue;
+      $display("egress: %s, port %0d at SHAPE_RATE %0d (%.4f) and SHAPE_BURST %0d runs at %.4f cells per cycle",
+               label, port, rates[offset], rate, bursts[offset], checks.window_rate(port, port));
+      if (checks.window_rate(port, port) < rate - 0.002)
+        fail($sformatf("%s: port %0d runs at %.4f cells per cycle with SHAPE_RATE %0d and SHAPE_BURST %0d, expected %.4f",
+                       label, port, checks.window_rate(port, port), rates[offset], bursts[offset], rate));
+    end
+
+    // The shapers are turned off for the drain, because the slowest ones would not empty their
+    // ports within its limit.
+    backlog_on = 0;
+    for (int offset = 0; offset < 4; offset++)
+      if (rates[offset] != 0) set_shaper(part * 4 + offset, 0, 16);
     drain(4000);
     backlog_queue.delete();
     backlog_period = 4;
