@@ -450,6 +450,25 @@ module dqs_port_sched
   assign queue_node = s2_queue[0] ? queue_word[63:32] : queue_word[31:0];
   assign last_cell = queue_node.head_eop || queue_node.head_field == '0;
   assign charge = queue_node.head_eop && queue_node.head_field != '0 ? {1'b0, queue_node.head_field} : 9'd256;
+
+  // queue debt by profile
+  // The debt test runs for all 16 profiles beside the bypass, and the queue's profile then picks
+  // one result. The profile and the deficit arrive together from the macro, and a quantum taken
+  // first through the profile's multiplexer put the adder behind it on the path to the cancel.
+  // The deficit plus the quantum, less one, is negative exactly when the deficit's upper 12 bits,
+  // less one unless a lower bit is set, plus the quantum's units are.
+  logic [11:0] deficit_upper;
+  logic [15:0] queue_debt_by_profile;
+
+  assign deficit_upper = queue_node.deficit[5:0] != '0 ? queue_node.deficit[17:6] : queue_node.deficit[17:6] - 12'd1;
+
+  always_comb
+    for (int profile = 0; profile < 16; profile++) begin
+      logic [11:0] upper_sum;
+      upper_sum = deficit_upper + 12'(queue_units[profile]);
+      queue_debt_by_profile[profile] = upper_sum[11];
+    end
+
   assign queue_quantum = {4'd0, queue_units[queue_node.profile], 6'd0};
 
   // charges
@@ -473,7 +492,7 @@ module dqs_port_sched
   assign class_spent_now = negative(class_refilled + ~DEFICIT_WIDTH'(charge));
 
   // A node still in debt after its quantum cancels the grant unless the port is locked. Every owed node of the choice keeps its quantum, the nodes in debt stay spent and owed, and the pointers stay. A group in debt gives the cache to the prefetched group when that group is eligible, since it is then the class's next choice.
-  assign queue_debt = queue_refill && negative(queue_node.deficit + queue_quantum - 1'b1);
+  assign queue_debt = queue_refill && queue_debt_by_profile[queue_node.profile];
   assign group_debt = group_refill && negative(selected.cache_node.deficit + quantum_bytes(group_quanta[s2_class]) - 1'b1);
   assign class_debt = class_refill && negative(selected.deficit + quantum_bytes(class_quanta[s2_class]) - 1'b1);
   assign cancel = !lock_valid && (queue_debt || group_debt || class_debt);
