@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node), and a sixth one of the lock prefetch, the swap at a choice cancelled for debt, the load after a dropped load and the shaper's ceiling from picks made. Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made. The sixth review's findings are still open, and its fix column gives the change to make. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node), a sixth one of the lock prefetch, the swap at a choice cancelled for debt, the load after a dropped load and the shaper's ceiling from picks made, and a seventh one of the lane pick's order, the class nodes' registered reset, the cancel swap's select from S1 and the queue debt test by profile. Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made. The sixth review's findings are still open, and its fix column gives the change to make. The seventh review's findings are open as well, and its fix column gives the change to make. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review
 ------------
@@ -311,3 +311,35 @@ The sixth review covered the S1 prefetch under a lock with the swap in the S2 of
      - low
      - None in the RTL beyond the design change that R5-7 keeps. The phase judges every idle lane, so events fails until that change is made, and it is listed in signoff/pending.
      - ``events`` (random_heads_idle_lanes 2)
+
+Seventh review
+--------------
+
+The seventh review covered four changes made after the sixth (commits 8c15ba6 to 99f150a): the lane pick that takes the ports picked two cycles before ahead of the round robin, the class nodes and their clock-gate enables cleared from a flop of ``rst_n`` one cycle after the rest of the port, the swap of a grant cancelled for group debt with its select made in S1 (``s2_group_owes``), and the queue debt test made for all 16 profiles on the deficit's upper 12 bits. The review read the requirements, the specification (Rates, Deficits, Grant loop, Events, Reset and initialization, Protocol and pipeline models), the interface and the RTL of the lane pick, the port scheduler, the write-back pipeline, the configuration registers and the partition, and worked the cases below cycle by cycle.
+
+The bench (tests/run_bench.sh, built with two threads) was run on seed 1 at 99f150a, at 7d9678c, and at 99f150a with either unit taken back from 7d9678c, and the ECO's list was run at 99f150a. At 99f150a packet, pause, core_reset and drr fail on their listed misses and the other eight runs pass, events among them, which failed at 7d9678c. With the port scheduler of 7d9678c the four runs fail with the same check counts (56,739, 1,006, 712 and 635), so every change in the bench's results comes from the lane pick. The class-7 patch applies without fuzz, and on the ECO's list the same four runs fail while events and class7 pass. ``make xprop`` passes. The port scheduler of 99f150a was run beside that of 7d9678c in a directed testbench with random events, corrections, packets of up to 255 cells, quantum writes, ``PORT_MODE`` changes, profile writes, node reads and one-cycle ``rst_n`` pulses (30 runs of 400,000 cycles). Every difference between the two came within three cycles of a cancelled grant whose swap select differed from S2's own group debt, after a correction applied in S1 (34 times, the case that Grant loop states) or after a group quantum written for S2 (120 times, one of them unforced, R7-1). In the same runs the cache equalled every macro read of its group (964,417 checks), the queue debt equalled the former test at every S2 (3,589,809), and the class nodes equalled those of 7d9678c from the cycle after the delayed clear on, through 19,894 one-cycle resets. The queue debt arithmetic was also compared with the former test for every 18-bit deficit and every quantum of 0 to 255 units, which includes the exact multiples of 64 and both ends of the range, and no result differed. The core_reset run was repeated with every core reset cut to a one-cycle pulse, on seeds 1 to 3, at 99f150a and with both units of 7d9678c, and both fail on the same kinds of checks as the unchanged run. A model of ports (unshaped, shaped by a token bucket of depth 5, or not ready in random cycles) was run against both lane picks. No cycle broke the pick's rules or the two-cycle bound of Grant loop. Every unshaped port got 0.5 cells per cycle and every shaped port its rate in every mix of 2 to 4 busy ports that was tried, where the former pick left an unshaped port at 0.45 beside three ports shaped at 0.45. A port that is not ready in a random 20% of cycles, as under corrections or loads, now gets a smaller share (0.40 against 0.43 cells per cycle beside two unshaped ports), and its partition fills 1.80 lanes per cycle against 1.82, which breaks no stated rule. In the packet run on seeds 1 to 4 the grants per cycle with six-cell frames lie within 0.011 of those of the former pick. No fault was found in the delayed clear, since the walker runs in its cycle and no class node is written then, nor in the queue debt test, nor in the lane pick's own rules. No flow was run, so the timing that the changes aim at (the reset tree to the class gates, the cancel's select and the queue debt path) was not checked, and the Murphi models were not rerun. The directed testbenches and the bench copies are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R7-1
+     - A write to ``GROUP_Q`` that reaches the port between S1 and S2 changes the quantum of S2's debt test but not the swap select, which S1 made with the old quantum. In the directed testbench (seed 1, cycle 1420) group 1 of class 0 stands at -1,833 bytes with a group quantum of 30 units (1,920 bytes), so S1 finds no debt. The quantum is written to 16 units for S2, which cancels the grant for group debt while group 0 is eligible. 7d9678c hands the cache to group 0 and the port is ready in the next cycle. 99f150a keeps the spent group 1 cached, the port is not ready in that cycle while its load ahead of need reads group 0, and it is ready one cycle later. A quantum raised in the same window swaps without debt, as a correction does (seed 401, cycle 774, 22 units raised to 255 at -9,125 bytes). Grant loop names only the correction.
+     - low
+     - S2 is to take the group quantum from a flop loaded in S1 beside ``s2_group_owes``, so that the flag and S2's debt test see one quantum. The interface allows either quantum for a grant picked between the write and its response, and the change also takes the quantum's multiplexer out of S2. Otherwise Grant loop is to state the case and its lost cycle.
+     - none
+   * - R7-2
+     - The specification's Units table still gives the job of ``dqs_lane_pick`` as a round-robin pick of two ready ports, while Grant loop now takes the ports picked two cycles before first.
+     - low
+     - The table is to name the order of Grant loop.
+     - none (document)
+   * - R7-3
+     - With the new order the packet run's unpicked_head and dropped_load phases no longer set up their case. On seed 1 at 99f150a they report "no rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2" and "no rounds with port 4j picked alone in P3, left out of P5 and picked in P6", against 256 and 124 rounds with the former pick, because port 4j, picked in P0, now goes first in P0+2. Their figures read 0, and the packet run fails anyway, so the loss is easy to miss. The limit that unpicked_head measures remains. In a copy of the bench in which the pause of port 4j's class 2 ends in the cycle in which ports 4j+1 and 4j+2 are picked for the second time, and the class-1 head arrives then, port 4j is left out beside the two ports picked two cycles before and its choice moves to a group that it does not hold. 64 lanes idled in 64 rounds (16 on each partition) at the first pick that sees the head, and none with the head one cycle earlier or later. The events run's random_heads phase finds no idle lane on seeds 1 to 3 (2 on each with the former pick), so the figures that signoff/pending gives for these misses are no longer those of the bench.
+     - medium
+     - The two phases are to be set up for the new order, for example by holding port 4j off with its class-2 pause as in the copy, and signoff/pending is to take their new figures. The listed miss of Events stays.
+     - ``packet`` (unpicked_head and dropped_load phases, to be set up again), ``events``
