@@ -331,12 +331,12 @@ The bench (tests/run_bench.sh, built with two threads) was run on seed 1 at 99f1
    * - R7-1
      - A write to ``GROUP_Q`` that reaches the port between S1 and S2 changes the quantum of S2's debt test but not the swap select, which S1 made with the old quantum. In the directed testbench (seed 1, cycle 1420) group 1 of class 0 stands at -1,833 bytes with a group quantum of 30 units (1,920 bytes), so S1 finds no debt. The quantum is written to 16 units for S2, which cancels the grant for group debt while group 0 is eligible. 7d9678c hands the cache to group 0 and the port is ready in the next cycle. 99f150a keeps the spent group 1 cached, the port is not ready in that cycle while its load ahead of need reads group 0, and it is ready one cycle later. A quantum raised in the same window swaps without debt, as a correction does (seed 401, cycle 774, 22 units raised to 255 at -9,125 bytes). Grant loop names only the correction.
      - low
-     - S2 is to take the group quantum from a flop loaded in S1 beside ``s2_group_owes``, so that the flag and S2's debt test see one quantum. The interface allows either quantum for a grant picked between the write and its response, and the change also takes the quantum's multiplexer out of S2. Otherwise Grant loop is to state the case and its lost cycle.
+     - S2 is to take the group quantum from a flop loaded in S1 beside ``s2_group_owes``, so that the flag and S2's debt test see one quantum. The interface allows either quantum for a grant picked between the write and its response, and the change also takes the quantum's multiplexer out of S2. Until that change, Grant loop states the case and its lost cycle.
      - none
    * - R7-2
      - The specification's Units table still gives the job of ``dqs_lane_pick`` as a round-robin pick of two ready ports, while Grant loop now takes the ports picked two cycles before first.
      - low
-     - The table is to name the order of Grant loop.
+     - The Units table now names the order of Grant loop.
      - none (document)
    * - R7-3
      - With the new order the packet run's unpicked_head and dropped_load phases no longer set up their case. On seed 1 at 99f150a they report "no rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2" and "no rounds with port 4j picked alone in P3, left out of P5 and picked in P6", against 256 and 124 rounds with the former pick, because port 4j, picked in P0, now goes first in P0+2. Their figures read 0, and the packet run fails anyway, so the loss is easy to miss. The limit that unpicked_head measures remains. In a copy of the bench in which the pause of port 4j's class 2 ends in the cycle in which ports 4j+1 and 4j+2 are picked for the second time, and the class-1 head arrives then, port 4j is left out beside the two ports picked two cycles before and its choice moves to a group that it does not hold. 64 lanes idled in 64 rounds (16 on each partition) at the first pick that sees the head, and none with the head one cycle earlier or later. The events run's random_heads phase finds no idle lane on seeds 1 to 3 (2 on each with the former pick), so the figures that signoff/pending gives for these misses are no longer those of the bench.

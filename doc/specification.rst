@@ -102,7 +102,7 @@ Units
    * - ``dqs_evt_in``
      - registers the 168-bit status bus and passes each of its four ports the event addressed to it
    * - ``dqs_lane_pick``
-     - picks two different ready ports per cycle by round robin and moves its pointer in the same cycle
+     - picks two different ready ports per cycle, those picked two cycles before first and then by round robin, and moves its pointer in the same cycle
    * - ``dqs_port_sched`` (x4)
      - one port: port node and 8 class nodes in flops, cached group nodes, grant decision, write-back pipeline with bypass, one-entry event buffer, walker
    * - ``dqs_cmd_out``
@@ -218,7 +218,7 @@ Grant loop
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
 - In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice. That group debt is found in S1 from the node that the choice reads, so that S2's debt check stays off the cache's select. A correction applied between S1 and S2 can leave the group out of debt, and the swap then costs a load and changes no node.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice. That group debt is found in S1 from the node that the choice reads, so that S2's debt check stays off the cache's select. A correction applied between S1 and S2, or a ``GROUP_Q`` write that reaches the port then, can make S1's finding differ from S2's debt check. The swap then either hands over a group that is not in debt or keeps a group in debt cached. Either way it changes no node, and the port waits one cycle for a load.
 
 A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle.
 
