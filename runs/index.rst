@@ -1216,6 +1216,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (DRC and LVS passed)
      - 36,219 synthesized, 7,215 um2 at 61%, outline 122.5 x 100.4 um
      - part-route-9.rst
+   * - debt-7
+     - dqs_part
+     - RTL testbench and detailed placement, a node in debt sits out one round and the choice never finds one (not taken: the rule forgives debt beyond one quantum and the model was changed with it)
+     - -71.1
+     - -12.6
+     - 
+     - 
+     - 
+     - 39,834 synthesized (36,764 on 3ec7c3e, -161.7 ps and -160.2 ns there); packet 8.000 and 8.000 grants per cycle, 11 of 12 runs on both lists against the changed model, seeds 1 to 4
+     - debt-7.rst
 
 Cell counts
 -----------

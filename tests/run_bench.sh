@@ -3,10 +3,14 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 design=${DESIGN:-design.json}
+seed=${SEED:-1}
+jobs=${BENCH_JOBS:-4}
 out=build/bench
 [[ "$design" == design.json ]] || out=build/bench/$(basename "$design" .json)
 [[ -f "$design" || "$design" == design.json ]] || { echo "no design file $design"; exit 1; }
-mkdir -p "$out/runs"
+runs=$out/runs
+[[ "$seed" == 1 ]] || runs=$out/runs_seed$seed
+mkdir -p "$runs"
 period_ns=1.176
 bench_files=(model/dqs_ref_model.sv tb/dqs_tb_pkg.sv tb/dqs_qm_model.sv tb/dqs_egress_model.sv
              tb/dqs_fifo_follower.sv tb/dqs_checker.sv tb/dqs_axi_master.sv tb/dqs_tb.sv)
@@ -35,7 +39,7 @@ for macro in model/macros/*.v; do
 done
 
 # BUILD
-verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module dqs_tb \
+verilator --binary --timing -j "$jobs" -Wno-fatal --timescale 1ns/1ps --top-module dqs_tb \
   -Mdir "$out/obj" -o dqs_tb "${rtl_files[@]}" "${bench_files[@]}" > "$out/build.log" 2>&1 || {
   grep -m 20 -E '%Error' "$out/build.log" || tail -20 "$out/build.log"
   echo "bench build failed"
@@ -48,11 +52,11 @@ passed=0
 failed=0
 for entry in "${plusargs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  log="$out/runs/$name.log"
+  log="$runs/$name.log"
   start=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  timeout 120 "$out/obj/dqs_tb" $entry "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+  timeout 120 "$out/obj/dqs_tb" $entry "+period_ns=$period_ns" "+seed=$seed" > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -v -E '^(- |FIGURE )' "$log" | grep -v '^\s*$' | tail -1 || true)
   echo "== $name ($(printf '%.1f' "$seconds") s, exit $status)"
