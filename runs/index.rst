@@ -1226,6 +1226,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 39,834 synthesized (36,764 on 3ec7c3e, -161.7 ps and -160.2 ns there); packet 8.000 and 8.000 grants per cycle, 11 of 12 runs on both lists against the changed model, seeds 1 to 4
      - debt-7.rst
+   * - top-grt-3
+     - dqs_top
+     - global route on the partition's clock-tree estimates of part-route-10's flow, outline 125.496 x 102.870 um (an estimate)
+     - -4.6
+     - -0.005
+     - +17.7 ps SS, +6.1 ps FF
+     - 0
+     - 
+     - 25,134, die 552.96 x 127.44 um
+     - top-grt-3.rst
 
 Cell counts
 -----------
