@@ -1133,27 +1133,33 @@ module dqs_tb;
   endtask
 
   // Each partition's port 4j serves class 2 from one long packet, and ports 4j+1 and 4j+2 serve
-  // one-cell packets of class 0. In each round the bench pauses all three, sends port 4j one cell
-  // of class 0, so that it is picked alone in pick P0 and its class pointer stops on class 1, and
-  // releases the pauses for pick P0+2. Ports 4j+1 and 4j+2 then take both lanes of P0+2 ahead of
-  // port 4j, which is ready and not picked when a head event for a group of class 1 that the class
-  // does not hold leaves dqs_evt_in. That head makes class 1 the choice from P0+3, and the lane
-  // that port 4j leaves idle then is the phase's figure. The times follow from the pins: a pause
-  // counts for the pick two cycles after it is on the pins, and a head for the picks from four.
+  // one-cell packets of class 0. In each round the bench pauses all three and sends port 4j one cell
+  // of class 0, so that it is picked alone in pick P0 and its class pointer stops on class 1. Ports
+  // 4j+1 and 4j+2 are released for P0+1 and class 2 of port 4j for P0+3. The lane pick takes the
+  // ports that it picked two cycles before ahead of the others, so ports 4j+1 and 4j+2 take both
+  // lanes of P0+3 while port 4j is ready and not picked, and a head event for a group of class 1 that
+  // the class does not hold leaves dqs_evt_in in that cycle. That head makes class 1 the choice from
+  // P0+4, and the lane that port 4j leaves idle then is the phase's figure. The times follow from the
+  // pins: a pause counts for the pick two cycles after it is on the pins, and a head for the picks
+  // from four.
   task automatic at_pins(longint pins_cycle);
     do @(posedge clk); while (cycle < pins_cycle - 1);
   endtask
 
-  task automatic pause_unpicked_round(bit level);
+  function automatic void pause_neighbours(bit level);
     for (int port = 0; port < 16; port += 4) begin
-      pause_level[port * 8 + 2] = level;
       pause_level[(port + 1) * 8] = level;
       pause_level[(port + 2) * 8] = level;
     end
-  endtask
+  endfunction
+
+  function automatic void pause_first_ports(int class_index, bit level);
+    for (int port = 0; port < 16; port += 4) pause_level[port * 8 + class_index] = level;
+  endfunction
 
   task automatic unpicked_head_lanes();
     int unsigned trials = 0;
+    longint unsigned in_rounds = 0;
     pulse_core_reset(8);
     for (int port = 0; port < 16; port += 4) begin
       set_class_quantum(port, 0, 255);
@@ -1171,28 +1177,48 @@ module dqs_tb;
     start_lost_lanes();
     for (int round = 0; round < 64; round++) begin
       longint base;
-      bit [15:0] sent = 0;
+      bit [15:0] counts = 0;
+      longint unsigned idle_before [4];
+
+      // heads of queue 0x00 and of a class-1 group, pauses released for P0+1 and P0+3
       @(posedge clk);
-      pause_unpicked_round(1);
+      pause_neighbours(1);
+      pause_first_ports(2, 1);
       base = cycle + 14;
       at_pins(base);
       for (int port = 0; port < 16; port += 4) qm.add_packet(port << 8, 256);
       at_pins(base + 1);
-      for (int port = 0; port < 16; port += 4) sent[port] = qm.last_event_cycle[port] == base;
+      for (int port = 0; port < 16; port += 4) counts[port] = qm.last_event_cycle[port] == base;
       at_pins(base + 3);
-      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5) | (((round + 1) % 4) << 3), 256);
+      pause_neighbours(0);
       at_pins(base + 4);
-      pause_unpicked_round(0);
-      for (int port = 0; port < 16; port += 4) sent[port] = sent[port] && qm.last_event_cycle[port] == base + 3;
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5) | (((round + 1) % 4) << 3), 256);
+      at_pins(base + 5);
+      pause_first_ports(2, 0);
+      for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base + 4;
 
-      // a round counts when the pins show port 4j alone in P0 and left out of P0+2
-      at_pins(base + 11);
+      // picks as planned: port 4j alone in P0, ports 4j+1 and 4j+2 in P0+1 and in P0+3
+      at_pins(base + 10);
       for (int port = 0; port < 16; port += 4)
-        if (sent[port] && checks.last_command_cycle[port] == base + 8 && checks.last_command_cycle[port + 1] == base + 10 &&
-            checks.last_command_cycle[port + 2] == base + 10)
+        counts[port] = counts[port] && qm.last_event_cycle[port] == base + 4 && checks.last_command_cycle[port] == base + 8 &&
+                       checks.last_command_cycle[port + 1] == base + 9 && checks.last_command_cycle[port + 2] == base + 9;
+      at_pins(base + 12);
+      for (int port = 0; port < 16; port += 4) begin
+        counts[port] = counts[port] && checks.last_command_cycle[port] == base + 8 &&
+                       checks.last_command_cycle[port + 1] == base + 11 && checks.last_command_cycle[port + 2] == base + 11;
+        idle_before[port / 4] = checks.part_idle_lanes[port / 4];
+      end
+
+      // lanes of P0+4
+      at_pins(base + 13);
+      for (int port = 0; port < 16; port += 4)
+        if (counts[port]) begin
           trials++;
+          in_rounds += checks.part_idle_lanes[port / 4] - idle_before[port / 4];
+        end
       wait_cycles(5);
     end
+    $display("unpicked_head: %0d lanes idle in P0+4 of the counted rounds", in_rounds);
     judge_lost_lanes("unpicked_head", checks.lost_after_head - lost_from[1],
                      "whose choice a head event moved to a group that it does not hold", trials,
                      "rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2");
@@ -1201,34 +1227,28 @@ module dqs_tb;
     backlog_queue.delete();
   endtask
 
-  // Each partition's port 4j gets one-cell packets in classes 0 to 2 at class quanta of 255 and a
-  // group quantum of 255 in class 1, so that class 0 and the groups of class 1 are never spent in the
-  // phase, and ports 4j+1 and 4j+2 serve one-cell packets of class 0 with their head events in odd
-  // cycles. With base the even pin cycle of the head of queue 0x00, pick Pk is the pick in cycle
+  // Each partition's port 4j gets one-cell packets in classes 0 and 1 at class quanta of 255 and a
+  // group quantum of 255 in class 1, so that class 0 and the groups of class 1 are never spent in
+  // the phase, and ports 4j+1 and 4j+2 serve one-cell packets of class 0 with their head events in
+  // odd cycles. With base the even pin cycle of the head of queue 0x00, pick Pk is the pick in cycle
   // base+k and is on the pins in base+k+4, and a head of port 4j on the pins in base+k-3 reaches its
   // scheduler in base+k. A round counts only after a grant of queue 0x29 left class 1 empty, so that
-  // the class holds group 1 and its pointer stands on group 2. Queue 0x40 is held by a pause of class
-  // 2 and taken alone in P3, and the head of queue 0x00 that arrives then waits behind that S2 and
-  // loads its group. Ports 4j+1 and 4j+2 take both lanes of P5, so port 4j is ready and not picked
-  // when the head of queue 0x20 arrives, and group 0 of class 1, now the class's choice, is not
-  // loaded. Port 4j takes queue 0x00 in P6, and the head of queue 0x29 arrives in P7, the S2, and
-  // loads group 1 while the class chooses group 0. The load is dropped in P8, which starts no load in
-  // class 1, so group 0 is read only in P9. Ports 4j+1 and 4j+2 are paused for P7 and take both lanes
-  // of P8, and the lanes of P9, where only port 4j can be picked, are the phase's figure. Class 1 of
-  // port 4j is never paused, so the checker judges the port in P9.
-  function automatic void pause_dropped_round(bit level);
-    for (int port = 0; port < 16; port += 4) begin
-      pause_level[(port + 1) * 8] = level;
-      pause_level[(port + 2) * 8] = level;
-    end
-  endfunction
-
+  // the class holds group 1, its group pointer stands on group 2 and the class pointer on class 2.
+  // Ports 4j+1 and 4j+2 are held until P3, and class 0 of port 4j until P5, so that the head of
+  // queue 0x00 that arrives in P3 finds port 4j not ready and loads its group. Ports 4j+1 and 4j+2,
+  // picked in P3, go first in P5 and take both lanes, so port 4j is ready and not picked when the
+  // head of queue 0x20 arrives, and group 0 of class 1, now the class's choice, is not loaded. Port
+  // 4j takes queue 0x00 in P6, and the head of queue 0x29 arrives in P7, the S2, and loads group 1
+  // while the class chooses group 0. The load is dropped in P8, in which class 1 may load group 0
+  // ahead of need. Ports 4j+1 and 4j+2 are paused for P7 and take both lanes of P8, and the lanes of
+  // P9, where only port 4j can be picked, are the phase's figure. Class 1 of port 4j is never paused,
+  // so the checker judges the port in P9.
   task automatic dropped_load_lanes();
     int unsigned trials = 0;
     longint unsigned lost = 0;
     pulse_core_reset(8);
     for (int port = 0; port < 16; port += 4) begin
-      for (int class_index = 0; class_index < 3; class_index++) set_class_quantum(port, class_index, 255);
+      for (int class_index = 0; class_index < 2; class_index++) set_class_quantum(port, class_index, 255);
       set_group_quantum(port, 1, 255);
       backlog_ports(port + 1, port + 2, 1, 1, 8, 1);
       qm.event_parity[port + 1] = 1;
@@ -1247,50 +1267,43 @@ module dqs_tb;
       longint unsigned granted [16];
       longint unsigned idle_before [4];
 
-      // queue 0x40 held by its pause
+      // ports 4j+1 and 4j+2 and class 0 of port 4j held by their pauses
       @(posedge clk);
+      pause_neighbours(1);
+      pause_first_ports(0, 1);
       for (int port = 0; port < 16; port += 4) begin
-        pause_level[port * 8 + 2] = 1;
         counts[port] = checks.last_command_qid[port] == ((port << 8) | 12'h029);
         granted[port] = checks.cells_granted[port << 8];
       end
       base = cycle + 12 + (cycle % 2);
-      at_pins(base - 6);
-      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | 12'h040, 256);
 
       // heads of queues 0x00, 0x20 and 0x29
       at_pins(base);
-      for (int port = 0; port < 16; port += 4) begin
-        counts[port] = counts[port] && qm.last_event_cycle[port] == base - 6;
-        qm.add_packet(port << 8, 256);
-      end
+      for (int port = 0; port < 16; port += 4) qm.add_packet(port << 8, 256);
       at_pins(base + 1);
-      pause_dropped_round(1);
-      for (int port = 0; port < 16; port += 4) begin
-        pause_level[port * 8 + 2] = 0;
-        counts[port] = counts[port] && qm.last_event_cycle[port] == base;
-      end
+      pause_neighbours(0);
+      for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base;
       at_pins(base + 2);
       for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | 12'h020, 256);
       at_pins(base + 3);
-      pause_dropped_round(0);
+      pause_first_ports(0, 0);
       for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base + 2;
       at_pins(base + 4);
       for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | 12'h029, 256);
       at_pins(base + 5);
-      pause_dropped_round(1);
+      pause_neighbours(1);
       for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base + 4;
       at_pins(base + 6);
-      pause_dropped_round(0);
+      pause_neighbours(0);
 
-      // picks as planned: port 4j alone in P3, left out of P5, queue 0x00 in P6, both lanes of P8 elsewhere
+      // picks as planned: ports 4j+1 and 4j+2 in P3, P5 and P8, port 4j alone in P6 with queue 0x00
       at_pins(base + 8);
       for (int port = 0; port < 16; port += 4)
-        counts[port] = counts[port] && checks.last_command_cycle[port] == base + 7 &&
-                       checks.last_command_cycle[port + 1] < base + 7 && checks.last_command_cycle[port + 2] < base + 7;
+        counts[port] = counts[port] && checks.last_command_cycle[port] < base + 7 &&
+                       checks.last_command_cycle[port + 1] == base + 7 && checks.last_command_cycle[port + 2] == base + 7;
       at_pins(base + 10);
       for (int port = 0; port < 16; port += 4)
-        counts[port] = counts[port] && checks.last_command_cycle[port] == base + 7 &&
+        counts[port] = counts[port] && checks.last_command_cycle[port] < base + 7 &&
                        checks.last_command_cycle[port + 1] == base + 9 && checks.last_command_cycle[port + 2] == base + 9;
       at_pins(base + 11);
       for (int port = 0; port < 16; port += 4)
@@ -1313,7 +1326,7 @@ module dqs_tb;
       wait_cycles(4);
     end
     judge_lost_lanes("dropped_load", lost, "whose class dropped a head's load and chose a group that it does not hold",
-                     trials, "rounds with port 4j picked alone in P3, left out of P5 and picked in P6");
+                     trials, "rounds with ports 4j+1 and 4j+2 picked in P3 and P5 and port 4j alone in P6");
     for (int port = 0; port < 16; port++) qm.event_parity[port] = -1;
     pause_level = 0;
     drain(2000);
