@@ -1236,6 +1236,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 25,134, die 552.96 x 127.44 um
      - top-grt-3.rst
+   * - bench-9
+     - dqs_top
+     - RTL testbench, the lane pick that takes the ports picked two cycles before first; a new egress phase, two packet phases set up again
+     - 
+     - 
+     - 
+     - 
+     - 8 of 12 runs pass on each list (events passes); an unshaped port beside shaped ports 0.5000 (0.3333 and 0.4520 before); unpicked_head 256 lost lanes in 256 rounds, dropped_load 0 in 124
+     - 
+     - bench-9.rst
 
 Cell counts
 -----------
