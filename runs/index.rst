@@ -1246,6 +1246,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 8 of 12 runs pass on each list (events passes); an unshaped port beside shaped ports 0.5000 (0.3333 and 0.4520 before); unpicked_head 256 lost lanes in 256 rounds, dropped_load 0 in 124
      - 
      - bench-9.rst
+   * - r5-7-1
+     - dqs_part
+     - RTL testbench and detailed placement, the choice takes a head's new group before its load (not taken: its area would take the outline over 13,000 um2)
+     - -73.0
+     - -33.1
+     - 
+     - 
+     - 
+     - 39,441 synthesized (36,764 on 3ec7c3e); unpicked_head 0 lost lanes in 256 rounds against 256; 8 of 12 runs on both lists, seeds 1 to 4
+     - r5-7-1.rst
 
 Cell counts
 -----------
