@@ -49,9 +49,10 @@ PART_REPAIR_HOLD_MARGIN  ?= 2
 # With PART_REPAIR_EDITS=0 the stage makes Vt swaps alone, which keep every wire, on a copy of the
 # routed database. On part-route-8 the edits were one buffer, one Vt swap and one pin swap, and
 # their reroute rounds did not converge (16 markers, then 6 new after a clean round, 8, 9, 23, 2
-# and 7), while the routed database missed setup by 2.07 ps on 3 endpoints and slew by 5.3 ps on
-# 11 pins at FF, which the Vt step's setup and slew swaps serve.
-PART_REPAIR_EDITS ?= 0
+# and 7). part-route-10 needs the edits: it missed hold by 3.6 ps on 13 inputs at FF, which no Vt
+# swap serves, and slew by 3.2 ps on 9 pins of one net at FF, which the SLVT driver brought only
+# to 321.6 ps.
+PART_REPAIR_EDITS ?= 1
 
 PART_REPAIR_ORFS = $(PART_ORFS) FLOW_VARIANT=repair
 

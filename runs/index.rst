@@ -1256,6 +1256,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 39,441 synthesized (36,764 on 3ec7c3e); unpicked_head 0 lost lanes in 256 rounds against 256; 8 of 12 runs on both lists, seeds 1 to 4
      - r5-7-1.rst
+   * - part-route-10, part-signoff-13
+     - dqs_part
+     - detailed route of 99f150a (lane pick, registered class reset, S1 swap select, queue debt by profile), repair stage with edits and a load split (part-repair-13), sign-off of the repaired database with --record (OPEN on the debt rows alone, 24 checks passed)
+     - +1.08
+     - 0.00
+     - +24.1 ps SS, +1.26 ps FF
+     - 0
+     - 0 (DRC and LVS passed)
+     - 39,366 synthesized, 45,741 placed, 5,925 um2 cells at 60.6%, outline 125.5 x 102.9 um
+     - part-route-10.rst
 
 Cell counts
 -----------

@@ -1,32 +1,48 @@
 name,figure,value
 dqs_part,bench_cycles,6971
 dqs_part,bench_gcells_per_s,6.8
+dqs_part,bench_groups_grants_per_cycle,2
+dqs_part,bench_groups_slowest_port_cells_per_cycle,0.5
 dqs_part,bench_head_load_lost_lanes,0
+dqs_part,bench_random_heads_idle_lanes,0
 dqs_part,bench_shaper_burst_excess_cells,-0.092
-dqs_part,bench_shaper_busy_neighbours_burst_0,0.421
-dqs_part,bench_shaper_busy_neighbours_burst_5,0.4211
+dqs_part,bench_shaper_busy_neighbours_burst_0,0.4213
+dqs_part,bench_shaper_busy_neighbours_burst_5,0.4213
 dqs_part,bench_shaper_cells_per_cycle_burst_0,0.3902
 dqs_part,bench_shaper_cells_per_cycle_burst_1,0.3902
 dqs_part,bench_shaper_cells_per_cycle_burst_16,0.3902
 dqs_part,bench_shaper_cells_per_cycle_burst_3,0.3902
 dqs_part,bench_shaper_cells_per_cycle_burst_4,0.3902
 dqs_part,bench_shaper_cells_per_cycle_burst_5,0.3902
-dqs_part,bench_shaper_cells_per_cycle_burst_6,0.3902
+dqs_part,bench_shaper_cells_per_cycle_burst_6,0.39
 dqs_part,bench_shaper_cells_per_cycle_burst_8,0.3902
 dqs_part,bench_shaper_lowest_model_tokens,0.062
+dqs_part,bench_shaper_unshaped_mixed_port_4,0.4243
+dqs_part,bench_shaper_unshaped_mixed_port_5,0.5
+dqs_part,bench_shaper_unshaped_mixed_port_6,0.3293
+dqs_part,bench_shaper_unshaped_mixed_port_7,0.0898
+dqs_part,bench_shaper_unshaped_random_0,0.5
+dqs_part,bench_shaper_unshaped_random_1,0.5
+dqs_part,bench_shaper_unshaped_random_2,0.5
+dqs_part,bench_shaper_unshaped_thirds_port_4,0.3333
+dqs_part,bench_shaper_unshaped_thirds_port_5,0.5
+dqs_part,bench_shaper_unshaped_thirds_port_6,0.3333
+dqs_part,bench_shaper_unshaped_thirds_port_7,0.3333
+dqs_part,bench_spread_grants_per_cycle,8
+dqs_part,bench_spread_slowest_port_cells_per_cycle,0.5
 dqs_part,bench_status_to_dequeue_cycles,8
-dqs_part,cell_area_um2,5616.1
-dqs_part,core_area_um2,11824.3
-dqs_part,die_area_um2,12301.1
+dqs_part,cell_area_um2,5925.24
+dqs_part,core_area_um2,12421.2
+dqs_part,die_area_um2,12909.8
 dqs_part,excepted_endpoints,0
 dqs_part,exceptions,2
-dqs_part,hold_slack_ns,2.4e-05
+dqs_part,hold_slack_ns,0.001264
 dqs_part,period_ns,1.176
-dqs_part,power_mw,56.6118
-dqs_part,setup_slack_ns,-0.03229
-dqs_part,synth_cells,36219
-dqs_part,timed_endpoints,22440
-dqs_part,wire_length_um,237489
+dqs_part,power_mw,57.2529
+dqs_part,setup_slack_ns,0.00108
+dqs_part,synth_cells,39366
+dqs_part,timed_endpoints,22504
+dqs_part,wire_length_um,261060
 dqs_part_eco,bench_cycles,7000
 dqs_part_eco,bench_gcells_per_s,6.783
 dqs_part_eco,bench_status_to_dequeue_cycles,10

@@ -144,6 +144,63 @@ foreach bterm [$block getBTerms] {
 # report at SS does not show. Their drivers are repaired here, with every corner loaded.
 repair_design -slew_margin 0 -cap_margin 0
 
+# LOAD SPLITS
+# repair_design left the 64 data pins of u_cfg's class and group quantum registers that share
+# one write data bit (one BUFx10 over the block's width) at 323.2 ps against 320 ps at FF in
+# sign-off's extraction (part-signoff-12). The loads of each net that still has a pin over the
+# limit are split, and the half farther from the driver gets a buffer of the driver's own cell at
+# its centre.
+# report_check_types prints its report and returns nothing, so the report is caught.
+with_output_to_variable slew_report { report_check_types -max_slew -violators -no_line_splits }
+set split_nets {}
+foreach line [split $slew_report \n] {
+  if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+    set pin [get_pins -quiet $name]
+    if { $pin ne "" } {
+      lappend split_nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+set load_splits 0
+foreach net_name [lsort -unique $split_nets] {
+  set net [$block findNet $net_name]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { $driver eq "NULL" || [llength $loads] < 4 } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set by_distance [lsort -real -index 0 [lmap load $loads {
+    list [expr { abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) }] {*}$load
+  }]]
+  set far [lrange $by_distance [expr { [llength $by_distance] / 2 }] end]
+  set load_pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    lassign $load distance iterm x y
+    lappend load_pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set centre [list [expr { $sum_x / [llength $far] / $microns }] [expr { $sum_y / [llength $far] / $microns }]]
+  lappend touched_nets $net_name
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets $net_name] \
+    -load_pins $load_pins -location $centre -buffer_name slew_split_$load_splits \
+    -net_name net_slew_split_$load_splits
+  puts [format "Load split: %s, %d of %d loads behind slew_split_%d at (%.1f, %.1f)" $net_name \
+    [llength $far] [llength $loads] $load_splits {*}$centre]
+  incr load_splits
+}
+
 # TIMING REPAIR
 # The clock edits move the register files' clocks by some ps either way, so setup and hold are
 # repaired after them, each to a small margin. Setup repair adds no buffers: on part-route-4 a
@@ -207,8 +264,8 @@ foreach name [lsort -unique $touched_nets] {
     incr destroyed
   }
 }
-set counts [format "changes: %d clock leaf buffers, %d scan_out buffers, %d cells added in all, %d resized, %d removed, %d moved, %d nets rerouted" \
-  $clock_leaves $port_buffers $added $resized $removed $moved $destroyed]
+set counts [format "changes: %d clock leaf buffers, %d scan_out buffers, %d load splits, %d cells added in all, %d resized, %d removed, %d moved, %d nets rerouted" \
+  $clock_leaves $port_buffers $load_splits $added $resized $removed $moved $destroyed]
 puts $counts
 lappend report_lines $counts
 
