@@ -8,49 +8,46 @@
 
 The design is not signed off. Every miss is a row of signoff/pending with its figure and cause.
 
-The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze. Since the layout of part-route-8 it also has four more mends (commits c15979b to 36b8b80):
+The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze, and since commit c15979b the lock prefetch, the cancel swap, a dropped load's own load and the shaper's ceiling from the picks made. Since the layout of part-route-9 the partition's RTL has four more changes:
 
-- S1 prefetches under a lock, and the last cell's S2 swaps the next group in, so a port no longer waits for a group after a locked packet.
-- A choice cancelled for group debt hands the cache to the prefetched group.
-- A dropped load's class loads its own choice at once.
-- The egress count and the shaper's ceiling take the picks that the partition reports on `port_picked`, with a least bucket depth of 5.
+- The lane pick takes the ready ports that were picked two cycles before ahead of its round robin, so an unshaped port beside shaped ports of its partition keeps 0.5 cells per cycle (8c15ba6). It got 0.333 and 0.452 in the two cases of the new egress phase before.
+- The class nodes clear one cycle after the rest of the port, from a flop of `rst_n`, and the swap of a grant cancelled for group debt takes its select from S1 (3ec7c3e).
+- The queue debt is tested for all 16 profiles beside the bypass (99f150a), which took the partition's worst setup path off the cancel.
 
-The testbench passes 7 of its 12 runs on the main list and 7 of 12 on the class-7 ECO's list (bench-8). Workload runs at 6.800 G cells/s, also with the override on, and class7 and egress pass. Packet mode with no node in debt reaches 8.000 grants per cycle.
+The testbench passes 8 of its 12 runs on the main list and 8 of 12 on the class-7 ECO's list (bench-9). Workload runs at 6.800 G cells/s, also with the override on, and events, class7 and egress pass.
 
-Two causes are not mended, so five runs fail:
+Two causes are not mended:
 
-- In packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Six attempts at that cause missed (debt-1 to debt-6).
-- A head event that reaches a ready port that is not picked costs a lane when it makes an uncached group the choice, so events fails (design review R5-7). The head's group can only be read in the head's own cycle, and that cycle's group read goes to the prefetch.
+- In packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Seven attempts at that cause missed (debt-1 to debt-7). The last one reached 8.000 grants per cycle by forgiving debt beyond one quantum, which is not the ideal DRR scheduler, so it was not taken.
+- A head event that reaches a ready port that is not picked costs a lane when it makes an uncached group the choice (design review R5-7). The packet run's unpicked_head phase loses 256 lanes in 256 rounds. A change that lets the choice take a head's new group before its load mends it in the bench (r5-7-1), but its 331 um2 would take the partition's outline over the 13,000 um2 goal, so it is kept as a patch in runs/r5-7-1/.
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-The partition of the present RTL is routed with 0 violations (part-route-9): 36,227 cells, the same outline of 122.472 x 100.44 um, 61% utilization. It misses setup by 32.3 ps on 440 endpoints in sign-off's extraction. The worst paths run from the S2 class select into the cached group's bits, where the swap of a choice cancelled for group debt added a select. Its sign-off run on the routed database, without the repair stage, passes DRC, LVS, routing, equivalence, crossings, power (56.61 mW) and IR drop (0.94% and 0.96% of 1.0%), and hold is met by 0.02 ps at FF (part-signoff-10). Its repair stage's 12 Vt swaps leave -14.3 ps on 8 endpoints, the worst from the input `rst_n` to a class node's clock gate, and the repaired database's sign-off run ends OPEN on the bench rows and that setup miss (part-signoff-11). The partition's views, the top on them, the class-7 ECO and flat timing have not been run on this layout. The top of the present RTL has only been built through global routing on the partition's clock-tree estimates: +1.2 ps, no overflow (top-grt-2, an estimate).
+The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). The class-7 ECO, flat timing and the partition's hand-off views have not been run on this layout. The top of the present RTL is being built on its views (top-route-16, not finished): +0.4 ps after global route.
 
-The partition before these mends (RTL of commit 35c4290) was routed at -2.07 ps on 3 endpoints in sign-off's extraction (part-route-8). Vt swaps closed it at +5.3 ps, and 8 scan-enable pins of `u_cfg` stayed at 322.8 ps against 320 ps at FF (part-repair-11). Its sign-off run ended OPEN on the debt rows and that slew row (part-signoff-9). The class-7 ECO's edits passed equivalence on that layout (part-eco-9).
-
-The last complete set of layouts is older still, of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
+The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
 The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). A figure of a layout of the RTL before the present mends is marked (old).
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition -32.3 ps routed, -14.3 ps after Vt swaps, open (part-signoff-10, part-signoff-11); partition +5.3 ps (old, part-signoff-9); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-10, part-signoff-9, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
-| hold at SS and FF | met | partition +22.2 ps SS, +0.02 ps FF (part-signoff-10); partition +27.0 ps SS, +4.9 ps FF (old, part-signoff-9); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +1.08 ps (part-signoff-13); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-13, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
+| hold at SS and FF | met | partition +24.1 ps SS, +1.26 ps FF (part-signoff-13); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
-| grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.152 with six-cell frames and 6.055 with 36-cell frames (debt cause) | the same | bench `packet` (bench-8), debt-4 to debt-6 |
-| idle lanes in the pause run | none | 172.8 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); events 2 lanes with random heads (R5-7) | the same, events 4 lanes | bench `pause`, `drr`, `events` (bench-8) |
+| grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.141 with six-cell frames and 6.056 with 36-cell frames (debt cause) | the same | bench `packet` (bench-9), debt-4 to debt-7 |
+| idle lanes in the pause run | none | 169.6 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); unpicked_head 256 lanes in 256 rounds (R5-7) | the same | bench `pause`, `drr`, `packet` (bench-9) |
 | grants per cycle, queues spread over the groups | 8 | 8.000 with 640 random queues, 2.000 in one partition with one queue a group | 8.000 and 2.000 with the override | bench `events` (loads-1) |
 | status event to first command | at most 18 cycles | 8 cycles | 8 cycles | bench `latency` (loads-1) |
-| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,096 and 1,792 bytes against 1,280 on seed 1 (debt cause, bench-8) | the same, and the override run passes | bench-2, bench-4, loads-1 |
+| per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,253 and 1,536 bytes against 1,280 on seed 1 (debt cause, bench-9) | the same, and the override run passes | bench-2, bench-4, loads-1, bench-9 |
 | SLVT share of cells | at most 35% | partition 21.4% (old); top 0% (old) | partition 21.7% (old); top 0% (old) | `make targets` |
-| partition starting utilization | 52% | 51.8% of synthesized cells and macros at placement, 61% routed (part-route-9) | unchanged | CI's floorplan check, part-route-9 |
-| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old) | unchanged | top-route-14 |
-| partition outline | about 114 x 93 um | 122.5 x 100.4 um (12,301 um2, goal at most 13,000), also for the present RTL (part-route-9) | unchanged, LEF equal line for line (old) | part-signoff-9, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-10); top on M2 to M7 (old) | as before (old) | part-route-9, top-signoff-11, part-eco-7 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes (part-signoff-10), and the layout before it had 8 scan-enable pins at 322.8 ps at FF (old, part-signoff-9); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-9, top-signoff-11, part-eco-7 |
+| partition starting utilization | 52% | 51.8% of synthesized cells and macros at placement, 60.6% routed (part-route-10) | unchanged | CI's floorplan check, part-route-10 |
+| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on the present partition (top-grt-3, an estimate) | unchanged | top-route-14, top-grt-3 |
+| partition outline | about 114 x 93 um | 125.5 x 102.9 um (12,910 um2, goal at most 13,000) (part-route-10) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-13, part-eco-5 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-13); top on M2 to M7 (old) | as before (old) | part-route-10, top-signoff-11, part-eco-7 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes after the repair stage's load split, clock pin slew 52.9 ps (part-signoff-13); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-13, top-signoff-11, part-eco-7 |
 | scan chains | at most 800 flops | partition 8 of 624 to 625 flops, top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
-| cells | partition 24,000, top 13,000 | partition 36,227 synthesized (part-route-9), 36,689 and 45,053 routed with taps and spares before the present mends (part-route-8); top 19,333 synthesized (top-grt-2, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-9, top-signoff-11, part-eco-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.94% (VDD) and 0.96% (VSS) (part-signoff-10); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-10, top-signoff-11, top-eco-5 |
+| cells | partition 24,000, top 13,000 | partition 39,366 synthesized and 45,741 placed with taps, spares and hold buffers (part-route-10); top 19,325 synthesized (top-grt-3, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-13, top-grt-3, part-eco-7 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.958% (part-signoff-13); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-13, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
@@ -99,7 +96,7 @@ The bench's failing runs (packet, events, pause, core_reset and drr) are listed 
 
 `make signoff` (scripts/signoff.sh) runs each build stage at the thread count of the run that made the signed layout, since the routers repeat exactly only at one count: the partition's route at 8 threads, its repair at 5 and its ECO at 6, and the top's placement and tree at 4, its route at 6 and its repair at 4. The partition's repair reads sign-off's extraction of the routed partition, which the script makes first (build/signoff/part_base). After the partition's views, the top is built beside the partition's sign-off run, then the ECO alone, since its reroute rounds need most of the machine's memory, and then the other sign-off runs and our own checks. A stopped run goes on where it stopped: each step that ended leaves a stamp with a checksum of the committed files that it can read, so a new record or document rebuilds nothing, a change to the top's files rebuilds no partition stage, and a change to the repair or ECO scripts leaves the top's route standing. With uncommitted changes every step runs.
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do: ORFS follows the dates of its hooks, so each hook takes the date of its stage's checksum file. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). It makes Vt swaps alone, which keep every wire, and with `PART_REPAIR_EDITS=1` it first repairs slew and resizes cells on failing paths and routes only the changed nets, with every other net held (runs/part-repair-3.rst, runs/part-repair-11.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to eight more rounds (`ECO_REROUTE_ROUNDS`), each ending after the router's iteration 4 (`ECO_REROUTE_PASSES`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do: ORFS follows the dates of its hooks, so each hook takes the date of its stage's checksum file. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). It repairs slew, splits the loads of a net that stays over the slew limit, repairs setup and hold on failing paths and routes only the changed nets, with every other net held, and then makes Vt swaps, which keep every wire (runs/part-repair-3.rst, runs/part-route-10.rst). With `PART_REPAIR_EDITS=0` it makes the Vt swaps alone (runs/part-repair-11.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to eight more rounds (`ECO_REROUTE_ROUNDS`), each ending after the router's iteration 4 (`ECO_REROUTE_PASSES`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
 
 ## Our own checks
 
