@@ -108,7 +108,7 @@ What was not run
 ----------------
 
 - The class-7 ECO on this layout (``make part-eco``), whose reroute rounds need most of the machine's memory, was not run, so the ECO'd partition, its views and its sign-off are not there.
-- The hand-off views of the repaired variant (``make part-views``, ``part-handoff``), ``make targets`` and the scan-shift simulation were not run. The top was built on the views of the base variant (``make part-views PART_VARIANT=base``).
+- The hand-off views of the repaired variant were written afterwards (``make part-views PART_CORES=3``, ``make part-handoff PART_CORES=3``), and ``make scan-shift-part`` passed on its netlist: 8 chains of 627 and 628 flops, 692 cycles. ``make targets`` was not run. The top was built on the views of the base variant (``make part-views PART_VARIANT=base``), as flow/top.mk takes them.
 - Flat timing across both levels was not run on this layout.
 
 The picture runs/dqs_part_routed.png is this layout, as routed.

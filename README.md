@@ -23,7 +23,7 @@ Two causes are not mended:
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). The class-7 ECO, flat timing and the partition's hand-off views have not been run on this layout. The top of the present RTL is being built on its views (top-route-16, not finished): +0.4 ps after global route.
+The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO and flat timing have not been run on this layout. The top of the present RTL is being built on its views (top-route-16, not finished): +0.4 ps after global route.
 
 The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
@@ -45,7 +45,7 @@ The table gives the specification's targets against what has been measured, with
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um (12,910 um2, goal at most 13,000) (part-route-10) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-13, part-eco-5 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-13); top on M2 to M7 (old) | as before (old) | part-route-10, top-signoff-11, part-eco-7 |
 | slew and clock pin slew | 320 ps, 60 ps at TT | partition passes after the repair stage's load split, clock pin slew 52.9 ps (part-signoff-13); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-13, top-signoff-11, part-eco-7 |
-| scan chains | at most 800 flops | partition 8 of 624 to 625 flops, top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
+| scan chains | at most 800 flops | partition 8 of 627 to 628 flops (part-route-10), top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
 | cells | partition 24,000, top 13,000 | partition 39,366 synthesized and 45,741 placed with taps, spares and hold buffers (part-route-10); top 19,325 synthesized (top-grt-3, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-13, top-grt-3, part-eco-7 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.958% (part-signoff-13); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-13, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
