@@ -1266,6 +1266,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (DRC and LVS passed)
      - 39,366 synthesized, 45,741 placed, 5,925 um2 cells at 60.6%, outline 125.5 x 102.9 um
      - part-route-10.rst
+   * - part-eco-10
+     - dqs_part
+     - the class-7 ECO's edits alone on part-route-10's repaired partition, with equiv, rtl and frozen
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 100 spare gates used; equiv, rtl and frozen passed
+     - part-eco-10.rst
 
 Cell counts
 -----------

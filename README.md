@@ -23,7 +23,7 @@ Two causes are not mended:
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO and flat timing have not been run on this layout. The top of the present RTL is being built on its views (top-route-16, not finished): +0.4 ps after global route.
+The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route, its views and its sign-off, and flat timing, have not been run on it. The top of the present RTL is being built on its views (top-route-16, not finished): +0.4 ps after global route.
 
 The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
