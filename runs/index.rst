@@ -1276,6 +1276,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 100 spare gates used; equiv, rtl and frozen passed
      - part-eco-10.rst
+   * - top-route-16, top-signoff-12
+     - dqs_top
+     - the top on part-route-10's views, routed, and its sign-off before the top's repair stage
+     - -55.7
+     - -0.074
+     - -2.1 ps SS, -18.4 ps FF
+     - 0
+     - 2 routing markers
+     - 25,129 standard cells, die 552.96 x 127.44 um
+     - top-route-16.rst
 
 Cell counts
 -----------

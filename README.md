@@ -2,7 +2,7 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed top dqs_top (top-route-14, on the RTL before the present mends, 537.4 x 124.2 um): four partitions in a row, one command FIFO macro at the north end of the channel east of each, the last in the east margin, the top's logic in the north strip](runs/dqs_top_routed.png)
+![routed top dqs_top (top-route-16, on part-route-10's partition, before the top's repair stage, 552.96 x 127.44 um): four partitions in a row, one command FIFO macro at the north end of the channel east of each, the last in the east margin, the top's logic in the north strip](runs/dqs_top_routed.png)
 
 ## State
 
@@ -23,7 +23,7 @@ Two causes are not mended:
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route, its views and its sign-off, and flat timing, have not been run on it. The top of the present RTL is being built on its views (top-route-16, not finished): +0.4 ps after global route.
+The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route, its views and its sign-off, and flat timing, have not been run on it. The top of the present RTL was routed on the partition's views (top-route-16), and its sign-off as the route left it, before the top's repair stage, fails on setup (-55.7 ps on 5 endpoints in the register block), hold (-18.4 ps on 79 endpoints at FF), slew on 14 pins and two routing markers, with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). `make top-repair`, the top's views, flat timing and the reassembled top after the ECO are the next steps.
 
 The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
@@ -31,8 +31,8 @@ The table gives the specification's targets against what has been measured, with
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +1.08 ps (part-signoff-13); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-13, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
-| hold at SS and FF | met | partition +24.1 ps SS, +1.26 ps FF (part-signoff-13); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +1.08 ps (part-signoff-13); top -55.7 ps as routed, before its repair stage (top-signoff-12); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-13, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
+| hold at SS and FF | met | partition +24.1 ps SS, +1.26 ps FF (part-signoff-13); top -2.1 ps SS, -18.4 ps FF as routed (top-signoff-12); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
 | grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.141 with six-cell frames and 6.056 with 36-cell frames (debt cause) | the same | bench `packet` (bench-9), debt-4 to debt-7 |
 | idle lanes in the pause run | none | 169.6 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); unpicked_head 256 lanes in 256 rounds (R5-7) | the same | bench `pause`, `drr`, `packet` (bench-9) |
@@ -44,10 +44,10 @@ The table gives the specification's targets against what has been measured, with
 | channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on the present partition (top-grt-3, an estimate) | unchanged | top-route-14, top-grt-3 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um (12,910 um2, goal at most 13,000) (part-route-10) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-13, part-eco-5 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-13); top on M2 to M7 (old) | as before (old) | part-route-10, top-signoff-11, part-eco-7 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes after the repair stage's load split, clock pin slew 52.9 ps (part-signoff-13); top 13 clock pins over 60 ps, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-13, top-signoff-11, part-eco-7 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes after the repair stage's load split, clock pin slew 52.9 ps (part-signoff-13); top 14 pins over the slew limit and 14 clock pins over 60 ps, worst 95.1 ps, before its repair stage (top-signoff-12), 13 clock pins, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-13, top-signoff-11, part-eco-7 |
 | scan chains | at most 800 flops | partition 8 of 627 to 628 flops (part-route-10), top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
 | cells | partition 24,000, top 13,000 | partition 39,366 synthesized and 45,741 placed with taps, spares and hold buffers (part-route-10); top 19,325 synthesized (top-grt-3, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-13, top-grt-3, part-eco-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.958% (part-signoff-13); top 2.63% (VDD), 2.47% (VSS) (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-13, top-signoff-11, top-eco-5 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.958% (part-signoff-13); top 2.50% (VDD), 2.33% (VSS) (top-signoff-12), 2.63% and 2.47% (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-13, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
