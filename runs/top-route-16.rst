@@ -54,6 +54,6 @@ The routed top was signed off as the route left it, on the repaired partition's 
    * - bench, coverage, mutants, gatesim
      - open on the rows of the debt cause
 
-DRC_LINE
+DRC passed (904 s). The run ended ``SIGNOFF FAIL dqs_top (not signed off): 18 passed; failed: routing, slack, electrical, goals, record; open: bench, coverage, mutants, gatesim, ir, lvs, clocks, levels``. The goals check failed on the die area, 70,469 um2 against the specification's goal of at most 70,000 um2: the partition's outline grew by 3.0 um in width and 2.4 um in height with the queue debt test of 99f150a, and the top's die follows it. The record check failed because runs/signoff.csv holds top-signoff-11's figures, and this run was not made with ``--record``. The levels check stays open with the partition's own OPEN verdict.
 
 Not run: ``make top-repair``, the top's hand-off views, ``make targets``, ``make scan-shift-top``, ``make wells``, flat timing, and the reassembled top after the class-7 ECO.

@@ -23,7 +23,7 @@ Two causes are not mended:
 
 Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
 
-The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route, its views and its sign-off, and flat timing, have not been run on it. The top of the present RTL was routed on the partition's views (top-route-16), and its sign-off as the route left it, before the top's repair stage, fails on setup (-55.7 ps on 5 endpoints in the register block), hold (-18.4 ps on 79 endpoints at FF), slew on 14 pins and two routing markers, with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). `make top-repair`, the top's views, flat timing and the reassembled top after the ECO are the next steps.
+The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route, its views and its sign-off, and flat timing, have not been run on it. The top of the present RTL was routed on the partition's views (top-route-16), and its sign-off as the route left it, before the top's repair stage, fails on setup (-55.7 ps on 5 endpoints in the register block), hold (-18.4 ps on 79 endpoints at FF), slew on 14 pins, two routing markers and the die area goal (70,469 against 70,000 um2, since the partition grew), with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). `make top-repair`, the top's views, flat timing and the reassembled top after the ECO are the next steps.
 
 The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
@@ -41,7 +41,7 @@ The table gives the specification's targets against what has been measured, with
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,253 and 1,536 bytes against 1,280 on seed 1 (debt cause, bench-9) | the same, and the override run passes | bench-2, bench-4, loads-1, bench-9 |
 | SLVT share of cells | at most 35% | partition 21.4% (old); top 0% (old) | partition 21.7% (old); top 0% (old) | `make targets` |
 | partition starting utilization | 52% | 51.8% of synthesized cells and macros at placement, 60.6% routed (part-route-10) | unchanged | CI's floorplan check, part-route-10 |
-| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on the present partition (top-grt-3, an estimate) | unchanged | top-route-14, top-grt-3 |
+| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on the present partition, 70,469 um2 against the goal of 70,000 (top-signoff-12) | unchanged | top-route-14, top-grt-3 |
 | partition outline | about 114 x 93 um | 125.5 x 102.9 um (12,910 um2, goal at most 13,000) (part-route-10) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-13, part-eco-5 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-13); top on M2 to M7 (old) | as before (old) | part-route-10, top-signoff-11, part-eco-7 |
 | slew and clock pin slew | 320 ps, 60 ps at TT | partition passes after the repair stage's load split, clock pin slew 52.9 ps (part-signoff-13); top 14 pins over the slew limit and 14 clock pins over 60 ps, worst 95.1 ps, before its repair stage (top-signoff-12), 13 clock pins, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-13, top-signoff-11, part-eco-7 |
