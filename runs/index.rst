@@ -1286,6 +1286,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 2 routing markers
      - 25,129 standard cells, die 552.96 x 127.44 um
      - top-route-16.rst
+   * - top-grt-4
+     - dqs_top
+     - global route on the partition's clock-tree estimates, north strip 17 um (an estimate)
+     - +2.1
+     - 0
+     - +24.9 ps SS, +8.8 ps FF
+     - 0
+     - 
+     - 25,299 standard cells, die 552.96 x 126.36 um (69,872 um2)
+     - top-grt-4.rst
 
 Cell counts
 -----------

@@ -44,8 +44,10 @@ export PART_CLOCK_GATE_MAP     = $(TOP_ROOT)/flow/dqs_part/clock_gate_map.v
 export TOP_CHANNEL_MAX    = 12
 # At 12 um the buses past the west end of u_part1's pins overflowed the north strip by up to 80
 # tracks, and even with M7 open over the partitions global routing cleared that only by detours
-# that added a third to the wire. The strip is made 18 um high.
-export TOP_NORTH_STRIP    = 18
+# that added a third to the wire. At 18 um the die of the larger partition (125.5 x 102.9 um) was
+# 70,469 um2, over the goal of 70,000, and global routing of that top at 17 um (17.01 on the
+# 0.27 um rows) still had no overflow (top-grt-4).
+export TOP_NORTH_STRIP    = 17
 export TOP_SOUTH_STRIP    = 7
 export TOP_SIDE_MARGIN    = 3.456
 export TOP_PART_HALO      = 1.08
