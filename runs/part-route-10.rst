@@ -112,3 +112,8 @@ What was not run
 - Flat timing across both levels was not run on this layout.
 
 The picture runs/dqs_part_routed.png is this layout, as routed.
+
+Rebuilt on a new machine
+------------------------
+
+Every build result was lost with the machine, so the partition was built again from the committed files at ca35d46 (``make part-final PART_CORES=8``, then sign-off's extraction of the routed partition, ``make part-repair PART_CORES=5``, the views of both variants, ``make part-handoff`` and ``signoff run signoff/dqs_part.toml -j 4 -D part_variant=repair --record``, part-signoff-14). Each step ran beside the top's build at its pinned thread count, and each gave the figures above again: placement -29.9 ps, 18,403 violations after the detailed route's first pass and 0 after its fifth, +1.17 ps at the final report, the same load split on net8076 in the repair stage, and the sign-off run ``SIGNOFF OPEN dqs_part (not signed off): 24 passed; open: bench, coverage, mutants, gatesim`` with setup +1.08 ps, hold +1.264 ps at FF, 57.253 mW and 39,366 synthesized cells. The detailed route took 65 min (3,894 s at 8 threads, peak 16.3 GB), against 69 min in the first build.
