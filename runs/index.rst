@@ -1296,6 +1296,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 25,299 standard cells, die 552.96 x 126.36 um (69,872 um2)
      - top-grt-4.rst
+   * - top-route-17
+     - dqs_top
+     - detailed route on the rebuilt part-route-10's views, north strip 17 um, stopped by the kernel in its first clean round (46.8 GB)
+     - -0.9 at global route
+     - 
+     - +11.4 ps SS, +7.4 ps FF at global route
+     - 0
+     - 61 markers after pass 3 (25 with the 18 um strip)
+     - 25,701 standard cells, die 552.96 x 126.36 um
+     - top-route-17.rst
+   * - part-eco-11
+     - dqs_part
+     - class-7 ECO on the rebuilt part-route-10, twice stopped beside the top's route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - part-eco-11.rst
 
 Cell counts
 -----------
