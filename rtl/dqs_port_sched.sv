@@ -71,6 +71,7 @@ module dqs_port_sched
   logic                           s2_prefetch_valid;
   logic                           s2_prefetch_eligible;
   logic                           s2_group_owes;
+  logic                           s2_fresh;
 
   logic                           aux_correction;
   logic                           aux_fill;
@@ -147,6 +148,12 @@ module dqs_port_sched
       end
   end
 
+  // HEAD AT A NEW GROUP
+  // A head for a group that its class neither holds nor has active leaves that group with the head's queue as its one active queue, so the choice can take the group before its load. S1 then reads the group in place of the prefetch, and S2 takes the node from the macro. Outside an S2 and the second cycle of an operation the selected class is the head's.
+  logic head_fresh;
+
+  assign head_fresh = head_due && !aux_correction && !aux_fill && !aux_node && (selected.group_active & head_groups) == '0 && selected.cache_group != head_queue[4:3];
+
   // S1 CHOICE
   logic [CLASSES-1:0]            waiting_classes;
   logic [CLASSES-1:0]            eligible_classes;
@@ -178,6 +185,7 @@ module dqs_port_sched
   logic [2:0]        choice_queue;
   logic              choice_hit;
   logic              choice_loaded;
+  logic              choice_fresh;
   logic              has_choice;
   class_state_t      chosen;
   logic [QUEUES-1:0] choice_active;
@@ -193,7 +201,8 @@ module dqs_port_sched
   assign choice_class = lock_valid ? lock_queue[7:5] : class_choice;
   assign choice_group = lock_valid ? lock_queue[4:3] : group_choice[class_choice];
   assign choice_loaded = aux_fill && aux_queue[7:3] == {choice_class, choice_group};
-  assign choice_hit = cache_groups[choice_class] == choice_group || choice_loaded;
+  assign choice_fresh = head_fresh && head_queue[7:3] == {choice_class, choice_group};
+  assign choice_hit = cache_groups[choice_class] == choice_group || choice_loaded || choice_fresh;
   assign has_choice = lock_valid || waiting_classes != '0;
 
   always_comb begin
@@ -204,13 +213,13 @@ module dqs_port_sched
   end
 
   // queue choice and prefetch
-  // In a load's second cycle the choice takes the loaded group straight from the macro. A head event due then is the one that started the load, and its queue is added.
+  // In a load's second cycle the choice takes the loaded group straight from the macro. A head event due then is the one that started the load, and its queue is added. A new group's one active queue is the head's.
   assign choice_active = choice_loaded ? group_word.active | (head_due ? head_queues : '0) : chosen.cache_node.active;
   assign choice_spent = choice_loaded ? group_word.spent : chosen.cache_node.spent;
   assign choice_pointer = choice_loaded ? group_word.pointer : chosen.cache_node.pointer;
   assign eligible_queues = choice_active & ~choice_spent;
   assign queue_round = eligible_queues == '0;
-  assign choice_queue = lock_valid ? lock_queue[2:0] : round_robin(queue_round ? choice_active : eligible_queues, choice_pointer);
+  assign choice_queue = lock_valid ? lock_queue[2:0] : choice_fresh ? head_queue[2:0] : round_robin(queue_round ? choice_active : eligible_queues, choice_pointer);
   assign other_groups = chosen.group_active & ~(GROUPS'(1) << choice_group);
   assign group_candidates = (group_round[choice_class] ? chosen.group_active : chosen.group_active & ~chosen.group_spent) & other_groups;
   assign prefetch_group = 2'(round_robin({4'd0, group_candidates != '0 ? group_candidates : other_groups}, {1'b0, choice_group + 2'd1}));
@@ -248,7 +257,7 @@ module dqs_port_sched
   assign ready = walk_done && !s2_valid && port_ok && has_choice && choice_hit && !correction_due && !profile_request && !node_request;
 
   // READ PORT
-  // The macros are read whenever the port is ready, since a read that no pick follows is harmless and keeps the pick off the address path.
+  // The macros are read whenever the port is ready, since a read that no pick follows is harmless and keeps the pick off the address path. A new group's read that no pick follows serves as its load.
   logic read_free;
   logic node_read;
   logic correction_now;
@@ -305,11 +314,11 @@ module dqs_port_sched
 
   always_ff @(posedge clk)
     if (rst_n && walk_done)
-      assert (!(head_late && !event_apply) && !(correction_due && !correction_read) && !(aux_fill && head_due && aux_queue[7:3] != head_queue[7:3]));
+      assert (!(head_late && !event_apply) && !(correction_due && !correction_read) && !(aux_fill && head_due && aux_queue[7:3] != head_queue[7:3]) && !(ready && choice_fresh && !event_apply));
 
   always_comb begin
     queue_read_address = {choice_class, choice_group, choice_queue[2:1]};
-    group_read_address = {choice_class, prefetch_group};
+    group_read_address = {choice_class, choice_fresh ? head_queue[4:3] : prefetch_group};
     if (correction_now) begin
       queue_read_address = arriving_queue[7:1];
       group_read_address = arriving_queue[7:3];
@@ -336,7 +345,7 @@ module dqs_port_sched
     end else begin
       s2_valid <= picked;
       aux_correction <= correction_now || correction_read;
-      aux_fill <= fill_read;
+      aux_fill <= fill_read || (ready && choice_fresh && !picked);
       aux_node <= node_read;
     end
 
@@ -351,8 +360,9 @@ module dqs_port_sched
     s2_prefetch <= prefetch_group;
     s2_prefetch_valid <= other_groups != '0;
     s2_prefetch_eligible <= group_candidates != '0;
-    s2_group_owes <= choice_group_owes;
-    aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {fill_group, 3'd0};
+    s2_group_owes <= choice_group_owes && !choice_fresh;
+    s2_fresh <= choice_fresh;
+    aux_queue <= correction_now ? arriving_queue : correction_read ? head_queue : {read_free ? fill_group : head_queue[7:3], 3'd0};
     aux_credit <= correction_now ? -arriving_field : -head_field;
   end
 
@@ -471,16 +481,24 @@ module dqs_port_sched
 
   assign queue_quantum = {4'd0, queue_units[queue_node.profile], 6'd0};
 
+  // group node of the grant
+  // A new group comes from the macro. Its one active queue starts a round of the group when it is spent, which S1 could not see.
+  group_node_t granted_node;
+  logic        queue_round_now;
+
+  assign granted_node = s2_fresh ? group_word : selected.cache_node;
+  assign queue_round_now = s2_fresh ? group_word.spent[s2_queue] : s2_queue_round;
+
   // charges
   // A node gets its quantum at its first grant after a new round, so a spent node that a lock keeps granting gets none.
-  assign queue_was_spent = selected.cache_node.spent[s2_queue] && !s2_queue_round;
+  assign queue_was_spent = granted_node.spent[s2_queue] && !queue_round_now;
   assign group_was_spent = selected.group_spent[s2_group] && !s2_group_round;
   assign class_was_spent = class_spent[s2_class] && !s2_class_round;
   assign queue_refill = queue_node.owed && !queue_was_spent;
-  assign group_refill = selected.cache_node.owed && !group_was_spent;
+  assign group_refill = granted_node.owed && !group_was_spent;
   assign class_refill = selected.owed && !class_was_spent;
   assign queue_refilled = queue_node.deficit + (queue_refill ? queue_quantum : '0);
-  assign group_refilled = selected.cache_node.deficit + (group_refill ? quantum_bytes(group_quanta[s2_class]) : '0);
+  assign group_refilled = granted_node.deficit + (group_refill ? quantum_bytes(group_quanta[s2_class]) : '0);
   assign class_refilled = selected.deficit + (class_refill ? quantum_bytes(class_quanta[s2_class]) : '0);
   assign queue_charged = queue_refilled - DEFICIT_WIDTH'(charge);
   assign group_charged = group_refilled - DEFICIT_WIDTH'(charge);
@@ -493,7 +511,7 @@ module dqs_port_sched
 
   // A node still in debt after its quantum cancels the grant unless the port is locked. Every owed node of the choice keeps its quantum, the nodes in debt stay spent and owed, and the pointers stay. A group in debt gives the cache to the prefetched group when that group is eligible, since it is then the class's next choice.
   assign queue_debt = queue_refill && queue_debt_by_profile[queue_node.profile];
-  assign group_debt = group_refill && negative(selected.cache_node.deficit + quantum_bytes(group_quanta[s2_class]) - 1'b1);
+  assign group_debt = group_refill && negative(granted_node.deficit + quantum_bytes(group_quanta[s2_class]) - 1'b1);
   assign class_debt = class_refill && negative(selected.deficit + quantum_bytes(class_quanta[s2_class]) - 1'b1);
   assign cancel = !lock_valid && (queue_debt || group_debt || class_debt);
 
@@ -504,18 +522,18 @@ module dqs_port_sched
   group_node_t        group_cancelled;
 
   assign queue_bit = QUEUES'(1) << s2_queue;
-  assign queue_spent_base = s2_queue_round ? '0 : selected.cache_node.spent;
-  assign group_granted.active = selected.cache_node.active & ~(last_cell ? queue_bit : '0);
+  assign queue_spent_base = queue_round_now ? '0 : granted_node.spent;
+  assign group_granted.active = granted_node.active & ~(last_cell ? queue_bit : '0);
   assign group_granted.spent = queue_spent_base | (queue_spent_now ? queue_bit : '0);
   assign group_granted.pointer = (group_granted.active & ~group_granted.spent & queue_bit) != '0 ? s2_queue : s2_queue + 3'd1;
   assign group_granted.deficit = group_charged;
-  assign group_granted.owed = group_spent_now || (selected.cache_node.owed && !group_refill);
+  assign group_granted.owed = group_spent_now || (granted_node.owed && !group_refill);
 
-  assign group_cancelled.active = selected.cache_node.active;
+  assign group_cancelled.active = granted_node.active;
   assign group_cancelled.spent = queue_spent_base | (queue_debt ? queue_bit : '0);
-  assign group_cancelled.pointer = selected.cache_node.pointer;
+  assign group_cancelled.pointer = granted_node.pointer;
   assign group_cancelled.deficit = group_refilled;
-  assign group_cancelled.owed = group_refill ? group_debt : selected.cache_node.owed;
+  assign group_cancelled.owed = group_refill ? group_debt : granted_node.owed;
 
   // group level
   logic [GROUPS-1:0]  group_bit;
@@ -543,11 +561,14 @@ module dqs_port_sched
 
   // lock and cache
   // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. The prefetch runs under the lock too, from the locked group, and the packet's last cell swaps it in, so the class's next group is cached when the lock ends. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
+  // A new group leaves the cache to the class's old group unless it stays eligible, since the head only overtook that group in the round robin. A new group cancelled for its own debt does the same, since S1 could not judge that debt for the swap to the prefetch.
   logic lock_granted;
   logic swap;
+  logic keep;
 
   assign lock_granted = (lock_valid || packet_mode) && !last_cell;
-  assign swap = !group_stays && !lock_granted && s2_prefetch_valid;
+  assign swap = !s2_fresh && !group_stays && !lock_granted && s2_prefetch_valid;
+  assign keep = s2_fresh && !group_stays && !lock_granted;
 
   assign command_valid = s2_valid && !cancel;
   assign command_queue = {s2_class, s2_group, s2_queue};
@@ -644,8 +665,10 @@ module dqs_port_sched
       class_update.group_active = group_active_granted;
       class_update.group_spent = group_spent_granted;
       class_update.group_pointer = group_stays ? s2_group : s2_group + 2'd1;
-      class_update.cache_group = swap ? s2_prefetch : s2_group;
-      class_update.cache_node = swap ? group_word : group_granted;
+      if (!keep) begin
+        class_update.cache_group = swap ? s2_prefetch : s2_group;
+        class_update.cache_node = swap ? group_word : group_granted;
+      end
     end else if (aux_correction) begin
       class_written = 1'b1;
       class_update.deficit = credited_class;
@@ -665,7 +688,10 @@ module dqs_port_sched
     if (s2_valid && cancel) begin
       class_update = selected;
       class_update.group_spent = group_spent_base | (group_debt ? group_bit : '0);
-      class_update.cache_node = group_cancelled;
+      if (!(s2_fresh && group_debt)) begin
+        class_update.cache_group = s2_group;
+        class_update.cache_node = group_cancelled;
+      end
       if (s2_group_owes && s2_prefetch_eligible) begin
         class_update.cache_group = s2_prefetch;
         class_update.cache_node = group_word;
