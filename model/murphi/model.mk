@@ -14,13 +14,13 @@ MURPHI_CASES := \
   port_pipeline_choice_without_buffer:choice_misses_its_group_after_a_dropped_load \
   port_pipeline_port_view_without_buffer:choice_does_not_see_exactly_the_events_before_its_cycle \
   port_pipeline_correction_without_hold:correction_later_than_its_fixed_time \
-  port_pipeline_no_group_load:head_event_without_its_group_at_the_choice \
+  port_pipeline_no_group_load:choice_misses_its_group_after_a_free_read_cycle \
   port_pipeline_no_new_round:deadlock \
   port_pipeline_no_write_through:cached_group_equals_its_macro_word \
   port_pipeline_head_event_cached_only:cached_group_equals_its_macro_word \
   port_pipeline_correction_cached_only:cached_group_equals_its_macro_word \
   port_pipeline_load_without_bypass:loaded_group_differs_from_the_settled_node \
-  port_pipeline_late_head_load:head_event_without_its_group_at_the_choice \
+  port_pipeline_late_head_load:choice_misses_its_group_after_a_free_read_cycle \
   port_pipeline_loaded_word_without_head:no_active_queue_in_the_chosen_group \
   port_pipeline_no_load_beside_s2:choice_misses_its_group_after_a_free_read_cycle \
   port_pipeline_reload:load_ahead_of_need_of_a_group_that_its_class_holds \
@@ -28,7 +28,8 @@ MURPHI_CASES := \
   port_pipeline_load_always_taken:choice_misses_its_group_after_a_dropped_load \
   port_pipeline_load_never_taken:choice_misses_its_group_after_a_free_read_cycle \
   port_pipeline_ready_without_hit:S2_without_its_group_in_the_cache \
-  port_pipeline_dropped_load_blocks:choice_misses_its_group_after_a_dropped_load
+  port_pipeline_dropped_load_blocks:choice_misses_its_group_after_a_dropped_load \
+  port_pipeline_no_new_group:choice_misses_its_group_after_an_unpicked_ready_cycle
 
 .PHONY: model model-selftest model-tools
 

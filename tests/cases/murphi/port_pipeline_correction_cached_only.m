@@ -69,7 +69,8 @@ type
     valid: boolean;            -- a class is active or a head event waits
     class: Class;
     group: Group;
-    hit: boolean;              -- the group is cached or loaded in this cycle
+    hit: boolean;              -- the group is cached, loaded in this cycle or new
+    fresh: boolean;            -- a head event's new group
   end;
 
   Input: enum {NO_EVENT, SEND_HEAD_ONE, SEND_HEAD_TWO, SEND_CORRECTION};
@@ -109,6 +110,7 @@ var
   s2_queue_round: boolean;
   s2_prefetch: Group;
   s2_prefetch_valid: boolean;
+  s2_fresh: boolean;
 
   -- CORRECTION OR GROUP LOAD IN ITS S2
   operation: Operation;
@@ -398,6 +400,15 @@ begin
   return operation = GROUP_LOAD & operation_class = class & operation_group = group;
 end;
 
+-- A head event for a group that its class neither holds nor has active leaves that group with the
+-- head's queue as its one active queue, so the choice can take the group before a load. As in the
+-- RTL, it is taken only outside the second cycle of an operation.
+function Fresh(class: Class; group: Group): boolean;
+begin
+  return HeadDue() & operation = NO_OPERATION & buffer.class = class & buffer.group = group
+         & !class_node[class].active[group] & cache_group[class] != group;
+end;
+
 function ChoiceNow(): Choice;
 var
   choice: Choice;
@@ -407,16 +418,25 @@ begin
   choice.valid := AnyClass(view_port);
   choice.class := ChooseClass(view_port, port_node.spent, port_node.pointer);
   choice.group := ChooseGroup(ViewClass(choice.class));
-  choice.hit := cache_group[choice.class] = choice.group | Loading(choice.class, choice.group);
+  choice.fresh := Fresh(choice.class, choice.group);
+  choice.hit := cache_group[choice.class] = choice.group | Loading(choice.class, choice.group) | choice.fresh;
   return choice;
 end;
 
 -- In a load's second cycle the queue choice takes the bypassed macro word, with the queue of the
--- head event that started the load.
-function ChoiceNode(class: Class; group: Group): GroupNode;
+-- head event that started the load. A new group offers the head's queue alone.
+function ChoiceNode(class: Class; group: Group; fresh: boolean): GroupNode;
 var
   node: GroupNode;
 begin
+  if fresh then
+    node := cache[class];
+    for each: Half do
+      node.active[each] := each = buffer.half;
+      node.spent[each] := false;
+    end;
+    return node;
+  end;
   if Loading(class, group) then
     node := BypassGroup();
     if HeadDue() then
@@ -562,12 +582,23 @@ var
   next_class: ClassNode;
   stays: boolean;
   fetched: GroupNode;
+  queue_round: boolean;
 begin
-  assert cache_group[s2_class] = s2_group & queue_word_class = s2_class & queue_word_group = s2_group
+  assert (cache_group[s2_class] = s2_group | s2_fresh) & queue_word_class = s2_class & queue_word_group = s2_group
          & queue_word_half = s2_half "S2 without its group in the cache";
   node := BypassQueue();
   assert node = SettledQueue(s2_class, s2_group, s2_half) "S2 read differs from the settled queue node";
-  current := cache[s2_class];
+
+  -- A new group was read in S1 and comes from the macro, where its round is judged.
+  if s2_fresh then
+    assert group_word_class = s2_class & group_word_group = s2_group "S1 read of another group than the new one";
+    current := BypassGroup();
+    assert current = SettledGroup(s2_class, s2_group) "new group differs from the settled node";
+    queue_round := !AnyHalf(EligibleHalves(current));
+  else
+    current := cache[s2_class];
+    queue_round := s2_queue_round;
+  end;
 
   -- command
   last := node.head != FIRST_CELL;
@@ -587,7 +618,7 @@ begin
   end;
 
   -- charges
-  queue_refill := node.owed & !(current.spent[s2_half] & !s2_queue_round);
+  queue_refill := node.owed & !(current.spent[s2_half] & !queue_round);
   group_refill := current.owed & !(class_node[s2_class].spent[s2_group] & !s2_group_round);
   queue_value := Charged(node.deficit, queue_refill);
   group_value := Charged(current.deficit, group_refill);
@@ -609,7 +640,7 @@ begin
   if last then
     granted.active[s2_half] := false;
   end;
-  if s2_queue_round then
+  if queue_round then
     for each: Half do
       granted.spent[each] := false;
     end;
@@ -658,13 +689,17 @@ begin
   port_node.pointer := (s2_class + 1) % CLASSES;
 
   -- cache swap
-  if !stays & s2_prefetch_valid then
+  -- A new group that does not stay leaves the cache to the group that the class held.
+  if !stays & s2_prefetch_valid & s2_fresh then
+    assert cache_group[s2_class] = s2_prefetch "new group's class holds another group than at its choice";
+  elsif !stays & s2_prefetch_valid then
     assert group_word_class = s2_class & group_word_group = s2_prefetch "prefetch read of another group";
     fetched := BypassGroup();
     assert fetched = SettledGroup(s2_class, s2_prefetch) "prefetched group differs from the settled node";
     cache_group[s2_class] := s2_prefetch;
     cache[s2_class] := fetched;
   else
+    cache_group[s2_class] := s2_group;
     cache[s2_class] := granted;
   end;
 end;
@@ -840,6 +875,8 @@ var
   view_class: ClassNode;
   choice_group: Group;
   group_round: boolean;
+  choice_fresh: boolean;
+  choice_hit: boolean;
   choice_node: GroupNode;
   choice_half: Half;
   group_choice: array[Class] of Group;
@@ -888,6 +925,8 @@ begin
   class_round := !AnyClass(EligibleClasses(view_port, port_node.spent));
   view_class := views[choice_class];
   choice_group := group_choice[choice_class];
+  choice_fresh := Fresh(choice_class, choice_group);
+  choice_hit := cache_group[choice_class] = choice_group | Loading(choice_class, choice_group) | choice_fresh;
   group_round := !AnyGroup(EligibleGroups(view_class));
   for each: Group do
     other_groups[each] := view_class.active[each] & each != choice_group;
@@ -966,8 +1005,9 @@ begin
   undefine s2_queue_round;
   undefine s2_prefetch;
   undefine s2_prefetch_valid;
+  undefine s2_fresh;
   if port = PICKED then
-    choice_node := ChoiceNode(choice_class, choice_group);
+    choice_node := ChoiceNode(choice_class, choice_group, choice_fresh);
     choice_half := ChooseHalf(choice_node);
     assert AnyHalf(choice_node.active) "no active queue in the chosen group";
     assert view_port = ref_port.active & (forall each: Class do views[each].active = ref_class[each].active endforall)
@@ -982,8 +1022,16 @@ begin
     s2_class_round := class_round;
     s2_group_round := group_round;
     s2_queue_round := !AnyHalf(EligibleHalves(choice_node));
+    s2_fresh := choice_fresh;
     s2_prefetch_valid := AnyGroup(other_groups);
-    if s2_prefetch_valid then
+    if choice_fresh then
+      s2_prefetch_valid := true;
+      s2_prefetch := cache_group[choice_class];
+      group_read := true;
+      group_word_class := choice_class;
+      group_word_group := choice_group;
+      read_group := group_macro[choice_class][choice_group];
+    elsif s2_prefetch_valid then
       s2_prefetch := FirstGroup(candidates, (choice_group + 1) % GROUPS);
       group_read := true;
       group_word_class := choice_class;
@@ -1018,6 +1066,15 @@ begin
     queue_word_group := operation_group;
     queue_word_half := operation_half;
     read_queue := queue_macro[operation_class][operation_group][operation_half];
+    group_read := true;
+    group_word_class := operation_class;
+    group_word_group := operation_group;
+    read_group := group_macro[operation_class][operation_group];
+  elsif ready & port != PICKED & choice_fresh then
+    -- the S1 read of a new group that no pick takes serves as its load
+    operation := GROUP_LOAD;
+    operation_class := choice_class;
+    operation_group := choice_group;
     group_read := true;
     group_word_class := operation_class;
     group_word_group := operation_group;
@@ -1107,6 +1164,9 @@ begin
   if read_free & !correction_now & !correction_read & !load_read & next.valid then
     assert next.hit "choice misses its group after a free read cycle";
   end;
+  if ready & choice_hit & port != PICKED & next.valid then
+    assert next.hit "choice misses its group after an unpicked ready cycle";
+  end;
 end;
 
 -- START
@@ -1155,6 +1215,7 @@ startstate "walker done"
   undefine s2_queue_round;
   undefine s2_prefetch;
   undefine s2_prefetch_valid;
+  undefine s2_fresh;
   operation := NO_OPERATION;
   undefine operation_class;
   undefine operation_group;
