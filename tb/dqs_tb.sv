@@ -1139,9 +1139,10 @@ module dqs_tb;
   // ports that it picked two cycles before ahead of the others, so ports 4j+1 and 4j+2 take both
   // lanes of P0+3 while port 4j is ready and not picked, and a head event for a group of class 1 that
   // the class does not hold leaves dqs_evt_in in that cycle. That head makes class 1 the choice from
-  // P0+4, and the lane that port 4j leaves idle then is the phase's figure. The times follow from the
-  // pins: a pause counts for the pick two cycles after it is on the pins, and a head for the picks
-  // from four.
+  // P0+4, and the lane that port 4j leaves idle then is the phase's figure. With the class-7 override
+  // every second round sends the head to class 7 instead, which takes the choice whatever the class
+  // pointer. The times follow from the pins: a pause counts for the pick two cycles after it is on
+  // the pins, and a head for the picks from four.
   task automatic at_pins(longint pins_cycle);
     do @(posedge clk); while (cycle < pins_cycle - 1);
   endtask
@@ -1179,8 +1180,9 @@ module dqs_tb;
       longint base;
       bit [15:0] counts = 0;
       longint unsigned idle_before [4];
+      int head_class = model.class7_override && round % 2 == 1 ? 7 : 1;
 
-      // heads of queue 0x00 and of a class-1 group, pauses released for P0+1 and P0+3
+      // heads of queue 0x00 and of a class-1 (or class-7) group, pauses released for P0+1 and P0+3
       @(posedge clk);
       pause_neighbours(1);
       pause_first_ports(2, 1);
@@ -1192,7 +1194,7 @@ module dqs_tb;
       at_pins(base + 3);
       pause_neighbours(0);
       at_pins(base + 4);
-      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5) | (((round + 1) % 4) << 3), 256);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (head_class << 5) | (((round + 1) % 4) << 3), 256);
       at_pins(base + 5);
       pause_first_ports(2, 0);
       for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base + 4;
