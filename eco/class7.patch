@@ -22,7 +22,7 @@
  
    // group choice of every class
    always_comb
-@@ -550,14 +553,17 @@
+@@ -553,14 +556,17 @@
  
    // class level
    logic [CLASSES-1:0] class_bit;
@@ -41,7 +41,7 @@
  
    // lock and cache
    // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. The prefetch runs under the lock too, from the locked group, and the packet's last cell swaps it in, so the class's next group is cached when the lock ends. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
-@@ -727,7 +733,8 @@
+@@ -726,7 +732,8 @@
      if (s2_valid) begin
        class_active_next = class_active_granted;
        class_spent_next = class_spent_granted;
@@ -51,7 +51,7 @@
        lock_valid_next = lock_granted;
        lock_queue_next = command_queue;
      end else if (event_apply)
-@@ -773,8 +780,14 @@
+@@ -772,8 +779,14 @@
        .gated_clk   (class_clk)
      );
  

@@ -357,8 +357,8 @@ module dqs_port_sched
     s2_class_round <= class_round && !lock_valid;
     s2_group_round <= group_round[class_choice] && !lock_valid;
     s2_queue_round <= queue_round && !lock_valid;
-    s2_prefetch <= prefetch_group;
-    s2_prefetch_valid <= other_groups != '0;
+    s2_prefetch <= choice_fresh ? selected.cache_group : prefetch_group;
+    s2_prefetch_valid <= choice_fresh || other_groups != '0;
     s2_prefetch_eligible <= group_candidates != '0;
     s2_group_owes <= choice_group_owes && !choice_fresh;
     s2_fresh <= choice_fresh;
@@ -437,6 +437,7 @@ module dqs_port_sched
   logic                     last_cell;
   logic [8:0]               charge;
   logic [DEFICIT_WIDTH-1:0] queue_quantum;
+  logic [DEFICIT_WIDTH-1:0] group_quantum;
   logic                     queue_was_spent;
   logic                     group_was_spent;
   logic                     class_was_spent;
@@ -498,7 +499,8 @@ module dqs_port_sched
   assign group_refill = granted_node.owed && !group_was_spent;
   assign class_refill = selected.owed && !class_was_spent;
   assign queue_refilled = queue_node.deficit + (queue_refill ? queue_quantum : '0);
-  assign group_refilled = granted_node.deficit + (group_refill ? quantum_bytes(group_quanta[s2_class]) : '0);
+  assign group_quantum = quantum_bytes(group_quanta[s2_class]);
+  assign group_refilled = granted_node.deficit + (group_refill ? group_quantum : '0);
   assign class_refilled = selected.deficit + (class_refill ? quantum_bytes(class_quanta[s2_class]) : '0);
   assign queue_charged = queue_refilled - DEFICIT_WIDTH'(charge);
   assign group_charged = group_refilled - DEFICIT_WIDTH'(charge);
@@ -506,12 +508,13 @@ module dqs_port_sched
 
   // A value is zero or below when the value minus one is negative, which needs the carry alone. The deficits stay far from the 18-bit limits.
   assign queue_spent_now = negative(queue_node.deficit + (queue_refill ? queue_quantum : '0) + ~DEFICIT_WIDTH'(charge));
-  assign group_spent_now = negative(group_refilled + ~DEFICIT_WIDTH'(charge));
+  assign group_spent_now = negative(granted_node.deficit + (group_refill ? group_quantum : '0) + ~DEFICIT_WIDTH'(charge));
   assign class_spent_now = negative(class_refilled + ~DEFICIT_WIDTH'(charge));
 
   // A node still in debt after its quantum cancels the grant unless the port is locked. Every owed node of the choice keeps its quantum, the nodes in debt stay spent and owed, and the pointers stay. A group in debt gives the cache to the prefetched group when that group is eligible, since it is then the class's next choice.
   assign queue_debt = queue_refill && queue_debt_by_profile[queue_node.profile];
-  assign group_debt = group_refill && negative(granted_node.deficit + quantum_bytes(group_quanta[s2_class]) - 1'b1);
+  // The group's quantum less one is made first, and its spent test is one sum like the queue's, so a new group's node from the macro passes one adder.
+  assign group_debt = group_refill && negative(granted_node.deficit + (group_quantum - 1'b1));
   assign class_debt = class_refill && negative(selected.deficit + quantum_bytes(class_quanta[s2_class]) - 1'b1);
   assign cancel = !lock_valid && (queue_debt || group_debt || class_debt);
 
@@ -561,14 +564,14 @@ module dqs_port_sched
 
   // lock and cache
   // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. The prefetch runs under the lock too, from the locked group, and the packet's last cell swaps it in, so the class's next group is cached when the lock ends. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
-  // A new group leaves the cache to the class's old group unless it stays eligible, since the head only overtook that group in the round robin. A new group cancelled for its own debt does the same, since S1 could not judge that debt for the swap to the prefetch.
-  logic lock_granted;
-  logic swap;
-  logic keep;
+  // A new group's S1 puts the class's old group in the prefetch registers, and S2 swaps the cache back to it from the flops unless the new group stays eligible, since the head only overtook that group in the round robin. A new group cancelled for its own debt does the same, since S1 could not judge that debt.
+  logic        lock_granted;
+  logic        swap;
+  group_node_t swap_node;
 
   assign lock_granted = (lock_valid || packet_mode) && !last_cell;
-  assign swap = !s2_fresh && !group_stays && !lock_granted && s2_prefetch_valid;
-  assign keep = s2_fresh && !group_stays && !lock_granted;
+  assign swap = !group_stays && !lock_granted && s2_prefetch_valid;
+  assign swap_node = s2_fresh ? selected.cache_node : group_word;
 
   assign command_valid = s2_valid && !cancel;
   assign command_queue = {s2_class, s2_group, s2_queue};
@@ -665,10 +668,8 @@ module dqs_port_sched
       class_update.group_active = group_active_granted;
       class_update.group_spent = group_spent_granted;
       class_update.group_pointer = group_stays ? s2_group : s2_group + 2'd1;
-      if (!keep) begin
-        class_update.cache_group = swap ? s2_prefetch : s2_group;
-        class_update.cache_node = swap ? group_word : group_granted;
-      end
+      class_update.cache_group = swap ? s2_prefetch : s2_group;
+      class_update.cache_node = swap ? swap_node : group_granted;
     end else if (aux_correction) begin
       class_written = 1'b1;
       class_update.deficit = credited_class;
@@ -688,13 +689,11 @@ module dqs_port_sched
     if (s2_valid && cancel) begin
       class_update = selected;
       class_update.group_spent = group_spent_base | (group_debt ? group_bit : '0);
-      if (!(s2_fresh && group_debt)) begin
-        class_update.cache_group = s2_group;
-        class_update.cache_node = group_cancelled;
-      end
-      if (s2_group_owes && s2_prefetch_eligible) begin
+      class_update.cache_group = s2_group;
+      class_update.cache_node = group_cancelled;
+      if ((s2_group_owes && s2_prefetch_eligible) || (s2_fresh && group_debt)) begin
         class_update.cache_group = s2_prefetch;
-        class_update.cache_node = group_word;
+        class_update.cache_node = swap_node;
       end
       class_update.deficit = class_refilled;
       class_update.owed = class_refill ? class_debt : selected.owed;
