@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node), a sixth one of the lock prefetch, the swap at a choice cancelled for debt, the load after a dropped load and the shaper's ceiling from picks made, and a seventh one of the lane pick's order, the class nodes' registered reset, the cancel swap's select from S1 and the queue debt test by profile. Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made. The sixth review's findings are still open, and its fix column gives the change to make. The seventh review's findings are open as well, and its fix column gives the change to make. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node), a sixth one of the lock prefetch, the swap at a choice cancelled for debt, the load after a dropped load and the shaper's ceiling from picks made, and a seventh one of the lane pick's order, the class nodes' registered reset, the cancel swap's select from S1 and the queue debt test by profile. Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made, which R5-7's has had since r5-7-2 (the last section). The sixth review's findings are still open, and its fix column gives the change to make. The seventh review's findings are open as well, and its fix column gives the change to make. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review
 ------------
@@ -274,8 +274,8 @@ The fifth review covered the change to the group loads: the write-through group 
    * - R5-7
      - The plan does not say whether the read port is free while the port is ready but not picked. The RTL reads the macros for the choice in every ready cycle, so a head that arrives then is applied in E+1 without a load. When the head makes an uncached group the port's choice (a class ahead in the round robin, or class 7 with the ECO), the port is eligible but not ready in E+1, and is ready from E+2 after a load ahead of need. "Only an S2 can delay it" and "the override costs no slot" then fail.
      - medium
-     - Events states the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending. No design change yet. Holding the port back from the lane pick in E, so that the head's load takes E, would lose the lane of E whenever the port would have been picked there beside fewer than two other ready ports. Hiding the head's group from the choice until a load brings it (tried in bench-8) still lost 247 of the 256 lanes, since the port must be held whenever a hidden group would move the start of a round. The head's group has to be loaded in E, and the group read of E goes to the prefetch while the pick is not yet known.
-     - ``packet`` (``unpicked_head_lost_lanes``, 256 in 256 rounds), a listed miss
+     - Events stated the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending, until the design change of r5-7-2 (row R5-7a). Holding the port back from the lane pick in E, so that the head's load takes E, would lose the lane of E whenever the port would have been picked there beside fewer than two other ready ports. Hiding the head's group from the choice until a load brings it (tried in bench-8) still lost 247 of the 256 lanes, since the port must be held whenever a hidden group would move the start of a round. The head's group has to be loaded in E, and the group read of E goes to the prefetch while the pick is not yet known.
+     - ``packet`` (``unpicked_head_lost_lanes``, 256 in 256 rounds before r5-7-2, 0 after)
 
 Sixth review
 ------------
@@ -343,3 +343,23 @@ The bench (tests/run_bench.sh, built with two threads) was run on seed 1 at 99f1
      - medium
      - The two phases are to be set up for the new order, for example by holding port 4j off with its class-2 pause as in the copy, and signoff/pending is to take their new figures. The listed miss of Events stays.
      - ``packet`` (unpicked_head and dropped_load phases, set up again in bench-9: 256 lanes lost in 256 rounds and 0 in 124), ``events``
+
+Change for R5-7
+---------------
+
+The change that mends R5-7 (commits f765692 and 51f1a31, run r5-7-2) lets the choice take a head's new group, a group that was neither active nor cached in its class when its head arrived, while the head is in the event buffer: the port stays ready, the queue choice is the head's queue, S1 reads the new group in place of the prefetch, S2 takes the group node from the macro and, unless the group stays eligible or the port locks, swaps the class's old group back from the flops, and without a pick the read serves as the group's load. It was checked by its author alone, with the bench on seeds 1 to 4 of both lists, the port model with a check after every unpicked ready cycle, and a bench build with assertions. No reviewer who had no part in it has read it. The row gives the case that it leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R5-7a
+     - The change covers a new group only while it is the port's choice in the cycle after the head arrived. In the port model with one more check (that an eligible port finds its group in a dropped load's second cycle, not kept), 3,032 states reach this trace: a head for group 1 of class 1 reaches the port while it is ready and not picked, and group 1 becomes class 1's choice, but the port's choice of the next cycle is class 0, so no S1 reads group 1 and the port is picked for class 0. In that grant's S2 a head for class 1's cached group 0 arrives and loads group 0, which is dropped in the next cycle since class 1 chooses group 1. The port's choice is then class 1, and the port is eligible and not ready in the dropped load's second cycle. The same check fails on the port model of ca35d46 too (13,587 states), by other traces.
+     - low
+     - None in this change. The cycle is the listed miss ``lane_idle_after_dropped_load``, which a head at an unpicked port now reaches only when its new group is not the port's choice at once. A load of the class's choice with the head counted would close it, but r5-7-1 found that it puts every class's group choice on the group read address (about 800 more cells and a worse slack after placement).
+     - ``packet`` (``dropped_load`` phase, which does not judge the load's second cycle), none for this trace

@@ -14,7 +14,7 @@ We limit one port to one grant every second cycle (0.5 cells per cycle), which l
 
 A port that was picked in the previous cycle is not eligible for the lane pick. With two busy ports a partition therefore grants one cell per cycle and idles a lane every cycle, with three busy ports it grants 1.5. We read the requirement that no lane idles while a second eligible port exists with this meaning of eligible. Each busy port still gets 0.5 cells per cycle, above its line rate.
 
-The present design misses that requirement in four cases, each a listed miss: a choice still in debt after its quantum (see Deficits), the wait behind a dropped load and a load ahead of need that finds no free read cycle (see Grant loop), and a head event that reaches a ready port that is not picked (see Events). With no node in debt and every port backlogged in packet mode, the block grants 8.000 cells per cycle (runs bench-8 and bench-9).
+The present design misses that requirement in three cases, each a listed miss: a choice still in debt after its quantum (see Deficits), and the wait behind a dropped load and a load ahead of need that finds no free read cycle (see Grant loop). With no node in debt and every port backlogged in packet mode, the block grants 8.000 cells per cycle (runs bench-8 and bench-9).
 
 A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
 
@@ -217,15 +217,15 @@ Grant loop
 
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
-- In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice. That group debt is found in S1 from the node that the choice reads, so that S2's debt check stays off the cache's select. A correction applied between S1 and S2, or a ``GROUP_Q`` write that reaches the port then, can make S1's finding differ from S2's debt check. The swap then either hands over a group that is not in debt or keeps a group in debt cached. Either way it changes no node, and the port waits one cycle for a load.
+- In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added, or in a head's new group (see Events) as the head's queue alone. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch, or the new group when the choice takes one.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice. That group debt is found in S1 from the node that the choice reads, so that S2's debt check stays off the cache's select. A correction applied between S1 and S2, or a ``GROUP_Q`` write that reaches the port then, can make S1's finding differ from S2's debt check. The swap then either hands over a group that is not in debt or keeps a group in debt cached. Either way it changes no node, and the port waits one cycle for a load. The S2 of a new group takes the group node from the macro's bypassed read data instead of the cache, and when the head's queue is spent it starts a new round of the group's queues, which S1 could not see. The new group is then put in the cache if it stays eligible, if the port is locked after the grant, or if the grant is cancelled for queue or class debt alone. Otherwise the class keeps the group that it held, which the head only overtook in the round robin and which is then most often its next choice. A new group is never locked in S1, so its own debt always cancels the grant, and S1 could not judge that debt, so S2's debt check of a new group does reach the cache's select.
 
-A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache or the one that a load brings in that cycle.
+A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache, the one that a load brings in that cycle or a head's new group.
 
-A group load reads the group macro in a cycle in which the port is not ready (often a grant's S2). While the port is ready, its macros are read for the S1 choice whether or not it is picked, which keeps the pick off the read address, so a ready port starts no load. The choice can take the loaded node in the load's second cycle, so the port can be picked then. At the end of that cycle the load is installed in its class's cache when the class's group choice of that cycle is the loaded group, and never in the locked class, whose locked group stays cached. The choice is judged in that cycle because a grant's S2 in the load's first cycle, or the head event applied with the load, may have moved it. A load that is not installed changes nothing, since the macro already holds the node. Loads are started in two ways:
+A group load reads the group macro in a cycle in which the port is not ready (often a grant's S2). While the port is ready, its macros are read for the S1 choice whether or not it is picked, which keeps the pick off the read address, so a ready port starts no load. The one exception is the S1 read of a new group. When no pick takes it, the read serves as that group's load, and the next cycle is the load's second cycle. The choice can take the loaded node in the load's second cycle, so the port can be picked then. At the end of that cycle the load is installed in its class's cache when the class's group choice of that cycle is the loaded group, and never in the locked class, whose locked group stays cached. The choice is judged in that cycle because a grant's S2 in the load's first cycle, or the head event applied with the load, may have moved it. A load that is not installed changes nothing, since the macro already holds the node. Loads are started in two ways:
 
 - A head event loads its own group as it arrives (see Events), so a class that turns nonempty normally finds its group in time.
-- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load that is installed in that cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number. A head event can load a group of its class while that class chooses another group that is not cached. The load is then not installed, and the class loads its own choice in the load's second cycle, in which the port is eligible and not ready, a limit of the present design (a listed miss). The class's choice is left uncached in this way after a head event at a port that was ready and not picked (see Events). A port that is picked every second cycle, with head events for it in the other cycles, gives its read port to the S1 reads and to the heads' own loads, so a load ahead of need that its next choice needs in another class finds no free cycle and the port waits one pick or more (19 picks for port 0 of run core_reset, bench-7), also a listed miss.
+- A class loads ahead of need whenever it has an active group and the group that its choice would take is not its cached group. That group is the first eligible one from the group pointer, or with none eligible the first active one, as in a new round. The load is started in the next cycle in which the read port is free (see Events for its order). The class of a grant's S2, the class of a load that is installed in that cycle and the locked class start no load ahead of need. The port's chosen class goes first, then the lowest class number. A head event can load a group of its class while that class chooses another group that is not cached. The load is then not installed, and the class loads its own choice in the load's second cycle, in which the port is eligible and not ready, a limit of the present design (a listed miss). The class's choice is left uncached in this way after a head event that made a new group its class's choice at a port that was ready and not picked, when the choice of the next cycle lay in another class (see Events). A port that is picked every second cycle, with head events for it in the other cycles, gives its read port to the S1 reads and to the heads' own loads, so a load ahead of need that its next choice needs in another class finds no free cycle and the port waits one pick or more (19 picks for port 0 of run core_reset, bench-7), also a listed miss.
 
 After a locked packet the port does not wait for a group. When its next choice lies in another group of the locked class, the prefetch made under the lock is swapped in by the last cell's S2. A head event for another group of the locked class is applied during the lock without installing its load, so the prefetch sees its group. A head event that arrives in the last cell's S2 loads its group there, and the load is installed in the next cycle if the class chooses that group, because the lock is released by then.
 
@@ -252,7 +252,13 @@ Events
 
 A correction, a group load and a node read are operations of the port. Each reads both macros in a cycle in which the port is not ready (often a grant's S2) and finishes in its own S2 in the next cycle. The read port goes to a correction first, then to the load of an arriving or waiting head's group, then to a node read, and last to a load ahead of need. No load is started while a profile write waits, and a head event that arrives then is applied without one. Head events and profile writes are processed in cycles without any S2 on that port, because the cache then has one writer, and a head event comes before a profile write. A head event is also applied in the second cycle of the load of its own group, where the load and the event write the same class. A port with a profile write or a node read waiting is held back from the lane pick until it is done. Without that hold, a port picked every second cycle whose head events arrive every second cycle would leave a node read no cycle at all.
 
-A head event that arrives while the port is ready and is not picked finds the read port taken by the S1 read, so it is applied in E+1 without a load. This is a limit of the present design. When the event makes a group that is not cached the port's choice from E+1 on (for example a class that the class round robin reaches first, or class 7 under the override), the port is eligible but not ready in E+1, the load ahead of need reads in E+1, and the port is ready again in E+2. Both lanes of E went to other ports, which cannot be picked in E+1, so a lane of the partition idles in E+1 beside this port, and the requirement that no lane idles while a second eligible port exists is not met (a listed miss). When the port is not ready in E, or is picked in E, the head loads its group in E or E+1 and no cycle is lost.
+A head event that arrives while the port is ready and is not picked finds the read port taken by the S1 read, so it is applied in E+1 without a load. A head can move its port's choice only to its own group, and only when that group was not active before it (its class's round robin reaches the group first, or the class itself is new to the port, as class 7 under the override). Such a group then holds exactly one active queue, the head's, so the queue choice needs none of the group node's fields. We call a group that was neither active nor cached in its class when its head arrived a new group, and the choice may take it while the head is in the event buffer and the port is in no operation's second cycle (a head due in a load's second cycle is the one whose load brings its group):
+
+- The port is ready, the choice takes the head's queue, and S1 reads the new group from the group macro in place of the prefetch.
+- If the port is picked, S2 takes the group node from that read (see Grant loop).
+- If it is not picked, the read serves as the group's load, and the choice can take the loaded node in the next cycle.
+
+A head that makes a new group the port's choice therefore leaves the port ready in E+1 unless something else holds it back, and the lanes of E+1 can take it. When the port is not ready in E, or is picked in E, the head loads its group in E or E+1 and no cycle is lost either. When the new group becomes its class's choice while the port's choice of E+1 lies in another class, the class loads it ahead of need in a later free cycle (see Grant loop).
 
 Every event leaves the buffer within two cycles of arriving, and the QM sends a port at most one event in two cycles, so one entry is enough and no event is lost. Assertions in ``dqs_event_buffer`` and ``dqs_port_sched`` check both in simulation when assertions are enabled.
 
@@ -264,7 +270,7 @@ After ``rst_n`` a walker in each port writes zero to all 32 group words and all 
 Protocol and pipeline models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two Murphi models check the QM link and the port pipeline (``make model``, about three and a half minutes on two threads in run model-4). They are run outside CI.
+Two Murphi models check the QM link and the port pipeline (``make model``, about two and a half minutes on three threads in run r5-7-2). They are run outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -276,17 +282,17 @@ Two Murphi models check the QM link and the port pipeline (``make model``, about
      - 3 queues of one port, two packets a queue of 1 or 2 cells, 2 QM words, cell and packet mode (335,000 states)
      - every cell commanded once and in order with eop on the last, no unexpected message, word credits conserved, no overflow, and a nonempty queue always becomes visible again
    * - ``port_pipeline.m``
-     - ``WB_DIST`` = 2, two classes of 2 groups of 2 queues, packets of 1 or 2 cells on one queue of class 0 and on one queue in each group of class 1, a one-entry event buffer, a quantum of 2 cells (1.5 million states, 188 s on two threads in run model-4)
-     - write slot, read port and cache ownership, the cache written through, every read and load against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, the loads in time for the next choice, also after a dropped load, no buffer overflow, eop order, and no deadlock
+     - ``WB_DIST`` = 2, two classes of 2 groups of 2 queues, packets of 1 or 2 cells on one queue of class 0 and on one queue in each group of class 1, a one-entry event buffer, a quantum of 2 cells (1.6 million states, 129 s on three threads in run r5-7-2)
+     - write slot, read port and cache ownership, the cache written through, every read and load against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, the loads in time for the next choice, also after a dropped load and after a ready cycle without a pick, no buffer overflow, eop order, and no deadlock
 
-The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice over both classes with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, the write-back entries of every S2, head event and correction, which also write a cached group to its macro, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. A head event that arrives, or waits behind an S2, while the read port is free loads its own group and is applied with that load. Any other cycle with the read port free loads ahead of need, for the class of the choice if it wants a load and else for the lowest class that does, but never for the class of an S2 or of a load that is installed in that cycle. In a load's second cycle the choice takes the bypassed macro word with the head event's queue added, and the load is installed only if its class still chooses the group. A class whose load is dropped can therefore load the group that it now chooses in that same cycle, as the RTL does from commit c15979b on.
+The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice over both classes with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, the write-back entries of every S2, head event and correction, which also write a cached group to its macro, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. A head event that arrives, or waits behind an S2, while the read port is free loads its own group and is applied with that load. Any other cycle with the read port free loads ahead of need, for the class of the choice if it wants a load and else for the lowest class that does, but never for the class of an S2 or of a load that is installed in that cycle. In a load's second cycle the choice takes the bypassed macro word with the head event's queue added, and the load is installed only if its class still chooses the group. A class whose load is dropped can therefore load the group that it now chooses in that same cycle, as the RTL does from commit c15979b on. A head's new group can be the choice while the head is in the buffer, with the head's queue as its only active queue. S1 then reads that group, its S2 takes the group from the macro and keeps the class's old cache when the group does not stay, and without a pick the read is a load.
 
 In each cycle the QM may send an event (at most one in two cycles), ``port_ok`` may be low, and a ready port may or may not be picked. Beside the port runs a reference scheduler that applies each grant in its pick cycle and each event at the end of the cycle in which it leaves ``dqs_evt_in``. The model checks the following:
 
 - Ownership. At most one write-back entry and one macro read are made in a cycle, and a head event applied beside a load belongs to the load's group (an assertion of the RTL).
 - Data. Every S2 read, prefetch, group load and correction read equals the macro with every earlier entry landed. In every state the macro word of each class's cached group, with the entries still to land, equals the cache. With no operation under way and no event waiting, every node equals the reference.
 - Event time. At every pick the active bits of the classes, of the groups of each class and of the chosen group (the loaded word included) equal those of the reference, and the chosen class, group and queue equal the reference's choice. A head event is applied in every cycle without an S2, so in E+1, or in E+2 behind an S2, and a correction reads the nodes in E or E+1. These are two more assertions of the RTL.
-- Loads. A head event that arrives, or waits, while the read port is free has its group at the next choice if that choice needs it. After a dropped load, the next choice in the load's class finds its group, unless in the load's second cycle the port was ready or the read port went to a correction or to an arriving head's load. After every cycle in which the read port was free and unused, the next choice finds its group, with no class excused. A load ahead of need never reads a group that its class holds or is loading.
+- Loads. A head event that arrives, or waits, while the read port is free has its group at the next choice if that choice needs it. After a dropped load, the next choice in the load's class finds its group, unless in the load's second cycle the port was ready or the read port went to a correction or to an arriving head's load. After every cycle in which the read port was free and unused, the next choice finds its group, with no class excused. After every cycle in which the port was ready and not picked, the next choice finds its group too. A load ahead of need never reads a group that its class holds or is loading.
 - Order. A command carries eop exactly on the last cell of its packet. Entries land in the order in which they were made, which the comparison with the reference covers.
 - No event lost. The buffer never overflows while the QM sends a port at most one event in two cycles.
 - No deadlock. The verifier finds no state in which the port is stuck, and from every state a grant or an idle port can still be reached (a liveness property).
@@ -296,7 +302,7 @@ The port model leaves out:
 - The lock and packet mode, with the locked class's terms in the load rules and the prefetch under the lock that the packet's last cell swaps in, pause, the port's classes 2 to 7 and groups 2 and 3 of a class, profiles and profile writes, node reads over the configuration bus, and the walker.
 - Cell lengths and real quanta. A cell is charged one unit, a correction credits one unit, and a queue or group deficit is held between 0 and the quantum of 2 units, so a node is spent at 0 and never in debt.
 - The class deficit. Every grant spends its class, as a class quantum of one cell would, so two active classes take turns.
-- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, and hands the cache to the prefetched group when a group in debt is cancelled and that group is eligible. Only a long packet under the lock can leave such a debt, and the model has no lock.
+- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, and hands the cache to the prefetched group when a group in debt is cancelled and that group is eligible, or keeps the class's old group when a new group is cancelled for its own debt. Only a long packet under the lock can leave such a debt, and the model has no lock.
 - Two queues with packets in one group. With a fourth queue the model did not finish: over 15.9 million states in 600 s with three queues in class 1, and over 10 million in 400 s with the queue of class 0 limited to one-cell packets (run model-3). The queue pointer and spent bits of a group with two active queues, and entries for the other half of a queue word, are therefore not exercised under the present load rules.
 - Any latency between a command and the QM's next event for its queue, which may come in any later cycle.
 - The middle stages of the write-back pipeline. ``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ.
@@ -305,19 +311,20 @@ The port model found no fault in the write-through cache, the loads, the event t
 
 Under the present rule that cycle is not lost in the model (run model-4). After a dropped load the class's choice finds its group one cycle sooner, and the broken model with the earlier rule fails that check on the trace of run model-3 with the two groups of class 1 exchanged. The check after a free read cycle now holds with no class excused, at the same 1,498,142 states. Under the earlier rule it excused the class of an S2 and of a load in its second cycle. In run model-3 the exclusion of the S2's class from loads ahead of need never decided, because in an S2 the class still chooses its cached group unless its own head event waits, and that head's load comes first. A broken model without that exclusion reached the same 1,502,750 states without an error there, and it was not rerun under the present rule.
 
-The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Eighteen more broken models show that a check fails when one rule is dropped or changed:
+The models found two faults in earlier revisions of this specification: the bypass was one entry short, and one event a cycle for one port overflowed the event buffer. Both stay as broken models in tests/cases/murphi/. Nineteen more broken models show that a check fails when one rule is dropped or changed:
 
-- A choice that sees a head event only once it is applied, in all its views or in the port's class bits alone, a correction that waits without holding the port back, a port that is not ready while its choice needs a new round of groups (reported as a deadlock), and a port that is ready whether or not its choice finds its group.
+- A choice that sees a head event only once it is applied, in all its views or in the port's class bits alone, a correction that waits without holding the port back, a port that is not ready while its choice needs a new round of groups (reported as a deadlock), a port that is ready whether or not its choice finds its group, and a choice that never takes a head's new group before its load (the earlier rule of Events).
 - A grant, a head event or a correction that changes a cached group in the cache alone.
 - A load without the bypass, a load that is always installed or never installed, and a loaded word without the head event's queue.
 - A port that never loads a missing group, a head event that does not load its group on arrival, a load ahead of need before a waiting head's load, no load ahead of need beside an S2, a class that loads again in its own load's second cycle, and a class whose dropped load blocks its own load ahead of need (the earlier rule).
 
-``make model-selftest`` checks that the verifier reports each one with its own error. Under the present checks the choice without the buffer in any view and the loads that are always or never installed are caught first by the two checks after a dropped load and after a free read cycle. The port's class bits without the buffer and the port that is ready without its group were added so that the view check and the check of the cache in S2 each still have a broken model. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
+``make model-selftest`` checks that the verifier reports each one with its own error. Under the present checks the choice without the buffer in any view and the loads that are always or never installed are caught first by the two checks after a dropped load and after a free read cycle. Since the choice takes a new group before its load, the port that never loads and the head that does not load on arrival are also caught first by the check after a free read cycle, and no longer by the check of a head's group at the choice. The port's class bits without the buffer and the port that is ready without its group were added so that the view check and the check of the cache in S2 each still have a broken model. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
 
 The port model rests on these decisions:
 
 - The reference takes a grant before the events of its own cycle, so a grant picked in E charges without a correction of E, as Events states.
 - The check after a dropped load passes over a second cycle in which the port is ready or the read port goes to a correction or to an arriving head's load, because each of these comes before a load ahead of need.
+- The check after an unpicked ready cycle takes only cycles in which the choice found its group, so that the broken model of a port ready without its group still fails the check of the cache in S2.
 - The loads are checked at the end of each cycle on the state that the next choice reads, so the checks need no state of their own.
 - The read register keeps only the half of the queue word in use. The head fields of a queue without a packet are left undefined, and so is the last stage of the write-back pipeline unless the read of the last cycle addresses its word.
 - The QM sends a correction in any cycle after the last command of its packet, and a head event for a queue whose last command has left.
@@ -564,7 +571,7 @@ Pause, credit and shaper
 
 A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
 
-Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. When the port is not ready as the head arrives, the head starts the load of its group and the choice takes the loaded node in the load's second cycle, so the override costs no slot. A head for a group that is not cached costs one cycle when it arrives while the port is ready and not picked (see Events). The workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
+Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. When the port is not ready as the head arrives, the head starts the load of its group and the choice takes the loaded node in the load's second cycle, so the override costs no slot. When the port is ready and not picked as the head arrives, the group of a class 7 that turns nonempty is cached or a new group, and the choice takes a new group before its load (see Events), which costs no slot either. The workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
 
 Where the override meets other updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1256,6 +1256,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 39,441 synthesized (36,764 on 3ec7c3e); unpicked_head 0 lost lanes in 256 rounds against 256; 8 of 12 runs on both lists, seeds 1 to 4
      - r5-7-1.rst
+   * - r5-7-2
+     - dqs_part
+     - RTL testbench, port model, detailed placement (in the WNS and TNS columns) and the clock tree's repair (+9.5 ps, against +6.7 ps at ca35d46); the choice takes a head's new group before its load, ported from r5-7-1 with less logic (taken: f765692, 51f1a31)
+     - -54.8
+     - -13.3
+     - 
+     - 
+     - 
+     - 39,603 synthesized, 4,905.6 um2 of cells (39,374 and 4,903.1 um2 at ca35d46, -29.9 ps and -2.26 ns there), outline unchanged at 125.5 x 102.9 um; unpicked_head 0 lost lanes in 256 rounds against 256; 8 of 12 runs on both lists, seeds 1 to 4
+     - r5-7-2.rst
    * - part-route-10, part-signoff-13
      - dqs_part
      - detailed route of 99f150a (lane pick, registered class reset, S1 swap select, queue debt by profile), repair stage with edits and a load split (part-repair-13), sign-off of the repaired database with --record (OPEN on the debt rows alone, 24 checks passed)
