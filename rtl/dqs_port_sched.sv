@@ -358,7 +358,7 @@ module dqs_port_sched
     s2_group_round <= group_round[class_choice] && !lock_valid;
     s2_queue_round <= queue_round && !lock_valid;
     s2_prefetch <= choice_fresh ? selected.cache_group : prefetch_group;
-    s2_prefetch_valid <= choice_fresh || other_groups != '0;
+    s2_prefetch_valid <= other_groups != '0;
     s2_prefetch_eligible <= group_candidates != '0;
     s2_group_owes <= choice_group_owes && !choice_fresh;
     s2_fresh <= choice_fresh;
@@ -564,7 +564,7 @@ module dqs_port_sched
 
   // lock and cache
   // A locked packet keeps its group cached even when the group is spent, so the lock never waits for a load. The prefetch runs under the lock too, from the locked group, and the packet's last cell swaps it in, so the class's next group is cached when the lock ends. An event applied during S1 is seen by the choice, so it cannot overtake the prefetch.
-  // A new group's S1 puts the class's old group in the prefetch registers, and S2 swaps the cache back to it from the flops unless the new group stays eligible, since the head only overtook that group in the round robin. A new group cancelled for its own debt does the same, since S1 could not judge that debt.
+  // A new group's S1 puts the class's old group in the prefetch registers. When the new group does not stay eligible, or is cancelled for its own debt (which S1 could not judge), S2 swaps the old group back from the flops only while another group of the class is active, since the class then moves on to another group, most often the old one. With no other group active the new group is the only group that the class can choose next, so it stays cached.
   logic        lock_granted;
   logic        swap;
   group_node_t swap_node;
@@ -691,7 +691,7 @@ module dqs_port_sched
       class_update.group_spent = group_spent_base | (group_debt ? group_bit : '0);
       class_update.cache_group = s2_group;
       class_update.cache_node = group_cancelled;
-      if ((s2_group_owes && s2_prefetch_eligible) || (s2_fresh && group_debt)) begin
+      if (s2_prefetch_valid && ((s2_group_owes && s2_prefetch_eligible) || (s2_fresh && group_debt))) begin
         class_update.cache_group = s2_prefetch;
         class_update.cache_node = swap_node;
       end
