@@ -1015,7 +1015,8 @@ module dqs_tb;
     $display("FIGURE packet_idle_lanes_per_1000_cycles %.1f", checks.idle_lanes_per_1000_cycles());
 
     lock_end_lanes();
-    unpicked_head_lanes();
+    unpicked_head_lanes(0);
+    unpicked_head_lanes(1);
     dropped_load_lanes();
 
     // every quantum at 255, every port in packet mode
@@ -1143,6 +1144,13 @@ module dqs_tb;
   // every second round sends the head to class 7 instead, which takes the choice whatever the class
   // pointer. The times follow from the pins: a pause counts for the pick two cycles after it is on
   // the pins, and a head for the picks from four.
+  // The spent_new_group run of the phase sends heads of three cells to a group not granted since
+  // the core reset (deficit 0) and of four cells after that (deficit 256 bytes, not owed), so that
+  // the first grant in P0+4 spends the new group and leaves it active. The class stays unspent at
+  // a quantum of 255 and chooses the group again in P0+6, where ports 4j+1 and 4j+2 are in their
+  // S2, and the lane that port 4j leaves idle then is that run's figure. A class node also starts
+  // at zero after the core reset and its first grant spends it, so a three-cell packet of group 0
+  // charges class 1 once ahead of the rounds.
   task automatic at_pins(longint pins_cycle);
     do @(posedge clk); while (cycle < pins_cycle - 1);
   endtask
@@ -1158,9 +1166,12 @@ module dqs_tb;
     for (int port = 0; port < 16; port += 4) pause_level[port * 8 + class_index] = level;
   endfunction
 
-  task automatic unpicked_head_lanes();
+  task automatic unpicked_head_lanes(bit spent_group);
     int unsigned trials = 0;
+    int unsigned spent_trials = 0;
     longint unsigned in_rounds = 0;
+    longint unsigned spent_lost = 0;
+    bit [7:0][3:0] granted_before = 0;
     pulse_core_reset(8);
     for (int port = 0; port < 16; port += 4) begin
       set_class_quantum(port, 0, 255);
@@ -1174,6 +1185,12 @@ module dqs_tb;
     backlog_depth = 2;
     backlog_on = 1;
     fill_backlog();
+
+    // class 1 charged once ahead of the rounds
+    if (spent_group) begin
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (1 << 5), 768);
+      granted_before[1][0] = 1;
+    end
     wait_cycles(300);
     start_lost_lanes();
     for (int round = 0; round < 64; round++) begin
@@ -1181,6 +1198,8 @@ module dqs_tb;
       bit [15:0] counts = 0;
       longint unsigned idle_before [4];
       int head_class = model.class7_override && round % 2 == 1 ? 7 : 1;
+      int group = (round + 1) % 4;
+      int unsigned head_bytes = !spent_group ? 256 : granted_before[head_class][group] ? 1024 : 768;
 
       // heads of queue 0x00 and of a class-1 (or class-7) group, pauses released for P0+1 and P0+3
       @(posedge clk);
@@ -1194,7 +1213,8 @@ module dqs_tb;
       at_pins(base + 3);
       pause_neighbours(0);
       at_pins(base + 4);
-      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (head_class << 5) | (((round + 1) % 4) << 3), 256);
+      for (int port = 0; port < 16; port += 4) qm.add_packet((port << 8) | (head_class << 5) | (group << 3), head_bytes);
+      granted_before[head_class][group] = 1;
       at_pins(base + 5);
       pause_first_ports(2, 0);
       for (int port = 0; port < 16; port += 4) counts[port] = counts[port] && qm.last_event_cycle[port] == base + 4;
@@ -1218,12 +1238,32 @@ module dqs_tb;
           trials++;
           in_rounds += checks.part_idle_lanes[port / 4] - idle_before[port / 4];
         end
+
+      // lanes of P0+6 after a grant in P0+4
+      if (spent_group) begin
+        at_pins(base + 14);
+        for (int port = 0; port < 16; port += 4) begin
+          counts[port] = counts[port] && checks.last_command_cycle[port] == base + 12;
+          idle_before[port / 4] = checks.part_idle_lanes[port / 4];
+        end
+        at_pins(base + 15);
+        for (int port = 0; port < 16; port += 4)
+          if (counts[port]) begin
+            spent_trials++;
+            spent_lost += checks.part_idle_lanes[port / 4] - idle_before[port / 4];
+          end
+      end
       wait_cycles(5);
     end
-    $display("unpicked_head: %0d lanes idle in P0+4 of the counted rounds", in_rounds);
-    judge_lost_lanes("unpicked_head", checks.lost_after_head - lost_from[1],
-                     "whose choice a head event moved to a group that it does not hold", trials,
-                     "rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2");
+    if (spent_group) begin
+      judge_lost_lanes("spent_new_group", spent_lost, "whose new group was spent at its first grant and left the cache",
+                       spent_trials, "rounds with port 4j granted a new group's first cell in P0+4");
+    end else begin
+      $display("unpicked_head: %0d lanes idle in P0+4 of the counted rounds", in_rounds);
+      judge_lost_lanes("unpicked_head", checks.lost_after_head - lost_from[1],
+                       "whose choice a head event moved to a group that it does not hold", trials,
+                       "rounds with port 4j picked alone and then left out beside ports 4j+1 and 4j+2");
+    end
     pause_level = 0;
     drain(2000);
     backlog_queue.delete();
