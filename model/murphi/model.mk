@@ -20,7 +20,7 @@ MURPHI_CASES := \
   port_pipeline_head_event_cached_only:cached_group_equals_its_macro_word \
   port_pipeline_correction_cached_only:cached_group_equals_its_macro_word \
   port_pipeline_load_without_bypass:loaded_group_differs_from_the_settled_node \
-  port_pipeline_late_head_load:choice_misses_its_group_after_a_free_read_cycle \
+  port_pipeline_late_head_load:head_event_applied_with_the_load_of_another_group \
   port_pipeline_loaded_word_without_head:no_active_queue_in_the_chosen_group \
   port_pipeline_no_load_beside_s2:choice_misses_its_group_after_a_free_read_cycle \
   port_pipeline_reload:load_ahead_of_need_of_a_group_that_its_class_holds \

@@ -681,7 +681,8 @@ begin
   port_node.pointer := (s2_class + 1) % CLASSES;
 
   -- cache swap
-  -- A new group that does not stay leaves the cache to the group that the class held.
+  -- A new group that does not stay leaves the cache to the group that the class held while another
+  -- group of the class is active, and else stays cached.
   if !stays & s2_prefetch_valid & s2_fresh then
     assert cache_group[s2_class] = s2_prefetch "new group's class holds another group than at its choice";
   elsif !stays & s2_prefetch_valid then
@@ -1015,7 +1016,6 @@ begin
     s2_fresh := choice_fresh;
     s2_prefetch_valid := AnyGroup(other_groups);
     if choice_fresh then
-      s2_prefetch_valid := true;
       s2_prefetch := cache_group[choice_class];
       group_read := true;
       group_word_class := choice_class;
