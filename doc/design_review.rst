@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node), a sixth one of the lock prefetch, the swap at a choice cancelled for debt, the load after a dropped load and the shaper's ceiling from picks made, and a seventh one of the lane pick's order, the class nodes' registered reset, the cancel swap's select from S1 and the queue debt test by profile. Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made, which R5-7's has had since r5-7-2 (the last section). The sixth review's findings are still open, and its fix column gives the change to make. The seventh review's findings are open as well, and its fix column gives the change to make. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
+The plan was reviewed before design work, from three sides: ordinary operation, limits with errors and mode changes, and the budgets. A second review of the plan followed, a third one of the revised plan (the two-cycle grant loop and the round-based DRR rule), a fourth one of the second revision, which reopened the RTL for the failing bench (fixed event time, command FIFO timing, registered configuration request, write-back clock-gate enables, spare cells and the class-7 override of the later ECO), a fifth one of the change to the group loads (write-through cache, loads started by head events, the choice from the loaded node), a sixth one of the lock prefetch, the swap at a choice cancelled for debt, the load after a dropped load and the shaper's ceiling from picks made, and a seventh one of the lane pick's order, the class nodes' registered reset, the cancel swap's select from S1 and the queue debt test by profile. Each review worked concrete cases through the plan. Each finding was fixed in the specification or is stated there as a limit, and for the fifth review's two limits the fix column also keeps the design change still to be made, which R5-7's has had since r5-7-2 (the last two sections). The sixth review's findings are still open, and its fix column gives the change to make. The seventh review's findings are open as well, and its fix column gives the change to make. The last column names the testbench run (``+test=NAME``) or the flow run that covers it.
 
 First review
 ------------
@@ -275,7 +275,7 @@ The fifth review covered the change to the group loads: the write-through group 
      - The plan does not say whether the read port is free while the port is ready but not picked. The RTL reads the macros for the choice in every ready cycle, so a head that arrives then is applied in E+1 without a load. When the head makes an uncached group the port's choice (a class ahead in the round robin, or class 7 with the ECO), the port is eligible but not ready in E+1, and is ready from E+2 after a load ahead of need. "Only an S2 can delay it" and "the override costs no slot" then fail.
      - medium
      - Events stated the RTL's rule (a ready port's macros are read for its choice, so a head that reaches it unpicked loads nothing and the port is ready again in E+2) and the lost cycle as a limit, listed in signoff/pending, until the design change of r5-7-2 (row R5-7a). Holding the port back from the lane pick in E, so that the head's load takes E, would lose the lane of E whenever the port would have been picked there beside fewer than two other ready ports. Hiding the head's group from the choice until a load brings it (tried in bench-8) still lost 247 of the 256 lanes, since the port must be held whenever a hidden group would move the start of a round. The head's group has to be loaded in E, and the group read of E goes to the prefetch while the pick is not yet known.
-     - ``packet`` (``unpicked_head_lost_lanes``, 256 in 256 rounds before r5-7-2, 0 after)
+     - ``packet`` (``unpicked_head_lost_lanes``, 256 in 256 rounds before r5-7-2, 0 after). Its heads are one-cell packets, so the swap that follows a new group's first grant is judged by the phase's spent_new_group run (R5-7b).
 
 Sixth review
 ------------
@@ -363,3 +363,28 @@ The change that mends R5-7 (commits f765692 and 51f1a31, run r5-7-2) lets the ch
      - low
      - None in this change. The cycle is the listed miss ``lane_idle_after_dropped_load``, which a head at an unpicked port now reaches only when its new group is not the port's choice at once. A load of the class's choice with the head counted would close it, but r5-7-1 found that it puts every class's group choice on the group read address (about 800 more cells and a worse slack after placement).
      - ``packet`` (``dropped_load`` phase, which does not judge the load's second cycle), none for this trace
+
+Review of the change for R5-7
+-----------------------------
+
+An independent review of the change (9cd05de) worked the S2 swap of a new group and the documents through concrete cases and found the two rows below. The trace of R5-7b is the review's, from one ``dqs_port_sched`` with group and queue quanta of 1,024 bytes, a class-0 quantum of 1,024 and a class-1 quantum of 16,320, and the figures are those of run r5-7-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R5-7b
+     - S2 gave the cache back to the class's old group after every grant of a new group that did not stay eligible, and after every grant cancelled for the new group's own debt, also when the old group was inactive. A new group whose first grant spends it and leaves it active is then the class's next choice again, in a new round of groups, and it is no longer cached, so two cycles after its pick the port is eligible and not ready and a lane idles. Trace: group 1 of class 1 is inactive, not owed and holds 256 bytes, class 1 caches group 0, also inactive, and class 0 holds a 256-cell packet in cell mode. In cycle 227 the port is ready and not picked with class 0 spent, and a four-cell head for queue 0 of group 1 arrives. The port is picked in 228 for the new group, whose grant in 229 spends it (256 - 256 = 0) and swaps group 0 back in. In 230 the choice is group 1, the port is not ready, and it is picked again in 231 after a load. The class-7 override loses the cycle in the same way.
+     - low
+     - b6356f9 gives the cache back only while another group of the class is active (``s2_prefetch_valid`` is no longer forced for a new group, and the swap of a cancelled new group takes the same flag). With no other group active the new group is the only one that the class can choose next, so it stays cached. The review proposed to swap only when the old group is S1's prefetch group, which needs a compare of the two groups. When the two rules differ, the class moves on to another active group that neither cache holds, so both lose the same cycle, and the change keeps the one with less logic. That cycle is left open: with other active groups the held group may not be the next choice, and since S1 read the new group no prefetch was made (see Grant loop). The change took the cell area from 4,905.6 to 4,936.3 um2, which moves the partition's outline one step, to 125.712 x 103.140 um (r5-7-2).
+     - ``packet`` (spent_new_group run of the unpicked_head phase, 256 lanes lost in 256 rounds before, 0 after, both lists, seeds 1 to 4). A new group cancelled for its own debt and the case left open are reached by no phase, and the port model cannot reach either (see Specification, port model).
+   * - R5-7c
+     - The documents of the change did not match R5-7b. Grant loop called the old group one "which the head only overtook", and most often the class's next choice, but for a class new to the port it is inactive and never the next choice. Class-7 override said that a new group costs no slot, which failed in R5-7b. Rates listed three misses, and R5-7b was a fourth. The R5-7 row and r5-7-2 gave 0 lanes lost after the change, but the unpicked_head phase sends one-cell heads, whose new group always goes inactive, so the swap was never judged. The port model could not reach the trace, because every grant there spends its class.
+     - low
+     - Grant loop gives the rule of b6356f9 and the case that it leaves open, Class-7 override says that a new group of class 7 is the only active group of its class and stays cached after its first grant, Rates names the case left open as one without a listed row, and the port model's list of what it leaves out says why it cannot reach R5-7b. The R5-7 row names the run that judges the swap.
+     - ``packet`` (spent_new_group run), the documents

@@ -14,7 +14,7 @@ We limit one port to one grant every second cycle (0.5 cells per cycle), which l
 
 A port that was picked in the previous cycle is not eligible for the lane pick. With two busy ports a partition therefore grants one cell per cycle and idles a lane every cycle, with three busy ports it grants 1.5. We read the requirement that no lane idles while a second eligible port exists with this meaning of eligible. Each busy port still gets 0.5 cells per cycle, above its line rate.
 
-The present design misses that requirement in three cases, each a listed miss: a choice still in debt after its quantum (see Deficits), and the wait behind a dropped load and a load ahead of need that finds no free read cycle (see Grant loop). With no node in debt and every port backlogged in packet mode, the block grants 8.000 cells per cycle (runs bench-8 and bench-9).
+The present design misses that requirement in three cases, each a listed miss: a choice still in debt after its quantum (see Deficits), and the wait behind a dropped load and a load ahead of need that finds no free read cycle (see Grant loop). A fourth case has no row of its own and is not measured by the testbench: a head's new group that leaves its class's choice after its first grant while the class moves on to an active group other than the one that it held (see Grant loop). With no node in debt and every port backlogged in packet mode, the block grants 8.000 cells per cycle (runs bench-8 and bench-9).
 
 A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
 
@@ -218,7 +218,7 @@ Grant loop
 A port's grant takes two cycles, S1 and S2, and a port is granted at most every second cycle.
 
 - In S1 the port makes its choice: the locked queue, or the eligible class, the eligible group of that class and the eligible queue of that group. The class and the group are chosen from flops (the port node and the class nodes). The queue is chosen from the class's cached group node, or in a load's second cycle from the macro's bypassed read data with the queue of the head event that started the load added, or in a head's new group (see Events) as the head's queue alone. A head event in the event buffer counts as applied, so its queue, group and class are active for the choice. The read address of the queue node is put on the queue macro. The group macro reads the group that the class would move to next, as a prefetch, or the new group when the choice takes one.
-- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice. That group debt is found in S1 from the node that the choice reads, so that S2's debt check stays off the cache's select. A correction applied between S1 and S2, or a ``GROUP_Q`` write that reaches the port then, can make S1's finding differ from S2's debt check. The swap then either hands over a group that is not in debt or keeps a group in debt cached. Either way it changes no node, and the port waits one cycle for a load. The S2 of a new group takes the group node from the macro's bypassed read data instead of the cache, and when the head's queue is spent it starts a new round of the group's queues, which S1 could not see. The new group is then put in the cache if it stays eligible, if the port is locked after the grant, or if the grant is cancelled for queue or class debt alone. Otherwise the class keeps the group that it held, which the head only overtook in the round robin and which is then most often its next choice. A new group is never locked in S1, so its own debt always cancels the grant, and S1 could not judge that debt, so S2's debt check of a new group does reach the cache's select.
+- In S2 the queue node arrives from the macro and passes the bypass. The three charges, the new ``spent`` and ``active`` bits, the pointers, the lock and the command are computed, and the write-back entry is created. The lock uses the port's ``PORT_MODE`` bit as it stands in S2. If the current group stops being eligible and the prefetched group is the class's next choice, the prefetched node replaces the cached one, and the old one is written back. No swap is made in an S2 after which the port is locked, which includes the S2 that sets the lock, so the locked queue's group stays cached up to the packet's last cell. S1 prefetches under a lock as well, with the locked group taken as the current one, and the last cell's S2 swaps the prefetched group in when the locked group stops being eligible. The class's next group is therefore cached when the lock is released. A grant cancelled for debt swaps only when its group is in debt and another group of the class is eligible, because that group is then the class's next choice. That group debt is found in S1 from the node that the choice reads, so that S2's debt check stays off the cache's select. A correction applied between S1 and S2, or a ``GROUP_Q`` write that reaches the port then, can make S1's finding differ from S2's debt check. The swap then either hands over a group that is not in debt or keeps a group in debt cached. Either way it changes no node, and the port waits one cycle for a load. The S2 of a new group takes the group node from the macro's bypassed read data instead of the cache, and when the head's queue is spent it starts a new round of the group's queues, which S1 could not see. The new group is then put in the cache if it stays eligible, if the port is locked after the grant, if the grant is cancelled for queue or class debt alone, or if no other group of its class is active. In the last case the class can choose only the new group next, in a new round of groups when the grant spent it and left it active. Otherwise the class gets back the group that it held, whose node is still in the flops, because it moves on to one of its other active groups. When that group is not the one that it held (the held group is inactive, or another active group comes first), the port waits one cycle for a load, as it would with the new group cached, since the S1 read went to the new group and no prefetch was made. A new group is never locked in S1, so its own debt always cancels the grant, and S1 could not judge that debt, so S2's debt check of a new group does reach the cache's select.
 
 A port is ready for the lane pick when it was not picked in the previous cycle, its ``port_ok`` flag is set, no correction waits in its event buffer, no profile write or node read waits, it has a grantable cell (locked, or an active class that is not paused), and the group that its choice needs is the one in the cache, the one that a load brings in that cycle or a head's new group.
 
@@ -282,10 +282,10 @@ Two Murphi models check the QM link and the port pipeline (``make model``, about
      - 3 queues of one port, two packets a queue of 1 or 2 cells, 2 QM words, cell and packet mode (335,000 states)
      - every cell commanded once and in order with eop on the last, no unexpected message, word credits conserved, no overflow, and a nonempty queue always becomes visible again
    * - ``port_pipeline.m``
-     - ``WB_DIST`` = 2, two classes of 2 groups of 2 queues, packets of 1 or 2 cells on one queue of class 0 and on one queue in each group of class 1, a one-entry event buffer, a quantum of 2 cells (1.6 million states, 129 s on three threads in run r5-7-2)
+     - ``WB_DIST`` = 2, two classes of 2 groups of 2 queues, packets of 1 or 2 cells on one queue of class 0 and on one queue in each group of class 1, a one-entry event buffer, a quantum of 2 cells (1.5 million states, 162 s on two threads in run r5-7-2)
      - write slot, read port and cache ownership, the cache written through, every read and load against the settled macros, the choice against a reference scheduler with the event timing of Events, the fixed event times, the loads in time for the next choice, also after a dropped load and after a ready cycle without a pick, no buffer overflow, eop order, and no deadlock
 
-The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice over both classes with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, the write-back entries of every S2, head event and correction, which also write a cached group to its macro, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. A head event that arrives, or waits behind an S2, while the read port is free loads its own group and is applied with that load. Any other cycle with the read port free loads ahead of need, for the class of the choice if it wants a load and else for the lowest class that does, but never for the class of an S2 or of a load that is installed in that cycle. In a load's second cycle the choice takes the bypassed macro word with the head event's queue added, and the load is installed only if its class still chooses the group. A class whose load is dropped can therefore load the group that it now chooses in that same cycle, as the RTL does from commit c15979b on. A head's new group can be the choice while the head is in the buffer, with the head's queue as its only active queue. S1 then reads that group, its S2 takes the group from the macro and keeps the class's old cache when the group does not stay, and without a pick the read is a load.
+The port model follows ``dqs_port_sched`` cycle by cycle: the S1 choice over both classes with the active bits of a buffered head event, the prefetch, S2 with its charges and cache swap, the write-back entries of every S2, head event and correction, which also write a cached group to its macro, corrections and group loads in their own S2, the event slots of Events, and the write-back pipeline with the bypass of every read. A head event that arrives, or waits behind an S2, while the read port is free loads its own group and is applied with that load. Any other cycle with the read port free loads ahead of need, for the class of the choice if it wants a load and else for the lowest class that does, but never for the class of an S2 or of a load that is installed in that cycle. In a load's second cycle the choice takes the bypassed macro word with the head event's queue added, and the load is installed only if its class still chooses the group. A class whose load is dropped can therefore load the group that it now chooses in that same cycle, as the RTL does from commit c15979b on. A head's new group can be the choice while the head is in the buffer, with the head's queue as its only active queue. S1 then reads that group, its S2 takes the group from the macro and keeps the class's old cache when the group does not stay and another group of the class is active, and without a pick the read is a load.
 
 In each cycle the QM may send an event (at most one in two cycles), ``port_ok`` may be low, and a ready port may or may not be picked. Beside the port runs a reference scheduler that applies each grant in its pick cycle and each event at the end of the cycle in which it leaves ``dqs_evt_in``. The model checks the following:
 
@@ -301,8 +301,8 @@ The port model leaves out:
 
 - The lock and packet mode, with the locked class's terms in the load rules and the prefetch under the lock that the packet's last cell swaps in, pause, the port's classes 2 to 7 and groups 2 and 3 of a class, profiles and profile writes, node reads over the configuration bus, and the walker.
 - Cell lengths and real quanta. A cell is charged one unit, a correction credits one unit, and a queue or group deficit is held between 0 and the quantum of 2 units, so a node is spent at 0 and never in debt.
-- The class deficit. Every grant spends its class, as a class quantum of one cell would, so two active classes take turns.
-- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, and hands the cache to the prefetched group when a group in debt is cancelled and that group is eligible, or keeps the class's old group when a new group is cancelled for its own debt. Only a long packet under the lock can leave such a debt, and the model has no lock.
+- The class deficit. Every grant spends its class, as a class quantum of one cell would, so two active classes take turns. A port made ready by one class when a head for a new group of the other class arrives therefore turns to the first class after the new group's grant, and the model never reaches a class that chooses its new group again right after the grant's S2 (design review R5-7b).
+- Debt. The RTL cancels a grant whose node is still at or below zero after its quantum, and hands the cache to the prefetched group when a group in debt is cancelled and that group is eligible, or gives the cache back to the class's old group when a new group is cancelled for its own debt while another group of the class is active. Only a long packet under the lock can leave such a debt, and the model has no lock.
 - Two queues with packets in one group. With a fourth queue the model did not finish: over 15.9 million states in 600 s with three queues in class 1, and over 10 million in 400 s with the queue of class 0 limited to one-cell packets (run model-3). The queue pointer and spent bits of a group with two active queues, and entries for the other half of a queue word, are therefore not exercised under the present load rules.
 - Any latency between a command and the QM's next event for its queue, which may come in any later cycle.
 - The middle stages of the write-back pipeline. ``WB_DIST`` = 2 keeps the entry made in the read cycle and the one written at the read's edge, the two cases that differ.
@@ -318,7 +318,7 @@ The models found two faults in earlier revisions of this specification: the bypa
 - A load without the bypass, a load that is always installed or never installed, and a loaded word without the head event's queue.
 - A port that never loads a missing group, a head event that does not load its group on arrival, a load ahead of need before a waiting head's load, no load ahead of need beside an S2, a class that loads again in its own load's second cycle, and a class whose dropped load blocks its own load ahead of need (the earlier rule).
 
-``make model-selftest`` checks that the verifier reports each one with its own error. Under the present checks the choice without the buffer in any view and the loads that are always or never installed are caught first by the two checks after a dropped load and after a free read cycle. Since the choice takes a new group before its load, the port that never loads and the head that does not load on arrival are also caught first by the check after a free read cycle, and no longer by the check of a head's group at the choice. The port's class bits without the buffer and the port that is ready without its group were added so that the view check and the check of the cache in S2 each still have a broken model. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
+``make model-selftest`` checks that the verifier reports each one with its own error. Under the present checks the choice without the buffer in any view and the loads that are always or never installed are caught first by the two checks after a dropped load and after a free read cycle. Since the choice takes a new group before its load, the port that never loads is also caught first by the check after a free read cycle, and the head that does not load on arrival by the check of a head applied with the load of another group, and neither any longer by the check of a head's group at the choice. The port's class bits without the buffer and the port that is ready without its group were added so that the view check and the check of the cache in S2 each still have a broken model. No broken model fails the liveness property alone, because a stuck port is reported first as a deadlock.
 
 The port model rests on these decisions:
 
@@ -571,7 +571,7 @@ Pause, credit and shaper
 
 A class 7 that stays waiting takes every grant of its port, and classes 0 to 6 of that port get none until class 7 is empty or paused. The override has no rate limit of its own.
 
-Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. When the port is not ready as the head arrives, the head starts the load of its group and the choice takes the loaded node in the load's second cycle, so the override costs no slot. When the port is ready and not picked as the head arrives, the group of a class 7 that turns nonempty is cached or a new group, and the choice takes a new group before its load (see Events), which costs no slot either. The workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
+Class 7 turns nonempty often under the override, and each time its choice needs the group of the arriving head. When the port is not ready as the head arrives, the head starts the load of its group and the choice takes the loaded node in the load's second cycle, so the override costs no slot. When the port is ready and not picked as the head arrives, the group of a class 7 that turns nonempty is cached or a new group, and the choice takes a new group before its load (see Events), which costs no slot either. Such a new group is the only active group of class 7, so it stays cached after its first grant, also when that grant spends it and the class chooses it again in a new round of groups (see Grant loop). The workload run with the override gives 6.800 G cells/s on seeds 1 to 12 (run loads-1).
 
 Where the override meets other updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -172,3 +172,114 @@ Decision
 --------
 
 Taken. The change mends R5-7 in the bench (0 lanes lost in 256 rounds against 256, both lists, seeds 1 to 4), with no run newly failing and the port model passing with the new check. 51f1a31's synthesized cell area is 2.5 um2 above ca35d46's, and the outline stays at 125.496 x 102.870 um (12,910 um2), within the goal of 13,000 um2. Its worst slack after placement, -54.8 ps, is 24.9 ps worse than ca35d46's -29.9 ps, more than the few picoseconds asked. Rewrites of ca35d46 that keep its function placed at -63.6 and -97.7 ps, so the difference lies within the flow's spread, and after the clock tree's repair the change meets setup at +9.5 ps against ca35d46's +6.7 ps, with hold met at both corners. The change's mean cost in cell area (about 50 um2 over the samples) and in S2 slack means that the margin to the outline's next step (cell area below 4,966 um2) and the slack are not secured by this one result. The next layout must confirm both. The R5-7 row leaves signoff/pending.
+
+Review mend
+-----------
+
+An independent review of 9cd05de found that S2 gave the cache back to the class's old group after every grant of a new group that did not stay eligible, and after a grant cancelled for the new group's own debt, also when the old group was inactive (design review R5-7b). A new group whose first grant spends it and leaves it active is then chosen again in a new round of groups and is not cached, so the port is eligible and not ready two cycles after its pick. The unpicked_head phase never saw this, because its heads are one-cell packets whose new group always goes inactive (R5-7c).
+
+b6356f9 registers ``s2_prefetch_valid`` from the other active groups alone, as for any choice, so S2 gives the cache back only while another group of the class is active, and the swap of a new group cancelled for its own debt takes the same flag. With no other group active the new group is the only one that the class can choose next, and it stays cached. The review proposed to swap only when the old group is S1's prefetch group. That rule loses a cycle in the same cases, whenever the class moves on to an active group that the cache does not hold, and it needs a compare of the two groups. The ECO's patch applies to the changed RTL without change and without fuzz.
+
+The bench got a second run of the unpicked_head phase, spent_new_group, whose heads have three cells for a group that has not been granted since the core reset and four cells after that, so that every first grant spends its new group and leaves it active. It judges the lane of P0+6, the pick after the new group's S2. A three-cell packet charges class 1 once ahead of the rounds, since a class node also starts at zero and its first grant would spend the class. The port model takes the same rule, but it cannot reach the case, because every grant there spends its class: a port that another class made ready at the head's arrival turns to that class after the new group's grant, and that grant's S2 lets the class load its group ahead of need. No broken model was added for it.
+
+What was run, all at 9cd05de (before) and b6356f9 with the bench of 6a05eb7 (after), at most three flow threads and two bench jobs:
+
+- ``make part-synth PART_CORES=3`` and ``make part-place PART_CORES=3`` on b6356f9, with ``PART_WORK`` in a folder of its own under /var/cache/dqs/r57/build, the synthesis started at 15:12 UTC with 30.1 GB available and the placement at 15:15 UTC with 29.9 GB. ``make part-synth`` once more on 9cd05de, which gave the same netlist figures as above, and on eleven other forms of the mend and rewrites (``git archive`` copies with one file changed, below). The placement of the first form was stopped after its floorplan.
+- ``BENCH_JOBS=2 SEED=N bash tests/run_bench.sh`` and ``make eco-rtl && DESIGN=designs/dqs_top_eco.json BENCH_JOBS=2 SEED=N bash tests/run_bench.sh`` for N = 1 to 4 on b6356f9 with the bench of 6a05eb7. The same bench on 9cd05de's RTL, and on that RTL with the ECO's patch, built alike in /tmp with the plus arguments of both lists.
+- ``make model MURPHI_THREADS=2`` and ``make model-selftest MURPHI_THREADS=2`` on 2e7bade, ``make xprop`` and ``make eco-xprop``.
+- ``signoff run signoff/dqs_part.toml --only lock,design,bench -j 2 --out /var/cache/dqs/r57/chk_part2`` with this record's documents. It ends SIGNOFF PARTIAL for the groups left out, with lock not applicable, design passed (14 of 14) and the bench open on its listed rows alone (11 of 15 items passed; packet, pause, core_reset and drr open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (9cd05de)
+     - after (b6356f9)
+   * - synthesized cells and cell area of ``dqs_part``
+     - 39,603 cells, 4,905.6 um2
+     - 40,053 cells, 4,936.3 um2
+   * - outline at 52% utilization
+     - 125.496 x 102.870 um (12,910 um2)
+     - 125.712 x 103.140 um (12,966 um2)
+   * - worst slack and total after detailed placement
+     - -54.8 ps, -13.3 ns
+     - -62.6 ps, -27.4 ns
+   * - ``spent_new_group_lost_lanes`` (packet), both lists, seeds 1 to 4
+     - 256 in 256 rounds
+     - 0 in 256 rounds
+   * - ``unpicked_head_lost_lanes``, ``dropped_load_lost_lanes``, ``lock_end_lost_lanes`` (packet)
+     - 0, 0, 0
+     - 0, 0, 0
+   * - packet, failed checks, main list, seeds 1 to 4
+     - 56,975, 61,705, 62,754, 57,978
+     - 56,718, 61,448, 62,497, 57,721
+   * - packet, failed checks, ECO's list, seeds 1 to 4
+     - 55,122, 62,028, 60,563, 57,360
+     - 54,865, 61,771, 60,306, 57,103
+   * - pause, core_reset and drr, failed checks, seeds 1 to 4
+     - as in Results above
+     - the same
+   * - runs passing, main list and ECO's list, seeds 1 to 4
+     - 8 of 12 on each, every seed
+     - 8 of 12 on each, every seed, the same runs
+   * - port model
+     - 1,620,456 states
+     - 1,518,530 states, no error, 162 s on two threads; 22 of 22 broken models report their errors
+   * - ``make xprop``, ``make eco-xprop``
+     - 
+     - pass, pass
+
+Before the mend every counted round of spent_new_group loses its lane, 257 more failed checks of packet with the phase's own verdict. After it the packet counts equal those of 51f1a31 with the old bench, on every seed of both lists, and packet, pause, core_reset and drr fail on the debt cause alone. The broken port model of a head that does not load on arrival is now caught first by the check of a head applied with the load of another group, so its expected error in model/murphi/model.mk changed.
+
+.. list-table:: Synthesized cell area of the forms of the mend
+   :header-rows: 1
+
+   * - RTL
+     - function
+     - cells, cell area (um2)
+   * - 9cd05de, and with the operands of ``s2_prefetch_valid`` exchanged
+     - before
+     - 39,603, 4,905.6 (both)
+   * - the review's rule, the compare in S1
+     - review's rule
+     - 40,934, 5,065.6
+   * - the review's rule, the compare in S2
+     - review's rule
+     - 40,750, 5,021.0
+   * - the old group's active bit as the flag, in S1
+     - old group active
+     - 41,058, 5,071.7
+   * - the old group's active bit as the flag, in S1, without the cancel's term
+     - old group active, cancel not
+     - 41,021, 5,067.6
+   * - the old group's active bit as the flag, in S2
+     - old group active
+     - 40,440, 4,998.6
+   * - b6356f9's flag without the cancel's term
+     - grants mended, cancel not
+     - 40,179, 4,971.6
+   * - the cancel's term alone
+     - cancel mended, grants not
+     - 39,613, 4,931.5
+   * - b6356f9's rule with the flag as a third term of the new group's cancel select
+     - after
+     - 40,835, 5,041.5
+   * - b6356f9 (the flag outside the cancel select's two terms)
+     - after
+     - 40,053, 4,936.3
+   * - b6356f9 with the cancel select written as a multiplexer
+     - after
+     - 40,834, 5,063.8
+
+The three codings of b6356f9's function span 4,936.3 to 5,063.8 um2, a spread of 128 um2, far wider than the 52 um2 found above for rewrites of ca35d46, and every form that changes the function costs 26 to 166 um2 over 9cd05de. The committed coding is the smallest draw. The three codings average 5,013.9 um2, 108 um2 over 9cd05de, so b6356f9's +30.7 um2 is a favourable draw, as 51f1a31's was. A rewrite that yosys reduces to the same cells gives the same netlist (the exchanged operands, and the flag moved within the third-term form).
+
+The outline's next step lies at about 4,922 um2 of cells, not at the 4,966 um2 given in the decision above. The core width is the root of the core area over the aspect ratio of 0.816, rounded up to four sites, so it passes 123.336 um once the cells pass 4,922 um2 with the 1,532.2 um2 of macros. The height is taken from the width before that rounding and passes 100.710 um at 4,931 um2. b6356f9's 4,936.3 um2 therefore moves the outline one step in each direction, to 12,966 um2, still within the goal of 13,000 um2 but no longer the outline of part-route-10.
+
+The worst slack after placement, -62.6 ps, is 7.8 ps worse than 51f1a31's and lies within the spread of -29.9 to -111.0 ps that equal and near-equal functions gave above. The total, -27.4 ns, is twice 51f1a31's, within the spread as well. The placement was not repaired, and the clock tree was not built.
+
+Not checked in this step:
+
+- The clock tree's repair, the route and the sign-off of b6356f9, and the top on a partition of the new outline. After 16:10 UTC no flow stage was run.
+- A new group cancelled for its own debt. No phase reaches it, and neither does the port model, which has no debt.
+- The case left open by both rules, a new group after whose grant the class moves on to an active group that the cache does not hold. The bench does not count it, and it has no row in signoff/pending.
+- A bench build with Verilator's ``--assert``.
