@@ -6,7 +6,7 @@ Integration notes
 Placement in the pipe
 ---------------------
 
-The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's synthesized size: four partitions of 121.6 x 99.6 um in one row with 11.88 um channels, a north strip of 18 um and a south strip of about 6.5 um, and an east margin as wide as a channel for the last command FIFO, for a die of 537.4 x 124.2 um (runs part-route-4, top-route-13). The first freeze's partitions were 125.5 x 102.9 um in a die of 544.5 x 127.4 um (run top-grt-1).
+The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's synthesized size: four partitions of 125.712 x 103.140 um in one row with 11.664 um channels, a north strip of 18 um and a south strip of 4.32 um, and an east margin as wide as a channel for the last command FIFO, for a die of 552.96 x 125.55 um (the partition's synthesis in run r5-7-2). The top has not been placed at this size yet. The last routed top, on the partition of part-route-10 (125.496 x 102.870 um), was 552.96 x 127.44 um (top-route-16).
 
 .. list-table::
    :header-rows: 1

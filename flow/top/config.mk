@@ -44,11 +44,13 @@ export PART_CLOCK_GATE_MAP     = $(TOP_ROOT)/flow/dqs_part/clock_gate_map.v
 export TOP_CHANNEL_MAX    = 12
 # At 12 um the buses past the west end of u_part1's pins overflowed the north strip by up to 80
 # tracks, and even with M7 open over the partitions global routing cleared that only by detours
-# that added a third to the wire. At 18 um the die of the larger partition (125.5 x 102.9 um) was
-# 70,469 um2, over the goal of 70,000, and global routing of that top at 17 um (17.01 on the
-# 0.27 um rows) still had no overflow (top-grt-4).
-export TOP_NORTH_STRIP    = 17
-export TOP_SOUTH_STRIP    = 7
+# that added a third to the wire. The strip is made 18 um high. At 17 um the detailed route left
+# 61 markers in the strip against 25 at 18 um (top-route-17).
+export TOP_NORTH_STRIP    = 18
+# The south strip holds the egress pins and their input buffers alone, 46 um2 of cells in 6.48 um
+# (top-route-17), so it gives up a row pair and the die of the 125.7 x 103.1 um partition stays
+# under the goal of 70,000 um2.
+export TOP_SOUTH_STRIP    = 4.32
 export TOP_SIDE_MARGIN    = 3.456
 export TOP_PART_HALO      = 1.08
 export PRE_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/floorplan_size.tcl
