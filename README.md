@@ -2,32 +2,30 @@
 
 `dqs_top` schedules the dequeue of one traffic-manager pipe of a 102.4 Tb/s switch: 16 ports of 800GbE and 4,096 queues in a tree of port, class, group and queue, with deficit round robin at each level and one 256-byte cell per grant. Four instances of one hardened partition, `dqs_part`, each own four ports and grant two of them per cycle, 8 grants per cycle at 850 MHz in ASAP7. The top holds the queue-manager links, the egress credits and pause, 16 port shapers, the AXI4-Lite registers and four command FIFOs. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed top dqs_top (top-route-16, on part-route-10's partition, before the top's repair stage, 552.96 x 127.44 um): four partitions in a row, one command FIFO macro at the north end of the channel east of each, the last in the east margin, the top's logic in the north strip](runs/dqs_top_routed.png)
+![routed top dqs_top (top-route-16, on part-route-10's partition, before the top's repair stage, 552.96 x 127.44 um, the last top routed to its end): four partitions in a row, one command FIFO macro at the north end of the channel east of each, the last in the east margin, the top's logic in the north strip](runs/dqs_top_routed.png)
 
 ## State
 
 The design is not signed off. Every miss is a row of signoff/pending with its figure and cause.
 
-The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze, and since commit c15979b the lock prefetch, the cancel swap, a dropped load's own load and the shaper's ceiling from the picks made. Since the layout of part-route-9 the partition's RTL has four more changes:
+The RTL of both levels has the mends of the faults that simulation found after the second RTL freeze, and since commit c15979b the lock prefetch, the cancel swap, a dropped load's own load and the shaper's ceiling from the picks made. After the layout of part-route-9 the partition's RTL changed five more times:
 
-- The lane pick takes the ready ports that were picked two cycles before ahead of its round robin, so an unshaped port beside shaped ports of its partition keeps 0.5 cells per cycle (8c15ba6). It got 0.333 and 0.452 in the two cases of the new egress phase before.
+- The lane pick takes the ready ports that were picked two cycles before ahead of its round robin, so an unshaped port beside shaped ports of its partition keeps 0.5 cells per cycle (8c15ba6). It got 0.333 and 0.452 in the two cases of the bench's egress phase before.
 - The class nodes clear one cycle after the rest of the port, from a flop of `rst_n`, and the swap of a grant cancelled for group debt takes its select from S1 (3ec7c3e).
 - The queue debt is tested for all 16 profiles beside the bypass (99f150a), which took the partition's worst setup path off the cancel.
+- The choice takes a head's new group before its load, so a head event at a ready port that the lane pick passes over no longer leaves a lane idle (design review R5-7, R5-7b and R5-7c, merge 328df5c). The bench's unpicked_head phase loses 0 lanes in 256 rounds against 256, and its spent_new_group run 0 against 256 (r5-7-2).
 
-The testbench passes 8 of its 12 runs on the main list and 8 of 12 on the class-7 ECO's list (bench-9). Workload runs at 6.800 G cells/s, also with the override on, and events, class7 and egress pass.
+The testbench passes 8 of its 12 runs on the main list and 8 of 12 on the class-7 ECO's list, on seeds 1 to 4 (r5-7-2). Workload runs at 6.800 G cells/s, also with the override on, and events, class7 and egress pass. In packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Seven attempts at that cause missed (debt-1 to debt-7), and the last one reached 8.000 grants per cycle only by forgiving debt beyond one quantum, which is not the ideal DRR scheduler. Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle stay listed in signoff/pending. A new group after whose grant the class moves on to an active group that is not cached still waits one cycle for its load, which no test counts (specification, Rates).
 
-Two causes are not mended:
+The new-group change has not been laid out. Its synthesis moves the partition's outline one step, to 125.712 x 103.140 um (12,966 um2 against the goal of 13,000 um2). The top's floorplan is set for it, with a north strip of 18 um and a south strip of 4.32 um, for a die of 552.96 x 125.55 um (69,424 um2 against 70,000 um2), and has not been placed. The feed points in signoff/dqs_top.power.toml are those of the 17 um top below and must be written again by the next top floorplan.
 
-- In packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Seven attempts at that cause missed (debt-1 to debt-7). The last one reached 8.000 grants per cycle by forgiving debt beyond one quantum, which is not the ideal DRR scheduler, so it was not taken.
-- A head event that reaches a ready port that is not picked costs a lane when it makes an uncached group the choice (design review R5-7). The packet run's unpicked_head phase loses 256 lanes in 256 rounds. A change that lets the choice take a head's new group before its load mends it in the bench (r5-7-1), but its 331 um2 would take the partition's outline over the 13,000 um2 goal, so it is kept as a patch in runs/r5-7-1/.
+The last laid-out partition is that of commit 99f150a's RTL, the RTL before the new-group change (part-route-10, built again on a new machine at ca35d46 with every figure equal). It is routed with 0 violations: 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it missed hold on 13 inputs and slew on one net at FF, and its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13, and part-signoff-14 on the rebuild). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route did not finish: beside the top's route it was stopped twice for memory (part-eco-11).
 
-Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle are listed in signoff/pending as well.
-
-The partition of the present RTL (99f150a) is routed with 0 violations (part-route-10): 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it met setup in sign-off's extraction and missed hold on 13 inputs and slew on one net at FF. Its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route, its views and its sign-off, and flat timing, have not been run on it. The top of the present RTL was routed on the partition's views (top-route-16), and its sign-off as the route left it, before the top's repair stage, fails on setup (-55.7 ps on 5 endpoints in the register block), hold (-18.4 ps on 79 endpoints at FF), slew on 14 pins, two routing markers and the die area goal (70,469 against 70,000 um2, since the partition grew), with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). `make top-repair`, the top's views, flat timing and the reassembled top after the ECO are the next steps.
+The top on that partition was routed with an 18 um north strip (top-route-16). Its sign-off run as routed, before the top's repair stage, failed on setup (-55.7 ps in the register block), hold (-18.4 ps at FF), slew on 14 pins, two routing markers and the die area (70,469 against 70,000 um2), with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). A rebuild with a 17 um strip, which met the area goal, left 61 markers in the strip after the route's fourth pass against 25, and its clean round was stopped by the kernel at 46.8 GB (top-route-17). The top's repair stage, its views, flat timing and the reassembled top after the ECO have not been run on any layout of the present RTL.
 
 The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
-The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). A figure of a layout of the RTL before the present mends is marked (old).
+The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). Layout figures without a mark are of part-route-10's partition, whose RTL lacks only the new-group change, and a figure of a layout of the RTL before the mends that followed the second freeze is marked (old).
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
@@ -35,18 +33,18 @@ The table gives the specification's targets against what has been measured, with
 | hold at SS and FF | met | partition +24.1 ps SS, +1.26 ps FF (part-signoff-13); top -2.1 ps SS, -18.4 ps FF as routed (top-signoff-12); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
 | grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.141 with six-cell frames and 6.056 with 36-cell frames (debt cause) | the same | bench `packet` (bench-9), debt-4 to debt-7 |
-| idle lanes in the pause run | none | 169.6 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); unpicked_head 256 lanes in 256 rounds (R5-7) | the same | bench `pause`, `drr`, `packet` (bench-9) |
+| idle lanes in the pause run | none | 169.6 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); unpicked_head and its spent_new_group run 0 lanes in 256 rounds each (256 and 256 before the new-group change) | the same | bench `pause`, `drr`, `packet` (bench-9, r5-7-2) |
 | grants per cycle, queues spread over the groups | 8 | 8.000 with 640 random queues, 2.000 in one partition with one queue a group | 8.000 and 2.000 with the override | bench `events` (loads-1) |
 | status event to first command | at most 18 cycles | 8 cycles | 8 cycles | bench `latency` (loads-1) |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,253 and 1,536 bytes against 1,280 on seed 1 (debt cause, bench-9) | the same, and the override run passes | bench-2, bench-4, loads-1, bench-9 |
 | SLVT share of cells | at most 35% | partition 21.4% (old); top 0% (old) | partition 21.7% (old); top 0% (old) | `make targets` |
 | partition starting utilization | 52% | 51.8% of synthesized cells and macros at placement, 60.6% routed (part-route-10) | unchanged | CI's floorplan check, part-route-10 |
-| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on the present partition, 70,469 um2 against the goal of 70,000 (top-signoff-12) | unchanged | top-route-14, top-grt-3 |
-| partition outline | about 114 x 93 um | 125.5 x 102.9 um (12,910 um2, goal at most 13,000) (part-route-10) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-13, part-eco-5 |
+| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on part-route-10's partition, 70,469 um2 against the goal of 70,000 (top-signoff-12), and 552.96 x 126.36 um with a 17 um north strip, whose route did not finish (top-route-17); 11.664 um channels and a die of 552.96 x 125.55 um (69,424 um2) set for the present RTL's partition, not yet placed | unchanged | top-route-14, top-route-16, top-route-17 |
+| partition outline | about 114 x 93 um | 125.5 x 102.9 um (12,910 um2, goal at most 13,000) (part-route-10); 125.712 x 103.140 um (12,966 um2) from the present RTL's synthesis, not laid out (r5-7-2) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-13, part-eco-5 |
 | routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-13); top on M2 to M7 (old) | as before (old) | part-route-10, top-signoff-11, part-eco-7 |
 | slew and clock pin slew | 320 ps, 60 ps at TT | partition passes after the repair stage's load split, clock pin slew 52.9 ps (part-signoff-13); top 14 pins over the slew limit and 14 clock pins over 60 ps, worst 95.1 ps, before its repair stage (top-signoff-12), 13 clock pins, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-13, top-signoff-11, part-eco-7 |
 | scan chains | at most 800 flops | partition 8 of 627 to 628 flops (part-route-10), top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
-| cells | partition 24,000, top 13,000 | partition 39,366 synthesized and 45,741 placed with taps, spares and hold buffers (part-route-10); top 19,325 synthesized (top-grt-3, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-13, top-grt-3, part-eco-7 |
+| cells | partition 24,000, top 13,000 | partition 39,366 synthesized and 45,741 placed with taps, spares and hold buffers (part-route-10), 40,053 synthesized from the present RTL (r5-7-2); top 19,325 synthesized (top-grt-3, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-13, top-grt-3, part-eco-7 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.958% (part-signoff-13); top 2.50% (VDD), 2.33% (VSS) (top-signoff-12), 2.63% and 2.47% (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-13, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
 
@@ -68,7 +66,7 @@ CI runs `bash .ci/run`, which runs `make ci`:
 - the partition flow through placement (`make part-place`), with `make check-floorplan` and its self-test on a bad input;
 - `signoff run --early` on the placed partition and on the top's synthesized netlist (on the partition's views from placement).
 
-The bench's failing runs (packet, events, pause, core_reset and drr) are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
+The bench's failing runs (packet, pause, core_reset and drr) are listed in signoff/pending with their figures, so the bench check ends OPEN. Coverage is measured only when every run passes, so it is listed too and has no figure yet. Mutants will join CI once the bench passes.
 
 ## Make targets
 
