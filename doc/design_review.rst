@@ -386,5 +386,5 @@ An independent review of the change (9cd05de) worked the S2 swap of a new group 
    * - R5-7c
      - The documents of the change did not match R5-7b. Grant loop called the old group one "which the head only overtook", and most often the class's next choice, but for a class new to the port it is inactive and never the next choice. Class-7 override said that a new group costs no slot, which failed in R5-7b. Rates listed three misses, and R5-7b was a fourth. The R5-7 row and r5-7-2 gave 0 lanes lost after the change, but the unpicked_head phase sends one-cell heads, whose new group always goes inactive, so the swap was never judged. The port model could not reach the trace, because every grant there spends its class.
      - low
-     - Grant loop gives the rule of b6356f9 and the case that it leaves open, Class-7 override says that a new group of class 7 is the only active group of its class and stays cached after its first grant, Rates names the case left open as one without a listed row, and the port model's list of what it leaves out says why it cannot reach R5-7b. The R5-7 row names the run that judges the swap.
+     - Grant loop gives the rule of b6356f9 and the case that it leaves open, Class-7 override says that a new group of class 7 is the only active group of its class and stays cached after its first grant, Rates names the case left open, which signoff/pending lists (``lane_idle_new_group_moves_on``), and the port model's list of what it leaves out says why it cannot reach R5-7b. The R5-7 row names the run that judges the swap.
      - ``packet`` (spent_new_group run), the documents

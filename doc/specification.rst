@@ -14,7 +14,7 @@ We limit one port to one grant every second cycle (0.5 cells per cycle), which l
 
 A port that was picked in the previous cycle is not eligible for the lane pick. With two busy ports a partition therefore grants one cell per cycle and idles a lane every cycle, with three busy ports it grants 1.5. We read the requirement that no lane idles while a second eligible port exists with this meaning of eligible. Each busy port still gets 0.5 cells per cycle, above its line rate.
 
-The present design misses that requirement in three cases, each a listed miss: a choice still in debt after its quantum (see Deficits), and the wait behind a dropped load and a load ahead of need that finds no free read cycle (see Grant loop). A fourth case has no row of its own and is not measured by the testbench: a head's new group that leaves its class's choice after its first grant while the class moves on to an active group other than the one that it held (see Grant loop). With no node in debt and every port backlogged in packet mode, the block grants 8.000 cells per cycle (runs bench-8 and bench-9).
+The present design misses that requirement in four cases, each a listed miss: a choice still in debt after its quantum (see Deficits), the wait behind a dropped load, a load ahead of need that finds no free read cycle, and a head's new group that leaves its class's choice after its first grant while the class moves on to an active group that the cache does not hold (see Grant loop). The testbench does not measure the fourth. With no node in debt and every port backlogged in packet mode, the block grants 8.000 cells per cycle (runs bench-8 and bench-9).
 
 A queue can be served only while the QM shows its head packet. After the last cell of a packet the queue waits one round trip L (about 15 cycles plus the QM's turnaround) for its next head event. One queue alone therefore runs at N/(N + L) cells per cycle for packets of N cells. A port reaches line rate with several active queues, or with one queue of long packets.
 
