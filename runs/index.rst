@@ -1318,13 +1318,13 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - top-route-17.rst
    * - part-eco-11
      - dqs_part
-     - class-7 ECO on the rebuilt part-route-10, twice stopped beside the top's route
+     - class-7 ECO on the rebuilt part-route-10, stopped twice beside the top's route, then routed alone
+     - +1.48 (sign-off)
+     - 0
+     - +0.60 ps FF (sign-off)
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 0 router markers, route check clean
+     - 100 spare gates, 22 Vt swaps
      - part-eco-11.rst
 
 Cell counts

@@ -43,21 +43,28 @@ dqs_part,setup_slack_ns,0.00108
 dqs_part,synth_cells,39366
 dqs_part,timed_endpoints,22504
 dqs_part,wire_length_um,261060
-dqs_part_eco,bench_cycles,7000
-dqs_part_eco,bench_gcells_per_s,6.783
-dqs_part_eco,bench_status_to_dequeue_cycles,10
-dqs_part_eco,cell_area_um2,5592.41
-dqs_part_eco,core_area_um2,11642.6
-dqs_part_eco,die_area_um2,12115.8
+dqs_part_eco,bench_class7_lock_end_grants_judged,2
+dqs_part_eco,bench_cycles,6928
+dqs_part_eco,bench_gcells_per_s,6.8
+dqs_part_eco,bench_groups_grants_per_cycle,2
+dqs_part_eco,bench_groups_slowest_port_cells_per_cycle,0.5
+dqs_part_eco,bench_head_load_lost_lanes,0
+dqs_part_eco,bench_random_heads_idle_lanes,0
+dqs_part_eco,bench_spread_grants_per_cycle,8
+dqs_part_eco,bench_spread_slowest_port_cells_per_cycle,0.5
+dqs_part_eco,bench_status_to_dequeue_cycles,8
+dqs_part_eco,cell_area_um2,5925.24
+dqs_part_eco,core_area_um2,12421.2
+dqs_part_eco,die_area_um2,12909.8
 dqs_part_eco,excepted_endpoints,0
 dqs_part_eco,exceptions,2
-dqs_part_eco,hold_slack_ns,0.003407
+dqs_part_eco,hold_slack_ns,0.000604
 dqs_part_eco,period_ns,1.176
-dqs_part_eco,power_mw,55.2943
-dqs_part_eco,setup_slack_ns,0.006958
-dqs_part_eco,synth_cells,35299
-dqs_part_eco,timed_endpoints,22248
-dqs_part_eco,wire_length_um,236032
+dqs_part_eco,power_mw,56.4811
+dqs_part_eco,setup_slack_ns,0.001476
+dqs_part_eco,synth_cells,39202
+dqs_part_eco,timed_endpoints,22352
+dqs_part_eco,wire_length_um,262819
 dqs_top,bench_cycles,6992
 dqs_top,bench_gcells_per_s,6.8
 dqs_top,bench_status_to_dequeue_cycles,10

@@ -19,7 +19,7 @@ The testbench passes 8 of its 12 runs on the main list and 8 of 12 on the class-
 
 The new-group change has not been laid out. Its synthesis moves the partition's outline one step, to 125.712 x 103.140 um (12,966 um2 against the goal of 13,000 um2). The top's floorplan is set for it, with a north strip of 18 um and a south strip of 4.32 um, for a die of 552.96 x 125.55 um (69,424 um2 against 70,000 um2), and has not been placed. The feed points in signoff/dqs_top.power.toml are those of the 17 um top below and must be written again by the next top floorplan.
 
-The last laid-out partition is that of commit 99f150a's RTL, the RTL before the new-group change (part-route-10, built again on a new machine at ca35d46 with every figure equal). It is routed with 0 violations: 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it missed hold on 13 inputs and slew on one net at FF, and its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13, and part-signoff-14 on the rebuild). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO's edits pass equivalence with the patched RTL on this layout (part-eco-10), but the ECO's route did not finish: beside the top's route it was stopped twice for memory (part-eco-11).
+The last laid-out partition is that of commit 99f150a's RTL, the RTL before the new-group change (part-route-10, built again on a new machine at ca35d46 with every figure equal). It is routed with 0 violations: 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it missed hold on 13 inputs and slew on one net at FF, and its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13, and part-signoff-14 on the rebuild). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO on this layout uses 100 spare gates, routes clean in four reroute rounds, and closes the 12.2 ps that its logic costs at SS with 22 Vt swaps. Its LEF equals the signed one line for line (part-eco-11). Its sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the rows of the debt cause: setup +1.48 ps, hold +0.60 ps at FF, 56.48 mW, with equivalence, the frozen items, routing, DRC and LVS passed (part-eco-11). The top reassembled with it and flat timing after the ECO were not run, since no top of this partition was routed to its end.
 
 The top on that partition was routed with an 18 um north strip (top-route-16). Its sign-off run as routed, before the top's repair stage, failed on setup (-55.7 ps in the register block), hold (-18.4 ps at FF), slew on 14 pins, two routing markers and the die area (70,469 against 70,000 um2), with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). A rebuild with a 17 um strip, which met the area goal, left 61 markers in the strip after the route's fourth pass against 25, and its clean round was stopped by the kernel at 46.8 GB (top-route-17). The top's repair stage, its views, flat timing and the reassembled top after the ECO have not been run on any layout of the present RTL.
 
@@ -29,8 +29,8 @@ The table gives the specification's targets against what has been measured, with
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +1.08 ps (part-signoff-13); top -55.7 ps as routed, before its repair stage (top-signoff-12); top +0.2 ps (old); flat +0.2 ps (old) | partition +7.0 ps (old); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-13, top-signoff-11, flat-timing-8; part-eco-7, top-eco-5, flat-timing-eco-5 |
-| hold at SS and FF | met | partition +24.1 ps SS, +1.26 ps FF (part-signoff-13); top -2.1 ps SS, -18.4 ps FF as routed (top-signoff-12); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +26.5 ps SS, +3.4 ps FF (old); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +1.08 ps (part-signoff-13); top -55.7 ps as routed, before its repair stage (top-signoff-12); top +0.2 ps (old); flat +0.2 ps (old) | partition +1.48 ps (part-eco-11); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-13, top-signoff-11, flat-timing-8; part-eco-11, top-eco-5, flat-timing-eco-5 |
+| hold at SS and FF | met | partition +24.1 ps SS, +1.26 ps FF (part-signoff-13); top -2.1 ps SS, -18.4 ps FF as routed (top-signoff-12); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +0.60 ps FF (part-eco-11); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
 | grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.141 with six-cell frames and 6.056 with 36-cell frames (debt cause) | the same | bench `packet` (bench-9), debt-4 to debt-7 |
 | idle lanes in the pause run | none | 169.6 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); unpicked_head and its spent_new_group run 0 lanes in 256 rounds each (256 and 256 before the new-group change) | the same | bench `pause`, `drr`, `packet` (bench-9, r5-7-2) |
