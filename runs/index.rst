@@ -1326,6 +1326,16 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 router markers, route check clean
      - 100 spare gates, 22 Vt swaps
      - part-eco-11.rst
+   * - part-route-11
+     - dqs_part
+     - the partition of the new-group change, through global route and two detailed-route passes (the session ended)
+     - -5.87 at global route
+     - 
+     - +18.6 ps SS, +8.6 ps FF after the clock tree
+     - 0
+     - 3,108 after pass 1
+     - 4,936.3 um2 of cells, 125.712 x 103.140 um
+     - part-route-11.rst
 
 Cell counts
 -----------

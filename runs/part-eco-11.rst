@@ -1,5 +1,5 @@
 Partition ECO 11: the class-7 ECO on the rebuilt partition
-=========================================================
+==========================================================
 
 The class-7 ECO (``make part-eco PART_CORES=6``, commit 30cb842) was started on the repaired partition of the rebuilt part-route-10, after part-eco-10 had shown that its edits use 100 spare gates on this netlist and pass equivalence.
 

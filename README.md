@@ -17,7 +17,7 @@ The RTL of both levels has the mends of the faults that simulation found after t
 
 The testbench passes 8 of its 12 runs on the main list and 8 of 12 on the class-7 ECO's list, on seeds 1 to 4 (r5-7-2). Workload runs at 6.800 G cells/s, also with the override on, and events, class7 and egress pass. In packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Seven attempts at that cause missed (debt-1 to debt-7), and the last one reached 8.000 grants per cycle only by forgiving debt beyond one quantum, which is not the ideal DRR scheduler. Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle stay listed in signoff/pending. A new group after whose grant the class moves on to an active group that is not cached still waits one cycle for its load, which no test counts (specification, Rates).
 
-The new-group change has not been laid out. Its synthesis moves the partition's outline one step, to 125.712 x 103.140 um (12,966 um2 against the goal of 13,000 um2). The top's floorplan is set for it, with a north strip of 18 um and a south strip of 4.32 um, for a die of 552.96 x 125.55 um (69,424 um2 against 70,000 um2), and has not been placed. The feed points in signoff/dqs_top.power.toml are those of the 17 um top below and must be written again by the next top floorplan.
+The new-group change has not been laid out to its end. Its synthesis moves the partition's outline one step, to 125.712 x 103.140 um (12,966 um2 against the goal of 13,000 um2), and its partition reached the detailed route with no overflow, +8.4 ps after the clock tree's repair and -5.87 ps at global route (part-route-11). The top's floorplan is set for it, with a north strip of 18 um and a south strip of 4.32 um, for a die of 552.96 x 125.55 um (69,424 um2 against 70,000 um2), and has not been placed. The feed points in signoff/dqs_top.power.toml are those of the 17 um top below and must be written again by the next top floorplan.
 
 The last laid-out partition is that of commit 99f150a's RTL, the RTL before the new-group change (part-route-10, built again on a new machine at ca35d46 with every figure equal). It is routed with 0 violations: 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it missed hold on 13 inputs and slew on one net at FF, and its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13, and part-signoff-14 on the rebuild). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO on this layout uses 100 spare gates, routes clean in four reroute rounds, and closes the 12.2 ps that its logic costs at SS with 22 Vt swaps. Its LEF equals the signed one line for line (part-eco-11). Its sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the rows of the debt cause: setup +1.48 ps, hold +0.60 ps at FF, 56.48 mW, with equivalence, the frozen items, routing, DRC and LVS passed (part-eco-11). The top reassembled with it and flat timing after the ECO were not run, since no top of this partition was routed to its end.
 
