@@ -248,7 +248,7 @@ top-route: top-grt
 # CLEAN ROUTE
 # A detailed route stopped with violations (TOP_ROUTE_END_ITER) is mended on its database by
 # route_clean.tcl, which reroutes only the nets that the last report names and those with wires
-# over their cells, with every other net held. The database and report with the markers are kept as
+# over their cells near a marker, with every other net held. The database and report with the markers are kept as
 # 5_2_route_markers.odb and 5_route_drc_markers.rpt, and the clean database takes the place of
 # 5_2_route.odb, from which the fill step and make top-final go on. Each clean database is first
 # checked afresh by the router's checker, as in the ECO stages (flow/repair.mk). When markers are

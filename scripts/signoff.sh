@@ -16,10 +16,11 @@
 # A run that is stopped goes on where it stopped when it is started again: each step that ended
 # writes a stamp with a checksum of the committed files that it can read, the variants and its
 # arguments, and a step whose stamp matches is not run again unless a step before it in the same
-# chain ran. Records and documents are read by no step, the pending list only by the checks, the
-# top's files by no partition stage, and the repair and ECO files by no stage up to the top's
-# final one. A sign-off run's stamp keeps its verdict. With changes in the checkout that git sees,
-# no stamp is read or written.
+# chain ran. Records and documents are read by no step, except runs/signoff.csv, whose figures
+# the sign-off runs compare. The pending list is read only by the checks, the top's files by no
+# partition stage, and the repair and ECO files by no stage up to the top's final one. A sign-off
+# run's stamp keeps its verdict. With changes in the checkout that git sees, no stamp is read or
+# written.
 #
 # Called by the Makefile with MAKE, PART_VARIANT, TOP_VARIANT and SIGNOFF_JOBS in the environment.
 set -u
@@ -66,10 +67,12 @@ step_class() {
     *) echo check;;
   esac
 }
+# A sign-off run also reads runs/signoff.csv, whose figures its record check compares.
 content_key() {  # NAME
   local class
   class=$(step_class "$1")
-  git ls-files -s | awk '{print $4, $2}' | grep -v -E "$unread_by_all" |
+  { git ls-files -s | awk '{print $4, $2}' | grep -v -E "$unread_by_all"
+    case $class in part-check|check) git ls-files -s runs/signoff.csv | awk '{print $4, $2}';; esac; } |
     { case $class in
         part) grep -v -E "$unread_by_builds" | grep -v -E "$unread_by_part" | grep -v -E "$unread_by_part_build";;
         top-route) grep -v -E "$unread_by_builds" | grep -v -E "$unread_by_top_route";;

@@ -15,7 +15,9 @@ while { [gets $channel line] >= 0 } {
   }
 }
 close $channel
-if { [dict size $routed] == 0 } {
+# With a reference the whole die is checked, which still holds when the stage routed no net (a
+# repair that changed nothing).
+if { [dict size $routed] == 0 && $reference eq "" } {
   utl::error FLW 990 "Route check: $::env(ECO_CHECK_NETS) names no net."
 }
 

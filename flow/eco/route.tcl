@@ -223,13 +223,23 @@ proc eco_release_nets { held } {
 # had held, even with new guides (part-repair-5, top-route-9). The likely cause, not confirmed,
 # is that the router keeps its pin access from the first call, which skipped the pins of special
 # nets. The nets for the next round are left in ::eco_next_nets.
+#
+# A stage that changed no net has nothing to route. The router then finds no guide at all and
+# stops with DRT-0626, so the route is left out and the report written empty.
 proc eco_route { block released boxes report { passes 6 } } {
   set start [clock seconds]
   lassign [eco_hold_nets $block $released $boxes 1] held freed
   file delete $report
-  detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set ::eco_next_nets [eco_marker_nets $block $report]
+  if { [llength $released] + [llength $freed] == 0 } {
+    utl::info FLW 968 "ECO route: no net to route."
+    close [open $report w]
+    set violations 0
+    set ::eco_next_nets {}
+  } else {
+    detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set ::eco_next_nets [eco_marker_nets $block $report]
+  }
   eco_release_nets $held
   eco_append_routed_nets [concat $released $freed]
   set line [format "detailed route: %d nets routed, %d rerouted beside the changed cells, %d held, %d violations in %d s" \

@@ -87,7 +87,18 @@ utl::info FLW 971 "[dict size $released] nets named by the markers."
 # on its layer were rerouted as neighbours in a first version. On top-route-4's layout that took
 # 77 long bus nets of the north strip in with 6 markers, and the route stalled at 23 violations,
 # most of them on those buses.
+#
+# Only cells within 5 um of a marker count. No cell moved, so every other pin keeps the access
+# that its held neighbours already left it. With every cell of the named bus nets, top-route-17
+# rerouted 1,004 neighbours and drew 576,617 obstructions, and its first round grew past 46 GB.
+set reach [expr { 5 * $microns }]
+set marker_boxes [lmap marker $markers {
+  lassign [lindex $marker 3] x1 y1 x2 y2
+  list [expr { round($x1 * $microns) - $reach }] [expr { round($y1 * $microns) - $reach }] \
+    [expr { round($x2 * $microns) + $reach }] [expr { round($y2 * $microns) + $reach }]
+}]
 set boxes {}
+set far_cells 0
 dict for {name reason} $released {
   foreach iterm [[$block findNet $name] getITerms] {
     set inst [$iterm getInst]
@@ -95,9 +106,22 @@ dict for {name reason} $released {
       continue
     }
     set box [$inst getBBox]
+    set near 0
+    foreach marker_box $marker_boxes {
+      lassign $marker_box mx1 my1 mx2 my2
+      if { [$box xMin] < $mx2 && [$box xMax] > $mx1 && [$box yMin] < $my2 && [$box yMax] > $my1 } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      incr far_cells
+      continue
+    }
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+utl::info FLW 976 "[llength [lsort -unique $boxes]] cells of the named nets near a marker, $far_cells pins on cells farther away."
 
 # GLOBAL ROUTE OF THE RELEASED NETS
 # The route hooks set the layers and make dqs_part a CORE master around the global route, as in

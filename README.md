@@ -92,9 +92,9 @@ The bench's failing runs (packet, pause, core_reset and drr) are listed in signo
 | `make flat-timing-eco` | flat timing on the sign-off runs of the ECO'd partition and the reassembled top |
 | `make views` | the hand-off views of both levels before and after the ECO: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF of each corner and the SDC of each mode (doc/integration.rst) |
 
-`make signoff` (scripts/signoff.sh) runs each build stage at the thread count of the run that made the signed layout, since the routers repeat exactly only at one count: the partition's route at 8 threads, its repair at 5 and its ECO at 6, and the top's placement and tree at 4, its route at 6 and its repair at 4. The partition's repair reads sign-off's extraction of the routed partition, which the script makes first (build/signoff/part_base). After the partition's views, the top is built beside the partition's sign-off run, then the ECO alone, since its reroute rounds need most of the machine's memory, and then the other sign-off runs and our own checks. A stopped run goes on where it stopped: each step that ended leaves a stamp with a checksum of the committed files that it can read, so a new record or document rebuilds nothing, a change to the top's files rebuilds no partition stage, and a change to the repair or ECO scripts leaves the top's route standing. With uncommitted changes every step runs.
+`make signoff` (scripts/signoff.sh) runs each build stage at the thread count of the run that made the signed layout, since the routers repeat exactly only at one count: the partition's route at 8 threads, its repair at 5 and its ECO at 6, and the top's placement and tree at 4, its route at 6 and its repair at 4. The partition's repair reads sign-off's extraction of the routed partition, which the script makes first (build/signoff/part_base). After the partition's views, the top is built beside the partition's sign-off run, then the ECO alone, since its reroute rounds need most of the machine's memory, and then the other sign-off runs and our own checks. A stopped run goes on where it stopped: each step that ended leaves a stamp with a checksum of the committed files that it can read, so a new record or document rebuilds nothing (runs/signoff.csv reruns only the sign-off runs, whose record check reads it), a change to the top's files rebuilds no partition stage, and a change to the repair or ECO scripts leaves the top's route standing. With uncommitted changes every step runs.
 
-A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do: ORFS follows the dates of its hooks, so each hook takes the date of its stage's checksum file. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). It repairs slew, splits the loads of a net that stays over the slew limit, repairs setup and hold on failing paths and routes only the changed nets, with every other net held, and then makes Vt swaps, which keep every wire (runs/part-repair-3.rst, runs/part-route-10.rst). With `PART_REPAIR_EDITS=0` it makes the Vt swaps alone (runs/part-repair-11.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to eight more rounds (`ECO_REROUTE_ROUNDS`), each ending after the router's iteration 4 (`ECO_REROUTE_PASSES`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
+A stage of either flow is rerun when the content of its settings, hooks, constraints, RTL or partition views changes, and not when only their dates do: ORFS follows the dates of its hooks, so each hook takes the date of its stage's checksum file. The top's detailed route stops after pass 3 (`TOP_ROUTE_END_ITER`, counted from 0, empty for no limit) with its violations left in the database, and `make top-route-clean`, which `make top-final` runs, then reroutes only the nets that the router's last report names, and the held nets with wires over their cells within 5 um of a marker, with every other net held. When violations are left after its last round, it keeps the database with the fewest, so that sign-off judges them (`TOP_CLEAN_KEEP=0` makes it fail instead; runs/top-route-7.rst, runs/top-route-clean-2.rst). `make part-repair` is an ECO stage on the routed partition (ORFS variant `repair`). It repairs slew, splits the loads of a net that stays over the slew limit, repairs setup and hold on failing paths and routes only the changed nets, with every other net held, and then makes Vt swaps, which keep every wire (runs/part-repair-3.rst, runs/part-route-10.rst). When it changes no net, its route is left out and the router's checker still compares the whole partition with the routed database. With `PART_REPAIR_EDITS=0` it makes the Vt swaps alone (runs/part-repair-11.rst). `PART_VARIANT=repair` makes the views, the top's GDS, the scan and well checks, the class-7 ECO and `make signoff` take the repaired database instead of the routed one, and `TOP_VARIANT=repair` does the same for the top. Both are the default, and the sign-off configurations name the same variants. `PART_VARIANT=base` and `TOP_VARIANT=base` (`-D part_variant=base`, `-D top_variant=base` for the command alone) take the databases as the route left them. The ECO stages' routes draw the held nets' shapes near the routed nets as obstructions, and a route that leaves markers is followed by up to eight more rounds (`ECO_REROUTE_ROUNDS`), each ending after the router's iteration 4 (`ECO_REROUTE_PASSES`), each a session of its own, that reroute the nets the markers name (runs/part-repair-4.rst, runs/part-repair-9.rst). A database that the router reports clean is checked once more by the router's checker in a fresh session, and a marker on a net that the stage routed starts another round.
 
 ## Our own checks
 
