@@ -1328,13 +1328,23 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - part-eco-11.rst
    * - part-route-11
      - dqs_part
-     - the partition of the new-group change, through global route and two detailed-route passes (the session ended)
-     - -5.87 at global route
-     - 
-     - +18.6 ps SS, +8.6 ps FF after the clock tree
+     - the partition of the new-group change, routed in a rebuild; its repair stage changes nothing
+     - +6.6 (final report)
      - 0
-     - 3,108 after pass 1
-     - 4,936.3 um2 of cells, 125.712 x 103.140 um
+     - +16.4 ps SS, +7.0 ps FF (final report)
+     - 0
+     - 0 after pass 6
+     - 40,045 synthesized cells, 125.712 x 103.140 um
+     - part-route-11.rst
+   * - part-signoff-15
+     - dqs_part
+     - sign-off of part-route-11's repair variant, in make-signoff-1 and again with ``--record``: SIGNOFF OPEN, 25 and 24 passed, open only on the debt cause's rows
+     - +6.60
+     - 0
+     - +16.4 ps SS, +6.97 ps FF
+     - 
+     - 0 (routing, DRC and LVS pass)
+     - 36,339 cells without buffers and ties, IR drop 0.958%
      - part-route-11.rst
 
 Cell counts

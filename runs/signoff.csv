@@ -31,18 +31,18 @@ dqs_part,bench_shaper_unshaped_thirds_port_7,0.3333
 dqs_part,bench_spread_grants_per_cycle,8
 dqs_part,bench_spread_slowest_port_cells_per_cycle,0.5
 dqs_part,bench_status_to_dequeue_cycles,8
-dqs_part,cell_area_um2,5925.24
-dqs_part,core_area_um2,12421.2
-dqs_part,die_area_um2,12909.8
+dqs_part,cell_area_um2,6017.88
+dqs_part,core_area_um2,12476.3
+dqs_part,die_area_um2,12965.9
 dqs_part,excepted_endpoints,0
 dqs_part,exceptions,2
-dqs_part,hold_slack_ns,0.001264
+dqs_part,hold_slack_ns,0.006974
 dqs_part,period_ns,1.176
-dqs_part,power_mw,57.2529
-dqs_part,setup_slack_ns,0.00108
-dqs_part,synth_cells,39366
-dqs_part,timed_endpoints,22504
-dqs_part,wire_length_um,261060
+dqs_part,power_mw,57.2563
+dqs_part,setup_slack_ns,0.006602
+dqs_part,synth_cells,40045
+dqs_part,timed_endpoints,22520
+dqs_part,wire_length_um,261168
 dqs_part_eco,bench_class7_lock_end_grants_judged,2
 dqs_part_eco,bench_cycles,6928
 dqs_part_eco,bench_gcells_per_s,6.8
