@@ -1346,6 +1346,26 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 0 (routing, DRC and LVS pass)
      - 36,339 cells without buffers and ties, IR drop 0.958%
      - part-route-11.rst
+   * - top-route-18
+     - dqs_top
+     - detailed route on part-route-11's views, die 552.96 x 125.55 um; the clean stage's first round ended at 66 violations and aborted on a corrupted heap
+     - +2.8 at global route
+     - 0 at global route
+     - +20.4 ps SS, +9.9 ps FF at global route
+     - 0
+     - 57 markers after pass 3
+     - 24,584 standard cells, die 552.96 x 125.55 um
+     - top-route-18.rst
+   * - make-signoff-1
+     - both
+     - make signoff at 03a2ee7 through the partition's repair (no change), views and sign-off, then the top's route (top-route-18)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make-signoff-1.rst
 
 Cell counts
 -----------

@@ -17,20 +17,21 @@ The RTL of both levels has the mends of the faults that simulation found after t
 
 The testbench passes 8 of its 12 runs on the main list and 8 of 12 on the class-7 ECO's list, on seeds 1 to 4 (r5-7-2). Workload runs at 6.800 G cells/s, also with the override on, and events, class7 and egress pass. In packet mode a choice still in debt after its quantum leaves its lane empty, so packet, pause, core_reset and drr fail. Seven attempts at that cause missed (debt-1 to debt-7), and the last one reached 8.000 grants per cycle only by forgiving debt beyond one quantum, which is not the ideal DRR scheduler. Gatesim, coverage and mutants cannot pass while the bench fails. The waits behind a dropped load and a load ahead of need that finds no free read cycle stay listed in signoff/pending. A new group after whose grant the class moves on to an active group that is not cached still waits one cycle for its load, which no test counts (specification, Rates).
 
-The new-group change has not been laid out to its end. Its synthesis moves the partition's outline one step, to 125.712 x 103.140 um (12,966 um2 against the goal of 13,000 um2), and its partition reached the detailed route with no overflow, +8.4 ps after the clock tree's repair and -5.87 ps at global route (part-route-11). The top's floorplan is set for it, with a north strip of 18 um and a south strip of 4.32 um, for a die of 552.96 x 125.55 um (69,424 um2 against 70,000 um2), and has not been placed. The feed points in signoff/dqs_top.power.toml are those of the 17 um top below and must be written again by the next top floorplan.
+The partition of the present RTL is routed with 0 violations (part-route-11): 40,045 synthesized cells in an outline of 125.712 x 103.140 um (12,966 um2 against the goal of 13,000 um2). It meets every timing, slew and capacitance limit as routed, so its repair stage changes nothing. Its sign-off run ends SIGNOFF OPEN with 25 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +6.60 ps, hold +16.4 ps at SS and +6.97 ps at FF, power 57.26 mW, IR drop 0.958% of 1.0% (part-signoff-15). `make signoff` from a clean checkout stopped in that repair stage before, since a repair with nothing to route left the router without a guide. It now goes on to the top (make-signoff-1). The top's floorplan for this partition has a north strip of 18 um and a south strip of 4.32 um, for a die of 552.96 x 125.55 um (69,424 um2 against 70,000 um2).
 
-The last laid-out partition is that of commit 99f150a's RTL, the RTL before the new-group change (part-route-10, built again on a new machine at ca35d46 with every figure equal). It is routed with 0 violations: 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it missed hold on 13 inputs and slew on one net at FF, and its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13, and part-signoff-14 on the rebuild). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO on this layout uses 100 spare gates, routes clean in four reroute rounds, and closes the 12.2 ps that its logic costs at SS with 22 Vt swaps. Its LEF equals the signed one line for line (part-eco-11). Its sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the rows of the debt cause: setup +1.48 ps, hold +0.60 ps at FF, 56.48 mW, with equivalence, the frozen items, routing, DRC and LVS passed (part-eco-11). The top reassembled with it and flat timing after the ECO were not run, since no top of this partition was routed to its end.
+The partition before it is that of commit 99f150a's RTL, the RTL before the new-group change (part-route-10, built again on a new machine at ca35d46 with every figure equal). It is routed with 0 violations: 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it missed hold on 13 inputs and slew on one net at FF, and its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13, and part-signoff-14 on the rebuild). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO on this layout uses 100 spare gates, routes clean in four reroute rounds, and closes the 12.2 ps that its logic costs at SS with 22 Vt swaps. Its LEF equals the signed one line for line (part-eco-11). Its sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the rows of the debt cause: setup +1.48 ps, hold +0.60 ps at FF, 56.48 mW, with equivalence, the frozen items, routing, DRC and LVS passed (part-eco-11). The top reassembled with it and flat timing after the ECO were not run, since no top of this partition was routed to its end.
 
-The top on that partition was routed with an 18 um north strip (top-route-16). Its sign-off run as routed, before the top's repair stage, failed on setup (-55.7 ps in the register block), hold (-18.4 ps at FF), slew on 14 pins, two routing markers and the die area (70,469 against 70,000 um2), with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). A rebuild with a 17 um strip, which met the area goal, left 61 markers in the strip after the route's fourth pass against 25, and its clean round was stopped by the kernel at 46.8 GB (top-route-17). The top's repair stage, its views, flat timing and the reassembled top after the ECO have not been run on any layout of the present RTL.
+The top on the present partition (top-route-18, in make-signoff-1) has no overflow at global route and +2.8 ps there, but its detailed route left 57 markers after pass 3, 38 of them in the north strip and 8 on M6 and M7 in the narrower south strip. The first round of its clean stage stayed at about 17 GB, ended at 66 violations, and its session then aborted on a corrupted heap, whose cause has not been found. `make signoff` therefore stops at `top-final`. The top's repair stage, views and sign-off run, the class-7 ECO on this partition, flat timing and our own checks did not run on it, so no top of the present RTL is signed off.
 
+The top on part-route-10's partition was routed with an 18 um north strip (top-route-16). Its sign-off run as routed, before the top's repair stage, failed on setup (-55.7 ps in the register block), hold (-18.4 ps at FF), slew on 14 pins, two routing markers and the die area (70,469 against 70,000 um2), with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). A rebuild with a 17 um strip, which met the area goal, left 61 markers in the strip after the route's fourth pass against 25, and its clean round was stopped by the kernel at 46.8 GB (top-route-17).
 The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
 
-The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). Layout figures without a mark are of part-route-10's partition, whose RTL lacks only the new-group change, and a figure of a layout of the RTL before the mends that followed the second freeze is marked (old).
+The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). Figures of part-route-11 and part-signoff-15 are of the present RTL's partition. Other layout figures without a mark are of part-route-10's partition, whose RTL lacks only the new-group change, and a figure of a layout of the RTL before the mends that followed the second freeze is marked (old).
 
 | target | specification | before the ECO | after the ECO | runs |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +1.08 ps (part-signoff-13); top -55.7 ps as routed, before its repair stage (top-signoff-12); top +0.2 ps (old); flat +0.2 ps (old) | partition +1.48 ps (part-eco-11); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-13, top-signoff-11, flat-timing-8; part-eco-11, top-eco-5, flat-timing-eco-5 |
-| hold at SS and FF | met | partition +24.1 ps SS, +1.26 ps FF (part-signoff-13); top -2.1 ps SS, -18.4 ps FF as routed (top-signoff-12); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +0.60 ps FF (part-eco-11); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1,176 ps) | partition +6.60 ps (part-signoff-15); top -55.7 ps as routed, before its repair stage (top-signoff-12); top +0.2 ps (old); flat +0.2 ps (old) | partition +1.48 ps (part-eco-11); top +0.2 ps (old); flat +0.2 ps (old) | part-signoff-15, top-signoff-12, top-signoff-11, flat-timing-8; part-eco-11, top-eco-5, flat-timing-eco-5 |
+| hold at SS and FF | met | partition +16.4 ps SS, +6.97 ps FF (part-signoff-15); top -2.1 ps SS, -18.4 ps FF as routed (top-signoff-12); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +3.2 ps FF (old) | partition +0.60 ps FF (part-eco-11); top +13.0 ps SS, +5.3 ps FF (old); flat +13.0 ps SS, +2.4 ps FF (old) | as above |
 | throughput, all ports backlogged | at least 6.8 G cells/s | 6.800 G cells/s (8.000 grants per cycle) | 6.800 G cells/s with the override on, on seeds 1 to 12 | bench `workload`, loads-1 |
 | grants per cycle, every port backlogged in packet mode | 8 (no lane idle while a second eligible port exists) | 8.000 with no node in debt; at the reset quanta 7.141 with six-cell frames and 6.056 with 36-cell frames (debt cause) | the same | bench `packet` (bench-9), debt-4 to debt-7 |
 | idle lanes in the pause run | none | 169.6 per 1,000 cycles on seed 1; drr 635 failed checks (debt cause); unpicked_head and its spent_new_group run 0 lanes in 256 rounds each (256 and 256 before the new-group change) | the same | bench `pause`, `drr`, `packet` (bench-9, r5-7-2) |
@@ -38,14 +39,14 @@ The table gives the specification's targets against what has been measured, with
 | status event to first command | at most 18 cycles | 8 cycles | 8 cycles | bench `latency` (loads-1) |
 | per-queue served bytes against the ideal scheduler | within one quantum plus 256 bytes | 0 bytes in workload, order and six more runs; packet, pause and core_reset up to 9,216, 4,253 and 1,536 bytes against 1,280 on seed 1 (debt cause, bench-9) | the same, and the override run passes | bench-2, bench-4, loads-1, bench-9 |
 | SLVT share of cells | at most 35% | partition 21.4% (old); top 0% (old) | partition 21.7% (old); top 0% (old) | `make targets` |
-| partition starting utilization | 52% | 51.8% of synthesized cells and macros at placement, 60.6% routed (part-route-10) | unchanged | CI's floorplan check, part-route-10 |
-| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on part-route-10's partition, 70,469 um2 against the goal of 70,000 (top-signoff-12), and 552.96 x 126.36 um with a 17 um north strip, whose route did not finish (top-route-17); 11.664 um channels and a die of 552.96 x 125.55 um (69,424 um2) set for the present RTL's partition, not yet placed | unchanged | top-route-14, top-route-16, top-route-17 |
-| partition outline | about 114 x 93 um | 125.5 x 102.9 um (12,910 um2, goal at most 13,000) (part-route-10); 125.712 x 103.140 um (12,966 um2) from the present RTL's synthesis, not laid out (r5-7-2) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-13, part-eco-5 |
-| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-13); top on M2 to M7 (old) | as before (old) | part-route-10, top-signoff-11, part-eco-7 |
-| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes after the repair stage's load split, clock pin slew 52.9 ps (part-signoff-13); top 14 pins over the slew limit and 14 clock pins over 60 ps, worst 95.1 ps, before its repair stage (top-signoff-12), 13 clock pins, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-13, top-signoff-11, part-eco-7 |
+| partition starting utilization | 52% | 51.8% of synthesized cells and macros at placement, 61% routed (part-route-11) | unchanged | CI's floorplan check, part-route-11 |
+| channels between partitions | at most 12 um | 11.88 um, die 537.4 x 124.2 um (old); die 552.96 x 127.44 um on part-route-10's partition, 70,469 um2 against the goal of 70,000 (top-signoff-12), and 552.96 x 126.36 um with a 17 um north strip, whose route did not finish (top-route-17); 11.664 um channels and a die of 552.96 x 125.55 um (69,424 um2) on the present partition, whose route has not ended (top-route-18) | unchanged | top-route-14, top-route-16, top-route-17, top-route-18 |
+| partition outline | about 114 x 93 um | 125.712 x 103.140 um (12,966 um2, goal at most 13,000) (part-route-11); 125.5 x 102.9 um (part-route-10) | 122.5 x 100.4 um, LEF equal line for line (old) | part-signoff-15, part-eco-5 |
+| routing layers | partition M1 to M6, top M1 to M7 | partition routed on M2 to M6, routing, DRC and LVS passed (part-signoff-15); top on M2 to M7 (old) | as before (old) | part-route-11, top-signoff-11, part-eco-7 |
+| slew and clock pin slew | 320 ps, 60 ps at TT | partition passes as routed, clock pin slew 46.6 ps (part-signoff-15); top 14 pins over the slew limit and 14 clock pins over 60 ps, worst 95.1 ps, before its repair stage (top-signoff-12), 13 clock pins, worst 80.2 ps (old) | partition passes (old); top as before (old) | part-signoff-15, top-signoff-12, top-signoff-11, part-eco-7 |
 | scan chains | at most 800 flops | partition 8 of 627 to 628 flops (part-route-10), top 756, 756, 756 and 89 (old) | unchanged (old) | `make scan-shift-part`, `scan-shift-top` |
-| cells | partition 24,000, top 13,000 | partition 39,366 synthesized and 45,741 placed with taps, spares and hold buffers (part-route-10), 40,053 synthesized from the present RTL (r5-7-2); top 19,325 synthesized (top-grt-3, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-13, top-grt-3, part-eco-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.958% (part-signoff-13); top 2.50% (VDD), 2.33% (VSS) (top-signoff-12), 2.63% and 2.47% (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-13, top-signoff-11, top-eco-5 |
+| cells | partition 24,000, top 13,000 | partition 39,366 synthesized and 45,741 placed with taps, spares and hold buffers (part-route-10), 40,045 synthesized from the present RTL (part-signoff-15); top 19,325 synthesized (top-grt-3, an estimate run) | partition 35,299 synthesized from the patched RTL (old) | part-signoff-15, part-signoff-13, top-grt-3, part-eco-7 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.958% (part-signoff-15); top 2.50% (VDD), 2.33% (VSS) (top-signoff-12), 2.63% and 2.47% (old) | partition 0.96% (old); top 2.60%, 2.44% (old) | part-signoff-15, top-signoff-12, top-signoff-11, top-eco-5 |
 | flat timing with extracted parasitics | met at SS and FF | met on the old layouts: setup +0.2 ps, hold +13.0 ps at SS and +3.2 ps at FF | met on the old layouts: hold +2.4 ps at FF | flat-timing-8, flat-timing-eco-5 |
 
 Figures that rest on the register-file macros use their typical-only Liberty view (10% derate) and are estimates, and so are the IR-drop figures, which take each register file at 1.0 mW and each bump as a 16 um pad.
