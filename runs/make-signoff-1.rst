@@ -61,8 +61,11 @@ The run
      - +15.8 ps after the tree's repair, hold +20.3 ps SS and +7.5 ps FF
    * - top-final
      - 10:36 to 12:53 and on (6 threads)
-     - global route with no overflow and +2.8 ps; 57 markers after the route's pass 3 (91 min, 18.7 GB); the first clean round ended at 66 violations and its session aborted on a corrupted heap (top-route-18)
+     - global route with no overflow and +2.8 ps; 57 markers after the route's pass 3 (91 min, 18.7 GB); the first clean round ended at 66 violations, and its session aborted on a corrupted heap and hung (top-route-18), until it was stopped by hand at 12:56
+   * - part-eco
+     - 12:56, stopped within a minute
+     - started alone after the top's chain failed, and stopped by hand, since it could not end within the session
 
-The run was stopped at the end of the session, before any later step ended. No stamp was written for top-final, and none of these steps ran to its end: the top's repair stage and views, the class-7 ECO, its views and its synthesis, the sign-off runs of dqs_top, dqs_part_eco and dqs_top_eco, flat timing before and after the ECO, and our own checks (scan shift, four-state simulation, targets, wells and the ECO's LEF comparison).
+The run was stopped there, before any later step ended. No stamp was written for top-final, and none of these steps ran to its end: the top's repair stage and views, the class-7 ECO, its views and its synthesis, the sign-off runs of dqs_top, dqs_part_eco and dqs_top_eco, flat timing before and after the ECO, and our own checks (scan shift, four-state simulation, targets, wells and the ECO's LEF comparison).
 
 The fix of the repair stage is shown by this run. ``make signoff`` as a whole is not: it now stops at the top's clean stage, and the partition's sign-off is OPEN, not PASS, on the rows of the debt cause.

@@ -31,6 +31,14 @@ With the new rule for neighbours, the clean stage's first round freed 675 held n
    Signal 6 received
    Stack trace:
 
-No stack trace had been printed when this record was written. The abort falls between the end of the detailed route and the database's write, where the script reads the router's report and removes the 476,378 obstructions and the held nets' special wires. Which of these fails has not been found. The stage wrote no clean and no failed database, so ``make top-final`` fails on it, and make signoff goes on without the top.
+The session then hung, since its handler for the signal printed the stack trace with a heap that was already locked. A debugger attached to it showed where the abort came from, inside the router's own write-back of the pin access points::
+
+   #14 malloc_printerr (str="corrupted size vs. prev_size in fastbins")
+   #19 odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+   #20 drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+   #22 drt::TritonRoute::endFR()
+   #24 detailed_route_cmd(...)
+
+The heap was damaged earlier, and this is only where it was found. The held nets' access points are cleared before the route (flow/eco/route.tcl), since the router crashed on them before. Which pins it now writes into damaged memory has not been found. The hung session was stopped by hand at 12:56 UTC, at least eight minutes after the abort. It wrote no clean and no failed database, so ``make top-final`` fails on it, and make signoff goes on without the top. Left alone, the hang would have stopped make signoff for good.
 
 Not run on this top: the later clean rounds, the fill and final steps, the repair stage, the views, the sign-off run, flat timing and the reassembled top after the class-7 ECO. The next steps are to find the abort on the saved database with the markers (5_2_route.odb and its report), and to take the markers of the north strip and the south edge back to their cause in the floorplan before another full route.

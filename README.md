@@ -21,7 +21,7 @@ The partition of the present RTL is routed with 0 violations (part-route-11): 40
 
 The partition before it is that of commit 99f150a's RTL, the RTL before the new-group change (part-route-10, built again on a new machine at ca35d46 with every figure equal). It is routed with 0 violations: 39,366 synthesized cells, an outline of 125.496 x 102.870 um (12,910 um2), 60.6% utilization. As routed it missed hold on 13 inputs and slew on one net at FF, and its repair stage fixed both. The repaired partition's sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause: setup +1.08 ps, hold +1.26 ps at FF, power 57.25 mW, IR drop 0.958% of 1.0% (part-signoff-13, and part-signoff-14 on the rebuild). Its hand-off views are written and its scan chains shift (`make scan-shift-part`). The class-7 ECO on this layout uses 100 spare gates, routes clean in four reroute rounds, and closes the 12.2 ps that its logic costs at SS with 22 Vt swaps. Its LEF equals the signed one line for line (part-eco-11). Its sign-off run ends SIGNOFF OPEN with 24 checks passed, open only on the rows of the debt cause: setup +1.48 ps, hold +0.60 ps at FF, 56.48 mW, with equivalence, the frozen items, routing, DRC and LVS passed (part-eco-11). The top reassembled with it and flat timing after the ECO were not run, since no top of this partition was routed to its end.
 
-The top on the present partition (top-route-18, in make-signoff-1) has no overflow at global route and +2.8 ps there, but its detailed route left 57 markers after pass 3, 38 of them in the north strip and 8 on M6 and M7 in the narrower south strip. The first round of its clean stage stayed at about 17 GB, ended at 66 violations, and its session then aborted on a corrupted heap, whose cause has not been found. `make signoff` therefore stops at `top-final`. The top's repair stage, views and sign-off run, the class-7 ECO on this partition, flat timing and our own checks did not run on it, so no top of the present RTL is signed off.
+The top on the present partition (top-route-18, in make-signoff-1) has no overflow at global route and +2.8 ps there, but its detailed route left 57 markers after pass 3, 38 of them in the north strip and 8 on M6 and M7 in the narrower south strip. The first round of its clean stage stayed at about 17 GB and ended at 66 violations. Its session then aborted on a corrupted heap, found in the router's write-back of pin access points, and hung. The cause has not been found, and `make signoff` hangs at `top-final` until that session is stopped. The top's repair stage, views and sign-off run, the class-7 ECO on this partition, flat timing and our own checks did not run on it, so no top of the present RTL is signed off.
 
 The top on part-route-10's partition was routed with an 18 um north strip (top-route-16). Its sign-off run as routed, before the top's repair stage, failed on setup (-55.7 ps in the register block), hold (-18.4 ps at FF), slew on 14 pins, two routing markers and the die area (70,469 against 70,000 um2), with clock pin slew (95.1 ps) and IR drop (2.50% and 2.33%) open on their listed rows (top-signoff-12). A rebuild with a 17 um strip, which met the area goal, left 61 markers in the strip after the route's fourth pass against 25, and its clean round was stopped by the kernel at 46.8 GB (top-route-17).
 The last complete set of layouts is of the RTL before the mends that followed the second freeze: the partition and its repair (part-route-4 to part-repair-9), the top (top-route-14) and the ECO (part-eco-5 to part-eco-8, top-eco-5). Their sign-off runs ended OPEN on the rows of signoff/pending, flat timing passed before and after the ECO, and the top missed clock pin slew (13 pins, worst 80.2 ps at TT against 60 ps) and IR drop (2.63% and 2.47% against 2.0%) after five attempts at each. The top's well check is a `tool:` row, with `make wells` standing in.
