@@ -20,7 +20,8 @@ eco_reroute = for round in $$(seq 2 $$(( $(ECO_REROUTE_ROUNDS) + 2 ))); do \
     test $$round -le $$(( $(ECO_REROUTE_ROUNDS) + 1 )) || break; \
     mv $(2)/6_1_fill-failed.odb $(2)/6_1_fill$(6)-round$$round.odb; \
     mv $(2)/reroute_nets.txt $(2)/reroute_nets$(6)_round$$round.txt; \
-    $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute$(6)_round$$round \
+    $(PART_ROOT)/scripts/watch_abort.sh $(subst /results/,/logs/,$(2))/6_0_reroute$(6)_round$$round.log \
+      $(1) RUN_SCRIPT=$(PART_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=6_0_reroute$(6)_round$$round \
       ECO_REROUTE_SOURCE=$(2)/6_1_fill$(6)-round$$round.odb ECO_REROUTE_NETS=$(2)/reroute_nets$(6)_round$$round.txt \
       ECO_REROUTE_RESULT=$(2)/6_1_fill.odb ECO_REROUTE_FAILED=$(2)/6_1_fill-failed.odb \
       ECO_REROUTE_NEXT=$(2)/reroute_nets.txt ECO_REROUTE_REPORT=$(3)/5_route_drc$(6)_round$$round.rpt $(4) run || true; \

@@ -257,7 +257,9 @@ top-route: top-grt
 # left. TOP_CLEAN_KEEP=0 makes the target fail instead. top-route-clean-2 stopped at 18 markers in
 # rounds 2 to 4, 16 of them beside the command FIFOs of the middle channel, whose cause lies in the
 # floorplan. The stage runs once for each global route.
+# A session that aborts and hangs in its signal handler is stopped by scripts/watch_abort.sh.
 TOP_CLEAN_MARKERS = $(TOP_REPORTS)/5_route_drc.rpt
+TOP_WATCH = $(TOP_ROOT)/scripts/watch_abort.sh
 TOP_CLEAN_KEEP ?= 1
 TOP_CLEAN_STAMP = $(TOP_RESULTS)/route_clean.stamp
 top_markers = $$(grep -c '^violation type' $(1) 2>/dev/null || true)
@@ -274,7 +276,7 @@ top-route-clean-run:
 	@test $(TOP_CLEAN_MARKERS) -nt $(TOP_RESULTS)/5_1_grt.odb || { echo "top-route-clean: $(notdir $(TOP_CLEAN_MARKERS)) is older than the global route"; exit 1; }
 	if grep -q '^violation type' $(TOP_CLEAN_MARKERS); then \
 	  rm -f $(TOP_RESULTS)/5_2_route_clean*.odb $(TOP_RESULTS)/5_2_route_clean-nets*.txt $(TOP_RESULTS)/routed_nets.txt && \
-	  { $(TOP_MAKE) TOP_CLEAN_SOURCE=$(TOP_RESULTS)/5_2_route.odb TOP_CLEAN_MARKERS=$(TOP_CLEAN_MARKERS) \
+	  { $(TOP_WATCH) $(TOP_LOGS)/5_2_route_clean.log $(TOP_MAKE) TOP_CLEAN_SOURCE=$(TOP_RESULTS)/5_2_route.odb TOP_CLEAN_MARKERS=$(TOP_CLEAN_MARKERS) \
 	    TOP_CLEAN_RESULT=$(TOP_RESULTS)/5_2_route_clean.odb RUN_SCRIPT=$(TOP_CLEAN_SCRIPT) \
 	    RUN_LOG_NAME_STEM=5_2_route_clean run || true; } && \
 	  for round in 2 3 4 5; do \
@@ -288,7 +290,8 @@ top-route-clean-run:
 	    test $$round -le 4 || break; \
 	    mv $(TOP_RESULTS)/5_2_route_clean-failed.odb $(TOP_RESULTS)/5_2_route_clean-round$$round.odb; \
 	    mv $(TOP_RESULTS)/5_2_route_clean-nets.txt $(TOP_RESULTS)/5_2_route_clean-nets$$round.txt; \
-	    $(TOP_MAKE) RUN_SCRIPT=$(TOP_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=5_2_route_clean_round$$round \
+	    $(TOP_WATCH) $(TOP_LOGS)/5_2_route_clean_round$$round.log \
+	      $(TOP_MAKE) RUN_SCRIPT=$(TOP_ROOT)/flow/eco/reroute.tcl RUN_LOG_NAME_STEM=5_2_route_clean_round$$round \
 	      ECO_REROUTE_SOURCE=$(TOP_RESULTS)/5_2_route_clean-round$$round.odb \
 	      ECO_REROUTE_NETS=$(TOP_RESULTS)/5_2_route_clean-nets$$round.txt \
 	      ECO_REROUTE_RESULT=$(TOP_RESULTS)/5_2_route_clean.odb ECO_REROUTE_FAILED=$(TOP_RESULTS)/5_2_route_clean-failed.odb \

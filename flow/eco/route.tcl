@@ -130,9 +130,7 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
       }
     }
 
-    # The router reads the guides of special nets too, and stops on them (DRT-0218). The
-    # access points that the database keeps for held pins would point into pin access data
-    # that the router rebuilds, and it then crashes as it writes them back.
+    # The router reads the guides of special nets too, and stops on them (DRT-0218).
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -140,12 +138,18 @@ proc eco_hold_nets { block released boxes { obstruct 0 } } {
         [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
     $net clearGuides
-    foreach iterm [$net getITerms] {
-      $iterm clearPrefAccessPoints
-    }
     $wire detach
     $net setSpecial
     lappend held $net $wire $guides
+  }
+  # The access points that the database keeps would point into pin access data that the router
+  # rebuilds, and it then crashes as it writes them back. Cleared on the held pins alone, the
+  # session still aborted on a corrupted heap in that write-back (top-route-18), so they are
+  # cleared on every pin.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
   }
   utl::info FLW 960 "ECO route: [expr { [llength $held] / 3 }] nets held, [llength $freed] more rerouted beside the changed cells."
 

@@ -88,10 +88,12 @@ utl::info FLW 971 "[dict size $released] nets named by the markers."
 # 77 long bus nets of the north strip in with 6 markers, and the route stalled at 23 violations,
 # most of them on those buses.
 #
-# Only cells within 5 um of a marker count. No cell moved, so every other pin keeps the access
+# Only cells within 1 um of a marker count. No cell moved, so every other pin keeps the access
 # that its held neighbours already left it. With every cell of the named bus nets, top-route-17
 # rerouted 1,004 neighbours and drew 576,617 obstructions, and its first round grew past 46 GB.
-set reach [expr { 5 * $microns }]
+# Within 5 um, top-route-18's first round rerouted 675 neighbours and ended at 66 violations from
+# 57. Within 1 um the same database took 225 and ended at 23.
+set reach [expr { 1 * $microns }]
 set marker_boxes [lmap marker $markers {
   lassign [lindex $marker 3] x1 y1 x2 y2
   list [expr { round($x1 * $microns) - $reach }] [expr { round($y1 * $microns) - $reach }] \
