@@ -6,7 +6,7 @@ Integration notes
 Placement in the pipe
 ---------------------
 
-The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's synthesized size: four partitions of 125.712 x 103.140 um in one row with 11.664 um channels, a north strip of 18 um and a south strip of 4.32 um, and an east margin as wide as a channel for the last command FIFO, for a die of 552.96 x 125.55 um (the partition's synthesis in run r5-7-2). The top has not been placed at this size yet. The last routed top, on the partition of part-route-10 (125.496 x 102.870 um), was 552.96 x 127.44 um (top-route-16).
+The block is long and narrow, with the QM to the north and the egress pipe to the south. The outline follows the partition's synthesized size: four partitions of 125.712 x 103.140 um in one row with 11.664 um channels, a north strip of 18.9 um and a south strip of 4.32 um, and an east margin as wide as a channel for the last command FIFO, for a die of 552.96 x 126.36 um (top-route-19).
 
 .. list-table::
    :header-rows: 1

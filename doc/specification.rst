@@ -442,7 +442,7 @@ Floorplan
 
 The outline is long and narrow, about 4.5:1, between the QM to the north and the egress pipe to the south. The first estimate is 500 x 112 um, and the outline is set from the first placement's area at RTL freeze.
 
-- North strip (18 um, first planned at 12 um): the QM pins and their pin registers at mid-north, the status and command relay registers, the FIFO control and word credit counter of each partition above its FIFO, and the registers. AXI4-Lite pins on the west edge.
+- North strip (18.9 um, first planned at 12 um): the QM pins and their pin registers at mid-north, the status and command relay registers, the FIFO control and word credit counter of each partition above its FIFO, and the registers. AXI4-Lite pins on the west edge.
 - Partition row: four partitions of about 114 x 93 um in one row, with channels of at most 12 um between them.
 - Command FIFOs: each 8.36 x 28 um macro stands at the north end of the channel east of its partition, and FIFO 3 in an east margin as wide as a channel. With FIFOs 1 and 2 both in the middle channel, the wires of the lower one ran past the pins of the upper one and left 16 of the top's 18 router markers (top-route-clean-2). One FIFO to a channel routed clean (top-route-13).
 - South strip (4.32 um, about 7 um in the plan): the egress pins in port order and their input buffers. The placer puts the shapers and most of the egress counters in the north strip instead, next to the FIFO charges and the partitions' ``port_ok`` and ``pause`` pins that they serve (run top-place-2).
@@ -463,7 +463,7 @@ Inside a partition each port owns a vertical slice, west to east in port order. 
 
 The synthesized partition of this revision (``WB_DIST`` = 4, run part-route-4) has 35,874 standard cells and 5,946 um2 of cell area with its 8 macros, against the 24,000 cells of the estimate. The area is close to the estimate's, 0.166 um2 a cell against 0.16, and the difference is in the count. The flow maps with Yosys's own techmap instead of ABC (``SYNTH_ARGS = -noabc``, which kept the adders fast in earlier runs), into two- and three-input cells, and keeps each port scheduler as its own module, so logic that ABC would merge into complex gates stays as more, smaller cells. The estimate's 5,000 hold buffers come later, in the clock tree's repair, and the routed partition holds about 48,000 cells with them, the taps and the spare cells. The synthesized top of this revision (run top-route-8) has 16,442 standard cells of its own and about 2,060 um2 of cell area without its macros, against the 13,000 cells and 2,100 um2 of the estimate. The area matches, and the count is higher for the same reason as the partition's. The 16 shapers are 9,360 of these cells (585 each), the registers 1,902, the egress counters 1,379, the status input 1,164, the four FIFO controllers 1,968 and the command output 377.
 
-The die height is the north strip, the partition and the south strip. The plan gave 12 + 93 + 7 = 112 um. At 12 um the buses past the west end of the second partition's pins overflowed the north strip in global routing by up to 80 tracks (run top-cts-1, top-grt-1), so the strip is 18 um high. The east margin holds FIFO 3 and is as wide as a channel, against 3.5 um on the west side (top-route-13). With the partition of part-route-10 (125.5 x 102.9 um) and a south strip of 6.48 um the die was 552.96 x 127.44 um, or 70,469 um2 against the goal of 70,000 um2. A north strip of 17 um routed globally without overflow (top-grt-4) but left 61 markers in the strip after the detailed route's fourth pass, against 25 at 18 um (top-route-17). The south strip held only 46 um2 of cells, the egress pins' input buffers, so it is now 4.32 um. The partition of the present RTL is 125.712 x 103.140 um (run r5-7-2), and the die is 552.96 x 125.55 um, 69,424 um2. The top has not yet been placed with these strips.
+The die height is the north strip, the partition and the south strip. The plan gave 12 + 93 + 7 = 112 um. At 12 um the buses past the west end of the second partition's pins overflowed the north strip in global routing by up to 80 tracks (run top-cts-1, top-grt-1), so the strip was made 18 um high. The east margin holds FIFO 3 and is as wide as a channel, against 3.5 um on the west side (top-route-13). With the partition of part-route-10 (125.5 x 102.9 um) and a south strip of 6.48 um the die was 552.96 x 127.44 um, or 70,469 um2 against the goal of 70,000 um2. A north strip of 17 um routed globally without overflow (top-grt-4) but left 61 markers in the strip after the detailed route's fourth pass, against 25 at 18 um (top-route-17). The south strip held only 46 um2 of cells, the egress pins' input buffers, so it is now 4.32 um. The partition of the present RTL is 125.712 x 103.140 um (run r5-7-2). With an 18 um north strip its die was 552.96 x 125.55 um, and the detailed route left 38 markers in the strip after pass 3 (top-route-18). The strip takes the 0.81 um that the area goal still allows, so the die is 552.96 x 126.36 um, 69,872 um2 (top-route-19).
 
 Routing uses M1 to M6 in the partitions and M1 to M7 at the top. M8 and M9 carry the top's power mesh, which joins the partitions' M6 supply pins through M7 straps.
 
@@ -516,7 +516,7 @@ That is 86 spare cells and 22 ties a port, 432 cells in the partition, or 1.2% o
 Power
 -----
 
-Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed by bumps, each rail's bumps 50 um apart in both directions. The rows of bumps start at the middle of the north strip, where most of the top's cells are, and step south over the partitions (y = 116.6, 66.6 and 16.6 um on both rails). The VSS columns sit halfway between the VDD columns, 25 um from them, so that the pads of the two rails never overlap.
+Static IR drop is shared between the levels, since their drops add: 1.0% inside a partition and 2.0% for the top grid, at SS with each SRAM taken at 1.0 mW (an estimate, since the macros have no power view). The top grid is fed by bumps, each rail's bumps 50 um apart in both directions. The rows of bumps start at the middle of the north strip, where most of the top's cells are, and step south over the partitions (y = 116.9, 66.9 and 16.9 um on both rails). The VSS columns sit halfway between the VDD columns, 25 um from them, so that the pads of the two rails never overlap.
 
 Each bump is taken as a 16 um square pad, which joins every M9 strap of its rail under it, three straps at the 5.6 um pitch. The sign-off configuration lists the points where the pad meets its straps, 1.8 um apart along each strap, 720 points for VDD and 713 for VSS. M9 is thin (0.4 ohm a square), so the pad's own spread matters. With one point per bump the routed top (top-route-12) read 3.20% on VDD and 3.05% on VSS. With the pads it read 2.66% and 2.48% (an estimate, run top-ir-3). The pad size is our assumption and must be confirmed against the package's bump map.
 
@@ -524,7 +524,7 @@ Each partition draws about 89 mA at SS (56 mW at 0.63 V, part-signoff-6) through
 
 The partitions' grid keeps a halo of 0.54 um, half of the rows' 1.08 um. pdngen draws no rail stack inside that halo, and with a halo as wide as the rows' the rail along the partitions' north edge was fed only in the channels.
 
-In the strips, each M1/M2 rail joins the M7 straps of its net through a via stack under every third strap, one strap further along on each following rail. A rail then runs at most 16.2 um from a stack. Taking 15 mW for the top's own logic (an estimate, since a partition's 37,000 cells take about 10 mW at SS) spread over the north strip's 33 rails of each net, a rail carries about 1.4 uA per um. With the rails' 28 ohm per um (M1 and M2 together), the drop along a rail between two stacks is i r L^2 / 8, about 1.3 mV or 0.2% of 0.63 V, against 0.14 mV with a stack under every strap. The stacks that are left out free the M3 to M6 tracks under the north strip's buses (run top-route-9).
+In the strips, each M1/M2 rail joins the M7 straps of its net through a via stack under every third strap, one strap further along on each following rail. A rail then runs at most 16.2 um from a stack. Taking 15 mW for the top's own logic (an estimate, since a partition's 37,000 cells take about 10 mW at SS) spread over the north strip's 35 rails of each net, a rail carries about 1.2 uA per um. With the rails' 28 ohm per um (M1 and M2 together), the drop along a rail between two stacks is i r L^2 / 8, about 1.1 mV or 0.2% of 0.63 V, against 0.13 mV with a stack under every strap. The stacks that are left out free the M3 to M6 tracks under the north strip's buses (run top-route-9).
 
 Class-7 override
 ----------------

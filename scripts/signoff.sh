@@ -5,8 +5,8 @@
 # Each build stage runs at the thread count of the run that made the signed layout, since the
 # placer and the routers repeat exactly only at one count: the partition's route at 8 threads
 # (part-route-6), its repair at 5 (part-repair-9), the ECO at 6 (part-eco-8), and the top's
-# placement and tree at 4, its route at 6 and its repair at 4 (top-route-13, top-route-14). The
-# partition's repair reads sign-off's extraction of the routed partition, as part-repair-9 did.
+# placement and tree at 4 (top-route-13), its route at 12 and its repair at 8 (top-route-19). Each
+# repair reads sign-off's extraction of its routed level, as part-repair-9 did.
 #
 # After the partition's views, the top is built beside the partition's sign-off run, then the
 # class-7 ECO alone, then the other sign-off runs and the checks side by side. Each step writes
@@ -177,6 +177,29 @@ fi
 
 part_ran=$ran
 
+# Sign-off's extraction of the routed top, which the top's repair stage reads, as the partition's
+# does. With the flow's own extraction the repair of top-route-19 left -0.2 ps of setup and
+# -2.7 ps of hold at FF that sign-off found.
+top_extract() {
+  if stamp_ok top-extract; then
+    note "top-extract ended before on the same files, not run again"
+    return 0
+  fi
+  ran=1
+  rm -f "$stamps/top-extract"
+  note "top-extract started"
+  signoff run signoff/dqs_top.toml --only timing -D part_variant="$PART_VARIANT" -D top_variant=base \
+    -D part_lef="$part_views/dqs_part.lef" -D part_slow_lib="$part_views/dqs_part_ss.lib" \
+    -D part_typical_lib="$part_views/dqs_part_tt.lib" -D part_fast_lib="$part_views/dqs_part_ff.lib" \
+    -j 4 --out build/signoff/top_base > "$logs/top-extract.log" 2>&1
+  local corner
+  for corner in SS TT FF; do
+    test -s build/signoff/top_base/parasitics/$corner.spef || { fail top-extract; return 1; }
+  done
+  note "top-extract done"
+  stamp_write top-extract < /dev/null
+}
+
 # TOP
 # The partition's own sign-off runs beside the top's build. The class-7 ECO runs alone after it:
 # its reroute rounds grew to 42.6 GB at 6 threads beside the top's route and were stopped by the
@@ -186,8 +209,9 @@ if [ $built = 1 ]; then
   (
     trap '[ $ran = 0 ] || touch "$logs/ran_top"' EXIT
     step top-cts top-cts THREADS=4 &&
-    step top-final top-final THREADS=6 &&
-    { [ "$TOP_VARIANT" != repair ] || step top-repair top-repair THREADS=4; } &&
+    step top-final top-final THREADS=12 &&
+    { [ "$TOP_VARIANT" != repair ] || { top_extract && step top-repair top-repair THREADS=8 \
+        TOP_SIGNOFF_PARASITICS="$PWD/build/signoff/top_base/parasitics"; }; } &&
     step top-views top-views THREADS=4
   ) &
   top_chain=$!

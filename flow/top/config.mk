@@ -44,9 +44,10 @@ export PART_CLOCK_GATE_MAP     = $(TOP_ROOT)/flow/dqs_part/clock_gate_map.v
 export TOP_CHANNEL_MAX    = 12
 # At 12 um the buses past the west end of u_part1's pins overflowed the north strip by up to 80
 # tracks, and even with M7 open over the partitions global routing cleared that only by detours
-# that added a third to the wire. The strip is made 18 um high. At 17 um the detailed route left
-# 61 markers in the strip against 25 at 18 um (top-route-17).
-export TOP_NORTH_STRIP    = 18
+# that added a third to the wire. At 17 um the detailed route left 61 markers in the strip after
+# its pass 3, against 25 at 18 um (top-route-17, top-route-16), and 38 at 18 um on the present
+# partition (top-route-18). The strip takes the 0.81 um that the die area still allows.
+export TOP_NORTH_STRIP    = 18.9
 # The south strip holds the egress pins and their input buffers alone, 46 um2 of cells in 6.48 um
 # (top-route-17), so it gives up a row pair and the die of the 125.7 x 103.1 um partition stays
 # under the goal of 70,000 um2.
