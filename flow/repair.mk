@@ -95,14 +95,17 @@ TOP_REPAIR_REPORTS = $(TOP_WORK)/reports/asap7/dqs_top/repair
 TOP_FINAL_ODB      = $(TOP_RESULTS)/6_final.odb
 TOP_SIGNOFF_PARASITICS ?=
 
-# Margins in ps, slew and capacitance in percent of the limit. Hold keeps the 10 ps that the flow
-# keeps for flat timing. A slew margin of 20% resized four times as many cells and left more pins
-# over the limit after extraction (131 against 54, top-repair-3).
+# Margins in ps, slew and capacitance in percent of the limit. A slew margin of 20% resized four
+# times as many cells and left more pins over the limit after extraction (131 against 54,
+# top-repair-3). With margins of 5 ps for setup and 10 ps for hold, the stage's own figures after
+# its edits were +5.6 ps and +10.0 ps, and sign-off found -0.2 ps and -2.7 ps at FF once the
+# changed nets were routed (top-route-19): the worst hold path ends at a register that the stage's
+# far-sink step had given a leaf buffer of its own. The margins cover those gaps.
 TOP_REPAIR_SLEW_MARGIN  ?= 5
 TOP_REPAIR_SLEW_GUARD   ?= 10
 TOP_REPAIR_CAP_MARGIN   ?= 5
-TOP_REPAIR_SETUP_MARGIN ?= 5
-TOP_REPAIR_HOLD_MARGIN  ?= 10
+TOP_REPAIR_SETUP_MARGIN ?= 10
+TOP_REPAIR_HOLD_MARGIN  ?= 16
 
 TOP_REPAIR_ORFS = $(TOP_MAKE) FLOW_VARIANT=repair
 

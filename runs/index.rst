@@ -1366,6 +1366,86 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - 
      - 
      - make-signoff-1.rst
+   * - top-route-19
+     - dqs_top
+     - detailed route on part-route-11's views with an 18.9 um north strip, die 552.96 x 126.36 um; clean rounds to 2 markers without an abort
+     - +1.2 at global route
+     - 0 at global route
+     - +21.9 ps SS, +10.0 ps FF at global route
+     - 0
+     - 40 markers after pass 3, 2 after the clean rounds
+     - 24,812 standard cells
+     - top-route-19.rst
+   * - top-signoff-13
+     - dqs_top
+     - sign-off of top-route-19 after its repair stage with margins of 5 and 10 ps: SIGNOFF FAIL on routing, DRC, LVS and slack
+     - -0.23
+     - -0.0002
+     - -2.72 ps FF
+     - 
+     - 2 routing markers, 1 DRC marker, 1 short
+     - IR drop 3.44%
+     - top-route-19.rst
+   * - top-signoff-14
+     - dqs_top
+     - sign-off of top-route-19 after its repair stage with margins of 10 and 16 ps: SIGNOFF FAIL on one slew pin, open on the listed rows
+     - +2.1
+     - 0
+     - +27.8 ps SS, +1.65 ps FF
+     - 
+     - 2 routing markers, 1 DRC marker, 1 short (listed)
+     - 25,649 placed cells, IR drop 3.44%
+     - top-route-19.rst
+   * - flat-timing-9
+     - both
+     - flat timing of part-signoff-15 and top-signoff-14
+     - +2.1
+     - 0
+     - +21.3 ps SS, +1.7 ps FF
+     - 
+     - 
+     - 
+     - top-route-19.rst
+   * - part-eco-12
+     - dqs_part
+     - class-7 ECO on part-route-11's repair variant, and its sign-off: SIGNOFF OPEN, 25 passed, open only on the debt cause's rows
+     - +5.58
+     - 0
+     - +6.97 ps FF
+     - 
+     - 0 (routing, DRC and LVS pass)
+     - 102 spare gates, IR drop 0.96%
+     - part-eco-12.rst
+   * - top-eco-6
+     - dqs_top
+     - top-signoff-14's top reassembled with part-eco-12's partition, and its sign-off: SIGNOFF OPEN, 20 passed, open on the listed rows
+     - +2.1
+     - 0
+     - +27.8 ps SS, +1.65 ps FF
+     - 
+     - 2 routing markers, 1 DRC marker, 1 short (listed)
+     - 
+     - make-signoff-2.rst
+   * - flat-timing-eco-6
+     - both
+     - flat timing of part-eco-12 and top-eco-6
+     - +2.1
+     - 0
+     - +21.5 ps SS, +1.7 ps FF
+     - 
+     - 
+     - 
+     - make-signoff-2.rst
+   * - make-signoff-2
+     - both
+     - the steps of make signoff after the partition, by hand, from 041af5d to edd4f82
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make-signoff-2.rst
 
 Cell counts
 -----------

@@ -97,32 +97,39 @@ dqs_top,bench_shaper_unshaped_thirds_port_7,0.3333
 dqs_top,bench_spread_grants_per_cycle,8
 dqs_top,bench_spread_slowest_port_cells_per_cycle,0.5
 dqs_top,bench_status_to_dequeue_cycles,8
-dqs_top,cell_area_um2,3195.73
+dqs_top,cell_area_um2,3237.39
 dqs_top,core_area_um2,69166.6
 dqs_top,die_area_um2,69872
 dqs_top,excepted_endpoints,28
 dqs_top,exceptions,9
-dqs_top,hold_slack_ns,-0.00272
+dqs_top,hold_slack_ns,0.001651
 dqs_top,max_delays_ns,3.528
 dqs_top,period_ns,1.176
-dqs_top,power_mw,258.794
-dqs_top,setup_slack_ns,-0.00023
+dqs_top,power_mw,258.838
+dqs_top,setup_slack_ns,0.002106
 dqs_top,synth_cells,19325
 dqs_top,timed_endpoints,15045
-dqs_top,wire_length_um,302305
-dqs_top_eco,bench_cycles,7000
-dqs_top_eco,bench_gcells_per_s,6.783
-dqs_top_eco,bench_status_to_dequeue_cycles,10
-dqs_top_eco,cell_area_um2,2868.69
-dqs_top_eco,core_area_um2,66059.3
-dqs_top_eco,die_area_um2,66746.1
-dqs_top_eco,excepted_endpoints,76
+dqs_top,wire_length_um,303569
+dqs_top_eco,bench_class7_lock_end_grants_judged,2
+dqs_top_eco,bench_cycles,6928
+dqs_top_eco,bench_gcells_per_s,6.8
+dqs_top_eco,bench_groups_grants_per_cycle,2
+dqs_top_eco,bench_groups_slowest_port_cells_per_cycle,0.5
+dqs_top_eco,bench_head_load_lost_lanes,0
+dqs_top_eco,bench_random_heads_idle_lanes,0
+dqs_top_eco,bench_spread_grants_per_cycle,8
+dqs_top_eco,bench_spread_slowest_port_cells_per_cycle,0.5
+dqs_top_eco,bench_status_to_dequeue_cycles,8
+dqs_top_eco,cell_area_um2,3237.39
+dqs_top_eco,core_area_um2,69166.6
+dqs_top_eco,die_area_um2,69872
+dqs_top_eco,excepted_endpoints,28
 dqs_top_eco,exceptions,9
-dqs_top_eco,hold_slack_ns,0.005327
+dqs_top_eco,hold_slack_ns,0.001651
 dqs_top_eco,max_delays_ns,3.528
 dqs_top_eco,period_ns,1.176
-dqs_top_eco,power_mw,250.122
-dqs_top_eco,setup_slack_ns,0.000215
-dqs_top_eco,synth_cells,16442
-dqs_top_eco,timed_endpoints,14805
-dqs_top_eco,wire_length_um,284457
+dqs_top_eco,power_mw,255.29
+dqs_top_eco,setup_slack_ns,0.002106
+dqs_top_eco,synth_cells,19325
+dqs_top_eco,timed_endpoints,15045
+dqs_top_eco,wire_length_um,303569
