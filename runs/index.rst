@@ -1438,7 +1438,7 @@ Each row is a run that decided something. Times are at SS with 5% derates and th
      - make-signoff-2.rst
    * - make-signoff-2
      - both
-     - the steps of make signoff after the partition, by hand, from 041af5d to edd4f82
+     - the steps of make signoff after the partition, by hand, from 041af5d to 2c0b816
      - 
      - 
      - 

@@ -61,6 +61,7 @@ Changes to make signoff
 
 - scripts/watch_abort.sh stops a route session of the top's clean stage or of an ECO's reroute rounds whose log shows the signal handler's first line and that has not ended a minute later, so the step fails instead of hanging (041af5d).
 - The top's route runs at 12 threads and its repair at 8, and the repair reads sign-off's extraction of the routed top, which a new step (``top-extract``) makes first, as ``part-extract`` does for the partition (edd4f82). On this top the repair made the same edits with either extraction.
+- The top's repair margins are 10 ps for setup and 16 ps for hold (2c0b816). The last repair ran with them before they were committed, beside the changes that edd4f82 then committed.
 
 What was not run
 ----------------

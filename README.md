@@ -6,7 +6,7 @@
 
 ## State
 
-The design is not signed off. Every miss is a row of signoff/pending with its figure and cause. The layout of both levels is of the present RTL, before and after the class-7 ECO, and was built with the make targets of `make signoff`, one at a time and in its order, at commits 041af5d to edd4f82 (make-signoff-2).
+The design is not signed off. Every miss is a row of signoff/pending with its figure and cause. The layout of both levels is of the present RTL, before and after the class-7 ECO, and was built with the make targets of `make signoff`, one at a time and in its order: the partition at 03a2ee7 (make-signoff-1), and the top, the ECO and the reassembled top at 041af5d to 2c0b816 (make-signoff-2).
 
 - **Partition** (part-route-11). 40,045 synthesized cells in an outline of 125.712 x 103.140 um, routed with 0 violations, and unchanged by its repair stage. Its sign-off run ends SIGNOFF OPEN with 25 checks passed, open only on the bench, coverage, mutants and gatesim rows of the debt cause (part-signoff-15).
 - **Class-7 ECO** (part-eco-12). 102 spare gates, routed clean, with 28 Vt swaps that close the 20.8 ps that its logic costs at SS. Its LEF equals the signed one, and its sign-off run ends OPEN on the same four rows, with equivalence and the frozen items passed.
@@ -16,7 +16,7 @@ The design is not signed off. Every miss is a row of signoff/pending with its fi
 
 The RTL holds the mends of the faults that simulation found after the second RTL freeze. The testbench passes 8 of its 12 runs on the main list and 8 of 12 on the class-7 ECO's list (r5-7-2). Workload runs at 6.800 G cells/s, also with the override on, and events, class7 and egress pass. In packet mode a choice still in debt after its quantum is cancelled and its lane left empty, so packet, pause, core_reset and drr fail. With every port backlogged in packet mode at the reset quanta, the block grants 7.141 cells per cycle with six-cell frames and 6.056 with 36-cell frames, against 8. Seven attempts at that cause missed (debt-1 to debt-7). Gatesim, coverage and mutants cannot pass while the bench fails. Three waits of a port for a group load are listed in signoff/pending, as the specification's Rates section states them.
 
-`make signoff` at f417fb7 stopped in the partition's repair stage, since a repair with nothing to route left the router without a guide (make-signoff-1). At 03a2ee7 it went on to the top, whose clean stage then aborted on a corrupted heap and hung (top-route-18). Both are mended: the clean stage clears the stored access points of every pin and frees fewer neighbours, and a route session that aborts is stopped, so the stage fails instead of hanging. Each step of `make signoff` since then was run by hand, and no end-to-end `make signoff` has been run on the present commit. Since only a PASS signs a level off, `make signoff` ends with a failure while any row of signoff/pending stays open.
+`make signoff` builds every level from a clean checkout and runs the sign-off command and our own checks on them. A route session of the top's clean stage or of an ECO's reroute rounds that aborts and hangs is stopped, so that its step fails instead of hanging. Its steps have been run one at a time on the present layouts, and `make signoff` has not been run end to end on the present commit. Since only a PASS signs a level off, it ends with a failure while any row of signoff/pending stays open.
 
 The table gives the specification's targets against what has been measured, with the run of each figure (records in [runs/](runs/index.rst), commit of each run in its record). Every layout figure is of the present RTL.
 
